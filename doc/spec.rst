@@ -1,0 +1,393 @@
+..
+   ===========================================================================
+   spec.rst : Kangri-SRT specification
+   ===========================================================================
+
+==================================
+Kangri-SRT specification
+==================================
+
+.. sectnum::
+
+Design
+======
+
+Kangri-SRT tracks the state of polarization of the eight optical carriers of
+a coherent receiver jointly. The frequency-domain equalizer of each carrier
+streams the output and error Jones vectors of its 256 bins once per block. A
+carrier partition (``srt_carrier``) turns every bin into a Stokes-space
+rotation error, runs a Kalman predict-update on the rotation estimate and
+3x3 covariance of that bin, returns new butterfly taps to its equalizer and
+accumulates frequency moments of the updated rotations. The spine
+(``srt_spine``, flat logic inside ``kangri_srt``) adds the moments of the
+eight carriers, fits a common rotation with first- and second-order PMD terms
+and broadcasts it to every partition as the prediction for the next block.
+
+The design is implemented on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two
+levels: eight instances ``u_carrier0`` to ``u_carrier7`` of one hardened
+partition, and the top ``kangri_srt`` with the spine.
+
+The table below gives the size parameter.
+
+=========== ======= ===================================================
+Parameter   Value   Meaning
+=========== ======= ===================================================
+``ENGINES`` 1       Kalman engines per partition (1 to 4). Set from
+                    trial synthesis; never overridden at an instance.
+=========== ======= ===================================================
+
+Each engine finishes one bin every 8 cycles, so bins arrive every
+``8/ENGINES`` cycles and one block of 256 bins takes ``2048/ENGINES`` cycles.
+
+Integration requirements
+------------------------
+
+The design relies on its equalizers for the two rules below.
+
+* The equalizers of all carriers run from one block timer, so bin 0 of every
+  carrier enters in the same cycle.
+* Bin 0 of a block enters at least 48 cycles after bin 255 of the previous
+  block (the gap).
+
+Number formats
+==============
+
+Every value is a two's complement integer. A value in format Qf stands for
+the integer times 2^-f. The operators below are used throughout, and the
+reference model (``model/srt_fixed.py``) implements them exactly.
+
+================ ==========================================================
+Operator         Meaning
+================ ==========================================================
+``a >>> s``      Arithmetic shift right (floor of a / 2^s).
+``sat(a, w)``    a limited to [-2^(w-1), 2^(w-1) - 1].
+``sh(a, s)``     ``a >>> s`` for s >= 0, a * 2^-s for s < 0, exact.
+================ ==========================================================
+
+Intermediate sums and products are exact. Only the operators written in a
+step round or limit a value.
+
+The following table lists the stored and transferred values.
+
+=================== ====== ===== ========================================
+Value               Bits   Q     Range and meaning
+=================== ====== ===== ========================================
+Jones component     10     Q9    Real or imaginary part, [-1, 1)
+Rotation x          21     Q18   Rotation vector, rad, [-4, 4)
+Covariance P        21     Q20   rad^2, diagonal in [0, 1)
+Setting q, r, rs,   20     Q20   Unsigned, [0, 1)
+p0
+Tap component       12     Q10   Real or imaginary part, [-2, 2)
+Moment              24     Q12   Sum over one carrier's 256 bins
+Model coefficient   18     Q15   r0 (rad), r1, r2, [-4, 4)
+=================== ====== ===== ========================================
+
+Bin frequency
+-------------
+
+Bin k (0 to 255) of carrier c (0 to 7) has the global index
+``n = 256 c + k`` and the normalized frequency
+``v = (256 c + k - 1023.5) / 1024``. In hardware v is the odd integer
+``vq = 2 n - 2047`` (Q11, 12 bits).
+
+The second basis function of the moments is ``P2 = v^2 - m`` with
+``m = (2048^2 - 1) / (12 x 1024^2)``. In Q22 it is the exact integer
+``p2q = vq^2 - 1398101``. P0 = 1, P1 = v and P2 are orthogonal over the
+2,048 bins of all carriers, exactly in these integers.
+
+Data path
+=========
+
+The steps below define every result bit for bit. Component indices 0, 1 and
+2 stand for the Stokes axes s1, s2 and s3.
+
+Stokes mapping (``srt_stokes_map``)
+-----------------------------------
+
+The measurement word carries the output Jones vector (yx, yy) and the error
+Jones vector (ex, ey) of one bin. With ``conj(a) b`` computed as
+``(ar br + ai bi) + i (ar bi - ai br)`` (Q18):
+
+.. code-block:: text
+
+   p1 = conj(yx) ex      p2 = conj(yy) ey
+   p3 = conj(yx) ey      p4 = conj(yy) ex
+   g0 = Im p1 - Im p2    g1 = Im p3 + Im p4    g2 = Re p4 - Re p3
+   e_k = sat(2 g_k, 21)                           (rotation error, Q18)
+
+   u0 = |yx|^2 - |yy|^2
+   u1 = 2 Re(conj(yx) yy)
+   u2 = 2 Im(conj(yx) yy)                         (Stokes vector of y, Q18)
+   uh_k = u_k >>> 8                               (Q10)
+   ra_ij = sat((rs * uh_i * uh_j) >>> 20, 21)     (Q20, ij = 00 11 22 01 02 12)
+
+The error is the correction to the stored rotation for an output of unit
+power. ``ra`` is the part of the
+measurement noise that lies along the Stokes vector of the output, about
+which a rotation is poorly observed.
+
+Model evaluation (``srt_model_eval``)
+-------------------------------------
+
+The working model (r0, r1, r2, three components each, Q15) gives the
+predicted rotation of bin n:
+
+.. code-block:: text
+
+   xp_k = sat((r0_k * 2^22 + r1_k * vq * 2^11 + r2_k * vq^2) >>> 19, 21)   (Q18)
+
+The sum inside is a polynomial in vq with integer coefficients, so forward
+differences over ascending bins give it exactly.
+
+Kalman update (``srt_kalman_engine``)
+-------------------------------------
+
+Inputs per bin: the stored rotation xs and covariance P (six values, P is
+symmetric), the error e and noise part ra, the prediction xp, and the working
+settings q, r. Matrices are symmetric where written with six entries.
+
+.. code-block:: text
+
+   E1  Pm_ii = min(P_ii + q, 2^20 - 1)           Pm_ij = P_ij          (Q20)
+   E2  S_ii  = Pm_ii + r + ra_ii                 S_ij  = Pm_ij + ra_ij  (23 bits)
+   E3  C00 = (S11 S22 - S12 S12) >>> 20          C01 = (S02 S12 - S01 S22) >>> 20
+       C11 = (S00 S22 - S02 S02) >>> 20          C02 = (S01 S12 - S02 S11) >>> 20
+       C22 = (S00 S11 - S01 S01) >>> 20          C12 = (S01 S02 - S00 S12) >>> 20
+                                                 (adjugate of S, 26 bits, Q20)
+   E4  det = S00 C00 + S01 C01 + S02 C02         (Q40, 51 bits)
+       dpos = max(det, 2^16)
+   E5  n  = position of the leading 1 of dpos    (16 to 50)
+       md = (dpos * 2^(50 - n)) >>> 34           (16 bits, 2^15 to 2^16 - 1)
+   E6  y0 = ROM[(md >>> 9) - 64]                 ROM[i] = floor(2^31 / (512 (i + 64) + 256))
+       ee = 2^32 - md y0
+       rd = (y0 * (ee >>> 15)) >>> 16            (about 2^31 / md, 17 bits)
+   E7  nu_k = sat(xs_k + e_k - xp_k, 22)         (innovation, Q18)
+   E8  g_i = sat((sum_j C_ij nu_j) >>> 18, 24)   (Q20)
+   E9  h_i = sat((sum_j Pm_ij g_j) >>> 20, 24)   (Q20)
+   E10 D_i = sat(sh(h_i rd, n - 22), 22)         (Q18)
+   E11 x+_i = sat(xp_i + D_i, 21)                (Q18)
+   E12 W_ij = sat((sum_k C_ik Pm_kj) >>> 20, 24) (all nine ij, Q20)
+   E13 Y_ij = sat((sum_k Pm_ik W_kj) >>> 20, 24) (ij = 00 11 22 01 02 12)
+   E14 T_ij = Pm_ij - sh(Y_ij rd, n - 24)
+       P+_ii = T_ii limited to [0, 2^20 - 1]     P+_ij = sat(T_ij, 21)
+
+The measurement is ``z = xs + e`` and the innovation ``z - xp``; S = Pm + R
+with ``R = r I + ra``. E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
+the only chain of the model loop. E12 to E14 give
+``P+ = Pm - Pm adj(S) Pm / det(S)``, which has a whole block to finish.
+
+Tap generation (``srt_tap_gen``)
+--------------------------------
+
+The butterfly ``[[a, -conj(b)], [b, conj(a)]]`` is the Jones matrix
+``cos(|h|) I - i sin(|h|) (h / |h|) . sigma`` of the half rotation
+``h = x / 2``, with sigma1 = diag(1, -1), sigma2 = [[0, 1], [1, 0]] and
+sigma3 = [[0, -i], [i, 0]]. Its sine and cosine are series in ``|h|^2``:
+
+.. code-block:: text
+
+   t_k  = x_k >>> 5                               (h, Q14, 16 bits)
+   u    = (t0^2 + t1^2 + t2^2) >>> 14
+   u2   = (u u) >>> 14
+   c    = 2^14 - (u >>> 1) + ((683 u2) >>> 14)
+   sf   = 2^14 - ((2731 u) >>> 14) + ((137 u2) >>> 14)
+   sn_k = (t_k sf) >>> 14
+   a_re = sat(c >>> 4, 12)        a_im = sat((-sn_0) >>> 4, 12)
+   b_re = sat(sn_2 >>> 4, 12)     b_im = sat((-sn_1) >>> 4, 12)
+
+A rotation of zero gives a = 1024 (1.0) and b = 0. The series error is
+below one tap LSB for rotations up to 2 rad.
+
+Moment accumulation (``srt_moment_acc``)
+----------------------------------------
+
+Over the bins of one complete block, with ``xm_k = x+_k >>> 8`` (Q10):
+
+.. code-block:: text
+
+   M0_k = sum (xm_k * 4)
+   M1_k = sum ((vq xm_k) >>> 9)
+   M2_k = sum ((p2q xm_k) >>> 20)               (Q12, 24 bits, never saturates)
+
+Model fit (``srt_model_fit``)
+-----------------------------
+
+Each carrier contributes its reported moments or, where it is substituted,
+its fill-in moments computed from the current model:
+
+.. code-block:: text
+
+   F[c][j][i] = round(2^12 sum over the bins of carrier c of P_j(v) v^i)
+                (exact integers, ties rounded up)
+   fill_jk(c) = sat((sum_i r_ik F[c][j][i]) >>> 15, 24)
+
+   sum_jk = sum over c of the contribution (27 bits)
+   a0_k = sum_0k >>> 8
+   a1_k = (12288 sum_1k) >>> 20
+   a2_k = (46080 sum_2k) >>> 20
+   r0_k = sat(a0_k - ((349525 a2_k) >>> 20), 18)
+   r1_k = sat(a1_k, 18)
+   r2_k = sat(a2_k, 18)
+
+12288 and 46080 are ``2^23`` over the sums of P1^2 and P2^2 over the 2,048
+bins, rounded. 349525 is ``m 2^20``. The fit returns power-basis coefficients,
+so the prediction and the fit use one convention.
+
+Block and bin protocol
+======================
+
+Bins
+----
+
+A block is bins 0 to 255 in ascending order, one bin per ``meas_valid``
+cycle. ``srt_meas_in`` registers the carrier port and checks every bin. A
+bin is dropped, with the rest of its block, and counted when it:
+
+* is not bin 0 while no block is open, or is not the previous bin plus one
+  while a block is open (``ORDER``);
+* comes less than ``floor(8/ENGINES)`` cycles after the previous accepted
+  bin, or while the engine that would take it is within 8 cycles of its last
+  bin (``SPACING``).
+
+A bin that breaks the rules while a block is open closes the block as
+dropped (``DROP``). Further bins are ignored, uncounted, until a bin 0.
+Bins are dealt to the engines in turn, bin k to engine ``k mod ENGINES``,
+and to bank ``k mod 2``, row ``k >>> 1``.
+
+Every accepted bin of an open block gives one tap word, in bin order, at a
+fixed latency. Bins accepted before a drop are processed normally.
+
+Block start
+-----------
+
+When bin 0 is accepted, the partition copies its committed settings (the
+``cfg_*`` port) and its model register into working registers, so that
+neither changes inside a block.
+
+State initialization
+--------------------
+
+After a core reset the partition writes the initial state into all 128 rows
+of both banks, one row per cycle: x = 0, P = ``p0`` I, with ``p0`` read from
+the live ``cfg_p0`` port, which a core reset does not touch. Bins are
+ignored, uncounted, while it runs. The first complete block after that is a
+settling block: every accepted bin returns the taps of a zero rotation
+(a = 1.0, b = 0), no state is written and no moments are reported. The
+equalizer then applies zero-rotation taps, so the first measured error is
+the whole rotation, and the first update is taken at the ``p0`` gain. State
+updates and moments start with the following block.
+
+Moment report
+-------------
+
+After bin 255 of a complete block the partition reports its moments once,
+with ``mom_valid`` and ``mom_complete`` high. A block that is dropped is
+reported once with ``mom_complete`` low, as soon as its accepted bins have
+left the pipeline.
+
+Model
+-----
+
+The partition's model register takes ``model_data`` in the cycle that
+``model_valid`` is high. A block uses the value that the register holds in
+the cycle its bin 0 is accepted. A model whose ``model_valid`` comes while a
+block is open, including the cycle of bin 0, is counted as late
+(``LATE_MODEL``) and used from the next block.
+
+Fit round
+---------
+
+Only a complete report from an unmasked carrier opens a fit round. The
+round takes the complete reports of unmasked carriers that reach the spine
+in that cycle and the two cycles after it. Every other carrier is given its
+fill-in moments: masked carriers, carriers that did not report, and carriers
+whose report was incomplete. The fit result is broadcast to all eight
+partitions in one cycle. For ``1024/ENGINES`` cycles after a broadcast,
+complete reports are ignored and counted as late (``LATE_REPORT``). An
+incomplete report never opens a round and is never late. With every carrier
+masked no round opens and the model stays as it is.
+
+The fill-in moments of all carriers are computed from the current model
+during the block with one shared multiplier, so a substitution costs no
+cycles in the loop.
+
+Model loop
+==========
+
+The loop runs from the cycle in which bin 255 of a block enters the last
+partition to the first cycle in which the new model is in the model register
+of all eight partitions. Its bound is 48 cycles, the equalizers' gap. The
+allocation is below. The bench measures the loop on every block.
+
+============================================================ ======
+Segment                                                      Cycles
+============================================================ ======
+Input register and Stokes mapping, state read in parallel    5
+Kalman update of x for the last bin                          19
+Last moment accumulation and moment output register          3
+Row slice input register and pair sum                        2
+Repeater from the outer rows and central sum                 3
+Fit round window                                             2
+Fit and broadcast register                                   3
+Row repeater and partition model register                    2
+Total                                                        39
+============================================================ ======
+
+Clocks, resets and modes
+========================
+
+The table below lists the clocks.
+
+============= =============================================== ======== =======
+Clock         Source                                          Period   Modes
+============= =============================================== ======== =======
+``core_clk``  Port ``clk``                                    1.25 ns  func
+``axi_clk``   Core clock through the divider's clock gate     2.5 ns   func
+              in ``srt_clock_reset``, enabled every other
+              cycle; generated clock, divide by 2
+``scan_clk``  Port ``clk``                                    10 ns    shift
+============= =============================================== ======== =======
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
+both at 1, and the divider's clock gate then passes every edge through its
+test enable. Every ``axi_clk`` rising edge is a ``core_clk`` rising edge.
+The output ``axi_phase``, a core-clock register, is high in the core cycle
+before each ``axi_clk`` rising edge.
+
+Resets
+------
+
+``rst_n`` is the core reset. It is asserted asynchronously at its
+synchronizer only and released after two core edges, then distributed as a
+synchronous reset through one register at the center and one per row; each
+partition registers its ``rst_n`` port. The divider is held in core reset,
+so ``axi_clk`` stops during a core reset. ``axi_rst_n`` resets the AXI slave
+and the register file through its own synchronizer on ``axi_clk``. Every
+flop but the synchronizers has a synchronous reset or none.
+
+The table below gives the effect of each reset.
+
+================== ===================================================== =====================
+Reset              Effect                                                Minimum length
+================== ===================================================== =====================
+``rst_n`` alone    Every core register, counters and the current model   4 core cycles
+                   cleared; partitions start state initialization;
+                   settings kept
+``axi_rst_n``      AXI slave and settings (staged and committed) to      8 core cycles, with
+alone              their reset values, which partitions take at their    ``rst_n`` high
+                   next bin 0; core state and counters kept
+Both               As ``rst_n`` alone, and settings to reset values      8 core cycles
+================== ===================================================== =====================
+
+No port accepts a transfer while the logic behind it is in reset. The AXI
+slave accepts no transfer while either reset or a state initialization is
+active.
+
+Shift mode and scan
+-------------------
+
+Full scan uses ``SDFH*`` flops, stitched after placement. The partition has
+two chains and the top eighteen: chains 2c and 2c+1 run through partition c,
+and chains 16 and 17 through the spine. Clock gates are instantiated through
+``srt_clock_gate`` with their test enable on ``scan_en``, except the divider's,
+whose test enable is ``test_mode``.
