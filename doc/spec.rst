@@ -150,6 +150,8 @@ settings q, r. Matrices are symmetric where written with six entries.
 
    E1  Pm_ii = min(P_ii + q, 2^20 - 1)           Pm_ij = P_ij          (Q20)
    E2  S_ii  = Pm_ii + r + ra_ii                 S_ij  = Pm_ij + ra_ij  (23 bits)
+   EN  a = max(0, 19 - position of the leading 1 of max(S00, S11, S22, 1))
+       S := S * 2^a                              Pn = Pm * 2^a   (Pn replaces Pm in E9, E12, E13)
    E3  C00 = (S11 S22 - S12 S12) >>> 20          C01 = (S02 S12 - S01 S22) >>> 20
        C11 = (S00 S22 - S02 S02) >>> 20          C02 = (S01 S12 - S02 S11) >>> 20
        C22 = (S00 S11 - S01 S01) >>> 20          C12 = (S01 S02 - S00 S12) >>> 20
@@ -157,19 +159,25 @@ settings q, r. Matrices are symmetric where written with six entries.
    E4  det = S00 C00 + S01 C01 + S02 C02         (Q40, 51 bits)
        dpos = max(det, 2^16)
    E5  n  = position of the leading 1 of dpos    (16 to 50)
-       md = (dpos * 2^(50 - n)) >>> 34           (16 bits, 2^15 to 2^16 - 1)
+       md = (dpos * 2^(50 - n)) >>> 35           (16 bits, 2^15 to 2^16 - 1)
    E6  y0 = ROM[(md >>> 9) - 64]                 ROM[i] = floor(2^31 / (512 (i + 64) + 256))
        ee = 2^32 - md y0
        rd = (y0 * (ee >>> 15)) >>> 16            (about 2^31 / md, 17 bits)
    E7  nu_k = sat(xs_k + e_k - xp_k, 22)         (innovation, Q18)
    E8  g_i = sat((sum_j C_ij nu_j) >>> 18, 24)   (Q20)
-   E9  h_i = sat((sum_j Pm_ij g_j) >>> 20, 24)   (Q20)
+   E9  h_i = sat((sum_j Pn_ij g_j) >>> 20, 24)   (Q20)
    E10 D_i = sat(sh(h_i rd, n - 22), 22)         (Q18)
    E11 x+_i = sat(xp_i + D_i, 21)                (Q18)
-   E12 W_ij = sat((sum_k C_ik Pm_kj) >>> 20, 24) (all nine ij, Q20)
-   E13 Y_ij = sat((sum_k Pm_ik W_kj) >>> 20, 24) (ij = 00 11 22 01 02 12)
-   E14 T_ij = Pm_ij - sh(Y_ij rd, n - 24)
+   E12 W_ij = sat((sum_k C_ik Pn_kj) >>> 20, 24) (all nine ij, Q20)
+   E13 Y_ij = sat((sum_k Pn_ik W_kj) >>> 20, 24) (ij = 00 11 22 01 02 12)
+   E14 T_ij = Pm_ij - sh(Y_ij rd, n - 24 + a)
        P+_ii = T_ii limited to [0, 2^20 - 1]     P+_ij = sat(T_ij, 21)
+
+Step EN scales S and Pm by one power of two so that the largest diagonal of
+S lies in [2^19, 2^20). Without it, h and Y fall below one Q20 LSB once the
+covariance has settled at the default settings, and the update stalls. The
+scale cancels in E10 and is undone by the extra ``a`` in E14. With it, S and
+Pn stay within 21 bits, C within 21 bits and det within 40 bits.
 
 The measurement is ``z = xs + e`` and the innovation ``z - xp``; S = Pm + R
 with ``R = r I + ra``. E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
@@ -196,18 +204,22 @@ sigma3 = [[0, -i], [i, 0]]. Its sine and cosine are series in ``|h|^2``:
    b_re = sat(sn_2 >>> 4, 12)     b_im = sat((-sn_1) >>> 4, 12)
 
 A rotation of zero gives a = 1024 (1.0) and b = 0. The series error is
-below one tap LSB for rotations up to 2 rad.
+below one tap LSB for rotations up to 1.88 rad and 1.4 LSB at 2 rad.
 
 Moment accumulation (``srt_moment_acc``)
 ----------------------------------------
 
-Over the bins of one complete block, with ``xm_k = x+_k >>> 8`` (Q10):
+Over the bins of one complete block, with ``xm_k = (x+_k + 2^7) >>> 8``
+(Q10):
 
 .. code-block:: text
 
    M0_k = sum (xm_k * 4)
-   M1_k = sum ((vq xm_k) >>> 9)
-   M2_k = sum ((p2q xm_k) >>> 20)               (Q12, 24 bits, never saturates)
+   M1_k = sum ((vq xm_k + 2^8) >>> 9)
+   M2_k = sum ((p2q xm_k + 2^19) >>> 20)        (Q12, 24 bits, never saturates)
+
+Each term is rounded, not truncated. Truncation biases every term by half an
+LSB, which the fit turns into a drift of r1 and r2 of tens of LSBs a round.
 
 Model fit (``srt_model_fit``)
 -----------------------------

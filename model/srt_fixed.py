@@ -1,0 +1,465 @@
+# ============================================================================
+# srt_fixed.py : bit-exact fixed-point model of Kangri-SRT
+# ============================================================================
+
+from fractions import Fraction
+
+CARRIERS = 8
+BINS = 256
+TOTAL_BINS = CARRIERS * BINS
+
+P2_OFFSET = 1398101
+ZERO_TAPS = 1024
+
+PAIRS = [(0, 0), (1, 1), (2, 2), (0, 1), (0, 2), (1, 2)]
+PAIR_INDEX = [[0, 3, 4], [3, 1, 5], [4, 5, 2]]
+
+# ----------------------------------------------------------------------------
+# Operators
+# ----------------------------------------------------------------------------
+
+def sat(value, width):
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    return max(low, min(high, value))
+
+
+def sh(value, shift):
+    if shift >= 0:
+        return value >> shift
+    return value << -shift
+
+
+def to_signed(value, width):
+    value &= (1 << width) - 1
+    if value >> (width - 1):
+        value -= 1 << width
+    return value
+
+
+def to_unsigned(value, width):
+    return value & ((1 << width) - 1)
+
+
+def pack_fields(values, width):
+    word = 0
+    for index, value in enumerate(values):
+        word |= to_unsigned(value, width) << (width * index)
+    return word
+
+
+def unpack_fields(word, width, count):
+    return [to_signed(word >> (width * index), width) for index in range(count)]
+
+
+# ----------------------------------------------------------------------------
+# Words and packing
+# ----------------------------------------------------------------------------
+
+def pack_meas(fields):
+    return pack_fields(fields, 10)
+
+
+def unpack_meas(word):
+    return unpack_fields(word, 10, 8)
+
+
+def pack_taps(fields):
+    return pack_fields(fields, 12)
+
+
+def unpack_taps(word):
+    return unpack_fields(word, 12, 4)
+
+
+def pack_model(model):
+    return pack_fields([model[j][k] for j in range(3) for k in range(3)], 18)
+
+
+def unpack_model(word):
+    flat = unpack_fields(word, 18, 9)
+    return [flat[3 * j:3 * j + 3] for j in range(3)]
+
+
+def pack_moments(moments):
+    return pack_fields(moments, 24)
+
+
+def unpack_moments(word):
+    return unpack_fields(word, 24, 9)
+
+
+def state_words(x, p):
+    return (pack_fields(x, 21), pack_fields(p[0:3], 21), pack_fields(p[3:6], 21))
+
+
+def state_from_words(word0, word1, word2):
+    x = unpack_fields(word0, 21, 3)
+    p = unpack_fields(word1, 21, 3) + unpack_fields(word2, 21, 3)
+    return x, p
+
+
+# ----------------------------------------------------------------------------
+# Bin frequency
+# ----------------------------------------------------------------------------
+
+def bin_vq(n):
+    return 2 * n - 2047
+
+
+def bin_p2q(n):
+    return bin_vq(n) ** 2 - P2_OFFSET
+
+
+# ----------------------------------------------------------------------------
+# Stokes mapping
+# ----------------------------------------------------------------------------
+
+def conj_mul(a_re, a_im, b_re, b_im):
+    return a_re * b_re + a_im * b_im, a_re * b_im - a_im * b_re
+
+
+def stokes_map(meas, rs):
+    yx_re, yx_im, yy_re, yy_im, ex_re, ex_im, ey_re, ey_im = unpack_meas(meas)
+
+    p1_re, p1_im = conj_mul(yx_re, yx_im, ex_re, ex_im)
+    p2_re, p2_im = conj_mul(yy_re, yy_im, ey_re, ey_im)
+    p3_re, p3_im = conj_mul(yx_re, yx_im, ey_re, ey_im)
+    p4_re, p4_im = conj_mul(yy_re, yy_im, ex_re, ex_im)
+    g = [p1_im - p2_im, p3_im + p4_im, p4_re - p3_re]
+    e = [sat(2 * value, 21) for value in g]
+
+    cross_re, cross_im = conj_mul(yx_re, yx_im, yy_re, yy_im)
+    u = [yx_re * yx_re + yx_im * yx_im - yy_re * yy_re - yy_im * yy_im,
+         2 * cross_re,
+         2 * cross_im]
+    uh = [value >> 8 for value in u]
+    ra = [sat((rs * uh[i] * uh[j]) >> 20, 21) for i, j in PAIRS]
+    return e, ra
+
+
+# ----------------------------------------------------------------------------
+# Model evaluation
+# ----------------------------------------------------------------------------
+
+def model_eval(model, n):
+    vq = bin_vq(n)
+    r0, r1, r2 = model
+    return [sat((r0[k] * (1 << 22) + r1[k] * vq * (1 << 11) + r2[k] * vq * vq) >> 19, 21)
+            for k in range(3)]
+
+
+# ----------------------------------------------------------------------------
+# Kalman update
+# ----------------------------------------------------------------------------
+
+RECIPROCAL_ROM = [(1 << 31) // (512 * (index + 64) + 256) for index in range(64)]
+
+
+def full(six):
+    return [[six[PAIR_INDEX[i][j]] for j in range(3)] for i in range(3)]
+
+
+def leading_one(value):
+    return value.bit_length() - 1
+
+
+def reciprocal(dpos):
+    # The shift is 35, not 34, so that md has 16 bits as E5 and E6 require
+    # and 1 / dpos = rd 2^-(n + 16) holds for the scaling of E10 and E14.
+    n = leading_one(dpos)
+    md = (dpos << (50 - n)) >> 35
+    y0 = RECIPROCAL_ROM[(md >> 9) - 64]
+    ee = (1 << 32) - md * y0
+    rd = (y0 * (ee >> 15)) >> 16
+    return n, md, y0, ee, rd
+
+
+def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
+    # E1, E2 prediction and innovation covariance
+    pm = list(p)
+    for i in range(3):
+        pm[i] = min(p[i] + q, (1 << 20) - 1)
+    s = [pm[index] + ra[index] for index in range(6)]
+    for i in range(3):
+        s[i] += r
+
+    # Normalization: S and Pm are scaled up together until the largest
+    # diagonal of S reaches 2^19. Without it h and Y fall below one Q20 LSB
+    # at the default settings once P has settled, and the update stalls.
+    shift = 0
+    if normalize:
+        shift = max(0, 19 - leading_one(max(s[0], s[1], s[2], 1)))
+    sn = [value << shift for value in s]
+    pn = [value << shift for value in pm]
+    s00, s11, s22, s01, s02, s12 = sn
+
+    # E3, E4 adjugate and determinant
+    c = [(s11 * s22 - s12 * s12) >> 20,
+         (s00 * s22 - s02 * s02) >> 20,
+         (s00 * s11 - s01 * s01) >> 20,
+         (s02 * s12 - s01 * s22) >> 20,
+         (s01 * s12 - s02 * s11) >> 20,
+         (s01 * s02 - s00 * s12) >> 20]
+    det = s00 * c[0] + s01 * c[3] + s02 * c[4]
+    dpos = max(det, 1 << 16)
+
+    # E5, E6 reciprocal
+    n, md, y0, ee, rd = reciprocal(dpos)
+
+    # E7 to E11 rotation
+    cm = full(c)
+    pmm = full(pn)
+    nu = [sat(xs[k] + e[k] - xp[k], 22) for k in range(3)]
+    g = [sat(sum(cm[i][j] * nu[j] for j in range(3)) >> 18, 24) for i in range(3)]
+    h = [sat(sum(pmm[i][j] * g[j] for j in range(3)) >> 20, 24) for i in range(3)]
+    d = [sat(sh(h[i] * rd, n - 22), 22) for i in range(3)]
+    x_new = [sat(xp[i] + d[i], 21) for i in range(3)]
+
+    # E12 to E14 covariance
+    w = [[sat(sum(cm[i][k] * pmm[k][j] for k in range(3)) >> 20, 24) for j in range(3)]
+         for i in range(3)]
+    y = [sat(sum(pmm[i][k] * w[k][j] for k in range(3)) >> 20, 24) for i, j in PAIRS]
+    t = [pm[index] - sh(y[index] * rd, n - 24 + shift) for index in range(6)]
+    p_new = [max(0, min((1 << 20) - 1, t[i])) for i in range(3)]
+    p_new += [sat(t[index], 21) for index in range(3, 6)]
+
+    if not trace:
+        return x_new, p_new
+    steps = {'Pm': pm, 'S': s, 'shift': shift, 'Sn': sn, 'Pn': pn, 'C': c, 'det': det,
+             'dpos': dpos, 'n': n, 'md': md, 'y0': y0, 'ee': ee, 'rd': rd, 'nu': nu,
+             'g': g, 'h': h, 'D': d, 'W': w, 'Y': y, 'T': t, 'x': x_new, 'P': p_new}
+    return x_new, p_new, steps
+
+
+# ----------------------------------------------------------------------------
+# Tap generation
+# ----------------------------------------------------------------------------
+
+def tap_fields(x):
+    t = [value >> 5 for value in x]
+    u = (t[0] * t[0] + t[1] * t[1] + t[2] * t[2]) >> 14
+    u2 = (u * u) >> 14
+    c = (1 << 14) - (u >> 1) + ((683 * u2) >> 14)
+    sf = (1 << 14) - ((2731 * u) >> 14) + ((137 * u2) >> 14)
+    sn = [(value * sf) >> 14 for value in t]
+    return [sat(c >> 4, 12), sat((-sn[0]) >> 4, 12), sat(sn[2] >> 4, 12), sat((-sn[1]) >> 4, 12)]
+
+
+def tap_gen(x):
+    return pack_taps(tap_fields(x))
+
+
+# ----------------------------------------------------------------------------
+# Moments, fill-in and fit
+# ----------------------------------------------------------------------------
+
+def moment_terms(x, n):
+    vq = bin_vq(n)
+    p2q = bin_p2q(n)
+    xm = [(value + (1 << 7)) >> 8 for value in x]
+    return ([value * 4 for value in xm]
+            + [(vq * value + (1 << 8)) >> 9 for value in xm]
+            + [(p2q * value + (1 << 19)) >> 20 for value in xm])
+
+
+def fill_constants():
+    mean_square = Fraction(2048 * 2048 - 1, 12 * 1024 * 1024)
+    table = []
+    for carrier in range(CARRIERS):
+        rows = [[Fraction(0)] * 3 for _ in range(3)]
+        for k in range(BINS):
+            v = Fraction(bin_vq(BINS * carrier + k), 2048)
+            basis = [Fraction(1), v, v * v - mean_square]
+            for j in range(3):
+                for i in range(3):
+                    rows[j][i] += basis[j] * v ** i
+        table.append([[int((4096 * value + Fraction(1, 2)) // 1) for value in row] for row in rows])
+    return table
+
+
+FILL = fill_constants()
+
+
+def fill_in(model, c):
+    return [sat(sum(model[i][k] * FILL[c][j][i] for i in range(3)) >> 15, 24)
+            for j in range(3) for k in range(3)]
+
+
+def fit(contribs):
+    total = [sum(contrib[index] for contrib in contribs) for index in range(9)]
+    a0 = [total[k] >> 8 for k in range(3)]
+    a1 = [(12288 * total[3 + k]) >> 20 for k in range(3)]
+    a2 = [(46080 * total[6 + k]) >> 20 for k in range(3)]
+    r0 = [sat(a0[k] - ((349525 * a2[k]) >> 20), 18) for k in range(3)]
+    r1 = [sat(value, 18) for value in a1]
+    r2 = [sat(value, 18) for value in a2]
+    return [r0, r1, r2]
+
+
+# ----------------------------------------------------------------------------
+# Block-level model
+# ----------------------------------------------------------------------------
+
+DEFAULT_SETTINGS = {'q': 0x00069, 'r': 0x028F6, 'rs': 0x0CCCD, 'p0': 0x40000, 'mask': 0xFF}
+
+
+class BinOrder:
+
+    def __init__(self):
+        self.open = False
+        self.last = -1
+
+    def accept(self, bin_index):
+        if not self.open:
+            if bin_index != 0:
+                return 'ignore'
+            self.open = True
+            self.last = 0
+            return 'start'
+        if bin_index != self.last + 1:
+            self.open = False
+            return 'drop'
+        self.last = bin_index
+        if bin_index == BINS - 1:
+            self.open = False
+            return 'complete'
+        return 'next'
+
+
+class Carrier:
+
+    def __init__(self, index):
+        self.index = index
+        self.order = BinOrder()
+        self.settling = True
+        self.state = []
+        self.settings = None
+        self.model = None
+        self.sums = None
+
+
+class Report:
+
+    def __init__(self, complete, moments=None):
+        self.complete = complete
+        self.moments = moments
+
+
+class FixedTracker:
+    """Untimed model of all eight partitions and the spine."""
+
+    def __init__(self, settings=None):
+        self.settings = dict(DEFAULT_SETTINGS)
+        self.settings.update(settings or {})
+        self.model = self.zero_model()
+        self.carriers = [Carrier(c) for c in range(CARRIERS)]
+        self.rounds = 0
+        self.joined = 0
+        self.filled = 0
+        self.reset()
+
+    def reset(self):
+        self.model = self.zero_model()
+        for carrier in self.carriers:
+            carrier.order = BinOrder()
+            carrier.settling = True
+            carrier.state = [self.initial_state() for _ in range(BINS)]
+
+    # Arithmetic
+
+    def zero_model(self):
+        return [[0, 0, 0] for _ in range(3)]
+
+    def zero_moments(self):
+        return [0] * 9
+
+    def initial_state(self):
+        p0 = self.settings['p0']
+        return [0, 0, 0], [p0, p0, p0, 0, 0, 0]
+
+    def zero_taps(self):
+        return ZERO_TAPS
+
+    def update(self, carrier, bin_index, data):
+        n = BINS * carrier.index + bin_index
+        settings = carrier.settings
+        e, ra = stokes_map(data, settings['rs'])
+        xp = model_eval(carrier.model, n)
+        xs, p = carrier.state[bin_index]
+        x, p = kalman(xs, p, e, ra, xp, settings['q'], settings['r'])
+        carrier.state[bin_index] = (x, p)
+        return tap_gen(x), moment_terms(x, n)
+
+    def fill_in(self, model, c):
+        return fill_in(model, c)
+
+    def fit(self, contribs):
+        return fit(contribs)
+
+    def estimate(self, c, bin_index):
+        return [value / (1 << 18) for value in self.carriers[c].state[bin_index][0]]
+
+    def tap_matrix(self, word):
+        a_re, a_im, b_re, b_im = [value / 1024 for value in unpack_taps(word)]
+        a = complex(a_re, a_im)
+        b = complex(b_re, b_im)
+        return ((a, -b.conjugate()), (b, a.conjugate()))
+
+    # Protocol
+
+    def run_block(self, slots):
+        """Run one block period.
+
+        slots[c] is the list of slots of carrier c, each None (nothing sent)
+        or a pair (bin, data). Returns the tap of every slot (None where no
+        tap leaves the partition) and the report of every carrier.
+        """
+        taps = [[None] * len(slots[c]) for c in range(CARRIERS)]
+        reports = [None] * CARRIERS
+        for c, carrier in enumerate(self.carriers):
+            for slot, item in enumerate(slots[c]):
+                if item is None:
+                    continue
+                bin_index, data = item
+                event = carrier.order.accept(bin_index)
+                if event == 'ignore':
+                    continue
+                if event == 'drop':
+                    reports[c] = Report(False)
+                    continue
+                if event == 'start':
+                    carrier.settings = dict(self.settings)
+                    carrier.model = self.model
+                    carrier.sums = self.zero_moments()
+                if carrier.settling:
+                    taps[c][slot] = self.zero_taps()
+                else:
+                    taps[c][slot], terms = self.update(carrier, bin_index, data)
+                    carrier.sums = [total + term for total, term in zip(carrier.sums, terms)]
+                if event == 'complete':
+                    if carrier.settling:
+                        carrier.settling = False
+                    else:
+                        reports[c] = Report(True, carrier.sums)
+        self.fit_round(reports)
+        return taps, reports
+
+    def fit_round(self, reports):
+        mask = self.settings['mask']
+        joined = 0
+        for c, report in enumerate(reports):
+            if (mask >> c) & 1 and report is not None and report.complete:
+                joined |= 1 << c
+        if not joined:
+            return
+        contribs = []
+        for c in range(CARRIERS):
+            if (joined >> c) & 1:
+                contribs.append(reports[c].moments)
+            else:
+                contribs.append(self.fill_in(self.model, c))
+        self.model = self.fit(contribs)
+        self.rounds += 1
+        self.joined = joined
+        self.filled = joined ^ 0xFF

@@ -1,0 +1,13 @@
+// ============================================================================
+// srt_pkg.sv : Kangri-SRT size parameters
+// ============================================================================
+
+package srt_pkg;
+
+  // Engines per partition, set from trial synthesis
+  localparam int ENGINES = 1;
+
+  localparam int CARRIERS = 8;
+  localparam int BINS     = 256;
+
+endpackage
