@@ -1,0 +1,56 @@
+# ============================================================================
+# Makefile : arithmetic unit benches under Verilator
+# ============================================================================
+
+# Usage from the repository root, for example:
+#   make -C tests/unit kalman
+#   make -C tests/unit all
+
+ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD   := $(ROOT)/build/units
+RTL     := $(ROOT)/rtl
+BENCH   := $(ROOT)/tests/unit
+VECTORS := python3 $(BENCH)/gen_unit_vectors.py
+VERILATE = verilator --binary -j 4 -Wno-fatal --top-module $(1)_tb -Mdir $(BUILD)/obj_$(1)_$(2) \
+           -GENGINES=$(2) $(BENCH)/$(1)_tb.sv
+
+.PHONY: all kalman stokes model tap moment
+
+all: kalman stokes model tap moment
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+kalman: | $(BUILD)
+	$(VECTORS) kalman 4000 $(BUILD)/kalman.hex
+	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_engine_tb \
+	  -Mdir $(BUILD)/obj_kalman $(BENCH)/srt_kalman_engine_tb.sv \
+	  $(RTL)/srt_kalman_engine.sv $(RTL)/srt_mac.sv
+	$(BUILD)/obj_kalman/Vsrt_kalman_engine_tb +vectors=$(BUILD)/kalman.hex
+
+stokes: | $(BUILD)
+	$(VECTORS) stokes 4000 $(BUILD)/stokes.hex
+	verilator --binary -j 4 -Wno-fatal --top-module srt_stokes_map_tb \
+	  -Mdir $(BUILD)/obj_stokes $(BENCH)/srt_stokes_map_tb.sv $(RTL)/srt_stokes_map.sv
+	$(BUILD)/obj_stokes/Vsrt_stokes_map_tb +vectors=$(BUILD)/stokes.hex
+
+model: | $(BUILD)
+	$(VECTORS) model 6000 $(BUILD)/model.hex
+	$(call VERILATE,srt_model_eval,1) $(RTL)/srt_model_eval.sv
+	$(BUILD)/obj_srt_model_eval_1/Vsrt_model_eval_tb +vectors=$(BUILD)/model.hex
+	$(call VERILATE,srt_model_eval,2) $(RTL)/srt_model_eval.sv
+	$(BUILD)/obj_srt_model_eval_2/Vsrt_model_eval_tb +vectors=$(BUILD)/model.hex
+
+tap: | $(BUILD)
+	$(VECTORS) tap 5000 $(BUILD)/tap.hex
+	$(call VERILATE,srt_tap_gen,1) $(RTL)/srt_tap_gen.sv
+	$(BUILD)/obj_srt_tap_gen_1/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
+	$(call VERILATE,srt_tap_gen,2) $(RTL)/srt_tap_gen.sv
+	$(BUILD)/obj_srt_tap_gen_2/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
+
+moment: | $(BUILD)
+	$(VECTORS) moment 60 $(BUILD)/moment.hex
+	$(call VERILATE,srt_moment_acc,1) $(RTL)/srt_moment_acc.sv
+	$(BUILD)/obj_srt_moment_acc_1/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
+	$(call VERILATE,srt_moment_acc,2) $(RTL)/srt_moment_acc.sv
+	$(BUILD)/obj_srt_moment_acc_2/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex

@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_unit_vectors.py : reference vectors for the arithmetic unit benches
+# ============================================================================
+
+import argparse
+import math
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+
+import srt_fixed as fx  # noqa: E402
+
+Q18 = 1 << 18
+Q20 = 1 << 20
+
+
+def pack(fields):
+    word = 0
+    offset = 0
+    for value, width in fields:
+        word |= fx.to_unsigned(value, width) << offset
+        offset += width
+    return word, offset
+
+
+def write_records(path, records):
+    width = max(bits for _, bits in records)
+    digits = (width + 3) // 4
+    with open(path, "w") as handle:
+        for word, _ in records:
+            handle.write(format(word, "0%dx" % digits) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Random operands
+# ----------------------------------------------------------------------------
+
+def log_uniform(rng, low, high):
+    return math.exp(rng.uniform(math.log(low), math.log(high)))
+
+
+def random_meas(rng):
+    if rng.random() < 0.1:
+        return fx.pack_meas([rng.choice([-512, -511, -1, 0, 1, 511]) for _ in range(8)])
+    return rng.getrandbits(80)
+
+
+def random_rotation(rng, limit=2.0):
+    return [int(rng.uniform(-limit, limit) * Q18) for _ in range(3)]
+
+
+def random_covariance(rng):
+    kind = rng.random()
+    if kind < 0.05:
+        return [0] * 6
+    if kind < 0.15:
+        p0 = rng.randrange(Q20)
+        return [p0, p0, p0, 0, 0, 0]
+    top = log_uniform(rng, 1e-6, 0.999)
+    factor = [[rng.gauss(0, 1) if j <= i else 0.0 for j in range(3)] for i in range(3)]
+    full = [[sum(factor[i][k] * factor[j][k] for k in range(3)) for j in range(3)]
+            for i in range(3)]
+    largest = max(full[i][i] for i in range(3))
+    diag = [min(Q20 - 1, int(full[i][i] / largest * top * Q20)) for i in range(3)]
+    p = diag[:]
+    for i, j in fx.PAIRS[3:]:
+        value = int(full[i][j] / largest * top * Q20)
+        bound = math.isqrt(diag[i] * diag[j])
+        p.append(max(-bound, min(bound, value)))
+    return p
+
+
+def random_settings(rng):
+    if rng.random() < 0.1:
+        return rng.randrange(Q20), rng.randrange(Q20), rng.randrange(Q20)
+    if rng.random() < 0.05:
+        return 0, 0, 0
+    q = int(log_uniform(rng, 1e-5, 1e-2) * Q20)
+    r = int(log_uniform(rng, 1e-3, 0.2) * Q20)
+    rs = int(rng.uniform(0.0, 0.2) * Q20)
+    return q, r, rs
+
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+def kalman_records(rng, count):
+    records = []
+    for _ in range(count):
+        q, r, rs = random_settings(rng)
+        e, ra = fx.stokes_map(random_meas(rng), rs)
+        xs = random_rotation(rng)
+        xp = random_rotation(rng)
+        p = random_covariance(rng)
+        tag = rng.randrange(256)
+        x_new, p_new = fx.kalman(xs, p, e, ra, xp, q, r)
+        records.append(pack([(fx.pack_fields(xs, 21), 63), (fx.pack_fields(p, 21), 126),
+                             (fx.pack_fields(e, 21), 63), (fx.pack_fields(ra, 21), 126),
+                             (fx.pack_fields(xp, 21), 63), (q, 20), (r, 20), (tag, 8),
+                             (fx.pack_fields(x_new, 21), 63),
+                             (fx.pack_fields(p_new, 21), 126)]))
+    return records
+
+
+def stokes_records(rng, count):
+    records = []
+    for index in range(count):
+        rs = rng.randrange(Q20) if index % 4 == 0 else int(rng.uniform(0.0, 0.2) * Q20)
+        meas = random_meas(rng)
+        e, ra = fx.stokes_map(meas, rs)
+        records.append(pack([(meas, 80), (rs, 20), (fx.pack_fields(e, 21), 63),
+                             (fx.pack_fields(ra, 21), 126)]))
+    return records
+
+
+def model_records(rng, count):
+    # One record per bin: load flag, carrier, bin, model, expected xp
+    records = []
+    while len(records) < count:
+        model = [[rng.randrange(-(1 << 17), 1 << 17) for _ in range(3)] for _ in range(3)]
+        if rng.random() < 0.5:
+            model = [[value >> rng.randrange(4, 12) for value in row] for row in model]
+        carrier = rng.randrange(8)
+        length = 256 if rng.random() < 0.7 else rng.randrange(1, 256)
+        for bin_index in range(length):
+            xp = fx.model_eval(model, 256 * carrier + bin_index)
+            records.append(pack([(1 if bin_index == 0 else 0, 1), (carrier, 3),
+                                 (bin_index, 8), (fx.pack_model(model), 162),
+                                 (fx.pack_fields(xp, 21), 63)]))
+    return records[:count]
+
+
+def tap_records(rng, count):
+    records = []
+    for index in range(count):
+        if index % 8 == 0:
+            x = [rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)]
+        else:
+            x = random_rotation(rng)
+        tag = rng.randrange(256)
+        records.append(pack([(fx.pack_fields(x, 21), 63), (tag, 8), (fx.tap_gen(x), 48)]))
+    return records
+
+
+def moment_records(rng, blocks):
+    # One record per bin: first, last, abort after, carrier, bin, x, expected sums
+    records = []
+    for _ in range(blocks):
+        carrier = rng.randrange(8)
+        length = 256 if rng.random() < 0.75 else rng.randrange(1, 256)
+        sums = [0] * 9
+        for bin_index in range(length):
+            if rng.random() < 0.1:
+                x = [rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)]
+            else:
+                x = random_rotation(rng, 1.0)
+            terms = fx.moment_terms(x, 256 * carrier + bin_index)
+            sums = [total + term for total, term in zip(sums, terms)]
+            last = 1 if bin_index == 255 else 0
+            abort = 1 if bin_index == length - 1 and length < 256 else 0
+            records.append(pack([(1 if bin_index == 0 else 0, 1), (last, 1), (abort, 1),
+                                 (carrier, 3), (bin_index, 8), (fx.pack_fields(x, 21), 63),
+                                 (fx.pack_moments([fx.sat(value, 24) for value in sums]),
+                                  216)]))
+    return records
+
+
+UNITS = {
+    "kalman": kalman_records,
+    "stokes": stokes_records,
+    "model": model_records,
+    "tap": tap_records,
+    "moment": moment_records,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("unit", choices=sorted(UNITS))
+    parser.add_argument("count", type=int)
+    parser.add_argument("output")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    write_records(args.output, UNITS[args.unit](rng, args.count))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,106 @@
+// ============================================================================
+// srt_stokes_map_tb.sv : Stokes mapping against the reference model
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module srt_stokes_map_tb;
+
+  localparam int MAX_VECTORS = 8192;
+  localparam int LATENCY     = 4;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic [79:0]  in_meas = '0;
+  logic [19:0]  rs = '0;
+  logic         out_valid;
+  logic [62:0]  out_error;
+  logic [125:0] out_noise;
+
+  logic [291:0] vectors [MAX_VECTORS];
+  int           issue_cycle [MAX_VECTORS];
+  string        vector_path;
+  int           count;
+  int           cycle = 0;
+  int           seen = 0;
+  int           passed = 0;
+  int           failed = 0;
+
+  always #0.625 clk = !clk;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  srt_stokes_map #(
+    .ENGINES (1)
+  ) u_dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_meas   (in_meas),
+    .rs        (rs),
+    .out_valid (out_valid),
+    .out_error (out_error),
+    .out_noise (out_noise)
+  );
+
+  always @(negedge clk) begin
+    if (rst_n && out_valid) begin
+      logic [291:0] v;
+      v = vectors[seen];
+      if (out_error === v[162:100] && out_noise === v[288:163]
+          && cycle == issue_cycle[seen] + LATENCY) begin
+        passed++;
+      end else begin
+        failed++;
+        if (failed <= 10)
+          $display("FAIL vector %0d: got %h %h at %0d, expected %h %h at %0d", seen,
+                   out_error, out_noise, cycle, v[162:100], v[288:163],
+                   issue_cycle[seen] + LATENCY);
+      end
+      seen++;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vector_path))
+      vector_path = "stokes.hex";
+    for (int i = 0; i < MAX_VECTORS; i++)
+      vectors[i] = '1;
+    $readmemh(vector_path, vectors);
+    count = 0;
+    while (count < MAX_VECTORS && !vectors[count][291])
+      count++;
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+
+    // Back to back, with an occasional gap
+    for (int i = 0; i < count; i++) begin
+      in_valid       = 1'b1;
+      in_meas        = vectors[i][79:0];
+      rs             = vectors[i][99:80];
+      issue_cycle[i] = cycle;
+      @(negedge clk);
+      if ($urandom % 8 == 0) begin
+        in_valid = 1'b0;
+        in_meas  = 'x;
+        repeat (1 + $urandom % 3) @(negedge clk);
+      end
+    end
+    in_valid = 1'b0;
+
+    repeat (LATENCY + 4) @(negedge clk);
+    if (seen != count) begin
+      failed++;
+      $display("FAIL %0d vectors sent, %0d results seen", count, seen);
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1);
+    $finish;
+  end
+
+endmodule
