@@ -154,7 +154,7 @@ Address     Name             Access Fields
 0x00C       ``STATUS``       RO     [0] INIT_BUSY, any partition initializing its state
 0x010       ``KF_Q``         RW     [19:0] staged q (reset 0x00069, 1e-4)
 0x014       ``KF_R``         RW     [19:0] staged r (reset 0x028F6, 0.01)
-0x018       ``KF_RS``        RW     [19:0] staged rs (reset 0x0CCCD, 0.05)
+0x018       ``KF_RS``        RW     [19:0] staged rs, standard deviation (reset 0x393E5, 0.2236)
 0x01C       ``KF_P0``        RW     [19:0] staged p0 (reset 0x40000, 0.25)
 0x020       ``KF_CTRL``      RW     [15:0] staged reserved field (reset 0)
 0x030       ``ACT_Q``        RO     [19:0] committed q

@@ -49,8 +49,9 @@ Function                                     Result
 ============================================ ==========================================
 
 With ``trace=True``, ``kalman()`` also returns a dictionary of every named
-step (Pm, S, shift, Sn, Pn, C, det, dpos, n, md, y0, ee, rd, nu, g, h, D, W,
-Y, T) for stage-by-stage comparison.
+step (Pm, S, shift, Sn, Pn, Sh, Pnh, C, det, dpos, n, md, y0, ee, rd, nu, g,
+h, D, W, Y, T, x, P) for stage-by-stage comparison. ``shift`` is the scale a
+of step EN.
 
 Block-level model
 -----------------
@@ -78,37 +79,19 @@ specification as listed below.
 Spacing, late models and late reports are not modelled, because every model
 is assumed to reach the partitions within the gap.
 
-Reading of the data path
-------------------------
+Normalization
+-------------
 
-The model differs from the specification (section Data path, Kalman update)
-in two places. Both are needed for a working tracker.
-
-In E5 the shift is 35, so ``md = (dpos * 2^(50 - n)) >>> 35``. With a shift
-of 34, md would have 17 bits, the ROM index of E6 would leave its range and
-the scaling of E10 and E14 would be off by a factor of two.
-
-Between E2 and E3, S and Pm are normalized by a common power of two:
-
-.. code-block:: text
-
-   a     = max(0, 19 - position of the leading 1 of max(S00, S11, S22))
-   Sn    = S << a,  Pn = Pm << a                 (used in E3 to E13)
-   E14   T_ij = Pm_ij - sh(Y_ij rd, n - 24 + a)
-
-Without this step, h and Y fall below one Q20 LSB at the default settings
-once P has settled near 1e-3 and S near 0.01. The update then stalls, or
-jumps by 1/det whenever h truncates to -1. E10 needs no change because h and
-det both scale by 2^(3a). Over the test cases a is 0 to 4 and n is 32 to 38.
-``kalman(..., normalize=False)`` gives the data path as written in the
-specification.
+``kalman(..., normalize=False)`` leaves out step EN (a = 0). It shows why
+the step is needed: at settled inputs h is zero, the update stalls and x+
+equals xp. Over the test cases a is 0 to 4 and n is 22 to 27.
 
 Floating-point reference and channel
 ====================================
 
 ``FloatTracker`` shares the protocol of ``FixedTracker`` and replaces the
-arithmetic. The error is ``2 g`` without limits, the gain is ``Pm S^-1``
-with an exact inverse, the fit divides the sums by the exact sums of
+arithmetic. The error is ``2 g`` without limits, the noise part is
+``rs^2 u u^T``, the gain is ``Pm S^-1`` with an exact inverse, the fit divides the sums by the exact sums of
 ``P_j^2``, and the taps are the exact Jones matrix of ``x / 2``.
 
 The channel emulation has the properties given in the table below.
@@ -200,21 +183,46 @@ tap component of any slot.
 Case           Rotation     Tap
                (rad)        (LSB)
 ============== ============ ============
-``workload``   0.0045       2.40
-``pmd2``       0.0049       2.53
-``pmd2_mask3`` 0.0052       2.69
-``drift``      0.0054       2.77
-``errors``     0.0043       2.36
+``workload``   0.0037       2.56
+``pmd2``       0.0037       2.53
+``pmd2_mask3`` 0.0037       2.53
+``drift``      0.0038       2.46
+``errors``     0.0036       2.49
 ``p0``         0.0035       2.51
 Bound          0.008        4
 ============== ============ ============
 
-The bound holds over the case lengths of up to 6 blocks. The difference
-grows in longer runs, to 0.020 rad and 9.8 tap LSB after 24 blocks of the
-``workload`` channel, because the truncation in the M1 and M2 terms biases
-r1 and r2 by about -12 and -45 Q15 LSB per round and the loop integrates
-this bias with a gain near 0.1. With those two terms rounded instead, the
-difference stays near 0.003 rad and 1.5 tap LSB over the same 24 blocks.
+The difference does not grow in longer runs. The table below gives it
+after the first update (block 1) and after the last block for longer runs
+and for settings outside the cases.
+
+=================================== ====== ========= ==========
+Channel and settings                Blocks Block 1   Last block
+                                           (rad)     (rad)
+=================================== ====== ========= ==========
+``workload``                        24     0.0035    0.0017
+``drift``                           14     0.0035    0.0020
+r0 = (1.2, -0.8, 0.6), r1 = (0.3,   14     0.0190    0.0022
+0.2, -0.2), noise 0.02
+As ``p0``, p0 = 0x66666             6      0.0035    0.0023
+r0 = (1.2, -0.8, 0.6), p0 = 0xF0000 6      0.0169    0.0030
+As ``p0``, rs = 0xB5050             6      0.0035    0.0223
+=================================== ====== ========= ==========
+
+The data path as it stood before the narrowing gives the same 0.019 rad
+after the first update at 1.2 rad, so that difference does not come from the
+narrow widths. With rs = 0xB5050 (a noise variance of 0.5) S is badly conditioned,
+det is small and the difference peaks at 0.039 rad in block 3. The data
+path as it stood before the narrowing gives 0.056 rad in the same test at
+the same variance.
+
+The innovation step of 2^-12 rad sets the error of a single update, so the
+first update of the settling test is within 80 Q18 LSB of
+``e (p0 + q) / (p0 + q + r)``.
+
+The worst error from the truth of the ``workload`` estimates is 0.620,
+0.170, 0.108, 0.095 and 0.082 rad after blocks 0 to 4. Block 0 is the
+settling block, and the float model agrees to within the error bound.
 
 Limits
 ======
@@ -223,8 +231,12 @@ Rotation vectors are added, not composed. Near a stored angle of pi a
 correction of 0.1 rad about s2 turns the taps by about 0.06 rad about s3.
 
 In ``pmd2`` the broadcast r0 is within 1 LSB of 0 after the first round
-only. Truncation in the taps, the moments and E8 to E10 moves r0 about s1
-to -45 LSB (-1.4 mrad) by block 5. r0 about s2 and s3 stays exactly 0.
+only. Truncation in the taps, the moments and E7 to E10 moves r0 about s1
+to -33 LSB (-1.0 mrad) by block 5. r0 about s2 and s3 stays exactly 0.
 
 The tap words differ from the exact Jones matrix by at most 1.1 LSB up to a
 rotation of 1.8 rad and 1.45 LSB at 2 rad, truncation included.
+
+With r = 0x00100 and q = 0x00010 the fixed and float models part by several
+radians from block 3 on. The data path as it stood before the narrowing does
+the same, and the cause has not been isolated.

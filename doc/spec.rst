@@ -118,13 +118,19 @@ Jones vector (ex, ey) of one bin. With ``conj(a) b`` computed as
    u0 = |yx|^2 - |yy|^2
    u1 = 2 Re(conj(yx) yy)
    u2 = 2 Im(conj(yx) yy)                         (Stokes vector of y, Q18)
-   uh_k = u_k >>> 8                               (Q10)
-   ra_ij = sat((rs * uh_i * uh_j) >>> 20, 21)     (Q20, ij = 00 11 22 01 02 12)
+   uh_k = sat(u_k >>> 9, 12)                      (Q9)
+   w_k = sat((rs * uh_k) >>> 19, 12)              (Q10)
+   ra_ij = sat(w_i * w_j, 21)                     (Q20, ij = 00 11 22 01 02 12)
 
 The error is the correction to the stored rotation for an output of unit
-power. ``ra`` is the part of the
-measurement noise that lies along the Stokes vector of the output, about
-which a rotation is poorly observed.
+power. ``ra`` is the part of the measurement noise that lies along the
+Stokes vector of the output, about which a rotation is poorly observed. The
+setting rs is the standard deviation of that noise, so ``ra = rs^2 u u^T``
+is formed from three products of 20 x 12 bits and six of 12 x 12 bits.
+
+``uh`` saturates only at ``u_k = 2^20``, and ``w`` only when ``rs |uh_k|``
+reaches 2, which needs an output above unit power. For an output of at most
+unit power ``ra`` is positive semi-definite and no saturation acts.
 
 Model evaluation (``srt_model_eval``)
 -------------------------------------
@@ -150,34 +156,71 @@ settings q, r. Matrices are symmetric where written with six entries.
 
    E1  Pm_ii = min(P_ii + q, 2^20 - 1)           Pm_ij = P_ij          (Q20)
    E2  S_ii  = Pm_ii + r + ra_ii                 S_ij  = Pm_ij + ra_ij  (23 bits)
-   EN  a = max(0, 19 - position of the leading 1 of max(S00, S11, S22, 1))
-       S := S * 2^a                              Pn = Pm * 2^a   (Pn replaces Pm in E9, E12, E13)
-   E3  C00 = (S11 S22 - S12 S12) >>> 20          C01 = (S02 S12 - S01 S22) >>> 20
-       C11 = (S00 S22 - S02 S02) >>> 20          C02 = (S01 S12 - S02 S11) >>> 20
-       C22 = (S00 S11 - S01 S01) >>> 20          C12 = (S01 S02 - S00 S12) >>> 20
-                                                 (adjugate of S, 26 bits, Q20)
-   E4  det = S00 C00 + S01 C01 + S02 C02         (Q40, 51 bits)
-       dpos = max(det, 2^16)
-   E5  n  = position of the leading 1 of dpos    (16 to 50)
-       md = (dpos * 2^(50 - n)) >>> 35           (16 bits, 2^15 to 2^16 - 1)
+   EN  a   = 19 - position of the leading 1 of max(S00, S11, S22, 1)   (-2 to 19)
+       Sn  = sh(S, -a)                           Pn  = sh(Pm, -a)
+       Sh  = sat(Sn >>> 5, 16)                   Pnh = sat(Pn >>> 5, 16)
+   E3  C00 = sat((Sh11 Sh22 - Sh12 Sh12) >>> 15, 16)
+       C11 = sat((Sh00 Sh22 - Sh02 Sh02) >>> 15, 16)
+       C22 = sat((Sh00 Sh11 - Sh01 Sh01) >>> 15, 16)
+       C01 = sat((Sh02 Sh12 - Sh01 Sh22) >>> 15, 16)
+       C02 = sat((Sh01 Sh12 - Sh02 Sh11) >>> 15, 16)
+       C12 = sat((Sh01 Sh02 - Sh00 Sh12) >>> 15, 16)    (adjugate of Sh)
+   E4  det = Sh00 C00 + Sh01 C01 + Sh02 C02      (33 bits)
+       dpos = max(det, 2^15)
+   E5  n  = position of the leading 1 of dpos    (15 to 32)
+       md = dpos >>> (n - 15)                    (16 bits, 2^15 to 2^16 - 1)
    E6  y0 = ROM[(md >>> 9) - 64]                 ROM[i] = floor(2^31 / (512 (i + 64) + 256))
        ee = 2^32 - md y0
        rd = (y0 * (ee >>> 15)) >>> 16            (about 2^31 / md, 17 bits)
-   E7  nu_k = sat(xs_k + e_k - xp_k, 22)         (innovation, Q18)
-   E8  g_i = sat((sum_j C_ij nu_j) >>> 18, 24)   (Q20)
-   E9  h_i = sat((sum_j Pn_ij g_j) >>> 20, 24)   (Q20)
-   E10 D_i = sat(sh(h_i rd, n - 22), 22)         (Q18)
-   E11 x+_i = sat(xp_i + D_i, 21)                (Q18)
-   E12 W_ij = sat((sum_k C_ik Pn_kj) >>> 20, 24) (all nine ij, Q20)
-   E13 Y_ij = sat((sum_k Pn_ik W_kj) >>> 20, 24) (ij = 00 11 22 01 02 12)
-   E14 T_ij = Pm_ij - sh(Y_ij rd, n - 24 + a)
+   E7  nu_k = sat((xs_k + e_k - xp_k) >>> 6, 16)                    (innovation, Q12)
+   E8  g_i  = sat((sum_j C_ij nu_j + 2^12) >>> 13, 16)
+   E9  h_i  = sat((sum_j Pnh_ij g_j + 2^(n-14)) >>> (n - 13), 16)
+   E10 D_i  = sat((h_i rd) >>> 10, 22)                              (Q18)
+   E11 x+_i = sat(xp_i + D_i, 21)                                   (Q18)
+   E12 W_ij = sat((sum_k C_ik Pnh_kj + 2^14) >>> 15, 16)            (all nine ij)
+   E13 Y_ij = sat((sum_k Pnh_ik W_kj + 2^(n-15)) >>> (n - 14), 16)  (ij = 00 11 22 01 02 12)
+   E14 T_ij = Pm_ij - ((Y_ij rd) >>> (a + 10))
        P+_ii = T_ii limited to [0, 2^20 - 1]     P+_ij = sat(T_ij, 21)
 
+Every matrix operand of E3 to E13 has 16 bits, so E3, E4, E8, E9, E12 and
+E13 use 16 x 16 products and E10 and E14 use 16 x 17 products with rd. The
+engine still has 89 products per bin.
+
 Step EN scales S and Pm by one power of two so that the largest diagonal of
-S lies in [2^19, 2^20). Without it, h and Y fall below one Q20 LSB once the
+Sn lies in [2^19, 2^20). Without it, h and Y fall below one LSB once the
 covariance has settled at the default settings, and the update stalls. The
-scale cancels in E10 and is undone by the extra ``a`` in E14. With it, S and
-Pn stay within 21 bits, C within 21 bits and det within 40 bits.
+scale is a right shift (a < 0) when a diagonal of S reaches 2^20, which the
+sum of Pm, r and ra can do. S stays below 3 x 2^20, so a is at least -2. The
+extra ``a`` in E14 undoes the scale, and it cancels in E10.
+
+E9 and E13 shift by the exponent n of det. h then holds ``K nu`` and Y holds
+``Pn Sn^-1 Pn`` with a step of 2^-12 to 2^-13 rad and 2^-14 to 2^-15
+respectively, however small det becomes. The shifts are at least 1 because
+dpos is at least 2^15. rd is about ``2^(16 + n) / dpos``, so E10 and E14
+need only fixed shifts.
+
+The table below gives the range of each value for a positive semi-definite
+P with diagonal in [0, 1), settings in [0, 1) and an output of at most unit
+power. Sn and Pn then satisfy ``|X_ij| <= sqrt(X_ii X_jj)``, so the
+saturations in EN and E3 never act, and they exist only for inputs outside
+these bounds. The diagonal of Y is below 2^15 because ``Pn Sn^-1 Pn <= Pn``.
+No bound is proved for W and the off-diagonal of Y, so they saturate. Over
+20,000 random inputs within the bounds they stayed below 0.95 x 2^15.
+
+========== ======= ========================================================
+Value      Bits    Range
+========== ======= ========================================================
+S          23      Diagonal below 3 x 2^20, off-diagonal within +-2^21
+Sn, Pn     21      Below 2^20 in magnitude
+Sh, Pnh    16      Below 2^15 in magnitude, no saturation
+C          16      No saturation. The diagonal never saturates for any input
+det        32      Below 2^30 + 2^17 (33 bits for any input)
+nu         16      Saturates beyond +-8 rad
+g          16      Saturates when a component of ``adj(Sn) nu`` exceeds 2 rad
+h          16      Can saturate when a component of ``K nu`` exceeds 4 rad
+W, Y       16      Below 2^15 in magnitude, no saturation observed
+T          22      Within +-2^21
+========== ======= ========================================================
 
 The measurement is ``z = xs + e`` and the innovation ``z - xp``; S = Pm + R
 with ``R = r I + ra``. E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,

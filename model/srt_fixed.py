@@ -133,8 +133,9 @@ def stokes_map(meas, rs):
     u = [yx_re * yx_re + yx_im * yx_im - yy_re * yy_re - yy_im * yy_im,
          2 * cross_re,
          2 * cross_im]
-    uh = [value >> 8 for value in u]
-    ra = [sat((rs * uh[i] * uh[j]) >> 20, 21) for i, j in PAIRS]
+    uh = [sat(value >> 9, 12) for value in u]
+    w = [sat((rs * value) >> 19, 12) for value in uh]
+    ra = [sat(w[i] * w[j], 21) for i, j in PAIRS]
     return e, ra
 
 
@@ -155,6 +156,8 @@ def model_eval(model, n):
 
 RECIPROCAL_ROM = [(1 << 31) // (512 * (index + 64) + 256) for index in range(64)]
 
+DET_FLOOR = 1 << 15
+
 
 def full(six):
     return [[six[PAIR_INDEX[i][j]] for j in range(3)] for i in range(3)]
@@ -165,10 +168,8 @@ def leading_one(value):
 
 
 def reciprocal(dpos):
-    # The shift is 35, not 34, so that md has 16 bits as E5 and E6 require
-    # and 1 / dpos = rd 2^-(n + 16) holds for the scaling of E10 and E14.
     n = leading_one(dpos)
-    md = (dpos << (50 - n)) >> 35
+    md = sh(dpos, n - 15)
     y0 = RECIPROCAL_ROM[(md >> 9) - 64]
     ee = (1 << 32) - md * y0
     rd = (y0 * (ee >> 15)) >> 16
@@ -184,51 +185,58 @@ def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
     for i in range(3):
         s[i] += r
 
-    # Normalization: S and Pm are scaled up together until the largest
-    # diagonal of S reaches 2^19. Without it h and Y fall below one Q20 LSB
-    # at the default settings once P has settled, and the update stalls.
+    # EN normalization
     shift = 0
     if normalize:
-        shift = max(0, 19 - leading_one(max(s[0], s[1], s[2], 1)))
-    sn = [value << shift for value in s]
-    pn = [value << shift for value in pm]
-    s00, s11, s22, s01, s02, s12 = sn
+        shift = 19 - leading_one(max(s[0], s[1], s[2], 1))
+    sn = [sh(value, -shift) for value in s]
+    pn = [sh(value, -shift) for value in pm]
+    sh16 = [sat(value >> 5, 16) for value in sn]
+    pnh = [sat(value >> 5, 16) for value in pn]
+    s00, s11, s22, s01, s02, s12 = sh16
 
     # E3, E4 adjugate and determinant
-    c = [(s11 * s22 - s12 * s12) >> 20,
-         (s00 * s22 - s02 * s02) >> 20,
-         (s00 * s11 - s01 * s01) >> 20,
-         (s02 * s12 - s01 * s22) >> 20,
-         (s01 * s12 - s02 * s11) >> 20,
-         (s01 * s02 - s00 * s12) >> 20]
+    c = [sat((s11 * s22 - s12 * s12) >> 15, 16),
+         sat((s00 * s22 - s02 * s02) >> 15, 16),
+         sat((s00 * s11 - s01 * s01) >> 15, 16),
+         sat((s02 * s12 - s01 * s22) >> 15, 16),
+         sat((s01 * s12 - s02 * s11) >> 15, 16),
+         sat((s01 * s02 - s00 * s12) >> 15, 16)]
     det = s00 * c[0] + s01 * c[3] + s02 * c[4]
-    dpos = max(det, 1 << 16)
+    dpos = max(det, DET_FLOOR)
 
     # E5, E6 reciprocal
     n, md, y0, ee, rd = reciprocal(dpos)
 
     # E7 to E11 rotation
     cm = full(c)
-    pmm = full(pn)
-    nu = [sat(xs[k] + e[k] - xp[k], 22) for k in range(3)]
-    g = [sat(sum(cm[i][j] * nu[j] for j in range(3)) >> 18, 24) for i in range(3)]
-    h = [sat(sum(pmm[i][j] * g[j] for j in range(3)) >> 20, 24) for i in range(3)]
-    d = [sat(sh(h[i] * rd, n - 22), 22) for i in range(3)]
+    pmm = full(pnh)
+    nu = [sat((xs[k] + e[k] - xp[k]) >> 6, 16) for k in range(3)]
+    g = [sat((sum(cm[i][j] * nu[j] for j in range(3)) + (1 << 12)) >> 13, 16)
+         for i in range(3)]
+
+    # h and Y are scaled by the exponent of det, so they keep 16 bits of
+    # K nu and Pm S^-1 Pm however small det becomes
+    h = [sat((sum(pmm[i][j] * g[j] for j in range(3)) + (1 << (n - 14))) >> (n - 13), 16)
+         for i in range(3)]
+    d = [sat((h[i] * rd) >> 10, 22) for i in range(3)]
     x_new = [sat(xp[i] + d[i], 21) for i in range(3)]
 
     # E12 to E14 covariance
-    w = [[sat(sum(cm[i][k] * pmm[k][j] for k in range(3)) >> 20, 24) for j in range(3)]
+    w = [[sat((sum(cm[i][k] * pmm[k][j] for k in range(3)) + (1 << 14)) >> 15, 16)
+          for j in range(3)]
          for i in range(3)]
-    y = [sat(sum(pmm[i][k] * w[k][j] for k in range(3)) >> 20, 24) for i, j in PAIRS]
-    t = [pm[index] - sh(y[index] * rd, n - 24 + shift) for index in range(6)]
+    y = [sat((sum(pmm[i][k] * w[k][j] for k in range(3)) + (1 << (n - 15))) >> (n - 14), 16)
+         for i, j in PAIRS]
+    t = [pm[index] - sh(y[index] * rd, shift + 10) for index in range(6)]
     p_new = [max(0, min((1 << 20) - 1, t[i])) for i in range(3)]
     p_new += [sat(t[index], 21) for index in range(3, 6)]
 
     if not trace:
         return x_new, p_new
-    steps = {'Pm': pm, 'S': s, 'shift': shift, 'Sn': sn, 'Pn': pn, 'C': c, 'det': det,
-             'dpos': dpos, 'n': n, 'md': md, 'y0': y0, 'ee': ee, 'rd': rd, 'nu': nu,
-             'g': g, 'h': h, 'D': d, 'W': w, 'Y': y, 'T': t, 'x': x_new, 'P': p_new}
+    steps = {'Pm': pm, 'S': s, 'shift': shift, 'Sn': sn, 'Pn': pn, 'Sh': sh16, 'Pnh': pnh,
+             'C': c, 'det': det, 'dpos': dpos, 'n': n, 'md': md, 'y0': y0, 'ee': ee, 'rd': rd,
+             'nu': nu, 'g': g, 'h': h, 'D': d, 'W': w, 'Y': y, 'T': t, 'x': x_new, 'P': p_new}
     return x_new, p_new, steps
 
 
@@ -301,7 +309,7 @@ def fit(contribs):
 # Block-level model
 # ----------------------------------------------------------------------------
 
-DEFAULT_SETTINGS = {'q': 0x00069, 'r': 0x028F6, 'rs': 0x0CCCD, 'p0': 0x40000, 'mask': 0xFF}
+DEFAULT_SETTINGS = {'q': 0x00069, 'r': 0x028F6, 'rs': 0x393E5, 'p0': 0x40000, 'mask': 0xFF}
 
 
 class BinOrder:

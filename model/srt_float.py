@@ -76,7 +76,7 @@ def stokes_map(y, e, rs):
     error = [2 * (p1.imag - p2.imag), 2 * (p3.imag + p4.imag), 2 * (p4.real - p3.real)]
     cross = yx.conjugate() * yy
     u = [abs(yx) ** 2 - abs(yy) ** 2, 2 * cross.real, 2 * cross.imag]
-    ra = [rs * u[i] * u[j] for i, j in PAIRS]
+    ra = [rs * rs * u[i] * u[j] for i, j in PAIRS]
     return error, ra
 
 

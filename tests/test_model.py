@@ -5,6 +5,7 @@
 import filecmp
 import math
 import os
+import random
 import subprocess
 import sys
 from multiprocessing import Pool
@@ -146,30 +147,58 @@ def test_engine_widths(monkeypatch):
 
     def traced(*args, **kwargs):
         x, p, steps = kalman(*args, trace=True)
-        for name in ('S', 'Sn', 'Pn', 'C', 'det', 'g', 'h', 'D', 'Y', 'T'):
+        for name in ('S', 'Sn', 'Pn', 'Sh', 'Pnh', 'C', 'det', 'nu', 'g', 'h', 'D', 'Y', 'T'):
             values = steps[name] if isinstance(steps[name], list) else [steps[name]]
-            flat = [v for item in values for v in (item if isinstance(item, list) else [item])]
-            widest[name] = max(widest.get(name, 0), max(width(v) for v in flat))
+            widest[name] = max(widest.get(name, 0), max(width(v) for v in values))
         widest['W'] = max(widest.get('W', 0), max(width(v) for row in steps['W'] for v in row))
         return x, p
 
     monkeypatch.setattr(srt_fixed, 'kalman', traced)
     for name in ('workload', 'p0'):
         gen_cases.run_case(name, FixedTracker(gen_cases.case_settings(name)))
-    limits = {'S': 23, 'Sn': 23, 'Pn': 21, 'C': 26, 'det': 51, 'g': 23, 'h': 23, 'D': 21,
-              'W': 23, 'Y': 23, 'T': 22}
+    limits = {'S': 23, 'Sn': 21, 'Pn': 21, 'Sh': 16, 'Pnh': 16, 'C': 16, 'det': 32, 'nu': 16,
+              'g': 16, 'h': 16, 'D': 22, 'W': 16, 'Y': 16, 'T': 22}
     for name, limit in limits.items():
         assert widest[name] <= limit, (name, widest[name])
+
+
+def random_covariance(rng):
+    rows = [[rng.uniform(-1.0, 1.0) for _ in range(3)] for _ in range(3)]
+    p = [[sum(rows[i][k] * rows[j][k] for k in range(3)) for j in range(3)] for i in range(3)]
+    scale = rng.uniform(0.0, 0.99) / max(p[i][i] for i in range(3))
+    return [int(scale * p[i][j] * (1 << 20)) for i, j in srt_fixed.PAIRS]
+
+
+def test_engine_bounds():
+    # Random positive semi-definite P, settings in [0, 1) and outputs of at
+    # most unit power: only g and h may saturate, on large innovations
+    rng = random.Random(7)
+    for _ in range(3000):
+        p = random_covariance(rng)
+        p = [p[i] + 2 if i < 3 else p[i] for i in range(6)]
+        q, r, rs = [rng.randrange(1 << 20) for _ in range(3)]
+        meas = srt_fixed.pack_meas([rng.randrange(-256, 256) for _ in range(8)])
+        e, ra = srt_fixed.stokes_map(meas, rs)
+        xs, xp = [[rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)] for _ in range(2)]
+        _, _, steps = srt_fixed.kalman(xs, p, e, ra, xp, q, r, trace=True)
+        assert (1 << 19) <= max(steps['Sn'][:3]) < (1 << 20)
+        assert steps['Sh'] == [value >> 5 for value in steps['Sn']]
+        assert steps['Pnh'] == [value >> 5 for value in steps['Pn']]
+        assert all(-(1 << 15) < value < (1 << 15) for value in steps['C'])
+        assert steps['det'] < 1 << 31
+        assert all(abs(value) < (1 << 15) - 1 for row in steps['W'] for value in row)
+        assert all(abs(value) < (1 << 15) - 1 for value in steps['Y'])
+        assert all(value >= 0 for value in steps['P'][:3])
 
 
 def test_unnormalized_engine_stalls():
     # Without the normalization the gain path underflows once P has settled
     xs, p, e, ra, xp, q, r = settled_inputs()
-    _, _, steps = srt_fixed.kalman(xs, p, e, ra, xp, q, r, trace=True, normalize=False)
-    assert max(abs(value) for value in steps['h']) <= 1
-    x_float, _ = float_update(xs, p, e, ra, xp, q, r)
-    x, _ = srt_fixed.kalman(xs, p, e, ra, xp, q, r, normalize=False)
-    assert max(abs(a - b * (1 << 18)) for a, b in zip(x, x_float)) > 1000
+    x, p_new, steps = srt_fixed.kalman(xs, p, e, ra, xp, q, r, trace=True, normalize=False)
+    assert steps['h'] == [0, 0, 0]
+    assert x == xp and p_new == steps['Pm']
+    x, p_new = srt_fixed.kalman(xs, p, e, ra, xp, q, r)
+    assert x != xp and p_new != steps['Pm']
 
 
 # ----------------------------------------------------------------------------
@@ -234,7 +263,8 @@ def test_settling_block():
     assert all(report is None for report in first['reports'])
     assert first['model'] == [[0, 0, 0]] * 3
 
-    # First update at the p0 gain: x+ = e (p0 + q) / (p0 + q + r)
+    # First update at the p0 gain: x+ = e (p0 + q) / (p0 + q + r), to within
+    # the 64 LSB step of the innovation and the rounding of D
     p0 = srt_fixed.DEFAULT_SETTINGS['p0']
     q = srt_fixed.DEFAULT_SETTINGS['q']
     r = srt_fixed.DEFAULT_SETTINGS['r']
@@ -243,7 +273,7 @@ def test_settling_block():
         for k in range(BINS):
             e, _ = srt_fixed.stokes_map(records[1]['meas'][c][k], 0)
             x = tracker.carriers[c].state[k][0]
-            assert max(abs(a - gain * b) for a, b in zip(x, e)) <= 16
+            assert max(abs(a - gain * b) for a, b in zip(x, e)) <= 80
     assert all(report.complete for report in records[1]['reports'])
 
 
