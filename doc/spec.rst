@@ -302,7 +302,12 @@ bin is dropped, with the rest of its block, and counted when it:
   while a block is open (``ORDER``);
 * comes less than ``floor(8/ENGINES)`` cycles after the previous accepted
   bin, or while the engine that would take it is within 8 cycles of its last
-  bin (``SPACING``).
+  bin, or is a bin 0 that would open a block less than 40 cycles after the
+  previous accepted bin (``SPACING``).
+
+The last rule protects the state. The write-back of a bin finishes 34
+cycles after it enters, and a new block reads the rows that a dropped block
+may still be writing. The equalizers' gap of 48 cycles meets it.
 
 A bin that breaks the rules while a block is open closes the block as
 dropped (``DROP``). Further bins are ignored, uncounted, until a bin 0.

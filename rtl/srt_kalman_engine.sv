@@ -54,6 +54,10 @@ module srt_kalman_engine (
     return value;
   endfunction
 
+  function automatic logic signed [15:0] sat16(input logic signed [63:0] value);
+    return 16'(saturate(value, 16));
+  endfunction
+
   function automatic logic [1023:0] seed_table();
     logic [1023:0] table_bits;
     for (int i = 0; i < 64; i++)
@@ -63,12 +67,18 @@ module srt_kalman_engine (
 
   localparam logic [1023:0] SEED = seed_table();
 
+  // Operands of the two E3 products of each adjugate entry
+  localparam int FIRST_A  [6] = '{1, 0, 0, 4, 3, 3};
+  localparam int FIRST_B  [6] = '{2, 2, 1, 5, 5, 4};
+  localparam int SECOND_A [6] = '{5, 4, 3, 3, 4, 0};
+  localparam int SECOND_B [6] = '{5, 4, 3, 2, 1, 5};
+
   // --------------------------------------------------------------------------
   // Bin phase
   // --------------------------------------------------------------------------
 
-  // step[c] marks the cycle c after in_valid. Bins are at least 8 cycles
-  // apart, so every unit below sees at most one bin in its 8-cycle window.
+  // step[c] marks cycle c after in_valid. Bins are at least 8 cycles apart,
+  // so every unit and register below serves one bin within an 8-cycle window.
   logic [LATENCY_P:1] step_q;
   logic [LATENCY_P:0] step;
 
@@ -82,765 +92,586 @@ module srt_kalman_engine (
   end
 
   // --------------------------------------------------------------------------
-  // Inputs, E1, E2 off-diagonal, E7
+  // E1, E2, E7 inputs
   // --------------------------------------------------------------------------
 
-  logic signed [20:0] p_in      [6];
-  logic signed [20:0] ra_in     [6];
-  logic signed [20:0] pm_in     [6];
-  logic signed [21:0] soff_in   [3];
-  logic signed [22:0] soff_neg  [3];
-  logic signed [21:0] rra_in    [3];
-  logic signed [21:0] nu_in     [3];
+  logic signed [20:0] pm_in [6];
+  logic signed [22:0] s_in  [6];
+  logic signed [22:0] innovation_in [3];
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      p_in[k]  = in_state_p[21*k +: 21];
-      ra_in[k] = in_noise[21*k +: 21];
-    end
-    for (int k = 0; k < 3; k++) begin
+      logic signed [20:0] p_value;
+      logic signed [20:0] ra_value;
       logic signed [21:0] raised;
-      logic signed [22:0] innovation;
-      raised     = 22'(p_in[k]) + $signed({2'b00, cfg_q});
-      pm_in[k]   = (raised > 22'sd1048575) ? 21'sd1048575 : raised[20:0];
-      pm_in[k+3] = p_in[k+3];
-      soff_in[k]  = 22'(p_in[k+3]) + 22'(ra_in[k+3]);
-      soff_neg[k] = -23'(p_in[k+3]) - 23'(ra_in[k+3]);
-      rra_in[k]   = 22'(ra_in[k]) + $signed({2'b00, cfg_r});
-      innovation  = 23'($signed(in_state_x[21*k +: 21])) + 23'($signed(in_error[21*k +: 21]))
-                  - 23'($signed(in_pred[21*k +: 21]));
-      nu_in[k]    = 22'(saturate(64'(innovation), 22));
+      p_value  = in_state_p[21*k +: 21];
+      ra_value = in_noise[21*k +: 21];
+      if (k < 3) begin
+        raised   = 22'(p_value) + $signed({2'b00, cfg_q});
+        pm_in[k] = (raised > 22'sd1048575) ? 21'sd1048575 : raised[20:0];
+        s_in[k]  = 23'(pm_in[k]) + 23'(ra_value) + $signed({3'b000, cfg_r});
+      end else begin
+        pm_in[k] = p_value;
+        s_in[k]  = 23'(p_value) + 23'(ra_value);
+      end
     end
+    for (int k = 0; k < 3; k++)
+      innovation_in[k] = 23'($signed(in_state_x[21*k +: 21])) + 23'($signed(in_error[21*k +: 21]))
+                       - 23'($signed(in_pred[21*k +: 21]));
   end
 
-  logic [5:0][20:0]   pm_r;
-  logic [2:0][21:0]   soff_r;
-  logic [2:0][21:0]   rra_r;
-  logic [2:0][21:0]   nu_r;
+  logic signed [20:0] pm_r [6];
+  logic signed [20:0] pm_b [6];
+  logic signed [20:0] pm_c [6];
+  logic signed [22:0] s_r  [6];
+  logic signed [22:0] innovation_r [3];
+  logic signed [15:0] nu_r [3];
   logic        [62:0] xp_r;
   logic        [62:0] xp_b;
-  logic        [62:0] xp_c;
   logic        [7:0]  tag_r;
   logic        [7:0]  tag_b;
   logic        [7:0]  tag_c;
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      for (int k = 0; k < 6; k++)
-        pm_r[k] <= pm_in[k];
-      for (int k = 0; k < 3; k++) begin
-        soff_r[k] <= soff_in[k];
-        rra_r[k]  <= rra_in[k];
-        nu_r[k]   <= nu_in[k];
-      end
-      xp_r  <= in_pred;
-      tag_r <= in_tag;
+      pm_r         <= pm_in;
+      s_r          <= s_in;
+      innovation_r <= innovation_in;
+      xp_r         <= in_pred;
+      tag_r        <= in_tag;
     end
+    if (step[1])
+      for (int k = 0; k < 3; k++)
+        nu_r[k] <= sat16(64'(innovation_r[k] >>> 6));
     if (step[8]) begin
+      pm_b  <= pm_r;
       xp_b  <= xp_r;
       tag_b <= tag_r;
     end
     if (step[16]) begin
-      xp_c  <= xp_b;
+      pm_c  <= pm_b;
       tag_c <= tag_b;
     end
   end
 
   // --------------------------------------------------------------------------
-  // E2 diagonal and scale
+  // EN scale
   // --------------------------------------------------------------------------
 
-  logic signed [22:0] sdiag_in  [3];
-  logic signed [22:0] sdiag_neg [3];
-  logic [2:0][22:0]   sdiag_r;
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      sdiag_in[k]  = 23'($signed(pm_r[k])) + 23'($signed(rra_r[k]));
-      sdiag_neg[k] = -23'($signed(pm_r[k])) - 23'($signed(rra_r[k]));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[1])
-      for (int k = 0; k < 3; k++)
-        sdiag_r[k] <= sdiag_in[k];
-  end
-
-  // E3 and E4 take S unscaled, so the scale of step EN waits no cycle. It
-  // enters the shift that extracts C and the leading-one position of det.
-  logic [22:0] diag_bits;
-  logic [4:0]  scale_in;
-  logic [4:0]  scale_r;
-  logic [4:0]  scale_b;
-  logic [4:0]  scale_c;
-  logic [4:0]  scale_d;
+  logic [22:0]        diag_bits;
+  logic signed [5:0]  scale_in;
+  logic signed [5:0]  scale_r;
+  logic signed [5:0]  scale_b;
+  logic signed [5:0]  scale_c;
 
   always_comb begin
     diag_bits = 23'd1;
     for (int k = 0; k < 3; k++)
-      if ($signed(sdiag_r[k]) > 0)
-        diag_bits = diag_bits | sdiag_r[k];
-    scale_in = 5'd0;
-    if (diag_bits[22:19] == 4'd0)
-      for (int b = 0; b < 19; b++)
-        if (diag_bits[b])
-          scale_in = 5'(19 - b);
+      if (s_r[k] > 0)
+        diag_bits = diag_bits | s_r[k];
+    scale_in = 6'sd19;
+    for (int b = 1; b < 23; b++)
+      if (diag_bits[b])
+        scale_in = 6'(19 - b);
   end
 
-  logic [5:0][20:0]   pn_r;
-  logic [5:0][20:0]   pn_b;
-  logic [5:0][20:0]   pn_c;
-
-  always_ff @(posedge clk) begin
-    if (step[2])
-      scale_r <= scale_in;
-    if (step[10])
-      scale_b <= scale_r;
-    if (step[18])
-      scale_c <= scale_b;
-    if (step[26])
-      scale_d <= scale_c;
-    if (step[3])
-      for (int k = 0; k < 6; k++)
-        pn_r[k] <= pm_r[k] <<< scale_r;
-    for (int k = 0; k < 6; k++) begin
-      if (step[11])
-        pn_b[k] <= pn_r[k];
-      if (step[19])
-        pn_c[k] <= pn_b[k];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Group A: E3 adjugate, E4 determinant, E8 gain, E12 row 0
-  // --------------------------------------------------------------------------
-
-  logic signed [22:0] e3_first_a  [6];
-  logic signed [22:0] e3_first_b  [6];
-  logic signed [22:0] e3_second_a [6];
-  logic signed [22:0] e3_second_b [6];
+  // Sh = sat(sh(S, 5 - a), 16), done as (S * 2^14) >>> (19 - a). The six
+  // shifters form Sh in cycle 2 and Pnh in cycle 3.
+  logic signed [15:0] sh_r  [6];
+  logic signed [15:0] pnh_r [6];
+  logic signed [15:0] pnh_b [6];
+  logic signed [15:0] pnh_c [6];
+  logic signed [15:0] scaled [6];
 
   always_comb begin
-    e3_first_a[0] = 23'(soff_in[2]);
-    e3_first_b[0] = soff_neg[2];
-    e3_first_a[1] = 23'(soff_in[1]);
-    e3_first_b[1] = 23'(soff_in[2]);
-    e3_first_a[2] = 23'(soff_in[0]);
-    e3_first_b[2] = 23'(soff_in[2]);
-    e3_first_a[3] = 23'(soff_in[1]);
-    e3_first_b[3] = soff_neg[1];
-    e3_first_a[4] = 23'(soff_in[0]);
-    e3_first_b[4] = 23'(soff_in[1]);
-    e3_first_a[5] = 23'(soff_in[0]);
-    e3_first_b[5] = soff_neg[0];
-
-    e3_second_a[0] = sdiag_in[1];
-    e3_second_b[0] = sdiag_in[2];
-    e3_second_a[1] = 23'($signed(soff_r[0]));
-    e3_second_b[1] = sdiag_neg[2];
-    e3_second_a[2] = 23'($signed(soff_r[1]));
-    e3_second_b[2] = sdiag_neg[1];
-    e3_second_a[3] = sdiag_in[0];
-    e3_second_b[3] = sdiag_in[2];
-    e3_second_a[4] = 23'($signed(soff_r[2]));
-    e3_second_b[4] = sdiag_neg[0];
-    e3_second_a[5] = sdiag_in[0];
-    e3_second_b[5] = sdiag_in[1];
+    logic [4:0] amount;
+    amount = 5'(6'sd19 - scale_r);
+    for (int k = 0; k < 6; k++)
+      scaled[k] = sat16((64'(step[3] ? 23'(pm_r[k]) : s_r[k]) <<< 14) >>> amount);
   end
+
+  always_ff @(posedge clk) begin
+    if (step[1])
+      scale_r <= scale_in;
+    if (step[9])
+      scale_b <= scale_r;
+    if (step[17])
+      scale_c <= scale_b;
+    if (step[2])
+      sh_r <= scaled;
+    if (step[3])
+      pnh_r <= scaled;
+    if (step[10])
+      pnh_b <= pnh_r;
+    if (step[18])
+      pnh_c <= pnh_b;
+  end
+
+  // --------------------------------------------------------------------------
+  // MAC units
+  // --------------------------------------------------------------------------
+
+  // Group A: E3 in cycles 3-4, E4 in cycle 7, W rows 0 and 1 in cycles 7-10
+  // Group B: E8 in cycles 7-9, E9 in cycles 11-13
+  // Group C: W row 2 in cycles 11-13, E10 in cycle 16
+  // Group R: E6 in cycles 11 and 13
+  // Group E: E13 in cycles 14-19, E14 in cycles 20-21
+  localparam int A_SUM = 34;
+  localparam int W_SUM = 36;
 
   logic               a_valid      [6];
   logic               a_accumulate [6];
-  logic signed [25:0] a_op_a       [6];
-  logic signed [22:0] a_op_b       [6];
-  logic signed [50:0] a_acc        [6];
-  logic signed [25:0] c_shift      [3];
-  logic [5:0][25:0]   c_r;
-  logic signed [25:0] c_view       [6];
-  logic signed [22:0] s_row0       [3];
+  logic               a_subtract   [6];
+  logic [A_SUM-1:0]   a_offset     [6];
+  logic signed [15:0] a_op_a       [6];
+  logic signed [15:0] a_op_b       [6];
+  logic [A_SUM-1:0]   a_sum        [6];
+  logic [A_SUM-1:0]   a_carry      [6];
+  logic signed [A_SUM-1:0] a_acc   [6];
 
-  // C = sh(X, 20 - 2 scale), done as one right shift of X * 2^18. Three
-  // shifters serve row 0 in cycle 4 and C11, C12, C22 in cycle 5, while the
-  // E3 sums still sit in the accumulators.
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      logic signed [68:0] widened;
-      widened    = 69'(step[4] ? a_acc[k] : a_acc[3+k]) <<< 18;
-      c_shift[k] = 26'(widened >>> (6'd38 - {scale_r, 1'b0}));
-    end
-    for (int k = 0; k < 6; k++)
-      c_view[k] = c_r[k];
-    if (step[4]) begin
-      c_view[0] = c_shift[0];
-      c_view[3] = c_shift[1];
-      c_view[4] = c_shift[2];
-    end
-    if (step[5]) begin
-      c_view[1] = c_shift[0];
-      c_view[5] = c_shift[1];
-      c_view[2] = c_shift[2];
-    end
-    s_row0[0] = sdiag_r[0];
-    s_row0[1] = 23'($signed(soff_r[0]));
-    s_row0[2] = 23'($signed(soff_r[1]));
-  end
+  logic               b_valid      [3];
+  logic               b_accumulate [3];
+  logic [A_SUM-1:0]   b_offset     [3];
+  logic signed [15:0] b_op_a       [3];
+  logic signed [15:0] b_op_b       [3];
+  logic signed [A_SUM-1:0] b_acc   [3];
 
-  always_ff @(posedge clk) begin
-    if (step[4] || step[5])
-      for (int k = 0; k < 6; k++)
-        c_r[k] <= c_view[k];
-  end
+  logic               c_valid      [3];
+  logic               c_accumulate [3];
+  logic [W_SUM-1:0]   c_offset     [3];
+  logic signed [15:0] c_op_a       [3];
+  logic signed [17:0] c_op_b       [3];
+  logic signed [W_SUM-1:0] c_acc   [3];
 
-  for (genvar u = 0; u < 6; u++) begin : g_unit_a
-    logic               first_valid;
-    logic               first_accumulate;
-    logic signed [25:0] first_a;
-    logic signed [22:0] first_b;
-    logic               late_valid;
-    logic               late_accumulate;
-    logic signed [25:0] late_a;
-    logic signed [22:0] late_b;
+  logic               e_valid      [3];
+  logic               e_accumulate [3];
+  logic [W_SUM-1:0]   e_offset     [3];
+  logic signed [15:0] e_op_a       [3];
+  logic signed [17:0] e_op_b       [3];
+  logic signed [W_SUM-1:0] e_acc   [3];
 
-    always_comb begin
-      first_valid      = 1'b0;
-      first_accumulate = 1'b0;
-      first_a          = '0;
-      first_b          = '0;
-      if (step[0]) begin
-        first_valid = 1'b1;
-        first_a     = 26'(e3_first_a[u]);
-        first_b     = e3_first_b[u];
-      end
-      if (step[1]) begin
-        first_valid      = 1'b1;
-        first_accumulate = 1'b1;
-        first_a          = 26'(e3_second_a[u]);
-        first_b          = e3_second_b[u];
-      end
-    end
+  logic               r_valid;
+  logic               r_subtract;
+  logic [W_SUM-1:0]   r_offset;
+  logic signed [17:0] r_op_a;
+  logic signed [17:0] r_op_b;
+  logic signed [W_SUM-1:0] r_acc;
 
-    if (u < 3) begin : g_row
-      // E4 term, then W row 0 column u
-      always_comb begin
-        late_valid      = 1'b0;
-        late_accumulate = 1'b0;
-        late_a          = '0;
-        late_b          = '0;
-        if (step[4]) begin
-          late_valid = 1'b1;
-          late_a     = c_view[pair(0, u)];
-          late_b     = s_row0[u];
-        end
-        for (int k = 0; k < 3; k++)
-          if (step[5+k]) begin
-            late_valid      = 1'b1;
-            late_accumulate = (k != 0);
-            late_a          = c_view[pair(0, k)];
-            late_b          = 23'($signed(pn_r[pair(k, u)]));
-          end
-      end
-    end else begin : g_gain
-      // g row u - 3
-      always_comb begin
-        late_valid      = 1'b0;
-        late_accumulate = 1'b0;
-        late_a          = '0;
-        late_b          = '0;
-        if (step[4]) begin
-          late_valid = 1'b1;
-          late_a     = c_view[pair(u - 3, 0)];
-          late_b     = 23'($signed(nu_r[0]));
-        end
-        for (int k = 1; k < 3; k++)
-          if (step[4+k]) begin
-            late_valid      = 1'b1;
-            late_accumulate = 1'b1;
-            late_a          = c_view[pair(u - 3, k)];
-            late_b          = 23'($signed(nu_r[k]));
-          end
-      end
-    end
-
-    assign a_valid[u]      = first_valid | late_valid;
-    assign a_accumulate[u] = first_valid ? first_accumulate : late_accumulate;
-    assign a_op_a[u]       = first_valid ? first_a : late_a;
-    assign a_op_b[u]       = first_valid ? first_b : late_b;
-
+  for (genvar m = 0; m < 6; m++) begin : g_unit_a
     srt_mac #(
-      .A_WIDTH (26),
-      .B_WIDTH (23)
+      .A_WIDTH   (16),
+      .B_WIDTH   (16),
+      .SUM_WIDTH (A_SUM)
     ) u_mac (
       .clk           (clk),
       .rst_n         (rst_n),
-      .in_valid      (a_valid[u]),
-      .in_accumulate (a_accumulate[u]),
-      .in_aux        (1'b0),
-      .in_a          (a_op_a[u]),
-      .in_b          (a_op_b[u]),
-      .acc           (a_acc[u]),
-      .aux           ()
+      .in_valid      (a_valid[m]),
+      .in_accumulate (a_accumulate[m]),
+      .in_subtract   (a_subtract[m]),
+      .in_offset     (a_offset[m]),
+      .in_a          (a_op_a[m]),
+      .in_b          (a_op_b[m]),
+      .product_sum   (a_sum[m]),
+      .product_carry (a_carry[m]),
+      .acc           (a_acc[m])
     );
   end
 
+  for (genvar m = 0; m < 3; m++) begin : g_unit_b
+    srt_mac #(
+      .A_WIDTH   (16),
+      .B_WIDTH   (16),
+      .SUM_WIDTH (A_SUM)
+    ) u_mac (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .in_valid      (b_valid[m]),
+      .in_accumulate (b_accumulate[m]),
+      .in_subtract   (1'b0),
+      .in_offset     (b_offset[m]),
+      .in_a          (b_op_a[m]),
+      .in_b          (b_op_b[m]),
+      .product_sum   (),
+      .product_carry (),
+      .acc           (b_acc[m])
+    );
+
+    srt_mac #(
+      .A_WIDTH   (16),
+      .B_WIDTH   (18),
+      .SUM_WIDTH (W_SUM)
+    ) u_mac_c (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .in_valid      (c_valid[m]),
+      .in_accumulate (c_accumulate[m]),
+      .in_subtract   (1'b0),
+      .in_offset     (c_offset[m]),
+      .in_a          (c_op_a[m]),
+      .in_b          (c_op_b[m]),
+      .product_sum   (),
+      .product_carry (),
+      .acc           (c_acc[m])
+    );
+
+    srt_mac #(
+      .A_WIDTH   (16),
+      .B_WIDTH   (18),
+      .SUM_WIDTH (W_SUM)
+    ) u_mac_e (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .in_valid      (e_valid[m]),
+      .in_accumulate (e_accumulate[m]),
+      .in_subtract   (1'b0),
+      .in_offset     (e_offset[m]),
+      .in_a          (e_op_a[m]),
+      .in_b          (e_op_b[m]),
+      .product_sum   (),
+      .product_carry (),
+      .acc           (e_acc[m])
+    );
+  end
+
+  srt_mac #(
+    .A_WIDTH   (18),
+    .B_WIDTH   (18),
+    .SUM_WIDTH (W_SUM)
+  ) u_mac_r (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (r_valid),
+    .in_accumulate (1'b0),
+    .in_subtract   (r_subtract),
+    .in_offset     (r_offset),
+    .in_a          (r_op_a),
+    .in_b          (r_op_b),
+    .product_sum   (),
+    .product_carry (),
+    .acc           (r_acc)
+  );
+
   // --------------------------------------------------------------------------
-  // E4 determinant and E5 normalization
+  // E3 adjugate and E4 determinant
   // --------------------------------------------------------------------------
 
-  logic signed [51:0] det_r;
+  logic signed [15:0] c_r [6];
 
   always_ff @(posedge clk) begin
-    if (step[7])
-      det_r <= 52'(a_acc[0]) + 52'(a_acc[1]) + 52'(a_acc[2]);
+    if (step[6])
+      for (int k = 0; k < 6; k++)
+        c_r[k] <= sat16(64'(a_acc[k] >>> 15));
   end
 
-  // Coarse step on 4-bit groups, fine step within the top group
-  logic [3:0]  group_in;
-  logic [51:0] coarse_in;
-  logic [3:0]  group_r;
-  logic [51:0] coarse_r;
-  logic        positive_r;
-
-  always_comb begin
-    group_in = 4'd0;
-    for (int g = 0; g < 13; g++)
-      if (det_r[4*g +: 4] != 4'd0)
-        group_in = 4'(g);
-    coarse_in = det_r << {4'd12 - group_in, 2'b00};
-  end
+  // The E4 products of units A0 to A2 are summed here from their carry-save
+  // registers, one cycle ahead of an accumulation.
+  logic signed [A_SUM-1:0] det_r;
 
   always_ff @(posedge clk) begin
-    if (step[8]) begin
-      group_r    <= group_in;
-      coarse_r   <= coarse_in;
-      positive_r <= (det_r > 0);
-    end
+    if (step[8])
+      det_r <= a_sum[0] + a_carry[0] + a_sum[1] + a_carry[1] + a_sum[2] + a_carry[2];
   end
 
-  logic [1:0]  fine_in;
-  logic [51:0] fine_norm;
-  logic [6:0]  lead_in;
-  logic        forced_in;
-  logic [6:0]  n_in;
+  // --------------------------------------------------------------------------
+  // E5 normalization
+  // --------------------------------------------------------------------------
+
+  logic [32:0] dpos;
+  logic [5:0]  n_in;
+  logic [5:0]  n_r;
   logic [15:0] md_in;
-  logic [15:0] y0_in;
-  logic [6:0]  n_r;
   logic [15:0] md_r;
   logic [15:0] y0_r;
 
   always_comb begin
-    fine_in = 2'd0;
-    for (int b = 0; b < 4; b++)
-      if (coarse_r[48+b])
-        fine_in = 2'(b);
-    fine_norm = coarse_r << (2'd3 - fine_in);
-    lead_in   = {group_r, 2'b00} + 7'(fine_in) + 7'(scale_r);
-    forced_in = !positive_r || (lead_in < 7'd16);
-    n_in      = forced_in ? 7'd16 : lead_in;
-    md_in     = forced_in ? 16'h8000 : fine_norm[51:36];
-    y0_in     = SEED[16*md_in[14:9] +: 16];
+    dpos = (det_r > 34'sd32768) ? 33'(det_r) : 33'd32768;
+    n_in = 6'd15;
+    for (int b = 16; b < 33; b++)
+      if (dpos[b])
+        n_in = 6'(b);
+    md_in = 16'(dpos >> (n_in - 6'd15));
   end
+
+  // Shift amounts of E9 and E13 are registered with n
+  logic [4:0]  h_shift_r;
+  logic [4:0]  y_shift_b;
 
   always_ff @(posedge clk) begin
     if (step[9]) begin
-      n_r  <= n_in;
-      md_r <= md_in;
-      y0_r <= y0_in;
+      n_r       <= n_in;
+      md_r      <= md_in;
+      h_shift_r <= 5'(n_in - 6'd13);
     end
+    if (step[10])
+      y0_r <= SEED[16*md_r[14:9] +: 16];
+    if (step[17])
+      y_shift_b <= 5'(n_r - 6'd14);
   end
 
   // --------------------------------------------------------------------------
   // E6 reciprocal
   // --------------------------------------------------------------------------
 
-  logic [23:0] ee_low_q;
-  logic [23:0] ee_high_q;
-  logic [17:0] ee_r;
-  logic [24:0] rd_low_q;
-  logic [24:0] rd_high_q;
-  logic [17:0] rd_r;
-  logic [17:0] rd_b;
-  logic [32:0] ee_full;
-  logic [33:0] rd_full;
+  // ee = 2^32 - md y0 is formed by the unit itself in cycle 11, and its
+  // accumulator feeds the rd product in cycle 13.
+  logic [16:0] rd_r;
 
-  always_ff @(posedge clk) begin
-    ee_low_q  <= md_r * y0_r[7:0];
-    ee_high_q <= md_r * y0_r[15:8];
-    rd_low_q  <= y0_r * ee_r[8:0];
-    rd_high_q <= y0_r * ee_r[17:9];
+  always_comb begin
+    r_valid    = step[11] || step[13];
+    r_subtract = step[11];
+    r_offset   = step[11] ? W_SUM'(64'd1 << 32) : '0;
+    r_op_a     = 18'($signed({2'b00, y0_r}));
+    r_op_b     = step[11] ? 18'($signed({2'b00, md_r})) : 18'(r_acc >>> 15);
   end
 
-  assign ee_full = 33'h1_0000_0000 - ({9'd0, ee_high_q} << 8) - {9'd0, ee_low_q};
-  assign rd_full = ({9'd0, rd_high_q} << 9) + {9'd0, rd_low_q};
+  always_ff @(posedge clk) begin
+    if (step[15])
+      rd_r <= 17'(r_acc >>> 16);
+  end
+
+  // --------------------------------------------------------------------------
+  // Group A schedule
+  // --------------------------------------------------------------------------
+
+  // W row 0 goes to units A3 to A5 from cycle 7 and row 1 to A0 to A2 from
+  // cycle 8, after their E4 products.
+  logic signed [15:0] w_r [3][3];
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      a_valid[m]      = 1'b0;
+      a_accumulate[m] = 1'b0;
+      a_subtract[m]   = 1'b0;
+      a_offset[m]     = '0;
+      a_op_a[m]       = '0;
+      a_op_b[m]       = '0;
+      if (step[3]) begin
+        a_valid[m] = 1'b1;
+        a_op_a[m]  = sh_r[FIRST_A[m]];
+        a_op_b[m]  = sh_r[FIRST_B[m]];
+      end
+      if (step[4]) begin
+        a_valid[m]      = 1'b1;
+        a_accumulate[m] = 1'b1;
+        a_subtract[m]   = 1'b1;
+        a_op_a[m]       = sh_r[SECOND_A[m]];
+        a_op_b[m]       = sh_r[SECOND_B[m]];
+      end
+      if (m < 3) begin
+        if (step[7]) begin
+          a_op_a[m] = c_r[pair(0, m)];
+          a_op_b[m] = sh_r[pair(0, m)];
+        end
+        for (int k = 0; k < 3; k++)
+          if (step[8+k]) begin
+            a_valid[m]      = 1'b1;
+            a_accumulate[m] = (k != 0);
+            a_offset[m]     = (k == 0) ? A_SUM'(1 << 14) : '0;
+            a_op_a[m]       = c_r[pair(1, k)];
+            a_op_b[m]       = pnh_r[pair(k, m)];
+          end
+      end else begin
+        for (int k = 0; k < 3; k++)
+          if (step[7+k]) begin
+            a_valid[m]      = 1'b1;
+            a_accumulate[m] = (k != 0);
+            a_offset[m]     = (k == 0) ? A_SUM'(1 << 14) : '0;
+            a_op_a[m]       = c_r[pair(0, k)];
+            a_op_b[m]       = pnh_r[pair(k, m - 3)];
+          end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Group B schedule: E8 gain and E9
+  // --------------------------------------------------------------------------
+
+  logic signed [15:0] g_wire;
+  logic signed [15:0] g_r [3];
+  logic signed [15:0] h_r [3];
+
+  assign g_wire = sat16(64'(b_acc[0] >>> 13));
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      b_valid[i]      = 1'b0;
+      b_accumulate[i] = 1'b0;
+      b_offset[i]     = '0;
+      b_op_a[i]       = '0;
+      b_op_b[i]       = '0;
+      for (int j = 0; j < 3; j++) begin
+        if (step[7+j]) begin
+          b_valid[i]      = 1'b1;
+          b_accumulate[i] = (j != 0);
+          b_offset[i]     = (j == 0) ? A_SUM'(1 << 12) : '0;
+          b_op_a[i]       = c_r[pair(i, j)];
+          b_op_b[i]       = nu_r[j];
+        end
+        if (step[11+j]) begin
+          b_valid[i]      = 1'b1;
+          b_accumulate[i] = (j != 0);
+          b_offset[i]     = (j == 0) ? A_SUM'(64'd1 << (n_r - 6'd14)) : '0;
+          b_op_a[i]       = (j == 0) ? g_wire : g_r[j];
+          b_op_b[i]       = pnh_b[pair(i, j)];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (step[11])
-      ee_r <= ee_full[32:15];
-    if (step[13])
-      rd_r <= rd_full[33:16];
-    if (step[21])
-      rd_b <= rd_r;
+      for (int i = 0; i < 3; i++)
+        g_r[i] <= sat16(64'(b_acc[i] >>> 13));
+    if (step[15])
+      for (int i = 0; i < 3; i++)
+        h_r[i] <= sat16(64'(b_acc[i] >>> h_shift_r));
   end
 
   // --------------------------------------------------------------------------
-  // E8 gain and E12 rows 1, 2 results
+  // Group C schedule: W row 2 and E10
   // --------------------------------------------------------------------------
 
-  logic signed [23:0] g_wire [3];
-  logic [2:0][23:0]   g_r;
-  logic signed [48:0] q_acc  [3];
-  logic [8:0][23:0]   w_r;
-
   always_comb begin
-    for (int i = 0; i < 3; i++)
-      g_wire[i] = 24'(saturate(64'(a_acc[3+i] >>> 18), 24));
+    for (int j = 0; j < 3; j++) begin
+      c_valid[j]      = 1'b0;
+      c_accumulate[j] = 1'b0;
+      c_offset[j]     = '0;
+      c_op_a[j]       = '0;
+      c_op_b[j]       = '0;
+      for (int k = 0; k < 3; k++)
+        if (step[11+k]) begin
+          c_valid[j]      = 1'b1;
+          c_accumulate[j] = (k != 0);
+          c_offset[j]     = (k == 0) ? W_SUM'(1 << 14) : '0;
+          c_op_a[j]       = c_r[pair(2, k)];
+          c_op_b[j]       = 18'(pnh_b[pair(k, j)]);
+        end
+      if (step[16]) begin
+        c_valid[j]  = 1'b1;
+        c_offset[j] = W_SUM'($signed(xp_b[21*j +: 21])) <<< 10;
+        c_op_a[j]   = h_r[j];
+        c_op_b[j]   = 18'($signed({1'b0, rd_r}));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (step[9])
-      for (int i = 0; i < 3; i++)
-        g_r[i] <= g_wire[i];
-    for (int j = 0; j < 3; j++) begin
-      if (step[9])
-        w_r[3+j] <= 24'(saturate(64'(q_acc[j] >>> 20), 24));
-      if (step[10])
-        w_r[j] <= 24'(saturate(64'(a_acc[j] >>> 20), 24));
-      if (step[12])
-        w_r[6+j] <= 24'(saturate(64'(q_acc[j] >>> 20), 24));
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Group Q: E12 rows 1 and 2
-  // --------------------------------------------------------------------------
-
-  for (genvar j = 0; j < 3; j++) begin : g_unit_q
-    logic               valid;
-    logic               accumulate;
-    logic signed [25:0] op_a;
-    logic signed [20:0] op_b;
-
-    always_comb begin
-      valid      = 1'b0;
-      accumulate = 1'b0;
-      op_a       = '0;
-      op_b       = '0;
-      if (step[4]) begin
-        valid = 1'b1;
-        op_a  = c_view[pair(1, 0)];
-        op_b  = pn_r[pair(0, j)];
-      end
-      for (int k = 1; k < 3; k++)
-        if (step[4+k]) begin
-          valid      = 1'b1;
-          accumulate = 1'b1;
-          op_a       = c_view[pair(1, k)];
-          op_b       = pn_r[pair(k, j)];
-        end
-      for (int k = 0; k < 3; k++)
-        if (step[7+k]) begin
-          valid      = 1'b1;
-          accumulate = (k != 0);
-          op_a       = c_view[pair(2, k)];
-          op_b       = pn_r[pair(k, j)];
-        end
-    end
-
-    srt_mac #(
-      .A_WIDTH (26),
-      .B_WIDTH (21)
-    ) u_mac (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .in_valid      (valid),
-      .in_accumulate (accumulate),
-      .in_aux        (1'b0),
-      .in_a          (op_a),
-      .in_b          (op_b),
-      .acc           (q_acc[j]),
-      .aux           ()
-    );
-  end
-
-  // --------------------------------------------------------------------------
-  // Group P: E9, E10 and the diagonal of E13
-  // --------------------------------------------------------------------------
-
-  logic signed [46:0] p_acc [3];
-  logic signed [46:0] p_aux [3];
-  logic signed [23:0] h_wire [3];
-
-  always_comb begin
-    for (int i = 0; i < 3; i++)
-      h_wire[i] = 24'(saturate(64'(p_acc[i] >>> 20), 24));
-  end
-
-  for (genvar i = 0; i < 3; i++) begin : g_unit_p
-    logic               valid;
-    logic               accumulate;
-    logic               aux;
-    logic signed [23:0] op_a;
-    logic signed [20:0] op_b;
-
-    always_comb begin
-      valid      = 1'b0;
-      accumulate = 1'b0;
-      aux        = 1'b0;
-      op_a       = '0;
-      op_b       = '0;
-      if (step[9]) begin
-        valid = 1'b1;
-        op_a  = g_wire[0];
-        op_b  = pn_r[pair(i, 0)];
-      end
-      for (int k = 1; k < 3; k++)
-        if (step[9+k]) begin
-          valid      = 1'b1;
-          accumulate = 1'b1;
-          op_a       = g_r[k];
-          op_b       = pn_r[pair(i, k)];
-        end
-      if (step[12]) begin
-        valid = 1'b1;
-        op_a  = w_r[i];
-        op_b  = pn_b[pair(i, 0)];
-      end
-      if (step[13]) begin
-        valid      = 1'b1;
-        accumulate = 1'b1;
-        op_a       = w_r[3+i];
-        op_b       = pn_b[pair(i, 1)];
-      end
-      // E10 goes to the aux register, so the Y sum in acc is kept
-      if (step[14]) begin
-        valid = 1'b1;
-        aux   = 1'b1;
-        op_a  = h_wire[i];
-        op_b  = 21'(rd_r);
-      end
-      if (step[15]) begin
-        valid      = 1'b1;
-        accumulate = 1'b1;
-        op_a       = w_r[6+i];
-        op_b       = pn_b[pair(i, 2)];
-      end
-    end
-
-    srt_mac #(
-      .A_WIDTH (24),
-      .B_WIDTH (21)
-    ) u_mac (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .in_valid      (valid),
-      .in_accumulate (accumulate),
-      .in_aux        (aux),
-      .in_a          (op_a),
-      .in_b          (op_b),
-      .acc           (p_acc[i]),
-      .aux           (p_aux[i])
-    );
+    if (step[11])
+      for (int j = 0; j < 3; j++)
+        w_r[0][j] <= sat16(64'(a_acc[3+j] >>> 15));
+    if (step[12])
+      for (int j = 0; j < 3; j++)
+        w_r[1][j] <= sat16(64'(a_acc[j] >>> 15));
+    if (step[15])
+      for (int j = 0; j < 3; j++)
+        w_r[2][j] <= sat16(64'(c_acc[j] >>> 15));
   end
 
   // --------------------------------------------------------------------------
   // E10, E11 rotation result
   // --------------------------------------------------------------------------
 
-  logic [2:0][21:0]   d_r;
-  logic [2:0][20:0]   x_r;
+  // xp enters E10 as the offset xp 2^10. Because |xp| < 2^20, the single
+  // saturation of (h rd + xp 2^10) >>> 10 to 21 bits equals the two
+  // saturations of D and x+.
+  logic [62:0] x_r;
 
   always_ff @(posedge clk) begin
-    if (step[17])
-      for (int i = 0; i < 3; i++) begin
-        logic signed [52:0] widened;
-        logic [6:0]         amount;
-        widened = 53'(p_aux[i]) <<< 6;
-        amount  = n_r - 7'd16;
-        d_r[i] <= 22'(saturate(64'(widened >>> amount), 22));
-      end
-    if (step[18])
+    if (step[18]) begin
       for (int i = 0; i < 3; i++)
-        x_r[i] <= 21'(saturate(64'($signed(xp_c[21*i +: 21])) + 64'($signed(d_r[i])), 21));
-    if (step[18])
+        x_r[21*i +: 21] <= 21'(saturate(64'(c_acc[i] >>> 10), 21));
       x_tag <= tag_c;
+    end
   end
 
   assign x_new   = x_r;
   assign x_valid = step[LATENCY_X];
 
   // --------------------------------------------------------------------------
-  // Group R: E13 Y01, Y02 and one E14 product
+  // Group E schedule: E13 and E14 products
   // --------------------------------------------------------------------------
 
-  logic [5:0][23:0]   y_r;
-  logic signed [46:0] r_acc;
-  logic               r_valid;
-  logic               r_accumulate;
-  logic signed [23:0] r_op_a;
-  logic signed [20:0] r_op_b;
+  // Unit m forms Y(m, m) from cycle 14, then Y01, Y02 or Y12 from cycle 17,
+  // then the two E14 products of those entries in cycles 20 and 21.
+  localparam int SECOND_ROW    [3] = '{0, 0, 1};
+  localparam int SECOND_COLUMN [3] = '{1, 2, 2};
+
+  logic signed [15:0] y_first_r [3];
+  logic signed [15:0] y_second  [3];
 
   always_comb begin
-    r_valid      = 1'b0;
-    r_accumulate = 1'b0;
-    r_op_a       = '0;
-    r_op_b       = '0;
-    for (int k = 0; k < 3; k++) begin
-      if (step[12+k]) begin
-        r_valid      = 1'b1;
-        r_accumulate = (k != 0);
-        r_op_a       = w_r[3*k+1];
-        r_op_b       = pn_b[pair(0, k)];
+    for (int m = 0; m < 3; m++) begin
+      y_second[m]     = sat16(64'(e_acc[m] >>> y_shift_b));
+      e_valid[m]      = 1'b0;
+      e_accumulate[m] = 1'b0;
+      e_offset[m]     = '0;
+      e_op_a[m]       = '0;
+      e_op_b[m]       = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (step[14+k]) begin
+          e_valid[m]      = 1'b1;
+          e_accumulate[m] = (k != 0);
+          e_offset[m]     = (k == 0) ? W_SUM'(64'd1 << (n_r - 6'd15)) : '0;
+          e_op_a[m]       = w_r[k][m];
+          e_op_b[m]       = 18'(pnh_b[pair(m, k)]);
+        end
+        if (step[17+k]) begin
+          e_valid[m]      = 1'b1;
+          e_accumulate[m] = (k != 0);
+          e_offset[m]     = (k == 0) ? W_SUM'(64'd1 << (n_r - 6'd15)) : '0;
+          e_op_a[m]       = w_r[k][SECOND_COLUMN[m]];
+          e_op_b[m]       = 18'((k == 2) ? pnh_c[pair(SECOND_ROW[m], k)]
+                                         : pnh_b[pair(SECOND_ROW[m], k)]);
+        end
       end
-      if (step[15+k]) begin
-        r_valid      = 1'b1;
-        r_accumulate = (k != 0);
-        r_op_a       = w_r[3*k+2];
-        r_op_b       = pn_b[pair(0, k)];
+      if (step[20]) begin
+        e_valid[m] = 1'b1;
+        e_op_a[m]  = y_first_r[m];
+        e_op_b[m]  = 18'($signed({1'b0, rd_r}));
+      end
+      if (step[21]) begin
+        e_valid[m] = 1'b1;
+        e_op_a[m]  = y_second[m];
+        e_op_b[m]  = 18'($signed({1'b0, rd_r}));
       end
     end
-    if (step[19]) begin
-      r_valid = 1'b1;
-      r_op_a  = y_r[2];
-      r_op_b  = 21'(rd_r);
-    end
   end
-
-  srt_mac #(
-    .A_WIDTH (24),
-    .B_WIDTH (21)
-  ) u_mac_r (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .in_valid      (r_valid),
-    .in_accumulate (r_accumulate),
-    .in_aux        (1'b0),
-    .in_a          (r_op_a),
-    .in_b          (r_op_b),
-    .acc           (r_acc),
-    .aux           ()
-  );
-
-  // --------------------------------------------------------------------------
-  // Group E: E13 Y12 and five E14 products
-  // --------------------------------------------------------------------------
-
-  // Order of the E14 products of this unit, from cycle 18 on
-  function automatic int e14_entry(input int k);
-    case (k)
-      0:       return 3;
-      1:       return 0;
-      2:       return 1;
-      3:       return 4;
-      default: return 5;
-    endcase
-  endfunction
-
-  logic               e_valid;
-  logic               e_accumulate;
-  logic signed [23:0] e_op_a;
-  logic signed [20:0] e_op_b;
-  logic signed [46:0] e_acc;
-
-  always_comb begin
-    e_valid      = 1'b0;
-    e_accumulate = 1'b0;
-    e_op_a       = '0;
-    e_op_b       = '0;
-    for (int k = 0; k < 3; k++)
-      if (step[15+k]) begin
-        e_valid      = 1'b1;
-        e_accumulate = (k != 0);
-        e_op_a       = w_r[3*k+2];
-        e_op_b       = pn_b[pair(1, k)];
-      end
-    for (int k = 0; k < 5; k++)
-      if (step[18+k]) begin
-        e_valid = 1'b1;
-        e_op_a  = y_r[e14_entry(k)];
-        e_op_b  = 21'((k < 4) ? rd_r : rd_b);
-      end
-  end
-
-  srt_mac #(
-    .A_WIDTH (24),
-    .B_WIDTH (21)
-  ) u_mac_e (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .in_valid      (e_valid),
-    .in_accumulate (e_accumulate),
-    .in_aux        (1'b0),
-    .in_a          (e_op_a),
-    .in_b          (e_op_b),
-    .acc           (e_acc),
-    .aux           ()
-  );
 
   always_ff @(posedge clk) begin
-    if (step[17])
-      y_r[3] <= 24'(saturate(64'(r_acc >>> 20), 24));
     if (step[18])
-      for (int i = 0; i < 3; i++)
-        y_r[i] <= 24'(saturate(64'(p_acc[i] >>> 20), 24));
-    if (step[20]) begin
-      y_r[4] <= 24'(saturate(64'(r_acc >>> 20), 24));
-      y_r[5] <= 24'(saturate(64'(e_acc >>> 20), 24));
-    end
+      for (int m = 0; m < 3; m++)
+        y_first_r[m] <= sat16(64'(e_acc[m] >>> y_shift_b));
   end
 
   // --------------------------------------------------------------------------
   // E14 covariance result
   // --------------------------------------------------------------------------
 
-  // The Y22 product of group R waits here for its turn in the shared shifter
-  logic signed [46:0] held_r;
-
-  always_ff @(posedge clk) begin
-    if (step[22])
-      held_r <= r_acc;
-  end
-
-  logic [6:0]         shift14_r;
-  logic [6:0]         shift14_b;
-  logic signed [51:0] scaled_r;
-
-  always_ff @(posedge clk) begin
-    if (step[17])
-      shift14_r <= n_r - 7'd16 + 7'(scale_b);
-    if (step[25])
-      shift14_b <= shift14_r;
-  end
-
-  // sh(Y rd, n - 24 + scale) as a right shift of (Y rd) * 2^8
-  always_ff @(posedge clk) begin
-    logic signed [51:0] widened;
-    logic [6:0]         amount;
-    widened  = 52'(step[26] ? held_r : e_acc) <<< 8;
-    amount   = step[26] ? shift14_b : shift14_r;
-    scaled_r <= widened >>> amount;
-  end
-
+  // The shift and the difference take one cycle each
   logic [5:0][20:0]   p_r;
+  logic signed [35:0] removed_r [3];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++)
-      if (step[22+k]) begin
-        logic signed [51:0] difference;
-        logic [4:0]         scale;
+    for (int m = 0; m < 3; m++) begin
+      if (step[22] || step[23])
+        removed_r[m] <= e_acc[m] >>> (6'd10 + scale_c);
+      if (step[23] || step[24]) begin
+        logic signed [36:0] difference;
         int                 entry;
-        entry      = (k < 5) ? e14_entry(k) : 2;
-        scale      = step[27] ? scale_d : scale_c;
-        difference = 52'($signed(pn_c[entry]) >>> scale) - scaled_r;
-        if (entry < 3)
-          p_r[entry] <= (difference < 0) ? 21'sd0
-                      : 21'(saturate(difference, 21));
+        entry      = step[23] ? m : 3 + m;
+        difference = 37'(pm_c[entry]) - 37'(removed_r[m]);
+        if (step[23])
+          p_r[entry] <= (difference < 0) ? 21'sd0 : 21'(saturate(64'(difference), 21));
         else
-          p_r[entry] <= 21'(saturate(difference, 21));
+          p_r[entry] <= 21'(saturate(64'(difference), 21));
       end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (step[26]) begin
-      p_x   <= x_new;
+      p_x   <= x_r;
       p_tag <= x_tag;
     end
   end

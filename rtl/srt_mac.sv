@@ -3,39 +3,54 @@
 // ============================================================================
 
 module srt_mac #(
-  parameter int A_WIDTH   = 26,
-  parameter int B_WIDTH   = 23,
-  parameter int SUM_WIDTH = A_WIDTH + B_WIDTH + 2
+  parameter int A_WIDTH   = 16,
+  parameter int B_WIDTH   = 16,
+  parameter int SUM_WIDTH = 34
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        in_valid,
   input  logic                        in_accumulate,
-  input  logic                        in_aux,
+  input  logic                        in_subtract,
+  input  logic        [SUM_WIDTH-1:0] in_offset,
   input  logic signed [A_WIDTH-1:0]   in_a,
   input  logic signed [B_WIDTH-1:0]   in_b,
-  output logic signed [SUM_WIDTH-1:0] acc,
-  output logic signed [SUM_WIDTH-1:0] aux
+  output logic        [SUM_WIDTH-1:0] product_sum,
+  output logic        [SUM_WIDTH-1:0] product_carry,
+  output logic signed [SUM_WIDTH-1:0] acc
 );
 
-  localparam int LOW_WIDTH  = B_WIDTH / 2;
-  localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
-
   // --------------------------------------------------------------------------
-  // Operand registers
+  // Product
   // --------------------------------------------------------------------------
 
-  logic signed [A_WIDTH-1:0] a_q;
-  logic signed [B_WIDTH-1:0] b_q;
-  logic                      valid_q;
-  logic                      accumulate_q;
-  logic                      aux_q;
+  // The product is registered in carry-save form, so the carry chain is
+  // left to the accumulating stage. The offset replaces the accumulator at
+  // the start of a sum.
+  logic [SUM_WIDTH-1:0] sum_row;
+  logic [SUM_WIDTH-1:0] carry_row;
+  logic [SUM_WIDTH-1:0] offset_q;
+  logic                 valid_q;
+  logic                 accumulate_q;
+
+  srt_booth_mult #(
+    .A_WIDTH (A_WIDTH),
+    .B_WIDTH (B_WIDTH),
+    .WIDTH   (SUM_WIDTH)
+  ) u_mult (
+    .a         (in_a),
+    .b         (in_b),
+    .negate    (in_subtract),
+    .addend    ('0),
+    .sum_row   (sum_row),
+    .carry_row (carry_row)
+  );
 
   always_ff @(posedge clk) begin
-    a_q          <= in_a;
-    b_q          <= in_b;
-    accumulate_q <= in_accumulate;
-    aux_q        <= in_aux;
+    product_sum   <= sum_row;
+    product_carry <= carry_row;
+    accumulate_q  <= in_accumulate;
+    offset_q      <= in_offset;
     if (!rst_n)
       valid_q <= 1'b0;
     else
@@ -43,47 +58,12 @@ module srt_mac #(
   end
 
   // --------------------------------------------------------------------------
-  // Partial products
-  // --------------------------------------------------------------------------
-
-  // The multiplier operand is split in two halves, so that each stage holds
-  // about half of the partial-product tree.
-  logic signed [A_WIDTH+LOW_WIDTH:0]    low_q;
-  logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_q;
-  logic                                 valid_pp;
-  logic                                 accumulate_pp;
-  logic                                 aux_pp;
-
-  always_ff @(posedge clk) begin
-    low_q         <= a_q * $signed({1'b0, b_q[LOW_WIDTH-1:0]});
-    high_q        <= a_q * $signed(b_q[B_WIDTH-1:LOW_WIDTH]);
-    accumulate_pp <= accumulate_q;
-    aux_pp        <= aux_q;
-    if (!rst_n)
-      valid_pp <= 1'b0;
-    else
-      valid_pp <= valid_q;
-  end
-
-  // --------------------------------------------------------------------------
   // Sum
   // --------------------------------------------------------------------------
 
-  logic signed [SUM_WIDTH-1:0] low_term;
-  logic signed [SUM_WIDTH-1:0] high_term;
-  logic signed [SUM_WIDTH-1:0] acc_term;
-  logic signed [SUM_WIDTH-1:0] sum;
-
-  assign low_term  = SUM_WIDTH'(low_q);
-  assign high_term = SUM_WIDTH'(high_q);
-  assign acc_term  = accumulate_pp ? acc : '0;
-  assign sum       = acc_term + (high_term <<< LOW_WIDTH) + low_term;
-
   always_ff @(posedge clk) begin
-    if (valid_pp && !aux_pp)
-      acc <= sum;
-    if (valid_pp && aux_pp)
-      aux <= sum;
+    if (valid_q)
+      acc <= (accumulate_q ? acc : offset_q) + product_sum + product_carry;
   end
 
 endmodule

@@ -18,101 +18,147 @@ module srt_model_eval #(
   output logic [62:0]  out_pred
 );
 
-  // A step reads r2 two cycles after its bin, so the model may change no
-  // sooner than two cycles after the last bin of a block. Every ENGINES
-  // setting keeps bins at least that far apart.
+  // F = r0 2^22 + r1 vq 2^11 + r2 vq^2 steps by F += 4 Q, Q += 2 r2 from bin
+  // to bin, as vq rises by 2. Bin 0 of carrier c has vq = 512 (c - 4) + 1,
+  // so with B = r1 2^11 + r2 vq its start values are F = r0 2^22 + vq B
+  // and Q = B - r1 2^10 + r2.
+  //
+  // With bins at least three cycles apart one lane serves the three
+  // components in turn, one per cycle. Closer bins need a lane each.
 
-  // The value F = r0 2^22 + r1 vq 2^11 + r2 vq^2 steps exactly by
-  // F += D, D += 8 r2 from bin to bin, since vq rises by 2. Bin 0 of carrier
-  // c has vq = 512 c - 2047, so its start values only need r1 and r2 times
-  // c and c^2.
-
-  localparam int F_WIDTH = 44;
-  localparam int D_WIDTH = 36;
-
-  // --------------------------------------------------------------------------
-  // Coefficients
-  // --------------------------------------------------------------------------
-
-  logic signed [17:0] r0 [3];
-  logic signed [17:0] r1 [3];
-  logic signed [17:0] r2 [3];
-  logic        [5:0]  carrier_square;
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      r0[k] = model[18*k +: 18];
-      r1[k] = model[18*(3+k) +: 18];
-      r2[k] = model[18*(6+k) +: 18];
-    end
-    carrier_square = 6'(carrier_id * carrier_id);
-  end
+  localparam int SPACING    = 8 / ENGINES;
+  localparam int PER_LANE   = (SPACING >= 3) ? 3 : 1;
+  localparam int LANES      = 3 / PER_LANE;
+  localparam int F_WIDTH    = 44;
+  localparam int Q_WIDTH    = 34;
+  localparam int B_WIDTH    = 31;
 
   // --------------------------------------------------------------------------
-  // Start values of a block
+  // Bin phase
   // --------------------------------------------------------------------------
 
-  logic [2:0] load_pipe;
-  logic [2:0] step_pipe;
+  logic [3:0] valid_pipe;
+  logic [3:1] load_pipe;
+  logic [3:0] loading;
+
+  assign valid_pipe[0] = in_valid;
+  assign loading       = {load_pipe, in_valid & load};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_pipe <= '0;
-      step_pipe <= '0;
+      valid_pipe[3:1] <= '0;
+      load_pipe       <= '0;
     end else begin
-      load_pipe <= {load_pipe[1:0], in_valid & load};
-      step_pipe <= {step_pipe[1:0], in_valid & !load};
+      valid_pipe[3:1] <= valid_pipe[2:0];
+      load_pipe       <= loading[2:0];
     end
   end
 
-  logic signed [20:0] r1c_1   [3];
-  logic signed [20:0] r2c_1   [3];
-  logic signed [23:0] r2cc_1  [3];
-  logic signed [F_WIDTH-1:0] start_a_2 [3];
-  logic signed [F_WIDTH-1:0] start_b_2 [3];
-  logic signed [D_WIDTH-1:0] delta_2   [3];
+  // Bin 0 vq offset in units of 512
+  logic signed [2:0] offset;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      r1c_1[k]  <= r1[k] * $signed({1'b0, carrier_id});
-      r2c_1[k]  <= r2[k] * $signed({1'b0, carrier_id});
-      r2cc_1[k] <= r2[k] * $signed({1'b0, carrier_square});
-    end
-  end
-
-  // Terms are grouped by their lowest set bit to keep the adders narrow
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      logic signed [27:0] high;
-      logic signed [33:0] low;
-      logic signed [22:0] slope;
-      high  = (28'(r0[k]) <<< 4) - (28'(r1[k]) <<< 4) + (28'(r2[k]) <<< 4)
-            + (28'(r1c_1[k]) <<< 2) + 28'(r2cc_1[k]) - (28'(r2c_1[k]) <<< 3);
-      low   = (34'(r1[k]) <<< 11) - (34'(r2[k]) <<< 12) + (34'(r2c_1[k]) <<< 10)
-            + 34'(r2[k]);
-      slope = (23'(r1[k]) <<< 1) + 23'(r2c_1[k]) - (23'(r2[k]) <<< 2);
-      start_a_2[k] <= F_WIDTH'(high) <<< 18;
-      start_b_2[k] <= F_WIDTH'(low);
-      delta_2[k]   <= (D_WIDTH'(slope) <<< 11) + (D_WIDTH'(r2[k]) <<< 3);
-    end
-  end
+  assign offset = {~carrier_id[2], carrier_id[1:0]};
 
   // --------------------------------------------------------------------------
-  // Difference engine
+  // Lanes
   // --------------------------------------------------------------------------
 
-  logic signed [F_WIDTH-1:0] value [3];
-  logic signed [D_WIDTH-1:0] delta [3];
+  logic signed [20:0] result [LANES];
+  logic signed [20:0] held   [LANES][PER_LANE];
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (load_pipe[1]) begin
-        value[k] <= start_a_2[k] + start_b_2[k];
-        delta[k] <= delta_2[k];
-      end else if (step_pipe[1]) begin
-        value[k] <= value[k] + F_WIDTH'(delta[k]);
-        delta[k] <= delta[k] + (D_WIDTH'(r2[k]) <<< 3);
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+
+    // Component of the start stage and of the step stage
+    logic signed [17:0] start_r1;
+    logic signed [17:0] start_r2;
+    logic signed [17:0] step_r0;
+    logic signed [17:0] step_r1;
+    logic signed [17:0] step_r2;
+    logic               stepping;
+
+    always_comb begin
+      start_r1 = model[18*(3+l*PER_LANE) +: 18];
+      start_r2 = model[18*(6+l*PER_LANE) +: 18];
+      step_r0  = model[18*(l*PER_LANE) +: 18];
+      step_r1  = model[18*(3+l*PER_LANE) +: 18];
+      step_r2  = model[18*(6+l*PER_LANE) +: 18];
+      stepping = valid_pipe[1];
+      for (int s = 1; s < PER_LANE; s++) begin
+        if (valid_pipe[s]) begin
+          start_r1 = model[18*(3+l*PER_LANE+s) +: 18];
+          start_r2 = model[18*(6+l*PER_LANE+s) +: 18];
+        end
+        if (valid_pipe[1+s]) begin
+          step_r0  = model[18*(l*PER_LANE+s) +: 18];
+          step_r1  = model[18*(3+l*PER_LANE+s) +: 18];
+          step_r2  = model[18*(6+l*PER_LANE+s) +: 18];
+          stepping = 1'b1;
+        end
       end
+    end
+
+    // Start stage: B = r1 2^11 + r2 vq
+    logic signed [B_WIDTH-1:0] slope;
+
+    always_ff @(posedge clk) begin
+      slope <= (B_WIDTH'(start_r1) <<< 11) + B_WIDTH'(start_r2)
+             + (offset[0] ? (B_WIDTH'(start_r2) <<< 9) : '0)
+             + (offset[1] ? (B_WIDTH'(start_r2) <<< 10) : '0)
+             - (offset[2] ? (B_WIDTH'(start_r2) <<< 11) : '0);
+    end
+
+    // Step stage
+    logic signed [F_WIDTH-1:0] value    [PER_LANE];
+    logic signed [Q_WIDTH-1:0] step     [PER_LANE];
+    logic signed [F_WIDTH-1:0] next_value;
+    logic signed [Q_WIDTH-1:0] next_step;
+    logic                      start;
+
+    always_comb begin
+      start = 1'b0;
+      for (int s = 0; s < PER_LANE; s++)
+        if (loading[1+s])
+          start = 1'b1;
+      if (start) begin
+        next_value = (F_WIDTH'(step_r0) <<< 22) + F_WIDTH'(slope)
+                   + (offset[0] ? (F_WIDTH'(slope) <<< 9) : '0)
+                   + (offset[1] ? (F_WIDTH'(slope) <<< 10) : '0)
+                   - (offset[2] ? (F_WIDTH'(slope) <<< 11) : '0);
+        next_step  = Q_WIDTH'(slope) - (Q_WIDTH'(step_r1) <<< 10) + Q_WIDTH'(step_r2);
+      end else begin
+        next_value = value[0] + (F_WIDTH'(step[0]) <<< 2);
+        next_step  = step[0] + (Q_WIDTH'(step_r2) <<< 1);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stepping) begin
+        for (int s = 0; s < PER_LANE - 1; s++) begin
+          value[s] <= value[s+1];
+          step[s]  <= step[s+1];
+        end
+        value[PER_LANE-1] <= next_value;
+        step[PER_LANE-1]  <= next_step;
+      end
+    end
+
+    // Output
+    logic signed [F_WIDTH-20:0] shifted;
+
+    always_comb begin
+      shifted = next_value[F_WIDTH-1:19];
+      if (shifted > (F_WIDTH - 19)'(21'sh0fffff))
+        result[l] = 21'sh0fffff;
+      else if (shifted < -(F_WIDTH - 19)'(22'sh100000))
+        result[l] = 21'sh100000;
+      else
+        result[l] = shifted[20:0];
+    end
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < PER_LANE; s++)
+        if (valid_pipe[1+s])
+          held[l][s] <= result[l];
     end
   end
 
@@ -120,25 +166,19 @@ module srt_model_eval #(
   // Output
   // --------------------------------------------------------------------------
 
-  logic signed [20:0] pred [3];
+  // The last component of a three-component lane arrives in the output cycle
+  logic [62:0] pred;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      logic signed [F_WIDTH-1:0] shifted;
-      shifted = value[k] >>> 19;
-      if (shifted > F_WIDTH'(21'sh0fffff))
-        pred[k] <= 21'sh0fffff;
-      else if (shifted < -F_WIDTH'(22'sh100000))
-        pred[k] <= 21'sh100000;
-      else
-        pred[k] <= shifted[20:0];
-    end
+    if (valid_pipe[3])
+      for (int j = 0; j < 3; j++)
+        pred[21*j +: 21] <= (PER_LANE == 3 && j == 2) ? result[0] : held[j / PER_LANE][j % PER_LANE];
     if (!rst_n)
       out_valid <= 1'b0;
     else
-      out_valid <= load_pipe[2] | step_pipe[2];
+      out_valid <= valid_pipe[3];
   end
 
-  assign out_pred = {pred[2], pred[1], pred[0]};
+  assign out_pred = pred;
 
 endmodule

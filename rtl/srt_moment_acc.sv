@@ -57,30 +57,71 @@ module srt_moment_acc #(
   // Products
   // --------------------------------------------------------------------------
 
-  logic signed [24:0] linear_1    [3];
-  logic signed [35:0] quadratic_1 [3];
+  // xm = (x + 2^7) >>> 8 is taken as floor(x / 2^8) plus bit 7. The floor
+  // part is the Booth operand, and the bit adds vq or p2q as one more row.
+  // The rounding constants enter the same rows.
+  logic signed [12:0] floor_x  [3];
+  logic        [2:0]  round_x;
+  logic signed [14:0] linear_1    [3];
+  logic signed [14:0] quadratic_1 [3];
   logic signed [12:0] floor_1     [3];
   logic        [2:0]  round_1;
-  logic signed [11:0] vq_1;
-  logic signed [22:0] p2q_1;
   logic               valid_1;
   logic               first_1;
   logic               last_1;
   logic               abort_1;
 
-  // xm = (x + 2^7) >>> 8 is taken as floor(x / 2^8) plus bit 7. The products
-  // use the floor part, and the bit adds vq or p2q in the sums.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      logic signed [12:0] reduced;
-      reduced        = in_x[21*k+8 +: 13];
-      floor_1[k]     <= reduced;
-      round_1[k]     <= in_x[21*k+7];
-      linear_1[k]    <= vq * reduced;
-      quadratic_1[k] <= p2q * reduced;
+  for (genvar k = 0; k < 3; k++) begin : g_term
+    logic [25:0] linear_sum;
+    logic [25:0] linear_carry;
+    logic [36:0] quadratic_sum;
+    logic [36:0] quadratic_carry;
+    logic [25:0] linear;
+    logic [36:0] quadratic;
+
+    assign floor_x[k] = in_x[21*k+8 +: 13];
+    assign round_x[k] = in_x[21*k+7];
+
+    srt_booth_mult #(
+      .A_WIDTH  (12),
+      .B_WIDTH  (13),
+      .WIDTH    (26),
+      .CONSTANT (26'd256)
+    ) u_linear (
+      .a         (vq),
+      .b         (floor_x[k]),
+      .negate    (1'b0),
+      .addend    (round_x[k] ? 26'(vq) : 26'd0),
+      .sum_row   (linear_sum),
+      .carry_row (linear_carry)
+    );
+
+    srt_booth_mult #(
+      .A_WIDTH  (23),
+      .B_WIDTH  (13),
+      .WIDTH    (37),
+      .CONSTANT (37'd524288)
+    ) u_quadratic (
+      .a         (p2q),
+      .b         (floor_x[k]),
+      .negate    (1'b0),
+      .addend    (round_x[k] ? 37'(p2q) : 37'd0),
+      .sum_row   (quadratic_sum),
+      .carry_row (quadratic_carry)
+    );
+
+    assign linear    = linear_sum + linear_carry;
+    assign quadratic = quadratic_sum + quadratic_carry;
+
+    always_ff @(posedge clk) begin
+      linear_1[k]    <= 15'($signed(linear) >>> 9);
+      quadratic_1[k] <= 15'($signed(quadratic) >>> 20);
+      floor_1[k]     <= floor_x[k];
+      round_1[k]     <= round_x[k];
     end
-    vq_1    <= vq;
-    p2q_1   <= p2q;
+  end
+
+  always_ff @(posedge clk) begin
     first_1 <= in_first;
     if (!rst_n) begin
       valid_1 <= 1'b0;
@@ -102,14 +143,10 @@ module srt_moment_acc #(
   always_ff @(posedge clk) begin
     if (valid_1)
       for (int k = 0; k < 3; k++) begin
-        logic signed [25:0] linear;
-        logic signed [36:0] quadratic;
-        linear    = 26'(linear_1[k]) + (round_1[k] ? 26'(vq_1) : 26'sd0) + 26'sd256;
-        quadratic = 37'(quadratic_1[k]) + (round_1[k] ? 37'(p2q_1) : 37'sd0) + 37'sd524288;
         sums[k]   <= (first_1 ? 24'sd0 : sums[k]) + (24'(floor_1[k]) <<< 2)
                    + {21'd0, round_1[k], 2'b00};
-        sums[3+k] <= (first_1 ? 24'sd0 : sums[3+k]) + 24'(linear >>> 9);
-        sums[6+k] <= (first_1 ? 24'sd0 : sums[6+k]) + 24'(quadratic >>> 20);
+        sums[3+k] <= (first_1 ? 24'sd0 : sums[3+k]) + 24'(linear_1[k]);
+        sums[6+k] <= (first_1 ? 24'sd0 : sums[6+k]) + 24'(quadratic_1[k]);
       end
     if (!rst_n) begin
       mom_valid    <= 1'b0;

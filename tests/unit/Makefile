@@ -25,14 +25,15 @@ kalman: | $(BUILD)
 	$(VECTORS) kalman 4000 $(BUILD)/kalman.hex
 	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_engine_tb \
 	  -Mdir $(BUILD)/obj_kalman $(BENCH)/srt_kalman_engine_tb.sv \
-	  $(RTL)/srt_kalman_engine.sv $(RTL)/srt_mac.sv
+	  $(RTL)/srt_kalman_engine.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_kalman/Vsrt_kalman_engine_tb +vectors=$(BUILD)/kalman.hex
 
 stokes: | $(BUILD)
 	$(VECTORS) stokes 4000 $(BUILD)/stokes.hex
-	verilator --binary -j 4 -Wno-fatal --top-module srt_stokes_map_tb \
-	  -Mdir $(BUILD)/obj_stokes $(BENCH)/srt_stokes_map_tb.sv $(RTL)/srt_stokes_map.sv
-	$(BUILD)/obj_stokes/Vsrt_stokes_map_tb +vectors=$(BUILD)/stokes.hex
+	$(call VERILATE,srt_stokes_map,1) $(RTL)/srt_stokes_map.sv $(RTL)/srt_booth_mult.sv
+	$(BUILD)/obj_srt_stokes_map_1/Vsrt_stokes_map_tb +vectors=$(BUILD)/stokes.hex
+	$(call VERILATE,srt_stokes_map,2) $(RTL)/srt_stokes_map.sv $(RTL)/srt_booth_mult.sv
+	$(BUILD)/obj_srt_stokes_map_2/Vsrt_stokes_map_tb +vectors=$(BUILD)/stokes.hex
 
 model: | $(BUILD)
 	$(VECTORS) model 6000 $(BUILD)/model.hex
@@ -43,14 +44,14 @@ model: | $(BUILD)
 
 tap: | $(BUILD)
 	$(VECTORS) tap 5000 $(BUILD)/tap.hex
-	$(call VERILATE,srt_tap_gen,1) $(RTL)/srt_tap_gen.sv
+	$(call VERILATE,srt_tap_gen,1) $(RTL)/srt_tap_gen.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_tap_gen_1/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
-	$(call VERILATE,srt_tap_gen,2) $(RTL)/srt_tap_gen.sv
+	$(call VERILATE,srt_tap_gen,2) $(RTL)/srt_tap_gen.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_tap_gen_2/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
 
 moment: | $(BUILD)
 	$(VECTORS) moment 60 $(BUILD)/moment.hex
-	$(call VERILATE,srt_moment_acc,1) $(RTL)/srt_moment_acc.sv
+	$(call VERILATE,srt_moment_acc,1) $(RTL)/srt_moment_acc.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_moment_acc_1/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
-	$(call VERILATE,srt_moment_acc,2) $(RTL)/srt_moment_acc.sv
+	$(call VERILATE,srt_moment_acc,2) $(RTL)/srt_moment_acc.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_moment_acc_2/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex

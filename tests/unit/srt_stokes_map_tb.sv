@@ -4,10 +4,13 @@
 
 `timescale 1ns / 1ps
 
-module srt_stokes_map_tb;
+module srt_stokes_map_tb #(
+  parameter int ENGINES = 1
+);
 
   localparam int MAX_VECTORS = 8192;
   localparam int LATENCY     = 4;
+  localparam int SPACING     = 8 / ENGINES;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -33,7 +36,7 @@ module srt_stokes_map_tb;
     cycle <= cycle + 1;
 
   srt_stokes_map #(
-    .ENGINES (1)
+    .ENGINES (ENGINES)
   ) u_dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -77,20 +80,17 @@ module srt_stokes_map_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // Back to back, with an occasional gap
+    // At the closest spacing, with an occasional gap
     for (int i = 0; i < count; i++) begin
       in_valid       = 1'b1;
       in_meas        = vectors[i][79:0];
       rs             = vectors[i][99:80];
       issue_cycle[i] = cycle;
       @(negedge clk);
-      if ($urandom % 8 == 0) begin
-        in_valid = 1'b0;
-        in_meas  = 'x;
-        repeat (1 + $urandom % 3) @(negedge clk);
-      end
+      in_valid = 1'b0;
+      in_meas  = 'x;
+      repeat (SPACING - 1 + (($urandom % 8 == 0) ? $urandom % 4 : 0)) @(negedge clk);
     end
-    in_valid = 1'b0;
 
     repeat (LATENCY + 4) @(negedge clk);
     if (seen != count) begin

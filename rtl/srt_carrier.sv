@@ -1,0 +1,331 @@
+// ============================================================================
+// srt_carrier.sv : carrier partition of the polarization tracker
+// ============================================================================
+
+module srt_carrier #(
+  parameter int ENGINES = srt_pkg::ENGINES
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  input  logic [1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]   scan_out,
+  input  logic [2:0]   carrier_id,
+
+  input  logic         meas_valid,
+  input  logic [7:0]   meas_bin,
+  input  logic [79:0]  meas_data,
+  output logic         tap_valid,
+  output logic [7:0]   tap_bin,
+  output logic [47:0]  tap_data,
+
+  output logic         mom_valid,
+  output logic         mom_complete,
+  output logic [215:0] mom_data,
+  input  logic         model_valid,
+  input  logic [161:0] model_data,
+  input  logic [19:0]  cfg_q,
+  input  logic [19:0]  cfg_r,
+  input  logic [19:0]  cfg_rs,
+  input  logic [19:0]  cfg_p0,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  cfg_kf_ctrl,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [5:0]   sts_event,
+  output logic         sts_init_busy
+);
+
+  // Chains are stitched after placement
+  assign scan_out = 2'b00;
+
+  // --------------------------------------------------------------------------
+  // Reset register
+  // --------------------------------------------------------------------------
+
+  logic       reset_n;
+  logic [2:0] carrier_index;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // The tie-off is static, but a register keeps it out of the multipliers'
+  // timing paths
+  always_ff @(posedge clk) begin
+    carrier_index <= carrier_id;
+  end
+
+  // --------------------------------------------------------------------------
+  // Bin input
+  // --------------------------------------------------------------------------
+
+  logic         init_busy;
+  logic         accept_valid;
+  logic [7:0]   accept_bin;
+  logic [1:0]   accept_engine;
+  logic         accept_first;
+  logic [79:0]  accept_data;
+  logic         drop;
+  logic [161:0] work_model;
+  logic [19:0]  work_q;
+  logic [19:0]  work_r;
+  logic [19:0]  work_rs;
+  logic [3:0]   bin_events;
+
+  srt_meas_in #(
+    .ENGINES (ENGINES)
+  ) u_meas_in (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .init_busy     (init_busy),
+    .meas_valid    (meas_valid),
+    .meas_bin      (meas_bin),
+    .meas_data     (meas_data),
+    .model_valid   (model_valid),
+    .model_data    (model_data),
+    .cfg_q         (cfg_q),
+    .cfg_r         (cfg_r),
+    .cfg_rs        (cfg_rs),
+    .accept_valid  (accept_valid),
+    .accept_bin    (accept_bin),
+    .accept_engine (accept_engine),
+    .accept_first  (accept_first),
+    .accept_data   (accept_data),
+    .drop          (drop),
+    .work_model    (work_model),
+    .work_q        (work_q),
+    .work_r        (work_r),
+    .work_rs       (work_rs),
+    .events        (bin_events)
+  );
+
+  // --------------------------------------------------------------------------
+  // Stokes mapping and model evaluation
+  // --------------------------------------------------------------------------
+
+  logic [62:0]  error;
+  logic [125:0] noise;
+  logic [62:0]  pred;
+
+  // The engines take their start from the dispatch delay line
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         error_valid;
+  logic         pred_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  srt_stokes_map #(
+    .ENGINES (ENGINES)
+  ) u_stokes_map (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .in_valid  (accept_valid),
+    .in_meas   (accept_data),
+    .rs        (work_rs),
+    .out_valid (error_valid),
+    .out_error (error),
+    .out_noise (noise)
+  );
+
+  srt_model_eval #(
+    .ENGINES (ENGINES)
+  ) u_model_eval (
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .load       (accept_first),
+    .model      (work_model),
+    .carrier_id (carrier_index),
+    .in_valid   (accept_valid),
+    .in_bin     (accept_bin),
+    .out_valid  (pred_valid),
+    .out_pred   (pred)
+  );
+
+  // --------------------------------------------------------------------------
+  // State banks
+  // --------------------------------------------------------------------------
+
+  logic [62:0]  state_x;
+  logic [125:0] state_p;
+  logic         write_valid;
+  logic [7:0]   write_bin;
+  logic [62:0]  write_x;
+  logic [125:0] write_p;
+
+  srt_state_bank u_state_bank (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_mode   (test_mode),
+    .cfg_p0      (cfg_p0),
+    .read_valid  (accept_valid),
+    .read_bin    (accept_bin),
+    .state_x     (state_x),
+    .state_p     (state_p),
+    .write_valid (write_valid),
+    .write_bin   (write_bin),
+    .write_x     (write_x),
+    .write_p     (write_p),
+    .init_busy   (init_busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Dispatch and engines
+  // --------------------------------------------------------------------------
+
+  logic [ENGINES-1:0]     engine_valid;
+  logic [7:0]             engine_tag;
+  logic [ENGINES-1:0]     x_valid;
+  logic [8*ENGINES-1:0]   x_tag;
+  logic [63*ENGINES-1:0]  x_new;
+  logic [ENGINES-1:0]     p_valid;
+  logic [8*ENGINES-1:0]   p_tag;
+  logic [63*ENGINES-1:0]  p_x;
+  logic [126*ENGINES-1:0] p_new;
+
+  logic         tap_in_valid;
+  logic [7:0]   tap_in_tag;
+  logic [62:0]  tap_in_x;
+  logic         moment_valid;
+  logic [7:0]   moment_bin;
+  logic [62:0]  moment_x;
+  logic         moment_first;
+  logic         moment_last;
+  logic         moment_abort;
+
+  srt_dispatch #(
+    .ENGINES (ENGINES)
+  ) u_dispatch (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .accept_valid  (accept_valid),
+    .accept_bin    (accept_bin),
+    .accept_engine (accept_engine),
+    .drop          (drop),
+    .engine_valid  (engine_valid),
+    .engine_tag    (engine_tag),
+    .x_valid       (x_valid),
+    .x_tag         (x_tag),
+    .x_new         (x_new),
+    .p_valid       (p_valid),
+    .p_tag         (p_tag),
+    .p_x           (p_x),
+    .p_new         (p_new),
+    .tap_valid     (tap_in_valid),
+    .tap_tag       (tap_in_tag),
+    .tap_x         (tap_in_x),
+    .moment_valid  (moment_valid),
+    .moment_bin    (moment_bin),
+    .moment_x      (moment_x),
+    .moment_first  (moment_first),
+    .moment_last   (moment_last),
+    .moment_abort  (moment_abort),
+    .write_valid   (write_valid),
+    .write_bin     (write_bin),
+    .write_x       (write_x),
+    .write_p       (write_p)
+  );
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    srt_kalman_engine u_engine (
+      .clk        (clk),
+      .rst_n      (reset_n),
+      .in_valid   (engine_valid[e]),
+      .in_tag     (engine_tag),
+      .in_state_x (state_x),
+      .in_state_p (state_p),
+      .in_error   (error),
+      .in_noise   (noise),
+      .in_pred    (pred),
+      .cfg_q      (work_q),
+      .cfg_r      (work_r),
+      .x_valid    (x_valid[e]),
+      .x_tag      (x_tag[8*e +: 8]),
+      .x_new      (x_new[63*e +: 63]),
+      .p_valid    (p_valid[e]),
+      .p_tag      (p_tag[8*e +: 8]),
+      .p_x        (p_x[63*e +: 63]),
+      .p_new      (p_new[126*e +: 126])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Taps
+  // --------------------------------------------------------------------------
+
+  logic        tap_gen_valid;
+  logic [7:0]  tap_gen_tag;
+  logic [47:0] tap_gen_tap;
+
+  srt_tap_gen #(
+    .ENGINES (ENGINES)
+  ) u_tap_gen (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .in_valid  (tap_in_valid),
+    .in_tag    (tap_in_tag),
+    .in_x      (tap_in_x),
+    .out_valid (tap_gen_valid),
+    .out_tag   (tap_gen_tag),
+    .out_tap   (tap_gen_tap)
+  );
+
+  srt_tap_out u_tap_out (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .in_valid  (tap_gen_valid),
+    .in_tag    (tap_gen_tag),
+    .in_tap    (tap_gen_tap),
+    .tap_valid (tap_valid),
+    .tap_bin   (tap_bin),
+    .tap_data  (tap_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Moments and status
+  // --------------------------------------------------------------------------
+
+  logic         acc_valid;
+  logic         acc_complete;
+  logic [215:0] acc_data;
+
+  srt_moment_acc #(
+    .ENGINES (ENGINES)
+  ) u_moment_acc (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .carrier_id   (carrier_index),
+    .in_valid     (moment_valid),
+    .in_bin       (moment_bin),
+    .in_x         (moment_x),
+    .in_first     (moment_first),
+    .in_last      (moment_last),
+    .abort        (moment_abort),
+    .mom_valid    (acc_valid),
+    .mom_complete (acc_complete),
+    .mom_data     (acc_data)
+  );
+
+  logic [1:0] report_events;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mom_valid     <= 1'b0;
+      mom_complete  <= 1'b0;
+      report_events <= 2'b00;
+    end else begin
+      mom_valid     <= acc_valid;
+      mom_complete  <= acc_complete;
+      report_events <= {acc_valid & acc_complete, acc_valid & ~acc_complete};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mom_data <= acc_data;
+  end
+
+  assign sts_event     = {report_events, bin_events};
+  assign sts_init_busy = init_busy;
+
+endmodule

@@ -1,0 +1,22 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv : simulation model of the ASAP7 clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Transparent while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

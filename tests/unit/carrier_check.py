@@ -1,0 +1,392 @@
+#!/usr/bin/env python3
+# ============================================================================
+# carrier_check.py : partition stimulus, expected results and run
+# ============================================================================
+
+import argparse
+import pathlib
+import random
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import srt_fixed as fx  # noqa: E402
+
+BINS = fx.BINS
+INIT_CYCLES = 128
+
+ORDER = 1
+SPACING = 2
+DROP = 4
+LATE_MODEL = 8
+
+SOURCES = [
+    "rtl/srt_pkg.sv",
+    "rtl/srt_carrier.sv",
+    "tests/unit/srt_carrier_tb.sv",
+]
+
+# Other modules are found by name in these folders
+LIBRARIES = ["rtl", "tb/models"]
+
+
+# ----------------------------------------------------------------------------
+# Port cycles
+# ----------------------------------------------------------------------------
+
+class Cycle:
+
+    def __init__(self, settings):
+        self.meas = None
+        self.model = None
+        self.reset = False
+        self.settings = dict(settings)
+
+
+class Schedule:
+    """Port values cycle by cycle, settings held until changed."""
+
+    def __init__(self, settings):
+        self.cycles = []
+        self.settings = dict(settings)
+
+    def at(self, index):
+        while len(self.cycles) <= index:
+            self.cycles.append(Cycle(self.settings))
+        return self.cycles[index]
+
+    def bin(self, index, bin_index, data):
+        self.at(index).meas = (bin_index, data)
+
+    def model(self, index, model):
+        self.at(index).model = model
+
+    def reset(self, index, length):
+        for offset in range(length):
+            self.at(index + offset).reset = True
+
+    def setting(self, index, name, value):
+        self.at(index)
+        for cycle in self.cycles[index:]:
+            cycle.settings[name] = value
+        self.settings[name] = value
+
+    def end(self):
+        return len(self.cycles)
+
+
+# ----------------------------------------------------------------------------
+# Timed partition model
+# ----------------------------------------------------------------------------
+
+class Partition:
+    """Bin checks, block framing and data path of one partition."""
+
+    def __init__(self, carrier, engines, p0):
+        self.carrier = carrier
+        self.engines = engines
+        self.spacing = 8 // engines
+        self.taps = []
+        self.reports = []
+        self.events = []
+        self.ignore_until = -1
+        self.in_reset = False
+        self.clear(p0)
+
+    def clear(self, p0):
+        self.open = False
+        self.skipping = False
+        self.expected = 0
+        self.last_accept = None
+        self.last_engine = [None] * self.engines
+        self.settling = True
+        self.state = [([0, 0, 0], [p0, p0, p0, 0, 0, 0]) for _ in range(BINS)]
+        self.model_register = [[0, 0, 0] for _ in range(3)]
+        self.block_model = None
+        self.block_settings = None
+        self.sums = None
+
+    def too_soon(self, index, bin_index):
+        if self.last_accept is not None and index - self.last_accept < self.spacing:
+            return True
+        engine = self.last_engine[bin_index % self.engines]
+        return engine is not None and index - engine < 8
+
+    def step(self, index, cycle):
+        # The port reset is registered once, and initialization takes 128
+        # cycles after it is released
+        if cycle.reset:
+            self.in_reset = True
+            self.ignore_until = index + INIT_CYCLES
+            return
+        if self.in_reset:
+            self.in_reset = False
+            self.clear(cycle.settings['p0'])
+        if index <= self.ignore_until:
+            if cycle.model is not None:
+                self.model_register = cycle.model
+            return
+        events = 0
+        if cycle.model is not None and self.open:
+            events |= LATE_MODEL
+        if cycle.meas is not None:
+            events |= self.bin(index, cycle, *cycle.meas)
+        if cycle.model is not None:
+            self.model_register = cycle.model
+        if events:
+            self.events.append((index, events))
+
+    def bin(self, index, cycle, bin_index, data):
+        order_ok = bin_index == self.expected if self.open else bin_index == 0
+        spacing_ok = not self.too_soon(index, bin_index)
+        if order_ok and spacing_ok:
+            events = LATE_MODEL if bin_index == 0 and cycle.model is not None else 0
+            self.accept(index, cycle, bin_index, data)
+            return events
+        if self.skipping and not self.open and bin_index != 0:
+            return 0
+        events = (0 if order_ok else ORDER) | (0 if spacing_ok else SPACING)
+        if self.open:
+            events |= DROP
+            self.reports.append((False, None, index))
+        self.open = False
+        self.skipping = True
+        return events
+
+    def accept(self, index, cycle, bin_index, data):
+        if bin_index == 0:
+            self.block_model = self.model_register
+            self.block_settings = dict(cycle.settings)
+            self.sums = [0] * 9
+        self.open = bin_index != BINS - 1
+        self.skipping = False
+        self.expected = bin_index + 1
+        self.last_accept = index
+        self.last_engine[bin_index % self.engines] = index
+
+        if self.settling:
+            self.taps.append((bin_index, fx.ZERO_TAPS, index))
+        else:
+            n = BINS * self.carrier + bin_index
+            settings = self.block_settings
+            e, ra = fx.stokes_map(data, settings['rs'])
+            xp = fx.model_eval(self.block_model, n)
+            xs, p = self.state[bin_index]
+            x, p = fx.kalman(xs, p, e, ra, xp, settings['q'], settings['r'])
+            self.state[bin_index] = (x, p)
+            self.taps.append((bin_index, fx.tap_gen(x), index))
+            terms = fx.moment_terms(x, n)
+            self.sums = [total + term for total, term in zip(self.sums, terms)]
+
+        if bin_index == BINS - 1:
+            if self.settling:
+                self.settling = False
+            else:
+                self.reports.append((True, fx.pack_moments(self.sums), index))
+
+
+# ----------------------------------------------------------------------------
+# Scenario
+# ----------------------------------------------------------------------------
+
+def random_meas(rng, large=False):
+    if large:
+        return fx.pack_meas([rng.randint(-512, 511) for _ in range(8)])
+    y = [rng.randint(-360, 360) for _ in range(4)]
+    e = [rng.randint(-48, 48) for _ in range(4)]
+    return fx.pack_meas(y + e)
+
+
+def random_model(rng):
+    scales = [1 << 14, 1 << 12, 1 << 11]
+    return [[rng.randint(-scales[j], scales[j] - 1) for _ in range(3)] for j in range(3)]
+
+
+def send_block(schedule, rng, start, engines, last=BINS - 1, skip=None, early=None,
+               extra=0, large=False, step=None):
+    """Send bins 0 to last from cycle start; return the cycle after the last."""
+    spacing = 8 // engines
+    if step is None:
+        step = 3 if engines == 3 else spacing
+    index = start
+    for bin_index in range(last + 1):
+        if bin_index == skip:
+            continue
+        schedule.bin(index, bin_index, random_meas(rng, large and bin_index % 7 == 3))
+        gap = step + (rng.randint(0, extra) if extra else 0)
+        if bin_index == early:
+            gap = spacing - 1 if spacing > 1 else 1
+        index += gap
+    return index
+
+
+def scenario(engines, seed):
+    rng = random.Random(seed)
+    settings = {name: fx.DEFAULT_SETTINGS[name] for name in ('q', 'r', 'rs', 'p0')}
+    schedule = Schedule(settings)
+    spacing = 8 // engines
+    gap = 48
+
+    # Settling block with a late model
+    schedule.model(2, random_model(rng))
+    end = send_block(schedule, rng, 10, engines)
+    schedule.model(10 + 600 // engines, random_model(rng))
+
+    # Out of order while idle, then the first updates
+    schedule.bin(end + 20, 5, random_meas(rng))
+    schedule.bin(end + 28, 6, random_meas(rng))
+    end = send_block(schedule, rng, end + gap, engines)
+
+    # A model and a new r in the cycle of bin 0
+    start = end + gap + 20
+    schedule.setting(start - 1, 'q', 0x00400)
+    schedule.setting(start, 'r', 0x01000)
+    schedule.model(start, random_model(rng))
+    end = send_block(schedule, rng, start, engines, large=True)
+
+    # Uneven spacing and a new rs
+    start = end + gap
+    schedule.setting(start - 3, 'rs', 0x20000)
+    end = send_block(schedule, rng, start, engines, extra=3)
+
+    # Order drop and ignored bins
+    end = send_block(schedule, rng, end + gap, engines, last=100, skip=57)
+    for bin_index in range(101, 110):
+        schedule.bin(end, bin_index, random_meas(rng))
+        end += spacing
+    end += 100
+
+    # Spacing drop
+    end = send_block(schedule, rng, end, engines, last=40, early=30)
+    end += 120
+
+    # Shortest spacing, which finds an engine busy with three engines
+    end = send_block(schedule, rng, end, engines, last=10, step=8 // engines)
+    schedule.bin(end + 40, 200, random_meas(rng))
+    end += 120
+
+    # A late model, a bin 0 inside the open block and a new block right after
+    # it, which takes the late model. The dropped block is long enough for its
+    # state writes to finish before the new block reads the same rows.
+    start = end
+    end = send_block(schedule, rng, start, engines, last=41 if engines == 3 else 43)
+    schedule.model(start + 30, random_model(rng))
+    schedule.bin(end, 0, random_meas(rng))
+    end = send_block(schedule, rng, end + 1, engines)
+    end += gap
+
+    # Two complete blocks to close
+    end = send_block(schedule, rng, end + 60, engines)
+    schedule.model(end + 30, random_model(rng))
+    end = send_block(schedule, rng, end + gap, engines)
+
+    # Core reset with a new p0, bins while initializing, then settling again
+    schedule.setting(end + 20, 'p0', 0x10000)
+    end += 100
+    schedule.reset(end, 6)
+    release = end + 6
+    for bin_index in range(16):
+        schedule.bin(release - 2 + 8 * bin_index, bin_index, random_meas(rng))
+    schedule.bin(release + INIT_CYCLES - 2, 0, random_meas(rng))
+    end = send_block(schedule, rng, release + INIT_CYCLES, engines, last=30, skip=12)
+    end = send_block(schedule, rng, end + 60, engines)
+    schedule.model(end + 10, random_model(rng))
+    end = send_block(schedule, rng, end + gap, engines)
+    end = send_block(schedule, rng, end + gap, engines, extra=2)
+    schedule.at(end + 200)
+    return schedule, settings['p0']
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def hex_word(value, width):
+    return format(value & ((1 << width) - 1), "0%dx" % ((width + 3) // 4))
+
+
+def stimulus_word(cycle):
+    word = 0
+    if cycle.meas is not None:
+        bin_index, data = cycle.meas
+        word |= 1 | (bin_index << 1) | (data << 9)
+    if cycle.model is not None:
+        word |= (1 << 89) | (fx.pack_model(cycle.model) << 90)
+    if cycle.reset:
+        word |= 1 << 332
+    settings = cycle.settings
+    word |= settings['q'] << 252
+    word |= settings['r'] << 272
+    word |= settings['rs'] << 292
+    word |= settings['p0'] << 312
+    return hex_word(word, 336)
+
+
+def write_files(out, schedule, partition):
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "stimulus.hex").write_text(
+        "".join(stimulus_word(cycle) + "\n" for cycle in schedule.cycles))
+    (out / "taps.hex").write_text("".join(
+        hex_word(index, 32) + hex_word(bin_index, 8) + hex_word(tap, 48) + "\n"
+        for bin_index, tap, index in partition.taps))
+    (out / "reports.hex").write_text("".join(
+        hex_word(index, 32) + hex_word(int(complete), 4) + hex_word(data or 0, 216) + "\n"
+        for complete, data, index in partition.reports))
+    (out / "events.hex").write_text("".join(
+        hex_word(index, 32) + hex_word(bits, 4) + "\n" for index, bits in partition.events))
+
+
+# ----------------------------------------------------------------------------
+# Build and run
+# ----------------------------------------------------------------------------
+
+def run(out, engines, carrier, counts, extra_sources, jobs):
+    sources = [str(pathlib.Path(name).resolve()) for name in extra_sources]
+    sources += [str(ROOT / name) for name in SOURCES]
+    libraries = []
+    for name in LIBRARIES:
+        libraries += ["-y", str(ROOT / name)]
+    build = out / "obj_dir"
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "srt_carrier_tb",
+               "-Mdir", str(build), "-GENGINES=%d" % engines] + libraries + sources
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    plusargs = ["+dir=%s/" % out, "+carrier=%d" % carrier] + \
+        ["+%s=%d" % (name, value) for name, value in counts.items()]
+    result = subprocess.run([str(build / "Vsrt_carrier_tb")] + plusargs,
+                            capture_output=True, text=True)
+    print(result.stdout, end="")
+    return "PASS" in result.stdout and result.returncode == 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--engines", type=int, default=1)
+    parser.add_argument("--carrier", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default=str(ROOT / "build/carrier/run"))
+    parser.add_argument("--run", action="store_true")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--replace", nargs="*", default=[],
+                        help="sources read ahead of the units of the same name")
+    args = parser.parse_args()
+
+    schedule, p0 = scenario(args.engines, args.seed)
+    partition = Partition(args.carrier, args.engines, p0)
+    for index, cycle in enumerate(schedule.cycles):
+        partition.step(index, cycle)
+
+    out = pathlib.Path(args.out)
+    write_files(out, schedule, partition)
+    counts = {"cycles": schedule.end(), "taps": len(partition.taps),
+              "reports": len(partition.reports), "events": len(partition.events)}
+    print("vectors: %d cycles, %d taps, %d reports, %d events" % tuple(counts.values()))
+    if not args.run:
+        return 0
+    return 0 if run(out, args.engines, args.carrier, counts, args.replace, args.jobs) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

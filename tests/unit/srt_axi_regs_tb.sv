@@ -1,0 +1,461 @@
+// ============================================================================
+// srt_axi_regs_tb.sv : register map, handshake and resets
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module srt_axi_regs_tb;
+
+  // ==========================================================================
+  // Clocks, resets and register file
+  // ==========================================================================
+
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          axi_rst_n = 1'b0;
+  logic          axi_clk;
+  logic          axi_phase;
+  logic          axi_reset_n;
+  logic          core_rst_n;
+  logic [3:0]    row_rst_n;
+
+  logic          s_axi_awvalid = 1'b0;
+  logic          s_axi_awready;
+  logic [11:0]   s_axi_awaddr = '0;
+  logic          s_axi_wvalid = 1'b0;
+  logic          s_axi_wready;
+  logic [31:0]   s_axi_wdata = '0;
+  logic [3:0]    s_axi_wstrb = '0;
+  logic          s_axi_bvalid;
+  logic          s_axi_bready = 1'b0;
+  logic [1:0]    s_axi_bresp;
+  logic          s_axi_arvalid = 1'b0;
+  logic          s_axi_arready;
+  logic [11:0]   s_axi_araddr = '0;
+  logic          s_axi_rvalid;
+  logic          s_axi_rready = 1'b0;
+  logic [31:0]   s_axi_rdata;
+  logic [1:0]    s_axi_rresp;
+
+  logic [47:0]   carrier_event = '0;
+  logic [7:0]    late_report = '0;
+  logic          init_busy = 1'b0;
+  logic [15:0]  fit_count = 16'h1234;
+  logic [15:0]  fit_last = 16'hA55A;
+  logic [161:0]  model;
+  logic [7:0]    carrier_mask;
+  logic [95:0]   settings;
+
+  always #5 clk = !clk;
+
+  initial begin
+    #20ms;
+    $display("FAIL srt_axi_regs_tb timeout");
+    $finish;
+  end
+
+  // Model words with both signs
+  for (genvar m = 0; m < 9; m++) begin : g_model
+    assign model[18*m +: 18] = m % 2 == 1 ? -18'sd1000 * m : 18'sd1000 * m + 18'sd1;
+  end
+
+  srt_clock_reset u_clock_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_rst_n   (axi_rst_n),
+    .test_mode   (1'b0),
+    .axi_clk     (axi_clk),
+    .axi_phase   (axi_phase),
+    .axi_reset_n (axi_reset_n),
+    .core_rst_n  (core_rst_n),
+    .row_rst_n   (row_rst_n)
+  );
+
+  srt_axi_regs u_dut (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .axi_clk       (axi_clk),
+    .axi_reset_n   (axi_reset_n),
+    .axi_phase     (axi_phase),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .carrier_event (carrier_event),
+    .late_report   (late_report),
+    .init_busy     (init_busy),
+    .fit_count     (fit_count),
+    .fit_last      (fit_last),
+    .model         (model),
+    .carrier_mask  (carrier_mask),
+    .settings      (settings)
+  );
+
+  // ==========================================================================
+  // AXI master, driven on the falling core edge
+  // ==========================================================================
+
+  // Falling edge before an axi_clk edge, then a settle step so that ready
+  // and valid are sampled after the slave has seen the new inputs
+  task automatic axi_wait();
+    do @(negedge clk); while (!axi_phase);
+    #1;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    axi_wait();
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_awaddr  = address;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = strobe;
+    #1;
+    while (!s_axi_awready) axi_wait();
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b1;
+    axi_wait();
+    while (!s_axi_bvalid) axi_wait();
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    axi_wait();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = address;
+    #1;
+    while (!s_axi_arready) axi_wait();
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b1;
+    axi_wait();
+    while (!s_axi_rvalid) axi_wait();
+    data = s_axi_rdata;
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  int errors = 0;
+  int checks = 0;
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition) begin
+      $display("FAIL %s", message);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    axi_read(address, value);
+    check(value == expected, $sformatf("read %h got %h expected %h", address, value, expected));
+  endtask
+
+  // Ready must stay low for the given number of axi_clk cycles
+  task automatic expect_closed(input string name, input int cycles);
+    bit opened;
+    opened = 1'b0;
+    axi_wait();
+    s_axi_arvalid = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_araddr  = 12'h000;
+    s_axi_awaddr  = 12'h010;
+    s_axi_wdata   = 32'h0;
+    s_axi_wstrb   = 4'hF;
+    repeat (cycles) begin
+      #1;
+      if (s_axi_arready || s_axi_awready || s_axi_wready)
+        opened = 1'b1;
+      axi_wait();
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    check(!opened, $sformatf("%s: slave accepted a transfer", name));
+  endtask
+
+  // Bit 5 is LATE_REPORT from the fit, the others come from the partition
+  task automatic pulse(input int c, input int bit_index);
+    @(negedge clk);
+    if (bit_index == 5)
+      late_report[c] = 1'b1;
+    else
+      carrier_event[6*c + bit_index] = 1'b1;
+    @(negedge clk);
+    late_report   = '0;
+    carrier_event = '0;
+  endtask
+
+  localparam logic [19:0] RESET_Q  = 20'h00069;
+  localparam logic [19:0] RESET_R  = 20'h028F6;
+  localparam logic [19:0] RESET_RS = 20'h393E5;
+  localparam logic [19:0] RESET_P0 = 20'h40000;
+
+  localparam logic [11:0] UNMAPPED  [8] = '{12'h024, 12'h02C, 12'h044, 12'h058, 12'h084, 12'h0FC, 12'h180, 12'hFFC};
+  localparam logic [11:0] READ_ONLY [8] = '{12'h000, 12'h004, 12'h00C, 12'h030, 12'h03C, 12'h050, 12'h060, 12'h104};
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  initial begin
+    logic [31:0] value;
+
+    // Closed while both resets are asserted, and after release while the
+    // partitions initialize
+    repeat (4) @(negedge clk);
+    check(!s_axi_arready && !s_axi_awready, "ready in reset");
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    init_busy = 1'b1;
+    expect_closed("initialization", 40);
+    init_busy = 1'b0;
+
+    // Reset values and read-only registers
+    expect_read(12'h000, 32'h5352_5401);
+    expect_read(12'h004, {24'd0, 4'd8, 4'(srt_pkg::ENGINES)});
+    expect_read(12'h008, 32'h0000_00FF);
+    expect_read(12'h00C, 32'h0);
+    expect_read(12'h010, 32'(RESET_Q));
+    expect_read(12'h014, 32'(RESET_R));
+    expect_read(12'h018, 32'(RESET_RS));
+    expect_read(12'h01C, 32'(RESET_P0));
+    expect_read(12'h020, 32'h0);
+    expect_read(12'h030, 32'(RESET_Q));
+    expect_read(12'h034, 32'(RESET_R));
+    expect_read(12'h038, 32'(RESET_RS));
+    expect_read(12'h03C, 32'(RESET_P0));
+    expect_read(12'h040, 32'h0);
+    expect_read(12'h050, 32'h1234);
+    expect_read(12'h054, 32'hA55A);
+    for (int m = 0; m < 9; m++)
+      expect_read(12'h060 + 12'(4 * m), 32'($signed(model[18*m +: 18])));
+    for (int c = 0; c < 8; c++) begin
+      for (int r = 0; r < 4; r++)
+        expect_read(12'h100 + 12'(16 * c + 4 * r), 32'h0);
+    end
+    check(settings == {16'h0, RESET_P0, RESET_RS, RESET_R, RESET_Q}, "settings after reset");
+    check(s_axi_bresp == 2'b00 && s_axi_rresp == 2'b00, "responses not OKAY");
+
+    // Unmapped and read-only addresses
+    foreach (UNMAPPED[i]) begin
+      axi_write(UNMAPPED[i], 32'hFFFF_FFFF);
+      expect_read(UNMAPPED[i], 32'h0);
+    end
+    foreach (READ_ONLY[i]) begin
+      axi_read(READ_ONLY[i], value);
+      axi_write(READ_ONLY[i], ~value);
+      expect_read(READ_ONLY[i], value);
+    end
+
+    // Staged settings, reserved bits and byte strobes
+    axi_write(12'h010, 32'hFFFF_FFFF);
+    expect_read(12'h010, 32'h000F_FFFF);
+    axi_write(12'h010, 32'h0000_0000, 4'b0010);
+    expect_read(12'h010, 32'h000F_00FF);
+    axi_write(12'h010, 32'h0000_0000, 4'b0100);
+    expect_read(12'h010, 32'h0000_00FF);
+    axi_write(12'h014, 32'h0001_1111);
+    axi_write(12'h018, 32'h0002_2222);
+    axi_write(12'h01C, 32'h0003_3333);
+    axi_write(12'h020, 32'hFFFF_4444);
+    expect_read(12'h020, 32'h0000_4444);
+    expect_read(12'h030, 32'(RESET_Q));
+    check(settings == {16'h0, RESET_P0, RESET_RS, RESET_R, RESET_Q}, "staged write reached settings");
+
+    // Commit, also from a write that changes the mask
+    axi_write(12'h008, 32'h0000_0100, 4'b0001);
+    expect_read(12'h030, 32'(RESET_Q));
+    axi_write(12'h008, 32'h0000_015A);
+    expect_read(12'h008, 32'h0000_005A);
+    check(carrier_mask == 8'h5A, "carrier mask");
+    expect_read(12'h030, 32'h0000_00FF);
+    expect_read(12'h034, 32'h0001_1111);
+    expect_read(12'h038, 32'h0002_2222);
+    expect_read(12'h03C, 32'h0003_3333);
+    expect_read(12'h040, 32'h0000_4444);
+    check(settings == {16'h4444, 20'h33333, 20'h22222, 20'h11111, 20'h000FF}, "committed settings");
+    axi_write(12'h008, 32'h0000_00A5, 4'b1110);
+    expect_read(12'h008, 32'h0000_005A);
+
+    // Read and write in the same cycle: the read returns the old value
+    axi_wait();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = 12'h014;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_awaddr  = 12'h014;
+    s_axi_wdata   = 32'h0005_5555;
+    s_axi_wstrb   = 4'hF;
+    #1;
+    check(s_axi_arready && !s_axi_awready && !s_axi_wready, "read not served first");
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b1;
+    axi_wait();
+    check(s_axi_rvalid && s_axi_rdata == 32'h0001_1111, $sformatf("collision read %h", s_axi_rdata));
+    check(!s_axi_awready, "write accepted while the read response is pending");
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+    do axi_wait(); while (!s_axi_awready);
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b1;
+    axi_wait();
+    while (!s_axi_bvalid) axi_wait();
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+    expect_read(12'h014, 32'h0005_5555);
+
+    // Sticky events and counters, in both core cycles of an axi_clk cycle
+    for (int c = 0; c < 8; c++) begin
+      for (int b = 0; b < 6; b++)
+        pulse(c, b);
+      @(negedge clk);
+      pulse(c, 5);
+      pulse(c, 2);
+    end
+    for (int c = 0; c < 8; c++) begin
+      expect_read(12'h100 + 12'(16 * c), 32'h3F);
+      expect_read(12'h104 + 12'(16 * c), 32'd0);
+      expect_read(12'h108 + 12'(16 * c), 32'd2);
+      expect_read(12'h10C + 12'(16 * c), 32'd2);
+    end
+    pulse(3, 5);
+    @(negedge clk);
+    carrier_event[6*3 + 5] = 1'b1;
+    @(negedge clk);
+    carrier_event = '0;
+    expect_read(12'h134, 32'd1);
+    expect_read(12'h13C, 32'd3);
+
+    // W1C
+    axi_write(12'h130, 32'h0000_0005);
+    expect_read(12'h130, 32'h3A);
+    axi_write(12'h130, 32'h0000_003F, 4'b1110);
+    expect_read(12'h130, 32'h3A);
+    axi_write(12'h130, 32'hFFFF_FFFF);
+    expect_read(12'h130, 32'h00);
+    expect_read(12'h100, 32'h3F);
+
+    // W1C against a new event in the same core cycle and in the first core
+    // cycle of the same axi_clk cycle
+    axi_write(12'h140, 32'h3F);
+    for (int early = 0; early < 2; early++) begin
+      pulse(4, 0);
+      pulse(4, 1);
+      axi_wait();
+      if (early == 1) begin
+        @(negedge clk);
+        carrier_event[6*4 + 0] = 1'b1;
+        axi_wait();
+        carrier_event[6*4 + 0] = 1'b0;
+      end
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_awaddr  = 12'h140;
+      s_axi_wdata   = 32'h3;
+      s_axi_wstrb   = 4'hF;
+      if (early == 0)
+        carrier_event[6*4 + 0] = 1'b1;
+      #1;
+      check(s_axi_awready, "W1C not accepted at once");
+      @(negedge clk);
+      carrier_event = '0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      s_axi_bready  = 1'b1;
+      axi_wait();
+      @(negedge clk);
+      s_axi_bready = 1'b0;
+      expect_read(12'h140, 32'h01);
+      axi_write(12'h140, 32'h3F);
+      expect_read(12'h140, 32'h00);
+    end
+
+    // Saturation
+    @(negedge clk);
+    carrier_event[6*6 + 5] = 1'b1;
+    repeat (65534) @(negedge clk);
+    carrier_event = '0;
+    expect_read(12'h164, 32'hFFFE);
+    @(negedge clk);
+    carrier_event[6*6 + 5] = 1'b1;
+    repeat (3) @(negedge clk);
+    carrier_event = '0;
+    expect_read(12'h164, 32'hFFFF);
+
+    // Closed during initialization after it is running
+    init_busy = 1'b1;
+    repeat (4) @(negedge clk);
+    expect_closed("state initialization", 20);
+    init_busy = 1'b0;
+    expect_read(12'h00C, 32'h0);
+
+    // AXI reset alone: settings back to reset values, core registers kept
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    check(!s_axi_arready && !s_axi_awready, "ready in AXI reset");
+    check(settings == {16'h0, RESET_P0, RESET_RS, RESET_R, RESET_Q}, "settings after AXI reset");
+    check(carrier_mask == 8'hFF, "mask after AXI reset");
+    axi_rst_n = 1'b1;
+    expect_read(12'h014, 32'(RESET_R));
+    expect_read(12'h108, 32'd2);
+    expect_read(12'h100, 32'h3F);
+
+    // Core reset alone: core registers cleared, settings kept, closed until
+    // the settle time has passed
+    axi_write(12'h01C, 32'h0000_7777);
+    axi_write(12'h008, 32'h0000_01FF);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    check(!s_axi_arready && !s_axi_awready, "ready in core reset");
+    rst_n = 1'b1;
+    expect_closed("after core reset", 4);
+    expect_read(12'h100, 32'h0);
+    expect_read(12'h108, 32'h0);
+    expect_read(12'h03C, 32'h0000_7777);
+
+    // Both resets together
+    @(negedge clk);
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    expect_read(12'h03C, 32'(RESET_P0));
+    expect_read(12'h10C, 32'h0);
+
+    $display("srt_axi_regs_tb: %0d checks, %0d errors", checks, errors);
+    if (errors == 0)
+      $display("PASS srt_axi_regs_tb");
+    else
+      $display("FAIL srt_axi_regs_tb");
+    $finish;
+  end
+
+endmodule
