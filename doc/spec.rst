@@ -303,11 +303,12 @@ bin is dropped, with the rest of its block, and counted when it:
 * comes less than ``floor(8/ENGINES)`` cycles after the previous accepted
   bin, or while the engine that would take it is within 8 cycles of its last
   bin, or is a bin 0 that would open a block less than 40 cycles after the
-  previous accepted bin (``SPACING``).
+  last accepted bin of a dropped block (``SPACING``).
 
 The last rule protects the state. The write-back of a bin finishes 34
 cycles after it enters, and a new block reads the rows that a dropped block
-may still be writing. The equalizers' gap of 48 cycles meets it.
+may still be writing. After a complete block those rows were written long
+before, so a bin 0 may then follow bin 255 at the normal spacing.
 
 A bin that breaks the rules while a block is open closes the block as
 dropped (``DROP``). Further bins are ignored, uncounted, until a bin 0.

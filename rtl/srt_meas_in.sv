@@ -92,6 +92,7 @@ module srt_meas_in #(
   logic [7:0] expected_bin;
   logic [3:0] since_accept;
   logic [5:0] since_last;
+  logic       after_drop;
   logic [3:0] since_engine [ENGINES];
 
   logic       candidate;
@@ -109,11 +110,12 @@ module srt_meas_in #(
   assign engine    = engine_of(bin_index);
   assign order_ok  = block_open ? (bin_index == expected_bin) : bin_zero;
 
-  // A new block must wait until the write-back of the previous block's last
-  // accepted bin has finished, or it would read a stale row
+  // After a dropped block, a new block must wait until the write-back of the
+  // last accepted bin has finished, or it would read a row still being
+  // written. A complete block leaves its low rows long written.
   always_comb begin
     spacing_ok = (since_accept >= 4'(SPACING));
-    if (bin_zero && !block_open && since_last < 6'(srt_pkg::RESTART_CYCLES))
+    if (bin_zero && !block_open && after_drop && since_last < 6'(srt_pkg::RESTART_CYCLES))
       spacing_ok = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
       if (engine == 2'(e) && since_engine[e] < 4'd8)
@@ -165,6 +167,16 @@ module srt_meas_in #(
       since_accept <= 4'd1;
     end else if (since_accept != 4'd8) begin
       since_accept <= since_accept + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_drop <= 1'b0;
+    end else if (accept) begin
+      after_drop <= 1'b0;
+    end else if (drop_block) begin
+      after_drop <= 1'b1;
     end
   end
 

@@ -19,6 +19,7 @@ INIT_CYCLES = 128
 
 ORDER = 1
 SPACING = 2
+RESTART = 40
 DROP = 4
 LATE_MODEL = 8
 
@@ -100,6 +101,7 @@ class Partition:
         self.skipping = False
         self.expected = 0
         self.last_accept = None
+        self.after_drop = False
         self.last_engine = [None] * self.engines
         self.settling = True
         self.state = [([0, 0, 0], [p0, p0, p0, 0, 0, 0]) for _ in range(BINS)]
@@ -110,6 +112,9 @@ class Partition:
 
     def too_soon(self, index, bin_index):
         if self.last_accept is not None and index - self.last_accept < self.spacing:
+            return True
+        if (bin_index == 0 and not self.open and self.after_drop
+                and index - self.last_accept < RESTART):
             return True
         engine = self.last_engine[bin_index % self.engines]
         return engine is not None and index - engine < 8
@@ -150,6 +155,7 @@ class Partition:
         events = (0 if order_ok else ORDER) | (0 if spacing_ok else SPACING)
         if self.open:
             events |= DROP
+            self.after_drop = True
             self.reports.append((False, None, index))
         self.open = False
         self.skipping = True
@@ -164,6 +170,7 @@ class Partition:
         self.skipping = False
         self.expected = bin_index + 1
         self.last_accept = index
+        self.after_drop = False
         self.last_engine[bin_index % self.engines] = index
 
         if self.settling:
@@ -267,14 +274,15 @@ def scenario(engines, seed):
     schedule.bin(end + 40, 200, random_meas(rng))
     end += 120
 
-    # A late model, a bin 0 inside the open block and a new block right after
-    # it, which takes the late model. The dropped block is long enough for its
-    # state writes to finish before the new block reads the same rows.
+    # A late model, a bin 0 inside the open block, a bin 0 one cycle later
+    # that comes too soon after the dropped block, and a new block at the
+    # shortest restart distance, which takes the late model
     start = end
     end = send_block(schedule, rng, start, engines, last=41 if engines == 3 else 43)
     schedule.model(start + 30, random_model(rng))
     schedule.bin(end, 0, random_meas(rng))
-    end = send_block(schedule, rng, end + 1, engines)
+    schedule.bin(end + 1, 0, random_meas(rng))
+    end = send_block(schedule, rng, end - 8 // engines + RESTART, engines)
     end += gap
 
     # Two complete blocks to close
