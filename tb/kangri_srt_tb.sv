@@ -1,0 +1,2390 @@
+// ============================================================================
+// kangri_srt_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module kangri_srt_tb;
+
+  // ==========================================================================
+  // Sizes, addresses and reset values
+  // ==========================================================================
+
+  localparam int CARRIERS   = 8;
+  localparam int BINS       = 256;
+  localparam int MAX_BLOCKS = 16;
+  localparam int MAX_SLOTS  = MAX_BLOCKS * CARRIERS * BINS;
+
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_CAPS      = 12'h004;
+  localparam logic [11:0] ADDR_CTRL      = 12'h008;
+  localparam logic [11:0] ADDR_STATUS    = 12'h00C;
+  localparam logic [11:0] ADDR_KF_Q      = 12'h010;
+  localparam logic [11:0] ADDR_KF_R      = 12'h014;
+  localparam logic [11:0] ADDR_KF_RS     = 12'h018;
+  localparam logic [11:0] ADDR_KF_P0     = 12'h01C;
+  localparam logic [11:0] ADDR_KF_CTRL   = 12'h020;
+  localparam logic [11:0] ADDR_ACT_Q     = 12'h030;
+  localparam logic [11:0] ADDR_ACT_R     = 12'h034;
+  localparam logic [11:0] ADDR_ACT_RS    = 12'h038;
+  localparam logic [11:0] ADDR_ACT_P0    = 12'h03C;
+  localparam logic [11:0] ADDR_ACT_CTRL  = 12'h040;
+  localparam logic [11:0] ADDR_FIT_COUNT = 12'h050;
+  localparam logic [11:0] ADDR_FIT_LAST  = 12'h054;
+  localparam logic [11:0] ADDR_MODEL     = 12'h060;
+  localparam logic [11:0] ADDR_CSTS      = 12'h100;
+  localparam logic [11:0] ADDR_CBLOCKS   = 12'h104;
+  localparam logic [11:0] ADDR_CDROPS    = 12'h108;
+  localparam logic [11:0] ADDR_CLATE     = 12'h10C;
+
+  localparam logic [31:0] ID_VALUE   = 32'h5352_5401;
+  localparam logic [19:0] RESET_Q    = 20'h00069;
+  localparam logic [19:0] RESET_R    = 20'h028F6;
+  localparam logic [19:0] RESET_RS   = 20'h393E5;
+  localparam logic [19:0] RESET_P0   = 20'h40000;
+  localparam logic [7:0]  RESET_MASK = 8'hFF;
+
+  localparam int EV_ORDER       = 0;
+  localparam int EV_SPACING     = 1;
+  localparam int EV_DROP        = 2;
+  localparam int EV_LATE_MODEL  = 3;
+  localparam int EV_INCOMPLETE  = 4;
+  localparam int EV_LATE_REPORT = 5;
+
+  localparam logic [47:0] TAP_NONE  = 48'hFFFF_FFFF_FFFF;
+  localparam logic [47:0] TAP_UNITY = 48'h0000_0000_0400;
+
+  // Rows written by the state initialization, one per cycle
+  localparam int INIT_MIN_CYCLES = 128;
+
+  // Delivery from the broadcast register to the partition model register
+  localparam int MODEL_DELIVERY = 2;
+
+  localparam int AXI_TIMEOUT    = 4000;
+  localparam int TAP_TIMEOUT    = 400;
+  localparam int GAP_NOMINAL    = 48;
+
+  typedef struct packed {
+    logic [19:0] q;
+    logic [19:0] r;
+    logic [19:0] rs;
+    logic [19:0] p0;
+    logic [15:0] kf_ctrl;
+  } settings_t;
+
+  localparam settings_t SETTINGS_RESET = '{q: RESET_Q, r: RESET_R, rs: RESET_RS, p0: RESET_P0,
+                                           kf_ctrl: 16'h0000};
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         axi_rst_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [17:0]  scan_in;
+  wire  [17:0]  scan_out;
+  logic [7:0]   meas_valid;
+  logic [63:0]  meas_bin;
+  logic [639:0] meas_data;
+  wire  [7:0]   tap_valid;
+  wire  [63:0]  tap_bin;
+  wire  [383:0] tap_data;
+  wire          axi_phase;
+  logic         s_axi_awvalid;
+  wire          s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic [2:0]   s_axi_awprot;
+  logic         s_axi_wvalid;
+  wire          s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready;
+  wire  [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  wire          s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic [2:0]   s_axi_arprot;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+
+  kangri_srt dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .meas_valid    (meas_valid),
+    .meas_bin      (meas_bin),
+    .meas_data     (meas_data),
+    .tap_valid     (tap_valid),
+    .tap_bin       (tap_bin),
+    .tap_data      (tap_data),
+    .axi_phase     (axi_phase),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  // ==========================================================================
+  // Clock, cycle count and watchdog
+  // ==========================================================================
+
+  real    period_ns = 1.25;
+  longint cycle     = 0;
+  longint watchdog_cycles = 200000;
+  logic   axi_edge_passed = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Every bench action happens at a falling edge, where cycle numbers the
+  // cycle that the next rising edge closes.
+  always @(posedge clk) begin
+    cycle           <= cycle + 1;
+    axi_edge_passed <= axi_phase;
+  end
+
+  always @(posedge clk) begin
+    if (cycle >= watchdog_cycles) begin
+      $display("BENCH FAIL watchdog expired at cycle %0d", cycle);
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+
+  int    errors = 0;
+  string test_name = "workload";
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Tap messages have their own cap so that status failures stay visible
+  int tap_errors = 0;
+
+  function automatic void fail_tap(input string message);
+    errors++;
+    tap_errors++;
+    if (tap_errors <= 16)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void figure(input string name, input longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Fixed-point reference of the data path
+  // ==========================================================================
+
+  localparam int PAIR [3][3] = '{'{0, 3, 4}, '{3, 1, 5}, '{4, 5, 2}};
+
+  longint fill_const [CARRIERS][3][3];
+
+  function automatic longint sat(input longint value, input int width);
+    longint high;
+    longint low;
+    high = (longint'(1) <<< (width - 1)) - 1;
+    low  = -(longint'(1) <<< (width - 1));
+    if (value > high)
+      return high;
+    if (value < low)
+      return low;
+    return value;
+  endfunction
+
+  function automatic longint sh(input longint value, input int shift);
+    if (shift >= 0)
+      return value >>> shift;
+    return value <<< (-shift);
+  endfunction
+
+  function automatic longint field(input logic [215:0] word, input int index, input int width);
+    logic [215:0] shifted;
+    longint       value;
+    shifted = word >> (index * width);
+    value   = longint'(shifted[63:0]) & ((longint'(1) <<< width) - 1);
+    if (value >= (longint'(1) <<< (width - 1)))
+      value -= longint'(1) <<< width;
+    return value;
+  endfunction
+
+  function automatic longint vq_of(input int n);
+    return longint'(2 * n - 2047);
+  endfunction
+
+  function automatic longint p2q_of(input int n);
+    return vq_of(n) * vq_of(n) - 1398101;
+  endfunction
+
+  // Rotation error and noise part of one measurement word
+  function automatic void stokes_map(input logic [79:0] word, input longint rs,
+                                     output longint e [3], output longint ra [6]);
+    longint yxr, yxi, yyr, yyi, exr, exi, eyr, eyi;
+    longint p1i, p2i, p3r, p3i, p4r, p4i;
+    longint u [3];
+    longint uh [3];
+    longint w [3];
+    yxr = field(word, 0, 10);
+    yxi = field(word, 1, 10);
+    yyr = field(word, 2, 10);
+    yyi = field(word, 3, 10);
+    exr = field(word, 4, 10);
+    exi = field(word, 5, 10);
+    eyr = field(word, 6, 10);
+    eyi = field(word, 7, 10);
+
+    p1i = yxr * exi - yxi * exr;
+    p2i = yyr * eyi - yyi * eyr;
+    p3r = yxr * eyr + yxi * eyi;
+    p3i = yxr * eyi - yxi * eyr;
+    p4r = yyr * exr + yyi * exi;
+    p4i = yyr * exi - yyi * exr;
+    e[0] = sat(2 * (p1i - p2i), 21);
+    e[1] = sat(2 * (p3i + p4i), 21);
+    e[2] = sat(2 * (p4r - p3r), 21);
+
+    u[0] = yxr * yxr + yxi * yxi - yyr * yyr - yyi * yyi;
+    u[1] = 2 * (yxr * yyr + yxi * yyi);
+    u[2] = 2 * (yxr * yyi - yxi * yyr);
+    for (int i = 0; i < 3; i++) begin
+      uh[i] = sat(u[i] >>> 9, 12);
+      w[i]  = sat((rs * uh[i]) >>> 19, 12);
+    end
+    ra[0] = sat(w[0] * w[0], 21);
+    ra[1] = sat(w[1] * w[1], 21);
+    ra[2] = sat(w[2] * w[2], 21);
+    ra[3] = sat(w[0] * w[1], 21);
+    ra[4] = sat(w[0] * w[2], 21);
+    ra[5] = sat(w[1] * w[2], 21);
+  endfunction
+
+  function automatic longint model_coef(input logic [161:0] model, input int j, input int k);
+    return field({54'd0, model}, 3 * j + k, 18);
+  endfunction
+
+  function automatic void model_eval(input logic [161:0] model, input int n, output longint xp [3]);
+    longint vq;
+    vq = vq_of(n);
+    for (int k = 0; k < 3; k++)
+      xp[k] = sat((model_coef(model, 0, k) * (longint'(1) <<< 22)
+                   + model_coef(model, 1, k) * vq * 2048
+                   + model_coef(model, 2, k) * vq * vq) >>> 19, 21);
+  endfunction
+
+  function automatic int leading_one(input longint value);
+    for (int i = 62; i >= 0; i--)
+      if (value[i])
+        return i;
+    return 0;
+  endfunction
+
+  function automatic longint max3(input longint a, input longint b, input longint c);
+    longint result;
+    result = 1;
+    if (a > result)
+      result = a;
+    if (b > result)
+      result = b;
+    if (c > result)
+      result = c;
+    return result;
+  endfunction
+
+  // Kalman predict-update of one bin
+  function automatic void kalman(input longint xs [3], input longint p [6], input longint e [3],
+                                 input longint ra [6], input longint xp [3], input longint q,
+                                 input longint r, output longint xn [3], output longint pn [6]);
+    longint pm [6];
+    longint s [6];
+    longint sh_s [6];
+    longint sh_p [6];
+    longint c [6];
+    longint nu [3];
+    longint g [3];
+    longint h [3];
+    longint w [3][3];
+    longint det, dpos, md, y0, ee, rd;
+    longint y, acc;
+    int     a;
+    int     n;
+
+    for (int i = 0; i < 6; i++)
+      pm[i] = p[i];
+    for (int i = 0; i < 3; i++)
+      pm[i] = (p[i] + q > 1048575) ? 1048575 : p[i] + q;
+    for (int i = 0; i < 6; i++)
+      s[i] = pm[i] + ra[i];
+    for (int i = 0; i < 3; i++)
+      s[i] += r;
+
+    // Normalization to 16-bit operands
+    a = 19 - leading_one(max3(s[0], s[1], s[2]));
+    for (int i = 0; i < 6; i++) begin
+      sh_s[i] = sat(sh(s[i], -a) >>> 5, 16);
+      sh_p[i] = sat(sh(pm[i], -a) >>> 5, 16);
+    end
+
+    c[0] = sat((sh_s[1] * sh_s[2] - sh_s[5] * sh_s[5]) >>> 15, 16);
+    c[1] = sat((sh_s[0] * sh_s[2] - sh_s[4] * sh_s[4]) >>> 15, 16);
+    c[2] = sat((sh_s[0] * sh_s[1] - sh_s[3] * sh_s[3]) >>> 15, 16);
+    c[3] = sat((sh_s[4] * sh_s[5] - sh_s[3] * sh_s[2]) >>> 15, 16);
+    c[4] = sat((sh_s[3] * sh_s[5] - sh_s[4] * sh_s[1]) >>> 15, 16);
+    c[5] = sat((sh_s[3] * sh_s[4] - sh_s[0] * sh_s[5]) >>> 15, 16);
+
+    det  = sh_s[0] * c[0] + sh_s[3] * c[3] + sh_s[4] * c[4];
+    dpos = (det > 32768) ? det : 32768;
+    n    = leading_one(dpos);
+    md   = dpos >>> (n - 15);
+    y0   = (longint'(1) <<< 31) / (512 * (md >>> 9) + 256);
+    ee   = (longint'(1) <<< 32) - md * y0;
+    rd   = (y0 * (ee >>> 15)) >>> 16;
+
+    for (int k = 0; k < 3; k++)
+      nu[k] = sat((xs[k] + e[k] - xp[k]) >>> 6, 16);
+    for (int i = 0; i < 3; i++) begin
+      acc = 0;
+      for (int j = 0; j < 3; j++)
+        acc += c[PAIR[i][j]] * nu[j];
+      g[i] = sat((acc + 4096) >>> 13, 16);
+    end
+    for (int i = 0; i < 3; i++) begin
+      acc = 0;
+      for (int j = 0; j < 3; j++)
+        acc += sh_p[PAIR[i][j]] * g[j];
+      h[i] = sat((acc + (longint'(1) <<< (n - 14))) >>> (n - 13), 16);
+    end
+    for (int i = 0; i < 3; i++)
+      xn[i] = sat(xp[i] + sat((h[i] * rd) >>> 10, 22), 21);
+
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++) begin
+        acc = 0;
+        for (int k = 0; k < 3; k++)
+          acc += c[PAIR[i][k]] * sh_p[PAIR[k][j]];
+        w[i][j] = sat((acc + 16384) >>> 15, 16);
+      end
+    for (int i = 0; i < 3; i++)
+      for (int j = i; j < 3; j++) begin
+        acc = 0;
+        for (int k = 0; k < 3; k++)
+          acc += sh_p[PAIR[i][k]] * w[k][j];
+        y   = sat((acc + (longint'(1) <<< (n - 15))) >>> (n - 14), 16);
+        acc = pm[PAIR[i][j]] - ((y * rd) >>> (a + 10));
+        if (i == j)
+          pn[PAIR[i][j]] = (acc < 0) ? 0 : ((acc > 1048575) ? 1048575 : acc);
+        else
+          pn[PAIR[i][j]] = sat(acc, 21);
+      end
+  endfunction
+
+  function automatic logic [47:0] tap_gen(input longint x [3]);
+    longint t [3];
+    longint u, u2, c, sf;
+    longint sn [3];
+    logic [11:0] a_re, a_im, b_re, b_im;
+    for (int k = 0; k < 3; k++)
+      t[k] = x[k] >>> 5;
+    u  = (t[0] * t[0] + t[1] * t[1] + t[2] * t[2]) >>> 14;
+    u2 = (u * u) >>> 14;
+    c  = 16384 - (u >>> 1) + ((683 * u2) >>> 14);
+    sf = 16384 - ((2731 * u) >>> 14) + ((137 * u2) >>> 14);
+    for (int k = 0; k < 3; k++)
+      sn[k] = (t[k] * sf) >>> 14;
+    a_re = 12'(sat(c >>> 4, 12));
+    a_im = 12'(sat((-sn[0]) >>> 4, 12));
+    b_re = 12'(sat(sn[2] >>> 4, 12));
+    b_im = 12'(sat((-sn[1]) >>> 4, 12));
+    return {b_im, b_re, a_im, a_re};
+  endfunction
+
+  // Fill-in constants, round(2^12 sum P_j(v) v^i) with ties up
+  task automatic compute_fill_constants();
+    logic signed [127:0] sum;
+    logic signed [127:0] term;
+    int                  scale;
+    for (int c = 0; c < CARRIERS; c++)
+      for (int j = 0; j < 3; j++)
+        for (int i = 0; i < 3; i++) begin
+          sum = 0;
+          for (int k = 0; k < BINS; k++) begin
+            term = (j == 0) ? 128'sd1 : ((j == 1) ? 128'(vq_of(256 * c + k)) : 128'(p2q_of(256 * c + k)));
+            for (int power = 0; power < i; power++)
+              term = term * 128'(vq_of(256 * c + k));
+            sum += term;
+          end
+          scale = ((j == 0) ? 0 : ((j == 1) ? 11 : 22)) + 11 * i;
+          if (scale == 0)
+            fill_const[c][j][i] = longint'(sum <<< 12);
+          else
+            fill_const[c][j][i] = longint'(((sum <<< 12) + (128'sd1 <<< (scale - 1))) >>> scale);
+        end
+  endtask
+
+  function automatic longint fill_moment(input logic [161:0] model, input int c, input int j, input int k);
+    longint acc;
+    acc = 0;
+    for (int i = 0; i < 3; i++)
+      acc += model_coef(model, i, k) * fill_const[c][j][i];
+    return sat(acc >>> 15, 24);
+  endfunction
+
+  function automatic logic [161:0] model_fit(input longint sums [9]);
+    logic [161:0] model;
+    longint a0, a1, a2;
+    model = '0;
+    for (int k = 0; k < 3; k++) begin
+      a0 = sums[k] >>> 8;
+      a1 = (12288 * sums[3 + k]) >>> 20;
+      a2 = (46080 * sums[6 + k]) >>> 20;
+      model[18 * k +: 18]       = 18'(sat(a0 - ((349525 * a2) >>> 20), 18));
+      model[18 * (3 + k) +: 18] = 18'(sat(a1, 18));
+      model[18 * (6 + k) +: 18] = 18'(sat(a2, 18));
+    end
+    return model;
+  endfunction
+
+  // ==========================================================================
+  // Reference state of the partitions and the spine
+  // ==========================================================================
+
+  // Stored state, and the second variant of a block whose model or settings
+  // the bench cannot know in advance
+  longint ref_x     [CARRIERS][BINS][3];
+  longint ref_p     [CARRIERS][BINS][6];
+  longint alt_x     [CARRIERS][BINS][3];
+  longint alt_p     [CARRIERS][BINS][6];
+  bit     alt_written [CARRIERS][BINS];
+  longint ref_moments [CARRIERS][9];
+  longint alt_moments [CARRIERS][9];
+
+  settings_t    committed;
+  settings_t    staged;
+  logic [7:0]   carrier_mask;
+  settings_t    work_settings [CARRIERS];
+  settings_t    dual_settings [CARRIERS];
+  logic [161:0] work_model [CARRIERS];
+  logic [161:0] dual_model [CARRIERS];
+  bit           dual_open [CARRIERS];
+  bit           settling [CARRIERS];
+
+  logic [161:0] spine_model;
+  logic [161:0] spine_model_before;
+  int           fit_count;
+  logic [15:0]  fit_last;
+  longint       last_broadcast;
+
+  // Bin rules
+  int     bin_state [CARRIERS];
+  longint last_accept [CARRIERS];
+  longint engine_last [CARRIERS][4];
+  int     last_bin [CARRIERS];
+  int     open_block [CARRIERS];
+  longint block_open_cycle [CARRIERS];
+  longint block_close_cycle [CARRIERS];
+  bit     block_complete [CARRIERS][MAX_BLOCKS * 4];
+
+  localparam int STATE_IDLE     = 0;
+  localparam int STATE_OPEN     = 1;
+  localparam int STATE_IGNORING = 2;
+
+  // Expected status
+  logic [5:0] sticky_must [CARRIERS];
+  logic [5:0] sticky_may  [CARRIERS];
+  int         count_blocks [CARRIERS];
+  int         count_drops [CARRIERS];
+  int         count_late [CARRIERS];
+  bit         drops_known [CARRIERS];
+
+  int engines = 1;
+  int spacing = 8;
+
+  task automatic reference_core_reset();
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int k = 0; k < BINS; k++) begin
+        for (int i = 0; i < 3; i++)
+          ref_x[c][k][i] = 0;
+        for (int i = 0; i < 6; i++)
+          ref_p[c][k][i] = (i < 3) ? longint'(committed.p0) : 0;
+      end
+      for (int i = 0; i < 9; i++)
+        ref_moments[c][i] = 0;
+      settling[c]          = 1'b1;
+      dual_open[c]         = 1'b0;
+      bin_state[c]         = STATE_IDLE;
+      last_accept[c]       = -1000;
+      for (int e = 0; e < 4; e++)
+        engine_last[c][e] = -1000;
+      last_bin[c]          = -1;
+      block_open_cycle[c]  = -1;
+      block_close_cycle[c] = -1;
+      sticky_must[c]       = '0;
+      sticky_may[c]        = '0;
+      count_blocks[c]      = 0;
+      count_drops[c]       = 0;
+      count_late[c]        = 0;
+      drops_known[c]       = 1'b1;
+    end
+    spine_model        = '0;
+    spine_model_before = '0;
+    fit_count          = 0;
+    fit_last           = '0;
+    last_broadcast     = -100000;
+  endtask
+
+  task automatic reference_axi_reset();
+    committed    = SETTINGS_RESET;
+    staged       = SETTINGS_RESET;
+    carrier_mask = RESET_MASK;
+  endtask
+
+  // Expected tap of one accepted bin; updates the stored state
+  function automatic logic [47:0] reference_bin(input int c, input int k, input logic [79:0] word,
+                                                input bit variant);
+    longint e [3];
+    longint ra [6];
+    longint xp [3];
+    longint xs [3];
+    longint p [6];
+    longint xn [3];
+    longint pn [6];
+    settings_t    use_settings;
+    logic [161:0] use_model;
+    longint       xm;
+    longint       terms [9];
+    int           n;
+    n            = 256 * c + k;
+    if (variant) begin
+      use_settings = dual_settings[c];
+      use_model    = dual_model[c];
+    end else begin
+      use_settings = work_settings[c];
+      use_model    = work_model[c];
+    end
+    for (int i = 0; i < 3; i++)
+      xs[i] = ref_x[c][k][i];
+    for (int i = 0; i < 6; i++)
+      p[i] = ref_p[c][k][i];
+    stokes_map(word, longint'(use_settings.rs), e, ra);
+    model_eval(use_model, n, xp);
+    kalman(xs, p, e, ra, xp, longint'(use_settings.q), longint'(use_settings.r), xn, pn);
+    if (variant) begin
+      for (int i = 0; i < 3; i++)
+        alt_x[c][k][i] = xn[i];
+      for (int i = 0; i < 6; i++)
+        alt_p[c][k][i] = pn[i];
+      alt_written[c][k] = 1'b1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      xm = (xn[i] + 128) >>> 8;
+      terms[i]     = xm * 4;
+      terms[3 + i] = (vq_of(n) * xm + 256) >>> 9;
+      terms[6 + i] = (p2q_of(n) * xm + 524288) >>> 20;
+    end
+    for (int i = 0; i < 9; i++) begin
+      if (variant)
+        alt_moments[c][i] += terms[i];
+      else
+        ref_moments[c][i] += terms[i];
+    end
+    if (!variant) begin
+      for (int i = 0; i < 3; i++)
+        ref_x[c][k][i] = xn[i];
+      for (int i = 0; i < 6; i++)
+        ref_p[c][k][i] = pn[i];
+    end
+    return tap_gen(xn);
+  endfunction
+
+  // Keeps the second variant of a dual block in place of the first
+  task automatic reference_take_variant(input int c);
+    for (int k = 0; k < BINS; k++)
+      if (alt_written[c][k]) begin
+        for (int i = 0; i < 3; i++)
+          ref_x[c][k][i] = alt_x[c][k][i];
+        for (int i = 0; i < 6; i++)
+          ref_p[c][k][i] = alt_p[c][k][i];
+      end
+    for (int i = 0; i < 9; i++)
+      ref_moments[c][i] = alt_moments[c][i];
+  endtask
+
+  // Fit round over the complete reports listed in joined
+  task automatic reference_round(input logic [7:0] joined);
+    longint sums [9];
+    for (int i = 0; i < 9; i++)
+      sums[i] = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      for (int j = 0; j < 3; j++)
+        for (int k = 0; k < 3; k++)
+          sums[3 * j + k] += joined[c] ? ref_moments[c][3 * j + k] : fill_moment(spine_model, c, j, k);
+    spine_model_before = spine_model;
+    spine_model        = model_fit(sums);
+    fit_count++;
+    fit_last           = {~joined, joined};
+  endtask
+
+  // ==========================================================================
+  // Test cases
+  // ==========================================================================
+
+  logic [31:0]  case_settings [16];
+  logic [79:0]  case_meas     [MAX_SLOTS];
+  logic [3:0]   case_valid    [MAX_SLOTS];
+  logic [7:0]   case_bin      [MAX_SLOTS];
+  logic [47:0]  case_taps     [MAX_SLOTS];
+  logic [161:0] case_model    [MAX_BLOCKS];
+  int           case_blocks = 0;
+  string        case_name;
+  settings_t    case_setup;
+  logic [7:0]   case_mask;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder    = {"tests/cases/", name, "/"};
+    case_name = name;
+    foreach (case_settings[i])
+      case_settings[i] = 32'hFFFF_FFFF;
+    $readmemh({folder, "settings.hex"}, case_settings);
+    $readmemh({folder, "meas.hex"}, case_meas);
+    $readmemh({folder, "valid.hex"}, case_valid);
+    $readmemh({folder, "bin.hex"}, case_bin);
+    $readmemh({folder, "taps.hex"}, case_taps);
+    $readmemh({folder, "model.hex"}, case_model);
+    case_blocks = int'(case_settings[0]);
+    if (case_settings[0] == 32'hFFFF_FFFF || case_blocks < 2 || case_blocks > MAX_BLOCKS) begin
+      fail($sformatf("case %s not readable", name));
+      case_blocks = 0;
+    end
+    case_setup.q       = case_settings[1][19:0];
+    case_setup.r       = case_settings[2][19:0];
+    case_setup.rs      = case_settings[3][19:0];
+    case_setup.p0      = case_settings[4][19:0];
+    case_setup.kf_ctrl = case_settings[6][15:0];
+    case_mask          = case_settings[5][7:0];
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  // Handshakes are judged at a falling edge with axi_phase high, which is
+  // followed by an axi_clk edge; signals change at the falling edge after it.
+  longint axi_accept_cycle;
+  longint axi_response_cycle;
+  bit     axi_abort = 1'b0;
+  bit     axi_failed;
+
+  task automatic axi_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+    s_axi_awprot  = 3'b000;
+    s_axi_arprot  = 3'b000;
+  endtask
+
+  task automatic axi_align();
+    int guard;
+    guard = 0;
+    while (!axi_edge_passed && guard < AXI_TIMEOUT) begin
+      @(negedge clk);
+      guard++;
+    end
+  endtask
+
+  // Every transfer runs in one process, so that its body is built once and
+  // not inlined at each call site, which made the build take tens of minutes
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_wdata;
+  logic [3:0]  request_strobe;
+  bit          request_align;
+  logic [31:0] request_rdata;
+  int          axi_requests = 0;
+  int          axi_served = 0;
+
+  task automatic axi_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [3:0] strobe, input bit align, output logic [31:0] rdata);
+    request_write   = write;
+    request_address = address;
+    request_wdata   = wdata;
+    request_strobe  = strobe;
+    request_align   = align;
+    axi_requests++;
+    wait (axi_served == axi_requests);
+    rdata = request_rdata;
+  endtask
+
+  initial begin
+    forever begin
+      wait (axi_requests != axi_served);
+      axi_execute(request_write, request_address, request_wdata, request_strobe, request_align,
+                  request_rdata);
+      axi_served++;
+    end
+  end
+
+  task automatic axi_execute(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                             input logic [3:0] strobe, input bit align, output logic [31:0] rdata);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    bit take_address;
+    bit take_data;
+    int guard;
+    axi_failed       = 1'b0;
+    axi_accept_cycle = -1;
+    rdata            = 32'hDEAD_BEEF;
+    if (align)
+      axi_align();
+    if (write) begin
+      s_axi_awaddr  = address;
+      s_axi_wdata   = wdata;
+      s_axi_wstrb   = strobe;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_bready  = 1'b1;
+    end else begin
+      s_axi_araddr  = address;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready  = 1'b1;
+    end
+    address_done  = 1'b0;
+    data_done     = !write;
+    response_done = 1'b0;
+    guard         = 0;
+
+    while (!response_done) begin
+      @(negedge clk);
+      guard++;
+      if (axi_abort) begin
+        axi_idle();
+        axi_failed = 1'b1;
+        return;
+      end
+      if (guard > AXI_TIMEOUT) begin
+        fail($sformatf("AXI %s of 0x%03h timed out", write ? "write" : "read", address));
+        axi_idle();
+        axi_failed = 1'b1;
+        return;
+      end
+      if (axi_phase !== 1'b1)
+        continue;
+
+      // Response
+      if (address_done && data_done) begin
+        if (write ? s_axi_bvalid : s_axi_rvalid) begin
+          if ((write ? s_axi_bresp : s_axi_rresp) != 2'b00)
+            fail($sformatf("AXI response %0d to 0x%03h is not OKAY", write ? s_axi_bresp : s_axi_rresp, address));
+          rdata              = s_axi_rdata;
+          axi_response_cycle = cycle;
+          response_done      = 1'b1;
+        end
+      end else if (write ? s_axi_bvalid : s_axi_rvalid) begin
+        fail($sformatf("AXI response to 0x%03h before its request was taken", address));
+      end
+
+      // Request
+      take_address = write ? (s_axi_awvalid && s_axi_awready) : (s_axi_arvalid && s_axi_arready);
+      take_data    = write && s_axi_wvalid && s_axi_wready;
+      @(negedge clk);
+      if (take_address) begin
+        address_done     = 1'b1;
+        axi_accept_cycle = cycle;
+        if (write)
+          s_axi_awvalid = 1'b0;
+        else
+          s_axi_arvalid = 1'b0;
+      end
+      if (take_data) begin
+        data_done    = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (response_done) begin
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    axi_transfer(1'b0, address, 32'h0, 4'h0, 1'b1, data);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    axi_transfer(1'b1, address, data, strobe, 1'b1, unused);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (!axi_failed && data !== expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic write_settings(input settings_t values, input logic [7:0] mask, input bit commit);
+    axi_write(ADDR_KF_Q, {12'h0, values.q});
+    axi_write(ADDR_KF_R, {12'h0, values.r});
+    axi_write(ADDR_KF_RS, {12'h0, values.rs});
+    axi_write(ADDR_KF_P0, {12'h0, values.p0});
+    axi_write(ADDR_KF_CTRL, {16'h0, values.kf_ctrl});
+    staged = values;
+    axi_write(ADDR_CTRL, {23'h0, commit, mask});
+    carrier_mask = mask;
+    if (commit)
+      committed = values;
+  endtask
+
+  task automatic expect_settings(input string what);
+    expect_register(ADDR_KF_Q,     {12'h0, staged.q},          what);
+    expect_register(ADDR_KF_R,     {12'h0, staged.r},          what);
+    expect_register(ADDR_KF_RS,    {12'h0, staged.rs},         what);
+    expect_register(ADDR_KF_P0,    {12'h0, staged.p0},         what);
+    expect_register(ADDR_KF_CTRL,  {16'h0, staged.kf_ctrl},    what);
+    expect_register(ADDR_ACT_Q,    {12'h0, committed.q},       what);
+    expect_register(ADDR_ACT_R,    {12'h0, committed.r},       what);
+    expect_register(ADDR_ACT_RS,   {12'h0, committed.rs},      what);
+    expect_register(ADDR_ACT_P0,   {12'h0, committed.p0},      what);
+    expect_register(ADDR_ACT_CTRL, {16'h0, committed.kf_ctrl}, what);
+    expect_register(ADDR_CTRL,     {24'h0, carrier_mask},      what);
+  endtask
+
+  task automatic expect_model(input logic [161:0] model, input string what);
+    for (int i = 0; i < 9; i++)
+      expect_register(ADDR_MODEL + 12'(4 * i), 32'(model_coef(model, i / 3, i % 3)),
+                      $sformatf("%s, model r%0d%0d", what, i / 3, i % 3));
+  endtask
+
+  // Sticky events and counters of every carrier against the reference
+  task automatic expect_carrier_status(input string what);
+    logic [31:0] data;
+    for (int c = 0; c < CARRIERS; c++) begin
+      axi_read(ADDR_CSTS + 12'(16 * c), data);
+      if (((data[5:0] & sticky_must[c]) != sticky_must[c])
+          || ((data[5:0] & ~(sticky_must[c] | sticky_may[c])) != 0) || (data[31:6] != 0))
+        fail($sformatf("%s: CSTS[%0d] reads 0x%02h, expected 0x%02h (0x%02h optional)",
+                       what, c, data, sticky_must[c], sticky_may[c]));
+      expect_register(ADDR_CBLOCKS + 12'(16 * c), 32'(count_blocks[c]), $sformatf("%s, CBLOCKS[%0d]", what, c));
+      if (drops_known[c])
+        expect_register(ADDR_CDROPS + 12'(16 * c), 32'(count_drops[c]), $sformatf("%s, CDROPS[%0d]", what, c));
+      expect_register(ADDR_CLATE + 12'(16 * c), 32'(count_late[c]), $sformatf("%s, CLATE[%0d]", what, c));
+    end
+  endtask
+
+  task automatic clear_sticky(input int c, input logic [5:0] bits);
+    axi_write(ADDR_CSTS + 12'(16 * c), {26'h0, bits});
+    sticky_must[c] &= ~bits;
+    sticky_may[c]  &= ~bits;
+  endtask
+
+  // ==========================================================================
+  // Tap checker
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [7:0]  bin;
+    logic [47:0] data;
+    logic [47:0] alternative;
+    logic        dual;
+    logic        judged;
+    logic [15:0] block;
+    longint      sent;
+  } tap_expect_t;
+
+  tap_expect_t tap_queue [CARRIERS][$];
+  bit          taps_armed = 1'b0;
+  longint      taps_quiet_until = 0;
+  longint      tap_latency = -1;
+  bit          dual_match [CARRIERS][2];
+  int          taps_seen = 0;
+  int          block_taps [CARRIERS][64];
+
+  always @(negedge clk) begin
+    tap_expect_t expected;
+    longint      latency;
+    if (taps_armed && cycle > taps_quiet_until && rst_n) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (tap_valid[c]) begin
+          if (tap_queue[c].size() == 0) begin
+            fail_tap($sformatf("carrier %0d: unexpected tap for bin %0d", c, tap_bin[8 * c +: 8]));
+          end else begin
+            expected = tap_queue[c].pop_front();
+            latency  = cycle - expected.sent;
+            taps_seen++;
+            block_taps[c][expected.block % 64]++;
+            if (tap_latency < 0)
+              tap_latency = latency;
+            else if (latency != tap_latency)
+              fail_tap($sformatf("carrier %0d block %0d bin %0d: tap latency %0d, earlier taps took %0d",
+                             c, expected.block, expected.bin, latency, tap_latency));
+            if (tap_bin[8 * c +: 8] != expected.bin)
+              fail_tap($sformatf("carrier %0d block %0d: tap_bin %0d, expected %0d",
+                             c, expected.block, tap_bin[8 * c +: 8], expected.bin));
+            if (expected.dual) begin
+              if (tap_data[48 * c +: 48] != expected.data)
+                dual_match[c][0] = 1'b0;
+              if (tap_data[48 * c +: 48] != expected.alternative)
+                dual_match[c][1] = 1'b0;
+            end else if (expected.judged && tap_data[48 * c +: 48] != expected.data) begin
+              fail_tap($sformatf("carrier %0d block %0d bin %0d: tap 0x%012h, expected 0x%012h",
+                             c, expected.block, expected.bin, tap_data[48 * c +: 48], expected.data));
+            end
+          end
+        end
+        if (tap_queue[c].size() != 0 && cycle - tap_queue[c][0].sent > TAP_TIMEOUT) begin
+          expected = tap_queue[c].pop_front();
+          fail_tap($sformatf("carrier %0d block %0d bin %0d: no tap", c, expected.block, expected.bin));
+        end
+      end
+    end
+  end
+
+  task automatic flush_taps();
+    for (int c = 0; c < CARRIERS; c++)
+      tap_queue[c].delete();
+  endtask
+
+  function automatic int taps_pending();
+    int total;
+    total = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      total += tap_queue[c].size();
+    return total;
+  endfunction
+
+  // ==========================================================================
+  // Carrier stimulus
+  // ==========================================================================
+
+  localparam int MAX_STREAM    = MAX_BLOCKS * 4;
+  localparam int DUAL_NONE     = 0;
+  localparam int DUAL_MODEL    = 1;
+  localparam int DUAL_SETTINGS = 2;
+
+  // Schedule of the current stream
+  int         gap_before [MAX_STREAM];
+  int         block_skew [MAX_STREAM][CARRIERS];
+  int         partial_bins [MAX_STREAM];
+  bit         partial_close [MAX_STREAM];
+  int         dual_kind [MAX_STREAM];
+  bit         burst_block [MAX_STREAM];
+  bit         from_file [MAX_STREAM];
+  int         carrier_delay [CARRIERS];
+  logic [7:0] idle_carriers = '0;
+  bit         random_fill = 1'b1;
+  int         stream_end;
+  int         core_resets = 0;
+  settings_t  settings_first;
+  settings_t  settings_second;
+
+  longint     block_start [MAX_STREAM];
+  longint     block_last [MAX_STREAM];
+  int         block_done = -1;
+
+  bit         dual_choice [CARRIERS];
+  bit         dual_pending [CARRIERS];
+  int         dual_block_of [CARRIERS];
+
+  // Slot of block b in the case files; blocks past the case reuse its later blocks
+  function automatic int case_slot(input int b, input int c, input int k);
+    int source;
+    source = (b < case_blocks) ? b : 2 + (b - 2) % (case_blocks - 2);
+    return (source * CARRIERS + c) * BINS + k;
+  endfunction
+
+  function automatic int bin_offset(input int b, input int k);
+    if (burst_block[b])
+      return (k / 2) * 2 * spacing + (k % 2);
+    return k * spacing;
+  endfunction
+
+  function automatic int slots_in_block(input int b);
+    if (partial_bins[b] == 0)
+      return BINS;
+    return partial_bins[b] + int'(partial_close[b]);
+  endfunction
+
+  task automatic clear_schedule();
+    for (int b = 0; b < MAX_STREAM; b++) begin
+      gap_before[b]    = GAP_NOMINAL;
+      dual_kind[b]     = DUAL_NONE;
+      burst_block[b]   = 1'b0;
+      from_file[b]     = 1'b0;
+      partial_bins[b]  = 0;
+      partial_close[b] = 1'b0;
+      for (int c = 0; c < CARRIERS; c++)
+        block_skew[b][c] = 0;
+    end
+    for (int c = 0; c < CARRIERS; c++)
+      carrier_delay[c] = 0;
+    idle_carriers = '0;
+  endtask
+
+  task automatic file_blocks(input int first, input int last);
+    for (int b = first; b <= last; b++)
+      from_file[b] = (b < case_blocks);
+  endtask
+
+  // Bin rules: 0 ignored, 1 accepted, 2 block complete, 3 dropped
+  function automatic int bin_rules(input int c, input int k, input longint now);
+    bit spacing_bad;
+    bit order_bad;
+    int engine;
+    engine      = k % engines;
+    spacing_bad = (now - last_accept[c] < (8 / engines)) || (now - engine_last[c][engine] < 8);
+    if (bin_state[c] == STATE_OPEN) begin
+      order_bad = (k != last_bin[c] + 1);
+      if (order_bad || spacing_bad) begin
+        if (order_bad)
+          sticky_must[c][EV_ORDER] = 1'b1;
+        if (spacing_bad)
+          sticky_must[c][EV_SPACING] = 1'b1;
+        sticky_must[c][EV_DROP] = 1'b1;
+        count_drops[c]++;
+        bin_state[c]         = STATE_IGNORING;
+        block_close_cycle[c] = now;
+        if (settling[c])
+          sticky_may[c][EV_INCOMPLETE] = 1'b1;
+        else
+          sticky_must[c][EV_INCOMPLETE] = 1'b1;
+        return 3;
+      end
+    end else if (bin_state[c] == STATE_IGNORING && k != 0) begin
+      return 0;
+    end else if (k != 0 || spacing_bad) begin
+      // The specification names the event of a stray bin but not whether
+      // the drop counter moves, so the counter is left unchecked
+      if (k != 0)
+        sticky_must[c][EV_ORDER] = 1'b1;
+      if (spacing_bad)
+        sticky_must[c][EV_SPACING] = 1'b1;
+      drops_known[c] = 1'b0;
+      bin_state[c]   = STATE_IGNORING;
+      return 0;
+    end else begin
+      bin_state[c]        = STATE_OPEN;
+      block_open_cycle[c] = now;
+    end
+    last_accept[c]         = now;
+    engine_last[c][engine] = now;
+    last_bin[c]            = k;
+    if (k == BINS - 1) begin
+      bin_state[c]         = STATE_IDLE;
+      block_close_cycle[c] = now;
+      return 2;
+    end
+    return 1;
+  endfunction
+
+  // Working settings and model taken at bin 0
+  task automatic block_begin(input int b, input int c);
+    work_settings[c] = committed;
+    work_model[c]    = spine_model;
+    dual_open[c]     = (dual_kind[b] != DUAL_NONE) && !settling[c];
+    if (dual_open[c]) begin
+      if (dual_kind[b] == DUAL_MODEL) begin
+        dual_settings[c] = committed;
+        dual_model[c]    = spine_model_before;
+      end else begin
+        work_settings[c] = settings_first;
+        dual_settings[c] = settings_second;
+        dual_model[c]    = spine_model;
+      end
+      for (int k = 0; k < BINS; k++)
+        alt_written[c][k] = 1'b0;
+      for (int i = 0; i < 9; i++)
+        alt_moments[c][i] = 0;
+      dual_match[c][0] = 1'b1;
+      dual_match[c][1] = 1'b1;
+      dual_block_of[c] = b;
+      block_taps[c][b] = 0;
+    end
+    for (int i = 0; i < 9; i++)
+      ref_moments[c][i] = 0;
+  endtask
+
+  // Drives one bin of carrier c and sets up its expected tap
+  task automatic send_bin(input int b, input int c, input logic [7:0] bin, input logic [79:0] word,
+                          input bit check_file, input logic [47:0] file_tap);
+    int          verdict;
+    logic [47:0] expected;
+    logic [47:0] alternative;
+    tap_expect_t entry;
+    meas_valid[c]           = 1'b1;
+    meas_bin[8 * c +: 8]    = bin;
+    meas_data[80 * c +: 80] = word;
+    verdict = bin_rules(c, int'(bin), cycle);
+    if (verdict == 0 || verdict == 3) begin
+      if (check_file && file_tap != TAP_NONE)
+        fail($sformatf("bench: case %s block %0d carrier %0d bin %0d has a tap for a bin the rules drop",
+                       case_name, b, c, bin));
+      return;
+    end
+    if (bin == 0)
+      block_begin(b, c);
+
+    alternative = TAP_NONE;
+    if (settling[c]) begin
+      expected = TAP_UNITY;
+    end else begin
+      expected = reference_bin(c, int'(bin), word, 1'b0);
+      if (dual_open[c])
+        alternative = reference_bin(c, int'(bin), word, 1'b1);
+    end
+    if (check_file && file_tap != expected)
+      fail($sformatf("bench: reference tap 0x%012h differs from case %s (0x%012h), block %0d carrier %0d bin %0d",
+                     expected, case_name, file_tap, b, c, bin));
+    entry.bin         = bin;
+    entry.data        = expected;
+    entry.alternative = alternative;
+    entry.dual        = dual_open[c];
+    entry.judged      = 1'b1;
+    entry.block       = 16'(b);
+    entry.sent        = cycle;
+    tap_queue[c].push_back(entry);
+
+    if (verdict == 2) begin
+      if (settling[c]) begin
+        settling[c] = 1'b0;
+      end else begin
+        count_blocks[c]++;
+        block_complete[c][b] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic send_slot(input int b, input int c, input int k);
+    int slot;
+    if (partial_bins[b] != 0 && k == partial_bins[b]) begin
+      send_bin(b, c, 8'd0, {$urandom, $urandom, $urandom}, 1'b0, TAP_NONE);
+      return;
+    end
+    slot = case_slot(b, c, k);
+    if (!case_valid[slot][0])
+      return;
+    send_bin(b, c, case_bin[slot], case_meas[slot], from_file[b], case_taps[slot]);
+  endtask
+
+  task automatic drive_idle(input int c);
+    meas_valid[c] = 1'b0;
+    if (random_fill) begin
+      meas_bin[8 * c +: 8]    = 8'($urandom);
+      meas_data[80 * c +: 80] = {$urandom, $urandom, $urandom};
+    end
+  endtask
+
+  // Streams blocks first to stream_end; bin 0 of the first block goes out
+  // at the next falling edge. A core reset ends the stream.
+  task automatic stream(input int first);
+    int     block_of [CARRIERS];
+    int     slot_of [CARRIERS];
+    int     b;
+    int     epoch;
+    bit     busy;
+    longint slot_time;
+    epoch = core_resets;
+    block_start[first] = cycle + 1;
+    block_done         = first - 1;
+    for (int i = first; i < MAX_STREAM; i++)
+      for (int c = 0; c < CARRIERS; c++)
+        block_complete[c][i] = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      block_of[c] = first;
+      slot_of[c]  = 0;
+    end
+    busy = 1'b1;
+    while (busy) begin
+      @(negedge clk);
+      if (core_resets != epoch)
+        break;
+      busy = 1'b0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        drive_idle(c);
+        b = block_of[c];
+        if (idle_carriers[c] || b > stream_end)
+          continue;
+        busy = 1'b1;
+        if (b > block_done + 1)
+          continue;
+        slot_time = block_start[b] + bin_offset(b, slot_of[c]) + carrier_delay[c] + block_skew[b][c];
+        if (cycle != slot_time)
+          continue;
+        send_slot(b, c, slot_of[c]);
+        slot_of[c]++;
+        if (slot_of[c] == slots_in_block(b)) begin
+          if (carrier_delay[c] == 0 && block_skew[b][c] == 0 && b > block_done) begin
+            block_last[b]      = cycle;
+            block_start[b + 1] = cycle + gap_before[b + 1];
+            block_done         = b;
+          end
+          block_of[c]++;
+          slot_of[c] = 0;
+        end
+      end
+    end
+    for (int c = 0; c < CARRIERS; c++)
+      meas_valid[c] = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Fit rounds and model loop
+  // ==========================================================================
+
+  longint       loop_bound [MAX_STREAM];
+  longint       loop_exact = -1;
+  bit           round_after [MAX_STREAM];
+  bit           probe_late [MAX_STREAM];
+  bit           probe_lost [MAX_STREAM];
+  logic [161:0] model_after [MAX_STREAM];
+
+  // Carriers whose complete report of block b reaches the round window
+  function automatic logic [7:0] joined_reports(input int b);
+    logic [7:0] joined;
+    for (int c = 0; c < CARRIERS; c++)
+      joined[c] = block_complete[c][b] && carrier_mask[c] && carrier_delay[c] == 0
+                  && block_skew[b][c] == 0;
+    return joined;
+  endfunction
+
+  // A delayed carrier takes the broadcast inside its block, and its own
+  // report comes after the broadcast
+  task automatic delayed_carriers(input int b, input bit round);
+    int longest;
+    longest = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      if (!idle_carriers[c] && carrier_delay[c] > longest)
+        longest = carrier_delay[c];
+    if (longest == 0)
+      return;
+    wait_until(block_last[b] + longest + 2);
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (idle_carriers[c] || carrier_delay[c] == 0 || !round)
+        continue;
+      if (block_start[b] + carrier_delay[c] < block_last[b] + 27
+          && block_start[b] + bin_offset(b, BINS - 1) + carrier_delay[c] > block_last[b] + 48)
+        sticky_must[c][EV_LATE_MODEL] = 1'b1;
+      if (block_complete[c][b]) begin
+        count_late[c]++;
+        sticky_must[c][EV_LATE_REPORT] = 1'b1;
+      end
+    end
+  endtask
+
+  // Taps of a dual block against the variant it was found to use
+  task automatic judge_duals();
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!dual_pending[c])
+        continue;
+      if (!dual_match[c][dual_choice[c]])
+        fail($sformatf("block %0d carrier %0d: taps do not all follow the %s",
+                       dual_block_of[c], c, dual_choice[c] ? "second variant" : "first variant"));
+      dual_pending[c] = 1'b0;
+    end
+  endtask
+
+  // The variant used is known: keep its state for the rest of the block
+  task automatic decide_dual(input int c, input bit variant);
+    if (!dual_open[c])
+      return;
+    dual_choice[c]  = variant;
+    dual_pending[c] = 1'b1;
+    if (variant) begin
+      reference_take_variant(c);
+      work_settings[c] = dual_settings[c];
+      work_model[c]    = dual_model[c];
+    end
+    dual_open[c] = 1'b0;
+  endtask
+
+  // Per-block checks over AXI: broadcast count, loop, model and FIT_LAST
+  task automatic check_round(input int b);
+    logic [7:0]  joined;
+    bit          round;
+    logic [31:0] data;
+    int          count_before;
+
+    wait_until(block_last[b] + 1);
+    judge_duals();
+    joined = joined_reports(b);
+    round  = (joined != 0) && (block_last[b] - last_broadcast > 1024 / engines);
+    count_before = fit_count;
+    if (round) begin
+      reference_round(joined);
+      last_broadcast = block_last[b];
+    end
+    round_after[b] = round;
+    model_after[b] = spine_model;
+    loop_bound[b]  = -1;
+
+    // Count before the round, then until it moves
+    axi_read(ADDR_FIT_COUNT, data);
+    if (data != 32'(count_before & 16'hFFFF))
+      fail($sformatf("block %0d: FIT_COUNT %0d before the round, expected %0d", b, data, count_before));
+    if (round) begin
+      while (data[15:0] == 16'(count_before) && cycle < block_last[b] + 300)
+        axi_read(ADDR_FIT_COUNT, data);
+      if (data != 32'(fit_count & 16'hFFFF))
+        fail($sformatf("block %0d: FIT_COUNT %0d after the round, expected %0d", b, data, fit_count));
+      else
+        loop_bound[b] = axi_response_cycle - block_last[b] + MODEL_DELIVERY;
+      if (b < stream_end && dual_kind[b + 1] == DUAL_NONE && gap_before[b + 1] < loop_bound[b])
+        loop_bound[b] = gap_before[b + 1];
+    end else begin
+      wait_until(block_last[b] + 200);
+      expect_register(ADDR_FIT_COUNT, 32'(fit_count), $sformatf("block %0d without a round", b));
+    end
+
+    expect_model(spine_model, $sformatf("model after block %0d", b));
+    if (from_file[b] && spine_model != case_model[b])
+      fail($sformatf("bench: reference model after block %0d differs from case %s", b, case_name));
+    expect_register(ADDR_FIT_LAST, {16'h0, fit_last}, $sformatf("FIT_LAST after block %0d", b));
+    delayed_carriers(b, round);
+  endtask
+
+  // A block that may have kept the old model: LATE_MODEL tells which
+  task automatic resolve_model_dual(input int b);
+    logic [31:0] data;
+    logic [7:0]  late;
+    wait_until(block_start[b] + 100);
+    late = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      axi_read(ADDR_CSTS + 12'(16 * c), data);
+      late[c] = data[EV_LATE_MODEL];
+      if (late[c])
+        clear_sticky(c, 6'b1 << EV_LATE_MODEL);
+      decide_dual(c, late[c]);
+    end
+    // A block whose bin 0 gave no tap did not take the new model either
+    probe_lost[b] = 1'b0;
+    for (int c = 0; c < CARRIERS; c++)
+      if (!idle_carriers[c] && block_taps[c][b] == 0) begin
+        probe_lost[b] = 1'b1;
+        fail($sformatf("gap %0d: carrier %0d returned no tap for bin 0", gap_before[b], c));
+        late[c] = 1'b1;
+      end
+    probe_late[b] = (late != '0);
+    if (late != '0) begin
+      for (int i = b; i < MAX_STREAM; i++)
+        from_file[i] = 1'b0;
+    end else if (round_after[b - 1] && gap_before[b] < loop_bound[b - 1]) begin
+      loop_bound[b - 1] = gap_before[b];
+    end
+    if (late != '0 && late != '1)
+      $display("gap %0d: old model kept in partitions 0x%02h only", gap_before[b], late);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  longint release_cycle;
+  longint assert_cycle;
+
+  task automatic drive_defaults();
+    rst_n      = 1'b1;
+    axi_rst_n  = 1'b1;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    meas_valid = '0;
+    meas_bin   = '0;
+    meas_data  = '0;
+    axi_idle();
+    s_axi_awaddr = '0;
+    s_axi_araddr = '0;
+    s_axi_wdata  = '0;
+    s_axi_wstrb  = '0;
+  endtask
+
+  // Inputs toggle freely before the first reset; nothing is judged then
+  task automatic random_start(input int count);
+    repeat (count) begin
+      @(negedge clk);
+      meas_valid    = 8'($urandom);
+      meas_bin      = {$urandom, $urandom};
+      meas_data     = {20{$urandom}};
+      scan_in       = 18'($urandom);
+      s_axi_awvalid = 1'($urandom);
+      s_axi_wvalid  = 1'($urandom);
+      s_axi_arvalid = 1'($urandom);
+      s_axi_bready  = 1'($urandom);
+      s_axi_rready  = 1'($urandom);
+      s_axi_awaddr  = 12'($urandom);
+      s_axi_araddr  = 12'($urandom);
+      s_axi_wdata   = $urandom;
+      s_axi_wstrb   = 4'($urandom);
+    end
+  endtask
+
+  // Asserted and released at a falling edge
+  task automatic apply_reset(input bit core, input bit axi, input int length);
+    assert_cycle = cycle;
+    if (core) begin
+      rst_n = 1'b0;
+      core_resets++;
+      flush_taps();
+      taps_quiet_until = cycle + length + 24;
+      for (int c = 0; c < CARRIERS; c++)
+        dual_pending[c] = 1'b0;
+    end
+    if (axi) begin
+      axi_rst_n = 1'b0;
+      axi_abort = 1'b1;
+      axi_idle();
+      reference_axi_reset();
+    end
+    if (core)
+      reference_core_reset();
+    repeat (length) @(negedge clk);
+    rst_n         = 1'b1;
+    axi_rst_n     = 1'b1;
+    release_cycle = cycle;
+    axi_abort     = 1'b0;
+    if (core) begin
+      flush_taps();
+      taps_quiet_until = cycle + 24;
+      meas_valid       = '0;
+    end
+  endtask
+
+  // First access after a reset, presented from the cycle the reset ends
+  task automatic access_after_reset(input bit core, input logic [11:0] address,
+                                    input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    axi_transfer(1'b0, address, 32'h0, 4'h0, 1'b0, data);
+    if (axi_failed)
+      return;
+    check_acceptance(core, what);
+    if (data !== expected)
+      fail($sformatf("%s: first read of 0x%03h gives 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic check_acceptance(input bit core, input string what);
+    if (core && axi_accept_cycle < release_cycle + INIT_MIN_CYCLES)
+      fail($sformatf("%s: access taken %0d cycles after the reset, during state initialization",
+                     what, axi_accept_cycle - release_cycle));
+    if (!core && axi_accept_cycle < release_cycle + 3)
+      fail($sformatf("%s: access taken %0d cycles after the AXI reset, before its synchronizer",
+                     what, axi_accept_cycle - release_cycle));
+  endtask
+
+  // Bins during state initialization must be ignored, uncounted
+  task automatic bins_during_init();
+    wait_until(release_cycle + 16);
+    for (int k = 0; k < 4; k++) begin
+      meas_valid = '1;
+      meas_bin   = {8{8'(k)}};
+      meas_data  = {20{$urandom}};
+      @(negedge clk);
+      meas_valid = '0;
+      wait_cycles(7);
+    end
+  endtask
+
+  // A register transfer with a reset applied offset cycles after it starts
+  task automatic reset_in_transfer(input bit core, input bit axi, input int length, input bit write,
+                                   input int offset, input bit init_bins, input string what);
+    logic [31:0] data;
+    logic [31:0] value;
+    longint      start;
+    bit          held;
+    value = {12'h0, 20'($urandom)};
+    axi_align();
+    start = cycle;
+    fork
+      axi_transfer(write, ADDR_KF_Q, value, 4'hF, 1'b0, data);
+      begin
+        wait_until(start + offset);
+        apply_reset(core, axi, length);
+        if (init_bins)
+          bins_during_init();
+      end
+    join
+    held = !axi_failed && (axi_response_cycle > assert_cycle);
+
+    if (axi) begin
+      access_after_reset(core, ADDR_KF_Q, {12'h0, RESET_Q}, what);
+      return;
+    end
+
+    // Core reset alone: the transfer in flight is served after initialization
+    if (axi_failed)
+      return;
+    // The first axi_clk edge after the asynchronous assertion may still
+    // take the request, before the reset has reached the divider
+    if (axi_accept_cycle > assert_cycle + 2)
+      check_acceptance(1'b1, what);
+    if (write)
+      staged.q = value[19:0];
+    else if (data !== {12'h0, staged.q})
+      fail($sformatf("%s: read across the reset gives 0x%08h, expected 0x%05h", what, data, staged.q));
+    if (!held)
+      access_after_reset(1'b1, ADDR_KF_Q, {12'h0, staged.q}, what);
+    else
+      expect_register(ADDR_KF_Q, {12'h0, staged.q}, what);
+  endtask
+
+  task automatic power_on();
+    drive_defaults();
+    reference_axi_reset();
+    reference_core_reset();
+    random_start(64);
+    @(negedge clk);
+    axi_idle();
+    meas_valid = '0;
+    apply_reset(1'b1, 1'b1, 8);
+    taps_armed = 1'b1;
+    access_after_reset(1'b1, ADDR_ID, ID_VALUE, "power-on reset");
+    read_caps();
+  endtask
+
+  task automatic read_caps();
+    logic [31:0] data;
+    axi_read(ADDR_CAPS, data);
+    engines = int'(data[3:0]);
+    if (engines < 1 || engines > 4 || data[7:4] != 4'd8 || data[31:8] != 0) begin
+      fail($sformatf("CAPS reads 0x%08h", data));
+      engines = 1;
+    end
+    spacing = (8 + engines - 1) / engines;
+  endtask
+
+  task automatic core_reset_and_wait(input int length, input string what);
+    @(negedge clk);
+    apply_reset(1'b1, 1'b0, length);
+    access_after_reset(1'b1, ADDR_ID, ID_VALUE, what);
+  endtask
+
+  // Settings of the case, committed, then a core reset alone so that the
+  // state initialization takes the case's p0
+  task automatic start_case(input string name, input logic [7:0] mask);
+    load_case(name);
+    write_settings(case_setup, mask, 1'b1);
+    expect_settings({"settings of case ", name});
+    core_reset_and_wait(4, "case start");
+  endtask
+
+  task automatic expect_core_cleared(input string what);
+    expect_register(ADDR_FIT_COUNT, 32'h0, what);
+    expect_register(ADDR_FIT_LAST, 32'h0, what);
+    expect_model('0, what);
+    expect_carrier_status(what);
+  endtask
+
+  // ==========================================================================
+  // Case runs
+  // ==========================================================================
+
+  localparam int ACTION_NONE        = 0;
+  localparam int ACTION_CORE_RESET  = 1;
+  localparam int ACTION_AXI_RESET   = 2;
+  localparam int ACTION_BOTH_RESET  = 3;
+  localparam int ACTION_LOOP_SEARCH = 4;
+  localparam int ACTION_SPLIT       = 5;
+  localparam int ACTION_COMMIT      = 6;
+
+  int action_id = ACTION_NONE;
+  int action_block = -1;
+
+  // Streams blocks first..last with the checks of every block, in one
+  // process for the same reason as the AXI transfers
+  int run_first;
+  int run_last;
+  int run_requests = 0;
+  int run_served = 0;
+
+  task automatic run_blocks(input int first, input int last);
+    run_first = first;
+    run_last  = last;
+    run_requests++;
+    wait (run_served == run_requests);
+  endtask
+
+  initial begin
+    forever begin
+      wait (run_requests != run_served);
+      run_blocks_body(run_first, run_last);
+      run_served++;
+    end
+  end
+
+  task automatic run_blocks_body(input int first, input int last);
+    int epoch;
+    epoch      = core_resets;
+    stream_end = last;
+    block_done = first - 1;
+    fork
+      stream(first);
+      begin
+        for (int b = first; b <= stream_end; b++) begin
+          wait (block_done >= b || core_resets != epoch);
+          if (core_resets != epoch)
+            break;
+          if (partial_bins[b] == 0)
+            check_round(b);
+          if (core_resets != epoch)
+            break;
+          if (b < stream_end && dual_kind[b + 1] == DUAL_MODEL)
+            resolve_model_dual(b + 1);
+          if (action_id == ACTION_LOOP_SEARCH || action_id == ACTION_COMMIT || b == action_block)
+            block_action(b);
+          if (core_resets != epoch)
+            break;
+        end
+      end
+    join
+    wait_cycles(TAP_TIMEOUT / 2);
+    judge_duals();
+  endtask
+
+  task automatic report_loop();
+    longint value;
+    value = loop_exact;
+    if (value < 0)
+      foreach (loop_bound[b])
+        if (loop_bound[b] > value)
+          value = loop_bound[b];
+    if (value < 0)
+      return;
+    figure("model_loop_cycles", value);
+    if (value > GAP_NOMINAL)
+      fail($sformatf("model loop of %0d cycles exceeds %0d", value, GAP_NOMINAL));
+  endtask
+
+  task automatic finish_case(input string what);
+    wait_cycles(TAP_TIMEOUT);
+    if (taps_pending() != 0)
+      fail($sformatf("%s: %0d taps never came", what, taps_pending()));
+    expect_carrier_status(what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Actions inside a stream
+  // --------------------------------------------------------------------------
+
+  int     search_low;
+  int     search_high;
+  longint commit_offset [MAX_STREAM][CARRIERS];
+  int     commit_result [MAX_STREAM][CARRIERS];
+
+  task automatic block_action(input int b);
+    settings_t values;
+    case (action_id)
+
+      // Core reset alone with a read in flight
+      ACTION_CORE_RESET: begin
+        wait_until(block_start[b + 1] + 700);
+        reset_in_transfer(1'b1, 1'b0, 4, 1'b0, 1, 1'b1, "core reset in traffic");
+        expect_settings("settings after a core reset");
+        expect_core_cleared("core state after a core reset");
+      end
+
+      // AXI reset alone with a write in flight
+      ACTION_AXI_RESET: begin
+        wait_until(block_start[b + 1] + 200);
+        values         = committed;
+        values.kf_ctrl = 16'h1234;
+        write_settings(values, carrier_mask, 1'b1);
+        axi_write(ADDR_KF_Q, 32'h0000_0123);
+        staged.q = 20'h00123;
+        expect_settings("settings before an AXI reset");
+        reset_in_transfer(1'b0, 1'b1, 8, 1'b1, 2, 1'b0, "AXI reset in traffic");
+        expect_settings("settings after an AXI reset");
+        expect_register(ADDR_FIT_COUNT, 32'(fit_count), "FIT_COUNT after an AXI reset");
+        expect_register(ADDR_FIT_LAST, {16'h0, fit_last}, "FIT_LAST after an AXI reset");
+        expect_model(spine_model, "model after an AXI reset");
+        expect_carrier_status("status after an AXI reset");
+      end
+
+      // Both resets with a read in flight
+      ACTION_BOTH_RESET: begin
+        wait_until(block_start[b + 1] + 500);
+        reset_in_transfer(1'b1, 1'b1, 8, 1'b0, 3, 1'b0, "both resets in traffic");
+        expect_settings("settings after both resets");
+        expect_core_cleared("core state after both resets");
+      end
+
+      // Next gap of the model loop search
+      ACTION_LOOP_SEARCH: begin
+        // A lost block leaves the reference behind the design, so the
+        // search ends there
+        if (b + 1 <= stream_end && dual_kind[b + 1] == DUAL_MODEL && probe_lost[b + 1]) begin
+          stream_end  = b + 1;
+          search_high = -1;
+        end else if (b + 1 <= stream_end && dual_kind[b + 1] == DUAL_MODEL) begin
+          if (probe_late[b + 1]) begin
+            if (gap_before[b + 1] > search_low)
+              search_low = gap_before[b + 1];
+          end else if (search_high < 0 || gap_before[b + 1] < search_high) begin
+            search_high = gap_before[b + 1];
+          end
+          if (search_high >= 0 && search_low >= search_high)
+            fail($sformatf("model loop not constant: old model at gap %0d, new at gap %0d",
+                           search_low, search_high));
+          if (search_high >= 0 && search_high - search_low <= 1) begin
+            stream_end = b + 1;
+          end else begin
+            gap_before[b + 2] = (search_high < 0) ? search_low + 16 : (search_low + search_high) / 2;
+            dual_kind[b + 2]  = DUAL_MODEL;
+          end
+        end
+      end
+
+      // Q staged before bin 0, R after it, then the commit
+      ACTION_SPLIT: begin
+        values   = staged;
+        values.q = 20'h00400;
+        axi_write(ADDR_KF_Q, {12'h0, values.q});
+        staged = values;
+        wait_until(block_start[b + 1] + 40);
+        values.r = 20'h0A000;
+        axi_write(ADDR_KF_R, {12'h0, values.r});
+        staged = values;
+        axi_write(ADDR_CTRL, {23'h0, 1'b1, carrier_mask});
+        committed = staged;
+        expect_settings("settings after the split commit");
+      end
+
+      // Commit timed against bin 0 of the next block
+      ACTION_COMMIT: begin
+        commit_step(b);
+      end
+
+      default: ;
+    endcase
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    random_fill = 1'b0;
+    start_case("workload", 8'hFF);
+    clear_schedule();
+    file_blocks(0, case_blocks - 1);
+    run_blocks(0, case_blocks - 1);
+    finish_case("workload");
+    figure("engines", engines);
+    figure("block_cycles", BINS * spacing);
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case files as written
+  // --------------------------------------------------------------------------
+
+  task automatic test_case_file(input string name);
+    logic [31:0] data;
+    load_case(name);
+    start_case(name, case_mask);
+    clear_schedule();
+    file_blocks(0, case_blocks - 1);
+    run_blocks(0, case_blocks - 1);
+    finish_case(name);
+
+    if (name == "pmd2" || name == "pmd2_mask3")
+      for (int k = 0; k < 3; k++) begin
+        axi_read(ADDR_MODEL + 12'(4 * k), data);
+        if ($signed(data) > 1 || $signed(data) < -1)
+          fail($sformatf("%s: r0%0d reads %0d, more than 1 LSB from 0", name, k, $signed(data)));
+      end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // errors: the case, then a stray bin outside a block
+  // --------------------------------------------------------------------------
+
+  task automatic test_errors();
+    test_case_file("errors");
+    @(negedge clk);
+    send_bin(0, 4, 8'd7, {$urandom, $urandom, $urandom}, 1'b0, TAP_NONE);
+    @(negedge clk);
+    meas_valid = '0;
+    wait_cycles(100);
+    expect_carrier_status("stray bin outside a block");
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // p0: a core reset alone takes the live p0
+  // --------------------------------------------------------------------------
+
+  task automatic test_p0();
+    settings_t other;
+    test_case_file("p0");
+    other    = case_setup;
+    other.p0 = 20'h18000;
+    write_settings(other, case_mask, 1'b1);
+    core_reset_and_wait(4, "second p0");
+    expect_settings("settings after a core reset");
+    clear_schedule();
+    run_blocks(0, 2);
+    finish_case("second p0");
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // loop: shortest gap at which every partition has the new model
+  // --------------------------------------------------------------------------
+
+  task automatic test_loop();
+    start_case("drift", 8'hFF);
+    clear_schedule();
+    file_blocks(0, case_blocks - 1);
+    search_low    = 7;
+    search_high   = -1;
+    gap_before[2] = GAP_NOMINAL;
+    dual_kind[2]  = DUAL_MODEL;
+    action_id     = ACTION_LOOP_SEARCH;
+    run_blocks(0, MAX_STREAM - 2);
+    action_id     = ACTION_NONE;
+    finish_case("model loop search");
+    if (search_high < 0 || search_high - search_low > 1)
+      fail($sformatf("model loop search ended between gaps %0d and %0d", search_low, search_high));
+    else
+      loop_exact = search_high;
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // gap: 40 and 20 cycles between blocks
+  // --------------------------------------------------------------------------
+
+  task automatic test_gap();
+    start_case("workload", 8'hFF);
+    clear_schedule();
+    file_blocks(0, case_blocks - 1);
+    gap_before[2] = 40;
+    dual_kind[2]  = DUAL_MODEL;
+    gap_before[4] = 20;
+    dual_kind[4]  = DUAL_MODEL;
+    run_blocks(0, 4);
+    finish_case("short gaps");
+    $display("gap 40: %s model, gap 20: %s model", probe_late[2] ? "old" : "new", probe_late[4] ? "old" : "new");
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // late: carrier 5 delayed by 9, 20 and 300 cycles
+  // --------------------------------------------------------------------------
+
+  task automatic test_late();
+    int delays [3] = '{9, 20, 300};
+    start_case("workload", 8'hFF);
+    foreach (delays[i]) begin
+      if (i > 0)
+        core_reset_and_wait(4, "next delay");
+      clear_schedule();
+      carrier_delay[5] = delays[i];
+      from_file[0]     = 1'b1;
+      run_blocks(0, 3);
+      finish_case($sformatf("carrier 5 delayed %0d cycles", delays[i]));
+    end
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // masking: an idle carrier, then every carrier masked
+  // --------------------------------------------------------------------------
+
+  task automatic test_masking();
+    start_case("workload", 8'hFF);
+    clear_schedule();
+    idle_carriers = 8'h08;
+    from_file[0]  = 1'b1;
+    run_blocks(0, 2);
+    finish_case("carrier 3 idle");
+
+    axi_write(ADDR_CTRL, 32'h0000_0000);
+    carrier_mask = 8'h00;
+    run_blocks(3, 4);
+    finish_case("every carrier masked");
+
+    axi_write(ADDR_CTRL, 32'h0000_00FF);
+    carrier_mask  = 8'hFF;
+    idle_carriers = 8'h00;
+    run_blocks(5, 6);
+    finish_case("carrier 3 back");
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // burst: bins in pairs one cycle apart
+  // --------------------------------------------------------------------------
+
+  task automatic test_burst();
+    start_case("workload", 8'hFF);
+    clear_schedule();
+    file_blocks(0, 1);
+    burst_block[2] = 1'b1;
+    run_blocks(0, 4);
+    finish_case("burst");
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets
+  // --------------------------------------------------------------------------
+
+  task automatic test_resets();
+    settings_t values;
+
+    // Core reset alone in block 2, then the case again
+    start_case("p0", 8'hFF);
+    clear_schedule();
+    file_blocks(0, case_blocks - 1);
+    action_id    = ACTION_CORE_RESET;
+    action_block = 1;
+    run_blocks(0, case_blocks - 1);
+
+    // AXI reset alone in block 5; blocks 6 on take the reset settings
+    clear_schedule();
+    file_blocks(0, case_blocks - 1);
+    action_id    = ACTION_AXI_RESET;
+    action_block = 4;
+    run_blocks(0, 6);
+    finish_case("after an AXI reset");
+
+    // Both resets in block 1
+    write_settings(case_setup, 8'h5A, 1'b1);
+    clear_schedule();
+    action_id    = ACTION_BOTH_RESET;
+    action_block = 0;
+    run_blocks(0, 2);
+    action_id    = ACTION_NONE;
+    action_block = -1;
+    clear_schedule();
+    run_blocks(0, 2);
+    finish_case("after both resets");
+
+    // Every reset at every cycle of a transfer
+    for (int kind = 0; kind < 3; kind++)
+      for (int write = 0; write < 2; write++)
+        for (int offset = 0; offset < 8; offset++)
+          reset_in_transfer(kind != 1, kind != 0, (kind == 0) ? 4 : 8, write[0], offset, 1'b0,
+                            $sformatf("%s reset %0d cycles into a %s",
+                                      (kind == 0) ? "core" : ((kind == 1) ? "AXI" : "both"),
+                                      offset, write ? "write" : "read"));
+    expect_settings("settings after the reset sweep");
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axi: register map, commit and W1C
+  // --------------------------------------------------------------------------
+
+  localparam int COMMIT_TRIALS = 4;
+
+  settings_t commit_sets [2];
+  int        commit_trial;
+
+  task automatic commit_step(input int b);
+    int          target;
+    longint      handshake;
+    settings_t   next;
+    logic [31:0] unused;
+
+    // Outcome of the previous trial, once its taps are out
+    if (dual_kind[b] == DUAL_SETTINGS) begin
+      wait_until(block_last[b] + 80);
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (!dual_open[c])
+          continue;
+        commit_result[b][c] = dual_match[c][1] ? (dual_match[c][0] ? 2 : 1) : (dual_match[c][0] ? 0 : 3);
+        if (commit_result[b][c] == 3)
+          fail($sformatf("commit at bin 0: carrier %0d mixes old and new settings (bin 0 %0d cycles after the commit)",
+                         c, commit_offset[b][c]));
+        decide_dual(c, commit_result[b][c] == 1);
+        dual_pending[c] = 1'b0;
+      end
+    end
+    if (b + 1 > stream_end || dual_kind[b + 1] != DUAL_SETTINGS)
+      return;
+
+    // Stage the other set, then commit a few cycles from bin 0
+    next = commit_sets[commit_trial % 2];
+    commit_trial++;
+    settings_first  = committed;
+    settings_second = next;
+    axi_write(ADDR_KF_Q, {12'h0, next.q});
+    axi_write(ADDR_KF_R, {12'h0, next.r});
+    axi_write(ADDR_KF_RS, {12'h0, next.rs});
+    staged = next;
+    target = int'(block_start[b + 1]) + 12 - 8 * (commit_trial - 1);
+    wait_until(target - 1);
+    axi_align();
+    axi_transfer(1'b1, ADDR_CTRL, {23'h0, 1'b1, carrier_mask}, 4'hF, 1'b0, unused);
+    handshake = axi_accept_cycle;
+    committed = next;
+    for (int c = 0; c < CARRIERS; c++)
+      commit_offset[b + 1][c] = block_start[b + 1] + block_skew[b + 1][c] - handshake;
+  endtask
+
+  task automatic check_commit_sweep();
+    longint newest_old;
+    longint oldest_new;
+    newest_old = -1000;
+    oldest_new = 1000;
+    for (int b = 0; b < MAX_STREAM; b++)
+      if (dual_kind[b] == DUAL_SETTINGS)
+        for (int c = 0; c < CARRIERS; c++) begin
+          if (commit_result[b][c] == 0 && commit_offset[b][c] > newest_old)
+            newest_old = commit_offset[b][c];
+          if (commit_result[b][c] == 1 && commit_offset[b][c] < oldest_new)
+            oldest_new = commit_offset[b][c];
+        end
+    if (newest_old == -1000 || oldest_new == 1000)
+      fail($sformatf("commit sweep did not meet bin 0 (latest old %0d, earliest new %0d)", newest_old, oldest_new));
+    else if (newest_old >= oldest_new)
+      fail($sformatf("commit sweep not monotonic: old settings with bin 0 %0d cycles after the commit, new at %0d",
+                     newest_old, oldest_new));
+  endtask
+
+  // AXI read and write presented at one edge
+  task automatic read_write_together(input logic [11:0] address, input logic [31:0] wdata,
+                                     output logic [31:0] rdata);
+    bit read_taken, write_address, write_data, read_done, write_done;
+    bit take_ar, take_aw, take_w;
+    int guard;
+    axi_align();
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b1;
+    s_axi_awaddr  = address;
+    s_axi_wdata   = wdata;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b1;
+    {read_taken, write_address, write_data, read_done, write_done} = '0;
+    guard = 0;
+    while (!(read_done && write_done) && guard < AXI_TIMEOUT) begin
+      @(negedge clk);
+      guard++;
+      if (axi_phase !== 1'b1)
+        continue;
+      if (read_taken && s_axi_rvalid && !read_done) begin
+        rdata     = s_axi_rdata;
+        read_done = 1'b1;
+      end
+      if (write_address && write_data && s_axi_bvalid && !write_done)
+        write_done = 1'b1;
+      take_ar = s_axi_arvalid && s_axi_arready;
+      take_aw = s_axi_awvalid && s_axi_awready;
+      take_w  = s_axi_wvalid && s_axi_wready;
+      @(negedge clk);
+      if (take_ar) begin
+        read_taken    = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (take_aw) begin
+        write_address = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (take_w) begin
+        write_data   = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (read_done)
+        s_axi_rready = 1'b0;
+      if (write_done)
+        s_axi_bready = 1'b0;
+    end
+    if (!(read_done && write_done))
+      fail("read and write together did not complete");
+    axi_idle();
+  endtask
+
+  task automatic expect_all_registers(input string what);
+    logic [31:0] data;
+    expect_register(ADDR_ID, ID_VALUE, what);
+    axi_read(ADDR_CAPS, data);
+    if (data != {24'h0, 4'd8, 4'(engines)})
+      fail($sformatf("%s: CAPS reads 0x%08h", what, data));
+    expect_register(ADDR_STATUS, 32'h0, what);
+    expect_settings(what);
+    expect_register(ADDR_FIT_COUNT, 32'(fit_count), what);
+    expect_register(ADDR_FIT_LAST, {16'h0, fit_last}, what);
+    expect_model(spine_model, what);
+    expect_carrier_status(what);
+  endtask
+
+  // Writable bits of each field and its byte strobes
+  task automatic check_field(input logic [11:0] address, input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    axi_write(address, 32'hFFFF_FFFF);
+    expect_register(address, mask, {name, " all ones"});
+    axi_write(address, 32'h0000_0000);
+    expect_register(address, 32'h0, {name, " zero"});
+    axi_write(address, 32'hA5C3_5A3C);
+    expect_register(address, 32'hA5C3_5A3C & mask, {name, " pattern"});
+    value = 32'hA5C3_5A3C & mask;
+    for (int lane = 0; lane < 4; lane++) begin
+      axi_write(address, 32'hFFFF_FFFF, 4'(1 << lane));
+      value |= (32'hFF << (8 * lane)) & mask;
+      expect_register(address, value, $sformatf("%s strobe %0d", name, lane));
+    end
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [11:0] read_only [22];
+    logic [11:0] unmapped [12] = '{12'h024, 12'h028, 12'h02C, 12'h044, 12'h04C, 12'h058,
+                                   12'h05C, 12'h084, 12'h0FC, 12'h180, 12'h400, 12'hFFC};
+    int          index;
+    int          marker;
+
+    // Reset values
+    expect_all_registers("reset value");
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'h0, "unmapped address");
+
+    // Writable fields and strobes; CTRL without COMMIT
+    check_field(ADDR_KF_Q, 32'h000F_FFFF, "KF_Q");
+    check_field(ADDR_KF_R, 32'h000F_FFFF, "KF_R");
+    check_field(ADDR_KF_RS, 32'h000F_FFFF, "KF_RS");
+    check_field(ADDR_KF_P0, 32'h000F_FFFF, "KF_P0");
+    check_field(ADDR_KF_CTRL, 32'h0000_FFFF, "KF_CTRL");
+    staged = '{q: 20'hFFFFF, r: 20'hFFFFF, rs: 20'hFFFFF, p0: 20'hFFFFF, kf_ctrl: 16'hFFFF};
+    for (int value = 0; value < 256; value += 85) begin
+      axi_write(ADDR_CTRL, {24'h0, 8'(value)});
+      expect_register(ADDR_CTRL, {24'h0, 8'(value)}, "CTRL mask");
+    end
+    axi_write(ADDR_CTRL, 32'h0000_01FF, 4'b0001);
+    carrier_mask = 8'hFF;
+    expect_settings("COMMIT without its byte strobe");
+
+    // Read-only registers and unmapped addresses ignore writes
+    index = 0;
+    foreach (read_only[i])
+      read_only[i] = ADDR_ID;
+    read_only[0] = ADDR_ID;
+    read_only[1] = ADDR_CAPS;
+    read_only[2] = ADDR_STATUS;
+    read_only[3] = ADDR_ACT_Q;
+    read_only[4] = ADDR_ACT_R;
+    read_only[5] = ADDR_ACT_RS;
+    read_only[6] = ADDR_ACT_P0;
+    read_only[7] = ADDR_ACT_CTRL;
+    read_only[8] = ADDR_FIT_COUNT;
+    read_only[9] = ADDR_FIT_LAST;
+    for (int i = 0; i < 9; i++)
+      read_only[10 + i] = ADDR_MODEL + 12'(4 * i);
+    read_only[19] = ADDR_CBLOCKS + 12'h30;
+    read_only[20] = ADDR_CDROPS + 12'h50;
+    read_only[21] = ADDR_CLATE + 12'h70;
+    foreach (read_only[i])
+      axi_write(read_only[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i])
+      axi_write(unmapped[i], 32'hFFFF_FFFF);
+    expect_all_registers("after writes to read-only and unmapped addresses");
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'h0, "unmapped address after a write");
+
+    // Commit
+    axi_write(ADDR_CTRL, 32'h0000_01FF);
+    committed = staged;
+    expect_settings("after COMMIT");
+
+    // Read and write in one cycle: the read sees the value before the write
+    axi_read(ADDR_KF_Q, previous);
+    read_write_together(ADDR_KF_Q, 32'h0001_2345, data);
+    if (data != previous)
+      fail($sformatf("read together with a write returns 0x%08h, expected the old 0x%08h", data, previous));
+    staged.q = 20'h12345;
+    expect_register(ADDR_KF_Q, 32'h0001_2345, "write together with a read");
+
+    // Traffic: settling block, split settings, commit sweep
+    load_case("workload");
+    write_settings(case_setup, 8'hFF, 1'b1);
+    core_reset_and_wait(4, "traffic start");
+    clear_schedule();
+    from_file[0] = 1'b1;
+    gap_before[1] = 400;
+    for (int b = 1; b < 3 + COMMIT_TRIALS; b++) begin
+      partial_bins[b]  = 16;
+      partial_close[b] = 1'b1;
+    end
+    for (int b = 3; b < 3 + COMMIT_TRIALS; b++) begin
+      gap_before[b] = 300;
+      dual_kind[b]  = DUAL_SETTINGS;
+      for (int c = 0; c < CARRIERS; c++)
+        block_skew[b][c] = c;
+    end
+    gap_before[3 + COMMIT_TRIALS] = 300;
+    commit_sets[0] = '{q: 20'h00400, r: 20'h05000, rs: 20'h04000, p0: case_setup.p0, kf_ctrl: 16'h0};
+    commit_sets[1] = '{q: 20'h00020, r: 20'h20000, rs: 20'h18000, p0: case_setup.p0, kf_ctrl: 16'h0};
+    commit_trial = 0;
+    for (int b = 0; b < MAX_STREAM; b++)
+      for (int c = 0; c < CARRIERS; c++)
+        commit_result[b][c] = -1;
+    action_id    = ACTION_SPLIT;
+    action_block = 0;
+    run_blocks(0, 1);
+    action_id    = ACTION_COMMIT;
+    action_block = -1;
+    run_blocks(2, 3 + COMMIT_TRIALS);
+    action_id    = ACTION_NONE;
+    check_commit_sweep();
+    finish_case("after the commit sweep");
+
+    // W1C
+    for (int c = 0; c < CARRIERS; c++) begin
+      axi_read(ADDR_CSTS + 12'(16 * c), previous);
+      axi_write(ADDR_CSTS + 12'(16 * c), 32'h0000_0000);
+      axi_write(ADDR_CSTS + 12'(16 * c), 32'h0000_003F, 4'b0000);
+      expect_register(ADDR_CSTS + 12'(16 * c), previous, "CSTS after writing zero and an empty strobe");
+      clear_sticky(c, 6'b1 << EV_ORDER);
+      expect_carrier_status($sformatf("after clearing ORDER of carrier %0d", c));
+      clear_sticky(c, 6'h3F);
+    end
+    expect_carrier_status("after clearing every sticky bit");
+
+    // W1C of ORDER against a new ORDER event
+    w1c_sweep();
+
+    expect_all_registers("after the W1C sweep");
+    report_loop();
+  endtask
+
+  // ORDER of carrier 0 raised by a bin placed at each cycle around the W1C write
+  task automatic w1c_sweep();
+    longint      start;
+    logic [31:0] data;
+    logic [31:0] unused;
+    int          result [32];
+    int          first_set;
+    int          last_clear;
+    for (int offset = -8; offset < 12; offset++) begin
+      axi_align();
+      start = cycle + 20;
+      fork
+        begin
+          wait_until(start);
+          axi_transfer(1'b1, ADDR_CSTS, 32'h0000_0001, 4'hF, 1'b0, unused);
+        end
+        begin
+          wait_until(start + offset - 8);
+          for (int c = 0; c < CARRIERS; c++)
+            if (c == 0)
+              send_bin(MAX_STREAM - 1, c, 8'd0, case_meas[case_slot(1, c, 0)], 1'b0, TAP_NONE);
+          @(negedge clk);
+          meas_valid = '0;
+          wait_until(start + offset);
+          send_bin(MAX_STREAM - 1, 0, 8'd0, {$urandom, $urandom, $urandom}, 1'b0, TAP_NONE);
+          @(negedge clk);
+          meas_valid = '0;
+        end
+      join
+      wait_cycles(60);
+      axi_read(ADDR_CSTS, data);
+      result[offset + 8] = data[EV_ORDER];
+      if (!data[EV_DROP])
+        fail($sformatf("W1C sweep offset %0d: DROP not set (CSTS 0x%02h)", offset, data));
+      clear_sticky(0, 6'h3F);
+      sticky_must[0] = '0;
+      sticky_may[0]  = '0;
+    end
+
+    // Cleared while the event is earlier, set from some offset on
+    first_set  = 100;
+    last_clear = -100;
+    for (int offset = -8; offset < 12; offset++) begin
+      if (result[offset + 8] && offset < first_set)
+        first_set = offset;
+      if (!result[offset + 8] && offset > last_clear)
+        last_clear = offset;
+    end
+    if (first_set == 100 || last_clear == -100)
+      fail($sformatf("W1C sweep did not meet the event (first set %0d, last cleared %0d)", first_set, last_clear));
+    else if (last_clear > first_set)
+      fail($sformatf("W1C sweep: ORDER lost with the event %0d cycles after the write but kept at %0d",
+                     last_clear, first_set));
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    compute_fill_constants();
+    for (int c = 0; c < CARRIERS; c++)
+      dual_pending[c] = 1'b0;
+    for (int b = 0; b < MAX_STREAM; b++)
+      loop_bound[b] = -1;
+    power_on();
+
+    case (test_name)
+      "workload":   test_workload();
+      "loop":       test_loop();
+      "resets":     test_resets();
+      "axi":        test_axi();
+      "late":       test_late();
+      "masking":    test_masking();
+      "gap":        test_gap();
+      "pmd2":       begin test_case_file("pmd2"); report_loop(); end
+      "pmd2_mask3": begin test_case_file("pmd2_mask3"); report_loop(); end
+      "burst":      test_burst();
+      "errors":     test_errors();
+      "p0":         test_p0();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (errors == 0 && taps_seen == 0)
+      fail("no tap was checked");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh : build and run every testbench run
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+runs=(workload loop resets axi late masking gap pmd2 pmd2_mask3 burst errors p0)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+mkdir -p "$build"
+
+# Build
+sources=(rtl/srt_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/srt_pkg.sv ] || sources+=("$file")
+done
+sources+=(tb/models/*.sv tb/kangri_srt_tb.sv)
+
+verilator --binary --timing -Wno-fatal -j 4 \
+  --top-module kangri_srt_tb -Mdir "$build/obj" -o kangri_srt_tb \
+  "${sources[@]}" > "$build/build.log" 2>&1
+status=$?
+if [ $status -ne 0 ]; then
+  grep -E '%Error' "$build/build.log" | head -20
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# Runs, each from the project root
+total=0
+failed=0
+for run in "${runs[@]}"; do
+  log="$build/$run.log"
+  start=$(date +%s.%N)
+  "$build/obj/kangri_srt_tb" +test="$run" +period_ns=1.25 > "$log" 2>&1
+  end=$(date +%s.%N)
+  seconds=$(echo "$end - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+  figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')
+  printf '%-11s %6.2f s  %s  %s\n' "$run" "$seconds" "$last" "$figures"
+  if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+    failed=$((failed + 1))
+  fi
+done
+printf 'total       %6.2f s, %d of %d runs failed\n' "$total" "$failed" "${#runs[@]}"
+[ $failed -eq 0 ]
