@@ -452,3 +452,54 @@ two chains and the top eighteen: chains 2c and 2c+1 run through partition c,
 and chains 16 and 17 through the spine. Clock gates are instantiated through
 ``srt_clock_gate`` with their test enable on ``scan_en``, except the divider's,
 whose test enable is ``test_mode``.
+
+Floorplan
+=========
+
+The partition is drawn in the orientation of the west instances (R0). Its
+outline is set from the synthesized area at 53% utilization and a
+width-to-height ratio of 1.3. The six macros stand in one row along the north
+edge, flush with it, each with its own pin channel of at most 12 um to its
+west that opens onto the standard-cell rows below. The data flows west to
+east below the macro row: input registers and Stokes mapping by the carrier
+edge, the engine under the macros, model evaluation and moment accumulation
+by the spine edge. Carrier ports are on the west edge below the macro row;
+spine ports, clock, reset and scan are on the east edge, the clock at
+mid-height. The derivation is in the partition floorplan document.
+
+The top holds four rows of partition pairs. Row r (0 at the south) has
+``u_carrier<r>`` in R0 on the west and ``u_carrier<r+4>`` in MY on the east,
+with the spine column between them. Every channel is at most 12 um wide.
+The spine column is at least 23 um wide because of the about 860 wires that
+cross it beside the center, and is drawn 30.24 um wide. The center of the
+spine, between rows 1 and 2, holds the central sum, fit, broadcast root,
+clock root and divider, so that the two partitions of a row are the same
+distance from it. The AXI slave sits at the north end. The derivation is in
+the top floorplan document.
+
+Clocking
+========
+
+The clock enters at the north edge and runs to the center, where an H-tree
+reaches the eight partition clock pins at equal latency. The spine's flops
+are delayed to match the partitions' own insertion delay, so that the spine
+links need few hold buffers. The partition budgets of the integration
+notes allow for that insertion delay. ``axi_clk`` is generated at the
+divider's clock gate in the center and reaches only the AXI slave and the
+register file.
+
+Power
+=====
+
+Partitions carry their grid on M1 and M2 followpins and M5 straps, which are
+their power pins, and the macros join it by M5 straps over their M4 pins.
+The top carries power on M6 to M9, with straps on M8 and M9 fed from bump
+sites on M9. Static IR drop is shared out as 0.5% in the partition and 2.5%
+at the top. Each SRAM is charged its Liberty power on the workload plus
+1.0 mW, so SRAM power figures are estimates.
+
+Threshold voltage
+=================
+
+LVT is the main flavor and gives the flops and clock buffers. SLVT is used
+only where timing repair needs it, at most 28% of the cells at each level.

@@ -1,1 +1,10 @@
 run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
+101,2026-12-24,kangri_srt,2_4_floorplan_pdn,,,,,,,,b6a7e5f,pdngen run twice by the hook; step cut at 1700 s
+102,2026-12-24,kangri_srt,3_place,-730,-181840,-8434,,,9958,84293,b6a7e5f,stand-in partition 148.6x114.5; hold from multicycle counted in axi_clk periods
+103,2026-12-24,kangri_srt,3_5_place_dp,,,,,,,,b6a7e5f,nested spine regions; DPL-0017
+104,2026-12-24,kangri_srt,3_5_place_dp,-1155,-395659,-2,,,9557,80430,b6a7e5f,spine regions; DPL-0036; figures before legalization
+105,2026-12-24,kangri_srt,3_place,-448,-39778,-2,,,8418,74341,b6a7e5f,partition outline 250.56x192.51 with scratch arcs; axi input to core register
+001,2026-12-24,srt_carrier,3_place,-780,-361135,10,,,26349,209921,c649710,RTL before narrowing; carrier_id at 800 ps; ideal clock
+001,2026-12-24,srt_carrier,4_cts,-598,-69271,15,,,26889,,c649710,static ports at 0 ps; setup repair bounded to 150 iterations; 5583 hold buffers
+001,2026-12-24,srt_carrier,5_1_grt,-658,-93687,-228,0,,,,c649710,global route without pin access or repair; SRAM clock gates up to 39 um from their macros
+002,2026-12-24,srt_carrier,1_synth,-354,-26542,,,,15519,114235,1f3644f,narrowed RTL; timed without wires; floorplan 199.152x153.630 built

@@ -1,0 +1,156 @@
+# ============================================================================
+# Makefile : Kangri-SRT build targets for each level
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := build
+STAMPS    := $(BUILD)/stamps
+
+.PHONY: all
+all: carrier-place
+
+# Every stage has a hash stamp that is rewritten only when the content of its
+# inputs changes, and a done stamp that follows it, so file dates never
+# start a stage.
+define hash_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# The build folder may be a link to a cache, so the link target is created.
+$(BUILD):
+	@mkdir -p "$$(readlink -m $@)"
+
+# ============================================================================
+# Carrier partition
+# ============================================================================
+CARRIER_VARIANT  ?= base
+CARRIER_WORK     := $(BUILD)/flow/srt_carrier
+CARRIER_RESULTS   = $(CARRIER_WORK)/results/asap7/srt_carrier/$(CARRIER_VARIANT)
+CARRIER_ABSTRACT  = $(CARRIER_WORK)/abstract/$(CARRIER_VARIANT)
+CARRIER_STAMPS    = $(STAMPS)/srt_carrier/$(CARRIER_VARIANT)
+
+# DFFHQx4 has no scan twin, and the R cells serve only as the SDC's port
+# driver. The platform assigns DONT_USE_CELLS itself, so it is set here.
+CARRIER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R
+
+CARRIER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/srt_carrier/config.mk \
+               WORK_HOME=$(CURDIR)/$(CARRIER_WORK) \
+               FLOW_VARIANT=$(CARRIER_VARIANT) \
+               NUM_CORES=4 \
+               DONT_USE_CELLS="$(CARRIER_DONT_USE)" \
+               $(CARRIER_ARGS)
+
+CARRIER_RTL := rtl/srt_pkg.sv $(filter-out rtl/srt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# ---------------------------------------------------------------- stage inputs
+CARRIER_SYNTH_INPUTS     = $(CARRIER_RTL) \
+                           flow/srt_carrier/config.mk
+CARRIER_FLOORPLAN_INPUTS = $(CARRIER_STAMPS)/synth.hash \
+                           flow/srt_carrier/outline.mk \
+                           constraints/srt_carrier.sdc \
+                           constraints/srt_carrier_common.tcl \
+                           flow/srt_carrier/setup.tcl \
+                           flow/srt_carrier/floorplan.tcl \
+                           flow/srt_carrier/pdn.tcl \
+                           flow/common/scan_swap.tcl
+CARRIER_PLACE_INPUTS     = $(CARRIER_STAMPS)/floorplan.hash \
+                           flow/srt_carrier/place.tcl \
+                           flow/common/scan_stitch.tcl
+CARRIER_ROUTE_INPUTS     = $(CARRIER_STAMPS)/place.hash \
+                           flow/srt_carrier/clock.tcl
+CARRIER_ABSTRACT_INPUTS  = $(CARRIER_STAMPS)/route.hash \
+                           flow/common/abstract.tcl \
+                           constraints/srt_carrier_func.sdc
+
+.PHONY: FORCE
+FORCE:
+
+$(CARRIER_STAMPS)/synth.hash: FORCE | $(BUILD)
+	$(call hash_stamp,$(CARRIER_SYNTH_INPUTS),$(CARRIER_DONT_USE))
+
+$(CARRIER_STAMPS)/floorplan.hash: $(CARRIER_STAMPS)/synth.hash FORCE
+	$(call hash_stamp,$(CARRIER_FLOORPLAN_INPUTS),$(CARRIER_ARGS))
+
+$(CARRIER_STAMPS)/place.hash: $(CARRIER_STAMPS)/floorplan.hash FORCE
+	$(call hash_stamp,$(CARRIER_PLACE_INPUTS))
+
+$(CARRIER_STAMPS)/route.hash: $(CARRIER_STAMPS)/place.hash FORCE
+	$(call hash_stamp,$(CARRIER_ROUTE_INPUTS))
+
+$(CARRIER_STAMPS)/abstract.hash: $(CARRIER_STAMPS)/route.hash FORCE
+	$(call hash_stamp,$(CARRIER_ABSTRACT_INPUTS))
+
+# ---------------------------------------------------------------- stages
+$(CARRIER_STAMPS)/synth.done: $(CARRIER_STAMPS)/synth.hash
+	$(CARRIER_ORFS) clean_synth
+	$(CARRIER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# Synthesis uses a fixed clock period, so a new SDC only needs the synthesis
+# database rewritten, not a new netlist.
+$(CARRIER_STAMPS)/floorplan.done: $(CARRIER_STAMPS)/floorplan.hash $(CARRIER_STAMPS)/synth.done
+	cp constraints/srt_carrier.sdc $(CARRIER_RESULTS)/1_2_yosys.sdc
+	$(CARRIER_ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(CARRIER_STAMPS)/place.done: $(CARRIER_STAMPS)/place.hash $(CARRIER_STAMPS)/floorplan.done
+	$(CARRIER_ORFS) do-place
+	touch $@
+
+# Global placement alone, for CI and for the top's early abstract
+$(CARRIER_STAMPS)/gpl.done: $(CARRIER_STAMPS)/place.hash $(CARRIER_STAMPS)/floorplan.done
+	$(CARRIER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(CARRIER_STAMPS)/gpl_abstract.done: $(CARRIER_STAMPS)/gpl.done $(CARRIER_ABSTRACT_INPUTS)
+	$(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_gpl \
+	  ABSTRACT_STAGE=3_3_place_gp \
+	  ABSTRACT_SDC=$(CURDIR)/constraints/srt_carrier_func.sdc \
+	  ABSTRACT_DIR=$(CURDIR)/$(CARRIER_ABSTRACT)
+	touch $@
+
+$(CARRIER_STAMPS)/route.done: $(CARRIER_STAMPS)/route.hash $(CARRIER_STAMPS)/place.done
+	$(CARRIER_ORFS) do-cts
+	$(CARRIER_ORFS) do-5_1_grt
+	touch $@
+
+$(CARRIER_STAMPS)/abstract.done: $(CARRIER_STAMPS)/abstract.hash $(CARRIER_STAMPS)/route.done
+	$(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract \
+	  ABSTRACT_STAGE=5_1_grt \
+	  ABSTRACT_SDC=$(CURDIR)/constraints/srt_carrier_func.sdc \
+	  ABSTRACT_DIR=$(CURDIR)/$(CARRIER_ABSTRACT)
+	touch $@
+
+# ---------------------------------------------------------------- targets
+.PHONY: carrier-synth carrier-floorplan carrier-gpl carrier-gpl-abstract carrier-place carrier-abstract carrier-outline carrier-clean
+
+carrier-gpl: $(CARRIER_STAMPS)/gpl.done
+
+carrier-gpl-abstract: $(CARRIER_STAMPS)/gpl_abstract.done
+
+carrier-synth: $(CARRIER_STAMPS)/synth.done
+
+carrier-floorplan: $(CARRIER_STAMPS)/floorplan.done
+
+carrier-place: $(CARRIER_STAMPS)/route.done
+
+carrier-abstract: $(CARRIER_STAMPS)/abstract.done
+
+carrier-outline: $(CARRIER_STAMPS)/synth.done
+	$(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/outline.tcl \
+	  RUN_LOG_NAME_STEM=outline \
+	  OUTLINE_UTILIZATION=0.53 \
+	  OUTLINE_ASPECT=1.3
+
+carrier-clean:
+	rm -rf $(CARRIER_WORK) $(STAMPS)/srt_carrier
+
+# ============================================================================
+# Top level
+# ============================================================================
+-include flow/kangri_srt/rules.mk

@@ -1,0 +1,33 @@
+# ============================================================================
+# kangri_srt_func.sdc : functional mode of the top level
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period 1250 [get_ports clk]
+
+# axi_clk is the core clock through the divider's clock gate, enabled every
+# other cycle. The gate is the only ICGx1_ASAP7_75t_L in srt_clock_reset. Its
+# pulse is one core high phase wide, so the falling edge is core edge 2.
+set divider_gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L" *clock_reset*]
+create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk \
+  -edges {1 2 5} [get_pins -of_objects $divider_gate -filter "direction == output"]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode holds both test controls low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Margins and ports
+# ============================================================================
+
+set core_clock  core_clk
+set axi_clock   axi_clk
+set scan_budget 625
+source constraints/kangri_srt_common.tcl

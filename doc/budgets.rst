@@ -1,0 +1,102 @@
+..
+   ===========================================================================
+   budgets.rst : carrier partition port budgets
+   ===========================================================================
+
+==================================
+Carrier partition port budgets
+==================================
+
+.. sectnum::
+
+Design
+======
+
+The carrier partition ``srt_carrier`` is timed on its own against
+``core_clk`` (1,250 ps, 40 ps setup and 10 ps hold uncertainty) at the SS
+corner. Every partition port has a register beside its port buffer, so a
+port budget is the time that the partition leaves to the logic outside it.
+The budgets are written as input and output delays in
+``constraints/srt_carrier.sdc`` and count from the mean clock arrival at the
+partition's registers, as sign-off requires.
+
+The functional mode holds ``test_mode`` and ``scan_en`` at 0. The flow
+constraints leave both free, so that the flow also repairs hold on the scan
+paths. The shift mode holds both at 1 and times ``scan_clk`` (10,000 ps) on
+port ``clk``.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
+5 fF, as in the top's locked limits. Cells and nets are derated by 5% early
+and late, and the SRAM, which has only a typical view, by 10%.
+
+Carrier ports
+=============
+
+The top budgets its carrier ports (``meas_*`` in, ``tap_*`` out) at 810 ps
+against ``core_clk`` at its die pins. Between a die pin and the partition
+pin, the top adds its own port buffer and the wire across the channel to the
+partition's outer edge. The partition budget takes that path and the clock
+offset between the two levels out of the remaining time.
+
+The table below derives the carrier budget. It holds in all eight placed
+copies as long as no carrier pin lies more than 60 um of wire from its die
+pin.
+
+=========================================== ======== ===============================
+Item                                        Time     Basis
+=========================================== ======== ===============================
+Top budget at the die pin                   810 ps   Top limits, ``meas_*``/``tap_*``
+Top port buffer (BUFx4, SS, 5% derate)      25 ps    Driving a 60 um channel wire
+Channel wire, 60 um on M4                   15 ps    32 ohm/um, 0.17 fF/um
+Clock offset between top and partition      20 ps    Residual of the top's tree
+Partition carrier budget                    870 ps   Input and output delay
+Left inside the partition                   340 ps   1,250 - 870 - 40 uncertainty
+=========================================== ======== ===============================
+
+Inside the partition the 340 ps pay for the port buffer, the wire to the
+port register and its setup time (inputs), or for the register's
+clock-to-output and the port buffer (outputs). The minimum delays are 0 ps,
+as at the top.
+
+Spine-side ports
+================
+
+The spine-side ports (``mom_*``, ``model_*``, ``cfg_*``, ``sts_*``,
+``carrier_id`` and ``rst_n``) are registered at both ends. The wire between
+them crosses the top's channel into the spine column. The period is split as
+in the table below.
+
+=========================================== ======== ===============================
+Share                                       Time     Covers
+=========================================== ======== ===============================
+Partition                                   410 ps   Register, port buffer, wire
+Top and spine                               700 ps   Channel wire, repeaters, spine
+                                                     register
+Margin                                      100 ps   Placement of the spine column
+Uncertainty                                 40 ps
+Period                                      1,250 ps
+=========================================== ======== ===============================
+
+The spine-side ports therefore have input and output delays of 800 ps
+(the top's share and the margin), with minimum delays of 0 ps.
+
+Test ports
+==========
+
+In the functional mode and in the flow, ``test_mode``, ``scan_en``,
+``scan_in`` and ``scan_out`` take the spine-side budget of 800 ps. The
+``scan_en`` tree then has 410 ps inside the partition, which the flow
+repairs like any other net. In the shift mode every port has an input or
+output delay of 5,000 ps against ``scan_clk``, half the period.
+
+Clock insertion delay
+=====================
+
+The budgets count from the mean arrival at the partition's own registers,
+not from the ``clk`` pin. The partition's clock insertion delay is therefore
+not part of any budget and must be allowed for by the top's clock tree,
+which has to deliver the partition's ``clk`` pin earlier than the top's own
+registers by that delay. In run 001 the mean arrival at the partition's
+registers was about 330 ps at SS (218 to 400 ps over all registers). The
+figure of the current partition is given by its timing view
+(``srt_carrier_ss.lib``).

@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk : ORFS settings of the kangri_srt top level
+# ============================================================================
+
+export KANGRI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+KANGRI_FLOW := $(KANGRI_ROOT)/flow/kangri_srt
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export PLATFORM           = asap7
+export DESIGN_NAME        = kangri_srt
+export DESIGN_NICKNAME    = kangri_srt
+# srt_carrier is a black box here, taken from the abstract's Liberty.
+export VERILOG_FILES     ?= $(KANGRI_ROOT)/rtl/srt_pkg.sv \
+  $(filter-out %/srt_pkg.sv %/srt_carrier.sv,$(sort $(wildcard $(KANGRI_ROOT)/rtl/*.sv)))
+export SDC_FILE           = $(KANGRI_ROOT)/constraints/kangri_srt.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Partition abstract from the srt_carrier flow. Until it has a fast view,
+# the slow one stands in at the fast corner, which hides hold into it.
+CARRIER_ABSTRACT         ?= $(KANGRI_ROOT)/build/flow/srt_carrier/abstract/base
+export CARRIER_LEF       ?= $(CARRIER_ABSTRACT)/srt_carrier.lef
+export CARRIER_SLOW_LIB  ?= $(CARRIER_ABSTRACT)/srt_carrier_ss.lib
+export CARRIER_FAST_LIB  ?= $(firstword $(wildcard $(CARRIER_ABSTRACT)/srt_carrier_ff.lib) $(CARRIER_SLOW_LIB))
+export ADDITIONAL_LEFS    = $(CARRIER_LEF)
+export ADDITIONAL_LIBS    = $(CARRIER_SLOW_LIB)
+
+# The SRAM macros inside the partitions have no layout.
+export GDS_ALLOW_EMPTY    = fake.*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# BUFx4_ASAP7_75t_R drives the ports in the SDC, so its library is read at
+# both corners. Its cells are kept out of the netlist by dont_use.
+DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call DRIVER_LIB,SS) $(CARRIER_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call DRIVER_LIB,FF) $(CARRIER_FAST_LIB)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Sizes in um. The spine width comes from its vertical wiring, the rest are
+# channels, all derived in the top floorplan document.
+export SPINE_WIDTH        = 30.24
+export EDGE_CHANNEL_X     = 10.8
+export NORTH_CHANNEL      = 10.8
+export SOUTH_CHANNEL      = 4.32
+export ROW_CHANNEL        = 2.16
+export CORE_MARGIN_TOP    = 1.08
+
+export PRE_FLOORPLAN_TCL  = $(KANGRI_FLOW)/floorplan_size.tcl
+export FOOTPRINT_TCL      = $(KANGRI_FLOW)/floorplan.tcl
+export LAYER_PARASITICS_FILE = $(KANGRI_FLOW)/setup.tcl
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+export PDN_TCL            = $(KANGRI_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(KANGRI_FLOW)/bump_sites.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY      = 0.45
+export POST_FLOORPLAN_TCL = $(KANGRI_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(KANGRI_FLOW)/place.tcl
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
