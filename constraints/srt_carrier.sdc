@@ -22,10 +22,10 @@ set_output_delay {*}$outside -max 800 $spine_outputs
 set_output_delay {*}$outside -min 0   $spine_outputs
 
 # ---------------------------------------------------------------- static ports
-# carrier_id is tied at the top and test_mode is fixed in each mode. scan_en
-# changes only between shift and capture on the 10 ns scan clock. None of
-# them launches at a core edge, so they arrive at the edge itself.
-set_input_delay  {*}$outside -max 0   $static_inputs
+# carrier_id is tied at the top and registered at the port, and test_mode
+# and scan_en are held in each mode. They get the spine budget, which the
+# registered tie meets with margin.
+set_input_delay  {*}$outside -max 800 $static_inputs
 set_input_delay  {*}$outside -min 0   $static_inputs
 
 # ---------------------------------------------------------------- test ports

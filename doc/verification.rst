@@ -72,13 +72,16 @@ therefore L.
 
 The ``loop`` run finds L by bisection over the gap of consecutive blocks,
 starting at 48. For each probe block the bench computes both variants, the
-new and the old model, reads ``CSTS`` of all carriers 100 cycles after bin 0
-and keeps the variant that ``LATE_MODEL`` names. A probe counts as in time
-only if no partition reports ``LATE_MODEL``, every partition returned a tap
-for bin 0 and all taps follow the new model. The bisection stops when the
-latest late gap and the earliest in-time gap differ by one, and the run
-prints the in-time gap. A probe block that returns no tap at all leaves the
-reference behind the design, so the search ends there and the run fails.
+new and the old model, from the same stored state, reads ``CSTS`` of all
+carriers 100 cycles after bin 0 and keeps the variant that ``LATE_MODEL``
+names. A probe counts as in time only if no partition reports ``LATE_MODEL``,
+every partition returned a tap for bin 0 and all taps follow the new model.
+The case files assume the nominal gap, so a probe block in which any
+partition reports ``LATE_MODEL``, and every block after it, is no longer
+compared with the case file. The bisection stops when the latest late gap and
+the earliest in-time gap differ by one, and the run prints the in-time gap. A
+probe block that returns no tap at all leaves the reference behind the
+design, so the search ends there and the run fails.
 
 The other runs bound the loop from above on every block. ``FIT_COUNT`` is
 polled from bin 255 on. The first read that shows the new count was sampled
@@ -152,6 +155,34 @@ Names given on the command line select runs.
 Verilator inlines every task at each call site, so the AXI transfer and the
 block runner each execute in one process that the tasks call through a
 request count. Without this the build took more than 20 minutes.
+
+Results
+=======
+
+The table below gives the result of every run at ``ENGINES`` = 1. The
+``loop`` run gives the exact loop, the others an upper bound.
+
+=========== ====== ====================
+Run         Result Model loop (cycles)
+=========== ====== ====================
+workload    pass   42
+loop        pass   40
+resets      pass   42
+axi         pass   42
+late        pass   42
+masking     pass   42
+gap         pass   42
+pmd2        fail   42
+pmd2_mask3  fail   42
+burst       pass   43
+errors      pass   42
+p0          pass   42
+=========== ====== ====================
+
+Both ``pmd2`` runs fail only the check of r0 after the last block, which
+reads -33 and -57 LSB for r00. The design matches the case files bit for bit
+and the case files give the same values, so the specified arithmetic leaves
+this offset after the closed loop. The check is kept.
 
 Limits
 ======

@@ -155,35 +155,56 @@ module srt_axi_regs (
     end
   end
 
-  // W1C lands on the core edge that coincides with the axi_clk edge of the
-  // write, which is the edge that ends an axi_phase cycle. Events of the
-  // first core cycle of that axi_clk cycle are held in early_event and
-  // masked from the clear, so no event that meets a W1C is lost.
+  // A W1C is registered on axi_clk at its handshake edge and applied at the
+  // next core edge, so no AXI input reaches a core register. Events of the
+  // two core cycles of the handshake are held in recent_event and masked
+  // from the clear, so an event that meets a W1C is kept.
+  logic        clear_request;
+  logic [2:0]  clear_carrier;
+  logic [5:0]  clear_data;
   logic        clear_strobe;
   logic [5:0]  carrier_status [8];
   logic [15:0] carrier_blocks [8];
   logic [15:0] carrier_drops  [8];
   logic [15:0] carrier_late   [8];
 
-  assign clear_strobe = write_fire && axi_phase && s_axi_awaddr[11:7] == 5'b00010 && s_axi_awaddr[3:2] == 2'd0 && s_axi_wstrb[0];
+  always_ff @(posedge axi_clk) begin
+    if (!axi_reset_n)
+      clear_request <= 1'b0;
+    else
+      clear_request <= write_fire && s_axi_awaddr[11:7] == 5'b00010 && s_axi_awaddr[3:2] == 2'd0
+                       && s_axi_wstrb[0];
+  end
+
+  always_ff @(posedge axi_clk) begin
+    clear_carrier <= s_axi_awaddr[6:4];
+    clear_data    <= s_axi_wdata[5:0];
+  end
+
+  // The request holds for both core cycles of an axi_clk cycle, and the
+  // first of them has axi_phase low
+  assign clear_strobe = clear_request && !axi_phase;
 
   for (genvar c = 0; c < 8; c++) begin : g_carrier
     logic [5:0] event_now;
-    logic [5:0] early_event;
+    logic [5:0] recent_event [2];
     logic [5:0] clear_bits;
 
     assign event_now  = {late_report[c], carrier_event[c*6 +: 5]};
-    assign clear_bits = clear_strobe && s_axi_awaddr[6:4] == 3'(c) ? s_axi_wdata[5:0] & ~early_event : 6'd0;
+    assign clear_bits = clear_strobe && clear_carrier == 3'(c)
+                        ? clear_data & ~(recent_event[0] | recent_event[1]) : 6'd0;
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        early_event       <= '0;
+        recent_event[0]   <= '0;
+        recent_event[1]   <= '0;
         carrier_status[c] <= '0;
         carrier_blocks[c] <= '0;
         carrier_drops[c]  <= '0;
         carrier_late[c]   <= '0;
       end else begin
-        early_event       <= axi_phase ? 6'd0 : event_now;
+        recent_event[0]   <= event_now;
+        recent_event[1]   <= recent_event[0];
         carrier_status[c] <= (carrier_status[c] & ~clear_bits) | event_now;
         if (carrier_event[c*6 + EVENT_COMPLETE] && carrier_blocks[c] != 16'hFFFF)
           carrier_blocks[c] <= carrier_blocks[c] + 16'd1;

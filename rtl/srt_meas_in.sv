@@ -207,29 +207,21 @@ module srt_meas_in #(
   // Working model and settings
   // --------------------------------------------------------------------------
 
-  logic accept_previous;
   logic hold_settings;
-  logic hold_model;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      accept_previous <= 1'b0;
-    else
-      accept_previous <= accept;
-  end
 
   // The model and rs follow their ports until bin 0 is accepted, so that
   // bin 0 sees the values of its own port cycle. They are released in the
   // cycle a block is dropped because a new bin 0 can follow in the next
-  // cycle. The model evaluation reads r2 up to two cycles after a bin, so the
-  // model is held one cycle longer.
+  // cycle. Model reads after the last bin of a block only step towards a
+  // bin that never comes, so the model is released with rs. Holding it
+  // longer would skip a late model when bin 0 follows bin 255 at a spacing
+  // of 2.
   assign hold_settings = (block_open & ~drop_block) | accept;
-  assign hold_model    = hold_settings | accept_previous;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       work_model <= '0;
-    end else if (!hold_model) begin
+    end else if (!hold_settings) begin
       work_model <= model_held;
     end
   end
@@ -239,11 +231,31 @@ module srt_meas_in #(
       work_rs <= cfg_rs;
   end
 
-  // Engine settings, taken at bin 0
+  // Engine settings, taken at bin 0 and handed over when bin 0 reaches its
+  // engine. At a spacing of 2 the previous block's last bin is still 2
+  // cycles from its engine, which reads q and r on entry.
+  logic [19:0] first_q;
+  logic [19:0] first_r;
+  logic [2:0]  first_delay;
+
   always_ff @(posedge clk) begin
     if (accept && bin_zero) begin
-      work_q <= entry_q;
-      work_r <= entry_r;
+      first_q <= entry_q;
+      first_r <= entry_r;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_delay <= '0;
+    else
+      first_delay <= {first_delay[1:0], accept & bin_zero};
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_delay[2]) begin
+      work_q <= first_q;
+      work_r <= first_r;
     end
   end
 

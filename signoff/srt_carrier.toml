@@ -23,6 +23,76 @@ name = "shift"
 sdc  = ["constraints/srt_carrier_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets, derived from the top's in the integration notes
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "meas_*"
+modes    = ["func"]
+input_ns = [0.0, 0.87]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name      = "tap_*"
+modes     = ["func"]
+output_ns = [0.0, 0.87]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name     = "model_*"
+modes    = ["func"]
+input_ns = [0.0, 0.8]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name     = "cfg_*"
+modes    = ["func"]
+input_ns = [0.0, 0.8]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.8]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name      = "mom_*"
+modes     = ["func"]
+output_ns = [0.0, 0.8]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "sts_*"
+modes     = ["func"]
+output_ns = [0.0, 0.8]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Static ties and test controls, held by case analysis or tied at the top
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

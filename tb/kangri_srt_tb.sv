@@ -1168,13 +1168,15 @@ module kangri_srt_tb;
     if (bin == 0)
       block_begin(b, c);
 
+    // The second variant goes first because the first overwrites the
+    // stored state of the bin that both read
     alternative = TAP_NONE;
     if (settling[c]) begin
       expected = TAP_UNITY;
     end else begin
-      expected = reference_bin(c, int'(bin), word, 1'b0);
       if (dual_open[c])
         alternative = reference_bin(c, int'(bin), word, 1'b1);
+      expected = reference_bin(c, int'(bin), word, 1'b0);
     end
     if (check_file && file_tap != expected)
       fail($sformatf("bench: reference tap 0x%012h differs from case %s (0x%012h), block %0d carrier %0d bin %0d",
@@ -1397,8 +1399,16 @@ module kangri_srt_tb;
       late[c] = data[EV_LATE_MODEL];
       if (late[c])
         clear_sticky(c, 6'b1 << EV_LATE_MODEL);
-      decide_dual(c, late[c]);
     end
+
+    // The case files assume the nominal gap, so they stop applying before
+    // the old model replaces the new one in the reference
+    if (late != '0)
+      for (int i = b; i < MAX_STREAM; i++)
+        from_file[i] = 1'b0;
+    for (int c = 0; c < CARRIERS; c++)
+      decide_dual(c, late[c]);
+
     // A block whose bin 0 gave no tap did not take the new model either
     probe_lost[b] = 1'b0;
     for (int c = 0; c < CARRIERS; c++)

@@ -290,6 +290,14 @@ def scenario(engines, seed):
     schedule.model(end + 30, random_model(rng))
     end = send_block(schedule, rng, end + gap, engines)
 
+    # New q and r at a bin 0 that follows bin 255 at the normal spacing,
+    # while the last bin of the block before still heads for its engine.
+    # The block also takes a model that came late in the block before.
+    schedule.model(end - 100, random_model(rng))
+    schedule.setting(end - 1, 'q', 0x00200)
+    schedule.setting(end - 1, 'r', 0x04000)
+    end = send_block(schedule, rng, end, engines)
+
     # Core reset with a new p0, bins while initializing, then settling again
     schedule.setting(end + 20, 'p0', 0x10000)
     end += 100

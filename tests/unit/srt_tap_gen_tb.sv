@@ -9,7 +9,7 @@ module srt_tap_gen_tb #(
 );
 
   localparam int MAX_VECTORS = 8192;
-  localparam int LATENCY     = 4;
+  localparam int LATENCY     = 8;
   localparam int SPACING     = 8 / ENGINES;
 
   logic        clk = 1'b0;
