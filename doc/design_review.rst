@@ -12,12 +12,13 @@ Kangri-SRT design review
 Findings
 ========
 
-The plan was reviewed before design work by engineers who had no part in
-it, working concrete cases through it and recomputing its budgets. A second
-pass added cases D13 to D16, and D17 and D18 came up while the data path was
-specified. Each finding below has its failing case, severity, the fix now in
-the specification and the test or run that covers it. A cover marked open
-does not exist yet or has not passed; section 2 lists those.
+The plan was reviewed before design work by working concrete cases through
+it and recomputing its budgets. A second pass added cases D13 to D16. D17
+and D18 came up while the data path was specified, and D19 while the
+partition was tested. Each finding below has its failing case, severity,
+the fix now in the specification and the test or run that covers it. A
+cover marked open does not exist yet or has not passed; section 2 lists
+those.
 
 .. list-table:: Findings, fixes and cover
    :header-rows: 1
@@ -55,8 +56,9 @@ does not exist yet or has not passed; section 2 lists those.
      - Serious
      - The fit returns power-basis coefficients, r0 = a0 - m a2; the fill-in
        uses the same convention.
-     - Model test ``test_fit_second_order``; bench runs ``test=pmd2`` and
-       ``test=pmd2_mask3``
+     - Model tests ``test_fit_pure_second_order`` (r0 = 0 exactly) and
+       ``test_pmd2_case``; bench runs ``test=pmd2`` and ``test=pmd2_mask3``,
+       which read r0 = -33 and -57 LSB against their 1 LSB check (open)
    * - D4
      - Two facing rows of banks leave a 14.8 um band for all west-to-east
        wiring and four macros' pins.
@@ -130,7 +132,8 @@ does not exist yet or has not passed; section 2 lists those.
      - Serious
      - Only a complete report from an unmasked carrier opens a round; an
        incomplete report counts as missing.
-     - Model test ``test_incomplete_report``; bench run ``test=errors``
+     - Model test ``test_incomplete_report_filled_in``; bench run
+       ``test=errors``
    * - D15
      - The carrier budgets seem to leave out the clock latency to the edge
        flops.
@@ -160,9 +163,22 @@ does not exist yet or has not passed; section 2 lists those.
        shows, drives the estimate away from the fiber's rotation.
      - Serious
      - The error is defined as the correction to the stored rotation.
-     - Closed-loop model tests and the bench's tap checks
+     - Model test ``test_loop_converges``; the bench's tap checks
+   * - D19
+     - A block that opens right after a dropped one reads rows that the
+       dropped block's write-back has not finished, because a write lands
+       34 cycles after its bin enters.
+     - Serious
+     - After a dropped block, a bin 0 less than 40 cycles after the last
+       accepted bin is dropped and counted as a spacing error. After a
+       complete block the rows were written long before.
+     - Partition test ``tests/unit/carrier_check.py`` (restart at 1 and 40
+       cycles after a drop)
 
 Open cover
 ==========
 
-The covers marked open above need the routed design or a later run.
+The covers marked open above need the routed design or a later run, except
+D3's bench checks, which fail on a closed-loop bias of the specified
+arithmetic, and D13, which is not fixed. Both stand in the sign-off pending
+list or as an expected failure of the model tests.

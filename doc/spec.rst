@@ -385,13 +385,13 @@ Segment                                                      Cycles
 ============================================================ ======
 Input register and Stokes mapping, state read in parallel    5
 Kalman update of x for the last bin                          19
-Last moment accumulation and moment output register          3
+Last moment accumulation and moment output register          4
 Row slice input register and pair sum                        2
 Repeater from the outer rows and central sum                 3
 Fit round window                                             2
 Fit and broadcast register                                   3
 Row repeater and partition model register                    2
-Total                                                        39
+Total                                                        40
 ============================================================ ======
 
 Clocks, resets and modes

@@ -8,3 +8,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 001,2026-12-24,srt_carrier,4_cts,-598,-69271,15,,,26889,,c649710,static ports at 0 ps; setup repair bounded to 150 iterations; 5583 hold buffers
 001,2026-12-24,srt_carrier,5_1_grt,-658,-93687,-228,0,,,,c649710,global route without pin access or repair; SRAM clock gates up to 39 um from their macros
 002,2026-12-24,srt_carrier,1_synth,-354,-26542,,,,15519,114235,1f3644f,narrowed RTL; timed without wires; floorplan 199.152x153.630 built
+011,2026-12-24,srt_carrier,3_place,-500,-61366,-11,,,15362,129885,498dd87,narrowed RTL; ABC speed script; worst in srt_tap_gen
+106,2026-12-24,kangri_srt,3_place,-1234,-91586,-690,,,8479,72352,287493c,abstract of run 011; fill-in stage -599; AXI ready combinational

@@ -9,7 +9,7 @@ module srt_moment_acc_tb #(
 );
 
   localparam int MAX_VECTORS = 16384;
-  localparam int LATENCY     = 2;
+  localparam int LATENCY     = 3;
   localparam int SPACING     = 8 / ENGINES;
 
   logic         clk = 1'b0;
