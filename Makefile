@@ -105,12 +105,16 @@ $(CARRIER_STAMPS)/gpl.done: $(CARRIER_STAMPS)/place.hash $(CARRIER_STAMPS)/floor
 	$(CARRIER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
+# One OpenROAD session for each corner's view
 $(CARRIER_STAMPS)/gpl_abstract.done: $(CARRIER_STAMPS)/gpl.done $(CARRIER_ABSTRACT_INPUTS)
-	$(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_gpl \
-	  ABSTRACT_STAGE=3_3_place_gp \
-	  ABSTRACT_SDC=$(CURDIR)/constraints/srt_carrier_func.sdc \
-	  ABSTRACT_DIR=$(CURDIR)/$(CARRIER_ABSTRACT)
+	for corner in ss ff tt; do \
+	  $(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_gpl_$$corner \
+	    ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_STAGE=3_3_place_gp \
+	    ABSTRACT_SDC=$(CURDIR)/constraints/srt_carrier_func.sdc \
+	    ABSTRACT_DIR=$(CURDIR)/$(CARRIER_ABSTRACT) || exit 1; \
+	done
 	touch $@
 
 $(CARRIER_STAMPS)/route.done: $(CARRIER_STAMPS)/route.hash $(CARRIER_STAMPS)/place.done

@@ -7,7 +7,7 @@ design  = "designs/kangri_srt.json"
 patience = 4
 
 [files]
-synth = "build/flow/kangri_srt/results/asap7/kangri_srt/base/1_synth.v"
+synth = "build/flow/kangri_srt/results/asap7/kangri_srt/base/1_2_yosys.v"
 odb   = "build/flow/kangri_srt/results/asap7/kangri_srt/base/6_final.odb"
 gds   = "build/flow/kangri_srt/results/asap7/kangri_srt/base/6_final.gds"
 
@@ -24,6 +24,35 @@ name = "shift"
 sdc  = ["constraints/kangri_srt_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# axi_phase is a core-clock register output that the AXI master samples
+[[timing.port]]
+name      = "axi_phase"
+modes     = ["func"]
+output_ns = [0.0, 0.81]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Scan, test and reset pins; the carrier and AXI entries above bind first
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -33,9 +62,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "srt_carrier"
-lef  = "build/flow/srt_carrier/results/asap7/srt_carrier/base/srt_carrier.lef"
+lef  = "build/flow/srt_carrier/abstract/base/srt_carrier.lef"
 gds  = "build/flow/srt_carrier/results/asap7/srt_carrier/base/6_final.gds"
-lib  = { slow = "build/flow/srt_carrier/views/srt_carrier_ss.lib", fast = "build/flow/srt_carrier/views/srt_carrier_ff.lib", typical = "build/flow/srt_carrier/views/srt_carrier_tt.lib" }
+lib  = { slow = "build/flow/srt_carrier/abstract/base/srt_carrier_ss.lib", fast = "build/flow/srt_carrier/abstract/base/srt_carrier_ff.lib", typical = "build/flow/srt_carrier/abstract/base/srt_carrier_tt.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings and scan

@@ -6,7 +6,7 @@ include = "signoff/srt_carrier.limits.toml"
 design  = "designs/srt_carrier.json"
 
 [files]
-synth = "build/flow/srt_carrier/results/asap7/srt_carrier/base/1_synth.v"
+synth = "build/flow/srt_carrier/results/asap7/srt_carrier/base/1_2_yosys.v"
 odb   = "build/flow/srt_carrier/results/asap7/srt_carrier/base/6_final.odb"
 gds   = "build/flow/srt_carrier/results/asap7/srt_carrier/base/6_final.gds"
 

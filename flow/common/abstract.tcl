@@ -2,9 +2,11 @@
 # abstract.tcl : LEF and SS timing view of a placed block
 # ============================================================================
 
-# Only the slow corner is loaded. With several corners in one session the
-# written view takes the slow clock-to-output at every corner.
-foreach lib $::env(SLOW_LIB_FILES) {
+# One corner a session. With several corners loaded the written view takes
+# the slow clock-to-output at every corner.
+set corner [expr {[info exists ::env(ABSTRACT_CORNER)] ? $::env(ABSTRACT_CORNER) : "ss"}]
+set corner_libs [dict create ss SLOW_LIB_FILES ff FAST_LIB_FILES tt TYPICAL_LIB_FILES]
+foreach lib $::env([dict get $corner_libs $corner]) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
@@ -25,6 +27,6 @@ report_checks -path_delay max -group_path_count 3
 report_checks -path_delay min -group_path_count 3
 
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_ss \
-  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_ss.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef

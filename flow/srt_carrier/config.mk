@@ -35,7 +35,9 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1250
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
+# Run 011 was synthesized this way: ABC's speed script with Booth encoding
+# of the remaining operators
+export SYNTH_ARGS              = -booth
 
 # ---------------------------------------------------------------- corners
 # BUFx4_ASAP7_75t_R is the port driver of the SDC, so its library is read
@@ -45,6 +47,7 @@ DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.li
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call DRIVER_LIB,SS) $(MACRO_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call DRIVER_LIB,FF) $(MACRO_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call DRIVER_LIB,TT) $(MACRO_LIB)
 
 # ---------------------------------------------------------------- floorplan
 include $(CARRIER_FLOW)/outline.mk
