@@ -78,3 +78,11 @@ The project needs the installed tools below.
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
+
+It runs the sign-off command's lock, design and bench checks at both
+levels, the model tests, the partition flow through global placement with
+its timing views, the early sign-off of the placed partition and of the top
+floorplan, and the floorplan check with its fault input. The partition's
+synthesis and timing-driven global placement take about an hour, well over
+the 20-minute aim. `make signoff` and the hand-off views are not written
+yet.
