@@ -503,3 +503,12 @@ Threshold voltage
 
 LVT is the main flavor and gives the flops and clock buffers. SLVT is used
 only where timing repair needs it, at most 28% of the cells at each level.
+
+Limitations
+===========
+
+The rotation estimate is a rotation vector, and the measured error is added
+to it rather than composed with it. This is accurate for small rotations. At
+a stored rotation near pi rad an error of 0.1 rad about another axis turns
+the taps by about 0.064 rad about a third axis, so the residual grows from
+block to block. The model tests keep this case as an expected failure.
