@@ -43,7 +43,8 @@ CARRIER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DONT_USE_CELLS="$(CARRIER_DONT_USE)" \
                $(CARRIER_ARGS)
 
-CARRIER_RTL := rtl/srt_pkg.sv $(filter-out rtl/srt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+include flow/srt_carrier/sources.mk
+CARRIER_RTL := $(CARRIER_SOURCES) flow/srt_carrier/sources.mk
 
 # ---------------------------------------------------------------- stage inputs
 CARRIER_SYNTH_INPUTS     = $(CARRIER_RTL) \
@@ -61,9 +62,12 @@ CARRIER_PLACE_INPUTS     = $(CARRIER_STAMPS)/floorplan.hash \
                            flow/common/scan_stitch.tcl
 CARRIER_ROUTE_INPUTS     = $(CARRIER_STAMPS)/place.hash \
                            flow/srt_carrier/clock.tcl
-CARRIER_ABSTRACT_INPUTS  = $(CARRIER_STAMPS)/route.hash \
-                           flow/common/abstract.tcl \
-                           constraints/srt_carrier_func.sdc
+CARRIER_DROUTE_INPUTS    = $(CARRIER_STAMPS)/route.hash
+CARRIER_FINAL_INPUTS     = $(CARRIER_STAMPS)/droute.hash
+CARRIER_VIEW_SOURCES     = flow/common/abstract.tcl \
+                           constraints/srt_carrier_func.sdc \
+                           constraints/srt_carrier_common.tcl
+CARRIER_ABSTRACT_INPUTS  = $(CARRIER_STAMPS)/final.hash $(CARRIER_VIEW_SOURCES)
 
 .PHONY: FORCE
 FORCE:
@@ -80,7 +84,13 @@ $(CARRIER_STAMPS)/place.hash: $(CARRIER_STAMPS)/floorplan.hash FORCE
 $(CARRIER_STAMPS)/route.hash: $(CARRIER_STAMPS)/place.hash FORCE
 	$(call hash_stamp,$(CARRIER_ROUTE_INPUTS))
 
-$(CARRIER_STAMPS)/abstract.hash: $(CARRIER_STAMPS)/route.hash FORCE
+$(CARRIER_STAMPS)/droute.hash: $(CARRIER_STAMPS)/route.hash FORCE
+	$(call hash_stamp,$(CARRIER_DROUTE_INPUTS))
+
+$(CARRIER_STAMPS)/final.hash: $(CARRIER_STAMPS)/droute.hash FORCE
+	$(call hash_stamp,$(CARRIER_FINAL_INPUTS))
+
+$(CARRIER_STAMPS)/abstract.hash: $(CARRIER_STAMPS)/final.hash FORCE
 	$(call hash_stamp,$(CARRIER_ABSTRACT_INPUTS))
 
 # ---------------------------------------------------------------- stages
@@ -106,7 +116,7 @@ $(CARRIER_STAMPS)/gpl.done: $(CARRIER_STAMPS)/place.hash $(CARRIER_STAMPS)/floor
 	touch $@
 
 # One OpenROAD session for each corner's view
-$(CARRIER_STAMPS)/gpl_abstract.done: $(CARRIER_STAMPS)/gpl.done $(CARRIER_ABSTRACT_INPUTS)
+$(CARRIER_STAMPS)/gpl_abstract.done: $(CARRIER_STAMPS)/gpl.done $(CARRIER_VIEW_SOURCES)
 	for corner in ss ff tt; do \
 	  $(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_gpl_$$corner \
@@ -122,16 +132,35 @@ $(CARRIER_STAMPS)/route.done: $(CARRIER_STAMPS)/route.hash $(CARRIER_STAMPS)/pla
 	$(CARRIER_ORFS) do-5_1_grt
 	touch $@
 
-$(CARRIER_STAMPS)/abstract.done: $(CARRIER_STAMPS)/abstract.hash $(CARRIER_STAMPS)/route.done
-	$(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract \
-	  ABSTRACT_STAGE=5_1_grt \
-	  ABSTRACT_SDC=$(CURDIR)/constraints/srt_carrier_func.sdc \
-	  ABSTRACT_DIR=$(CURDIR)/$(CARRIER_ABSTRACT)
+# Detailed routing is the longest stage and scales with threads, so it
+# runs on eight.
+$(CARRIER_STAMPS)/droute.done: $(CARRIER_STAMPS)/droute.hash $(CARRIER_STAMPS)/route.done
+	$(CARRIER_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(CARRIER_STAMPS)/final.done: $(CARRIER_STAMPS)/final.hash $(CARRIER_STAMPS)/droute.done
+	$(CARRIER_ORFS) do-finish
+	$(CARRIER_ORFS) do-gds
+	touch $@
+
+# Views of the routed partition: one OpenROAD session for each corner's
+# Liberty, then the LEF, netlist, SPEF and SDC beside them
+$(CARRIER_STAMPS)/abstract.done: $(CARRIER_STAMPS)/abstract.hash $(CARRIER_STAMPS)/final.done
+	for corner in ss ff tt; do \
+	  $(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_STAGE=6_final \
+	    ABSTRACT_SPEF=$(CURDIR)/$(CARRIER_RESULTS)/6_final.spef \
+	    ABSTRACT_SDC=$(CURDIR)/constraints/srt_carrier_func.sdc \
+	    ABSTRACT_DIR=$(CURDIR)/$(CARRIER_ABSTRACT) || exit 1; \
+	done
+	cp $(CARRIER_RESULTS)/6_final.v $(CARRIER_RESULTS)/6_final.spef \
+	  $(CARRIER_RESULTS)/6_final.sdc $(CARRIER_RESULTS)/6_final.gds $(CARRIER_ABSTRACT)/
 	touch $@
 
 # ---------------------------------------------------------------- targets
-.PHONY: carrier-synth carrier-floorplan carrier-gpl carrier-gpl-abstract carrier-place carrier-abstract carrier-outline carrier-clean
+.PHONY: carrier-synth carrier-floorplan carrier-gpl carrier-gpl-abstract carrier-place carrier-route carrier-final carrier-abstract carrier-outline carrier-clean
 
 carrier-gpl: $(CARRIER_STAMPS)/gpl.done
 
@@ -142,6 +171,10 @@ carrier-synth: $(CARRIER_STAMPS)/synth.done
 carrier-floorplan: $(CARRIER_STAMPS)/floorplan.done
 
 carrier-place: $(CARRIER_STAMPS)/route.done
+
+carrier-route: $(CARRIER_STAMPS)/droute.done
+
+carrier-final: $(CARRIER_STAMPS)/final.done
 
 carrier-abstract: $(CARRIER_STAMPS)/abstract.done
 

@@ -6,10 +6,15 @@ include = "signoff/kangri_srt.limits.toml"
 design  = "designs/kangri_srt.json"
 patience = 4
 
+# The flow variants follow make's TOP_VARIANT and CARRIER_VARIANT
+[vars]
+variant = "base"
+carrier = "base"
+
 [files]
-synth = "build/flow/kangri_srt/results/asap7/kangri_srt/base/1_2_yosys.v"
-odb   = "build/flow/kangri_srt/results/asap7/kangri_srt/base/6_final.odb"
-gds   = "build/flow/kangri_srt/results/asap7/kangri_srt/base/6_final.gds"
+synth = "build/flow/kangri_srt/results/asap7/kangri_srt/$variant/1_2_yosys.v"
+odb   = "build/flow/kangri_srt/results/asap7/kangri_srt/$variant/6_final.odb"
+gds   = "build/flow/kangri_srt/results/asap7/kangri_srt/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -62,9 +67,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "srt_carrier"
-lef  = "build/flow/srt_carrier/abstract/base/srt_carrier.lef"
-gds  = "build/flow/srt_carrier/results/asap7/srt_carrier/base/6_final.gds"
-lib  = { slow = "build/flow/srt_carrier/abstract/base/srt_carrier_ss.lib", fast = "build/flow/srt_carrier/abstract/base/srt_carrier_ff.lib", typical = "build/flow/srt_carrier/abstract/base/srt_carrier_tt.lib" }
+lef  = "build/flow/srt_carrier/abstract/$carrier/srt_carrier.lef"
+gds  = "build/flow/srt_carrier/abstract/$carrier/6_final.gds"
+lib  = { slow = "build/flow/srt_carrier/abstract/$carrier/srt_carrier_ss.lib", fast = "build/flow/srt_carrier/abstract/$carrier/srt_carrier_ff.lib", typical = "build/flow/srt_carrier/abstract/$carrier/srt_carrier_tt.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings and scan

@@ -5,10 +5,14 @@
 include = "signoff/srt_carrier.limits.toml"
 design  = "designs/srt_carrier.json"
 
+# The flow variant follows make's CARRIER_VARIANT (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/srt_carrier/results/asap7/srt_carrier/base/1_2_yosys.v"
-odb   = "build/flow/srt_carrier/results/asap7/srt_carrier/base/6_final.odb"
-gds   = "build/flow/srt_carrier/results/asap7/srt_carrier/base/6_final.gds"
+synth = "build/flow/srt_carrier/results/asap7/srt_carrier/$variant/1_2_yosys.v"
+odb   = "build/flow/srt_carrier/results/asap7/srt_carrier/$variant/6_final.odb"
+gds   = "build/flow/srt_carrier/results/asap7/srt_carrier/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

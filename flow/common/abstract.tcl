@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : LEF and SS timing view of a placed block
+# abstract.tcl : LEF and one corner's timing view of a block
 # ============================================================================
 
 # One corner a session. With several corners loaded the written view takes
@@ -18,8 +18,13 @@ set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
+# Routed views take the extracted parasitics, placed ones an estimate
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 report_clock_skew -setup

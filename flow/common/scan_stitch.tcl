@@ -5,6 +5,7 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set chains $::env(SCAN_CHAINS)
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set band   [ord::microns_to_dbu 8.0]
 
 # ---------------------------------------------------------------- port buffers
@@ -101,7 +102,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
   # ---------------------------------------------------------------- stitching
-  set previous [scan_input_net $block [$block findBTerm "scan_in\[$chain\]"]]
+  set port_index [expr {$first_chain + $chain}]
+  set previous [scan_input_net $block [$block findBTerm "scan_in\[$port_index\]"]]
   foreach inst $ordered {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -109,15 +111,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set previous [odb::dbNet_create $block "[$inst getName]_qn"]
       [$inst findITerm QN] connect $previous
     }
-    puts $report "$chain [$inst getName]"
+    puts $report "$port_index [$inst getName]"
   }
 
-  set output [scan_output_pin $block [$block findBTerm "scan_out\[$chain\]"]]
+  set output [scan_output_pin $block [$block findBTerm "scan_out\[$port_index\]"]]
   set tied [$output getNet]
   $output disconnect
   $output connect $previous
   drop_if_tied $tied
 
-  utl::info FLW 902 "Scan chain $chain: [llength $ordered] flops."
+  utl::info FLW 902 "Scan chain $port_index: [llength $ordered] flops."
 }
 close $report

@@ -13,9 +13,10 @@ export PLATFORM           = asap7
 export DESIGN_NAME        = kangri_srt
 export DESIGN_NICKNAME    = kangri_srt
 # srt_carrier is a black box here, taken from the abstract's Liberty.
-export VERILOG_FILES     ?= $(KANGRI_ROOT)/rtl/srt_pkg.sv \
-  $(filter-out %/srt_pkg.sv %/srt_carrier.sv,$(sort $(wildcard $(KANGRI_ROOT)/rtl/*.sv)))
+include $(KANGRI_FLOW)/sources.mk
+export VERILOG_FILES     ?= $(addprefix $(KANGRI_ROOT)/,$(TOP_SOURCES))
 export SDC_FILE           = $(KANGRI_ROOT)/constraints/kangri_srt.sdc
+export KANGRI_SDC         = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Partition abstract from the srt_carrier flow. Until it has a fast view,
@@ -92,8 +93,28 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(KANGRI_FLOW)/clock.tcl
+export CTS_SETUP_ITERATIONS  ?= 100
+export SKIP_LAST_GASP         = 1
+
+# ============================================================================
 # Routing
 # ============================================================================
 
-export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M7
+export MIN_ROUTING_LAYER      = M2
+export MIN_CLK_ROUTING_LAYER  = M4
+export MAX_ROUTING_LAYER      = M7
+export SKIP_INCREMENTAL_REPAIR ?= 1
+
+# ============================================================================
+# Final
+# ============================================================================
+
+# The final report reads the layer resistances again, M8 and M9 included.
+export PRE_FINAL_REPORT_TCL   = $(KANGRI_FLOW)/setup.tcl
+export SKIP_REPORT_METRICS    = 1

@@ -2,9 +2,10 @@
 # rules.mk : top-level flow, floorplan check and CI targets
 # ============================================================================
 
-FLOW_HOME   ?= /opt/orfs/flow
-TOP_WORK    ?= $(CURDIR)/build/flow/kangri_srt
-TOP_RESULTS  = $(TOP_WORK)/results/asap7/kangri_srt/base
+TOP_VARIANT ?= base
+TOP_WORK    := $(BUILD)/flow/kangri_srt
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/kangri_srt/$(TOP_VARIANT)
+TOP_STAMPS   = $(STAMPS)/kangri_srt/$(TOP_VARIANT)
 TOP_STAGE   ?= 3_place
 CARRIER_CHECK_STAGE ?= 3_place
 
@@ -14,27 +15,101 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/kangri_srt/config.mk \
-           WORK_HOME=$(TOP_WORK) \
+           WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+           FLOW_VARIANT=$(TOP_VARIANT) \
            NUM_CORES=4 \
-           DONT_USE_CELLS="$(TOP_DONT_USE)"
+           CARRIER_ABSTRACT=$(CURDIR)/$(CARRIER_ABSTRACT) \
+           DONT_USE_CELLS="$(TOP_DONT_USE)" \
+           $(TOP_ARGS)
 
 # ============================================================================
 # Flow stages
 # ============================================================================
 
-.PHONY: top-synth top-floorplan top-place top-clean
+include flow/kangri_srt/sources.mk
 
-top-synth:
-	$(TOP_ORFS) synth
+TOP_SYNTH_INPUTS     = $(TOP_SOURCES) flow/kangri_srt/sources.mk flow/kangri_srt/config.mk
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash \
+                       constraints/kangri_srt.sdc \
+                       constraints/kangri_srt_common.tcl \
+                       flow/kangri_srt/setup.tcl \
+                       flow/kangri_srt/floorplan_size.tcl \
+                       flow/kangri_srt/floorplan.tcl \
+                       flow/kangri_srt/pdn.tcl \
+                       flow/kangri_srt/bump_sites.tcl \
+                       flow/common/scan_swap.tcl \
+                       $(CARRIER_ABSTRACT)/srt_carrier.lef
+TOP_PLACE_INPUTS     = $(TOP_STAMPS)/floorplan.hash \
+                       flow/kangri_srt/place.tcl \
+                       flow/common/scan_stitch.tcl
+TOP_CTS_INPUTS       = $(TOP_STAMPS)/place.hash \
+                       flow/kangri_srt/clock.tcl \
+                       $(wildcard $(CARRIER_ABSTRACT)/srt_carrier_*.lib)
+TOP_ROUTE_INPUTS     = $(TOP_STAMPS)/cts.hash
+TOP_FINAL_INPUTS     = $(TOP_STAMPS)/route.hash
 
-top-floorplan:
-	$(TOP_ORFS) floorplan
+$(TOP_STAMPS)/synth.hash: FORCE | $(BUILD)
+	$(call hash_stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE) $(TOP_ARGS))
 
-top-place:
-	$(TOP_ORFS) place
+$(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/synth.hash FORCE
+	$(call hash_stamp,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.hash FORCE
+	$(call hash_stamp,$(TOP_PLACE_INPUTS))
+
+$(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
+	$(call hash_stamp,$(TOP_CTS_INPUTS))
+
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.hash FORCE
+	$(call hash_stamp,$(TOP_ROUTE_INPUTS))
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.hash FORCE
+	$(call hash_stamp,$(TOP_FINAL_INPUTS))
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.done
+	cp constraints/kangri_srt.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done
+	$(TOP_ORFS) do-place
+	touch $@
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
+
+top-synth: $(TOP_STAMPS)/synth.done
+
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+
+top-place: $(TOP_STAMPS)/place.done
+
+top-cts: $(TOP_STAMPS)/cts.done
+
+top-route: $(TOP_STAMPS)/route.done
+
+top-final: $(TOP_STAMPS)/final.done
 
 top-clean:
-	rm -rf $(TOP_WORK)
+	rm -rf $(TOP_WORK) $(STAMPS)/kangri_srt
 
 # ============================================================================
 # Floorplan check

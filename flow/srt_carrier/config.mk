@@ -11,8 +11,8 @@ export DESIGN_NAME     = srt_carrier
 export DESIGN_NICKNAME = srt_carrier
 
 # ---------------------------------------------------------------- sources
-CARRIER_RTL ?= $(CARRIER_ROOT)/rtl/srt_pkg.sv \
-               $(filter-out %/srt_pkg.sv,$(sort $(wildcard $(CARRIER_ROOT)/rtl/*.sv)))
+include $(CARRIER_FLOW)/sources.mk
+CARRIER_RTL ?= $(addprefix $(CARRIER_ROOT)/,$(CARRIER_SOURCES))
 
 export VERILOG_FILES       = $(CARRIER_RTL)
 export SDC_FILE            = $(CARRIER_ROOT)/constraints/srt_carrier.sdc
