@@ -60,18 +60,48 @@ module srt_axi_regs (
   // Handshake
   // ==========================================================================
 
+  // The readies come from axi_clk registers only, because the AXI port
+  // budgets leave no time for a path from an input or a core register.
+  // axi_clk stops in a core reset, so core_released is cleared
+  // asynchronously by it and keeps the slave closed until two axi_clk
+  // edges after the release.
   logic core_ready;
+  logic core_released;
+  logic core_open;
   logic accept;
+  logic write_ready;
   logic read_fire;
   logic write_fire;
 
-  // Read first: a write waits while a read address is valid
-  assign accept        = axi_reset_n && core_ready && !s_axi_rvalid && !s_axi_bvalid;
+  srt_sync u_release_sync (
+    .clk     (axi_clk),
+    .clear_n (core_rst_n),
+    .d       (1'b1),
+    .q       (core_released)
+  );
+
+  always_ff @(posedge axi_clk) begin
+    core_open <= core_ready;
+  end
+
+  assign accept = axi_reset_n && core_released && core_open && !s_axi_rvalid && !s_axi_bvalid;
+
+  // Read first. awready and wready rise together one axi_clk cycle after
+  // both write valids are seen with no read address valid. A read that
+  // arrives in that cycle is taken at the same edge and returns the value
+  // before the write.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_reset_n)
+      write_ready <= 1'b0;
+    else
+      write_ready <= accept && !write_ready && !s_axi_arvalid && s_axi_awvalid && s_axi_wvalid;
+  end
+
   assign s_axi_arready = accept;
-  assign write_fire    = accept && !s_axi_arvalid && s_axi_awvalid && s_axi_wvalid;
-  assign s_axi_awready = write_fire;
-  assign s_axi_wready  = write_fire;
+  assign s_axi_awready = accept && write_ready;
+  assign s_axi_wready  = accept && write_ready;
   assign read_fire     = accept && s_axi_arvalid;
+  assign write_fire    = accept && write_ready && s_axi_awvalid && s_axi_wvalid;
 
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;

@@ -149,14 +149,67 @@ module srt_fill_in (
     constant       <= constant_table[step_constant];
   end
 
-  // Partial products on the two halves of the constant
+  // Radix-4 Booth rows of the product, one per pair of coefficient bits.
+  // A negative digit takes the complement of its multiple, and its +1 goes
+  // into the last row.
+  logic [41:0] booth_row [10];
+
+  always_comb begin
+    logic [18:0] digits;
+    digits       = {coefficient, 1'b0};
+    booth_row[9] = '0;
+    for (int i = 0; i < 9; i++) begin
+      logic [2:0]  window;
+      logic [41:0] multiple;
+      window = digits[2*i +: 3];
+      if (window == 3'b011 || window == 3'b100)
+        multiple = 42'(constant) << 1;
+      else if (window[1] ^ window[0])
+        multiple = 42'(constant);
+      else
+        multiple = '0;
+      booth_row[i]      = (window[2] ? ~multiple : multiple) << (2 * i);
+      booth_row[9][2*i] = window[2];
+    end
+  end
+
+  // Carry-save reduction, ten rows to two in five levels
+  localparam int ROW_COUNT [5] = '{10, 7, 5, 4, 3};
+
+  logic [41:0] reduced_sum;
+  logic [41:0] reduced_carry;
+
+  always_comb begin
+    logic [41:0] rows [10];
+    logic [41:0] next [10];
+    rows = booth_row;
+    for (int level = 0; level < 5; level++) begin
+      next = '{default: '0};
+      for (int g = 0; g < 3; g++) begin
+        if (g < ROW_COUNT[level] / 3) begin
+          next[2*g]   = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+          next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2])
+                         | (rows[3*g+1] & rows[3*g+2])) << 1;
+        end
+      end
+      for (int r = 0; r < 10; r++) begin
+        if (r >= 3 * (ROW_COUNT[level] / 3) && r < ROW_COUNT[level])
+          next[r - ROW_COUNT[level] / 3] = rows[r];
+      end
+      rows = next;
+    end
+    reduced_sum   = rows[0];
+    reduced_carry = rows[1];
+  end
+
+  // Product in carry-save form, so no carry chain lies in this stage
   logic               product_valid;
   logic               product_first;
   logic               product_final;
   logic [6:0]         product_index;
   logic [3:0]         product_moment;
-  logic signed [29:0] product_high;
-  logic signed [29:0] product_low;
+  logic [41:0]        product_sum;
+  logic [41:0]        product_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -170,8 +223,8 @@ module srt_fill_in (
     product_final  <= operand_final;
     product_index  <= operand_index;
     product_moment <= operand_moment;
-    product_high   <= coefficient * $signed(constant[21:11]);
-    product_low    <= coefficient * $signed({1'b0, constant[10:0]});
+    product_sum    <= reduced_sum;
+    product_carry  <= reduced_carry;
   end
 
   // Accumulate three products
@@ -191,7 +244,7 @@ module srt_fill_in (
     if (product_valid) begin
       sum_index  <= product_index;
       sum_moment <= product_moment;
-      sum        <= (product_first ? 42'sd0 : sum) + (42'(product_high) <<< 11) + 42'(product_low);
+      sum        <= (product_first ? 42'sd0 : sum) + $signed(product_sum) + $signed(product_carry);
     end
   end
 

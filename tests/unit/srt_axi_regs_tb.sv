@@ -329,6 +329,39 @@ module srt_axi_regs_tb;
     s_axi_bready = 1'b0;
     expect_read(12'h014, 32'h0005_5555);
 
+    // Write ready is registered: it waits for both valids, never follows
+    // them in the same cycle, and a read that arrives while it is high is
+    // taken at the same edge with the value before the write
+    axi_wait();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = 12'h020;
+    s_axi_wdata   = 32'h0000_1357;
+    s_axi_wstrb   = 4'hF;
+    axi_wait();
+    check(!s_axi_awready && !s_axi_wready, "write ready without wvalid");
+    s_axi_wvalid = 1'b1;
+    #1;
+    check(!s_axi_awready && !s_axi_wready, "write ready follows the valids in the same cycle");
+    axi_wait();
+    check(s_axi_awready && s_axi_wready, "write ready not raised after both valids");
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = 12'h020;
+    #1;
+    check(s_axi_arready, "read not taken beside the write");
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_rready  = 1'b1;
+    s_axi_bready  = 1'b1;
+    axi_wait();
+    check(s_axi_rvalid && s_axi_bvalid, "read and write beside each other not both answered");
+    check(s_axi_rdata == 32'h0000_4444, $sformatf("read beside the write %h", s_axi_rdata));
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    expect_read(12'h020, 32'h0000_1357);
+
     // Sticky events and counters, in both core cycles of an axi_clk cycle
     for (int c = 0; c < 8; c++) begin
       for (int b = 0; b < 6; b++)
@@ -360,28 +393,26 @@ module srt_axi_regs_tb;
     expect_read(12'h130, 32'h00);
     expect_read(12'h100, 32'h3F);
 
-    // W1C against a new event in the same core cycle and in the first core
-    // cycle of the same axi_clk cycle
+    // W1C against a new event in the core cycle of the handshake and in the
+    // core cycle before it
     axi_write(12'h140, 32'h3F);
     for (int early = 0; early < 2; early++) begin
       pulse(4, 0);
       pulse(4, 1);
       axi_wait();
-      if (early == 1) begin
-        @(negedge clk);
-        carrier_event[6*4 + 0] = 1'b1;
-        axi_wait();
-        carrier_event[6*4 + 0] = 1'b0;
-      end
       s_axi_awvalid = 1'b1;
       s_axi_wvalid  = 1'b1;
       s_axi_awaddr  = 12'h140;
       s_axi_wdata   = 32'h3;
       s_axi_wstrb   = 4'hF;
-      if (early == 0)
-        carrier_event[6*4 + 0] = 1'b1;
+      @(negedge clk);
       #1;
-      check(s_axi_awready, "W1C not accepted at once");
+      check(s_axi_awready && !axi_phase, "W1C ready not raised one axi_clk cycle after its valids");
+      if (early == 1)
+        carrier_event[6*4 + 0] = 1'b1;
+      axi_wait();
+      carrier_event[6*4 + 0] = early == 0;
+      check(s_axi_awready, "W1C ready dropped before its handshake");
       @(negedge clk);
       carrier_event = '0;
       s_axi_awvalid = 1'b0;
@@ -439,6 +470,44 @@ module srt_axi_regs_tb;
     expect_read(12'h100, 32'h0);
     expect_read(12'h108, 32'h0);
     expect_read(12'h03C, 32'h0000_7777);
+
+    // Core reset at the edge that raises a write ready, or one core cycle
+    // later: axi_clk stops with the ready register set, and the held write
+    // must still wait for the settle time after the release
+    for (int offset = 0; offset < 2; offset++) begin
+      int waited;
+      axi_wait();
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_awaddr  = 12'h01C;
+      s_axi_wdata   = 32'h0000_2468 + offset;
+      s_axi_wstrb   = 4'hF;
+      if (offset == 1)
+        @(negedge clk);
+      rst_n = 1'b0;
+      repeat (4) begin
+        @(negedge clk);
+        #1;
+        check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "ready in a core reset during a write");
+      end
+      rst_n  = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge clk);
+        #1;
+        waited++;
+      end while (!(axi_phase && s_axi_awready) && waited < 200);
+      check(waited >= 16 && waited < 200, $sformatf("write held across a core reset taken %0d cycles after it", waited));
+      @(negedge clk);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      s_axi_bready  = 1'b1;
+      axi_wait();
+      while (!s_axi_bvalid) axi_wait();
+      @(negedge clk);
+      s_axi_bready = 1'b0;
+      expect_read(12'h01C, 32'h0000_2468 + offset);
+    end
 
     // Both resets together
     @(negedge clk);

@@ -31,9 +31,11 @@ def random_model(rng, scale):
 
 def fill_vectors(rng, count):
     lines = []
+    # The first two models hold the extreme coefficients of the multiplier
+    extremes = [[[-(1 << 17)] * 3 for _ in range(3)], [[(1 << 17) - 1] * 3 for _ in range(3)]]
     for index in range(count):
         scale = [1 << 17, 1 << 14, 1 << 10, 1 << 4][index % 4]
-        model = random_model(rng, scale)
+        model = extremes[index] if index < len(extremes) else random_model(rng, scale)
         fills = [fx.fill_in(model, c) for c in range(fx.CARRIERS)]
         totals = [sum(fills[c][m] for c in range(fx.CARRIERS)) for m in range(9)]
         lines += [word(value) for value in fx.unpack_fields(fx.pack_model(model), 18, 9)]
