@@ -182,6 +182,10 @@ registers, cleared by a core reset and kept by an AXI reset. Staged and
 committed settings and ``CTRL`` are AXI registers, reset by an AXI reset and
 kept by a core reset.
 
+Every AXI ready comes from an ``axi_clk`` register. ``AWREADY`` and
+``WREADY`` rise together one ``axi_clk`` cycle after both write valids are
+seen with no read address valid, so the slave waits for both.
+
 Requests that meet
 ==================
 
@@ -193,6 +197,8 @@ Case                                        Outcome
 =========================================== ================================================
 AXI read and write valid in the same cycle  The read is served first and returns the value
                                             before the write
+Read address valid while ``AWREADY`` and    Both are taken at one edge, and the read returns
+``WREADY`` are high                         the value before the write
 W1C of ``CSTS`` and a new event of that bit The bit stays set
 in the same cycle
 ``COMMIT`` and bin 0 at a partition in the  A block uses the settings on its ``cfg_*`` port in

@@ -423,8 +423,11 @@ synchronizer only and released after two core edges, then distributed as a
 synchronous reset through one register at the center and one per row; each
 partition registers its ``rst_n`` port. The divider is held in core reset,
 so ``axi_clk`` stops during a core reset. ``axi_rst_n`` resets the AXI slave
-and the register file through its own synchronizer on ``axi_clk``. Every
-flop but the synchronizers has a synchronous reset or none.
+and the register file through its own synchronizer on ``axi_clk``. Because
+``axi_clk`` stops during a core reset, the distributed core reset also
+clears a two-stage synchronizer on ``axi_clk`` in the AXI slave, which keeps
+every ready low until two ``axi_clk`` edges after the release. Every flop
+but the synchronizers has a synchronous reset or none.
 
 The table below gives the effect of each reset.
 
