@@ -28,6 +28,13 @@ set_output_delay {*}$outside -min 0   $spine_outputs
 set_input_delay  {*}$outside -max 800 $static_inputs
 set_input_delay  {*}$outside -min 0   $static_inputs
 
+# test_mode and scan_en stay free here, so the flow repairs hold on shift
+# paths. They change only between shift cycles, which are eight core
+# periods long, so setup is taken eight core edges after launch and hold
+# at the launch edge, as at the top. Sign-off holds both by case analysis.
+set_multicycle_path -setup -start 8 -from [get_ports {test_mode scan_en}]
+set_multicycle_path -hold  -start 7 -from [get_ports {test_mode scan_en}]
+
 # ---------------------------------------------------------------- test ports
 set_input_delay  {*}$outside -max 800 $test_inputs
 set_input_delay  {*}$outside -min 0   $test_inputs

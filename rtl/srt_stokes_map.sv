@@ -17,11 +17,35 @@ module srt_stokes_map #(
   output logic [125:0] out_noise
 );
 
-  // Bins come at least two cycles apart for every ENGINES setting, so each
-  // multiplier serves two stages of one bin: the Stokes vector in cycle 0
-  // and the error in cycle 1, or w in cycle 2 and the diagonal of ra in
-  // cycle 3.
+  // The engines take the results from the dispatch delay line 4 cycles
+  // after in_valid, so the latency must stay at 4. Bins come at least two
+  // cycles apart for every ENGINES setting, so the Jones multipliers form
+  // the Stokes vector in cycle 0 and the error products in cycle 1.
+  //
+  // The products are built here from Booth rows instead of srt_booth_mult.
+  // Synthesis keeps every module as its own hierarchy, and a carry chain
+  // placed after that module is mapped without the multiplier's delay and
+  // comes out as a slow ripple adder.
+
+  localparam int ROW   = 32;
   localparam int WIDTH = 23;
+
+  typedef logic [ROW-1:0] row_t;
+
+  typedef struct packed {
+    logic minus;
+    logic two;
+    logic one;
+  } booth_t;
+
+  typedef struct packed {
+    logic       minus;
+    logic [3:0] pick;
+  } octal_t;
+
+  // --------------------------------------------------------------------------
+  // Arithmetic
+  // --------------------------------------------------------------------------
 
   function automatic logic signed [63:0] saturate(input logic signed [63:0] value,
                                                   input int width);
@@ -36,7 +60,89 @@ module srt_stokes_map #(
     return value;
   endfunction
 
-  // Jones components: yx, yy, ex, ey, real part first
+  // Radix-4 digits, all negated by negate
+  function automatic booth_t [5:0] booth_digits(input logic [11:0] value, input logic negate);
+    logic [12:0]  extended;
+    booth_t [5:0] digits;
+    extended = {value, 1'b0};
+    for (int i = 0; i < 6; i++) begin
+      logic [2:0] window;
+      window          = extended[2*i +: 3];
+      digits[i].one   = window[1] ^ window[0];
+      digits[i].two   = (window == 3'b100) || (window == 3'b011);
+      digits[i].minus = window[2] ^ negate;
+    end
+    return digits;
+  endfunction
+
+  // Rows of a times the first count digits. The +1 of a negative digit is
+  // placed in the free low bits of the next row, and that of the last digit
+  // in row count.
+  function automatic row_t [6:0] booth_rows(input logic signed [11:0] a,
+                                            input booth_t [5:0] digits, input int count);
+    row_t [6:0] rows;
+    rows = '0;
+    for (int i = 0; i < count; i++) begin
+      row_t size;
+      size = '0;
+      if (digits[i].one)
+        size = ROW'(a);
+      if (digits[i].two)
+        size = ROW'(a) << 1;
+      rows[i]        = rows[i] | ((size ^ {ROW{digits[i].minus}}) << (2 * i));
+      rows[i+1][2*i] = digits[i].minus;
+    end
+    return rows;
+  endfunction
+
+  // Radix-8 digits, magnitude one-hot
+  function automatic octal_t [3:0] octal_digits(input logic [11:0] value);
+    logic [12:0]  extended;
+    octal_t [3:0] digits;
+    extended = {value, 1'b0};
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] window;
+      window          = extended[3*i +: 4];
+      digits[i].minus = window[3] & ~(&window[2:0]);
+      case (window)
+        4'b0001, 4'b0010, 4'b1101, 4'b1110: digits[i].pick = 4'b0001;
+        4'b0011, 4'b0100, 4'b1011, 4'b1100: digits[i].pick = 4'b0010;
+        4'b0101, 4'b0110, 4'b1001, 4'b1010: digits[i].pick = 4'b0100;
+        4'b0111, 4'b1000:                   digits[i].pick = 4'b1000;
+        default:                            digits[i].pick = 4'b0000;
+      endcase
+    end
+    return digits;
+  endfunction
+
+  // Carry-save reduction to two rows
+  function automatic row_t [1:0] reduce(input row_t rows [12], input int count);
+    row_t level [12];
+    int   remaining;
+    level     = rows;
+    remaining = count;
+    while (remaining > 2) begin
+      row_t next [12];
+      int   groups;
+      groups = remaining / 3;
+      next   = '{default: '0};
+      for (int g = 0; g < groups; g++) begin
+        next[2*g]   = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+        next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2])
+                      | (level[3*g+1] & level[3*g+2])) << 1;
+      end
+      for (int r = 3 * groups; r < remaining; r++)
+        next[r - groups] = level[r];
+      level     = next;
+      remaining = remaining - groups;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Operands
+  // --------------------------------------------------------------------------
+
   function automatic logic signed [9:0] component(input logic [79:0] meas, input int index);
     return meas[10*index +: 10];
   endfunction
@@ -50,8 +156,8 @@ module srt_stokes_map #(
   localparam int EY_RE = 6;
   localparam int EY_IM = 7;
 
-  // Operands and signs of the twelve products. Units 0 to 7 form the Stokes
-  // vector first, units 0 to 11 then form g0, g1 and g2 in groups of four.
+  // Products 0 to 7 form the Stokes vector in cycle 0, and products 0 to
+  // 11 form g0, g1 and g2 in cycle 1
   localparam int STOKES_A     [8]  = '{YX_RE, YX_IM, YY_RE, YY_IM, YX_RE, YX_IM, YX_RE, YX_IM};
   localparam int STOKES_B     [8]  = '{YX_RE, YX_IM, YY_RE, YY_IM, YY_RE, YY_IM, YY_IM, YY_RE};
   localparam bit STOKES_MINUS [8]  = '{0, 0, 1, 1, 0, 0, 0, 1};
@@ -75,20 +181,22 @@ module srt_stokes_map #(
   end
 
   // --------------------------------------------------------------------------
-  // Cycles 0 and 1: Stokes vector, then error
+  // Cycles 0 and 1: Jones products
   // --------------------------------------------------------------------------
 
-  logic [79:0]       meas_r;
-  logic [19:0]       rs_r;
-  logic [WIDTH-1:0]  jones_sum   [12];
-  logic [WIDTH-1:0]  jones_carry [12];
+  logic [79:0] meas_r;
+  logic [19:0] rs_r;
+  logic [21:0] rs_triple_r;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      meas_r <= in_meas;
-      rs_r   <= rs;
+      meas_r      <= in_meas;
+      rs_r        <= rs;
+      rs_triple_r <= 22'(rs) + (22'(rs) << 1);
     end
   end
+
+  row_t [6:0] jones_rows [12];
 
   for (genvar k = 0; k < 12; k++) begin : g_jones
     logic signed [9:0] operand_a;
@@ -107,150 +215,127 @@ module srt_stokes_map #(
       assign minus     = ERROR_MINUS[k];
     end
 
-    srt_booth_mult #(
-      .A_WIDTH (10),
-      .B_WIDTH (10),
-      .WIDTH   (WIDTH)
-    ) u_mult (
-      .a         (operand_a),
-      .b         (operand_b),
-      .negate    (minus),
-      .addend    ('0),
-      .sum_row   (jones_sum[k]),
-      .carry_row (jones_carry[k])
-    );
+    assign jones_rows[k] = booth_rows(12'(operand_a), booth_digits(12'(operand_b), minus), 5);
   end
 
-  // One carry-save level: {carry, sum} of three rows
-  function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] x,
-                                                  input logic [WIDTH-1:0] y,
-                                                  input logic [WIDTH-1:0] z);
-    logic [WIDTH-1:0] carry;
-    carry = ((x & y) | (x & z) | (y & z)) << 1;
-    return {carry, x ^ y ^ z};
-  endfunction
-
-  // The products are summed to carry-save pairs in their own cycle, and the
-  // carry chains follow in the next: u0 = A, u1 = 2 B, u2 = 2 C in cycle 1,
-  // g0 = A, g1 = B + C, g2 = D in cycle 2.
-  logic [WIDTH-1:0] pair_sum   [4];
-  logic [WIDTH-1:0] pair_carry [4];
-
-  always_comb begin
-    logic [2*WIDTH-1:0] level [6];
-    level[0] = compress(jones_sum[0], jones_carry[0], jones_sum[1]);
-    level[1] = compress(jones_carry[1], jones_sum[2], jones_carry[2]);
-    level[2] = compress(level[0][WIDTH-1:0], level[0][2*WIDTH-1:WIDTH], level[1][WIDTH-1:0]);
-    level[3] = compress(level[1][2*WIDTH-1:WIDTH], jones_sum[3], jones_carry[3]);
-    level[4] = compress(level[2][WIDTH-1:0], level[2][2*WIDTH-1:WIDTH], level[3][WIDTH-1:0]);
-    level[5] = compress(level[4][WIDTH-1:0], level[4][2*WIDTH-1:WIDTH], level[3][2*WIDTH-1:WIDTH]);
-    {pair_carry[0], pair_sum[0]} = level[5];
-    for (int p = 1; p < 3; p++) begin
-      logic [2*WIDTH-1:0] first;
-      first = compress(jones_sum[2*p+2], jones_carry[2*p+2], jones_sum[2*p+3]);
-      {pair_carry[p], pair_sum[p]} = compress(first[WIDTH-1:0], first[2*WIDTH-1:WIDTH],
-                                              jones_carry[2*p+3]);
-    end
-    level[0] = compress(jones_sum[8], jones_carry[8], jones_sum[9]);
-    level[1] = compress(jones_carry[9], jones_sum[10], jones_carry[10]);
-    level[2] = compress(level[0][WIDTH-1:0], level[0][2*WIDTH-1:WIDTH], level[1][WIDTH-1:0]);
-    level[3] = compress(level[1][2*WIDTH-1:WIDTH], jones_sum[11], jones_carry[11]);
-    level[4] = compress(level[2][WIDTH-1:0], level[2][2*WIDTH-1:WIDTH], level[3][WIDTH-1:0]);
-    level[5] = compress(level[4][WIDTH-1:0], level[4][2*WIDTH-1:WIDTH], level[3][2*WIDTH-1:WIDTH]);
-    {pair_carry[3], pair_sum[3]} = level[5];
-  end
-
-  logic [WIDTH-1:0]   pair_sum_r   [4];
-  logic [WIDTH-1:0]   pair_carry_r [4];
-  logic signed [11:0] unit_1       [3];
-  logic signed [20:0] error_2      [3];
+  // Pair p holds products 2p and 2p + 1 in carry-save form. The last two
+  // levels of a four-product sum are left to the next cycle.
+  logic [WIDTH-1:0] pair_r [6][2];
 
   always_ff @(posedge clk) begin
-    pair_sum_r   <= pair_sum;
-    pair_carry_r <= pair_carry;
+    for (int p = 0; p < 6; p++) begin
+      row_t       rows [12];
+      row_t [1:0] reduced;
+      for (int r = 0; r < 6; r++) begin
+        rows[r]   = jones_rows[2*p][r];
+        rows[6+r] = jones_rows[2*p+1][r];
+      end
+      reduced      = reduce(rows, 12);
+      pair_r[p][0] <= reduced[0][WIDTH-1:0];
+      pair_r[p][1] <= reduced[1][WIDTH-1:0];
+    end
   end
+
+  // --------------------------------------------------------------------------
+  // Cycle 1: uh as radix-8 digits
+  // --------------------------------------------------------------------------
+
+  // u0 = P0 + P1, u1 = 2 P2 and u2 = 2 P3 in cycle 1, then g0 = P0 + P1,
+  // g1 = P2 + P3 and g2 = P4 + P5 in cycle 2
+  function automatic logic signed [WIDTH-1:0] pair_sum(input logic [WIDTH-1:0] first [2],
+                                                       input logic [WIDTH-1:0] second [2]);
+    row_t       rows [12];
+    row_t [1:0] reduced;
+    rows    = '{default: '0};
+    rows[0] = ROW'(first[0]);
+    rows[1] = ROW'(first[1]);
+    rows[2] = ROW'(second[0]);
+    rows[3] = ROW'(second[1]);
+    reduced = reduce(rows, 4);
+    return WIDTH'(reduced[0] + reduced[1]);
+  endfunction
+
+  octal_t [3:0] unit_digits_1 [3];
 
   always_ff @(posedge clk) begin
     logic signed [WIDTH-1:0] stokes [3];
-    logic signed [WIDTH-1:0] gain   [3];
-    stokes[0] = pair_sum_r[0] + pair_carry_r[0];
-    stokes[1] = (pair_sum_r[1] + pair_carry_r[1]) << 1;
-    stokes[2] = (pair_sum_r[2] + pair_carry_r[2]) << 1;
-    gain[0]   = pair_sum_r[0] + pair_carry_r[0];
-    gain[1]   = pair_sum_r[1] + pair_carry_r[1] + pair_sum_r[2] + pair_carry_r[2];
-    gain[2]   = pair_sum_r[3] + pair_carry_r[3];
-    for (int g = 0; g < 3; g++) begin
-      unit_1[g]  <= 12'(saturate(64'(stokes[g] >>> 9), 12));
-      error_2[g] <= 21'(saturate(64'(gain[g]) <<< 1, 21));
-    end
+    stokes[0] = pair_sum(pair_r[0], pair_r[1]);
+    stokes[1] = (pair_r[2][0] + pair_r[2][1]) << 1;
+    stokes[2] = (pair_r[3][0] + pair_r[3][1]) << 1;
+    for (int g = 0; g < 3; g++)
+      unit_digits_1[g] <= octal_digits(12'(saturate(64'(stokes[g] >>> 9), 12)));
   end
 
   // --------------------------------------------------------------------------
-  // Cycles 2 and 3: w, then ra
+  // Cycle 2: w and g
   // --------------------------------------------------------------------------
 
-  logic signed [20:0] error_3  [3];
   logic signed [11:0] scaled_2 [3];
-  logic signed [20:0] noise_3  [6];
-  logic signed [24:0] noise_product [6];
+  logic signed [21:0] gain_2   [3];
 
   for (genvar k = 0; k < 3; k++) begin : g_scale
-    logic signed [20:0] operand_a;
-    logic signed [11:0] operand_b;
-    logic [32:0]        sum_row;
-    logic [32:0]        carry_row;
-    logic [32:0]        product;
+    logic signed [ROW-1:0] product;
 
-    assign operand_a = valid_pipe[2] ? 21'(scaled_2[k]) : $signed({1'b0, rs_r});
-    assign operand_b = valid_pipe[2] ? scaled_2[k] : unit_1[k];
-
-    srt_booth_mult #(
-      .A_WIDTH (21),
-      .B_WIDTH (12),
-      .WIDTH   (33)
-    ) u_mult (
-      .a         (operand_a),
-      .b         (operand_b),
-      .negate    (1'b0),
-      .addend    ('0),
-      .sum_row   (sum_row),
-      .carry_row (carry_row)
-    );
-
-    assign product          = sum_row + carry_row;
-    assign noise_product[k] = 25'(product);
+    always_comb begin
+      row_t       rows [12];
+      row_t [1:0] pair;
+      rows = '{default: '0};
+      for (int i = 0; i < 4; i++) begin
+        octal_t      digit;
+        logic [22:0] size;
+        digit = unit_digits_1[k][i];
+        size  = ({23{digit.pick[0]}} & 23'(rs_r))
+              | ({23{digit.pick[1]}} & (23'(rs_r) << 1))
+              | ({23{digit.pick[2]}} & 23'(rs_triple_r))
+              | ({23{digit.pick[3]}} & (23'(rs_r) << 2));
+        rows[i]        = rows[i] | (ROW'($signed(size ^ {23{digit.minus}})) << (3 * i));
+        rows[i+1][3*i] = digit.minus;
+      end
+      pair    = reduce(rows, 5);
+      product = pair[0] + pair[1];
+    end
 
     always_ff @(posedge clk)
-      scaled_2[k] <= 12'(saturate(64'($signed(product) >>> 19), 12));
-  end
-
-  for (genvar k = 3; k < 6; k++) begin : g_cross
-    localparam int FIRST  = (k == 5) ? 1 : 0;
-    localparam int SECOND = (k == 3) ? 1 : 2;
-
-    logic [24:0] sum_row;
-    logic [24:0] carry_row;
-
-    srt_booth_mult #(
-      .A_WIDTH (12),
-      .B_WIDTH (12),
-      .WIDTH   (25)
-    ) u_mult (
-      .a         (scaled_2[FIRST]),
-      .b         (scaled_2[SECOND]),
-      .negate    (1'b0),
-      .addend    ('0),
-      .sum_row   (sum_row),
-      .carry_row (carry_row)
-    );
-
-    assign noise_product[k] = sum_row + carry_row;
+      scaled_2[k] <= 12'(saturate(64'(product >>> 19), 12));
   end
 
   always_ff @(posedge clk) begin
-    error_3 <= error_2;
-    for (int k = 0; k < 6; k++)
-      noise_3[k] <= 21'(saturate(64'(noise_product[k]), 21));
+    for (int g = 0; g < 3; g++)
+      gain_2[g] <= 22'(pair_sum(pair_r[2*g], pair_r[2*g+1]));
+  end
+
+  // --------------------------------------------------------------------------
+  // Cycle 3: ra and e
+  // --------------------------------------------------------------------------
+
+  localparam int FIRST  [6] = '{0, 1, 2, 0, 0, 1};
+  localparam int SECOND [6] = '{0, 1, 2, 1, 2, 2};
+
+  logic signed [20:0] noise_3 [6];
+  logic signed [20:0] error_3 [3];
+
+  for (genvar k = 0; k < 6; k++) begin : g_noise
+    logic signed [23:0] product;
+
+    always_comb begin
+      row_t       rows [12];
+      row_t [6:0] booth;
+      row_t [1:0] pair;
+      booth = booth_rows(scaled_2[FIRST[k]], booth_digits(scaled_2[SECOND[k]], 1'b0), 6);
+      rows  = '{default: '0};
+      for (int r = 0; r < 7; r++)
+        rows[r] = booth[r];
+      pair    = reduce(rows, 7);
+      product = 24'(pair[0] + pair[1]);
+    end
+
+    always_ff @(posedge clk)
+      noise_3[k] <= 21'(saturate(64'(product), 21));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 3; g++)
+      error_3[g] <= 21'(saturate(64'(gain_2[g]) <<< 1, 21));
   end
 
   assign out_valid = valid_pipe[3];

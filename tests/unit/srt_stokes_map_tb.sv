@@ -75,6 +75,8 @@ module srt_stokes_map_tb #(
     count = 0;
     while (count < MAX_VECTORS && !vectors[count][291])
       count++;
+    if (count == 0)
+      $fatal(1, "FAIL no vectors read from %s", vector_path);
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
