@@ -132,6 +132,14 @@ is formed from three products of 20 x 12 bits and six of 12 x 12 bits.
 reaches 2, which needs an output above unit power. For an output of at most
 unit power ``ra`` is positive semi-definite and no saturation acts.
 
+The unit has a fixed latency of four cycles, which the dispatch delay line
+assumes. Cycle 0 forms the Stokes products from the input word and cycle 1
+the error products from the registered word, on the same multipliers, each
+pair of products kept in carry-save form. Cycle 1 also completes u, forms
+uh and recodes it into radix-8 digits. Cycle 2 forms ``rs * uh`` from the
+multiples rs, 2 rs, 3 rs and 4 rs, ends with w and completes g. Cycle 3
+forms the six products of ra on multipliers of its own and saturates e.
+
 Model evaluation (``srt_model_eval``)
 -------------------------------------
 
