@@ -58,7 +58,10 @@ those.
        uses the same convention.
      - Model tests ``test_fit_pure_second_order`` (r0 = 0 exactly) and
        ``test_pmd2_case``; bench runs ``test=pmd2`` and ``test=pmd2_mask3``,
-       which read r0 = -33 and -57 LSB against their 1 LSB check (open)
+       which read r0 = -33 and -57 LSB against their 1 LSB check (open).
+       The 10-bit input's dead zone of 2^-8 rad (128 LSB) bounds the
+       closed loop (``test_input_dead_zone``), so the 1 LSB cover cannot
+       be met with the specified input width
    * - D4
      - Two facing rows of banks leave a 14.8 um band for all west-to-east
        wiring and four macros' pins.
@@ -179,6 +182,6 @@ Open cover
 ==========
 
 The covers marked open above need the routed design or a later run, except
-D3's bench checks, which fail on a closed-loop bias of the specified
-arithmetic, and D13, which is not fixed. Both stand in the sign-off pending
+D3's bench checks, which fail because the 10-bit input leaves a dead zone
+of 128 LSB of r0 in the closed loop, and D13, which is not fixed. Both stand in the sign-off pending
 list or as an expected failure of the model tests.

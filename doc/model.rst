@@ -231,8 +231,16 @@ Rotation vectors are added, not composed. Near a stored angle of pi a
 correction of 0.1 rad about s2 turns the taps by about 0.06 rad about s3.
 
 In ``pmd2`` the broadcast r0 is within 1 LSB of 0 after the first round
-only. Truncation in the taps, the moments and E7 to E10 moves r0 about s1
-to -33 LSB (-1.0 mrad) by block 5. r0 about s2 and s3 stays exactly 0.
+only, and reads -33 LSB (-1.0 mrad) about s1 by block 5 (-57 LSB with
+carrier 3 masked). r0 about s2 and s3 stays exactly 0. The cause is the
+dead zone of the 10-bit Q9 measurement: without noise, a residual rotation
+below 2^-8 rad (128 LSB of r0) moves no Jones component by half an LSB, so
+the error word is zero (model test ``test_input_dead_zone``). Once every bin
+lies inside it, each update returns its prediction and the fit returns the
+model it was given, so r0 stays where the last bins entered the dead zone.
+No rounding inside the data path removes that floor. The truncation of the
+last shift of the tap fields adds a mean bias of -0.41 LSB to ``a_im``,
+which holds estimates about 0.85 mrad below the truth in every channel.
 
 The tap words differ from the exact Jones matrix by at most 1.1 LSB up to a
 rotation of 1.8 rad and 1.45 LSB at 2 rad, truncation included.

@@ -375,6 +375,28 @@ def test_pmd2_case(comparisons):
     assert abs(records[-1]['model'][2][0] / (1 << 15) - 0.3) < ROTATION_BOUND
 
 
+def residual_error(phi, axis):
+    worst = 0
+    for bits in range(16):
+        sx = complex(0.5 - (bits & 1), 0.5 - ((bits >> 1) & 1))
+        sy = complex(0.5 - ((bits >> 2) & 1), 0.5 - ((bits >> 3) & 1))
+        vector = [0.0, 0.0, 0.0]
+        vector[axis] = phi
+        y = srt_float.apply(srt_float.jones(vector), (sx, sy))
+        e = srt_fixed.stokes_map(srt_float.meas_word(y, (y[0] - sx, y[1] - sy)), 0)[0]
+        worst = max(worst, max(abs(value) for value in e))
+    return worst
+
+
+def test_input_dead_zone():
+    # A noiseless residual rotation below 2^-8 rad (128 LSB of r0) moves no
+    # 10-bit Q9 Jones component, so the error word is zero and the loop
+    # stops. This bounds how close the closed loop brings r0 to its truth.
+    for axis in range(3):
+        assert residual_error(0.0039, axis) == 0
+        assert residual_error(0.0040, axis) > 0
+
+
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
