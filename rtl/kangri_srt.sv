@@ -67,7 +67,11 @@ module kangri_srt (
   logic [127:0]  cfg_kf_ctrl;
   logic [47:0]   sts_event;
   logic [7:0]    sts_init_busy;
+  logic [15:0]   carrier_scan_out;
 
+  // The partitions' chain outputs pass only while scan_en is high, so in
+  // functional mode the scan pins are constant and carry no timed path.
+  assign scan_out[15:0]  = carrier_scan_out & {16{scan_en}};
   assign scan_out[17:16] = 2'b00;
 
   // ==========================================================================
@@ -122,7 +126,7 @@ module kangri_srt (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[1:0]),
-    .scan_out      (scan_out[1:0]),
+    .scan_out      (carrier_scan_out[1:0]),
     .carrier_id    (3'd0),
     .meas_valid    (meas_valid[0]),
     .meas_bin      (meas_bin[0*8 +: 8]),
@@ -150,7 +154,7 @@ module kangri_srt (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:2]),
-    .scan_out      (scan_out[3:2]),
+    .scan_out      (carrier_scan_out[3:2]),
     .carrier_id    (3'd1),
     .meas_valid    (meas_valid[1]),
     .meas_bin      (meas_bin[1*8 +: 8]),
@@ -178,7 +182,7 @@ module kangri_srt (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[5:4]),
-    .scan_out      (scan_out[5:4]),
+    .scan_out      (carrier_scan_out[5:4]),
     .carrier_id    (3'd2),
     .meas_valid    (meas_valid[2]),
     .meas_bin      (meas_bin[2*8 +: 8]),
@@ -206,7 +210,7 @@ module kangri_srt (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:6]),
-    .scan_out      (scan_out[7:6]),
+    .scan_out      (carrier_scan_out[7:6]),
     .carrier_id    (3'd3),
     .meas_valid    (meas_valid[3]),
     .meas_bin      (meas_bin[3*8 +: 8]),
@@ -234,7 +238,7 @@ module kangri_srt (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[9:8]),
-    .scan_out      (scan_out[9:8]),
+    .scan_out      (carrier_scan_out[9:8]),
     .carrier_id    (3'd4),
     .meas_valid    (meas_valid[4]),
     .meas_bin      (meas_bin[4*8 +: 8]),
@@ -262,7 +266,7 @@ module kangri_srt (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:10]),
-    .scan_out      (scan_out[11:10]),
+    .scan_out      (carrier_scan_out[11:10]),
     .carrier_id    (3'd5),
     .meas_valid    (meas_valid[5]),
     .meas_bin      (meas_bin[5*8 +: 8]),
@@ -290,7 +294,7 @@ module kangri_srt (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[13:12]),
-    .scan_out      (scan_out[13:12]),
+    .scan_out      (carrier_scan_out[13:12]),
     .carrier_id    (3'd6),
     .meas_valid    (meas_valid[6]),
     .meas_bin      (meas_bin[6*8 +: 8]),
@@ -318,7 +322,7 @@ module kangri_srt (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:14]),
-    .scan_out      (scan_out[15:14]),
+    .scan_out      (carrier_scan_out[15:14]),
     .carrier_id    (3'd7),
     .meas_valid    (meas_valid[7]),
     .meas_bin      (meas_bin[7*8 +: 8]),
