@@ -1,10 +1,119 @@
 # ============================================================================
-# clock.tcl : port budgets on the built tree, then repair
+# clock.tcl : partition clock taps, port budgets, then repair
 # ============================================================================
 
+# ---------------------------------------------------------------- partition clock taps
+# The tree builder drives the partition clock pins from a macro tree that it
+# balances to the spine's registers, so a partition's own flops ran behind
+# the spine's by its whole insertion delay (pins at 1,290 ps against a
+# register mean of 600 ps at SS, trial t2). Each partition pin is moved to
+# the tree node near it whose arrival is the spine's mean less the
+# partition's insertion delay, read from its view's clock tree path arcs.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc view_insertion {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach {match kind} [regexp -all -inline {timing_type : (m[ai][nx])_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[-0-9.]+"\)} $text] {
+    regexp {values\("([-0-9.]+)"\)} $match -> value
+    lappend values $value
+  }
+  if {[llength $values] != 2} {
+    utl::error FLW 730 "$path has [llength $values] clock tree path arcs on its clock pin, not 2"
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc rise_arrival {pin corner} {
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $found core_clk $corner]} {
+    return {}
+  }
+  return [sta::time_sta_ui [dict get $found core_clk $corner]]
+}
+
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set insertion  [view_insertion $::env(CARRIER_SLOW_LIB)]
+set spine_mean [mean_clock_arrival core_clk slow]
+set target     [expr {$spine_mean - $insertion}]
+utl::info FLW 731 [format "Spine register mean %.1f ps, partition insertion %.1f ps, tap target %.1f ps." \
+  $spine_mean $insertion $target]
+
+set block [ord::get_db_block]
+set nodes {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set arrival [rise_arrival [get_pins [$inst getName]/Y] slow]
+  if {$arrival ne {}} {
+    lassign [$inst getLocation] x y
+    lappend nodes [list $inst $output $arrival $x $y]
+  }
+}
+
+set reach [ord::microns_to_dbu 150.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srt_carrier"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  set best_cost 1e30
+  foreach node $nodes {
+    lassign $node driver net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set cost [expr {abs($arrival - $target)}]
+    if {$cost < $best_cost} {
+      set best $node
+      set best_cost $cost
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 732 "No clock tree node within 150 um of [$inst getName]/clk"
+  }
+  lassign $best driver net arrival
+  $pin disconnect
+  $pin connect $net
+  utl::info FLW 733 [format "%s/clk on %s (%.1f ps before the move)." [$inst getName] [$driver getName] $arrival]
+}
+
+# The macro tree's buffers that drove only the partitions are left without
+# loads and removed.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+
+
+# ---------------------------------------------------------------- budgets and repair
 # The port budgets count from the mean clock arrival at the port registers,
 # which exists only once the tree is built, so the SDC is read again.
-set ::clock_tree_built 1
 source $::env(KANGRI_SDC)
 
 estimate_parasitics -placement
