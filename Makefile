@@ -191,3 +191,17 @@ carrier-clean:
 # Top level
 # ============================================================================
 -include flow/kangri_srt/rules.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS, then the sign-off command at each level and the own
+# checks. The top is built in a second make, once the partition's views
+# exist, so that its stages hash them.
+.PHONY: signoff
+
+signoff:
+	$(MAKE) carrier-abstract
+	$(MAKE) top-final
+	CARRIER_VARIANT=$(CARRIER_VARIANT) TOP_VARIANT=$(TOP_VARIANT) bash scripts/run_signoff.sh
