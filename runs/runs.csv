@@ -10,3 +10,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 002,2026-12-24,srt_carrier,1_synth,-354,-26542,,,,15519,114235,1f3644f,narrowed RTL; timed without wires; floorplan 199.152x153.630 built
 011,2026-12-24,srt_carrier,3_place,-500,-61366,-11,,,15362,129885,498dd87,narrowed RTL; ABC speed script; worst in srt_tap_gen
 106,2026-12-24,kangri_srt,3_place,-1234,-91586,-690,,,8479,72352,287493c,abstract of run 011; fill-in stage -599; AXI ready combinational
+012,2026-12-25,srt_carrier,3_place,-263,-194506,,,,17115,,1f5ee60,variant r4; Stokes -263; scan_en single-cycle budget -130
+012,2026-12-25,srt_carrier,4_cts,-254,-25469,15,,,17509,,1f5ee60,variant r4; 5352 hold buffers
+012,2026-12-25,srt_carrier,5_1_grt,,,,0,,,,1f5ee60,variant r4; M2 48.6% used
+013,2026-12-25,srt_carrier,3_place,6,0,,,,15922,,dc2c143,variant base; 114701 cells synthesized; 51% utilization
+013,2026-12-25,srt_carrier,4_cts,-9,-191,15,,,16209,,dc2c143,variant base; 5866 hold buffers
+107,2026-12-25,kangri_srt,4_cts,-920,,-839,,,,,0d727c8,variant t2 on run 012 tree view; partition pins 1275 ps; RSZ-0060 at 14385 hold buffers
