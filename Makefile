@@ -67,7 +67,9 @@ CARRIER_FINAL_INPUTS     = $(CARRIER_STAMPS)/droute.hash
 CARRIER_VIEW_SOURCES     = flow/common/abstract.tcl \
                            constraints/srt_carrier_func.sdc \
                            constraints/srt_carrier_common.tcl
-CARRIER_ABSTRACT_INPUTS  = $(CARRIER_STAMPS)/final.hash $(CARRIER_VIEW_SOURCES)
+CARRIER_ECO_INPUTS       = $(CARRIER_STAMPS)/final.hash \
+                           flow/common/eco.tcl
+CARRIER_ABSTRACT_INPUTS  = $(CARRIER_STAMPS)/eco.hash $(CARRIER_VIEW_SOURCES)
 
 .PHONY: FORCE
 FORCE:
@@ -90,7 +92,10 @@ $(CARRIER_STAMPS)/droute.hash: $(CARRIER_STAMPS)/route.hash FORCE
 $(CARRIER_STAMPS)/final.hash: $(CARRIER_STAMPS)/droute.hash FORCE
 	$(call hash_stamp,$(CARRIER_FINAL_INPUTS))
 
-$(CARRIER_STAMPS)/abstract.hash: $(CARRIER_STAMPS)/final.hash FORCE
+$(CARRIER_STAMPS)/eco.hash: $(CARRIER_STAMPS)/final.hash FORCE
+	$(call hash_stamp,$(CARRIER_ECO_INPUTS))
+
+$(CARRIER_STAMPS)/abstract.hash: $(CARRIER_STAMPS)/eco.hash FORCE
 	$(call hash_stamp,$(CARRIER_ABSTRACT_INPUTS))
 
 # ---------------------------------------------------------------- stages
@@ -143,9 +148,21 @@ $(CARRIER_STAMPS)/final.done: $(CARRIER_STAMPS)/final.hash $(CARRIER_STAMPS)/dro
 	$(CARRIER_ORFS) do-gds
 	touch $@
 
+# The last timing misses are repaired on the routed database, which is
+# then reported and streamed again under the same names.
+$(CARRIER_STAMPS)/eco.done: $(CARRIER_STAMPS)/eco.hash $(CARRIER_STAMPS)/final.done
+	$(CARRIER_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SPEF=$(CURDIR)/$(CARRIER_RESULTS)/6_final.spef \
+	  ECO_SETUP_ITERATIONS=50 \
+	  ECO_HOLD_MARGIN=10
+	$(CARRIER_ORFS) do-6_report
+	$(CARRIER_ORFS) do-gds
+	touch $@
+
 # Views of the routed partition: one OpenROAD session for each corner's
 # Liberty, then the LEF, netlist, SPEF and SDC beside them
-$(CARRIER_STAMPS)/abstract.done: $(CARRIER_STAMPS)/abstract.hash $(CARRIER_STAMPS)/final.done
+$(CARRIER_STAMPS)/abstract.done: $(CARRIER_STAMPS)/abstract.hash $(CARRIER_STAMPS)/eco.done
 	for corner in ss ff tt; do \
 	  $(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner \
@@ -160,7 +177,7 @@ $(CARRIER_STAMPS)/abstract.done: $(CARRIER_STAMPS)/abstract.hash $(CARRIER_STAMP
 	touch $@
 
 # ---------------------------------------------------------------- targets
-.PHONY: carrier-synth carrier-floorplan carrier-gpl carrier-gpl-abstract carrier-place carrier-route carrier-final carrier-abstract carrier-outline carrier-clean
+.PHONY: carrier-synth carrier-floorplan carrier-gpl carrier-gpl-abstract carrier-place carrier-route carrier-final carrier-eco carrier-abstract carrier-outline carrier-clean
 
 carrier-gpl: $(CARRIER_STAMPS)/gpl.done
 
@@ -175,6 +192,8 @@ carrier-place: $(CARRIER_STAMPS)/route.done
 carrier-route: $(CARRIER_STAMPS)/droute.done
 
 carrier-final: $(CARRIER_STAMPS)/final.done
+
+carrier-eco: $(CARRIER_STAMPS)/eco.done
 
 carrier-abstract: $(CARRIER_STAMPS)/abstract.done
 

@@ -121,6 +121,10 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_latency -include_internal_latency
 
+# Repair works on the worst fifth of the failing endpoints. With all of
+# them, 1,632 endpoints took about ten iterations a minute, most on paths
+# through the partition views that repair cannot change.
+set ::env(TNS_END_PERCENT) 20
 repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
 repair_timing_helper -hold
 

@@ -1,0 +1,82 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- parasitics
+# The final report's extraction times the repair. New and moved cells are
+# then timed from global routing wires until the next extraction.
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(ECO_SPEF)
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---------------------------------------------------------------- cell positions
+# Unchanged cells are locked around legalization, so only new and resized
+# cells move.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations $::env(ECO_SETUP_ITERATIONS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------- changed nets
+# Wires of every net on a new, moved or resized cell are removed, so the
+# incremental routers connect them again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 801 "ECO: [dict size $changed] nets rerouted."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
