@@ -8,6 +8,73 @@ set ::env(SCAN_CHAINS) 2
 set ::env(SCAN_FIRST_CHAIN) 16
 source $::env(KANGRI_ROOT)/flow/common/scan_stitch.tcl
 
+# ---------------------------------------------------------------- chains by clock
+# Chain 16 takes the core-clock flops and chain 17 those behind the AXI
+# divider, so no shift path crosses between the two trees. Mixed chains
+# missed hold by 870 ps after the tree, where the divider's branch runs
+# late (run 108).
+set block [ord::get_db_block]
+set heads {}
+set flops {}
+set report [open $::env(RESULTS_DIR)/scan_chains.txt]
+foreach line [split [read $report] "\n"] {
+  if {[llength $line] != 2} {
+    continue
+  }
+  lassign $line chain name
+  set inst [$block findInst $name]
+  if {![dict exists $heads $chain]} {
+    dict set heads $chain [[$inst findITerm SI] getNet]
+  }
+  lappend flops $inst
+}
+close $report
+
+proc divided {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set groups [dict create 16 {} 17 {}]
+foreach inst $flops {
+  [$inst findITerm SI] disconnect
+  lassign [$inst getLocation] x y
+  dict lappend groups [expr {[divided $inst] ? 17 : 16}] [list $inst $x $y]
+}
+
+set band   [ord::microns_to_dbu 8.0]
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach chain {16 17} {
+  set keyed {}
+  foreach flop [dict get $groups $chain] {
+    lassign $flop inst x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? $x : -$x}] $inst]
+  }
+  set previous [dict get $heads $chain]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $report "$chain [$inst getName]"
+  }
+
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [[$iterm getInst] findITerm A]
+      $output disconnect
+      $output connect $previous
+    }
+  }
+  utl::info FLW 724 "Scan chain $chain: [llength [dict get $groups $chain]] flops by clock."
+}
+close $report
+
 # ---------------------------------------------------------------- spine chain outputs
 # As the partitions' chain outputs in the RTL, the spine's pass through an
 # AND with scan_en, so the scan pins are constant in functional mode.
