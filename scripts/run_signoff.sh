@@ -53,10 +53,10 @@ step floorplan openroad -python -exit scripts/check_floorplan.py \
 step slvt openroad -python -exit scripts/check_slvt.py \
   --carrier-odb "$carrier_results/6_final.odb" --top-odb "$top_results/6_final.odb"
 
-step clock_srt_carrier python3 scripts/check_clock.py --level srt_carrier \
+step clock_srt_carrier python3 scripts/check_clock.py --level carrier \
   --odb "$carrier_results/6_final.odb" --spef "$carrier_results/6_final.spef" \
   --out "$checks/clock_srt_carrier"
-step clock_kangri_srt python3 scripts/check_clock.py --level kangri_srt \
+step clock_kangri_srt python3 scripts/check_clock.py --level top \
   --odb "$top_results/6_final.odb" --spef "$top_results/6_final.spef" \
   --carrier-abstract "$carrier_abstract" --out "$checks/clock_kangri_srt"
 

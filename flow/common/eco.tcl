@@ -29,6 +29,30 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# ---------------------------------------------------------------- macro clock gates
+# An ICGx1 gate drives each SRAM clock pin at 230 to 410 ps of slew at SS
+# (run 013 after the tree), far above a clock pin's limit, so every gate
+# that drives a macro takes the x4 size.
+set stronger [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      $inst swapMaster $stronger
+      incr resized
+      break
+    }
+  }
+}
+utl::info FLW 802 "ECO: $resized macro clock gates resized to ICGx4."
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations $::env(ECO_SETUP_ITERATIONS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
