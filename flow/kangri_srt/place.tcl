@@ -18,10 +18,9 @@ set heads {}
 set flops {}
 set report [open $::env(RESULTS_DIR)/scan_chains.txt]
 foreach line [split [read $report] "\n"] {
-  if {[llength $line] != 2} {
+  if {![regexp {^(\d+) (\S+)$} $line -> chain name]} {
     continue
   }
-  lassign $line chain name
   set inst [$block findInst $name]
   if {![dict exists $heads $chain]} {
     dict set heads $chain [[$inst findITerm SI] getNet]
