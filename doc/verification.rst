@@ -181,8 +181,12 @@ p0          pass   42
 
 Both ``pmd2`` runs fail only the check of r0 after the last block, which
 reads -33 and -57 LSB for r00. The design matches the case files bit for bit
-and the case files give the same values, so the specified arithmetic leaves
-this offset after the closed loop. The check is kept.
+and the case files give the same values. Without noise, a residual rotation
+below 2^-8 rad (128 LSB of r0) gives a zero error word from the 10-bit
+measurement (model test ``test_input_dead_zone``), so the closed loop stops
+inside that dead zone and the 1 LSB check cannot be met with the specified
+input width. The check is kept and listed as a miss. Because the sign-off
+coverage and mutant checks need every run to pass, neither is judged.
 
 Limits
 ======
