@@ -515,6 +515,30 @@ Threshold voltage
 LVT is the main flavor and gives the flops and clock buffers. SLVT is used
 only where timing repair needs it, at most 28% of the cells at each level.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``7f285b1``, the last commit that changes
+``rtl/``. The changes before it were each called for by a report: the
+Stokes mapping's w stage (-263 ps placed, run 012), the fill-in product and
+the AXI readies (-599 and -199 ps placed, run 106), and the gating of the
+chain outputs (-920 ps on ``scan_out[15]`` after the top's tree, run 107).
+A later RTL change needs a reason from a report, a review or a failing
+test.
+
+The table below gives the outlines that the frozen RTL gives.
+
+======================= ========================= ================================
+Level                   Outline                   Basis
+======================= ========================= ================================
+``srt_carrier``         203.04 x 155.79 um        53% of the die taken by the
+                        (31,631 um2)              synthesized cells and macros,
+                                                  aspect 1.3; 51% placed (run 013)
+``kangri_srt``          457.92 x 650.43 um        Eight partitions in four rows,
+                        (die_area_um2 297,845)    the 30.24 um spine column and the
+                                                  channels of the top floorplan
+======================= ========================= ================================
+
 Limitations
 ===========
 
