@@ -144,7 +144,7 @@ top-check-fault:
 
 ci:
 	signoff run signoff/srt_carrier.toml --only lock,design,bench --out build/signoff-ci/srt_carrier
-	signoff run signoff/kangri_srt.toml --only lock,design,bench --out build/signoff-ci/kangri_srt
+	signoff run signoff/kangri_srt.toml --only lock,design,bench,coverage --out build/signoff-ci/kangri_srt
 	python3 -m pytest -q tests
 	$(MAKE) carrier-gpl
 	$(MAKE) carrier-gpl-abstract
