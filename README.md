@@ -20,34 +20,43 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The design is not signed off, and its RTL is not frozen. Both levels are
-synthesized and placed at full size; no clock tree, routing or GDS of the
-current RTL exists yet. The table below gives the targets against the
-measured results, each with the run and commit that produced it.
+The design is not signed off. Its RTL is frozen at commit `7f285b1`
+(specification, section RTL freeze). Both levels run through clock tree
+and global routing at full size; the partition's detailed routing, GDS and
+sign-off run are recorded in `runs/` as far as they ended. The table below
+gives the targets against the measured results, each with the run and
+commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | `ENGINES` | 1 to 4, nearest the planned size | 1 | 010, `498dd87` |
-| Partition cells, synthesized | 72,000 (1.5 x 48,000) | 120,672 (about 110,000 logic) | 011, `498dd87` |
-| Spine cells, synthesized | 42,000 (1.5 x 28,000) | 54,139 (about 48,000 logic) | top place, `287493c` |
-| Partition placed WNS, `core_clk` at SS | -62 ps at placement | -500 ps (TNS -61.4 ns) | 011, `498dd87` |
-| Partition hold at placement | 0 ps | -11 ps | 011, `498dd87` |
-| Partition outline | 53% at 1.3:1 | 54.2%, 203.04 x 155.79 um | 011, `498dd87` |
-| Top placed WNS at SS | 0 ps | -1,234 ps through the pre-tree partition view; -599 ps in the spine's fill-in multiplier | 106, `287493c` |
-| Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, this commit |
-| Block cycles x engines | 2,048 | 2,048 | bench `workload` |
-| Bench runs | 12 of 12 | 10 of 12 (second-order r0 bias, listed) | bench, this commit |
-| Model against float reference | bound stated | 0.0038 rad, 2.56 tap LSB | `test_fixed_within_float_bound` |
-| SLVT share per level | 28% | 0% (LVT only) | 011 |
+| Partition cells, synthesized | 72,000 (1.5 x 48,000) | 114,701 | 013, `dc2c143` |
+| Spine cells, synthesized | 42,000 (1.5 x 28,000) | 53,491 | 108, `6015236` |
+| Partition WNS at placement, SS | -62 ps | +5.8 ps | 013, `dc2c143` |
+| Partition WNS after the tree, SS | 0 ps | -9.3 ps (TNS -191 ps), hold +14.7 ps | 013, `dc2c143` |
+| Partition WNS at global route, SS | 0 ps | -69.9 ps, 370 hold misses (ECO stage follows) | 013, `dc2c143` |
+| Partition global route overflow | 0 | 0 (M2 46.7%) | 013, `dc2c143` |
+| Partition outline | 53% at 1.3:1 | 203.04 x 155.79 um, 51% placed | 013, `dc2c143` |
+| Top WNS after the tree, SS | 0 ps | -658 ps setup, -810 ps hold (AXI divider branch late) | 108, `87b9a13` |
+| Top global route overflow | 0 | 0 (M3 29.5%, M5 28.3%) | 109, `87b9a13` |
+| Top die | from the partitions and channels | 457.92 x 650.43 um (297,845 um2) | 108, `87b9a13` |
+| Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `a268bd2` |
+| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `a268bd2` |
+| Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `a268bd2` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | CI, `6c57970` |
+| SLVT share per level | 28% | 0% (LVT only) | `check_slvt`, run 012 |
 | Static IR drop | 0.5% partition, 2.5% top | not run | |
-| Setup, hold, DRC, LVS at sign-off | all clean | not run | |
+| Setup, hold, DRC, LVS at sign-off | all clean | not run on a routed level yet | |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
-size and stage timing (the tap generator, moment accumulator and Stokes
-mapping stages were pipelined further after run 011 and are not placed yet),
-the spine's size, its fill-in multiplier stage and AXI ready path, and the large-angle
-composition of rotations (review finding D13), which the model tests keep as
-an expected failure.
+and the spine's size, the top's clock tree (the AXI divider's branch runs
+up to 1,400 ps behind the core registers, which breaks hold and setup
+between the two clocks), the second-order bench check, which the 10-bit
+input's dead zone keeps from 1 LSB, and the large-angle composition of
+rotations (review finding D13), which the model tests keep as an expected
+failure. The partition's routed ECO stage, its views, the top's routing
+and both levels' sign-off runs are written but had not ended on the
+current RTL when this table was last updated.
 
 ## Tools
 
@@ -67,8 +76,10 @@ The project needs the installed tools below.
 | Command | Result |
 |---|---|
 | `make carrier-synth`, `carrier-floorplan`, `carrier-gpl`, `carrier-place` | Partition flow stages |
-| `make carrier-gpl-abstract`, `carrier-abstract` | Partition LEF and SS Liberty for the top |
-| `make top-synth`, `top-floorplan`, `top-place` | Top flow stages |
+| `make carrier-route`, `carrier-final`, `carrier-eco` | Partition detailed routing, final report and GDS, routed ECO |
+| `make carrier-gpl-abstract`, `carrier-abstract` | Partition LEF, Liberty at SS, FF and TT (one session each), netlist, SPEF and SDC |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final` | Top flow stages to GDS |
+| `make signoff` | Both levels to GDS, `signoff run` at each level and the own checks (`scripts/run_signoff.sh`, summary in `build/checks/summary.txt`) |
 | `make top-check` | Floorplan and scan targets of the placed design |
 | `bash tests/run_bench.sh` | All testbench runs in Verilator |
 | `python3 -m pytest tests` | Reference model tests |
@@ -80,9 +91,27 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design and bench checks at both
-levels, the model tests, the partition flow through global placement with
-its timing views, the early sign-off of the placed partition and of the top
-floorplan, and the floorplan check with its fault input. The partition's
-synthesis and timing-driven global placement take about an hour, well over
-the 20-minute aim. `make signoff` and the hand-off views are not written
-yet.
+levels and coverage at the top, the model tests, the partition flow through
+global placement with its timing views, the early sign-off of the placed
+partition and of the top floorplan, and the floorplan check with its fault
+input. The partition's synthesis and timing-driven global placement take
+about an hour, well over the 20-minute aim.
+
+## Own checks
+
+The sign-off command is the project's sign-off. The scripts below cover
+what it does not measure. Each exits with an error when a figure is over
+its limit or when an input is missing, and each was seen to fail on a bad
+input.
+
+| Script | Target | Bad input seen to fail |
+|---|---|---|
+| `scripts/check_floorplan.py` | Utilization, aspect, channels, keep-outs, pin sides, macro orientation, chains, routing layers | `tests/faults/kangri_srt_config.mk` (CI) |
+| `scripts/check_slvt.py` | SLVT share at most 28% of the cells at each level | a partition database with a third of its cells swapped to SLVT |
+| `scripts/check_clock.py` | Insertion delay, skew, port-register spread and clock slew, SS and FF, both modes | a database without a tree; an SDC with a 60 ps clock slew limit |
+| `scripts/flat_timing.sh` | Both levels flat in sta with each instance's parasitics, SS and FF, both modes, and each partition copy's ports against its budgets | missing netlists; a run without parasitics under `--signoff` |
+| `scripts/scan_shift.py` | A pattern through every chain in shift mode at 100 MHz | a netlist with one chain link reconnected |
+| `scripts/four_state.sh` | No control output unknown after reset (Icarus) | a run that skips the reset |
+
+`make signoff` runs them after both sign-off runs; none has yet run on a
+routed level.
