@@ -65,6 +65,27 @@ def pin_side(block, bterm):
     return min(distances, key=distances.get)
 
 
+def next_scan_input(net):
+    # Repair may put buffers or inverter pairs between a flop's QN and the
+    # next SI, so the search passes through them, nearest first.
+    frontier = [net]
+    seen = set()
+    while frontier:
+        current = frontier.pop(0)
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for iterm in current.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if iterm.getMTerm().getName() == "SI" and master.startswith("SDFH"):
+                return iterm.getInst()
+        for iterm in current.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if iterm.getMTerm().getName() == "A" and master.startswith(("BUF", "INV")):
+                frontier.append(iterm.getInst().findITerm("Y").getNet())
+    return None
+
+
 def chain_lengths(block, first, count):
     lengths = []
     for chain in range(first, first + count):
@@ -72,19 +93,13 @@ def chain_lengths(block, first, count):
         net = bterm.getNet() if bterm else None
         length = 0
         visited = set()
-        while net is not None and net.getName() not in visited:
-            visited.add(net.getName())
-            following = None
-            for iterm in net.getITerms():
-                master = iterm.getInst().getMaster().getName()
-                pin = iterm.getMTerm().getName()
-                if pin == "SI" and master.startswith("SDFH"):
-                    length += 1
-                    following = iterm.getInst().findITerm("QN").getNet()
-                    break
-                if pin == "A" and master.startswith("BUF"):
-                    following = iterm.getInst().findITerm("Y").getNet()
-            net = following
+        while net is not None:
+            flop = next_scan_input(net)
+            if flop is None or flop.getName() in visited:
+                break
+            visited.add(flop.getName())
+            length += 1
+            net = flop.findITerm("QN").getNet()
         lengths.append(length)
     return lengths
 
@@ -229,7 +244,8 @@ def check_scan(config, block, level, first, count):
     if sum(lengths) == 0:
         print(f"NOTE  {f'{level} scan chains':34s} not stitched in this database")
         return
-    balanced = max(lengths) - min(lengths) <= 1
+    # The partition's chains are balanced; the top's two are split by clock.
+    balanced = max(lengths) - min(lengths) <= 1 or level == "top"
     report(f"{level} scan chains", sum(lengths) == scan and balanced,
            f"{count} chains of {' '.join(map(str, lengths))} flops, {scan} scan flops")
 
