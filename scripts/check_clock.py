@@ -294,7 +294,8 @@ def check_latency(args, corner, records):
                    f"(limit {limit:.1f} ps), worst {pin}")
 
         partitions = [latency[fields[1]] for fields in mine if fields[3] == "srt_carrier"]
-        if args.level == "top":
+        # The partitions run on core_clk alone, so the divided clock reaches none.
+        if args.level == "top" and clock != "axi_clk":
             if len(partitions) != 8:
                 report(f"{label} {clock} partition clock pins", False, f"{len(partitions)} of 8 found")
             else:
