@@ -62,6 +62,9 @@ foreach inst [$block getInsts] {
 }
 
 set reach [ord::microns_to_dbu 150.0]
+set pin_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_delay 25.0
+set target [expr {$target - $buffer_delay}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "srt_carrier"} {
     continue
@@ -86,9 +89,20 @@ foreach inst [$block getInsts] {
     utl::error FLW 732 "No clock tree node within 150 um of [$inst getName]/clk"
   }
   lassign $best driver net arrival
+
+  # A buffer at the pin drives the partition's root, because the tap wire
+  # alone left 760 ps of slew at the pin (run 109).
+  set buffer [odb::dbInst_create $block $pin_buffer "[$inst getName]_clock_buffer"]
+  set pin_net [odb::dbNet_create $block "[$inst getName]_clock"]
+  $pin_net setSigType CLOCK
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
   $pin disconnect
-  $pin connect $net
-  utl::info FLW 733 [format "%s/clk on %s (%.1f ps before the move)." [$inst getName] [$driver getName] $arrival]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  utl::info FLW 733 [format "%s/clk on %s (%.1f ps before the move) through %s." \
+    [$inst getName] [$driver getName] $arrival [$buffer getName]]
 }
 
 # The macro tree's buffers that drove only the partitions are left without

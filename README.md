@@ -109,9 +109,17 @@ input.
 | `scripts/check_floorplan.py` | Utilization, aspect, channels, keep-outs, pin sides, macro orientation, chains, routing layers | `tests/faults/kangri_srt_config.mk` (CI) |
 | `scripts/check_slvt.py` | SLVT share at most 28% of the cells at each level | a partition database with a third of its cells swapped to SLVT |
 | `scripts/check_clock.py` | Insertion delay, skew, port-register spread and clock slew, SS and FF, both modes | a database without a tree; an SDC with a 60 ps clock slew limit |
-| `scripts/flat_timing.sh` | Both levels flat in sta with each instance's parasitics, SS and FF, both modes, and each partition copy's ports against its budgets | missing netlists; a run without parasitics under `--signoff` |
+| `scripts/flat_timing.sh` | Both levels flat in sta with each instance's parasitics, SS and FF, both modes, and each partition copy's ports against its budgets | missing netlists; `--estimate` without a database |
 | `scripts/scan_shift.py` | A pattern through every chain in shift mode at 100 MHz | a netlist with one chain link reconnected |
 | `scripts/four_state.sh` | No control output unknown after reset (Icarus) | a run that skips the reset |
 
 `make signoff` runs them after both sign-off runs; none has yet run on a
-routed level.
+routed level. On the current databases the floorplan check passes both
+levels, the SLVT share is 0% at both, the partition's tree has a mean
+insertion delay of 353 ps at SS with 38 ps of skew and its port registers
+within 5.6 ps of the mean, and the scan shift passes both partition
+chains in full and all 18 top chains in the reduced `--cone` simulation
+(the top's full netlist did not finish building in Verilator). At the top,
+the partition clock pins spread over 192 ps at SS against the budgets' 20
+ps, and the tap wires left 760 ps of slew at the pins, which the buffer
+now placed at each pin addresses in the next top run.
