@@ -63,7 +63,9 @@ foreach inst [$block getInsts] {
 
 set reach [ord::microns_to_dbu 150.0]
 set pin_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set buffer_delay 25.0
+# The pin buffer, driven from a tap up to 150 um away, took 83 to 115 ps
+# at SS in the trial, so the tap target is that much earlier.
+set buffer_delay 100.0
 set target [expr {$target - $buffer_delay}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "srt_carrier"} {
