@@ -18,3 +18,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 107,2026-12-25,kangri_srt,4_cts,-920,,-839,,,,,0d727c8,variant t2 on run 012 tree view; partition pins 1275 ps; RSZ-0060 at 14385 hold buffers
 108,2026-12-25,kangri_srt,4_cts,-670,-82631,-870,,,,,6015236,taps 406-562 ps; axi_clk source latency 684-1257 ps; RSZ-0060 at 14350 hold buffers
 109,2026-12-25,kangri_srt,5_1_grt,-658,-296392,-810,0,,,,87b9a13,taps 406-562 ps; 7174 hold buffers (capped); spine chains by clock
+110,2026-12-25,kangri_srt,flat,-241,,25,,,,,87b9a13,flat sta SS func on placed top + run 012 tree; estimated wires; ideal top clocks
