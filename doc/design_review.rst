@@ -68,7 +68,8 @@ those.
      - Serious
      - One macro row along the north edge, each macro with its own channel of
        at most 12 um opening onto the rows below.
-     - Partition global route with no overflow; ``scripts/check_floorplan``
+     - Partition global route with no overflow (run 013, 0 overflow, M2
+       46.7% used); ``scripts/check_floorplan`` (passes on run 013)
    * - D5
      - Ungated macro clocks draw 4.4 mW a macro, 213 mW in all, about four
        times the assumed 1.0 mW.
@@ -95,7 +96,9 @@ those.
        bin 0 loads, or X.
      - Minor
      - Initialization reads ``p0`` from the live ``cfg_p0`` port.
-     - Bench run ``test=p0``; four-state Icarus run (open)
+     - Bench run ``test=p0``; four-state Icarus run
+       ``scripts/four_state.sh`` (no control output unknown in 400 cycles
+       after both resets)
    * - D9
      - Q and R in two registers straddle bin 0, so one block runs with new Q
        and old R.
@@ -114,7 +117,7 @@ those.
      - Minor
      - The spine column is at least 30 um wide, or M7 carries part of the
        buses.
-     - Top global route with no overflow (open)
+     - Top global route with no overflow (run 109, 0 overflow on M2 to M7)
    * - D12
      - An AXI reset named ``s_axi_aresetn`` falls under the 1,250 ps AXI
        budget.
@@ -144,7 +147,9 @@ those.
      - Port budgets count from the mean clock arrival at the port registers,
        so the latency is not taken from them; the partition budgets in the
        integration notes allow for the partition's insertion delay.
-     - Sign-off ``timing`` at both levels and flat timing (open)
+     - Flat timing on estimated wires (run 110: ``meas_*`` 838.6 ps and
+       ``tap_*`` 848.3 ps of 870 ps in all eight contexts); sign-off
+       ``timing`` at both levels and routed flat timing (open)
    * - D16
      - After a core reset the first block is measured through the old taps
        but filtered as if the taps were zero, so the first gain is spent on a
