@@ -12,7 +12,7 @@ bin's prediction for the next block. The design targets ASAP7 at 800 MHz
 (SS, 0.63 V, 100 C) as eight hardened partitions, six `fakeregfile_128x64`
 macros each, around a spine.
 
-![Placed partition, run 011](runs/images/srt_carrier_placed.png)
+![Routed partition, run 013 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their cover are in
