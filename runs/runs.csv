@@ -19,3 +19,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 108,2026-12-25,kangri_srt,4_cts,-670,-82631,-870,,,,,6015236,taps 406-562 ps; axi_clk source latency 684-1257 ps; RSZ-0060 at 14350 hold buffers
 109,2026-12-25,kangri_srt,5_1_grt,-658,-296392,-810,0,,,,87b9a13,taps 406-562 ps; 7174 hold buffers (capped); spine chains by clock
 110,2026-12-25,kangri_srt,flat,-241,,25,,,,,87b9a13,flat sta SS func on placed top + run 012 tree; estimated wires; ideal top clocks
+013,2026-12-25,srt_carrier,5_1_grt,-70,-10761,,0,,,,dc2c143,variant base; 370 hold misses
+013,2026-12-25,srt_carrier,6_final,-69,-5411,,0,0,16638,,dc2c143,variant base; 263 hold misses; detailed route 7422 s 8 threads
