@@ -97,6 +97,15 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_kf_ctrl"]
+reason = "the reserved KF_CTRL field reaches every partition for the late change, and no logic reads it until then"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
