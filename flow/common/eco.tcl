@@ -26,7 +26,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# A database read from disk has no global routes, and the incremental
+# router needs them (RSZ-0074 in the first trial), so they are built anew.
 remove_fillers
+global_route -congestion_iterations 30
 global_route -start_incremental
 
 # ---------------------------------------------------------------- macro clock gates
