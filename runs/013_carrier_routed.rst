@@ -55,5 +55,13 @@ Fix
 ===
 
 ``flow/common/eco.tcl`` repairs setup and hold on the routed database with
-the final extraction and sizes the SRAM clock gates to ICGx4; a trial of it
-runs as variant ``baseeco``. The sign-off run on this layout is run 014.
+the final extraction and sizes the SRAM clock gates to ICGx4. Its first
+trial (variant ``baseeco``) resized the 12 gates and then stopped in
+repair, because a database read from disk has no global routes::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin ... found route to 2 pins, expected 24
+
+The script now builds the global routes first (commit ``04d3efb``). The
+second trial was stopped unfinished to leave memory to the sign-off run,
+so the ECO has not yet completed on this layout. The sign-off run on the
+layout before the ECO is run 014.
