@@ -21,9 +21,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The design is not signed off. Its RTL is frozen at commit `7f285b1`
-(specification, section RTL freeze). Both levels run through clock tree
-and global routing at full size; the partition's detailed routing, GDS and
-sign-off run are recorded in `runs/` as far as they ended. The table below
+(specification, section RTL freeze). The partition is routed to GDS with
+no routing violation and ran through the sign-off command (run 014, not
+all checks reported); the top runs through its clock tree and global
+route. The table below
 gives the targets against the measured results, each with the run and
 commit that produced it.
 
@@ -34,7 +35,12 @@ commit that produced it.
 | Spine cells, synthesized | 42,000 (1.5 x 28,000) | 53,491 | 108, `6015236` |
 | Partition WNS at placement, SS | -62 ps | +5.8 ps | 013, `dc2c143` |
 | Partition WNS after the tree, SS | 0 ps | -9.3 ps (TNS -191 ps), hold +14.7 ps | 013, `dc2c143` |
-| Partition WNS at global route, SS | 0 ps | -69.9 ps, 370 hold misses (ECO stage follows) | 013, `dc2c143` |
+| Partition WNS at global route, SS | 0 ps | -69.9 ps, 370 hold misses | 013, `dc2c143` |
+| Partition detailed route | 0 violations | 0 violations (2 h 4 min, 8 threads) | 013, `dc2c143` |
+| Partition sign-off setup, SS | 0 ps | -69.4 ps, 257 endpoints | 014, `dc2c143` layout |
+| Partition sign-off hold, SS / TT / FF | 0 ps | -40.8 / -71.6 / -91.1 ps at SRAM data inputs | 014, `dc2c143` layout |
+| Partition sign-off LVS, clocks, SDC, equivalence | pass | pass | 014, `dc2c143` layout |
+| Partition sign-off slew | 320 ps | 1.11 ns at test control pins, 1,211 pins over | 014, `dc2c143` layout |
 | Partition global route overflow | 0 | 0 (M2 46.7%) | 013, `dc2c143` |
 | Partition outline | 53% at 1.3:1 | 203.04 x 155.79 um, 51% placed | 013, `dc2c143` |
 | Top WNS after the tree, SS | 0 ps | -658 ps setup, -810 ps hold (AXI divider branch late) | 108, `87b9a13` |
@@ -46,7 +52,7 @@ commit that produced it.
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | CI, `6c57970` |
 | SLVT share per level | 28% | 0% (LVT only) | `check_slvt`, run 012 |
 | Static IR drop | 0.5% partition, 2.5% top | not run | |
-| Setup, hold, DRC, LVS at sign-off | all clean | not run on a routed level yet | |
+| DRC, IR drop, power at sign-off | all clean | the partition's run had not reported them at this commit; the top is not routed | 014 |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
 and the spine's size, the top's clock tree (the AXI divider's branch runs
@@ -54,9 +60,9 @@ up to 1,400 ps behind the core registers, which breaks hold and setup
 between the two clocks), the second-order bench check, which the 10-bit
 input's dead zone keeps from 1 LSB, and the large-angle composition of
 rotations (review finding D13), which the model tests keep as an expected
-failure. The partition's routed ECO stage, its views, the top's routing
-and both levels' sign-off runs are written but had not ended on the
-current RTL when this table was last updated.
+failure. The partition's routed ECO stage, its routed views, the top's
+detailed routing and the top's sign-off run are written but have not
+completed.
 
 ## Tools
 
