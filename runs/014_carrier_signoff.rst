@@ -13,9 +13,9 @@ Setup
 ``signoff run signoff/srt_carrier.toml -D variant=basefinal`` ran on a
 copy of run 013's final database, GDS and synthesized netlist (commit
 ``dc2c143`` layout, configuration of commit ``acf0641``), with the output in
-``build/signoff-final/srt_carrier``. The run was still in its DRC,
-gate-level simulation, power and IR checks when this record was written,
-so those checks and the verdict are not reported here.
+``build/signoff-final/srt_carrier``. The run was still in its power, IR
+and routing checks when this record was written, so those checks and the
+verdict are not reported here.
 
 Result
 ======
@@ -38,6 +38,9 @@ lvs             pass       7 of 7, metal and vias traced to cell pins
 constrained     pass       19 of 19
 clocks          pass       10 of 10
 sdc             pass       20 of 20
+drc             pass       3 of 3
+gatesim         fail       20 of 24: only the second-order runs, on both
+                           netlists, with the RTL's r0 of -33 and -57 LSB
 size            open       105,170 cells, buffers and ties aside (72,000)
 bench           open       13 of 15, the two second-order runs
 coverage        open       stopped by the second-order runs
@@ -63,5 +66,6 @@ corner, and the slew misses on the test control trees, which the flow
 left unbuffered. Both are for the routed ECO stage. The exception belongs
 to the flow's reading of the SDC only. The register comparison against
 the RTL is not yet understood: the netlist is proved equal to the
-synthesized one, so the difference lies between the RTL and synthesis or in
-how the comparison pairs the engine's registers.
+synthesized one, and every bench run gives the RTL's result on both
+netlists from random starts, so the difference most likely lies in how
+the comparison pairs the engine's registers.

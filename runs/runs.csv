@@ -22,4 +22,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 013,2026-12-25,srt_carrier,5_1_grt,-70,-10761,,0,,,,dc2c143,variant base; 370 hold misses
 013,2026-12-25,srt_carrier,6_final,-69,-5411,,0,0,16638,,dc2c143,variant base; 263 hold misses; detailed route 7422 s 8 threads
 111,2026-12-25,kangri_srt,4_cts,-660,-286221,-786,,,,,c04a137,BUFx12 at each partition pin; pins at most 678 ps; hold repair capped
-014,2026-12-25,srt_carrier,signoff,-69,-5411,-91,0,,16638,105170,dc2c143,signoff run on run 013 before the ECO; DRC, gatesim, power and IR not yet reported
+014,2026-12-25,srt_carrier,signoff,-69,-5411,-91,0,0,16638,105170,dc2c143,signoff run on run 013 before the ECO; DRC and LVS pass; power, IR and routing not yet reported

@@ -39,7 +39,8 @@ commit that produced it.
 | Partition detailed route | 0 violations | 0 violations (2 h 4 min, 8 threads) | 013, `dc2c143` |
 | Partition sign-off setup, SS | 0 ps | -69.4 ps, 257 endpoints | 014, `dc2c143` layout |
 | Partition sign-off hold, SS / TT / FF | 0 ps | -40.8 / -71.6 / -91.1 ps at SRAM data inputs | 014, `dc2c143` layout |
-| Partition sign-off LVS, clocks, SDC, equivalence | pass | pass | 014, `dc2c143` layout |
+| Partition sign-off DRC, LVS, clocks, SDC, equivalence | pass | pass | 014, `dc2c143` layout |
+| Partition gate-level runs | 12 of 12 on both netlists | 10 of 12, the RTL's own two misses | 014, `dc2c143` layout |
 | Partition sign-off slew | 320 ps | 1.11 ns at test control pins, 1,211 pins over | 014, `dc2c143` layout |
 | Partition global route overflow | 0 | 0 (M2 46.7%) | 013, `dc2c143` |
 | Partition outline | 53% at 1.3:1 | 203.04 x 155.79 um, 51% placed | 013, `dc2c143` |
@@ -52,7 +53,7 @@ commit that produced it.
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | CI, `6c57970` |
 | SLVT share per level | 28% | 0% (LVT only) | `check_slvt`, run 012 |
 | Static IR drop | 0.5% partition, 2.5% top | not run | |
-| DRC, IR drop, power at sign-off | all clean | the partition's run had not reported them at this commit; the top is not routed | 014 |
+| IR drop, power at sign-off | 0.5% partition, 2.5% top | the partition's run had not reported them at this commit; the top is not routed | 014 |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
 and the spine's size, the top's clock tree (the AXI divider's branch runs
