@@ -51,6 +51,7 @@ CARRIER_SYNTH_INPUTS     = $(CARRIER_RTL) \
                            flow/srt_carrier/config.mk
 CARRIER_FLOORPLAN_INPUTS = $(CARRIER_STAMPS)/synth.hash \
                            flow/srt_carrier/outline.mk \
+                           constraints/srt_carrier_flow.sdc \
                            constraints/srt_carrier.sdc \
                            constraints/srt_carrier_common.tcl \
                            flow/srt_carrier/setup.tcl \
@@ -107,7 +108,7 @@ $(CARRIER_STAMPS)/synth.done: $(CARRIER_STAMPS)/synth.hash
 # Synthesis uses a fixed clock period, so a new SDC only needs the synthesis
 # database rewritten, not a new netlist.
 $(CARRIER_STAMPS)/floorplan.done: $(CARRIER_STAMPS)/floorplan.hash $(CARRIER_STAMPS)/synth.done
-	cp constraints/srt_carrier.sdc $(CARRIER_RESULTS)/1_2_yosys.sdc
+	cp constraints/srt_carrier_flow.sdc $(CARRIER_RESULTS)/1_2_yosys.sdc
 	$(CARRIER_ORFS) do-1_synth do-floorplan
 	touch $@
 

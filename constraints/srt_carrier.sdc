@@ -1,5 +1,6 @@
 # ============================================================================
-# srt_carrier.sdc : carrier partition constraints for the flow
+# srt_carrier.sdc : carrier partition clock and port budgets, read by the
+# flow (through srt_carrier_flow.sdc) and by the functional mode
 # ============================================================================
 
 # ---------------------------------------------------------------- core_clk
@@ -27,13 +28,6 @@ set_output_delay {*}$outside -min 0   $spine_outputs
 # registered tie meets with margin.
 set_input_delay  {*}$outside -max 800 $static_inputs
 set_input_delay  {*}$outside -min 0   $static_inputs
-
-# test_mode and scan_en stay free here, so the flow repairs hold on shift
-# paths. They change only between shift cycles, which are eight core
-# periods long, so setup is taken eight core edges after launch and hold
-# at the launch edge, as at the top. Sign-off holds both by case analysis.
-set_multicycle_path -setup -start 8 -from [get_ports {test_mode scan_en}]
-set_multicycle_path -hold  -start 7 -from [get_ports {test_mode scan_en}]
 
 # ---------------------------------------------------------------- test ports
 set_input_delay  {*}$outside -max 800 $test_inputs

@@ -21,9 +21,12 @@ The budgets are written as input and output delays in
 partition's registers, as sign-off requires.
 
 The functional mode holds ``test_mode`` and ``scan_en`` at 0. The flow
-constraints leave both free, so that the flow also repairs hold on the scan
-paths. The shift mode holds both at 1 and times ``scan_clk`` (10,000 ps) on
-port ``clk``.
+constraints (``constraints/srt_carrier_flow.sdc``, which reads the budgets
+above) leave both free, so that the flow also repairs hold on the scan
+paths, and take setup eight and hold seven core periods after launch from
+these two ports. That exception is the flow's alone: in the sign-off modes
+both ports are held by case analysis and it would match no path. The shift
+mode holds both at 1 and times ``scan_clk`` (10,000 ps) on port ``clk``.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
 5 fF, as in the top's locked limits. Cells and nets are derated by 5% early

@@ -56,8 +56,21 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 802 "ECO: $resized macro clock gates resized to ICGx4."
 
+# ---------------------------------------------------------------- slew, load and fanout
+# The flow repairs slew only at placement (SKIP_INCREMENTAL_REPAIR), where
+# the estimated wires left 3 misses; the routed wires of run 013 left 1,211
+# pins over 320 ps: the Booth select nets of the multipliers (one inverter
+# driving 74 pins) and the test_mode and scan_en trees.
+repair_design -verbose
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations $::env(ECO_SETUP_ITERATIONS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+utl::info FLW 803 "ECO: after repair, before routing (estimated wires on changed nets):"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::info FLW 804 "ECO: [sta::max_slew_violation_count] slew misses before routing."
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -15,7 +15,7 @@ include $(CARRIER_FLOW)/sources.mk
 CARRIER_RTL ?= $(addprefix $(CARRIER_ROOT)/,$(CARRIER_SOURCES))
 
 export VERILOG_FILES       = $(CARRIER_RTL)
-export SDC_FILE            = $(CARRIER_ROOT)/constraints/srt_carrier.sdc
+export SDC_FILE            = $(CARRIER_ROOT)/constraints/srt_carrier_flow.sdc
 export CARRIER_SDC         = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND  = slang
 
