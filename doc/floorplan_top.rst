@@ -177,14 +177,25 @@ static drop is 2.5% at SS.
 Clocks and constraints
 ======================
 
-``clk`` enters on the north edge at the spine's center line and runs down
-the column to the clock root at the center. The root drives an H-tree to
-the eight partition clock pins, on the partitions' inner edges at
-mid-height, so the eight partitions see the same latency, and the spine's
-own flops are balanced against the partitions' insertion delay. The
-divider's clock gate (``ICGx1_ASAP7_75t_L`` in ``srt_clock_reset``) stands
-at the root, and ``axi_clk`` is a generated clock on its output pin, found
-by query. Its pulse is one core high phase, so it is declared with edges 1,
+``clk`` enters on the north edge at the spine's center line, and two
+structures hang from the pin. The partition branch is an H down the spine
+column: a root buffer below the pin, a trunk to the midpoint between rows
+1 and 2, a leg to the middle of each half and a stub to each row's pin
+height, with BUFx12 repeaters at most 90 um apart and a BUFx12 beside each
+partition clock pin. Every pin therefore sees the same wire and the same
+buffers. The spine's registers hang on the flow's own tree.
+
+After the tree is built, the tree step reads the spine's mean register
+arrival at SS and the partition's insertion delay from its timing view. It
+adds BUFx4 delay buffers, about 25 ps each at SS, at the root of the
+register tree and of the partition branch and ahead of each pin buffer,
+until every partition pin leads the spine's mean by that insertion delay.
+The divider's clock gate (``srt_clock_reset``) is sized from
+``ICGx1_ASAP7_75t_L`` to ``ICGx4_ASAP7_75t_L`` and is fed from the register
+tree node near it whose arrival, with the gate's own delay to its
+registers, brings the AXI registers to the core registers' mean. Delay
+buffers at its clock pin make up any remainder. ``axi_clk`` is a generated
+clock on the gate's output pin, found by query. Its pulse is one core high phase, so it is declared with edges 1,
 2 and 5 of ``core_clk``. Every ``axi_clk`` rising edge is a ``core_clk``
 rising edge, so no crossing between the two needs an exception.
 

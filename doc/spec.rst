@@ -491,13 +491,14 @@ the top floorplan document.
 Clocking
 ========
 
-The clock enters at the north edge and runs to the center, where an H-tree
-reaches the eight partition clock pins at equal latency. The spine's flops
-are delayed to match the partitions' own insertion delay, so that the spine
-links need few hold buffers. The partition budgets of the integration
-notes allow for that insertion delay. ``axi_clk`` is generated at the
-divider's clock gate in the center and reaches only the AXI slave and the
-register file.
+The clock enters at the north edge. A branch of its own runs down the
+spine column as an H with equal wire and buffers to the eight partition
+clock pins, and is delayed so that each pin leads the spine's mean register
+arrival by the partition's own insertion delay. The partition budgets of
+the integration notes allow for that insertion delay. The spine's registers
+hang on the flow's tree. ``axi_clk`` is generated at the divider's clock
+gate, which is fed from a node of that tree chosen so that the AXI slave's
+and register file's flops line up with the core registers.
 
 Power
 =====

@@ -17,7 +17,11 @@ ROOT = Path(__file__).resolve().parent.parent
 LIBERTY_DIR = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FLAVORS = ("LVT", "SLVT", "RVT")
-MODELS = (ROOT / "tb/models/ICGx1_ASAP7_75t_L.sv", ROOT / "tb/models/fakeregfile_128x64.sv")
+MODELS = (
+    ROOT / "tb/models/ICGx1_ASAP7_75t_L.sv",
+    ROOT / "tb/models/ICGx4_ASAP7_75t_L.sv",
+    ROOT / "tb/models/fakeregfile_128x64.sv",
+)
 RESETS = {"rst_n": "1'b1", "axi_rst_n": "1'b1"}
 HEAD = [0, 0, 1, 1] * 4
 LINK_DEPTH = 32
@@ -651,7 +655,7 @@ def read_chains(path):
 
 # The enable of a clock gate is cut with the data pins of the scan flops,
 # because the test enable must hold every gate open in shift.
-CUT_PINS = {"ICGx1_ASAP7_75t_L": {"ENA"}}
+CUT_PINS = {"ICGx1_ASAP7_75t_L": {"ENA"}, "ICGx4_ASAP7_75t_L": {"ENA"}}
 
 
 def model_outputs():

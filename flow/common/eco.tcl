@@ -8,8 +8,8 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- parasitics
-# The final report's extraction times the repair. New and moved cells are
-# then timed from global routing wires until the next extraction.
+# The final report's extraction gives the starting figures in the log.
+# Repair is timed on the global routes below.
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 read_spef $::env(ECO_SPEF)
@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -congestion_iterations 30
 global_route -start_incremental
+
+# The resizer judges its moves on estimated wires, and with none it falls
+# back to wire load models (EST-0027), which hid all but 72 of the routed
+# slew misses in the first round. The global routes give it real lengths.
+estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------- macro clock gates
 # An ICGx1 gate drives each SRAM clock pin at 230 to 410 ps of slew at SS
@@ -59,8 +64,8 @@ utl::info FLW 802 "ECO: $resized macro clock gates resized to ICGx4."
 # ---------------------------------------------------------------- slew, load and fanout
 # The flow repairs slew only at placement (SKIP_INCREMENTAL_REPAIR), where
 # the estimated wires left 3 misses; the routed wires of run 013 left 1,211
-# pins over 320 ps: the Booth select nets of the multipliers (one inverter
-# driving 74 pins) and the test_mode and scan_en trees.
+# pins over 320 ps, on the Booth select nets of the multipliers (one
+# inverter driving 74 pins) and the test_mode and scan_en trees.
 repair_design -verbose
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations $::env(ECO_SETUP_ITERATIONS)

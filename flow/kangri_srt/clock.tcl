@@ -1,16 +1,12 @@
 # ============================================================================
-# clock.tcl : partition clock taps, port budgets, then repair
+# clock.tcl : partition and divider branches, port budgets, then repair
 # ============================================================================
 
-# ---------------------------------------------------------------- partition clock taps
-# The tree builder drives the partition clock pins from a macro tree that it
-# balances to the spine's registers, so a partition's own flops ran behind
-# the spine's by its whole insertion delay (pins at 1,290 ps against a
-# register mean of 600 ps at SS, trial t2). Each partition pin is moved to
-# the tree node near it whose arrival is the spine's mean less the
-# partition's insertion delay, read from its view's clock tree path arcs.
+# ---------------------------------------------------------------- measurement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
 
 proc view_insertion {path} {
   set handle [open $path]
@@ -27,88 +23,238 @@ proc view_insertion {path} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-proc rise_arrival {pin corner} {
-  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+proc pin_arrival {pin {required 1}} {
+  set vertex [lindex [$pin vertices] 0]
   set found [::clock_arrival::at_vertex $vertex rise 1]
-  if {![dict exists $found core_clk $corner]} {
+  if {![dict exists $found core_clk slow]} {
+    if {$required} {
+      utl::error FLW 736 "No core_clk arrival at [get_full_name $pin]"
+    }
     return {}
   }
-  return [sta::time_sta_ui [dict get $found core_clk $corner]]
+  return [sta::time_sta_ui [dict get $found core_clk slow]]
 }
 
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-set insertion  [view_insertion $::env(CARRIER_SLOW_LIB)]
-set spine_mean [mean_clock_arrival core_clk slow]
-set target     [expr {$spine_mean - $insertion}]
-utl::info FLW 731 [format "Spine register mean %.1f ps, partition insertion %.1f ps, tap target %.1f ps." \
-  $spine_mean $insertion $target]
+proc rise_arrival {iterm {required 1}} {
+  sta::worst_slack_cmd max
+  return [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $required]
+}
+
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# ---------------------------------------------------------------- branch cells
+proc add_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Buffers no more than 90 um apart down the spine column, the last at the end
+proc add_chain {name x from to input} {
+  set steps [expr {max(1, int(ceil(abs($to - $from) / 90.0)))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set y [expr {$from + ($to - $from) * $step / double($steps)}]
+    set net [add_buffer BUFx12_ASAP7_75t_L ${name}_$step $x $y $net]
+  }
+  return $net
+}
+
+# Delay buffers between a pin and its net, placed at the pin
+proc add_delay {iterm count name} {
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set buffer_name ${name}_delay_[incr ::delay_count]
+    $iterm disconnect
+    set output [add_buffer BUFx4_ASAP7_75t_L $buffer_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net]
+    $iterm connect $output
+  }
+}
 
 set block [ord::get_db_block]
-set nodes {}
+set ::delay_count 0
+
+# ---------------------------------------------------------------- targets
+# The partitions' registers lie behind their own tree, so their clock pins
+# are held that far ahead of the spine's register mean.
+# With two corners loaded, the generated axi_clk takes its source latency
+# from the wrong corner, which put the AXI registers 40 ps off in trial t3.
+# It is removed until the SDC is read again below, so the AXI registers are
+# timed on core_clk through the divider's gate like the rest.
+set core_registers {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property [$pin instance] ref_name] ne "srt_carrier"} {
+    lappend core_registers $pin
+  }
+}
+set axi_registers [all_registers -clock axi_clk -clock_pins]
+delete_generated_clock [get_clocks axi_clk]
+
+set insertion  [view_insertion $::env(CARRIER_SLOW_LIB)]
+set spine_mean [mean_arrival $core_registers]
+set target     [expr {$spine_mean - $insertion}]
+utl::info FLW 731 [format "Spine register mean %.1f ps, partition insertion %.1f ps, pin target %.1f ps." \
+  $spine_mean $insertion $target]
+
+set port_net [[$block findBTerm clk] getNet]
+set port_y [ord::dbu_to_microns [[[$block findBTerm clk] getBBox] yMin]]
+
+set partition_pins {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] eq "srt_carrier"} {
+    lappend partition_pins [$inst findITerm clk]
+  }
+}
+if {[llength $partition_pins] != 8} {
+  utl::error FLW 737 "Found [llength $partition_pins] partition clock pins, not 8"
+}
+
+# ---------------------------------------------------------------- partition branch
+# The stock tree put the partition pins on a macro tree balanced to the
+# spine's registers, and taps off its nodes reached the pins 192 to 640 ps
+# after the edge (run 111). The pins get a branch of their own from the
+# port instead, an H down the spine column with equal wire to every pin,
+# then delay buffers up to the target.
+set heights {}
+set column_x 0.0
+foreach pin $partition_pins {
+  lassign [$pin getAvgXY] found x y
+  lappend heights [ord::dbu_to_microns $y]
+  set column_x [expr {$column_x + [ord::dbu_to_microns $x] / 8.0}]
+}
+set heights [lsort -real -unique $heights]
+if {[llength $heights] != 4} {
+  utl::error FLW 738 "Partition clock pins lie at [llength $heights] heights, not 4"
+}
+lassign $heights low_0 low_1 high_0 high_1
+set lower  [expr {($low_0 + $low_1) / 2.0}]
+set upper  [expr {($high_0 + $high_1) / 2.0}]
+set center [expr {($lower + $upper) / 2.0}]
+set root_y [expr {$port_y - 6.0}]
+
+set root_net  [add_buffer BUFx12_ASAP7_75t_L partition_clock_root $column_x $root_y $port_net]
+set trunk_net [add_chain partition_clock_trunk $column_x $root_y $center $root_net]
+set upper_net [add_chain partition_clock_upper $column_x $center $upper $trunk_net]
+set lower_net [add_chain partition_clock_lower $column_x $center $lower $trunk_net]
+set row_nets [dict create]
+foreach height $heights index {0 1 2 3} {
+  set from [expr {$index < 2 ? $lower : $upper}]
+  set net  [expr {$index < 2 ? $lower_net : $upper_net}]
+  dict set row_nets $height [add_chain partition_clock_row$index $column_x $from $height $net]
+}
+
+# A BUFx12 beside each pin drives the partition's root, since a tap wire
+# alone left 760 ps of slew there (run 109).
+set pin_buffers {}
+foreach pin $partition_pins {
+  set name [[$pin getInst] getName]
+  lassign [$pin getAvgXY] found x y
+  set height [ord::dbu_to_microns $y]
+  $pin disconnect
+  set pin_net [add_buffer BUFx12_ASAP7_75t_L ${name}_clock_buffer \
+    [ord::dbu_to_microns $x] $height [dict get $row_nets $height]]
+  $pin connect $pin_net
+  lappend pin_buffers [[$block findInst ${name}_clock_buffer] findITerm A]
+}
+
+# ---------------------------------------------------------------- delays
+# One BUFx4 is measured first, then the rest are added in whole steps.
+# Every branch can only be made later, so the steps round down.
+estimate_parasitics -placement
+set root_input [[$block findInst partition_clock_root] findITerm A]
+set before [rise_arrival [lindex $partition_pins 0]]
+add_delay $root_input 1 partition_clock_root
+estimate_parasitics -placement
+set step [expr {[rise_arrival [lindex $partition_pins 0]] - $before}]
+utl::info FLW 740 [format "One delay buffer adds %.1f ps at SS." $step]
+
+set latest 0.0
+foreach pin $partition_pins {
+  set latest [expr {max($latest, [rise_arrival $pin])}]
+}
+
+# The branch to the pins took 473 ps in trial t3, more than the target
+# leaves when the partition's tree is slow. The register tree is then
+# delayed at its root by the difference and one step more, which moves the
+# target with it and leaves the pins a step to be padded in.
+if {$latest > $target} {
+  set count [expr {int(ceil(($latest - $target) / $step)) + 1}]
+  foreach iterm [$port_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![string match partition_clock_root* $name]} {
+      add_delay $iterm $count register_clock_root
+    }
+  }
+  estimate_parasitics -placement
+  set spine_mean [mean_arrival $core_registers]
+  set target     [expr {$spine_mean - $insertion}]
+  utl::info FLW 743 [format "Register tree delayed by %d buffers: mean %.1f ps, pin target %.1f ps." \
+    $count $spine_mean $target]
+}
+
+# ---------------------------------------------------------------- divider tap
+# The stock tree hung the divider's gate on a leaf of a tree balanced to the
+# registers, so the AXI registers ran 570 ps behind the core registers
+# (run 111 at SS). The gate takes the x4 size and moves to the register
+# tree node near it that leaves the AXI registers just ahead of the core
+# mean, which also keeps most of their clock path common with the core's.
+set divider [$block findInst u_spine/u_clock_reset/u_divider_gate/u_icg]
+if {$divider eq "NULL"} {
+  utl::error FLW 739 "The divider's clock gate u_spine/u_clock_reset/u_divider_gate/u_icg is missing"
+}
+$divider swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set divider_clock [$divider findITerm CLK]
+estimate_parasitics -placement
+set divider_delay [expr {[mean_arrival $axi_registers] - [rise_arrival $divider_clock]}]
+set wanted [expr {$spine_mean - $divider_delay}]
+
+lassign [$divider_clock getAvgXY] found divider_x divider_y
+set reach [ord::microns_to_dbu 60.0]
+set best {}
+set best_arrival -1.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match partition_clock_* $name] || [string match *_clock_buffer* $name]} {
     continue
   }
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
     continue
   }
-  set arrival [rise_arrival [get_pins [$inst getName]/Y] slow]
-  if {$arrival ne {}} {
-    lassign [$inst getLocation] x y
-    lappend nodes [list $inst $output $arrival $x $y]
-  }
-}
-
-set reach [ord::microns_to_dbu 150.0]
-set pin_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-# The pin buffer, driven from a tap up to 150 um away, took 83 to 115 ps
-# at SS in the trial, so the tap target is that much earlier.
-set buffer_delay 100.0
-set target [expr {$target - $buffer_delay}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "srt_carrier"} {
+  lassign [$inst getLocation] x y
+  if {abs($x - $divider_x) + abs($y - $divider_y) > $reach} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best {}
-  set best_cost 1e30
-  foreach node $nodes {
-    lassign $node driver net arrival x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > $reach} {
-      continue
-    }
-    set cost [expr {abs($arrival - $target)}]
-    if {$cost < $best_cost} {
-      set best $node
-      set best_cost $cost
-    }
+  set arrival [rise_arrival [$inst findITerm Y] 0]
+  if {$arrival ne {} && $arrival <= $wanted && $arrival > $best_arrival} {
+    set best $output
+    set best_arrival $arrival
   }
-  if {$best eq {}} {
-    utl::error FLW 732 "No clock tree node within 150 um of [$inst getName]/clk"
-  }
-  lassign $best driver net arrival
-
-  # A buffer at the pin drives the partition's root, because the tap wire
-  # alone left 760 ps of slew at the pin (run 109).
-  set buffer [odb::dbInst_create $block $pin_buffer "[$inst getName]_clock_buffer"]
-  set pin_net [odb::dbNet_create $block "[$inst getName]_clock"]
-  $pin_net setSigType CLOCK
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  $pin disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $pin_net
-  $pin connect $pin_net
-  utl::info FLW 733 [format "%s/clk on %s (%.1f ps before the move) through %s." \
-    [$inst getName] [$driver getName] $arrival [$buffer getName]]
 }
+if {$best eq {}} {
+  utl::error FLW 744 "No register tree node within 60 um of the divider's gate arrives before [format %.1f $wanted] ps"
+}
+$divider_clock disconnect
+$divider_clock connect $best
+utl::info FLW 745 [format "Divider gate on %s (%.1f ps) for a gate-to-register delay of %.1f ps." \
+  [$best getName] $best_arrival $divider_delay]
 
-# The macro tree's buffers that drove only the partitions are left without
-# loads and removed.
+# ---------------------------------------------------------------- orphans
+# Tree buffers that drove only the moved pins are left without loads.
 set removed 1
 while {$removed} {
   set removed 0
@@ -126,6 +272,44 @@ while {$removed} {
   }
 }
 
+# ---------------------------------------------------------------- pin and divider delays
+estimate_parasitics -placement
+set latest 0.0
+foreach pin $partition_pins {
+  set latest [expr {max($latest, [rise_arrival $pin])}]
+}
+set common [expr {int(floor(($target - $latest) / $step))}]
+if {$common > 0} {
+  add_delay $root_input $common partition_clock_root
+}
+
+estimate_parasitics -placement
+foreach pin $partition_pins buffer_input $pin_buffers {
+  set count [expr {int(floor(($target - [rise_arrival $pin]) / $step + 0.5))}]
+  if {$count > 0} {
+    add_delay $buffer_input $count [[$pin getInst] getName]
+  }
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set axi_mean [mean_arrival $axi_registers]
+  set count [expr {int(floor(($spine_mean - $axi_mean) / $step + 0.5))}]
+  utl::info FLW 741 [format "AXI register mean %.1f ps, %d delay buffers to add." $axi_mean $count]
+  if {$count <= 0} {
+    break
+  }
+  add_delay $divider_clock $count divider_clock
+}
+
+estimate_parasitics -placement
+foreach pin $partition_pins {
+  utl::info FLW 733 [format "%s/clk at %.1f ps against %.1f ps." \
+    [[$pin getInst] getName] [rise_arrival $pin] $target]
+}
+utl::info FLW 742 [format "AXI register mean %.1f ps against %.1f ps, %d delay buffers in all." \
+  [mean_arrival $axi_registers] $spine_mean $::delay_count]
+global_connect
 
 # ---------------------------------------------------------------- budgets and repair
 # The port budgets count from the mean clock arrival at the port registers,
