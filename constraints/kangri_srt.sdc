@@ -9,21 +9,62 @@
 create_clock -name core_clk -period 1250 [get_ports clk]
 
 # axi_clk is the core clock through the divider's clock gate, enabled every
-# other cycle. The gate is the only ICG cell in srt_clock_reset, and the
-# tree step sizes it up from ICGx1_ASAP7_75t_L. Its pulse is one core high
-# phase wide, so the falling edge is core edge 2.
-set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *clock_reset*]
-create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk \
-  -edges {1 2 5} [get_pins -of_objects $divider_gate -filter "direction == output"]
+# other cycle, and sign-off times it as a clock of its own. The flow times
+# two corners in one session, where a generated clock takes the slow
+# corner's source latency at the fast corner too: phantom hold misses into
+# the AXI registers (-253 ps at s_axi_rdata[11] in trial t3, met by 300 ps
+# at FF alone) drew thousands of hold buffers. The flow therefore times the
+# AXI registers on core_clk through the gate, with the multicycles below.
+set divider_gate   [get_cells -hierarchical -filter "ref_name =~ ICG*" *clock_reset*]
+set divider_output [get_pins -of_objects $divider_gate -filter "direction == output"]
+
+# Registers behind a clock pin, through the tree's buffers and inverters
+proc gated_registers {pin} {
+  set found {}
+  set frontier [list $pin]
+  while {[llength $frontier]} {
+    set next {}
+    foreach driver $frontier {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set library_cell [get_lib_cells -of_objects $cell]
+        if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        } else {
+          lappend found $cell
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
 
 # ============================================================================
 # Margins and ports
 # ============================================================================
 
 set core_clock  core_clk
-set axi_clock   axi_clk
+set axi_clock   core_clk
 set scan_budget 625
 source constraints/kangri_srt_common.tcl
+
+# ============================================================================
+# AXI registers
+# ============================================================================
+
+# The divider's enable toggles on every core edge after reset, so the gate
+# passes every other core edge and an AXI register captures two core
+# periods after an AXI register or AXI port launches. Hold stays at the
+# launch edge. Paths between the AXI and core registers keep one period,
+# as axi_clk gives them in sign-off.
+set axi_registers [gated_registers $divider_output]
+set_multicycle_path -setup 2 -from $axi_registers -to $axi_registers
+set_multicycle_path -hold  1 -from $axi_registers -to $axi_registers
+set_multicycle_path -setup 2 -from $axi_inputs    -to $axi_registers
+set_multicycle_path -hold  1 -from $axi_inputs    -to $axi_registers
+set_multicycle_path -setup 2 -from $axi_registers -to $axi_outputs
+set_multicycle_path -hold  1 -from $axi_registers -to $axi_outputs
 
 # ============================================================================
 # Test controls

@@ -108,16 +108,79 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# The first routed trial stopped with DRT-1231 on a flop's SI pin whose net
+# had a new hold buffer, its access points covered by the flop's own
+# unchanged wires. Every net of a cell on a changed net is rerouted too.
+proc reroute_cells {cells nets_name} {
+  upvar $nets_name nets
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
 }
+
+set cells {}
+dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    lappend cells [$iterm getInst]
+  }
+}
+reroute_cells [lsort -unique $cells] changed
+
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires $changed
 utl::info FLW 801 "ECO: [dict size $changed] nets rerouted."
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# A pin left without an access point stops the router (DRT-1231). The nets
+# of the cells around it lose their wires and the router runs again.
+set log_file $::env(LOG_DIR)/6_eco.log
+if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set handle [open $log_file]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt > 3 || ![llength $pins]} {
+    error $message
+  }
+  set pin [string map {\\ {}} [lindex $pins end]]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "$message: no instance for $pin"
+  }
+  lassign [$inst getLocation] x y
+  set reach [ord::microns_to_dbu 3.0]
+  set around {}
+  foreach other [$block getInsts] {
+    lassign [$other getLocation] other_x other_y
+    if {abs($other_x - $x) <= $reach && abs($other_y - $y) <= $reach} {
+      lappend around $other
+    }
+  }
+  set retry {}
+  reroute_cells $around retry
+  destroy_wires $retry
+  utl::info FLW 805 "ECO: $pin had no access point, [dict size $retry] nets around it rerouted (attempt $attempt)."
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -85,25 +85,44 @@ proc add_delay {iterm count name} {
   }
 }
 
+proc add_register_delay {port_net count} {
+  foreach iterm [$port_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![string match partition_clock_root* $name]} {
+      add_delay $iterm $count register_clock_root
+    }
+  }
+}
+
 set block [ord::get_db_block]
 set ::delay_count 0
+
+# ---------------------------------------------------------------- register groups
+# The flow times the AXI registers on core_clk through the divider's gate
+# (constraints/kangri_srt.sdc), so they are found behind the gate and kept
+# apart from the core registers' mean.
+source $::env(KANGRI_SDC)
+set axi_registers {}
+set axi_names [dict create]
+foreach cell [gated_registers $divider_output] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+      lappend axi_registers $pin
+      dict set axi_names [get_full_name $pin] 1
+    }
+  }
+}
+set core_registers {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property [$pin instance] ref_name] ne "srt_carrier" && ![dict exists $axi_names [get_full_name $pin]]} {
+    lappend core_registers $pin
+  }
+}
+utl::info FLW 747 "[llength $core_registers] core and [llength $axi_registers] AXI register clock pins."
 
 # ---------------------------------------------------------------- targets
 # The partitions' registers lie behind their own tree, so their clock pins
 # are held that far ahead of the spine's register mean.
-# With two corners loaded, the generated axi_clk takes its source latency
-# from the wrong corner, which put the AXI registers 40 ps off in trial t3.
-# It is removed until the SDC is read again below, so the AXI registers are
-# timed on core_clk through the divider's gate like the rest.
-set core_registers {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[get_property [$pin instance] ref_name] ne "srt_carrier"} {
-    lappend core_registers $pin
-  }
-}
-set axi_registers [all_registers -clock axi_clk -clock_pins]
-delete_generated_clock [get_clocks axi_clk]
-
 set insertion  [view_insertion $::env(CARRIER_SLOW_LIB)]
 set spine_mean [mean_arrival $core_registers]
 set target     [expr {$spine_mean - $insertion}]
@@ -193,12 +212,7 @@ foreach pin $partition_pins {
 # target with it and leaves the pins a step to be padded in.
 if {$latest > $target} {
   set count [expr {int(ceil(($latest - $target) / $step)) + 1}]
-  foreach iterm [$port_net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[$iterm isInputSignal] && ![string match partition_clock_root* $name]} {
-      add_delay $iterm $count register_clock_root
-    }
-  }
+  add_register_delay $port_net $count
   estimate_parasitics -placement
   set spine_mean [mean_arrival $core_registers]
   set target     [expr {$spine_mean - $insertion}]
@@ -220,10 +234,13 @@ $divider swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set divider_clock [$divider findITerm CLK]
 estimate_parasitics -placement
 set divider_delay [expr {[mean_arrival $axi_registers] - [rise_arrival $divider_clock]}]
-set wanted [expr {$spine_mean - $divider_delay}]
+# The gate's own load on the node and the removal of the stock macro tree
+# moved the AXI mean by 15 to 25 ps in trial t3, so the node is chosen one
+# delay step early and the delays below make up the rest.
+set wanted [expr {$spine_mean - $divider_delay - $step}]
 
 lassign [$divider_clock getAvgXY] found divider_x divider_y
-set reach [ord::microns_to_dbu 60.0]
+set reach [ord::microns_to_dbu 150.0]
 set best {}
 set best_arrival -1.0
 foreach inst [$block getInsts] {
@@ -246,7 +263,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$best eq {}} {
-  utl::error FLW 744 "No register tree node within 60 um of the divider's gate arrives before [format %.1f $wanted] ps"
+  utl::error FLW 744 "No register tree node within 150 um of the divider's gate arrives before [format %.1f $wanted] ps"
 }
 $divider_clock disconnect
 $divider_clock connect $best
@@ -273,33 +290,44 @@ while {$removed} {
 }
 
 # ---------------------------------------------------------------- pin and divider delays
-estimate_parasitics -placement
-set latest 0.0
-foreach pin $partition_pins {
-  set latest [expr {max($latest, [rise_arrival $pin])}]
-}
-set common [expr {int(floor(($target - $latest) / $step))}]
-if {$common > 0} {
-  add_delay $root_input $common partition_clock_root
-}
-
-estimate_parasitics -placement
-foreach pin $partition_pins buffer_input $pin_buffers {
-  set count [expr {int(floor(($target - [rise_arrival $pin]) / $step + 0.5))}]
-  if {$count > 0} {
-    add_delay $buffer_input $count [[$pin getInst] getName]
-  }
-}
-
-for {set round 0} {$round < 3} {incr round} {
+# Removing the stock macro tree moved the pins by up to 40 ps in trial t3,
+# so the delays are settled in rounds. A late pin delays the register tree
+# (and with it the divider's tap), an early one gets its own buffers.
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
+  set spine_mean [mean_arrival $core_registers]
+  set target     [expr {$spine_mean - $insertion}]
+  set latest 0.0
+  foreach pin $partition_pins {
+    set latest [expr {max($latest, [rise_arrival $pin])}]
+  }
+  set late [expr {int(floor(($latest - $target) / $step + 0.5))}]
+  if {$late > 0} {
+    utl::info FLW 746 [format "Round %d: pins %.1f ps behind the target, %d register tree delays." \
+      $round [expr {$latest - $target}] $late]
+    add_register_delay $port_net $late
+    continue
+  }
+
+  set added 0
+  foreach pin $partition_pins buffer_input $pin_buffers {
+    set count [expr {int(floor(($target - [rise_arrival $pin]) / $step + 0.5))}]
+    if {$count > 0} {
+      add_delay $buffer_input $count [[$pin getInst] getName]
+      incr added $count
+    }
+  }
   set axi_mean [mean_arrival $axi_registers]
   set count [expr {int(floor(($spine_mean - $axi_mean) / $step + 0.5))}]
-  utl::info FLW 741 [format "AXI register mean %.1f ps, %d delay buffers to add." $axi_mean $count]
-  if {$count <= 0} {
+  if {$count > 0} {
+    add_delay $divider_clock $count divider_clock
+    incr added $count
+  }
+  utl::info FLW 741 [format "Round %d: spine mean %.1f ps, AXI mean %.1f ps, %d delays added." \
+    $round $spine_mean $axi_mean $added]
+  if {$added == 0} {
     break
   }
-  add_delay $divider_clock $count divider_clock
 }
 
 estimate_parasitics -placement
@@ -326,10 +354,9 @@ report_clock_latency -include_internal_latency
 # through the partition views that repair cannot change.
 set ::env(TNS_END_PERCENT) 20
 repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
-# Hold repair is capped at a tenth of the instances. Beyond that the misses
-# come from the tree itself (the divider's branch ran up to 1,400 ps late in
-# run 108), which buffers cannot mend, and they are left to the report.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+# A hold repair that runs out of buffers (RSZ-0060) leaves its misses to
+# the report rather than stopping the flow.
+if {[catch {repair_timing_helper -hold} message]} {
   utl::warn FLW 735 "Hold repair stopped: $message"
 }
 
