@@ -47,7 +47,7 @@ include flow/srt_carrier/sources.mk
 CARRIER_RTL := $(CARRIER_SOURCES) flow/srt_carrier/sources.mk
 
 # ---------------------------------------------------------------- stage inputs
-CARRIER_SYNTH_INPUTS     = $(CARRIER_RTL) \
+CARRIER_SYNTH_INPUTS     = $(CARRIER_RTL) flow/srt_carrier/keep_names.tcl \
                            flow/srt_carrier/config.mk
 CARRIER_FLOORPLAN_INPUTS = $(CARRIER_STAMPS)/synth.hash \
                            flow/srt_carrier/outline.mk \
@@ -154,7 +154,6 @@ $(CARRIER_STAMPS)/final.done: $(CARRIER_STAMPS)/final.hash $(CARRIER_STAMPS)/dro
 $(CARRIER_STAMPS)/eco.done: $(CARRIER_STAMPS)/eco.hash $(CARRIER_STAMPS)/final.done
 	$(CARRIER_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF=$(CURDIR)/$(CARRIER_RESULTS)/6_final.spef \
 	  ECO_SETUP_ITERATIONS=50 \
 	  ECO_HOLD_MARGIN=10
 	$(CARRIER_ORFS) do-6_report

@@ -7,17 +7,6 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 
 set block [ord::get_db_block]
 
-# ---------------------------------------------------------------- parasitics
-# The final report's extraction gives the starting figures in the log.
-# Repair is timed on the global routes below.
-set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(ECO_SPEF)
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
 # ---------------------------------------------------------------- cell positions
 # Unchanged cells are locked around legalization, so only new and resized
 # cells move.
@@ -25,17 +14,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-
-# A database read from disk has no global routes, and the incremental
-# router needs them (RSZ-0074 in the first trial), so they are built anew.
-remove_fillers
-global_route -congestion_iterations 30
-global_route -start_incremental
-
-# The resizer judges its moves on estimated wires, and with none it falls
-# back to wire load models (EST-0027), which hid all but 72 of the routed
-# slew misses in the first round. The global routes give it real lengths.
-estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------- macro clock gates
 # An ICGx1 gate drives each SRAM clock pin at 230 to 410 ps of slew at SS
@@ -61,6 +39,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 802 "ECO: $resized macro clock gates resized to ICGx4."
 
+# ---------------------------------------------------------------- parasitics
+# A database read from disk has no global routes, which the repair needs
+# (RSZ-0074 in the first trial), so they are built anew. The resizer then
+# judges its moves on them: with no estimate it fell back to wire load
+# models (EST-0027) and saw only 72 of the routed slew misses. A SPEF read
+# beside that estimate stops the resizer (EST-0104), so none is read.
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+remove_fillers
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::info FLW 806 "ECO: [sta::max_slew_violation_count] slew misses on the global routes."
+
 # ---------------------------------------------------------------- slew, load and fanout
 # The flow repairs slew only at placement (SKIP_INCREMENTAL_REPAIR), where
 # the estimated wires left 3 misses; the routed wires of run 013 left 1,211
@@ -77,9 +72,12 @@ report_worst_slack -min
 report_tns
 utl::info FLW 804 "ECO: [sta::max_slew_violation_count] slew misses before routing."
 
+global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -140,10 +138,10 @@ proc destroy_wires {nets} {
     }
   }
 }
+global_route -end_incremental
+
 destroy_wires $changed
 utl::info FLW 801 "ECO: [dict size $changed] nets rerouted."
-
-global_route -end_incremental
 
 # A pin left without an access point stops the router (DRT-1231). The nets
 # of the cells around it lose their wires and the router runs again.

@@ -38,6 +38,7 @@ export ADDER_MAP_FILE          =
 # Run 011 was synthesized this way: ABC's speed script with Booth encoding
 # of the remaining operators
 export SYNTH_ARGS              = -booth
+export SYNTH_CANONICALIZE_TCL  = $(CARRIER_FLOW)/keep_names.tcl
 
 # ---------------------------------------------------------------- corners
 # BUFx4_ASAP7_75t_R is the port driver of the SDC, so its library is read
