@@ -25,7 +25,11 @@ proc gated_registers {pin} {
   while {[llength $frontier]} {
     set next {}
     foreach driver $frontier {
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
         set library_cell [get_lib_cells -of_objects $cell]
         if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
