@@ -107,9 +107,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The first routed trial stopped with DRT-1231 on a flop's SI pin whose net
-# had a new hold buffer, its access points covered by the flop's own
-# unchanged wires. Every net of a cell on a changed net is rerouted too.
 proc reroute_cells {cells nets_name} {
   upvar $nets_name nets
   foreach inst $cells {
@@ -122,14 +119,6 @@ proc reroute_cells {cells nets_name} {
   }
 }
 
-set cells {}
-dict for {name net} $changed {
-  foreach iterm [$net getITerms] {
-    lappend cells [$iterm getInst]
-  }
-}
-reroute_cells [lsort -unique $cells] changed
-
 proc destroy_wires {nets} {
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -138,13 +127,17 @@ proc destroy_wires {nets} {
     }
   }
 }
+
 global_route -end_incremental
 
 destroy_wires $changed
 utl::info FLW 801 "ECO: [dict size $changed] nets rerouted."
 
-# A pin left without an access point stops the router (DRT-1231). The nets
-# of the cells around it lose their wires and the router runs again.
+# A pin left without an access point stops the router (DRT-1231, first
+# trial of run 016). The nets of the cells around it lose their wires and
+# the router runs again. Rerouting every net of the cells on changed nets
+# up front instead took 20 times the nets and left 915 violations after
+# seven passes (fourth trial).
 set log_file $::env(LOG_DIR)/6_eco.log
 if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
   set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log

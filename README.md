@@ -22,11 +22,12 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The design is not signed off. Its RTL is frozen at commit `7f285b1`
 (specification, section RTL freeze). The partition is routed to GDS with
-no routing violation and ran through the sign-off command (run 014, not
-all checks reported); the top runs through its clock tree and global
-route. The table below
-gives the targets against the measured results, each with the run and
-commit that produced it.
+no routing violation and has run through the sign-off command (runs 014
+and 015); its routed ECO has not yet completed (run 016). The top has its
+own clock branch to the partition pins (run 112) and runs to detailed
+routing on the routed partition's views (run 113). The table below gives
+the targets against the measured results, each with the run and commit
+that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -44,8 +45,10 @@ commit that produced it.
 | Partition sign-off slew | 320 ps | 1.11 ns at test control pins, 1,211 pins over | 014, `dc2c143` layout |
 | Partition global route overflow | 0 | 0 (M2 46.7%) | 013, `dc2c143` |
 | Partition outline | 53% at 1.3:1 | 203.04 x 155.79 um, 51% placed | 013, `dc2c143` |
-| Top WNS after the tree, SS | 0 ps | -658 ps setup, -810 ps hold (AXI divider branch late) | 108, `87b9a13` |
-| Top global route overflow | 0 | 0 (M3 29.5%, M5 28.3%) | 109, `87b9a13` |
+| Top WNS after the tree, SS, one corner | 0 ps | setup -211.3 ps (`u_model_fit`), hold +19.4 ps; FF hold -16.3 ps | 113, `5c79173` |
+| Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 1.5 ps apart, 330.0 ps ahead (insertion 338.2 ps) at SS | 113, `5c79173` |
+| Top AXI registers against core registers | no limit written | 911.5 ps against 918.6 ps at SS, 8.3 ps skew | 113, `5c79173` |
+| Top global route overflow | 0 | 0 (M3 32.0%, M5 29.9%) | 113, `5c79173` |
 | Top die | from the partitions and channels | 457.92 x 650.43 um (297,845 um2) | 108, `87b9a13` |
 | Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `a268bd2` |
 | Block cycles x engines | 2,048 | 2,048 | bench `workload`, `a268bd2` |
