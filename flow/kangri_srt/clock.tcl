@@ -330,6 +330,88 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# ---------------------------------------------------------------- port registers
+# Sign-off holds the registers on port paths within 30 ps of their clock's
+# mean, and the stock tree left the axi_phase register 68.6 ps late (run
+# 113). A port register more than a delay step off the mean moves to the
+# register tree node within 100 um that arrives last before the mean, and
+# delays make up the rest. Test ports stay out, since every register is on
+# a scan_en path in the flow.
+estimate_parasitics -placement
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ni {test_mode rst_n axi_rst_n}} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set port_cells [dict create]
+foreach path_end [find_timing_paths -from $functional_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_cells [get_full_name [[$path_end pin] instance]] 1
+}
+foreach path_end [find_timing_paths -to $functional_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_cells [get_full_name [[[[$path_end path] start_path] pin] instance]] 1
+}
+
+set spine_mean [mean_arrival $core_registers]
+set moved 0
+foreach pin $core_registers {
+  if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
+    continue
+  }
+  set arrival [pin_arrival $pin]
+  if {abs($arrival - $spine_mean) <= $step} {
+    continue
+  }
+  set iterm [[$block findInst [get_full_name [$pin instance]]] findITerm CLK]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found register_x register_y
+  set best {}
+  set best_arrival -1.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match partition_clock_* $name] || [string match *_clock_buffer* $name] || [string match *_delay_* $name]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $register_x) + abs($y - $register_y) > [ord::microns_to_dbu 100.0]} {
+      continue
+    }
+    set node_arrival [rise_arrival [$inst findITerm Y] 0]
+    if {$node_arrival ne {} && $node_arrival <= $spine_mean - 5.0 && $node_arrival > $best_arrival} {
+      set best $output
+      set best_arrival $node_arrival
+    }
+  }
+  if {$best eq {}} {
+    utl::warn FLW 748 "No tree node for the port register [get_full_name [$pin instance]] at [format %.1f $arrival] ps"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  estimate_parasitics -placement
+  set count [expr {int(floor(($spine_mean - [rise_arrival $iterm]) / $step + 0.5))}]
+  if {$count > 0} {
+    add_delay $iterm $count port_register
+  }
+  estimate_parasitics -placement
+  utl::info FLW 749 [format "Port register %s from %.1f ps to %.1f ps against %.1f ps." \
+    [get_full_name [$pin instance]] $arrival [rise_arrival $iterm] $spine_mean]
+  incr moved
+}
+utl::info FLW 750 "$moved port registers moved, [dict size $port_cells] cells on port paths."
+
 estimate_parasitics -placement
 foreach pin $partition_pins {
   utl::info FLW 733 [format "%s/clk at %.1f ps against %.1f ps." \

@@ -22,8 +22,8 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The design is not signed off. Its RTL is frozen at commit `7f285b1`
 (specification, section RTL freeze). The partition is routed to GDS with
-no routing violation and has run through the sign-off command (runs 014
-and 015); its routed ECO has not yet completed (run 016). The top has its
+no routing violation and has run through the sign-off command (run 014);
+its routed ECO has not yet completed (run 016). The top has its
 own clock branch to the partition pins (run 112) and runs to detailed
 routing on the routed partition's views (run 113). The table below gives
 the targets against the measured results, each with the run and commit
