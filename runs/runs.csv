@@ -23,3 +23,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 013,2026-12-25,srt_carrier,6_final,-69,-5411,,0,0,16638,,dc2c143,variant base; 263 hold misses; detailed route 7422 s 8 threads
 111,2026-12-25,kangri_srt,4_cts,-660,-286221,-786,,,,,c04a137,BUFx12 at each partition pin; pins at most 678 ps; hold repair capped
 014,2026-12-25,srt_carrier,signoff,-69,-5411,-91,0,0,16638,105170,dc2c143,signoff run on run 013 before the ECO; DRC and LVS pass; power, IR and routing not yet reported
+112,2026-12-25,kangri_srt,4_cts,-156,-7982,-56,,,,,2e645be,trial t3 on run 111 placement; own partition branch; one corner per session in func mode; hold -52 SS -56 FF
+016,2026-12-25,srt_carrier,6_eco,,,,,,,,6d9c649,routed ECO trials 1 to 4; none completed (DRT-1231; EST-0104 twice; 915 routing violations after 7 passes when stopped)
+017,2026-12-25,srt_carrier,1_synth,,,,,,15763,116945,6d9c649,variant names; keep_names.tcl; not laid out
+113,2026-12-25,kangri_srt,4_cts,-211,-13001,-16,,,,,5c79173,routed partition views; one corner per session in func mode; hold +19 SS -16 FF; 14486 hold buffers (RSZ-0060)
+113,2026-12-25,kangri_srt,5_1_grt,,,,0,,,,5c79173,M3 32.0% M5 29.9%
+015,2026-12-25,srt_carrier,signoff,,,,,,,,f63dd54,--only exceptions routing on run 013 layout; both pass; pending exceptions row removed
+113,2026-12-25,kangri_srt,5_2_route,,,,,0,,,5c79173,detailed route 0 violations after 7 passes; 3 h 17 min incl. 1 h paused; 27.8 GB

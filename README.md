@@ -24,8 +24,8 @@ The design is not signed off. Its RTL is frozen at commit `7f285b1`
 (specification, section RTL freeze). The partition is routed to GDS with
 no routing violation and has run through the sign-off command (run 014);
 its routed ECO has not yet completed (run 016). The top has its
-own clock branch to the partition pins (run 112) and runs to detailed
-routing on the routed partition's views (run 113). The table below gives
+own clock branch to the partition pins (run 112) and is routed with no
+violation on the routed partition's views (run 113). The table below gives
 the targets against the measured results, each with the run and commit
 that produced it.
 
@@ -41,6 +41,7 @@ that produced it.
 | Partition sign-off setup, SS | 0 ps | -69.4 ps, 257 endpoints | 014, `dc2c143` layout |
 | Partition sign-off hold, SS / TT / FF | 0 ps | -40.8 / -71.6 / -91.1 ps at SRAM data inputs | 014, `dc2c143` layout |
 | Partition sign-off DRC, LVS, clocks, SDC, equivalence | pass | pass | 014, `dc2c143` layout |
+| Partition sign-off routing, exceptions | pass | pass (562,970 um of wire) | 015, `dc2c143` layout |
 | Partition gate-level runs | 12 of 12 on both netlists | 10 of 12, the RTL's own two misses | 014, `dc2c143` layout |
 | Partition sign-off slew | 320 ps | 1.11 ns at test control pins, 1,211 pins over | 014, `dc2c143` layout |
 | Partition global route overflow | 0 | 0 (M2 46.7%) | 013, `dc2c143` |
@@ -49,6 +50,7 @@ that produced it.
 | Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 1.5 ps apart, 330.0 ps ahead (insertion 338.2 ps) at SS | 113, `5c79173` |
 | Top AXI registers against core registers | no limit written | 911.5 ps against 918.6 ps at SS, 8.3 ps skew | 113, `5c79173` |
 | Top global route overflow | 0 | 0 (M3 32.0%, M5 29.9%) | 113, `5c79173` |
+| Top detailed route | 0 violations | 0 violations (seven passes, 27.8 GB) | 113, `5c79173` |
 | Top die | from the partitions and channels | 457.92 x 650.43 um (297,845 um2) | 108, `87b9a13` |
 | Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `a268bd2` |
 | Block cycles x engines | 2,048 | 2,048 | bench `workload`, `a268bd2` |
@@ -59,14 +61,14 @@ that produced it.
 | IR drop, power at sign-off | 0.5% partition, 2.5% top | the partition's run had not reported them at this commit; the top is not routed | 014 |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
-and the spine's size, the top's clock tree (the AXI divider's branch runs
-up to 1,400 ps behind the core registers, which breaks hold and setup
-between the two clocks), the second-order bench check, which the 10-bit
-input's dead zone keeps from 1 LSB, and the large-angle composition of
-rotations (review finding D13), which the model tests keep as an expected
-failure. The partition's routed ECO stage, its routed views, the top's
-detailed routing and the top's sign-off run are written but have not
-completed.
+and the spine's size, the partition's routed ECO (run 016), the spine's
+setup miss in `u_model_fit` (-211 ps after the tree), the second-order
+bench check, which the 10-bit input's dead zone keeps from 1 LSB, and the
+large-angle composition of rotations (review finding D13), which the model
+tests keep as an expected failure. The `rtl` check's pairing failure has
+its cause and a synthesis fix (run 017), which the routed partition
+predates. The top's sign-off run, flat timing on both routed levels and
+`make signoff` end to end have not completed.
 
 ## Tools
 
@@ -129,7 +131,9 @@ levels, the SLVT share is 0% at both, the partition's tree has a mean
 insertion delay of 353 ps at SS with 38 ps of skew and its port registers
 within 5.6 ps of the mean, and the scan shift passes both partition
 chains in full and all 18 top chains in the reduced `--cone` simulation
-(the top's full netlist did not finish building in Verilator). At the top,
-the partition clock pins spread over 192 ps at SS against the budgets' 20
-ps, and the tap wires left 760 ps of slew at the pins, which the buffer
-now placed at each pin addresses in the next top run.
+(the top's full netlist did not finish building in Verilator). After the
+top's new tree (run 113) the clock check puts the eight partition pins
+within 1.5 ps of each other at SS and 0.9 ps at FF, one insertion delay
+ahead of the spine's register mean, with no clock pin over its slew limit.
+It fails on the axi_phase register, 68.6 ps from the core registers' mean
+at SS against 30 ps, which the tree step now corrects for the next run.
