@@ -28,8 +28,10 @@ export CARRIER_FAST_LIB  ?= $(firstword $(wildcard $(CARRIER_ABSTRACT)/srt_carri
 export ADDITIONAL_LEFS    = $(CARRIER_LEF)
 export ADDITIONAL_LIBS    = $(CARRIER_SLOW_LIB)
 
-# The SRAM macros inside the partitions have no layout.
+# The SRAM macros inside the partitions have no layout. The partitions'
+# own GDS is merged in from their views.
 export GDS_ALLOW_EMPTY    = fake.*
+export ADDITIONAL_GDS     = $(CARRIER_ABSTRACT)/6_final.gds
 
 # ============================================================================
 # Synthesis

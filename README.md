@@ -14,6 +14,8 @@ macros each, around a spine.
 
 ![Routed partition, run 013 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
+![Routed top level, run 113 (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
+
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their cover are in
 `doc/design_review.rst`, and the partition budgets are in `doc/budgets.rst`.
@@ -24,8 +26,8 @@ The design is not signed off. Its RTL is frozen at commit `7f285b1`
 (specification, section RTL freeze). The partition is routed to GDS with
 no routing violation and has run through the sign-off command (run 014);
 its routed ECO has not yet completed (run 016). The top has its
-own clock branch to the partition pins (run 112) and is routed with no
-violation on the routed partition's views (run 113). The table below gives
+own clock branch to the partition pins (run 112) and is routed to GDS
+with no routing violation on the routed partition's views (run 113). The table below gives
 the targets against the measured results, each with the run and commit
 that produced it.
 
