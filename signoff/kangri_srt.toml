@@ -72,6 +72,33 @@ gds  = "build/flow/srt_carrier/abstract/$carrier/6_final.gds"
 lib  = { slow = "build/flow/srt_carrier/abstract/$carrier/srt_carrier_ss.lib", fast = "build/flow/srt_carrier/abstract/$carrier/srt_carrier_ff.lib", typical = "build/flow/srt_carrier/abstract/$carrier/srt_carrier_tt.lib" }
 
 # ----------------------------------------------------------------------------
+# AXI4-Lite ports the register map leaves unused
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte offset within a word is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the slave ignores the protection type, as the interface table states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+          "s_axi_wstrb[3]"]
+reason = "no writable field lies above bit 19, so those data bits and the top byte strobe are ignored like any reserved bit"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY, as the interface table states"
+
+# ----------------------------------------------------------------------------
 # Crossings and scan
 # ----------------------------------------------------------------------------
 
