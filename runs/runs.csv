@@ -30,3 +30,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 113,2026-12-25,kangri_srt,5_1_grt,,,,0,,,,5c79173,M3 32.0% M5 29.9%
 015,2026-12-25,srt_carrier,signoff,,,,,,,,f63dd54,--only exceptions routing on run 013 layout; both pass; pending exceptions row removed
 113,2026-12-25,kangri_srt,5_2_route,,,,,0,,,5c79173,detailed route 0 violations after 7 passes; 3 h 17 min incl. 1 h paused; 27.8 GB
+113,2026-12-25,kangri_srt,6_final,,,,0,0,,,4cdf68d,GDS merged again with the partition view's GDS; flow IR avg 6.1 mV worst node 1.09 V (not looked into)
+114,2026-12-25,kangri_srt,signoff,,,,,,,,4cdf68d,partial: lock design placement crossings grid equiv macros pass; structure fail (since allowed); size and coverage open

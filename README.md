@@ -53,6 +53,7 @@ that produced it.
 | Top AXI registers against core registers | no limit written | 911.5 ps against 918.6 ps at SS, 8.3 ps skew | 113, `5c79173` |
 | Top global route overflow | 0 | 0 (M3 32.0%, M5 29.9%) | 113, `5c79173` |
 | Top detailed route | 0 violations | 0 violations (seven passes, 27.8 GB) | 113, `5c79173` |
+| Top sign-off: lock, design, placement, crossings, grid, equivalence, macros | pass | pass; slack, clocks, electrical, power, IR, DRC and LVS had not reported | 114, `4cdf68d` |
 | Top die | from the partitions and channels | 457.92 x 650.43 um (297,845 um2) | 108, `87b9a13` |
 | Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `a268bd2` |
 | Block cycles x engines | 2,048 | 2,048 | bench `workload`, `a268bd2` |
@@ -60,7 +61,7 @@ that produced it.
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | CI, `6c57970` |
 | SLVT share per level | 28% | 0% (LVT only) | `check_slvt`, run 012 |
 | Static IR drop | 0.5% partition, 2.5% top | not run | |
-| IR drop, power at sign-off | 0.5% partition, 2.5% top | the partition's run had not reported them at this commit; the top is not routed | 014 |
+| IR drop, power at sign-off | 0.5% partition, 2.5% top | not reported at either level yet | 014, 114 |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
 and the spine's size, the partition's routed ECO (run 016), the spine's
@@ -69,8 +70,9 @@ bench check, which the 10-bit input's dead zone keeps from 1 LSB, and the
 large-angle composition of rotations (review finding D13), which the model
 tests keep as an expected failure. The `rtl` check's pairing failure has
 its cause and a synthesis fix (run 017), which the routed partition
-predates. The top's sign-off run, flat timing on both routed levels and
-`make signoff` end to end have not completed.
+predates. The top's first sign-off run (run 114) had not finished at this
+commit, and flat timing on both routed levels and `make signoff` end to
+end have not completed.
 
 ## Tools
 
