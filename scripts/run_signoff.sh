@@ -74,8 +74,8 @@ step four_state bash scripts/four_state.sh --build "$checks/four_state"
 step flat_timing bash scripts/flat_timing.sh --signoff \
   --top-netlist build/signoff/kangri_srt/layout/final.v \
   --carrier-netlist build/signoff/srt_carrier/layout/final.v \
-  --top-spef build/signoff/kangri_srt/parasitics/slow.spef \
-  --carrier-spef build/signoff/srt_carrier/parasitics/slow.spef \
+  --top-spef build/signoff/kangri_srt/parasitics/SS.spef \
+  --carrier-spef build/signoff/srt_carrier/parasitics/SS.spef \
   --out "$checks/flat_timing"
 
 # ============================================================================
