@@ -76,11 +76,16 @@ export SCAN_CHAINS            = 2
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CARRIER_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN      = 15
+# SRAM inputs need about 50 ps of hold, and sign-off read them up to 91 ps
+# worse than the flow at FF (run 014).
+export HOLD_SLACK_MARGIN      = 25
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 20
 export CTS_SETUP_ITERATIONS  ?= 150
 export SKIP_LAST_GASP         = 1
 
 # ---------------------------------------------------------------- global route
-export SKIP_INCREMENTAL_REPAIR ?= 1
+# Slew, setup and hold are repaired again on the global routes. Without
+# this, 19 nets by the SRAMs kept their slew misses and the SRAM inputs
+# missed hold by up to 91 ps at FF in sign-off (run 014).
+export SKIP_INCREMENTAL_REPAIR ?= 0

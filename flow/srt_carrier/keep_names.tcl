@@ -1,5 +1,5 @@
 # ============================================================================
-# keep_names.tcl : keep RTL register names through synthesis
+# keep_names.tcl : RTL names and constant operands before synthesis
 # ============================================================================
 
 # ---------------------------------------------------------------- arrays to flops
@@ -15,3 +15,15 @@ opt_clean
 # A state register recoded one-hot (the engine's n_r) and without a reset
 # cannot be paired with the RTL's binary register.
 setattr -set fsm_encoding "\"none\"" w:*
+
+# ---------------------------------------------------------------- constant operands
+# Each Booth product is flattened into the unit that uses it. Kept as a
+# module, it could not see the constant negate, addend and sign bits that
+# most units tie off, so synthesis kept their logic, and one inverter on a
+# tie cell drove each constant select line to 60 to 74 pins at over 1 ns
+# of slew (run 014, electrical check). The products hold no registers.
+setattr -mod -set keep_hierarchy 1 *
+setattr -mod -unset keep_hierarchy srt_booth_mult*
+flatten
+setattr -mod -unset keep_hierarchy *
+hierarchy -top srt_carrier

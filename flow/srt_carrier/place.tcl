@@ -68,7 +68,10 @@ if {[llength $unregistered]} {
 # ---------------------------------------------------------------- SRAM clock gates
 # Each SRAM clock gate is moved beside the clock pin it drives. Left to the
 # placer, some stood 39 um away, and the ICGx1 driving that wire alone made
-# the SRAM clock 300 ps late, which broke hold on the SRAM inputs.
+# the SRAM clock 300 ps late, which broke hold on the SRAM inputs. The
+# gates also take the x4 size, because an ICGx1 drives the SRAM clock pin
+# at 230 to 410 ps of slew at SS (run 013 after the tree).
+set stronger [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
@@ -79,10 +82,12 @@ foreach inst [$block getInsts] {
     foreach driver [[$iterm getNet] getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        [$driver getInst] setLocation [expr {$x - $inward}] $y
+        set gate [$driver getInst]
+        $gate setLocation [expr {$x - $inward}] $y
+        $gate swapMaster $stronger
         incr gates
       }
     }
   }
 }
-utl::info FLW 905 "SRAM clock gates moved beside their macros: $gates."
+utl::info FLW 905 "SRAM clock gates moved beside their macros and sized to x4: $gates."
