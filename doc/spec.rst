@@ -527,6 +527,20 @@ chain outputs (-920 ps on ``scan_out[15]`` after the top's tree, run 107).
 A later RTL change needs a reason from a report, a review or a failing
 test.
 
+The table below gives the RTL changes made after the freeze, each with the
+report that called for it.
+
+========== ==================================== ================================
+Unit       Change                               Reason
+========== ==================================== ================================
+Model fit  The round window's open signal is    Setup -244.8 ps at SS into
+           registered from the next state of    ``round_sum`` from
+           its three terms, with                ``report_any``, through the
+           ``report_any_next`` from the moment  select that fans out to every
+           sum.                                 round sum bit (run 113, routed,
+                                                sign-off parasitics)
+========== ==================================== ================================
+
 The table below gives the outlines that the frozen RTL gives.
 
 ======================= ========================= ================================

@@ -9,6 +9,7 @@ module srt_model_fit (
   input  logic [242:0] half_inner,
   input  logic [7:0]   report_eligible,
   input  logic         report_any,
+  input  logic         report_any_next,
   input  logic [242:0] fill_total,
   output logic         model_update,
   output logic [161:0] model,
@@ -30,20 +31,30 @@ module srt_model_fit (
   logic [10:0] late_count;
   logic [7:0]  joined;
   logic        sum_ready;
+  logic        late_next;
+  logic        open_next;
 
-  assign round_open = window_left == 2'd0 && !late_window && report_any;
+  // round_open equals window_left == 0 && !late_window && report_any, but
+  // is registered from the next state of those three terms, because it
+  // selects every bit of the round sum. Taken as the AND of the terms it
+  // missed setup by 245 ps at SS (run 113).
+  assign late_next  = window_left == 2'd1
+                   || (late_window && !(!model_update && late_count == 11'd1));
+  assign open_next  = !round_open && window_left <= 2'd1 && !late_next && report_any_next;
   assign round_join = round_open || window_left != 2'd0;
 
   // The late window covers the fit itself as well as the cycles after the
   // broadcast, so a report that misses the window never opens a second round.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      round_open  <= 1'b0;
       window_left <= '0;
       late_window <= 1'b0;
       late_count  <= '0;
       sum_ready   <= 1'b0;
       late_report <= '0;
     end else begin
+      round_open  <= open_next;
       sum_ready   <= window_left == 2'd1;
       late_report <= late_window ? report_eligible : 8'd0;
 

@@ -20,6 +20,7 @@ module srt_moment_sum (
   output logic [242:0]  half_inner,
   output logic [7:0]    report_eligible,
   output logic          report_any,
+  output logic          report_any_next,
   output logic [47:0]   event_center,
   output logic          init_busy
 );
@@ -140,10 +141,14 @@ module srt_moment_sum (
         report_eligible[r]   <= repeat_eligible[r][0];
         report_eligible[r+4] <= repeat_eligible[r][1];
       end
-      report_any <= repeat_eligible[0] != 2'd0 || repeat_eligible[1] != 2'd0
-                 || repeat_eligible[2] != 2'd0 || repeat_eligible[3] != 2'd0;
+      report_any <= report_any_next;
     end
   end
+
+  // The value report_any takes at the next edge, for the fit's round window
+  assign report_any_next = core_rst_n
+                        && (repeat_eligible[0] != 2'd0 || repeat_eligible[1] != 2'd0
+                         || repeat_eligible[2] != 2'd0 || repeat_eligible[3] != 2'd0);
 
   // ==========================================================================
   // Status return

@@ -58,6 +58,7 @@ module srt_spine (
   logic [242:0]   half_inner;
   logic [7:0]     report_eligible;
   logic           report_any;
+  logic           report_any_next;
   logic [47:0]    event_center;
   logic           init_busy;
 
@@ -105,6 +106,7 @@ module srt_spine (
     .half_inner      (half_inner),
     .report_eligible (report_eligible),
     .report_any      (report_any),
+    .report_any_next (report_any_next),
     .event_center    (event_center),
     .init_busy       (init_busy)
   );
@@ -125,6 +127,7 @@ module srt_spine (
     .half_inner      (half_inner),
     .report_eligible (report_eligible),
     .report_any      (report_any),
+    .report_any_next (report_any_next),
     .fill_total      (fill_total),
     .model_update    (model_update),
     .model           (model),
