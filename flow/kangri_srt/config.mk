@@ -111,7 +111,10 @@ export SKIP_LAST_GASP         = 1
 export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M4
 export MAX_ROUTING_LAYER      = M7
-export SKIP_INCREMENTAL_REPAIR ?= 1
+# Slew and hold are repaired again on the global routes. Without this, run
+# 113 kept 287 pins over the 320 ps slew limit at SS in sign-off (run 115),
+# on long spine nets such as the row settings of the model broadcast.
+export SKIP_INCREMENTAL_REPAIR ?= 0
 
 # ============================================================================
 # Final
