@@ -44,6 +44,7 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
+export SYNTH_CANONICALIZE_TCL  = $(KANGRI_ROOT)/flow/common/keep_names.tcl
 
 # ============================================================================
 # Corners

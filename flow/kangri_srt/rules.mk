@@ -28,7 +28,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 include flow/kangri_srt/sources.mk
 
-TOP_SYNTH_INPUTS     = $(TOP_SOURCES) flow/kangri_srt/sources.mk flow/kangri_srt/config.mk
+TOP_SYNTH_INPUTS     = $(TOP_SOURCES) flow/kangri_srt/sources.mk flow/kangri_srt/config.mk \
+                       flow/common/keep_names.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash \
                        constraints/kangri_srt.sdc \
                        constraints/kangri_srt_common.tcl \
