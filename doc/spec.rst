@@ -539,6 +539,11 @@ Model fit  The round window's open signal is    Setup -244.8 ps at SS into
            ``report_any_next`` from the moment  select that fans out to every
            sum.                                 round sum bit (run 113, routed,
                                                 sign-off parasitics)
+Model fit  The round sum reduces its three      Setup -256.6 ps at SS from
+           operands in carry-save form ahead    ``round_open``, whose path took
+           of one adder.                        1,335 ps through two chained
+                                                adders (run 117, after the
+                                                tree)
 ========== ==================================== ================================
 
 The table below gives the outlines that the frozen RTL gives.

@@ -85,14 +85,26 @@ module srt_model_fit (
       joined <= joined | report_eligible;
   end
 
+  // The three operands are reduced to two in carry-save form ahead of one
+  // adder. Written as a three-operand sum, synthesis chained two adders
+  // and the path from round_open took 1,335 ps at SS (run 117, after the
+  // tree).
   for (genvar m = 0; m < 9; m++) begin : g_round
-    logic signed [26:0] base;
+    logic [26:0] base;
+    logic [26:0] outer;
+    logic [26:0] inner;
+    logic [26:0] save_sum;
+    logic [26:0] save_carry;
 
-    assign base = round_open ? $signed(fill_total[m*27 +: 27]) : round_sum[m];
+    assign base       = round_open ? fill_total[m*27 +: 27] : round_sum[m];
+    assign outer      = half_outer[m*27 +: 27];
+    assign inner      = half_inner[m*27 +: 27];
+    assign save_sum   = base ^ outer ^ inner;
+    assign save_carry = ((base & outer) | (base & inner) | (outer & inner)) << 1;
 
     always_ff @(posedge clk) begin
       if (round_join)
-        round_sum[m] <= base + $signed(half_outer[m*27 +: 27]) + $signed(half_inner[m*27 +: 27]);
+        round_sum[m] <= save_sum + save_carry;
     end
   end
 

@@ -1,7 +1,52 @@
 # ============================================================================
-# place.tcl : spine scan chains after global placement
+# place.tcl : spine column and scan chains after global placement
 # ============================================================================
 
+# ---------------------------------------------------------------- spine column
+# Global placement spread 1,830 of the spine's 9,096 registers out of the
+# column into the channels, 51 of them to the west edge, and the stock tree
+# over that wide region reached the column's middle about 110 ps before
+# its ends (run 113, 842 to 1,006 ps at SS). With the registers moved back
+# into the column, the same tree spread 874 to 915 ps (trial on run 113's
+# placement). Every spine cell outside the column therefore moves in at its
+# own height before the chains are stitched; legalization follows. A region
+# for the spine made global placement diverge (GPL-0307, run 117).
+set block [ord::get_db_block]
+set column_west {}
+set column_east {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srt_carrier"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    lappend column_west [$box xMax]
+  } else {
+    lappend column_east [$box xMin]
+  }
+}
+set margin [ord::microns_to_dbu 0.54]
+set column_west [expr {[tcl::mathfunc::max {*}$column_west] + $margin}]
+set column_east [expr {[tcl::mathfunc::min {*}$column_east] - $margin}]
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match u_spine/* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  if {$x < $column_west} {
+    $inst setLocation $column_west $y
+    incr pulled
+  } elseif {$x + $width > $column_east} {
+    $inst setLocation [expr {$column_east - $width}] $y
+    incr pulled
+  }
+}
+utl::info FLW 725 [format "Spine cells moved into the column from %.2f to %.2f um: %d." \
+  [ord::dbu_to_microns $column_west] [ord::dbu_to_microns $column_east] $pulled]
+
+# ---------------------------------------------------------------- scan chains
 # Chains 16 and 17 run through the spine's own flops. The partitions carry
 # chains 0 to 15 from their ports, which stay as they are.
 set ::env(SCAN_CHAINS) 2
@@ -13,7 +58,6 @@ source $::env(KANGRI_ROOT)/flow/common/scan_stitch.tcl
 # divider, so no shift path crosses between the two trees. Mixed chains
 # missed hold by 870 ps after the tree, where the divider's branch runs
 # late (run 108).
-set block [ord::get_db_block]
 set heads {}
 set flops {}
 set report [open $::env(RESULTS_DIR)/scan_chains.txt]
