@@ -32,3 +32,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 113,2026-12-25,kangri_srt,5_2_route,,,,,0,,,5c79173,detailed route 0 violations after 7 passes; 3 h 17 min incl. 1 h paused; 27.8 GB
 113,2026-12-25,kangri_srt,6_final,,,,0,0,,,4cdf68d,GDS merged again with the partition view's GDS; flow IR avg 6.1 mV worst node 1.09 V (not looked into)
 114,2026-12-25,kangri_srt,signoff,,,,,,,,4cdf68d,partial: lock design placement crossings grid equiv macros pass; structure fail (since allowed); size and coverage open
+019,2026-12-25,srt_carrier,signoff,,,,,,,,94f7a62,--only power ir on run 013 layout; 35.35 mW at SS on the workload; IR 0.335% VDD 0.317% VSS; both pass
+115,2026-12-25,kangri_srt,signoff,-245,,-52,,0,9226,,215162e,whole run on run 113; FAIL: rtl power ir electrical levels record; open slack size bench coverage mutants gatesim; drc 608 windows clean; lvs pass
+116,2026-12-25,flat,signoff views,-245,-56815,-88,,,,,215162e,flat sta of runs 113 and 013 with sign-off SPEF; hold -88 FF at SRAM inputs in every copy; boundary hold -29 FF; 26 to 41 budget groups over
