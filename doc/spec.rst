@@ -544,6 +544,9 @@ Model fit  The round sum reduces its three      Setup -256.6 ps at SS from
            of one adder.                        1,335 ps through two chained
                                                 adders (run 117, after the
                                                 tree)
+Model fit  The round sum's upper 13 bits are    Setup -216.2 ps at SS, 919 ps
+           selected by the carry out of its     of it after the operand select
+           lower 14.                            (run 117, second pass)
 ========== ==================================== ================================
 
 The table below gives the outlines that the frozen RTL gives.

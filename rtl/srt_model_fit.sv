@@ -85,16 +85,21 @@ module srt_model_fit (
       joined <= joined | report_eligible;
   end
 
-  // The three operands are reduced to two in carry-save form ahead of one
-  // adder. Written as a three-operand sum, synthesis chained two adders
-  // and the path from round_open took 1,335 ps at SS (run 117, after the
-  // tree).
+  // The three operands are reduced to two in carry-save form, and the final
+  // sum selects its upper 13 bits by the carry out of the lower 14. Written
+  // as a three-operand sum, synthesis chained two adders and the path from
+  // round_open took 1,335 ps at SS; in carry-save form with one adder it
+  // still took 1,283 ps, 919 of them after the operand select (run 117,
+  // after the tree).
   for (genvar m = 0; m < 9; m++) begin : g_round
     logic [26:0] base;
     logic [26:0] outer;
     logic [26:0] inner;
     logic [26:0] save_sum;
     logic [26:0] save_carry;
+    logic [14:0] low;
+    (* keep *) logic [12:0] high_plain;
+    (* keep *) logic [12:0] high_carry;
 
     assign base       = round_open ? fill_total[m*27 +: 27] : round_sum[m];
     assign outer      = half_outer[m*27 +: 27];
@@ -102,9 +107,13 @@ module srt_model_fit (
     assign save_sum   = base ^ outer ^ inner;
     assign save_carry = ((base & outer) | (base & inner) | (outer & inner)) << 1;
 
+    assign low        = {1'b0, save_sum[13:0]} + {1'b0, save_carry[13:0]};
+    assign high_plain = save_sum[26:14] + save_carry[26:14];
+    assign high_carry = save_sum[26:14] + save_carry[26:14] + 13'd1;
+
     always_ff @(posedge clk) begin
       if (round_join)
-        round_sum[m] <= save_sum + save_carry;
+        round_sum[m] <= {low[14] ? high_carry : high_plain, low[13:0]};
     end
   end
 
