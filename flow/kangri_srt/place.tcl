@@ -28,11 +28,41 @@ foreach inst [$block getInsts] {
 set margin [ord::microns_to_dbu 0.54]
 set column_west [expr {[tcl::mathfunc::max {*}$column_west] + $margin}]
 set column_east [expr {[tcl::mathfunc::min {*}$column_east] - $margin}]
-set pulled 0
+
+# Buffers that timing-driven placement added on spine nets carry top-level
+# names. Left where they were, a chain of four of them at the west edge
+# still cost a fill-in product register 250 ps (run 117), so every buffer
+# or inverter driven from the spine, directly or through such buffers,
+# moves with it.
+set spine [dict create]
 foreach inst [$block getInsts] {
-  if {![string match u_spine/* [$inst getName]]} {
-    continue
+  if {[string match u_spine/* [$inst getName]]} {
+    dict set spine $inst 1
   }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $spine $inst] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $spine [$iterm getInst]]} {
+        dict set spine $inst 1
+        set grown 1
+        break
+      }
+    }
+  }
+}
+
+set pulled 0
+foreach inst [dict keys $spine] {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   if {$x < $column_west} {
@@ -43,8 +73,8 @@ foreach inst [$block getInsts] {
     incr pulled
   }
 }
-utl::info FLW 725 [format "Spine cells moved into the column from %.2f to %.2f um: %d." \
-  [ord::dbu_to_microns $column_west] [ord::dbu_to_microns $column_east] $pulled]
+utl::info FLW 725 [format "Spine cells moved into the column from %.2f to %.2f um: %d of %d." \
+  [ord::dbu_to_microns $column_west] [ord::dbu_to_microns $column_east] $pulled [dict size $spine]]
 
 # ---------------------------------------------------------------- scan chains
 # Chains 16 and 17 run through the spine's own flops. The partitions carry
