@@ -57,6 +57,7 @@ CARRIER_FLOORPLAN_INPUTS = $(CARRIER_STAMPS)/synth.hash \
                            flow/srt_carrier/setup.tcl \
                            flow/srt_carrier/floorplan.tcl \
                            flow/srt_carrier/pdn.tcl \
+                           flow/common/fold_constants.tcl \
                            flow/common/scan_swap.tcl
 CARRIER_PLACE_INPUTS     = $(CARRIER_STAMPS)/floorplan.hash \
                            flow/srt_carrier/place.tcl \

@@ -100,3 +100,6 @@ place_edge $block east {
 } [expr {$middle - 0.5}] 1.0 $order
 
 close $order
+
+# Tie cells in place of constant inverters, ahead of the tie fanout repair
+source $::env(COMMON_FLOW)/fold_constants.tcl
