@@ -77,7 +77,9 @@ those.
      - ``srt_sram_128x64`` gates each macro clock with its enable; IR drop is
        shared 0.5% partition and 2.5% top; 1.0 mW per macro is added to its
        Liberty power, and the figure is an estimate.
-     - Sign-off ``power`` and ``ir`` at both levels (open)
+     - Partition sign-off ``power`` and ``ir`` (run 019: 35.35 mW, SRAMs
+       8.42 mW, drop 0.335%, pass); top sign-off ``power`` and ``ir`` (open:
+       run 115 stops on the SRAM's power setting at the top)
    * - D6
      - Two engines come to about twice the partition's planned cells.
      - Serious
@@ -110,7 +112,9 @@ those.
      - Carrier ports without a buffer fail the electrical check.
      - Minor
      - One buffer at every partition port, the flop beside it.
-     - Partition sign-off ``electrical`` (open)
+     - Sign-off ``electrical``, item ``port_buffers`` (top, run 115: no port
+       meets logic without a buffer); the partition's ``electrical`` check
+       (open, slew misses of run 014)
    * - D11
      - The spine column is sized by its cells, not by about 855 vertical
        wires.
@@ -148,8 +152,9 @@ those.
        so the latency is not taken from them; the partition budgets in the
        integration notes allow for the partition's insertion delay.
      - Flat timing on estimated wires (run 110: ``meas_*`` 838.6 ps and
-       ``tap_*`` 848.3 ps of 870 ps in all eight contexts); sign-off
-       ``timing`` at both levels and routed flat timing (open)
+       ``tap_*`` 848.3 ps of 870 ps in all eight contexts); routed flat
+       timing (run 116: ``meas_*`` up to 892.4 ps against 870 ps and early
+       inputs at every copy, open)
    * - D16
      - After a core reset the first block is measured through the old taps
        but filtered as if the taps were zero, so the first gain is spent on a

@@ -35,3 +35,12 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 019,2026-12-25,srt_carrier,signoff,,,,,,,,94f7a62,--only power ir on run 013 layout; 35.35 mW at SS on the workload; IR 0.335% VDD 0.317% VSS; both pass
 115,2026-12-25,kangri_srt,signoff,-245,,-52,,0,9226,,215162e,whole run on run 113; FAIL: rtl power ir electrical levels record; open slack size bench coverage mutants gatesim; drc 608 windows clean; lvs pass
 116,2026-12-25,flat,signoff views,-245,-56815,-88,,,,,215162e,flat sta of runs 113 and 013 with sign-off SPEF; hold -88 FF at SRAM inputs in every copy; boundary hold -29 FF; 26 to 41 budget groups over
+018,2026-12-25,srt_carrier,1_synth,,,,,,14685,108085,43ef3c2,variant freeze; Booth products flattened into their units; 8098 flops
+018,2026-12-25,srt_carrier,5_1_grt,-22,-1086,25,0,,16329,,43ef3c2,repair on global routes; 56 slew nets; 367 hold buffers; hold margin 25 ps (12268 hold buffers after the tree)
+018,2026-12-25,srt_carrier,5_2_route,,,,,0,,,43ef3c2,8 passes 38945 to 0; 1 h 51 min on 8 threads; 34.4 GB
+018,2026-12-25,srt_carrier,6_final,-17,-197,,,0,16329,,43ef3c2,flow OpenRCX; 719 slew pins (constant in_subtract selects in u_mac_c and u_mac_e)
+018,2026-12-25,srt_carrier,signoff,-17,,0,,,,,e871a43,--only layout timing logic checks; hold met at SS TT FF; electrical 719 pins; rtl 449 registers (448 unpaired); size 98651
+117,2026-12-25,kangri_srt,4_cts,-257,-12935,9,,,,,94f7a62,variant names pass 1; spine cells moved into the column; 11482 hold buffers; round_open to round_sum
+117,2026-12-25,kangri_srt,4_cts,-216,-9890,27,,,,,8308f9e,pass 2; carry-save round sum; 11611 hold buffers
+117,2026-12-25,kangri_srt,4_cts,-169,-3265,26,,,,,990bef0,pass 3; carry-selected upper half; worst a fill-in product behind west-edge buffers
+117,2026-12-25,kangri_srt,4_cts,-113,-927,27,,,,,4ce93e3,pass 4; spine-driven buffers moved too; 11286 hold buffers; worst scan_in into u_carrier7

@@ -12,7 +12,7 @@ bin's prediction for the next block. The design targets ASAP7 at 800 MHz
 (SS, 0.63 V, 100 C) as eight hardened partitions, six `fakeregfile_128x64`
 macros each, around a spine.
 
-![Routed partition, run 013 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
+![Routed partition, run 018 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
 ![Routed top level, run 113 (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
 
@@ -22,57 +22,72 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The design is not signed off. Its RTL is frozen at commit `7f285b1`
-(specification, section RTL freeze). The partition is routed to GDS with
-no routing violation and has run through the sign-off command (run 014);
-its routed ECO has not yet completed (run 016). The top has its
-own clock branch to the partition pins (run 112) and is routed to GDS
-with no routing violation on the routed partition's views (run 113). The table below gives
-the targets against the measured results, each with the run and commit
-that produced it.
+The design is not signed off. Its RTL was frozen at commit `7f285b1`;
+three later changes to the spine's fit (commits `94f7a62`, `8308f9e` and
+`990bef0`) each answer a setup miss in a report (specification, section
+RTL freeze). Both levels are routed to GDS with no routing violation. The
+partition was rebuilt from synthesis with its constant Booth operands
+folded and its slew, setup and hold repaired again on the global routes
+(run 018): its sign-off run meets hold at every corner and misses setup by
+16.6 ps, and it keeps 719 slew misses from constants one level up, which
+the floorplan now folds (commit `6304c4c`, not yet built). The top is
+routed around the earlier partition (run 113); its whole sign-off run
+(run 115) fails, and flat timing of those two routed levels (run 116)
+misses setup in the spine and hold at the SRAM inputs and the partitions'
+inputs. Placed again on the changed RTL with the spine held in its column,
+the top meets hold after its tree and misses setup by 113 ps (run 117),
+and has not been routed.
+
+The table below gives the targets against the measured results, each with
+the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | `ENGINES` | 1 to 4, nearest the planned size | 1 | 010, `498dd87` |
-| Partition cells, synthesized | 72,000 (1.5 x 48,000) | 114,701 | 013, `dc2c143` |
+| Partition cells, synthesized | 72,000 (1.5 x 48,000) | 108,085; 98,651 buffers and ties aside (sign-off `size`) | 018, `43ef3c2` |
 | Spine cells, synthesized | 42,000 (1.5 x 28,000) | 53,491 | 108, `6015236` |
 | Partition WNS at placement, SS | -62 ps | +5.8 ps | 013, `dc2c143` |
-| Partition WNS after the tree, SS | 0 ps | -9.3 ps (TNS -191 ps), hold +14.7 ps | 013, `dc2c143` |
-| Partition WNS at global route, SS | 0 ps | -69.9 ps, 370 hold misses | 013, `dc2c143` |
-| Partition detailed route | 0 violations | 0 violations (2 h 4 min, 8 threads) | 013, `dc2c143` |
-| Partition sign-off setup, SS | 0 ps | -69.4 ps, 257 endpoints | 014, `dc2c143` layout |
-| Partition sign-off hold, SS / TT / FF | 0 ps | -40.8 / -71.6 / -91.1 ps at SRAM data inputs | 014, `dc2c143` layout |
-| Partition sign-off DRC, LVS, clocks, SDC, equivalence | pass | pass | 014, `dc2c143` layout |
-| Partition sign-off routing, exceptions | pass | pass (562,970 um of wire) | 015, `dc2c143` layout |
-| Partition gate-level runs | 12 of 12 on both netlists | 10 of 12, the RTL's own two misses | 014, `dc2c143` layout |
-| Partition sign-off slew | 320 ps | 1.11 ns at test control pins, 1,211 pins over | 014, `dc2c143` layout |
-| Partition global route overflow | 0 | 0 (M2 46.7%) | 013, `dc2c143` |
-| Partition outline | 53% at 1.3:1 | 203.04 x 155.79 um, 51% placed | 013, `dc2c143` |
-| Top WNS after the tree, SS, one corner | 0 ps | setup -211.3 ps (`u_model_fit`), hold +19.4 ps; FF hold -16.3 ps | 113, `5c79173` |
-| Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 1.5 ps apart, 330.0 ps ahead (insertion 338.2 ps) at SS | 113, `5c79173` |
-| Top AXI registers against core registers | no limit written | 911.5 ps against 918.6 ps at SS, 8.3 ps skew | 113, `5c79173` |
+| Partition WNS at global route, SS | 0 ps | -22.1 ps (TNS -1,086 ps), no hold below 25 ps | 018, `43ef3c2` |
+| Partition global route overflow | 0 | 0 (27.7% of tracks) | 018, `43ef3c2` |
+| Partition detailed route | 0 violations | 0 violations (1 h 51 min, 8 threads) | 018, `43ef3c2` |
+| Partition sign-off setup, SS | 0 ps | -16.6 ps, 36 endpoints (run 014: -69.4 ps) | 018, `43ef3c2` |
+| Partition sign-off hold, SS / TT / FF | 0 ps | met at all three, both modes (run 014: -40.8 / -71.6 / -91.1 ps at SRAM inputs) | 018, `43ef3c2` |
+| Partition sign-off slew | 320 ps | 1.72 ns, 719 pins over, constant selects in two multiply-accumulate units (run 014: 1,211 pins) | 018, `43ef3c2` |
+| Partition sign-off LVS, clocks, SDC, equivalence, structure, crossings, exceptions | pass | pass | 018, `43ef3c2` |
+| Partition sign-off `rtl` | pass | 449 of 8,275 registers differ (run 014: 1,149 of 7,861) | 018, `43ef3c2` |
+| Partition power, SS, workload | estimate | 35.35 mW, SRAMs 8.42 mW | 019, `dc2c143` layout |
+| Partition static IR drop | 0.5% | 0.335% VDD, 0.317% VSS | 019, `dc2c143` layout |
+| Partition outline | 53% at 1.3:1 | 203.04 x 155.79 um, 52% at global route | 018, `43ef3c2` |
+| Top sign-off verdict | SIGNOFF PASS | FAIL: rtl, power, ir, electrical, levels, record; open: slack, size, bench, coverage, mutants, gatesim | 115, `215162e` |
+| Top sign-off setup, SS | 0 ps | -244.8 ps (`u_model_fit/round_sum`) | 115, `215162e` |
+| Top sign-off hold, SS / TT / FF | 0 ps | -46.2 / -44.3 / -52.1 ps into the partition pins | 115, `215162e` |
+| Top sign-off slew | 320 ps | 0.90 ns, 287 pins over at SS | 115, `215162e` |
+| Top sign-off DRC, LVS, clocks, SDC, equivalence, crossings | pass | pass | 115, `215162e` |
+| Top spine registers, SS | spread within the hold the flow can repair | 842 to 1,006 ps routed (run 116); in the column, hold met after the tree with 11,286 buffers | 117, `4ce93e3` |
+| Top WNS after the tree, SS, spine in its column | 0 ps | -113.0 ps (TNS -927 ps), `scan_in` into two partitions; spine -48.1 ps | 117, `4ce93e3` |
+| Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 13.1 ps apart at SS (routed) | 116 on 113, `215162e` |
 | Top global route overflow | 0 | 0 (M3 32.0%, M5 29.9%) | 113, `5c79173` |
 | Top detailed route | 0 violations | 0 violations (seven passes, 27.8 GB) | 113, `5c79173` |
-| Top sign-off: lock, design, placement, crossings, grid, equivalence, macros | pass | pass; slack, clocks, electrical, power, IR, DRC and LVS had not reported | 114, `4cdf68d` |
 | Top die | from the partitions and channels | 457.92 x 650.43 um (297,845 um2) | 108, `87b9a13` |
-| Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `a268bd2` |
-| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `a268bd2` |
-| Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `a268bd2` |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | CI, `6c57970` |
+| Flat setup, SS func | 0 ps | -244.8 ps (spine) | 116, `215162e` |
+| Flat hold, SS / FF | 0 ps | -35.3 / -87.5 ps at SRAM inputs in every copy; boundary -23.6 / -29.0 ps | 116, `215162e` |
+| Partition clock offset from the top's registers | 20 ps | 16.2 ps SS, 11.8 ps FF | 116, `215162e` |
+| Partition budgets in eight contexts | all met | 26 groups over at SS func (early inputs, `meas_*` late by up to 22 ps) | 116, `215162e` |
+| Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `8308f9e` |
+| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `8308f9e` |
+| Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `8308f9e` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | 115, `215162e` |
 | SLVT share per level | 28% | 0% (LVT only) | `check_slvt`, run 012 |
-| Static IR drop | 0.5% partition, 2.5% top | not run | |
-| IR drop, power at sign-off | 0.5% partition, 2.5% top | not reported at either level yet | 014, 114 |
+| Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
-and the spine's size, the partition's routed ECO (run 016), the spine's
-setup miss in `u_model_fit` (-211 ps after the tree), the second-order
-bench check, which the 10-bit input's dead zone keeps from 1 LSB, and the
+and the spine's size, the spine's setup and the top's hold into the
+partitions, the SRAM input hold and slew of the routed partition, which
+run 018 addresses, the second-order bench check, which the 10-bit input's
+dead zone keeps from 1 LSB, the top's power and IR check, and the
 large-angle composition of rotations (review finding D13), which the model
-tests keep as an expected failure. The `rtl` check's pairing failure has
-its cause and a synthesis fix (run 017), which the routed partition
-predates. The top's first sign-off run (run 114) had not finished at this
-commit, and flat timing on both routed levels and `make signoff` end to
-end have not completed.
+tests keep as an expected failure. `make signoff` end to end has not been
+run.
 
 ## Tools
 
@@ -129,15 +144,16 @@ input.
 | `scripts/scan_shift.py` | A pattern through every chain in shift mode at 100 MHz | a netlist with one chain link reconnected |
 | `scripts/four_state.sh` | No control output unknown after reset (Icarus) | a run that skips the reset |
 
-`make signoff` runs them after both sign-off runs; none has yet run on a
-routed level. On the current databases the floorplan check passes both
-levels, the SLVT share is 0% at both, the partition's tree has a mean
-insertion delay of 353 ps at SS with 38 ps of skew and its port registers
-within 5.6 ps of the mean, and the scan shift passes both partition
-chains in full and all 18 top chains in the reduced `--cone` simulation
-(the top's full netlist did not finish building in Verilator). After the
-top's new tree (run 113) the clock check puts the eight partition pins
-within 1.5 ps of each other at SS and 0.9 ps at FF, one insertion delay
-ahead of the spine's register mean, with no clock pin over its slew limit.
-It fails on the axi_phase register, 68.6 ps from the core registers' mean
-at SS against 30 ps, which the tree step now corrects for the next run.
+`make signoff` runs them after both sign-off runs, and has not yet run end
+to end. Flat timing ran on both routed levels in all four corners and modes
+(run 116) and fails as the table above gives. The clock check on the routed
+top at SS in the functional mode (run 113 with its sign-off parasitics)
+puts the partition pins within 13.1 ps of each other and passes the clock
+slew, and fails on four port registers, worst the reset synchronizer's
+second stage at 64.5 ps from the core registers' mean against 30 ps. On the
+earlier databases the floorplan check passes both levels, the SLVT share
+is 0% at both, the partition's tree has a mean insertion delay of 353 ps at
+SS with 38 ps of skew and its port registers within 5.6 ps of the mean, and
+the scan shift passes both partition chains in full and all 18 top chains
+in the reduced `--cone` simulation (the top's full netlist did not finish
+building in Verilator).
