@@ -45,7 +45,7 @@ the run and commit that produced it.
 |---|---|---|---|
 | `ENGINES` | 1 to 4, nearest the planned size | 1 | 010, `498dd87` |
 | Partition cells, synthesized | 72,000 (1.5 x 48,000) | 108,085; 98,651 buffers and ties aside (sign-off `size`) | 018, `43ef3c2` |
-| Spine cells, synthesized | 42,000 (1.5 x 28,000) | 53,491 | 108, `6015236` |
+| Spine cells, synthesized | 42,000 (1.5 x 28,000) | 54,177 with the fit changes (53,491 in run 108) | 117 pass 3, `990bef0` |
 | Partition WNS at placement, SS | -62 ps | +5.8 ps | 013, `dc2c143` |
 | Partition WNS at global route, SS | 0 ps | -22.1 ps (TNS -1,086 ps), no hold below 25 ps | 018, `43ef3c2` |
 | Partition global route overflow | 0 | 0 (27.7% of tracks) | 018, `43ef3c2` |
@@ -73,21 +73,23 @@ the run and commit that produced it.
 | Flat hold, SS / FF | 0 ps | -35.3 / -87.5 ps at SRAM inputs in every copy; boundary -23.6 / -29.0 ps | 116, `215162e` |
 | Partition clock offset from the top's registers | 20 ps | 16.2 ps SS, 11.8 ps FF | 116, `215162e` |
 | Partition budgets in eight contexts | all met | 26 groups over at SS func (early inputs, `meas_*` late by up to 22 ps) | 116, `215162e` |
-| Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `8308f9e` |
-| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `8308f9e` |
-| Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `8308f9e` |
+| Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `990bef0` |
+| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `990bef0` |
+| Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `990bef0` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | 115, `215162e` |
 | SLVT share per level | 28% | 0% (LVT only) | `check_slvt`, run 012 |
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
-and the spine's size, the spine's setup and the top's hold into the
-partitions, the SRAM input hold and slew of the routed partition, which
-run 018 addresses, the second-order bench check, which the 10-bit input's
-dead zone keeps from 1 LSB, the top's power and IR check, and the
-large-angle composition of rotations (review finding D13), which the model
-tests keep as an expected failure. `make signoff` end to end has not been
-run.
+and the spine's size, the routed partition's slew misses from constant
+selects (folded from commit `6304c4c`, not yet built), its 16.6 ps setup
+miss and the `rtl` check's register pairing, the spine's setup and the
+top's hold into the partitions on the routed top, which the changes of
+run 117 address but no routed top yet carries, the second-order bench
+check, which the 10-bit input's dead zone keeps from 1 LSB, the top's
+power and IR check, and the large-angle composition of rotations (review
+finding D13), which the model tests keep as an expected failure.
+`make signoff` end to end has not been run.
 
 ## Tools
 
