@@ -485,8 +485,10 @@ The spine column is at least 23 um wide because of the about 860 wires that
 cross it beside the center, and is drawn 30.24 um wide. The center of the
 spine, between rows 1 and 2, holds the central sum, fit, broadcast root,
 clock root and divider, so that the two partitions of a row are the same
-distance from it. The AXI slave sits at the north end. The derivation is in
-the top floorplan document.
+distance from it. The AXI slave sits at the north end. Every spine cell,
+and every buffer that placement adds on a spine net, is held in the column,
+because a tree over spine registers spread into the channels cannot be
+balanced (run 117). The derivation is in the top floorplan document.
 
 Clocking
 ========
