@@ -111,6 +111,22 @@ every pass.
   partitions of rows 3 and 7 (-113.0 ps), then the moment sum's
   ``pair_sum`` (-48.1 ps) and the round sum (-28.1 ps).
 
+The clock check (``scripts/check_clock.py``, functional mode, placement
+estimates) passes on the fourth pass after the tree. The table below
+compares it with the routed run 113 at SS.
+
+================================ ===================== =====================
+Figure                           Run 113, routed       Pass 4, after the tree
+================================ ===================== =====================
+Spine core registers, SS         842.2 to 1,005.7 ps   843.0 to 886.0 ps
+                                 (skew 163.5 ps)       (skew 43.0 ps)
+Spine core registers, FF         not read              509.6 to 535.0 ps
+                                                       (skew 25.4 ps)
+Port registers from the mean     64.5 ps (limit 30)    6.8 ps SS, 4.5 ps FF
+Partition clock pins, spread     13.1 ps               0.5 ps SS, 0.4 ps FF
+AXI registers, spread            9.1 ps                15.2 ps SS
+================================ ===================== =====================
+
 Not run
 =======
 

@@ -63,7 +63,8 @@ the run and commit that produced it.
 | Top sign-off hold, SS / TT / FF | 0 ps | -46.2 / -44.3 / -52.1 ps into the partition pins | 115, `215162e` |
 | Top sign-off slew | 320 ps | 0.90 ns, 287 pins over at SS | 115, `215162e` |
 | Top sign-off DRC, LVS, clocks, SDC, equivalence, crossings | pass | pass | 115, `215162e` |
-| Top spine registers, SS | spread within the hold the flow can repair | 842 to 1,006 ps routed (run 116); in the column, hold met after the tree with 11,286 buffers | 117, `4ce93e3` |
+| Top spine registers, SS | spread within the hold the flow can repair | 842 to 1,006 ps routed (run 116); in the column 843 to 886 ps after the tree, hold met with 11,286 buffers | 117, `4ce93e3` |
+| Top port registers from the core mean | 30 ps | 64.5 ps routed (run 113); 6.8 ps SS, 4.5 ps FF after the tree in the column | 117, `4ce93e3` |
 | Top WNS after the tree, SS, spine in its column | 0 ps | -113.0 ps (TNS -927 ps), `scan_in` into two partitions; spine -48.1 ps | 117, `4ce93e3` |
 | Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 13.1 ps apart at SS (routed) | 116 on 113, `215162e` |
 | Top global route overflow | 0 | 0 (M3 32.0%, M5 29.9%) | 113, `5c79173` |
@@ -152,7 +153,9 @@ to end. Flat timing ran on both routed levels in all four corners and modes
 top at SS in the functional mode (run 113 with its sign-off parasitics)
 puts the partition pins within 13.1 ps of each other and passes the clock
 slew, and fails on four port registers, worst the reset synchronizer's
-second stage at 64.5 ps from the core registers' mean against 30 ps. On the
+second stage at 64.5 ps from the core registers' mean against 30 ps. On
+the top placed with the spine in its column (run 117, after the tree) it
+passes at SS and FF, with the port registers within 6.8 ps. On the
 earlier databases the floorplan check passes both levels, the SLVT share
 is 0% at both, the partition's tree has a mean insertion delay of 353 ps at
 SS with 38 ps of skew and its port registers within 5.6 ps of the mean, and
