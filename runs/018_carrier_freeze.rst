@@ -129,4 +129,5 @@ size        open     98,651 cells, buffers and ties aside (72,000)
 =========== ======== ======================================================
 
 Passed: structure, placement, crossings, equiv, parasitics, grid, corners,
-lvs, macros, exceptions, constrained, clocks and sdc.
+lvs, macros, exceptions, constrained, clocks, sdc, drc and routing. The
+verdict is SIGNOFF PARTIAL, with size, rtl, slack and electrical open.

@@ -53,7 +53,7 @@ the run and commit that produced it.
 | Partition sign-off setup, SS | 0 ps | -16.6 ps, 36 endpoints (run 014: -69.4 ps) | 018, `43ef3c2` |
 | Partition sign-off hold, SS / TT / FF | 0 ps | met at all three, both modes (run 014: -40.8 / -71.6 / -91.1 ps at SRAM inputs) | 018, `43ef3c2` |
 | Partition sign-off slew | 320 ps | 1.72 ns, 719 pins over, constant selects in two multiply-accumulate units (run 014: 1,211 pins) | 018, `43ef3c2` |
-| Partition sign-off LVS, clocks, SDC, equivalence, structure, crossings, exceptions | pass | pass | 018, `43ef3c2` |
+| Partition sign-off DRC, LVS, routing, clocks, SDC, equivalence, structure, crossings, exceptions | pass | pass (15 checks; verdict PARTIAL, bench and power checks left out) | 018, `43ef3c2` |
 | Partition sign-off `rtl` | pass | 449 of 8,275 registers differ (run 014: 1,149 of 7,861) | 018, `43ef3c2` |
 | Partition power, SS, workload | estimate | 35.35 mW, SRAMs 8.42 mW | 019, `dc2c143` layout |
 | Partition static IR drop | 0.5% | 0.335% VDD, 0.317% VSS | 019, `dc2c143` layout |
