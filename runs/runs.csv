@@ -39,7 +39,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 018,2026-12-25,srt_carrier,5_1_grt,-22,-1086,25,0,,16329,,43ef3c2,repair on global routes; 56 slew nets; 367 hold buffers; hold margin 25 ps (12268 hold buffers after the tree)
 018,2026-12-25,srt_carrier,5_2_route,,,,,0,,,43ef3c2,8 passes 38945 to 0; 1 h 51 min on 8 threads; 34.4 GB
 018,2026-12-25,srt_carrier,6_final,-17,-197,,,0,16329,,43ef3c2,flow OpenRCX; 719 slew pins (constant in_subtract selects in u_mac_c and u_mac_e)
-018,2026-12-25,srt_carrier,signoff,-17,,0,,0,,,e871a43,--only layout timing logic checks; PARTIAL 15 passed incl drc lvs routing; hold met at SS TT FF; electrical 719 pins; rtl 449 registers (448 unpaired); size 98651
+018,2026-12-25,srt_carrier,signoff,-17,,17,,0,,,e871a43,--only layout timing logic checks; PARTIAL 15 passed incl drc lvs routing; hold met at SS TT FF; electrical 719 pins; rtl 449 registers (448 unpaired); size 98651
 117,2026-12-25,kangri_srt,4_cts,-257,-12935,9,,,,,94f7a62,variant names pass 1; spine cells moved into the column; 11482 hold buffers; round_open to round_sum
 117,2026-12-25,kangri_srt,4_cts,-216,-9890,27,,,,,8308f9e,pass 2; carry-save round sum; 11611 hold buffers
 117,2026-12-25,kangri_srt,4_cts,-169,-3265,26,,,,,990bef0,pass 3; carry-selected upper half; worst a fill-in product behind west-edge buffers
