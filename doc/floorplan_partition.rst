@@ -12,8 +12,8 @@ Carrier partition floorplan
 Design
 ======
 
-The carrier partition ``srt_carrier`` is a rectangle of 199.152 um by
-153.630 um, placed eight times at the top. Its six state SRAMs
+The carrier partition ``srt_carrier`` is a rectangle of 194.832 um by
+149.310 um, placed eight times at the top. Its six state SRAMs
 (``fakeregfile_128x64``) stand in one row along the north edge, each with a
 routing channel to its west. Standard cells fill the rest of the core.
 Carrier ports leave on the west edge below the macro row, and all spine-side
@@ -25,9 +25,9 @@ The table below summarizes the floorplan.
 ======================== ========================== ==========================
 Item                     Value                      Section
 ======================== ========================== ==========================
-Die                      199.152 x 153.630 um
-Core                     198.720 x 153.090 um       Outline
-Core utilization         53.0%                      Outline
+Die                      194.832 x 149.310 um
+Core                     194.400 x 148.770 um       Outline
+Core utilization         52.9%                      Outline
 Macro row                6 x fakeregfile_128x64, R0 Macro row and channels
 Channel width            11.736 to 11.800 um        Macro row and channels
 Pin layer                M4, one track each         Pins
@@ -41,22 +41,24 @@ Outline
 The core holds the synthesized cells, with every plain flop counted as the
 scan flop that replaces it, and the six macros at 53% utilization and a
 width to height ratio of 1.3. The figures below come from the synthesis of
-run 002 (``make carrier-outline``).
+run 018 (``make carrier-outline``).
 
 ======================================== ================
 Quantity                                 Value
 ======================================== ================
-Standard cells                           114,229
-Cell area, scan flops counted            14,425.1 um2
+Standard cells                           108,079
+Cell area, scan flops counted            13,623.7 um2
 Macro area (6 x 8.36 x 33.6 um)          1,685.4 um2
-Core area at 53%                         30,397.1 um2
-Exact core at 1.3:1                      198.787 x 152.913 um
-Core on the placement grid               198.720 x 153.090 um
+Core area at 53%                         28,885.1 um2
+Exact core at 1.3:1                      193.780 x 149.061 um
+Core on the placement grid               194.400 x 148.770 um
 ======================================== ================
 
-Run 001 was placed in the earlier outline of 250.560 x 192.510 um, derived
-in the same way from 192,657 cells, before the arithmetic units were
-narrowed.
+Earlier outlines were derived in the same way: 250.560 x 192.510 um from
+192,657 cells for run 001, before the arithmetic units were narrowed, and
+203.040 x 155.790 um from 114,701 cells for runs 013 to 018, before the
+Booth products were flattened into their units and their constant operands
+folded.
 
 The core's top edge lies on a multiple of 2.16 um, where the 0.27 um rows
 meet the 0.048 um M4 tracks, so that the pins of a macro flush with the top
@@ -71,20 +73,20 @@ Macro row and channels
 
 The six macros are placed flush with the core's north edge in orientation
 R0, so that their pins face west. Macro i (in name order) has its origin at
-x = floor((0.216 + 11.8 + 20.16 i) / 0.144) x 0.144 um and y = 119.760 um,
+x = floor((0.216 + 11.8 + 20.16 i) / 0.144) x 0.144 um and y = 115.440 um,
 which gives the positions below. The 0.144 um grid keeps every macro on
 the same M3 and M5 track phase.
 
-===== =================================== ========== ==============
-Macro Instance                            x (um)     Channel (um)
-===== =================================== ========== ==============
-0     ``u_state_bank.g_bank[0].g_word[0]`` 11.952    0.216..11.952
-1     ``u_state_bank.g_bank[0].g_word[1]`` 32.112    20.312..32.112
-2     ``u_state_bank.g_bank[0].g_word[2]`` 52.272    40.472..52.272
-3     ``u_state_bank.g_bank[1].g_word[0]`` 72.432    60.632..72.432
-4     ``u_state_bank.g_bank[1].g_word[1]`` 92.592    80.792..92.592
-5     ``u_state_bank.g_bank[1].g_word[2]`` 112.752   100.952..112.752
-===== =================================== ========== ==============
+===== ==================================== ========== ==============
+Macro Instance                             x (um)     Channel (um)
+===== ==================================== ========== ==============
+0     ``u_state_bank.g_bank[0].g_word[0]`` 11.952     0.216..11.952
+1     ``u_state_bank.g_bank[0].g_word[1]`` 32.112     20.312..32.112
+2     ``u_state_bank.g_bank[0].g_word[2]`` 52.272     40.472..52.272
+3     ``u_state_bank.g_bank[1].g_word[0]`` 72.432     60.632..72.432
+4     ``u_state_bank.g_bank[1].g_word[1]`` 92.592     80.792..92.592
+5     ``u_state_bank.g_bank[1].g_word[2]`` 112.752    100.952..112.752
+===== ==================================== ========== ==============
 
 Each macro has 206 signal pins on M4 along its west edge, and M1 to M4 are
 blocked over its area. The channel to its west (at most 12 um wide) opens
@@ -119,19 +121,19 @@ from bit 0 at the north end to their highest bit.
 ====== =================== ========================================================
 Edge   Span (um)           Ports, north to south
 ====== =================== ========================================================
-West   117.68 to 1.00      ``meas_valid``, ``meas_bin``, ``meas_data``, ``tap_valid``,
+West   112.96 to 1.40      ``meas_valid``, ``meas_bin``, ``meas_data``, ``tap_valid``,
                            ``tap_bin``, ``tap_data``
-East   152.63 to 77.31     ``mom_valid``, ``mom_complete``, ``mom_data``,
+East   148.14 to 75.32     ``mom_valid``, ``mom_complete``, ``mom_data``,
                            ``sts_event``, ``sts_init_busy``
-East   76.81               ``clk`` (mid-height of the edge)
-East   76.31 to 1.00       ``model_valid``, ``model_data``, ``cfg_q``, ``cfg_r``,
+East   74.65               ``clk`` (mid-height of the edge)
+East   74.03 to 1.12       ``model_valid``, ``model_data``, ``cfg_q``, ``cfg_r``,
                            ``cfg_rs``, ``cfg_p0``, ``cfg_kf_ctrl``, ``carrier_id``,
                            ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
                            ``scan_out``
 ====== =================== ========================================================
 
-The west pins stand about 0.80 um apart, the upper east pins 0.33 um and
-the lower east pins 0.28 um. The west edge stays below the macro row, whose
+The west pins stand about 0.77 um apart, the upper east pins 0.33 um and
+the lower east pins 0.27 um. The west edge stays below the macro row, whose
 M4 blockage reaches the core's north edge.
 
 Power grid

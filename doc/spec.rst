@@ -551,16 +551,19 @@ Model fit  The round sum's upper 13 bits are    Setup -216.2 ps at SS, 919 ps
            lower 14.                            (run 117, second pass)
 ========== ==================================== ================================
 
-The table below gives the outlines that the frozen RTL gives.
+The table below gives the outlines that the frozen RTL gives with the
+partition's Booth products flattened into their units (run 018's
+synthesis). Runs 013 to 018 were laid out in the earlier outline of
+203.04 x 155.79 um, and the top of run 113 in a die of 457.92 x 650.43 um.
 
 ======================= ========================= ================================
 Level                   Outline                   Basis
 ======================= ========================= ================================
-``srt_carrier``         203.04 x 155.79 um        53% of the die taken by the
-                        (31,631 um2)              synthesized cells and macros,
-                                                  aspect 1.3; 51% placed (run 013)
-``kangri_srt``          457.92 x 650.43 um        Eight partitions in four rows,
-                        (die_area_um2 297,845)    the 30.24 um spine column and the
+``srt_carrier``         194.83 x 149.31 um        53% of the core taken by the
+                        (29,090 um2)              synthesized cells and macros,
+                                                  aspect 1.3
+``kangri_srt``          441.50 x 624.51 um        Eight partitions in four rows,
+                        (die_area_um2 275,724)    the 30.24 um spine column and the
                                                   channels of the top floorplan
 ======================= ========================= ================================
 

@@ -5,5 +5,5 @@
 # Derived in the partition floorplan document, section 2 (make carrier-outline).
 # The core is inset by one row and four sites, so that the edge rails keep
 # their vias.
-export DIE_AREA  ?= 0 0 203.040 155.790
-export CORE_AREA ?= 0.216 0.270 202.824 155.520
+export DIE_AREA  ?= 0 0 194.832 149.310
+export CORE_AREA ?= 0.216 0.270 194.616 149.040

@@ -57,7 +57,7 @@ the run and commit that produced it.
 | Partition sign-off `rtl` | pass | 449 of 8,275 registers differ (run 014: 1,149 of 7,861) | 018, `43ef3c2` |
 | Partition power, SS, workload | estimate | 35.35 mW, SRAMs 8.42 mW | 019, `dc2c143` layout |
 | Partition static IR drop | 0.5% | 0.335% VDD, 0.317% VSS | 019, `dc2c143` layout |
-| Partition outline | 53% at 1.3:1 | 203.04 x 155.79 um, 52% at global route | 018, `43ef3c2` |
+| Partition outline | 53% at 1.3:1 | 194.83 x 149.31 um from run 018's synthesis; runs 013 to 018 were laid out at 203.04 x 155.79 um (52% at global route) | 018, `43ef3c2` |
 | Top sign-off verdict | SIGNOFF PASS | FAIL: rtl, power, ir, electrical, levels, record; open: slack, size, bench, coverage, mutants, gatesim | 115, `215162e` |
 | Top sign-off setup, SS | 0 ps | -244.8 ps (`u_model_fit/round_sum`) | 115, `215162e` |
 | Top sign-off hold, SS / TT / FF | 0 ps | -46.2 / -44.3 / -52.1 ps into the partition pins | 115, `215162e` |
@@ -69,7 +69,7 @@ the run and commit that produced it.
 | Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 13.1 ps apart at SS (routed) | 116 on 113, `215162e` |
 | Top global route overflow | 0 | 0 (M3 32.0%, M5 29.9%) | 113, `5c79173` |
 | Top detailed route | 0 violations | 0 violations (seven passes, 27.8 GB) | 113, `5c79173` |
-| Top die | from the partitions and channels | 457.92 x 650.43 um (297,845 um2) | 108, `87b9a13` |
+| Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | floorplan, `43ef3c2` outline |
 | Flat setup, SS func | 0 ps | -244.8 ps (spine) | 116, `215162e` |
 | Flat hold, SS / FF | 0 ps | -35.3 / -87.5 ps at SRAM inputs in every copy; boundary -23.6 / -29.0 ps | 116, `215162e` |
 | Partition clock offset from the top's registers | 20 ps | 16.2 ps SS, 11.8 ps FF | 116, `215162e` |
