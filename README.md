@@ -69,7 +69,7 @@ the run and commit that produced it.
 | Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 13.1 ps apart at SS (routed) | 116 on 113, `215162e` |
 | Top global route overflow | 0 | 0 (M3 32.0%, M5 29.9%) | 113, `5c79173` |
 | Top detailed route | 0 violations | 0 violations (seven passes, 27.8 GB) | 113, `5c79173` |
-| Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | floorplan, `43ef3c2` outline |
+| Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
 | Flat setup, SS func | 0 ps | -244.8 ps (spine) | 116, `215162e` |
 | Flat hold, SS / FF | 0 ps | -35.3 / -87.5 ps at SRAM inputs in every copy; boundary -23.6 / -29.0 ps | 116, `215162e` |
 | Partition clock offset from the top's registers | 20 ps | 16.2 ps SS, 11.8 ps FF | 116, `215162e` |
