@@ -67,10 +67,13 @@ module kangri_srt (
   logic [127:0]  cfg_kf_ctrl;
   logic [47:0]   sts_event;
   logic [7:0]    sts_init_busy;
+  logic [15:0]   carrier_scan_in;
   logic [15:0]   carrier_scan_out;
 
-  // The partitions' chain outputs pass only while scan_en is high, so in
-  // functional mode the scan pins are constant and carry no timed path.
+  // The partitions' chain inputs and outputs pass only while scan_en is
+  // high, so in functional mode the scan pins are constant and carry no
+  // timed path across the die.
+  assign carrier_scan_in = scan_in[15:0] & {16{scan_en}};
   assign scan_out[15:0]  = carrier_scan_out & {16{scan_en}};
   assign scan_out[17:16] = 2'b00;
 
@@ -125,7 +128,7 @@ module kangri_srt (
     .rst_n         (carrier_rst_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[1:0]),
+    .scan_in       (carrier_scan_in[1:0]),
     .scan_out      (carrier_scan_out[1:0]),
     .carrier_id    (3'd0),
     .meas_valid    (meas_valid[0]),
@@ -153,7 +156,7 @@ module kangri_srt (
     .rst_n         (carrier_rst_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:2]),
+    .scan_in       (carrier_scan_in[3:2]),
     .scan_out      (carrier_scan_out[3:2]),
     .carrier_id    (3'd1),
     .meas_valid    (meas_valid[1]),
@@ -181,7 +184,7 @@ module kangri_srt (
     .rst_n         (carrier_rst_n[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[5:4]),
+    .scan_in       (carrier_scan_in[5:4]),
     .scan_out      (carrier_scan_out[5:4]),
     .carrier_id    (3'd2),
     .meas_valid    (meas_valid[2]),
@@ -209,7 +212,7 @@ module kangri_srt (
     .rst_n         (carrier_rst_n[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:6]),
+    .scan_in       (carrier_scan_in[7:6]),
     .scan_out      (carrier_scan_out[7:6]),
     .carrier_id    (3'd3),
     .meas_valid    (meas_valid[3]),
@@ -237,7 +240,7 @@ module kangri_srt (
     .rst_n         (carrier_rst_n[4]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[9:8]),
+    .scan_in       (carrier_scan_in[9:8]),
     .scan_out      (carrier_scan_out[9:8]),
     .carrier_id    (3'd4),
     .meas_valid    (meas_valid[4]),
@@ -265,7 +268,7 @@ module kangri_srt (
     .rst_n         (carrier_rst_n[5]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:10]),
+    .scan_in       (carrier_scan_in[11:10]),
     .scan_out      (carrier_scan_out[11:10]),
     .carrier_id    (3'd5),
     .meas_valid    (meas_valid[5]),
@@ -293,7 +296,7 @@ module kangri_srt (
     .rst_n         (carrier_rst_n[6]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[13:12]),
+    .scan_in       (carrier_scan_in[13:12]),
     .scan_out      (carrier_scan_out[13:12]),
     .carrier_id    (3'd6),
     .meas_valid    (meas_valid[6]),
@@ -321,7 +324,7 @@ module kangri_srt (
     .rst_n         (carrier_rst_n[7]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:14]),
+    .scan_in       (carrier_scan_in[15:14]),
     .scan_out      (carrier_scan_out[15:14]),
     .carrier_id    (3'd7),
     .meas_valid    (meas_valid[7]),
