@@ -549,6 +549,12 @@ Model fit  The round sum reduces its three      Setup -256.6 ps at SS from
 Model fit  The round sum's upper 13 bits are    Setup -216.2 ps at SS, 919 ps
            selected by the carry out of its     of it after the operand select
            lower 14.                            (run 117, second pass)
+Top        The partitions' chain inputs pass    Setup -113.0 ps at SS from
+           an AND with ``scan_en``, as their    ``scan_in`` into the partitions
+           chain outputs do.                    of rows 3 and 7 (run 117, fourth
+                                                pass), and ``scan_in`` at
+                                                1,015.7 ps against the
+                                                partition's 800 ps (run 116)
 ========== ==================================== ================================
 
 The table below gives the outlines that the frozen RTL gives with the
