@@ -86,12 +86,14 @@ set_multicycle_path -setup -start 8 -from [get_ports {test_mode scan_en}]
 set_multicycle_path -hold  -start 7 -from [get_ports {test_mode scan_en}]
 
 # ============================================================================
-# Scan inputs
+# Scan ports
 # ============================================================================
 
-# The chain inputs matter only in shift, where scan_clk is eight core
-# periods long. In the functional mode the partitions' chain inputs are
-# gated by scan_en, so sign-off's functional mode sees them constant and its
-# shift mode times them at 10 ns.
+# The chain ports matter only in shift, where scan_clk is eight core
+# periods long. In the functional mode the partitions' chain inputs and
+# outputs are gated by scan_en, so sign-off's functional mode sees them
+# constant and its shift mode times them at 10 ns.
 set_multicycle_path -setup -start 8 -from [get_ports scan_in*]
 set_multicycle_path -hold  -start 7 -from [get_ports scan_in*]
+set_multicycle_path -setup -end 8 -to [get_ports scan_out*]
+set_multicycle_path -hold  -end 7 -to [get_ports scan_out*]

@@ -555,6 +555,11 @@ Top        The partitions' chain inputs pass    Setup -113.0 ps at SS from
                                                 pass), and ``scan_in`` at
                                                 1,015.7 ps against the
                                                 partition's 800 ps (run 116)
+Model fit  Each of the nine round sums has its   Setup -91.0 ps at SS into
+           own copy of the ``round_open``       ``round_sum[8][26]``, 380 ps of
+           register as operand select.          it in the buffers from
+                                                ``round_open`` to 243 select
+                                                bits (run 118, after the tree)
 ========== ==================================== ================================
 
 The table below gives the outlines that the frozen RTL gives with the

@@ -25,6 +25,7 @@ module srt_model_fit (
   // ==========================================================================
 
   logic        round_open;
+  logic [8:0]  round_select;
   logic        round_join;
   logic [1:0]  window_left;
   logic        late_window;
@@ -47,19 +48,21 @@ module srt_model_fit (
   // broadcast, so a report that misses the window never opens a second round.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_open  <= 1'b0;
-      window_left <= '0;
-      late_window <= 1'b0;
-      late_count  <= '0;
-      sum_ready   <= 1'b0;
-      late_report <= '0;
+      round_open   <= 1'b0;
+      round_select <= '0;
+      window_left  <= '0;
+      late_window  <= 1'b0;
+      late_count   <= '0;
+      sum_ready    <= 1'b0;
+      late_report  <= '0;
     end else begin
-      round_open  <= open_next;
-      sum_ready   <= window_left == 2'd1;
-      late_report <= late_window ? report_eligible : 8'd0;
+      round_open   <= open_next;
+      round_select <= {9{open_next}};
+      sum_ready    <= window_left == 2'd1;
+      late_report  <= late_window ? report_eligible : 8'd0;
 
       if (round_open)
-        window_left <= 2'd2;
+        window_left  <= 2'd2;
       else if (window_left != 2'd0)
         window_left <= window_left - 2'd1;
 
@@ -85,6 +88,10 @@ module srt_model_fit (
       joined <= joined | report_eligible;
   end
 
+  // Each round sum has its own copy of round_open as operand select. One
+  // register drove all 243 select bits through 380 ps of buffers at SS
+  // (run 118, after the tree), and synthesis keeps the copies apart.
+  //
   // The three operands are reduced to two in carry-save form, and the final
   // sum selects its upper 13 bits by the carry out of the lower 14. Written
   // as a three-operand sum, synthesis chained two adders and the path from
@@ -101,7 +108,7 @@ module srt_model_fit (
     (* keep *) logic [12:0] high_plain;
     (* keep *) logic [12:0] high_carry;
 
-    assign base       = round_open ? fill_total[m*27 +: 27] : round_sum[m];
+    assign base       = round_select[m] ? fill_total[m*27 +: 27] : round_sum[m];
     assign outer      = half_outer[m*27 +: 27];
     assign inner      = half_inner[m*27 +: 27];
     assign save_sum   = base ^ outer ^ inner;

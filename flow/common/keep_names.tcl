@@ -15,3 +15,9 @@ opt_clean
 # A state register recoded one-hot and without a reset cannot be paired
 # with the RTL's binary register.
 setattr -set fsm_encoding "\"none\"" w:*
+
+# ---------------------------------------------------------------- select copies
+# Synthesis would merge the model fit's nine equal copies of round_open
+# back into one flop. Mapped to single-bit flops and kept, they stay apart.
+simplemap w:round_select %ci1 c:* %i
+setattr -set keep 1 w:round_select %ci1 c:* %i
