@@ -45,3 +45,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 117,2026-12-25,kangri_srt,4_cts,-169,-3265,26,,,,,990bef0,pass 3; carry-selected upper half; worst a fill-in product behind west-edge buffers
 117,2026-12-25,kangri_srt,4_cts,-113,-927,27,,,,,4ce93e3,pass 4; spine-driven buffers moved too; 11286 hold buffers; worst scan_in into u_carrier7
 118,2026-12-25,kangri_srt,4_cts,-102,-2385,9,,,,,3abf243,variant final on the partition's tree view (outl after the tree); 4921 hold buffers; scan_out shift paths in the flow SDC -102; round_sum -91 with 380 ps of select buffers
+118,2026-12-25,kangri_srt,4_cts,0,0,10,,,,,9dbe224,pass 2; round_open copy per round sum; scan ports as shift paths in the flow SDC; 5414 hold buffers; spine register mean 766 ps

@@ -1,5 +1,5 @@
 # ============================================================================
-# keep_names.tcl : RTL names and constant operands before synthesis
+# keep_names.tcl : RTL flops, names and constant operands before synthesis
 # ============================================================================
 
 # ---------------------------------------------------------------- arrays to flops
@@ -26,4 +26,26 @@ setattr -mod -set keep_hierarchy 1 *
 setattr -mod -unset keep_hierarchy srt_booth_mult*
 flatten
 setattr -mod -unset keep_hierarchy *
+
+# ---------------------------------------------------------------- flops
+# Synthesis merged flops whose inputs it found equal (operand_a[16] into
+# operand_a[17]), dropped sign copies (s_r bit 22) and tied off flops that
+# are only ever loaded with one value (vq_1[0], md_r[15]). Sign-off then
+# found 448 registers whose next state read a missing flop (run 018, rtl
+# check). The flops are therefore mapped to library cells here, which
+# synthesis removes only when nothing reads them.
+
+# Named before opt_clean, which would pick the Booth port (u_quadratic.a)
+# over the register (p2q_1). Tcl's own rename hides the Yosys command.
+simplemap {t:$dff}
+yosys rename -wire {t:$_DFF_*}
+
+# Flops with a constant next state are folded. keep stops opt_merge from
+# joining equal flops, and without enables opt_dff cannot tie off vq_1[0].
+setattr -set keep 1 {t:$_DFF_*}
+opt -full -nodffe -nosdff
+setattr -unset keep {t:$_DFF_*}
+
+dfflibmap {*}$::lib_args {*}$::lib_dont_use_args
+
 hierarchy -top srt_carrier
