@@ -13,7 +13,16 @@ estimate_parasitics -placement
 # several hundred ps too deep, and an open-ended repair takes hours at this
 # size without closing them.
 repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
+
+# The SRAM inputs lose about 90 ps of hold between the placement estimate
+# and the global routes (+18 ps after the tree, -69 ps on the routes in run
+# 020), and hold repair on the routes legalizes the whole partition after
+# each move, about a minute each. They are therefore repaired here against
+# 120 ps more hold.
+set macro_clocks [get_pins -hierarchical {*/u_macro/wclk */u_macro/rclk}]
+set_clock_uncertainty -hold 130 $macro_clocks
 repair_timing_helper -hold
+unset_clock_uncertainty -hold $macro_clocks
 
 detailed_placement
 check_placement -verbose
