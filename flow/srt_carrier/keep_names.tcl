@@ -42,8 +42,11 @@ yosys rename -wire {t:$_DFF_*}
 
 # Flops with a constant next state are folded. keep stops opt_merge from
 # joining equal flops, and without enables opt_dff cannot tie off vq_1[0].
+# Only the fast loop is run. The full loop also runs opt_reduce -fine,
+# which merges the operand selects of u_model_eval ahead of alumacc and
+# cost 267 ps of slack on its valid_pipe paths (unit timing at SS).
 setattr -set keep 1 {t:$_DFF_*}
-opt -full -nodffe -nosdff
+opt -fast -full -nodffe -nosdff
 setattr -unset keep {t:$_DFF_*}
 
 dfflibmap {*}$::lib_args {*}$::lib_dont_use_args
