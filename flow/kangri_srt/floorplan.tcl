@@ -34,6 +34,37 @@ if {[lsort -integer $carriers] ne {0 1 2 3 4 5 6 7}} {
 }
 
 # ============================================================================
+# Channel blockages
+# ============================================================================
+
+# Global placement used the north channel for moment sum and fill-in logic,
+# which the column clamp in place.tcl then piled into the column's north end
+# (81% of its area within 25 um of the die edge), and the global route
+# overflowed there (run 118). Soft blockages keep the north, south and row
+# channels beside the partitions free of placement, apart from buffers.
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set channel_edges [list 0 [lindex $::row_y 0]]
+for {set row 0} {$row < 3} {incr row} {
+  lappend channel_edges [expr {[lindex $::row_y $row] + $::carrier_height}] [lindex $::row_y [expr {$row + 1}]]
+}
+lappend channel_edges [expr {[lindex $::row_y 3] + $::carrier_height}] $die_height
+
+set blockages 0
+foreach {bottom top} $channel_edges {
+  if {$top - $bottom < 0.5} {
+    continue
+  }
+  foreach {left right} [list $::west_x $::spine_x $::east_x [expr {$::east_x + $::carrier_width}]] {
+    set blockage [odb::dbBlockage_create $block \
+      [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]]
+    $blockage setSoft
+    incr blockages
+  }
+}
+utl::info FLW 715 "$blockages soft blockages over the channels beside the partitions."
+
+# ============================================================================
 # Carrier pins
 # ============================================================================
 
