@@ -101,6 +101,15 @@ center and the north end stopped detailed placement (DPL-0036), so the
 clock root and the divider are placed with the clock tree, not by the
 floorplan.
 
+The placer keeps every spine cell, and every buffer that it adds on a
+spine net, in the column: cells placed outside it are moved in at their
+own height after global placement. The north, south and row channels
+beside the partitions carry soft placement blockages, because global
+placement otherwise filled the north channel with moment sum and fill-in
+logic that the move then piled into the column's north end at 81% of its
+area, where the global route overflowed (run 118). With the blockages the
+column is filled to at most 62% of its area, at its center.
+
 Channels
 ========
 

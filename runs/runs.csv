@@ -46,3 +46,13 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 117,2026-12-25,kangri_srt,4_cts,-113,-927,27,,,,,4ce93e3,pass 4; spine-driven buffers moved too; 11286 hold buffers; worst scan_in into u_carrier7
 118,2026-12-25,kangri_srt,4_cts,-102,-2385,9,,,,,3abf243,variant final on the partition's tree view (outl after the tree); 4921 hold buffers; scan_out shift paths in the flow SDC -102; round_sum -91 with 380 ps of select buffers
 118,2026-12-25,kangri_srt,4_cts,0,0,10,,,,,9dbe224,pass 2; round_open copy per round sum; scan ports as shift paths in the flow SDC; 5414 hold buffers; spine register mean 766 ps
+020,2026-12-25,srt_carrier,4_cts,-7,-112,18,,,13692,109763,3abf243,variant outl; outline 194.83x149.31; 12229 hold buffers; 53.2% utilization
+020,2026-12-25,srt_carrier,5_1_grt,-33,,-39,0,,,,3abf243,repair on the routes: setup -32.7 after repair; hold -69 at SRAM inputs before repair; hold repair legalized the block after every move and was stopped at 25 iterations
+021,2026-12-25,srt_carrier,3_place,-88,-5614,,,,13690,110838,1ef9a4e,variant keep; every RTL flop kept; u_model_eval from valid_pipe[2]
+021,2026-12-25,srt_carrier,4_cts,-111,-6941,18,,,,,1ef9a4e,variant keep; 14954 hold buffers with the SRAM hold margin; stopped for commit d401703
+118,2026-12-25,kangri_srt,5_1_grt,,,,8853,,,,9dbe224,pass 2 global route; flow stopped in extra iterations; overflow counted by a five-iteration global route; column north end at 81%
+118,2026-12-25,kangri_srt,4_cts,0,0,9,,,,,9835a9c,pass 3; soft channel blockages; 6205 hold buffers; WNS -0.17
+118,2026-12-25,kangri_srt,5_1_grt,,,,12,,,,9835a9c,pass 3; five-iteration global route; 12 overflows on M6
+020,2026-12-25,srt_carrier,5_route,,,,0,0,,,3abf243,variant outl; global route without repair (by hand); 1 h 27 min; 33.0 GB
+020,2026-12-25,srt_carrier,6_final,-61,-3368,-31,,,,121996,3abf243,variant outl; 56.3% utilization; 62 slew pins
+020,2026-12-25,srt_carrier,signoff,-61,,-30,,0,,,9835a9c,--only 19 checks; PARTIAL 15 passed incl drc lvs routing; slew 62 pins (SRAM clock gate SE); hold -30.3 FF at SRAM inputs; rtl 462 registers

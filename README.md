@@ -12,7 +12,7 @@ bin's prediction for the next block. The design targets ASAP7 at 800 MHz
 (SS, 0.63 V, 100 C) as eight hardened partitions, six `fakeregfile_128x64`
 macros each, around a spine.
 
-![Routed partition, run 018 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
+![Routed partition on its new outline, run 020 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
 ![Routed top level, run 113 (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
 
@@ -23,20 +23,24 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The design is not signed off. Its RTL was frozen at commit `7f285b1`;
-three later changes to the spine's fit (commits `94f7a62`, `8308f9e` and
-`990bef0`) each answer a setup miss in a report (specification, section
-RTL freeze). Both levels are routed to GDS with no routing violation. The
-partition was rebuilt from synthesis with its constant Booth operands
-folded and its slew, setup and hold repaired again on the global routes
-(run 018): its sign-off run meets hold at every corner and misses setup by
-16.6 ps, and it keeps 719 slew misses from constants one level up, which
-the floorplan now folds (commit `6304c4c`, not yet built). The top is
-routed around the earlier partition (run 113); its whole sign-off run
-(run 115) fails, and flat timing of those two routed levels (run 116)
-misses setup in the spine and hold at the SRAM inputs and the partitions'
-inputs. Placed again on the changed RTL with the spine held in its column,
-the top meets hold after its tree and misses setup by 113 ps (run 117),
-and has not been routed.
+five later changes each answer a setup miss in a report (specification,
+section RTL freeze): three in the spine's fit (commits `94f7a62`,
+`8308f9e`, `990bef0`), the `scan_en` gate on the partitions' chain inputs
+(`69b2c3d`) and one operand select register per round sum (`9dbe224`).
+The partition was routed on its new outline (194.83 x 149.31 um) with its
+constants folded (run 020): DRC, LVS, routing and twelve more sign-off
+checks pass, the constant-select slew misses are gone (719 to 62), and
+setup (-61.1 ps) and hold (-30.3 ps at FF) miss because that run's global
+route was taken without repair. The repair on the routes had legalized the
+whole partition after every hold move at the SRAM inputs; commit `a424917`
+moves that repair to the tree stage. The `rtl` check's misses come from 17
+flops that synthesis merged or tied off; the synthesis now keeps every RTL
+flop (commits `1ef9a4e`, `d401703`), and that netlist meets setup after
+placement and misses by 10.9 ps after the tree (run 021), not yet routed.
+The top on the new outline, with the spine in its column and its channels
+blocked for placement, meets setup and hold after its tree and routes
+globally without overflow (run 118), but has not been detail routed; the
+routed top of runs 113 to 116 is on the old outline.
 
 The table below gives the targets against the measured results, each with
 the run and commit that produced it.
@@ -46,18 +50,18 @@ the run and commit that produced it.
 | `ENGINES` | 1 to 4, nearest the planned size | 1 | 010, `498dd87` |
 | Partition cells, synthesized | 72,000 (1.5 x 48,000) | 108,085; 98,651 buffers and ties aside (sign-off `size`) | 018, `43ef3c2` |
 | Spine cells, synthesized | 42,000 (1.5 x 28,000) | 54,177 with the fit changes (53,491 in run 108) | 117 pass 3, `990bef0` |
-| Partition WNS at placement, SS | -62 ps | +5.8 ps | 013, `dc2c143` |
-| Partition WNS at global route, SS | 0 ps | -22.1 ps (TNS -1,086 ps), no hold below 25 ps | 018, `43ef3c2` |
-| Partition global route overflow | 0 | 0 (27.7% of tracks) | 018, `43ef3c2` |
-| Partition detailed route | 0 violations | 0 violations (1 h 51 min, 8 threads) | 018, `43ef3c2` |
-| Partition sign-off setup, SS | 0 ps | -16.6 ps, 36 endpoints (run 014: -69.4 ps) | 018, `43ef3c2` |
-| Partition sign-off hold, SS / TT / FF | 0 ps | met at all three, both modes (run 014: -40.8 / -71.6 / -91.1 ps at SRAM inputs) | 018, `43ef3c2` |
-| Partition sign-off slew | 320 ps | 1.72 ns, 719 pins over, constant selects in two multiply-accumulate units (run 014: 1,211 pins) | 018, `43ef3c2` |
-| Partition sign-off DRC, LVS, routing, clocks, SDC, equivalence, structure, crossings, exceptions | pass | pass (15 checks; verdict PARTIAL, bench and power checks left out) | 018, `43ef3c2` |
-| Partition sign-off `rtl` | pass | 449 of 8,275 registers differ (run 014: 1,149 of 7,861) | 018, `43ef3c2` |
+| Partition WNS at placement, SS | -62 ps | +4.8 ps with every RTL flop kept (run 013: +5.8 ps) | 021, `d401703` |
+| Partition WNS at global route, SS | 0 ps | -22.1 ps (TNS -1,086 ps), no hold below 25 ps; after the tree on the new outline -10.9 ps (TNS -74 ps), hold +18.2 ps (run 021) | 018, `43ef3c2` |
+| Partition global route overflow | 0 | 0 (30.4% of tracks) on the new outline | 020, `3abf243` |
+| Partition detailed route | 0 violations | 0 violations (1 h 27 min, 8 threads, 33.0 GB) | 020, `3abf243` |
+| Partition sign-off setup, SS | 0 ps | -61.1 ps, 141 endpoints, global route without repair (run 018 with repair: -16.6 ps) | 020, `3abf243` |
+| Partition sign-off hold, SS / TT / FF | 0 ps | met / -1.8 / -30.3 ps at SRAM write data, global route without repair (run 018: met at all three) | 020, `3abf243` |
+| Partition sign-off slew | 320 ps | 0.997 ns, 62 pins over, SRAM clock gate `SE` pins (run 018: 719 pins, constant selects) | 020, `3abf243` |
+| Partition sign-off DRC, LVS, routing, clocks, SDC, equivalence, structure, crossings, exceptions | pass | pass (15 checks; verdict PARTIAL, bench and power checks left out) | 020, `3abf243` |
+| Partition sign-off `rtl` | pass | 462 of 8,275 registers differ, all behind 17 flops that synthesis merged or tied off; kept from commit `d401703`, not yet checked | 020, `3abf243` |
 | Partition power, SS, workload | estimate | 35.35 mW, SRAMs 8.42 mW | 019, `dc2c143` layout |
 | Partition static IR drop | 0.5% | 0.335% VDD, 0.317% VSS | 019, `dc2c143` layout |
-| Partition outline | 53% at 1.3:1 | 194.83 x 149.31 um from run 018's synthesis; runs 013 to 018 were laid out at 203.04 x 155.79 um (52% at global route) | 018, `43ef3c2` |
+| Partition outline | 53% at 1.3:1 | 194.83 x 149.31 um from run 018's synthesis, routed at 56.3% utilization; 52.6% at the start with every flop kept (run 021) | 020, `3abf243` |
 | Top sign-off verdict | SIGNOFF PASS | FAIL: rtl, power, ir, electrical, levels, record; open: slack, size, bench, coverage, mutants, gatesim | 115, `215162e` |
 | Top sign-off setup, SS | 0 ps | -244.8 ps (`u_model_fit/round_sum`) | 115, `215162e` |
 | Top sign-off hold, SS / TT / FF | 0 ps | -46.2 / -44.3 / -52.1 ps into the partition pins | 115, `215162e` |
@@ -65,10 +69,10 @@ the run and commit that produced it.
 | Top sign-off DRC, LVS, clocks, SDC, equivalence, crossings | pass | pass | 115, `215162e` |
 | Top spine registers, SS | spread within the hold the flow can repair | 842 to 1,006 ps routed (run 116); in the column 843 to 886 ps after the tree, hold met with 11,286 buffers | 117, `4ce93e3` |
 | Top port registers from the core mean | 30 ps | 64.5 ps routed (run 113); 6.8 ps SS, 4.5 ps FF after the tree in the column | 117, `4ce93e3` |
-| Top WNS after the tree, SS, spine in its column | 0 ps | -113.0 ps (TNS -927 ps), `scan_in` into two partitions; spine -48.1 ps | 117, `4ce93e3` |
+| Top WNS after the tree, SS, spine in its column | 0 ps | -0.2 ps (TNS -0.2 ps), hold met with 6,205 buffers, partition tree views | 118 pass 3, `9835a9c` |
 | Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 13.1 ps apart at SS (routed) | 116 on 113, `215162e` |
-| Top global route overflow | 0 | 0 (M3 32.0%, M5 29.9%) | 113, `5c79173` |
-| Top detailed route | 0 violations | 0 violations (seven passes, 27.8 GB) | 113, `5c79173` |
+| Top global route overflow | 0 | 0 on the new outline (M3 30.3%, M5 29.1%); 8,853 without the channel blockages | 118 pass 3, `9835a9c` |
+| Top detailed route | 0 violations | 0 violations on the old outline (seven passes, 27.8 GB); not run on the new outline | 113, `5c79173` |
 | Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
 | Flat setup, SS func | 0 ps | -244.8 ps (spine) | 116, `215162e` |
 | Flat hold, SS / FF | 0 ps | -35.3 / -87.5 ps at SRAM inputs in every copy; boundary -23.6 / -29.0 ps | 116, `215162e` |
@@ -82,15 +86,15 @@ the run and commit that produced it.
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
-and the spine's size, the routed partition's slew misses from constant
-selects (folded from commit `6304c4c`, not yet built), its 16.6 ps setup
-miss and the `rtl` check's register pairing, the spine's setup and the
-top's hold into the partitions on the routed top, which the changes of
-run 117 address but no routed top yet carries, the second-order bench
-check, which the 10-bit input's dead zone keeps from 1 LSB, the top's
-power and IR check, and the large-angle composition of rotations (review
-finding D13), which the model tests keep as an expected failure.
-`make signoff` end to end has not been run.
+and the spine's size, the partition's setup, hold and slew on a layout
+whose global route was repaired (the next build, with the SRAM hold repair
+at the tree stage and every RTL flop kept, has not been routed), the
+`rtl` check's register pairing on that build, the top's detailed route and
+sign-off on the new outline, flat timing on both new levels, the
+second-order bench check, which the 10-bit input's dead zone keeps from
+1 LSB, the top's power and IR check, and the large-angle composition of
+rotations (review finding D13), which the model tests keep as an expected
+failure. `make signoff` end to end has not been run.
 
 ## Tools
 
