@@ -71,8 +71,34 @@ run had no slew repair on the routes; the remaining 62 are of the kind
 that run 018 repaired there. The setup and hold misses are those of a
 layout without repair on the routes.
 
+Sign-off
+========
+
+``signoff run signoff/srt_carrier.toml -D variant=outl --only
+size,equiv,rtl,structure,crossings,placement,macros,grid,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,lvs,drc,routing``
+ran on this layout with the configuration of commit ``9835a9c`` (output
+in ``build/signoff-020``). The table below gives the open checks.
+
+=========== ======== ======================================================
+Check       Result   Figure or first item
+=========== ======== ======================================================
+slack       open     setup -61.1 ps at SS, functional mode, ``step_q`` to
+                     ``p_new`` in the engine (141 endpoints); hold -30.3 ps
+                     at FF and -1.8 ps at TT at SRAM write data inputs (46
+                     and 2 endpoints), met at SS
+electrical  open     62 pins over 320 ps at SS (27 at TT, 29 at FF), worst
+                     the SRAM clock gates' ``SE`` pins at 0.997 ns
+rtl         open     462 of 8,275 registers, the cause of run 021
+size        open     98,651 cells, buffers and ties aside (72,000)
+=========== ======== ======================================================
+
+Passed: structure, placement, grid, crossings, equiv, macros, parasitics,
+corners, lvs, drc (634 s), exceptions, clocks, constrained, sdc and
+routing. The verdict is SIGNOFF PARTIAL, with size, rtl, slack and
+electrical open.
+
 Not run
 =======
 
-The routed ECO, power and IR. The sign-off checks that ran on this layout
-are in the section below.
+The routed ECO, the bench, coverage, mutant, gate-level, power and IR
+checks, and a whole sign-off run with ``--record``.
