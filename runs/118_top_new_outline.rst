@@ -70,11 +70,19 @@ Global route                     not run        8,853          12 overflows
   placement out of them. The column's north end holds 27% and its center
   62%, and the same global route leaves 12 overflows, all on M6.
 
+The flow's own global route of pass 3 then finished without overflow
+(M3 30.3%, M5 29.1% of tracks, 2 min 52 s of routing, 21 min for the
+stage). Its repair left setup at +2.8 ps and reported hold at +10.0 ps
+after 1,035 more hold buffers. An sta session on the saved database, with
+a fresh global route and both corners loaded, read +0.1 ps of setup, 48
+slew misses and hold -30.1 ps on ``meas_data`` into ``u_carrier0`` and
+``u_carrier4``, the boundary that flat timing also found short (run 116);
+the difference from the flow's figure was not traced.
+
 Not run
 =======
 
-The flow's own global route of pass 3 (with its repair) was still running
-when this record was written, and the top was not detail routed. The
+The top was not detail routed. The
 partition views are those of run 020 after its tree, not its routed
 views. The bench gives 10 of 12 runs with both RTL changes, the two listed
 second-order misses as before.
