@@ -52,10 +52,32 @@ operand selects ahead of ``alumacc``. Commit ``d401703`` runs the fast
 loop only; a partition synthesis then keeps the same 8,139 flops, all 17
 bits among them, at 14,888 um2 of cells (+1.4% on run 018).
 
+Variant ``keep2``
+=================
+
+The synthesis of commit ``d401703`` was placed and taken through its tree
+and global route as variant ``keep2``. The table below compares it with
+run 020 and with variant ``keep``.
+
+================================ ============= ============= =============
+Figure                           Run 020       ``keep``      ``keep2``
+================================ ============= ============= =============
+Flops kept                       8,098         8,139         8,139
+Setup WNS after placement, SS    -13.0 ps      -88.1 ps      +4.8 ps
+Setup WNS after the tree, SS     -7.2 ps       -110.5 ps     -10.9 ps
+                                                             (TNS -74 ps)
+Hold buffers after the tree      12,229        14,954        14,937
+Worst hold after the tree        +17.8 ps      +18.5 ps      +18.2 ps
+Global route overflow            0             not run       29 (GRT-0116)
+================================ ============= ============= =============
+
+The 29 overflows lie on state bank nets at the mouth of one SRAM channel
+(x 99 to 111 um, y 115 um), where the 2,708 hold buffers more than run 020
+gather. Commit ``57fc395`` lowers the tree stage's extra SRAM hold margin
+from 120 to 80 ps.
+
 Not run
 =======
 
-Variant ``keep`` was stopped after its tree. The synthesis of commit
-``d401703`` was started as variant ``keep2`` and had not reached its
-global route when this record was written; the ``rtl`` check has not run
-on either netlist.
+The ``rtl`` check on the flop-keeping netlist, and the detailed route of
+either variant.

@@ -57,3 +57,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 020,2026-12-25,srt_carrier,6_final,-61,-3368,-31,,,,121996,3abf243,variant outl; 56.3% utilization; 62 slew pins
 020,2026-12-25,srt_carrier,signoff,-61,,-30,,0,,,9835a9c,--only 19 checks; PARTIAL 15 passed incl drc lvs routing; slew 62 pins (SRAM clock gate SE); hold -30.3 FF at SRAM inputs; rtl 462 registers
 118,2026-12-25,kangri_srt,5_1_grt,0,0,-30,0,,,,9835a9c,pass 3 flow global route; repair log setup +2.8 hold +10.0 with 1035 buffers; sta session with fresh routes: hold -30.1 at meas_data into partitions; 48 slew
+021,2026-12-25,srt_carrier,3_place,5,0,,,,,110124,d401703,variant keep2; fast opt loop; every RTL flop kept
+021,2026-12-25,srt_carrier,4_cts,-11,-74,18,,,,,d401703,variant keep2; 14937 hold buffers with 120 ps more SRAM hold
+021,2026-12-25,srt_carrier,5_1_grt,,,,29,,,,d401703,variant keep2; GRT-0116; overflow at the mouth of one SRAM channel
