@@ -72,9 +72,15 @@ Global route overflow            0             not run       29 (GRT-0116)
 ================================ ============= ============= =============
 
 The 29 overflows lie on state bank nets at the mouth of one SRAM channel
-(x 99 to 111 um, y 115 um), where the 2,708 hold buffers more than run 020
-gather. Commit ``57fc395`` lowers the tree stage's extra SRAM hold margin
-from 120 to 80 ps.
+(x 99 to 111 um, y 115 um). Commit ``57fc395`` lowered the tree stage's
+extra SRAM hold margin from 120 to 80 ps, on the guess that the 2,708 hold
+buffers more than run 020 crowded that mouth. Run again, ``keep2`` met
+hold after the tree with 14,006 buffers (+18.2 ps) and the same setup,
+but its global route ended with 535 overflows, on state bank nets inside
+the SRAM channels (x 90 to 120 um, y 110 to 150 um). The hold margin is
+therefore not the cause. Run 020, with the same outline and the previous
+netlist, routed those channels without overflow; what the every-flop
+netlist adds there has not been found.
 
 Not run
 =======

@@ -60,3 +60,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 021,2026-12-25,srt_carrier,3_place,5,0,,,,,110124,d401703,variant keep2; fast opt loop; every RTL flop kept
 021,2026-12-25,srt_carrier,4_cts,-11,-74,18,,,,,d401703,variant keep2; 14937 hold buffers with 120 ps more SRAM hold
 021,2026-12-25,srt_carrier,5_1_grt,,,,29,,,,d401703,variant keep2; GRT-0116; overflow at the mouth of one SRAM channel
+021,2026-12-26,srt_carrier,4_cts,-11,-74,18,,,,,57fc395,variant keep2 again; 80 ps more SRAM hold at the tree; 14006 hold buffers
+119,2026-12-26,kangri_srt,4_cts,2,0,9,,,,,57fc395,variant route on run 020's routed views; 12336 hold buffers; partition insertion 330 ps; spine mean 851 ps
+021,2026-12-26,srt_carrier,5_1_grt,,,,535,,,,57fc395,variant keep2 again; GRT-0116; state bank nets inside the SRAM channels
+119,2026-12-26,kangri_srt,5_1_grt,2,0,10,0,,,,57fc395,variant route on run 020's routed views; repair setup +2.1 hold +10.0 with 728 more buffers

@@ -18,8 +18,7 @@ repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
 # and the global routes (+18 ps after the tree, -69 ps on the routes in run
 # 020), and hold repair on the routes legalizes the whole partition after
 # each move, about a minute each. They are therefore repaired here against
-# 80 ps more hold. With 120 ps more, the extra buffers overflowed the
-# global route at an SRAM channel's mouth (run 021).
+# 80 ps more hold.
 set macro_clocks [get_pins -hierarchical {*/u_macro/wclk */u_macro/rclk}]
 set_clock_uncertainty -hold 90 $macro_clocks
 repair_timing_helper -hold

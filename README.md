@@ -36,11 +36,13 @@ whole partition after every hold move at the SRAM inputs; commit `a424917`
 moves that repair to the tree stage. The `rtl` check's misses come from 17
 flops that synthesis merged or tied off; the synthesis now keeps every RTL
 flop (commits `1ef9a4e`, `d401703`), and that netlist meets setup after
-placement and misses by 10.9 ps after the tree (run 021), not yet routed.
+placement and misses by 10.9 ps after the tree, but its global route
+overflows in the SRAM channels (run 021).
 The top on the new outline, with the spine in its column and its channels
 blocked for placement, meets setup and hold after its tree and routes
-globally without overflow (run 118), but has not been detail routed; the
-routed top of runs 113 to 116 is on the old outline.
+globally without overflow (run 118), as it does on run 020's routed
+partition views (run 119), but has not been detail routed; the routed top
+of runs 113 to 116 is on the old outline.
 
 The table below gives the targets against the measured results, each with
 the run and commit that produced it.
