@@ -5,8 +5,10 @@
 
 import argparse
 import gzip
+import os
 import random
 import re
+import resource
 import subprocess
 import sys
 import time
@@ -31,16 +33,24 @@ class SetupError(Exception):
     pass
 
 
-def step(message, started):
-    print(f"{message:48s} {time.time() - started:8.1f} s", flush=True)
+def step(message, started, peak=None):
+    if peak is None:
+        peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 2**20
+    print(f"{message:48s} {time.time() - started:8.1f} s  {peak:6.2f} GB peak", flush=True)
 
 
 def run(command, log, cwd=None):
+    """Run a tool and return the peak resident memory in GB of it and its children."""
+    # The peak never reads below the memory of this script, because the
+    # kernel counts the image that the tool was forked from.
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd)
-    if result.returncode != 0:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd)
+        _, status, usage = os.wait4(process.pid, 0)
+    process.returncode = os.waitstatus_to_exitcode(status)
+    if process.returncode != 0:
         tail = Path(log).read_text(errors="replace").splitlines()[-15:]
-        raise SetupError(f"{command[0]} failed (exit {result.returncode}), see {log}\n" + "\n".join(tail))
+        raise SetupError(f"{command[0]} failed (exit {process.returncode}), see {log}\n" + "\n".join(tail))
+    return usage.ru_maxrss / 2**20
 
 
 # ============================================================================
@@ -873,23 +883,44 @@ endmodule
 """)
 
 
-def simulate(simulator, work, sources, jobs, started):
+def simulate(simulator, work, sources, blocks, jobs, started):
     if simulator == "icarus":
-        run(["iverilog", "-g2012", "-o", str(work / "scan_shift.vvp"), "-s", "scan_shift_tb"]
-            + [str(source) for source in sources], work / "compile.log")
-        step("compiled with Icarus", started)
-        run(["vvp", "-n", str(work / "scan_shift.vvp")], work / "simulate.log", cwd=work)
+        peak = run(["iverilog", "-g2012", "-o", str(work / "scan_shift.vvp"), "-s", "scan_shift_tb"]
+                   + [str(source) for source in sources], work / "compile.log")
+        step("compiled with Icarus", started, peak)
+        peak = run(["vvp", "-n", str(work / "scan_shift.vvp")], work / "simulate.log", cwd=work)
     else:
         # Unoptimized C++ builds in a quarter of the time and still shifts a
         # partition in a few seconds.
-        run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "-j", str(jobs), "--top-module", "scan_shift_tb",
-             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-             "-Mdir", str(work / "obj"), "-o", "scan_shift"]
-            + [str(source) for source in sources], work / "compile.log")
-        step("compiled with Verilator", started)
-        run([str(work / "obj" / "scan_shift")], work / "simulate.log", cwd=work)
-    step("simulated", started)
+        optimization = ["OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
+        verilate = ["verilator", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                    "-j", str(jobs), "--top-module", "scan_shift_tb",
+                    "-MAKEFLAGS", " ".join(optimization),
+                    "-Mdir", str(work / "obj"), "-o", "scan_shift"]
+        sources = [str(source) for source in sources]
+        if not blocks:
+            peak = run(verilate + ["--binary"] + sources, work / "compile.log")
+        else:
+            # A partition is verilated and compiled once as a block of its
+            # own, which every copy calls. Flattened into the top, the eight
+            # copies did not finish building.
+            config = work / "blocks.vlt"
+            config.write_text("`verilator_config\n"
+                              + "".join(f'hier_block -module "{block}"\n' for block in blocks))
+
+            # The build that --binary starts names the two outputs of a
+            # block's verilation as separate targets, so a parallel make
+            # verilates the block twice into the same folder at once. The
+            # blocks are verilated without the build, which is then made from
+            # the generated makefile.
+            peak = run(verilate + ["--main", "--exe", "--hierarchical", str(config)] + sources,
+                       work / "compile.log")
+            step("verilated", started, peak)
+            peak = run(["make", "-C", str(work / "obj"), "-f", "Vscan_shift_tb_hier.mk", "-j", str(jobs)]
+                       + optimization + ["hier_build"], work / "build.log")
+        step("compiled with Verilator", started, peak)
+        peak = run([str(work / "obj" / "scan_shift")], work / "simulate.log", cwd=work)
+    step("simulated", started, peak)
 
 
 def judge(stream, observed, length, inversion):
@@ -928,9 +959,26 @@ def diagnose(stream, observed, shortest):
 def write_netlist(odb, path, work, jobs):
     script = work / f"write_{path.stem}.tcl"
     script.write_text(f"read_db {odb}\nwrite_verilog {path}\n")
-    run(["openroad", "-no_init", "-threads", str(jobs), "-exit", str(script)], work / f"{path.stem}.log")
+    peak = run(["openroad", "-no_init", "-threads", str(jobs), "-exit", str(script)], work / f"{path.stem}.log")
     if not path.exists():
         raise SetupError(f"openroad wrote no {path}")
+    return peak
+
+
+# Fillers, decaps and taps connect no pin. They are more than half of the
+# instances of a routed level, so they are left out of the simulated copy.
+UNCONNECTED = re.compile(r"^\s*(?!module\b)\S+\s+\S+\s*\(\s*\)\s*;\s*$")
+
+
+def strip_unconnected(path, copy):
+    dropped = 0
+    with open(path) as source, open(copy, "w") as handle:
+        for line in source:
+            if UNCONNECTED.match(line):
+                dropped += 1
+            else:
+                handle.write(line)
+    return dropped
 
 
 def main():
@@ -966,13 +1014,13 @@ def main():
     netlist = arguments.netlist
     if arguments.odb:
         netlist = work / "level.v"
-        write_netlist(arguments.odb.resolve(), netlist, work, arguments.jobs)
-        step(f"netlist written from {arguments.odb.name}", started)
+        peak = write_netlist(arguments.odb.resolve(), netlist, work, arguments.jobs)
+        step(f"netlist written from {arguments.odb.name}", started, peak)
     partition_netlist = arguments.partition_netlist
     if arguments.partition_odb:
         partition_netlist = work / "partition.v"
-        write_netlist(arguments.partition_odb.resolve(), partition_netlist, work, arguments.jobs)
-        step(f"partition netlist written from {arguments.partition_odb.name}", started)
+        peak = write_netlist(arguments.partition_odb.resolve(), partition_netlist, work, arguments.jobs)
+        step(f"partition netlist written from {arguments.partition_odb.name}", started, peak)
 
     modules = {}
     netlists = [Path(netlist).resolve()] + ([Path(partition_netlist).resolve()] if partition_netlist else [])
@@ -1042,13 +1090,19 @@ def main():
           + ", ".join(f"{port}={value[-1]}" for port, value in sorted(held.items()))
           + ", " + ", ".join(f"{port}={value[-1]}" for port, value in RESETS.items() if port in top.directions)
           + f", {cycles} cycles")
-    simulated = netlists
+    blocks = []
     if arguments.cone:
         order = [name for name in modules if name in instantiated] + [top.name]
         simulated = [work / "cone.v"]
         kept, total = Cone(modules, cells, kinds).netlist(modules, order, simulated[0])
         step(f"shift cone of {kept} of {total} instances", started)
-    simulate(arguments.simulator, work, [models, *MODELS, *simulated, bench], arguments.jobs, started)
+    else:
+        simulated = [work / f"simulated_{index}.v" for index in range(len(netlists))]
+        dropped = sum(strip_unconnected(path, copy) for path, copy in zip(netlists, simulated))
+        step(f"left out {dropped} unconnected instances", started)
+        if hierarchical:
+            blocks = [name for name in modules if name not in level_modules]
+    simulate(arguments.simulator, work, [models, *MODELS, *simulated, bench], blocks, arguments.jobs, started)
 
     lines = stream_file.read_text().split() if stream_file.exists() else []
     if len(lines) != cycles or any(len(line) != chains for line in lines):
