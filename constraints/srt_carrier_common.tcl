@@ -12,8 +12,9 @@ set test_inputs     [get_ports {scan_in[*]}]
 set test_outputs    [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------- margins
+set hold_uncertainty 10
 set_clock_uncertainty -setup 40 [all_clocks]
-set_clock_uncertainty -hold  10 [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty [all_clocks]
 
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05

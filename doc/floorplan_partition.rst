@@ -106,6 +106,18 @@ channel row ends in two tap cells 11.8 um apart, so every cell in a channel
 is within the tap distance. The rows stop 0.54 um beside and 1.08 um below
 each macro.
 
+The two clock gates of each macro (``u_read_gate``, ``u_write_gate``) are
+placed at the mouth of its channel, on the first row below the macro row,
+and the gated clocks climb the channel on M5 to the clock pins at the top
+of the macro. The clock nets that feed the gates then run under the macro
+row. With the gates beside the clock pins, those nets had to reach from
+one channel to the next along the macro row, where no horizontal layer is
+free, and the global route took them round the macros. The SRAM clocks
+then arrived 40 to 75 ps later on the routes than in the placement
+estimate at FF, which the hold repair of the tree stage could not see.
+The tie cells of the macro inputs (the write masks) are placed beside
+their pins in the channel.
+
 Pins
 ====
 

@@ -14,13 +14,18 @@ estimate_parasitics -placement
 # size without closing them.
 repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
 
-# The SRAM inputs lose about 90 ps of hold between the placement estimate
-# and the global routes (+18 ps after the tree, -69 ps on the routes in run
-# 020), and hold repair on the routes legalizes the whole partition after
-# each move, about a minute each. They are therefore repaired here against
-# 80 ps more hold.
+# In runs 020 and 021 the SRAM inputs lost 40 to 75 ps of hold between the
+# placement estimate and the global routes, because the SRAM clocks were
+# routed round the macros (see place.tcl), and hold repair on the routes
+# legalizes the whole partition after each move, about a minute each. The
+# SRAM inputs are therefore repaired here against an extra hold margin,
+# SRAM_HOLD_MARGIN ps (20 unless set), over the clock's own uncertainty.
+if {![info exists ::env(SRAM_HOLD_MARGIN)]} {
+  set ::env(SRAM_HOLD_MARGIN) 20
+}
 set macro_clocks [get_pins -hierarchical {*/u_macro/wclk */u_macro/rclk}]
-set_clock_uncertainty -hold 90 $macro_clocks
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(SRAM_HOLD_MARGIN)}] $macro_clocks
+utl::info FLW 908 "SRAM input hold repaired against $::env(SRAM_HOLD_MARGIN) ps more."
 repair_timing_helper -hold
 unset_clock_uncertainty -hold $macro_clocks
 
