@@ -64,3 +64,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 119,2026-12-26,kangri_srt,4_cts,2,0,9,,,,,57fc395,variant route on run 020's routed views; 12336 hold buffers; partition insertion 330 ps; spine mean 851 ps
 021,2026-12-26,srt_carrier,5_1_grt,,,,535,,,,57fc395,variant keep2 again; GRT-0116; state bank nets inside the SRAM channels
 119,2026-12-26,kangri_srt,5_1_grt,2,0,10,0,,,,57fc395,variant route on run 020's routed views; repair setup +2.1 hold +10.0 with 728 more buffers
+022,2026-12-26,srt_carrier,4_cts,-1,-1,20,,,,,5cf0e17,variant keep3; SRAM clock gates at the channel mouths; 20 ps SRAM hold margin; 12643 hold buffers
+022,2026-12-26,srt_carrier,5_1_grt,-24,-405,25,0,,16571,,5cf0e17,variant keep3; repair on the routes: 167 hold buffers; 48 setup endpoints left in the engine
+022,2026-12-26,srt_carrier,4_cts,-1,-1,20,,,,,5cf0e17,variant keep4 (SRAM_HOLD_MARGIN=0); 12235 hold buffers
+022,2026-12-26,srt_carrier,5_1_grt,-32,-713,25,0,,,,5cf0e17,variant keep4 (SRAM_HOLD_MARGIN=0); repair on the routes: 356 hold buffers in 901 s
