@@ -68,3 +68,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 022,2026-12-26,srt_carrier,5_1_grt,-24,-405,25,0,,16571,,5cf0e17,variant keep3; repair on the routes: 167 hold buffers; 48 setup endpoints left in the engine
 022,2026-12-26,srt_carrier,4_cts,-1,-1,20,,,,,5cf0e17,variant keep4 (SRAM_HOLD_MARGIN=0); 12235 hold buffers
 022,2026-12-26,srt_carrier,5_1_grt,-32,-713,25,0,,,,5cf0e17,variant keep4 (SRAM_HOLD_MARGIN=0); repair on the routes: 356 hold buffers in 901 s
+119,2026-12-26,kangri_srt,5_2_route,,,,,0,,,647c3bd,variant route; 17 passes to 0 violations; 1 h 56 min on 8 threads; 24.1 GB
+119,2026-12-26,kangri_srt,signoff,-68,-2522,-13,,,,,647c3bd,variant route; --only all but coverage mutants gatesim; hold at FF on meas_data into the partitions; rtl passes
+022,2026-12-26,srt_carrier,5_2_route,,,,,0,,,5cf0e17,variant keep3; 8 passes to 0 violations; 1 h 37 min on 8 threads; 32.9 GB
+022,2026-12-26,srt_carrier,6_final,-25,-73,0,,,,,5cf0e17,variant keep3; flow's final report; no routed ECO yet; 2 slew misses
