@@ -67,7 +67,42 @@ on the global routes than in the placement estimate at FF (run 020: 38 to
 state registers (``g_engine[0].u_engine/s_r[136]``), and the flow's repair
 left 48 endpoints (TNS -405 ps). ``keep3`` goes on to the detailed route.
 
+Detailed route and sign-off
+===========================
+
+``make carrier-abstract CARRIER_VARIANT=keep3`` at commit ``2e3fc7c``
+routed ``keep3`` in 8 passes to 0 violations (1 h 37 min on 8 threads,
+32.9 GB peak) and wrote the final report and GDS. The flow's final report
+reads setup -25.4 ps (TNS -72.7 ps), no hold miss and 2 slew misses. The
+routed ECO stage was stopped as it started, so that the whole sign-off run
+could follow within the session, and ``signoff run signoff/srt_carrier.toml
+-D variant=keep3 -j 6 --record`` judged the layout as the final stage left
+it. The table below compares it with run 020.
+
+============================ ========================== ==========================
+Check                        Run 020 (``--only``)       Run 022 (whole)
+============================ ========================== ==========================
+Setup, SS func               -61.1 ps, 141 endpoints    -25.4 ps, 8 endpoints
+Hold, SS / TT / FF           met / -1.8 / -30.3 ps      met at all three (+17.6 ps)
+Slew over 320 ps, SS         62 pins, 0.997 ns          2 pins, 0.330 ns
+``rtl``                      462 registers differ       pass (68 of 25,699 points
+                                                        on 20,000 random cycles)
+Cells, buffers and ties      98,651                     100,260
+aside
+Power, SS workload           not run                    35.00 mW (SRAMs 8.42 mW)
+Static IR drop               not run                    0.248%
+DRC, LVS, routing, equiv,    pass                       pass
+clocks, sdc, crossings
+============================ ========================== ==========================
+
+The run's verdict is FAIL on one item only: the ``rtl`` check passes, and
+fails on the pending row that still listed it, which is now removed. The
+open items are bench, coverage, mutants and gatesim (the second-order
+bench runs), size, slack and electrical. The figures went to
+``runs/signoff.csv``.
+
 Not run
 =======
 
-The detailed route, the routed ECO and sign-off of ``keep3``.
+The routed ECO of ``keep3``, its views (``make carrier-abstract``), and
+a top built on them.
