@@ -68,8 +68,25 @@ partition pins, which the flow's repair on the global routes had left at
 +10 ps. The setup misses lie in the fill-in store of the spine.
 
 The ``routing`` check ended in error: its router process on tile 17 was
-killed (exit -9) while the partition's detailed route held 29 GB, so the
-check did not run to a verdict on this layout.
+killed (exit -9) while the partition's detailed route held 29 GB. Run
+again alone (``--only routing``), it passed (6 of 6 items). DRC passed on
+567 of the die's 2,835 windows in 8,085 s.
+
+Flat timing (``scripts/flat_timing.sh --signoff``) read this top's
+sign-off netlist and parasitics with run 020's partition views in the
+functional mode. The table below gives its figures.
+
+================================ ================= =================
+Figure                           SS                FF
+================================ ================= =================
+Worst setup slack                -67.6 ps          +178.6 ps
+Worst hold slack                 -9.7 ps           -30.2 ps (SRAM
+                                                   write data of run
+                                                   020's partition)
+Boundary hold slack              -9.7 ps           -18.4 ps
+Partition clock offset           23.4 ps           6.8 ps
+Port groups over budget          19                22
+================================ ================= =================
 
 The project's scan shift simulation (``scripts/scan_shift.py``), now able
 to build the full netlist with the partition verilated once as a block,

@@ -73,3 +73,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 022,2026-12-26,srt_carrier,5_2_route,,,,,0,,,5cf0e17,variant keep3; 8 passes to 0 violations; 1 h 37 min on 8 threads; 32.9 GB
 022,2026-12-26,srt_carrier,6_final,-25,-73,0,,,,,5cf0e17,variant keep3; flow's final report; no routed ECO yet; 2 slew misses
 022,2026-12-26,srt_carrier,signoff,-25,-73,18,,0,,100260,2e3fc7c,variant keep3; whole run with --record before the routed ECO; rtl passes; FAIL only on the stale rtl pending row
+119,2026-12-26,kangri_srt,flat,-68,,-30,,,,,647c3bd,flat timing with run 020 partition views; func SS and FF; boundary hold -18.4 at FF; shift mode not run

@@ -62,7 +62,7 @@ the run and commit that produced it.
 | Partition power, SS, workload | estimate | 35.00 mW, SRAMs 8.42 mW | 022, `2e3fc7c` |
 | Partition static IR drop | 0.5% | 0.248% | 022, `2e3fc7c` |
 | Partition outline | 53% at 1.3:1 | 194.83 x 149.31 um from run 018's synthesis; 52% at the start with every flop kept, routed at 57% | 022, `5cf0e17` |
-| Top sign-off verdict | SIGNOFF PASS | FAIL, run with `--only` (coverage, mutants, gatesim left out): the stale `rtl` pending row, since removed, and `routing`, whose router was killed for memory beside the partition's route; open: bench, size, power, ir, slack, electrical, levels | 119, `647c3bd` |
+| Top sign-off verdict | SIGNOFF PASS | FAIL, run with `--only` (coverage, mutants, gatesim left out), on the stale `rtl` pending row since removed and on `routing`, whose router was killed for memory beside the partition's route; `routing` alone then passed; open: bench, size, power, ir, slack, electrical, levels | 119, `647c3bd` |
 | Top sign-off setup, SS | 0 ps | -67.6 ps, 82 endpoints (`u_fill_in/total_table`); run 115 on the old outline: -244.8 ps | 119, `647c3bd` |
 | Top sign-off hold, SS / TT / FF | 0 ps | met / -2.5 / -13.3 ps, carrier inputs into the partition pins (324 endpoints at FF) | 119, `647c3bd` |
 | Top sign-off slew | 320 ps | 0.58 ns, 128 pins over at SS | 119, `647c3bd` |
@@ -75,9 +75,9 @@ the run and commit that produced it.
 | Top detailed route | 0 violations | 0 violations on the new outline (17 passes, 1 h 56 min, 24.1 GB) | 119, `647c3bd` |
 | Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
 | Flat setup, SS func | 0 ps | -67.6 ps (spine); run 116 on the old outline: -244.8 ps | 119 with 020, `647c3bd` |
-| Flat hold, SS / FF | 0 ps | SS: -9.7 ps, boundary into `u_carrier4`; run 116: -35.3 / -87.5 ps at SRAM inputs, boundary -23.6 / -29.0 ps | 119 with 020, `647c3bd` |
-| Partition clock offset from the top's registers | 20 ps | 23.4 ps SS (`u_carrier3`, 9 to 23 ps over the eight) | 119 with 020, `647c3bd` |
-| Partition budgets in eight contexts | all met | 19 groups over at SS func (`meas_*`, `sts_*`, `mom_*`) | 119 with 020, `647c3bd` |
+| Flat hold, SS / FF | 0 ps | -9.7 / -30.2 ps; FF worst at SRAM write data inside run 020's partition (met in run 022), boundary -9.7 / -18.4 ps | 119 with 020, `647c3bd` |
+| Partition clock offset from the top's registers | 20 ps | 23.4 ps SS, 6.8 ps FF | 119 with 020, `647c3bd` |
+| Partition budgets in eight contexts | all met | 19 groups over at SS func, 22 at FF func (`meas_*`, `model_*`, `cfg_*`, `sts_*`, `mom_*`) | 119 with 020, `647c3bd` |
 | Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `990bef0` |
 | Block cycles x engines | 2,048 | 2,048 | bench `workload`, `990bef0` |
 | Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `990bef0` |
@@ -153,10 +153,12 @@ input.
 
 `make signoff` runs them after both sign-off runs, and has not yet run end
 to end. Flat timing ran on the routed top of run 119 with run 020's
-partition netlist and parasitics at SS in the functional mode: setup
-misses by 67.6 ps in the spine, boundary hold by 9.7 ps, the partition
-clocks lie up to 23.4 ps from the top's register mean against 20 ps, and
-19 port groups are over the partition's budgets. The scan shift passes
+partition netlist and parasitics in the functional mode at SS and FF:
+setup misses by 67.6 ps in the spine, hold by 30.2 ps at FF at the SRAM
+inputs of run 020's partition and by 18.4 ps at the boundary, the
+partition clocks lie up to 23.4 ps from the top's register mean at SS
+against 20 ps, and 19 (SS) and 22 (FF) port groups are over the
+partition's budgets. The shift mode was not run on the new outline. The scan shift passes
 all 18 chains of that top in the full netlist (541 s, the partition
 verilated once as a block) and both chains of the partition. The clock
 check on the routed top at SS in the functional mode (run 113 with its
