@@ -69,7 +69,9 @@ those.
      - One macro row along the north edge, each macro with its own channel of
        at most 12 um opening onto the rows below.
      - Partition global route with no overflow (run 013, 0 overflow, M2
-       46.7% used); ``scripts/check_floorplan`` (passes on run 013)
+       46.7% used; run 022 on the new outline, 0 overflow, M2 49.7% used,
+       with the SRAM clock gates at the channel mouths);
+       ``scripts/check_floorplan`` (passes on run 013)
    * - D5
      - Ungated macro clocks draw 4.4 mW a macro, 213 mW in all, about four
        times the assumed 1.0 mW.
@@ -121,7 +123,8 @@ those.
      - Minor
      - The spine column is at least 30 um wide, or M7 carries part of the
        buses.
-     - Top global route with no overflow (run 109, 0 overflow on M2 to M7)
+     - Top global route with no overflow (run 109, 0 overflow on M2 to M7;
+       run 119 on the new outline, 0 overflow, detailed route 0 violations)
    * - D12
      - An AXI reset named ``s_axi_aresetn`` falls under the 1,250 ps AXI
        budget.
