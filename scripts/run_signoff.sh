@@ -46,8 +46,10 @@ step signoff_kangri_srt signoff run signoff/kangri_srt.toml -D variant="$top" -D
 # Own checks
 # ============================================================================
 
+# The partition's starting utilization is read on its placed database,
+# since hold buffers and repair raise it by about 3% on the final one.
 step floorplan openroad -python -exit scripts/check_floorplan.py \
-  --carrier-config flow/srt_carrier/config.mk --carrier-odb "$carrier_results/6_final.odb" \
+  --carrier-config flow/srt_carrier/config.mk --carrier-odb "$carrier_results/3_place.odb" \
   --top-config flow/kangri_srt/config.mk --top-odb "$top_results/6_final.odb"
 
 step slvt openroad -python -exit scripts/check_slvt.py \
