@@ -68,9 +68,9 @@ the run and commit that produced it.
 | Top sign-off slew | 320 ps | 0.58 ns, 128 pins over at SS | 119, `647c3bd` |
 | Top sign-off DRC, LVS, `rtl`, clocks, SDC, equivalence, crossings | pass | pass (`rtl` failed in run 115) | 119, `647c3bd` |
 | Top spine registers, SS | spread within the hold the flow can repair | 842 to 1,006 ps routed (run 116); in the column 843 to 886 ps after the tree, hold met with 11,286 buffers | 117, `4ce93e3` |
-| Top port registers from the core mean | 30 ps | 64.5 ps routed (run 113); 6.8 ps SS, 4.5 ps FF after the tree in the column | 117, `4ce93e3` |
+| Top port registers from the core mean | 30 ps | 10.7 ps SS, 11.4 ps FF, routed, flow parasitics (run 113 on the old outline: 64.5 ps) | 119, `647c3bd` |
 | Top WNS after the tree, SS, spine in its column | 0 ps | -0.2 ps (TNS -0.2 ps), hold met with 6,205 buffers, partition tree views | 118 pass 3, `9835a9c` |
-| Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 13.1 ps apart at SS (routed) | 116 on 113, `215162e` |
+| Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 14.6 ps apart at SS, 290.7 ps ahead of the register mean (routed) | 119, `647c3bd` |
 | Top global route overflow | 0 | 0 on the new outline (M3 30.3%, M5 29.1%); 8,853 without the channel blockages | 118 pass 3, `9835a9c` |
 | Top detailed route | 0 violations | 0 violations on the new outline (17 passes, 1 h 56 min, 24.1 GB) | 119, `647c3bd` |
 | Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
@@ -82,7 +82,7 @@ the run and commit that produced it.
 | Block cycles x engines | 2,048 | 2,048 | bench `workload`, `990bef0` |
 | Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `990bef0` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | 115, `215162e` |
-| SLVT share per level | 28% | 0% (LVT only) | `check_slvt`, run 012 |
+| SLVT share per level | 28% | 0% at both levels (LVT only) | `check_slvt`, 022 and 119 |
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
@@ -161,13 +161,11 @@ against 20 ps, and 19 (SS) and 22 (FF) port groups are over the
 partition's budgets. The shift mode was not run on the new outline. The scan shift passes
 all 18 chains of that top in the full netlist (541 s, the partition
 verilated once as a block) and both chains of the partition. The clock
-check on the routed top at SS in the functional mode (run 113 with its
-sign-off parasitics) put the partition pins within 13.1 ps of each other
-and passed the clock slew, and failed on four port registers, worst the
-reset synchronizer's second stage at 64.5 ps from the core registers'
-mean against 30 ps. On the top placed with the spine in its column (run
-117, after the tree) it passes at SS and FF, with the port registers
-within 6.8 ps. On the earlier databases the floorplan check passes both
-levels, the SLVT share is 0% at both, and the partition's tree has a mean
-insertion delay of 353 ps at SS with 38 ps of skew and its port registers
-within 5.6 ps of the mean.
+check passes on both routed levels at SS and FF in both modes, with the
+flow's parasitics: on the top of run 119 the four core port registers lie
+within 10.7 ps of the register mean (run 113 on the old outline: 64.5 ps)
+and the partition clock pins within 14.6 ps of each other, and in run
+022's partition the mean insertion delay is 309.2 ps at SS with 44.0 ps of
+skew and its port registers within 16.0 ps of the mean. The floorplan
+check passes on run 022's placed partition (53.8% utilization) and run
+119's top, and the SLVT share is 0% at both levels.
