@@ -158,9 +158,10 @@ setup misses by 67.6 ps in the spine, hold by 30.2 ps at FF at the SRAM
 inputs of run 020's partition and by 18.4 ps at the boundary, the
 partition clocks lie up to 23.4 ps from the top's register mean at SS
 against 20 ps, and 19 (SS) and 22 (FF) port groups are over the
-partition's budgets. The shift mode was not run on the new outline. The scan shift passes
-all 18 chains of that top in the full netlist (541 s, the partition
-verilated once as a block) and both chains of the partition. The clock
+partition's budgets. The shift mode was not run on the new outline. The
+scan shift passes all 18 chains of that top in the full netlist (541 s,
+the partition verilated once as a block) and both chains of run 022's
+partition (213 s). The clock
 check passes on both routed levels at SS and FF in both modes, with the
 flow's parasitics: on the top of run 119 the four core port registers lie
 within 10.7 ps of the register mean (run 113 on the old outline: 64.5 ps)
