@@ -75,7 +75,7 @@ routed ``keep3`` in 8 passes to 0 violations (1 h 37 min on 8 threads,
 32.9 GB peak) and wrote the final report and GDS. The flow's final report
 reads setup -25.4 ps (TNS -72.7 ps), no hold miss and 2 slew misses. The
 routed ECO stage was stopped as it started, so that the whole sign-off run
-could follow within the session, and ``signoff run signoff/srt_carrier.toml
+could follow at once, and ``signoff run signoff/srt_carrier.toml
 -D variant=keep3 -j 6 --record`` judged the layout as the final stage left
 it. The table below compares it with run 020.
 
