@@ -74,19 +74,20 @@ again alone (``--only routing``), it passed (6 of 6 items). DRC passed on
 
 Flat timing (``scripts/flat_timing.sh --signoff``) read this top's
 sign-off netlist and parasitics with run 020's partition views in the
-functional mode. The table below gives its figures.
+functional and shift modes. The table below gives its figures.
 
-================================ ================= =================
-Figure                           SS                FF
-================================ ================= =================
-Worst setup slack                -67.6 ps          +178.6 ps
-Worst hold slack                 -9.7 ps           -30.2 ps (SRAM
-                                                   write data of run
-                                                   020's partition)
-Boundary hold slack              -9.7 ps           -18.4 ps
-Partition clock offset           23.4 ps           6.8 ps
-Port groups over budget          19                22
-================================ ================= =================
+================================ ========== =========== ========== ==========
+Figure                           SS func    FF func     SS shift   FF shift
+================================ ========== =========== ========== ==========
+Worst setup slack                -67.6 ps   +178.6 ps   +1245 ps   +1248 ps
+Worst hold slack                 -9.7 ps    -30.2 ps    -10.0 ps   -18.4 ps
+Boundary hold slack              -9.7 ps    -18.4 ps    -10.0 ps   -18.4 ps
+Partition clock offset           23.4 ps    6.8 ps      23.5 ps    6.9 ps
+Port groups over budget          19         22          35         38
+================================ ========== =========== ========== ==========
+
+The worst hold at FF in the functional mode lies at the SRAM write data
+inside run 020's partition, which run 022 meets.
 
 The project's scan shift simulation (``scripts/scan_shift.py``), now able
 to build the full netlist with the partition verilated once as a block,

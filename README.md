@@ -153,12 +153,14 @@ input.
 
 `make signoff` runs them after both sign-off runs, and has not yet run end
 to end. Flat timing ran on the routed top of run 119 with run 020's
-partition netlist and parasitics in the functional mode at SS and FF:
+partition netlist and parasitics in both modes at SS and FF. In the
+functional mode
 setup misses by 67.6 ps in the spine, hold by 30.2 ps at FF at the SRAM
 inputs of run 020's partition and by 18.4 ps at the boundary, the
 partition clocks lie up to 23.4 ps from the top's register mean at SS
 against 20 ps, and 19 (SS) and 22 (FF) port groups are over the
-partition's budgets. The shift mode was not run on the new outline. The
+partition's budgets. In the shift mode the boundary hold misses by
+10.0 ps at SS and 18.4 ps at FF, and 35 and 38 port groups are over. The
 scan shift passes all 18 chains of that top in the full netlist (541 s,
 the partition verilated once as a block) and both chains of run 022's
 partition (213 s). The clock
