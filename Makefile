@@ -223,5 +223,5 @@ carrier-clean:
 
 signoff:
 	$(MAKE) carrier-abstract
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	CARRIER_VARIANT=$(CARRIER_VARIANT) TOP_VARIANT=$(TOP_VARIANT) bash scripts/run_signoff.sh

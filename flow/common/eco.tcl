@@ -40,16 +40,40 @@ foreach inst [$block getInsts] {
 utl::info FLW 802 "ECO: $resized macro clock gates resized to ICGx4."
 
 # ---------------------------------------------------------------- parasitics
-# A database read from disk has no global routes, which the repair needs
-# (RSZ-0074 in the first trial), so they are built anew. The resizer then
-# judges its moves on them: with no estimate it fell back to wire load
-# models (EST-0027) and saw only 72 of the routed slew misses. A SPEF read
-# beside that estimate stops the resizer (EST-0104), so none is read.
+# A database read from disk has no global routes, which the repair and the
+# incremental routers need (RSZ-0074 in the first trial), so they are built
+# anew. ECO_PARASITICS then chooses what the resizer judges its moves on:
+#   global_route  the estimate on those routes (the partition). With no
+#                 estimate it fell back to wire load models (EST-0027) and
+#                 saw only 72 of the routed slew misses. A SPEF read beside
+#                 that estimate stops the resizer (EST-0104).
+#   spef          the routed database's extracted SPEF, read once for each
+#                 corner (the top). Run 119's top read +2.1 ps of setup on
+#                 its global routes and -67.6 ps at sign-off; with this SPEF
+#                 OpenROAD read -67.6 ps as sign-off did. Nets that the
+#                 repair creates have no parasitics until they are routed.
+set parasitics global_route
+if {[info exists ::env(ECO_PARASITICS)]} {
+  set parasitics $::env(ECO_PARASITICS)
+}
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 remove_fillers
 global_route -congestion_iterations 30
-estimate_parasitics -global_routing
+switch -- $parasitics {
+  global_route {
+    estimate_parasitics -global_routing
+  }
+  spef {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+  }
+  default {
+    utl::error FLW 809 "ECO_PARASITICS must be global_route or spef, not '$parasitics'."
+  }
+}
+utl::info FLW 810 "ECO: repair judged on $parasitics parasitics."
 
 report_worst_slack -max
 report_worst_slack -min

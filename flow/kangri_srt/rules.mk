@@ -48,6 +48,8 @@ TOP_CTS_INPUTS       = $(TOP_STAMPS)/place.hash \
                        $(wildcard $(CARRIER_ABSTRACT)/srt_carrier_*.lib)
 TOP_ROUTE_INPUTS     = $(TOP_STAMPS)/cts.hash
 TOP_FINAL_INPUTS     = $(TOP_STAMPS)/route.hash
+TOP_ECO_INPUTS       = $(TOP_STAMPS)/final.hash \
+                       flow/common/eco.tcl
 
 $(TOP_STAMPS)/synth.hash: FORCE | $(BUILD)
 	$(call hash_stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE) $(TOP_ARGS))
@@ -66,6 +68,9 @@ $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.hash FORCE
 
 $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.hash FORCE
 	$(call hash_stamp,$(TOP_FINAL_INPUTS))
+
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash FORCE
+	$(call hash_stamp,$(TOP_ECO_INPUTS))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 	$(TOP_ORFS) clean_synth
@@ -95,7 +100,22 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) do-gds
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
+# The last misses are repaired on the routed database, judged on its own
+# extracted SPEF: run 119's global routes read +2.1 ps of setup where
+# sign-off read -67.6 ps, and +10 ps of hold on the carrier input ports
+# where sign-off read -13.3 ps at FF. The database is then reported and
+# streamed again under the same names.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
+	$(TOP_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco \
+	  ECO_PARASITICS=spef \
+	  ECO_SETUP_ITERATIONS=200 \
+	  ECO_HOLD_MARGIN=10
+	$(TOP_ORFS) do-6_report
+	$(TOP_ORFS) do-gds
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-clean
 
 top-synth: $(TOP_STAMPS)/synth.done
 
@@ -108,6 +128,8 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-route: $(TOP_STAMPS)/route.done
 
 top-final: $(TOP_STAMPS)/final.done
+
+top-eco: $(TOP_STAMPS)/eco.done
 
 top-clean:
 	rm -rf $(TOP_WORK) $(STAMPS)/kangri_srt
