@@ -78,7 +78,7 @@ utl::info FLW 810 "ECO: repair judged on $parasitics parasitics."
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-utl::info FLW 806 "ECO: [sta::max_slew_violation_count] slew misses on the global routes."
+utl::info FLW 806 "ECO: [sta::max_slew_violation_count] slew misses before repair, on $parasitics parasitics."
 
 # ---------------------------------------------------------------- slew, load and fanout
 # The flow repairs slew only at placement (SKIP_INCREMENTAL_REPAIR), where
