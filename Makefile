@@ -12,6 +12,18 @@ all: carrier-place
 # Every stage has a hash stamp that is rewritten only when the content of its
 # inputs changes, and a done stamp that follows it, so file dates never
 # start a stage.
+# The routed, filled database and its extraction, kept as the ECO's start
+define save_routed
+	cp $(1)/6_1_fill.odb $(1)/6_routed.odb
+	cp $(1)/6_1_fill.sdc $(1)/6_routed.sdc
+	cp $(1)/6_final.spef $(1)/6_routed.spef
+endef
+
+define restore_routed
+	cp $(1)/6_routed.odb $(1)/6_1_fill.odb
+	cp $(1)/6_routed.sdc $(1)/6_1_fill.sdc
+endef
+
 define hash_stamp
 	@mkdir -p $(dir $@)
 	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
@@ -148,13 +160,20 @@ $(CARRIER_STAMPS)/droute.done: $(CARRIER_STAMPS)/droute.hash $(CARRIER_STAMPS)/r
 $(CARRIER_STAMPS)/final.done: $(CARRIER_STAMPS)/final.hash $(CARRIER_STAMPS)/droute.done
 	$(CARRIER_ORFS) do-finish
 	$(CARRIER_ORFS) do-gds
+	$(call save_routed,$(CARRIER_RESULTS))
 	touch $@
 
 # The last timing misses are repaired on the routed database, which is
-# then reported and streamed again under the same names.
+# then reported and streamed again under the same names. Each ECO starts
+# from the saved routed database, so that a changed ECO script gives the
+# same result as one run from a clean build. The repair judges the routed
+# SPEF: on the global-route estimate, run 022's ECO saw setup at -8.8 ps
+# and no slew miss, and left -25.2 ps and 2 slew misses on the routes.
 $(CARRIER_STAMPS)/eco.done: $(CARRIER_STAMPS)/eco.hash $(CARRIER_STAMPS)/final.done
+	$(call restore_routed,$(CARRIER_RESULTS))
 	$(CARRIER_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco \
+	  ECO_PARASITICS=spef \
 	  ECO_SETUP_ITERATIONS=50 \
 	  ECO_HOLD_MARGIN=10
 	$(CARRIER_ORFS) do-6_report

@@ -43,15 +43,18 @@ utl::info FLW 802 "ECO: $resized macro clock gates resized to ICGx4."
 # A database read from disk has no global routes, which the repair and the
 # incremental routers need (RSZ-0074 in the first trial), so they are built
 # anew. ECO_PARASITICS then chooses what the resizer judges its moves on:
-#   global_route  the estimate on those routes (the partition). With no
-#                 estimate it fell back to wire load models (EST-0027) and
-#                 saw only 72 of the routed slew misses. A SPEF read beside
-#                 that estimate stops the resizer (EST-0104).
-#   spef          the routed database's extracted SPEF, read once for each
-#                 corner (the top). Run 119's top read +2.1 ps of setup on
-#                 its global routes and -67.6 ps at sign-off; with this SPEF
-#                 OpenROAD read -67.6 ps as sign-off did. Nets that the
-#                 repair creates have no parasitics until they are routed.
+#   global_route  the estimate on those routes. With no estimate it fell
+#                 back to wire load models (EST-0027) and saw only 72 of
+#                 the routed slew misses. A SPEF read beside that estimate
+#                 stops the resizer (EST-0104). Run 022's partition ECO saw
+#                 setup at -8.8 ps and no slew miss on it, and left -25.2 ps
+#                 and 2 slew misses on the routes.
+#   spef          the routed database's extraction (6_routed.spef, saved by
+#                 the final stage), read once for each corner. Run 119's top
+#                 read +2.1 ps of setup on its global routes and -67.6 ps at
+#                 sign-off; on this SPEF OpenROAD read -67.6 ps as sign-off
+#                 did. Nets that the repair creates have no parasitics until
+#                 they are routed.
 set parasitics global_route
 if {[info exists ::env(ECO_PARASITICS)]} {
   set parasitics $::env(ECO_PARASITICS)
@@ -66,7 +69,7 @@ switch -- $parasitics {
   }
   spef {
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
     }
   }
   default {

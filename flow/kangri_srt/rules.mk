@@ -98,6 +98,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+	$(call save_routed,$(TOP_RESULTS))
 	touch $@
 
 # The last misses are repaired on the routed database, judged on its own
@@ -106,6 +107,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 # where sign-off read -13.3 ps at FF. The database is then reported and
 # streamed again under the same names.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
+	$(call restore_routed,$(TOP_RESULTS))
 	$(TOP_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco \
 	  ECO_PARASITICS=spef \
