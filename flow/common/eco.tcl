@@ -9,10 +9,21 @@ set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- cell positions
 # Unchanged cells are locked around legalization, so only new and resized
-# cells move.
+# cells move. Each cell's pin connections are kept too: a pin swap changes
+# neither place nor master, and run 023's first SPEF ECO left the six nets
+# of its three swapped cells open (sign-off lvs and parasitics).
+proc pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
 # ---------------------------------------------------------------- macro clock gates
@@ -90,7 +101,9 @@ utl::info FLW 806 "ECO: [sta::max_slew_violation_count] slew misses before repai
 # inverter driving 74 pins) and the test_mode and scan_en trees.
 repair_design -verbose
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations $::env(ECO_SETUP_ITERATIONS)
+# The last-gasp moves stay on: without them run 023's repair stopped at
+# -2.2 ps (RSZ-0062).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 utl::info FLW 803 "ECO: after repair, before routing (estimated wires on changed nets):"
@@ -115,15 +128,23 @@ foreach inst $locked {
 }
 
 # ---------------------------------------------------------------- changed nets
-# Wires of every net on a new, moved or resized cell are removed, so the
-# incremental routers connect them again.
+# Wires of every net on a new, moved, resized or reconnected cell, and of
+# every net that such a cell left, are removed, so the incremental routers
+# connect them again.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
-    lassign [dict get $before $name] location master
-    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+    lassign [dict get $before $name] location master pins
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]
+        && $pins eq [pin_nets $inst]} {
       continue
+    }
+    foreach pin $pins {
+      set net [$block findNet [string range $pin [expr {[string first = $pin] + 1}] end]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
     }
   }
   foreach iterm [$inst getITerms] {
