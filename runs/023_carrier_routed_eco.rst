@@ -92,20 +92,57 @@ Setup repair                       7 cells resized, 4 pin swaps, with the
                                    slew and load repair as before;
                                    +0.15 ps on the SPEF and wire loads
 Nets routed again                  693
-Detailed route                     DRT_PASSES
-Final report, SS                   FINAL_REPORT
+Detailed route                     0 violations after 34 passes, 47 min,
+                                   8 threads, 35.2 GB
+Final report, SS                   setup +1.49 ps, no setup, hold, slew,
+                                   capacitance or fanout miss
 ================================== =====================================
 
 Views
 =====
 
-The views were written from the ECO'd database, one OpenROAD session a
-corner. Against views written the same way from the database before the
-ECO, the LEF is unchanged and the Liberty arcs move by up to 2.4 ps at SS
-(hold of ``meas_bin[2]``) and 1.9 ps at FF; the clock pin's capacitance
-goes from 8.72 to 8.78 fF.
+``make carrier-abstract`` wrote the views from the third round's
+database, one OpenROAD session a corner. Against views written the same
+way from run 022's database before any ECO (``abstract/keep3pre``, which
+run 120's top used), the LEF's routing obstructions reach 0.09 um higher
+(149.261 um against 149.171 um), and the Liberty arcs move by up to
+4.9 ps at SS, 4.0 ps at FF and 4.5 ps at TT, the largest at
+``meas_bin[1]``. The clock pin's capacitance goes from 8.72 to 8.73 fF.
 
 Sign-off
 ========
 
-To be completed from the whole run.
+``signoff run signoff/srt_carrier.toml -D variant=keep3 -j 8 --record``
+at commit ``e865c63`` (pending rows for the partition's slack and slew
+removed) ran every check in 52 minutes, beside the top's floorplan,
+placement and tree, and ended::
+
+   SIGNOFF OPEN srt_carrier (not signed off): 22 passed; open: bench,
+   coverage, mutants, gatesim, size; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+===================== ============================== ==========================
+Check                 Run 022 (before the ECO)       Run 023
+===================== ============================== ==========================
+Setup, SS / TT / FF   -25.4 ps (8 endpoints) / met   +1.5 / +101.3 / +148.6 ps
+                      / met
+Hold, SS / TT / FF    met                            +27.7 / +25.1 / +17.5 ps
+Slew over 320 ps      2 pins, 0.330 ns               none (13 of 13 items)
+lvs, parasitics       pass                           pass
+rtl                   pass                           pass (608 of 25,699 points
+                                                     on 20,000 random cycles)
+drc                   pass                           pass (60 of 300 windows)
+Power, SS, workload   35.00 mW                       35.00 mW (SRAMs 8.42 mW)
+Static IR drop        0.248%                         0.247% (1.56 mV)
+size                  100,260 cells                  100,260 cells (open)
+===================== ============================== ==========================
+
+Bench, coverage, mutants and gatesim stay open on the second-order runs
+(r0 of -33 and -57 LSB), as listed. The run wrote its figures to
+``runs/signoff.csv``.
+
+Own checks on the routed database: the clock check passes at SS and FF in
+both modes (mean insertion 309.5 ps at SS, skew 44.4 ps, the 619 port
+registers within 15.9 ps of the mean, no clock pin over its slew limit),
+the scan shift passes both chains (246 s), and the SLVT share is 0.00% of
+120,346 cells.

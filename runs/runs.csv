@@ -74,3 +74,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 022,2026-12-26,srt_carrier,6_final,-25,-73,0,,,,,5cf0e17,variant keep3; flow's final report; no routed ECO yet; 2 slew misses
 022,2026-12-26,srt_carrier,signoff,-25,-73,18,,0,,100260,2e3fc7c,variant keep3; whole run with --record before the routed ECO; rtl passes; FAIL only on the stale rtl pending row
 119,2026-12-26,kangri_srt,flat,-68,,-30,,,,,647c3bd,flat timing with run 020 partition views; func SS and FF; boundary hold -18.4 at FF; shift mode not run
+023,2026-12-26,srt_carrier,6_eco_global_route,-25,-53,,,0,,,5a95236,variant keep3; first ECO round judged on the global-route estimate (-8.8 estimated); 2 slew misses left; not kept
+023,2026-12-26,srt_carrier,6_eco_spef,-2,-2,,,0,,,5ab572e,second ECO round on the routed SPEF; 6 nets open at 3 pin-swapped cells (sign-off lvs and parasitics fail); not kept
+023,2026-12-26,srt_carrier,6_final,1,0,,,0,,,c92f833,third ECO round: reconnected cells rerouted (693 nets); 0 slew; detailed route 34 passes 47 min 35.2 GB
+120,2026-12-26,kangri_srt,4_cts,0,0,9,,,,,22aaf29,variant k3 on run 022 views before its ECO; 6317 hold buffers
+120,2026-12-26,kangri_srt,5_1_grt,5,0,9,0,,,,22aaf29,hold -41.9 before route repair (meas_data ports); detailed route not finished
+023,2026-12-26,srt_carrier,signoff,1,0,17,,0,14764,100260,e865c63,whole run with --record; SIGNOFF OPEN: 22 pass; open size, bench, coverage, mutants, gatesim (pmd2 runs)

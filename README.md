@@ -12,9 +12,9 @@ bin's prediction for the next block. The design targets ASAP7 at 800 MHz
 (SS, 0.63 V, 100 C) as eight hardened partitions, six `fakeregfile_128x64`
 macros each, around a spine.
 
-![Routed partition on its new outline, run 020 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
+![Routed partition after its routed ECO, run 023 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
-![Routed top level, run 113 (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
+![Routed top level, run 119 (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their cover are in
@@ -33,14 +33,20 @@ its SRAM clock gates at the mouths of the macro channels (commit
 `5cf0e17`, run 022). Beside the clock pins, the gates' clock nets had been
 routed round the macros, which made the SRAM clocks late on the routes,
 called for extra hold buffers at the SRAM inputs and overflowed the global
-route (run 021). Run 022 routes without overflow or violation, and its
-whole sign-off run misses setup by 25.4 ps (8 endpoints), meets hold at
-every corner and leaves 2 pins over the slew limit; it has no routed ECO
-yet. The top is detail routed on the new outline against run 020's
-partition views (run 119): DRC, LVS, `rtl` and 15 more checks pass, and
-it misses setup by 67.6 ps in the spine's fill-in store and hold by
-13.3 ps at FF on carrier inputs into the partition pins; it has no routed
-ECO yet either.
+route (run 021). Run 022 routes without overflow or violation. Its
+routed ECO (run 023) judges the repairs on the routed database's own SPEF,
+reroutes every net of a new, moved, resized or reconnected cell, and
+leaves setup at +1.49 ps with no slew, capacitance or hold miss; the
+whole sign-off run of run 023 ends SIGNOFF OPEN: 22 checks pass, and
+what stays open is all listed (size, and the bench, coverage, mutant and
+gate-level checks that stop at the second-order runs). The top is detail
+routed on the new outline against run 020's partition views (run 119):
+DRC, LVS, `rtl` and 15 more checks pass, and it misses setup by 67.6 ps
+in the spine's fill-in store and hold by 13.3 ps at FF on carrier inputs
+into the partition pins. A top on run 022's views before its ECO reached
+the global route (run 120), and the top is now to be built again from
+the tree on run 023's views, with its routed ECO stage (`make top-eco`,
+judged on the SPEF), which has not run yet.
 
 The table below gives the targets against the measured results, each with
 the run and commit that produced it.
@@ -54,13 +60,14 @@ the run and commit that produced it.
 | Partition WNS at global route, SS | 0 ps | -23.7 ps (TNS -405 ps) after repair on the routes, hold +25.0 ps; after the tree -0.7 ps, hold +20.1 ps | 022, `5cf0e17` |
 | Partition global route overflow | 0 | 0 (30.6% of tracks); run 021 without the gates at the channel mouths: 535 | 022, `5cf0e17` |
 | Partition detailed route | 0 violations | 0 violations (8 passes, 1 h 37 min, 8 threads, 32.9 GB) | 022, `5cf0e17` |
-| Partition sign-off setup, SS | 0 ps | -25.4 ps, 8 endpoints in the engine's products (TNS -72.7 ps), no routed ECO yet | 022, `5cf0e17` |
-| Partition sign-off hold, SS / TT / FF | 0 ps | met at all three | 022, `5cf0e17` |
-| Partition sign-off slew | 320 ps | 0.330 ns, 2 pins over in the state bank (run 020: 62 pins, 0.997 ns) | 022, `5cf0e17` |
-| Partition sign-off DRC, LVS, routing, clocks, SDC, equivalence, structure, crossings, exceptions, power, IR | pass | pass (whole run, verdict FAIL only on the stale `rtl` pending row since removed; open: bench, coverage, mutants, gatesim, size, slack, electrical) | 022, `2e3fc7c` |
-| Partition sign-off `rtl` | pass | pass, with every RTL flop kept (68 of 25,699 points on random cycles); run 020: 462 registers differed | 022, `2e3fc7c` |
-| Partition power, SS, workload | estimate | 35.00 mW, SRAMs 8.42 mW | 022, `2e3fc7c` |
-| Partition static IR drop | 0.5% | 0.248% | 022, `2e3fc7c` |
+| Partition routed ECO | no miss left | judged on the routed SPEF: 33 buffers for slew and load, 7 cells resized, 4 pin swaps; 693 nets routed again to 0 violations (34 passes, 47 min, 35.2 GB); setup +1.49 ps and no slew, capacitance or hold miss in the final report | 023, `c92f833` |
+| Partition sign-off setup, SS / TT / FF | 0 ps | +1.5 / +101.3 / +148.6 ps (run 022 before its ECO: -25.4 ps at SS, 8 endpoints) | 023, `e865c63` |
+| Partition sign-off hold, SS / TT / FF | 0 ps | +27.7 / +25.1 / +17.5 ps | 023, `e865c63` |
+| Partition sign-off slew | 320 ps | no pin over (`electrical` 13 of 13); run 022 before its ECO: 2 pins, 0.330 ns | 023, `e865c63` |
+| Partition sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, whole run with `--record`: 22 checks pass (DRC on 60 of 300 windows, LVS, routing, parasitics, slack, electrical, clocks, SDC, equivalence, `rtl`, structure, crossings, exceptions, power, IR and more); open, all listed: size, bench, coverage, mutants, gatesim (the second-order runs) | 023, `e865c63` |
+| Partition sign-off `rtl` | pass | pass, with every RTL flop kept; run 020: 462 registers differed | 023, `e865c63` |
+| Partition power, SS, workload | estimate | 35.00 mW, SRAMs 8.42 mW, clock 6.66 mW | 023, `e865c63` |
+| Partition static IR drop | 0.5% | 0.247% (1.56 mV) | 023, `e865c63` |
 | Partition outline | 53% at 1.3:1 | 194.83 x 149.31 um from run 018's synthesis; 52% at the start with every flop kept, routed at 57% | 022, `5cf0e17` |
 | Top sign-off verdict | SIGNOFF PASS | FAIL, run with `--only` (coverage, mutants, gatesim left out), on the stale `rtl` pending row since removed and on `routing`, whose router was killed for memory beside the partition's route; `routing` alone then passed; open: bench, size, power, ir, slack, electrical, levels | 119, `647c3bd` |
 | Top sign-off setup, SS | 0 ps | -67.6 ps, 82 endpoints (`u_fill_in/total_table`); run 115 on the old outline: -244.8 ps | 119, `647c3bd` |
@@ -86,15 +93,15 @@ the run and commit that produced it.
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
-and the spine's size, the routed ECO at both levels (the partition's setup
-of -25.4 ps and 2 slew pins, the top's setup of -67.6 ps, its hold of
--13.3 ps at FF on the carrier inputs and its 128 slew pins), a top built
-on run 022's partition views and its whole sign-off run, flat timing at
-FF and in the shift mode on the new outline, the second-order bench check,
-which the 10-bit input's dead zone keeps from 1 LSB, the top's power and
-IR check, and the large-angle composition of rotations (review finding
-D13), which the model tests keep as an expected failure. `make signoff`
-end to end has not been run.
+and the spine's size, the top built again on run 023's partition views
+with its routed ECO (run 119's setup of -67.6 ps, its hold of -13.3 ps at
+FF on the carrier inputs and its 128 slew pins) and its whole sign-off run,
+flat timing on those two levels, the second-order bench check, which the
+10-bit input's dead zone keeps from 1 LSB (and with it coverage, mutants
+and the gate-level runs), the top's power and IR check, and the
+large-angle composition of rotations (review finding D13), which the model
+tests keep as an expected failure. `make signoff` end to end has not been
+run.
 
 ## Tools
 
@@ -114,9 +121,9 @@ The project needs the installed tools below.
 | Command | Result |
 |---|---|
 | `make carrier-synth`, `carrier-floorplan`, `carrier-gpl`, `carrier-place` | Partition flow stages |
-| `make carrier-route`, `carrier-final`, `carrier-eco` | Partition detailed routing, final report and GDS, routed ECO |
+| `make carrier-route`, `carrier-final`, `carrier-eco` | Partition detailed routing, final report and GDS, routed ECO (from the saved routed database, judged on its SPEF) |
 | `make carrier-gpl-abstract`, `carrier-abstract` | Partition LEF, Liberty at SS, FF and TT (one session each), netlist, SPEF and SDC |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final` | Top flow stages to GDS |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | Top flow stages to GDS, then the routed ECO |
 | `make signoff` | Both levels to GDS, `signoff run` at each level and the own checks (`scripts/run_signoff.sh`, summary in `build/checks/summary.txt`) |
 | `make top-check` | Floorplan and scan targets of the placed design |
 | `bash tests/run_bench.sh` | All testbench runs in Verilator |
@@ -163,12 +170,14 @@ partition's budgets. In the shift mode the boundary hold misses by
 10.0 ps at SS and 18.4 ps at FF, and 35 and 38 port groups are over. The
 scan shift passes all 18 chains of that top in the full netlist (541 s,
 the partition verilated once as a block) and both chains of run 022's
-partition (213 s). The clock
+partition (213 s), and both chains of run 023's partition (246 s). The clock
 check passes on both routed levels at SS and FF in both modes, with the
 flow's parasitics: on the top of run 119 the four core port registers lie
 within 10.7 ps of the register mean (run 113 on the old outline: 64.5 ps)
 and the partition clock pins within 14.6 ps of each other, and in run
 022's partition the mean insertion delay is 309.2 ps at SS with 44.0 ps of
-skew and its port registers within 16.0 ps of the mean. The floorplan
+skew and its port registers within 16.0 ps of the mean (run 023 after its
+ECO: 309.5 ps, 44.4 ps and 15.9 ps). The floorplan
 check passes on run 022's placed partition (53.8% utilization) and run
-119's top, and the SLVT share is 0% at both levels.
+119's top, and the SLVT share is 0% at both levels (run 023's partition:
+0.00% of 120,346 cells).
