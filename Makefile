@@ -24,6 +24,19 @@ define restore_routed
 	cp $(1)/6_routed.sdc $(1)/6_1_fill.sdc
 endef
 
+# The routed ECO of a level: $(1) the level's flow command, $(2) its
+# results folder, $(3) the setup repair's iterations
+define routed_eco
+	$(call restore_routed,$(2))
+	$(1) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco \
+	  ECO_PARASITICS=spef \
+	  ECO_SETUP_ITERATIONS=$(3) \
+	  ECO_HOLD_MARGIN=10
+	$(1) do-6_report
+	$(1) do-gds
+endef
+
 define hash_stamp
 	@mkdir -p $(dir $@)
 	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
@@ -170,14 +183,7 @@ $(CARRIER_STAMPS)/final.done: $(CARRIER_STAMPS)/final.hash $(CARRIER_STAMPS)/dro
 # SPEF: on the global-route estimate, run 022's ECO saw setup at -8.8 ps
 # and no slew miss, and left -25.2 ps and 2 slew misses on the routes.
 $(CARRIER_STAMPS)/eco.done: $(CARRIER_STAMPS)/eco.hash $(CARRIER_STAMPS)/final.done
-	$(call restore_routed,$(CARRIER_RESULTS))
-	$(CARRIER_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco \
-	  ECO_PARASITICS=spef \
-	  ECO_SETUP_ITERATIONS=50 \
-	  ECO_HOLD_MARGIN=10
-	$(CARRIER_ORFS) do-6_report
-	$(CARRIER_ORFS) do-gds
+	$(call routed_eco,$(CARRIER_ORFS),$(CARRIER_RESULTS),50)
 	touch $@
 
 # Views of the routed partition: one OpenROAD session for each corner's

@@ -107,14 +107,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 # where sign-off read -13.3 ps at FF. The database is then reported and
 # streamed again under the same names.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
-	$(call restore_routed,$(TOP_RESULTS))
-	$(TOP_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco \
-	  ECO_PARASITICS=spef \
-	  ECO_SETUP_ITERATIONS=200 \
-	  ECO_HOLD_MARGIN=10
-	$(TOP_ORFS) do-6_report
-	$(TOP_ORFS) do-gds
+	$(call routed_eco,$(TOP_ORFS),$(TOP_RESULTS),200)
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-clean
