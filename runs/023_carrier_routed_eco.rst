@@ -115,7 +115,7 @@ Sign-off
 ``signoff run signoff/srt_carrier.toml -D variant=keep3 -j 8 --record``
 at commit ``e865c63`` (pending rows for the partition's slack and slew
 removed) ran every check in 52 minutes, beside the top's floorplan,
-placement and tree, and ended::
+placement, tree and global route, and ended::
 
    SIGNOFF OPEN srt_carrier (not signed off): 22 passed; open: bench,
    coverage, mutants, gatesim, size; not applicable: frozen, antenna,
