@@ -76,6 +76,46 @@ foreach inst [dict keys $spine] {
 utl::info FLW 725 [format "Spine cells moved into the column from %.2f to %.2f um: %d of %d." \
   [ord::dbu_to_microns $column_west] [ord::dbu_to_microns $column_east] $pulled [dict size $spine]]
 
+# ---------------------------------------------------------------- column spread
+# Set on the column's edges, the moved cells filled the two 4 um strips
+# along them to 95-98% after legalization, while the column's middle held
+# 40-50%; the detailed route of run 121 then spent its late passes on a
+# 5 x 26 um patch of that west strip (100 to 165 markers, 10 min a pass).
+# Each half of the column is therefore filled evenly again: within each
+# 10 um band of height, the spine cells of a half keep their order in x
+# and are spaced by their widths across the half. The legalizer follows.
+set half [expr {($column_east - $column_west) / 2}]
+set middle [expr {$column_west + $half}]
+set band_height [ord::microns_to_dbu 10.0]
+set bands [dict create]
+foreach inst [dict keys $spine] {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set side [expr {$x + $width / 2 < $middle ? "west" : "east"}]
+  dict lappend bands "$side [expr {$y / $band_height}]" [list $x $width $inst]
+}
+set spread 0
+dict for {key cells} $bands {
+  set start [expr {[lindex $key 0] eq "west" ? $column_west : $middle}]
+  set cells [lsort -integer -index 0 $cells]
+  set total 0
+  foreach cell $cells {
+    incr total [lindex $cell 1]
+  }
+  set sum 0
+  foreach cell $cells {
+    lassign $cell x width inst
+    set centre [expr {$start + round(($sum + $width / 2.0) / $total * $half)}]
+    incr sum $width
+    set new_x [expr {max($start, min($centre - $width / 2, $start + $half - $width))}]
+    lassign [$inst getLocation] old_x y
+    $inst setLocation $new_x $y
+    incr spread
+  }
+}
+utl::info FLW 726 [format "Spine cells spread evenly over each half of the column in %d bands: %d." \
+  [dict size $bands] $spread]
+
 # ---------------------------------------------------------------- scan chains
 # Chains 16 and 17 run through the spine's own flops. The partitions carry
 # chains 0 to 15 from their ports, which stay as they are.
