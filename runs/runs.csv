@@ -80,3 +80,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 120,2026-12-26,kangri_srt,4_cts,0,0,9,,,,,22aaf29,variant k3 on run 022 views before its ECO; 6317 hold buffers
 120,2026-12-26,kangri_srt,5_1_grt,5,0,9,0,,,,22aaf29,hold -41.9 before route repair (meas_data ports); detailed route not finished
 023,2026-12-26,srt_carrier,signoff,1,0,17,,0,14764,100260,e865c63,whole run with --record; SIGNOFF OPEN: 22 pass; open size, bench, coverage, mutants, gatesim (pmd2 runs)
+121,2026-12-26,kangri_srt,4_cts,0,0,9,,,,,e193821,variant k3 on run 023 views (keep3); 6026 hold buffers; partition clock pins 502.6 ps against 498.2
+121,2026-12-26,kangri_srt,5_1_grt,1,0,10,0,,,,e193821,hold -20.0 before route repair; 2085 more buffers
+121,2026-12-26,kangri_srt,5_2_route,,,,,0,,,e193821,28 passes to 0 violations; 3 h 38 min on 8 threads; 22.9 GB; passes 10 to 27 on one patch of the column's west edge
+121,2026-12-26,kangri_srt,6_eco_repair,0,0,-10,,,,,e193821,on the routed SPEF: setup -94.5 and hold -50.6 before; 1867 hold buffers; 9256 nets rerouted; ECO detailed route running at this record
+122,2026-12-26,kangri_srt,3_place,,,,,,,,5bfbcc5,variant k4: spine cells spread over each half of the column; highest 2 x 40 um bin 80% (run 121: 98%)
+122,2026-12-26,kangri_srt,4_cts,0,0,9,,,,,5bfbcc5,6434 hold buffers; partition clock pins 526.7 ps against 520.5
+122,2026-12-26,kangri_srt,5_1_grt,7,0,9,0,,,,5bfbcc5,hold -37.7 before route repair (meas_data); wire length 868332 um (run 121: 881497)

@@ -14,7 +14,7 @@ macros each, around a spine.
 
 ![Routed partition after its routed ECO, run 023 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
-![Routed top level, run 119 (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
+![Routed top level, run 121 before its routed ECO (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their cover are in
@@ -43,10 +43,18 @@ gate-level checks that stop at the second-order runs). The top is detail
 routed on the new outline against run 020's partition views (run 119):
 DRC, LVS, `rtl` and 15 more checks pass, and it misses setup by 67.6 ps
 in the spine's fill-in store and hold by 13.3 ps at FF on carrier inputs
-into the partition pins. A top on run 022's views before its ECO reached
-the global route (run 120), and the top is now to be built again from
-the tree on run 023's views, with its routed ECO stage (`make top-eco`,
-judged on the SPEF), which has not run yet.
+into the partition pins. The top built again on run 023's views
+(run 121) routes to 0 violations, but its detailed route spent 18 of 28
+passes on one patch of the spine column's west edge, where placement had
+piled the cells it moved into the column (98% of a 2 x 40 um bin). Its
+routed ECO, judged on the extracted SPEF, found setup at -94.5 ps in the
+fill-in store and hold at -50.6 ps on the partitions' input pins, and
+its repair before routing left setup at +0.16 ps and hold at -9.98 ps;
+its detailed route and a sign-off run on it have not finished. Placement
+now spreads the spine cells over each half of the column (commit
+`5bfbcc5`, run 122: highest bin 80%, global route without overflow,
+setup +7.2 ps, hold +8.5 ps on the estimate); it has no detailed route
+yet.
 
 The table below gives the targets against the measured results, each with
 the run and commit that produced it.
@@ -78,8 +86,10 @@ the run and commit that produced it.
 | Top port registers from the core mean | 30 ps | 10.7 ps SS, 11.4 ps FF, routed, flow parasitics (run 113 on the old outline: 64.5 ps) | 119, `647c3bd` |
 | Top WNS after the tree, SS, spine in its column | 0 ps | -0.2 ps (TNS -0.2 ps), hold met with 6,205 buffers, partition tree views | 118 pass 3, `9835a9c` |
 | Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 14.6 ps apart at SS, 290.7 ps ahead of the register mean (routed) | 119, `647c3bd` |
-| Top global route overflow | 0 | 0 on the new outline (M3 30.3%, M5 29.1%); 8,853 without the channel blockages | 118 pass 3, `9835a9c` |
-| Top detailed route | 0 violations | 0 violations on the new outline (17 passes, 1 h 56 min, 24.1 GB) | 119, `647c3bd` |
+| Top global route overflow | 0 | 0 with the spine cells spread over the column (11.0% of tracks, setup +7.2 ps, hold +8.5 ps on the estimate); run 121 before the spread: 0 (11.2%) | 122, `5bfbcc5` |
+| Top spine column, placed | no bin near full | highest 2 x 40 um bin 80% with the cells spread; 98% on the column's west edge before | 122, `5bfbcc5` |
+| Top detailed route | 0 violations | 0 violations on run 023's views (28 passes, 3 h 38 min, 22.9 GB, 18 passes on one patch of the column's edge); run 119: 17 passes, 1 h 56 min, 24.1 GB | 121, `e193821` |
+| Top routed ECO | no miss left | judged on the routed SPEF: setup -94.5 ps and hold -50.6 ps before repair, 29 slew misses; after repair, before routing: setup +0.16 ps, hold -9.98 ps (partition input pins), no slew miss; 1,867 hold buffers, 9,256 nets to route again; its detailed route not finished | 121, `e193821` |
 | Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
 | Flat setup, SS func | 0 ps | -67.6 ps (spine); run 116 on the old outline: -244.8 ps | 119 with 020, `647c3bd` |
 | Flat hold, SS / FF | 0 ps | -9.7 / -30.2 ps; FF worst at SRAM write data inside run 020's partition (met in run 022), boundary -9.7 / -18.4 ps | 119 with 020, `647c3bd` |
@@ -93,9 +103,10 @@ the run and commit that produced it.
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
-and the spine's size, the top built again on run 023's partition views
-with its routed ECO (run 119's setup of -67.6 ps, its hold of -13.3 ps at
-FF on the carrier inputs and its 128 slew pins) and its whole sign-off run,
+and the spine's size, the top's routed ECO on run 023's partition views
+and its whole sign-off run (run 119, the last signed-off top, misses setup
+by 67.6 ps, hold by 13.3 ps at FF on the carrier inputs and slew at 128
+pins; run 121's ECO reached -9.98 ps of hold before its detailed route),
 flat timing on those two levels, the second-order bench check, which the
 10-bit input's dead zone keeps from 1 LSB (and with it coverage, mutants
 and the gate-level runs), the top's power and IR check, and the
