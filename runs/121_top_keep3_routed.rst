@@ -96,6 +96,38 @@ setup in the fill-in store and 60 ps of hold at the partitions' input
 pins (``model_data``, ``meas_data``). The remaining hold misses lie on
 those pins at the fast corner.
 
+Where the hold goes on the extracted wires
+==========================================
+
+An OpenROAD session on the saved routed database with its SPEF read at
+each corner (``report_checks -path_delay min -format
+full_clock_expanded`` through ``u_carrier4/model_data[82]`` and
+``u_carrier5/meas_data[62]``) gives the clock arrivals below.
+
+=================================== ============ ============
+Arrival                             SS           FF
+=================================== ============ ============
+Spine launch register clock pin     721.1 ps     442.3 ps
+``u_carrier4/clk``                  645.3 ps     424.9 ps
+Partition pin hold time (Liberty)   150.0 ps     106.0 ps
+Hold slack at ``model_data[82]``    +12.5 ps     -50.6 ps
+Hold slack at ``meas_data[62]``     +7.6 ps      -44.4 ps
+=================================== ============ ============
+
+The tree stage placed the partition clock pins at 502.6 ps at SS on its
+estimate, against a target of 498.2 ps; on the extracted wires they arrive
+at 645.3 ps, 143 ps later. The partition tree is mostly long wire (each
+trunk stage 37 to 69 ps at FF, with input slews up to 111 ps); whether
+the 143 ps lie in the tree stage's wire estimate or in the routed detours
+was not separated. The spine's register tree is mostly cells (twelve delay buffers and ten buffer levels). From SS to
+FF the spine's registers gain 279 ps and the partition pins 220 ps. The
+partitions' capture clock, pin arrival plus the hold time of their
+Liberty, therefore trails the spine by 74 ps at SS and by 89 ps at FF,
+which the hold repair has to make up on every port path into the
+partitions. Balancing the partition tree on extracted or corner-true wire
+delays, and shorter buffered trunk stages, would address the cause rather
+than the symptom; neither has been tried.
+
 Not finished at this record
 ==========================
 
