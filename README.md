@@ -50,7 +50,11 @@ piled the cells it moved into the column (98% of a 2 x 40 um bin). Its
 routed ECO, judged on the extracted SPEF, found setup at -94.5 ps in the
 fill-in store and hold at -50.6 ps on the partitions' input pins, and
 its repair before routing left setup at +0.16 ps and hold at -9.98 ps;
-its detailed route and a sign-off run on it have not finished. Placement
+its detailed route and a sign-off run on it have not finished. On the
+extracted wires the partition clock pins arrive 143 ps later than the
+tree stage placed them, so the partitions capture 74 ps (SS) to 89 ps
+(FF) after the spine launches, and every port path into a partition
+needs that much hold delay (run 121). Placement
 now spreads the spine cells over each half of the column (commit
 `5bfbcc5`, run 122: highest bin 80%, global route without overflow,
 setup +7.2 ps, hold +8.5 ps on the estimate); it has no detailed route
