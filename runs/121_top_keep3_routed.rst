@@ -117,15 +117,20 @@ Hold slack at ``meas_data[62]``     +7.6 ps      -44.4 ps
 The tree stage placed the partition clock pins at 502.6 ps at SS on its
 estimate, against a target of 498.2 ps; on the extracted wires they arrive
 at 645.3 ps, 143 ps later. The partition tree is mostly long wire (each
-trunk stage 37 to 69 ps at FF, with input slews up to 111 ps); whether
-the 143 ps lie in the tree stage's wire estimate or in the routed detours
-was not separated. The spine's register tree is mostly cells (twelve delay buffers and ten buffer levels). From SS to
+trunk stage 37 to 69 ps at FF, with input slews up to 111 ps). The
+same session on the same routed database with the flow's placement
+estimate instead of the SPEF puts ``u_carrier4/clk`` at 531.6 ps (SS) and
+324.9 ps (FF) and the spine register at 727.6 and 439.4 ps: the estimate
+that the tree stage balances on undercounts the partition tree's wires by
+114 ps at SS and 100 ps at FF, and the spine's register tree by less than
+7 ps. The spine's register tree is mostly cells (twelve delay buffers and ten buffer levels). From SS to
 FF the spine's registers gain 279 ps and the partition pins 220 ps. The
 partitions' capture clock, pin arrival plus the hold time of their
 Liberty, therefore trails the spine by 74 ps at SS and by 89 ps at FF,
 which the hold repair has to make up on every port path into the
-partitions. Balancing the partition tree on extracted or corner-true wire
-delays, and shorter buffered trunk stages, would address the cause rather
+partitions. Balancing the partition tree on wire delays that match the
+extraction (its own wire RC for the tree stage, or a clock ECO on the
+SPEF), and shorter buffered trunk stages, would address the cause rather
 than the symptom; neither has been tried.
 
 Not finished at this record
