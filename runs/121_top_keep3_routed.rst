@@ -123,7 +123,11 @@ estimate instead of the SPEF puts ``u_carrier4/clk`` at 531.6 ps (SS) and
 324.9 ps (FF) and the spine register at 727.6 and 439.4 ps: the estimate
 that the tree stage balances on undercounts the partition tree's wires by
 114 ps at SS and 100 ps at FF, and the spine's register tree by less than
-7 ps. The spine's register tree is mostly cells (twelve delay buffers and ten buffer levels). From SS to
+7 ps. The trunk nets are routed mostly on M5, the layer whose RC the
+estimate takes for clock wires (``partition_clock_trunk_4``: 131 of
+203 um on M5, 27 on M4, 22 each on M6 and M7), so the difference lies in
+the extracted resistance and capacitance per length, the vias, or the
+routed length against the estimate's tree; these were not separated. The spine's register tree is mostly cells (twelve delay buffers and ten buffer levels). From SS to
 FF the spine's registers gain 279 ps and the partition pins 220 ps. The
 partitions' capture clock, pin arrival plus the hold time of their
 Liberty, therefore trails the spine by 74 ps at SS and by 89 ps at FF,
