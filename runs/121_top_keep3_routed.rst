@@ -125,9 +125,23 @@ that the tree stage balances on undercounts the partition tree's wires by
 114 ps at SS and 100 ps at FF, and the spine's register tree by less than
 7 ps. The trunk nets are routed mostly on M5, the layer whose RC the
 estimate takes for clock wires (``partition_clock_trunk_4``: 131 of
-203 um on M5, 27 on M4, 22 each on M6 and M7), so the difference lies in
-the extracted resistance and capacitance per length, the vias, or the
-routed length against the estimate's tree; these were not separated. The spine's register tree is mostly cells (twelve delay buffers and ten buffer levels). From SS to
+203 um on M5, 27 on M4, 22 each on M6 and M7), and ``report_net`` at SS
+compares the two parasitics on the trunk nets:
+
+=============================== ============ ============ ============
+Net                             Pin distance Estimate     SPEF (routed
+                                                          length)
+=============================== ============ ============ ============
+``partition_clock_trunk_3_net`` 78 um        13.4 fF      29.3 fF
+                                                          (137 um)
+``partition_clock_trunk_4_net`` 153 um       26.4 fF      39.5 fF
+                                                          (203 um)
+=============================== ============ ============ ============
+
+The routed trunk runs 1.3 to 1.8 times the estimate's length, through M4,
+M6 and M7 detours in the column, and carries 13 to 25% more capacitance
+per micron than the M5 figure of the estimate. The resistance was not
+compared. The spine's register tree is mostly cells (twelve delay buffers and ten buffer levels). From SS to
 FF the spine's registers gain 279 ps and the partition pins 220 ps. The
 partitions' capture clock, pin arrival plus the hold time of their
 Liberty, therefore trails the spine by 74 ps at SS and by 89 ps at FF,
