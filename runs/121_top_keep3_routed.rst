@@ -154,8 +154,9 @@ than the symptom; neither has been tried.
 Not finished at this record
 ==========================
 
-The ECO's detailed route was running when this record was written (9,501
-markers after its first pass, 23.6 GB). No sign-off run has been made on
+The ECO's detailed route was running when this record was written: its
+markers after each pass were 9,501, 1,153, 608, 216, 133, 103, 79 and
+62, at about 24 GB. No sign-off run has been made on
 run 121, with or without its ECO.
 
 The picture ``runs/images/kangri_srt_routed.png`` shows run 121 before

@@ -93,7 +93,7 @@ the run and commit that produced it.
 | Top global route overflow | 0 | 0 with the spine cells spread over the column (11.0% of tracks, setup +7.2 ps, hold +8.5 ps on the estimate); run 121 before the spread: 0 (11.2%) | 122, `5bfbcc5` |
 | Top spine column, placed | no bin near full | highest 2 x 40 um bin 80% with the cells spread; 98% on the column's west edge before | 122, `5bfbcc5` |
 | Top detailed route | 0 violations | 0 violations on run 023's views (28 passes, 3 h 38 min, 22.9 GB, 18 passes on one patch of the column's edge); run 119: 17 passes, 1 h 56 min, 24.1 GB | 121, `e193821` |
-| Top routed ECO | no miss left | judged on the routed SPEF: setup -94.5 ps and hold -50.6 ps before repair, 29 slew misses; after repair, before routing: setup +0.16 ps, hold -9.98 ps (partition input pins), no slew miss; 1,867 hold buffers, 9,256 nets to route again; its detailed route not finished | 121, `e193821` |
+| Top routed ECO | no miss left | judged on the routed SPEF: setup -94.5 ps and hold -50.6 ps before repair, 29 slew misses; after repair, before routing: setup +0.16 ps, hold -9.98 ps (partition input pins), no slew miss; 1,867 hold buffers, 9,256 nets to route again; its detailed route not finished (62 markers after 8 passes) | 121, `e193821` |
 | Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
 | Flat setup, SS func | 0 ps | -67.6 ps (spine); run 116 on the old outline: -244.8 ps | 119 with 020, `647c3bd` |
 | Flat hold, SS / FF | 0 ps | -9.7 / -30.2 ps; FF worst at SRAM write data inside run 020's partition (met in run 022), boundary -9.7 / -18.4 ps | 119 with 020, `647c3bd` |
