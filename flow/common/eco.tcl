@@ -94,6 +94,17 @@ report_worst_slack -min
 report_tns
 utl::info FLW 806 "ECO: [sta::max_slew_violation_count] slew misses before repair, on $parasitics parasitics."
 
+# ---------------------------------------------------------------- clock
+# The top sets its register tree's delay on these parasitics before any
+# repair (flow/kangri_srt/clock_eco.tcl); a partition has no such step.
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+  utl::info FLW 811 "ECO: after the clock step, before repair:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
 # ---------------------------------------------------------------- slew, load and fanout
 # The flow repairs slew only at placement (SKIP_INCREMENTAL_REPAIR), where
 # the estimated wires left 3 misses; the routed wires of run 013 left 1,211

@@ -7,21 +7,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-
-proc view_insertion {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set values {}
-  foreach {match kind} [regexp -all -inline {timing_type : (m[ai][nx])_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[-0-9.]+"\)} $text] {
-    regexp {values\("([-0-9.]+)"\)} $match -> value
-    lappend values $value
-  }
-  if {[llength $values] != 2} {
-    utl::error FLW 730 "$path has [llength $values] clock tree path arcs on its clock pin, not 2"
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
+source $::env(KANGRI_ROOT)/flow/kangri_srt/clock_lib.tcl
 
 proc pin_arrival {pin {required 1}} {
   set vertex [lindex [$pin vertices] 0]
@@ -50,39 +36,21 @@ proc mean_arrival {pins} {
 }
 
 # ---------------------------------------------------------------- branch cells
-proc add_buffer {master name x y input} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
-# Buffers no more than 90 um apart down the spine column, the last at the end
+# Buffers no more than 45 um apart down the spine column, the last at the
+# end. With 90 um stages the trunk's delay was mostly wire: on run 121's
+# SPEF its stages took 54 to 98 ps where the placement estimate gave about
+# 50 ps, through detours in the column and more capacitance per micron, and
+# the partition pins came 114 ps later than the estimate. A stage of half
+# the length has about a quarter of the wire delay, so the estimate's error
+# on it shrinks.
 proc add_chain {name x from to input} {
-  set steps [expr {max(1, int(ceil(abs($to - $from) / 90.0)))}]
+  set steps [expr {max(1, int(ceil(abs($to - $from) / 45.0)))}]
   set net $input
   for {set step 1} {$step <= $steps} {incr step} {
     set y [expr {$from + ($to - $from) * $step / double($steps)}]
     set net [add_buffer BUFx12_ASAP7_75t_L ${name}_$step $x $y $net]
   }
   return $net
-}
-
-# Delay buffers between a pin and its net, placed at the pin
-proc add_delay {iterm count name} {
-  lassign [$iterm getAvgXY] found x y
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$iterm getNet]
-    set buffer_name ${name}_delay_[incr ::delay_count]
-    $iterm disconnect
-    set output [add_buffer BUFx4_ASAP7_75t_L $buffer_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net]
-    $iterm connect $output
-  }
 }
 
 proc add_register_delay {port_net count} {

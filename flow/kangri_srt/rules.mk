@@ -45,11 +45,14 @@ TOP_PLACE_INPUTS     = $(TOP_STAMPS)/floorplan.hash \
                        flow/common/scan_stitch.tcl
 TOP_CTS_INPUTS       = $(TOP_STAMPS)/place.hash \
                        flow/kangri_srt/clock.tcl \
+                       flow/kangri_srt/clock_lib.tcl \
                        $(wildcard $(CARRIER_ABSTRACT)/srt_carrier_*.lib)
 TOP_ROUTE_INPUTS     = $(TOP_STAMPS)/cts.hash
 TOP_FINAL_INPUTS     = $(TOP_STAMPS)/route.hash
 TOP_ECO_INPUTS       = $(TOP_STAMPS)/final.hash \
-                       flow/common/eco.tcl
+                       flow/common/eco.tcl \
+                       flow/kangri_srt/clock_eco.tcl \
+                       flow/kangri_srt/clock_lib.tcl
 
 $(TOP_STAMPS)/synth.hash: FORCE | $(BUILD)
 	$(call hash_stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE) $(TOP_ARGS))
@@ -107,7 +110,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 # where sign-off read -13.3 ps at FF. The database is then reported and
 # streamed again under the same names.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
-	$(call routed_eco,$(TOP_ORFS),$(TOP_RESULTS),200)
+	$(call routed_eco,$(TOP_ORFS) ECO_CLOCK_TCL=$(CURDIR)/flow/kangri_srt/clock_eco.tcl,$(TOP_RESULTS),200)
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-clean
