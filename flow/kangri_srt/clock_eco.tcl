@@ -17,26 +17,6 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 source $::env(KANGRI_ROOT)/flow/kangri_srt/clock_lib.tcl
 
-set block [ord::get_db_block]
-set carriers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "srt_carrier"} {
-    lappend carriers [$inst getName]
-  }
-}
-if {[llength $carriers] != 8} {
-  utl::error FLW 760 "Clock ECO: found [llength $carriers] partitions, not 8."
-}
-
-set views [dict create slow $::env(CARRIER_SLOW_LIB) fast $::env(CARRIER_FAST_LIB)]
-set insertion [dict create]
-foreach corner $::env(CORNERS) {
-  if {![dict exists $views $corner]} {
-    utl::error FLW 761 "Clock ECO: no partition view for the corner '$corner'."
-  }
-  dict set insertion $corner [view_insertion [dict get $views $corner]]
-}
-
 # {corner ps}: the partitions' register mean (clock pin arrival plus the
 # view's insertion delay) less the spine's register mean; positive where
 # the partitions capture after the spine launches.
@@ -64,40 +44,8 @@ proc partition_skew {carriers insertion} {
   return $skew
 }
 
-# The register tree's inputs on the clock port's net: every load but the
-# partition branch's root (named partition_clock_root by clock.tcl). The
-# steps go in below the first cell there when that cell drives one pin
-# only, as the tree stage's delay buffers do, all placed at one spot: an
-# edited net loses its SPEF parasitics, and the port's own net is long
-# enough that one step put in on it moved the spine's mean by +3.8 ps at SS
-# and -5.2 ps at FF (first trial on run 121, FLW-0766).
-set port_net [[$block findBTerm clk] getNet]
-set roots {}
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal] || [string match partition_clock_root* [[$iterm getInst] getName]]} {
-    continue
-  }
-  set target $iterm
-  set output [[$iterm getInst] findITerm Y]
-  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-    set loads {}
-    foreach other [[$output getNet] getITerms] {
-      if {[$other isInputSignal]} {
-        lappend loads $other
-      }
-    }
-    if {[llength $loads] == 1} {
-      set target [lindex $loads 0]
-    }
-  }
-  utl::info FLW 768 "Clock ECO: register tree steps go in at [[$target getInst] getName]/[[$target getMTerm] getName]."
-  lappend roots $target
-}
-if {![llength $roots]} {
-  utl::error FLW 765 "Clock ECO: the clock port's net drives no register tree input."
-}
-
-# One step is added and measured, and the count chosen from that step.
+# The largest skew over the corners, after an optional shift at each
+# corner
 proc worst_skew {skew {shift {}}} {
   set worst 0.0
   dict for {corner value} $skew {
@@ -109,54 +57,118 @@ proc worst_skew {skew {shift {}}} {
   return $worst
 }
 
-set before [partition_skew $carriers $insertion]
-set ::delay_count 0
-set added {}
-foreach iterm $roots {
-  add_delay $iterm 1 register_clock_eco
-  lappend added $iterm
-}
-set after [partition_skew $carriers $insertion]
-set step [dict create]
-dict for {corner value} $before {
-  dict set step $corner [expr {$value - [dict get $after $corner]}]
-  if {[dict get $step $corner] <= 0.0} {
-    utl::error FLW 766 "Clock ECO: one delay step moved the skew at $corner by [format %.1f [dict get $step $corner]] ps."
+# The steps themselves. The routed ECO sources this file at its own global
+# level, so the work runs in a procedure and leaves the ECO's variables
+# alone: as a plain script it replaced the ECO's record of the cell
+# positions (its 'before'), and the ECO then unlocked and rerouted every
+# net (66,246 in the second trial on run 121).
+proc clock_eco {} {
+  set block [ord::get_db_block]
+  set carriers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "srt_carrier"} {
+      lappend carriers [$inst getName]
+    }
   }
-}
-
-set best 0
-set best_worst [worst_skew $before]
-for {set count 1} {$count <= 16} {incr count} {
-  set shift [dict map {corner value} $step {expr {-$count * $value}}]
-  set worst [worst_skew $before $shift]
-  if {$worst < $best_worst} {
-    set best $count
-    set best_worst $worst
+  if {[llength $carriers] != 8} {
+    utl::error FLW 760 "Clock ECO: found [llength $carriers] partitions, not 8."
   }
-}
-utl::info FLW 767 [format "Clock ECO: %d register tree delay steps leave %.1f ps of skew at worst (%.1f ps before)." \
-  $best $best_worst [worst_skew $before]]
 
-if {$best == 0} {
-  # The measuring step comes out again: each root input goes back to the
-  # port's net and the buffer and its net are removed.
-  foreach iterm $added {
-    set buffer_net [$iterm getNet]
-    set buffer [[lindex [$buffer_net getITerms] 0] getInst]
-    foreach other [$buffer_net getITerms] {
-      if {[$other isOutputSignal]} {
-        set buffer [$other getInst]
+  set views [dict create slow $::env(CARRIER_SLOW_LIB) fast $::env(CARRIER_FAST_LIB)]
+  set insertion [dict create]
+  foreach corner $::env(CORNERS) {
+    if {![dict exists $views $corner]} {
+      utl::error FLW 761 "Clock ECO: no partition view for the corner '$corner'."
+    }
+    dict set insertion $corner [view_insertion [dict get $views $corner]]
+  }
+
+  # The register tree's inputs on the clock port's net: every load but the
+  # partition branch's root (named partition_clock_root by clock.tcl). The
+  # steps go in below the first cell there when that cell drives one pin
+  # only, as the tree stage's delay buffers do, all placed at one spot: an
+  # edited net loses its SPEF parasitics, and the port's own net is long
+  # enough that one step put in on it moved the spine's mean by +3.8 ps at SS
+  # and -5.2 ps at FF (first trial on run 121, FLW-0766).
+  set port_net [[$block findBTerm clk] getNet]
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal] || [string match partition_clock_root* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set target $iterm
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set loads {}
+      foreach other [[$output getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads $other
+        }
+      }
+      if {[llength $loads] == 1} {
+        set target [lindex $loads 0]
       }
     }
-    $iterm disconnect
-    $iterm connect $port_net
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffer_net
+    utl::info FLW 768 "Clock ECO: register tree steps go in at [[$target getInst] getName]/[[$target getMTerm] getName]."
+    lappend roots $target
   }
-} elseif {$best > 1} {
-  foreach iterm $added {
-    add_delay $iterm [expr {$best - 1}] register_clock_eco
+  if {![llength $roots]} {
+    utl::error FLW 765 "Clock ECO: the clock port's net drives no register tree input."
   }
+
+  # One step is added and measured, and the count chosen from that step.
+  set before [partition_skew $carriers $insertion]
+  set ::delay_count 0
+  set added {}
+  foreach iterm $roots {
+    add_delay $iterm 1 register_clock_eco
+    lappend added $iterm
+  }
+  set after [partition_skew $carriers $insertion]
+  set step [dict create]
+  dict for {corner value} $before {
+    dict set step $corner [expr {$value - [dict get $after $corner]}]
+    if {[dict get $step $corner] <= 0.0} {
+      utl::error FLW 766 "Clock ECO: one delay step moved the skew at $corner by [format %.1f [dict get $step $corner]] ps."
+    }
+  }
+
+  set best 0
+  set best_worst [worst_skew $before]
+  for {set count 1} {$count <= 16} {incr count} {
+    set shift [dict map {corner value} $step {expr {-$count * $value}}]
+    set worst [worst_skew $before $shift]
+    if {$worst < $best_worst} {
+      set best $count
+      set best_worst $worst
+    }
+  }
+  utl::info FLW 767 [format "Clock ECO: %d register tree delay steps leave %.1f ps of skew at worst (%.1f ps before)." \
+    $best $best_worst [worst_skew $before]]
+
+  if {$best == 0} {
+    # The measuring step comes out again: each input goes back to the net
+    # that drove it, and the buffer and its net are removed.
+    foreach iterm $added {
+      set buffer_net [$iterm getNet]
+      set buffer {}
+      foreach other [$buffer_net getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [$other getInst]
+        }
+      }
+      set source_net [[$buffer findITerm A] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      $iterm connect $source_net
+    }
+  } elseif {$best > 1} {
+    foreach iterm $added {
+      add_delay $iterm [expr {$best - 1}] register_clock_eco
+    }
+  }
+  partition_skew $carriers $insertion
 }
-partition_skew $carriers $insertion
+
+clock_eco
