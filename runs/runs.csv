@@ -87,3 +87,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 122,2026-12-26,kangri_srt,3_place,,,,,,,,5bfbcc5,variant k4: spine cells spread over each half of the column; highest 2 x 40 um bin 80% (run 121: 98%)
 122,2026-12-26,kangri_srt,4_cts,0,0,9,,,,,5bfbcc5,6434 hold buffers; partition clock pins 526.7 ps against 520.5
 122,2026-12-26,kangri_srt,5_1_grt,7,0,9,0,,,,5bfbcc5,hold -37.7 before route repair (meas_data); wire length 868332 um (run 121: 881497)
+124,2026-12-26,kangri_srt,4_cts,0,0,9,,,,,6de41d9,variant k5: partition trunk in stages of at most 45 um; 8251 hold buffers; partition clock pins 597.4 ps against 592.9; spine mean 879.5 ps
+124,2026-12-26,kangri_srt,5_1_grt,3,0,10,0,,,,6de41d9,hold -20.6 before route repair; 2131 hold buffers; wire length 871344 um; partition pins 58.3 ps later on the global routes than on the estimate (k3: 57.4); 45 um stages reverted

@@ -36,15 +36,14 @@ proc mean_arrival {pins} {
 }
 
 # ---------------------------------------------------------------- branch cells
-# Buffers no more than 45 um apart down the spine column, the last at the
-# end. With 90 um stages the trunk's delay was mostly wire: on run 121's
-# SPEF its stages took 54 to 98 ps where the placement estimate gave about
-# 50 ps, through detours in the column and more capacitance per micron, and
-# the partition pins came 114 ps later than the estimate. A stage of half
-# the length has about a quarter of the wire delay, so the estimate's error
-# on it shrinks.
+# Buffers no more than 90 um apart down the spine column, the last at the
+# end. Stages of 45 um (run 124) took 36 ps each on the placement estimate
+# against 50 ps for 90 um, so the BUFx12's own delay dominates a stage: the
+# partition pins came 71 ps later, the spine's registers were delayed to
+# match, and the global routes still put the pins 58 ps later than the
+# estimate, as with 90 um stages (57 ps, run 121).
 proc add_chain {name x from to input} {
-  set steps [expr {max(1, int(ceil(abs($to - $from) / 45.0)))}]
+  set steps [expr {max(1, int(ceil(abs($to - $from) / 90.0)))}]
   set net $input
   for {set step 1} {$step <= $steps} {incr step} {
     set y [expr {$from + ($to - $from) * $step / double($steps)}]
