@@ -95,7 +95,8 @@ CARRIER_VIEW_SOURCES     = flow/common/abstract.tcl \
                            constraints/srt_carrier_func.sdc \
                            constraints/srt_carrier_common.tcl
 CARRIER_ECO_INPUTS       = $(CARRIER_STAMPS)/final.hash \
-                           flow/common/eco.tcl
+                           flow/common/eco.tcl \
+                           flow/common/open_nets.tcl
 CARRIER_ABSTRACT_INPUTS  = $(CARRIER_STAMPS)/eco.hash $(CARRIER_VIEW_SOURCES)
 
 .PHONY: FORCE

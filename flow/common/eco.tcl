@@ -232,6 +232,12 @@ for {set attempt 1} {1} {incr attempt} {
   utl::info FLW 805 "ECO: $pin had no access point, [dict size $retry] nets around it rerouted (attempt $attempt)."
 }
 
+# Nets that the repair created between cells that legalization left in
+# place have no global route, and the router leaves them open (196 nets in
+# run 123).
+source [file join [file dirname [info script]] open_nets.tcl]
+route_open_nets $::env(REPORTS_DIR)/6_eco_open_nets_drc.rpt
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -51,6 +51,7 @@ TOP_ROUTE_INPUTS     = $(TOP_STAMPS)/cts.hash
 TOP_FINAL_INPUTS     = $(TOP_STAMPS)/route.hash
 TOP_ECO_INPUTS       = $(TOP_STAMPS)/final.hash \
                        flow/common/eco.tcl \
+                       flow/common/open_nets.tcl \
                        flow/kangri_srt/clock_eco.tcl \
                        flow/kangri_srt/clock_lib.tcl
 
