@@ -60,8 +60,8 @@ memory, at a peak of 27.8 GB. The violations by pass were 21,418, 2,662,
 The GDS merge first stopped because the partition's GDS was not named
 to the flow (``LEF Cell 'srt_carrier' has no matching GDS/OAS cell``). It
 was merged again with ``ADDITIONAL_GDS`` set to the view's GDS, which
-``flow/kangri_srt/config.mk`` now sets, and the picture is
-``runs/images/kangri_srt_routed.png``. The flow's own IR estimate at SS
+``flow/kangri_srt/config.mk`` now sets, and the picture was
+``runs/images/kangri_srt_routed.png`` (later runs replaced it). The flow's own IR estimate at SS
 read an average drop of 6.1 mV and a worst node at 1.09 V below the
 supply, which was not looked into.
 

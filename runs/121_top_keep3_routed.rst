@@ -159,5 +159,6 @@ markers after each pass were 9,501, 1,153, 608, 216, 133, 103, 79 and
 62, at about 24 GB. No sign-off run has been made on
 run 121, with or without its ECO.
 
-The picture ``runs/images/kangri_srt_routed.png`` shows run 121 before
-its ECO (``scripts/layout_image.py`` on its ``6_final.gds``).
+The picture ``runs/images/kangri_srt_routed.png`` showed run 121 before
+its ECO (``scripts/layout_image.py`` on its ``6_final.gds``) until run
+123 replaced it. This ECO was run again, with a clock step, as run 123.

@@ -89,3 +89,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 122,2026-12-26,kangri_srt,5_1_grt,7,0,9,0,,,,5bfbcc5,hold -37.7 before route repair (meas_data); wire length 868332 um (run 121: 881497)
 124,2026-12-26,kangri_srt,4_cts,0,0,9,,,,,6de41d9,variant k5: partition trunk in stages of at most 45 um; 8251 hold buffers; partition clock pins 597.4 ps against 592.9; spine mean 879.5 ps
 124,2026-12-26,kangri_srt,5_1_grt,3,0,10,0,,,,6de41d9,hold -20.6 before route repair; 2131 hold buffers; wire length 871344 um; partition pins 58.3 ps later on the global routes than on the estimate (k3: 57.4); 45 um stages reverted
+123,2026-12-26,kangri_srt,6_eco_repair,0,0,8,,,,,4400e83,run 121's routed database; clock step on the SPEF: skew +92.5/+81.6 ps (SS/FF) to -3.3/+25.9 with 4 BUFx4 steps; hold before repair -50.6 to -23.9; 658 hold buffers; 2635 nets rerouted
+123,2026-12-26,kangri_srt,6_eco_route,,,,,0,,,4400e83,7 passes to 0 violations; 1 h 24 min on 8 threads; 26.3 GB; left 196 nets of new cells without wires
+123,2026-12-26,kangri_srt,6_eco_open_nets,,,,,0,,,860d9e8,open nets routed: global route again and 6 detailed passes to 0 violations; 42 min; 23.4 GB
+123,2026-12-26,kangri_srt,signoff,-35.3,-171,-5.9,,,,,860d9e8,whole run with --record; setup at SS func (13 endpoints, u_fill_in); hold at FF (185 endpoints, meas_data into partition pins); 3 slew pins; LVS and routing pass
+123,2026-12-26,flat,ss_func,-35.3,,-72.6,,,,,860d9e8,with run 023's partition; hold on partition outputs into u_moment_sum (views hold-optimistic by about 51 ps at SS); partition clock offset -4.6 to -31.9 ps; 24 port groups over budget

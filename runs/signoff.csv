@@ -1,4 +1,20 @@
 name,figure,value
+kangri_srt,bench_block_cycles,2048
+kangri_srt,bench_engines,1
+kangri_srt,bench_model_loop_cycles,42
+kangri_srt,cell_area_um2,8607.84
+kangri_srt,core_area_um2,273426
+kangri_srt,die_area_um2,275724
+kangri_srt,engine_block_cycles,2048
+kangri_srt,excepted_endpoints,16
+kangri_srt,exceptions,6
+kangri_srt,hold_slack_ns,-0.005919
+kangri_srt,max_delays_ns,1.25
+kangri_srt,period_ns,1.25
+kangri_srt,setup_slack_ns,-0.035279
+kangri_srt,synth_cells,53350
+kangri_srt,timed_endpoints,42006
+kangri_srt,wire_length_um,761301
 srt_carrier,bench_block_cycles,2048
 srt_carrier,bench_engines,1
 srt_carrier,bench_model_loop_cycles,42

@@ -14,7 +14,7 @@ macros each, around a spine.
 
 ![Routed partition after its routed ECO, run 023 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
-![Routed top level, run 121 before its routed ECO (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
+![Routed top level, run 123 after its routed ECO (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their cover are in
@@ -39,26 +39,29 @@ reroutes every net of a new, moved, resized or reconnected cell, and
 leaves setup at +1.49 ps with no slew, capacitance or hold miss; the
 whole sign-off run of run 023 ends SIGNOFF OPEN: 22 checks pass, and
 what stays open is all listed (size, and the bench, coverage, mutant and
-gate-level checks that stop at the second-order runs). The top is detail
-routed on the new outline against run 020's partition views (run 119):
-DRC, LVS, `rtl` and 15 more checks pass, and it misses setup by 67.6 ps
-in the spine's fill-in store and hold by 13.3 ps at FF on carrier inputs
-into the partition pins. The top built again on run 023's views
-(run 121) routes to 0 violations, but its detailed route spent 18 of 28
-passes on one patch of the spine column's west edge, where placement had
-piled the cells it moved into the column (98% of a 2 x 40 um bin). Its
-routed ECO, judged on the extracted SPEF, found setup at -94.5 ps in the
-fill-in store and hold at -50.6 ps on the partitions' input pins, and
-its repair before routing left setup at +0.16 ps and hold at -9.98 ps;
-its detailed route and a sign-off run on it have not finished. On the
-extracted wires the partition clock pins arrive 143 ps later than the
-tree stage placed them, so the partitions capture 74 ps (SS) to 89 ps
-(FF) after the spine launches, and every port path into a partition
-needs that much hold delay (run 121). Placement
-now spreads the spine cells over each half of the column (commit
-`5bfbcc5`, run 122: highest bin 80%, global route without overflow,
-setup +7.2 ps, hold +8.5 ps on the estimate); it has no detailed route
-yet.
+gate-level checks that stop at the second-order runs).
+
+The top on run 023's views (run 121) routes to 0 violations. Its routed
+ECO (run 123) judges its repairs on the routed SPEF and first sets
+the spine's register tree delay there (`flow/kangri_srt/clock_eco.tcl`):
+on the extracted wires the partitions captured 92.5 ps (SS) and 81.6 ps
+(FF) after the spine's register mean, where the tree stage, working on
+the placement estimate, had balanced them, and four delay steps leave
+-3.3 and +25.9 ps. Hold before repair goes from -50.6 to -23.9 ps and
+the repair needs 658 hold buffers instead of 1,867. A step that routes
+the nets the ECO left open (196 nets of its new cells, found by sign-off
+`parasitics`) now follows the ECO's detailed route. The whole sign-off
+run of run 123 leaves setup at -35.3 ps (13 endpoints in the spine's
+fill-in store), hold at -5.9 ps at FF (185 carrier inputs into the
+partition pins), 3 pins over the slew limit and 1 over the capacitance
+limit, where the ECO's repair, which judged the nets it changed on
+estimated wires, had read +0.03 ps, +8.19 ps and no slew miss; a second
+ECO pass on run 123's own SPEF has not finished. Placement now
+spreads the spine cells over each half of the column (commit `5bfbcc5`,
+run 122: highest bin 80%, global route without overflow); it has no
+detailed route yet. Partition trunk stages of 45 um instead of 90 um
+(run 124) made the partition branch 71 ps longer without bringing the
+estimate closer to the routed wires, and were reverted.
 
 The table below gives the targets against the measured results, each with
 the run and commit that produced it.
@@ -81,24 +84,24 @@ the run and commit that produced it.
 | Partition power, SS, workload | estimate | 35.00 mW, SRAMs 8.42 mW, clock 6.66 mW | 023, `e865c63` |
 | Partition static IR drop | 0.5% | 0.247% (1.56 mV) | 023, `e865c63` |
 | Partition outline | 53% at 1.3:1 | 194.83 x 149.31 um from run 018's synthesis; 52% at the start with every flop kept, routed at 57% | 022, `5cf0e17` |
-| Top sign-off verdict | SIGNOFF PASS | FAIL, run with `--only` (coverage, mutants, gatesim left out), on the stale `rtl` pending row since removed and on `routing`, whose router was killed for memory beside the partition's route; `routing` alone then passed; open: bench, size, power, ir, slack, electrical, levels | 119, `647c3bd` |
-| Top sign-off setup, SS | 0 ps | -67.6 ps, 82 endpoints (`u_fill_in/total_table`); run 115 on the old outline: -244.8 ps | 119, `647c3bd` |
-| Top sign-off hold, SS / TT / FF | 0 ps | met / -2.5 / -13.3 ps, carrier inputs into the partition pins (324 endpoints at FF) | 119, `647c3bd` |
-| Top sign-off slew | 320 ps | 0.58 ns, 128 pins over at SS | 119, `647c3bd` |
-| Top sign-off DRC, LVS, `rtl`, clocks, SDC, equivalence, crossings | pass | pass (`rtl` failed in run 115) | 119, `647c3bd` |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, whole run with `--record`: 19 checks pass (DRC on 567 of 2,835 windows, LVS, routing, parasitics, `rtl`, equivalence, clocks, SDC and more); failed only `record`, on the pending row for the missing record that this run's `--record` made stale (row since removed); open, all listed: slack, electrical, size, power, IR, levels, bench, coverage, mutants, gatesim | 123, `860d9e8` |
+| Top sign-off setup, SS | 0 ps | -35.3 ps, 13 endpoints (`u_fill_in/total_table`); run 119: -67.6 ps | 123, `860d9e8` |
+| Top sign-off hold, SS / TT / FF | 0 ps | met / met / -5.9 ps, carrier inputs into the partition pins (185 endpoints at FF); run 119: met / -2.5 / -13.3 ps. Judged on the partition views, which are hold-optimistic on the partition outputs (see flat hold) | 123, `860d9e8` |
+| Top sign-off slew and capacitance | 320 ps, 23.04 fF | 3 pins over at SS (0.528 ns at `place11780/A`), 1 pin at 27.0 fF (`wire23071/Y`, added by the ECO); run 119: 128 pins over | 123, `860d9e8` |
+| Top sign-off DRC, LVS, `rtl`, routing, parasitics, clocks, SDC, equivalence, crossings | pass | pass; DRC on 567 of the die's 2,835 windows (sign-off's draw), 260,516 markers in 18 rules that stock blocks break too, not judged | 123, `860d9e8` |
 | Top spine registers, SS | spread within the hold the flow can repair | 842 to 1,006 ps routed (run 116); in the column 843 to 886 ps after the tree, hold met with 11,286 buffers | 117, `4ce93e3` |
 | Top port registers from the core mean | 30 ps | 10.7 ps SS, 11.4 ps FF, routed, flow parasitics (run 113 on the old outline: 64.5 ps) | 119, `647c3bd` |
 | Top WNS after the tree, SS, spine in its column | 0 ps | -0.2 ps (TNS -0.2 ps), hold met with 6,205 buffers, partition tree views | 118 pass 3, `9835a9c` |
-| Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | 14.6 ps apart at SS, 290.7 ps ahead of the register mean (routed) | 119, `647c3bd` |
+| Top partition clock pins | within 20 ps, one insertion delay ahead of the spine | skew of the partitions' registers (pins plus the view's insertion) against the spine's register mean, on the SPEF: +92.5 ps SS, +81.6 ps FF after the routed tree; -3.3 / +25.9 ps after the ECO's clock step (4 BUFx4) | 123, `4400e83` |
 | Top global route overflow | 0 | 0 with the spine cells spread over the column (11.0% of tracks, setup +7.2 ps, hold +8.5 ps on the estimate); run 121 before the spread: 0 (11.2%) | 122, `5bfbcc5` |
 | Top spine column, placed | no bin near full | highest 2 x 40 um bin 80% with the cells spread; 98% on the column's west edge before | 122, `5bfbcc5` |
 | Top detailed route | 0 violations | 0 violations on run 023's views (28 passes, 3 h 38 min, 22.9 GB, 18 passes on one patch of the column's edge); run 119: 17 passes, 1 h 56 min, 24.1 GB | 121, `e193821` |
-| Top routed ECO | no miss left | judged on the routed SPEF: setup -94.5 ps and hold -50.6 ps before repair, 29 slew misses; after repair, before routing: setup +0.16 ps, hold -9.98 ps (partition input pins), no slew miss; 1,867 hold buffers, 9,256 nets to route again; its detailed route not finished (62 markers after 8 passes) | 121, `e193821` |
+| Top routed ECO | no miss left | on run 121's routed database, judged on its SPEF: clock step, then setup -94.5 ps and hold -23.9 ps before repair, 29 slew misses; after repair, before routing: setup +0.03 ps, hold +8.19 ps, no slew miss; 658 hold buffers, 2,635 nets routed again (7 passes, 1 h 24 min, 26.3 GB), and the 196 nets it left open routed in a second stage (42 min); sign-off then reads the misses in the rows above | 123, `860d9e8` |
 | Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
-| Flat setup, SS func | 0 ps | -67.6 ps (spine); run 116 on the old outline: -244.8 ps | 119 with 020, `647c3bd` |
-| Flat hold, SS / FF | 0 ps | -9.7 / -30.2 ps; FF worst at SRAM write data inside run 020's partition (met in run 022), boundary -9.7 / -18.4 ps | 119 with 020, `647c3bd` |
-| Partition clock offset from the top's registers | 20 ps | 23.4 ps SS, 6.8 ps FF | 119 with 020, `647c3bd` |
-| Partition budgets in eight contexts | all met | 19 groups over at SS func, 22 at FF func (`meas_*`, `model_*`, `cfg_*`, `sts_*`, `mom_*`) | 119 with 020, `647c3bd` |
+| Flat setup, SS func | 0 ps | -35.3 ps (spine, as sign-off); run 119: -67.6 ps | 123 with 023, `860d9e8` |
+| Flat hold, SS / FF | 0 ps | -72.6 / -41.1 ps in the functional mode, on the partition outputs into `u_moment_sum` (every partition at SS, -20.5 to -72.6 ps); the partition views carry the largest clock tree latency on their output arcs and read these paths about 51 ps (SS) and 33 ps (FF) later than flat, so sign-off and the ECO miss them; run 119 before the clock step: -9.7 / -30.2 ps | 123 with 023, `860d9e8` |
+| Partition clock offset from the top's registers | 20 ps | -4.6 to -31.9 ps SS, +0.6 to +24.9 ps FF; run 119: 23.4 ps SS | 123 with 023, `860d9e8` |
+| Partition budgets in eight contexts | all met | 24 groups over at SS func, 31 at FF func, 38 at SS shift (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`, `scan_*`) | 123 with 023, `860d9e8` |
 | Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `990bef0` |
 | Block cycles x engines | 2,048 | 2,048 | bench `workload`, `990bef0` |
 | Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `990bef0` |
@@ -107,13 +110,14 @@ the run and commit that produced it.
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
-and the spine's size, the top's routed ECO on run 023's partition views
-and its whole sign-off run (run 119, the last signed-off top, misses setup
-by 67.6 ps, hold by 13.3 ps at FF on the carrier inputs and slew at 128
-pins; run 121's ECO reached -9.98 ps of hold before its detailed route),
-flat timing on those two levels, the second-order bench check, which the
-10-bit input's dead zone keeps from 1 LSB (and with it coverage, mutants
-and the gate-level runs), the top's power and IR check, and the
+and the spine's size; the top's timing after its routed ECO (run 123:
+setup -35.3 ps in the fill-in store, hold -5.9 ps at FF on carrier inputs,
+3 slew pins), which a second ECO pass on its own SPEF should address and
+which has not finished; hold on the partition outputs, which only flat
+timing sees (-72.6 ps at SS), because the partition views' output arcs
+carry the largest clock tree latency; the second-order bench check, which
+the 10-bit input's dead zone keeps from 1 LSB (and with it coverage,
+mutants and the gate-level runs); the top's power and IR check; and the
 large-angle composition of rotations (review finding D13), which the model
 tests keep as an expected failure. `make signoff` end to end has not been
 run.
