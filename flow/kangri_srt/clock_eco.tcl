@@ -118,7 +118,14 @@ proc clock_eco {} {
 
   # One step is added and measured, and the count chosen from that step.
   set before [partition_skew $carriers $insertion]
+  # The names count on from an earlier pass's steps: a second pass on run
+  # 123's result named its first step after one that existed, and stopped.
   set ::delay_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^register_clock_eco_delay_(\d+)$} [$inst getName] -> index]} {
+      set ::delay_count [expr {max($::delay_count, $index)}]
+    }
+  }
   set added {}
   foreach iterm $roots {
     add_delay $iterm 1 register_clock_eco
