@@ -204,3 +204,23 @@ step and run 020's partition, read the outputs' hold between -7.0 and
 +55.0 ps. An early derate of 0.86 on the
 partitions' cell arcs (a probe on this database) moved the path to
 -27.3 ps, short of the flat -52.8 ps.
+
+The flat shift mode at FF reads the same output hold (-41.1 ps), setup
++1,248.1 ps, partition clocks +0.7 to +25.0 ps, and 45 port groups over
+their budgets. Each of the four sessions fails, so the script fails.
+
+Second ECO pass (not finished at this record)
+=============================================
+
+A second ECO pass (variant ``k3e``) starts from run 123's database after
+the open-net stage and judges on run 123's own SPEF. Its first attempt
+stopped in the clock step, which named its measuring buffer after one the
+first pass had made (``invalid command name "NULL"``); commit ``e7ba283``
+counts the names on. The second attempt measured the skew at -6.4 ps (SS)
+and +23.9 ps (FF), found that no step improves it, and took its measuring
+buffer out again (-6.1 and +24.0 ps after). Its repair before routing, on
+estimated wires for the nets it changes: setup -35.3 to +0.06 ps, 2
+buffers for slew, 13 cells resized, 7 pin swaps and 86 hold buffers
+(+9.53 ps). Its detailed route was running when this record was written;
+it repairs on the partition views, so it cannot see the flat hold on the
+partition outputs.
