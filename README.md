@@ -101,7 +101,7 @@ the run and commit that produced it.
 | Flat setup, SS func | 0 ps | -35.3 ps (spine, as sign-off); run 119: -67.6 ps | 123 with 023, `860d9e8` |
 | Flat hold, SS / FF | 0 ps | -72.6 / -41.1 ps in the functional mode, on the partition outputs into `u_moment_sum` (every partition at SS, -20.5 to -72.6 ps); the partition views carry the largest clock tree latency on their output arcs and read these paths about 51 ps (SS) and 33 ps (FF) later than flat, so sign-off and the ECO miss them; run 119 before the clock step: -9.7 / -30.2 ps | 123 with 023, `860d9e8` |
 | Partition clock offset from the top's registers | 20 ps | -4.6 to -31.9 ps SS, +0.6 to +24.9 ps FF; run 119: 23.4 ps SS | 123 with 023, `860d9e8` |
-| Partition budgets in eight contexts | all met | 24 groups over at SS func, 31 at FF func, 38 at SS shift (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`, `scan_*`) | 123 with 023, `860d9e8` |
+| Partition budgets in eight contexts | all met | 24 groups over at SS func, 31 at FF func, 38 at SS shift, 45 at FF shift (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`, `scan_*`) | 123 with 023, `860d9e8` |
 | Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `990bef0` |
 | Block cycles x engines | 2,048 | 2,048 | bench `workload`, `990bef0` |
 | Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `990bef0` |
