@@ -92,6 +92,8 @@ CARRIER_ROUTE_INPUTS     = $(CARRIER_STAMPS)/place.hash \
 CARRIER_DROUTE_INPUTS    = $(CARRIER_STAMPS)/route.hash
 CARRIER_FINAL_INPUTS     = $(CARRIER_STAMPS)/droute.hash
 CARRIER_VIEW_SOURCES     = flow/common/abstract.tcl \
+                           flow/common/view_ports.tcl \
+                           scripts/correct_view.py \
                            constraints/srt_carrier_func.sdc \
                            constraints/srt_carrier_common.tcl
 CARRIER_ECO_INPUTS       = $(CARRIER_STAMPS)/final.hash \

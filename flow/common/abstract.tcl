@@ -32,6 +32,21 @@ report_checks -path_delay max -group_path_count 3
 report_checks -path_delay min -group_path_count 3
 
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view.model.lib
+
+# The model's port arcs, set to the partition's own figures port by port
+# (view_ports.tcl, scripts/correct_view.py): measured at the first load of
+# the model's output tables
+set fh [open $view.model.lib]
+set model_text [read $fh]
+close $fh
+if {![regexp {index_1\s*\(\s*"\s*([0-9.eE+-]+)} $model_text -> first_load]} {
+  error "abstract: no output table in $view.model.lib"
+}
+set here [file dirname [file normalize [info script]]]
+source $here/view_ports.tcl
+view_ports_write $view.ports.tsv [get_full_name [lindex [all_clocks] 0]] \
+  [get_property [lindex [all_clocks] 0] period] $first_load
+puts [exec python3 $here/../../scripts/correct_view.py $view.model.lib $view.ports.tsv $view.lib]
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
