@@ -21,10 +21,11 @@ source $::env(LAYER_PARASITICS_FILE)
 # Routed views take the extracted parasitics, placed ones an estimate
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ABSTRACT_SPEF)]} {
-  read_spef $::env(ABSTRACT_SPEF)
+  set parasitics [list read_spef $::env(ABSTRACT_SPEF)]
 } else {
-  estimate_parasitics -placement
+  set parasitics [list estimate_parasitics -placement]
 }
+eval $parasitics
 set_clock_latency -source 0 [all_clocks]
 
 report_clock_skew -setup
@@ -47,6 +48,6 @@ if {![regexp {index_1\s*\(\s*"\s*([0-9.eE+-]+)} $model_text -> first_load]} {
 set here [file dirname [file normalize [info script]]]
 source $here/view_ports.tcl
 view_ports_write $view.ports.tsv [get_full_name [lindex [all_clocks] 0]] \
-  [get_property [lindex [all_clocks] 0] period] $first_load
+  [get_property [lindex [all_clocks] 0] period] $first_load $parasitics
 puts [exec python3 $here/../../scripts/correct_view.py $view.model.lib $view.ports.tsv $view.lib]
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef

@@ -55,8 +55,11 @@ proc view_ports_checks {fh inputs period tag} {
 }
 
 # path: table to write; clock_name: the partition's clock; period in ps;
-# load: the output load of the measurement, the view's first table index
-proc view_ports_write {path clock_name period load} {
+# load: the output load of the measurement, the view's first table index;
+# parasitics: the command that reads or estimates the wires again. A load
+# set after read_spef is not timed until the SPEF is read again: the first
+# run of this script measured at the SDC's 5 fF while it set 1.44 fF.
+proc view_ports_write {path clock_name period load parasitics} {
   set clock [get_clocks $clock_name]
   set clk_name [get_full_name [lindex [get_property $clock sources] 0]]
   set outputs [all_outputs]
@@ -68,6 +71,7 @@ proc view_ports_write {path clock_name period load} {
   set_output_delay 0 -clock $clock $outputs
   set_input_delay 0 -clock $clock $inputs
   set_load $load $outputs
+  eval $parasitics
 
   set fh [open $path w]
   puts $fh "# port rf kind value_ps, written by flow/common/view_ports.tcl"
