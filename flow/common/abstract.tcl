@@ -38,16 +38,23 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view.model.lib
 
 # The model's port arcs, set to the partition's own figures port by port
 # (view_ports.tcl, scripts/correct_view.py): measured at the first load of
-# the model's output tables
-set fh [open $view.model.lib]
-set model_text [read $fh]
-close $fh
-if {![regexp {index_1\s*\(\s*"\s*([0-9.eE+-]+)} $model_text -> first_load]} {
-  error "abstract: no output table in $view.model.lib"
+# the model's output tables. A placed view keeps the model's arcs: before
+# the tree the clock is one unbuffered net, and on run 023's placement a
+# port's earliest and latest paths lay 242 ps apart (median), against
+# 17 ps routed.
+if {![info exists ::env(ABSTRACT_SPEF)]} {
+  file copy -force $view.model.lib $view.lib
+} else {
+  set fh [open $view.model.lib]
+  set model_text [read $fh]
+  close $fh
+  if {![regexp {index_1\s*\(\s*"\s*([0-9.eE+-]+)} $model_text -> first_load]} {
+    error "abstract: no output table in $view.model.lib"
+  }
+  set here [file dirname [file normalize [info script]]]
+  source $here/view_ports.tcl
+  view_ports_write $view.ports.tsv [get_full_name [lindex [all_clocks] 0]] \
+    [get_property [lindex [all_clocks] 0] period] $first_load $parasitics
+  puts [exec python3 $here/../../scripts/correct_view.py $view.model.lib $view.ports.tsv $view.lib]
 }
-set here [file dirname [file normalize [info script]]]
-source $here/view_ports.tcl
-view_ports_write $view.ports.tsv [get_full_name [lindex [all_clocks] 0]] \
-  [get_property [lindex [all_clocks] 0] period] $first_load $parasitics
-puts [exec python3 $here/../../scripts/correct_view.py $view.model.lib $view.ports.tsv $view.lib]
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
