@@ -116,6 +116,25 @@ if [ -n "$carrier_odb" ]; then
 fi
 
 # ============================================================================
+# Nets across the partitions' edges
+# ============================================================================
+
+# sta keeps one parasitic network for a net that crosses a partition's edge,
+# the SPEF read last, so each such net gets the wire of both levels joined
+# at the pin (scripts/stitch_boundary_spef.py), read after both levels.
+boundary_spef=none
+if [ "$top_spef" != none ] && [ "$carrier_spef" != none ]; then
+  boundary_spef=$out/boundary.spef
+  rm -f "$boundary_spef"
+  if ! python3 scripts/stitch_boundary_spef.py "$top_spef" "$carrier_spef" srt_carrier "$boundary_spef" \
+       > "$out/boundary.log" 2>&1; then
+    echo "FAIL  inputs read                             boundary nets not joined, see $out/boundary.log"
+    exit 1
+  fi
+  echo "NOTE  boundary nets                           $(head -1 "$out/boundary.log")"
+fi
+
+# ============================================================================
 # One sta session per corner and mode
 # ============================================================================
 
@@ -126,11 +145,20 @@ for corner in $corners; do
     echo "---- $corner $mode ($log)"
     FLAT_CORNER=$corner FLAT_MODE=$mode \
     FLAT_TOP_NETLIST=$top_netlist FLAT_CARRIER_NETLIST=$carrier_netlist \
-    FLAT_TOP_SPEF=$top_spef FLAT_CARRIER_SPEF=$carrier_spef \
+    FLAT_TOP_SPEF=$top_spef FLAT_CARRIER_SPEF=$carrier_spef FLAT_BOUNDARY_SPEF=$boundary_spef \
     FLAT_CLOCKS=$clocks FLAT_SIGNOFF=$signoff FLAT_REPORTS=$out FLAT_PLATFORM=$PLATFORM_DIR \
       sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
     result=$?
     grep -E '^(PASS|FAIL|NOTE) ' "$log"
+    # A name of the joined networks that sta does not find leaves that net
+    # with a part of its wire
+    if [ "$boundary_spef" != none ]; then
+      unknown=$(grep -c "boundary.spef line [0-9]*, .* not found" "$log")
+      if [ "$unknown" -gt 0 ]; then
+        echo "FAIL  boundary nets                           $unknown names of $boundary_spef not found, see $log"
+        status=1
+      fi
+    fi
     sed -n '/^Partition /,/^$/p; /^Level /,/^$/p' "$log"
     if [ $result -ne 0 ]; then
       status=1

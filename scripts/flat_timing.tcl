@@ -44,6 +44,7 @@ set reports         [setting FLAT_REPORTS]
 set platform        [setting FLAT_PLATFORM /opt/orfs/flow/platforms/asap7]
 set top_spef        [setting FLAT_TOP_SPEF none]
 set carrier_spef    [setting FLAT_CARRIER_SPEF none]
+set boundary_spef   [setting FLAT_BOUNDARY_SPEF none]
 set clocks          [setting FLAT_CLOCKS propagated]
 set signoff         [setting FLAT_SIGNOFF 0]
 set path_count      [setting FLAT_PATHS 10]
@@ -124,12 +125,12 @@ if {[llength $partitions] != 8} { finish }
 # ============================================================================
 
 set spef_given [expr {($top_spef ne "none") + ($carrier_spef ne "none")}]
-if {$spef_given == 2} {
+if {$spef_given == 2 && $boundary_spef ne "none"} {
   set parasitics complete
-} elseif {$spef_given == 1} {
+} elseif {$spef_given >= 1} {
   set parasitics partial
 }
-foreach file [list $top_spef $carrier_spef] {
+foreach file [list $top_spef $carrier_spef $boundary_spef] {
   if {$file ne "none" && ![file readable $file]} {
     report_line "inputs read" 0 "cannot read $file"
     finish
@@ -149,8 +150,12 @@ if {$propagated} { set_propagated_clock [all_clocks] }
 # the top's is read again. All the loads are on top nets.
 if {$top_spef ne "none"} { read_spef $top_spef }
 
+# Each net across a partition's edge holds one network, that of the SPEF
+# read last: the joined networks of both levels' wires come last.
+if {$boundary_spef ne "none"} { read_spef $boundary_spef }
+
 if {$parasitics eq "complete"} {
-  note "parasitics" "top $top_spef, partitions $carrier_spef"
+  note "parasitics" "top $top_spef, partitions $carrier_spef, edge nets $boundary_spef"
 } else {
   note "parasitics" "$parasitics, wires not timed: NOT SIGN-OFF"
   if {$signoff} { report_line "parasitics for sign-off" 0 "$parasitics" }
