@@ -212,8 +212,17 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 3 || ![llength $pins]} {
     error $message
   }
-  set pin [string map {\\ {}} [lindex $pins end]]
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  # The router prints the name as the database holds it, escapes and all
+  # (run 125: u_spine/u_model_fit/a2_341\[0\]\[11\]$_DFF_P_/SE); an earlier
+  # trial found its instance only without them.
+  set pin [lindex $pins end]
+  set inst "NULL"
+  foreach name [list $pin [string map {\\ {}} $pin]] {
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst ne "NULL"} {
+      break
+    }
+  }
   if {$inst eq "NULL"} {
     error "$message: no instance for $pin"
   }
