@@ -94,3 +94,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 123,2026-12-26,kangri_srt,6_eco_open_nets,,,,,0,,,860d9e8,open nets routed: global route again and 6 detailed passes to 0 violations; 42 min; 23.4 GB
 123,2026-12-26,kangri_srt,signoff,-35.3,-171,-5.9,,,,,860d9e8,whole run with --record; setup at SS func (13 endpoints, u_fill_in); hold at FF (185 endpoints, meas_data into partition pins); 3 slew pins; LVS and routing pass
 123,2026-12-26,flat,ss_func,-35.3,,-72.6,,,,,860d9e8,with run 023's partition; hold on partition outputs into u_moment_sum (views hold-optimistic by about 51 ps at SS); partition clock offset -4.6 to -31.9 ps; 24 port groups over budget
+125,2026-12-27,srt_carrier,abstract,,,,,,,,1206e25,run 023's routed views with each port's own figures; SS outputs 18.9 to 32.4 ps earlier (median 29.1); hold checks 19.7 to 23.8 ps and setup checks 19.2 to 29.9 ps stricter
+125,2026-12-27,kangri_srt,signoff_slack,-35.3,-171,-20.2,,,,,1206e25,run 123's layout on the corrected views; --only parasitics slack electrical --record; hold -20.2 SS (432 endpoints into u_moment_sum); -18.1 FF (511 endpoints meas_data into partition pins); 3 slew pins unchanged
+125,2026-12-27,flat,ss_func,-35.3,,-17.2,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset -19.5 to +7.9 ps; 24 port groups over budget
+125,2026-12-27,flat,ff_func,175.4,,-5.5,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset +9.9 to +34.1 ps; 26 port groups over budget

@@ -8,7 +8,7 @@ kangri_srt,die_area_um2,275724
 kangri_srt,engine_block_cycles,2048
 kangri_srt,excepted_endpoints,16
 kangri_srt,exceptions,6
-kangri_srt,hold_slack_ns,-0.005919
+kangri_srt,hold_slack_ns,-0.020151
 kangri_srt,max_delays_ns,1.25
 kangri_srt,period_ns,1.25
 kangri_srt,setup_slack_ns,-0.035279

@@ -56,7 +56,23 @@ fill-in store), hold at -5.9 ps at FF (185 carrier inputs into the
 partition pins), 3 pins over the slew limit and 1 over the capacitance
 limit, where the ECO's repair, which judged the nets it changed on
 estimated wires, had read +0.03 ps, +8.19 ps and no slew miss; a second
-ECO pass on run 123's own SPEF has not finished. Placement now
+ECO pass on run 123's own SPEF has not finished.
+
+Two faults in the timing of the partition boundary were found and
+mended (run 125, on run 123's unchanged layout). The partition views
+that OpenROAD writes give each output arc the port's latest path and
+each check nominal delay, while the top derates only delay arcs; each
+routed view now takes every port's own earliest clock-to-output and
+derated checks, measured in the session that writes it
+(`flow/common/view_ports.tcl`, `scripts/correct_view.py`). And flat
+timing kept, for each net across a partition's edge, only the wire of
+the SPEF read last; it now joins both levels' wires at the pin
+(`scripts/stitch_boundary_spef.py`). Judged again, run 123 reads hold
+-20.2 ps at SS in sign-off and -17.2 ps flat on the partition outputs
+into `u_moment_sum`, where flat had read -72.6 ps and sign-off no miss,
+and -18.1 ps at FF in sign-off on `meas_data` inputs into the
+partitions. The routed ECO on the corrected views (run 126) was
+routing at this record. Placement now
 spreads the spine cells over each half of the column (commit `5bfbcc5`,
 run 122: highest bin 80%, global route without overflow); it has no
 detailed route yet. Partition trunk stages of 45 um instead of 90 um
@@ -84,9 +100,9 @@ the run and commit that produced it.
 | Partition power, SS, workload | estimate | 35.00 mW, SRAMs 8.42 mW, clock 6.66 mW | 023, `e865c63` |
 | Partition static IR drop | 0.5% | 0.247% (1.56 mV) | 023, `e865c63` |
 | Partition outline | 53% at 1.3:1 | 194.83 x 149.31 um from run 018's synthesis; 52% at the start with every flop kept, routed at 57% | 022, `5cf0e17` |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, whole run with `--record`: 19 checks pass (DRC on 567 of 2,835 windows, LVS, routing, parasitics, `rtl`, equivalence, clocks, SDC and more); failed only `record`, on the pending row for the missing record that this run's `--record` made stale (row since removed); open, all listed: slack, electrical, size, power, IR, levels, bench, coverage, mutants, gatesim | 123, `860d9e8` |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, whole run with `--record`: 19 checks pass (DRC on 567 of 2,835 windows, LVS, routing, parasitics, `rtl`, equivalence, clocks, SDC and more); failed only `record`, on the pending row for the missing record that this run's `--record` made stale (row since removed); open, all listed: slack, electrical, size, power, IR, levels, bench, coverage, mutants, gatesim; slack and electrical judged again on the corrected views in run 125 | 123, `860d9e8` |
 | Top sign-off setup, SS | 0 ps | -35.3 ps, 13 endpoints (`u_fill_in/total_table`); run 119: -67.6 ps | 123, `860d9e8` |
-| Top sign-off hold, SS / TT / FF | 0 ps | met / met / -5.9 ps, carrier inputs into the partition pins (185 endpoints at FF); run 119: met / -2.5 / -13.3 ps. Judged on the partition views, which are hold-optimistic on the partition outputs (see flat hold) | 123, `860d9e8` |
+| Top sign-off hold, SS / TT / FF | 0 ps | -20.2 / -11.1 / -18.1 ps: at SS and TT the partition outputs into `u_moment_sum` (432 endpoints at SS), at FF `meas_data` inputs into the partition pins (511 endpoints); run 123 on the uncorrected views had read met / met / -5.9 ps | 125 (run 123 on corrected views), `1206e25` |
 | Top sign-off slew and capacitance | 320 ps, 23.04 fF | 3 pins over at SS (0.528 ns at `place11780/A`), 1 pin at 27.0 fF (`wire23071/Y`, added by the ECO); run 119: 128 pins over | 123, `860d9e8` |
 | Top sign-off DRC, LVS, `rtl`, routing, parasitics, clocks, SDC, equivalence, crossings | pass | pass; DRC on 567 of the die's 2,835 windows (sign-off's draw), 260,516 markers in 18 rules that stock blocks break too, not judged | 123, `860d9e8` |
 | Top spine registers, SS | spread within the hold the flow can repair | 842 to 1,006 ps routed (run 116); in the column 843 to 886 ps after the tree, hold met with 11,286 buffers | 117, `4ce93e3` |
@@ -98,10 +114,10 @@ the run and commit that produced it.
 | Top detailed route | 0 violations | 0 violations on run 023's views (28 passes, 3 h 38 min, 22.9 GB, 18 passes on one patch of the column's edge); run 119: 17 passes, 1 h 56 min, 24.1 GB | 121, `e193821` |
 | Top routed ECO | no miss left | on run 121's routed database, judged on its SPEF: clock step, then setup -94.5 ps and hold -23.9 ps before repair, 29 slew misses; after repair, before routing: setup +0.03 ps, hold +8.19 ps, no slew miss; 658 hold buffers, 2,635 nets routed again (7 passes, 1 h 24 min, 26.3 GB), and the 196 nets it left open routed in a second stage (42 min); sign-off then reads the misses in the rows above | 123, `860d9e8` |
 | Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
-| Flat setup, SS func | 0 ps | -35.3 ps (spine, as sign-off); run 119: -67.6 ps | 123 with 023, `860d9e8` |
-| Flat hold, SS / FF | 0 ps | -72.6 / -41.1 ps in the functional mode, on the partition outputs into `u_moment_sum` (every partition at SS, -20.5 to -72.6 ps); the partition views carry the largest clock tree latency on their output arcs and read these paths about 51 ps (SS) and 33 ps (FF) later than flat, so sign-off and the ECO miss them; run 119 before the clock step: -9.7 / -30.2 ps | 123 with 023, `860d9e8` |
-| Partition clock offset from the top's registers | 20 ps | -4.6 to -31.9 ps SS, +0.6 to +24.9 ps FF; run 119: 23.4 ps SS | 123 with 023, `860d9e8` |
-| Partition budgets in eight contexts | all met | 24 groups over at SS func, 31 at FF func, 38 at SS shift, 45 at FF shift (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`, `scan_*`) | 123 with 023, `860d9e8` |
+| Flat setup, SS func | 0 ps | -35.3 ps (spine, as sign-off); run 119: -67.6 ps | 125 (run 123 with 023), `b482584` |
+| Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in the functional mode, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123; shift mode not run on run 125 | 125 (run 123 with 023), `b482584` |
+| Partition clock offset from the top's registers | 20 ps | -19.5 to +7.9 ps SS, +9.9 to +34.1 ps FF; run 123 before the edge nets were joined: -4.6 to -31.9 ps SS, +0.6 to +24.9 ps FF | 125 (run 123 with 023), `b482584` |
+| Partition budgets in eight contexts | all met | 24 groups over at SS func, 26 at FF func (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`); run 123 before the edge nets were joined: 24, 31, and 38 and 45 in shift | 125 (run 123 with 023), `b482584` |
 | Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `990bef0` |
 | Block cycles x engines | 2,048 | 2,048 | bench `workload`, `990bef0` |
 | Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `990bef0` |
@@ -110,12 +126,12 @@ the run and commit that produced it.
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the partition's
-and the spine's size; the top's timing after its routed ECO (run 123:
-setup -35.3 ps in the fill-in store, hold -5.9 ps at FF on carrier inputs,
-3 slew pins), which a second ECO pass on its own SPEF should address and
-which has not finished; hold on the partition outputs, which only flat
-timing sees (-72.6 ps at SS), because the partition views' output arcs
-carry the largest clock tree latency; the second-order bench check, which
+and the spine's size; the top's timing after its routed ECO, judged on
+the corrected views (run 125: setup -35.3 ps in the fill-in store, hold
+-20.2 ps at SS on the partition outputs into `u_moment_sum` and -18.1 ps
+at FF on `meas_data` inputs, 3 slew pins; flat -17.2 and -5.5 ps), which
+the routed ECO on the corrected views (run 126) should address and which
+has not finished; the second-order bench check, which
 the 10-bit input's dead zone keeps from 1 LSB (and with it coverage,
 mutants and the gate-level runs); the top's power and IR check; and the
 large-angle composition of rotations (review finding D13), which the model
@@ -141,7 +157,7 @@ The project needs the installed tools below.
 |---|---|
 | `make carrier-synth`, `carrier-floorplan`, `carrier-gpl`, `carrier-place` | Partition flow stages |
 | `make carrier-route`, `carrier-final`, `carrier-eco` | Partition detailed routing, final report and GDS, routed ECO (from the saved routed database, judged on its SPEF) |
-| `make carrier-gpl-abstract`, `carrier-abstract` | Partition LEF, Liberty at SS, FF and TT (one session each), netlist, SPEF and SDC |
+| `make carrier-gpl-abstract`, `carrier-abstract` | Partition LEF, Liberty at SS, FF and TT (one session each; routed views with each port's own figures), netlist, SPEF and SDC |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | Top flow stages to GDS, then the routed ECO |
 | `make signoff` | Both levels to GDS, `signoff run` at each level and the own checks (`scripts/run_signoff.sh`, summary in `build/checks/summary.txt`) |
 | `make top-check` | Floorplan and scan targets of the placed design |
@@ -173,12 +189,19 @@ input.
 | `scripts/check_floorplan.py` | Utilization, aspect, channels, keep-outs, pin sides, macro orientation, chains, routing layers | `tests/faults/kangri_srt_config.mk` (CI) |
 | `scripts/check_slvt.py` | SLVT share at most 28% of the cells at each level | a partition database with a third of its cells swapped to SLVT |
 | `scripts/check_clock.py` | Insertion delay, skew, port-register spread and clock slew, SS and FF, both modes | a database without a tree; an SDC with a 60 ps clock slew limit |
-| `scripts/flat_timing.sh` | Both levels flat in sta with each instance's parasitics, SS and FF, both modes, and each partition copy's ports against its budgets | missing netlists; `--estimate` without a database |
+| `scripts/flat_timing.sh` | Both levels flat in sta with each instance's parasitics and each net across a partition's edge joined (`scripts/stitch_boundary_spef.py`), SS and FF, both modes, and each partition copy's ports against its budgets | missing netlists; `--estimate` without a database; joined SPEF files with a line cut short, other units or no partition pin (`tests/test_stitch_boundary_spef.py`) |
+| `scripts/correct_view.py` | A routed partition view's port arcs set to the figures measured in its session, with an error on an arc without a figure or a figure moving the wrong way | `tests/test_correct_view.py` |
 | `scripts/scan_shift.py` | A pattern through every chain in shift mode at 100 MHz | a netlist with one chain link reconnected |
 | `scripts/four_state.sh` | No control output unknown after reset (Icarus) | a run that skips the reset |
 
 `make signoff` runs them after both sign-off runs, and has not yet run end
-to end. Flat timing ran on the routed top of run 119 with run 020's
+to end. The latest flat timing, on run 123's layout with run 023's
+partition and the nets across the partitions' edges joined (run 125),
+reads in the functional mode setup -35.3 ps at SS and +175.4 ps at FF,
+hold -17.2 ps at SS and -5.5 ps at FF on the partition outputs, the
+partition clocks -19.5 to +34.1 ps from the top's register mean, and 24
+(SS) and 26 (FF) port groups over the budgets; its shift mode was not
+run. The figures that follow are older. Flat timing ran on the routed top of run 119 with run 020's
 partition netlist and parasitics in both modes at SS and FF. In the
 functional mode
 setup misses by 67.6 ps in the spine, hold by 30.2 ps at FF at the SRAM
