@@ -91,13 +91,18 @@ Slew and capacitance             3 slew pins,     unchanged        sign-off
 Flat setup, SS func              -35.3 ps         -35.3 ps         flat
 Flat hold, SS func               -72.6 ps         -17.2 ps         flat
 Flat boundary setup, SS func     +9.5 ps          +5.6 ps          flat
-Flat partition clock offset, SS  -4.6 to -31.9 ps within 19.5 ps   flat
-                                                  (limit 20)
+Flat partition clock offset, SS  -4.6 to -31.9 ps -19.5 to +7.9 ps flat
 Flat port groups over budget, SS 24               24               flat
 Flat setup, FF func              +177.9 ps        +175.4 ps        flat
 Flat hold, FF func               -41.1 ps         -5.5 ps          flat
 Flat partition clock offset, FF  +0.6 to +24.9 ps +9.9 to +34.1 ps flat
 Flat port groups over budget, FF 31               26               flat
+Flat hold, SS / FF shift         -72.6 / -41.1 ps -17.2 / -5.5 ps  flat
+Flat clock offset, SS shift      -4.6 to -32.0 ps -19.6 to +7.8 ps flat
+Flat clock offset, FF shift      +0.7 to +25.0 ps +10.0 to +34.2   flat
+                                                  ps
+Flat port groups over budget,    38 / 45          38 / 40          flat
+SS / FF shift
 ================================ ================ ================ =============
 
 At SS the worst hold is on the partition outputs into ``u_moment_sum``:
@@ -118,7 +123,8 @@ At FF the partition clocks lie 9.9 to 34.1 ps after the top's register
 mean: joining the clock nets' partition side made them later there. The sign-off figures come from a run with
 ``--only`` and are recorded with ``--record`` (``hold_slack_ns`` and
 ``setup_slack_ns``); the other checks stand as run 123's whole run left
-them. The flat shift mode was not run on run 125.
+them. The shift mode reads the same output hold in flat timing (setup
++1,245.1 ps at SS and +1,248.1 ps at FF).
 
 Run 123's own record stands as written; its explanation of the flat hold
 is replaced by the one above.
@@ -154,6 +160,36 @@ FF, functional mode (``build/checks-123c``)::
     PASS  ports with a budget                      0 ports without one 
     PASS  partition data ports timed               0 groups without a timed path 
     FAIL  partition port budgets                   26 groups over their budget u_carrier0/meas_* u_carrier0/model_
+    FAIL  4 of the checks failed
+
+SS, shift mode (``build/checks-125shiftss``)::
+
+    PASS  partitions                               8 instances of srt_carrier: u_carrier0 u_carrier1 u_carrier2 u_
+    NOTE  clocks                                   propagated
+    NOTE  corner and mode                          SS, shift
+    PASS  worst setup slack                        1245.1 ps
+    FAIL  worst hold slack                         -17.2 ps
+    PASS  boundary setup slack                     worst 4186.8 ps over the eight partitions
+    FAIL  boundary hold slack                      worst -17.2 ps over the eight partitions
+    PASS  partition clock offset                   worst 19.6 ps from the top's mean (limit 20 ps)
+    PASS  ports with a budget                      0 ports without one
+    PASS  partition data ports timed               0 groups without a timed path
+    FAIL  partition port budgets                   38 groups over their budget u_carrier0/meas_* u_carrier0/scan_i
+    FAIL  3 of the checks failed
+
+FF, shift mode (``build/checks-125shiftff``)::
+
+    PASS  partitions                               8 instances of srt_carrier: u_carrier0 u_carrier1 u_carrier2 u_
+    NOTE  clocks                                   propagated
+    NOTE  corner and mode                          FF, shift
+    PASS  worst setup slack                        1248.1 ps
+    FAIL  worst hold slack                         -5.5 ps
+    PASS  boundary setup slack                     worst 4458.0 ps over the eight partitions
+    FAIL  boundary hold slack                      worst -5.5 ps over the eight partitions
+    FAIL  partition clock offset                   worst 34.2 ps from the top's mean (limit 20 ps)
+    PASS  ports with a budget                      0 ports without one
+    PASS  partition data ports timed               0 groups without a timed path
+    FAIL  partition port budgets                   40 groups over their budget u_carrier0/meas_* u_carrier0/model_
     FAIL  4 of the checks failed
 
 Sign-off on the corrected views (``build/signoff-123v``)::

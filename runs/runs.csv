@@ -98,3 +98,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 125,2026-12-27,kangri_srt,signoff_slack,-35.3,-171,-20.2,,,,,1206e25,run 123's layout on the corrected views; --only parasitics slack electrical --record; hold -20.2 SS (432 endpoints into u_moment_sum); -18.1 FF (511 endpoints meas_data into partition pins); 3 slew pins unchanged
 125,2026-12-27,flat,ss_func,-35.3,,-17.2,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset -19.5 to +7.9 ps; 24 port groups over budget
 125,2026-12-27,flat,ff_func,175.4,,-5.5,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset +9.9 to +34.1 ps; 26 port groups over budget
+125,2026-12-27,flat,ss_shift,1245.1,,-17.2,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset -19.6 to +7.8 ps; 38 port groups over budget
+125,2026-12-27,flat,ff_shift,1248.1,,-5.5,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset +10.0 to +34.2 ps; 40 port groups over budget

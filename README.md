@@ -115,9 +115,9 @@ the run and commit that produced it.
 | Top routed ECO | no miss left | on run 121's routed database, judged on its SPEF: clock step, then setup -94.5 ps and hold -23.9 ps before repair, 29 slew misses; after repair, before routing: setup +0.03 ps, hold +8.19 ps, no slew miss; 658 hold buffers, 2,635 nets routed again (7 passes, 1 h 24 min, 26.3 GB), and the 196 nets it left open routed in a second stage (42 min); sign-off then reads the misses in the rows above | 123, `860d9e8` |
 | Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
 | Flat setup, SS func | 0 ps | -35.3 ps (spine, as sign-off); run 119: -67.6 ps | 125 (run 123 with 023), `b482584` |
-| Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in the functional mode, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123; shift mode not run on run 125 | 125 (run 123 with 023), `b482584` |
-| Partition clock offset from the top's registers | 20 ps | -19.5 to +7.9 ps SS, +9.9 to +34.1 ps FF; run 123 before the edge nets were joined: -4.6 to -31.9 ps SS, +0.6 to +24.9 ps FF | 125 (run 123 with 023), `b482584` |
-| Partition budgets in eight contexts | all met | 24 groups over at SS func, 26 at FF func (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`); run 123 before the edge nets were joined: 24, 31, and 38 and 45 in shift | 125 (run 123 with 023), `b482584` |
+| Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in both modes, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123 | 125 (run 123 with 023), `b482584` |
+| Partition clock offset from the top's registers | 20 ps | -19.6 to +7.9 ps SS, +9.9 to +34.2 ps FF (both modes); run 123 before the edge nets were joined: -4.6 to -32.0 ps SS, +0.6 to +25.0 ps FF | 125 (run 123 with 023), `b482584` |
+| Partition budgets in eight contexts | all met | 24 groups over at SS func, 26 at FF func, 38 at SS shift, 40 at FF shift (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`, `scan_*`); run 123 before the edge nets were joined: 24, 31, 38, 45 | 125 (run 123 with 023), `b482584` |
 | Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `990bef0` |
 | Block cycles x engines | 2,048 | 2,048 | bench `workload`, `990bef0` |
 | Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `990bef0` |
@@ -200,8 +200,8 @@ partition and the nets across the partitions' edges joined (run 125),
 reads in the functional mode setup -35.3 ps at SS and +175.4 ps at FF,
 hold -17.2 ps at SS and -5.5 ps at FF on the partition outputs, the
 partition clocks -19.5 to +34.1 ps from the top's register mean, and 24
-(SS) and 26 (FF) port groups over the budgets; its shift mode was not
-run. The figures that follow are older. Flat timing ran on the routed top of run 119 with run 020's
+(SS) and 26 (FF) port groups over the budgets, and in the shift mode the
+same hold with 38 and 40 groups over. The figures that follow are older. Flat timing ran on the routed top of run 119 with run 020's
 partition netlist and parasitics in both modes at SS and FF. In the
 functional mode
 setup misses by 67.6 ps in the spine, hold by 30.2 ps at FF at the SRAM
