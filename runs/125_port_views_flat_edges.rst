@@ -222,5 +222,10 @@ buffers, leaving -4.6 ps at ``u_carrier5/meas_bin[7]`` (RSZ-0064): the
 setup to give at SS. The first attempt, on the views before the load
 fix, stopped after 1 h 20 min of detailed route on DRT-1231 at a scan
 enable pin whose instance the ECO's retry looked up without its escapes
-(commit ``5641652``); the second attempt was routing when this record
-was written.
+(commit ``5641652``). The second attempt routed the 6,671 nets to
+0 violations in 12 passes (2 h 8 min, 8 threads, 26.1 GB peak), and found
+380 nets of its new cells without wires, which the open-net stage was
+routing when this record was written. A chained script
+(``build/logs/k6_after.sh``) then runs sign-off without DRC into
+``build/signoff-126`` with ``--record``, flat timing at SS and FF in the
+functional mode, and the layout picture.

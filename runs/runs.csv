@@ -100,3 +100,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 125,2026-12-27,flat,ff_func,175.4,,-5.5,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset +9.9 to +34.1 ps; 26 port groups over budget
 125,2026-12-27,flat,ss_shift,1245.1,,-17.2,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset -19.6 to +7.8 ps; 38 port groups over budget
 125,2026-12-27,flat,ff_shift,1248.1,,-5.5,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset +10.0 to +34.2 ps; 40 port groups over budget
+126,2026-12-27,kangri_srt,6_eco,-15.9,-1361,-4.6,,0,,,5641652,run 121's routed database on the corrected views (variant k6); clock step 4 BUFx4; 394 resized and 1822 hold buffers; figures on estimated wires before routing; 6671 nets routed to 0 violations in 12 passes (2 h 8 min; 26.1 GB); 380 open nets left to the open-net stage; first attempt stopped on DRT-1231 (escaped name)

@@ -71,8 +71,9 @@ the SPEF read last; it now joins both levels' wires at the pin
 -20.2 ps at SS in sign-off and -17.2 ps flat on the partition outputs
 into `u_moment_sum`, where flat had read -72.6 ps and sign-off no miss,
 and -18.1 ps at FF in sign-off on `meas_data` inputs into the
-partitions. The routed ECO on the corrected views (run 126) was
-routing at this record. Placement now
+partitions. The routed ECO on the corrected views (run 126) reached
+0 violations in detailed route and was routing the nets of its new cells
+that it left without wires at this record. Placement now
 spreads the spine cells over each half of the column (commit `5bfbcc5`,
 run 122: highest bin 80%, global route without overflow); it has no
 detailed route yet. Partition trunk stages of 45 um instead of 90 um
