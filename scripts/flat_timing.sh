@@ -150,12 +150,14 @@ for corner in $corners; do
       sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
     result=$?
     grep -E '^(PASS|FAIL|NOTE) ' "$log"
-    # A name of the joined networks that sta does not find leaves that net
-    # with a part of its wire
+    # Any warning on the joined networks (a name sta does not find, a pin
+    # not on the net it names) leaves that net with a part of its wire. A
+    # top SPEF from before run 123's ECO gave 584 warnings 'not connected to
+    # net', which a check for 'not found' alone had passed.
     if [ "$boundary_spef" != none ]; then
-      unknown=$(grep -c "boundary.spef line [0-9]*, .* not found" "$log")
+      unknown=$(grep -c "boundary.spef line [0-9]*," "$log")
       if [ "$unknown" -gt 0 ]; then
-        echo "FAIL  boundary nets                           $unknown names of $boundary_spef not found, see $log"
+        echo "FAIL  boundary nets                           $unknown warnings on $boundary_spef, see $log"
         status=1
       fi
     fi

@@ -190,7 +190,7 @@ input.
 | `scripts/check_floorplan.py` | Utilization, aspect, channels, keep-outs, pin sides, macro orientation, chains, routing layers | `tests/faults/kangri_srt_config.mk` (CI) |
 | `scripts/check_slvt.py` | SLVT share at most 28% of the cells at each level | a partition database with a third of its cells swapped to SLVT |
 | `scripts/check_clock.py` | Insertion delay, skew, port-register spread and clock slew, SS and FF, both modes | a database without a tree; an SDC with a 60 ps clock slew limit |
-| `scripts/flat_timing.sh` | Both levels flat in sta with each instance's parasitics and each net across a partition's edge joined (`scripts/stitch_boundary_spef.py`), SS and FF, both modes, and each partition copy's ports against its budgets | missing netlists; `--estimate` without a database; joined SPEF files with a line cut short, other units or no partition pin (`tests/test_stitch_boundary_spef.py`); its failure on a joined name that sta does not find has not yet been seen on a bad input |
+| `scripts/flat_timing.sh` | Both levels flat in sta with each instance's parasitics and each net across a partition's edge joined (`scripts/stitch_boundary_spef.py`), SS and FF, both modes, and each partition copy's ports against its budgets | missing netlists; `--estimate` without a database; joined SPEF files with a line cut short, other units or no partition pin (`tests/test_stitch_boundary_spef.py`); a top SPEF from before run 123's ECO, whose 584 warnings on the joined nets the first form of the check (names not found) passed: the present form's count, applied to that session's log, fails it, and finds none in run 125's four sessions |
 | `scripts/correct_view.py` | A routed partition view's port arcs set to the figures measured in its session, with an error on an arc without a figure or a figure moving the wrong way | `tests/test_correct_view.py` |
 | `scripts/scan_shift.py` | A pattern through every chain in shift mode at 100 MHz | a netlist with one chain link reconnected |
 | `scripts/four_state.sh` | No control output unknown after reset (Icarus) | a run that skips the reset |
