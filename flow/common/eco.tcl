@@ -74,6 +74,13 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 remove_fillers
 global_route -congestion_iterations 30
+# Incremental routing starts before any edit, so that the nets that the
+# clock step and the repair create get global routes too. Started after the
+# repair (runs 123 and 126), it saw only the nets of cells that
+# legalization moved: run 123 left 196 nets without wires and run 126 380,
+# which the open-net stage below then routed with a whole global route and
+# detailed passes over the whole die.
+global_route -start_incremental
 switch -- $parasitics {
   global_route {
     estimate_parasitics -global_routing
@@ -123,7 +130,6 @@ report_worst_slack -min
 report_tns
 utl::info FLW 804 "ECO: [sta::max_slew_violation_count] slew misses before routing."
 
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -241,9 +247,16 @@ for {set attempt 1} {1} {incr attempt} {
   utl::info FLW 805 "ECO: $pin had no access point, [dict size $retry] nets around it rerouted (attempt $attempt)."
 }
 
-# Nets that the repair created between cells that legalization left in
-# place have no global route, and the router leaves them open (196 nets in
-# run 123).
+# The routed database is saved before the open-net stage, which can start
+# from it alone (eco_open_nets.tcl with ECO_OPEN_NETS_ODB=6_eco_routed.odb):
+# run 126's first ECO was stopped there, after 2 h 8 min of detailed
+# routing, with nothing saved.
+orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_routed.sdc
+
+# A net that the repair created and that still has no global route is left
+# open by the router (196 nets in run 123, when incremental routing started
+# only after the repair); any such net is routed here.
 source [file join [file dirname [info script]] open_nets.tcl]
 route_open_nets $::env(REPORTS_DIR)/6_eco_open_nets_drc.rpt
 
