@@ -110,6 +110,13 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  # A trial of the clock step alone ends here, with nothing written
+  if {[info exists ::env(ECO_STOP_AFTER_CLOCK)] && $::env(ECO_STOP_AFTER_CLOCK)} {
+    report_checks -path_delay min -group_path_count 5 -format end
+    report_checks -path_delay max -group_path_count 5 -format end
+    utl::info FLW 812 "ECO: stopped after the clock step (ECO_STOP_AFTER_CLOCK)."
+    exit
+  }
 }
 
 # ---------------------------------------------------------------- slew, load and fanout

@@ -12,6 +12,14 @@
 # spine's register mean is measured on the extraction at every corner, and
 # the register tree is delayed at its root by the count of BUFx4 steps that
 # leaves the smallest skew over the corners.
+#
+# Before that, the partitions' clock pins are balanced among themselves: on
+# run 123's SPEF they lay 24 ps apart at FF (u_carrier1 and u_carrier5
+# latest, u_carrier2 and u_carrier6 earliest), so one register tree delay
+# left the inputs of the late partitions short of hold at FF and the
+# outputs of the early ones short of hold at SS. Each early pin gets BUFx4
+# steps ahead of its BUFx12 pin buffer, the count that brings it nearest the
+# latest pin over the corners.
 
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -55,6 +63,141 @@ proc worst_skew {skew {shift {}}} {
     set worst [expr {max($worst, abs($value))}]
   }
   return $worst
+}
+
+# {carrier {corner ps}}: each partition clock pin's arrival
+proc pin_arrivals {carriers} {
+  # The arrivals are read from the timing graph, which an edit leaves stale
+  # until timing is updated: the first trial read 0.0 ps for one step.
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach carrier $carriers {
+    set found [::clock_arrival::at_vertex [lindex [[get_pins $carrier/clk] vertices] 0] rise 1]
+    foreach corner $::env(CORNERS) {
+      if {![dict exists $found core_clk $corner]} {
+        utl::error FLW 763 "Clock ECO: no core_clk arrival at $carrier/clk at $corner."
+      }
+      dict set arrivals $carrier $corner [sta::time_sta_ui [dict get $found core_clk $corner]]
+    }
+  }
+  return $arrivals
+}
+
+# The largest spread of the partition pins over the corners, in ps
+proc pin_spread {arrivals} {
+  set worst 0.0
+  foreach corner $::env(CORNERS) {
+    set values {}
+    dict for {carrier times} $arrivals {
+      lappend values [dict get $times $corner]
+    }
+    set values [lsort -real $values]
+    set worst [expr {max($worst, [lindex $values end] - [lindex $values 0])}]
+  }
+  return $worst
+}
+
+proc report_pins {label arrivals} {
+  dict for {carrier times} $arrivals {
+    set text {}
+    dict for {corner value} $times {
+      lappend text [format "%s %.1f ps" $corner $value]
+    }
+    utl::info FLW 770 "Clock ECO, $label: $carrier/clk at [join $text {, }]."
+  }
+  utl::info FLW 771 [format "Clock ECO, %s: partition pins %.1f ps apart at worst." $label [pin_spread $arrivals]]
+}
+
+# Removes the delay buffer that drives the pin: the pin goes back to the
+# buffer's input net, and the buffer and its output net are removed.
+proc remove_delay {iterm} {
+  set buffer_net [$iterm getNet]
+  set buffer {}
+  foreach other [$buffer_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [$other getInst]
+    }
+  }
+  set source_net [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  $iterm connect $source_net
+}
+
+# Early partition pins are delayed towards the latest one. One step goes in
+# ahead of the earliest pin's buffer and is measured; every pin then takes
+# the count of such steps nearest its lag, averaged over the corners.
+proc balance_pins {carriers} {
+  set block [ord::get_db_block]
+  set before [pin_arrivals $carriers]
+  report_pins "before balancing" $before
+  set lag [dict create]
+  foreach corner $::env(CORNERS) {
+    set latest -1e9
+    foreach carrier $carriers {
+      set latest [expr {max($latest, [dict get $before $carrier $corner])}]
+    }
+    foreach carrier $carriers {
+      dict set lag $carrier $corner [expr {$latest - [dict get $before $carrier $corner]}]
+    }
+  }
+  set earliest {}
+  set most -1.0
+  foreach carrier $carriers {
+    set total 0.0
+    foreach corner $::env(CORNERS) {
+      set total [expr {$total + [dict get $lag $carrier $corner]}]
+    }
+    if {$total > $most} {
+      set most $total
+      set earliest $carrier
+    }
+  }
+  set inputs [dict create]
+  foreach carrier $carriers {
+    set buffer [$block findInst ${carrier}_clock_buffer]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 772 "Clock ECO: no pin buffer ${carrier}_clock_buffer."
+    }
+    dict set inputs $carrier [$buffer findITerm A]
+  }
+
+  add_delay [dict get $inputs $earliest] 1 ${earliest}_clock_eco
+  set trial [pin_arrivals $carriers]
+  set step [dict create]
+  foreach corner $::env(CORNERS) {
+    set value [expr {[dict get $trial $earliest $corner] - [dict get $before $earliest $corner]}]
+    if {$value <= 0.0} {
+      utl::error FLW 773 [format "Clock ECO: one pin delay step moved %s/clk by %.1f ps at %s." $earliest $value $corner]
+    }
+    dict set step $corner $value
+  }
+  utl::info FLW 774 "Clock ECO: one pin delay step adds [join [dict values [dict map {corner value} $step {format {%s %.1f ps} $corner $value}]] {, }]."
+
+  set added 0
+  foreach carrier $carriers {
+    set total 0.0
+    foreach corner $::env(CORNERS) {
+      set total [expr {$total + [dict get $lag $carrier $corner] / [dict get $step $corner]}]
+    }
+    set count [expr {int(floor($total / [llength $::env(CORNERS)] + 0.5))}]
+    if {$carrier eq $earliest} {
+      if {$count == 0} {
+        remove_delay [dict get $inputs $carrier]
+      } elseif {$count > 1} {
+        add_delay [dict get $inputs $carrier] [expr {$count - 1}] ${carrier}_clock_eco
+      }
+    } elseif {$count > 0} {
+      add_delay [dict get $inputs $carrier] $count ${carrier}_clock_eco
+    }
+    utl::info FLW 775 "Clock ECO: $carrier/clk takes $count pin delay steps."
+    incr added $count
+  }
+  set after [pin_arrivals $carriers]
+  report_pins "after balancing" $after
+  utl::info FLW 776 [format "Clock ECO: %d pin delay steps in all; partition pins %.1f ps apart at worst (%.1f ps before)." \
+    $added [pin_spread $after] [pin_spread $before]]
 }
 
 # The steps themselves. The routed ECO sources this file at its own global
@@ -116,16 +259,21 @@ proc clock_eco {} {
     utl::error FLW 765 "Clock ECO: the clock port's net drives no register tree input."
   }
 
-  # One step is added and measured, and the count chosen from that step.
-  set before [partition_skew $carriers $insertion]
   # The names count on from an earlier pass's steps: a second pass on run
   # 123's result named its first step after one that existed, and stopped.
   set ::delay_count 0
   foreach inst [$block getInsts] {
-    if {[regexp {^register_clock_eco_delay_(\d+)$} [$inst getName] -> index]} {
+    if {[regexp {_clock_eco_delay_(\d+)$} [$inst getName] -> index]} {
       set ::delay_count [expr {max($::delay_count, $index)}]
     }
   }
+
+  if {![info exists ::env(ECO_CLOCK_BALANCE)] || $::env(ECO_CLOCK_BALANCE)} {
+    balance_pins $carriers
+  }
+
+  # One step is added and measured, and the count chosen from that step.
+  set before [partition_skew $carriers $insertion]
   set added {}
   foreach iterm $roots {
     add_delay $iterm 1 register_clock_eco
@@ -157,18 +305,7 @@ proc clock_eco {} {
     # The measuring step comes out again: each input goes back to the net
     # that drove it, and the buffer and its net are removed.
     foreach iterm $added {
-      set buffer_net [$iterm getNet]
-      set buffer {}
-      foreach other [$buffer_net getITerms] {
-        if {[$other isOutputSignal]} {
-          set buffer [$other getInst]
-        }
-      }
-      set source_net [[$buffer findITerm A] getNet]
-      $iterm disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $buffer_net
-      $iterm connect $source_net
+      remove_delay $iterm
     }
   } elseif {$best > 1} {
     foreach iterm $added {
