@@ -25,10 +25,12 @@ define restore_routed
 endef
 
 # The routed ECO of a level: $(1) the level's flow command, $(2) its
-# results folder, $(3) the setup repair's iterations
+# results folder, $(3) the setup repair's iterations, $(4) its threads (the
+# router's result depends on their count: the partition's runs took 8, the
+# top's from run 127 on 12)
 define routed_eco
 	$(call restore_routed,$(2))
-	$(1) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	$(1) NUM_CORES=$(4) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco \
 	  ECO_PARASITICS=spef \
 	  ECO_SETUP_ITERATIONS=$(3) \
@@ -186,7 +188,7 @@ $(CARRIER_STAMPS)/final.done: $(CARRIER_STAMPS)/final.hash $(CARRIER_STAMPS)/dro
 # SPEF: on the global-route estimate, run 022's ECO saw setup at -8.8 ps
 # and no slew miss, and left -25.2 ps and 2 slew misses on the routes.
 $(CARRIER_STAMPS)/eco.done: $(CARRIER_STAMPS)/eco.hash $(CARRIER_STAMPS)/final.done
-	$(call routed_eco,$(CARRIER_ORFS),$(CARRIER_RESULTS),50)
+	$(call routed_eco,$(CARRIER_ORFS),$(CARRIER_RESULTS),50,8)
 	touch $@
 
 # Views of the routed partition: one OpenROAD session for each corner's
