@@ -199,6 +199,34 @@ arrival at SS and the partition's insertion delay from its timing view. It
 adds BUFx4 delay buffers, about 25 ps each at SS, at the root of the
 register tree and of the partition branch and ahead of each pin buffer,
 until every partition pin leads the spine's mean by that insertion delay.
+On the routed wires these delays no longer hold, so the routed ECO sets
+them again on the routed database's own extraction before it repairs
+anything (``flow/kangri_srt/clock_eco.tcl``). It first balances the
+partition pins among themselves: each pin earlier than the latest takes
+the count of BUFx4 steps ahead of its pin buffer that brings it nearest
+the latest pin, averaged over SS and FF. It then delays the register
+tree's root by BUFx4 steps. The count that leaves the smallest skew
+between the partitions' registers (pin plus the view's insertion delay)
+and the spine's register mean, worst over SS and FF, is not the one to
+take: on run 121's database five steps gave that (-15.6 ps at SS, +18.8 ps
+at FF), and the repair then left setup at -19.6 ps with 2,089 hold buffers,
+which did not route (run 127). Every count up to two past that one is
+judged instead by the sum of the hold misses on the partitions'
+functional pins, and the count with the smallest sum is taken: four steps
+there (+8.4 ps of skew at SS, +32.7 ps at FF), after which the repair left
+setup at +0.7 ps and hold at -4.6 ps with 1,405 hold buffers. In run 127
+the pins lay 27.4 ps apart before balancing and 10.5 ps after (four
+steps).
+
+The two corners cannot both reach zero with these steps. The partition
+branch is mostly wire: its pins arrive at 614.3 ps at SS and 401.8 ps at
+FF (run 127), 1.53 times, while the spine's register tree arrives 1.63
+times later at SS than at FF (796.7 and 488.4 ps before the steps). A
+BUFx4 step adds 23.8 ps at SS and 13.8 ps at FF, so each step moves the
+SS skew 10 ps further than the FF skew. Skew towards the partitions
+capturing late at FF costs hold on the ``meas_*`` inputs at FF, and the
+hold delay that pays for it costs 1.7 times as much setup at SS.
+
 The divider's clock gate (``srt_clock_reset``) is sized from
 ``ICGx1_ASAP7_75t_L`` to ``ICGx4_ASAP7_75t_L`` and is fed from the register
 tree node near it whose arrival, with the gate's own delay to its

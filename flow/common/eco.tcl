@@ -136,6 +136,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 utl::info FLW 804 "ECO: [sta::max_slew_violation_count] slew misses before routing."
+# A trial of the repair ends here, with nothing written
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+  utl::info FLW 813 "ECO: stopped before routing (ECO_STOP_BEFORE_ROUTE)."
+  exit
+}
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -10,8 +10,9 @@
 # registers launched, and every port path into a partition needed that much
 # hold delay. Here the skew between the partitions' registers and the
 # spine's register mean is measured on the extraction at every corner, and
-# the register tree is delayed at its root by the count of BUFx4 steps that
-# leaves the smallest skew over the corners.
+# the register tree is delayed at its root by BUFx4 steps, the count that
+# leaves the smallest sum of hold misses on the partitions' pins (see
+# clock_eco below).
 #
 # Before that, the partitions' clock pins are balanced among themselves: on
 # run 123's SPEF they lay 24 ps apart at FF (u_carrier1 and u_carrier5
@@ -200,6 +201,65 @@ proc balance_pins {carriers} {
     $added [pin_spread $after] [pin_spread $before]]
 }
 
+# The partitions' functional pins: every input and output but the clock,
+# the reset and the test ports
+proc partition_pins {carriers} {
+  set pins {}
+  foreach carrier $carriers {
+    foreach pin [get_pins $carrier/*] {
+      set name [get_property $pin lib_pin_name]
+      if {[regexp {^(clk|rst_n|test_mode|scan_en|scan_in.*|scan_out.*)$} $name]} {
+        continue
+      }
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 779 "Clock ECO: the partitions have no functional pins."
+  }
+  return $pins
+}
+
+# {margin setup hold hold_sum} in ps over the pins: the least setup that a
+# pin keeps once its hold miss is bought with delay that costs ratio times
+# as much at the slow corner, the worst setup and hold slacks, and the sum
+# of the hold misses
+proc pin_margin {pins ratio} {
+  sta::worst_slack_cmd max
+  set margin 1e9
+  set worst_setup 1e9
+  set worst_hold 1e9
+  set hold_sum 0.0
+  foreach pin $pins {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+      utl::error FLW 780 "Clock ECO: no slack at [get_full_name $pin] ('$setup', '$hold')."
+    }
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    set margin [expr {min($margin, $setup + $ratio * min(0.0, $hold))}]
+    set hold_sum [expr {$hold_sum - min(0.0, $hold)}]
+  }
+  return [list $margin $worst_setup $worst_hold $hold_sum]
+}
+
+# Sets the steps at every register tree input from one count to another;
+# the steps come out last in, first out
+proc set_steps {iterms from to} {
+  for {} {$from < $to} {incr from} {
+    foreach iterm $iterms {
+      add_delay $iterm 1 register_clock_eco
+    }
+  }
+  for {} {$from > $to} {incr from -1} {
+    foreach iterm $iterms {
+      remove_delay $iterm
+    }
+  }
+  return $to
+}
+
 # The steps themselves. The routed ECO sources this file at its own global
 # level, so the work runs in a procedure and leaves the ECO's variables
 # alone: as a plain script it replaced the ECO's record of the cell
@@ -301,17 +361,43 @@ proc clock_eco {} {
   utl::info FLW 767 [format "Clock ECO: %d register tree delay steps leave %.1f ps of skew at worst (%.1f ps before)." \
     $best $best_worst [worst_skew $before]]
 
-  if {$best == 0} {
-    # The measuring step comes out again: each input goes back to the net
-    # that drove it, and the buffer and its net are removed.
-    foreach iterm $added {
-      remove_delay $iterm
-    }
-  } elseif {$best > 1} {
-    foreach iterm $added {
-      add_delay $iterm [expr {$best - 1}] register_clock_eco
+  # The skew alone does not choose the count. The partitions' pins have
+  # little setup to spare at SS on some ports and need hold delay at FF on
+  # others, and a step moves both: in run 127's trials on run 121's
+  # database, 4, 5 and 6 steps left setup at +0.7, -19.6 and -44.1 ps after
+  # repair, with 1,405, 2,089 and 2,241 hold buffers, where 5 had the
+  # smallest skew, and run 127's 5 steps did not route (1,182 markers after
+  # 13 passes). Each count from none to two past the skew's best is judged
+  # on the partitions' functional pins, inputs and outputs, by the sum of
+  # their hold misses, which the repair pays in buffers or cannot repair
+  # where setup is short. The count with the smallest sum is taken. On run
+  # 121's database that is 4 (3,123 ps; 3 steps: 14,915 ps, and after
+  # repair 1,070 hold buffers with hold at -17.2 ps on the inputs of
+  # u_carrier1 and u_carrier5, where setup was short). The least setup that
+  # a pin keeps at SS once its hold miss at FF is bought with delay that
+  # costs the step's SS-to-FF ratio at SS is logged beside it.
+  set ratio [expr {[tcl::mathfunc::max {*}[dict values $step]] / [tcl::mathfunc::min {*}[dict values $step]]}]
+  set pins [partition_pins $carriers]
+  set current 1
+  set chosen {}
+  for {set count 0} {$count <= min(16, $best + 2)} {incr count} {
+    set current [set_steps $added $current $count]
+    lassign [pin_margin $pins $ratio] margin setup hold hold_sum
+    utl::info FLW 777 [format "Clock ECO: %d register tree steps: hold misses %.1f ps in all on the partition pins (worst setup %.1f ps, worst hold %.1f ps, setup kept %.1f ps)." \
+      $count $hold_sum $setup $hold $margin]
+    if {$chosen eq {} || $hold_sum < $chosen_sum} {
+      set chosen $count
+      set chosen_sum $hold_sum
     }
   }
+  # A trial can set the count itself, to judge the repair that another
+  # count calls for
+  if {[info exists ::env(ECO_REGISTER_STEPS)] && $::env(ECO_REGISTER_STEPS) ne ""} {
+    set chosen $::env(ECO_REGISTER_STEPS)
+    utl::info FLW 769 "Clock ECO: $chosen register tree delay steps, as ECO_REGISTER_STEPS sets."
+  }
+  set current [set_steps $added $current $chosen]
+  utl::info FLW 778 "Clock ECO: $chosen register tree delay steps taken."
   partition_skew $carriers $insertion
 }
 
