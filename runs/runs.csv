@@ -22,7 +22,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 013,2026-12-25,srt_carrier,5_1_grt,-70,-10761,,0,,,,dc2c143,variant base; 370 hold misses
 013,2026-12-25,srt_carrier,6_final,-69,-5411,,0,0,16638,,dc2c143,variant base; 263 hold misses; detailed route 7422 s 8 threads
 111,2026-12-25,kangri_srt,4_cts,-660,-286221,-786,,,,,c04a137,BUFx12 at each partition pin; pins at most 678 ps; hold repair capped
-014,2026-12-25,srt_carrier,signoff,-69,-5411,-91,0,0,16638,105170,dc2c143,signoff run on run 013 before the ECO; DRC and LVS pass; power, IR and routing not yet reported
+014,2026-12-25,srt_carrier,signoff,-69,-5411,-91,0,0,16638,105170,dc2c143,"signoff run on run 013 before the ECO; DRC and LVS pass; power, IR and routing not yet reported"
 112,2026-12-25,kangri_srt,4_cts,-156,-7982,-56,,,,,2e645be,trial t3 on run 111 placement; own partition branch; one corner per session in func mode; hold -52 SS -56 FF
 016,2026-12-25,srt_carrier,6_eco,,,,,,,,6d9c649,routed ECO trials 1 to 4; none completed (DRT-1231; EST-0104 twice; 915 routing violations after 7 passes when stopped)
 017,2026-12-25,srt_carrier,1_synth,,,,,,15763,116945,6d9c649,variant names; keep_names.tcl; not laid out
@@ -79,7 +79,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 023,2026-12-26,srt_carrier,6_final,1,0,,,0,,,c92f833,third ECO round: reconnected cells rerouted (693 nets); 0 slew; detailed route 34 passes 47 min 35.2 GB
 120,2026-12-26,kangri_srt,4_cts,0,0,9,,,,,22aaf29,variant k3 on run 022 views before its ECO; 6317 hold buffers
 120,2026-12-26,kangri_srt,5_1_grt,5,0,9,0,,,,22aaf29,hold -41.9 before route repair (meas_data ports); detailed route not finished
-023,2026-12-26,srt_carrier,signoff,1,0,17,,0,14764,100260,e865c63,whole run with --record; SIGNOFF OPEN: 22 pass; open size, bench, coverage, mutants, gatesim (pmd2 runs)
+023,2026-12-26,srt_carrier,signoff,1,0,17,,0,14764,100260,e865c63,"whole run with --record; SIGNOFF OPEN: 22 pass; open size, bench, coverage, mutants, gatesim (pmd2 runs)"
 121,2026-12-26,kangri_srt,4_cts,0,0,9,,,,,e193821,variant k3 on run 023 views (keep3); 6026 hold buffers; partition clock pins 502.6 ps against 498.2
 121,2026-12-26,kangri_srt,5_1_grt,1,0,10,0,,,,e193821,hold -20.0 before route repair; 2085 more buffers
 121,2026-12-26,kangri_srt,5_2_route,,,,,0,,,e193821,28 passes to 0 violations; 3 h 38 min on 8 threads; 22.9 GB; passes 10 to 27 on one patch of the column's west edge
@@ -92,7 +92,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 123,2026-12-26,kangri_srt,6_eco_repair,0,0,8,,,,,4400e83,run 121's routed database; clock step on the SPEF: skew +92.5/+81.6 ps (SS/FF) to -3.3/+25.9 with 4 BUFx4 steps; hold before repair -50.6 to -23.9; 658 hold buffers; 2635 nets rerouted
 123,2026-12-26,kangri_srt,6_eco_route,,,,,0,,,4400e83,7 passes to 0 violations; 1 h 24 min on 8 threads; 26.3 GB; left 196 nets of new cells without wires
 123,2026-12-26,kangri_srt,6_eco_open_nets,,,,,0,,,860d9e8,open nets routed: global route again and 6 detailed passes to 0 violations; 42 min; 23.4 GB
-123,2026-12-26,kangri_srt,signoff,-35.3,-171,-5.9,,,,,860d9e8,whole run with --record; setup at SS func (13 endpoints, u_fill_in); hold at FF (185 endpoints, meas_data into partition pins); 3 slew pins; LVS and routing pass
+123,2026-12-26,kangri_srt,signoff,-35.3,-171,-5.9,,,,,860d9e8,"whole run with --record; setup at SS func (13 endpoints, u_fill_in); hold at FF (185 endpoints, meas_data into partition pins); 3 slew pins; LVS and routing pass"
 123,2026-12-26,flat,ss_func,-35.3,,-72.6,,,,,860d9e8,with run 023's partition; hold on partition outputs into u_moment_sum (views hold-optimistic by about 51 ps at SS); partition clock offset -4.6 to -31.9 ps; 24 port groups over budget
 125,2026-12-27,srt_carrier,abstract,,,,,,,,1206e25,run 023's routed views with each port's own figures; SS outputs 18.9 to 32.4 ps earlier (median 29.1); hold checks 19.7 to 23.8 ps and setup checks 19.2 to 29.9 ps stricter
 125,2026-12-27,kangri_srt,signoff_slack,-35.3,-171,-20.2,,,,,1206e25,run 123's layout on the corrected views; --only parasitics slack electrical --record; hold -20.2 SS (432 endpoints into u_moment_sum); -18.1 FF (511 endpoints meas_data into partition pins); 3 slew pins unchanged
@@ -101,3 +101,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 125,2026-12-27,flat,ss_shift,1245.1,,-17.2,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset -19.6 to +7.8 ps; 38 port groups over budget
 125,2026-12-27,flat,ff_shift,1248.1,,-5.5,,,,,b482584,run 123 with 023 and the edge nets joined; partition clock offset +10.0 to +34.2 ps; 40 port groups over budget
 126,2026-12-27,kangri_srt,6_eco,-15.9,-1361,-4.6,,0,,,5641652,run 121's routed database on the corrected views (variant k6); clock step 4 BUFx4; 394 resized and 1822 hold buffers; figures on estimated wires before routing; 6671 nets routed to 0 violations in 12 passes (2 h 8 min; 26.1 GB); 380 open nets left to the open-net stage; first attempt stopped on DRT-1231 (escaped name)
+126,2026-12-27,kangri_srt,6_eco_open_nets,,,,,,,,5641652,the session ended in the open-net stage's second detailed pass (252 markers after the first); the ECO saved nothing before its end; abandoned
+127,2026-12-27,kangri_srt,6_eco_repair,-19.6,-2424,8.6,,,,,6994363,variant k7; partition pins balanced 27.4 to 10.5 ps (4 BUFx4); 5 register tree steps by the smallest skew (-15.6/+18.8 ps SS/FF); 491 resized; 2089 hold buffers; 7718 nets to route; estimated wires on changed nets
+127,2026-12-27,kangri_srt,6_eco_route,,,,,1182,,,6994363,DRT-1231 in pass 3 and retry with 253 nets; 1182 markers after 13 passes of the retry; 3 h 0 min on 12 threads; 27.9 GB; stopped as not converging
+127,2026-12-27,kangri_srt,6_eco_trial_3,1.0,0,-17.2,,,,,b5a3b64,repair trial stopped before routing; 3 register tree steps (+32.4/+46.7 ps); 1070 hold buffers; hold left on meas_data into u_carrier1 and u_carrier5
+127,2026-12-27,kangri_srt,6_eco_trial_4,0.7,0,-4.6,,,,,b5a3b64,repair trial stopped before routing; 4 register tree steps (+8.4/+32.7 ps); 1405 hold buffers; smallest sum of hold misses on the partition pins (3123 ps)
+127,2026-12-27,kangri_srt,6_eco_trial_6,-44.1,-16093,10.0,,,,,b5a3b64,repair trial stopped before routing; 6 register tree steps (-39.5/+4.8 ps); 855 resized; 2241 hold buffers
+128,2026-12-27,kangri_srt,6_eco_repair,0.7,0,-4.6,,,,,b5a3b64,variant k9; balanced pins and 4 register tree steps by the smallest sum of hold misses; 28 resized; 1405 hold buffers; 4909 nets to route; estimated wires on changed nets

@@ -72,8 +72,20 @@ the SPEF read last; it now joins both levels' wires at the pin
 into `u_moment_sum`, where flat had read -72.6 ps and sign-off no miss,
 and -18.1 ps at FF in sign-off on `meas_data` inputs into the
 partitions. The routed ECO on the corrected views (run 126) reached
-0 violations in detailed route and was routing the nets of its new cells
-that it left without wires at this record. Placement now
+0 violations in detailed route, and its session ended while it routed
+the nets of its new cells that it had left without wires; the ECO saved
+nothing before its end, and now saves its routed database before that
+stage and starts incremental global routing before its repair, so that
+the repair's new nets are routed with the rest. Run 127 balanced the
+partition clock pins among themselves on the SPEF (27.4 to 10.5 ps apart)
+and set the register tree's delay by the smallest skew; its repair left
+setup at -19.6 ps with 2,089 hold buffers, and its detailed route stood
+at 1,182 markers after 13 passes and was stopped. Repair trials showed
+that the count of register tree steps with the smallest sum of hold
+misses on the partition pins, not the smallest skew, repairs best
+(four steps: setup +0.7 ps, hold -4.6 ps, 1,405 hold buffers on the
+estimate), and the clock step now takes that count (run 128, running at
+this record). Placement now
 spreads the spine cells over each half of the column (commit `5bfbcc5`,
 run 122: highest bin 80%, global route without overflow); it has no
 detailed route yet. Partition trunk stages of 45 um instead of 90 um
@@ -131,8 +143,8 @@ and the spine's size; the top's timing after its routed ECO, judged on
 the corrected views (run 125: setup -35.3 ps in the fill-in store, hold
 -20.2 ps at SS on the partition outputs into `u_moment_sum` and -18.1 ps
 at FF on `meas_data` inputs, 3 slew pins; flat -17.2 and -5.5 ps), which
-the routed ECO on the corrected views (run 126) should address and which
-has not finished; the second-order bench check, which
+the routed ECO on the corrected views with balanced partition clocks
+(run 128) should address and which has not finished; the second-order bench check, which
 the 10-bit input's dead zone keeps from 1 LSB (and with it coverage,
 mutants and the gate-level runs); the top's power and IR check; and the
 large-angle composition of rotations (review finding D13), which the model
