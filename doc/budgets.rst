@@ -61,6 +61,30 @@ port register and its setup time (inputs), or for the register's
 clock-to-output and the port buffer (outputs). The minimum delays are 0 ps,
 as at the top.
 
+Hold on the carrier inputs
+--------------------------
+
+The budgets above set the minimum delays to 0 ps at both levels, and no
+hold budget is split between them. Run 023's routed views show what that
+leaves. Relative to the partition's ``clk`` pin, the ``meas_*`` inputs
+need their data to stay stable 106.2 to 124.2 ps at FF (the views' hold
+checks), while at SS their setup checks lie 82.3 to 111.6 ps after the
+edge. With the partition's own input delay of 870 ps from its register
+mean (the view's insertion delay puts that mean 286.6 ps after the pin at
+SS), these checks leave about 136 to 165 ps of setup inside the partition
+on these inputs at SS, after 40 ps of uncertainty.
+
+The top, with its minimum input delay of 0 ps and its maximum of 810 ps,
+has to find the hold delay at FF in its own short path from the die pin
+to the partition pin, and that delay costs about 1.7 times as much at SS
+(a BUFx4 step: 23.8 ps at SS, 13.8 ps at FF). In
+run 128's repair on estimated wires, that path kept -4.6 ps of hold at FF
+on the inputs of ``u_carrier1`` and ``u_carrier5``, where setup at SS was
+short. The partition could take that hold delay inside, out of its setup
+margin, if its minimum input delay on ``meas_*`` were set below 0 ps and
+the top's view then read the smaller hold check. That split has not been
+made; it needs a new partition run.
+
 Spine-side ports
 ================
 
