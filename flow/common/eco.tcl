@@ -258,7 +258,13 @@ for {set attempt 1} {1} {incr attempt} {
   set retry {}
   reroute_cells $around retry
   destroy_wires $retry
-  utl::info FLW 805 "ECO: $pin had no access point, [dict size $retry] nets around it rerouted (attempt $attempt)."
+  # The changed nets lose the wires of the stopped attempt too, so that the
+  # router starts again from the state of the first attempt. Kept, those
+  # wires held their markers: run 127's first attempt had 1,224 markers
+  # after its second pass and its retry stood at 1,182 after 13 passes;
+  # run 128's had 866, and its retry 1,631 and 1,310 after two.
+  destroy_wires $changed
+  utl::info FLW 805 "ECO: $pin had no access point, [dict size $retry] nets around it and the [dict size $changed] changed nets rerouted (attempt $attempt)."
 }
 
 # The routed database is saved before the open-net stage, which can start
