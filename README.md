@@ -84,8 +84,11 @@ at 1,182 markers after 13 passes and was stopped. Repair trials showed
 that the count of register tree steps with the smallest sum of hold
 misses on the partition pins, not the smallest skew, repairs best
 (four steps: setup +0.7 ps, hold -4.6 ps, 1,405 hold buffers on the
-estimate), and the clock step now takes that count (run 128, running at
-this record). Placement now
+estimate), and the clock step now takes that count. Run 128 took it; its
+detailed route stopped on DRT-1231 after two passes (866 markers), and
+the ECO's retry, which kept the stopped attempt's wires, stood at 726
+markers after 12 passes and was stopped, as run 127's had. The retry now
+removes those wires too; that has not been run. Placement now
 spreads the spine cells over each half of the column (commit `5bfbcc5`,
 run 122: highest bin 80%, global route without overflow); it has no
 detailed route yet. Partition trunk stages of 45 um instead of 90 um
@@ -144,7 +147,9 @@ the corrected views (run 125: setup -35.3 ps in the fill-in store, hold
 -20.2 ps at SS on the partition outputs into `u_moment_sum` and -18.1 ps
 at FF on `meas_data` inputs, 3 slew pins; flat -17.2 and -5.5 ps), which
 the routed ECO on the corrected views with balanced partition clocks
-(run 128) should address and which has not finished; the second-order bench check, which
+should address and which has not yet routed (runs 127 and 128 stalled in
+the retry after DRT-1231); the hold budgets of the `meas_*` inputs, which
+no level splits between them (`doc/budgets.rst`); the second-order bench check, which
 the 10-bit input's dead zone keeps from 1 LSB (and with it coverage,
 mutants and the gate-level runs); the top's power and IR check; and the
 large-angle composition of rotations (review finding D13), which the model
