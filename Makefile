@@ -100,7 +100,8 @@ CARRIER_VIEW_SOURCES     = flow/common/abstract.tcl \
                            constraints/srt_carrier_common.tcl
 CARRIER_ECO_INPUTS       = $(CARRIER_STAMPS)/final.hash \
                            flow/common/eco.tcl \
-                           flow/common/open_nets.tcl
+                           flow/common/open_nets.tcl \
+                           flow/srt_carrier/input_hold_eco.tcl
 CARRIER_ABSTRACT_INPUTS  = $(CARRIER_STAMPS)/eco.hash $(CARRIER_VIEW_SOURCES)
 
 .PHONY: FORCE
@@ -187,8 +188,10 @@ $(CARRIER_STAMPS)/final.done: $(CARRIER_STAMPS)/final.hash $(CARRIER_STAMPS)/dro
 # same result as one run from a clean build. The repair judges the routed
 # SPEF: on the global-route estimate, run 022's ECO saw setup at -8.8 ps
 # and no slew miss, and left -25.2 ps and 2 slew misses on the routes.
+# The carrier inputs get their hold delay before the repair
+# (flow/srt_carrier/input_hold_eco.tcl).
 $(CARRIER_STAMPS)/eco.done: $(CARRIER_STAMPS)/eco.hash $(CARRIER_STAMPS)/final.done
-	$(call routed_eco,$(CARRIER_ORFS),$(CARRIER_RESULTS),50,8)
+	$(call routed_eco,$(CARRIER_ORFS) ECO_INPUT_HOLD_TCL=$(CURDIR)/flow/srt_carrier/input_hold_eco.tcl,$(CARRIER_RESULTS),50,8)
 	touch $@
 
 # Views of the routed partition: one OpenROAD session for each corner's

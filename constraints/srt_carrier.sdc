@@ -12,7 +12,10 @@ set outside [at_mean_arrival core_clk]
 
 # ---------------------------------------------------------------- carrier ports
 set_input_delay  {*}$outside -max 870 $carrier_inputs
-set_input_delay  {*}$outside -min 0   $carrier_inputs
+
+# The top cannot delay these inputs at FF without losing their setup at
+# SS, so the partition holds them against data 40 ps before its mean edge.
+set_input_delay  {*}$outside -min -40 $carrier_inputs
 set_output_delay {*}$outside -max 870 $carrier_outputs
 set_output_delay {*}$outside -min 0   $carrier_outputs
 

@@ -58,32 +58,43 @@ Left inside the partition                   340 ps   1,250 - 870 - 40 uncertaint
 
 Inside the partition the 340 ps pay for the port buffer, the wire to the
 port register and its setup time (inputs), or for the register's
-clock-to-output and the port buffer (outputs). The minimum delays are 0 ps,
-as at the top.
+clock-to-output and the port buffer (outputs). The minimum delays are 0 ps
+at the top. The partition keeps 0 ps on ``tap_*`` and sets -40 ps on
+``meas_*``, for the reason below.
 
 Hold on the carrier inputs
 --------------------------
 
-The budgets above set the minimum delays to 0 ps at both levels, and no
-hold budget is split between them. Run 023's routed views show what that
-leaves. Relative to the partition's ``clk`` pin, the ``meas_*`` inputs
-need their data to stay stable 106.2 to 124.2 ps at FF (the views' hold
-checks), while at SS their setup checks lie 82.3 to 111.6 ps after the
-edge. With the partition's own input delay of 870 ps from its register
-mean (the view's insertion delay puts that mean 286.6 ps after the pin at
-SS), these checks leave about 136 to 165 ps of setup inside the partition
-on these inputs at SS, after 40 ps of uncertainty.
+The ``meas_*`` inputs are held inside the partition against data that
+arrives 40 ps before its register mean, while the top keeps its minimum
+input delay of 0 ps at the die pin. The split follows from the routed
+views of run 023, which had 0 ps at both levels.
 
-The top, with its minimum input delay of 0 ps and its maximum of 810 ps,
-has to find the hold delay at FF in its own short path from the die pin
-to the partition pin, and that delay costs about 1.7 times as much at SS
-(a BUFx4 step: 23.8 ps at SS, 13.8 ps at FF). In
-run 128's repair on estimated wires, that path kept -4.6 ps of hold at FF
-on the inputs of ``u_carrier1`` and ``u_carrier5``, where setup at SS was
-short. The partition could take that hold delay inside, out of its setup
-margin, if its minimum input delay on ``meas_*`` were set below 0 ps and
-the top's view then read the smaller hold check. That split has not been
-made; it needs a new partition run.
+On those views the ``meas_*`` inputs need their data to stay stable 106.2
+to 124.2 ps after the partition's ``clk`` pin at FF (the views' hold
+checks), and their setup checks lie 82.3 to 111.6 ps after the edge at SS.
+With the partition's own input delay of 870 ps from its register mean (the
+view's insertion delay puts that mean 286.6 ps after the pin at SS), about
+136 to 165 ps of setup is left inside the partition on these inputs at SS,
+after 40 ps of uncertainty.
+
+The top could only find the hold delay at FF in its own short path from
+the die pin to the partition pin, and there it costs about 1.7 times as
+much at SS (a BUFx4 step: 23.8 ps at SS, 13.8 ps at FF). In run 128's
+repair on estimated wires, that path kept -4.6 ps of hold at FF on the
+inputs of ``u_carrier1`` and ``u_carrier5``, where setup at SS was short.
+Run 125's flat timing put the partitions' registers 9.9 to 34.2 ps after
+the spine's register mean at FF, so 40 ps covers the latest of them before
+the top's own port buffer and wire add anything.
+
+The partition's routed ECO adds the delay as BUFx2 steps at the input
+registers' D pins (``flow/srt_carrier/input_hold_eco.tcl``), counted on the
+SPEF before any edit. The resizer cannot do it on these nets, because its
+estimate of a net that it splits lacks the extracted wire. On run 023's
+database one BUFx2 at ``bin_index[1]`` took the FF hold slack from -17.7
+to -43.2 ps on that estimate, and the resizer left 9 of the 89 inputs
+short. The step count, 170 steps on the 89 input registers of run 023's
+database, aims at the 10 ps hold margin of the repair.
 
 Spine-side ports
 ================

@@ -33,7 +33,7 @@ sdc  = ["constraints/srt_carrier_shift.sdc"]
 [[timing.port]]
 name     = "meas_*"
 modes    = ["func"]
-input_ns = [0.0, 0.87]
+input_ns = [-0.04, 0.87]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 5.0
 

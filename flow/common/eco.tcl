@@ -119,6 +119,14 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   }
 }
 
+# ---------------------------------------------------------------- input hold
+# A partition delays its carrier inputs for hold on the same parasitics
+# (flow/srt_carrier/input_hold_eco.tcl); the top has no such step.
+if {[info exists ::env(ECO_INPUT_HOLD_TCL)] && $::env(ECO_INPUT_HOLD_TCL) ne ""} {
+  source $::env(ECO_INPUT_HOLD_TCL)
+  report_worst_slack -min
+}
+
 # ---------------------------------------------------------------- slew, load and fanout
 # The flow repairs slew only at placement (SKIP_INCREMENTAL_REPAIR), where
 # the estimated wires left 3 misses; the routed wires of run 013 left 1,211
