@@ -109,3 +109,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 127,2026-12-27,kangri_srt,6_eco_trial_6,-44.1,-16093,10.0,,,,,b5a3b64,repair trial stopped before routing; 6 register tree steps (-39.5/+4.8 ps); 855 resized; 2241 hold buffers
 128,2026-12-27,kangri_srt,6_eco_repair,0.7,0,-4.6,,,,,b5a3b64,variant k9; balanced pins and 4 register tree steps by the smallest sum of hold misses; 28 resized; 1405 hold buffers; 4909 nets to route; estimated wires on changed nets
 128,2026-12-27,kangri_srt,6_eco_route,,,,,726,,,b5a3b64,first attempt 8651 and 866 markers then DRT-1231 at u_model_fit/a2_341[0][11]/SE; retry with 200 nets: 726 markers after 12 passes; 1 h 56 min on 12 threads; 27.5 GB; stopped as not converging
+129,2026-12-27,kangri_srt,6_eco_repair,0.7,0,-4.6,,,,,fae81f2,variant k10; run 128 repeated with the retry that clears the changed nets; every figure before routing equal to run 128's
+129,2026-12-27,kangri_srt,6_eco_route,,,,,726,,,fae81f2,first attempt 8651 and 866 markers then DRT-1231 at u_model_fit/a2_341[0][11]/SE; retry counts equal to run 128's at every pass (726 after pass 10); stopped after 1 h 38 min to free memory for the partition ECO

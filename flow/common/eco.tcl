@@ -230,7 +230,9 @@ if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
   set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 }
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+  # A marker report every five passes shows where a stalled route stands
+  # (runs 127 to 129 were stopped with no report).
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
     break
   }
   set handle [open $log_file]
@@ -266,13 +268,7 @@ for {set attempt 1} {1} {incr attempt} {
   set retry {}
   reroute_cells $around retry
   destroy_wires $retry
-  # The changed nets lose the wires of the stopped attempt too, so that the
-  # router starts again from the state of the first attempt. Kept, those
-  # wires held their markers: run 127's first attempt had 1,224 markers
-  # after its second pass and its retry stood at 1,182 after 13 passes;
-  # run 128's had 866, and its retry 1,631 and 1,310 after two.
-  destroy_wires $changed
-  utl::info FLW 805 "ECO: $pin had no access point, [dict size $retry] nets around it and the [dict size $changed] changed nets rerouted (attempt $attempt)."
+  utl::info FLW 805 "ECO: $pin had no access point, [dict size $retry] nets around it rerouted (attempt $attempt)."
 }
 
 # The routed database is saved before the open-net stage, which can start
