@@ -70,6 +70,12 @@ set budgets {
   scan_out*    {func 800 shift 5000}
 }
 
+# Earliest input arrival in ps that a group's minimum delay allows, 0 where
+# not listed
+set early_budgets {
+  meas_*       {func -40 shift 0}
+}
+
 # Groups that carry data in the mode. The others may be held by case
 # analysis or tied at the top.
 set timed_groups [dict create \
@@ -370,6 +376,13 @@ proc data_times {pins} {
   return $result
 }
 
+proc early_budget_of {mode pattern} {
+  if {[dict exists $::early_budgets $pattern $mode]} {
+    return [dict get $::early_budgets $pattern $mode]
+  }
+  return 0.0
+}
+
 proc budget_of {mode port} {
   foreach {pattern budget} $::budgets {
     if {[string match $pattern $port]} { return [list $pattern [dict get $budget $mode]] }
@@ -384,7 +397,7 @@ set period [get_property [get_clocks $clock_name] period]
 set budget_report $reports/budgets_${corner}_${mode}.rpt
 set budget_file [open $budget_report w]
 puts $budget_file "Late: latest arrival after the partition's mean clock (inputs), or outside time (outputs), against the budget."
-puts $budget_file "Early: earliest arrival, at least 0 ps (inputs), or hold asked beyond the partition's 0 ps minimum, at most 0 ps (outputs).\n"
+puts $budget_file "Early: earliest arrival, at least the group's minimum delay (0 ps, meas_* -40 ps in func; inputs), or hold asked beyond the partition's 0 ps minimum, at most 0 ps (outputs).\n"
 puts $budget_file [format "%-12s %-12s %-6s %6s %8s %12s %12s %8s" \
   Partition Ports Dir Timed "Budget" "Late ps" "Early ps" Result]
 
@@ -429,7 +442,7 @@ foreach instance $partitions {
     set worst_late [tcl::mathfunc::max {*}$late]
     if {$direction eq "input"} {
       set worst_early [tcl::mathfunc::min {*}$early]
-      set passed [expr {$worst_late <= $budget && $worst_early >= 0}]
+      set passed [expr {$worst_late <= $budget && $worst_early >= [early_budget_of $mode $pattern]}]
     } else {
       set worst_early [expr {[llength $early] ? [tcl::mathfunc::max {*}$early] : 0.0}]
       set passed [expr {$worst_late <= $budget && $worst_early <= 0}]
