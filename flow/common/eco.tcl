@@ -161,9 +161,31 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# ECO_PADDING sites are kept free beside every new cell, so that no new
+# cell abuts a standing one. The top's routed ECOs (runs 126, 128 and 129)
+# stopped on DRT-1231 at u_model_fit/a2_341[0][11]/SE, whose M2 pin runs
+# nearly the cell's width, and whose west neighbour in run 121 was a filler
+# that the ECO removes.
+set padding 0
+if {[info exists ::env(ECO_PADDING)]} {
+  set padding $::env(ECO_PADDING)
+}
+set padded {}
+if {$padding > 0} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend padded [$inst getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $padded] -left $padding -right $padding
+  utl::info FLW 814 "ECO: $padding free sites beside each of [llength $padded] new cells."
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells $padded] -left 0 -right 0
 }
 
 # ---------------------------------------------------------------- changed nets
