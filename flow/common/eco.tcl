@@ -139,6 +139,15 @@ repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# The input hold step's objects are released after the repair: global_connect
+# skips a cell marked do-not-touch, and run 130 left the supply pins of its
+# 170 steps unconnected that way.
+if {[info exists input_hold_kept]} {
+  foreach object $input_hold_kept {
+    $object setDoNotTouch 0
+  }
+}
+
 utl::info FLW 803 "ECO: after repair, before routing (estimated wires on changed nets):"
 report_worst_slack -max
 report_worst_slack -min

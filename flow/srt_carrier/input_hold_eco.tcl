@@ -60,7 +60,7 @@ if {![llength $registers]} {
 
 # ---------------------------------------------------------------- steps
 set added 0
-set kept $input_path
+set input_hold_kept $input_path
 foreach entry $short {
   lassign $entry pin slack setup
   set count [expr {int(ceil(($hold_margin - $slack) / $step_delay))}]
@@ -77,7 +77,7 @@ foreach entry $short {
     [$step findITerm A] connect $input
     [$step findITerm Y] connect $output
     $iterm connect $output
-    lappend kept $step $output
+    lappend input_hold_kept $step $output
   }
   utl::info FLW 791 [format "Input hold ECO: %s takes %d steps (hold %.1f ps, setup %.1f ps on the SPEF)." \
     [get_full_name $pin] $count $slack $setup]
@@ -87,7 +87,7 @@ foreach entry $short {
 # split net lacks its wire, and on the first trial its hold repair added
 # 37 ps at FF on these paths after the steps, leaving 1.9 ps of setup at
 # SS on that estimate.
-foreach object $kept {
+foreach object $input_hold_kept {
   $object setDoNotTouch 1
 }
 utl::info FLW 792 "Input hold ECO: $added steps on [llength $short] of [llength $registers] input registers."
