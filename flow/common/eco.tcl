@@ -101,6 +101,15 @@ report_worst_slack -min
 report_tns
 utl::info FLW 806 "ECO: [sta::max_slew_violation_count] slew misses before repair, on $parasitics parasitics."
 
+# ---------------------------------------------------------------- input hold
+# The carrier inputs' hold delay, judged on the same parasitics: a
+# partition adds it (flow/srt_carrier/input_hold_eco.tcl), and the top
+# removes its own share before its clock step (flow/kangri_srt/input_hold_eco.tcl).
+if {[info exists ::env(ECO_INPUT_HOLD_TCL)] && $::env(ECO_INPUT_HOLD_TCL) ne ""} {
+  source $::env(ECO_INPUT_HOLD_TCL)
+  report_worst_slack -min
+}
+
 # ---------------------------------------------------------------- clock
 # The top sets its register tree's delay on these parasitics before any
 # repair (flow/kangri_srt/clock_eco.tcl); a partition has no such step.
@@ -117,14 +126,6 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
     utl::info FLW 812 "ECO: stopped after the clock step (ECO_STOP_AFTER_CLOCK)."
     exit
   }
-}
-
-# ---------------------------------------------------------------- input hold
-# A partition delays its carrier inputs for hold on the same parasitics
-# (flow/srt_carrier/input_hold_eco.tcl); the top has no such step.
-if {[info exists ::env(ECO_INPUT_HOLD_TCL)] && $::env(ECO_INPUT_HOLD_TCL) ne ""} {
-  source $::env(ECO_INPUT_HOLD_TCL)
-  report_worst_slack -min
 }
 
 # ---------------------------------------------------------------- slew, load and fanout

@@ -53,7 +53,8 @@ TOP_ECO_INPUTS       = $(TOP_STAMPS)/final.hash \
                        flow/common/eco.tcl \
                        flow/common/open_nets.tcl \
                        flow/kangri_srt/clock_eco.tcl \
-                       flow/kangri_srt/clock_lib.tcl
+                       flow/kangri_srt/clock_lib.tcl \
+                       flow/kangri_srt/input_hold_eco.tcl
 
 $(TOP_STAMPS)/synth.hash: FORCE | $(BUILD)
 	$(call hash_stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE) $(TOP_ARGS))
@@ -111,7 +112,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 # where sign-off read -13.3 ps at FF. The database is then reported and
 # streamed again under the same names.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
-	$(call routed_eco,$(TOP_ORFS) ECO_CLOCK_TCL=$(CURDIR)/flow/kangri_srt/clock_eco.tcl ECO_PADDING=1,$(TOP_RESULTS),200,12)
+	$(call routed_eco,$(TOP_ORFS) ECO_CLOCK_TCL=$(CURDIR)/flow/kangri_srt/clock_eco.tcl ECO_INPUT_HOLD_TCL=$(CURDIR)/flow/kangri_srt/input_hold_eco.tcl ECO_PADDING=1,$(TOP_RESULTS),200,12)
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-clean
