@@ -94,7 +94,18 @@ estimate of a net that it splits lacks the extracted wire. On run 023's
 database one BUFx2 at ``bin_index[1]`` took the FF hold slack from -17.7
 to -43.2 ps on that estimate, and the resizer left 9 of the 89 inputs
 short. The step count, 170 steps on the 89 input registers of run 023's
-database, aims at the 10 ps hold margin of the repair.
+database, aims at the 10 ps hold margin of the repair. Routed (run 130),
+the partition meets hold at FF by 3.8 ps against the -40 ps budget, and
+its view's ``meas_*`` hold checks at FF fall by about 24 ps while its setup
+checks at SS move 42 to 67 ps later.
+
+The split does not by itself close the ``meas_*`` inputs at the top. On
+run 130's views the top's repair, with its own hold buffers on these
+paths removed, leaves -6.5 ps of hold at FF on ``u_carrier1`` and
+``u_carrier5``, where run 023's views left -4.6 ps (run 130's record).
+A delay step costs more setup at SS than it buys hold at FF at either
+level, so the spread of the partition clock pins between the corners
+bounds these inputs.
 
 Spine-side ports
 ================

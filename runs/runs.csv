@@ -111,3 +111,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 128,2026-12-27,kangri_srt,6_eco_route,,,,,726,,,b5a3b64,first attempt 8651 and 866 markers then DRT-1231 at u_model_fit/a2_341[0][11]/SE; retry with 200 nets: 726 markers after 12 passes; 1 h 56 min on 12 threads; 27.5 GB; stopped as not converging
 129,2026-12-27,kangri_srt,6_eco_repair,0.7,0,-4.6,,,,,fae81f2,variant k10; run 128 repeated with the retry that clears the changed nets; every figure before routing equal to run 128's
 129,2026-12-27,kangri_srt,6_eco_route,,,,,726,,,fae81f2,first attempt 8651 and 866 markers then DRT-1231 at u_model_fit/a2_341[0][11]/SE; retry counts equal to run 128's at every pass (726 after pass 10); stopped after 1 h 38 min to free memory for the partition ECO
+130,2026-12-27,srt_carrier,6_eco_trial,0.15,0,-17.7,,,,,66a933f,meas_* minimum input delay -40 ps; resizer alone on the routed SPEF; 80 hold buffers; 9 of 89 inputs short (a split net loses its extracted wire on the estimate)
+130,2026-12-27,srt_carrier,6_eco_trial_grt,-8.75,-27,21.2,,,,,66a933f,as above on global-route parasitics; 89 hold buffers
+130,2026-12-27,srt_carrier,6_eco,1.38,0,3.8,,0,,,66a933f,variant keep5; 170 BUFx2 steps on 89 input registers; 1142 nets routed to 0 markers in 56 passes (55 min; 8 threads; 35.4 GB); supply pins of the steps connected afterwards (do-not-touch marks); 2 slew pins (322.4 and 320.1 ps)
+130,2026-12-27,kangri_srt,6_eco_trial_k11,-41.6,-11563,10.0,,,,,48b7713,run 121's database on run 130's views; the top's meas_* hold buffers kept; setup short on meas_* of u_carrier2 and u_carrier6 at SS
+130,2026-12-27,kangri_srt,6_eco_trial_k12,1.03,0,-6.46,,,,,3da2a3f,as above with the top's 1737 meas_* hold buffers removed before the clock step; 1406 hold buffers; hold short on meas_data of u_carrier1 and u_carrier5 at FF

@@ -18,15 +18,15 @@ kangri_srt,wire_length_um,761301
 srt_carrier,bench_block_cycles,2048
 srt_carrier,bench_engines,1
 srt_carrier,bench_model_loop_cycles,42
-srt_carrier,cell_area_um2,14763.5
+srt_carrier,cell_area_um2,14775.9
 srt_carrier,core_area_um2,28920.9
 srt_carrier,die_area_um2,29090.4
 srt_carrier,excepted_endpoints,0
 srt_carrier,exceptions,4
-srt_carrier,hold_slack_ns,0.017529
+srt_carrier,hold_slack_ns,0.006964
 srt_carrier,period_ns,1.25
-srt_carrier,power_mw,35.0048
-srt_carrier,setup_slack_ns,0.001485
+srt_carrier,power_mw,35.011
+srt_carrier,setup_slack_ns,0.001383
 srt_carrier,synth_cells,109797
 srt_carrier,timed_endpoints,33478
-srt_carrier,wire_length_um,552092
+srt_carrier,wire_length_um,552438

@@ -12,7 +12,7 @@ bin's prediction for the next block. The design targets ASAP7 at 800 MHz
 (SS, 0.63 V, 100 C) as eight hardened partitions, six `fakeregfile_128x64`
 macros each, around a spine.
 
-![Routed partition after its routed ECO, run 023 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
+![Routed partition after the routed ECO with the carrier input hold steps, run 130 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
 ![Routed top level, run 123 after its routed ECO (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
 
@@ -86,9 +86,27 @@ misses on the partition pins, not the smallest skew, repairs best
 (four steps: setup +0.7 ps, hold -4.6 ps, 1,405 hold buffers on the
 estimate), and the clock step now takes that count. Run 128 took it; its
 detailed route stopped on DRT-1231 after two passes (866 markers), and
-the ECO's retry, which kept the stopped attempt's wires, stood at 726
-markers after 12 passes and was stopped, as run 127's had. The retry now
-removes those wires too; that has not been run. Placement now
+the ECO's retry stood at 726 markers after 12 passes and was stopped, as
+run 127's had. Run 129 repeated run 128 with a retry that also cleared the
+changed nets' wires, and read the same marker count at every pass: the
+router writes no wires before it ends, so the stall does not come from a
+stopped attempt. The ECO now keeps one free site beside each new cell
+(the pin where three ECOs stopped had a filler as its neighbour, which the
+ECO removes); no routed ECO has run with it yet.
+
+The partition now holds its `meas_*` inputs against data 40 ps before
+its register mean, and its routed ECO puts BUFx2 steps at the input
+registers for that, counted on the SPEF, since the resizer's estimate of a
+net that it splits lacks the net's extracted wire (`doc/budgets.rst`).
+Run 130 took run 023's partition through that ECO: 170 steps, 0 routing
+markers, setup +1.38 ps, hold +3.8 ps at FF against the new budget, and 2
+pins at 322.4 and 320.1 ps against the 320 ps slew limit. Its views'
+`meas_*` hold checks at FF fell by about 24 ps and their setup checks at
+SS moved 42 to 67 ps later. On these views the top's repair, after
+removing the 1,737 hold buffers of its own flow on those paths, leaves
+setup +1.03 ps and hold -6.46 ps at FF on the estimate, against +0.70 and
+-4.56 ps on run 023's views. The split moves the hold delay into the
+partition without closing these inputs at the top. Placement now
 spreads the spine cells over each half of the column (commit `5bfbcc5`,
 run 122: highest bin 80%, global route without overflow); it has no
 detailed route yet. Partition trunk stages of 45 um instead of 90 um
@@ -108,6 +126,7 @@ the run and commit that produced it.
 | Partition global route overflow | 0 | 0 (30.6% of tracks); run 021 without the gates at the channel mouths: 535 | 022, `5cf0e17` |
 | Partition detailed route | 0 violations | 0 violations (8 passes, 1 h 37 min, 8 threads, 32.9 GB) | 022, `5cf0e17` |
 | Partition routed ECO | no miss left | judged on the routed SPEF: 33 buffers for slew and load, 7 cells resized, 4 pin swaps; 693 nets routed again to 0 violations (34 passes, 47 min, 35.2 GB); setup +1.49 ps and no slew, capacitance or hold miss in the final report | 023, `c92f833` |
+| Partition carrier input hold | `meas_*` held against data 40 ps before the register mean | routed ECO on run 023's database: 170 BUFx2 steps on 89 input registers, 1,142 nets routed to 0 markers (56 passes, 55 min, 35.4 GB); sign-off (`--only`, no DRC or bench): setup +1.4 ps SS, hold +7.0 ps FF, LVS, routing, power 35.01 mW and IR 0.248% pass; `electrical` fails on 2 slew pins (322.4 and 320.1 ps); SIGNOFF FAIL | 130, `66a933f` |
 | Partition sign-off setup, SS / TT / FF | 0 ps | +1.5 / +101.3 / +148.6 ps (run 022 before its ECO: -25.4 ps at SS, 8 endpoints) | 023, `e865c63` |
 | Partition sign-off hold, SS / TT / FF | 0 ps | +27.7 / +25.1 / +17.5 ps | 023, `e865c63` |
 | Partition sign-off slew | 320 ps | no pin over (`electrical` 13 of 13); run 022 before its ECO: 2 pins, 0.330 ns | 023, `e865c63` |
@@ -129,6 +148,7 @@ the run and commit that produced it.
 | Top spine column, placed | no bin near full | highest 2 x 40 um bin 80% with the cells spread; 98% on the column's west edge before | 122, `5bfbcc5` |
 | Top detailed route | 0 violations | 0 violations on run 023's views (28 passes, 3 h 38 min, 22.9 GB, 18 passes on one patch of the column's edge); run 119: 17 passes, 1 h 56 min, 24.1 GB | 121, `e193821` |
 | Top routed ECO | no miss left | on run 121's routed database, judged on its SPEF: clock step, then setup -94.5 ps and hold -23.9 ps before repair, 29 slew misses; after repair, before routing: setup +0.03 ps, hold +8.19 ps, no slew miss; 658 hold buffers, 2,635 nets routed again (7 passes, 1 h 24 min, 26.3 GB), and the 196 nets it left open routed in a second stage (42 min); sign-off then reads the misses in the rows above | 123, `860d9e8` |
+| Top routed ECO on the corrected views | no miss left | not routed: runs 127 to 129 stalled in detailed route after DRT-1231 (726 markers after 10 passes of the retry in runs 128 and 129, which read the same counts); repair on run 130's views with the top's own `meas_*` hold buffers removed: setup +1.03 ps, hold -6.46 ps at FF on the estimate (run 128 on run 023's views: +0.70, -4.56 ps) | 129 `fae81f2`, 130 `3da2a3f` |
 | Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
 | Flat setup, SS func | 0 ps | -35.3 ps (spine, as sign-off); run 119: -67.6 ps | 125 (run 123 with 023), `b482584` |
 | Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in both modes, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123 | 125 (run 123 with 023), `b482584` |
@@ -147,9 +167,11 @@ the corrected views (run 125: setup -35.3 ps in the fill-in store, hold
 -20.2 ps at SS on the partition outputs into `u_moment_sum` and -18.1 ps
 at FF on `meas_data` inputs, 3 slew pins; flat -17.2 and -5.5 ps), which
 the routed ECO on the corrected views with balanced partition clocks
-should address and which has not yet routed (runs 127 and 128 stalled in
-the retry after DRT-1231); the hold budgets of the `meas_*` inputs, which
-no level splits between them (`doc/budgets.rst`); the second-order bench check, which
+should address and which has not yet routed (runs 127 to 129 stalled in
+the retry after DRT-1231); the `meas_*` inputs at the top, which the
+partition's new hold budget (run 130) does not close, because the
+partition clock pins lie apart differently at SS and at FF
+(`doc/budgets.rst`); the partition's two slew pins after that ECO; the second-order bench check, which
 the 10-bit input's dead zone keeps from 1 LSB (and with it coverage,
 mutants and the gate-level runs); the top's power and IR check; and the
 large-angle composition of rotations (review finding D13), which the model
@@ -174,9 +196,9 @@ The project needs the installed tools below.
 | Command | Result |
 |---|---|
 | `make carrier-synth`, `carrier-floorplan`, `carrier-gpl`, `carrier-place` | Partition flow stages |
-| `make carrier-route`, `carrier-final`, `carrier-eco` | Partition detailed routing, final report and GDS, routed ECO (from the saved routed database, judged on its SPEF) |
+| `make carrier-route`, `carrier-final`, `carrier-eco` | Partition detailed routing, final report and GDS, routed ECO (from the saved routed database, judged on its SPEF, with the carrier inputs' hold steps) |
 | `make carrier-gpl-abstract`, `carrier-abstract` | Partition LEF, Liberty at SS, FF and TT (one session each; routed views with each port's own figures), netlist, SPEF and SDC |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | Top flow stages to GDS, then the routed ECO |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | Top flow stages to GDS, then the routed ECO (the top's own carrier input hold buffers removed, clock step, repair) |
 | `make signoff` | Both levels to GDS, `signoff run` at each level and the own checks (`scripts/run_signoff.sh`, summary in `build/checks/summary.txt`) |
 | `make top-check` | Floorplan and scan targets of the placed design |
 | `bash tests/run_bench.sh` | All testbench runs in Verilator |
