@@ -117,6 +117,21 @@ Static IR drop                     0.247%                0.248%
 Sign-off lists ``frozen``, ``antenna``, ``rebuilt``, ``levels``,
 ``goals``, ``faults`` and ``record`` as not applicable in this run.
 
+Second pass for the slew pins (run 131)
+=======================================
+
+Run 130's final database went through the routed ECO once more (variant
+``keep6``, 8 threads, hold margin 0 ps, no input hold step). On its SPEF
+the repair found 3 slew misses and added 1 buffer, and the router took
+211 nets to 0 markers in 12 passes (33 min, peak 37.0 GB). Both pins stayed
+over the limit (322.7 ps at ``u_state_bank/place15608/A``, 321.5 ps at
+``u_state_bank/_2587_/B``), with setup at +0.82 ps, so its views and
+sign-off were not run. The two nets are an INVx2 (``u_state_bank/_1701_``)
+driving 35.6 fF of wire over about 68 um to two BUFx2 inputs, and a
+NAND2x1 (``u_state_bank/_2586_``) driving 21.6 fF over about 54 um; the
+resizer left both in two passes on the routed SPEF. A sizing step for the
+drivers of the nets that stay over the limit has not been written.
+
 Top repair trials on the new views
 ==================================
 
@@ -156,6 +171,6 @@ not more delay on the data.
 Not run
 =======
 
-The partition's DRC, bench, coverage, mutants and gate-level runs (the
+Run 131's views and sign-off. The partition's DRC, bench, coverage, mutants and gate-level runs (the
 layout-independent ones stay as in run 023). The top's routed ECO on
 these views. Flat timing with this partition.

@@ -102,7 +102,8 @@ Run 130 took run 023's partition through that ECO: 170 steps, 0 routing
 markers, setup +1.38 ps, hold +3.8 ps at FF against the new budget, and 2
 pins at 322.4 and 320.1 ps against the 320 ps slew limit. Its views'
 `meas_*` hold checks at FF fell by about 24 ps and their setup checks at
-SS moved 42 to 67 ps later. On these views the top's repair, after
+SS moved 42 to 67 ps later. A second ECO pass (run 131) did not bring the
+two slew pins under the limit. On these views the top's repair, after
 removing the 1,737 hold buffers of its own flow on those paths, leaves
 setup +1.03 ps and hold -6.46 ps at FF on the estimate, against +0.70 and
 -4.56 ps on run 023's views. The split moves the hold delay into the
