@@ -34,7 +34,8 @@ define routed_eco
 	  RUN_LOG_NAME_STEM=6_eco \
 	  ECO_PARASITICS=spef \
 	  ECO_SETUP_ITERATIONS=$(3) \
-	  ECO_HOLD_MARGIN=10
+	  ECO_HOLD_MARGIN=10 \
+	  ECO_SLEW_MARGIN=10
 	$(1) do-6_report
 	$(1) do-gds
 endef

@@ -129,8 +129,13 @@ over the limit (322.7 ps at ``u_state_bank/place15608/A``, 321.5 ps at
 sign-off were not run. The two nets are an INVx2 (``u_state_bank/_1701_``)
 driving 35.6 fF of wire over about 68 um to two BUFx2 inputs, and a
 NAND2x1 (``u_state_bank/_2586_``) driving 21.6 fF over about 54 um; the
-resizer left both in two passes on the routed SPEF. A sizing step for the
-drivers of the nets that stay over the limit has not been written.
+resizer left both in two passes on the routed SPEF. Its slews appear to leave out
+the 5% late derate that the checks apply, and a repair trial with a slew
+margin of 10% (``ECO_SLEW_MARGIN``, now set by make at both levels)
+repaired 14 nets with 10 buffers and cleared ``_2587_/B``. The pin at the
+far end of the INVx2's wire stayed at 322.4 ps. The resizer appears to judge the
+driver's own output slew, 245 ps there. A step for such far-end misses has
+not been written, and no routed ECO has run with the margin.
 
 Top repair trials on the new views
 ==================================

@@ -133,7 +133,16 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
 # the estimated wires left 3 misses; the routed wires of run 013 left 1,211
 # pins over 320 ps, on the Booth select nets of the multipliers (one
 # inverter driving 74 pins) and the test_mode and scan_en trees.
-repair_design -verbose
+# ECO_SLEW_MARGIN (percent of the limit) leaves room for the 5% late derate,
+# which the resizer's slews appear to leave out: run 130's partition kept two pins at
+# 322.4 and 320.1 ps against 320 ps through two passes of this repair. With
+# 10% a trial fixed the second; the first, at the far end of 68 um of wire
+# from an INVx2 whose own output slew is 245 ps, stayed.
+set slew_margin 0
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  set slew_margin $::env(ECO_SLEW_MARGIN)
+}
+repair_design -verbose -slew_margin $slew_margin
 
 # The last-gasp moves stay on: without them run 023's repair stopped at
 # -2.2 ps (RSZ-0062).
@@ -158,6 +167,7 @@ utl::info FLW 804 "ECO: [sta::max_slew_violation_count] slew misses before routi
 if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
   report_checks -path_delay max -group_path_count 10 -format end
   report_checks -path_delay min -group_path_count 10 -format end
+  report_check_types -max_slew -max_capacitance -violators
   utl::info FLW 813 "ECO: stopped before routing (ECO_STOP_BEFORE_ROUTE)."
   exit
 }
