@@ -227,6 +227,15 @@ SS skew 10 ps further than the FF skew. Skew towards the partitions
 capturing late at FF costs hold on the ``meas_*`` inputs at FF, and the
 hold delay that pays for it costs 1.7 times as much setup at SS.
 
+Before the clock step, the routed ECO removes the hold buffers that the
+top's own flow put between the die pins and the partitions' ``meas_*``
+pins (``flow/kangri_srt/input_hold_eco.tcl``), because the partition now
+holds those inputs itself (the partition budgets document, section Hold on
+the carrier inputs). Its repair then adds back what the views still ask
+for. On run 121's database with run 130's views that removed 1,737 buffers,
+and the repair left setup at +1.03 ps and hold at -6.46 ps on the
+``meas_data`` inputs of ``u_carrier1`` and ``u_carrier5`` at FF.
+
 The divider's clock gate (``srt_clock_reset``) is sized from
 ``ICGx1_ASAP7_75t_L`` to ``ICGx4_ASAP7_75t_L`` and is fed from the register
 tree node near it whose arrival, with the gate's own delay to its
