@@ -173,6 +173,31 @@ would close it is a clock that puts the partition pins as near together
 at FF as at SS (the balanced pins lie 10.5 ps apart over the corners),
 not more delay on the data.
 
+Flat timing with run 123's top (run 132)
+========================================
+
+``scripts/flat_timing.sh`` read run 123's routed top (with the hold
+buffers of its own flow on the ``meas_*`` paths) and run 130's partition,
+in the functional mode at SS and FF (``build/logs/flat132.sh``). The
+table below compares it with run 125, which read run 023's partition.
+
+================================== ===================== =====================
+Figure                             Run 125 (run 023)     Run 132 (run 130)
+================================== ===================== =====================
+Setup, SS                          -35.3 ps (spine)      -68.3 ps (partition
+                                                         inputs, u_carrier5)
+Partition inputs, setup at SS      not the worst         -8.2 to -68.3 ps
+Partition inputs, hold at FF       +1.1 ps or more       +3.3 to +35.7 ps
+Hold, SS / FF (partition outputs)  -17.2 / -5.5 ps       -17.2 / -5.5 ps
+Port groups over budget, SS / FF   24 / 26               24 / 26
+================================== ===================== =====================
+
+With the top's own hold buffers still in place, the partition's steps
+move the ``meas_*`` paths from short of hold at FF (sign-off, run 125:
+-18.1 ps) to short of setup at SS, as the top's repair trial ``k11`` read.
+Flat timing times the port paths from the mean of every register, the
+partitions' included, so its input figures do not compare with sign-off's.
+
 Not run
 =======
 
