@@ -118,5 +118,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 130,2026-12-27,kangri_srt,6_eco_trial_k12,1.03,0,-6.46,,,,,3da2a3f,as above with the top's 1737 meas_* hold buffers removed before the clock step; 1406 hold buffers; hold short on meas_data of u_carrier1 and u_carrier5 at FF
 131,2026-12-27,srt_carrier,6_eco,0.82,0,,,0,,,3da2a3f,variant keep6; second routed ECO pass on run 130 for its 2 slew pins; hold margin 0 ps; 1 buffer for slew; 211 nets routed to 0 markers in 12 passes (33 min; 37.0 GB); both pins still over (322.7 and 321.5 ps); views and sign-off not run
 131,2026-12-27,srt_carrier,6_eco_trial_slew,1.38,0,5.1,,,,,c8ae435,repair trial on run 130's final database stopped before routing; slew margin 10%: 10 buffers on 14 nets; u_state_bank/_2587_/B cleared; place15608/A still 322.4 ps (INVx2 output slew 245 ps; 68 um of wire to the pin)
-132,2026-12-27,flat,ss_func,-68.3,,-17.2,,,,,007dd7e,run 123's top with run 130's partition; partition inputs setup -8.2 to -68.3 ps (u_carrier5 worst); hold on the partition outputs into u_moment_sum as in run 125; 24 port groups over
-132,2026-12-27,flat,ff_func,126.3,,-5.5,,,,,007dd7e,as above at FF; partition inputs hold +3.3 to +35.7 ps; partition clocks +9.9 to +34.1 ps from the top's mean; 26 port groups over
+132,2026-12-27,flat,ss_func,-68.3,,-17.2,,,,,f988464,run 123's top with run 130's partition; partition inputs setup -8.2 to -68.3 ps (u_carrier5 worst); hold on the partition outputs into u_moment_sum as in run 125; 24 port groups over
+132,2026-12-27,flat,ff_func,126.3,,-5.5,,,,,f988464,as above at FF; partition inputs hold +3.3 to +35.7 ps; partition clocks +9.9 to +34.1 ps from the top's mean; 26 port groups over
