@@ -107,7 +107,9 @@ two slew pins under the limit. On these views the top's repair, after
 removing the 1,737 hold buffers of its own flow on those paths, leaves
 setup +1.03 ps and hold -6.46 ps at FF on the estimate, against +0.70 and
 -4.56 ps on run 023's views. The split moves the hold delay into the
-partition without closing these inputs at the top. Placement now
+partition without closing these inputs at the top: flat timing of run
+123's top, which keeps those buffers, with run 130's partition (run 132)
+reads -68.3 ps of setup at SS on the partition inputs. Placement now
 spreads the spine cells over each half of the column (commit `5bfbcc5`,
 run 122: highest bin 80%, global route without overflow); it has no
 detailed route yet. Partition trunk stages of 45 um instead of 90 um
