@@ -3,10 +3,11 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- mode
-# Shift mode: the SRAM clock gates pass every edge through their test enable.
+# Shift mode: the SRAM clock gates pass every edge through their test
+# enable, which is test_mode.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift mode: every scan flop takes SI and the core clock gates stay open.
+# Shift mode: every scan flop takes SI.
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------- scan_clk

@@ -119,7 +119,7 @@ Port                    Dir   Width Description
 ``cfg_p0``              in    20    Committed initial variance
 ``cfg_kf_ctrl``         in    16    Committed ``KF_CTRL`` field, not read yet
 ``sts_event``           out   6     One-cycle event pulses, see below
-``sts_init_busy``       out   1     State initialization running
+``sts_init_busy``       out   1     Core reset or state initialization running
 ======================= ===== ===== ============================================
 
 The table below gives the event bits of ``sts_event``.
@@ -139,7 +139,7 @@ Registers
 =========
 
 The AXI4-Lite slave decodes a 12-bit byte address; registers are 32 bits
-wide and word aligned. Reserved bits read 0 and ignore writes. Unmapped
+wide and word aligned, and address bits [1:0] are not decoded. Reserved bits read 0 and ignore writes. Unmapped
 addresses read 0, and writes to them or to read-only registers are ignored;
 every response is OKAY. Byte strobes apply to writable fields. The table
 below is the register map.
@@ -151,7 +151,8 @@ Address     Name             Access Fields
 0x004       ``CAPS``         RO     [3:0] ENGINES, [7:4] carriers (8)
 0x008       ``CTRL``         RW     [7:0] CARRIER_MASK, 1 = carrier joins the fit (reset 0xFF);
                                     [8] COMMIT, write 1 to commit the staged settings, reads 0
-0x00C       ``STATUS``       RO     [0] INIT_BUSY, any partition initializing its state
+0x00C       ``STATUS``       RO     [0] INIT_BUSY, any partition initializing its state;
+                                    reads 0, since no access is taken while it is set
 0x010       ``KF_Q``         RW     [19:0] staged q (reset 0x00069, 1e-4)
 0x014       ``KF_R``         RW     [19:0] staged r (reset 0x028F6, 0.01)
 0x018       ``KF_RS``        RW     [19:0] staged rs, standard deviation (reset 0x393E5, 0.2236)
@@ -202,14 +203,21 @@ Read address valid while ``AWREADY`` and    Both are taken at one edge, and the 
 W1C of ``CSTS`` and a new event of that bit The bit stays set
 in the same cycle
 ``COMMIT`` and bin 0 at a partition in the  A block uses the settings on its ``cfg_*`` port in
-same cycle                                  the cycle of its bin 0, so it gets the old set;
+same cycle                                  the cycle of its bin 0 (``meas_valid`` high for
+                                            bin 0 at the partition port), so it gets the old set;
                                             the new set is used from the next block. Every
                                             block sees all settings old or all new
-``model_valid`` in the cycle of bin 0       The model is late; the block uses the previous
-                                            model
-``model_valid`` while a block is open       Late, used from the next block
+``model_valid`` in the cycle of bin 0 at    The model is late; the block uses the previous
+the partition port                          model
+``model_valid`` while a block is open,      Late, used from the next block
+through the cycle of bin 255
+``model_valid`` during state initialization Taken into the model register like any other
+                                            model; one during the core reset is lost
 AXI access during a reset or state          Not accepted: ready stays low until both resets
 initialization                              are released and initialization has ended
 Bins during state initialization            Ignored and not counted
-Report during the late window               Ignored, ``LATE_REPORT`` counted
+Complete report of an unmasked carrier      Ignored, ``LATE_REPORT`` counted
+from the end of the round window to
+``1024/ENGINES`` cycles after the broadcast
+Report of a masked carrier in that time     Ignored, not counted
 =========================================== ================================================

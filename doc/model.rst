@@ -66,10 +66,12 @@ specification as listed below.
 * A bin is accepted when it is bin 0 with no block open, or the previous
   bin plus one. Any other bin drops the open block, and bins are then ignored
   until a bin 0.
-* The first complete block is the settling block. Its bins return the taps of
-  a zero rotation and write no state, and it reports nothing.
-* Every other accepted bin is updated with the settings and model copied at
-  its bin 0, writes its state and returns the taps of x+.
+* Every block up to and including the first complete one settles. Its
+  accepted bins return the taps of a zero rotation and write no state. A
+  settling block that is dropped reports once as incomplete, and the
+  complete one reports nothing.
+* Every accepted bin of a later block is updated with the settings and
+  model copied at its bin 0, writes its state and returns the taps of x+.
 * A complete block reports its moments. A dropped block reports as
   incomplete, and the state of its bins after the drop is not written.
 * A fit round opens when an unmasked carrier reports a complete block.

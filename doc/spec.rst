@@ -331,7 +331,9 @@ Block start
 
 When bin 0 is accepted, the partition copies its committed settings (the
 ``cfg_*`` port) and its model register into working registers, so that
-neither changes inside a block.
+neither changes inside a block. The cycle of bin 0 is the cycle in which
+``meas_valid`` is high for bin 0 at the partition port, and a block takes
+the ``cfg_*`` values at the port in that cycle.
 
 State initialization
 --------------------
@@ -339,12 +341,21 @@ State initialization
 After a core reset the partition writes the initial state into all 128 rows
 of both banks, one row per cycle: x = 0, P = ``p0`` I, with ``p0`` read from
 the live ``cfg_p0`` port, which a core reset does not touch. Bins are
-ignored, uncounted, while it runs. The first complete block after that is a
+ignored, uncounted, while it runs. ``sts_init_busy`` is high during the
+reset and while the rows are written. Counted at the partition port from
+the first cycle in which ``rst_n`` is low, it rises in cycle 2, and counted
+from the first cycle in which ``rst_n`` is high again, it falls in
+cycle 129. The first bin that can be accepted is
+one at the port in the last cycle in which ``sts_init_busy`` is high.
+
+Every block after that up to and including the first complete one is a
 settling block: every accepted bin returns the taps of a zero rotation
-(a = 1.0, b = 0), no state is written and no moments are reported. The
-equalizer then applies zero-rotation taps, so the first measured error is
-the whole rotation, and the first update is taken at the ``p0`` gain. State
-updates and moments start with the following block.
+(a = 1.0, b = 0) and no state is written. A settling block that is dropped
+is reported once as incomplete, and the complete one reports no moments.
+The equalizer then applies zero-rotation taps, so the first measured error
+is the whole rotation, and the first update is taken at the ``p0`` gain.
+State updates and moments start with the block after the first complete
+one.
 
 Moment report
 -------------
@@ -358,10 +369,13 @@ Model
 -----
 
 The partition's model register takes ``model_data`` in the cycle that
-``model_valid`` is high. A block uses the value that the register holds in
-the cycle its bin 0 is accepted. A model whose ``model_valid`` comes while a
-block is open, including the cycle of bin 0, is counted as late
-(``LATE_MODEL``) and used from the next block.
+``model_valid`` is high at the port. A block uses a model whose
+``model_valid`` came before the cycle of its bin 0. A block is open from the
+cycle of bin 0 through the cycle in which ``meas_valid`` is high for its
+bin 255 at the port. A model whose ``model_valid`` comes while a block is
+open, including both of those cycles, is counted as late (``LATE_MODEL``)
+and used from the next block. A model during the state initialization is
+taken like any other, and one during the reset is lost.
 
 Fit round
 ---------
@@ -371,8 +385,11 @@ round takes the complete reports of unmasked carriers that reach the spine
 in that cycle and the two cycles after it. Every other carrier is given its
 fill-in moments: masked carriers, carriers that did not report, and carriers
 whose report was incomplete. The fit result is broadcast to all eight
-partitions in one cycle. For ``1024/ENGINES`` cycles after a broadcast,
-complete reports are ignored and counted as late (``LATE_REPORT``). An
+partitions in one cycle. Complete reports of unmasked carriers that reach
+the spine from the end of the round window to ``1024/ENGINES`` cycles after
+the broadcast are ignored and counted as late (``LATE_REPORT``); that
+includes a report between the window and the broadcast. A masked carrier's
+report in that time is ignored and not counted. An
 incomplete report never opens a round and is never late. With every carrier
 masked no round opens and the model stays as it is.
 
@@ -461,8 +478,9 @@ Shift mode and scan
 Full scan uses ``SDFH*`` flops, stitched after placement. The partition has
 two chains and the top eighteen: chains 2c and 2c+1 run through partition c,
 and chains 16 and 17 through the spine. Clock gates are instantiated through
-``srt_clock_gate`` with their test enable on ``scan_en``, except the divider's,
-whose test enable is ``test_mode``.
+``srt_clock_gate``, and every clock gate's test enable is ``test_mode``: the
+divider's and the two port gates of each SRAM wrapper, so in capture as well
+as in shift their clocks tick every cycle.
 
 Floorplan
 =========
@@ -555,7 +573,7 @@ Top        The partitions' chain inputs pass    Setup -113.0 ps at SS from
                                                 pass), and ``scan_in`` at
                                                 1,015.7 ps against the
                                                 partition's 800 ps (run 116)
-Model fit  Each of the nine round sums has its   Setup -91.0 ps at SS into
+Model fit  Each of the nine round sums has its  Setup -91.0 ps at SS into
            own copy of the ``round_open``       ``round_sum[8][26]``, 380 ps of
            register as operand select.          it in the buffers from
                                                 ``round_open`` to 243 select
