@@ -57,11 +57,13 @@ source constraints/kangri_srt_common.tcl
 # AXI registers
 # ============================================================================
 
-# The divider's enable toggles on every core edge after reset, so the gate
-# passes every other core edge and an AXI register captures two core
-# periods after an AXI register or AXI port launches. Hold stays at the
-# launch edge. Paths between the AXI and core registers keep one period,
-# as axi_clk gives them in sign-off.
+# The divider's enable toggles on every core edge, so the gate passes every
+# other core edge and an AXI register captures two core periods after an
+# AXI register or AXI port launches. Hold stays at the launch edge. Paths
+# between the AXI and core registers keep one period, as axi_clk gives them
+# in sign-off. In an AXI reset the gate passes every core edge, but only
+# while every AXI register with a reset holds it at both edges, which the
+# slave's unit testbench asserts.
 set axi_registers [gated_registers $divider_output]
 set_multicycle_path -setup 2 -from $axi_registers -to $axi_registers
 set_multicycle_path -hold  1 -from $axi_registers -to $axi_registers

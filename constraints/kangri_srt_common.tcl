@@ -77,8 +77,8 @@ set_output_delay {*}$outside -min 0            [get_ports scan_out*]
 # Asynchronous resets
 # ============================================================================
 
-# rst_n and axi_rst_n are asserted asynchronously and reach only the clear
-# pins of their synchronizers, so they get a bound on their wiring and no
-# hold or removal check.
+# rst_n and axi_rst_n are asynchronous and reach only the first stage of
+# their synchronizers, so they get a bound on their wiring and no hold
+# check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

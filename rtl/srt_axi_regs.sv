@@ -4,6 +4,7 @@
 
 module srt_axi_regs (
   input  logic         clk,
+  input  logic         core_sync_n,
   input  logic         core_rst_n,
   input  logic         axi_clk,
   input  logic         axi_reset_n,
@@ -62,29 +63,21 @@ module srt_axi_regs (
 
   // The readies come from axi_clk registers only, because the AXI port
   // budgets leave no time for a path from an input or a core register.
-  // axi_clk stops in a core reset, so core_released is cleared
-  // asynchronously by it and keeps the slave closed until two axi_clk
-  // edges after the release.
+  // core_open samples core_sync_n, one core cycle ahead of core_rst_n, so
+  // the slave takes its last transfer no later than the edge at which the
+  // core registers take their reset.
   logic core_ready;
-  logic core_released;
   logic core_open;
   logic accept;
   logic write_ready;
   logic read_fire;
   logic write_fire;
 
-  srt_sync u_release_sync (
-    .clk     (axi_clk),
-    .clear_n (core_rst_n),
-    .d       (1'b1),
-    .q       (core_released)
-  );
-
   always_ff @(posedge axi_clk) begin
-    core_open <= core_ready;
+    core_open <= core_ready && core_sync_n;
   end
 
-  assign accept = axi_reset_n && core_released && core_open && !s_axi_rvalid && !s_axi_bvalid;
+  assign accept = axi_reset_n && core_open && !s_axi_rvalid && !s_axi_bvalid;
 
   // Read first. awready and wready rise together one axi_clk cycle after
   // both write valids are seen with no read address valid. A read that

@@ -10,22 +10,26 @@ module srt_clock_reset (
   output logic       axi_clk,
   output logic       axi_phase,
   output logic       axi_reset_n,
+  output logic       core_sync_n,
   output logic       core_rst_n,
   output logic [3:0] row_rst_n
 );
 
-  logic core_sync_n;
-  logic divider_enable;
+  logic       axi_sync_n;
+  logic [1:0] axi_sync_delay_n;
+  logic       divider_enable;
 
   // ==========================================================================
   // Core reset
   // ==========================================================================
 
+  // Both reset ports are sampled like data, with no asynchronous clear,
+  // because sign-off does not time a clear arc into the registers that
+  // follow a synchronizer.
   srt_sync u_core_sync (
-    .clk     (clk),
-    .clear_n (rst_n),
-    .d       (1'b1),
-    .q       (core_sync_n)
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_sync_n)
   );
 
   // Center and row registers, so every partition sees the same edge. The
@@ -42,16 +46,38 @@ module srt_clock_reset (
   end
 
   // ==========================================================================
+  // AXI reset
+  // ==========================================================================
+
+  srt_sync u_axi_sync (
+    .clk (clk),
+    .d   (axi_rst_n),
+    .q   (axi_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    axi_sync_delay_n <= {axi_sync_delay_n[0], axi_sync_n};
+  end
+
+  always_ff @(posedge axi_clk) begin
+    axi_reset_n <= axi_sync_n;
+  end
+
+  // ==========================================================================
   // Divider
   // ==========================================================================
 
   // The enable is high in the cycle before every axi_clk edge, so it doubles
-  // as axi_phase. It is held low in core reset, which stops axi_clk.
+  // as axi_phase. The divider has no reset. An AXI reset holds the enable
+  // high instead and the gate passes every core edge, which gives the
+  // divider a known value at power-up and the AXI registers their reset
+  // before the release. The hold starts only after axi_reset_n has fallen
+  // and the AXI registers have taken their reset at an edge of the divided
+  // clock, and it ends in the cycle that axi_sync_n rises, so an axi_clk
+  // edge one core cycle after another only comes while every AXI register
+  // with a reset holds it.
   always_ff @(posedge clk) begin
-    if (!core_rst_n)
-      divider_enable <= 1'b0;
-    else
-      divider_enable <= !divider_enable;
+    divider_enable <= !divider_enable || (!axi_sync_n && !axi_sync_delay_n[1]);
   end
 
   srt_clock_gate u_divider_gate (
@@ -62,16 +88,5 @@ module srt_clock_reset (
   );
 
   assign axi_phase = divider_enable;
-
-  // ==========================================================================
-  // AXI reset
-  // ==========================================================================
-
-  srt_sync u_axi_sync (
-    .clk     (axi_clk),
-    .clear_n (axi_rst_n),
-    .d       (1'b1),
-    .q       (axi_reset_n)
-  );
 
 endmodule

@@ -46,6 +46,7 @@ module srt_spine (
 
   logic           axi_clk;
   logic           axi_reset_n;
+  logic           core_sync_n;
   logic           core_rst_n;
   logic [3:0]     row_rst_n;
 
@@ -80,6 +81,7 @@ module srt_spine (
     .axi_clk     (axi_clk),
     .axi_phase   (axi_phase),
     .axi_reset_n (axi_reset_n),
+    .core_sync_n (core_sync_n),
     .core_rst_n  (core_rst_n),
     .row_rst_n   (row_rst_n)
   );
@@ -157,6 +159,7 @@ module srt_spine (
 
   srt_axi_regs u_axi_regs (
     .clk           (clk),
+    .core_sync_n   (core_sync_n),
     .core_rst_n    (core_rst_n),
     .axi_clk       (axi_clk),
     .axi_reset_n   (axi_reset_n),

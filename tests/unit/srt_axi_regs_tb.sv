@@ -16,6 +16,7 @@ module srt_axi_regs_tb;
   logic          axi_clk;
   logic          axi_phase;
   logic          axi_reset_n;
+  logic          core_sync_n;
   logic          core_rst_n;
   logic [3:0]    row_rst_n;
 
@@ -67,12 +68,14 @@ module srt_axi_regs_tb;
     .axi_clk     (axi_clk),
     .axi_phase   (axi_phase),
     .axi_reset_n (axi_reset_n),
+    .core_sync_n (core_sync_n),
     .core_rst_n  (core_rst_n),
     .row_rst_n   (row_rst_n)
   );
 
   srt_axi_regs u_dut (
     .clk           (clk),
+    .core_sync_n   (core_sync_n),
     .core_rst_n    (core_rst_n),
     .axi_clk       (axi_clk),
     .axi_reset_n   (axi_reset_n),
@@ -193,6 +196,115 @@ module srt_axi_regs_tb;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid  = 1'b0;
     check(!opened, $sformatf("%s: slave accepted a transfer", name));
+  endtask
+
+  // ==========================================================================
+  // Handshake monitors
+  // ==========================================================================
+
+  // Readies and response valids change only at axi_clk edges. An axi_clk
+  // edge one core cycle after another comes only while the AXI registers
+  // hold their reset at both edges.
+  int         core_cycle = 0;
+  int         axi_edges = 0;
+  int         axi_edge_cycle = -10;
+  bit         axi_edge_in_reset = 1'b0;
+  int         fast_edges = 0;
+  int         fast_edges_outside_reset = 0;
+  int         changes_between_edges = 0;
+  int         handshake_edges = 0;
+  logic [4:0] handshake_outputs = '0;
+
+  always @(posedge clk) core_cycle <= core_cycle + 1;
+
+  always @(posedge axi_clk) begin
+    if (core_cycle == axi_edge_cycle + 1) begin
+      fast_edges++;
+      if (!axi_edge_in_reset || axi_reset_n)
+        fast_edges_outside_reset++;
+    end
+    axi_edge_cycle    = core_cycle;
+    axi_edge_in_reset = !axi_reset_n;
+    axi_edges++;
+  end
+
+  always @(negedge clk) begin
+    logic [4:0] outputs;
+    outputs = {s_axi_arready, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_rvalid};
+    if (outputs != handshake_outputs && axi_edges == handshake_edges)
+      changes_between_edges++;
+    handshake_outputs = outputs;
+    handshake_edges   = axi_edges;
+  end
+
+  // A request presented offset core cycles after a reset falls at its port
+  // (before it, if offset is negative), with the fall on either phase of
+  // axi_clk. The slave may take it up to the
+  // fifth core edge after the fall and then answers it; later requests wait
+  // until the slave reopens. Reads return value_before, or value_after once
+  // reopened.
+  task automatic request_across_reset(input bit axi, input bit write, input int phase, input int offset,
+                                      input logic [11:0] address, input logic [31:0] wdata,
+                                      input logic [31:0] value_before, input logic [31:0] value_after,
+                                      output int taken_edge);
+    int          fall;
+    int          taken;
+    logic [31:0] data;
+    string       name;
+    name = $sformatf("%s across %s reset, phase %0d, offset %0d", write ? "write" : "read", axi ? "AXI" : "core",
+                     phase, offset);
+    axi_read(12'h000, data);
+    repeat (1 + phase) @(negedge clk);
+    fall = core_cycle + (offset < 0 ? -offset : 0);
+    fork
+      begin
+        while (core_cycle < fall) @(negedge clk);
+        if (axi)
+          axi_rst_n = 1'b0;
+        else
+          rst_n = 1'b0;
+        repeat (8) @(negedge clk);
+        rst_n     = 1'b1;
+        axi_rst_n = 1'b1;
+      end
+    join_none
+    repeat (offset > 0 ? offset : 0) @(negedge clk);
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_awaddr  = address;
+      s_axi_wdata   = wdata;
+      s_axi_wstrb   = 4'hF;
+      s_axi_bready  = 1'b1;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr  = address;
+      s_axi_rready  = 1'b1;
+    end
+    #1;
+    taken = 0;
+    while (taken == 0) begin
+      if (axi_phase && (write ? s_axi_awready && s_axi_wready : s_axi_arready))
+        taken = core_cycle + 1;
+      else
+        axi_wait();
+    end
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    axi_wait();
+    while (!(write ? s_axi_bvalid : s_axi_rvalid)) axi_wait();
+    data = s_axi_rdata;
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    wait (rst_n && axi_rst_n);
+    taken_edge = taken - fall;
+    check(taken - fall <= 5 || taken - fall > 8 + 2, $sformatf("%s: taken at core edge %0d of the reset", name, taken - fall));
+    if (!write)
+      check(data == (taken - fall <= 5 ? value_before : value_after),
+            $sformatf("%s: taken at edge %0d, read %h", name, taken - fall, data));
   endtask
 
   // Bit 5 is LATE_REPORT from the fit, the others come from the partition
@@ -471,42 +583,73 @@ module srt_axi_regs_tb;
     expect_read(12'h108, 32'h0);
     expect_read(12'h03C, 32'h0000_7777);
 
-    // Core reset at the edge that raises a write ready, or one core cycle
-    // later: axi_clk stops with the ready register set, and the held write
-    // must still wait for the settle time after the release
-    for (int offset = 0; offset < 2; offset++) begin
-      int waited;
-      axi_wait();
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid  = 1'b1;
-      s_axi_awaddr  = 12'h01C;
-      s_axi_wdata   = 32'h0000_2468 + offset;
-      s_axi_wstrb   = 4'hF;
-      if (offset == 1)
-        @(negedge clk);
-      rst_n = 1'b0;
-      repeat (4) begin
-        @(negedge clk);
-        #1;
-        check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "ready in a core reset during a write");
+    // Requests across the fall of either reset, at every phase of axi_clk
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = -3; offset < 6; offset++) begin
+        int taken_edge;
+        for (int c = 0; c < 3; c++)
+          pulse(1, 5);
+        request_across_reset(1'b0, 1'b0, phase, offset, 12'h11C, 32'h0, 32'd3, 32'd0, taken_edge);
+        request_across_reset(1'b0, 1'b1, phase, offset, 12'h01C, 32'h0000_2468 + 32'(offset + 3), 32'h0, 32'h0,
+                             taken_edge);
+        expect_read(12'h01C, 32'h0000_2468 + 32'(offset + 3));
+        axi_write(12'h010, 32'h0000_0ABC);
+        request_across_reset(1'b1, 1'b0, phase, offset, 12'h010, 32'h0, 32'h0000_0ABC, 32'(RESET_Q), taken_edge);
+        request_across_reset(1'b1, 1'b1, phase, offset, 12'h010, 32'h0000_0DEF, 32'h0, 32'h0, taken_edge);
+        expect_read(12'h010, taken_edge <= 5 ? 32'(RESET_Q) : 32'h0000_0DEF);
       end
-      rst_n  = 1'b1;
-      waited = 0;
-      do begin
-        @(negedge clk);
-        #1;
-        waited++;
-      end while (!(axi_phase && s_axi_awready) && waited < 200);
-      check(waited >= 16 && waited < 200, $sformatf("write held across a core reset taken %0d cycles after it", waited));
+    end
+
+    // AXI reset inside a core reset with a write or read response waiting
+    // and never taken: the response falls within seven core edges of
+    // axi_rst_n, stays low at every axi_clk edge after the release, and the
+    // settings are at their reset values before the core reset ends
+    for (int kind = 0; kind < 2; kind++) begin
+      int fall;
+      axi_write(12'h01C, 32'h000F_0000);
+      axi_write(12'h008, 32'h0000_01FF);
+      check(settings[79:60] == 20'hF0000, "p0 not committed");
+      axi_wait();
+      if (kind == 0) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid  = 1'b1;
+        s_axi_awaddr  = 12'h010;
+        s_axi_wdata   = 32'h0000_0555;
+        s_axi_wstrb   = 4'hF;
+        while (!s_axi_awready) axi_wait();
+      end else begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr  = 12'h000;
+        while (!s_axi_arready) axi_wait();
+      end
       @(negedge clk);
       s_axi_awvalid = 1'b0;
       s_axi_wvalid  = 1'b0;
-      s_axi_bready  = 1'b1;
+      s_axi_arvalid = 1'b0;
       axi_wait();
-      while (!s_axi_bvalid) axi_wait();
-      @(negedge clk);
+      check(kind == 0 ? s_axi_bvalid : s_axi_rvalid, "response not waiting");
+      repeat (3) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (6) @(negedge clk);
+      axi_rst_n = 1'b0;
+      fall = core_cycle;
+      repeat (8) begin
+        @(negedge clk);
+        if (core_cycle - fall >= 7)
+          check(!s_axi_bvalid && !s_axi_rvalid, $sformatf("response at core edge %0d of the AXI reset", core_cycle - fall));
+      end
+      check(settings == {16'h0, RESET_P0, RESET_RS, RESET_R, RESET_Q}, "settings at the end of both resets");
+      rst_n        = 1'b1;
+      axi_rst_n    = 1'b1;
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      repeat (40) begin
+        axi_wait();
+        check(!s_axi_bvalid && !s_axi_rvalid, "response after both resets");
+        check(settings[79:60] == RESET_P0, "p0 after both resets");
+      end
       s_axi_bready = 1'b0;
-      expect_read(12'h01C, 32'h0000_2468 + offset);
+      s_axi_rready = 1'b0;
     end
 
     // Both resets together
@@ -518,6 +661,12 @@ module srt_axi_regs_tb;
     axi_rst_n = 1'b1;
     expect_read(12'h03C, 32'(RESET_P0));
     expect_read(12'h10C, 32'h0);
+
+    check(changes_between_edges == 0,
+          $sformatf("handshake outputs changed %0d times between axi_clk edges", changes_between_edges));
+    check(fast_edges > 0 && fast_edges_outside_reset == 0,
+          $sformatf("%0d axi_clk edges one core cycle after another, %0d outside an AXI reset",
+                    fast_edges, fast_edges_outside_reset));
 
     $display("srt_axi_regs_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0)

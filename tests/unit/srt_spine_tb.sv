@@ -356,7 +356,7 @@ module srt_spine_tb;
     $display("commit latency %0d core cycles after bvalid", commit_cycle);
     check(commit_cycle == 1, "commit latency");
 
-    // Core reset: partitions see it together, axi_clk stops, settings stay
+    // Core reset: partitions see it together, axi_clk runs, settings stay
     edges_before = axi_edges;
     @(negedge clk);
     rst_n = 1'b0;
@@ -367,7 +367,7 @@ module srt_spine_tb;
     idle(8);
     edges_before = axi_edges;
     idle(8);
-    check(axi_edges == edges_before, "axi_clk runs in core reset");
+    check(axi_edges == edges_before + 4, "axi_clk not divided by 2 in core reset");
     check(cfg_p0[19:0] == 20'h12345, "cfg_p0 changed in core reset");
     rst_n = 1'b1;
     idle(10);
