@@ -69,6 +69,7 @@ module srt_axi_regs (
   logic core_ready;
   logic core_open;
   logic accept;
+  logic write_owed;
   logic write_ready;
   logic read_fire;
   logic write_fire;
@@ -79,22 +80,28 @@ module srt_axi_regs (
 
   assign accept = axi_reset_n && core_open && !s_axi_rvalid && !s_axi_bvalid;
 
-  // Read first. awready and wready rise together one axi_clk cycle after
-  // both write valids are seen with no read address valid. A read that
-  // arrives in that cycle is taken at the same edge and returns the value
-  // before the write.
+  // awready and wready rise one axi_clk cycle after both write valids are
+  // seen with no read address valid, and a read that arrives in that cycle
+  // is taken at the same edge and returns the value before the write. A
+  // read taken while both write valids are high owes the next turn to that
+  // write, so ARREADY stays low and the write readies rise without waiting
+  // for ARVALID to fall.
   always_ff @(posedge axi_clk) begin
-    if (!axi_reset_n)
+    if (!axi_reset_n) begin
+      write_owed  <= 1'b0;
       write_ready <= 1'b0;
-    else
-      write_ready <= accept && !write_ready && !s_axi_arvalid && s_axi_awvalid && s_axi_wvalid;
+    end else begin
+      write_owed  <= (write_owed || (read_fire && s_axi_awvalid && s_axi_wvalid)) && !write_fire;
+      write_ready <= accept && !write_ready && (write_owed || !s_axi_arvalid)
+                     && s_axi_awvalid && s_axi_wvalid;
+    end
   end
 
-  assign s_axi_arready = accept;
+  assign s_axi_arready = accept && !write_owed;
   assign s_axi_awready = accept && write_ready;
   assign s_axi_wready  = accept && write_ready;
-  assign read_fire     = accept && s_axi_arvalid;
-  assign write_fire    = accept && write_ready && s_axi_awvalid && s_axi_wvalid;
+  assign read_fire     = s_axi_arready && s_axi_arvalid;
+  assign write_fire    = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
 
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;

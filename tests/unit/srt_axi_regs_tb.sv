@@ -652,6 +652,77 @@ module srt_axi_regs_tb;
       s_axi_rready = 1'b0;
     end
 
+    // A stream of reads, presented again in the axi_clk cycle after each
+    // handshake or, when polling, as soon as the read data is taken. A write
+    // raised 20 core cycles after the first read is taken within eight
+    // axi_clk cycles, after at most one more read. Reads before it return
+    // the old value and reads after it the new one.
+    for (int polling = 0; polling < 2; polling++) begin
+      int          write_cycle;
+      int          write_taken;
+      int          reads;
+      int          reads_beside;
+      logic [31:0] written;
+      written = 32'h0000_1000 + 32'(polling);
+      axi_write(12'h010, 32'h0000_0123);
+      write_taken  = 0;
+      reads        = 0;
+      reads_beside = 0;
+      fork
+        begin
+          int   taken;
+          logic old_value;
+          s_axi_araddr = 12'h010;
+          s_axi_rready = 1'b1;
+          axi_wait();
+          s_axi_arvalid = 1'b1;
+          while (reads < 40) begin
+            axi_wait();
+            if (s_axi_arvalid && s_axi_arready) begin
+              taken     = core_cycle + 1;
+              old_value = write_taken == 0;
+              reads++;
+              if (s_axi_awvalid && write_taken == 0)
+                reads_beside++;
+              if (polling == 1) begin
+                @(negedge clk);
+                s_axi_arvalid = 1'b0;
+              end
+              do axi_wait(); while (!s_axi_rvalid);
+              check(s_axi_rdata == (old_value ? 32'h0000_0123 : written),
+                    $sformatf("stream read %0d of KF_Q %h", reads, s_axi_rdata));
+              @(negedge clk);
+              s_axi_arvalid = 1'b1;
+            end
+          end
+          s_axi_arvalid = 1'b0;
+          s_axi_rready  = 1'b0;
+        end
+        begin
+          repeat (20) @(negedge clk);
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid  = 1'b1;
+          s_axi_awaddr  = 12'h010;
+          s_axi_wdata   = written;
+          s_axi_wstrb   = 4'hF;
+          s_axi_bready  = 1'b1;
+          write_cycle   = core_cycle;
+          do axi_wait(); while (!(s_axi_awready && s_axi_wready) && core_cycle - write_cycle < 400);
+          write_taken = core_cycle + 1;
+          @(negedge clk);
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid  = 1'b0;
+          do axi_wait(); while (!s_axi_bvalid);
+          @(negedge clk);
+          s_axi_bready = 1'b0;
+        end
+      join
+      check(write_taken - write_cycle <= 16,
+            $sformatf("write beside a read stream (polling %0d) taken after %0d core cycles", polling, write_taken - write_cycle));
+      check(reads_beside <= 1, $sformatf("%0d reads taken while the write waited", reads_beside));
+      expect_read(12'h010, written);
+    end
+
     // Both resets together
     @(negedge clk);
     rst_n     = 1'b0;
