@@ -182,9 +182,17 @@ registers, cleared by a core reset and kept by an AXI reset. Staged and
 committed settings and ``CTRL`` are AXI registers, reset by an AXI reset and
 kept by a core reset.
 
-Every AXI ready comes from an ``axi_clk`` register. ``AWREADY`` and
-``WREADY`` rise together one ``axi_clk`` cycle after both write valids are
-seen with no read address valid, so the slave waits for both.
+Every AXI ready comes from an ``axi_clk`` register. The slave is open while
+neither reset is active and no partition initializes its state. While
+``BVALID`` or ``RVALID`` is high every ready is low, so no address or data
+is taken until the response has been taken. Otherwise, while the slave is
+open, ``ARREADY`` is high unless a write is owed. A read taken while both
+write valids are high makes that write owed until it is taken. ``AWREADY``
+and ``WREADY`` rise together one ``axi_clk`` cycle after both write valids
+are seen with the slave open, no response waiting and either a write owed or
+no read address valid, and fall at the edge that takes the write. The slave
+thus waits for both write valids and takes at most one read ahead of a
+waiting write.
 
 Requests that meet
 ==================
@@ -195,10 +203,14 @@ or resource.
 =========================================== ================================================
 Case                                        Outcome
 =========================================== ================================================
-AXI read and write valid in the same cycle  The read is served first and returns the value
-                                            before the write
-Read address valid while ``AWREADY`` and    Both are taken at one edge, and the read returns
-``WREADY`` are high                         the value before the write
+AXI read and write valid in the same cycle  The read is taken first and returns the value
+                                            before the write. The write is then owed and is
+                                            taken before any further read
+Read address valid while ``AWREADY`` and    With no write owed, both are taken at one edge,
+``WREADY`` are high                         and the read returns the value before the write.
+                                            With a write owed, the read waits until the
+                                            write's response is taken and returns the
+                                            written value
 W1C of ``CSTS`` and a new event of that bit The bit stays set
 in the same cycle
 ``COMMIT`` and bin 0 at a partition in the  A block uses the settings on its ``cfg_*`` port in
@@ -208,8 +220,11 @@ same cycle                                  the cycle of its bin 0, so it gets t
 ``model_valid`` in the cycle of bin 0       The model is late; the block uses the previous
                                             model
 ``model_valid`` while a block is open       Late, used from the next block
-AXI access during a reset or state          Not accepted: ready stays low until both resets
-initialization                              are released and initialization has ended
+AXI access during a reset or state          Not accepted after the fourth core edge from the
+initialization                              reset's fall at its port until both resets are
+                                            released and initialization has ended. A
+                                            transfer taken before is answered as the
+                                            Kangri-SRT specification gives under Resets
 Bins during state initialization            Ignored and not counted
 Report during the late window               Ignored, ``LATE_REPORT`` counted
 =========================================== ================================================

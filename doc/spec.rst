@@ -413,7 +413,8 @@ Clock         Source                                          Period   Modes
 ``core_clk``  Port ``clk``                                    1.25 ns  func
 ``axi_clk``   Core clock through the divider's clock gate     2.5 ns   func
               in ``srt_clock_reset``, enabled every other
-              cycle; generated clock, divide by 2
+              cycle, and every cycle during an AXI reset;
+              generated clock, divide by 2
 ``scan_clk``  Port ``clk``                                    10 ns    shift
 ============= =============================================== ======== =======
 
@@ -426,16 +427,24 @@ before each ``axi_clk`` rising edge.
 Resets
 ------
 
-``rst_n`` is the core reset. It is asserted asynchronously at its
-synchronizer only and released after two core edges, then distributed as a
-synchronous reset through one register at the center and one per row; each
-partition registers its ``rst_n`` port. The divider is held in core reset,
-so ``axi_clk`` stops during a core reset. ``axi_rst_n`` resets the AXI slave
-and the register file through its own synchronizer on ``axi_clk``. Because
-``axi_clk`` stops during a core reset, the distributed core reset also
-clears a two-stage synchronizer on ``axi_clk`` in the AXI slave, which keeps
-every ready low until two ``axi_clk`` edges after the release. Every flop
-but the synchronizers has a synchronous reset or none.
+``rst_n`` is the core reset and ``axi_rst_n`` the AXI reset. Each port is
+sampled by its own two-stage synchronizer on ``core_clk``, so a reset is
+asserted and released two core edges after its port changes, and no flop
+has an asynchronous clear or set. The core reset is distributed as a
+synchronous reset through one register at the center and one per row, and
+each partition registers its ``rst_n`` port. The AXI slave and the register
+file take the AXI reset through one more register, on ``axi_clk``. Edges in
+this section are counted from the first core edge after the port changes,
+and each count grows by one when the synchronizer's first stage resolves
+the change late.
+
+``axi_clk`` keeps its divided rate through a core reset. While an AXI reset
+is held, the divider's clock gate passes every core edge from the sixth
+edge after ``axi_rst_n`` falls to the third edge after it rises. Those
+edges come only after the AXI registers have taken their reset at an edge
+of the divided clock, and the registers hold it at each of them. At
+power-up the divider has no defined state until the AXI reset opens its
+gate, so both resets are asserted from power-on.
 
 The table below gives the effect of each reset.
 
@@ -444,16 +453,36 @@ Reset              Effect                                                Minimum
 ================== ===================================================== =====================
 ``rst_n`` alone    Every core register, counters and the current model   4 core cycles
                    cleared; partitions start state initialization;
-                   settings kept
-``axi_rst_n``      AXI slave and settings (staged and committed) to      8 core cycles, with
-alone              their reset values, which partitions take at their    ``rst_n`` high
-                   next bin 0; core state and counters kept
-Both               As ``rst_n`` alone, and settings to reset values      8 core cycles
+                   settings kept. ``axi_clk`` runs, and the AXI slave
+                   closes but answers the transfers it has taken
+``axi_rst_n``      AXI slave and settings (staged and committed) to      8 core cycles
+alone              their reset values, which partitions take at their
+                   next bin 0; core state and counters kept.
+                   ``axi_clk`` runs at the core rate while the reset is
+                   held
+Both               As ``rst_n`` alone, and settings to reset values      ``rst_n`` 8 core
+                   before state initialization reads ``p0``              cycles, ``axi_rst_n``
+                                                                         low for at least its
+                                                                         last 8
+Power-up           As both. The divider has no defined state until the   Both from power-on,
+                   AXI reset opens its gate at the sixth core edge, and  8 core cycles
+                   the AXI registers take their reset by the seventh
 ================== ===================================================== =====================
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 slave accepts no transfer while either reset or a state initialization is
-active.
+active. After ``rst_n`` falls, the spine's core registers take their reset
+at the fourth core edge. The slave closes at the first ``axi_clk`` edge from
+the third core edge on, which is the last edge at which it can take a
+transfer, so no transfer is taken after the fourth core edge. A transfer
+taken up to then completes while ``axi_clk`` runs through the core reset. A
+read returns the value before the reset, and a write to a setting takes
+effect. After ``axi_rst_n`` falls, the slave closes in the same way, so no
+transfer is taken after the fourth core edge, and the AXI registers take
+their reset at the next ``axi_clk`` edge, two core cycles later. A transfer
+taken at the closing edge is carried out, and its response is held for those
+two cycles and then cleared with the settings. ``BVALID`` and ``RVALID`` are
+low from the sixth core edge after ``axi_rst_n`` falls until a new request.
 
 Shift mode and scan
 -------------------
