@@ -239,10 +239,10 @@ module srt_axi_regs_tb;
 
   // A request presented offset core cycles after a reset falls at its port
   // (before it, if offset is negative), with the fall on either phase of
-  // axi_clk. The slave may take it up to the
-  // fifth core edge after the fall and then answers it; later requests wait
-  // until the slave reopens. Reads return value_before, or value_after once
-  // reopened.
+  // axi_clk. The slave may take it up to the fourth core edge after the fall
+  // and then answers it, and a later request waits until the slave reopens
+  // after the release at edge 8. Reads return value_before, or value_after
+  // once reopened.
   task automatic request_across_reset(input bit axi, input bit write, input int phase, input int offset,
                                       input logic [11:0] address, input logic [31:0] wdata,
                                       input logic [31:0] value_before, input logic [31:0] value_after,
@@ -301,9 +301,9 @@ module srt_axi_regs_tb;
     s_axi_rready = 1'b0;
     wait (rst_n && axi_rst_n);
     taken_edge = taken - fall;
-    check(taken - fall <= 5 || taken - fall > 8 + 2, $sformatf("%s: taken at core edge %0d of the reset", name, taken - fall));
+    check(taken - fall <= 4 || taken - fall > 8 + 2, $sformatf("%s: taken at core edge %0d of the reset", name, taken - fall));
     if (!write)
-      check(data == (taken - fall <= 5 ? value_before : value_after),
+      check(data == (taken - fall <= 4 ? value_before : value_after),
             $sformatf("%s: taken at edge %0d, read %h", name, taken - fall, data));
   endtask
 
@@ -596,13 +596,13 @@ module srt_axi_regs_tb;
         axi_write(12'h010, 32'h0000_0ABC);
         request_across_reset(1'b1, 1'b0, phase, offset, 12'h010, 32'h0, 32'h0000_0ABC, 32'(RESET_Q), taken_edge);
         request_across_reset(1'b1, 1'b1, phase, offset, 12'h010, 32'h0000_0DEF, 32'h0, 32'h0, taken_edge);
-        expect_read(12'h010, taken_edge <= 5 ? 32'(RESET_Q) : 32'h0000_0DEF);
+        expect_read(12'h010, taken_edge <= 4 ? 32'(RESET_Q) : 32'h0000_0DEF);
       end
     end
 
     // AXI reset inside a core reset with a write or read response waiting
-    // and never taken: the response falls within seven core edges of
-    // axi_rst_n, stays low at every axi_clk edge after the release, and the
+    // and never taken: the response is low from the sixth core edge after
+    // axi_rst_n falls and at every axi_clk edge after the release, and the
     // settings are at their reset values before the core reset ends
     for (int kind = 0; kind < 2; kind++) begin
       int fall;
@@ -635,7 +635,7 @@ module srt_axi_regs_tb;
       fall = core_cycle;
       repeat (8) begin
         @(negedge clk);
-        if (core_cycle - fall >= 7)
+        if (core_cycle - fall >= 6)
           check(!s_axi_bvalid && !s_axi_rvalid, $sformatf("response at core edge %0d of the AXI reset", core_cycle - fall));
       end
       check(settings == {16'h0, RESET_P0, RESET_RS, RESET_R, RESET_Q}, "settings at the end of both resets");
