@@ -286,8 +286,8 @@ and in func mode and ``scan_clk`` in shift mode, and the AXI ports use
 ``axi_phase`` is read outside by core-clock logic next to the equalizers,
 like the tap outputs, so it gets the same 810 ps and leaves 440 ps for the
 register to the pin. ``rst_n`` and ``axi_rst_n`` reach only the
-clear pins of their synchronizers, so they are bounded with
-``set_max_delay -ignore_clock_latency`` and have no hold or removal check.
+first stages of their synchronizers, so they are bounded with
+``set_max_delay -ignore_clock_latency`` and have no hold check.
 Uncertainty is 40 ps for setup and 10 ps for hold, and cells and nets are
 derated by 5% early and late.
 
@@ -295,8 +295,8 @@ Scan
 ====
 
 The spine's flops become ``SDFH*`` scan flops after the floorplan
-(``flow/common/scan_swap.tcl``), except the synchronizers, which have an
-asynchronous clear. Chains 0 to 15 run through the partitions from the top's
+(``flow/common/scan_swap.tcl``), except the synchronizer stages, which
+stay plain flops. Chains 0 to 15 run through the partitions from the top's
 ``scan_in`` and ``scan_out`` ports. Chains 16 and 17 run through the spine's
 own flops and are stitched by location after global placement.
 

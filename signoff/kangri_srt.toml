@@ -106,7 +106,7 @@ reason = "every response is OKAY, as the interface table states"
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each released through its own synchronizer"
+reason = "asynchronous reset pins, each sampled by its own two-stage synchronizer"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -4,7 +4,8 @@
 
 # DFFHQN and SDFH share CLK, D and QN, but odb refuses swapMaster between
 # masters with different pin counts, so each flop is rebuilt under its own
-# name. Flops with an asynchronous reset (synchronizers) are left alone.
+# name. Synchronizer stages (instances under u_*_sync) stay plain flops, so
+# that no chain ends on a first stage.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -14,6 +15,9 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQN(x\d)_(ASAP7_75t_\w+)$} $master -> drive flavor]} {
+    continue
+  }
+  if {[regexp {(^|/)u_\w+_sync/} [$inst getName]]} {
     continue
   }
   set scan_master [$db findMaster SDFH${drive}_$flavor]
