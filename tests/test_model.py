@@ -26,6 +26,26 @@ ROTATION_BOUND = 0.008
 TAP_BOUND = 4
 
 
+def block_differences(record, reference):
+    rotation = 0.0
+    tap = 0.0
+    for c in range(CARRIERS):
+        for k in range(BINS):
+            estimate = record['estimates'][c][k]
+            expected = reference['estimates'][c][k]
+            rotation = max(rotation, max(abs(a - b) for a, b in zip(estimate, expected)))
+        for slot, word in enumerate(record['taps'][c]):
+            if word is None:
+                assert reference['taps'][c][slot] is None
+                continue
+            matrix = reference['taps'][c][slot]
+            expected = [matrix[0][0].real, matrix[0][0].imag, matrix[1][0].real,
+                        matrix[1][0].imag]
+            fields = srt_fixed.unpack_taps(word)
+            tap = max(tap, max(abs(a - 1024 * b) for a, b in zip(fields, expected)))
+    return rotation, tap
+
+
 def compare_case(name):
     settings = gen_cases.case_settings(name)
     fixed = gen_cases.run_case(name, FixedTracker(settings))
@@ -33,20 +53,9 @@ def compare_case(name):
     rotation = 0.0
     tap = 0.0
     for record, reference in zip(fixed, exact):
-        for c in range(CARRIERS):
-            for k in range(BINS):
-                estimate = record['estimates'][c][k]
-                expected = reference['estimates'][c][k]
-                rotation = max(rotation, max(abs(a - b) for a, b in zip(estimate, expected)))
-            for slot, word in enumerate(record['taps'][c]):
-                if word is None:
-                    assert reference['taps'][c][slot] is None
-                    continue
-                matrix = reference['taps'][c][slot]
-                expected = [matrix[0][0].real, matrix[0][0].imag, matrix[1][0].real,
-                            matrix[1][0].imag]
-                fields = srt_fixed.unpack_taps(word)
-                tap = max(tap, max(abs(a - 1024 * b) for a, b in zip(fields, expected)))
+        block_rotation, block_tap = block_differences(record, reference)
+        rotation = max(rotation, block_rotation)
+        tap = max(tap, block_tap)
     return name, rotation, tap, fixed
 
 
@@ -395,6 +404,141 @@ def test_input_dead_zone():
     for axis in range(3):
         assert residual_error(0.0039, axis) == 0
         assert residual_error(0.0040, axis) > 0
+
+
+# ----------------------------------------------------------------------------
+# Covariance kept positive semi-definite
+# ----------------------------------------------------------------------------
+
+LOW_NOISE = dict(gen_cases.WORKLOAD, noise=0.005)
+LOW_NOISE_SEED = 11
+
+
+def positive_semidefinite(p):
+    # Every principal minor, exact in integers
+    p00, p11, p22, p01, p02, p12 = p
+    minors = [p00, p11, p22,
+              p00 * p11 - p01 * p01, p00 * p22 - p02 * p02, p11 * p22 - p12 * p12,
+              p00 * (p11 * p22 - p12 * p12) - p01 * (p01 * p22 - p12 * p02)
+              + p02 * (p01 * p12 - p11 * p02)]
+    return all(value >= 0 for value in minors)
+
+
+class CovarianceWatch(FixedTracker):
+    """Fixed tracker that counts the bins holding an indefinite P after each block."""
+
+    def __init__(self, settings=None):
+        self.indefinite = []
+        self.first_indefinite = None
+        super().__init__(settings)
+
+    def run_block(self, slots):
+        result = super().run_block(slots)
+        count = 0
+        for c, carrier in enumerate(self.carriers):
+            for k, (_, p) in enumerate(carrier.state):
+                if not positive_semidefinite(p):
+                    count += 1
+                    if self.first_indefinite is None:
+                        self.first_indefinite = (len(self.indefinite), c, k, list(p))
+        self.indefinite.append(count)
+        return result
+
+
+def test_small_measurement_noise():
+    settings = {'r': 0x00100}
+    blocks = 6
+    tracker = CovarianceWatch(settings)
+    fixed = run_loop(tracker, Channel(seed=LOW_NOISE_SEED, **LOW_NOISE), blocks)
+    exact = run_loop(FloatTracker(settings), Channel(seed=LOW_NOISE_SEED, **LOW_NOISE), blocks,
+                     fixed=False)
+    differences = [block_differences(record, reference) for record, reference in zip(fixed, exact)]
+    rotation = [round(value, 4) for value, _ in differences]
+    tap = [round(value, 1) for _, value in differences]
+    summary = ('indefinite P per block %s, first (block, carrier, bin, P) %s, difference from '
+               'the float model per block %s rad and %s tap LSB' % (
+                   tracker.indefinite, tracker.first_indefinite, rotation, tap))
+    assert tracker.indefinite == [0] * blocks, summary
+    assert max(rotation) < ROTATION_BOUND, summary
+    assert max(tap) < TAP_BOUND, summary
+
+
+def test_covariance_stays_semidefinite():
+    # Q, R and p0 at both ends of [0, 1) and at random values, two updates each
+    top = (1 << 20) - 1
+    rng = random.Random(17)
+    trials = [{'q': q, 'r': r, 'p0': p0} for q in (0, top) for r in (0, top) for p0 in (0, top)]
+    trials += [{name: rng.randrange(1 << 20) for name in ('q', 'r', 'p0')} for _ in range(4)]
+    failures = []
+    for settings in trials:
+        tracker = CovarianceWatch(settings)
+        run_loop(tracker, Channel(seed=LOW_NOISE_SEED, **LOW_NOISE), 3)
+        if any(tracker.indefinite):
+            failures.append(({name: '0x%05X' % value for name, value in settings.items()},
+                             tracker.indefinite, tracker.first_indefinite))
+    assert not failures, '%d of %d settings leave an indefinite P: %s' % (
+        len(failures), len(trials), failures)
+
+
+# ----------------------------------------------------------------------------
+# Rotation step at a large stored angle
+# ----------------------------------------------------------------------------
+
+class StepChannel(Channel):
+    """Fixed rotation about one axis, then a second rotation composed with it.
+
+    From block step_block on, the output of an equalizer settled on the
+    first rotation turns by the step, so the step is the same at any base.
+    """
+
+    def __init__(self, base, step, step_block, seed):
+        super().__init__(r0=base, seed=seed)
+        self.step = step
+        self.step_block = step_block
+
+    def fiber(self, b):
+        rotation = srt_float.jones(self.r0)
+        if b >= self.step_block:
+            rotation = srt_float.matmul(srt_float.jones(self.step), rotation)
+        return srt_float.adjoint(rotation)
+
+    def measure(self, b, c, slot, bin_index, taps):
+        sx, sy, _ = self.block(b)[c][slot]
+        y = srt_float.apply(srt_float.matmul(taps, self.fiber(b)), (sx, sy))
+        return y, (y[0] - sx, y[1] - sy)
+
+
+def residual_angles(angle, step_block, blocks):
+    channel = StepChannel((angle, 0.0, 0.0), (0.0, 0.1, 0.0), step_block, seed=31)
+    tracker = FixedTracker({'q': 0x01000})
+    records = run_loop(tracker, channel, blocks)
+    angles = []
+    for b, record in enumerate(records):
+        fiber = channel.fiber(b)
+        worst = 0.0
+        for c in range(CARRIERS):
+            for word in record['taps'][c]:
+                output = srt_float.matmul(tracker.tap_matrix(word), fiber)
+                worst = max(worst, math.sqrt(sum(value * value
+                                                 for value in srt_float.rotation_vector(output))))
+        angles.append(worst)
+    return angles
+
+
+def test_rotation_step_at_large_angle():
+    # 0.1 rad about s2 composed with a stored rotation about s1, corrected
+    # at 3.0 rad within 15 blocks as it is at 0.5 rad
+    step_block = 12
+    settle = 15
+    failures = []
+    for angle in (0.5, 3.0):
+        angles = residual_angles(angle, step_block, step_block + settle)
+        after = angles[step_block:]
+        settled = [b for b in range(settle) if all(value < 0.01 for value in after[b:])]
+        if not settled:
+            failures.append('%.1f rad: worst residual after blocks %d to %d %s' % (
+                angle, step_block, step_block + settle - 1, [round(value, 4) for value in after]))
+    assert not failures, '; '.join(failures)
 
 
 # ----------------------------------------------------------------------------
