@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# four_state.sh : four-state X check of the top after reset
+# four_state.sh : four-state check of the top through reset
 # ============================================================================
 
 set -u
@@ -26,36 +26,66 @@ fail() {
   exit 1
 }
 
-# ---------------------------------------------------------------- compile
+# ---------------------------------------------------------------- convert
+# Icarus 13 rejects unpacked array parameters and a few other constructs of
+# the RTL, and the power-up starts need every register by name, so the RTL
+# is elaborated by Yosys and simulated as a plain Verilog netlist. The models
+# stay black boxes and are simulated as written. The hierarchy is kept
+# because Icarus takes over 20 minutes to compile the flattened top.
 start=$(date +%s)
-if iverilog -g2012 -o "$build/xcheck.vvp" -s kangri_srt_xcheck_tb \
-     "${sources[@]}" "${models[@]}" "$bench" > "$build/compile_rtl.log" 2>&1; then
-  echo "Icarus compiled the RTL as written"
-else
-  # Icarus 13 rejects unpacked array parameters and a few other constructs
-  # of the RTL, so the RTL is elaborated by Yosys and simulated as a plain
-  # Verilog netlist. The models stay black boxes and are simulated as written.
-  # The hierarchy is kept because Icarus takes over 20 minutes to compile
-  # the flattened top.
-  echo "Icarus cannot compile the RTL as written ($(grep -m1 -E 'sorry|error' "$build/compile_rtl.log"))"
-  echo "converting the RTL to a Verilog netlist with Yosys read_slang"
-  yosys -q -l "$build/convert.log" -p "read_slang --top kangri_srt --best-effort-hierarchy \
-      --blackboxed-module ICGx1_ASAP7_75t_L --blackboxed-module fakeregfile_128x64 \
-      ${sources[*]} ${models[*]}; proc; bwmuxmap; write_verilog -noattr $build/kangri_srt_rtl.v" \
-      > /dev/null 2>&1 || fail "Yosys could not convert the RTL, see $build/convert.log"
-  iverilog -g2012 -o "$build/xcheck.vvp" -s kangri_srt_xcheck_tb \
-    "$build/kangri_srt_rtl.v" "${models[@]}" "$bench" > "$build/compile.log" 2>&1 ||
-    { head -20 "$build/compile.log"; fail "Icarus could not compile the converted RTL, see $build/compile.log"; }
-fi
-echo "compiled in $(( $(date +%s) - start )) s"
+netlist=$build/kangri_srt_rtl.v
+yosys -q -l "$build/convert.log" -p "read_slang --top kangri_srt --best-effort-hierarchy \
+    --blackboxed-module ICGx1_ASAP7_75t_L --blackboxed-module fakeregfile_128x64 \
+    ${sources[*]} ${models[*]}; proc; bwmuxmap; write_verilog -noattr $netlist" \
+    > /dev/null 2>&1 || fail "Yosys could not convert the RTL, see $build/convert.log"
+echo "converted in $(( $(date +%s) - start )) s"
 
-# ---------------------------------------------------------------- simulate
+# ---------------------------------------------------------------- starts
+# unknown   every register X, as a four-state simulator powers up
+# power_up  core reset and divider enable low, so axi_clk is stopped from
+#           the start, both AXI responses high, every other register random
+# random_N  every register random from seed N
+starts=(unknown power_up random_2 random_3)
+power_up=(--set srt_clock_reset:core_rst_n=0 --set srt_clock_reset:divider_enable=0
+          --set srt_axi_regs:s_axi_bvalid=1 --set srt_axi_regs:s_axi_rvalid=1)
+
+run_start() {
+  local name=$1
+  shift
+  local folder=$build/$name
+  mkdir -p "$folder"
+  case $name in
+    unknown)  cp "$netlist" "$folder/netlist.v" ;;
+    power_up) python3 tests/four_state/seed_state.py "$netlist" "$folder/netlist.v" --seed 1 \
+                "${power_up[@]}" ;;
+    random_*) python3 tests/four_state/seed_state.py "$netlist" "$folder/netlist.v" \
+                --seed "${name#random_}" ;;
+  esac > "$folder/seed.log" 2>&1 || { echo "start not formed"; return 1; }
+  iverilog -g2012 -o "$folder/xcheck.vvp" -s kangri_srt_xcheck_tb \
+    "$folder/netlist.v" "${models[@]}" "$bench" > "$folder/compile.log" 2>&1 ||
+    { echo "Icarus could not compile, see $folder/compile.log"; return 1; }
+  vvp -n "$folder/xcheck.vvp" +start="$name" "$@" > "$folder/simulate.log" 2>&1 ||
+    { echo "vvp exited with an error, see $folder/simulate.log"; return 1; }
+  grep -v -E '^(VCD|\$finish|.*: \$finish called)' "$folder/simulate.log"
+}
+
+# Four starts in parallel, one thread each
 start=$(date +%s)
-vvp -n "$build/xcheck.vvp" "$@" > "$build/simulate.log" 2>&1
-status=$?
-grep -v -E '^(VCD|\$finish|.*: \$finish called)' "$build/simulate.log"
-echo "simulated in $(( $(date +%s) - start )) s"
-[ $status -eq 0 ] || fail "vvp exited with $status"
-result=$(grep -E '^(PASS|FAIL)$' "$build/simulate.log" | tail -1)
-[ -n "$result" ] || fail "the bench gave no result"
-[ "$result" = PASS ]
+for name in "${starts[@]}"; do
+  run_start "$name" "$@" > "$build/$name.log" 2>&1 &
+done
+wait
+
+failed=0
+for name in "${starts[@]}"; do
+  echo "---------------- start $name"
+  cat "$build/$name.log"
+  result=$(grep -E '^(PASS|FAIL)$' "$build/$name.log" | tail -1)
+  [ "$result" = PASS ] || failed=$((failed + 1))
+done
+echo "simulated in $(( $(date +%s) - start )) s, $failed of ${#starts[@]} starts failed"
+if [ $failed -ne 0 ]; then
+  echo "FAIL"
+  exit 1
+fi
+echo "PASS"

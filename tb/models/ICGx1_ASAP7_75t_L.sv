@@ -17,6 +17,9 @@ module ICGx1_ASAP7_75t_L (
       enable_latched = ENA | SE;
   end
 
-  assign GCLK = CLK & enable_latched;
+  // An enable that is not exactly 1 gives no edge. A gate in silicon is
+  // open or shut, and X pulses would clock the flops behind it on edges
+  // that the power-up state need not give.
+  assign GCLK = CLK & (enable_latched === 1'b1);
 
 endmodule

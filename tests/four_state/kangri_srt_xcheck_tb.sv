@@ -1,5 +1,5 @@
 // ============================================================================
-// kangri_srt_xcheck_tb.sv : X and Z check of the top's control outputs
+// kangri_srt_xcheck_tb.sv : control outputs through power-up reset
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -10,10 +10,13 @@ module kangri_srt_xcheck_tb;
   // Timing
   // ==========================================================================
 
-  localparam real PERIOD_NS     = 1.25;
-  localparam int  RESET_CYCLES  = 8;
-  localparam int  CHECK_CYCLES  = 400;
-  localparam int  REPORT_LIMIT  = 20;
+  localparam real PERIOD_NS             = 1.25;
+  localparam int  RESET_CYCLES          = 8;
+  localparam int  CHECK_CYCLES          = 400;
+  localparam int  REPORT_LIMIT          = 20;
+
+  // Cycles into the AXI reset from which every AXI control output is low
+  localparam int  RESPONSE_CLEAR_CYCLES = 4;
 
   // ==========================================================================
   // Design under test
@@ -95,13 +98,18 @@ module kangri_srt_xcheck_tb;
   // Checks
   // ==========================================================================
 
-  int  cycle;
-  int  check_cycles;
-  int  failed_cycles;
-  int  data_cycles [3];
-  int  reports;
-  bit  checking;
-  bit  cycle_failed;
+  int    cycle;
+  int    release_cycle;
+  int    check_cycles;
+  int    unknown_cycles;
+  int    high_cycles;
+  int    first_high = -1;
+  int    last_high = -1;
+  int    data_cycles [3];
+  int    reports;
+  bit    cycle_unknown;
+  bit    cycle_high;
+  string start_name;
 
   function automatic bit unknown(input string bits);
     for (int i = 0; i < bits.len(); i++)
@@ -110,36 +118,66 @@ module kangri_srt_xcheck_tb;
     return 1'b0;
   endfunction
 
-  task automatic check(input string name, input string bits);
+  function automatic string when();
+    if (cycle <= release_cycle)
+      return $sformatf("cycle %0d (reset cycle %0d)", cycle, cycle);
+    return $sformatf("cycle %0d (%0d after the release)", cycle, cycle - release_cycle);
+  endfunction
+
+  task automatic report(input string message);
+    if (reports < REPORT_LIMIT)
+      $display("%s: %s", when(), message);
+    reports++;
+  endtask
+
+  task automatic check_known(input string name, input string bits);
     if (unknown(bits)) begin
-      cycle_failed = 1'b1;
-      if (reports < REPORT_LIMIT)
-        $display("cycle %0d: %s = %s", cycle, name, bits);
-      reports++;
+      cycle_unknown = 1'b1;
+      report($sformatf("%s = %s", name, bits));
     end
   endtask
 
-  // Outputs settle after the rising edge and are sampled on the falling one
-  always @(negedge clk) begin
-    if (checking) begin
-      cycle_failed = 1'b0;
-      check("tap_valid",     $sformatf("%b", tap_valid));
-      check("axi_phase",     $sformatf("%b", axi_phase));
-      check("scan_out",      $sformatf("%b", scan_out));
-      check("s_axi_awready", $sformatf("%b", s_axi_awready));
-      check("s_axi_wready",  $sformatf("%b", s_axi_wready));
-      check("s_axi_bvalid",  $sformatf("%b", s_axi_bvalid));
-      check("s_axi_bresp",   $sformatf("%b", s_axi_bresp));
-      check("s_axi_arready", $sformatf("%b", s_axi_arready));
-      check("s_axi_rvalid",  $sformatf("%b", s_axi_rvalid));
-      check("s_axi_rresp",   $sformatf("%b", s_axi_rresp));
-      failed_cycles += cycle_failed;
+  // No request is made, so a response is never due
+  task automatic check_low(input string name, input logic value);
+    if (value !== 1'b0) begin
+      cycle_high = 1'b1;
+      if (first_high < 0)
+        first_high = cycle;
+      last_high = cycle;
+      report($sformatf("%s = %b, expected 0", name, value));
+    end
+  endtask
+
+  // Outputs settle after the rising edge and are sampled on the falling one,
+  // where cycle counts the rising edges since power-up
+  task automatic check_cycle();
+    cycle_unknown = 1'b0;
+    cycle_high    = 1'b0;
+    if (cycle >= RESPONSE_CLEAR_CYCLES) begin
+      check_low("s_axi_bvalid", s_axi_bvalid);
+      check_low("s_axi_rvalid", s_axi_rvalid);
+      if (cycle <= release_cycle) begin
+        check_low("s_axi_awready", s_axi_awready);
+        check_low("s_axi_wready", s_axi_wready);
+        check_low("s_axi_arready", s_axi_arready);
+      end
+    end
+    if (cycle > release_cycle) begin
+      check_known("tap_valid",     $sformatf("%b", tap_valid));
+      check_known("axi_phase",     $sformatf("%b", axi_phase));
+      check_known("scan_out",      $sformatf("%b", scan_out));
+      check_known("s_axi_awready", $sformatf("%b", s_axi_awready));
+      check_known("s_axi_wready",  $sformatf("%b", s_axi_wready));
+      check_known("s_axi_bresp",   $sformatf("%b", s_axi_bresp));
+      check_known("s_axi_arready", $sformatf("%b", s_axi_arready));
+      check_known("s_axi_rresp",   $sformatf("%b", s_axi_rresp));
       data_cycles[0] += unknown($sformatf("%b", tap_bin));
       data_cycles[1] += unknown($sformatf("%b", tap_data));
       data_cycles[2] += unknown($sformatf("%b", s_axi_rdata));
-      cycle++;
     end
-  end
+    unknown_cycles += cycle_unknown;
+    high_cycles    += cycle_high;
+  endtask
 
   // ==========================================================================
   // Sequence
@@ -167,30 +205,41 @@ module kangri_srt_xcheck_tb;
     s_axi_rready  = 1'b1;
     if (!$value$plusargs("cycles=%d", check_cycles))
       check_cycles = CHECK_CYCLES;
+    if (!$value$plusargs("start=%s", start_name))
+      start_name = "unknown";
+    release_cycle = RESET_CYCLES;
+    if ($test$plusargs("no_reset"))
+      release_cycle = 0;
 
-    // Both resets together for the shortest length the specification allows
-    if ($test$plusargs("no_reset")) begin
+    // Both resets from power-up for the shortest length the specification
+    // allows, released at a falling edge
+    cycle = 0;
+    if (release_cycle == 0) begin
       rst_n     = 1'b1;
       axi_rst_n = 1'b1;
-      $display("resets skipped (+no_reset)");
-    end else begin
-      #(RESET_CYCLES * PERIOD_NS);
-      rst_n     = 1'b1;
-      axi_rst_n = 1'b1;
-      $display("rst_n and axi_rst_n low for %0d core cycles, released at %0.3f ns",
-               RESET_CYCLES, $realtime);
+      $display("start %s, resets skipped (+no_reset)", start_name);
     end
-
-    checking = 1'b1;
-    wait (cycle == check_cycles);
-    checking = 1'b0;
+    while (cycle < release_cycle + check_cycles) begin
+      @(negedge clk);
+      cycle++;
+      check_cycle();
+      if (cycle == release_cycle) begin
+        rst_n     = 1'b1;
+        axi_rst_n = 1'b1;
+        $display("start %s, rst_n and axi_rst_n low for %0d core cycles, released at %0.3f ns",
+                 start_name, RESET_CYCLES, $realtime);
+      end
+    end
 
     if (reports > REPORT_LIMIT)
       $display("%0d further reports not shown", reports - REPORT_LIMIT);
-    $display("control outputs X or Z in %0d of %0d cycles", failed_cycles, check_cycles);
+    $display("AXI control outputs not low where they must be in %0d of %0d cycles, cycles %0d to %0d",
+             high_cycles, cycle - RESPONSE_CLEAR_CYCLES + 1, first_high, last_high);
+    $display("control outputs X or Z in %0d of %0d cycles after the release", unknown_cycles,
+             check_cycles);
     $display("data outputs X or Z (not checked): tap_bin %0d, tap_data %0d, s_axi_rdata %0d cycles",
              data_cycles[0], data_cycles[1], data_cycles[2]);
-    if (failed_cycles == 0 && check_cycles > 0)
+    if (unknown_cycles == 0 && high_cycles == 0 && check_cycles > 0)
       $display("PASS");
     else
       $display("FAIL");
