@@ -48,6 +48,10 @@ Tap checker         Every tap against the expected word and bin, in bin
                     400 cycles
 AXI master          Reads, writes, a read and a write at one edge, and
                     requests held across a reset
+Ready watch         In ``ready_core`` and ``ready_axi``, the AXI readies
+                    before and after every core edge that is not an
+                    ``axi_clk`` edge, and any change of them away from an
+                    ``axi_clk`` edge
 Round checker       ``FIT_COUNT`` before and after every round, the model
                     (``MODEL0`` to ``MODEL8``) and ``FIT_LAST`` after every
                     block
@@ -97,51 +101,81 @@ Runs
 
 The table below lists the runs, each a plusargs entry ``+test=NAME``.
 
-=========== =================================================================
-Run         Stimulus and checks
-=========== =================================================================
-workload    Case ``workload``, all carriers at 8/ENGINES cycles and a 48-cycle
-            gap. Every tap against ``taps.hex``, the model after every block
-            against ``model.hex``. Prints ``engines``, ``block_cycles`` and
-            ``model_loop_cycles``.
-loop        Case ``drift``, continued past its end; bisection of the gap as
-            in section 2. Prints the exact ``model_loop_cycles``.
-resets      Case ``p0``: ``rst_n`` alone in block 2 with a read held across
-            it and bins sent during the initialization, then the case again
-            from its settling block. ``axi_rst_n`` alone in block 5 with a
-            write in flight; settings reset, core state, model and counters
-            kept, and blocks 6 on use the reset settings. Both resets in
-            block 1; settings, model and counters cleared, then two blocks
-            at the reset settings. Then every reset in each of the first 8
-            cycles of a read and of a write, each followed by an access from
-            the first cycle after the reset.
-axi         Reset value of every register, read-only and unmapped addresses,
-            byte strobes including ``COMMIT``, a read and a write at one edge,
-            Q staged before bin 0 and R after it with the commit inside the
-            block, a commit swept from 12 cycles before to 19 cycles after
-            bin 0 (bin 0 skewed by one cycle per carrier), W1C with zero data
-            and empty strobes, and W1C of ``ORDER`` swept against a new
-            ``ORDER`` event.
-late        Case ``workload`` with carrier 5 delayed by 9, 20 and 300 cycles.
-            One broadcast per block, carrier 5 filled in, its late reports
-            counted, ``LATE_MODEL`` for the 300-cycle delay, every tap
-            against the reference.
-masking     Carrier 3 idle for three blocks, every carrier masked for two
-            (no round, model unchanged), then carrier 3 back with its own
-            settling block.
-gap         Case ``workload`` with gaps of 40 and 20 cycles before blocks 2
-            and 4; the taps must follow the model that ``LATE_MODEL`` names.
-pmd2        Case ``pmd2``; r0 read back within 1 LSB of 0 after the last
-            block.
-pmd2_mask3  Case ``pmd2_mask3``; as ``pmd2``.
-burst       Case ``workload``; block 2 sent in pairs one cycle apart, dropped
-            as ``SPACING``, no round, the next block on the old model.
-errors      Case ``errors`` (repeated, missing and swapped bins), one
-            incomplete report early in a block that must not open a round,
-            then a stray bin outside a block.
-p0          Case ``p0``, then a second ``p0`` committed before ``rst_n``
-            alone; the first updated block follows the new ``p0``.
-=========== =================================================================
+================ ==================================================================
+Run              Stimulus and checks
+================ ==================================================================
+workload         Case ``workload``, all carriers at 8/ENGINES cycles and a 48-cycle
+                 gap. Every tap against ``taps.hex``, the model after every block
+                 against ``model.hex``. Prints ``engines``, ``block_cycles`` and
+                 ``model_loop_cycles``.
+loop             Case ``drift``, continued past its end; bisection of the gap as
+                 in section 2. Prints the exact ``model_loop_cycles``.
+resets           Case ``p0``: ``rst_n`` alone in block 2 with a read held across
+                 it and bins sent during the initialization, then the case again
+                 from its settling block. ``axi_rst_n`` alone in block 5 with a
+                 write in flight; settings reset, core state, model and counters
+                 kept, and blocks 6 on use the reset settings. Both resets in
+                 block 1; settings, model and counters cleared, then two blocks
+                 at the reset settings. Then every reset in each of the first 8
+                 cycles of a read and of a write, each followed by an access from
+                 the first cycle after the reset.
+axi              Reset value of every register, read-only and unmapped addresses,
+                 byte strobes including ``COMMIT``, a read and a write at one edge,
+                 Q staged before bin 0 and R after it with the commit inside the
+                 block, a commit swept from 12 cycles before to 19 cycles after
+                 bin 0 (bin 0 skewed by one cycle per carrier), W1C with zero data
+                 and empty strobes, and W1C of ``ORDER`` swept against a new
+                 ``ORDER`` event.
+late             Case ``workload`` with carrier 5 delayed by 9, 20 and 300 cycles.
+                 One broadcast per block, carrier 5 filled in, its late reports
+                 counted, ``LATE_MODEL`` for the 300-cycle delay, every tap
+                 against the reference.
+masking          Carrier 3 idle for three blocks, every carrier masked for two
+                 (no round, model unchanged), then carrier 3 back with its own
+                 settling block.
+gap              Case ``workload`` with gaps of 40 and 20 cycles before blocks 2
+                 and 4; the taps must follow the model that ``LATE_MODEL`` names.
+pmd2             Case ``pmd2``; r0 read back within 1 LSB of 0 after the last
+                 block.
+pmd2_mask3       Case ``pmd2_mask3``; as ``pmd2``.
+burst            Case ``workload``; block 2 sent in pairs one cycle apart, dropped
+                 as ``SPACING``, no round, the next block on the old model.
+errors           Case ``errors`` (repeated, missing and swapped bins), one
+                 incomplete report early in a block that must not open a round,
+                 then a stray bin outside a block.
+p0               Case ``p0``, then a second ``p0`` committed before ``rst_n``
+                 alone; the first updated block follows the new ``p0``.
+overlap_response A write, then a read, left with BREADY or RREADY low, then
+                 ``rst_n`` for 14 cycles with ``axi_rst_n`` in its 7th for 8.
+                 BVALID and RVALID low from the 4th cycle of the AXI reset and,
+                 with both readies high, at every ``axi_clk`` edge for 192 cycles
+                 after the release.
+overlap_p0       ``KF_P0`` = 0xF0000 committed, the resets of ``overlap_response``,
+                 then blocks 0 and 1 of case ``workload`` bit for bit, so every
+                 bin starts from the reset p0.
+power_random     Every flop from a random value (``+verilator+rand+reset+2``),
+                 both resets from the first cycle for 8 cycles, BVALID and RVALID
+                 low from their 4th cycle, a read from the first cycle after them
+                 with BREADY high, then case ``workload``.
+read_stream      400 reads of ``ID`` back to back with a write of ``KF_Q`` from 20
+                 cycles after the first; the write is taken within
+                 ``WRITE_WAIT_BOUND`` (16) ``axi_clk`` cycles.
+read_poll        As ``read_stream``, each read presented once the previous read
+                 data is taken.
+ready_core       ``rst_n`` alone at 16 points a quarter cycle apart during a held
+                 read and a held write. The master takes a transfer where the
+                 ready was high just before the core edge ahead of the
+                 ``axi_clk`` edge. Every transfer it takes is answered, a write is
+                 kept, and the ready watch runs.
+ready_axi        As ``ready_core`` with ``axi_rst_n`` alone. The master shares that
+                 reset and takes nothing while it is low.
+small_r          Case ``small_r``, as ``workload``.
+rotation_step    Case ``rotation_step``, as ``workload``.
+================ ==================================================================
+
+The ``resets`` run and the runs above together apply each reset alone and
+both together at their minimum length, in traffic, from a random state and
+with an access in the first cycle after the reset.
 
 Running
 =======
@@ -162,22 +196,31 @@ Results
 The table below gives the result of every run at ``ENGINES`` = 1. The
 ``loop`` run gives the exact loop, the others an upper bound.
 
-=========== ====== ====================
-Run         Result Model loop (cycles)
-=========== ====== ====================
-workload    pass   42
-loop        pass   40
-resets      pass   42
-axi         pass   42
-late        pass   42
-masking     pass   42
-gap         pass   42
-pmd2        fail   42
-pmd2_mask3  fail   42
-burst       pass   43
-errors      pass   42
-p0          pass   42
-=========== ====== ====================
+================ ======= ====================
+Run              Result  Model loop (cycles)
+================ ======= ====================
+workload         pass    42
+loop             pass    40
+resets           pass    42
+axi              pass    42
+late             pass    42
+masking          pass    42
+gap              pass    42
+pmd2             fail    42
+pmd2_mask3       fail    42
+burst            pass    43
+errors           pass    42
+p0               pass    42
+overlap_response fail
+overlap_p0       fail    42
+power_random     fail    42
+read_stream      fail
+read_poll        fail
+ready_core       fail
+ready_axi        fail
+small_r          not run
+rotation_step    not run
+================ ======= ====================
 
 Both ``pmd2`` runs fail only the check of r0 after the last block, which
 reads -33 and -57 LSB for r00. The design matches the case files bit for bit
@@ -187,6 +230,19 @@ measurement (model test ``test_input_dead_zone``), so the closed loop stops
 inside that dead zone and the 1 LSB check cannot be met with the specified
 input width. The check is kept and listed as a miss. Because the sign-off
 coverage and mutant checks need every run to pass, neither is judged.
+
+The AXI reset does not act while a core reset stops ``axi_clk``. In
+``overlap_response`` BVALID, and then RVALID, stay high through the AXI
+reset and are taken at the first ``axi_clk`` edge, 4 cycles after the
+release. In ``overlap_p0`` bins 0 to 3 of every carrier (32 taps) and the
+model after block 1 follow p0 = 0xF0000. ``power_random`` (seed 20) starts
+with both responses high and keeps them to the same edge. In ``read_stream``
+and ``read_poll`` the write waits 792 ``axi_clk`` cycles, until all 400 reads
+are taken. In ``ready_core`` the readies fall at the core edge after
+``rst_n`` (10 times), and 2 reads and 4 writes that the master took are never
+answered, the writes lost. In ``ready_axi`` they fall when ``axi_rst_n``
+falls (22 times), and no transfer is lost. ``small_r`` and ``rotation_step``
+stop because their case files do not exist yet.
 
 Limits
 ======

@@ -12,7 +12,7 @@ module kangri_srt_tb;
 
   localparam int CARRIERS   = 8;
   localparam int BINS       = 256;
-  localparam int MAX_BLOCKS = 16;
+  localparam int MAX_BLOCKS = 32;
   localparam int MAX_SLOTS  = MAX_BLOCKS * CARRIERS * BINS;
 
   localparam logic [11:0] ADDR_ID        = 12'h000;
@@ -63,6 +63,15 @@ module kangri_srt_tb;
   localparam int AXI_TIMEOUT    = 4000;
   localparam int TAP_TIMEOUT    = 400;
   localparam int GAP_NOMINAL    = 48;
+
+  // Core cycles into an AXI reset from which BVALID and RVALID must be low
+  localparam int RESPONSE_CLEAR_CYCLES = 4;
+
+  // Longest wait of a write behind a stream of reads, in axi_clk cycles
+  localparam int WRITE_WAIT_BOUND = 16;
+
+  // Reset assertion points of the ready sweeps, a quarter core cycle apart
+  localparam int RESET_PHASES = 16;
 
   typedef struct packed {
     logic [19:0] q;
@@ -681,8 +690,16 @@ module kangri_srt_tb;
 
   task automatic load_case(input string name);
     string folder;
+    int    handle;
     folder    = {"tests/cases/", name, "/"};
     case_name = name;
+    handle    = $fopen({folder, "settings.hex"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("case %s not found in %s", name, folder));
+      case_blocks = 0;
+      return;
+    end
+    $fclose(handle);
     foreach (case_settings[i])
       case_settings[i] = 32'hFFFF_FFFF;
     $readmemh({folder, "settings.hex"}, case_settings);
@@ -1001,7 +1018,7 @@ module kangri_srt_tb;
   // Carrier stimulus
   // ==========================================================================
 
-  localparam int MAX_STREAM    = MAX_BLOCKS * 4;
+  localparam int MAX_STREAM    = 64;
   localparam int DUAL_NONE     = 0;
   localparam int DUAL_MODEL    = 1;
   localparam int DUAL_SETTINGS = 2;
@@ -2360,6 +2377,483 @@ module kangri_srt_tb;
   endtask
 
   // ==========================================================================
+  // AXI responses across resets
+  // ==========================================================================
+
+  int response_faults = 0;
+
+  function automatic string pick(input bit condition, input string chosen, input string other);
+    return condition ? chosen : other;
+  endfunction
+
+  // BVALID and RVALID low at every falling edge of the window, or only at
+  // those before an axi_clk edge
+  task automatic expect_no_response(input int cycles, input bit edges_only, input string what);
+    int  faults;
+    longint first;
+    longint last;
+    logic [1:0] seen;
+    faults = 0;
+    first  = -1;
+    last   = -1;
+    seen   = '0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (edges_only && axi_phase !== 1'b1)
+        continue;
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        faults++;
+        seen |= {s_axi_bvalid === 1'b1, s_axi_rvalid === 1'b1};
+        if (first < 0)
+          first = cycle;
+        last = cycle;
+      end
+    end
+    response_faults += faults;
+    if (faults != 0)
+      fail($sformatf("%s: %s high at %0d %s, cycles %0d to %0d", what,
+                     pick(seen == 2'b11, "BVALID and RVALID", pick(seen[1], "BVALID", "RVALID")),
+                     faults, pick(edges_only, "axi_clk edges", "falling edges"), first, last));
+  endtask
+
+  // rst_n for 14 cycles with axi_rst_n in its 7th for 8, released together.
+  // BREADY and RREADY are high from the release, and no request follows
+  // until the watch ends.
+  task automatic overlapping_resets(input string what);
+    @(negedge clk);
+    assert_cycle = cycle;
+    rst_n = 1'b0;
+    core_resets++;
+    flush_taps();
+    taps_quiet_until = cycle + 14 + 24;
+    for (int c = 0; c < CARRIERS; c++)
+      dual_pending[c] = 1'b0;
+    wait_cycles(6);
+
+    axi_rst_n = 1'b0;
+    reference_axi_reset();
+    reference_core_reset();
+    wait_cycles(RESPONSE_CLEAR_CYCLES);
+    expect_no_response(8 - RESPONSE_CLEAR_CYCLES, 1'b0,
+                       $sformatf("%s, AXI reset from cycle %0d", what, cycle - RESPONSE_CLEAR_CYCLES));
+
+    rst_n         = 1'b1;
+    axi_rst_n     = 1'b1;
+    release_cycle = cycle;
+    flush_taps();
+    taps_quiet_until = cycle + 24;
+    meas_valid       = '0;
+    s_axi_bready     = 1'b1;
+    s_axi_rready     = 1'b1;
+    expect_no_response(INIT_MIN_CYCLES + 64, 1'b1, $sformatf("%s, after the release at cycle %0d", what, cycle));
+    axi_idle();
+  endtask
+
+  // A write (or read) whose response the master leaves waiting
+  task automatic response_waiting(input bit write, input logic [31:0] value);
+    bit address_done;
+    bit data_done;
+    bit take_address;
+    bit take_data;
+    int guard;
+    axi_align();
+    if (write) begin
+      s_axi_awaddr  = ADDR_KF_Q;
+      s_axi_wdata   = value;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end else begin
+      s_axi_araddr  = ADDR_KF_Q;
+      s_axi_arvalid = 1'b1;
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    address_done = 1'b0;
+    data_done    = !write;
+    guard        = 0;
+    while (!(address_done && data_done && (write ? s_axi_bvalid : s_axi_rvalid)) && guard < AXI_TIMEOUT) begin
+      @(negedge clk);
+      guard++;
+      if (axi_phase !== 1'b1)
+        continue;
+      take_address = write ? (s_axi_awvalid && s_axi_awready) : (s_axi_arvalid && s_axi_arready);
+      take_data    = write && s_axi_wvalid && s_axi_wready;
+      @(negedge clk);
+      if (take_address) begin
+        address_done  = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (take_data) begin
+        data_done    = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    if (guard >= AXI_TIMEOUT)
+      fail($sformatf("%s of KF_Q with its ready low: no response", pick(write, "write", "read")));
+    if (write)
+      staged.q = value[19:0];
+  endtask
+
+  // A response waiting when a core reset meets an AXI reset
+  task automatic test_overlap_response();
+    for (int write = 1; write >= 0; write--) begin
+      response_waiting(write[0], {12'h0, 20'($urandom)});
+      wait_cycles(3);
+      overlapping_resets($sformatf("%s response waiting", pick(write[0], "write", "read")));
+      expect_settings("settings after both resets");
+      expect_core_cleared("core state after both resets");
+    end
+    figure("response_faults", response_faults);
+  endtask
+
+  // A p0 committed before both resets is not used
+  task automatic test_overlap_p0();
+    settings_t values;
+    load_case("workload");
+    values    = SETTINGS_RESET;
+    values.p0 = 20'hF0000;
+    write_settings(values, 8'hFF, 1'b1);
+    expect_settings("KF_P0 committed before both resets");
+    overlapping_resets("p0 committed");
+    expect_register(ADDR_ID, ID_VALUE, "first read after both resets");
+    expect_settings("settings after both resets");
+    clear_schedule();
+    file_blocks(0, 1);
+    run_blocks(0, 1);
+    finish_case("first update after both resets");
+    figure("tap_faults", tap_errors);
+    figure("response_faults", response_faults);
+  endtask
+
+  // Power-up from a random state straight into both resets at their
+  // minimum, then a read from the first cycle after the release with
+  // BREADY high
+  task automatic power_on_watched();
+    int stale;
+    drive_defaults();
+
+    // Both resets fall before the first clock edge, so that the clears of
+    // the synchronizers see an edge whatever the initial value
+    #(period_ns / 8.0);
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    reference_axi_reset();
+    reference_core_reset();
+    $display("power-up BVALID %b RVALID %b AWREADY %b ARREADY %b", s_axi_bvalid, s_axi_rvalid,
+             s_axi_awready, s_axi_arready);
+    fork
+      begin
+        wait_cycles(8);
+        rst_n            = 1'b1;
+        axi_rst_n        = 1'b1;
+        release_cycle    = cycle;
+        taps_quiet_until = cycle + 24;
+      end
+      begin
+        wait_cycles(RESPONSE_CLEAR_CYCLES);
+        expect_no_response(8 - RESPONSE_CLEAR_CYCLES - 1, 1'b0, "power-up, both resets from cycle 0");
+      end
+    join
+    taps_armed   = 1'b1;
+    s_axi_bready = 1'b1;
+    stale        = 0;
+    fork
+      access_after_reset(1'b1, ADDR_ID, ID_VALUE, "power-on reset");
+      while (s_axi_bready) begin
+        @(negedge clk);
+        if (axi_phase === 1'b1 && s_axi_bready && s_axi_bvalid) begin
+          if (stale == 0)
+            fail($sformatf("power-up: BVALID high at the axi_clk edge %0d cycles after the release, with no write",
+                           cycle - release_cycle));
+          stale++;
+        end
+      end
+    join
+    response_faults += stale;
+    read_caps();
+  endtask
+
+  // ==========================================================================
+  // Writes behind a stream of reads
+  // ==========================================================================
+
+  localparam int STREAM_READS = 400;
+
+  task automatic read_stream(input bit polling);
+    logic [31:0] value;
+    int          reads_taken;
+    int          responses;
+    int          write_wait;
+    int          guard;
+    longint      first_read;
+    bit          write_up;
+    bit          address_done;
+    bit          data_done;
+    bit          write_done;
+    bit          take_read;
+    bit          take_address;
+    bit          take_data;
+    bit          read_response;
+    bit          write_response;
+
+    value = {12'h0, 20'($urandom)};
+    {reads_taken, responses, write_wait, guard} = '0;
+    {write_up, address_done, data_done, write_done} = '0;
+    axi_align();
+    s_axi_araddr  = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b1;
+    s_axi_bready  = 1'b1;
+    first_read    = cycle;
+
+    while (!(write_done && responses == STREAM_READS) && guard < 20 * STREAM_READS) begin
+      @(negedge clk);
+      guard++;
+      if (!write_up && cycle >= first_read + 20) begin
+        s_axi_awaddr  = ADDR_KF_Q;
+        s_axi_wdata   = value;
+        s_axi_wstrb   = 4'hF;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid  = 1'b1;
+        write_up      = 1'b1;
+      end
+      if (axi_phase !== 1'b1)
+        continue;
+
+      // Handshakes at the next axi_clk edge
+      take_read      = s_axi_arvalid && s_axi_arready;
+      take_address   = s_axi_awvalid && s_axi_awready;
+      take_data      = s_axi_wvalid && s_axi_wready;
+      read_response  = s_axi_rvalid;
+      write_response = s_axi_bvalid;
+      if (write_up && !(address_done && data_done))
+        write_wait++;
+      if (read_response && s_axi_rdata != ID_VALUE)
+        fail($sformatf("read %0d of a stream returns 0x%08h", responses, s_axi_rdata));
+      @(negedge clk);
+
+      if (read_response)
+        responses++;
+      if (responses > reads_taken)
+        fail("read response without a read taken");
+      if (take_read) begin
+        reads_taken++;
+        if (polling || reads_taken == STREAM_READS)
+          s_axi_arvalid = 1'b0;
+      end
+      if (polling && read_response && reads_taken < STREAM_READS)
+        s_axi_arvalid = 1'b1;
+      if (write_response) begin
+        if (!(address_done && data_done))
+          fail("write response before the write was taken");
+        write_done = 1'b1;
+      end
+      if (take_address) begin
+        address_done  = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (take_data) begin
+        data_done    = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    axi_idle();
+
+    figure("write_wait_axi_cycles", write_wait);
+    figure("reads_before_write", reads_taken);
+    if (!(write_done && responses == STREAM_READS))
+      fail($sformatf("%s: %0d of %0d reads answered, write %s after %0d cycles",
+                     pick(polling, "polling reads", "read stream"), responses, STREAM_READS,
+                     pick(write_done, "answered", "not answered"), guard));
+    else if (write_wait > WRITE_WAIT_BOUND)
+      fail($sformatf("%s: write taken after %0d axi_clk cycles, bound %0d (%0d reads taken by then)",
+                     pick(polling, "polling reads", "read stream"), write_wait, WRITE_WAIT_BOUND,
+                     reads_taken));
+    if (write_done)
+      staged.q = value[19:0];
+    expect_register(ADDR_KF_Q, {12'h0, staged.q}, "write behind reads");
+  endtask
+
+  // ==========================================================================
+  // Readies across resets
+  // ==========================================================================
+
+  // A master that meets the port budgets sees, at an axi_clk edge, the
+  // readies as they were just before the core edge between it and the
+  // previous axi_clk edge
+  bit         ready_watch = 1'b0;
+  logic [2:0] ready_before_core;
+  logic [2:0] edge_ready;
+  logic [1:0] edge_response;
+  logic       edge_axi_rst_n;
+  logic [2:0] ready_at_fall;
+  bit         ready_at_fall_valid = 1'b0;
+  realtime    last_axi_edge = -1.0;
+  int         ready_core_edge_changes = 0;
+  int         ready_off_edge_changes = 0;
+
+  always @(posedge clk) begin
+    if (axi_phase === 1'b1) begin
+      last_axi_edge  = $realtime;
+      edge_ready     = ready_before_core;
+      edge_response  = {s_axi_bvalid, s_axi_rvalid};
+      edge_axi_rst_n = axi_rst_n;
+    end else begin
+      ready_before_core = {s_axi_arready, s_axi_awready, s_axi_wready};
+    end
+  end
+
+  // Readies sampled just before and after every core edge
+  always @(negedge clk) begin
+    if (ready_watch) begin
+      if (ready_at_fall_valid && !axi_edge_passed
+          && {s_axi_arready, s_axi_awready, s_axi_wready} != ready_at_fall) begin
+        ready_core_edge_changes++;
+        fail($sformatf("readies {AR, AW, W} went from %b to %b at a core edge that is not an axi_clk edge",
+                       ready_at_fall, {s_axi_arready, s_axi_awready, s_axi_wready}));
+      end
+      ready_at_fall       = {s_axi_arready, s_axi_awready, s_axi_wready};
+      ready_at_fall_valid = 1'b1;
+    end
+  end
+
+  // Any change away from an axi_clk edge
+  initial begin
+    forever begin
+      @(s_axi_arready or s_axi_awready or s_axi_wready);
+      if (ready_watch && $realtime != last_axi_edge) begin
+        ready_off_edge_changes++;
+        fail($sformatf("readies {AR, AW, W} changed to %b at %0.3f ns, %0.3f ns after the last axi_clk edge",
+                       {s_axi_arready, s_axi_awready, s_axi_wready}, $realtime, $realtime - last_axi_edge));
+      end
+    end
+  end
+
+  int ready_lost = 0;
+
+  // One request held while one reset is asserted at a given point. The
+  // master takes a transfer where it saw the ready high; a master on
+  // axi_rst_n takes nothing at an edge where that reset is low.
+  task automatic ready_trial(input bit core, input bit write, input int phase);
+    logic [31:0] value;
+    logic [31:0] data;
+    realtime     assert_time;
+    realtime     taken_time;
+    bit          address_done;
+    bit          data_done;
+    bit          answered;
+    bit          aborted;
+    bit          take_address;
+    bit          take_data;
+    int          guard;
+    string       what;
+
+    what  = $sformatf("%s alone %0.3f ns into a %s", pick(core, "rst_n", "axi_rst_n"),
+                      (phase + 0.5) * period_ns / 4.0, pick(write, "write", "read"));
+    value = {12'h0, 20'($urandom)};
+    axi_read(ADDR_ID, data);
+    axi_align();
+    if (write) begin
+      s_axi_awaddr  = ADDR_KF_Q;
+      s_axi_wdata   = value;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_bready  = 1'b1;
+    end else begin
+      s_axi_araddr  = ADDR_ID;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready  = 1'b1;
+    end
+    {address_done, answered, aborted} = '0;
+    data_done   = !write;
+    taken_time  = -1.0;
+    assert_time = -1.0;
+    guard       = 0;
+
+    fork
+      begin
+        #((phase + 0.5) * period_ns / 4.0);
+        assert_time = $realtime;
+        if (core) begin
+          rst_n = 1'b0;
+          core_resets++;
+          flush_taps();
+          reference_core_reset();
+        end else begin
+          axi_rst_n = 1'b0;
+          reference_axi_reset();
+        end
+        wait_cycles(core ? 4 : 8);
+        rst_n         = 1'b1;
+        axi_rst_n     = 1'b1;
+        release_cycle = cycle;
+      end
+      while (!answered && !aborted && guard < AXI_TIMEOUT) begin
+        @(negedge clk);
+        guard++;
+        if (!axi_edge_passed)
+          continue;
+
+        // An AXI reset also resets the master, which abandons a transfer in flight
+        if (!core && !edge_axi_rst_n) begin
+          aborted = address_done || (write && data_done);
+          continue;
+        end
+        if (address_done && data_done && (write ? edge_response[1] : edge_response[0]))
+          answered = 1'b1;
+        else if (write ? edge_response[1] : edge_response[0])
+          fail($sformatf("%s: response before the request was taken", what));
+        take_address = write ? (s_axi_awvalid && edge_ready[1]) : (s_axi_arvalid && edge_ready[2]);
+        take_data    = write && s_axi_wvalid && edge_ready[0];
+        if (take_address) begin
+          address_done  = 1'b1;
+          s_axi_awvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+        end
+        if (take_data) begin
+          data_done    = 1'b1;
+          s_axi_wvalid = 1'b0;
+        end
+        if (address_done && data_done && taken_time < 0)
+          taken_time = last_axi_edge;
+      end
+    join
+    axi_idle();
+
+    if (aborted) begin
+      expect_register(ADDR_KF_Q, {12'h0, staged.q}, {what, ", KF_Q"});
+      return;
+    end
+    if (!answered) begin
+      ready_lost++;
+      fail($sformatf("%s: taken at %0.3f ns (reset at %0.3f ns) and never answered", what, taken_time,
+                     assert_time));
+    end
+    if (!write)
+      return;
+
+    // A write taken before an AXI reset is undone by it
+    if (core || taken_time > assert_time)
+      staged.q = value[19:0];
+    expect_register(ADDR_KF_Q, {12'h0, staged.q}, {what, ", KF_Q"});
+  endtask
+
+  task automatic test_ready_sweep(input bit core);
+    ready_watch = 1'b1;
+    for (int write = 0; write < 2; write++)
+      for (int phase = 0; phase < RESET_PHASES; phase++)
+        ready_trial(core, write[0], phase);
+    ready_watch = 1'b0;
+    expect_settings("settings after the ready sweep");
+    figure("transfers_lost", ready_lost);
+    figure("ready_core_edge_changes", ready_core_edge_changes);
+    figure("ready_off_edge_changes", ready_off_edge_changes);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2370,7 +2864,10 @@ module kangri_srt_tb;
       dual_pending[c] = 1'b0;
     for (int b = 0; b < MAX_STREAM; b++)
       loop_bound[b] = -1;
-    power_on();
+    if (test_name == "power_random")
+      power_on_watched();
+    else
+      power_on();
 
     case (test_name)
       "workload":   test_workload();
@@ -2385,6 +2882,15 @@ module kangri_srt_tb;
       "burst":      test_burst();
       "errors":     test_errors();
       "p0":         test_p0();
+      "overlap_response": test_overlap_response();
+      "overlap_p0":       test_overlap_p0();
+      "power_random":     begin test_workload(); figure("response_faults", response_faults); end
+      "read_stream":      read_stream(1'b0);
+      "read_poll":        read_stream(1'b1);
+      "ready_core":       test_ready_sweep(1'b1);
+      "ready_axi":        test_ready_sweep(1'b0);
+      "small_r":          begin test_case_file("small_r"); report_loop(); end
+      "rotation_step":    begin test_case_file("rotation_step"); report_loop(); end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -7,10 +7,17 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/bench
-runs=(workload loop resets axi late masking gap pmd2 pmd2_mask3 burst errors p0)
+runs=(workload loop resets axi late masking gap pmd2 pmd2_mask3 burst errors p0
+      overlap_response overlap_p0 power_random read_stream read_poll ready_core ready_axi
+      small_r rotation_step)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
+
+# Runs that start from a random state of every flop
+declare -A options=(
+  [power_random]="+verilator+rand+reset+2 +verilator+seed+20"
+)
 
 mkdir -p "$build"
 
@@ -37,16 +44,16 @@ failed=0
 for run in "${runs[@]}"; do
   log="$build/$run.log"
   start=$(date +%s.%N)
-  "$build/obj/kangri_srt_tb" +test="$run" +period_ns=1.25 > "$log" 2>&1
+  "$build/obj/kangri_srt_tb" +test="$run" +period_ns=1.25 ${options[$run]:-} > "$log" 2>&1
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
   figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')
-  printf '%-11s %6.2f s  %s  %s\n' "$run" "$seconds" "$last" "$figures"
+  printf '%-16s %6.2f s  %s  %s\n' "$run" "$seconds" "$last" "$figures"
   if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
     failed=$((failed + 1))
   fi
 done
-printf 'total       %6.2f s, %d of %d runs failed\n' "$total" "$failed" "${#runs[@]}"
+printf 'total            %6.2f s, %d of %d runs failed\n' "$total" "$failed" "${#runs[@]}"
 [ $failed -eq 0 ]
