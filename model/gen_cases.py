@@ -19,6 +19,8 @@ errors      Carrier 2 repeats bin 17 in block 2, carrier 5 skips bin 100
             in block 3 and carrier 6 sends bin 40 before bin 39 in
             block 2. Each of those blocks is dropped from the bad bin on.
 p0          p0 = 0.5 with non-default q and r.
+small_r     The workload channel with noise 0.005 and r = 0x00100, far
+            below p0, so the covariance update removes nearly all of Pm.
 """
 
 import argparse
@@ -53,6 +55,7 @@ CASES = {
                                              (2, 6, 'swap', 39)]),
     'p0':         (4, {'p0': 0x80000, 'q': 0x00200, 'r': 0x051EC},
                    {'r0': (-0.4, 0.3, 0.6), 'r1': (0.1, -0.05, 0.05), 'noise': 0.02}, 61, 0, []),
+    'small_r':    (6, {'r': 0x00100}, dict(WORKLOAD, noise=0.005), 71, 0, []),
 }
 
 

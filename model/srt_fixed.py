@@ -176,6 +176,38 @@ def reciprocal(dpos):
     return n, md, y0, ee, rd
 
 
+GUARD_WIDTH = 12
+
+
+def minors_nonnegative(m):
+    m00, m11, m22, m01, m02, m12 = m
+    if min(m00, m11, m22) < 0:
+        return False
+    if min(m00 * m11 - m01 * m01, m00 * m22 - m02 * m02, m11 * m22 - m12 * m12) < 0:
+        return False
+    return (m00 * (m11 * m22 - m12 * m12) + m01 * (m02 * m12 - m01 * m22)
+            + m02 * (m01 * m12 - m02 * m11)) >= 0
+
+
+def guard_test(u):
+    # The diagonal of U must lie in [0, 2^20 - 1]
+    k = [max(0, (leading_one(max(u[i], 1)) - 9) >> 1) for i in range(3)]
+    margin = 2 if max(k) > 0 else 0
+    hg = [(u[i] >> (2 * k[i])) - margin for i in range(3)]
+    hg += [u[index] >> (k[i] + k[j]) for index, (i, j) in enumerate(PAIRS[3:], 3)]
+    limit = 1 << (GUARD_WIDTH - 1)
+    fits = all(-limit <= value < limit for value in hg[3:])
+    return k, hg, fits and minors_nonnegative(hg)
+
+
+def guard_limit(u):
+    out = list(u)
+    for index, (i, j) in enumerate(PAIRS[3:], 3):
+        bound = min(u[i], u[j]) >> 1
+        out[index] = max(-bound, min(bound, u[index]))
+    return out
+
+
 def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
     # E1, E2 prediction and innovation covariance
     pm = list(p)
@@ -229,14 +261,19 @@ def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
     y = [sat((sum(pmm[i][k] * w[k][j] for k in range(3)) + (1 << (n - 15))) >> (n - 14), 16)
          for i, j in PAIRS]
     t = [pm[index] - sh(y[index] * rd, shift + 10) for index in range(6)]
-    p_new = [max(0, min((1 << 20) - 1, t[i])) for i in range(3)]
-    p_new += [sat(t[index], 21) for index in range(3, 6)]
+    u = [max(0, min((1 << 20) - 1, t[i])) for i in range(3)]
+    u += [sat(t[index], 21) for index in range(3, 6)]
+
+    # E15 positive semi-definite guard
+    k, hg, passed = guard_test(u)
+    p_new = u if passed else guard_limit(u)
 
     if not trace:
         return x_new, p_new
     steps = {'Pm': pm, 'S': s, 'shift': shift, 'Sn': sn, 'Pn': pn, 'Sh': sh16, 'Pnh': pnh,
              'C': c, 'det': det, 'dpos': dpos, 'n': n, 'md': md, 'y0': y0, 'ee': ee, 'rd': rd,
-             'nu': nu, 'g': g, 'h': h, 'D': d, 'W': w, 'Y': y, 'T': t, 'x': x_new, 'P': p_new}
+             'nu': nu, 'g': g, 'h': h, 'D': d, 'W': w, 'Y': y, 'T': t, 'U': u, 'k': k, 'H': hg,
+             'pass': passed, 'x': x_new, 'P': p_new}
     return x_new, p_new, steps
 
 
