@@ -648,8 +648,11 @@ module srt_kalman_engine (
   // E14 covariance result
   // --------------------------------------------------------------------------
 
-  // The shift and the difference take one cycle each
+  // The shift and the difference take one cycle each. p_r holds U from
+  // cycle 24 and P+ from cycle 28.
   logic [5:0][20:0]   p_r;
+  logic [5:0][20:0]   p_limited;
+  logic               guard_pass;
   logic signed [35:0] removed_r [3];
 
   always_ff @(posedge clk) begin
@@ -666,6 +669,147 @@ module srt_kalman_engine (
         else
           p_r[entry] <= 21'(saturate(64'(difference), 21));
       end
+    end
+    if (step[27])
+      p_r <= guard_pass ? p_r : p_limited;
+  end
+
+  // --------------------------------------------------------------------------
+  // E15 positive semi-definite guard
+  // --------------------------------------------------------------------------
+
+  // Cycle 24 takes the row scales k from the diagonal of U, cycle 25 the
+  // products of H and the 2x2 terms, cycle 26 the three determinant
+  // products, cycle 27 the sign and the choice.
+  localparam int GUARD_TERM = 26;
+  localparam int GUARD_DET  = 40;
+
+  logic [2:0]                    guard_k_in [3];
+  logic [2:0]                    guard_k_r  [3];
+  logic signed [11:0]            guard_h    [6];
+  logic                          guard_fits;
+  logic [GUARD_TERM-1:0]         guard_sum   [10];
+  logic [GUARD_TERM-1:0]         guard_carry [10];
+  logic signed [GUARD_TERM-1:0]  guard_m01;
+  logic signed [GUARD_TERM-1:0]  guard_m02;
+  logic signed [GUARD_TERM-1:0]  guard_m12_in;
+  logic signed [GUARD_TERM-1:0]  guard_c01_in;
+  logic signed [GUARD_TERM-1:0]  guard_c02_in;
+  logic signed [GUARD_TERM-1:0]  guard_term_r [3];
+  logic                          guard_fail_r;
+  logic [GUARD_DET-1:0]          guard_det_sum   [3];
+  logic [GUARD_DET-1:0]          guard_det_carry [3];
+  logic signed [GUARD_DET-1:0]   guard_det_term_r [3];
+  logic signed [GUARD_DET-1:0]   guard_det;
+
+  // Row scale from the leading 1 of U_ii
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      guard_k_in[i] = 3'd0;
+      for (int b = 11; b < 20; b++)
+        if (p_r[i][b])
+          guard_k_in[i] = 3'((b - 9) >> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[24])
+      guard_k_r <= guard_k_in;
+  end
+
+  // H = D U D - margin I with D = diag(2^-k), in 12 bits
+  always_comb begin
+    logic [11:0] margin;
+    margin = '0;
+    for (int i = 0; i < 3; i++)
+      if (guard_k_r[i] != 3'd0)
+        margin = 12'd2;
+    guard_fits = 1'b1;
+    for (int i = 0; i < 3; i++)
+      guard_h[i] = $signed(12'($unsigned(p_r[i]) >> (2 * guard_k_r[i])) - margin);
+    for (int k = 3; k < 6; k++) begin
+      logic signed [20:0] shifted;
+      shifted = $signed(p_r[k]) >>> (4'(guard_k_r[SECOND_ROW[k-3]])
+                                     + 4'(guard_k_r[SECOND_COLUMN[k-3]]));
+      if (shifted > 21'sd2047 || shifted < -21'sd2048)
+        guard_fits = 1'b0;
+      guard_h[k] = shifted[11:0];
+    end
+  end
+
+  // Products of the 2x2 terms, in pairs: m01, m02, m12, c01, c02
+  localparam int PRODUCT_A [10] = '{0, 3, 0, 4, 1, 5, 4, 3, 3, 4};
+  localparam int PRODUCT_B [10] = '{1, 3, 2, 4, 2, 5, 5, 2, 5, 1};
+
+  for (genvar m = 0; m < 10; m++) begin : g_guard_product
+    srt_booth_mult #(
+      .A_WIDTH (12),
+      .B_WIDTH (12),
+      .WIDTH   (GUARD_TERM)
+    ) u_product (
+      .a         (guard_h[PRODUCT_A[m]]),
+      .b         (guard_h[PRODUCT_B[m]]),
+      .negate    (m % 2 == 1),
+      .addend    ('0),
+      .sum_row   (guard_sum[m]),
+      .carry_row (guard_carry[m])
+    );
+  end
+
+  always_comb begin
+    guard_m01    = guard_sum[0] + guard_carry[0] + guard_sum[1] + guard_carry[1];
+    guard_m02    = guard_sum[2] + guard_carry[2] + guard_sum[3] + guard_carry[3];
+    guard_m12_in = guard_sum[4] + guard_carry[4] + guard_sum[5] + guard_carry[5];
+    guard_c01_in = guard_sum[6] + guard_carry[6] + guard_sum[7] + guard_carry[7];
+    guard_c02_in = guard_sum[8] + guard_carry[8] + guard_sum[9] + guard_carry[9];
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[25]) begin
+      guard_term_r <= '{guard_m12_in, guard_c01_in, guard_c02_in};
+      guard_fail_r <= !guard_fits || guard_h[0] < 0 || guard_h[1] < 0 || guard_h[2] < 0
+                      || guard_m01 < 0 || guard_m02 < 0;
+    end
+    if (step[26]) begin
+      for (int m = 0; m < 3; m++)
+        guard_det_term_r[m] <= guard_det_sum[m] + guard_det_carry[m];
+      guard_fail_r <= guard_fail_r || guard_term_r[0] < 0;
+    end
+  end
+
+  // det(H) = H00 m12 + H01 c01 + H02 c02, with H formed again from U
+  for (genvar m = 0; m < 3; m++) begin : g_guard_det
+    srt_booth_mult #(
+      .A_WIDTH (GUARD_TERM),
+      .B_WIDTH (12),
+      .WIDTH   (GUARD_DET)
+    ) u_product (
+      .a         (guard_term_r[m]),
+      .b         (guard_h[m == 0 ? 0 : m + 2]),
+      .negate    (1'b0),
+      .addend    ('0),
+      .sum_row   (guard_det_sum[m]),
+      .carry_row (guard_det_carry[m])
+    );
+  end
+
+  assign guard_det  = guard_det_term_r[0] + guard_det_term_r[1] + guard_det_term_r[2];
+  assign guard_pass = !guard_fail_r && guard_det >= 0;
+
+  // Limit on a failed test: |P_ij| <= min(U_ii, U_jj) / 2
+  always_comb begin
+    p_limited = p_r;
+    for (int k = 3; k < 6; k++) begin
+      logic [20:0]        row;
+      logic [20:0]        column;
+      logic signed [20:0] bound;
+      row    = p_r[SECOND_ROW[k-3]];
+      column = p_r[SECOND_COLUMN[k-3]];
+      bound  = $signed(((row < column) ? row : column) >> 1);
+      if ($signed(p_r[k]) > bound)
+        p_limited[k] = bound;
+      else if ($signed(p_r[k]) < -bound)
+        p_limited[k] = -bound;
     end
   end
 

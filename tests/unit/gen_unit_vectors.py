@@ -73,13 +73,25 @@ def random_covariance(rng):
     return p
 
 
+def indefinite_covariance(rng):
+    # Symmetric with a diagonal in range but no positive semi-definite
+    # bound on the off-diagonal, as a rounded update may leave it
+    top = log_uniform(rng, 1e-5, 0.999)
+    diag = [int(top * Q20 * rng.uniform(0.0, 1.0) ** rng.choice([1, 4])) for _ in range(3)]
+    p = diag[:]
+    for i, j in fx.PAIRS[3:]:
+        bound = math.isqrt(diag[i] * diag[j])
+        p.append(fx.sat(int(rng.uniform(-1.6, 1.6) * bound), 21))
+    return p
+
+
 def random_settings(rng):
     if rng.random() < 0.1:
         return rng.randrange(Q20), rng.randrange(Q20), rng.randrange(Q20)
     if rng.random() < 0.05:
         return 0, 0, 0
     q = int(log_uniform(rng, 1e-5, 1e-2) * Q20)
-    r = int(log_uniform(rng, 1e-3, 0.2) * Q20)
+    r = int(log_uniform(rng, 1e-6, 0.2) * Q20)
     rs = int(rng.uniform(0.0, 0.2) * Q20)
     return q, r, rs
 
@@ -95,7 +107,7 @@ def kalman_records(rng, count):
         e, ra = fx.stokes_map(random_meas(rng), rs)
         xs = random_rotation(rng)
         xp = random_rotation(rng)
-        p = random_covariance(rng)
+        p = random_covariance(rng) if rng.random() < 0.7 else indefinite_covariance(rng)
         tag = rng.randrange(256)
         x_new, p_new = fx.kalman(xs, p, e, ra, xp, q, r)
         records.append(pack([(fx.pack_fields(xs, 21), 63), (fx.pack_fields(p, 21), 126),
