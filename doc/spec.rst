@@ -74,7 +74,8 @@ Value               Bits   Q     Range and meaning
 =================== ====== ===== ========================================
 Jones component     10     Q9    Real or imaginary part, [-1, 1)
 Rotation x          21     Q18   Rotation vector, rad, [-4, 4)
-Covariance P        21     Q20   rad^2, diagonal in [0, 1)
+Covariance P        21     Q20   rad^2, positive semi-definite,
+                                 diagonal in [0, 1)
 Setting q, r, rs,   20     Q20   Unsigned, [0, 1)
 p0
 Tap component       12     Q10   Real or imaginary part, [-2, 2)
@@ -188,11 +189,21 @@ settings q, r. Matrices are symmetric where written with six entries.
    E12 W_ij = sat((sum_k C_ik Pnh_kj + 2^14) >>> 15, 16)            (all nine ij)
    E13 Y_ij = sat((sum_k Pnh_ik W_kj + 2^(n-15)) >>> (n - 14), 16)  (ij = 00 11 22 01 02 12)
    E14 T_ij = Pm_ij - ((Y_ij rd) >>> (a + 10))
-       P+_ii = T_ii limited to [0, 2^20 - 1]     P+_ij = sat(T_ij, 21)
+       U_ii = T_ii limited to [0, 2^20 - 1]      U_ij = sat(T_ij, 21)
+   E15 k_i  = max(0, (l_i - 9) >>> 1)            l_i = position of the leading 1 of max(U_ii, 1)
+       c    = 2 if any k_i > 0, else 0
+       H_ii = (U_ii >>> 2 k_i) - c               H_ij = U_ij >>> (k_i + k_j)      (12 bits)
+       pass = every H_ij in [-2^11, 2^11) and every principal minor of H >= 0
+              (H_ii, H_ii H_jj - H_ij^2 and det H, exact)
+       P+ = U if pass
+       P+_ii = U_ii, P+_ij = U_ij limited to [-b_ij, b_ij], b_ij = min(U_ii, U_jj) >>> 1, if not
 
 Every matrix operand of E3 to E13 has 16 bits, so E3, E4, E8, E9, E12 and
-E13 use 16 x 16 products and E10 and E14 use 16 x 17 products with rd. The
-engine still has 89 products per bin.
+E13 use 16 x 16 products and E10 and E14 use 16 x 17 products with rd.
+E15 adds ten 12 x 12 products for the 2x2 minors and cofactors of H and
+three 26 x 12 products for det H, so the engine has 102 products per bin.
+E15 takes cycles 24 to 27 of the engine, after the last E14 difference,
+so the covariance result keeps its latency and the x path is unchanged.
 
 Step EN scales S and Pm by one power of two so that the largest diagonal of
 Sn lies in [2^19, 2^20). Without it, h and Y fall below one LSB once the
@@ -207,11 +218,29 @@ respectively, however small det becomes. The shifts are at least 1 because
 dpos is at least 2^15. rd is about ``2^(16 + n) / dpos``, so E10 and E14
 need only fixed shifts.
 
-The table below gives the range of each value for a positive semi-definite
-P with diagonal in [0, 1), settings in [0, 1) and an output of at most unit
-power. Sn and Pn then satisfy ``|X_ij| <= sqrt(X_ii X_jj)``, so the
-saturations in EN and E3 never act, and they exist only for inputs outside
-these bounds. The diagonal of Y is below 2^15 because ``Pn Sn^-1 Pn <= Pn``.
+Step E15 keeps the stored P positive semi-definite for every input. E3
+keeps 16 bits of the adjugate, so when S is far from a multiple of I (r
+small beside Pm and ra) the error of E12 to E14 can exceed the smallest
+eigenvalue of P+, and U is then indefinite. With D = diag(2^-k_i),
+``D U D = H + c I + F``, where F holds the bits that the shifts of E15
+drop, ``0 <= F_ij < 1``, and F = 0 when every k_i is 0. If the test passes,
+H is positive semi-definite because all its principal minors are
+non-negative, and ``F + c I`` is diagonally dominant with a positive
+diagonal, because each row of F has two off-diagonal entries below 1 and
+c = 2. Their sum ``D U D`` is positive semi-definite, and so is U. If the
+test fails, every row of P+ satisfies ``|P+_ij| + |P+_ik| <= P+_ii``, so P+
+is diagonally dominant with a non-negative diagonal and positive
+semi-definite by Gershgorin's theorem. The test is exact in the widths
+below. When every k_i is 0 it passes exactly when U is positive
+semi-definite. Otherwise it passes whenever ``U - 5 D^-2`` is positive
+semi-definite, where ``5 x 4^k_i`` is below 1% of U_ii for k_i > 0, so
+the limit acts only on a U that is indefinite or nearly singular.
+
+The stored P is therefore positive semi-definite with a diagonal in
+[0, 1), and the table below gives the range of each value for every
+setting in [0, 1) and an output of at most unit power. Sn and Pn then
+satisfy ``|X_ij| <= sqrt(X_ii X_jj)``, so the saturations in EN and E3
+never act, and they exist only for inputs outside these bounds. The diagonal of Y is below 2^15 because ``Pn Sn^-1 Pn <= Pn``.
 No bound is proved for W and the off-diagonal of Y, so they saturate. Over
 20,000 random inputs within the bounds they stayed below 0.95 x 2^15.
 
@@ -228,12 +257,18 @@ g          16      Saturates when a component of ``adj(Sn) nu`` exceeds 2 rad
 h          16      Can saturate when a component of ``K nu`` exceeds 4 rad
 W, Y       16      Below 2^15 in magnitude, no saturation observed
 T          22      Within +-2^21
+U          21      Diagonal in [0, 2^20 - 1], off-diagonal saturates
+H          12      Diagonal in [-2, 2^11 - 1]. An off-diagonal outside
+                   [-2^11, 2^11) fails the test
+H minors   26      2x2 minors and cofactors of H, within +-2^23
+det H      40      Within +-2^36
 ========== ======= ========================================================
 
 The measurement is ``z = xs + e`` and the innovation ``z - xp``; S = Pm + R
 with ``R = r I + ra``. E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
 the only chain of the model loop. E12 to E14 give
-``P+ = Pm - Pm adj(S) Pm / det(S)``, which has a whole block to finish.
+``U = Pm - Pm adj(S) Pm / det(S)``, which E15 keeps positive
+semi-definite. The covariance path has a whole block to finish.
 
 Tap generation (``srt_tap_gen``)
 --------------------------------
