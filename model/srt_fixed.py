@@ -176,7 +176,7 @@ def reciprocal(dpos):
     return n, md, y0, ee, rd
 
 
-GUARD_WIDTH = 12
+GUARD_WIDTH = 8
 
 
 def minors_nonnegative(m):
@@ -191,7 +191,7 @@ def minors_nonnegative(m):
 
 def guard_test(u):
     # The diagonal of U must lie in [0, 2^20 - 1]
-    k = [max(0, (leading_one(max(u[i], 1)) - 9) >> 1) for i in range(3)]
+    k = [max(0, (leading_one(max(u[i], 1)) - GUARD_WIDTH + 3) >> 1) for i in range(3)]
     margin = 2 if max(k) > 0 else 0
     hg = [(u[i] >> (2 * k[i])) - margin for i in range(3)]
     hg += [u[index] >> (k[i] + k[j]) for index, (i, j) in enumerate(PAIRS[3:], 3)]

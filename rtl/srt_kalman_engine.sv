@@ -681,12 +681,13 @@ module srt_kalman_engine (
   // Cycle 24 takes the row scales k from the diagonal of U, cycle 25 the
   // products of H and the 2x2 terms, cycle 26 the three determinant
   // products, cycle 27 the sign and the choice.
-  localparam int GUARD_TERM = 26;
-  localparam int GUARD_DET  = 40;
+  localparam int GUARD      = 8;
+  localparam int GUARD_TERM = 2 * GUARD + 2;
+  localparam int GUARD_DET  = GUARD_TERM + GUARD + 2;
 
   logic [2:0]                    guard_k_in [3];
   logic [2:0]                    guard_k_r  [3];
-  logic signed [11:0]            guard_h    [6];
+  logic signed [GUARD-1:0]       guard_h    [6];
   logic                          guard_fits;
   logic [GUARD_TERM-1:0]         guard_sum   [10];
   logic [GUARD_TERM-1:0]         guard_carry [10];
@@ -706,9 +707,9 @@ module srt_kalman_engine (
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       guard_k_in[i] = 3'd0;
-      for (int b = 11; b < 20; b++)
+      for (int b = GUARD - 1; b < 20; b++)
         if (p_r[i][b])
-          guard_k_in[i] = 3'((b - 9) >> 1);
+          guard_k_in[i] = 3'((b - GUARD + 3) >> 1);
     end
   end
 
@@ -717,23 +718,23 @@ module srt_kalman_engine (
       guard_k_r <= guard_k_in;
   end
 
-  // H = D U D - margin I with D = diag(2^-k), in 12 bits
+  // H = D U D - margin I with D = diag(2^-k)
   always_comb begin
-    logic [11:0] margin;
+    logic [GUARD-1:0] margin;
     margin = '0;
     for (int i = 0; i < 3; i++)
       if (guard_k_r[i] != 3'd0)
-        margin = 12'd2;
+        margin = GUARD'(2);
     guard_fits = 1'b1;
     for (int i = 0; i < 3; i++)
-      guard_h[i] = $signed(12'($unsigned(p_r[i]) >> (2 * guard_k_r[i])) - margin);
+      guard_h[i] = $signed(GUARD'($unsigned(p_r[i]) >> (2 * guard_k_r[i])) - margin);
     for (int k = 3; k < 6; k++) begin
       logic signed [20:0] shifted;
       shifted = $signed(p_r[k]) >>> (4'(guard_k_r[SECOND_ROW[k-3]])
                                      + 4'(guard_k_r[SECOND_COLUMN[k-3]]));
-      if (shifted > 21'sd2047 || shifted < -21'sd2048)
+      if (shifted >= (21'sd1 <<< (GUARD - 1)) || shifted < -(21'sd1 <<< (GUARD - 1)))
         guard_fits = 1'b0;
-      guard_h[k] = shifted[11:0];
+      guard_h[k] = shifted[GUARD-1:0];
     end
   end
 
@@ -743,8 +744,8 @@ module srt_kalman_engine (
 
   for (genvar m = 0; m < 10; m++) begin : g_guard_product
     srt_booth_mult #(
-      .A_WIDTH (12),
-      .B_WIDTH (12),
+      .A_WIDTH (GUARD),
+      .B_WIDTH (GUARD),
       .WIDTH   (GUARD_TERM)
     ) u_product (
       .a         (guard_h[PRODUCT_A[m]]),
@@ -781,7 +782,7 @@ module srt_kalman_engine (
   for (genvar m = 0; m < 3; m++) begin : g_guard_det
     srt_booth_mult #(
       .A_WIDTH (GUARD_TERM),
-      .B_WIDTH (12),
+      .B_WIDTH (GUARD),
       .WIDTH   (GUARD_DET)
     ) u_product (
       .a         (guard_term_r[m]),

@@ -15,7 +15,7 @@ LIMIT = (1 << 20) - 1
 
 
 def semidefinite(p):
-    # Exact test on the integers: 3x3 symmetric, six entries 00 11 22 01 02 12
+    # Exact on the integers, six entries in the order 00 11 22 01 02 12
     return srt_fixed.minors_nonnegative(p)
 
 
@@ -71,15 +71,18 @@ def test_guard_output_semidefinite():
 
 
 def test_guard_keeps_unscaled_semidefinite():
-    # Below 2^11 on the diagonal every k is 0 and the test is exact, so a
-    # singular positive semi-definite U passes unchanged
-    for vector in ([1, 2, 3], [5, -4, 0], [3, 3, -3]):
-        for scale in (1, 7, 40):
+    # Below 2^(GUARD_WIDTH - 1) on the diagonal every k is 0 and the test is
+    # exact, so a singular positive semi-definite U passes unchanged
+    checked = 0
+    for vector in ([1, 2, 3], [5, -4, 0], [3, 3, -3], [1, -1, 2]):
+        for scale in (1, 3, 7, 40):
             u = rank_one(vector, scale)
-            if max(u[:3]) >= 1 << 11:
+            if max(u[:3]) >= 1 << (srt_fixed.GUARD_WIDTH - 1):
                 continue
             k, _, passed = srt_fixed.guard_test(u)
             assert k == [0, 0, 0] and passed
+            checked += 1
+    assert checked >= 6
 
 
 def test_guard_keeps_definite_with_margin():
