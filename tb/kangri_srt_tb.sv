@@ -416,6 +416,45 @@ module kangri_srt_tb;
         else
           pn[PAIR[i][j]] = sat(acc, 21);
       end
+    psd_guard(pn);
+  endfunction
+
+  // E15: keep U if its 8-bit scaled copy passes, else limit the off-diagonal
+  function automatic void psd_guard(inout longint u [6]);
+    int     k [3];
+    longint hg [6];
+    longint margin, m01, m02, m12, det, bound;
+    bit     pass;
+    margin = 0;
+    for (int i = 0; i < 3; i++) begin
+      k[i] = (leading_one(u[i]) > 5) ? (leading_one(u[i]) - 5) >>> 1 : 0;
+      if (k[i] > 0)
+        margin = 2;
+    end
+    pass = 1'b1;
+    for (int i = 0; i < 3; i++)
+      hg[i] = (u[i] >>> (2 * k[i])) - margin;
+    for (int i = 0; i < 3; i++)
+      for (int j = i + 1; j < 3; j++) begin
+        hg[PAIR[i][j]] = u[PAIR[i][j]] >>> (k[i] + k[j]);
+        if (hg[PAIR[i][j]] < -128 || hg[PAIR[i][j]] > 127)
+          pass = 1'b0;
+      end
+    m01 = hg[0] * hg[1] - hg[3] * hg[3];
+    m02 = hg[0] * hg[2] - hg[4] * hg[4];
+    m12 = hg[1] * hg[2] - hg[5] * hg[5];
+    det = hg[0] * m12 + hg[3] * (hg[4] * hg[5] - hg[3] * hg[2]) + hg[4] * (hg[3] * hg[5] - hg[4] * hg[1]);
+    if (hg[0] < 0 || hg[1] < 0 || hg[2] < 0 || m01 < 0 || m02 < 0 || m12 < 0 || det < 0)
+      pass = 1'b0;
+    if (!pass)
+      for (int i = 0; i < 3; i++)
+        for (int j = i + 1; j < 3; j++) begin
+          bound = ((u[i] < u[j]) ? u[i] : u[j]) >>> 1;
+          if (u[PAIR[i][j]] > bound)
+            u[PAIR[i][j]] = bound;
+          else if (u[PAIR[i][j]] < -bound)
+            u[PAIR[i][j]] = -bound;
+        end
   endfunction
 
   function automatic logic [47:0] tap_gen(input longint x [3]);
