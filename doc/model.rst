@@ -46,12 +46,19 @@ Function                                     Result
 ``pack_model``, ``unpack_model``             162-bit model word
 ``pack_moments``, ``unpack_moments``         216-bit moment word
 ``state_words(x, p)``, ``state_from_words``  The three SRAM words of one bin
+``guard_test(u)``                            Row scales k, H and the test result of
+                                             step E15 for U
+``guard_limit(u)``                           U with every off-diagonal limited to half
+                                             the smaller of its diagonal entries
+``minors_nonnegative(m)``                    True if every principal minor of a
+                                             six-entry matrix is non-negative
 ============================================ ==========================================
 
 With ``trace=True``, ``kalman()`` also returns a dictionary of every named
 step (Pm, S, shift, Sn, Pn, Sh, Pnh, C, det, dpos, n, md, y0, ee, rd, nu, g,
-h, D, W, Y, T, x, P) for stage-by-stage comparison. ``shift`` is the scale a
-of step EN.
+h, D, W, Y, T, U, k, H, pass, x, P) for stage-by-stage comparison.
+``shift`` is the scale a of step EN, and ``pass`` the result of the test of
+step E15.
 
 Block-level model
 -----------------
@@ -85,6 +92,31 @@ Normalization
 ``kalman(..., normalize=False)`` leaves out step EN (a = 0). It shows why
 the step is needed: at settled inputs h is zero, the update stalls and x+
 equals xp. Over the test cases a is 0 to 4 and n is 22 to 27.
+
+Covariance update
+-----------------
+
+``kalman()`` forms U = Pm - Pm adj(S) Pm / det(S) in steps E12 to E14 and
+then applies step E15, which keeps every stored P positive semi-definite.
+``GUARD_WIDTH`` (8) is the width of H. The test limits 2,078 of the
+10,240 updates of ``small_r`` and none in the other cases.
+
+A closed-loop sweep over 24 settings confirms the guarantee (the
+``workload`` channel with noise 0.02, seed 5, four blocks, 147,456
+updates): q, r, rs and p0 each 0 or 0xFFFFF, and q and r each 1 or 0x100
+with rs at its reset value and p0 at 0x40000 or 0xFFFFF. No stored P is
+indefinite and no estimate reaches the limit of x. Without E15, 33,706
+of those updates left an indefinite P and 829 estimates reached the
+limit.
+
+The form of E12 to E14 is kept because its error is set by E3, not by the
+cancellation. When r is small beside ra and Pm, C keeps only a few bits
+in its small entries. Over 400 updates of block 4 of ``small_r`` the mean
+error of U against an exact update is 18% of the largest diagonal entry
+of the exact P+, about 31% for ``Pm S^-1 R`` computed from the same C
+with either association, and 0.3% when the inverse of Sh is exact.
+``Pm S^-1 R`` alone left 1,131 bins indefinite after block 2 of the
+``small_r`` input, against 870 for the present form.
 
 Floating-point reference and channel
 ====================================
@@ -138,6 +170,7 @@ Case           Blocks Content
                       in block 2
 ``p0``         4      p0 = 0x80000, q = 0x00200, r = 0x051EC, r0 = (-0.4, 0.3, 0.6),
                       r1 = (0.1, -0.05, 0.05), noise 0.02
+``small_r``    6      As ``workload`` with noise 0.005 and r = 0x00100
 ============== ====== =================================================================
 
 Case files
@@ -177,7 +210,8 @@ Error bound
 Fixed and float models run the same cases in closed loop, each with its own
 taps, on the same source and noise. The table below gives the largest
 difference of the rotation estimates of any bin after any block and of any
-tap component of any slot.
+tap component of any slot, as the model tests compute it with step E15 in
+place.
 
 ============== ============ ============
 Case           Rotation     Tap
@@ -189,8 +223,15 @@ Case           Rotation     Tap
 ``drift``      0.0038       2.46
 ``errors``     0.0036       2.49
 ``p0``         0.0035       2.51
+``small_r``    0.0719       35.58
 Bound          0.008        4
 ============== ============ ============
+
+``small_r`` is outside the bound (see Limits). Its worst error from the
+truth after blocks 0 to 5 is 0.620, 0.090, 0.133, 0.084, 0.039 and
+0.035 rad, against 0.620, 0.090, 0.108, 0.054, 0.030 and 0.031 rad for
+the float model, and the difference falls from 0.072 rad in block 2 to
+0.018 rad in block 5.
 
 The difference does not grow in longer runs. The table below gives it
 after the first update (block 1) and after the last block for longer runs
@@ -207,7 +248,13 @@ r0 = (1.2, -0.8, 0.6), r1 = (0.3,   14     0.0190    0.0022
 As ``p0``, p0 = 0x66666             6      0.0035    0.0023
 r0 = (1.2, -0.8, 0.6), p0 = 0xF0000 6      0.0169    0.0030
 As ``p0``, rs = 0xB5050             6      0.0035    0.0223
+As ``workload``, r = 0x00100,       6      0.0037    0.1168
+q = 0x00010
 =================================== ====== ========= ==========
+
+E15 limits no update in runs of the first six rows (rerun with the case
+seeds, and seed 11 for the channels at 1.2 rad), so it leaves them as
+they were. The last row is outside the bound (see Limits).
 
 The data path as it stood before the narrowing gives the same 0.019 rad
 after the first update at 1.2 rad, so that difference does not come from the
@@ -245,6 +292,12 @@ which holds estimates about 0.85 mrad below the truth in every channel.
 The tap words differ from the exact Jones matrix by at most 1.1 LSB up to a
 rotation of 1.8 rad and 1.45 LSB at 2 rad, truncation included.
 
-With r = 0x00100 and q = 0x00010 the fixed and float models part by several
-radians from block 3 on. The data path as it stood before the narrowing does
-the same, and the cause has not been isolated.
+With r far below Pm the fixed model stays outside the error bound,
+although step E15 keeps every P positive semi-definite and the estimates
+converge. S is then dominated by ra along one axis, so E3 keeps only a few
+bits in the small entries of C, and E8 can leave g with four bits. In
+block 2 of ``small_r`` the fixed and float estimates differ by 0.072 rad,
+and by 0.080 rad when E12 to E15 are replaced by an exact covariance
+update, so that difference comes from the x path. With r = 0x00100 and q = 0x00010
+the difference peaks at 0.53 rad in block 3 and falls to 0.12 rad after
+block 5. Before E15 both inputs ran to 4.6 rad by block 5.
