@@ -176,7 +176,7 @@ def reciprocal(dpos):
     return n, md, y0, ee, rd
 
 
-GUARD_WIDTH = 8
+GUARD_WIDTH = 10
 
 
 def minors_nonnegative(m):

@@ -681,7 +681,7 @@ module srt_kalman_engine (
   // Cycle 24 takes the row scales k from the diagonal of U, cycle 25 the
   // products of H and the 2x2 terms, cycle 26 the three determinant
   // products, cycle 27 the sign and the choice.
-  localparam int GUARD      = 8;
+  localparam int GUARD      = 10;
   localparam int GUARD_TERM = 2 * GUARD + 2;
   localparam int GUARD_DET  = GUARD_TERM + GUARD + 2;
 

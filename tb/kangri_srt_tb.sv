@@ -419,7 +419,7 @@ module kangri_srt_tb;
     psd_guard(pn);
   endfunction
 
-  // E15: keep U if its 8-bit scaled copy passes, else limit the off-diagonal
+  // E15: keep U if its 10-bit scaled copy passes, else limit the off-diagonal
   function automatic void psd_guard(inout longint u [6]);
     int     k [3];
     longint hg [6];
@@ -427,7 +427,7 @@ module kangri_srt_tb;
     bit     pass;
     margin = 0;
     for (int i = 0; i < 3; i++) begin
-      k[i] = (leading_one(u[i]) > 5) ? (leading_one(u[i]) - 5) >>> 1 : 0;
+      k[i] = (leading_one(u[i]) > 7) ? (leading_one(u[i]) - 7) >>> 1 : 0;
       if (k[i] > 0)
         margin = 2;
     end
@@ -437,7 +437,7 @@ module kangri_srt_tb;
     for (int i = 0; i < 3; i++)
       for (int j = i + 1; j < 3; j++) begin
         hg[PAIR[i][j]] = u[PAIR[i][j]] >>> (k[i] + k[j]);
-        if (hg[PAIR[i][j]] < -128 || hg[PAIR[i][j]] > 127)
+        if (hg[PAIR[i][j]] < -512 || hg[PAIR[i][j]] > 511)
           pass = 1'b0;
       end
     m01 = hg[0] * hg[1] - hg[3] * hg[3];
