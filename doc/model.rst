@@ -98,7 +98,7 @@ Covariance update
 
 ``kalman()`` forms U = Pm - Pm adj(S) Pm / det(S) in steps E12 to E14 and
 then applies step E15, which keeps every stored P positive semi-definite.
-``GUARD_WIDTH`` (8) is the width of H. The test limits 2,078 of the
+``GUARD_WIDTH`` (10) is the width of H. The test limits 983 of the
 10,240 updates of ``small_r`` and none in the other cases.
 
 A closed-loop sweep over 24 settings confirms the guarantee (the
@@ -223,13 +223,13 @@ Case           Rotation     Tap
 ``drift``      0.0038       2.46
 ``errors``     0.0036       2.49
 ``p0``         0.0035       2.51
-``small_r``    0.0719       35.58
+``small_r``    0.0721       35.29
 Bound          0.008        4
 ============== ============ ============
 
 ``small_r`` is outside the bound (see Limits). Its worst error from the
-truth after blocks 0 to 5 is 0.620, 0.090, 0.133, 0.084, 0.039 and
-0.035 rad, against 0.620, 0.090, 0.108, 0.054, 0.030 and 0.031 rad for
+truth after blocks 0 to 5 is 0.620, 0.090, 0.142, 0.100, 0.043 and
+0.034 rad, against 0.620, 0.090, 0.108, 0.054, 0.030 and 0.031 rad for
 the float model, and the difference falls from 0.072 rad in block 2 to
 0.018 rad in block 5.
 
@@ -248,7 +248,7 @@ r0 = (1.2, -0.8, 0.6), r1 = (0.3,   14     0.0190    0.0022
 As ``p0``, p0 = 0x66666             6      0.0035    0.0023
 r0 = (1.2, -0.8, 0.6), p0 = 0xF0000 6      0.0169    0.0030
 As ``p0``, rs = 0xB5050             6      0.0035    0.0223
-As ``workload``, r = 0x00100,       6      0.0037    0.1168
+As ``workload``, r = 0x00100,       6      0.0037    0.1187
 q = 0x00010
 =================================== ====== ========= ==========
 
@@ -299,5 +299,5 @@ bits in the small entries of C, and E8 can leave g with four bits. In
 block 2 of ``small_r`` the fixed and float estimates differ by 0.072 rad,
 and by 0.080 rad when E12 to E15 are replaced by an exact covariance
 update, so that difference comes from the x path. With r = 0x00100 and q = 0x00010
-the difference peaks at 0.53 rad in block 3 and falls to 0.12 rad after
+the difference peaks at 0.25 rad in block 4 and is 0.12 rad after
 block 5. Before E15 both inputs ran to 4.6 rad by block 5.

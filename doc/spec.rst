@@ -190,18 +190,18 @@ settings q, r. Matrices are symmetric where written with six entries.
    E13 Y_ij = sat((sum_k Pnh_ik W_kj + 2^(n-15)) >>> (n - 14), 16)  (ij = 00 11 22 01 02 12)
    E14 T_ij = Pm_ij - ((Y_ij rd) >>> (a + 10))
        U_ii = T_ii limited to [0, 2^20 - 1]      U_ij = sat(T_ij, 21)
-   E15 k_i  = max(0, (l_i - 5) >>> 1)            l_i = position of the leading 1 of max(U_ii, 1)
+   E15 k_i  = max(0, (l_i - 7) >>> 1)            l_i = position of the leading 1 of max(U_ii, 1)
        c    = 2 if any k_i > 0, else 0
-       H_ii = (U_ii >>> 2 k_i) - c               H_ij = U_ij >>> (k_i + k_j)      (8 bits)
-       pass = every H_ij in [-2^7, 2^7) and every principal minor of H >= 0
+       H_ii = (U_ii >>> 2 k_i) - c               H_ij = U_ij >>> (k_i + k_j)      (10 bits)
+       pass = every H_ij in [-2^9, 2^9) and every principal minor of H >= 0
               (H_ii, H_ii H_jj - H_ij^2 and det H, exact)
        P+ = U if pass
        P+_ii = U_ii, P+_ij = U_ij limited to [-b_ij, b_ij], b_ij = min(U_ii, U_jj) >>> 1, if not
 
 Every matrix operand of E3 to E13 has 16 bits, so E3, E4, E8, E9, E12 and
 E13 use 16 x 16 products and E10 and E14 use 16 x 17 products with rd.
-E15 adds ten 8 x 8 products for the 2x2 minors and cofactors of H and
-three 18 x 8 products for det H, so the engine has 102 products per bin.
+E15 adds ten 10 x 10 products for the 2x2 minors and cofactors of H and
+three 22 x 10 products for det H, so the engine has 102 products per bin.
 E15 takes cycles 24 to 27 of the engine, after the last E14 difference,
 so the covariance result keeps its latency and the x path is unchanged.
 
@@ -233,11 +233,11 @@ is diagonally dominant with a non-negative diagonal and positive
 semi-definite by Gershgorin's theorem. The test is exact in the widths
 below. When every k_i is 0 it passes exactly when U is positive
 semi-definite. Otherwise it passes whenever ``U - 5 D^-2`` is positive
-semi-definite, where ``5 x 4^k_i`` is at most 5/32 of U_ii for k_i > 0, so
-the limit acts only on a U that is indefinite or close to singular. H has
-8 bits. In the cases of the reference model the limit acts only with r
-far below Pm, and 12 bits would nearly double the area that E15 adds to
-the engine.
+semi-definite, where ``5 x 4^k_i`` is at most 5/128 of U_ii for k_i > 0,
+so the limit acts only on a U that is indefinite or close to singular.
+H has 10 bits. With 8 bits the margin grows to 5/32, and at r = 0x00400
+the limit then acts on positive definite U and moves the estimates. With
+12 bits E15 would add 30% more area than with 10.
 
 The stored P is therefore positive semi-definite with a diagonal in
 [0, 1), and the table below gives the range of each value for every
@@ -261,10 +261,10 @@ h          16      Can saturate when a component of ``K nu`` exceeds 4 rad
 W, Y       16      Below 2^15 in magnitude, no saturation observed
 T          22      Within +-2^21
 U          21      Diagonal in [0, 2^20 - 1], off-diagonal saturates
-H          8       Diagonal in [-2, 2^7 - 1]. An off-diagonal outside
-                   [-2^7, 2^7) fails the test
-H minors   18      2x2 minors and cofactors of H, within +-2^15
-det H      28      Within +-2^24
+H          10      Diagonal in [-2, 2^9 - 1]. An off-diagonal outside
+                   [-2^9, 2^9) fails the test
+H minors   22      2x2 minors and cofactors of H, within +-2^19
+det H      34      Within +-2^30
 ========== ======= ========================================================
 
 The measurement is ``z = xs + e`` and the innovation ``z - xp``; S = Pm + R
