@@ -653,22 +653,22 @@ module srt_kalman_engine (
   logic [5:0][20:0]   p_r;
   logic [5:0][20:0]   p_limited;
   logic               guard_pass;
-  logic signed [35:0] removed_r [3];
+  logic signed [35:0] removed_r  [3];
+  logic signed [36:0] difference [3];
+
+  always_comb begin
+    for (int m = 0; m < 3; m++)
+      difference[m] = 37'(step[23] ? pm_c[m] : pm_c[3+m]) - 37'(removed_r[m]);
+  end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
       if (step[22] || step[23])
         removed_r[m] <= e_acc[m] >>> (6'd10 + scale_c);
-      if (step[23] || step[24]) begin
-        logic signed [36:0] difference;
-        int                 entry;
-        entry      = step[23] ? m : 3 + m;
-        difference = 37'(pm_c[entry]) - 37'(removed_r[m]);
-        if (step[23])
-          p_r[entry] <= (difference < 0) ? 21'sd0 : 21'(saturate(64'(difference), 21));
-        else
-          p_r[entry] <= 21'(saturate(64'(difference), 21));
-      end
+      if (step[23])
+        p_r[m] <= (difference[m] < 0) ? 21'sd0 : 21'(saturate(64'(difference[m]), 21));
+      if (step[24])
+        p_r[3+m] <= 21'(saturate(64'(difference[m]), 21));
     end
     if (step[27])
       p_r <= guard_pass ? p_r : p_limited;
@@ -678,63 +678,51 @@ module srt_kalman_engine (
   // E15 positive semi-definite guard
   // --------------------------------------------------------------------------
 
-  // Cycle 24 takes the row scales k from the diagonal of U, cycle 25 the
-  // products of H and the 2x2 terms, cycle 26 the three determinant
-  // products, cycle 27 the sign and the choice.
+  // Cycle 24 forms H beside the off-diagonal of U, cycle 25 the 2x2 minors
+  // and cofactors, cycle 26 the three determinant products in carry-save
+  // form, cycle 27 their sum, the sign and the choice.
   localparam int GUARD      = 10;
   localparam int GUARD_TERM = 2 * GUARD + 2;
   localparam int GUARD_DET  = GUARD_TERM + GUARD + 2;
 
-  logic [2:0]                    guard_k_in [3];
-  logic [2:0]                    guard_k_r  [3];
+  logic [2:0]                    guard_k    [3];
   logic signed [GUARD-1:0]       guard_h    [6];
+  logic signed [GUARD-1:0]       guard_h_r  [6];
   logic                          guard_fits;
+  logic                          guard_fits_r;
   logic [GUARD_TERM-1:0]         guard_sum   [10];
   logic [GUARD_TERM-1:0]         guard_carry [10];
-  logic signed [GUARD_TERM-1:0]  guard_m01;
-  logic signed [GUARD_TERM-1:0]  guard_m02;
-  logic signed [GUARD_TERM-1:0]  guard_m12_in;
-  logic signed [GUARD_TERM-1:0]  guard_c01_in;
-  logic signed [GUARD_TERM-1:0]  guard_c02_in;
-  logic signed [GUARD_TERM-1:0]  guard_term_r [3];
+  logic signed [GUARD_TERM-1:0]  guard_term  [5];
+  logic signed [GUARD_TERM-1:0]  guard_term_r [5];
   logic                          guard_fail_r;
-  logic [GUARD_DET-1:0]          guard_det_sum   [3];
-  logic [GUARD_DET-1:0]          guard_det_carry [3];
-  logic signed [GUARD_DET-1:0]   guard_det_term_r [3];
+  logic [GUARD_DET-1:0]          guard_det_sum     [3];
+  logic [GUARD_DET-1:0]          guard_det_carry   [3];
+  logic [GUARD_DET-1:0]          guard_det_sum_r   [3];
+  logic [GUARD_DET-1:0]          guard_det_carry_r [3];
   logic signed [GUARD_DET-1:0]   guard_det;
 
-  // Row scale from the leading 1 of U_ii
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      guard_k_in[i] = 3'd0;
-      for (int b = GUARD - 1; b < 20; b++)
-        if (p_r[i][b])
-          guard_k_in[i] = 3'((b - GUARD + 3) >> 1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[24])
-      guard_k_r <= guard_k_in;
-  end
-
-  // H = D U D - margin I with D = diag(2^-k)
+  // H = D U D - margin I with D = diag(2^-k), k from the leading 1 of U_ii
   always_comb begin
     logic [GUARD-1:0] margin;
     margin = '0;
-    for (int i = 0; i < 3; i++)
-      if (guard_k_r[i] != 3'd0)
+    for (int i = 0; i < 3; i++) begin
+      guard_k[i] = 3'd0;
+      for (int b = GUARD - 1; b < 20; b++)
+        if (p_r[i][b])
+          guard_k[i] = 3'((b - GUARD + 3) >> 1);
+      if (guard_k[i] != 3'd0)
         margin = GUARD'(2);
+    end
     guard_fits = 1'b1;
     for (int i = 0; i < 3; i++)
-      guard_h[i] = $signed(GUARD'($unsigned(p_r[i]) >> (2 * guard_k_r[i])) - margin);
-    for (int k = 3; k < 6; k++) begin
+      guard_h[i] = $signed(GUARD'($unsigned(p_r[i]) >> (2 * guard_k[i])) - margin);
+    for (int m = 0; m < 3; m++) begin
       logic signed [20:0] shifted;
-      shifted = $signed(p_r[k]) >>> (4'(guard_k_r[SECOND_ROW[k-3]])
-                                     + 4'(guard_k_r[SECOND_COLUMN[k-3]]));
+      shifted = 21'(saturate(64'(difference[m]), 21))
+                >>> (4'(guard_k[SECOND_ROW[m]]) + 4'(guard_k[SECOND_COLUMN[m]]));
       if (shifted >= (21'sd1 <<< (GUARD - 1)) || shifted < -(21'sd1 <<< (GUARD - 1)))
         guard_fits = 1'b0;
-      guard_h[k] = shifted[GUARD-1:0];
+      guard_h[3+m] = shifted[GUARD-1:0];
     end
   end
 
@@ -748,8 +736,8 @@ module srt_kalman_engine (
       .B_WIDTH (GUARD),
       .WIDTH   (GUARD_TERM)
     ) u_product (
-      .a         (guard_h[PRODUCT_A[m]]),
-      .b         (guard_h[PRODUCT_B[m]]),
+      .a         (guard_h_r[PRODUCT_A[m]]),
+      .b         (guard_h_r[PRODUCT_B[m]]),
       .negate    (m % 2 == 1),
       .addend    ('0),
       .sum_row   (guard_sum[m]),
@@ -758,35 +746,34 @@ module srt_kalman_engine (
   end
 
   always_comb begin
-    guard_m01    = guard_sum[0] + guard_carry[0] + guard_sum[1] + guard_carry[1];
-    guard_m02    = guard_sum[2] + guard_carry[2] + guard_sum[3] + guard_carry[3];
-    guard_m12_in = guard_sum[4] + guard_carry[4] + guard_sum[5] + guard_carry[5];
-    guard_c01_in = guard_sum[6] + guard_carry[6] + guard_sum[7] + guard_carry[7];
-    guard_c02_in = guard_sum[8] + guard_carry[8] + guard_sum[9] + guard_carry[9];
+    for (int t = 0; t < 5; t++)
+      guard_term[t] = guard_sum[2*t] + guard_carry[2*t] + guard_sum[2*t+1] + guard_carry[2*t+1];
   end
 
   always_ff @(posedge clk) begin
-    if (step[25]) begin
-      guard_term_r <= '{guard_m12_in, guard_c01_in, guard_c02_in};
-      guard_fail_r <= !guard_fits || guard_h[0] < 0 || guard_h[1] < 0 || guard_h[2] < 0
-                      || guard_m01 < 0 || guard_m02 < 0;
+    if (step[24]) begin
+      guard_h_r    <= guard_h;
+      guard_fits_r <= guard_fits;
     end
+    if (step[25])
+      guard_term_r <= guard_term;
     if (step[26]) begin
-      for (int m = 0; m < 3; m++)
-        guard_det_term_r[m] <= guard_det_sum[m] + guard_det_carry[m];
-      guard_fail_r <= guard_fail_r || guard_term_r[0] < 0;
+      guard_fail_r      <= !guard_fits_r || guard_h_r[0] < 0 || guard_h_r[1] < 0 || guard_h_r[2] < 0
+                           || guard_term_r[0] < 0 || guard_term_r[1] < 0 || guard_term_r[2] < 0;
+      guard_det_sum_r   <= guard_det_sum;
+      guard_det_carry_r <= guard_det_carry;
     end
   end
 
-  // det(H) = H00 m12 + H01 c01 + H02 c02, with H formed again from U
+  // det(H) = H00 m12 + H01 c01 + H02 c02
   for (genvar m = 0; m < 3; m++) begin : g_guard_det
     srt_booth_mult #(
       .A_WIDTH (GUARD_TERM),
       .B_WIDTH (GUARD),
       .WIDTH   (GUARD_DET)
     ) u_product (
-      .a         (guard_term_r[m]),
-      .b         (guard_h[m == 0 ? 0 : m + 2]),
+      .a         (guard_term_r[m + 2]),
+      .b         (guard_h_r[m == 0 ? 0 : m + 2]),
       .negate    (1'b0),
       .addend    ('0),
       .sum_row   (guard_det_sum[m]),
@@ -794,7 +781,8 @@ module srt_kalman_engine (
     );
   end
 
-  assign guard_det  = guard_det_term_r[0] + guard_det_term_r[1] + guard_det_term_r[2];
+  assign guard_det  = guard_det_sum_r[0] + guard_det_carry_r[0] + guard_det_sum_r[1]
+                    + guard_det_carry_r[1] + guard_det_sum_r[2] + guard_det_carry_r[2];
   assign guard_pass = !guard_fail_r && guard_det >= 0;
 
   // Limit on a failed test: |P_ij| <= min(U_ii, U_jj) / 2
