@@ -19,6 +19,9 @@ errors      Carrier 2 repeats bin 17 in block 2, carrier 5 skips bin 100
             in block 3 and carrier 6 sends bin 40 before bin 39 in
             block 2. Each of those blocks is dropped from the bad bin on.
 p0          p0 = 0.5 with non-default q and r.
+rotation_step
+            Rotation of 3.0 rad about s1 with q = 0x1000, no noise. From
+            block 12 the fiber adds 0.1 rad about s2 at the output side.
 """
 
 import argparse
@@ -40,6 +43,7 @@ GAP = 48
 
 WORKLOAD = {'r0': (0.5, -0.35, 0.25), 'r1': (0.12, 0.08, -0.10), 'noise': 0.02}
 PMD2 = {'r2': (0.3, 0.0, 0.0)}
+ROTATION_STEP = {'r0': (3.0, 0.0, 0.0), 'step': (12, (0.0, 0.1, 0.0))}
 
 # name: blocks, settings, channel, seed, idle carriers, bin errors
 # bin errors: (block, carrier, kind, bin), kind repeat, skip or swap
@@ -53,6 +57,7 @@ CASES = {
                                              (2, 6, 'swap', 39)]),
     'p0':         (4, {'p0': 0x80000, 'q': 0x00200, 'r': 0x051EC},
                    {'r0': (-0.4, 0.3, 0.6), 'r1': (0.1, -0.05, 0.05), 'noise': 0.02}, 61, 0, []),
+    'rotation_step': (27, {'q': 0x1000}, ROTATION_STEP, 71, 0, []),
 }
 
 

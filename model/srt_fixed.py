@@ -2,6 +2,7 @@
 # srt_fixed.py : bit-exact fixed-point model of Kangri-SRT
 # ============================================================================
 
+import math
 from fractions import Fraction
 
 CARRIERS = 8
@@ -10,6 +11,7 @@ TOTAL_BINS = CARRIERS * BINS
 
 P2_OFFSET = 1398101
 ZERO_TAPS = 1024
+REFERENCE_IDENTITY = [1 << 14, 0, 0, 0]
 
 PAIRS = [(0, 0), (1, 1), (2, 2), (0, 1), (0, 2), (1, 2)]
 PAIR_INDEX = [[0, 3, 4], [3, 1, 5], [4, 5, 2]]
@@ -145,9 +147,12 @@ def stokes_map(meas, rs):
 
 def model_eval(model, n):
     vq = bin_vq(n)
-    r0, r1, r2 = model
-    return [sat((r0[k] * (1 << 22) + r1[k] * vq * (1 << 11) + r2[k] * vq * vq) >> 19, 21)
-            for k in range(3)]
+    _, r1, r2 = model
+    return [sat((r1[k] * vq * (1 << 11) + r2[k] * vq * vq) >> 19, 21) for k in range(3)]
+
+
+def add_step(pending, model):
+    return [sat(pending[k] + 8 * model[0][k], 21) for k in range(3)]
 
 
 # ----------------------------------------------------------------------------
@@ -244,18 +249,60 @@ def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
 # Tap generation
 # ----------------------------------------------------------------------------
 
-def tap_fields(x):
+def half_turn(x):
     t = [value >> 5 for value in x]
     u = (t[0] * t[0] + t[1] * t[1] + t[2] * t[2]) >> 14
     u2 = (u * u) >> 14
     c = (1 << 14) - (u >> 1) + ((683 * u2) >> 14)
     sf = (1 << 14) - ((2731 * u) >> 14) + ((137 * u2) >> 14)
     sn = [(value * sf) >> 14 for value in t]
-    return [sat(c >> 4, 12), sat((-sn[0]) >> 4, 12), sat(sn[2] >> 4, 12), sat((-sn[1]) >> 4, 12)]
+    return [c, -sn[0], sn[2], -sn[1]]
 
 
-def tap_gen(x):
-    return pack_taps(tap_fields(x))
+def compose(first, second):
+    a_re, a_im, b_re, b_im = first
+    ra_re, ra_im, rb_re, rb_im = second
+    return [a_re * ra_re - a_im * ra_im - b_re * rb_re - b_im * rb_im,
+            a_re * ra_im + a_im * ra_re - b_re * rb_im + b_im * rb_re,
+            b_re * ra_re - b_im * ra_im + a_re * rb_re + a_im * rb_im,
+            b_re * ra_im + b_im * ra_re + a_re * rb_im - a_im * rb_re]
+
+
+def tap_fields(x, reference=REFERENCE_IDENTITY):
+    return [sat((value + (1 << 17)) >> 18, 12) for value in compose(half_turn(x), reference)]
+
+
+def tap_gen(x, reference=REFERENCE_IDENTITY):
+    return pack_taps(tap_fields(x, reference))
+
+
+# ----------------------------------------------------------------------------
+# Reference rotation
+# ----------------------------------------------------------------------------
+
+def exact_turn(x):
+    angle = math.sqrt(sum(value * value for value in x)) / 2
+    scale = math.sin(angle) / (2 * angle) if angle > 0 else 0.5
+    return [math.cos(angle), -scale * x[0], scale * x[2], -scale * x[1]]
+
+
+def rotation_of(fields):
+    a_re, a_im, b_re, b_im = fields
+    if a_re < 0:
+        a_re, a_im, b_re, b_im = -a_re, -a_im, -b_re, -b_im
+    sine = [-a_im, -b_im, b_re]
+    length = math.sqrt(sum(value * value for value in sine))
+    if length == 0:
+        return [0.0, 0.0, 0.0]
+    angle = 2 * math.atan2(length, a_re)
+    return [angle * value / length for value in sine]
+
+
+def turn_reference(reference, step):
+    turned = [(value + (1 << 13)) >> 14 for value in compose(half_turn(step), reference)]
+    norm = sum(value * value for value in turned)
+    scale = (3 * (1 << 28) - norm) >> 15
+    return [sat((value * scale + (1 << 13)) >> 14, 16) for value in turned]
 
 
 # ----------------------------------------------------------------------------
@@ -290,7 +337,7 @@ FILL = fill_constants()
 
 
 def fill_in(model, c):
-    return [sat(sum(model[i][k] * FILL[c][j][i] for i in range(3)) >> 15, 24)
+    return [sat(sum(model[i][k] * FILL[c][j][i] for i in (1, 2)) >> 15, 24)
             for j in range(3) for k in range(3)]
 
 
@@ -345,6 +392,10 @@ class Carrier:
         self.settings = None
         self.model = None
         self.sums = None
+        self.reference = None
+        self.pending = None
+        self.step = None
+        self.written = []
 
 
 class Report:
@@ -373,6 +424,10 @@ class FixedTracker:
             carrier.order = BinOrder()
             carrier.settling = True
             carrier.state = [self.initial_state() for _ in range(BINS)]
+            carrier.reference = self.identity()
+            carrier.pending = self.zero_step()
+            carrier.step = self.zero_step()
+            carrier.written = [carrier.reference] * BINS
 
     # Arithmetic
 
@@ -389,15 +444,29 @@ class FixedTracker:
     def zero_taps(self):
         return ZERO_TAPS
 
+    def identity(self):
+        return list(REFERENCE_IDENTITY)
+
+    def zero_step(self):
+        return [0, 0, 0]
+
+    def add_step(self, pending, model):
+        return add_step(pending, model)
+
+    def turn_reference(self, reference, step):
+        return turn_reference(reference, step)
+
     def update(self, carrier, bin_index, data):
         n = BINS * carrier.index + bin_index
         settings = carrier.settings
         e, ra = stokes_map(data, settings['rs'])
         xp = model_eval(carrier.model, n)
         xs, p = carrier.state[bin_index]
+        xs = [xs[k] - carrier.step[k] for k in range(3)]
         x, p = kalman(xs, p, e, ra, xp, settings['q'], settings['r'])
         carrier.state[bin_index] = (x, p)
-        return tap_gen(x), moment_terms(x, n)
+        carrier.written[bin_index] = carrier.reference
+        return tap_gen(x, carrier.reference), moment_terms(x, n)
 
     def fill_in(self, model, c):
         return fill_in(model, c)
@@ -406,7 +475,11 @@ class FixedTracker:
         return fit(contribs)
 
     def estimate(self, c, bin_index):
-        return [value / (1 << 18) for value in self.carriers[c].state[bin_index][0]]
+        # Absolute rotation of the bin, against the reference it was written with
+        carrier = self.carriers[c]
+        x = [value / (1 << 18) for value in carrier.state[bin_index][0]]
+        reference = [value / (1 << 14) for value in carrier.written[bin_index]]
+        return rotation_of(compose(exact_turn(x), reference))
 
     def tap_matrix(self, word):
         a_re, a_im, b_re, b_im = [value / 1024 for value in unpack_taps(word)]
@@ -440,6 +513,9 @@ class FixedTracker:
                     carrier.settings = dict(self.settings)
                     carrier.model = self.model
                     carrier.sums = self.zero_moments()
+                    carrier.step = carrier.pending
+                    carrier.pending = self.zero_step()
+                    carrier.reference = self.turn_reference(carrier.reference, carrier.step)
                 if carrier.settling:
                     taps[c][slot] = self.zero_taps()
                 else:
@@ -468,6 +544,8 @@ class FixedTracker:
             else:
                 contribs.append(self.fill_in(self.model, c))
         self.model = self.fit(contribs)
+        for carrier in self.carriers:
+            carrier.pending = self.add_step(carrier.pending, self.model)
         self.rounds += 1
         self.joined = joined
         self.filled = joined ^ 0xFF

@@ -23,6 +23,9 @@ def basis(v):
 # Rotations
 # ----------------------------------------------------------------------------
 
+IDENTITY = ((1 + 0j, 0j), (0j, 1 + 0j))
+
+
 def jones(x):
     """Butterfly of rotation vector x: cos|h| I - i sin|h| (h/|h|).sigma, h = x/2."""
     h = [value / 2 for value in x]
@@ -115,7 +118,7 @@ def kalman(xs, p, e, ra, xp, q, r):
 
 def model_eval(model, n):
     v = bin_frequency(n)
-    return [model[0][k] + model[1][k] * v + model[2][k] * v * v for k in range(3)]
+    return [model[1][k] * v + model[2][k] * v * v for k in range(3)]
 
 
 def fill_constants():
@@ -153,6 +156,18 @@ class FloatTracker(srt_fixed.FixedTracker):
     def zero_taps(self):
         return jones([0.0, 0.0, 0.0])
 
+    def identity(self):
+        return IDENTITY
+
+    def zero_step(self):
+        return [0.0, 0.0, 0.0]
+
+    def add_step(self, pending, model):
+        return [pending[k] + model[0][k] for k in range(3)]
+
+    def turn_reference(self, reference, step):
+        return matmul(jones(step), reference)
+
     def update(self, carrier, bin_index, data):
         n = BINS * carrier.index + bin_index
         settings = {name: value / (1 << 20) for name, value in carrier.settings.items()
@@ -161,13 +176,16 @@ class FloatTracker(srt_fixed.FixedTracker):
         error, ra = stokes_map(y, e, settings['rs'])
         xp = model_eval(carrier.model, n)
         xs, p = carrier.state[bin_index]
+        xs = [xs[k] - carrier.step[k] for k in range(3)]
         x, p = kalman(xs, p, error, ra, xp, settings['q'], settings['r'])
         carrier.state[bin_index] = (x, p)
+        carrier.written[bin_index] = carrier.reference
         weights = basis(bin_frequency(n))
-        return jones(x), [weights[j] * x[k] for j in range(3) for k in range(3)]
+        taps = matmul(jones(x), carrier.reference)
+        return taps, [weights[j] * x[k] for j in range(3) for k in range(3)]
 
     def fill_in(self, model, c):
-        return [sum(model[i][k] * FILL[c][j][i] for i in range(3))
+        return [sum(model[i][k] * FILL[c][j][i] for i in (1, 2))
                 for j in range(3) for k in range(3)]
 
     def fit(self, contribs):
@@ -177,7 +195,9 @@ class FloatTracker(srt_fixed.FixedTracker):
         return [r0, a[1], a[2]]
 
     def estimate(self, c, bin_index):
-        return list(self.carriers[c].state[bin_index][0])
+        carrier = self.carriers[c]
+        x = carrier.state[bin_index][0]
+        return rotation_vector(matmul(jones(x), carrier.written[bin_index]))
 
     def tap_matrix(self, taps):
         return taps
@@ -186,9 +206,6 @@ class FloatTracker(srt_fixed.FixedTracker):
 # ----------------------------------------------------------------------------
 # Channel emulation
 # ----------------------------------------------------------------------------
-
-IDENTITY = ((1 + 0j, 0j), (0j, 1 + 0j))
-
 
 class Channel:
     """Fiber rotation, QPSK source and noise of one case.
@@ -199,11 +216,12 @@ class Channel:
     """
 
     def __init__(self, r0=(0, 0, 0), r1=(0, 0, 0), r2=(0, 0, 0), drift=(0, 0, 0),
-                 noise=0.0, seed=1):
+                 noise=0.0, seed=1, step=None):
         self.r0 = r0
         self.r1 = r1
         self.r2 = r2
         self.drift = drift
+        self.step = step
         self.noise = noise
         self.random = random.Random(seed)
         self.blocks = []
@@ -228,10 +246,16 @@ class Channel:
             self.blocks.append(symbols)
         return self.blocks[b]
 
+    def fiber(self, v, t):
+        turn = jones(self.rotation(v, t))
+        if self.step is not None and t >= self.step[0]:
+            turn = matmul(jones(self.step[1]), turn)
+        return adjoint(turn)
+
     def measure(self, b, c, slot, bin_index, taps):
         sx, sy, noise = self.block(b)[c][slot]
         t = b + slot / BINS
-        fiber = adjoint(jones(self.rotation(bin_frequency(BINS * c + bin_index), t)))
+        fiber = self.fiber(bin_frequency(BINS * c + bin_index), t)
         y = apply(matmul(taps, fiber), (sx, sy))
         y = (y[0] + self.noise * complex(noise[0], noise[1]),
              y[1] + self.noise * complex(noise[2], noise[3]))
