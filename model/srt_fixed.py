@@ -256,7 +256,7 @@ def half_turn(x):
     c = (1 << 14) - (u >> 1) + ((683 * u2) >> 14)
     sf = (1 << 14) - ((2731 * u) >> 14) + ((137 * u2) >> 14)
     sn = [(value * sf) >> 14 for value in t]
-    return [c, -sn[0], sn[2], -sn[1]]
+    return [sat(value, 16) for value in (c, -sn[0], sn[2], -sn[1])]
 
 
 def compose(first, second):

@@ -211,7 +211,8 @@ class Channel:
     """Fiber rotation, QPSK source and noise of one case.
 
     The channel applies the inverse butterfly of r(v, t), so a tracker that
-    has converged holds x = r. The Jones vector s has unit total power
+    has converged holds x = r. From block step[0] the rotation step[1] is
+    composed with it on the output side. The Jones vector s has unit total power
     (each component +-1/2), the power for which e is the whole correction.
     """
 
