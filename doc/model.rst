@@ -35,8 +35,14 @@ Function                                     Result
 ============================================ ==========================================
 ``stokes_map(meas, rs)``                     e (3 values), ra (6 values)
 ``model_eval(model, n)``                     xp for bin n, ``model[j][k]`` is r_j axis k
+                                             (r0 is not used)
+``add_step(pending, model)``                 Pending step after a broadcast (R1)
 ``kalman(xs, p, e, ra, xp, q, r)``           x+ (3 values), P+ (6 values)
-``tap_gen(x)``                               48-bit tap word
+``half_turn(x)``                             Butterfly fields of a deviation, Q14
+``compose(first, second)``                   Butterfly product of two sets of fields
+``turn_reference(reference, step)``          Reference after steps R3 to R5
+``tap_gen(x, reference)``                    48-bit tap word, reference the identity
+                                             if left out
 ``moment_terms(x, n)``                       M0, M1 and M2 terms of one bin
 ``fill_constants()``                         ``F[8][3][3]``
 ``fill_in(model, c)``                        Fill-in moments of carrier c
@@ -62,22 +68,29 @@ carrier, returns the tap word of every slot and the report of every carrier,
 and then runs the fit round. The model follows the protocol of the
 specification as listed below.
 
-* Construction initializes every bin to x = 0 and P = p0 I.
+* Construction initializes every bin to x = 0 and P = p0 I, every
+  reference to the identity and every step to zero.
 * A bin is accepted when it is bin 0 with no block open, or the previous
   bin plus one. Any other bin drops the open block, and bins are then ignored
   until a bin 0.
 * The first complete block is the settling block. Its bins return the taps of
   a zero rotation and write no state, and it reports nothing.
+* At every bin 0 the carrier takes its pending step as the working step and
+  turns its reference by it.
 * Every other accepted bin is updated with the settings and model copied at
-  its bin 0, writes its state and returns the taps of x+.
+  its bin 0 and the working step (``kalman()`` is called with ``xs - st``),
+  writes its state and returns the taps of x+ composed with the reference.
 * A complete block reports its moments. A dropped block reports as
   incomplete, and the state of its bins after the drop is not written.
 * A fit round opens when an unmasked carrier reports a complete block.
   Masked, idle and dropped carriers are given fill-in moments from the
-  current model. The result is used from the next block.
+  current model. The result is used from the next block, and its r0 is
+  added to the pending step of every carrier.
 
 Spacing, late models and late reports are not modelled, because every model
-is assumed to reach the partitions within the gap.
+is assumed to reach the partitions within the gap. ``estimate(c, k)``
+returns the full rotation vector of a bin, the deviation composed with the
+reference that was in use when the bin was last written.
 
 Normalization
 -------------
@@ -91,8 +104,10 @@ Floating-point reference and channel
 
 ``FloatTracker`` shares the protocol of ``FixedTracker`` and replaces the
 arithmetic. The error is ``2 g`` without limits, the noise part is
-``rs^2 u u^T``, the gain is ``Pm S^-1`` with an exact inverse, the fit divides the sums by the exact sums of
-``P_j^2``, and the taps are the exact Jones matrix of ``x / 2``.
+``rs^2 u u^T``, the gain is ``Pm S^-1`` with an exact inverse, the fit
+divides the sums by the exact sums of ``P_j^2``, the reference is an exact
+unitary matrix turned by the exact Jones matrix of each step, and the taps
+are the exact Jones matrix of ``x / 2`` times the reference.
 
 The channel emulation has the properties given in the table below.
 
@@ -102,7 +117,9 @@ Item                Definition
 Rotation            r(v, t) = r0 + r1 v + r2 v^2 + drift t, with t in blocks
                     (b + k / 256)
 Fiber               Inverse of the butterfly of r(v, t), so a tracker that has
-                    converged holds x = r
+                    converged holds x = r. With a step (block, rotation), from
+                    that block the inverse of the butterfly of the rotation
+                    times the butterfly of r(v, t)
 Source              QPSK in both polarizations, every Jones component
                     (+-1 +- i) / 2, unit total power
 Output              y = T R s plus complex Gaussian noise
@@ -138,6 +155,9 @@ Case           Blocks Content
                       in block 2
 ``p0``         4      p0 = 0x80000, q = 0x00200, r = 0x051EC, r0 = (-0.4, 0.3, 0.6),
                       r1 = (0.1, -0.05, 0.05), noise 0.02
+``rotation_``  27     q = 0x1000, r0 = (3.0, 0, 0), no noise, step (0, 0.1, 0) from
+``step``              block 12, so the settled equalizer's output turns by 0.1 rad
+                      about s2
 ============== ====== =================================================================
 
 Case files
@@ -183,12 +203,14 @@ tap component of any slot.
 Case           Rotation     Tap
                (rad)        (LSB)
 ============== ============ ============
-``workload``   0.0037       2.56
-``pmd2``       0.0037       2.53
-``pmd2_mask3`` 0.0037       2.53
-``drift``      0.0038       2.46
-``errors``     0.0036       2.49
-``p0``         0.0035       2.51
+``workload``   0.0035       2.08
+``pmd2``       0.0037       2.37
+``pmd2_mask3`` 0.0037       2.37
+``drift``      0.0036       2.21
+``errors``     0.0055       2.65
+``p0``         0.0035       1.96
+``rotation_``  0.0034       2.46
+``step``
 Bound          0.008        4
 ============== ============ ============
 
@@ -200,21 +222,20 @@ and for settings outside the cases.
 Channel and settings                Blocks Block 1   Last block
                                            (rad)     (rad)
 =================================== ====== ========= ==========
-``workload``                        24     0.0035    0.0017
-``drift``                           14     0.0035    0.0020
-r0 = (1.2, -0.8, 0.6), r1 = (0.3,   14     0.0190    0.0022
+``workload``                        24     0.0035    0.0014
+``drift``                           14     0.0035    0.0011
+r0 = (1.2, -0.8, 0.6), r1 = (0.3,   14     0.0326    0.0012
 0.2, -0.2), noise 0.02
-As ``p0``, p0 = 0x66666             6      0.0035    0.0023
-r0 = (1.2, -0.8, 0.6), p0 = 0xF0000 6      0.0169    0.0030
-As ``p0``, rs = 0xB5050             6      0.0035    0.0223
+As ``p0``, p0 = 0x66666             6      0.0034    0.0018
+r0 = (1.2, -0.8, 0.6), p0 = 0xF0000 6      0.0024    0.0016
+As ``p0``, rs = 0xB5050             6      0.0034    0.0063
 =================================== ====== ========= ==========
 
-The data path as it stood before the narrowing gives the same 0.019 rad
-after the first update at 1.2 rad, so that difference does not come from the
-narrow widths. With rs = 0xB5050 (a noise variance of 0.5) S is badly conditioned,
-det is small and the difference peaks at 0.039 rad in block 3. The data
-path as it stood before the narrowing gives 0.056 rad in the same test at
-the same variance.
+These runs use the source of seed 11 where the case gives none. The first
+update at 1.2 rad is taken at the identity reference, so its 0.033 rad does
+not depend on the reference. With rs = 0xB5050 (a noise variance of 0.5) S
+is badly conditioned, det is small and the difference peaks at 0.0081 rad in
+block 3.
 
 The innovation step of 2^-12 rad sets the error of a single update, so the
 first update of the settling test is within 80 Q18 LSB of
@@ -224,26 +245,70 @@ The worst error from the truth of the ``workload`` estimates is 0.620,
 0.170, 0.108, 0.095 and 0.082 rad after blocks 0 to 4. Block 0 is the
 settling block, and the float model agrees to within the error bound.
 
+Large rotations
+===============
+
+The input of ``rotation_step`` at other angles decides how large rotations
+are handled. The fiber turns by theta about s1, and from block 12 by
+0.1 rad about s2 on the output side. The residual is the largest rotation
+angle, over all 2,048 bins, of the taps of block b times the fiber of block
+b + 1. With rotation vectors added in E7 and E11 the residual stays at 0.10
+to 0.12 rad after the step at 3.0 rad, because near pi a vector sum turns
+about a third axis.
+
+Two mends were run in the floating-point model. The first keeps the
+rotation vector and forms ``z = xs + J^-1(xs) e`` with the SO(3) Jacobian,
+``J^-1(x) e = e - x * e / 2 + beta(|x|) x * (x * e)`` (* the cross
+product). The second is the reference rotation of the specification. The
+table below gives the residual 15 blocks after the step (block 26).
+
+=================== ======== ======== ======== ======== ========
+Design              0.5 rad  2.0 rad  2.5 rad  3.0 rad  3.1 rad
+=================== ======== ======== ======== ======== ========
+Vector sum, float   0.0004   0.0164   0.0511   0.1165   0.1380
+Vector sum, fixed   0.0015   0.0174   0.0505   0.1145   0.1360
+Jacobian, float     0.0003   0.0002   0.0003   0.0003   0.0003
+Reference, float    0.0003   0.0003   0.0003   0.0003   0.0003
+Reference, fixed    0.0034   0.0035   0.0017   0.0027   0.0032
+=================== ======== ======== ======== ======== ========
+
+Both mends settle the step at every angle in float, and with the reference
+both models are below 0.01 rad from the 7th block after the step. The
+reference was chosen for what the Jacobian leaves open. The Jacobian keeps
+the full rotation in the rotation-vector chart, so a fiber that drifts past
+pi needs a wrap of every bin and of the model together, which the moments
+cannot average across, or it saturates at 4 rad per component. Its taps
+need a series that holds to pi, its ra would need the same transform as e
+to keep the poorly observed axis, and it adds about 20 products to E7. The
+reference keeps every linear step on small deviations, needs no wrap
+because Q is a butterfly and not a rotation vector, leaves the engine and
+its x path as they were, and costs 16 products a bin in the tap generator
+and the turn of Q once a block. On a channel with r0 = (1.8, 1.8, 1.0),
+r1 = (0.3, 0.2, -0.2) and a drift of (0.05, 0.05, 0) rad a block with
+noise 0.01, the float vector sum drifts from 0.35 to 0.55 rad over 30
+blocks, while both mends hold 0.19 to 0.21 rad, which is the lag of a
+model without a drift term.
+
 Limits
 ======
 
-Rotation vectors are added, not composed. Near a stored angle of pi a
-correction of 0.1 rad about s2 turns the taps by about 0.06 rad about s3.
-
-In ``pmd2`` the broadcast r0 is within 1 LSB of 0 after the first round
-only, and reads -33 LSB (-1.0 mrad) about s1 by block 5 (-57 LSB with
-carrier 3 masked). r0 about s2 and s3 stays exactly 0. The cause is the
+In ``pmd2`` the broadcast steps about s1 are -2, -4, -11, -5 and -1 LSB
+after blocks 1 to 5, so the reference stands at -23 LSB (-0.7 mrad) about
+s1 (-45 LSB with carrier 3 masked, whose first step is -51 LSB). The steps
+and r0 about s2 and s3 stay exactly 0. The cause is the
 dead zone of the 10-bit Q9 measurement: without noise, a residual rotation
 below 2^-8 rad (128 LSB of r0) moves no Jones component by half an LSB, so
 the error word is zero (model test ``test_input_dead_zone``). Once every bin
-lies inside it, each update returns its prediction and the fit returns the
-model it was given, so r0 stays where the last bins entered the dead zone.
-No rounding inside the data path removes that floor. The truncation of the
-last shift of the tap fields adds a mean bias of -0.41 LSB to ``a_im``,
-which holds estimates about 0.85 mrad below the truth in every channel.
+lies inside it, each update returns its prediction and the fit returns a zero
+step, so the reference stays where the last bins entered the dead zone.
+No rounding inside the data path removes that floor. In ``pmd2`` the full
+rotations end 1.65 mrad below the truth about s1 on average (2.0 mrad with
+carrier 3 masked).
 
-The tap words differ from the exact Jones matrix by at most 1.1 LSB up to a
-rotation of 1.8 rad and 1.45 LSB at 2 rad, truncation included.
+The tap words differ from the exact product of the deviation's Jones matrix
+and a unit reference by at most 0.64 LSB for deviations up to 1.0 rad,
+1.08 LSB up to 1.8 rad and 1.79 LSB at 2 rad (3,000 random deviations and
+references each).
 
 With r = 0x00100 and q = 0x00010 the fixed and float models part by several
 radians from block 3 on. The data path as it stood before the narrowing does

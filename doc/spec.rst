@@ -23,6 +23,15 @@ accumulates frequency moments of the updated rotations. The spine
 eight carriers, fits a common rotation with first- and second-order PMD terms
 and broadcasts it to every partition as the prediction for the next block.
 
+Each partition holds a reference rotation Q, and the estimate of a bin is
+a small deviation x from it: the bin's rotation is ``exp(x) Q``, the error
+turns it on the output side, and the taps are the butterfly of that product.
+Every linear step (innovation, correction, prediction, moments, fit and
+fill-in) acts on deviations only, where adding rotation vectors agrees with
+composing them to first order at any angle of Q. The constant term of each
+fit is the step by which every partition turns Q, so the deviations stay
+centred on zero.
+
 The design is implemented on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two
 levels: eight instances ``u_carrier0`` to ``u_carrier7`` of one hardened
 partition, and the top ``kangri_srt`` with the spine.
@@ -73,13 +82,21 @@ The following table lists the stored and transferred values.
 Value               Bits   Q     Range and meaning
 =================== ====== ===== ========================================
 Jones component     10     Q9    Real or imaginary part, [-1, 1)
-Rotation x          21     Q18   Rotation vector, rad, [-4, 4)
+Rotation x          21     Q18   Deviation from the reference, rotation
+                                 vector, rad, [-4, 4)
 Covariance P        21     Q20   rad^2, diagonal in [0, 1)
 Setting q, r, rs,   20     Q20   Unsigned, [0, 1)
 p0
 Tap component       12     Q10   Real or imaginary part, [-2, 2)
 Moment              24     Q12   Sum over one carrier's 256 bins
-Model coefficient   18     Q15   r0 (rad), r1, r2, [-4, 4)
+Model coefficient   18     Q15   r0 (reference step, rad), r1, r2,
+                                 [-4, 4)
+Step                21     Q18   Pending and working reference step, rad,
+                                 [-4, 4)
+Reference Q         16     Q14   Butterfly fields of the reference
+                                 (a real, a imaginary, b real, b
+                                 imaginary), unit norm
+Half turn           16     Q14   Butterfly fields of a deviation, [-2, 2)
 =================== ====== ===== ========================================
 
 Bin frequency
@@ -144,21 +161,49 @@ Model evaluation (``srt_model_eval``)
 -------------------------------------
 
 The working model (r0, r1, r2, three components each, Q15) gives the
-predicted rotation of bin n:
+predicted deviation of bin n from the block's reference:
 
 .. code-block:: text
 
-   xp_k = sat((r0_k * 2^22 + r1_k * vq * 2^11 + r2_k * vq^2) >>> 19, 21)   (Q18)
+   xp_k = sat((r1_k * vq * 2^11 + r2_k * vq^2) >>> 19, 21)   (Q18)
 
-The sum inside is a polynomial in vq with integer coefficients, so forward
-differences over ascending bins give it exactly.
+r0 is the step by which the reference has turned, so it does not enter the
+prediction. The sum inside is a polynomial in vq with integer coefficients,
+so forward differences over ascending bins give it exactly.
+
+Reference rotation (``srt_carrier``, ``srt_tap_gen``)
+-----------------------------------------------------
+
+Every partition keeps a pending step, a working step and the reference Q.
+The steps below update them. The half turn ``ht(x)`` and the product
+``cp(f, g)`` of two sets of butterfly fields are defined under tap
+generation.
+
+.. code-block:: text
+
+   R1  at model_valid:   pend_k = sat(pend_k + 8 r0_k, 21)              (Q18)
+   R2  at bin 0:         st = pend,  pend = 0
+   R3                    m_k = (cp(ht(st), Q)_k + 2^13) >>> 14          (Q14)
+   R4                    nq  = m_0^2 + m_1^2 + m_2^2 + m_3^2            (Q28)
+                         f   = (3 * 2^28 - nq) >>> 15                   (Q14)
+   R5                    Q_k = sat((m_k f + 2^13) >>> 14, 16)
+
+R1 counts every broadcast exactly once, including a late one and every
+broadcast of a block that the partition does not run. R3 turns Q by the
+step on the output side, and R4 and R5 take one Newton step towards unit
+norm, which holds ``|Q|^2`` within 2^-12 of 1 over any number of steps.
+Errors of Q act like a change of the fiber and are corrected through the
+measured error. The series of ``ht`` keeps Q within 2^-10 rad of the exact
+turn for steps up to 0.5 rad per component, and keeps its norm for steps
+up to 4.5 rad. A core reset sets Q to (2^14, 0, 0, 0) and both steps to
+zero.
 
 Kalman update (``srt_kalman_engine``)
 -------------------------------------
 
-Inputs per bin: the stored rotation xs and covariance P (six values, P is
-symmetric), the error e and noise part ra, the prediction xp, and the working
-settings q, r. Matrices are symmetric where written with six entries.
+Inputs per bin: the stored deviation xs and covariance P (six values, P is
+symmetric), the error e and noise part ra, the prediction xp, the working
+step st and the working settings q, r. Matrices are symmetric where written with six entries.
 
 .. code-block:: text
 
@@ -180,7 +225,7 @@ settings q, r. Matrices are symmetric where written with six entries.
    E6  y0 = ROM[(md >>> 9) - 64]                 ROM[i] = floor(2^31 / (512 (i + 64) + 256))
        ee = 2^32 - md y0
        rd = (y0 * (ee >>> 15)) >>> 16            (about 2^31 / md, 17 bits)
-   E7  nu_k = sat((xs_k + e_k - xp_k) >>> 6, 16)                    (innovation, Q12)
+   E7  nu_k = sat((xs_k - st_k + e_k - xp_k) >>> 6, 16)             (innovation, Q12)
    E8  g_i  = sat((sum_j C_ij nu_j + 2^12) >>> 13, 16)
    E9  h_i  = sat((sum_j Pnh_ij g_j + 2^(n-14)) >>> (n - 13), 16)
    E10 D_i  = sat((h_i rd) >>> 10, 22)                              (Q18)
@@ -230,8 +275,14 @@ W, Y       16      Below 2^15 in magnitude, no saturation observed
 T          22      Within +-2^21
 ========== ======= ========================================================
 
-The measurement is ``z = xs + e`` and the innovation ``z - xp``; S = Pm + R
-with ``R = r I + ra``. E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
+The stored xs is a deviation from the reference of the block that wrote
+it, and ``xs - st`` is the same rotation against the new reference, to
+first order in the small deviation and step. The measurement is
+``z = xs - st + e`` and the innovation ``z - xp``; S = Pm + R with
+``R = r I + ra``. Because xs, st and e are small, adding them agrees with
+composing them whatever the angle of Q. A bin that was not written in the
+previous block (dropped or idle) misses the steps of those blocks, which
+its next update corrects like any other error. E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
 the only chain of the model loop. E12 to E14 give
 ``P+ = Pm - Pm adj(S) Pm / det(S)``, which has a whole block to finish.
 
@@ -241,7 +292,9 @@ Tap generation (``srt_tap_gen``)
 The butterfly ``[[a, -conj(b)], [b, conj(a)]]`` is the Jones matrix
 ``cos(|h|) I - i sin(|h|) (h / |h|) . sigma`` of the half rotation
 ``h = x / 2``, with sigma1 = diag(1, -1), sigma2 = [[0, 1], [1, 0]] and
-sigma3 = [[0, -i], [i, 0]]. Its sine and cosine are series in ``|h|^2``:
+sigma3 = [[0, -i], [i, 0]]. The taps are the butterfly of the deviation
+times the butterfly of the reference. The half turn ``ht(x)`` gives the
+fields of the deviation with series in ``|h|^2``:
 
 .. code-block:: text
 
@@ -251,17 +304,28 @@ sigma3 = [[0, -i], [i, 0]]. Its sine and cosine are series in ``|h|^2``:
    c    = 2^14 - (u >>> 1) + ((683 u2) >>> 14)
    sf   = 2^14 - ((2731 u) >>> 14) + ((137 u2) >>> 14)
    sn_k = (t_k sf) >>> 14
-   a_re = sat(c >>> 4, 12)        a_im = sat((-sn_0) >>> 4, 12)
-   b_re = sat(sn_2 >>> 4, 12)     b_im = sat((-sn_1) >>> 4, 12)
+   ht(x) = sat((c, -sn_0, sn_2, -sn_1), 16)       (a_re, a_im, b_re, b_im, Q14)
 
-A rotation of zero gives a = 1024 (1.0) and b = 0. The series error is
-below one tap LSB for rotations up to 1.88 rad and 1.4 LSB at 2 rad.
+The product ``cp(f, g)`` of fields f = (a, b) and g = (A, B) is the
+butterfly product ``a' = a A - conj(b) B``, ``b' = b A + conj(a) B``,
+16 exact products summed in fours (Q28). The tap fields are:
+
+.. code-block:: text
+
+   tap_k = sat((cp(ht(x+), Q)_k + 2^17) >>> 18, 12)     (Q10)
+
+A deviation of zero with the reset reference gives a = 1024 (1.0) and
+b = 0. The series error is below one tap LSB for deviations up to
+1.88 rad, and deviations stay far below that once Q has taken up the
+common rotation. The tap word is the constrained butterfly at any angle
+of Q, and no rotation vector of the full rotation is formed, so nothing
+wraps at pi.
 
 Moment accumulation (``srt_moment_acc``)
 ----------------------------------------
 
-Over the bins of one complete block, with ``xm_k = (x+_k + 2^7) >>> 8``
-(Q10):
+Over the bins of one complete block, with the deviations
+``xm_k = (x+_k + 2^7) >>> 8`` (Q10):
 
 .. code-block:: text
 
@@ -282,7 +346,6 @@ its fill-in moments computed from the current model:
 
    F[c][j][i] = round(2^12 sum over the bins of carrier c of P_j(v) v^i)
                 (exact integers, ties rounded up)
-   fill_jk(c) = sat((sum_i r_ik F[c][j][i]) >>> 15, 24)
 
    sum_jk = sum over c of the contribution (27 bits)
    a0_k = sum_0k >>> 8
@@ -294,7 +357,14 @@ its fill-in moments computed from the current model:
 
 12288 and 46080 are ``2^23`` over the sums of P1^2 and P2^2 over the 2,048
 bins, rounded. 349525 is ``m 2^20``. The fit returns power-basis coefficients,
-so the prediction and the fit use one convention.
+so the prediction and the fit use one convention. Its r0 is the common part
+of the deviations and is broadcast as the reference step (step R1). The
+fill-in leaves out r0, because after the step the current model predicts
+the deviations ``r1 v + r2 v^2``:
+
+.. code-block:: text
+
+   fill_jk(c) = sat((r1_k F[c][j][1] + r2_k F[c][j][2]) >>> 15, 24)
 
 Block and bin protocol
 ======================
@@ -331,14 +401,18 @@ Block start
 
 When bin 0 is accepted, the partition copies its committed settings (the
 ``cfg_*`` port) and its model register into working registers, so that
-neither changes inside a block.
+neither changes inside a block. It also takes the pending step as the
+working step and turns Q by it (steps R2 to R5). The turn runs in the tap
+generator's free cycles and ends before the taps of bin 0 reach the
+product stage.
 
 State initialization
 --------------------
 
 After a core reset the partition writes the initial state into all 128 rows
 of both banks, one row per cycle: x = 0, P = ``p0`` I, with ``p0`` read from
-the live ``cfg_p0`` port, which a core reset does not touch. Bins are
+the live ``cfg_p0`` port, which a core reset does not touch. The reference
+is set to the identity and both steps to zero. Bins are
 ignored, uncounted, while it runs. The first complete block after that is a
 settling block: every accepted bin returns the taps of a zero rotation
 (a = 1.0, b = 0), no state is written and no moments are reported. The
@@ -358,8 +432,9 @@ Model
 -----
 
 The partition's model register takes ``model_data`` in the cycle that
-``model_valid`` is high. A block uses the value that the register holds in
-the cycle its bin 0 is accepted. A model whose ``model_valid`` comes while a
+``model_valid`` is high, and r0 is added to the pending step in the next
+cycle. A block uses the value that the register holds in the cycle its
+bin 0 is accepted. A model whose ``model_valid`` comes while a
 block is open, including the cycle of bin 0, is counted as late
 (``LATE_MODEL``) and used from the next block.
 
@@ -386,7 +461,10 @@ Model loop
 The loop runs from the cycle in which bin 255 of a block enters the last
 partition to the first cycle in which the new model is in the model register
 of all eight partitions. Its bound is 48 cycles, the equalizers' gap. The
-allocation is below. The bench measures the loop on every block.
+allocation is below. The bench measures the loop on every block. The
+reference adds no cycle to it. The step enters E7 as a fourth operand,
+E10 and E11 are unchanged, and steps R1 to R5 and the tap product follow
+the model register.
 
 ============================================================ ======
 Segment                                                      Cycles
@@ -581,8 +659,8 @@ Level                   Outline                   Basis
 Limitations
 ===========
 
-The rotation estimate is a rotation vector, and the measured error is added
-to it rather than composed with it. This is accurate for small rotations. At
-a stored rotation near pi rad an error of 0.1 rad about another axis turns
-the taps by about 0.064 rad about a third axis, so the residual grows from
-block to block. The model tests keep this case as an expected failure.
+A partition that starts no block between two broadcasts turns Q once by the
+sum of their steps, not by each in turn, so its reference differs from the
+other partitions' by the second-order term of the two steps (below
+0.5 mrad for steps of 0.1 rad). The difference stays until a core reset
+and shows as a constant offset of that carrier's deviations.
