@@ -132,13 +132,23 @@ those.
      - The AXI reset port is ``axi_rst_n``.
      - ``signoff run --early`` at the top
    * - D13
-     - Rotation vectors are added, not composed: a stored (pi, 0, 0) and an
-       error of (0, 0.1, 0) turn the taps 0.064 rad about the third axis,
-       leaving 0.118 rad, which grows every block.
+     - Rotation vectors are added, not composed. With ``KF_Q`` = 0x1000 and
+       a fiber of 3.0 rad about s1 that adds 0.1 rad about s2 on the output
+       side from block 12, the residual stays at 0.10 to 0.12 rad for the 15
+       blocks after the step (0.017 rad at 2.0 rad, 0.05 rad at 2.5 rad),
+       because near pi a vector sum turns the taps about a third axis.
      - Serious
-     - Not fixed. Composition about a common reference rotation changes the
-       engine, the model bus and the loop budget, and is listed as open.
-     - Model test ``test_large_angle_composition`` (expected failure)
+     - Each partition holds a reference rotation Q and every bin a small
+       deviation from it. The fit's r0 is broadcast as the step of Q, which
+       each partition adds up and, at bin 0, subtracts from the stored
+       deviations in E7 and applies to Q with one renormalization. The
+       prediction and the fill-in leave out r0, and the taps are the half
+       turn of the deviation composed with Q. The engine's arithmetic, the
+       ports and the 40-cycle model loop are unchanged.
+     - Model tests ``tests/test_rotation.py`` (step below 0.01 rad within 15
+       blocks at 0.5, 2.0, 2.5 and 3.0 rad in both models; the D13 case at a
+       reference of pi); case ``rotation_step`` on the bench (open until the
+       RTL has the reference)
    * - D14
      - An early incomplete report from one faulty carrier opens the round,
        fills in all eight and makes the seven good reports late.
@@ -196,5 +206,5 @@ Open cover
 
 The covers marked open above need the routed design or a later run, except
 D3's bench checks, which fail because the 10-bit input leaves a dead zone
-of 128 LSB of r0 in the closed loop, and D13, which is not fixed. Both stand in the sign-off pending
-list or as an expected failure of the model tests.
+of 128 LSB of r0 in the closed loop, and D13, whose bench case needs the
+reference in the RTL. D3 stands in the sign-off pending list.
