@@ -12,6 +12,7 @@ module srt_kalman_engine (
   input  logic [62:0]  in_error,
   input  logic [125:0] in_noise,
   input  logic [62:0]  in_pred,
+  input  logic [62:0]  ref_step,
   input  logic [19:0]  cfg_q,
   input  logic [19:0]  cfg_r,
   output logic         x_valid,
@@ -116,8 +117,8 @@ module srt_kalman_engine (
       end
     end
     for (int k = 0; k < 3; k++)
-      innovation_in[k] = 23'($signed(in_state_x[21*k +: 21])) + 23'($signed(in_error[21*k +: 21]))
-                       - 23'($signed(in_pred[21*k +: 21]));
+      innovation_in[k] = 23'($signed(in_state_x[21*k +: 21])) - 23'($signed(ref_step[21*k +: 21]))
+                       + 23'($signed(in_error[21*k +: 21])) - 23'($signed(in_pred[21*k +: 21]));
   end
 
   logic signed [20:0] pm_r [6];

@@ -8,7 +8,9 @@ module srt_model_eval #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         load,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [161:0] model,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]   carrier_id,
   input  logic         in_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -18,10 +20,10 @@ module srt_model_eval #(
   output logic [62:0]  out_pred
 );
 
-  // F = r0 2^22 + r1 vq 2^11 + r2 vq^2 steps by F += 4 Q, Q += 2 r2 from bin
-  // to bin, as vq rises by 2. Bin 0 of carrier c has vq = 512 (c - 4) + 1,
-  // so with B = r1 2^11 + r2 vq its start values are F = r0 2^22 + vq B
-  // and Q = B - r1 2^10 + r2.
+  // F = r1 vq 2^11 + r2 vq^2 steps by F += 4 Q, Q += 2 r2 from bin to bin,
+  // as vq rises by 2. Bin 0 of carrier c has vq = 512 (c - 4) + 1, so with
+  // B = r1 2^11 + r2 vq its start values are F = vq B and
+  // Q = B - r1 2^10 + r2. r0 is the reference step and does not enter.
   //
   // With bins at least three cycles apart one lane serves the three
   // components in turn, one per cycle. Closer bins need a lane each.
@@ -71,7 +73,6 @@ module srt_model_eval #(
     // Component of the start stage and of the step stage
     logic signed [17:0] start_r1;
     logic signed [17:0] start_r2;
-    logic signed [17:0] step_r0;
     logic signed [17:0] step_r1;
     logic signed [17:0] step_r2;
     logic               stepping;
@@ -79,7 +80,6 @@ module srt_model_eval #(
     always_comb begin
       start_r1 = model[18*(3+l*PER_LANE) +: 18];
       start_r2 = model[18*(6+l*PER_LANE) +: 18];
-      step_r0  = model[18*(l*PER_LANE) +: 18];
       step_r1  = model[18*(3+l*PER_LANE) +: 18];
       step_r2  = model[18*(6+l*PER_LANE) +: 18];
       stepping = valid_pipe[1];
@@ -89,7 +89,6 @@ module srt_model_eval #(
           start_r2 = model[18*(6+l*PER_LANE+s) +: 18];
         end
         if (valid_pipe[1+s]) begin
-          step_r0  = model[18*(l*PER_LANE+s) +: 18];
           step_r1  = model[18*(3+l*PER_LANE+s) +: 18];
           step_r2  = model[18*(6+l*PER_LANE+s) +: 18];
           stepping = 1'b1;
@@ -120,7 +119,7 @@ module srt_model_eval #(
         if (loading[1+s])
           start = 1'b1;
       if (start) begin
-        next_value = (F_WIDTH'(step_r0) <<< 22) + F_WIDTH'(slope)
+        next_value = F_WIDTH'(slope)
                    + (offset[0] ? (F_WIDTH'(slope) <<< 9) : '0)
                    + (offset[1] ? (F_WIDTH'(slope) <<< 10) : '0)
                    - (offset[2] ? (F_WIDTH'(slope) <<< 11) : '0);

@@ -1,5 +1,5 @@
 // ============================================================================
-// srt_tap_gen.sv : butterfly taps from a rotation vector
+// srt_tap_gen.sv : taps of a deviation turned by the reference
 // ============================================================================
 
 module srt_tap_gen #(
@@ -9,7 +9,10 @@ module srt_tap_gen #(
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [7:0]  in_tag,
+  input  logic        in_settle,
   input  logic [62:0] in_x,
+  input  logic        turn_start,
+  input  logic [62:0] turn_step,
   output logic        out_valid,
   output logic [7:0]  out_tag,
   output logic [47:0] out_tap
@@ -23,12 +26,33 @@ module srt_tap_gen #(
   localparam int WIDTH   = 34;
   localparam int ROW     = 40;
 
+  // Each product unit takes SPACING of the 16 products of a bin, so a field
+  // of four products lies on one unit, or on a pair of units at SPACING 2
+  localparam int UNITS   = 16 / SPACING;
+  localparam int TERMS   = (SPACING >= 4) ? 4 : SPACING;
+  localparam int PIPE    = SPACING + 10;
+  localparam int P_SUM   = 34;
+  localparam int T_SUM   = 40;
+
+  // Products of cp(h, Q) in field order, four per field
+  localparam int HALF_INDEX [16] = '{0, 1, 2, 3, 0, 1, 2, 3, 2, 3, 0, 1, 2, 3, 0, 1};
+  localparam int REF_INDEX  [16] = '{0, 1, 2, 3, 1, 0, 3, 2, 0, 1, 2, 3, 1, 0, 3, 2};
+  localparam bit NEGATIVE   [16] = '{0, 1, 1, 1, 0, 0, 1, 0, 0, 1, 0, 0, 0, 0, 0, 1};
+
   typedef logic [ROW-1:0] row_t;
 
-  function automatic logic [11:0] tap_limit(input logic signed [19:0] value);
-    if (value > 20'sd2047)
+  function automatic logic signed [15:0] sat16(input logic signed [63:0] value);
+    if (value > 64'sd32767)
+      return 16'sh7fff;
+    if (value < -64'sd32768)
+      return 16'sh8000;
+    return value[15:0];
+  endfunction
+
+  function automatic logic [11:0] sat12(input logic signed [63:0] value);
+    if (value > 64'sd2047)
       return 12'h7ff;
-    if (value < -20'sd2048)
+    if (value < -64'sd2048)
       return 12'h800;
     return value[11:0];
   endfunction
@@ -61,17 +85,25 @@ module srt_tap_gen #(
   // Valid and tag
   // --------------------------------------------------------------------------
 
-  logic [7:0] valid_pipe;
-  logic [7:0] tag_pipe [8];
+  logic [PIPE-1:0] valid_pipe;
+  logic [7:0]      tag_pipe [PIPE];
+  logic [7:0]      first_pipe;
+  logic [PIPE-1:0] settle_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       valid_pipe <= '0;
     else
-      valid_pipe <= {valid_pipe[6:0], in_valid};
-    tag_pipe[0] <= in_tag;
+      valid_pipe <= {valid_pipe[PIPE-2:0], in_valid};
+    tag_pipe[0]    <= in_tag;
+    first_pipe[0]  <= (in_tag == 8'd0);
+    settle_pipe[0] <= in_settle;
+    for (int s = 1; s < PIPE; s++) begin
+      tag_pipe[s]    <= tag_pipe[s-1];
+      settle_pipe[s] <= settle_pipe[s-1];
+    end
     for (int s = 1; s < 8; s++)
-      tag_pipe[s] <= tag_pipe[s-1];
+      first_pipe[s] <= first_pipe[s-1];
   end
 
   // --------------------------------------------------------------------------
@@ -301,22 +333,22 @@ module srt_tap_gen #(
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7: cosine tap
+  // Stage 7: cosine field
   // --------------------------------------------------------------------------
 
-  logic [11:0] cosine_tap_7;
+  logic signed [15:0] cosine_7;
 
   always_ff @(posedge clk) begin
-    cosine_tap_7 <= tap_limit(20'(cosine_6 >>> 4));
+    cosine_7 <= sat16(64'(cosine_6));
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: sine taps
+  // Stage 8: half turn
   // --------------------------------------------------------------------------
 
   // -sn is formed as (16383 - p) >>> 14 from the complemented rows, so no
-  // negation follows the carry chain.
-  logic [47:0] tap_8;
+  // negation follows the carry chain. The fields are held for the products.
+  logic signed [15:0] half [4];
 
   always_ff @(posedge clk) begin
     logic [WIDTH-1:0] plus_2;
@@ -325,14 +357,297 @@ module srt_tap_gen #(
     plus_2  = sine_sum[2] + sine_carry[2];
     minus_0 = ~sine_sum[0] + ~sine_carry[0] + WIDTH'(16385);
     minus_1 = ~sine_sum[1] + ~sine_carry[1] + WIDTH'(16385);
-    tap_8[11:0]  <= cosine_tap_7;
-    tap_8[23:12] <= tap_limit(20'($signed(minus_0) >>> 18));
-    tap_8[35:24] <= tap_limit(20'($signed(plus_2) >>> 18));
-    tap_8[47:36] <= tap_limit(20'($signed(minus_1) >>> 18));
+    if (valid_pipe[6]) begin
+      half[0] <= cosine_7;
+      half[1] <= sat16(64'($signed(minus_0) >>> 14));
+      half[2] <= sat16(64'($signed(plus_2) >>> 14));
+      half[3] <= sat16(64'($signed(minus_1) >>> 14));
+    end
   end
 
-  assign out_valid = valid_pipe[7];
-  assign out_tag   = tag_pipe[7];
-  assign out_tap   = tap_8;
+  // --------------------------------------------------------------------------
+  // Reference
+  // --------------------------------------------------------------------------
+
+  // The turn writes reference; a bin 0 copies it into working as it enters
+  // the products, so the last bins of the block before keep the old value.
+  logic signed [15:0] reference [4];
+  logic signed [15:0] working   [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      working <= '{16'sd16384, 16'sd0, 16'sd0, 16'sd0};
+    end else if (valid_pipe[6] && first_pipe[6]) begin
+      working <= reference;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stages 9 to 8 + SPACING: products with the reference
+  // --------------------------------------------------------------------------
+
+  logic                    product_valid      [UNITS];
+  logic                    product_accumulate [UNITS];
+  logic                    product_subtract   [UNITS];
+  logic [P_SUM-1:0]        product_offset     [UNITS];
+  logic signed [15:0]      product_a          [UNITS];
+  logic signed [15:0]      product_b          [UNITS];
+  logic signed [P_SUM-1:0] product_acc        [UNITS];
+
+  for (genvar m = 0; m < UNITS; m++) begin : g_product
+    srt_mac #(
+      .A_WIDTH   (16),
+      .B_WIDTH   (16),
+      .SUM_WIDTH (P_SUM)
+    ) u_mac (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .in_valid      (product_valid[m]),
+      .in_accumulate (product_accumulate[m]),
+      .in_subtract   (product_subtract[m]),
+      .in_offset     (product_offset[m]),
+      .in_a          (product_a[m]),
+      .in_b          (product_b[m]),
+      .product_sum   (),
+      .product_carry (),
+      .acc           (product_acc[m])
+    );
+
+    always_comb begin
+      product_valid[m]      = 1'b0;
+      product_accumulate[m] = 1'b0;
+      product_subtract[m]   = 1'b0;
+      product_offset[m]     = '0;
+      product_a[m]          = '0;
+      product_b[m]          = '0;
+      for (int s = 0; s < SPACING; s++) begin
+        int p;
+        p = m * SPACING + s;
+        if (valid_pipe[7+s]) begin
+          product_valid[m]      = 1'b1;
+          product_accumulate[m] = (p % TERMS != 0);
+          product_subtract[m]   = NEGATIVE[p];
+          product_offset[m]     = (p % 4 == 0) ? P_SUM'(1 << 17) : '0;
+          product_a[m]          = half[HALF_INDEX[p]];
+          product_b[m]          = working[REF_INDEX[p]];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tap fields
+  // --------------------------------------------------------------------------
+
+  // Field f is complete two cycles after its last product and is rounded
+  // then. A bin of the settling block returns the taps of a zero rotation.
+  logic [47:0] tap;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++) begin
+      int                    last;
+      int                    unit;
+      logic signed [P_SUM:0] total;
+      last  = (4 * f + 3) % SPACING;
+      unit  = (4 * f) / SPACING;
+      total = (P_SUM + 1)'(product_acc[unit]);
+      if (TERMS < 4)
+        total = total + (P_SUM + 1)'(product_acc[unit + ((TERMS < 4) ? 1 : 0)]);
+      if (valid_pipe[last + 9])
+        tap[12*f +: 12] <= sat12(64'(total >>> 18));
+    end
+    if (valid_pipe[PIPE-2] && settle_pipe[PIPE-2])
+      tap <= 48'h000000000400;
+  end
+
+  assign out_valid = valid_pipe[PIPE-1];
+  assign out_tag   = tag_pipe[PIPE-1];
+  assign out_tap   = tap;
+
+  // --------------------------------------------------------------------------
+  // Reference turn
+  // --------------------------------------------------------------------------
+
+  // Steps R3 to R5 run on two units of their own from the cycle after bin 0,
+  // so a bin 0 at the shortest spacing after bin 255 finds them free.
+  //   T0-T1   squares of the half angle     T3      u
+  //   T4      u^2                           T6      c and sf
+  //   T7-T8   sine products                 T9-T10  half turn of the step
+  //   T11-T18 cp(ht(st), Q)                 T16/20  m
+  //   T21-T22 squares of m                  T24     Newton factor
+  //   T25-T26 scaled m                      T27-28  new reference
+  localparam int TURN = 29;
+
+  logic [TURN-1:1] turn_q;
+  logic [TURN-1:0] turn;
+
+  assign turn = {turn_q, turn_start};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      turn_q <= '0;
+    else
+      turn_q <= turn[TURN-2:0];
+  end
+
+  logic                    turn_valid      [2];
+  logic                    turn_accumulate [2];
+  logic                    turn_subtract   [2];
+  logic [T_SUM-1:0]        turn_offset     [2];
+  logic signed [18:0]      turn_a          [2];
+  logic signed [18:0]      turn_b          [2];
+  logic signed [T_SUM-1:0] turn_acc        [2];
+
+  for (genvar m = 0; m < 2; m++) begin : g_turn
+    srt_mac #(
+      .A_WIDTH   (19),
+      .B_WIDTH   (19),
+      .SUM_WIDTH (T_SUM)
+    ) u_mac (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .in_valid      (turn_valid[m]),
+      .in_accumulate (turn_accumulate[m]),
+      .in_subtract   (turn_subtract[m]),
+      .in_offset     (turn_offset[m]),
+      .in_a          (turn_a[m]),
+      .in_b          (turn_b[m]),
+      .product_sum   (),
+      .product_carry (),
+      .acc           (turn_acc[m])
+    );
+  end
+
+  // Half angle of the step
+  logic signed [15:0] step_half [3];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      step_half[k] = turn_step[21*k+5 +: 16];
+  end
+
+  // Series of the half turn
+  logic        [17:0]      turn_angle;
+  logic        [17:0]      turn_sine_term;
+  logic        [21:0]      turn_angle_sq;
+  logic signed [19:0]      turn_cosine;
+  logic signed [18:0]      turn_sine_factor;
+  logic signed [15:0]      turn_half [4];
+  logic signed [18:0]      turn_m    [4];
+  logic signed [18:0]      turn_newton;
+
+  assign turn_angle_sq = turn_acc[0][35:14];
+
+  logic signed [T_SUM-1:0] newton;
+
+  assign newton = (T_SUM'(3) <<< 28) - turn_acc[0] - turn_acc[1];
+
+  always_ff @(posedge clk) begin
+    if (turn[3])
+      turn_angle <= 18'((turn_acc[0] + turn_acc[1]) >>> 14);
+    if (turn[4])
+      turn_sine_term <= 18'((32'(turn_angle) * 32'd2731) >> 14);
+    if (turn[6]) begin
+      turn_cosine      <= 20'sd16384 - 20'(turn_angle >> 1) + 20'((36'(turn_angle_sq) * 36'd683) >> 14);
+      turn_sine_factor <= 19'sd16384 - 19'(turn_sine_term) + 19'((36'(turn_angle_sq) * 36'd137) >> 14);
+    end
+    if (turn[9]) begin
+      turn_half[0] <= sat16(64'(turn_cosine));
+      turn_half[1] <= sat16(-64'(turn_acc[0] >>> 14));
+      turn_half[3] <= sat16(-64'(turn_acc[1] >>> 14));
+    end
+    if (turn[10])
+      turn_half[2] <= sat16(64'(turn_acc[0] >>> 14));
+    if (turn[16]) begin
+      turn_m[0] <= 19'(turn_acc[0] >>> 14);
+      turn_m[2] <= 19'(turn_acc[1] >>> 14);
+    end
+    if (turn[20]) begin
+      turn_m[1] <= 19'(turn_acc[0] >>> 14);
+      turn_m[3] <= 19'(turn_acc[1] >>> 14);
+    end
+    if (turn[24])
+      turn_newton <= 19'(newton >>> 15);
+  end
+
+  // Operands
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      turn_valid[m]      = 1'b0;
+      turn_accumulate[m] = 1'b0;
+      turn_subtract[m]   = 1'b0;
+      turn_offset[m]     = '0;
+      turn_a[m]          = '0;
+      turn_b[m]          = '0;
+      for (int s = 0; s < 8; s++) begin
+        int p;
+        p = 8 * m + s;
+        if (turn[11+s]) begin
+          turn_valid[m]      = 1'b1;
+          turn_accumulate[m] = (p % 4 != 0);
+          turn_subtract[m]   = NEGATIVE[p];
+          turn_offset[m]     = (p % 4 == 0) ? T_SUM'(1 << 13) : '0;
+          turn_a[m]          = 19'(turn_half[HALF_INDEX[p]]);
+          turn_b[m]          = 19'(reference[REF_INDEX[p]]);
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (turn[21+s]) begin
+          turn_valid[m]      = 1'b1;
+          turn_accumulate[m] = (s != 0);
+          turn_a[m]          = turn_m[2*m+s];
+          turn_b[m]          = turn_m[2*m+s];
+        end
+        if (turn[25+s]) begin
+          turn_valid[m]  = 1'b1;
+          turn_offset[m] = T_SUM'(1 << 13);
+          turn_a[m]      = turn_m[2*m+s];
+          turn_b[m]      = turn_newton;
+        end
+      end
+    end
+    if (turn[0] || turn[1]) begin
+      turn_valid[0]      = 1'b1;
+      turn_accumulate[0] = turn[1];
+      turn_a[0]          = 19'(step_half[turn[1] ? 2 : 0]);
+      turn_b[0]          = 19'(step_half[turn[1] ? 2 : 0]);
+    end
+    if (turn[0]) begin
+      turn_valid[1] = 1'b1;
+      turn_a[1]     = 19'(step_half[1]);
+      turn_b[1]     = 19'(step_half[1]);
+    end
+    if (turn[4]) begin
+      turn_valid[0] = 1'b1;
+      turn_a[0]     = 19'($signed({1'b0, turn_angle}));
+      turn_b[0]     = 19'($signed({1'b0, turn_angle}));
+    end
+    if (turn[7] || turn[8]) begin
+      turn_valid[0] = 1'b1;
+      turn_a[0]     = 19'(step_half[turn[8] ? 2 : 0]);
+      turn_b[0]     = turn_sine_factor;
+    end
+    if (turn[7]) begin
+      turn_valid[1] = 1'b1;
+      turn_a[1]     = 19'(step_half[1]);
+      turn_b[1]     = turn_sine_factor;
+    end
+  end
+
+  // New reference after one Newton step
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference <= '{16'sd16384, 16'sd0, 16'sd0, 16'sd0};
+    end else begin
+      if (turn[27]) begin
+        reference[0] <= sat16(64'(turn_acc[0] >>> 14));
+        reference[2] <= sat16(64'(turn_acc[1] >>> 14));
+      end
+      if (turn[28]) begin
+        reference[1] <= sat16(64'(turn_acc[0] >>> 14));
+        reference[3] <= sat16(64'(turn_acc[1] >>> 14));
+      end
+    end
+  end
 
 endmodule

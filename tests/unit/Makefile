@@ -44,10 +44,12 @@ model: | $(BUILD)
 
 tap: | $(BUILD)
 	$(VECTORS) tap 5000 $(BUILD)/tap.hex
-	$(call VERILATE,srt_tap_gen,1) $(RTL)/srt_tap_gen.sv $(RTL)/srt_booth_mult.sv
+	$(call VERILATE,srt_tap_gen,1) $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_tap_gen_1/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
-	$(call VERILATE,srt_tap_gen,2) $(RTL)/srt_tap_gen.sv $(RTL)/srt_booth_mult.sv
+	$(call VERILATE,srt_tap_gen,2) $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_tap_gen_2/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
+	$(call VERILATE,srt_tap_gen,4) $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
+	$(BUILD)/obj_srt_tap_gen_4/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
 
 moment: | $(BUILD)
 	$(VECTORS) moment 60 $(BUILD)/moment.hex

@@ -84,6 +84,17 @@ def random_settings(rng):
     return q, r, rs
 
 
+def random_step(rng):
+    kind = rng.random()
+    if kind < 0.1:
+        return [0, 0, 0]
+    if kind < 0.2:
+        return [rng.choice([-(1 << 20), (1 << 20) - 1, -1, 0, 1]) for _ in range(3)]
+    if kind < 0.4:
+        return [rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)]
+    return [fx.sat(int(rng.gauss(0, 0.1) * Q18), 21) for _ in range(3)]
+
+
 # ----------------------------------------------------------------------------
 # Units
 # ----------------------------------------------------------------------------
@@ -97,12 +108,15 @@ def kalman_records(rng, count):
         xp = random_rotation(rng)
         p = random_covariance(rng)
         tag = rng.randrange(256)
-        x_new, p_new = fx.kalman(xs, p, e, ra, xp, q, r)
+        step = random_step(rng)
+        moved = [xs[k] - step[k] for k in range(3)]
+        x_new, p_new = fx.kalman(moved, p, e, ra, xp, q, r)
         records.append(pack([(fx.pack_fields(xs, 21), 63), (fx.pack_fields(p, 21), 126),
                              (fx.pack_fields(e, 21), 63), (fx.pack_fields(ra, 21), 126),
                              (fx.pack_fields(xp, 21), 63), (q, 20), (r, 20), (tag, 8),
                              (fx.pack_fields(x_new, 21), 63),
-                             (fx.pack_fields(p_new, 21), 126)]))
+                             (fx.pack_fields(p_new, 21), 126),
+                             (fx.pack_fields(step, 21), 63)]))
     return records
 
 
@@ -135,15 +149,24 @@ def model_records(rng, count):
 
 
 def tap_records(rng, count):
+    # One record per bin: x, bin, settling flag, step of the turn at bin 0, taps.
+    # Bin 0 turns the reference before its own taps.
     records = []
-    for index in range(count):
-        if index % 8 == 0:
-            x = [rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)]
-        else:
-            x = random_rotation(rng)
-        tag = rng.randrange(256)
-        records.append(pack([(fx.pack_fields(x, 21), 63), (tag, 8), (fx.tap_gen(x), 48)]))
-    return records
+    reference = list(fx.REFERENCE_IDENTITY)
+    while len(records) < count:
+        length = rng.randrange(1, 24)
+        settle = 1 if rng.random() < 0.1 else 0
+        step = random_step(rng)
+        reference = fx.turn_reference(reference, step)
+        for bin_index in range(length):
+            if rng.random() < 0.125:
+                x = [rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)]
+            else:
+                x = random_rotation(rng)
+            tap = fx.ZERO_TAPS if settle else fx.tap_gen(x, reference)
+            records.append(pack([(fx.pack_fields(x, 21), 63), (bin_index, 8), (settle, 1),
+                                 (fx.pack_fields(step, 21), 63), (tap, 48)]))
+    return records[:count]
 
 
 def moment_records(rng, blocks):

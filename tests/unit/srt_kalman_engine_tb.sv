@@ -19,6 +19,7 @@ module srt_kalman_engine_tb;
   logic [62:0]  in_error = '0;
   logic [125:0] in_noise = '0;
   logic [62:0]  in_pred = '0;
+  logic [62:0]  ref_step = '0;
   logic [19:0]  cfg_q = '0;
   logic [19:0]  cfg_r = '0;
   logic         x_valid;
@@ -29,7 +30,7 @@ module srt_kalman_engine_tb;
   logic [62:0]  p_x;
   logic [125:0] p_new;
 
-  logic [679:0] vectors [MAX_VECTORS];
+  logic [743:0] vectors [MAX_VECTORS];
   int           issue_cycle [MAX_VECTORS];
   string        vector_path;
   int           count;
@@ -54,6 +55,7 @@ module srt_kalman_engine_tb;
     .in_error   (in_error),
     .in_noise   (in_noise),
     .in_pred    (in_pred),
+    .ref_step   (ref_step),
     .cfg_q      (cfg_q),
     .cfg_r      (cfg_r),
     .x_valid    (x_valid),
@@ -71,7 +73,7 @@ module srt_kalman_engine_tb;
 
   always @(negedge clk) begin
     if (rst_n && x_valid) begin
-      logic [679:0] v;
+      logic [743:0] v;
       v = vectors[x_seen];
       if (x_new === v[551:489] && x_tag === v[488:481]
           && cycle == issue_cycle[x_seen] + LATENCY_X) begin
@@ -86,7 +88,7 @@ module srt_kalman_engine_tb;
       x_seen++;
     end
     if (rst_n && p_valid) begin
-      logic [679:0] v;
+      logic [743:0] v;
       v = vectors[p_seen];
       if (p_new === v[677:552] && p_x === v[551:489] && p_tag === v[488:481]
           && cycle == issue_cycle[p_seen] + LATENCY_P) begin
@@ -113,7 +115,7 @@ module srt_kalman_engine_tb;
       vectors[i] = '1;
     $readmemh(vector_path, vectors);
     count = 0;
-    while (count < MAX_VECTORS && !vectors[count][679])
+    while (count < MAX_VECTORS && !vectors[count][743])
       count++;
 
     repeat (4) @(negedge clk);
@@ -122,7 +124,7 @@ module srt_kalman_engine_tb;
 
     // Mostly back to back at the 8-cycle limit, sometimes with a gap
     for (int i = 0; i < count; i++) begin
-      logic [679:0] v;
+      logic [743:0] v;
       v          = vectors[i];
       in_valid   = 1'b1;
       in_state_x = v[62:0];
@@ -130,6 +132,7 @@ module srt_kalman_engine_tb;
       in_error   = v[251:189];
       in_noise   = v[377:252];
       in_pred    = v[440:378];
+      ref_step   = v[740:678];
       cfg_q      = v[460:441];
       cfg_r      = v[480:461];
       in_tag     = v[488:481];
@@ -141,6 +144,7 @@ module srt_kalman_engine_tb;
       in_error   = 'x;
       in_noise   = 'x;
       in_pred    = 'x;
+      ref_step   = 'x;
       repeat (($urandom % 4 == 0) ? 7 + $urandom % 6 : 7) @(negedge clk);
     end
 
