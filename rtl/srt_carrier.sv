@@ -144,6 +144,67 @@ module srt_carrier #(
   );
 
   // --------------------------------------------------------------------------
+  // Reference steps
+  // --------------------------------------------------------------------------
+
+  // Every broadcast adds its r0 to the pending step in the cycle after
+  // model_valid, late or not. Bin 0 takes the pending step as the working
+  // step, which reaches the engines with bin 0, as q and r do.
+  logic        step_strobe;
+  logic [53:0] step_model;
+  logic [62:0] pending_step;
+  logic [62:0] block_step;
+  logic [62:0] engine_step;
+  logic [2:0]  step_delay;
+  logic        turn_start;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      step_strobe <= 1'b0;
+    else
+      step_strobe <= model_valid;
+    if (model_valid)
+      step_model <= model_data[53:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_step <= '0;
+      block_step   <= '0;
+    end else begin
+      if (accept_first)
+        block_step <= pending_step;
+      for (int k = 0; k < 3; k++) begin
+        logic signed [21:0] total;
+        total = (accept_first ? 22'sd0 : 22'($signed(pending_step[21*k +: 21])))
+              + 22'($signed({step_model[18*k +: 18], 3'b000}));
+        if (step_strobe)
+          pending_step[21*k +: 21] <= (total > 22'sd1048575) ? 21'sh0fffff
+                                    : (total < -22'sd1048576) ? 21'sh100000 : total[20:0];
+        else if (accept_first)
+          pending_step[21*k +: 21] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      step_delay <= '0;
+      turn_start <= 1'b0;
+    end else begin
+      step_delay <= {step_delay[1:0], accept_first};
+      turn_start <= accept_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      engine_step <= '0;
+    else if (step_delay[2])
+      engine_step <= block_step;
+  end
+
+  // --------------------------------------------------------------------------
   // State banks
   // --------------------------------------------------------------------------
 
@@ -187,6 +248,7 @@ module srt_carrier #(
   logic         tap_in_valid;
   logic [7:0]   tap_in_tag;
   logic [62:0]  tap_in_x;
+  logic         tap_in_settle;
   logic         moment_valid;
   logic [7:0]   moment_bin;
   logic [62:0]  moment_x;
@@ -215,6 +277,7 @@ module srt_carrier #(
     .tap_valid     (tap_in_valid),
     .tap_tag       (tap_in_tag),
     .tap_x         (tap_in_x),
+    .tap_settle    (tap_in_settle),
     .moment_valid  (moment_valid),
     .moment_bin    (moment_bin),
     .moment_x      (moment_x),
@@ -238,6 +301,7 @@ module srt_carrier #(
       .in_error   (error),
       .in_noise   (noise),
       .in_pred    (pred),
+      .ref_step   (engine_step),
       .cfg_q      (work_q),
       .cfg_r      (work_r),
       .x_valid    (x_valid[e]),
@@ -261,14 +325,17 @@ module srt_carrier #(
   srt_tap_gen #(
     .ENGINES (ENGINES)
   ) u_tap_gen (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .in_valid  (tap_in_valid),
-    .in_tag    (tap_in_tag),
-    .in_x      (tap_in_x),
-    .out_valid (tap_gen_valid),
-    .out_tag   (tap_gen_tag),
-    .out_tap   (tap_gen_tap)
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .in_valid   (tap_in_valid),
+    .in_tag     (tap_in_tag),
+    .in_settle  (tap_in_settle),
+    .in_x       (tap_in_x),
+    .turn_start (turn_start),
+    .turn_step  (block_step),
+    .out_valid  (tap_gen_valid),
+    .out_tag    (tap_gen_tag),
+    .out_tap    (tap_gen_tap)
   );
 
   srt_tap_out u_tap_out (

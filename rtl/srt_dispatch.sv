@@ -27,6 +27,7 @@ module srt_dispatch #(
   output logic                   tap_valid,
   output logic [7:0]             tap_tag,
   output logic [62:0]            tap_x,
+  output logic                   tap_settle,
 
   output logic                   moment_valid,
   output logic [7:0]             moment_bin,
@@ -133,9 +134,10 @@ module srt_dispatch #(
     end
   end
 
-  assign tap_valid = result_valid;
-  assign tap_tag   = result_tag;
-  assign tap_x     = settle_result ? '0 : result_x;
+  assign tap_valid  = result_valid;
+  assign tap_tag    = result_tag;
+  assign tap_x      = settle_result ? '0 : result_x;
+  assign tap_settle = settle_result;
 
   assign moment_valid = result_valid & ~settle_result;
   assign moment_bin   = result_tag;

@@ -106,6 +106,9 @@ class Partition:
         self.settling = True
         self.state = [([0, 0, 0], [p0, p0, p0, 0, 0, 0]) for _ in range(BINS)]
         self.model_register = [[0, 0, 0] for _ in range(3)]
+        self.pending = [0, 0, 0]
+        self.block_step = [0, 0, 0]
+        self.reference = list(fx.REFERENCE_IDENTITY)
         self.block_model = None
         self.block_settings = None
         self.sums = None
@@ -131,7 +134,7 @@ class Partition:
             self.clear(cycle.settings['p0'])
         if index <= self.ignore_until:
             if cycle.model is not None:
-                self.model_register = cycle.model
+                self.take_model(cycle.model)
             return
         events = 0
         if cycle.model is not None and self.open:
@@ -139,9 +142,15 @@ class Partition:
         if cycle.meas is not None:
             events |= self.bin(index, cycle, *cycle.meas)
         if cycle.model is not None:
-            self.model_register = cycle.model
+            self.take_model(cycle.model)
         if events:
             self.events.append((index, events))
+
+    def take_model(self, model):
+        # A model in the cycle of bin 0 reaches the pending step after the
+        # bin has taken it
+        self.model_register = model
+        self.pending = fx.add_step(self.pending, model)
 
     def bin(self, index, cycle, bin_index, data):
         order_ok = bin_index == self.expected if self.open else bin_index == 0
@@ -166,6 +175,9 @@ class Partition:
             self.block_model = self.model_register
             self.block_settings = dict(cycle.settings)
             self.sums = [0] * 9
+            self.block_step = self.pending
+            self.pending = [0, 0, 0]
+            self.reference = fx.turn_reference(self.reference, self.block_step)
         self.open = bin_index != BINS - 1
         self.skipping = False
         self.expected = bin_index + 1
@@ -181,9 +193,10 @@ class Partition:
             e, ra = fx.stokes_map(data, settings['rs'])
             xp = fx.model_eval(self.block_model, n)
             xs, p = self.state[bin_index]
+            xs = [xs[k] - self.block_step[k] for k in range(3)]
             x, p = fx.kalman(xs, p, e, ra, xp, settings['q'], settings['r'])
             self.state[bin_index] = (x, p)
-            self.taps.append((bin_index, fx.tap_gen(x), index))
+            self.taps.append((bin_index, fx.tap_gen(x, self.reference), index))
             terms = fx.moment_terms(x, n)
             self.sums = [total + term for total, term in zip(self.sums, terms)]
 
