@@ -6,7 +6,9 @@ module srt_fill_in (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          model_update,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [161:0]  model,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1727:0] fill,
   output logic [242:0]  fill_total
 );
@@ -59,9 +61,10 @@ module srt_fill_in (
   // Sequencer
   // ==========================================================================
 
-  // One product per cycle in the order c, j, k, i. The 216 steps and the
-  // pipeline take 221 cycles, shorter than the shortest late window (256
-  // cycles), so no round can see a set that is half updated.
+  // One product per cycle in the order c, j, k, i, with i = 1 and 2 only,
+  // because r0 is the reference step and has no fill-in term. The 144 steps
+  // and the pipeline take 149 cycles, shorter than the shortest late window
+  // (256 cycles), so no round can see a set that is half updated.
   logic       running;
   logic [2:0] step_carrier;
   logic [1:0] step_basis;
@@ -84,13 +87,13 @@ module srt_fill_in (
       step_carrier   <= '0;
       step_basis     <= '0;
       step_component <= '0;
-      step_power     <= '0;
+      step_power     <= 2'd1;
     end else if (model_update) begin
       running        <= 1'b1;
       step_carrier   <= '0;
       step_basis     <= '0;
       step_component <= '0;
-      step_power     <= '0;
+      step_power     <= 2'd1;
     end else if (running) begin
       if (step_last)
         running <= 1'b0;
@@ -98,7 +101,7 @@ module srt_fill_in (
       if (step_power != 2'd2) begin
         step_power <= step_power + 2'd1;
       end else begin
-        step_power <= '0;
+        step_power <= 2'd1;
         if (step_component != 2'd2) begin
           step_component <= step_component + 2'd1;
         end else begin
@@ -141,7 +144,7 @@ module srt_fill_in (
   end
 
   always_ff @(posedge clk) begin
-    operand_first  <= step_power == 2'd0;
+    operand_first  <= step_power == 2'd1;
     operand_final  <= step_power == 2'd2;
     operand_index  <= step_result;
     operand_moment <= 4'(step_basis) * 4'd3 + 4'(step_component);
@@ -227,7 +230,7 @@ module srt_fill_in (
     product_carry  <= reduced_carry;
   end
 
-  // Accumulate three products
+  // Accumulate two products
   logic               sum_valid;
   logic [6:0]         sum_index;
   logic [3:0]         sum_moment;

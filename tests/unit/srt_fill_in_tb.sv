@@ -59,7 +59,7 @@ module srt_fill_in_tb;
       @(negedge clk);
       model_update = 1'b0;
 
-      repeat (225) @(negedge clk);
+      repeat (150) @(negedge clk);
 
       for (int m = 0; m < 72; m++) begin
         checks++;
