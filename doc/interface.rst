@@ -86,6 +86,18 @@ Bits      Field
 [47:36]   b imaginary
 ========= ======================
 
+The tap word of a bin leaves with ``tap_valid`` a fixed number of cycles
+after the bin's ``meas_valid``, as the table below gives. The latency is the
+same at the top and at the partition ports.
+
+=========== ==============
+``ENGINES`` Tap latency
+=========== ==============
+1           43 cycles
+2           39 cycles
+3, 4        37 cycles
+=========== ==============
+
 Partition ports
 ===============
 
@@ -112,7 +124,8 @@ Port                    Dir   Width Description
 ``mom_complete``        out   1     1 if the block was complete
 ``mom_data``            out   216   Moments, M_jk on bits ``[24*(3j+k) +: 24]``
 ``model_valid``         in    1     New model
-``model_data``          in    162   Model, r_jk on bits ``[18*(3j+k) +: 18]``
+``model_data``          in    162   Model, r_jk on bits ``[18*(3j+k) +: 18]``;
+                                    r0 is the reference step
 ``cfg_q``               in    20    Committed process noise q
 ``cfg_r``               in    20    Committed measurement noise r
 ``cfg_rs``              in    20    Committed noise along the Stokes vector

@@ -403,8 +403,11 @@ When bin 0 is accepted, the partition copies its committed settings (the
 ``cfg_*`` port) and its model register into working registers, so that
 neither changes inside a block. It also takes the pending step as the
 working step and turns Q by it (steps R2 to R5). The turn runs in the tap
-generator's free cycles and ends before the taps of bin 0 reach the
-product stage.
+generator on two product units of its own and takes 29 cycles from the
+cycle after bin 0, so it ends before the taps of bin 0 reach the product
+stage even when bin 0 follows bin 255 at the normal spacing. Bin 0 takes
+the new Q as it enters the product stage, and the last bins of the block
+before keep the old one.
 
 State initialization
 --------------------
