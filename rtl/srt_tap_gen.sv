@@ -383,7 +383,7 @@ module srt_tap_gen #(
   end
 
   // --------------------------------------------------------------------------
-  // Stages 9 to 8 + SPACING: products with the reference
+  // Products with the reference
   // --------------------------------------------------------------------------
 
   logic                    product_valid      [UNITS];

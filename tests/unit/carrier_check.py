@@ -328,6 +328,61 @@ def scenario(engines, seed):
     return schedule, settings['p0']
 
 
+def case_lines(name, file_name):
+    path = ROOT / "tests" / "cases" / name / file_name
+    lines = path.read_text().splitlines()
+    return [line.strip() for line in lines if line.strip() and not line.startswith("//")]
+
+
+def case_scenario(name, carrier):
+    """One carrier of a case file at ENGINES = 1, with each model broadcast
+    40 cycles after bin 255 as the spine does, and the case's expected taps
+    and moments of that carrier."""
+    words = [int(value, 16) for value in case_lines(name, "settings.hex")]
+    blocks, q, r, rs, p0, mask = words[0:6]
+    spacing, gap = words[7], words[8]
+    settings = {'q': q, 'r': r, 'rs': rs, 'p0': p0}
+    schedule = Schedule(settings)
+    meas = case_lines(name, "meas.hex")
+    valid = case_lines(name, "valid.hex")
+    bins = case_lines(name, "bin.hex")
+    taps = case_lines(name, "taps.hex")
+    models = case_lines(name, "model.hex")
+    moments = case_lines(name, "moments.hex")
+    expected_taps = []
+    expected_reports = []
+    settled = [False] * fx.CARRIERS
+    start = 10
+    for b in range(blocks):
+        # A block reports when it is complete and not its carrier's settling
+        # block. A complete report can be all zero, so completeness is read
+        # from the bins sent.
+        opened = False
+        for c in range(fx.CARRIERS):
+            first = (b * fx.CARRIERS + c) * BINS
+            sent = [int(bins[first + slot], 16) for slot in range(BINS)
+                    if int(valid[first + slot], 16)]
+            if sent != list(range(BINS)):
+                continue
+            if settled[c]:
+                opened = opened or bool((mask >> c) & 1)
+                if c == carrier:
+                    expected_reports.append(int(moments[b * fx.CARRIERS + c], 16))
+            settled[c] = True
+        for slot in range(BINS):
+            line = (b * fx.CARRIERS + carrier) * BINS + slot
+            if int(valid[line], 16):
+                schedule.bin(start + spacing * slot, int(bins[line], 16), int(meas[line], 16))
+            if taps[line] != "ffffffffffff":
+                expected_taps.append((int(bins[line], 16), int(taps[line], 16)))
+        last = start + spacing * (BINS - 1)
+        if opened:
+            schedule.model(last + 40, fx.unpack_model(int(models[b], 16)))
+        start = last + gap
+    schedule.at(start + 200)
+    return schedule, p0, expected_taps, expected_reports
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -400,12 +455,28 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--replace", nargs="*", default=[],
                         help="sources read ahead of the units of the same name")
+    parser.add_argument("--case", help="run one carrier of this case file at ENGINES = 1")
     args = parser.parse_args()
 
-    schedule, p0 = scenario(args.engines, args.seed)
+    if args.case:
+        args.engines = 1
+        schedule, p0, expected_taps, expected_reports = case_scenario(args.case, args.carrier)
+    else:
+        schedule, p0 = scenario(args.engines, args.seed)
     partition = Partition(args.carrier, args.engines, p0)
     for index, cycle in enumerate(schedule.cycles):
         partition.step(index, cycle)
+    if args.case:
+        # The timed model must reproduce the case file before the RTL is run
+        taps = [(bin_index, tap) for bin_index, tap, _ in partition.taps]
+        reports = [data for complete, data, _ in partition.reports if complete]
+        if taps != expected_taps or reports != expected_reports:
+            print("FAIL model against case %s: %d of %d taps, %d of %d reports equal" % (
+                args.case, sum(a == b for a, b in zip(taps, expected_taps)), len(expected_taps),
+                sum(a == b for a, b in zip(reports, expected_reports)), len(expected_reports)))
+            return 1
+        print("model matches case %s: %d taps, %d reports" % (args.case, len(taps),
+                                                              len(reports)))
 
     out = pathlib.Path(args.out)
     write_files(out, schedule, partition)
