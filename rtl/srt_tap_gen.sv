@@ -538,6 +538,18 @@ module srt_tap_gen #(
 
   assign turn_angle_sq = turn_acc[0][35:14];
 
+  // Constant products as shifted sums: 2731 u, 683 u2 and 137 u2
+  logic [29:0] turn_angle_2731;
+  logic [31:0] turn_square_683;
+  logic [29:0] turn_square_137;
+
+  assign turn_angle_2731 = (30'(turn_angle) << 11) + (30'(turn_angle) << 9) + (30'(turn_angle) << 7)
+                         + (30'(turn_angle) << 5) + (30'(turn_angle) << 3) + (30'(turn_angle) << 1)
+                         + 30'(turn_angle);
+  assign turn_square_683 = (32'(turn_angle_sq) << 9) + (32'(turn_angle_sq) << 7) + (32'(turn_angle_sq) << 5)
+                         + (32'(turn_angle_sq) << 3) + (32'(turn_angle_sq) << 1) + 32'(turn_angle_sq);
+  assign turn_square_137 = (30'(turn_angle_sq) << 7) + (30'(turn_angle_sq) << 3) + 30'(turn_angle_sq);
+
   logic signed [T_SUM-1:0] newton;
 
   assign newton = (T_SUM'(3) <<< 28) - turn_acc[0] - turn_acc[1];
@@ -546,10 +558,10 @@ module srt_tap_gen #(
     if (turn[3])
       turn_angle <= 18'((turn_acc[0] + turn_acc[1]) >>> 14);
     if (turn[4])
-      turn_sine_term <= 18'((32'(turn_angle) * 32'd2731) >> 14);
+      turn_sine_term <= 18'(turn_angle_2731 >> 14);
     if (turn[6]) begin
-      turn_cosine      <= 20'sd16384 - 20'(turn_angle >> 1) + 20'((36'(turn_angle_sq) * 36'd683) >> 14);
-      turn_sine_factor <= 19'sd16384 - 19'(turn_sine_term) + 19'((36'(turn_angle_sq) * 36'd137) >> 14);
+      turn_cosine      <= 20'sd16384 - 20'(turn_angle >> 1) + 20'(turn_square_683 >> 14);
+      turn_sine_factor <= 19'sd16384 - 19'(turn_sine_term) + 19'(turn_square_137 >> 14);
     end
     if (turn[9]) begin
       turn_half[0] <= sat16(64'(turn_cosine));
