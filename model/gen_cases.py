@@ -22,6 +22,11 @@ p0          p0 = 0.5 with non-default q and r.
 rotation_step
             Rotation of 3.0 rad about s1 with q = 0x1000, no noise. From
             block 12 the fiber adds 0.1 rad about s2 at the output side.
+late_join   Rotation of 2.0 rad about s1 with q = 0x1000, no noise. Carrier
+            3 sends nothing in blocks 0 to 5, settles in block 6 on the
+            reference the others have turned and updates from block 7.
+late_join_mask3
+            As late_join with carrier 3 masked from the fit.
 """
 
 import argparse
@@ -44,9 +49,12 @@ GAP = 48
 WORKLOAD = {'r0': (0.5, -0.35, 0.25), 'r1': (0.12, 0.08, -0.10), 'noise': 0.02}
 PMD2 = {'r2': (0.3, 0.0, 0.0)}
 ROTATION_STEP = {'r0': (3.0, 0.0, 0.0), 'step': (12, (0.0, 0.1, 0.0))}
+LATE_JOIN = {'r0': (2.0, 0.0, 0.0)}
+LATE_BLOCKS = [(b, 3, 'idle', 0) for b in range(6)]
 
 # name: blocks, settings, channel, seed, idle carriers, bin errors
-# bin errors: (block, carrier, kind, bin), kind repeat, skip or swap
+# bin errors: (block, carrier, kind, bin), kind repeat, skip, swap or idle
+# (the whole block)
 CASES = {
     'workload':   (5, {}, WORKLOAD, 11, 0, []),
     'pmd2':       (6, {}, PMD2, 21, 0, []),
@@ -58,6 +66,8 @@ CASES = {
     'p0':         (4, {'p0': 0x80000, 'q': 0x00200, 'r': 0x051EC},
                    {'r0': (-0.4, 0.3, 0.6), 'r1': (0.1, -0.05, 0.05), 'noise': 0.02}, 61, 0, []),
     'rotation_step': (27, {'q': 0x1000}, ROTATION_STEP, 71, 0, []),
+    'late_join':  (10, {'q': 0x1000}, LATE_JOIN, 71, 0, LATE_BLOCKS),
+    'late_join_mask3': (10, {'q': 0x1000, 'mask': 0xF7}, LATE_JOIN, 71, 0, LATE_BLOCKS),
 }
 
 
@@ -85,6 +95,8 @@ def case_schedule(name):
             elif kind == 'swap':
                 slots[bin_index] = (1, bin_index + 1)
                 slots[bin_index + 1] = (1, bin_index)
+            elif kind == 'idle':
+                slots = [(0, k) for k in range(BINS)]
         return slots
 
     return schedule

@@ -151,8 +151,19 @@ def model_eval(model, n):
     return [sat((r1[k] * vq * (1 << 11) + r2[k] * vq * vq) >> 19, 21) for k in range(3)]
 
 
-def add_step(pending, model):
-    return [sat(pending[k] + 8 * model[0][k], 21) for k in range(3)]
+def split_step(remainder, model):
+    # R1 turns by whole units of 2^-13 rad, the rest waits for the next broadcast
+    total = [sat(remainder[k] + 8 * model[0][k], 21) for k in range(3)]
+    kept = [value & 31 for value in total]
+    return [total[k] - kept[k] for k in range(3)], kept
+
+
+def step_cycle(pending, turn=None, bin_zero=False):
+    # R1 and R2 of one cycle. When both act, R2 takes the sum
+    total = pending if turn is None else [sat(pending[k] + turn[k], 21) for k in range(3)]
+    if bin_zero:
+        return [0, 0, 0], total
+    return total, None
 
 
 # ----------------------------------------------------------------------------
@@ -393,8 +404,14 @@ class Carrier:
         self.model = None
         self.sums = None
         self.reference = None
+        self.shadow = None
+        self.remainder = None
         self.pending = None
         self.step = None
+        self.held = None
+        self.held_from = BINS
+        self.dropped_from = None
+        self.count = 0
         self.written = []
 
 
@@ -425,8 +442,14 @@ class FixedTracker:
             carrier.settling = True
             carrier.state = [self.initial_state() for _ in range(BINS)]
             carrier.reference = self.identity()
+            carrier.shadow = self.identity()
+            carrier.remainder = [0, 0, 0]
             carrier.pending = self.zero_step()
             carrier.step = self.zero_step()
+            carrier.held = None
+            carrier.held_from = BINS
+            carrier.dropped_from = None
+            carrier.count = 0
             carrier.written = [carrier.reference] * BINS
 
     # Arithmetic
@@ -441,20 +464,23 @@ class FixedTracker:
         p0 = self.settings['p0']
         return [0, 0, 0], [p0, p0, p0, 0, 0, 0]
 
-    def zero_taps(self):
-        return ZERO_TAPS
-
     def identity(self):
         return list(REFERENCE_IDENTITY)
 
     def zero_step(self):
         return [0, 0, 0]
 
-    def add_step(self, pending, model):
-        return add_step(pending, model)
+    def split_step(self, remainder, model):
+        return split_step(remainder, model)
+
+    def add_step(self, first, second):
+        return [sat(first[k] + second[k], 21) for k in range(3)]
 
     def turn_reference(self, reference, step):
         return turn_reference(reference, step)
+
+    def reference_taps(self, reference):
+        return tap_gen([0, 0, 0], reference)
 
     def update(self, carrier, bin_index, data):
         n = BINS * carrier.index + bin_index
@@ -462,11 +488,23 @@ class FixedTracker:
         e, ra = stokes_map(data, settings['rs'])
         xp = model_eval(carrier.model, n)
         xs, p = carrier.state[bin_index]
-        xs = [xs[k] - carrier.step[k] for k in range(3)]
+        step = self.working_step(carrier, bin_index)
+        xs = [xs[k] - step[k] for k in range(3)]
         x, p = kalman(xs, p, e, ra, xp, settings['q'], settings['r'])
         carrier.state[bin_index] = (x, p)
         carrier.written[bin_index] = carrier.reference
         return tap_gen(x, carrier.reference), moment_terms(x, n)
+
+    def working_step(self, carrier, bin_index):
+        if bin_index >= carrier.held_from:
+            return carrier.held
+        return carrier.step
+
+    def settle(self, carrier, bin_index):
+        _, p = carrier.state[bin_index]
+        carrier.state[bin_index] = (self.zero_step(), p)
+        carrier.written[bin_index] = carrier.reference
+        return self.reference_taps(carrier.reference)
 
     def fill_in(self, model, c):
         return fill_in(model, c)
@@ -503,21 +541,21 @@ class FixedTracker:
                 if item is None:
                     continue
                 bin_index, data = item
+                first_unwritten = carrier.order.last + 1
                 event = carrier.order.accept(bin_index)
                 if event == 'ignore':
                     continue
                 if event == 'drop':
                     reports[c] = Report(False)
+                    self.drop_block(carrier, first_unwritten)
                     continue
                 if event == 'start':
                     carrier.settings = dict(self.settings)
                     carrier.model = self.model
                     carrier.sums = self.zero_moments()
-                    carrier.step = carrier.pending
-                    carrier.pending = self.zero_step()
-                    carrier.reference = self.turn_reference(carrier.reference, carrier.step)
+                    self.start_block(carrier)
                 if carrier.settling:
-                    taps[c][slot] = self.zero_taps()
+                    taps[c][slot] = self.settle(carrier, bin_index)
                 else:
                     taps[c][slot], terms = self.update(carrier, bin_index, data)
                     carrier.sums = [total + term for total, term in zip(carrier.sums, terms)]
@@ -528,6 +566,41 @@ class FixedTracker:
                         reports[c] = Report(True, carrier.sums)
         self.fit_round(reports)
         return taps, reports
+
+    def start_block(self, carrier):
+        # R2 and the working reference
+        dropped_step = carrier.step
+        carrier.pending, carrier.step = step_cycle(carrier.pending, bin_zero=True)
+        carrier.reference = carrier.shadow
+
+        # A partition that missed a round holds deviations from an older
+        # reference than E7 can bridge, so it settles again
+        if carrier.count >= 2:
+            carrier.settling = True
+        carrier.count = 0
+
+        # Bins after a drop were last written a block earlier
+        carrier.held = None
+        carrier.held_from = BINS
+        if carrier.dropped_from is not None and not carrier.settling:
+            carrier.held = self.add_step(dropped_step, carrier.step)
+            carrier.held_from = carrier.dropped_from
+        carrier.dropped_from = None
+
+    def drop_block(self, carrier, first_unwritten):
+        if carrier.settling:
+            return
+        if carrier.held is not None:
+            carrier.settling = True
+        else:
+            carrier.dropped_from = first_unwritten
+
+    def broadcast(self, carrier):
+        # R1 and the shadow turn (R3 to R5), the same in every partition
+        turn, carrier.remainder = self.split_step(carrier.remainder, self.model)
+        carrier.shadow = self.turn_reference(carrier.shadow, turn)
+        carrier.pending = self.add_step(carrier.pending, turn)
+        carrier.count = min(carrier.count + 1, 2)
 
     def fit_round(self, reports):
         mask = self.settings['mask']
@@ -545,7 +618,7 @@ class FixedTracker:
                 contribs.append(self.fill_in(self.model, c))
         self.model = self.fit(contribs)
         for carrier in self.carriers:
-            carrier.pending = self.add_step(carrier.pending, self.model)
+            self.broadcast(carrier)
         self.rounds += 1
         self.joined = joined
         self.filled = joined ^ 0xFF

@@ -153,20 +153,23 @@ class FloatTracker(srt_fixed.FixedTracker):
         p0 = self.settings['p0'] / (1 << 20)
         return [0.0, 0.0, 0.0], [p0, p0, p0, 0.0, 0.0, 0.0]
 
-    def zero_taps(self):
-        return jones([0.0, 0.0, 0.0])
-
     def identity(self):
         return IDENTITY
 
     def zero_step(self):
         return [0.0, 0.0, 0.0]
 
-    def add_step(self, pending, model):
-        return [pending[k] + model[0][k] for k in range(3)]
+    def split_step(self, remainder, model):
+        return list(model[0]), remainder
+
+    def add_step(self, first, second):
+        return [first[k] + second[k] for k in range(3)]
 
     def turn_reference(self, reference, step):
         return matmul(jones(step), reference)
+
+    def reference_taps(self, reference):
+        return reference
 
     def update(self, carrier, bin_index, data):
         n = BINS * carrier.index + bin_index
@@ -176,7 +179,8 @@ class FloatTracker(srt_fixed.FixedTracker):
         error, ra = stokes_map(y, e, settings['rs'])
         xp = model_eval(carrier.model, n)
         xs, p = carrier.state[bin_index]
-        xs = [xs[k] - carrier.step[k] for k in range(3)]
+        step = self.working_step(carrier, bin_index)
+        xs = [xs[k] - step[k] for k in range(3)]
         x, p = kalman(xs, p, error, ra, xp, settings['q'], settings['r'])
         carrier.state[bin_index] = (x, p)
         carrier.written[bin_index] = carrier.reference
