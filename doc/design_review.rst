@@ -140,8 +140,8 @@ those.
      - Serious
      - Each partition holds a reference rotation Q and every bin a small
        deviation from it. The fit's r0 is broadcast as the step of Q, which
-       each partition adds up and, at bin 0, subtracts from the stored
-       deviations in E7 and applies to Q with one renormalization. The
+       every partition applies at once to a shadow reference and, at bin 0,
+       subtracts from the stored deviations in E7 (D20 to D25). The
        prediction and the fill-in leave out r0, and the taps are the half
        turn of the deviation composed with Q. The engine's arithmetic, the
        ports and the 40-cycle model loop are unchanged.
@@ -200,11 +200,88 @@ those.
        complete block the rows were written long before.
      - Partition test ``tests/unit/carrier_check.py`` (restart at 1 and 40
        cycles after a drop)
+   * - D20
+     - A carrier that starts late or returns from idle settles with the taps
+       of the identity while Q has turned, and its first update broadcasts a
+       false step. Carrier 3 idle in blocks 0 to 15 at 3.0 rad
+       (``KF_Q`` = 0x1000): the other seven go from 0.003 rad to 0.125 to
+       0.278 rad in block 18. Returning in block 12 after blocks 1 to 11
+       idle: 0.065 to 0.147 rad in block 13.
+     - Serious
+     - A settling block returns the taps of Q and writes x = 0 with P kept,
+       and reports nothing. A bin 0 that follows two or more broadcasts since
+       the partition's previous bin 0 opens a settling block. Both cases
+       then hold the others at or below 0.0031 rad and carrier 3 at 0.003 rad
+       after its first update.
+     - Model tests ``test_late_start_leaves_others_alone``,
+       ``test_late_start_default_settings``,
+       ``test_returning_partition_settles_again``,
+       ``test_every_partition_turns_alike``; case ``late_join`` on the bench
+       (open until the RTL has the reference)
+   * - D21
+     - A partition that misses broadcasts turns Q once by their sum, so its
+       reference parts from the others' for good. Carrier 3 masked and idle
+       in blocks 0 to 15 at 3.0 rad: its Q ends 0.028 rad from the others',
+       and its residual stays at 0.0187 rad (float 0.000), beyond the
+       0.008 rad bound. The limitation given for it was 10 times too small,
+       and the norm claim failed above 3.5 rad.
+     - Serious
+     - Every partition turns a shadow Qs at every broadcast, and Q takes Qs
+       at bin 0's product stage, so all references are bit-identical. The
+       turn is written a fixed P - 1 cycles after ``model_valid``, which
+       matches the set of turns to st. The turn's series error above 2 rad
+       (31 mrad at 3 rad) is shared by all partitions. The largest step
+       seen in acquisition is 1.92 rad, so the step is neither limited nor
+       split. Limitations and the norm claim are corrected.
+     - Model tests ``test_masked_late_start_shares_reference``,
+       ``test_large_step_reference``; case ``late_join_mask3`` on the bench
+       (open)
+   * - D22
+     - A model in the cycle before bin 0 is in time, but R1 and R2 then act
+       in one cycle with no order given, so the step is lost or taken twice.
+     - Minor
+     - R2 takes ``st = sat(pend + u, 21)`` and clears pend when both meet.
+     - Model test ``test_broadcast_meets_bin_zero``; bench run
+       ``test=loop``, whose probes put ``model_valid`` in the cycle before
+       bin 0 (open)
+   * - D23
+     - Q can change under taps of the previous block still in the pipeline,
+       since bin 0 may follow bin 255 by 8 cycles.
+     - Minor
+     - The working Q takes Qs when bin 0 reaches the product stage. The
+       second register is the shadow of D21, so the fix costs no register,
+       against a spacing rule that would lengthen the gap.
+     - Bench case ``late_join`` at the normal spacing (open)
+   * - D24
+     - The half turn drops the low five bits of every step, always
+       downwards. 1,000 turns by steps of up to 3 LSB of r0 end 52 mrad off
+       the exact composition, and the ``workload`` fixed-to-float
+       difference grows from 1.1 to 2.1 mrad over 80 blocks.
+     - Minor
+     - R1 turns by whole units of 2^-13 rad and carries the rest in a
+       five-bit remainder, and pend adds the same turn, so E7 subtracts
+       exactly what Q turned by. 1,000 turns end 0.09 mrad off, and the
+       ``workload`` difference stays at 0.6 to 1.0 mrad over blocks 20 to
+       79.
+     - Model tests ``test_turns_do_not_drift``,
+       ``test_step_taken_in_whole_turns``
+   * - D25
+     - Bins that a dropped block did not write miss that block's step.
+       Carrier 5 skips bin 100 of block 2 at 3.0 rad: its residual in
+       block 3 is 0.812 rad against 0.252 rad without the drop.
+     - Minor
+     - Fixed, since it costs 71 flops and a 21-bit mux per component. The
+       next block holds the dropped block's step plus its own for the bins
+       from the first unwritten one, and a drop while a step is held makes
+       the next block settle. Carrier 5 is then at 0.321 rad, the others at
+       0.239 to 0.321 rad.
+     - Model test ``test_bins_after_drop_keep_step``; case ``errors`` on
+       the bench (open)
 
 Open cover
 ==========
 
 The covers marked open above need the routed design or a later run, except
 D3's bench checks, which fail because the 10-bit input leaves a dead zone
-of 128 LSB of r0 in the closed loop, and D13, whose bench case needs the
-reference in the RTL. D3 stands in the sign-off pending list.
+of 128 LSB of r0 in the closed loop, and D13 and D20 to D25, whose bench
+cases need the reference in the RTL. D3 stands in the sign-off pending list.

@@ -207,6 +207,9 @@ same cycle                                  the cycle of its bin 0, so it gets t
                                             block sees all settings old or all new
 ``model_valid`` in the cycle of bin 0       The model is late; the block uses the previous
                                             model
+``model_valid`` in the cycle before bin 0   In time. R1 and R2 meet in the cycle of bin 0,
+                                            and the block takes the pending step plus the
+                                            new turn as its working step
 ``model_valid`` while a block is open       Late, used from the next block
 AXI access during a reset or state          Not accepted: ready stays low until both resets
 initialization                              are released and initialization has ended

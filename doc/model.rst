@@ -36,7 +36,10 @@ Function                                     Result
 ``stokes_map(meas, rs)``                     e (3 values), ra (6 values)
 ``model_eval(model, n)``                     xp for bin n, ``model[j][k]`` is r_j axis k
                                              (r0 is not used)
-``add_step(pending, model)``                 Pending step after a broadcast (R1)
+``split_step(remainder, model)``             Turn u of a broadcast and the new
+                                             remainder (R1)
+``step_cycle(pending, turn, bin_zero)``      Pending step and, at bin 0, the working
+                                             step after one cycle of R1 and R2
 ``kalman(xs, p, e, ra, xp, q, r)``           x+ (3 values), P+ (6 values)
 ``half_turn(x)``                             Butterfly fields of a deviation, Q14
 ``compose(first, second)``                   Butterfly product of two sets of fields
@@ -68,29 +71,36 @@ carrier, returns the tap word of every slot and the report of every carrier,
 and then runs the fit round. The model follows the protocol of the
 specification as listed below.
 
-* Construction initializes every bin to x = 0 and P = p0 I, every
-  reference to the identity and every step to zero.
+* Construction initializes every bin to x = 0 and P = p0 I, both
+  references to the identity and the remainder and steps to zero.
 * A bin is accepted when it is bin 0 with no block open, or the previous
   bin plus one. Any other bin drops the open block, and bins are then ignored
   until a bin 0.
-* The first complete block is the settling block. Its bins return the taps of
-  a zero rotation and write no state, and it reports nothing.
-* At every bin 0 the carrier takes its pending step as the working step and
-  turns its reference by it.
+* At every bin 0 the carrier takes its pending step as the working step, its
+  working reference takes the shadow, and the count of broadcasts since its
+  previous bin 0 starts again. A count of two or more makes the block a
+  settling block, as does the settling state after a reset, after an
+  incomplete settling block or after a drop while a step was held.
+* A settling block's bins return the taps of the working reference, write
+  x = 0 and keep P, and a complete settling block reports nothing.
 * Every other accepted bin is updated with the settings and model copied at
   its bin 0 and the working step (``kalman()`` is called with ``xs - st``),
   writes its state and returns the taps of x+ composed with the reference.
+  After a dropped block, bins from the first one that it did not write take
+  the held step, the dropped block's working step plus the new one.
 * A complete block reports its moments. A dropped block reports as
   incomplete, and the state of its bins after the drop is not written.
 * A fit round opens when an unmasked carrier reports a complete block.
   Masked, idle and dropped carriers are given fill-in moments from the
-  current model. The result is used from the next block, and its r0 is
-  added to the pending step of every carrier.
+  current model. The result is used from the next block. Every carrier
+  then splits 8 r0 into a turn and a remainder, turns its shadow reference
+  by the turn and adds it to its pending step.
 
 Spacing, late models and late reports are not modelled, because every model
-is assumed to reach the partitions within the gap. ``estimate(c, k)``
-returns the full rotation vector of a bin, the deviation composed with the
-reference that was in use when the bin was last written.
+is assumed to reach the partitions within the gap, so R1 and R2 never meet
+in the block-level model. ``step_cycle()`` gives their outcome when they do.
+``estimate(c, k)`` returns the full rotation vector of a bin, the deviation
+composed with the reference that was in use when the bin was last written.
 
 Normalization
 -------------
@@ -158,6 +168,10 @@ Case           Blocks Content
 ``rotation_``  27     q = 0x1000, r0 = (3.0, 0, 0), no noise, step (0, 0.1, 0) from
 ``step``              block 12, so the settled equalizer's output turns by 0.1 rad
                       about s2
+``late_join``  10     q = 0x1000, r0 = (2.0, 0, 0), no noise, carrier 3 idle in
+                      blocks 0 to 5, settling in block 6
+``late_join_`` 10     As ``late_join``, carrier 3 masked (``CTRL`` = 0xF7)
+``mask3``
 ============== ====== =================================================================
 
 Case files
@@ -187,7 +201,8 @@ File            Lines        Content
                              b at line 8 b + c, or zero
 =============== ============ ==================================================
 
-Block 0 is the settling block. The model before block 0 is zero, and the
+Block 0 is the settling block, except for a carrier that is idle in it. The
+model before block 0 is zero, and the
 stimulus of block b + 1 depends on the taps of block b, so a design that
 matches the model bit for bit sees exactly these files.
 
@@ -207,29 +222,38 @@ Case           Rotation     Tap
 ``pmd2``       0.0037       2.37
 ``pmd2_mask3`` 0.0037       2.37
 ``drift``      0.0036       2.21
-``errors``     0.0055       2.65
+``errors``     0.0036       2.07
 ``p0``         0.0035       1.96
 ``rotation_``  0.0034       2.46
 ``step``
+``late_join``  0.0031       1.76
+``late_join_`` 0.0031       1.76
+``mask3``
 Bound          0.008        4
 ============== ============ ============
 
-The difference does not grow in longer runs. The table below gives it
-after the first update (block 1) and after the last block for longer runs
-and for settings outside the cases.
+The table below gives the difference after the first update (block 1) and
+after the last block for longer runs and for settings outside the cases.
 
 =================================== ====== ========= ==========
 Channel and settings                Blocks Block 1   Last block
                                            (rad)     (rad)
 =================================== ====== ========= ==========
-``workload``                        24     0.0035    0.0014
-``drift``                           14     0.0035    0.0011
-r0 = (1.2, -0.8, 0.6), r1 = (0.3,   14     0.0326    0.0012
+``workload``                        24     0.0035    0.0007
+``drift``                           14     0.0035    0.0009
+r0 = (1.2, -0.8, 0.6), r1 = (0.3,   14     0.0326    0.0008
 0.2, -0.2), noise 0.02
-As ``p0``, p0 = 0x66666             6      0.0034    0.0018
-r0 = (1.2, -0.8, 0.6), p0 = 0xF0000 6      0.0024    0.0016
+As ``p0``, p0 = 0x66666             6      0.0034    0.0017
+r0 = (1.2, -0.8, 0.6), p0 = 0xF0000 6      0.0024    0.0015
 As ``p0``, rs = 0xB5050             6      0.0034    0.0063
 =================================== ====== ========= ==========
+
+Over 80 blocks, as the rotation angle between the two models' estimates,
+the ``workload`` channel stays at 0.6 to 1.0 mrad from block 20 on. The
+``drift`` channel rises from 0.8 to 1.0 mrad in blocks 10 to 15 to 1.5 to
+2.2 mrad in blocks 40 to 79, still below the 3.9 mrad dead zone. With the
+turn truncated instead of carried (D24) the same run stays at 0.9 to
+1.4 mrad, while ``workload`` grows to 2.1 mrad.
 
 These runs use the source of seed 11 where the case gives none. The first
 update at 1.2 rad is taken at the identity reference, so its 0.033 rad does
@@ -269,7 +293,7 @@ Vector sum, float   0.0004   0.0164   0.0511   0.1165   0.1380
 Vector sum, fixed   0.0015   0.0174   0.0505   0.1145   0.1360
 Jacobian, float     0.0003   0.0002   0.0003   0.0003   0.0003
 Reference, float    0.0003   0.0003   0.0003   0.0003   0.0003
-Reference, fixed    0.0034   0.0035   0.0017   0.0027   0.0032
+Reference, fixed    0.0017   0.0028   0.0017   0.0027   0.0024
 =================== ======== ======== ======== ======== ========
 
 Both mends settle the step at every angle in float, and with the reference
@@ -289,11 +313,31 @@ noise 0.01, the float vector sum drifts from 0.35 to 0.55 rad over 30
 blocks, while both mends hold 0.19 to 0.21 rad, which is the lag of a
 model without a drift term.
 
+Partitions that miss blocks
+---------------------------
+
+Carrier 3 idle in blocks 0 to 15 at 3.0 rad with ``KF_Q`` = 0x1000 shows
+what a partition needs when it misses rounds. The table below gives the
+residual per carrier in the fixed model (the others' range, then carrier 3).
+
+========================== ================ ================ ================
+Design                     Block 16         Block 18         Block 21
+========================== ================ ================ ================
+Identity taps, one turn    0.0012-0.0031,   0.125-0.278,     0.023-0.052,
+by the sum                 3.0              0.363            0.036
+Taps of Q, shadow turn,    0.0027-0.0031,   0.0012-0.0031,   0.0012,
+settling again             0.0051           0.0008           0.0012
+========================== ================ ================ ================
+
+Masked, carrier 3 of the first design ends with a Q 0.028 rad from the
+others' and a residual of 0.0187 rad, and of the second with the others'
+Q bit for bit and 0.0031 rad.
+
 Limits
 ======
 
-In ``pmd2`` the broadcast steps about s1 are -2, -4, -11, -5 and -1 LSB
-after blocks 1 to 5, so the reference stands at -23 LSB (-0.7 mrad) about
+In ``pmd2`` the broadcast steps about s1 are -2, -3, -11, -5 and -1 LSB
+after blocks 1 to 5, so the reference stands at -22 LSB (-0.7 mrad) about
 s1 (-45 LSB with carrier 3 masked, whose first step is -51 LSB). The steps
 and r0 about s2 and s3 stay exactly 0. The cause is the
 dead zone of the 10-bit Q9 measurement: without noise, a residual rotation

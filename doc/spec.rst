@@ -91,8 +91,10 @@ Tap component       12     Q10   Real or imaginary part, [-2, 2)
 Moment              24     Q12   Sum over one carrier's 256 bins
 Model coefficient   18     Q15   r0 (reference step, rad), r1, r2,
                                  [-4, 4)
-Step                21     Q18   Pending and working reference step, rad,
-                                 [-4, 4)
+Step                21     Q18   Pending, working and held reference
+                                 step, rad, [-4, 4)
+Remainder           5      Q18   Part of the steps not yet turned,
+                                 unsigned, [0, 32)
 Reference Q         16     Q14   Butterfly fields of the reference
                                  (a real, a imaginary, b real, b
                                  imaginary), unit norm
@@ -174,29 +176,53 @@ so forward differences over ascending bins give it exactly.
 Reference rotation (``srt_carrier``, ``srt_tap_gen``)
 -----------------------------------------------------
 
-Every partition keeps a pending step, a working step and the reference Q.
-The steps below update them. The half turn ``ht(x)`` and the product
-``cp(f, g)`` of two sets of butterfly fields are defined under tap
-generation.
+Every partition keeps a shadow reference Qs, which takes every broadcast
+step, and a working reference Q, which its taps use. It also keeps a
+remainder rem (five bits per component), a pending step pend and a working
+step st. The half turn ``ht(x)`` and the product ``cp(f, g)`` of two sets of
+butterfly fields are defined under tap generation.
 
 .. code-block:: text
 
-   R1  at model_valid:   pend_k = sat(pend_k + 8 r0_k, 21)              (Q18)
-   R2  at bin 0:         st = pend,  pend = 0
-   R3                    m_k = (cp(ht(st), Q)_k + 2^13) >>> 14          (Q14)
-   R4                    nq  = m_0^2 + m_1^2 + m_2^2 + m_3^2            (Q28)
-                         f   = (3 * 2^28 - nq) >>> 15                   (Q14)
-   R5                    Q_k = sat((m_k f + 2^13) >>> 14, 16)
+   R1  at model_valid:  a_k   = sat(rem_k + 8 r0_k, 21)                 (Q18)
+                        rem_k = a_k mod 32,   u_k = a_k - rem_k
+                        pend_k = sat(pend_k + u_k, 21)
+   R3                   m_k = (cp(ht(u), Qs)_k + 2^13) >>> 14           (Q14)
+   R4                   nq  = m_0^2 + m_1^2 + m_2^2 + m_3^2             (Q28)
+                        f   = (3 * 2^28 - nq) >>> 15                    (Q14)
+   R5                   Qs_k = sat((m_k f + 2^13) >>> 14, 16)
+   R2  at bin 0:        st = pend,  pend = 0
+                        Q = Qs, taken when bin 0 reaches the product stage
 
-R1 counts every broadcast exactly once, including a late one and every
-broadcast of a block that the partition does not run. R3 turns Q by the
-step on the output side, and R4 and R5 take one Newton step towards unit
-norm, which holds ``|Q|^2`` within 2^-12 of 1 over any number of steps.
-Errors of Q act like a change of the fiber and are corrected through the
-measured error. The series of ``ht`` keeps Q within 2^-10 rad of the exact
-turn for steps up to 0.5 rad per component, and keeps its norm for steps
-up to 4.5 rad. A core reset sets Q to (2^14, 0, 0, 0) and both steps to
-zero.
+The turn u is a whole number of 2^-13 rad units, the resolution of ``ht``,
+and the rest of each step waits in rem for the next broadcast, so the turns
+add up to the broadcast steps without drift. E7 subtracts st, which is the
+sum of the turns that Q has taken since the previous block, so the stored
+deviations and Q move together exactly. R1 acts in the cycle after
+``model_valid``. When R1 and R2 fall in the same cycle (``model_valid`` in
+the cycle before bin 0), R2 takes the sum, ``st = sat(pend + u, 21)`` and
+``pend = 0``.
+
+Every partition makes the same turns of Qs, in the same order and from the
+same reset value, whether or not it runs a block, so Qs and with it Q are
+bit-identical in all eight partitions. R3 to R5 are written to Qs exactly
+P - 1 cycles after ``model_valid``, where P is the latency from a bin's
+entry to the tap generator's product stage, and the working Q takes Qs at
+the end of cycle b0 + P - 1 for a bin 0 that entered in cycle b0. Q then
+holds exactly the turns of the broadcasts before the cycle of bin 0, the
+same set that st and the model register hold, and bins of the previous
+block that are still in the pipeline keep the previous Q. Broadcasts are at
+least ``1024/ENGINES`` cycles apart, far more than a turn takes.
+
+R4 and R5 take one Newton step towards unit norm. After one turn of a unit
+Q by a step of up to 3.5 rad, ``|Q|^2`` is within 3e-4 of 1, and the next
+turn restores it. The series of ``ht`` keeps a turn within 2.5 mrad of the
+exact turn for steps up to 2 rad, 31 mrad at 3 rad and 80 mrad at 3.5 rad.
+An error of a turn is the same in every partition, so it acts like a change
+of the fiber and is corrected through the measured error. In acquisition from fibers of up to 4 rad
+in eight directions the largest step, the first after the settling block,
+was 1.92 rad. A core reset
+sets Qs and Q to (2^14, 0, 0, 0) and rem, pend and st to zero.
 
 Kalman update (``srt_kalman_engine``)
 -------------------------------------
@@ -280,9 +306,9 @@ it, and ``xs - st`` is the same rotation against the new reference, to
 first order in the small deviation and step. The measurement is
 ``z = xs - st + e`` and the innovation ``z - xp``; S = Pm + R with
 ``R = r I + ra``. Because xs, st and e are small, adding them agrees with
-composing them whatever the angle of Q. A bin that was not written in the
-previous block (dropped or idle) misses the steps of those blocks, which
-its next update corrects like any other error. E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
+composing them whatever the angle of Q. The bins after a drop were last
+written a block earlier and take the held step sh instead of st (block
+start). E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
 the only chain of the model loop. E12 to E14 give
 ``P+ = Pm - Pm adj(S) Pm / det(S)``, which has a whole block to finish.
 
@@ -402,23 +428,47 @@ Block start
 When bin 0 is accepted, the partition copies its committed settings (the
 ``cfg_*`` port) and its model register into working registers, so that
 neither changes inside a block. It also takes the pending step as the
-working step and turns Q by it (steps R2 to R5). The turn runs in the tap
-generator's free cycles and ends before the taps of bin 0 reach the
+working step (R2), and the working Q takes Qs when bin 0 reaches the
 product stage.
 
-State initialization
---------------------
+The partition counts the ``model_valid`` pulses from the cycle of its
+previous accepted bin 0 to the cycle before this one (two bits, saturating).
+A count of two or more means that it missed a round that the others ran,
+and its stored deviations are then too far from Q for E7. The block is then
+a settling block. In normal operation the count is one, and a broadcast in
+the cycle of bin 0 is late and counts towards the next block.
+
+A block that follows a dropped block and is not a settling block keeps the
+working step of the dropped block. It sets the held step
+``sh = sat(st_old + st, 21)`` and the held bin kh, the first bin that the
+dropped block did not write. Bins kh to 255 take sh in E7 in place of st,
+because they were last written with the reference before the dropped
+block. A block that holds a step and is itself dropped makes the next
+block a settling block. A complete block clears the held step at the next
+bin 0.
+
+State initialization and settling
+---------------------------------
 
 After a core reset the partition writes the initial state into all 128 rows
 of both banks, one row per cycle: x = 0, P = ``p0`` I, with ``p0`` read from
-the live ``cfg_p0`` port, which a core reset does not touch. The reference
-is set to the identity and both steps to zero. Bins are
-ignored, uncounted, while it runs. The first complete block after that is a
-settling block: every accepted bin returns the taps of a zero rotation
-(a = 1.0, b = 0), no state is written and no moments are reported. The
-equalizer then applies zero-rotation taps, so the first measured error is
-the whole rotation, and the first update is taken at the ``p0`` gain. State
-updates and moments start with the following block.
+the live ``cfg_p0`` port, which a core reset does not touch. The references
+are set to the identity and rem, pend and st to zero. Bins are ignored,
+uncounted, while it runs.
+
+The partition enters the settling state at a core reset, at a bin 0 with a
+count of two or more (block start) and at the drop of a block that held a
+step, and leaves it when a settling block completes. Every block opened in
+that state is a settling block. Every accepted bin of a settling
+block returns the taps of Q, ``tap_k = sat((2^14 Q_k + 2^17) >>> 18, 12)``,
+and writes x = 0 with its P kept, and the block reports nothing, so the fit
+gives the carrier its fill-in moments. After a core reset Q is the identity,
+the taps are a = 1.0 and b = 0 and the written state is the initial state.
+The equalizer then applies the common reference, so the first measured error
+is the carrier's whole deviation from it, and the next update starts from
+x = 0 against the current Q. A settling block that is dropped leaves the
+next block settling too. State updates and moments start with the block
+after a complete settling block.
 
 Moment report
 -------------
@@ -432,11 +482,13 @@ Model
 -----
 
 The partition's model register takes ``model_data`` in the cycle that
-``model_valid`` is high, and r0 is added to the pending step in the next
-cycle. A block uses the value that the register holds in the cycle its
-bin 0 is accepted. A model whose ``model_valid`` comes while a
-block is open, including the cycle of bin 0, is counted as late
-(``LATE_MODEL``) and used from the next block.
+``model_valid`` is high, and R1 acts in the next cycle. A block uses the
+value that the register holds in the cycle its bin 0 is accepted. A model
+whose ``model_valid`` comes while a block is open, including the cycle of
+bin 0, is counted as late (``LATE_MODEL``) and used from the next block.
+Its step goes to that block too, and because the next block's count then
+includes both the late and the following broadcast, that block settles
+again.
 
 Fit round
 ---------
@@ -463,8 +515,9 @@ partition to the first cycle in which the new model is in the model register
 of all eight partitions. Its bound is 48 cycles, the equalizers' gap. The
 allocation is below. The bench measures the loop on every block. The
 reference adds no cycle to it. The step enters E7 as a fourth operand,
-E10 and E11 are unchanged, and steps R1 to R5 and the tap product follow
-the model register.
+selected between st and sh before the engine starts, E10 and E11 are
+unchanged, and steps R1 to R5 and the tap product follow the model
+register.
 
 ============================================================ ======
 Segment                                                      Cycles
@@ -659,8 +712,13 @@ Level                   Outline                   Basis
 Limitations
 ===========
 
-A partition that starts no block between two broadcasts turns Q once by the
-sum of their steps, not by each in turn, so its reference differs from the
-other partitions' by the second-order term of the two steps (below
-0.5 mrad for steps of 0.1 rad). The difference stays until a core reset
-and shows as a constant offset of that carrier's deviations.
+A settling block applies Q alone, so the carrier's own deviations, its
+share of the PMD terms, are missing from its taps for that block. A late
+model therefore costs the carrier one block of settled taps and one filled-in
+report, besides the block that used the previous model. A partition that
+misses rounds while its equalizer keeps running, or that returns from idle,
+settles once and then follows the common reference.
+
+The turn of a step above 2 rad departs from the exact turn (31 mrad at
+3 rad), in every partition alike, so the residual after such a step carries
+that error for the blocks that the loop takes to measure it away.
