@@ -147,16 +147,13 @@ module srt_carrier #(
   // Reference steps
   // --------------------------------------------------------------------------
 
-  // Every broadcast adds its r0 to the pending step in the cycle after
-  // model_valid, late or not. Bin 0 takes the pending step as the working
-  // step, which reaches the engines with bin 0, as q and r do.
+  // R1 acts in the cycle after model_valid, late or not. It turns by whole
+  // units of 2^-13 rad and keeps the rest in the remainder.
   logic        step_strobe;
   logic [53:0] step_model;
-  logic [62:0] pending_step;
-  logic [62:0] block_step;
-  logic [62:0] engine_step;
-  logic [2:0]  step_delay;
-  logic        turn_start;
+  logic [14:0] remainder;
+  logic [62:0] turn_step;
+  logic [14:0] turn_rest;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -167,6 +164,43 @@ module srt_carrier #(
       step_model <= model_data[53:0];
   end
 
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic signed [21:0] total;
+      logic        [20:0] limited;
+      total   = 22'($signed({step_model[18*k +: 18], 3'b000})) + 22'(remainder[5*k +: 5]);
+      limited = (total > 22'sd1048575) ? 21'h0fffff : (total < -22'sd1048576) ? 21'h100000
+              : total[20:0];
+      turn_step[21*k +: 21] = {limited[20:5], 5'b00000};
+      turn_rest[5*k +: 5]   = limited[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      remainder <= '0;
+    else if (step_strobe)
+      remainder <= turn_rest;
+  end
+
+  // R2 at an accepted bin 0. The bin port is registered, so the turn of a
+  // model_valid in the cycle before bin 0 is already pending here, and a
+  // turn in this cycle comes from a model_valid in the cycle of bin 0,
+  // which is late and pends for the next block. The working step reaches
+  // the engines with bin 0, as q and r do.
+  logic [62:0] pending_step;
+  logic [62:0] block_step;
+  logic [62:0] engine_step;
+  logic [62:0] held_step;
+  logic [2:0]  step_delay;
+
+  function automatic logic [20:0] add_step(input logic [20:0] first, input logic [20:0] second);
+    logic signed [21:0] total;
+    total = 22'($signed(first)) + 22'($signed(second));
+    return (total > 22'sd1048575) ? 21'h0fffff : (total < -22'sd1048576) ? 21'h100000
+         : total[20:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pending_step <= '0;
@@ -175,33 +209,102 @@ module srt_carrier #(
       if (accept_first)
         block_step <= pending_step;
       for (int k = 0; k < 3; k++) begin
-        logic signed [21:0] total;
-        total = (accept_first ? 22'sd0 : 22'($signed(pending_step[21*k +: 21])))
-              + 22'($signed({step_model[18*k +: 18], 3'b000}));
-        if (step_strobe)
-          pending_step[21*k +: 21] <= (total > 22'sd1048575) ? 21'sh0fffff
-                                    : (total < -22'sd1048576) ? 21'sh100000 : total[20:0];
-        else if (accept_first)
-          pending_step[21*k +: 21] <= '0;
+        if (accept_first)
+          pending_step[21*k +: 21] <= step_strobe ? turn_step[21*k +: 21] : '0;
+        else if (step_strobe)
+          pending_step[21*k +: 21] <= add_step(pending_step[21*k +: 21], turn_step[21*k +: 21]);
       end
     end
   end
 
+  // The held step is the sum of the old and the new working step, both
+  // read where the engines switch from one to the other
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       step_delay <= '0;
-      turn_start <= 1'b0;
-    end else begin
+    else
       step_delay <= {step_delay[1:0], accept_first};
-      turn_start <= accept_first;
-    end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       engine_step <= '0;
-    else if (step_delay[2])
+      held_step   <= '0;
+    end else if (step_delay[2]) begin
       engine_step <= block_step;
+      for (int k = 0; k < 3; k++)
+        held_step[21*k +: 21] <= add_step(engine_step[21*k +: 21], block_step[21*k +: 21]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Settling and held step
+  // --------------------------------------------------------------------------
+
+  // Broadcasts since the last accepted bin 0, saturating at 2
+  logic [1:0] broadcasts;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      broadcasts <= 2'd0;
+    else if (accept_first)
+      broadcasts <= {1'b0, step_strobe};
+    else if (step_strobe && !broadcasts[1])
+      broadcasts <= broadcasts + 2'd1;
+  end
+
+  // settling is the state and block_settle the kind of the current block,
+  // which the results take at bin 0. A block that follows a dropped block
+  // holds its step from the first bin that the dropped block left unwritten.
+  logic       settling;
+  logic       block_settle;
+  logic       settle_start;
+  logic       dropped;
+  logic       held;
+  logic       held_start;
+  logic       held_next;
+  logic [7:0] held_bin;
+  logic [3:0] held_select;
+
+  assign settle_start = settling | broadcasts[1];
+  assign held_start   = dropped & ~settle_start;
+  assign held_next    = accept_first ? held_start : held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settling     <= 1'b1;
+      block_settle <= 1'b1;
+      dropped      <= 1'b0;
+      held         <= 1'b0;
+    end else if (accept_first) begin
+      settling     <= settle_start;
+      block_settle <= settle_start;
+      dropped      <= 1'b0;
+      held         <= held_start;
+    end else if (accept_valid && accept_bin == 8'd255 && block_settle) begin
+      settling <= 1'b0;
+    end else if (drop && !block_settle) begin
+      settling <= held;
+      dropped  <= ~held;
+    end
+  end
+
+  // The first unwritten bin follows the last accepted one. It stays put
+  // while a block holds a step.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      held_bin <= 8'd0;
+    else if (accept_valid && !held_next)
+      held_bin <= accept_bin + 8'd1;
+  end
+
+  // Step select, one per bin, ready as the bin reaches its engine
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      held_select <= '0;
+    else
+      held_select <= {held_select[2:0],
+                      accept_valid & held_next & ~accept_first & (accept_bin >= held_bin)};
   end
 
   // --------------------------------------------------------------------------
@@ -213,6 +316,7 @@ module srt_carrier #(
   logic         write_valid;
   logic [7:0]   write_bin;
   logic [62:0]  write_x;
+  logic         write_keep_p;
   logic [125:0] write_p;
 
   srt_state_bank u_state_bank (
@@ -227,6 +331,7 @@ module srt_carrier #(
     .write_valid (write_valid),
     .write_bin   (write_bin),
     .write_x     (write_x),
+    .write_keep_p (write_keep_p),
     .write_p     (write_p),
     .init_busy   (init_busy)
   );
@@ -248,7 +353,6 @@ module srt_carrier #(
   logic         tap_in_valid;
   logic [7:0]   tap_in_tag;
   logic [62:0]  tap_in_x;
-  logic         tap_in_settle;
   logic         moment_valid;
   logic [7:0]   moment_bin;
   logic [62:0]  moment_x;
@@ -265,6 +369,7 @@ module srt_carrier #(
     .accept_bin    (accept_bin),
     .accept_engine (accept_engine),
     .drop          (drop),
+    .block_settle  (block_settle),
     .engine_valid  (engine_valid),
     .engine_tag    (engine_tag),
     .x_valid       (x_valid),
@@ -277,7 +382,6 @@ module srt_carrier #(
     .tap_valid     (tap_in_valid),
     .tap_tag       (tap_in_tag),
     .tap_x         (tap_in_x),
-    .tap_settle    (tap_in_settle),
     .moment_valid  (moment_valid),
     .moment_bin    (moment_bin),
     .moment_x      (moment_x),
@@ -287,6 +391,7 @@ module srt_carrier #(
     .write_valid   (write_valid),
     .write_bin     (write_bin),
     .write_x       (write_x),
+    .write_keep_p  (write_keep_p),
     .write_p       (write_p)
   );
 
@@ -301,7 +406,7 @@ module srt_carrier #(
       .in_error   (error),
       .in_noise   (noise),
       .in_pred    (pred),
-      .ref_step   (engine_step),
+      .ref_step   (held_select[3] ? held_step : engine_step),
       .cfg_q      (work_q),
       .cfg_r      (work_r),
       .x_valid    (x_valid[e]),
@@ -329,10 +434,9 @@ module srt_carrier #(
     .rst_n      (reset_n),
     .in_valid   (tap_in_valid),
     .in_tag     (tap_in_tag),
-    .in_settle  (tap_in_settle),
     .in_x       (tap_in_x),
-    .turn_start (turn_start),
-    .turn_step  (block_step),
+    .turn_load  (step_strobe),
+    .turn_step  ({turn_step[62:47], turn_step[41:26], turn_step[20:5]}),
     .out_valid  (tap_gen_valid),
     .out_tag    (tap_gen_tag),
     .out_tap    (tap_gen_tap)

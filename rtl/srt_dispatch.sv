@@ -12,6 +12,7 @@ module srt_dispatch #(
   input  logic [7:0]             accept_bin,
   input  logic [1:0]             accept_engine,
   input  logic                   drop,
+  input  logic                   block_settle,
 
   output logic [ENGINES-1:0]     engine_valid,
   output logic [7:0]             engine_tag,
@@ -27,7 +28,6 @@ module srt_dispatch #(
   output logic                   tap_valid,
   output logic [7:0]             tap_tag,
   output logic [62:0]            tap_x,
-  output logic                   tap_settle,
 
   output logic                   moment_valid,
   output logic [7:0]             moment_bin,
@@ -39,6 +39,7 @@ module srt_dispatch #(
   output logic                   write_valid,
   output logic [7:0]             write_bin,
   output logic [62:0]            write_x,
+  output logic                   write_keep_p,
   output logic [125:0]           write_p
 );
 
@@ -117,8 +118,9 @@ module srt_dispatch #(
   // Settling block
   // --------------------------------------------------------------------------
 
-  // Results stay in bin order, so the settling block ends on each side
-  // with the first bin 255 that leaves it
+  // Each side takes the kind of a block as its bin 0 leaves. Bins 0 are at
+  // least 40 cycles apart, longer than the write-back takes, so the kind is
+  // still that of the block whose bin 0 it is.
   logic settle_result;
   logic settle_update;
 
@@ -127,28 +129,36 @@ module srt_dispatch #(
       settle_result <= 1'b1;
       settle_update <= 1'b1;
     end else begin
-      if (result_valid && result_tag == 8'd255)
-        settle_result <= 1'b0;
-      if (update_valid && update_tag == 8'd255)
-        settle_update <= 1'b0;
+      if (result_valid && result_tag == 8'd0)
+        settle_result <= block_settle;
+      if (update_valid && update_tag == 8'd0)
+        settle_update <= block_settle;
     end
   end
 
-  assign tap_valid  = result_valid;
-  assign tap_tag    = result_tag;
-  assign tap_x      = settle_result ? '0 : result_x;
-  assign tap_settle = settle_result;
+  // A settling bin returns the taps of the reference, writes x = 0 and
+  // keeps its P
+  logic result_settle;
+  logic update_settle;
 
-  assign moment_valid = result_valid & ~settle_result;
+  assign result_settle = (result_tag == 8'd0) ? block_settle : settle_result;
+  assign update_settle = (update_tag == 8'd0) ? block_settle : settle_update;
+
+  assign tap_valid = result_valid;
+  assign tap_tag   = result_tag;
+  assign tap_x     = result_settle ? '0 : result_x;
+
+  assign moment_valid = result_valid & ~result_settle;
   assign moment_bin   = result_tag;
   assign moment_x     = result_x;
   assign moment_first = (result_tag == 8'd0);
   assign moment_last  = (result_tag == 8'd255);
 
-  assign write_valid = update_valid & ~settle_update;
-  assign write_bin   = update_tag;
-  assign write_x     = update_x;
-  assign write_p     = update_p;
+  assign write_valid  = update_valid;
+  assign write_bin    = update_tag;
+  assign write_x      = update_settle ? '0 : update_x;
+  assign write_keep_p = update_settle;
+  assign write_p      = update_p;
 
   // --------------------------------------------------------------------------
   // Abort of a dropped block

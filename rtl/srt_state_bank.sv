@@ -16,6 +16,7 @@ module srt_state_bank (
   input  logic         write_valid,
   input  logic [7:0]   write_bin,
   input  logic [62:0]  write_x,
+  input  logic         write_keep_p,
   input  logic [125:0] write_p,
 
   output logic         init_busy
@@ -49,6 +50,7 @@ module srt_state_bank (
   logic [1:0]  read_enable;
   logic [6:0]  read_address;
   logic [1:0]  write_enable;
+  logic [1:0]  write_enable_p;
   logic [6:0]  write_address;
   logic [62:0] write_word [3];
 
@@ -65,15 +67,20 @@ module srt_state_bank (
     read_address <= read_bin[7:1];
   end
 
-  // Rows are written with x = 0 and P = p0 I while initializing
+  // Rows are written with x = 0 and P = p0 I while initializing. A settling
+  // bin writes its x word only.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_enable <= 2'b00;
+      write_enable   <= 2'b00;
+      write_enable_p <= 2'b00;
     end else if (init_busy) begin
-      write_enable <= 2'b11;
+      write_enable   <= 2'b11;
+      write_enable_p <= 2'b11;
     end else begin
-      write_enable[0] <= write_valid & ~write_bin[0];
-      write_enable[1] <= write_valid & write_bin[0];
+      write_enable[0]   <= write_valid & ~write_bin[0];
+      write_enable[1]   <= write_valid & write_bin[0];
+      write_enable_p[0] <= write_valid & ~write_keep_p & ~write_bin[0];
+      write_enable_p[1] <= write_valid & ~write_keep_p & write_bin[0];
     end
   end
 
@@ -107,7 +114,7 @@ module srt_state_bank (
         .read_enable   (read_enable[b]),
         .read_address  (read_address),
         .read_data     (macro_data[b][w]),
-        .write_enable  (write_enable[b]),
+        .write_enable  ((w == 0) ? write_enable[b] : write_enable_p[b]),
         .write_address (write_address),
         .write_data    ({1'b0, write_word[w]})
       );

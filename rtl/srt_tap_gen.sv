@@ -9,10 +9,9 @@ module srt_tap_gen #(
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [7:0]  in_tag,
-  input  logic        in_settle,
   input  logic [62:0] in_x,
-  input  logic        turn_start,
-  input  logic [62:0] turn_step,
+  input  logic        turn_load,
+  input  logic [47:0] turn_step,
   output logic        out_valid,
   output logic [7:0]  out_tag,
   output logic [47:0] out_tap
@@ -88,7 +87,6 @@ module srt_tap_gen #(
   logic [PIPE-1:0] valid_pipe;
   logic [7:0]      tag_pipe [PIPE];
   logic [7:0]      first_pipe;
-  logic [PIPE-1:0] settle_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -97,11 +95,8 @@ module srt_tap_gen #(
       valid_pipe <= {valid_pipe[PIPE-2:0], in_valid};
     tag_pipe[0]    <= in_tag;
     first_pipe[0]  <= (in_tag == 8'd0);
-    settle_pipe[0] <= in_settle;
-    for (int s = 1; s < PIPE; s++) begin
-      tag_pipe[s]    <= tag_pipe[s-1];
-      settle_pipe[s] <= settle_pipe[s-1];
-    end
+    for (int s = 1; s < PIPE; s++)
+      tag_pipe[s] <= tag_pipe[s-1];
     for (int s = 1; s < 8; s++)
       first_pipe[s] <= first_pipe[s-1];
   end
@@ -369,16 +364,17 @@ module srt_tap_gen #(
   // Reference
   // --------------------------------------------------------------------------
 
-  // The turn writes reference; a bin 0 copies it into working as it enters
-  // the products, so the last bins of the block before keep the old value.
-  logic signed [15:0] reference [4];
-  logic signed [15:0] working   [4];
+  // Every broadcast turns shadow. Bin 0 copies shadow into working in the
+  // cycle before its first product, so bins of the block before that are
+  // still in the pipeline keep the old value.
+  logic signed [15:0] shadow  [4];
+  logic signed [15:0] working [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       working <= '{16'sd16384, 16'sd0, 16'sd0, 16'sd0};
     end else if (valid_pipe[6] && first_pipe[6]) begin
-      working <= reference;
+      working <= shadow;
     end
   end
 
@@ -440,7 +436,7 @@ module srt_tap_gen #(
   // --------------------------------------------------------------------------
 
   // Field f is complete two cycles after its last product and is rounded
-  // then. A bin of the settling block returns the taps of a zero rotation.
+  // then
   logic [47:0] tap;
 
   always_ff @(posedge clk) begin
@@ -456,8 +452,6 @@ module srt_tap_gen #(
       if (valid_pipe[last + 9])
         tap[12*f +: 12] <= sat12(64'(total >>> 18));
     end
-    if (valid_pipe[PIPE-2] && settle_pipe[PIPE-2])
-      tap <= 48'h000000000400;
   end
 
   assign out_valid = valid_pipe[PIPE-1];
@@ -465,29 +459,39 @@ module srt_tap_gen #(
   assign out_tap   = tap;
 
   // --------------------------------------------------------------------------
-  // Reference turn
+  // Shadow turn
   // --------------------------------------------------------------------------
 
-  // Steps R3 to R5 run on two units of their own from the cycle after bin 0,
-  // so a bin 0 at the shortest spacing after bin 255 finds them free.
+  // Steps R3 to R5 run on two units of their own. The load cycle takes the
+  // half angle of the turn, and the new shadow is written 30 cycles later,
+  // which is the last cycle before a bin 0 that entered the partition in
+  // the cycle after model_valid copies it. A later write would miss that
+  // bin 0 and an earlier one would reach a bin 0 in the cycle of
+  // model_valid, whose model is late.
   //   T0-T1   squares of the half angle     T3      u
   //   T4      u^2                           T6      c and sf
   //   T7-T8   sine products                 T9-T10  half turn of the step
-  //   T11-T18 cp(ht(st), Q)                 T16/20  m
+  //   T11-T18 cp(ht(u), Qs)                 T16/20  m
   //   T21-T22 squares of m                  T24     Newton factor
-  //   T25-T26 scaled m                      T27-28  new reference
+  //   T25-T26 scaled m                      T27     fields 0 and 2 held
+  //   T28     new shadow
   localparam int TURN = 29;
+  localparam int WAIT = 2;
 
+  logic [WAIT-1:0] turn_wait;
   logic [TURN-1:1] turn_q;
   logic [TURN-1:0] turn;
 
-  assign turn = {turn_q, turn_start};
+  assign turn = {turn_q, turn_wait[WAIT-1]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      turn_q <= '0;
-    else
-      turn_q <= turn[TURN-2:0];
+    if (!rst_n) begin
+      turn_wait <= '0;
+      turn_q    <= '0;
+    end else begin
+      turn_wait <= {turn_wait[WAIT-2:0], turn_load};
+      turn_q    <= turn[TURN-2:0];
+    end
   end
 
   logic                    turn_valid      [2];
@@ -518,14 +522,6 @@ module srt_tap_gen #(
     );
   end
 
-  // Half angle of the step
-  logic signed [15:0] step_half [3];
-
-  always_comb begin
-    for (int k = 0; k < 3; k++)
-      step_half[k] = turn_step[21*k+5 +: 16];
-  end
-
   // Series of the half turn
   logic        [17:0]      turn_angle;
   logic        [17:0]      turn_sine_term;
@@ -533,8 +529,15 @@ module srt_tap_gen #(
   logic signed [19:0]      turn_cosine;
   logic signed [18:0]      turn_sine_factor;
   logic signed [15:0]      turn_half [4];
+  logic signed [15:0]      step_half [3];
   logic signed [18:0]      turn_m    [4];
   logic signed [18:0]      turn_newton;
+
+  // The half angle of the step waits in the sine fields of the half turn,
+  // which are written only after its last read in T8
+  assign step_half[0] = turn_half[1];
+  assign step_half[1] = turn_half[3];
+  assign step_half[2] = turn_half[2];
 
   assign turn_angle_sq = turn_acc[0][35:14];
 
@@ -563,6 +566,11 @@ module srt_tap_gen #(
       turn_cosine      <= 20'sd16384 - 20'(turn_angle >> 1) + 20'(turn_square_683 >> 14);
       turn_sine_factor <= 19'sd16384 - 19'(turn_sine_term) + 19'(turn_square_137 >> 14);
     end
+    if (turn_load) begin
+      turn_half[1] <= turn_step[15:0];
+      turn_half[3] <= turn_step[31:16];
+      turn_half[2] <= turn_step[47:32];
+    end
     if (turn[9]) begin
       turn_half[0] <= sat16(64'(turn_cosine));
       turn_half[1] <= sat16(-64'(turn_acc[0] >>> 14));
@@ -580,6 +588,10 @@ module srt_tap_gen #(
     end
     if (turn[24])
       turn_newton <= 19'(newton >>> 15);
+    if (turn[27]) begin
+      turn_m[0] <= 19'(sat16(64'(turn_acc[0] >>> 14)));
+      turn_m[2] <= 19'(sat16(64'(turn_acc[1] >>> 14)));
+    end
   end
 
   // Operands
@@ -600,7 +612,7 @@ module srt_tap_gen #(
           turn_subtract[m]   = NEGATIVE[p];
           turn_offset[m]     = (p % 4 == 0) ? T_SUM'(1 << 13) : '0;
           turn_a[m]          = 19'(turn_half[HALF_INDEX[p]]);
-          turn_b[m]          = 19'(reference[REF_INDEX[p]]);
+          turn_b[m]          = 19'(shadow[REF_INDEX[p]]);
         end
       end
       for (int s = 0; s < 2; s++) begin
@@ -646,19 +658,15 @@ module srt_tap_gen #(
     end
   end
 
-  // New reference after one Newton step
+  // New shadow after one Newton step, all four fields in one cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reference <= '{16'sd16384, 16'sd0, 16'sd0, 16'sd0};
-    end else begin
-      if (turn[27]) begin
-        reference[0] <= sat16(64'(turn_acc[0] >>> 14));
-        reference[2] <= sat16(64'(turn_acc[1] >>> 14));
-      end
-      if (turn[28]) begin
-        reference[1] <= sat16(64'(turn_acc[0] >>> 14));
-        reference[3] <= sat16(64'(turn_acc[1] >>> 14));
-      end
+      shadow <= '{16'sd16384, 16'sd0, 16'sd0, 16'sd0};
+    end else if (turn[28]) begin
+      shadow[0] <= turn_m[0][15:0];
+      shadow[1] <= sat16(64'(turn_acc[0] >>> 14));
+      shadow[2] <= turn_m[2][15:0];
+      shadow[3] <= sat16(64'(turn_acc[1] >>> 14));
     end
   end
 

@@ -43,13 +43,15 @@ model: | $(BUILD)
 	$(BUILD)/obj_srt_model_eval_2/Vsrt_model_eval_tb +vectors=$(BUILD)/model.hex
 
 tap: | $(BUILD)
-	$(VECTORS) tap 5000 $(BUILD)/tap.hex
+	$(VECTORS) tap 5000 $(BUILD)/tap_1.hex --engines 1
 	$(call VERILATE,srt_tap_gen,1) $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
-	$(BUILD)/obj_srt_tap_gen_1/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
+	$(BUILD)/obj_srt_tap_gen_1/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap_1.hex
+	$(VECTORS) tap 5000 $(BUILD)/tap_2.hex --engines 2
 	$(call VERILATE,srt_tap_gen,2) $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
-	$(BUILD)/obj_srt_tap_gen_2/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
+	$(BUILD)/obj_srt_tap_gen_2/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap_2.hex
+	$(VECTORS) tap 5000 $(BUILD)/tap_4.hex --engines 4
 	$(call VERILATE,srt_tap_gen,4) $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
-	$(BUILD)/obj_srt_tap_gen_4/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap.hex
+	$(BUILD)/obj_srt_tap_gen_4/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap_4.hex
 
 moment: | $(BUILD)
 	$(VECTORS) moment 60 $(BUILD)/moment.hex

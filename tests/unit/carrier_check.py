@@ -94,6 +94,8 @@ class Partition:
         self.events = []
         self.ignore_until = -1
         self.in_reset = False
+        self.cover = dict.fromkeys(("settling blocks", "settling after a count of 2",
+                                    "held blocks", "held bins", "held block dropped"), 0)
         self.clear(p0)
 
     def clear(self, p0):
@@ -106,9 +108,15 @@ class Partition:
         self.settling = True
         self.state = [([0, 0, 0], [p0, p0, p0, 0, 0, 0]) for _ in range(BINS)]
         self.model_register = [[0, 0, 0] for _ in range(3)]
+        self.remainder = [0, 0, 0]
+        self.shadow = list(fx.REFERENCE_IDENTITY)
+        self.reference = list(fx.REFERENCE_IDENTITY)
         self.pending = [0, 0, 0]
         self.block_step = [0, 0, 0]
-        self.reference = list(fx.REFERENCE_IDENTITY)
+        self.held = None
+        self.held_from = BINS
+        self.dropped_from = None
+        self.count = 0
         self.block_model = None
         self.block_settings = None
         self.sums = None
@@ -147,10 +155,13 @@ class Partition:
             self.events.append((index, events))
 
     def take_model(self, model):
-        # A model in the cycle of bin 0 reaches the pending step after the
-        # bin has taken it
+        # R1 and the shadow turn. A model in the cycle of bin 0 comes after
+        # the bin has taken the pending step, the count and the shadow.
         self.model_register = model
-        self.pending = fx.add_step(self.pending, model)
+        turn, self.remainder = fx.split_step(self.remainder, model)
+        self.shadow = fx.turn_reference(self.shadow, turn)
+        self.pending = add_step(self.pending, turn)
+        self.count = min(self.count + 1, 2)
 
     def bin(self, index, cycle, bin_index, data):
         order_ok = bin_index == self.expected if self.open else bin_index == 0
@@ -166,18 +177,44 @@ class Partition:
             events |= DROP
             self.after_drop = True
             self.reports.append((False, None, index))
+            self.drop_block(self.expected)
         self.open = False
         self.skipping = True
         return events
+
+    def start_block(self):
+        dropped_step = self.block_step
+        self.block_step = self.pending
+        self.pending = [0, 0, 0]
+        self.reference = self.shadow
+        if self.count >= 2:
+            self.cover["settling after a count of 2"] += 1
+            self.settling = True
+        self.cover["settling blocks"] += self.settling
+        self.count = 0
+        self.held = None
+        self.held_from = BINS
+        if self.dropped_from is not None and not self.settling:
+            self.held = add_step(dropped_step, self.block_step)
+            self.held_from = self.dropped_from
+            self.cover["held blocks"] += 1
+        self.dropped_from = None
+
+    def drop_block(self, first_unwritten):
+        if self.settling:
+            return
+        if self.held is not None:
+            self.cover["held block dropped"] += 1
+            self.settling = True
+        else:
+            self.dropped_from = first_unwritten
 
     def accept(self, index, cycle, bin_index, data):
         if bin_index == 0:
             self.block_model = self.model_register
             self.block_settings = dict(cycle.settings)
             self.sums = [0] * 9
-            self.block_step = self.pending
-            self.pending = [0, 0, 0]
-            self.reference = fx.turn_reference(self.reference, self.block_step)
+            self.start_block()
         self.open = bin_index != BINS - 1
         self.skipping = False
         self.expected = bin_index + 1
@@ -186,14 +223,20 @@ class Partition:
         self.last_engine[bin_index % self.engines] = index
 
         if self.settling:
-            self.taps.append((bin_index, fx.ZERO_TAPS, index))
+            _, p = self.state[bin_index]
+            self.state[bin_index] = ([0, 0, 0], p)
+            self.taps.append((bin_index, fx.tap_gen([0, 0, 0], self.reference), index))
         else:
             n = BINS * self.carrier + bin_index
             settings = self.block_settings
             e, ra = fx.stokes_map(data, settings['rs'])
             xp = fx.model_eval(self.block_model, n)
             xs, p = self.state[bin_index]
-            xs = [xs[k] - self.block_step[k] for k in range(3)]
+            step = self.block_step
+            if bin_index >= self.held_from:
+                self.cover["held bins"] += 1
+                step = self.held
+            xs = [xs[k] - step[k] for k in range(3)]
             x, p = fx.kalman(xs, p, e, ra, xp, settings['q'], settings['r'])
             self.state[bin_index] = (x, p)
             self.taps.append((bin_index, fx.tap_gen(x, self.reference), index))
@@ -205,6 +248,10 @@ class Partition:
                 self.settling = False
             else:
                 self.reports.append((True, fx.pack_moments(self.sums), index))
+
+
+def add_step(first, second):
+    return [fx.sat(first[k] + second[k], 21) for k in range(3)]
 
 
 # ----------------------------------------------------------------------------
@@ -222,6 +269,13 @@ def random_meas(rng, large=False):
 def random_model(rng):
     scales = [1 << 14, 1 << 12, 1 << 11]
     return [[rng.randint(-scales[j], scales[j] - 1) for _ in range(3)] for j in range(3)]
+
+
+def extreme_model(rng):
+    model = random_model(rng)
+    model[0] = [rng.choice([-(1 << 17), (1 << 17) - 1, rng.randint(-(1 << 17), (1 << 17) - 1)])
+                for _ in range(3)]
+    return model
 
 
 def send_block(schedule, rng, start, engines, last=BINS - 1, skip=None, early=None,
@@ -324,6 +378,45 @@ def scenario(engines, seed):
     schedule.model(end + 10, random_model(rng))
     end = send_block(schedule, rng, end + gap, engines)
     end = send_block(schedule, rng, end + gap, engines, extra=2)
+
+    # Reference steps at the limits: a step that saturates, a model in the
+    # cycle before bin 0 and one in the cycle of bin 0, both with the next
+    # bin 0 at the normal spacing after bin 255
+    schedule.model(end + 10, extreme_model(rng))
+    end = send_block(schedule, rng, end + gap, engines)
+    schedule.model(end - 1, extreme_model(rng))
+    end = send_block(schedule, rng, end, engines)
+    schedule.model(end, random_model(rng))
+    end = send_block(schedule, rng, end, engines)
+
+    # A dropped block, then a block that holds the step from the first bin
+    # the drop left unwritten and is followed at the normal spacing, so its
+    # last bins reach the engines with the held step after the new block's
+    # bin 0. A model comes in the cycle before that bin 0. The late model
+    # above counts for the dropped block.
+    end = send_block(schedule, rng, end + gap, engines, last=150, skip=120)
+    end += 60
+    schedule.model(end, random_model(rng))
+    end = send_block(schedule, rng, end + gap, engines)
+    schedule.model(end - 1, random_model(rng))
+    end = send_block(schedule, rng, end, engines)
+
+    # A model inside the block and one after it: the next block settles
+    # again on the turned reference, and the one after updates
+    start = end + gap
+    schedule.model(start + 100, random_model(rng))
+    end = send_block(schedule, rng, start, engines)
+    schedule.model(end + 10, random_model(rng))
+    end = send_block(schedule, rng, end + gap, engines)
+    schedule.model(end + 10, random_model(rng))
+    end = send_block(schedule, rng, end + gap, engines)
+
+    # Idle through two broadcasts, then a late start that settles
+    schedule.model(end + 10, random_model(rng))
+    schedule.model(end + 10 + 1024 // engines, random_model(rng))
+    end = send_block(schedule, rng, end + 2048 // engines, engines)
+    schedule.model(end + 10, random_model(rng))
+    end = send_block(schedule, rng, end + gap, engines)
     schedule.at(end + 200)
     return schedule, settings['p0']
 
@@ -337,44 +430,47 @@ def case_lines(name, file_name):
 def case_scenario(name, carrier):
     """One carrier of a case file at ENGINES = 1, with each model broadcast
     40 cycles after bin 255 as the spine does, and the case's expected taps
-    and moments of that carrier."""
+    and moments of that carrier. The block-level model is run on the case's
+    bins to find the rounds that opened and the reports of the carrier, and
+    its taps must equal the case file's."""
     words = [int(value, 16) for value in case_lines(name, "settings.hex")]
     blocks, q, r, rs, p0, mask = words[0:6]
     spacing, gap = words[7], words[8]
     settings = {'q': q, 'r': r, 'rs': rs, 'p0': p0}
+    tracker = fx.FixedTracker(dict(settings, mask=mask))
     schedule = Schedule(settings)
     meas = case_lines(name, "meas.hex")
     valid = case_lines(name, "valid.hex")
     bins = case_lines(name, "bin.hex")
     taps = case_lines(name, "taps.hex")
     models = case_lines(name, "model.hex")
-    moments = case_lines(name, "moments.hex")
     expected_taps = []
     expected_reports = []
-    settled = [False] * fx.CARRIERS
     start = 10
     for b in range(blocks):
-        # A block reports when it is complete and not its carrier's settling
-        # block. A complete report can be all zero, so completeness is read
-        # from the bins sent.
-        opened = False
+        slots = []
         for c in range(fx.CARRIERS):
             first = (b * fx.CARRIERS + c) * BINS
-            sent = [int(bins[first + slot], 16) for slot in range(BINS)
-                    if int(valid[first + slot], 16)]
-            if sent != list(range(BINS)):
-                continue
-            if settled[c]:
-                opened = opened or bool((mask >> c) & 1)
-                if c == carrier:
-                    expected_reports.append(int(moments[b * fx.CARRIERS + c], 16))
-            settled[c] = True
+            slots.append([(int(bins[first + slot], 16), int(meas[first + slot], 16))
+                          if int(valid[first + slot], 16) else None for slot in range(BINS)])
+        rounds = tracker.rounds
+        block_taps, reports = tracker.run_block(slots)
+        opened = tracker.rounds != rounds
+        if opened and fx.pack_model(tracker.model) != int(models[b], 16):
+            raise SystemExit("block-level model departs from case %s in block %d" % (name, b))
         for slot in range(BINS):
             line = (b * fx.CARRIERS + carrier) * BINS + slot
+            tap = block_taps[carrier][slot]
+            if (taps[line] == "ffffffffffff") != (tap is None) or (
+                    tap is not None and tap != int(taps[line], 16)):
+                raise SystemExit("block-level model departs from case %s in block %d" % (name, b))
             if int(valid[line], 16):
                 schedule.bin(start + spacing * slot, int(bins[line], 16), int(meas[line], 16))
-            if taps[line] != "ffffffffffff":
-                expected_taps.append((int(bins[line], 16), int(taps[line], 16)))
+            if tap is not None:
+                expected_taps.append((int(bins[line], 16), tap))
+        report = reports[carrier]
+        if report is not None and report.complete:
+            expected_reports.append(fx.pack_moments(report.moments))
         last = start + spacing * (BINS - 1)
         if opened:
             schedule.model(last + 40, fx.unpack_model(int(models[b], 16)))
@@ -426,13 +522,13 @@ def write_files(out, schedule, partition):
 # Build and run
 # ----------------------------------------------------------------------------
 
-def run(out, engines, carrier, counts, extra_sources, jobs):
+def run(out, engines, carrier, counts, extra_sources, jobs, build=None):
     sources = [str(pathlib.Path(name).resolve()) for name in extra_sources]
     sources += [str(ROOT / name) for name in SOURCES]
     libraries = []
     for name in LIBRARIES:
         libraries += ["-y", str(ROOT / name)]
-    build = out / "obj_dir"
+    build = out / "obj_dir" if build is None else pathlib.Path(build)
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "srt_carrier_tb",
                "-Mdir", str(build), "-GENGINES=%d" % engines] + libraries + sources
@@ -456,6 +552,7 @@ def main():
     parser.add_argument("--replace", nargs="*", default=[],
                         help="sources read ahead of the units of the same name")
     parser.add_argument("--case", help="run one carrier of this case file at ENGINES = 1")
+    parser.add_argument("--obj", help="Verilator build folder, shared between runs")
     args = parser.parse_args()
 
     if args.case:
@@ -483,9 +580,11 @@ def main():
     counts = {"cycles": schedule.end(), "taps": len(partition.taps),
               "reports": len(partition.reports), "events": len(partition.events)}
     print("vectors: %d cycles, %d taps, %d reports, %d events" % tuple(counts.values()))
+    print("cover: " + ", ".join("%d %s" % (value, name) for name, value in partition.cover.items()))
     if not args.run:
         return 0
-    return 0 if run(out, args.engines, args.carrier, counts, args.replace, args.jobs) else 1
+    passed = run(out, args.engines, args.carrier, counts, args.replace, args.jobs, args.obj)
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

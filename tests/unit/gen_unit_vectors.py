@@ -148,24 +148,53 @@ def model_records(rng, count):
     return records[:count]
 
 
-def tap_records(rng, count):
-    # One record per bin: x, bin, settling flag, step of the turn at bin 0, taps.
-    # Bin 0 turns the reference before its own taps.
+def tap_records(rng, count, engines=1):
+    # One record per bin: x, bin, cycles since the previous bin, a turn of
+    # the shadow (flag, load cycle from this bin, half angle) and the taps.
+    # A bin 0 that enters in cycle T takes the turns loaded up to T - 24.
+    spacing = 8 // engines
     records = []
-    reference = list(fx.REFERENCE_IDENTITY)
+    turns = []
+    applied = 0
+    shadow = list(fx.REFERENCE_IDENTITY)
+    issue = 64
+    last_load = 0
+    last_first = 0
     while len(records) < count:
         length = rng.randrange(1, 24)
-        settle = 1 if rng.random() < 0.1 else 0
-        step = random_step(rng)
-        reference = fx.turn_reference(reference, step)
+        gap = spacing if rng.random() < 0.5 else rng.randrange(spacing, 61)
+        issue += gap
+        turn = None
+        if rng.random() < 0.7:
+            offset = rng.choice([-24, -23, rng.randrange(-60, 11)])
+            # Loads keep their order and do not reach back past the block
+            # before, whose Q is already fixed
+            if issue + offset >= max(last_load + 40, last_first - 23):
+                step = [(value >> 5) for value in random_step(rng)]
+                turn = (offset, step)
+                last_load = issue + offset
+                turns.append((last_load, step))
+        while applied < len(turns) and turns[applied][0] <= issue - 24:
+            shadow = fx.turn_reference(shadow, [value << 5 for value in turns[applied][1]])
+            applied += 1
+        reference = shadow
+        last_first = issue
         for bin_index in range(length):
-            if rng.random() < 0.125:
+            if bin_index > 0:
+                gap = spacing + (rng.randrange(4) if rng.random() < 0.125 else 0)
+                issue += gap
+            kind = rng.random()
+            if kind < 0.1:
+                x = [0, 0, 0]
+            elif kind < 0.225:
                 x = [rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)]
             else:
                 x = random_rotation(rng)
-            tap = fx.ZERO_TAPS if settle else fx.tap_gen(x, reference)
-            records.append(pack([(fx.pack_fields(x, 21), 63), (bin_index, 8), (settle, 1),
-                                 (fx.pack_fields(step, 21), 63), (tap, 48)]))
+            offset, step = turn if (turn and bin_index == 0) else (0, [0, 0, 0])
+            records.append(pack([(fx.pack_fields(x, 21), 63), (bin_index, 8), (gap, 8),
+                                 (1 if (turn and bin_index == 0) else 0, 1), (offset, 8),
+                                 (fx.pack_fields(step, 16), 48),
+                                 (fx.tap_gen(x, reference), 48), (0, 1)]))
     return records[:count]
 
 
@@ -207,9 +236,14 @@ def main():
     parser.add_argument("count", type=int)
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--engines", type=int, default=1)
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    write_records(args.output, UNITS[args.unit](rng, args.count))
+    if args.unit == "tap":
+        records = tap_records(rng, args.count, args.engines)
+    else:
+        records = UNITS[args.unit](rng, args.count)
+    write_records(args.output, records)
 
 
 if __name__ == "__main__":
