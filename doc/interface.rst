@@ -88,7 +88,8 @@ Bits      Field
 
 The tap word of a bin leaves with ``tap_valid`` a fixed number of cycles
 after the bin's ``meas_valid``, as the table below gives. The latency is the
-same at the top and at the partition ports.
+same at the top and at the partition ports, and for the bins of a settling
+block, which return the taps of the reference.
 
 =========== ==============
 ``ENGINES`` Tap latency
@@ -218,8 +219,9 @@ in the same cycle
 same cycle                                  the cycle of its bin 0, so it gets the old set;
                                             the new set is used from the next block. Every
                                             block sees all settings old or all new
-``model_valid`` in the cycle of bin 0       The model is late; the block uses the previous
-                                            model
+``model_valid`` in the cycle of bin 0       The model is late. The block uses the previous
+                                            model, reference and working step, and the
+                                            turn pends for the next block
 ``model_valid`` in the cycle before bin 0   In time. R1 and R2 meet in the cycle of bin 0,
                                             and the block takes the pending step plus the
                                             new turn as its working step

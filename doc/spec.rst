@@ -199,9 +199,13 @@ and the rest of each step waits in rem for the next broadcast, so the turns
 add up to the broadcast steps without drift. E7 subtracts st, which is the
 sum of the turns that Q has taken since the previous block, so the stored
 deviations and Q move together exactly. R1 acts in the cycle after
-``model_valid``. When R1 and R2 fall in the same cycle (``model_valid`` in
-the cycle before bin 0), R2 takes the sum, ``st = sat(pend + u, 21)`` and
-``pend = 0``.
+``model_valid``. The partition registers its bin port, so R2 acts in the
+cycle after bin 0 enters. The turn of a ``model_valid`` in the cycle before
+bin 0 is then already in pend, and the block takes
+``st = sat(pend + u, 21)`` and ``pend = 0``, as if R2 took the sum of both
+in one cycle. The turn of a ``model_valid`` in the cycle of bin 0 acts in
+the cycle of R2 and becomes the new pend (``pend = u``), because that model
+is late.
 
 Every partition makes the same turns of Qs, in the same order and from the
 same reset value, whether or not it runs a block, so Qs and with it Q are
@@ -213,6 +217,12 @@ holds exactly the turns of the broadcasts before the cycle of bin 0, the
 same set that st and the model register hold, and bins of the previous
 block that are still in the pipeline keep the previous Q. Broadcasts are at
 least ``1024/ENGINES`` cycles apart, far more than a turn takes.
+
+In the partition P is 32 cycles at every ``ENGINES``: 5 from the bin port
+to the engine, 19 to the engine's x result and 8 through the half turn.
+R1 hands u to the turn unit of the tap generator, which runs R3 to R5 on
+two 19 x 19 product units of its own from the third cycle after
+``model_valid`` and writes all four fields of Qs in cycle 31 after it.
 
 R4 and R5 take one Newton step towards unit norm. After one turn of a unit
 Q by a step of up to 3.5 rad, ``|Q|^2`` is within 3e-4 of 1, and the next
@@ -445,7 +455,9 @@ dropped block did not write. Bins kh to 255 take sh in E7 in place of st,
 because they were last written with the reference before the dropped
 block. A block that holds a step and is itself dropped makes the next
 block a settling block. A complete block clears the held step at the next
-bin 0.
+bin 0. sh is formed when bin 0 reaches the engines, where st changes,
+and each bin's choice of sh or st is made as it enters and reaches its
+engine with it, so the last bins of the block before keep their own step.
 
 State initialization and settling
 ---------------------------------
@@ -462,8 +474,13 @@ step, and leaves it when a settling block completes. Every block opened in
 that state is a settling block. Every accepted bin of a settling
 block returns the taps of Q, ``tap_k = sat((2^14 Q_k + 2^17) >>> 18, 12)``,
 and writes x = 0 with its P kept, and the block reports nothing, so the fit
-gives the carrier its fill-in moments. After a core reset Q is the identity,
-the taps are a = 1.0 and b = 0 and the written state is the initial state.
+gives the carrier its fill-in moments. The taps come from the tap
+generator with a deviation of zero, at the normal latency. The write-back
+writes the x word of the row and leaves its P words as they are. Whether
+a block settles is fixed at its bin 0, and bins of the block before that
+are still in the pipeline keep their own kind. After a core reset Q is the
+identity, the taps are a = 1.0 and b = 0 and the written state is the
+initial state.
 The equalizer then applies the common reference, so the first measured error
 is the carrier's whole deviation from it, and the next update starts from
 x = 0 against the current Q. A settling block that is dropped leaves the
