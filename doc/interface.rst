@@ -86,6 +86,19 @@ Bits      Field
 [47:36]   b imaginary
 ========= ======================
 
+The tap word of a bin leaves with ``tap_valid`` a fixed number of cycles
+after the bin's ``meas_valid``, as the table below gives. The latency is the
+same at the top and at the partition ports, and for the bins of a settling
+block, which return the taps of the reference.
+
+=========== ==============
+``ENGINES`` Tap latency
+=========== ==============
+1           43 cycles
+2           39 cycles
+3, 4        37 cycles
+=========== ==============
+
 Partition ports
 ===============
 
@@ -112,7 +125,8 @@ Port                    Dir   Width Description
 ``mom_complete``        out   1     1 if the block was complete
 ``mom_data``            out   216   Moments, M_jk on bits ``[24*(3j+k) +: 24]``
 ``model_valid``         in    1     New model
-``model_data``          in    162   Model, r_jk on bits ``[18*(3j+k) +: 18]``
+``model_data``          in    162   Model, r_jk on bits ``[18*(3j+k) +: 18]``;
+                                    r0 is the reference step
 ``cfg_q``               in    20    Committed process noise q
 ``cfg_r``               in    20    Committed measurement noise r
 ``cfg_rs``              in    20    Committed noise along the Stokes vector
@@ -219,8 +233,12 @@ same cycle                                  the cycle of its bin 0 (``meas_valid
                                             bin 0 at the partition port), so it gets the old set;
                                             the new set is used from the next block. Every
                                             block sees all settings old or all new
-``model_valid`` in the cycle of bin 0 at    The model is late; the block uses the previous
-the partition port                          model
+``model_valid`` in the cycle of bin 0 at    The model is late. The block uses the previous
+the partition port                          model, reference and working step, and the
+                                            turn pends for the next block
+``model_valid`` in the cycle before bin 0   In time. R1 and R2 meet in the cycle of bin 0,
+                                            and the block takes the pending step plus the
+                                            new turn as its working step
 ``model_valid`` while a block is open,      Late, used from the next block
 through the cycle of bin 255
 ``model_valid`` during state initialization Taken into the model register like any other

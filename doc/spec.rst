@@ -23,6 +23,15 @@ accumulates frequency moments of the updated rotations. The spine
 eight carriers, fits a common rotation with first- and second-order PMD terms
 and broadcasts it to every partition as the prediction for the next block.
 
+Each partition holds a reference rotation Q, and the estimate of a bin is
+a small deviation x from it: the bin's rotation is ``exp(x) Q``, the error
+turns it on the output side, and the taps are the butterfly of that product.
+Every linear step (innovation, correction, prediction, moments, fit and
+fill-in) acts on deviations only, where adding rotation vectors agrees with
+composing them to first order at any angle of Q. The constant term of each
+fit is the step by which every partition turns Q, so the deviations stay
+centred on zero.
+
 The design is implemented on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two
 levels: eight instances ``u_carrier0`` to ``u_carrier7`` of one hardened
 partition, and the top ``kangri_srt`` with the spine.
@@ -73,14 +82,24 @@ The following table lists the stored and transferred values.
 Value               Bits   Q     Range and meaning
 =================== ====== ===== ========================================
 Jones component     10     Q9    Real or imaginary part, [-1, 1)
-Rotation x          21     Q18   Rotation vector, rad, [-4, 4)
+Rotation x          21     Q18   Deviation from the reference, rotation
+                                 vector, rad, [-4, 4)
 Covariance P        21     Q20   rad^2, positive semi-definite,
                                  diagonal in [0, 1)
 Setting q, r, rs,   20     Q20   Unsigned, [0, 1)
 p0
 Tap component       12     Q10   Real or imaginary part, [-2, 2)
 Moment              24     Q12   Sum over one carrier's 256 bins
-Model coefficient   18     Q15   r0 (rad), r1, r2, [-4, 4)
+Model coefficient   18     Q15   r0 (reference step, rad), r1, r2,
+                                 [-4, 4)
+Step                21     Q18   Pending, working and held reference
+                                 step, rad, [-4, 4)
+Remainder           5      Q18   Part of the steps not yet turned,
+                                 unsigned, [0, 32)
+Reference Q         16     Q14   Butterfly fields of the reference
+                                 (a real, a imaginary, b real, b
+                                 imaginary), unit norm
+Half turn           16     Q14   Butterfly fields of a deviation, [-2, 2)
 =================== ====== ===== ========================================
 
 Bin frequency
@@ -145,21 +164,83 @@ Model evaluation (``srt_model_eval``)
 -------------------------------------
 
 The working model (r0, r1, r2, three components each, Q15) gives the
-predicted rotation of bin n:
+predicted deviation of bin n from the block's reference:
 
 .. code-block:: text
 
-   xp_k = sat((r0_k * 2^22 + r1_k * vq * 2^11 + r2_k * vq^2) >>> 19, 21)   (Q18)
+   xp_k = sat((r1_k * vq * 2^11 + r2_k * vq^2) >>> 19, 21)   (Q18)
 
-The sum inside is a polynomial in vq with integer coefficients, so forward
-differences over ascending bins give it exactly.
+r0 is the step by which the reference has turned, so it does not enter the
+prediction. The sum inside is a polynomial in vq with integer coefficients,
+so forward differences over ascending bins give it exactly.
+
+Reference rotation (``srt_carrier``, ``srt_tap_gen``)
+-----------------------------------------------------
+
+Every partition keeps a shadow reference Qs, which takes every broadcast
+step, and a working reference Q, which its taps use. It also keeps a
+remainder rem (five bits per component), a pending step pend and a working
+step st. The half turn ``ht(x)`` and the product ``cp(f, g)`` of two sets of
+butterfly fields are defined under tap generation.
+
+.. code-block:: text
+
+   R1  at model_valid:  a_k   = sat(rem_k + 8 r0_k, 21)                 (Q18)
+                        rem_k = a_k mod 32,   u_k = a_k - rem_k
+                        pend_k = sat(pend_k + u_k, 21)
+   R3                   m_k = (cp(ht(u), Qs)_k + 2^13) >>> 14           (Q14)
+   R4                   nq  = m_0^2 + m_1^2 + m_2^2 + m_3^2             (Q28)
+                        f   = (3 * 2^28 - nq) >>> 15                    (Q14)
+   R5                   Qs_k = sat((m_k f + 2^13) >>> 14, 16)
+   R2  at bin 0:        st = pend,  pend = 0
+                        Q = Qs, taken when bin 0 reaches the product stage
+
+The turn u is a whole number of 2^-13 rad units, the resolution of ``ht``,
+and the rest of each step waits in rem for the next broadcast, so the turns
+add up to the broadcast steps without drift. E7 subtracts st, which is the
+sum of the turns that Q has taken since the previous block, so the stored
+deviations and Q move together exactly. R1 acts in the cycle after
+``model_valid``. The partition registers its bin port, so R2 acts in the
+cycle after bin 0 enters. The turn of a ``model_valid`` in the cycle before
+bin 0 is then already in pend, and the block takes
+``st = sat(pend + u, 21)`` and ``pend = 0``, as if R2 took the sum of both
+in one cycle. The turn of a ``model_valid`` in the cycle of bin 0 acts in
+the cycle of R2 and becomes the new pend (``pend = u``), because that model
+is late.
+
+Every partition makes the same turns of Qs, in the same order and from the
+same reset value, whether or not it runs a block, so Qs and with it Q are
+bit-identical in all eight partitions. R3 to R5 are written to Qs exactly
+P - 1 cycles after ``model_valid``, where P is the latency from a bin's
+entry to the tap generator's product stage, and the working Q takes Qs at
+the end of cycle b0 + P - 1 for a bin 0 that entered in cycle b0. Q then
+holds exactly the turns of the broadcasts before the cycle of bin 0, the
+same set that st and the model register hold, and bins of the previous
+block that are still in the pipeline keep the previous Q. Broadcasts are at
+least ``1024/ENGINES`` cycles apart, far more than a turn takes.
+
+In the partition P is 32 cycles at every ``ENGINES``: 5 from the bin port
+to the engine, 19 to the engine's x result and 8 through the half turn.
+R1 hands u to the turn unit of the tap generator, which runs R3 to R5 on
+two 19 x 19 product units of its own from the third cycle after
+``model_valid`` and writes all four fields of Qs in cycle 31 after it.
+
+R4 and R5 take one Newton step towards unit norm. After one turn of a unit
+Q by a step of up to 3.5 rad, ``|Q|^2`` is within 3e-4 of 1, and the next
+turn restores it. The series of ``ht`` keeps a turn within 2.5 mrad of the
+exact turn for steps up to 2 rad, 31 mrad at 3 rad and 80 mrad at 3.5 rad.
+An error of a turn is the same in every partition, so it acts like a change
+of the fiber and is corrected through the measured error. In acquisition from fibers of up to 4 rad
+in eight directions the largest step, the first after the settling block,
+was 1.92 rad. A core reset
+sets Qs and Q to (2^14, 0, 0, 0) and rem, pend and st to zero.
 
 Kalman update (``srt_kalman_engine``)
 -------------------------------------
 
-Inputs per bin: the stored rotation xs and covariance P (six values, P is
-symmetric), the error e and noise part ra, the prediction xp, and the working
-settings q, r. Matrices are symmetric where written with six entries.
+Inputs per bin: the stored deviation xs and covariance P (six values, P is
+symmetric), the error e and noise part ra, the prediction xp, the working
+step st and the working settings q, r. Matrices are symmetric where written with six entries.
 
 .. code-block:: text
 
@@ -181,7 +262,7 @@ settings q, r. Matrices are symmetric where written with six entries.
    E6  y0 = ROM[(md >>> 9) - 64]                 ROM[i] = floor(2^31 / (512 (i + 64) + 256))
        ee = 2^32 - md y0
        rd = (y0 * (ee >>> 15)) >>> 16            (about 2^31 / md, 17 bits)
-   E7  nu_k = sat((xs_k + e_k - xp_k) >>> 6, 16)                    (innovation, Q12)
+   E7  nu_k = sat((xs_k - st_k + e_k - xp_k) >>> 6, 16)             (innovation, Q12)
    E8  g_i  = sat((sum_j C_ij nu_j + 2^12) >>> 13, 16)
    E9  h_i  = sat((sum_j Pnh_ij g_j + 2^(n-14)) >>> (n - 13), 16)
    E10 D_i  = sat((h_i rd) >>> 10, 22)                              (Q18)
@@ -268,8 +349,14 @@ H minors   22      2x2 minors and cofactors of H, within +-2^19
 det H      34      Within +-2^30
 ========== ======= ========================================================
 
-The measurement is ``z = xs + e`` and the innovation ``z - xp``; S = Pm + R
-with ``R = r I + ra``. E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
+The stored xs is a deviation from the reference of the block that wrote
+it, and ``xs - st`` is the same rotation against the new reference, to
+first order in the small deviation and step. The measurement is
+``z = xs - st + e`` and the innovation ``z - xp``; S = Pm + R with
+``R = r I + ra``. Because xs, st and e are small, adding them agrees with
+composing them whatever the angle of Q. The bins after a drop were last
+written a block earlier and take the held step sh instead of st (block
+start). E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
 the only chain of the model loop. E12 to E14 give
 ``U = Pm - Pm adj(S) Pm / det(S)``, which E15 keeps positive
 semi-definite. The covariance path has a whole block to finish.
@@ -280,7 +367,9 @@ Tap generation (``srt_tap_gen``)
 The butterfly ``[[a, -conj(b)], [b, conj(a)]]`` is the Jones matrix
 ``cos(|h|) I - i sin(|h|) (h / |h|) . sigma`` of the half rotation
 ``h = x / 2``, with sigma1 = diag(1, -1), sigma2 = [[0, 1], [1, 0]] and
-sigma3 = [[0, -i], [i, 0]]. Its sine and cosine are series in ``|h|^2``:
+sigma3 = [[0, -i], [i, 0]]. The taps are the butterfly of the deviation
+times the butterfly of the reference. The half turn ``ht(x)`` gives the
+fields of the deviation with series in ``|h|^2``:
 
 .. code-block:: text
 
@@ -290,17 +379,28 @@ sigma3 = [[0, -i], [i, 0]]. Its sine and cosine are series in ``|h|^2``:
    c    = 2^14 - (u >>> 1) + ((683 u2) >>> 14)
    sf   = 2^14 - ((2731 u) >>> 14) + ((137 u2) >>> 14)
    sn_k = (t_k sf) >>> 14
-   a_re = sat(c >>> 4, 12)        a_im = sat((-sn_0) >>> 4, 12)
-   b_re = sat(sn_2 >>> 4, 12)     b_im = sat((-sn_1) >>> 4, 12)
+   ht(x) = sat((c, -sn_0, sn_2, -sn_1), 16)       (a_re, a_im, b_re, b_im, Q14)
 
-A rotation of zero gives a = 1024 (1.0) and b = 0. The series error is
-below one tap LSB for rotations up to 1.88 rad and 1.4 LSB at 2 rad.
+The product ``cp(f, g)`` of fields f = (a, b) and g = (A, B) is the
+butterfly product ``a' = a A - conj(b) B``, ``b' = b A + conj(a) B``,
+16 exact products summed in fours (Q28). The tap fields are:
+
+.. code-block:: text
+
+   tap_k = sat((cp(ht(x+), Q)_k + 2^17) >>> 18, 12)     (Q10)
+
+A deviation of zero with the reset reference gives a = 1024 (1.0) and
+b = 0. The series error is below one tap LSB for deviations up to
+1.88 rad, and deviations stay far below that once Q has taken up the
+common rotation. The tap word is the constrained butterfly at any angle
+of Q, and no rotation vector of the full rotation is formed, so nothing
+wraps at pi.
 
 Moment accumulation (``srt_moment_acc``)
 ----------------------------------------
 
-Over the bins of one complete block, with ``xm_k = (x+_k + 2^7) >>> 8``
-(Q10):
+Over the bins of one complete block, with the deviations
+``xm_k = (x+_k + 2^7) >>> 8`` (Q10):
 
 .. code-block:: text
 
@@ -321,7 +421,6 @@ its fill-in moments computed from the current model:
 
    F[c][j][i] = round(2^12 sum over the bins of carrier c of P_j(v) v^i)
                 (exact integers, ties rounded up)
-   fill_jk(c) = sat((sum_i r_ik F[c][j][i]) >>> 15, 24)
 
    sum_jk = sum over c of the contribution (27 bits)
    a0_k = sum_0k >>> 8
@@ -333,7 +432,14 @@ its fill-in moments computed from the current model:
 
 12288 and 46080 are ``2^23`` over the sums of P1^2 and P2^2 over the 2,048
 bins, rounded. 349525 is ``m 2^20``. The fit returns power-basis coefficients,
-so the prediction and the fit use one convention.
+so the prediction and the fit use one convention. Its r0 is the common part
+of the deviations and is broadcast as the reference step (step R1). The
+fill-in leaves out r0, because after the step the current model predicts
+the deviations ``r1 v + r2 v^2``:
+
+.. code-block:: text
+
+   fill_jk(c) = sat((r1_k F[c][j][1] + r2_k F[c][j][2]) >>> 15, 24)
 
 Block and bin protocol
 ======================
@@ -373,13 +479,34 @@ When bin 0 is accepted, the partition copies its committed settings (the
 neither changes inside a block. The cycle of bin 0 is the cycle in which
 ``meas_valid`` is high for bin 0 at the partition port, and a block takes
 the ``cfg_*`` values at the port in that cycle.
+It also takes the pending step as the working step (R2), and the working
+Q takes Qs when bin 0 reaches the product stage.
 
-State initialization
---------------------
+The partition counts the ``model_valid`` pulses from the cycle of its
+previous accepted bin 0 to the cycle before this one (two bits, saturating).
+A count of two or more means that it missed a round that the others ran,
+and its stored deviations are then too far from Q for E7. The block is then
+a settling block. In normal operation the count is one, and a broadcast in
+the cycle of bin 0 is late and counts towards the next block.
+
+A block that follows a dropped block and is not a settling block keeps the
+working step of the dropped block. It sets the held step
+``sh = sat(st_old + st, 21)`` and the held bin kh, the first bin that the
+dropped block did not write. Bins kh to 255 take sh in E7 in place of st,
+because they were last written with the reference before the dropped
+block. A block that holds a step and is itself dropped makes the next
+block a settling block. A complete block clears the held step at the next
+bin 0. sh is formed when bin 0 reaches the engines, where st changes,
+and each bin's choice of sh or st is made as it enters and reaches its
+engine with it, so the last bins of the block before keep their own step.
+
+State initialization and settling
+---------------------------------
 
 After a core reset the partition writes the initial state into all 128 rows
 of both banks, one row per cycle: x = 0, P = ``p0`` I, with ``p0`` read from
-the live ``cfg_p0`` port, which a core reset does not touch. Bins are
+the live ``cfg_p0`` port, which a core reset does not touch. The references
+are set to the identity and rem, pend and st to zero. Bins are
 ignored, uncounted, while it runs. ``sts_init_busy`` is high during the
 reset and while the rows are written. Counted at the partition port from
 the first cycle in which ``rst_n`` is low, it rises in cycle 2, and counted
@@ -387,14 +514,24 @@ from the first cycle in which ``rst_n`` is high again, it falls in
 cycle 129. The first bin that can be accepted is
 one at the port in the last cycle in which ``sts_init_busy`` is high.
 
-Every block after that up to and including the first complete one is a
-settling block: every accepted bin returns the taps of a zero rotation
-(a = 1.0, b = 0) and no state is written. A settling block that is dropped
-is reported once as incomplete, and the complete one reports no moments.
-The equalizer then applies zero-rotation taps, so the first measured error
-is the whole rotation, and the first update is taken at the ``p0`` gain.
-State updates and moments start with the block after the first complete
-one.
+The partition enters the settling state at a core reset, at a bin 0 with a
+count of two or more (block start) and at the drop of a block that held a
+step, and leaves it when a settling block completes. Every block opened in
+that state is a settling block. Every accepted bin of a settling
+block returns the taps of Q, ``tap_k = sat((2^14 Q_k + 2^17) >>> 18, 12)``,
+and writes x = 0 with its P kept, and the block reports nothing, so the fit
+gives the carrier its fill-in moments. The taps come from the tap
+generator with a deviation of zero, at the normal latency. The write-back
+writes the x word of the row and leaves its P words as they are. Whether
+a block settles is fixed at its bin 0, and bins of the block before that
+are still in the pipeline keep their own kind. After a core reset Q is the
+identity, the taps are a = 1.0 and b = 0 and the written state is the
+initial state.
+The equalizer then applies the common reference, so the first measured error
+is the carrier's whole deviation from it, and the next update starts from
+x = 0 against the current Q. A settling block that is dropped is reported
+once as incomplete and leaves the next block settling too. State updates and moments start with the block
+after a complete settling block.
 
 Moment report
 -------------
@@ -408,13 +545,16 @@ Model
 -----
 
 The partition's model register takes ``model_data`` in the cycle that
-``model_valid`` is high at the port. A block uses a model whose
-``model_valid`` came before the cycle of its bin 0. A block is open from the
-cycle of bin 0 through the cycle in which ``meas_valid`` is high for its
-bin 255 at the port. A model whose ``model_valid`` comes while a block is
-open, including both of those cycles, is counted as late (``LATE_MODEL``)
-and used from the next block. A model during the state initialization is
-taken like any other, and one during the reset is lost.
+``model_valid`` is high at the port, and R1 acts in the next cycle. A block
+uses a model whose ``model_valid`` came before the cycle of its bin 0. A
+block is open from the cycle of bin 0 through the cycle in which
+``meas_valid`` is high for its bin 255 at the port. A model whose
+``model_valid`` comes while a block is open, including both of those
+cycles, is counted as late (``LATE_MODEL``) and used from the next block.
+Its step goes to that block too, and because the next block's count then
+includes both the late and the following broadcast, that block settles
+again. A model during the state initialization is taken like any other,
+and one during the reset is lost.
 
 Fit round
 ---------
@@ -442,7 +582,11 @@ Model loop
 The loop runs from the cycle in which bin 255 of a block enters the last
 partition to the first cycle in which the new model is in the model register
 of all eight partitions. Its bound is 48 cycles, the equalizers' gap. The
-allocation is below. The bench measures the loop on every block.
+allocation is below. The bench measures the loop on every block. The
+reference adds no cycle to it. The step enters E7 as a fourth operand,
+selected between st and sh before the engine starts, E10 and E11 are
+unchanged, and steps R1 to R5 and the tap product follow the model
+register.
 
 ============================================================ ======
 Segment                                                      Cycles
@@ -667,8 +811,13 @@ Level                   Outline                   Basis
 Limitations
 ===========
 
-The rotation estimate is a rotation vector, and the measured error is added
-to it rather than composed with it. This is accurate for small rotations. At
-a stored rotation near pi rad an error of 0.1 rad about another axis turns
-the taps by about 0.064 rad about a third axis, so the residual grows from
-block to block. The model tests keep this case as an expected failure.
+A settling block applies Q alone, so the carrier's own deviations, its
+share of the PMD terms, are missing from its taps for that block. A late
+model therefore costs the carrier one block of settled taps and one filled-in
+report, besides the block that used the previous model. A partition that
+misses rounds while its equalizer keeps running, or that returns from idle,
+settles once and then follows the common reference.
+
+The turn of a step above 2 rad departs from the exact turn (31 mrad at
+3 rad), in every partition alike, so the residual after such a step carries
+that error for the blocks that the loop takes to measure it away.

@@ -96,6 +96,17 @@ def random_settings(rng):
     return q, r, rs
 
 
+def random_step(rng):
+    kind = rng.random()
+    if kind < 0.1:
+        return [0, 0, 0]
+    if kind < 0.2:
+        return [rng.choice([-(1 << 20), (1 << 20) - 1, -1, 0, 1]) for _ in range(3)]
+    if kind < 0.4:
+        return [rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)]
+    return [fx.sat(int(rng.gauss(0, 0.1) * Q18), 21) for _ in range(3)]
+
+
 # ----------------------------------------------------------------------------
 # Units
 # ----------------------------------------------------------------------------
@@ -109,12 +120,15 @@ def kalman_records(rng, count):
         xp = random_rotation(rng)
         p = random_covariance(rng) if rng.random() < 0.7 else indefinite_covariance(rng)
         tag = rng.randrange(256)
-        x_new, p_new = fx.kalman(xs, p, e, ra, xp, q, r)
+        step = random_step(rng)
+        moved = [xs[k] - step[k] for k in range(3)]
+        x_new, p_new = fx.kalman(moved, p, e, ra, xp, q, r)
         records.append(pack([(fx.pack_fields(xs, 21), 63), (fx.pack_fields(p, 21), 126),
                              (fx.pack_fields(e, 21), 63), (fx.pack_fields(ra, 21), 126),
                              (fx.pack_fields(xp, 21), 63), (q, 20), (r, 20), (tag, 8),
                              (fx.pack_fields(x_new, 21), 63),
-                             (fx.pack_fields(p_new, 21), 126)]))
+                             (fx.pack_fields(p_new, 21), 126),
+                             (fx.pack_fields(step, 21), 63)]))
     return records
 
 
@@ -146,16 +160,54 @@ def model_records(rng, count):
     return records[:count]
 
 
-def tap_records(rng, count):
+def tap_records(rng, count, engines=1):
+    # One record per bin: x, bin, cycles since the previous bin, a turn of
+    # the shadow (flag, load cycle from this bin, half angle) and the taps.
+    # A bin 0 that enters in cycle T takes the turns loaded up to T - 24.
+    spacing = 8 // engines
     records = []
-    for index in range(count):
-        if index % 8 == 0:
-            x = [rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)]
-        else:
-            x = random_rotation(rng)
-        tag = rng.randrange(256)
-        records.append(pack([(fx.pack_fields(x, 21), 63), (tag, 8), (fx.tap_gen(x), 48)]))
-    return records
+    turns = []
+    applied = 0
+    shadow = list(fx.REFERENCE_IDENTITY)
+    issue = 64
+    last_load = 0
+    last_first = 0
+    while len(records) < count:
+        length = rng.randrange(1, 24)
+        gap = spacing if rng.random() < 0.5 else rng.randrange(spacing, 61)
+        issue += gap
+        turn = None
+        if rng.random() < 0.7:
+            offset = rng.choice([-24, -23, rng.randrange(-60, 11)])
+            # Loads keep their order and do not reach back past the block
+            # before, whose Q is already fixed
+            if issue + offset >= max(last_load + 40, last_first - 23):
+                step = [(value >> 5) for value in random_step(rng)]
+                turn = (offset, step)
+                last_load = issue + offset
+                turns.append((last_load, step))
+        while applied < len(turns) and turns[applied][0] <= issue - 24:
+            shadow = fx.turn_reference(shadow, [value << 5 for value in turns[applied][1]])
+            applied += 1
+        reference = shadow
+        last_first = issue
+        for bin_index in range(length):
+            if bin_index > 0:
+                gap = spacing + (rng.randrange(4) if rng.random() < 0.125 else 0)
+                issue += gap
+            kind = rng.random()
+            if kind < 0.1:
+                x = [0, 0, 0]
+            elif kind < 0.225:
+                x = [rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)]
+            else:
+                x = random_rotation(rng)
+            offset, step = turn if (turn and bin_index == 0) else (0, [0, 0, 0])
+            records.append(pack([(fx.pack_fields(x, 21), 63), (bin_index, 8), (gap, 8),
+                                 (1 if (turn and bin_index == 0) else 0, 1), (offset, 8),
+                                 (fx.pack_fields(step, 16), 48),
+                                 (fx.tap_gen(x, reference), 48), (0, 1)]))
+    return records[:count]
 
 
 def moment_records(rng, blocks):
@@ -196,9 +248,14 @@ def main():
     parser.add_argument("count", type=int)
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--engines", type=int, default=1)
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    write_records(args.output, UNITS[args.unit](rng, args.count))
+    if args.unit == "tap":
+        records = tap_records(rng, args.count, args.engines)
+    else:
+        records = UNITS[args.unit](rng, args.count)
+    write_records(args.output, records)
 
 
 if __name__ == "__main__":
