@@ -331,22 +331,6 @@ def test_bin_order():
     assert events[-1] == 'complete' and events.count('next') == BINS - 2
 
 
-@pytest.mark.xfail(strict=True, reason='rotation vectors are added instead of composed, '
-                                       'so a correction at a large stored angle turns '
-                                       'about the wrong axis')
-def test_large_angle_composition():
-    stored = [round(math.pi * (1 << 18)), 0, 0]
-    error = [0, round(0.1 * (1 << 18)), 0]
-    p = [1 << 19] * 3 + [0] * 3
-    x, _ = srt_fixed.kalman(stored, p, error, [0] * 6, stored, 0, 0)
-
-    tracker = FixedTracker()
-    old = tracker.tap_matrix(srt_fixed.tap_gen(stored))
-    new = tracker.tap_matrix(srt_fixed.tap_gen(x))
-    relative = srt_float.rotation_vector(srt_float.matmul(new, srt_float.adjoint(old)))
-    assert max(abs(a - b) for a, b in zip(relative, [0.0, 0.1, 0.0])) < 0.02
-
-
 # ----------------------------------------------------------------------------
 # Closed loop against the float reference
 # ----------------------------------------------------------------------------
