@@ -192,7 +192,7 @@ def reciprocal(dpos):
     return n, md, y0, ee, rd
 
 
-GUARD_WIDTH = 10
+GUARD_WIDTH = 12
 
 
 def minors_nonnegative(m):
@@ -224,6 +224,12 @@ def guard_limit(u):
     return out
 
 
+def round_shift(value, shift):
+    if shift > 0:
+        return (value + (1 << (shift - 1))) >> shift
+    return value << -shift
+
+
 def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
     # E1, E2 prediction and innovation covariance
     pm = list(p)
@@ -233,23 +239,29 @@ def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
     for i in range(3):
         s[i] += r
 
-    # EN normalization
+    # EN scale of each axis
     shift = 0
+    b = [0, 0, 0]
     if normalize:
-        shift = 19 - leading_one(max(s[0], s[1], s[2], 1))
-    sn = [sh(value, -shift) for value in s]
-    pn = [sh(value, -shift) for value in pm]
+        l = [leading_one(max(s[i], 1)) for i in range(3)]
+        shift = 19 - max(l)
+        b = [(max(l) - value) >> 1 for value in l]
+    a = [shift + b[i] + b[j] for i, j in PAIRS]
+    sn = [sh(s[index], -a[index]) for index in range(6)]
+    pn = [sh(pm[index], -a[index]) for index in range(6)]
     sh16 = [sat(value >> 5, 16) for value in sn]
     pnh = [sat(value >> 5, 16) for value in pn]
+    m = max(0, 14 - leading_one(max(pnh[0], pnh[1], pnh[2], 1))) if normalize else 0
+    pmh = [sat(sh(pm[index], 5 - a[index] - m), 16) for index in range(6)]
     s00, s11, s22, s01, s02, s12 = sh16
 
     # E3, E4 adjugate and determinant
-    c = [sat((s11 * s22 - s12 * s12) >> 15, 16),
-         sat((s00 * s22 - s02 * s02) >> 15, 16),
-         sat((s00 * s11 - s01 * s01) >> 15, 16),
-         sat((s02 * s12 - s01 * s22) >> 15, 16),
-         sat((s01 * s12 - s02 * s11) >> 15, 16),
-         sat((s01 * s02 - s00 * s12) >> 15, 16)]
+    adjugate = [s11 * s22 - s12 * s12, s00 * s22 - s02 * s02, s00 * s11 - s01 * s01,
+                s02 * s12 - s01 * s22, s01 * s12 - s02 * s11, s01 * s02 - s00 * s12]
+    ca = 15
+    if normalize:
+        ca = max(0, leading_one(max(adjugate[0], adjugate[1], adjugate[2], 1)) - 14)
+    c = [sat(value >> ca, 16) for value in adjugate]
     det = s00 * c[0] + s01 * c[3] + s02 * c[4]
     dpos = max(det, DET_FLOOR)
 
@@ -258,25 +270,24 @@ def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
 
     # E7 to E11 rotation
     cm = full(c)
-    pmm = full(pnh)
-    nu = [sat((xs[k] + e[k] - xp[k]) >> 6, 16) for k in range(3)]
-    g = [sat((sum(cm[i][j] * nu[j] for j in range(3)) + (1 << 12)) >> 13, 16)
-         for i in range(3)]
+    pmm = full(pmh)
+    nu = [sat(round_shift(xs[k] + e[k] - xp[k], 6 - b[k]), 16) for k in range(3)]
+    g = [sat(round_shift(sum(cm[i][j] * nu[j] for j in range(3)), 13), 16) for i in range(3)]
 
     # h and Y are scaled by the exponent of det, so they keep 16 bits of
     # K nu and Pm S^-1 Pm however small det becomes
-    h = [sat((sum(pmm[i][j] * g[j] for j in range(3)) + (1 << (n - 14))) >> (n - 13), 16)
+    h = [sat(round_shift(sum(pmm[i][j] * g[j] for j in range(3)), n - 13 + b[i] + m), 16)
          for i in range(3)]
     d = [sat((h[i] * rd) >> 10, 22) for i in range(3)]
     x_new = [sat(xp[i] + d[i], 21) for i in range(3)]
 
     # E12 to E14 covariance
-    w = [[sat((sum(cm[i][k] * pmm[k][j] for k in range(3)) + (1 << 14)) >> 15, 16)
+    w = [[sat(round_shift(sum(cm[i][k] * pmm[k][j] for k in range(3)), 15), 16)
           for j in range(3)]
          for i in range(3)]
-    y = [sat((sum(pmm[i][k] * w[k][j] for k in range(3)) + (1 << (n - 15))) >> (n - 14), 16)
+    y = [sat(round_shift(sum(pmm[i][k] * w[k][j] for k in range(3)), n - 14 + m), 16)
          for i, j in PAIRS]
-    t = [pm[index] - sh(y[index] * rd, shift + 10) for index in range(6)]
+    t = [pm[index] - sh(y[index] * rd, a[index] + m + 10) for index in range(6)]
     u = [max(0, min((1 << 20) - 1, t[i])) for i in range(3)]
     u += [sat(t[index], 21) for index in range(3, 6)]
 
@@ -286,10 +297,11 @@ def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
 
     if not trace:
         return x_new, p_new
-    steps = {'Pm': pm, 'S': s, 'shift': shift, 'Sn': sn, 'Pn': pn, 'Sh': sh16, 'Pnh': pnh,
-             'C': c, 'det': det, 'dpos': dpos, 'n': n, 'md': md, 'y0': y0, 'ee': ee, 'rd': rd,
-             'nu': nu, 'g': g, 'h': h, 'D': d, 'W': w, 'Y': y, 'T': t, 'U': u, 'k': k, 'H': hg,
-             'pass': passed, 'x': x_new, 'P': p_new}
+    steps = {'Pm': pm, 'S': s, 'shift': shift, 'b': b, 'a': a, 'Sn': sn, 'Pn': pn, 'Sh': sh16,
+             'Pnh': pnh, 'm': m, 'Pmh': pmh, 'A': adjugate, 'ca': ca, 'C': c, 'det': det,
+             'dpos': dpos, 'n': n, 'md': md, 'y0': y0, 'ee': ee, 'rd': rd, 'nu': nu, 'g': g,
+             'h': h, 'D': d, 'W': w, 'Y': y, 'T': t, 'U': u, 'k': k, 'H': hg, 'pass': passed,
+             'x': x_new, 'P': p_new}
     return x_new, p_new, steps
 
 
