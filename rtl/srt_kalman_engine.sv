@@ -74,6 +74,10 @@ module srt_kalman_engine (
   localparam int SECOND_A [6] = '{5, 4, 3, 3, 4, 0};
   localparam int SECOND_B [6] = '{5, 4, 3, 2, 1, 5};
 
+  // Row and column of each of the six entries
+  localparam int SECOND_ROW6    [6] = '{0, 1, 2, 0, 0, 1};
+  localparam int SECOND_COLUMN6 [6] = '{0, 1, 2, 1, 2, 2};
+
   // --------------------------------------------------------------------------
   // Bin phase
   // --------------------------------------------------------------------------
@@ -127,6 +131,7 @@ module srt_kalman_engine (
   logic signed [22:0] s_r  [6];
   logic signed [22:0] innovation_r [3];
   logic signed [15:0] nu_r [3];
+  logic        [3:0]  b_r [3];
   logic        [62:0] xp_r;
   logic        [62:0] xp_b;
   logic        [7:0]  tag_r;
@@ -141,9 +146,9 @@ module srt_kalman_engine (
       xp_r         <= in_pred;
       tag_r        <= in_tag;
     end
-    if (step[1])
+    if (step[2])
       for (int k = 0; k < 3; k++)
-        nu_r[k] <= sat16(64'(innovation_r[k] >>> 6));
+        nu_r[k] <= sat16(((64'(innovation_r[k]) <<< 5 >>> (4'd10 - b_r[k])) + 64'sd1) >>> 1);
     if (step[8]) begin
       pm_b  <= pm_r;
       xp_b  <= xp_r;
@@ -159,25 +164,39 @@ module srt_kalman_engine (
   // EN scale
   // --------------------------------------------------------------------------
 
-  logic [22:0]        diag_bits;
-  logic signed [5:0]  scale_in;
-  logic signed [5:0]  scale_r;
-  logic signed [5:0]  scale_b;
-  logic signed [5:0]  scale_c;
+  // top is the leading 1 of the largest diagonal of S, 19 - a. Axis i is
+  // scaled by a further 2^b_i, so entry ij of Sh is S_ij (2^15 << a + b_i +
+  // b_j) >>> 20, done as (S_ij << 15) >>> amount_ij.
+  logic [4:0]  top_in;
+  logic [4:0]  top_r;
+  logic [4:0]  lead_in  [3];
+  logic [3:0]  b_in     [3];
+  logic [4:0]  amount   [6];
+  logic [3:0]  m_in;
+  logic [3:0]  m_r;
 
   always_comb begin
-    diag_bits = 23'd1;
-    for (int k = 0; k < 3; k++)
-      if (s_r[k] > 0)
-        diag_bits = diag_bits | s_r[k];
-    scale_in = 6'sd19;
-    for (int b = 1; b < 23; b++)
-      if (diag_bits[b])
-        scale_in = 6'(19 - b);
+    top_in = '0;
+    for (int i = 0; i < 3; i++) begin
+      lead_in[i] = '0;
+      for (int bit_index = 1; bit_index < 23; bit_index++)
+        if (s_r[i] > 0 && s_r[i][bit_index])
+          lead_in[i] = 5'(bit_index);
+      if (lead_in[i] > top_in)
+        top_in = lead_in[i];
+    end
+    for (int i = 0; i < 3; i++)
+      b_in[i] = 4'((top_in - lead_in[i]) >> 1);
   end
 
-  // Sh = sat(sh(S, 5 - a), 16), done as (S * 2^14) >>> (19 - a). The six
-  // shifters form Sh in cycle 2 and Pnh in cycle 3.
+  always_comb begin
+    for (int k = 0; k < 6; k++)
+      amount[k] = 5'(6'd1 + 6'(top_r) - 6'(b_r[SECOND_ROW6[k]]) - 6'(b_r[SECOND_COLUMN6[k]]));
+  end
+
+  // The six shifters form Sh in cycle 2, the diagonal of Pnh in cycle 3 and
+  // Pmh in cycle 5. A left shift of Pmh beyond 15 saturates as 15 does, so
+  // its amount stops at 0.
   logic signed [15:0] sh_r  [6];
   logic signed [15:0] pnh_r [6];
   logic signed [15:0] pnh_b [6];
@@ -185,27 +204,61 @@ module srt_kalman_engine (
   logic signed [15:0] scaled [6];
 
   always_comb begin
-    logic [4:0] amount;
-    amount = 5'(6'sd19 - scale_r);
-    for (int k = 0; k < 6; k++)
-      scaled[k] = sat16((64'(step[3] ? 23'(pm_r[k]) : s_r[k]) <<< 14) >>> amount);
+    for (int k = 0; k < 6; k++) begin
+      logic [4:0] shift;
+      shift = amount[k];
+      if (step[5])
+        shift = (amount[k] > 5'(m_r)) ? amount[k] - 5'(m_r) : 5'd0;
+      scaled[k] = sat16((64'(step[2] ? s_r[k] : 23'(pm_r[k])) <<< 15) >>> shift);
+    end
+  end
+
+  // m = max(0, 14 - leading 1 of the largest diagonal of Pnh)
+  always_comb begin
+    logic [14:0] bits;
+    bits = 15'd1;
+    for (int k = 0; k < 3; k++)
+      if (pnh_r[k] > 0)
+        bits = bits | 15'(pnh_r[k]);
+    m_in = 4'd14;
+    for (int bit_index = 1; bit_index < 15; bit_index++)
+      if (bits[bit_index])
+        m_in = 4'(14 - bit_index);
   end
 
   always_ff @(posedge clk) begin
-    if (step[1])
-      scale_r <= scale_in;
-    if (step[9])
-      scale_b <= scale_r;
-    if (step[17])
-      scale_c <= scale_b;
+    if (step[1]) begin
+      top_r <= top_in;
+      b_r   <= b_in;
+    end
+    if (step[4])
+      m_r <= m_in;
     if (step[2])
       sh_r <= scaled;
-    if (step[3])
+    if (step[3] || step[5])
       pnh_r <= scaled;
     if (step[10])
       pnh_b <= pnh_r;
     if (step[18])
       pnh_c <= pnh_b;
+  end
+
+  // Shifts of E9, E13 and E14, kept past the next bin's EN
+  logic [4:0]  bm_b      [3];
+  logic [3:0]  m_b;
+  logic [5:0]  removal_b [6];
+  logic [5:0]  removal_c [6];
+
+  always_ff @(posedge clk) begin
+    if (step[9]) begin
+      m_b <= m_r;
+      for (int i = 0; i < 3; i++)
+        bm_b[i] <= 5'(b_r[i]) + 5'(m_r);
+      for (int k = 0; k < 6; k++)
+        removal_b[k] <= 6'd30 - 6'(amount[k]) + 6'(m_r);
+    end
+    if (step[17])
+      removal_c <= removal_b;
   end
 
   // --------------------------------------------------------------------------
@@ -356,12 +409,26 @@ module srt_kalman_engine (
   // E3 adjugate and E4 determinant
   // --------------------------------------------------------------------------
 
+  // ca = max(0, leading 1 of the largest diagonal of adj(Sh) - 14)
   logic signed [15:0] c_r [6];
+  logic [4:0]         adjugate_shift;
+
+  always_comb begin
+    logic [A_SUM-1:0] bits;
+    bits = '0;
+    for (int k = 0; k < 3; k++)
+      if (a_acc[k] > 0)
+        bits = bits | a_acc[k];
+    adjugate_shift = '0;
+    for (int bit_index = 15; bit_index < A_SUM - 1; bit_index++)
+      if (bits[bit_index])
+        adjugate_shift = 5'(bit_index - 14);
+  end
 
   always_ff @(posedge clk) begin
     if (step[6])
       for (int k = 0; k < 6; k++)
-        c_r[k] <= sat16(64'(a_acc[k] >>> 15));
+        c_r[k] <= sat16(64'(a_acc[k] >>> adjugate_shift));
   end
 
   // The E4 products of units A0 to A2 are summed here from their carry-save
@@ -393,20 +460,23 @@ module srt_kalman_engine (
     md_in = 16'(dpos >> (n_in - 6'd15));
   end
 
-  // Shift amounts of E9 and E13 are registered with n
-  logic [4:0]  h_shift_r;
-  logic [4:0]  y_shift_b;
+  // The E9 shift n - 13 + b_i + m stops at 33, where h is 0 for any sum of
+  // three 16 x 16 products and the rounding offset still fits A_SUM.
+  logic [5:0]  h_shift_r [3];
+  logic [5:0]  y_shift_b;
 
   always_ff @(posedge clk) begin
     if (step[9]) begin
-      n_r       <= n_in;
-      md_r      <= md_in;
-      h_shift_r <= 5'(n_in - 6'd13);
+      n_r  <= n_in;
+      md_r <= md_in;
     end
-    if (step[10])
+    if (step[10]) begin
       y0_r <= SEED[16*md_r[14:9] +: 16];
+      for (int i = 0; i < 3; i++)
+        h_shift_r[i] <= (7'(n_r) + 7'(bm_b[i]) > 7'd46) ? 6'd33 : 6'(n_r + 6'(bm_b[i]) - 6'd13);
+    end
     if (step[17])
-      y_shift_b <= 5'(n_r - 6'd14);
+      y_shift_b <= 6'(n_r) - 6'd14 + 6'(m_b);
   end
 
   // --------------------------------------------------------------------------
@@ -512,7 +582,7 @@ module srt_kalman_engine (
         if (step[11+j]) begin
           b_valid[i]      = 1'b1;
           b_accumulate[i] = (j != 0);
-          b_offset[i]     = (j == 0) ? A_SUM'(64'd1 << (n_r - 6'd14)) : '0;
+          b_offset[i]     = (j == 0) ? A_SUM'(64'd1 << (h_shift_r[i] - 6'd1)) : '0;
           b_op_a[i]       = (j == 0) ? g_wire : g_r[j];
           b_op_b[i]       = pnh_b[pair(i, j)];
         end
@@ -526,7 +596,7 @@ module srt_kalman_engine (
         g_r[i] <= sat16(64'(b_acc[i] >>> 13));
     if (step[15])
       for (int i = 0; i < 3; i++)
-        h_r[i] <= sat16(64'(b_acc[i] >>> h_shift_r));
+        h_r[i] <= sat16(64'(b_acc[i] >>> h_shift_r[i]));
   end
 
   // --------------------------------------------------------------------------
@@ -613,14 +683,14 @@ module srt_kalman_engine (
         if (step[14+k]) begin
           e_valid[m]      = 1'b1;
           e_accumulate[m] = (k != 0);
-          e_offset[m]     = (k == 0) ? W_SUM'(64'd1 << (n_r - 6'd15)) : '0;
+          e_offset[m]     = (k == 0) ? W_SUM'(64'd1 << (6'(n_r) - 6'd15 + 6'(m_b))) : '0;
           e_op_a[m]       = w_r[k][m];
           e_op_b[m]       = 18'(pnh_b[pair(m, k)]);
         end
         if (step[17+k]) begin
           e_valid[m]      = 1'b1;
           e_accumulate[m] = (k != 0);
-          e_offset[m]     = (k == 0) ? W_SUM'(64'd1 << (n_r - 6'd15)) : '0;
+          e_offset[m]     = (k == 0) ? W_SUM'(64'd1 << (6'(n_r) - 6'd15 + 6'(m_b))) : '0;
           e_op_a[m]       = w_r[k][SECOND_COLUMN[m]];
           e_op_b[m]       = 18'((k == 2) ? pnh_c[pair(SECOND_ROW[m], k)]
                                          : pnh_b[pair(SECOND_ROW[m], k)]);
@@ -664,8 +734,10 @@ module srt_kalman_engine (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
-      if (step[22] || step[23])
-        removed_r[m] <= e_acc[m] >>> (6'd10 + scale_c);
+      if (step[22])
+        removed_r[m] <= e_acc[m] >>> removal_c[m];
+      if (step[23])
+        removed_r[m] <= e_acc[m] >>> removal_c[3+m];
       if (step[23])
         p_r[m] <= (difference[m] < 0) ? 21'sd0 : 21'(saturate(64'(difference[m]), 21));
       if (step[24])
@@ -682,7 +754,7 @@ module srt_kalman_engine (
   // Cycle 24 forms H beside the off-diagonal of U, cycle 25 the 2x2 minors
   // and cofactors, cycle 26 the three determinant products in carry-save
   // form, cycle 27 their sum, the sign and the choice.
-  localparam int GUARD      = 10;
+  localparam int GUARD      = 12;
   localparam int GUARD_TERM = 2 * GUARD + 2;
   localparam int GUARD_DET  = GUARD_TERM + GUARD + 2;
 

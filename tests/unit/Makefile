@@ -14,9 +14,9 @@ VECTORS := python3 $(BENCH)/gen_unit_vectors.py
 VERILATE = verilator --binary -j 4 -Wno-fatal --top-module $(1)_tb -Mdir $(BUILD)/obj_$(1)_$(2) \
            -GENGINES=$(2) $(BENCH)/$(1)_tb.sv
 
-.PHONY: all kalman stokes model tap moment
+.PHONY: all kalman kalman_small_r stokes model tap moment
 
-all: kalman stokes model tap moment
+all: kalman kalman_small_r stokes model tap moment
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -27,6 +27,10 @@ kalman: | $(BUILD)
 	  -Mdir $(BUILD)/obj_kalman $(BENCH)/srt_kalman_engine_tb.sv \
 	  $(RTL)/srt_kalman_engine.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_kalman/Vsrt_kalman_engine_tb +vectors=$(BUILD)/kalman.hex
+
+kalman_small_r: kalman
+	$(VECTORS) kalman 16384 $(BUILD)/kalman_small_r.hex --case small_r
+	$(BUILD)/obj_kalman/Vsrt_kalman_engine_tb +vectors=$(BUILD)/kalman_small_r.hex
 
 stokes: | $(BUILD)
 	$(VECTORS) stokes 4000 $(BUILD)/stokes.hex

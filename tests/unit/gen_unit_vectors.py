@@ -132,6 +132,45 @@ def kalman_records(rng, count):
     return records
 
 
+def case_records(name, count):
+    # Every update of a case in closed loop, as the engine sees it, thinned
+    # evenly to at most count records
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+    import gen_cases
+
+    calls = []
+    kalman = fx.kalman
+
+    class Recorder(fx.FixedTracker):
+        def working_step(self, carrier, bin_index):
+            self.last_step = super().working_step(carrier, bin_index)
+            return self.last_step
+
+    def recorded(moved, p, e, ra, xp, q, r):
+        x_new, p_new = kalman(moved, p, e, ra, xp, q, r)
+        step = tracker.last_step
+        xs = [moved[k] + step[k] for k in range(3)]
+        calls.append((xs, p, e, ra, xp, q, r, x_new, p_new, step))
+        return x_new, p_new
+
+    tracker = Recorder(gen_cases.case_settings(name))
+    fx.kalman = recorded
+    try:
+        gen_cases.run_case(name, tracker)
+    finally:
+        fx.kalman = kalman
+    stride = max(1, -(-len(calls) // count))
+    records = []
+    for index, (xs, p, e, ra, xp, q, r, x_new, p_new, step) in enumerate(calls[::stride]):
+        records.append(pack([(fx.pack_fields(xs, 21), 63), (fx.pack_fields(p, 21), 126),
+                             (fx.pack_fields(e, 21), 63), (fx.pack_fields(ra, 21), 126),
+                             (fx.pack_fields(xp, 21), 63), (q, 20), (r, 20), (index % 256, 8),
+                             (fx.pack_fields(x_new, 21), 63),
+                             (fx.pack_fields(p_new, 21), 126),
+                             (fx.pack_fields(step, 21), 63)]))
+    return records
+
+
 def stokes_records(rng, count):
     records = []
     for index in range(count):
@@ -249,9 +288,12 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--engines", type=int, default=1)
+    parser.add_argument("--case", help="kalman only: the updates of this case instead of random ones")
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    if args.unit == "tap":
+    if args.case:
+        records = case_records(args.case, args.count)
+    elif args.unit == "tap":
         records = tap_records(rng, args.count, args.engines)
     else:
         records = UNITS[args.unit](rng, args.count)

@@ -6,7 +6,7 @@
 
 module srt_kalman_engine_tb;
 
-  localparam int MAX_VECTORS = 8192;
+  localparam int MAX_VECTORS = 16384;
   localparam int LATENCY_X   = 19;
   localparam int LATENCY_P   = 28;
 
