@@ -61,13 +61,15 @@ Function                                     Result
                                              the smaller of its diagonal entries
 ``minors_nonnegative(m)``                    True if every principal minor of a
                                              six-entry matrix is non-negative
+``round_shift(value, shift)``                ``(value + 2^(shift - 1)) >>> shift``, or
+                                             ``value * 2^-shift`` for shift <= 0
 ============================================ ==========================================
 
 With ``trace=True``, ``kalman()`` also returns a dictionary of every named
-step (Pm, S, shift, Sn, Pn, Sh, Pnh, C, det, dpos, n, md, y0, ee, rd, nu, g,
-h, D, W, Y, T, U, k, H, pass, x, P) for stage-by-stage comparison.
-``shift`` is the scale a of step EN, and ``pass`` the result of the test of
-step E15.
+step (Pm, S, shift, b, a, Sn, Pn, Sh, Pnh, m, Pmh, A, ca, C, det, dpos, n,
+md, y0, ee, rd, nu, g, h, D, W, Y, T, U, k, H, pass, x, P) for
+stage-by-stage comparison. ``shift`` is the common scale a of step EN, ``a``
+the six entry scales a_ij, and ``pass`` the result of the test of step E15.
 
 Block-level model
 -----------------
@@ -113,34 +115,30 @@ composed with the reference that was in use when the bin was last written.
 Normalization
 -------------
 
-``kalman(..., normalize=False)`` leaves out step EN (a = 0). It shows why
-the step is needed: at settled inputs h is zero, the update stalls and x+
-equals xp. Over the test cases a is 0 to 4 and n is 22 to 27.
+``kalman(..., normalize=False)`` leaves out the scales of steps EN and E3
+(a = b_i = m = 0, ca = 15). It shows why they are needed: at settled inputs
+h is zero, the update stalls and x+ equals xp. Over the test cases a is 0
+to 4, b_i 0 to 3, m 0 to 3, ca 12 to 15 and n 24 to 29.
 
 Covariance update
 -----------------
 
 ``kalman()`` forms U = Pm - Pm adj(S) Pm / det(S) in steps E12 to E14 and
 then applies step E15, which keeps every stored P positive semi-definite.
-``GUARD_WIDTH`` (10) is the width of H. The test limits 983 of the
-10,240 updates of ``small_r`` and none in the other cases.
+``GUARD_WIDTH`` (12) is the width of H. The test limits none of the updates
+of the cases.
 
 A closed-loop sweep over 24 settings confirms the guarantee (the
 ``workload`` channel with noise 0.02, seed 5, four blocks, 147,456
 updates): q, r, rs and p0 each 0 or 0xFFFFF, and q and r each 1 or 0x100
 with rs at its reset value and p0 at 0x40000 or 0xFFFFF. No stored P is
-indefinite and no estimate reaches the limit of x. Without E15, 33,706
-of those updates left an indefinite P and 829 estimates reached the
-limit.
+indefinite. 212 estimates reach the limit of x, all at q = r = 0 with rs and
+p0 at 0xFFFFF, where S is singular and the float model cannot run. Without
+E15, 22,633 of those updates left an indefinite P and 4,079 estimates
+reached the limit.
 
-The form of E12 to E14 is kept because its error is set by E3, not by the
-cancellation. When r is small beside ra and Pm, C keeps only a few bits
-in its small entries. Over 400 updates of block 4 of ``small_r`` the mean
-error of U against an exact update is 18% of the largest diagonal entry
-of the exact P+, about 31% for ``Pm S^-1 R`` computed from the same C
-with either association, and 0.3% when the inverse of Sh is exact.
-``Pm S^-1 R`` alone left 1,131 bins indefinite after block 2 of the
-``small_r`` input, against 870 for the present form.
+Over 400 updates of block 4 of ``small_r`` the mean error of U against an
+exact update is 0.28% of the largest diagonal entry of the exact P+.
 
 Floating-point reference and channel
 ====================================
@@ -253,26 +251,26 @@ place.
 Case           Rotation     Tap
                (rad)        (LSB)
 ============== ============ ============
-``workload``   0.0035       2.08
-``pmd2``       0.0037       2.37
-``pmd2_mask3`` 0.0037       2.37
-``drift``      0.0036       2.21
-``errors``     0.0036       2.07
-``p0``         0.0035       1.96
-``rotation_``  0.0034       2.46
+``workload``   0.0035       2.02
+``pmd2``       0.0038       2.37
+``pmd2_mask3`` 0.0038       2.37
+``drift``      0.0035       2.08
+``errors``     0.0037       2.07
+``p0``         0.0034       1.96
+``rotation_``  0.0030       2.46
 ``step``
-``late_join``  0.0031       1.76
-``late_join_`` 0.0031       1.76
+``late_join``  0.0024       1.37
+``late_join_`` 0.0024       1.37
 ``mask3``
-``small_r``    0.0721       35.29
+``small_r``    0.0061       3.20
 Bound          0.008        4
 ============== ============ ============
 
-``small_r`` is outside the bound (see Limits). Its worst error from the
-truth after blocks 0 to 5 is 0.620, 0.090, 0.142, 0.100, 0.043 and
-0.034 rad, against 0.620, 0.090, 0.108, 0.054, 0.030 and 0.031 rad for
-the float model, and the difference falls from 0.072 rad in block 2 to
-0.018 rad in block 5.
+The figures of this section and of the sections after it are from the
+fixed model of commit 9684f20. The worst error of ``small_r`` from the
+truth after blocks 0 to 5 is 0.620, 0.090, 0.095, 0.068, 0.043 and
+0.034 rad, against 0.620, 0.090, 0.095, 0.067, 0.043 and 0.033 rad for
+the float model.
 
 The table below gives the difference after the first update (block 1) and
 after the last block for longer runs and for settings outside the cases.
@@ -282,38 +280,38 @@ Channel and settings                Blocks Block 1   Last block
                                            (rad)     (rad)
 =================================== ====== ========= ==========
 ``workload``                        24     0.0035    0.0007
-``drift``                           14     0.0035    0.0009
-r0 = (1.2, -0.8, 0.6), r1 = (0.3,   14     0.0326    0.0008
+``drift``                           14     0.0035    0.0010
+r0 = (1.2, -0.8, 0.6), r1 = (0.3,   14     0.0330    0.0008
 0.2, -0.2), noise 0.02
-As ``p0``, p0 = 0x66666             6      0.0034    0.0017
-r0 = (1.2, -0.8, 0.6), p0 = 0xF0000 6      0.0024    0.0015
-As ``p0``, rs = 0xB5050             6      0.0034    0.0063
-As ``workload``, r = 0x00100,       6      0.0037    0.1187
+As ``p0``, p0 = 0x66666             6      0.0034    0.0016
+r0 = (1.2, -0.8, 0.6), p0 = 0xF0000 6      0.0024    0.0010
+As ``p0``, rs = 0xB5050             6      0.0033    0.0027
+As ``workload``, r = 0x00100,       6      0.0036    0.0029
+noise 0.005
+As ``workload``, r = 0x00100,       6      0.0037    0.0039
 q = 0x00010
 =================================== ====== ========= ==========
 
-E15 limits no update in the runs of the first six rows, so it leaves them
-as they were. The last row is outside the bound (see Limits).
+E15 limits no update in these runs. The last row peaks outside the bound
+(see Limits).
 
 Over 80 blocks, as the rotation angle between the two models' estimates,
-the ``workload`` channel stays at 0.6 to 1.0 mrad from block 20 on. The
-``drift`` channel rises from 0.8 to 1.0 mrad in blocks 10 to 15 to 1.5 to
-2.2 mrad in blocks 40 to 79, still below the 3.9 mrad dead zone. With the
-turn truncated instead of carried (D24) the same run stays at 0.9 to
-1.4 mrad, while ``workload`` grows to 2.1 mrad.
+the ``workload`` channel stays at 0.7 to 1.0 mrad from block 20 on. The
+``drift`` channel rises from 0.9 to 1.1 mrad in blocks 10 to 15 to 1.9 to
+2.5 mrad in blocks 40 to 79, still below the 3.9 mrad dead zone.
 
 These runs use the source of seed 11 where the case gives none. The first
 update at 1.2 rad is taken at the identity reference, so its 0.033 rad does
 not depend on the reference. With rs = 0xB5050 (a noise variance of 0.5) S
-is badly conditioned, det is small and the difference peaks at 0.0081 rad in
-block 3.
+is badly conditioned, det is small and the difference peaks at 0.0041 rad in
+block 2.
 
-The innovation step of 2^-12 rad sets the error of a single update, so the
-first update of the settling test is within 80 Q18 LSB of
+The rounded innovation step of 2^-12 rad sets the error of a single update,
+so the first update of the settling test is within 31 Q18 LSB of
 ``e (p0 + q) / (p0 + q + r)``.
 
 The worst error from the truth of the ``workload`` estimates is 0.620,
-0.170, 0.108, 0.095 and 0.082 rad after blocks 0 to 4. Block 0 is the
+0.170, 0.123, 0.090 and 0.069 rad after blocks 0 to 4. Block 0 is the
 settling block, and the float model agrees to within the error bound.
 
 Large rotations
@@ -340,7 +338,7 @@ Vector sum, float   0.0004   0.0164   0.0511   0.1165   0.1380
 Vector sum, fixed   0.0015   0.0174   0.0505   0.1145   0.1360
 Jacobian, float     0.0003   0.0002   0.0003   0.0003   0.0003
 Reference, float    0.0003   0.0003   0.0003   0.0003   0.0003
-Reference, fixed    0.0017   0.0028   0.0017   0.0027   0.0024
+Reference, fixed    0.0017   0.0028   0.0017   0.0027   0.0032
 =================== ======== ======== ======== ======== ========
 
 Both mends settle the step at every angle in float, and with the reference
@@ -372,7 +370,7 @@ Design                     Block 16         Block 18         Block 21
 ========================== ================ ================ ================
 Identity taps, one turn    0.0012-0.0031,   0.125-0.278,     0.023-0.052,
 by the sum                 3.0              0.363            0.036
-Taps of Q, shadow turn,    0.0027-0.0031,   0.0012-0.0031,   0.0012,
+Taps of Q, shadow turn,    0.0027-0.0031,   0.0012-0.0031,   0.0008-0.0012,
 settling again             0.0051           0.0008           0.0012
 ========================== ================ ================ ================
 
@@ -383,9 +381,9 @@ Q bit for bit and 0.0031 rad.
 Limits
 ======
 
-In ``pmd2`` the broadcast steps about s1 are -2, -3, -11, -5 and -1 LSB
-after blocks 1 to 5, so the reference stands at -22 LSB (-0.7 mrad) about
-s1 (-45 LSB with carrier 3 masked, whose first step is -51 LSB). The steps
+In ``pmd2`` the broadcast steps about s1 are -2, -2, -10, -2 and -2 LSB
+after blocks 1 to 5, so the reference stands at -18 LSB (-0.55 mrad) about
+s1 (-41 LSB with carrier 3 masked, whose first step is -51 LSB). The steps
 and r0 about s2 and s3 stay exactly 0. The cause is the
 dead zone of the 10-bit Q9 measurement: without noise, a residual rotation
 below 2^-8 rad (128 LSB of r0) moves no Jones component by half an LSB, so
@@ -393,7 +391,7 @@ the error word is zero (model test ``test_input_dead_zone``). Once every bin
 lies inside it, each update returns its prediction and the fit returns a zero
 step, so the reference stays where the last bins entered the dead zone.
 No rounding inside the data path removes that floor. In ``pmd2`` the full
-rotations end 1.65 mrad below the truth about s1 on average (2.0 mrad with
+rotations end 1.35 mrad below the truth about s1 on average (1.71 mrad with
 carrier 3 masked).
 
 The tap words differ from the exact product of the deviation's Jones matrix
@@ -401,12 +399,36 @@ and a unit reference by at most 0.64 LSB for deviations up to 1.0 rad,
 1.08 LSB up to 1.8 rad and 1.79 LSB at 2 rad (3,000 random deviations and
 references each).
 
-With r far below Pm the fixed model stays outside the error bound,
-although step E15 keeps every P positive semi-definite and the estimates
-converge. S is then dominated by ra along one axis, so E3 keeps only a few
-bits in the small entries of C, and E8 can leave g with four bits. In
-block 2 of ``small_r`` the fixed and float estimates differ by 0.072 rad,
-and by 0.080 rad when E12 to E15 are replaced by an exact covariance
-update, so that difference comes from the x path. With r = 0x00100 and q = 0x00010
-the difference peaks at 0.25 rad in block 4 and is 0.12 rad after
-block 5. Before E15 both inputs ran to 4.6 rad by block 5.
+With r far below Pm, as in ``small_r``, ra dominates S along one axis. With
+a single scale for S, E3 then kept only a few bits in the small entries of
+C, E8 left g with four bits, and the 10-bit test of E15 limited 983 of the
+10,240 updates of ``small_r``, cutting the off-diagonals of positive
+semi-definite P that were close to singular. The limit was the larger part
+of the 0.054 rad by which ``small_r`` left the bound, the 16-bit g the
+rest. The axis scales of EN, the scale of C and the 12-bit test of E15 bring
+``small_r`` within the bound.
+
+The following settings remain outside the bound, because P or q then lies
+near the resolution of the stored formats. The table below gives the
+largest difference from the float model over the run.
+
+==================================================== ========= ======
+Settings                                             Rotation  Tap
+                                                     (rad)     (LSB)
+==================================================== ========= ======
+``workload`` channel, r = 0x00100, q = 0x00010,      0.0114    5.84
+6 blocks (peak in block 3)
+q = 0xFFFFF (clamped by E1), sweep points with r = 0 0.0177 to 9.2 to
+or 0xFFFFF, rs and p0 0 or 0xFFFFF (6 of 8)          0.1201    59.8
+q = r = 1                                            2.05 to   876 to
+                                                     2.21      909
+q = 1, r = 0x100                                     0.0145,   7.4,
+                                                     0.0201    10.0
+q = 0x100, r = 1                                     0.373,    188,
+                                                     0.499     238
+q = r = 0x100                                        0.0100,   4.6,
+                                                     0.0153    7.2
+==================================================== ========= ======
+
+The sweep points are those of the covariance section (four blocks), p0 at
+0x40000 and 0xFFFFF where two figures are given.

@@ -246,15 +246,20 @@ step st and the working settings q, r. Matrices are symmetric where written with
 
    E1  Pm_ii = min(P_ii + q, 2^20 - 1)           Pm_ij = P_ij          (Q20)
    E2  S_ii  = Pm_ii + r + ra_ii                 S_ij  = Pm_ij + ra_ij  (23 bits)
-   EN  a   = 19 - position of the leading 1 of max(S00, S11, S22, 1)   (-2 to 19)
-       Sn  = sh(S, -a)                           Pn  = sh(Pm, -a)
+   EN  l_i = position of the leading 1 of max(S_ii, 1)     L = max(l_0, l_1, l_2)
+       a   = 19 - L                              (-2 to 19)
+       b_i = (L - l_i) >>> 1                     (0 to 10)
+       a_ij = a + b_i + b_j                      (a_ii = a + 2 b_i)
+       Sn_ij = sh(S_ij, -a_ij)                   Pn_ij = sh(Pm_ij, -a_ij)
        Sh  = sat(Sn >>> 5, 16)                   Pnh = sat(Pn >>> 5, 16)
-   E3  C00 = sat((Sh11 Sh22 - Sh12 Sh12) >>> 15, 16)
-       C11 = sat((Sh00 Sh22 - Sh02 Sh02) >>> 15, 16)
-       C22 = sat((Sh00 Sh11 - Sh01 Sh01) >>> 15, 16)
-       C01 = sat((Sh02 Sh12 - Sh01 Sh22) >>> 15, 16)
-       C02 = sat((Sh01 Sh12 - Sh02 Sh11) >>> 15, 16)
-       C12 = sat((Sh01 Sh02 - Sh00 Sh12) >>> 15, 16)    (adjugate of Sh)
+       m   = max(0, 14 - position of the leading 1 of max(Pnh00, Pnh11, Pnh22, 1))
+       Pmh_ij = sat(sh(Pm_ij, 5 - a_ij - m), 16)
+   E3  A00 = Sh11 Sh22 - Sh12 Sh12               A11 = Sh00 Sh22 - Sh02 Sh02
+       A22 = Sh00 Sh11 - Sh01 Sh01               A01 = Sh02 Sh12 - Sh01 Sh22
+       A02 = Sh01 Sh12 - Sh02 Sh11               A12 = Sh01 Sh02 - Sh00 Sh12
+                                                 (adjugate of Sh, exact)
+       ca  = max(0, position of the leading 1 of max(A00, A11, A22, 1) - 14)
+       C   = sat(A >>> ca, 16)
    E4  det = Sh00 C00 + Sh01 C01 + Sh02 C02      (33 bits)
        dpos = max(det, 2^15)
    E5  n  = position of the leading 1 of dpos    (15 to 32)
@@ -262,48 +267,60 @@ step st and the working settings q, r. Matrices are symmetric where written with
    E6  y0 = ROM[(md >>> 9) - 64]                 ROM[i] = floor(2^31 / (512 (i + 64) + 256))
        ee = 2^32 - md y0
        rd = (y0 * (ee >>> 15)) >>> 16            (about 2^31 / md, 17 bits)
-   E7  nu_k = sat((xs_k - st_k + e_k - xp_k) >>> 6, 16)             (innovation, Q12)
+   E7  z_k  = xs_k - st_k + e_k - xp_k
+       nu_k = sat((z_k + 2^(5 - b_k)) >>> (6 - b_k), 16)   if b_k <= 5   (innovation, Q(12 + b_k))
+       nu_k = sat(z_k * 2^(b_k - 6), 16)                  if b_k >= 6
    E8  g_i  = sat((sum_j C_ij nu_j + 2^12) >>> 13, 16)
-   E9  h_i  = sat((sum_j Pnh_ij g_j + 2^(n-14)) >>> (n - 13), 16)
+   E9  h_i  = sat((sum_j Pmh_ij g_j + 2^(v_i - 1)) >>> v_i, 16)     v_i = n - 13 + b_i + m
    E10 D_i  = sat((h_i rd) >>> 10, 22)                              (Q18)
    E11 x+_i = sat(xp_i + D_i, 21)                                   (Q18)
-   E12 W_ij = sat((sum_k C_ik Pnh_kj + 2^14) >>> 15, 16)            (all nine ij)
-   E13 Y_ij = sat((sum_k Pnh_ik W_kj + 2^(n-15)) >>> (n - 14), 16)  (ij = 00 11 22 01 02 12)
-   E14 T_ij = Pm_ij - ((Y_ij rd) >>> (a + 10))
+   E12 W_ij = sat((sum_k C_ik Pmh_kj + 2^14) >>> 15, 16)            (all nine ij)
+   E13 Y_ij = sat((sum_k Pmh_ik W_kj + 2^(n-15+m)) >>> (n - 14 + m), 16)
+                                                 (ij = 00 11 22 01 02 12)
+   E14 T_ij = Pm_ij - ((Y_ij rd) >>> (a_ij + m + 10))
        U_ii = T_ii limited to [0, 2^20 - 1]      U_ij = sat(T_ij, 21)
-   E15 k_i  = max(0, (l_i - 7) >>> 1)            l_i = position of the leading 1 of max(U_ii, 1)
+   E15 k_i  = max(0, (l_i - 9) >>> 1)            l_i = position of the leading 1 of max(U_ii, 1)
        c    = 2 if any k_i > 0, else 0
-       H_ii = (U_ii >>> 2 k_i) - c               H_ij = U_ij >>> (k_i + k_j)      (10 bits)
-       pass = every H_ij in [-2^9, 2^9) and every principal minor of H >= 0
+       H_ii = (U_ii >>> 2 k_i) - c               H_ij = U_ij >>> (k_i + k_j)      (12 bits)
+       pass = every H_ij in [-2^11, 2^11) and every principal minor of H >= 0
               (H_ii, H_ii H_jj - H_ij^2 and det H, exact)
        P+ = U if pass
        P+_ii = U_ii, P+_ij = U_ij limited to [-b_ij, b_ij], b_ij = min(U_ii, U_jj) >>> 1, if not
 
 Every matrix operand of E3 to E13 has 16 bits, so E3, E4, E8, E9, E12 and
 E13 use 16 x 16 products and E10 and E14 use 16 x 17 products with rd.
-E15 adds ten 10 x 10 products for the 2x2 minors and cofactors of H and
-three 22 x 10 products for det H, so the engine has 102 products per bin.
+E15 adds ten 12 x 12 products for the 2x2 minors and cofactors of H and
+three 26 x 12 products for det H, so the engine has 102 products per bin.
 E15 takes cycles 24 to 27 of the engine, from the last E14 difference
-on, so the covariance result keeps its latency and the x path is
-unchanged.
+on, so the covariance result keeps its latency.
 
-Step EN scales S and Pm by one power of two so that the largest diagonal of
-Sn lies in [2^19, 2^20). Without it, h and Y fall below one LSB once the
-covariance has settled at the default settings, and the update stalls. The
-scale is a right shift (a < 0) when a diagonal of S reaches 2^20, which the
-sum of Pm, r and ra can do. S stays below 3 x 2^20, so a is at least -2. The
-extra ``a`` in E14 undoes the scale, and it cancels in E10.
+Step EN scales S and Pm as ``D S D`` and ``D Pm D`` with
+D = diag(2^(a/2 + b_i)). The largest diagonal of Sn lies in [2^19, 2^20)
+and every other diagonal in [2^18, 2^20). Without the common scale a, h and
+Y fall below one LSB once the covariance has settled at the default
+settings, and the update stalls. a is a right shift (a < 0) when a diagonal
+of S reaches 2^20, which the sum of Pm, r and ra can do. S stays below
+3 x 2^20, so a is at least -2. The axis scales b_i keep the small diagonals
+of S, which ra leaves when r is small, from losing their bits in Sh and C.
+In ``K nu = D^-1 Pn Sn^-1 D nu`` the common scale cancels, E7 applies
+2^b_k to nu and E9 removes 2^b_i from row i. E14 undoes a_ij and m.
+
+E3 keeps the adjugate to 16 bits with the scale ca, so that its largest
+diagonal lies in [2^14, 2^15) whatever the condition of Sh. m gives Pmh,
+the operand of E9, E12 and E13, a largest diagonal in [2^14, 2^15) however
+small Pm is against S. Both scales cancel: ca through det in E10 and E14,
+and m in the shifts of E9, E13 and E14.
 
 E9 and E13 shift by the exponent n of det. h then holds ``K nu`` and Y holds
-``Pn Sn^-1 Pn`` with a step of 2^-12 to 2^-13 rad and 2^-14 to 2^-15
+``Pmh Sn^-1 Pmh`` with a step of 2^-12 to 2^-13 rad and 2^-14 to 2^-15
 respectively, however small det becomes. The shifts are at least 1 because
-dpos is at least 2^15. rd is about ``2^(16 + n) / dpos``, so E10 and E14
-need only fixed shifts.
+dpos is at least 2^15. rd is about ``2^(16 + n) / dpos``, so E10 needs only
+a fixed shift. When v_i exceeds 33, h_i is 0 for any three 16 x 16
+products, and the engine stops the shift at 33.
 
-Step E15 keeps the stored P positive semi-definite for every input. E3
-keeps 16 bits of the adjugate, so when S is far from a multiple of I (r
-small beside Pm and ra) the error of E12 to E14 can exceed the smallest
-eigenvalue of P+, and U is then indefinite. With D = diag(2^-k_i),
+Step E15 keeps the stored P positive semi-definite for every input. The
+error of E12 to E14 can exceed the smallest eigenvalue of P+ when P+ is
+close to singular, and U is then indefinite. With D = diag(2^-k_i),
 ``D U D = H + c I + F``, where F holds the bits that the shifts of E15
 drop, ``0 <= F_ij < 1``, and F = 0 when every k_i is 0. If the test passes,
 H is positive semi-definite because all its principal minors are
@@ -315,38 +332,46 @@ is diagonally dominant with a non-negative diagonal and positive
 semi-definite by Gershgorin's theorem. The test is exact in the widths
 below. When every k_i is 0 it passes exactly when U is positive
 semi-definite. Otherwise it passes whenever ``U - 5 D^-2`` is positive
-semi-definite, where ``5 x 4^k_i`` is at most 5/128 of U_ii for k_i > 0,
+semi-definite, where ``5 x 4^k_i`` is at most 5/512 of U_ii for k_i > 0,
 so the limit acts only on a U that is indefinite or close to singular.
-H has 10 bits. With 8 bits the margin grows to 5/32, and at r = 0x00400
-the limit then acts on positive definite U and moves the estimates. With
-12 bits E15 would add 30% more area than with 10.
+H has 12 bits. With 10 bits the margin is 5/128, and with r = 0x00100 the
+limit then cuts the off-diagonals of about 180 of 10,240 nearly singular
+but positive semi-definite U, which moves the estimates by up to 0.04 rad.
 
 The stored P is therefore positive semi-definite with a diagonal in
 [0, 1), and the table below gives the range of each value for every
-setting in [0, 1) and an output of at most unit power. Sn and Pn then
-satisfy ``|X_ij| <= sqrt(X_ii X_jj)``, so the saturations in EN and E3
-never act, and they exist only for inputs outside these bounds. The diagonal of Y is below 2^15 because ``Pn Sn^-1 Pn <= Pn``.
-No bound is proved for W and the off-diagonal of Y, so they saturate. Over
-20,000 random inputs within the bounds they stayed below 0.95 x 2^15.
+setting in [0, 1) and an output of at most unit power. Sn, Pn, Pmh and A
+then satisfy ``|X_ij| <= sqrt(X_ii X_jj)``, so the saturations in EN and E3
+never act, and they exist only for inputs outside these bounds. The
+diagonal of Y is below 2^15 because ``Pmh Sn^-1 Pmh <= Pmh`` in the scale
+of E13. No bound is proved for W and the off-diagonal of Y, so they
+saturate.
 
 ========== ======= ========================================================
 Value      Bits    Range
 ========== ======= ========================================================
 S          23      Diagonal below 3 x 2^20, off-diagonal within +-2^21
-Sn, Pn     21      Below 2^20 in magnitude
+Sn, Pn     21      Below 2^20 in magnitude. Each diagonal of Sn in
+                   [2^18, 2^20)
 Sh, Pnh    16      Below 2^15 in magnitude, no saturation
-C          16      No saturation. The diagonal never saturates for any input
+Pmh        16      Largest diagonal in [2^14, 2^15) unless Pnh is 0 on the
+                   diagonal, no saturation
+A          32      Exact. Largest diagonal below 2^30
+C          16      Largest diagonal in [2^14, 2^15) unless A is 0 on the
+                   diagonal, no saturation
 det        32      Below 2^30 + 2^17 (33 bits for any input)
-nu         16      Saturates beyond +-8 rad
-g          16      Saturates when a component of ``adj(Sn) nu`` exceeds 2 rad
+nu         16      Saturates beyond +-8 rad on an axis with b_k = 0, and
+                   beyond 2^(3 - b_k) rad on an axis scaled by b_k
+g          16      Saturates when a component of ``adj(Sn) nu`` exceeds
+                   2 rad in the scale of C
 h          16      Can saturate when a component of ``K nu`` exceeds 4 rad
 W, Y       16      Below 2^15 in magnitude, no saturation observed
 T          22      Within +-2^21
 U          21      Diagonal in [0, 2^20 - 1], off-diagonal saturates
-H          10      Diagonal in [-2, 2^9 - 1]. An off-diagonal outside
-                   [-2^9, 2^9) fails the test
-H minors   22      2x2 minors and cofactors of H, within +-2^19
-det H      34      Within +-2^30
+H          12      Diagonal in [-2, 2^11 - 1]. An off-diagonal outside
+                   [-2^11, 2^11) fails the test
+H minors   26      2x2 minors and cofactors of H, within +-2^23
+det H      40      Within +-2^36
 ========== ======= ========================================================
 
 The stored xs is a deviation from the reference of the block that wrote
