@@ -29,8 +29,11 @@ module srt_state_bank (
   logic [19:0] p0_held;
   logic [6:0]  init_row;
 
+  // p0 is taken only in reset, so an AXI reset that changes cfg_p0 while
+  // the rows are written cannot split them between two values
   always_ff @(posedge clk) begin
-    p0_held <= cfg_p0;
+    if (!rst_n)
+      p0_held <= cfg_p0;
   end
 
   always_ff @(posedge clk) begin

@@ -27,6 +27,9 @@ sources=(
   rtl/srt_model_bcast.sv
   rtl/srt_axi_regs.sv
   rtl/srt_spine.sv
+  rtl/srt_sram_128x64.sv
+  tb/models/fakeregfile_128x64.sv
+  rtl/srt_state_bank.sv
 )
 
 passed=0

@@ -46,6 +46,7 @@ module srt_spine_tb;
   logic [127:0]  cfg_kf_ctrl;
   logic [47:0]   sts_event = '0;
   logic [7:0]    sts_init_busy = '0;
+  logic [7:0]    init_busy_port;
 
   always #5 clk = !clk;
 
@@ -90,8 +91,38 @@ module srt_spine_tb;
     .cfg_p0        (cfg_p0),
     .cfg_kf_ctrl   (cfg_kf_ctrl),
     .sts_event     (sts_event),
-    .sts_init_busy (sts_init_busy)
+    .sts_init_busy (init_busy_port)
   );
+
+  // Partition 0's reset register and state bank, which every partition
+  // stands for in the initialization checks
+  logic          bank_reset_n;
+  logic          bank_init_busy;
+  logic [62:0]   bank_x;
+  logic [125:0]  bank_p;
+
+  always_ff @(posedge clk) begin
+    bank_reset_n <= carrier_rst_n[0];
+  end
+
+  srt_state_bank u_bank (
+    .clk          (clk),
+    .rst_n        (bank_reset_n),
+    .test_mode    (1'b0),
+    .cfg_p0       (cfg_p0[19:0]),
+    .read_valid   (1'b0),
+    .read_bin     (8'd0),
+    .state_x      (bank_x),
+    .state_p      (bank_p),
+    .write_valid  (1'b0),
+    .write_bin    (8'd0),
+    .write_x      ('0),
+    .write_keep_p (1'b0),
+    .write_p      ('0),
+    .init_busy    (bank_init_busy)
+  );
+
+  assign init_busy_port = sts_init_busy | {8{bank_init_busy === 1'b1}};
 
   // ==========================================================================
   // AXI master, driven on the falling core edge
@@ -179,7 +210,8 @@ module srt_spine_tb;
   // Stimulus helpers
   // ==========================================================================
 
-  localparam int LATE_CYCLES = 1024 / srt_pkg::ENGINES;
+  localparam int LATE_CYCLES    = 1024 / srt_pkg::ENGINES;
+  localparam int INIT_CYCLES [3] = '{0, 64, 127};
   localparam int NONE        = -1;
 
   int errors = 0;
@@ -228,6 +260,48 @@ module srt_spine_tb;
   task automatic expect_no_round(input string name, input int pulses_before, input logic [7:0] late);
     check(model_pulses == pulses_before, $sformatf("%s: %0d models", name, model_pulses - pulses_before));
     check(late_seen == late, $sformatf("%s: late %h expected %h", name, late_seen, late));
+  endtask
+
+  localparam logic [19:0] RESET_P0 = 20'h40000;
+  localparam logic [19:0] OLD_P0   = 20'h12345;
+
+  // p0 at the partition port in the first cycle in which its rst_n is high
+  // again, the last cycle of the bank's own reset
+  logic [19:0] p0_at_release;
+  logic        port_reset_before = 1'b1;
+
+  always @(posedge clk) begin
+    if (carrier_rst_n[0] && !port_reset_before)
+      p0_at_release <= cfg_p0[19:0];
+    port_reset_before <= carrier_rst_n[0];
+  end
+
+  task automatic commit_p0(input logic [19:0] p0);
+    axi_write(12'h01C, 32'(p0));
+    axi_write(12'h008, 32'h1FF);
+    check(cfg_p0[19:0] == p0, "p0 not committed");
+  endtask
+
+  // Every row of both banks holds x = 0 and P = p0 I
+  task automatic expect_rows(input string name, input logic [19:0] p0);
+    int wrong;
+    int first;
+    wrong = 0;
+    first = -1;
+    wait (!bank_init_busy);
+    idle(2);
+    for (int row = 0; row < 128; row++) begin
+      if (u_bank.g_bank[0].g_word[1].u_sram.u_macro.mem[row] != {1'b0, {3{1'b0, p0}}}
+          || u_bank.g_bank[1].g_word[1].u_sram.u_macro.mem[row] != {1'b0, {3{1'b0, p0}}}
+          || u_bank.g_bank[0].g_word[0].u_sram.u_macro.mem[row] != '0
+          || u_bank.g_bank[1].g_word[0].u_sram.u_macro.mem[row] != '0) begin
+        wrong++;
+        if (first < 0)
+          first = row;
+      end
+    end
+    check(wrong == 0, $sformatf("%s: %0d rows not at p0 %h, first row %0d holds %h", name, wrong, p0, first,
+                                first < 0 ? 20'h0 : u_bank.g_bank[0].g_word[1].u_sram.u_macro.mem[first < 0 ? 0 : first][19:0]));
   endtask
 
   // ==========================================================================
@@ -380,6 +454,48 @@ module srt_spine_tb;
     check(value == 32'h12345, $sformatf("ACT_P0 after core reset %h", value));
     axi_read(12'h16C, value);
     check(value == 32'd0, $sformatf("CLATE[6] after reset %0d", value));
+
+    // An AXI reset during state initialization: the rows all take the p0
+    // of the reset, and the settings change at the port afterwards
+    foreach (INIT_CYCLES[i]) begin
+      commit_p0(OLD_P0);
+      @(negedge clk);
+      rst_n = 1'b0;
+      idle(8);
+      rst_n = 1'b1;
+      while (!(u_bank.init_busy && bank_reset_n && u_bank.init_row == 7'(INIT_CYCLES[i]))) @(negedge clk);
+      axi_rst_n = 1'b0;
+      idle(8);
+      axi_rst_n = 1'b1;
+      expect_rows($sformatf("AXI reset at initialization row %0d", INIT_CYCLES[i]), OLD_P0);
+      check(p0_at_release == OLD_P0, "p0 at the release");
+      check(cfg_p0[19:0] == RESET_P0, "cfg_p0 after an AXI reset during initialization");
+    end
+
+    // Both resets, axi_rst_n low for 8 cycles from overlap cycles before
+    // rst_n rises, on both phases of axi_clk: one p0 for every row, the
+    // one at the partition port as its reset ends, and the reset p0 from an
+    // overlap of 4
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int overlap = 1; overlap <= 8; overlap++) begin
+        string name;
+        name = $sformatf("both resets, overlap %0d, phase %0d", overlap, phase);
+        commit_p0(OLD_P0);
+        axi_wait();
+        repeat (1 + phase) @(negedge clk);
+        rst_n = 1'b0;
+        idle(8 - overlap);
+        axi_rst_n = 1'b0;
+        idle(overlap);
+        rst_n = 1'b1;
+        idle(8 - overlap);
+        axi_rst_n = 1'b1;
+        expect_rows(name, p0_at_release);
+        if (overlap >= 4)
+          check(p0_at_release == RESET_P0, $sformatf("%s: p0 %h", name, p0_at_release));
+        $display("%s: initialized with p0 %h", name, p0_at_release);
+      end
+    end
 
     // Shift mode passes every edge
     edges_before = axi_edges;
