@@ -16,7 +16,7 @@ module srt_clock_reset (
 );
 
   logic       axi_sync_n;
-  logic [1:0] axi_sync_delay_n;
+  logic [3:0] axi_sync_delay_n;
   logic       divider_enable;
 
   // ==========================================================================
@@ -56,7 +56,7 @@ module srt_clock_reset (
   );
 
   always_ff @(posedge clk) begin
-    axi_sync_delay_n <= {axi_sync_delay_n[0], axi_sync_n};
+    axi_sync_delay_n <= {axi_sync_delay_n[2:0], axi_sync_n};
   end
 
   always_ff @(posedge axi_clk) begin
@@ -68,16 +68,16 @@ module srt_clock_reset (
   // ==========================================================================
 
   // The enable is high in the cycle before every axi_clk edge, so it doubles
-  // as axi_phase. The divider has no reset. An AXI reset holds the enable
-  // high instead and the gate passes every core edge, which gives the
-  // divider a known value at power-up and the AXI registers their reset
-  // before the release. The hold starts only after axi_reset_n has fallen
-  // and the AXI registers have taken their reset at an edge of the divided
-  // clock, and it ends in the cycle that axi_sync_n rises, so an axi_clk
-  // edge one core cycle after another only comes while every AXI register
-  // with a reset holds it.
+  // as axi_phase. The divider has no reset. Once axi_sync_n has been low for
+  // five cycles the enable is held high and the gate passes every core edge,
+  // which gives the divider a known value at power-up and the AXI registers
+  // their reset before the release. By then axi_reset_n has fallen, the AXI
+  // registers have taken their reset and one more divided edge has passed,
+  // so no AXI register or output changes at an edge one core cycle before
+  // another. The hold ends in the cycle that axi_sync_n rises, and
+  // axi_reset_n rises at the last edge it passes.
   always_ff @(posedge clk) begin
-    divider_enable <= !divider_enable || (!axi_sync_n && !axi_sync_delay_n[1]);
+    divider_enable <= !divider_enable || (!axi_sync_n && axi_sync_delay_n == 4'b0000);
   end
 
   srt_clock_gate u_divider_gate (

@@ -204,27 +204,39 @@ module srt_axi_regs_tb;
 
   // Readies and response valids change only at axi_clk edges. An axi_clk
   // edge one core cycle after another comes only while the AXI registers
-  // hold their reset at both edges.
-  int         core_cycle = 0;
-  int         axi_edges = 0;
-  int         axi_edge_cycle = -10;
-  bit         axi_edge_in_reset = 1'b0;
-  int         fast_edges = 0;
-  int         fast_edges_outside_reset = 0;
-  int         changes_between_edges = 0;
-  int         handshake_edges = 0;
-  logic [4:0] handshake_outputs = '0;
+  // hold their reset at both edges, and never one core cycle after an edge
+  // at which an AXI output or axi_reset_n changed, because the outputs are
+  // timed to the edge two core cycles later.
+  int          core_cycle = 0;
+  int          axi_edges = 0;
+  int          axi_edge_cycle = -10;
+  bit          axi_edge_in_reset = 1'b0;
+  int          fast_edges = 0;
+  int          fast_edges_outside_reset = 0;
+  int          fast_edges_after_change = 0;
+  int          changes_between_edges = 0;
+  int          handshake_edges = 0;
+  logic [4:0]  handshake_outputs = '0;
+  logic [38:0] outputs_before_edge = '0;
 
   always @(posedge clk) core_cycle <= core_cycle + 1;
 
+  // Sampled in the active region of the edge, before the registers update
   always @(posedge axi_clk) begin
+    logic [38:0] outputs;
+    outputs = {axi_reset_n, s_axi_arready, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_rvalid, s_axi_rdata};
     if (core_cycle == axi_edge_cycle + 1) begin
       fast_edges++;
       if (!axi_edge_in_reset || axi_reset_n)
         fast_edges_outside_reset++;
+      if (outputs !== outputs_before_edge) begin
+        fast_edges_after_change++;
+        $display("FAIL axi_clk edge at core cycle %0d, one cycle after an output change", core_cycle);
+      end
     end
-    axi_edge_cycle    = core_cycle;
-    axi_edge_in_reset = !axi_reset_n;
+    outputs_before_edge = outputs;
+    axi_edge_cycle      = core_cycle;
+    axi_edge_in_reset   = !axi_reset_n;
     axi_edges++;
   end
 
@@ -652,6 +664,49 @@ module srt_axi_regs_tb;
       s_axi_rready = 1'b0;
     end
 
+    // AXI reset alone with a read or write response waiting and never
+    // taken, on both phases of axi_clk: the response is low from the sixth
+    // core edge after axi_rst_n falls, and the next axi_clk edge after the
+    // one that clears it is two core cycles later (the monitor above)
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        int fall;
+        axi_wait();
+        if (kind == 0) begin
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid  = 1'b1;
+          s_axi_awaddr  = 12'h010;
+          s_axi_wdata   = 32'h0000_0777;
+          s_axi_wstrb   = 4'hF;
+          #1;
+          while (!s_axi_awready) axi_wait();
+        end else begin
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr  = 12'h000;
+          #1;
+          while (!s_axi_arready) axi_wait();
+        end
+        @(negedge clk);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        s_axi_arvalid = 1'b0;
+        axi_wait();
+        check(kind == 0 ? s_axi_bvalid : s_axi_rvalid, "response not waiting before the AXI reset");
+        repeat (1 + phase) @(negedge clk);
+        axi_rst_n = 1'b0;
+        fall = core_cycle;
+        repeat (8) begin
+          @(negedge clk);
+          if (core_cycle - fall >= 6)
+            check(!s_axi_bvalid && !s_axi_rvalid,
+                  $sformatf("response at core edge %0d of an AXI reset alone, phase %0d", core_cycle - fall, phase));
+        end
+        axi_rst_n = 1'b1;
+        repeat (8) @(negedge clk);
+        check(!s_axi_bvalid && !s_axi_rvalid, "response after an AXI reset alone");
+      end
+    end
+
     // A stream of reads, presented again in the axi_clk cycle after each
     // handshake or, when polling, as soon as the read data is taken. A write
     // raised 20 core cycles after the first read is taken within eight
@@ -735,9 +790,9 @@ module srt_axi_regs_tb;
 
     check(changes_between_edges == 0,
           $sformatf("handshake outputs changed %0d times between axi_clk edges", changes_between_edges));
-    check(fast_edges > 0 && fast_edges_outside_reset == 0,
-          $sformatf("%0d axi_clk edges one core cycle after another, %0d outside an AXI reset",
-                    fast_edges, fast_edges_outside_reset));
+    check(fast_edges > 0 && fast_edges_outside_reset == 0 && fast_edges_after_change == 0,
+          $sformatf("%0d axi_clk edges one core cycle after another, %0d outside an AXI reset, %0d after an output change",
+                    fast_edges, fast_edges_outside_reset, fast_edges_after_change));
 
     $display("srt_axi_regs_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0)
