@@ -209,6 +209,7 @@ module srt_axi_regs_tb;
   // timed to the edge two core cycles later.
   int          core_cycle = 0;
   int          axi_edges = 0;
+  int          axi_edge_cycles [$];
   int          axi_edge_cycle = -10;
   bit          axi_edge_in_reset = 1'b0;
   int          fast_edges = 0;
@@ -235,6 +236,7 @@ module srt_axi_regs_tb;
       end
     end
     outputs_before_edge = outputs;
+    axi_edge_cycles.push_back(core_cycle + 1);
     axi_edge_cycle      = core_cycle;
     axi_edge_in_reset   = !axi_reset_n;
     axi_edges++;
@@ -671,6 +673,8 @@ module srt_axi_regs_tb;
     for (int phase = 0; phase < 2; phase++) begin
       for (int kind = 0; kind < 2; kind++) begin
         int fall;
+        int rise;
+        int expected_edges [$];
         axi_wait();
         if (kind == 0) begin
           s_axi_awvalid = 1'b1;
@@ -695,15 +699,37 @@ module srt_axi_regs_tb;
         repeat (1 + phase) @(negedge clk);
         axi_rst_n = 1'b0;
         fall = core_cycle;
+        axi_edge_cycles.delete();
         repeat (8) begin
           @(negedge clk);
+          if (core_cycle - fall == 4)
+            check(!axi_reset_n, "axi_reset_n high at core edge 4 of an AXI reset");
           if (core_cycle - fall >= 6)
             check(!s_axi_bvalid && !s_axi_rvalid,
                   $sformatf("response at core edge %0d of an AXI reset alone, phase %0d", core_cycle - fall, phase));
         end
         axi_rst_n = 1'b1;
-        repeat (8) @(negedge clk);
+        rise = core_cycle;
+        repeat (2) @(negedge clk);
+        check(!axi_reset_n, "axi_reset_n high at core edge 2 after the AXI reset");
+        repeat (6) @(negedge clk);
         check(!s_axi_bvalid && !s_axi_rvalid, "response after an AXI reset alone");
+        check(axi_reset_n, "axi_reset_n low at core edge 8 after the AXI reset");
+
+        // Divided edges up to edge 7, every edge from 8 to the third after
+        // the release, then edge 5 after the release
+        expected_edges.delete();
+        for (int edge_cycle = fall + 1; edge_cycle <= rise + 8; edge_cycle++) begin
+          if (edge_cycle - fall >= 8 && edge_cycle - rise <= 3)
+            expected_edges.push_back(edge_cycle);
+          else if (edge_cycle - rise == 5 || edge_cycle - rise == 7)
+            expected_edges.push_back(edge_cycle);
+          else if (edge_cycle - fall < 8 && (edge_cycle - fall) % 2 == (phase == 0 ? 0 : 1))
+            expected_edges.push_back(edge_cycle);
+        end
+        check(axi_edge_cycles == expected_edges,
+              $sformatf("axi_clk edges in an AXI reset alone, phase %0d: %p from the fall at %0d, release at %0d",
+                        phase, axi_edge_cycles, fall, rise));
       end
     end
 

@@ -276,6 +276,25 @@ module srt_spine_tb;
     port_reset_before <= carrier_rst_n[0];
   end
 
+  // Cycles at the partition port, cycle 1 ending at the first core edge
+  // after its rst_n changes
+  int port_change_cycle = 0;
+  int busy_rise_cycle = 0;
+  int busy_fall_cycle = 0;
+  bit port_low_before = 1'b0;
+  bit busy_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (carrier_rst_n[0] === port_low_before)
+      port_change_cycle = cycle;
+    if (bank_init_busy === 1'b1 && !busy_before)
+      busy_rise_cycle = cycle - port_change_cycle + 1;
+    if (bank_init_busy === 1'b0 && busy_before)
+      busy_fall_cycle = cycle - port_change_cycle + 1;
+    port_low_before = carrier_rst_n[0] === 1'b0;
+    busy_before     = bank_init_busy === 1'b1;
+  end
+
   task automatic commit_p0(input logic [19:0] p0);
     axi_write(12'h01C, 32'(p0));
     axi_write(12'h008, 32'h1FF);
@@ -468,6 +487,9 @@ module srt_spine_tb;
       idle(8);
       axi_rst_n = 1'b1;
       expect_rows($sformatf("AXI reset at initialization row %0d", INIT_CYCLES[i]), OLD_P0);
+      check(busy_rise_cycle == 3 && busy_fall_cycle == 130,
+            $sformatf("sts_init_busy high from cycle %0d of the reset, low from cycle %0d after it",
+                      busy_rise_cycle, busy_fall_cycle));
       check(p0_at_release == OLD_P0, "p0 at the release");
       check(cfg_p0[19:0] == RESET_P0, "cfg_p0 after an AXI reset during initialization");
     end
