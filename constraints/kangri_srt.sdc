@@ -61,9 +61,10 @@ source constraints/kangri_srt_common.tcl
 # other core edge and an AXI register captures two core periods after an
 # AXI register or AXI port launches. Hold stays at the launch edge. Paths
 # between the AXI and core registers keep one period, as axi_clk gives them
-# in sign-off. In an AXI reset the gate passes every core edge, but only
-# while every AXI register with a reset holds it at both edges, which the
-# slave's unit testbench asserts.
+# in sign-off. Late in an AXI reset the gate passes every core edge, but
+# only after the AXI registers have taken their reset and one more divided
+# edge has passed, so nothing launched at an AXI register or output changes
+# one period before such an edge. The slave's unit testbench asserts it.
 set axi_registers [gated_registers $divider_output]
 set_multicycle_path -setup 2 -from $axi_registers -to $axi_registers
 set_multicycle_path -hold  1 -from $axi_registers -to $axi_registers

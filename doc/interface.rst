@@ -218,8 +218,8 @@ or resource.
 =========================================== ================================================
 Case                                        Outcome
 =========================================== ================================================
-AXI read and write valid in the same cycle  The read is taken first and returns the value
-                                            before the write. The write is then owed and is
+``ARVALID`` and both ``AWVALID`` and        The read is taken first and returns the value
+``WVALID`` in the same cycle                before the write. The write is then owed and is
                                             taken before any further read
 Read address valid while ``AWREADY`` and    With no write owed, both are taken at one edge,
 ``WREADY`` are high                         and the read returns the value before the write.

@@ -504,15 +504,20 @@ State initialization and settling
 ---------------------------------
 
 After a core reset the partition writes the initial state into all 128 rows
-of both banks, one row per cycle: x = 0, P = ``p0`` I, with ``p0`` read from
-the live ``cfg_p0`` port, which a core reset does not touch. The references
+of both banks, one row per cycle: x = 0, P = ``p0`` I. The references
 are set to the identity and rem, pend and st to zero. Bins are
-ignored, uncounted, while it runs. ``sts_init_busy`` is high during the
-reset and while the rows are written. Counted at the partition port from
-the first cycle in which ``rst_n`` is low, it rises in cycle 2, and counted
-from the first cycle in which ``rst_n`` is high again, it falls in
-cycle 129. The first bin that can be accepted is
-one at the port in the last cycle in which ``sts_init_busy`` is high.
+ignored, uncounted, while it runs. ``p0`` is the value of ``cfg_p0`` at the
+partition port in cycle 1 after ``rst_n`` rises at that port, while the
+partition's own reset register is still low, and every row takes it. A core
+reset does not touch ``cfg_p0``. An AXI reset that reaches the port later,
+including one during the initialization, changes the settings only from the
+partition's next bin 0.
+
+``sts_init_busy`` is high during the reset and while the rows are written.
+Counted at the partition port as under Resets, it is high from cycle 3
+after ``rst_n`` falls and low from cycle 130 after ``rst_n`` rises. The
+first bin that can be accepted is one at the port in cycle 129, the last
+cycle in which ``sts_init_busy`` is high.
 
 The partition enters the settling state at a core reset, at a bin 0 with a
 count of two or more (block start) and at the drop of a block that held a
@@ -613,8 +618,8 @@ Clock         Source                                          Period   Modes
 ``core_clk``  Port ``clk``                                    1.25 ns  func
 ``axi_clk``   Core clock through the divider's clock gate     2.5 ns   func
               in ``srt_clock_reset``, enabled every other
-              cycle, and every cycle during an AXI reset;
-              generated clock, divide by 2
+              cycle, and every cycle from edge 8 of an AXI
+              reset; generated clock, divide by 2
 ``scan_clk``  Port ``clk``                                    10 ns    shift
 ============= =============================================== ======== =======
 
@@ -633,18 +638,24 @@ asserted and released two core edges after its port changes, and no flop
 has an asynchronous clear or set. The core reset is distributed as a
 synchronous reset through one register at the center and one per row, and
 each partition registers its ``rst_n`` port. The AXI slave and the register
-file take the AXI reset through one more register, on ``axi_clk``. Edges in
-this section are counted from the first core edge after the port changes,
-and each count grows by one when the synchronizer's first stage resolves
-the change late.
+file take the AXI reset through one more register (``axi_reset_n``), on
+``axi_clk``.
 
-``axi_clk`` keeps its divided rate through a core reset. While an AXI reset
-is held, the divider's clock gate passes every core edge from the sixth
-edge after ``axi_rst_n`` falls to the third edge after it rises. Those
-edges come only after the AXI registers have taken their reset at an edge
-of the divided clock, and the registers hold it at each of them. At
-power-up the divider has no defined state until the AXI reset opens its
-gate, so both resets are asserted from power-on.
+Edges and cycles after a change at a reset port are counted from 1, at the
+port named. Edge 1 is the first core edge after the change, and cycle n is
+the core cycle that ends at edge n. Each count grows by one when the
+synchronizer's first stage resolves the change late.
+
+``axi_clk`` keeps its divided rate through a core reset. In an AXI reset
+the divided edges go on until ``axi_reset_n`` has fallen, at edge 3 or 4,
+the AXI registers have taken their reset at the next ``axi_clk`` edge, edge
+5 or 6, and one more ``axi_clk`` edge has passed. From edge 8 the divider's
+clock gate passes every core edge up to the third edge after ``axi_rst_n``
+rises, where ``axi_reset_n`` rises, and the next ``axi_clk`` edge is edge 5
+after the rise. Every ``axi_clk`` edge thus comes at least two core cycles after the
+last edge at which an AXI output or ``axi_reset_n`` changed. At power-up the
+divider has no defined state until the AXI reset opens its gate at edge 8,
+so both resets are asserted from power-on.
 
 The table below gives the effect of each reset.
 
@@ -658,31 +669,35 @@ Reset              Effect                                                Minimum
 ``axi_rst_n``      AXI slave and settings (staged and committed) to      8 core cycles
 alone              their reset values, which partitions take at their
                    next bin 0; core state and counters kept.
-                   ``axi_clk`` runs at the core rate while the reset is
-                   held
-Both               As ``rst_n`` alone, and settings to reset values      ``rst_n`` 8 core
-                   before state initialization reads ``p0``              cycles, ``axi_rst_n``
-                                                                         low for at least its
-                                                                         last 8
+                   ``axi_clk`` runs at the core rate from edge 8
+Both               As ``rst_n`` alone, and settings to reset values      Each 8 core cycles,
+                   before state initialization reads ``p0``              ``axi_rst_n`` low in
+                                                                         at least the last 4
+                                                                         cycles of ``rst_n``
 Power-up           As both. The divider has no defined state until the   Both from power-on,
-                   AXI reset opens its gate at the sixth core edge, and  8 core cycles
-                   the AXI registers take their reset by the seventh
+                   AXI reset opens its gate at edge 8, and the AXI       8 core cycles
+                   registers take their reset by edge 9
 ================== ===================================================== =====================
+
+With a shorter overlap the settings can reach the partitions after
+initialization has read ``p0``. The initialization then uses the previous
+``p0`` for every row, and the reset settings apply from the next bin 0.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 slave accepts no transfer while either reset or a state initialization is
 active. After ``rst_n`` falls, the spine's core registers take their reset
-at the fourth core edge. The slave closes at the first ``axi_clk`` edge from
-the third core edge on, which is the last edge at which it can take a
-transfer, so no transfer is taken after the fourth core edge. A transfer
-taken up to then completes while ``axi_clk`` runs through the core reset. A
-read returns the value before the reset, and a write to a setting takes
-effect. After ``axi_rst_n`` falls, the slave closes in the same way, so no
-transfer is taken after the fourth core edge, and the AXI registers take
-their reset at the next ``axi_clk`` edge, two core cycles later. A transfer
-taken at the closing edge is carried out, and its response is held for those
-two cycles and then cleared with the settings. ``BVALID`` and ``RVALID`` are
-low from the sixth core edge after ``axi_rst_n`` falls until a new request.
+at edge 4. The slave closes at the first ``axi_clk`` edge from edge 3 on,
+which is the last edge at which it can take a transfer, so no transfer is
+taken after edge 4. A transfer taken up to then completes while ``axi_clk``
+runs through the core reset. A read returns the value before the reset, and
+a write to a setting takes effect. After ``axi_rst_n`` falls, the slave
+closes in the same way, so no transfer is taken after edge 4, and the AXI
+registers take their reset at the next ``axi_clk`` edge, edge 5 or 6. A
+transfer taken at the closing edge is carried out, and its response is held
+for those two cycles and then cleared with the settings. ``BVALID`` and
+``RVALID`` are low from edge 6 until a new request, and the next
+``axi_clk`` edge, at which the master samples them, is two core cycles
+after the edge that cleared them.
 
 Shift mode and scan
 -------------------
