@@ -99,7 +99,8 @@ those.
      - After a core reset alone, initialization writes a ``p0`` that only
        bin 0 loads, or X.
      - Minor
-     - Initialization reads ``p0`` from the live ``cfg_p0`` port.
+     - Initialization takes ``p0`` from the ``cfg_p0`` port as the reset
+       ends and holds it for all 128 rows.
      - Bench run ``test=p0``; four-state Icarus run
        ``scripts/four_state.sh`` (no control output unknown in 400 cycles
        after both resets)

@@ -24,7 +24,7 @@ module srt_model_bcast (
   // The four rows hold equal copies. Keep them, or synthesis merges them
   // into one register and the balanced distribution is lost. The settings
   // come straight from the committed registers at the center and have no
-  // reset, because partitions read cfg_p0 live after a core reset.
+  // reset, because partitions take cfg_p0 as their core reset ends.
   for (genvar r = 0; r < 4; r++) begin : g_row
     logic         row_model_valid;
     logic [161:0] row_model;
