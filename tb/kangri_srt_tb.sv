@@ -52,7 +52,6 @@ module kangri_srt_tb;
   localparam int EV_LATE_REPORT = 5;
 
   localparam logic [47:0] TAP_NONE  = 48'hFFFF_FFFF_FFFF;
-  localparam logic [47:0] TAP_UNITY = 48'h0000_0000_0400;
 
   // Rows written by the state initialization, one per cycle
   localparam int INIT_MIN_CYCLES = 128;
@@ -312,13 +311,12 @@ module kangri_srt_tb;
     return field({54'd0, model}, 3 * j + k, 18);
   endfunction
 
+  // r0 is the step of the reference and does not enter the prediction
   function automatic void model_eval(input logic [161:0] model, input int n, output longint xp [3]);
     longint vq;
     vq = vq_of(n);
     for (int k = 0; k < 3; k++)
-      xp[k] = sat((model_coef(model, 0, k) * (longint'(1) <<< 22)
-                   + model_coef(model, 1, k) * vq * 2048
-                   + model_coef(model, 2, k) * vq * vq) >>> 19, 21);
+      xp[k] = sat((model_coef(model, 1, k) * vq * 2048 + model_coef(model, 2, k) * vq * vq) >>> 19, 21);
   endfunction
 
   function automatic int leading_one(input longint value);
@@ -428,33 +426,49 @@ module kangri_srt_tb;
     psd_guard(pn);
   endfunction
 
-  // E15: keep U if its 10-bit scaled copy passes, else limit the off-diagonal
+  // E15 positive semi-definite guard
   function automatic void psd_guard(inout longint u [6]);
-    int     k [3];
-    longint hg [6];
-    longint margin, m01, m02, m12, det, bound;
+    int     scale [3];
+    longint hd [3];
+    longint hx [3][3];
+    longint minor [3];
+    longint det;
+    longint bound;
+    longint c;
     bit     pass;
-    margin = 0;
+
+    // Row scales and the 10-bit copy H
+    c = 0;
     for (int i = 0; i < 3; i++) begin
-      k[i] = (leading_one(u[i]) > 7) ? (leading_one(u[i]) - 7) >>> 1 : 0;
-      if (k[i] > 0)
-        margin = 2;
+      scale[i] = leading_one((u[i] > 1) ? u[i] : 1) - 7;
+      scale[i] = (scale[i] > 0) ? (scale[i] >>> 1) : 0;
+      if (scale[i] > 0)
+        c = 2;
     end
+    for (int i = 0; i < 3; i++)
+      hd[i] = (u[i] >>> (2 * scale[i])) - c;
     pass = 1'b1;
     for (int i = 0; i < 3; i++)
-      hg[i] = (u[i] >>> (2 * k[i])) - margin;
-    for (int i = 0; i < 3; i++)
-      for (int j = i + 1; j < 3; j++) begin
-        hg[PAIR[i][j]] = u[PAIR[i][j]] >>> (k[i] + k[j]);
-        if (hg[PAIR[i][j]] < -512 || hg[PAIR[i][j]] > 511)
+      for (int j = 0; j < 3; j++) begin
+        hx[i][j] = (i == j) ? hd[i] : (u[PAIR[i][j]] >>> (scale[i] + scale[j]));
+        if (hx[i][j] < -512 || hx[i][j] >= 512)
           pass = 1'b0;
       end
-    m01 = hg[0] * hg[1] - hg[3] * hg[3];
-    m02 = hg[0] * hg[2] - hg[4] * hg[4];
-    m12 = hg[1] * hg[2] - hg[5] * hg[5];
-    det = hg[0] * m12 + hg[3] * (hg[4] * hg[5] - hg[3] * hg[2]) + hg[4] * (hg[3] * hg[5] - hg[4] * hg[1]);
-    if (hg[0] < 0 || hg[1] < 0 || hg[2] < 0 || m01 < 0 || m02 < 0 || m12 < 0 || det < 0)
+
+    // Principal minors, exact
+    minor[0] = hx[1][1] * hx[2][2] - hx[1][2] * hx[1][2];
+    minor[1] = hx[0][0] * hx[2][2] - hx[0][2] * hx[0][2];
+    minor[2] = hx[0][0] * hx[1][1] - hx[0][1] * hx[0][1];
+    det = hx[0][0] * minor[0]
+          - hx[0][1] * (hx[0][1] * hx[2][2] - hx[0][2] * hx[1][2])
+          + hx[0][2] * (hx[0][1] * hx[1][2] - hx[0][2] * hx[1][1]);
+    for (int i = 0; i < 3; i++)
+      if (hd[i] < 0 || minor[i] < 0)
+        pass = 1'b0;
+    if (det < 0)
       pass = 1'b0;
+
+    // Failed: off-diagonal limited to half the smaller diagonal entry
     if (!pass)
       for (int i = 0; i < 3; i++)
         for (int j = i + 1; j < 3; j++) begin
@@ -466,11 +480,11 @@ module kangri_srt_tb;
         end
   endfunction
 
-  function automatic logic [47:0] tap_gen(input longint x [3]);
+  // Butterfly fields (a re, a im, b re, b im) of the half rotation of x, Q14
+  function automatic void half_turn(input longint x [3], output longint fields [4]);
     longint t [3];
-    longint u, u2, c, sf;
     longint sn [3];
-    logic [11:0] a_re, a_im, b_re, b_im;
+    longint u, u2, c, sf;
     for (int k = 0; k < 3; k++)
       t[k] = x[k] >>> 5;
     u  = (t[0] * t[0] + t[1] * t[1] + t[2] * t[2]) >>> 14;
@@ -479,11 +493,59 @@ module kangri_srt_tb;
     sf = 16384 - ((2731 * u) >>> 14) + ((137 * u2) >>> 14);
     for (int k = 0; k < 3; k++)
       sn[k] = (t[k] * sf) >>> 14;
-    a_re = 12'(sat(c >>> 4, 12));
-    a_im = 12'(sat((-sn[0]) >>> 4, 12));
-    b_re = 12'(sat(sn[2] >>> 4, 12));
-    b_im = 12'(sat((-sn[1]) >>> 4, 12));
-    return {b_im, b_re, a_im, a_re};
+    fields[0] = sat(c, 16);
+    fields[1] = sat(-sn[0], 16);
+    fields[2] = sat(sn[2], 16);
+    fields[3] = sat(-sn[1], 16);
+  endfunction
+
+  // Butterfly product: a' = a A - conj(b) B, b' = b A + conj(a) B
+  function automatic void compose(input longint f [4], input longint g [4], output longint h [4]);
+    h[0] = f[0] * g[0] - f[1] * g[1] - f[2] * g[2] - f[3] * g[3];
+    h[1] = f[0] * g[1] + f[1] * g[0] - f[2] * g[3] + f[3] * g[2];
+    h[2] = f[2] * g[0] - f[3] * g[1] + f[0] * g[2] + f[1] * g[3];
+    h[3] = f[2] * g[1] + f[3] * g[0] + f[0] * g[3] - f[1] * g[2];
+  endfunction
+
+  function automatic logic [47:0] tap_gen(input longint x [3], input longint reference [4]);
+    longint      turn [4];
+    longint      product [4];
+    logic [47:0] word;
+    half_turn(x, turn);
+    compose(turn, reference, product);
+    for (int k = 0; k < 4; k++)
+      word[12 * k +: 12] = 12'(sat((product[k] + 131072) >>> 18, 12));
+    return word;
+  endfunction
+
+  // R3 to R5
+  function automatic void turn_reference(inout longint reference [4], input longint step [3]);
+    longint turn [4];
+    longint product [4];
+    longint m [4];
+    longint norm;
+    longint f;
+    half_turn(step, turn);
+    compose(turn, reference, product);
+    norm = 0;
+    for (int k = 0; k < 4; k++) begin
+      m[k] = (product[k] + 8192) >>> 14;
+      norm += m[k] * m[k];
+    end
+    f = ((longint'(3) <<< 28) - norm) >>> 15;
+    for (int k = 0; k < 4; k++)
+      reference[k] = sat((m[k] * f + 8192) >>> 14, 16);
+  endfunction
+
+  // R1: whole 2^-13 rad units of rem + 8 r0, the rest kept
+  function automatic void split_step(inout longint remainder [3], input logic [161:0] model,
+                                     output longint turn [3]);
+    longint total;
+    for (int k = 0; k < 3; k++) begin
+      total        = sat(remainder[k] + 8 * model_coef(model, 0, k), 21);
+      remainder[k] = total & 31;
+      turn[k]      = total - remainder[k];
+    end
   endfunction
 
   // Fill-in constants, round(2^12 sum P_j(v) v^i) with ties up
@@ -512,7 +574,7 @@ module kangri_srt_tb;
   function automatic longint fill_moment(input logic [161:0] model, input int c, input int j, input int k);
     longint acc;
     acc = 0;
-    for (int i = 0; i < 3; i++)
+    for (int i = 1; i < 3; i++)
       acc += model_coef(model, i, k) * fill_const[c][j][i];
     return sat(acc >>> 15, 24);
   endfunction
@@ -549,18 +611,40 @@ module kangri_srt_tb;
   settings_t    committed;
   settings_t    staged;
   logic [7:0]   carrier_mask;
-  settings_t    work_settings [CARRIERS];
-  settings_t    dual_settings [CARRIERS];
-  logic [161:0] work_model [CARRIERS];
-  logic [161:0] dual_model [CARRIERS];
   bit           dual_open [CARRIERS];
-  bit           settling [CARRIERS];
 
   logic [161:0] spine_model;
   logic [161:0] spine_model_before;
+  longint       step_total [3];
   int           fit_count;
   logic [15:0]  fit_last;
   longint       last_broadcast;
+
+  // Reference rotation. Shadow and remainder are the same in every
+  // partition; the values before the last broadcast serve a block that
+  // may have missed it.
+  longint shadow [4];
+  longint shadow_before [4];
+  longint remainder [3];
+  longint last_turn [3];
+  longint pending [CARRIERS][3];
+  longint pending_before [CARRIERS][3];
+  int     broadcasts [CARRIERS];
+  int     broadcasts_before [CARRIERS];
+  bit     settling [CARRIERS];
+  bit     block_dropped [CARRIERS];
+  int     dropped_bin [CARRIERS];
+
+  // Block plan taken at bin 0: variant 0, and variant 1 while a dual is open
+  settings_t    plan_settings [2][CARRIERS];
+  logic [161:0] plan_model [2][CARRIERS];
+  longint       plan_step [2][CARRIERS][3];
+  longint       plan_reference [2][CARRIERS][4];
+  bit           plan_settle [2][CARRIERS];
+  longint       plan_held [2][CARRIERS][3];
+  int           plan_held_from [2][CARRIERS];
+  longint       plan_pending [2][CARRIERS][3];
+  int           plan_broadcasts [2][CARRIERS];
 
   // Bin rules
   int     bin_state [CARRIERS];
@@ -597,7 +681,30 @@ module kangri_srt_tb;
       end
       for (int i = 0; i < 9; i++)
         ref_moments[c][i] = 0;
+      for (int i = 0; i < 3; i++) begin
+        pending[c][i]        = 0;
+        pending_before[c][i] = 0;
+      end
+      broadcasts[c]        = 0;
+      broadcasts_before[c] = 0;
       settling[c]          = 1'b1;
+      first_settle_done[c] = 0;
+      block_dropped[c]     = 1'b0;
+      dropped_bin[c]       = BINS;
+      for (int v = 0; v < 2; v++) begin
+        plan_settings[v][c]  = committed;
+        plan_model[v][c]     = '0;
+        plan_settle[v][c]    = 1'b1;
+        plan_held_from[v][c] = BINS;
+        for (int i = 0; i < 3; i++) begin
+          plan_step[v][c][i]    = 0;
+          plan_held[v][c][i]    = 0;
+          plan_pending[v][c][i] = 0;
+        end
+        for (int i = 0; i < 4; i++)
+          plan_reference[v][c][i] = (i == 0) ? 16384 : 0;
+        plan_broadcasts[v][c] = 0;
+      end
       dual_open[c]         = 1'b0;
       bin_state[c]         = STATE_IDLE;
       last_accept[c]       = -1000;
@@ -618,6 +725,16 @@ module kangri_srt_tb;
     fit_count          = 0;
     fit_last           = '0;
     last_broadcast     = -100000;
+    for (int i = 0; i < 3; i++)
+      step_total[i] = 0;
+    for (int i = 0; i < 4; i++) begin
+      shadow[i]        = (i == 0) ? 16384 : 0;
+      shadow_before[i] = shadow[i];
+    end
+    for (int i = 0; i < 3; i++) begin
+      remainder[i] = 0;
+      last_turn[i] = 0;
+    end
   endtask
 
   task automatic reference_axi_reset();
@@ -626,63 +743,108 @@ module kangri_srt_tb;
     carrier_mask = RESET_MASK;
   endtask
 
-  // Expected tap of one accepted bin; updates the stored state
+  // Expected tap of one accepted bin under plan variant v; updates the
+  // stored state of that variant
   function automatic logic [47:0] reference_bin(input int c, input int k, input logic [79:0] word,
-                                                input bit variant);
-    longint e [3];
-    longint ra [6];
-    longint xp [3];
-    longint xs [3];
-    longint p [6];
-    longint xn [3];
-    longint pn [6];
-    settings_t    use_settings;
-    logic [161:0] use_model;
-    longint       xm;
-    longint       terms [9];
-    int           n;
-    n            = 256 * c + k;
-    if (variant) begin
-      use_settings = dual_settings[c];
-      use_model    = dual_model[c];
-    end else begin
-      use_settings = work_settings[c];
-      use_model    = work_model[c];
-    end
-    for (int i = 0; i < 3; i++)
-      xs[i] = ref_x[c][k][i];
+                                                input int v);
+    longint      e [3];
+    longint      ra [6];
+    longint      xp [3];
+    longint      xs [3];
+    longint      p [6];
+    longint      xn [3];
+    longint      pn [6];
+    longint      reference [4];
+    longint      xm;
+    longint      terms [9];
+    logic [47:0] tap;
+    int          n;
+    n = 256 * c + k;
+    for (int i = 0; i < 4; i++)
+      reference[i] = plan_reference[v][c][i];
     for (int i = 0; i < 6; i++)
       p[i] = ref_p[c][k][i];
-    stokes_map(word, longint'(use_settings.rs), e, ra);
-    model_eval(use_model, n, xp);
-    kalman(xs, p, e, ra, xp, longint'(use_settings.q), longint'(use_settings.r), xn, pn);
-    if (variant) begin
+
+    // Settling: taps of Q, x = 0 written, P kept
+    if (plan_settle[v][c]) begin
+      for (int i = 0; i < 3; i++)
+        xn[i] = 0;
+      for (int i = 0; i < 6; i++)
+        pn[i] = p[i];
+      for (int i = 0; i < 9; i++)
+        terms[i] = 0;
+      tap = tap_gen(xn, reference);
+    end else begin
+      for (int i = 0; i < 3; i++)
+        xs[i] = ref_x[c][k][i] - ((k >= plan_held_from[v][c]) ? plan_held[v][c][i] : plan_step[v][c][i]);
+      stokes_map(word, longint'(plan_settings[v][c].rs), e, ra);
+      model_eval(plan_model[v][c], n, xp);
+      kalman(xs, p, e, ra, xp, longint'(plan_settings[v][c].q), longint'(plan_settings[v][c].r), xn, pn);
+      for (int i = 0; i < 3; i++) begin
+        xm = (xn[i] + 128) >>> 8;
+        terms[i]     = xm * 4;
+        terms[3 + i] = (vq_of(n) * xm + 256) >>> 9;
+        terms[6 + i] = (p2q_of(n) * xm + 524288) >>> 20;
+      end
+      tap = tap_gen(xn, reference);
+    end
+
+    if (v == 1) begin
       for (int i = 0; i < 3; i++)
         alt_x[c][k][i] = xn[i];
       for (int i = 0; i < 6; i++)
         alt_p[c][k][i] = pn[i];
       alt_written[c][k] = 1'b1;
-    end
-    for (int i = 0; i < 3; i++) begin
-      xm = (xn[i] + 128) >>> 8;
-      terms[i]     = xm * 4;
-      terms[3 + i] = (vq_of(n) * xm + 256) >>> 9;
-      terms[6 + i] = (p2q_of(n) * xm + 524288) >>> 20;
-    end
-    for (int i = 0; i < 9; i++) begin
-      if (variant)
+      for (int i = 0; i < 9; i++)
         alt_moments[c][i] += terms[i];
-      else
-        ref_moments[c][i] += terms[i];
-    end
-    if (!variant) begin
+    end else begin
       for (int i = 0; i < 3; i++)
         ref_x[c][k][i] = xn[i];
       for (int i = 0; i < 6; i++)
         ref_p[c][k][i] = pn[i];
+      for (int i = 0; i < 9; i++)
+        ref_moments[c][i] += terms[i];
     end
-    return tap_gen(xn);
+    return tap;
   endfunction
+
+  // Plan of a block from the state at its bin 0. A late variant has not
+  // seen the last broadcast: its turn pends for the next block and counts
+  // towards it.
+  task automatic plan_block(input int c, input int v, input settings_t settings,
+                            input logic [161:0] model, input bit late, input int hold_from,
+                            input longint previous_step [3]);
+    int count;
+    plan_settings[v][c] = settings;
+    plan_model[v][c]    = model;
+    for (int i = 0; i < 3; i++) begin
+      plan_step[v][c][i]    = late ? pending_before[c][i] : pending[c][i];
+      plan_pending[v][c][i] = late ? last_turn[i] : 0;
+    end
+    for (int i = 0; i < 4; i++)
+      plan_reference[v][c][i] = late ? shadow_before[i] : shadow[i];
+    count                 = late ? broadcasts_before[c] : broadcasts[c];
+    plan_broadcasts[v][c] = late ? 1 : 0;
+    plan_settle[v][c]     = settling[c] || count >= 2;
+
+    // Bins that the dropped block did not write take the held step
+    plan_held_from[v][c] = BINS;
+    for (int i = 0; i < 3; i++)
+      plan_held[v][c][i] = 0;
+    if (hold_from < BINS && !plan_settle[v][c]) begin
+      plan_held_from[v][c] = hold_from;
+      for (int i = 0; i < 3; i++)
+        plan_held[v][c][i] = sat(previous_step[i] + plan_step[v][c][i], 21);
+    end
+  endtask
+
+  // State after bin 0 as variant v has it
+  task automatic plan_apply(input int c, input int v);
+    for (int i = 0; i < 3; i++)
+      pending[c][i] = plan_pending[v][c][i];
+    broadcasts[c] = plan_broadcasts[v][c];
+    settling[c]   = plan_settle[v][c];
+  endtask
 
   // Keeps the second variant of a dual block in place of the first
   task automatic reference_take_variant(input int c);
@@ -695,6 +857,19 @@ module kangri_srt_tb;
       end
     for (int i = 0; i < 9; i++)
       ref_moments[c][i] = alt_moments[c][i];
+    plan_settings[0][c]  = plan_settings[1][c];
+    plan_model[0][c]     = plan_model[1][c];
+    plan_settle[0][c]    = plan_settle[1][c];
+    plan_held_from[0][c] = plan_held_from[1][c];
+    plan_broadcasts[0][c] = plan_broadcasts[1][c];
+    for (int i = 0; i < 3; i++) begin
+      plan_step[0][c][i]    = plan_step[1][c][i];
+      plan_held[0][c][i]    = plan_held[1][c][i];
+      plan_pending[0][c][i] = plan_pending[1][c][i];
+    end
+    for (int i = 0; i < 4; i++)
+      plan_reference[0][c][i] = plan_reference[1][c][i];
+    plan_apply(c, 0);
   endtask
 
   // Fit round over the complete reports listed in joined
@@ -710,6 +885,21 @@ module kangri_srt_tb;
     spine_model        = model_fit(sums);
     fit_count++;
     fit_last           = {~joined, joined};
+    for (int k = 0; k < 3; k++)
+      step_total[k] += model_coef(spine_model, 0, k);
+
+    // R1 and the shadow turn, in every partition whether it runs or not
+    shadow_before = shadow;
+    split_step(remainder, spine_model, last_turn);
+    turn_reference(shadow, last_turn);
+    for (int c = 0; c < CARRIERS; c++) begin
+      pending_before[c]    = pending[c];
+      broadcasts_before[c] = broadcasts[c];
+      for (int i = 0; i < 3; i++)
+        pending[c][i] = sat(pending[c][i] + last_turn[i], 21);
+      if (broadcasts[c] < 2)
+        broadcasts[c]++;
+    end
   endtask
 
   // ==========================================================================
@@ -1140,14 +1330,13 @@ module kangri_srt_tb;
           sticky_must[c][EV_ORDER] = 1'b1;
         if (spacing_bad)
           sticky_must[c][EV_SPACING] = 1'b1;
-        sticky_must[c][EV_DROP] = 1'b1;
+        sticky_must[c][EV_DROP]       = 1'b1;
+        sticky_must[c][EV_INCOMPLETE] = 1'b1;
         count_drops[c]++;
         bin_state[c]         = STATE_IGNORING;
         block_close_cycle[c] = now;
-        if (settling[c])
-          sticky_may[c][EV_INCOMPLETE] = 1'b1;
-        else
-          sticky_must[c][EV_INCOMPLETE] = 1'b1;
+        block_dropped[c]     = 1'b1;
+        dropped_bin[c]       = last_bin[c] + 1;
         return 3;
       end
     end else if (bin_state[c] == STATE_IGNORING && k != 0) begin
@@ -1177,20 +1366,35 @@ module kangri_srt_tb;
     return 1;
   endfunction
 
-  // Working settings and model taken at bin 0
+  // Block start: settings, model, R2, working Q, settling and held step
   task automatic block_begin(input int b, input int c);
-    work_settings[c] = committed;
-    work_model[c]    = spine_model;
-    dual_open[c]     = (dual_kind[b] != DUAL_NONE) && !settling[c];
+    longint previous_step [3];
+    int     hold_from;
+
+    // Effect of a drop of the block before
+    hold_from = BINS;
+    if (block_dropped[c] && !plan_settle[0][c]) begin
+      if (plan_held_from[0][c] < BINS)
+        settling[c] = 1'b1;
+      else
+        hold_from = dropped_bin[c];
+    end
+    block_dropped[c] = 1'b0;
+    for (int i = 0; i < 3; i++)
+      previous_step[i] = plan_step[0][c][i];
+
+    dual_open[c] = (dual_kind[b] != DUAL_NONE);
+    if (dual_kind[b] == DUAL_MODEL)
+      plan_block(c, 1, committed, spine_model_before, 1'b1, hold_from, previous_step);
+    if (dual_kind[b] == DUAL_SETTINGS) begin
+      plan_block(c, 1, settings_second, spine_model, 1'b0, hold_from, previous_step);
+      plan_block(c, 0, settings_first, spine_model, 1'b0, hold_from, previous_step);
+    end else begin
+      plan_block(c, 0, committed, spine_model, 1'b0, hold_from, previous_step);
+    end
+    plan_apply(c, 0);
+
     if (dual_open[c]) begin
-      if (dual_kind[b] == DUAL_MODEL) begin
-        dual_settings[c] = committed;
-        dual_model[c]    = spine_model_before;
-      end else begin
-        work_settings[c] = settings_first;
-        dual_settings[c] = settings_second;
-        dual_model[c]    = spine_model;
-      end
       for (int k = 0; k < BINS; k++)
         alt_written[c][k] = 1'b0;
       for (int i = 0; i < 9; i++)
@@ -1215,6 +1419,8 @@ module kangri_srt_tb;
     meas_bin[8 * c +: 8]    = bin;
     meas_data[80 * c +: 80] = word;
     verdict = bin_rules(c, int'(bin), cycle);
+    if (verdict == 3)
+      count_block_kind(c);
     if (verdict == 0 || verdict == 3) begin
       if (check_file && file_tap != TAP_NONE)
         fail($sformatf("bench: case %s block %0d carrier %0d bin %0d has a tap for a bin the rules drop",
@@ -1227,13 +1433,9 @@ module kangri_srt_tb;
     // The second variant goes first because the first overwrites the
     // stored state of the bin that both read
     alternative = TAP_NONE;
-    if (settling[c]) begin
-      expected = TAP_UNITY;
-    end else begin
-      if (dual_open[c])
-        alternative = reference_bin(c, int'(bin), word, 1'b1);
-      expected = reference_bin(c, int'(bin), word, 1'b0);
-    end
+    if (dual_open[c])
+      alternative = reference_bin(c, int'(bin), word, 1);
+    expected = reference_bin(c, int'(bin), word, 0);
     if (check_file && file_tap != expected)
       fail($sformatf("bench: reference tap 0x%012h differs from case %s (0x%012h), block %0d carrier %0d bin %0d",
                      expected, case_name, file_tap, b, c, bin));
@@ -1246,14 +1448,32 @@ module kangri_srt_tb;
     entry.sent        = cycle;
     tap_queue[c].push_back(entry);
 
+    if (verdict == 2)
+      count_block_kind(c);
     if (verdict == 2) begin
-      if (settling[c]) begin
+      if (dual_open[c])
+        fail($sformatf("bench: block %0d carrier %0d completed before its variant was known", b, c));
+      if (plan_settle[0][c]) begin
         settling[c] = 1'b0;
       end else begin
         count_blocks[c]++;
         block_complete[c][b] = 1'b1;
       end
     end
+  endtask
+
+  // Settling blocks after the first of each partition, and blocks with a held step
+  int settled_again = 0;
+  int held_blocks = 0;
+  int first_settle_done [CARRIERS];
+
+  task automatic count_block_kind(input int c);
+    if (plan_settle[0][c] && first_settle_done[c])
+      settled_again++;
+    if (plan_settle[0][c])
+      first_settle_done[c] = 1;
+    if (plan_held_from[0][c] < BINS)
+      held_blocks++;
   endtask
 
   task automatic send_slot(input int b, input int c, input int k);
@@ -1340,6 +1560,11 @@ module kangri_srt_tb;
   bit           probe_lost [MAX_STREAM];
   logic [161:0] model_after [MAX_STREAM];
 
+  // Reference steps read back after every round, whose sum is the constant
+  // rotation that the partitions' Q has taken
+  bit     sum_steps = 1'b0;
+  longint steps_read [3] = '{0, 0, 0};
+
   // Carriers whose complete report of block b reaches the round window
   function automatic logic [7:0] joined_reports(input int b);
     logic [7:0] joined;
@@ -1391,11 +1616,8 @@ module kangri_srt_tb;
       return;
     dual_choice[c]  = variant;
     dual_pending[c] = 1'b1;
-    if (variant) begin
+    if (variant)
       reference_take_variant(c);
-      work_settings[c] = dual_settings[c];
-      work_model[c]    = dual_model[c];
-    end
     dual_open[c] = 1'b0;
   endtask
 
@@ -1438,6 +1660,11 @@ module kangri_srt_tb;
     end
 
     expect_model(spine_model, $sformatf("model after block %0d", b));
+    if (round && sum_steps)
+      for (int k = 0; k < 3; k++) begin
+        axi_read(ADDR_MODEL + 12'(4 * k), data);
+        steps_read[k] += longint'($signed(data));
+      end
     if (from_file[b] && spine_model != case_model[b])
       fail($sformatf("bench: reference model after block %0d differs from case %s", b, case_name));
     expect_register(ADDR_FIT_LAST, {16'h0, fit_last}, $sformatf("FIT_LAST after block %0d", b));
@@ -1482,6 +1709,7 @@ module kangri_srt_tb;
     end
     if (late != '0 && late != '1)
       $display("gap %0d: old model kept in partitions 0x%02h only", gap_before[b], late);
+    $display("block %0d at gap %0d: %s model", b, gap_before[b], (late != '0) ? "old" : "new");
   endtask
 
   // ==========================================================================
@@ -1673,6 +1901,8 @@ module kangri_srt_tb;
     write_settings(case_setup, mask, 1'b1);
     expect_settings({"settings of case ", name});
     core_reset_and_wait(4, "case start");
+    for (int k = 0; k < 3; k++)
+      steps_read[k] = 0;
   endtask
 
   task automatic expect_core_cleared(input string what);
@@ -1704,7 +1934,10 @@ module kangri_srt_tb;
   int run_requests = 0;
   int run_served = 0;
 
+  bit blocks_run = 1'b0;
+
   task automatic run_blocks(input int first, input int last);
+    blocks_run = 1'b1;
     run_first = first;
     run_last  = last;
     run_requests++;
@@ -1780,6 +2013,7 @@ module kangri_srt_tb;
 
   task automatic block_action(input int b);
     settings_t values;
+    int        next_probe;
     case (action_id)
 
       // Core reset alone with a read in flight
@@ -1832,11 +2066,17 @@ module kangri_srt_tb;
           if (search_high >= 0 && search_low >= search_high)
             fail($sformatf("model loop not constant: old model at gap %0d, new at gap %0d",
                            search_low, search_high));
+          // After a late probe the next block settles and runs no round,
+          // so the next probe comes after the block that follows it
+          next_probe = probe_late[b + 1] ? b + 4 : b + 2;
           if (search_high >= 0 && search_high - search_low <= 1) begin
             stream_end = b + 1;
+          end else if (next_probe > MAX_STREAM - 2) begin
+            fail($sformatf("model loop search out of blocks between gaps %0d and %0d", search_low, search_high));
+            stream_end = b + 1;
           end else begin
-            gap_before[b + 2] = (search_high < 0) ? search_low + 16 : (search_low + search_high) / 2;
-            dual_kind[b + 2]  = DUAL_MODEL;
+            gap_before[next_probe] = (search_high < 0) ? search_low + 16 : (search_low + search_high) / 2;
+            dual_kind[next_probe]  = DUAL_MODEL;
           end
         end
       end
@@ -1886,19 +2126,21 @@ module kangri_srt_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_case_file(input string name);
-    logic [31:0] data;
     load_case(name);
+    sum_steps = (name == "pmd2" || name == "pmd2_mask3");
     start_case(name, case_mask);
     clear_schedule();
     file_blocks(0, case_blocks - 1);
     run_blocks(0, case_blocks - 1);
     finish_case(name);
 
-    if (name == "pmd2" || name == "pmd2_mask3")
+    // The channel has no constant term, so the turns of Q must add up to zero
+    if (sum_steps)
       for (int k = 0; k < 3; k++) begin
-        axi_read(ADDR_MODEL + 12'(4 * k), data);
-        if ($signed(data) > 1 || $signed(data) < -1)
-          fail($sformatf("%s: r0%0d reads %0d, more than 1 LSB from 0", name, k, $signed(data)));
+        figure($sformatf("r0%0d_step_sum", k), steps_read[k]);
+        if (steps_read[k] > 1 || steps_read[k] < -1)
+          fail($sformatf("%s: reference steps about axis %0d add up to %0d LSB, more than 1 LSB from 0",
+                         name, k, steps_read[k]));
       end
   endtask
 
@@ -1970,7 +2212,7 @@ module kangri_srt_tb;
     dual_kind[2]  = DUAL_MODEL;
     gap_before[4] = 20;
     dual_kind[4]  = DUAL_MODEL;
-    run_blocks(0, 4);
+    run_blocks(0, 6);
     finish_case("short gaps");
     $display("gap 40: %s model, gap 20: %s model", probe_late[2] ? "old" : "new", probe_late[4] ? "old" : "new");
     report_loop();
@@ -2311,20 +2553,23 @@ module kangri_srt_tb;
     load_case("workload");
     write_settings(case_setup, 8'hFF, 1'b1);
     core_reset_and_wait(4, "traffic start");
+    // A dropped block makes the next one hold its step, and a dropped
+    // block that holds a step makes the next one settle, so every partial
+    // block is followed by a complete one
     clear_schedule();
-    from_file[0] = 1'b1;
-    gap_before[1] = 400;
-    for (int b = 1; b < 3 + COMMIT_TRIALS; b++) begin
-      partial_bins[b]  = 16;
-      partial_close[b] = 1'b1;
-    end
-    for (int b = 3; b < 3 + COMMIT_TRIALS; b++) begin
-      gap_before[b] = 300;
-      dual_kind[b]  = DUAL_SETTINGS;
+    from_file[0]     = 1'b1;
+    gap_before[1]    = 400;
+    partial_bins[1]  = 16;
+    partial_close[1] = 1'b1;
+    for (int trial = 0; trial < COMMIT_TRIALS; trial++) begin
+      partial_bins[3 + 2 * trial]  = 16;
+      partial_close[3 + 2 * trial] = 1'b1;
+      dual_kind[3 + 2 * trial]     = DUAL_SETTINGS;
+      gap_before[3 + 2 * trial]    = 300;
+      gap_before[4 + 2 * trial]    = 300;
       for (int c = 0; c < CARRIERS; c++)
-        block_skew[b][c] = c;
+        block_skew[3 + 2 * trial][c] = c;
     end
-    gap_before[3 + COMMIT_TRIALS] = 300;
     commit_sets[0] = '{q: 20'h00400, r: 20'h05000, rs: 20'h04000, p0: case_setup.p0, kf_ctrl: 16'h0};
     commit_sets[1] = '{q: 20'h00020, r: 20'h20000, rs: 20'h18000, p0: case_setup.p0, kf_ctrl: 16'h0};
     commit_trial = 0;
@@ -2336,7 +2581,7 @@ module kangri_srt_tb;
     run_blocks(0, 1);
     action_id    = ACTION_COMMIT;
     action_block = -1;
-    run_blocks(2, 3 + COMMIT_TRIALS);
+    run_blocks(2, 2 + 2 * COMMIT_TRIALS);
     action_id    = ACTION_NONE;
     check_commit_sweep();
     finish_case("after the commit sweep");
@@ -2930,10 +3175,17 @@ module kangri_srt_tb;
       "ready_axi":        test_ready_sweep(1'b0);
       "small_r":          begin test_case_file("small_r"); report_loop(); end
       "rotation_step":    begin test_case_file("rotation_step"); report_loop(); end
+      "late_join":        begin test_case_file("late_join"); report_loop(); end
+      "late_join_mask3":  begin test_case_file("late_join_mask3"); report_loop(); end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
-    if (errors == 0 && taps_seen == 0)
+    if (blocks_run) begin
+      figure("taps_checked", taps_seen);
+      figure("settled_again", settled_again);
+      figure("held_step_blocks", held_blocks);
+    end
+    if (errors == 0 && blocks_run && taps_seen == 0)
       fail("no tap was checked");
     if (errors == 0)
       $display("BENCH PASS");

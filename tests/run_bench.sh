@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 build=build/bench
 runs=(workload loop resets axi late masking gap pmd2 pmd2_mask3 burst errors p0
       overlap_response overlap_p0 power_random read_stream read_poll ready_core ready_axi
-      small_r rotation_step)
+      small_r rotation_step late_join late_join_mask3)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
