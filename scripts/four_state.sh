@@ -42,8 +42,8 @@ echo "converted in $(( $(date +%s) - start )) s"
 
 # ---------------------------------------------------------------- starts
 # unknown   every register X, as a four-state simulator powers up
-# power_up  core reset and divider enable low, so axi_clk is stopped from
-#           the start, both AXI responses high, every other register random
+# power_up  core reset and divider enable low, both AXI responses high,
+#           every other register random
 # random_N  every register random from seed N
 starts=(unknown power_up random_2 random_3)
 power_up=(--set srt_clock_reset:core_rst_n=0 --set srt_clock_reset:divider_enable=0

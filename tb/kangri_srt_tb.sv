@@ -63,11 +63,25 @@ module kangri_srt_tb;
   localparam int TAP_TIMEOUT    = 400;
   localparam int GAP_NOMINAL    = 48;
 
-  // Core cycles into an AXI reset from which BVALID and RVALID must be low
-  localparam int RESPONSE_CLEAR_CYCLES = 4;
+  // Core edges, counted from the first edge after the reset port falls.
+  // BVALID and RVALID are low from RESPONSE_CLEAR_EDGE of an AXI reset and
+  // from POWER_UP_CLEAR_EDGE of both resets at power-up, and no transfer is
+  // taken after LAST_TAKE_EDGE of either reset.
+  localparam int RESPONSE_CLEAR_EDGE = 6;
+  localparam int POWER_UP_CLEAR_EDGE = 7;
+  localparam int LAST_TAKE_EDGE      = 4;
 
-  // Longest wait of a write behind a stream of reads, in axi_clk cycles
-  localparam int WRITE_WAIT_BOUND = 16;
+  // Longest wait of a write behind a stream of reads with RREADY high, in
+  // axi_clk edges from the first edge with both write valids high to the
+  // edge that takes the write, for a read answered at the edge after it is
+  // taken:
+  //   1  a read response waits, so no address is taken
+  //   2  one read is taken beside the write valids, and the write is owed
+  //   3  that read's response is taken
+  //   4  AWREADY and WREADY rise, no response waiting and a write owed
+  //   5  the write is taken
+  // Each further edge of read latency adds one edge at 1 and one at 3.
+  localparam int WRITE_WAIT_BOUND = 5;
 
   // Reset assertion points of the ready sweeps, a quarter core cycle apart
   localparam int RESET_PHASES = 16;
@@ -1820,6 +1834,8 @@ module kangri_srt_tb;
     end
   endtask
 
+  int taken_in_reset = 0;
+
   // A register transfer with a reset applied offset cycles after it starts
   task automatic reset_in_transfer(input bit core, input bit axi, input int length, input bit write,
                                    input int offset, input bit init_bins, input string what);
@@ -1849,9 +1865,10 @@ module kangri_srt_tb;
     // Core reset alone: the transfer in flight is served after initialization
     if (axi_failed)
       return;
-    // The first axi_clk edge after the asynchronous assertion may still
-    // take the request, before the reset has reached the divider
-    if (axi_accept_cycle > assert_cycle + 2)
+    // A transfer taken up to the fourth core edge is carried out
+    if (axi_accept_cycle > assert_cycle)
+      taken_in_reset++;
+    if (axi_accept_cycle > assert_cycle + LAST_TAKE_EDGE)
       check_acceptance(1'b1, what);
     if (write)
       staged.q = value[19:0];
@@ -2320,6 +2337,7 @@ module kangri_srt_tb;
                                       (kind == 0) ? "core" : ((kind == 1) ? "AXI" : "both"),
                                       offset, write ? "write" : "read"));
     expect_settings("settings after the reset sweep");
+    figure("core_reset_transfers_taken_after_the_fall", taken_in_reset);
     report_loop();
   endtask
 
@@ -2717,9 +2735,9 @@ module kangri_srt_tb;
     axi_rst_n = 1'b0;
     reference_axi_reset();
     reference_core_reset();
-    wait_cycles(RESPONSE_CLEAR_CYCLES);
-    expect_no_response(8 - RESPONSE_CLEAR_CYCLES, 1'b0,
-                       $sformatf("%s, AXI reset from cycle %0d", what, cycle - RESPONSE_CLEAR_CYCLES));
+    wait_cycles(RESPONSE_CLEAR_EDGE - 1);
+    expect_no_response(8 - RESPONSE_CLEAR_EDGE + 1, 1'b0,
+                       $sformatf("%s, AXI reset from cycle %0d", what, cycle - RESPONSE_CLEAR_EDGE + 1));
 
     rst_n         = 1'b1;
     axi_rst_n     = 1'b1;
@@ -2836,8 +2854,8 @@ module kangri_srt_tb;
         taps_quiet_until = cycle + 24;
       end
       begin
-        wait_cycles(RESPONSE_CLEAR_CYCLES);
-        expect_no_response(8 - RESPONSE_CLEAR_CYCLES - 1, 1'b0, "power-up, both resets from cycle 0");
+        wait_cycles(POWER_UP_CLEAR_EDGE - 1);
+        expect_no_response(8 - POWER_UP_CLEAR_EDGE + 1, 1'b0, "power-up, both resets from cycle 0");
       end
     join
     taps_armed   = 1'b1;
@@ -2881,8 +2899,16 @@ module kangri_srt_tb;
     bit          take_data;
     bit          read_response;
     bit          write_response;
+    int          edges;
+    int          read_latency;
+    int          reads_beside;
+    int          bound;
+    int          taken_edges [$];
 
     value = {12'h0, 20'($urandom)};
+    edges        = 0;
+    read_latency = 1;
+    reads_beside = 0;
     {reads_taken, responses, write_wait, guard} = '0;
     {write_up, address_done, data_done, write_done} = '0;
     axi_align();
@@ -2912,8 +2938,18 @@ module kangri_srt_tb;
       take_data      = s_axi_wvalid && s_axi_wready;
       read_response  = s_axi_rvalid;
       write_response = s_axi_bvalid;
-      if (write_up && !(address_done && data_done))
+      edges++;
+      if (write_up && !(address_done && data_done)) begin
         write_wait++;
+        if (take_read)
+          reads_beside++;
+      end
+      if (read_response && taken_edges.size() != 0 && edges - taken_edges[0] > read_latency)
+        read_latency = edges - taken_edges[0];
+      if (read_response && taken_edges.size() != 0)
+        void'(taken_edges.pop_front());
+      if (take_read)
+        taken_edges.push_back(edges);
       if (read_response && s_axi_rdata != ID_VALUE)
         fail($sformatf("read %0d of a stream returns 0x%08h", responses, s_axi_rdata));
       @(negedge clk);
@@ -2945,16 +2981,18 @@ module kangri_srt_tb;
     end
     axi_idle();
 
+    bound = WRITE_WAIT_BOUND + 2 * (read_latency - 1);
     figure("write_wait_axi_cycles", write_wait);
-    figure("reads_before_write", reads_taken);
+    figure("write_wait_bound", bound);
+    figure("read_latency_axi_cycles", read_latency);
+    figure("reads_taken_while_write_waits", reads_beside);
     if (!(write_done && responses == STREAM_READS))
       fail($sformatf("%s: %0d of %0d reads answered, write %s after %0d cycles",
                      pick(polling, "polling reads", "read stream"), responses, STREAM_READS,
                      pick(write_done, "answered", "not answered"), guard));
-    else if (write_wait > WRITE_WAIT_BOUND)
+    else if (write_wait > bound)
       fail($sformatf("%s: write taken after %0d axi_clk cycles, bound %0d (%0d reads taken by then)",
-                     pick(polling, "polling reads", "read stream"), write_wait, WRITE_WAIT_BOUND,
-                     reads_taken));
+                     pick(polling, "polling reads", "read stream"), write_wait, bound, reads_taken));
     if (write_done)
       staged.q = value[19:0];
     expect_register(ADDR_KF_Q, {12'h0, staged.q}, "write behind reads");
@@ -3016,6 +3054,8 @@ module kangri_srt_tb;
   end
 
   int ready_lost = 0;
+  int ready_late_takes = 0;
+  int ready_taken_in_reset = 0;
 
   // One request held while one reset is asserted at a given point. The
   // master takes a transfer where it saw the ready high; a master on
@@ -3024,6 +3064,8 @@ module kangri_srt_tb;
     logic [31:0] value;
     logic [31:0] data;
     realtime     assert_time;
+    realtime     first_edge_time;
+    realtime     release_time;
     realtime     taken_time;
     bit          address_done;
     bit          data_done;
@@ -3061,6 +3103,12 @@ module kangri_srt_tb;
       begin
         #((phase + 0.5) * period_ns / 4.0);
         assert_time = $realtime;
+        fork
+          begin
+            @(posedge clk);
+            first_edge_time = $realtime;
+          end
+        join_none
         if (core) begin
           rst_n = 1'b0;
           core_resets++;
@@ -3074,6 +3122,7 @@ module kangri_srt_tb;
         rst_n         = 1'b1;
         axi_rst_n     = 1'b1;
         release_cycle = cycle;
+        release_time  = $realtime;
       end
       while (!answered && !aborted && guard < AXI_TIMEOUT) begin
         @(negedge clk);
@@ -3111,6 +3160,18 @@ module kangri_srt_tb;
       expect_register(ADDR_KF_Q, {12'h0, staged.q}, {what, ", KF_Q"});
       return;
     end
+
+    if (taken_time > assert_time)
+      ready_taken_in_reset++;
+
+    // Nothing is taken after the fourth core edge of rst_n until the
+    // initialization has ended
+    if (core && taken_time > first_edge_time + (LAST_TAKE_EDGE - 0.5) * period_ns
+        && taken_time < release_time + INIT_MIN_CYCLES * period_ns) begin
+      ready_late_takes++;
+      fail($sformatf("%s: taken at %0.3f ns, core edge %0.0f after rst_n fell", what, taken_time,
+                     (taken_time - first_edge_time) / period_ns + 1.0));
+    end
     if (!answered) begin
       ready_lost++;
       fail($sformatf("%s: taken at %0.3f ns (reset at %0.3f ns) and never answered", what, taken_time,
@@ -3133,6 +3194,8 @@ module kangri_srt_tb;
     ready_watch = 1'b0;
     expect_settings("settings after the ready sweep");
     figure("transfers_lost", ready_lost);
+    figure("transfers_taken_after_reset_fell", ready_taken_in_reset);
+    figure("transfers_taken_after_edge_4", ready_late_takes);
     figure("ready_core_edge_changes", ready_core_edge_changes);
     figure("ready_off_edge_changes", ready_off_edge_changes);
   endtask

@@ -15,8 +15,9 @@ module kangri_srt_xcheck_tb;
   localparam int  CHECK_CYCLES          = 400;
   localparam int  REPORT_LIMIT          = 20;
 
-  // Cycles into the AXI reset from which every AXI control output is low
-  localparam int  RESPONSE_CLEAR_CYCLES = 4;
+  // Core edge of the power-up resets by which the AXI registers have taken
+  // their reset, so every AXI control output is low from it
+  localparam int  POWER_UP_CLEAR_EDGE   = 7;
 
   // ==========================================================================
   // Design under test
@@ -153,7 +154,7 @@ module kangri_srt_xcheck_tb;
   task automatic check_cycle();
     cycle_unknown = 1'b0;
     cycle_high    = 1'b0;
-    if (cycle >= RESPONSE_CLEAR_CYCLES) begin
+    if (cycle >= POWER_UP_CLEAR_EDGE) begin
       check_low("s_axi_bvalid", s_axi_bvalid);
       check_low("s_axi_rvalid", s_axi_rvalid);
       if (cycle <= release_cycle) begin
@@ -234,7 +235,7 @@ module kangri_srt_xcheck_tb;
     if (reports > REPORT_LIMIT)
       $display("%0d further reports not shown", reports - REPORT_LIMIT);
     $display("AXI control outputs not low where they must be in %0d of %0d cycles, cycles %0d to %0d",
-             high_cycles, cycle - RESPONSE_CLEAR_CYCLES + 1, first_high, last_high);
+             high_cycles, cycle - POWER_UP_CLEAR_EDGE + 1, first_high, last_high);
     $display("control outputs X or Z in %0d of %0d cycles after the release", unknown_cycles,
              check_cycles);
     $display("data outputs X or Z (not checked): tap_bin %0d, tap_data %0d, s_axi_rdata %0d cycles",
