@@ -1866,7 +1866,7 @@ module kangri_srt_tb;
     if (axi_failed)
       return;
     // A transfer taken up to the fourth core edge is carried out
-    if (axi_accept_cycle > assert_cycle)
+    if (axi_accept_cycle > assert_cycle && axi_accept_cycle <= assert_cycle + LAST_TAKE_EDGE)
       taken_in_reset++;
     if (axi_accept_cycle > assert_cycle + LAST_TAKE_EDGE)
       check_acceptance(1'b1, what);
@@ -2337,7 +2337,7 @@ module kangri_srt_tb;
                                       (kind == 0) ? "core" : ((kind == 1) ? "AXI" : "both"),
                                       offset, write ? "write" : "read"));
     expect_settings("settings after the reset sweep");
-    figure("core_reset_transfers_taken_after_the_fall", taken_in_reset);
+    figure("transfers_taken_up_to_edge_4", taken_in_reset);
     report_loop();
   endtask
 
@@ -3161,7 +3161,7 @@ module kangri_srt_tb;
       return;
     end
 
-    if (taken_time > assert_time)
+    if (core && taken_time > assert_time && taken_time < first_edge_time + (LAST_TAKE_EDGE - 0.5) * period_ns)
       ready_taken_in_reset++;
 
     // Nothing is taken after the fourth core edge of rst_n until the
@@ -3194,7 +3194,7 @@ module kangri_srt_tb;
     ready_watch = 1'b0;
     expect_settings("settings after the ready sweep");
     figure("transfers_lost", ready_lost);
-    figure("transfers_taken_after_reset_fell", ready_taken_in_reset);
+    figure("transfers_taken_up_to_edge_4", ready_taken_in_reset);
     figure("transfers_taken_after_edge_4", ready_late_takes);
     figure("ready_core_edge_changes", ready_core_edge_changes);
     figure("ready_off_edge_changes", ready_off_edge_changes);
