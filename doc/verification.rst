@@ -20,13 +20,25 @@ ready and valid behaviour of the AXI slave.
 
 The bench contains its own fixed-point reference of the data path, written
 from the steps of the specification (Stokes mapping, model evaluation, Kalman
-update, tap generation, moments, fill-in and fit). It keeps the state of all
-2,048 bins and the model of the spine, so it can predict the taps and the
-model for stimulus that no case file covers (a late or idle carrier, masking,
-short gaps, dropped blocks, settings changed between blocks). Where a block
-comes from a case file, the file's tap and model are the expected values and
-the reference is compared with the file as well. The reference agrees with
-all six case files bit for bit.
+update with the covariance guard E15, tap generation, moments, fill-in and
+fit) and from its reference rotation (steps R1 to R5). It keeps the state of
+all 2,048 bins, the model of the spine, the shadow reference and remainder
+that every partition shares, and per partition the pending step, the count
+of broadcasts since bin 0, the settling state and the held step after a
+drop. It can therefore predict the taps and the model for stimulus that no
+case file covers (a late or idle carrier, masking, short gaps, late models,
+dropped blocks, settings changed between blocks). Where a block comes from a
+case file, the file's tap and model are the expected values and the
+reference is compared with the file as well. The reference agrees with all
+ten case files bit for bit.
+
+Each block has a plan fixed at its bin 0: settings, model, working step,
+working reference, whether it settles and the held step. Where the bench
+cannot know whether a model or a commit came before bin 0, the block
+carries two plans. The plan of a late model has not seen the last broadcast,
+so its turn pends and counts towards the next block, which then settles.
+The ``LATE_MODEL`` event, or for a commit the taps, tell which plan the
+partition used.
 
 Every action of the bench happens at the falling edge of ``clk``. The AXI
 master follows ``axi_phase``: a handshake is judged at a falling edge with
@@ -75,17 +87,19 @@ most g. The smallest gap at which every partition takes the new model is
 therefore L.
 
 The ``loop`` run finds L by bisection over the gap of consecutive blocks,
-starting at 48. For each probe block the bench computes both variants, the
-new and the old model, from the same stored state, reads ``CSTS`` of all
-carriers 100 cycles after bin 0 and keeps the variant that ``LATE_MODEL``
-names. A probe counts as in time only if no partition reports ``LATE_MODEL``,
-every partition returned a tap for bin 0 and all taps follow the new model.
-The case files assume the nominal gap, so a probe block in which any
-partition reports ``LATE_MODEL``, and every block after it, is no longer
-compared with the case file. The bisection stops when the latest late gap and
-the earliest in-time gap differ by one, and the run prints the in-time gap. A
-probe block that returns no tap at all leaves the reference behind the
-design, so the search ends there and the run fails.
+starting at 48. A late probe makes the next block settle, and a settling
+block runs no round, so the probe after a late one comes three blocks later.
+For each probe block the bench computes both plans, with and without the
+last broadcast, from the same stored state, reads ``CSTS`` of all carriers
+100 cycles after bin 0 and keeps the plan that ``LATE_MODEL`` names. A probe
+counts as in time only if no partition reports ``LATE_MODEL``, every
+partition returned a tap for bin 0 and all taps follow the new model. The
+case files assume the nominal gap, so a probe block in which any partition
+reports ``LATE_MODEL``, and every block after it, is no longer compared with
+the case file. The bisection stops when the latest late gap and the earliest
+in-time gap differ by one, and the run prints the in-time gap. A probe block
+that returns no tap at all leaves the reference behind the design, so the
+search ends there and the run fails.
 
 The other runs bound the loop from above on every block. ``FIT_COUNT`` is
 polled from bin 255 on. The first read that shows the new count was sampled
@@ -118,14 +132,18 @@ resets           Case ``p0``: ``rst_n`` alone in block 2 with a read held across
                  block 1; settings, model and counters cleared, then two blocks
                  at the reset settings. Then every reset in each of the first 8
                  cycles of a read and of a write, each followed by an access from
-                 the first cycle after the reset.
+                 the first cycle after the reset. A transfer of ``rst_n`` alone
+                 may be taken up to core edge 4 of the reset and must then
+                 complete, and none may be taken after it until the
+                 initialization has ended.
 axi              Reset value of every register, read-only and unmapped addresses,
                  byte strobes including ``COMMIT``, a read and a write at one edge,
                  Q staged before bin 0 and R after it with the commit inside the
                  block, a commit swept from 12 cycles before to 19 cycles after
-                 bin 0 (bin 0 skewed by one cycle per carrier), W1C with zero data
-                 and empty strobes, and W1C of ``ORDER`` swept against a new
-                 ``ORDER`` event.
+                 bin 0 (bin 0 skewed by one cycle per carrier) in blocks of 16
+                 bins, each followed by a complete block so that no block
+                 settles, W1C with zero data and empty strobes, and W1C of
+                 ``ORDER`` swept against a new ``ORDER`` event.
 late             Case ``workload`` with carrier 5 delayed by 9, 20 and 300 cycles.
                  One broadcast per block, carrier 5 filled in, its late reports
                  counted, ``LATE_MODEL`` for the 300-cycle delay, every tap
@@ -134,9 +152,10 @@ masking          Carrier 3 idle for three blocks, every carrier masked for two
                  (no round, model unchanged), then carrier 3 back with its own
                  settling block.
 gap              Case ``workload`` with gaps of 40 and 20 cycles before blocks 2
-                 and 4; the taps must follow the model that ``LATE_MODEL`` names.
-pmd2             Case ``pmd2``; r0 read back within 1 LSB of 0 after the last
-                 block.
+                 and 4, then blocks 5 and 6. The taps must follow the model that
+                 ``LATE_MODEL`` names, and the block after a late one settles.
+pmd2             Case ``pmd2``. The steps r0 read back after every round must
+                 add up to within 1 LSB of 0 about each axis.
 pmd2_mask3       Case ``pmd2_mask3``; as ``pmd2``.
 burst            Case ``workload``; block 2 sent in pairs one cycle apart, dropped
                  as ``SPACING``, no round, the next block on the old model.
@@ -147,7 +166,7 @@ p0               Case ``p0``, then a second ``p0`` committed before ``rst_n``
                  alone; the first updated block follows the new ``p0``.
 overlap_response A write, then a read, left with BREADY or RREADY low, then
                  ``rst_n`` for 14 cycles with ``axi_rst_n`` in its 7th for 8.
-                 BVALID and RVALID low from the 4th cycle of the AXI reset and,
+                 BVALID and RVALID low from core edge 6 of the AXI reset and,
                  with both readies high, at every ``axi_clk`` edge for 192 cycles
                  after the release.
 overlap_p0       ``KF_P0`` = 0xF0000 committed, the resets of ``overlap_response``,
@@ -155,22 +174,31 @@ overlap_p0       ``KF_P0`` = 0xF0000 committed, the resets of ``overlap_response
                  bin starts from the reset p0.
 power_random     Every flop from a random value (``+verilator+rand+reset+2``),
                  both resets from the first cycle for 8 cycles, BVALID and RVALID
-                 low from their 4th cycle, a read from the first cycle after them
+                 low from core edge 7, a read from the first cycle after them
                  with BREADY high, then case ``workload``.
 read_stream      400 reads of ``ID`` back to back with a write of ``KF_Q`` from 20
-                 cycles after the first; the write is taken within
-                 ``WRITE_WAIT_BOUND`` (16) ``axi_clk`` cycles.
+                 cycles after the first; the write is taken within 5 ``axi_clk``
+                 edges of its valids, plus 2 for every edge of read latency
+                 beyond 1. The bound follows from the handshake rule: a waiting
+                 response, one read taken beside the write, its response, the
+                 write readies rising and the write taken.
 read_poll        As ``read_stream``, each read presented once the previous read
                  data is taken.
 ready_core       ``rst_n`` alone at 16 points a quarter cycle apart during a held
                  read and a held write. The master takes a transfer where the
                  ready was high just before the core edge ahead of the
                  ``axi_clk`` edge. Every transfer it takes is answered, a write is
-                 kept, and the ready watch runs.
+                 kept, none is taken after core edge 4 of the reset until the
+                 initialization has ended, and the ready watch runs.
 ready_axi        As ``ready_core`` with ``axi_rst_n`` alone. The master shares that
-                 reset and takes nothing while it is low.
+                 reset and takes nothing while it is low, so the edge-4 check
+                 does not apply.
 small_r          Case ``small_r``, as ``workload``.
 rotation_step    Case ``rotation_step``, as ``workload``.
+late_join        Case ``late_join``, as ``workload``. Carrier 3 sends nothing in
+                 blocks 0 to 5, so it has missed rounds and settles in block 6.
+late_join_mask3  Case ``late_join_mask3``, as ``late_join`` with carrier 3
+                 masked.
 ================ ==================================================================
 
 The ``resets`` run and the runs above together apply each reset alone and
@@ -193,61 +221,104 @@ request count. Without this the build took more than 20 minutes.
 Results
 =======
 
-The table below gives the result of every run at ``ENGINES`` = 1. The
-``loop`` run gives the exact loop, the others an upper bound.
+The results below are from one run of ``tests/run_bench.sh`` at commit
+``33b78a2`` on the merged design, at ``ENGINES`` = 1. The table gives each
+run's time, result and figures. ``loop`` gives the exact model loop, the
+other runs an upper bound. Taps is the number of taps checked, Settled the
+number of settling blocks after the first of each partition, and Held the
+number of blocks with a held step, all summed over the partitions. The
+other figures give the sum of the steps r0 about s1, s2 and s3, the write
+wait in ``axi_clk`` edges with its bound, the transfers taken between a
+reset's fall and core edge 4 and after it, and the ready changes away from
+an ``axi_clk`` edge. The runs took 66 s in total, after a build of
+17 minutes.
 
-================ ======= ====================
-Run              Result  Model loop (cycles)
-================ ======= ====================
-workload         pass    42
-loop             pass    40
-resets           pass    42
-axi              pass    42
-late             pass    42
-masking          pass    42
-gap              pass    42
-pmd2             fail    42
-pmd2_mask3       fail    42
-burst            pass    43
-errors           pass    42
-p0               pass    42
-overlap_response fail
-overlap_p0       fail    42
-power_random     fail    42
-read_stream      fail
-read_poll        fail
-ready_core       fail
-ready_axi        fail
-small_r          not run
-rotation_step    not run
-================ ======= ====================
+================ ======== ====== ===== ====== ======= ==== ======================================
+Run              Time (s) Result Loop  Taps   Settled Held Other figures
+================ ======== ====== ===== ====== ======= ==== ======================================
+workload         1.92     pass   42    10240  0       0
+loop             4.89     pass   40    28672  24      0
+resets           6.57     pass   43    27752  0       0    taken up to edge 4 7, after it 0
+axi              3.89     pass   42    12948  18      41
+late             5.06     pass   42    24576  0       0
+masking          2.94     pass   42    13056  0       0
+gap              2.87     pass   42    14336  8       0
+pmd2             2.56     miss   42    12288  0       0    sum of steps -22, 0, 0
+pmd2_mask3       2.60     miss   42    12288  0       0    sum of steps -45, 0, 0
+burst            2.16     pass   43    8200   0       8
+errors           2.14     pass   42    9629   0       3
+p0               2.95     pass   42    14336  0       0
+overlap_response 0.22     pass                             response faults 0
+overlap_p0       1.01     pass         4096   0       0    tap faults 0, response faults 0
+power_random     2.11     pass   42    10240  0       0    response faults 0
+read_stream      0.35     pass                             write wait 4 (bound 5), read latency 1,
+                                                           reads beside the write 1
+read_poll        0.34     pass                             write wait 4 (bound 5), read latency 1,
+                                                           reads beside the write 1
+ready_core       0.92     pass                             taken up to edge 4 20, after it 0,
+                                                           lost 0, ready changes 0
+ready_axi        0.20     pass                             lost 0, ready changes 0
+small_r          2.48     pass   42    12288  0       0
+rotation_step    10.40    pass   42    55296  0       0
+late_join        3.87     pass   42    18944  0       0
+late_join_mask3  3.74     pass   42    18944  0       0
+================ ======== ====== ===== ====== ======= ==== ======================================
 
-Both ``pmd2`` runs fail only the check of r0 after the last block, which
-reads -33 and -57 LSB for r00. The design matches the case files bit for bit
-and the case files give the same values. Without noise, a residual rotation
-below 2^-8 rad (128 LSB of r0) gives a zero error word from the 10-bit
+In every run that streams blocks, the taps and models of the design agree
+bit for bit with the bench reference, and for blocks from a case file both
+agree with the file. Both ``pmd2`` runs are listed misses, described below.
+The other 21 runs pass.
+
+The probes of ``loop`` were at gaps of 48, 27, 37, 42, 39 and 40 cycles.
+The model was late at 27, 37 and 39, and each of those three late blocks
+was followed by a settling block in all eight partitions (24 settling
+blocks). In ``gap`` the model was in time at 40 cycles and late at 20, and
+block 5 settled in every partition. In ``axi`` the commit sweep met bin 0
+from both sides, and every complete block after a block of 16 bins took a
+held step. The settling blocks of ``axi`` come from the ``ORDER`` sweep,
+whose blocks of one bin are each dropped.
+
+In ``read_stream`` and ``read_poll`` the write was taken 4 ``axi_clk`` edges
+after its valids, within the bound of 5, with a read latency of 1 edge and
+one read taken while the write waited. The worst case of the bound, a
+response waiting at the first edge, did not occur. In ``resets`` and
+``ready_core`` 7 and 20 transfers were taken between the fall of ``rst_n``
+and core edge 4, and every one was answered. None was taken after that edge
+before the initialization had ended. In ``ready_axi`` no transfer was lost.
+In both ready sweeps no ready changed away from an ``axi_clk`` edge. The
+overlapping resets and the power-up from a random state left no response
+high where the specification requires it low.
+
+Both ``pmd2`` runs fail only the check of the reference steps. r0 is the
+step by which every partition turns Q, so the constant rotation that the
+partitions hold is the sum of the steps broadcast since the reset, and
+that sum is what the check compares with the channel's zero constant term.
+The steps about s1 add up to -22 LSB in ``pmd2`` and -45 LSB in
+``pmd2_mask3``, and those about s2 and s3 to 0. The design and the case
+files give the same steps. Without noise, a residual rotation below
+2^-8 rad (128 LSB of r0) gives a zero error word from the 10-bit
 measurement (model test ``test_input_dead_zone``), so the closed loop stops
-inside that dead zone and the 1 LSB check cannot be met with the specified
-input width. The check is kept and listed as a miss. Because the sign-off
-coverage and mutant checks need every run to pass, neither is judged.
+inside that dead zone, as the reference model document states under
+Limits, and the 1 LSB check cannot be met with the specified input width.
+The check is kept and listed as a miss. Because the sign-off coverage and
+mutant checks need every run to pass, neither is judged.
 
-The AXI reset does not act while a core reset stops ``axi_clk``. In
-``overlap_response`` BVALID, and then RVALID, stay high through the AXI
-reset and are taken at the first ``axi_clk`` edge, 4 cycles after the
-release. In ``overlap_p0`` bins 0 to 3 of every carrier (32 taps) and the
-model after block 1 follow p0 = 0xF0000. ``power_random`` (seed 20) starts
-with both responses high and keeps them to the same edge. In ``read_stream``
-and ``read_poll`` the write waits 792 ``axi_clk`` cycles, until all 400 reads
-are taken. In ``ready_core`` the readies fall at the core edge after
-``rst_n`` (10 times), and 2 reads and 4 writes that the master took are never
-answered, the writes lost. In ``ready_axi`` they fall when ``axi_rst_n``
-falls (22 times), and no transfer is lost. ``small_r`` and ``rotation_step``
-stop because their case files do not exist yet.
+Four-state check
+================
+
+``scripts/four_state.sh`` converts the RTL into a Verilog netlist with Yosys
+and simulates it in Icarus from four power-up states: every register
+unknown, a start with the core reset and the divider enable low and both AXI
+responses high, and two random starts. Both resets are held from power-up
+for 8 core cycles. ``BVALID`` and ``RVALID`` must be low from core edge 7
+on, the three readies from edge 7 to the release, and the control outputs
+must be known for 400 cycles after the release. At commit ``5693fa4`` all
+four starts passed, in 1 minute.
 
 Limits
 ======
 
-The points below could not be checked exactly from the ports.
+The points below are not checked, or not exactly.
 
 * W1C against an event in the same cycle cannot be told apart from an event
   one cycle after the write, so the sweep checks that ``ORDER`` is cleared
@@ -259,3 +330,6 @@ The points below could not be checked exactly from the ports.
 * The ``late`` run assumes that a report 9 or more cycles after the first
   one arrives after the broadcast, as the allocation of 2 window cycles and
   3 fit cycles gives.
+* The bench's bin rules leave out the ``SPACING`` rule for a bin 0 less
+  than 40 cycles after the last accepted bin of a dropped block, and no run
+  sends such a bin.
