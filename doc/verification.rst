@@ -269,14 +269,18 @@ bit for bit with the bench reference, and for blocks from a case file both
 agree with the file. Both ``pmd2`` runs are listed misses, described below.
 The other 21 runs pass.
 
-The probes of ``loop`` were at gaps of 48, 27, 37, 42, 39 and 40 cycles.
-The model was late at 27, 37 and 39, and each of those three late blocks
-was followed by a settling block in all eight partitions (24 settling
-blocks). In ``gap`` the model was in time at 40 cycles and late at 20, and
-block 5 settled in every partition. In ``axi`` the commit sweep met bin 0
-from both sides, and every complete block after a block of 16 bins took a
-held step. The settling blocks of ``axi`` come from the ``ORDER`` sweep,
-whose blocks of one bin are each dropped.
+The probes of ``loop`` were at gaps of 48, 27, 37, 42, 39 and 40 cycles. The
+model was late at 27, 37 and 39, and each of those three late blocks was
+followed by a settling block in all eight partitions (24 settling blocks).
+With a loop of 40 cycles, the probe at 40 puts ``model_valid`` in the cycle
+before bin 0, where R1 and R2 meet and the block takes the pending step plus
+the new turn, and the probe at 39 puts it in the cycle of bin 0, where the
+turn becomes the new pending step. Both agree with the reference. In ``gap``
+the model was in time at 40 cycles and late at 20, and block 5 settled in
+every partition. In ``axi`` the commit sweep met bin 0 from both sides, and
+every complete block after a block of 16 bins took a held step. The settling
+blocks of ``axi`` come from the ``ORDER`` sweep, whose blocks of one bin are
+each dropped.
 
 In ``read_stream`` and ``read_poll`` the write was taken 4 ``axi_clk`` edges
 after its valids, within the bound of 5, with a read latency of 1 edge and
