@@ -120,3 +120,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 131,2026-12-27,srt_carrier,6_eco_trial_slew,1.38,0,5.1,,,,,c8ae435,repair trial on run 130's final database stopped before routing; slew margin 10%: 10 buffers on 14 nets; u_state_bank/_2587_/B cleared; place15608/A still 322.4 ps (INVx2 output slew 245 ps; 68 um of wire to the pin)
 132,2026-12-27,flat,ss_func,-68.3,,-17.2,,,,,f988464,run 123's top with run 130's partition; partition inputs setup -8.2 to -68.3 ps (u_carrier5 worst); hold on the partition outputs into u_moment_sum as in run 125; 24 port groups over
 132,2026-12-27,flat,ff_func,126.3,,-5.5,,,,,f988464,as above at FF; partition inputs hold +3.3 to +35.7 ps; partition clocks +9.9 to +34.1 ps from the top's mean; 26 port groups over
+133,2026-12-28,srt_carrier,1_synth,,,,,,18515,140292,2d40ccc,RTL with the five port-defect mends; outline at 53% 216.864 x 168.750 um (17588.5 um2 of cells as scan flops)
+133,2026-12-28,srt_carrier,3_place,-328.2,-8495,,,,,,2d40ccc,102 endpoints: 77 in u_tap_gen (half turn and turn unit series; worst turn_cosine) and 25 in the engine (s_r; guard_term_r; innovation_r -40.3)
+133,2026-12-28,srt_carrier,4_cts,-345.6,-47868,,,,,,2d40ccc,after the tree and its hold repair
+133,2026-12-28,srt_carrier,5_1_grt,-352.3,-34326,,0,,,,2d40ccc,global route 28.86% of resources and 892923 um of wire; repair stayed at -352 ps and the run was stopped
+133,2026-12-28,kangri_srt,1_synth,,,,,,,53208,2d40ccc,spine synthesized on the partition's placement views (eight partitions as macros)
