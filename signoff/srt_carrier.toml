@@ -123,5 +123,32 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
 
+
+# ----------------------------------------------------------------------------
+# More runs of the same testbench
+# ----------------------------------------------------------------------------
+
+# The design's bench takes twelve runs; the runs of the port-defect and
+# reference-rotation cases follow here.
+[[extra_bench]]
+top      = "kangri_srt_tb"
+files    = ["rtl/kangri_srt.sv", "rtl/srt_axi_regs.sv", "rtl/srt_clock_reset.sv", "rtl/srt_fill_in.sv", "rtl/srt_model_bcast.sv", "rtl/srt_model_fit.sv", "rtl/srt_moment_sum.sv", "rtl/srt_spine.sv", "tb/kangri_srt_tb.sv"]
+plusargs = [
+  "+test=overlap_response",
+  "+test=overlap_p0",
+  "+test=read_stream",
+  "+test=read_poll",
+  "+test=ready_core",
+  "+test=ready_axi",
+  "+test=init_axi_reset",
+  "+test=both_overlap",
+  "+test=response_reset",
+  "+test=small_r",
+  "+test=rotation_step",
+  "+test=late_join",
+  "+test=late_join_mask3",
+  "+test=power_random +verilator+rand+reset+2 +verilator+seed+20"
+]
+
 [power]
 workload = "test=workload"
