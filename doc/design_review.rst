@@ -15,7 +15,9 @@ Findings
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. A second pass added cases D13 to D16. D17
 and D18 came up while the data path was specified, and D19 while the
-partition was tested. Each finding below has its failing case, severity,
+partition was tested. The reference rotation that answers D13 was reviewed
+in the same way (D20 to D25), as were the clock, reset and AXI slave
+changes that answer the faults at the AXI port (D26 to D29). Each finding below has its failing case, severity,
 the fix now in the specification and the test or run that covers it. A
 cover marked open does not exist yet or has not passed; section 2 lists
 those.
@@ -148,8 +150,7 @@ those.
        ports and the 40-cycle model loop are unchanged.
      - Model tests ``tests/test_rotation.py`` (step below 0.01 rad within 15
        blocks at 0.5, 2.0, 2.5 and 3.0 rad in both models; the D13 case at a
-       reference of pi); case ``rotation_step`` on the bench (open until the
-       RTL has the reference)
+       reference of pi); bench run ``test=rotation_step``
    * - D14
      - An early incomplete report from one faulty carrier opens the round,
        fills in all eight and makes the seven good reports late.
@@ -217,8 +218,7 @@ those.
      - Model tests ``test_late_start_leaves_others_alone``,
        ``test_late_start_default_settings``,
        ``test_returning_partition_settles_again``,
-       ``test_every_partition_turns_alike``; case ``late_join`` on the bench
-       (open until the RTL has the reference)
+       ``test_every_partition_turns_alike``; bench run ``test=late_join``
    * - D21
      - A partition that misses broadcasts turns Q once by their sum, so its
        reference parts from the others' for good. Carrier 3 masked and idle
@@ -235,8 +235,7 @@ those.
        seen in acquisition is 1.92 rad, so the step is neither limited nor
        split. Limitations and the norm claim are corrected.
      - Model tests ``test_masked_late_start_shares_reference``,
-       ``test_large_step_reference``; case ``late_join_mask3`` on the bench
-       (open)
+       ``test_large_step_reference``; bench run ``test=late_join_mask3``
    * - D22
      - A model in the cycle before bin 0 is in time, but R1 and R2 then act
        in one cycle with no order given, so the step is lost or taken twice.
@@ -244,7 +243,7 @@ those.
      - R2 takes ``st = sat(pend + u, 21)`` and clears pend when both meet.
      - Model test ``test_broadcast_meets_bin_zero``; bench run
        ``test=loop``, whose probes put ``model_valid`` in the cycle before
-       bin 0 (open)
+       bin 0 and in the cycle of bin 0
    * - D23
      - Q can change under taps of the previous block still in the pipeline,
        since bin 0 may follow bin 255 by 8 cycles.
@@ -252,7 +251,7 @@ those.
      - The working Q takes Qs when bin 0 reaches the product stage. The
        second register is the shadow of D21, so the fix costs no register,
        against a spacing rule that would lengthen the gap.
-     - Bench case ``late_join`` at the normal spacing (open)
+     - Bench run ``test=late_join`` at the normal spacing
    * - D24
      - The half turn drops the low five bits of every step, always
        downwards. 1,000 turns by steps of up to 3 LSB of r0 end 52 mrad off
@@ -276,13 +275,52 @@ those.
        from the first unwritten one, and a drop while a step is held makes
        the next block settle. Carrier 5 is then at 0.321 rad, the others at
        0.239 to 0.321 rad.
-     - Model test ``test_bins_after_drop_keep_step``; case ``errors`` on
-       the bench (open)
+     - Model test ``test_bins_after_drop_keep_step``; bench run
+       ``test=errors``
+   * - D26
+     - An AXI reset during the state initialization, or one that overlaps
+       the end of a core reset by a few cycles, changes ``p0`` while the
+       rows are written. ``KF_P0`` = 0x12345 committed, ``rst_n`` low for
+       8 cycles, ``axi_rst_n`` low for 8 cycles from 40 cycles after the
+       release: rows 0 to 42 take 0x12345 I and rows 43 to 127 take
+       0x40000 I.
+     - Serious
+     - The state bank takes ``p0`` only while its reset is low and holds it
+       for all 128 rows. The specification gives the cycle in which it is
+       taken, and the overlap of both resets from which the reset value is
+       taken.
+     - Unit testbench ``tests/unit/srt_spine_tb.sv``; bench runs
+       ``test=init_axi_reset``, ``test=both_overlap``
+   * - D27
+     - In an AXI reset the divider passed every core edge from the edge at
+       which BVALID and RVALID fell, so an ``axi_clk`` edge came one core
+       cycle after that change, while the output is timed to two. A master
+       not yet in reset with RREADY high can take a second, stale response.
+     - Minor
+     - The gate passes every core edge only after one more divided edge, so
+       every ``axi_clk`` edge comes two or more core cycles after a change
+       of an AXI output. A one-cycle clear of the divider instead left its
+       phase unknown in the four-state check.
+     - Unit testbench ``tests/unit/srt_axi_regs_tb.sv``; bench run
+       ``test=response_reset``
+   * - D28
+     - The request table said that a read and a write valid in one cycle
+       make the write owed. With AWVALID and ARVALID together and WVALID
+       later, the write is not owed, so a second read comes first.
+     - Minor
+     - The row names both AWVALID and WVALID.
+     - Bench runs ``test=read_stream``, ``test=read_poll``
+   * - D29
+     - The state initialization figures counted cycles from 0 while the
+       reset figures counted edges from 1.
+     - Minor
+     - One counting base is stated in the resets section and used
+       throughout.
+     - Document only
 
 Open cover
 ==========
 
 The covers marked open above need the routed design or a later run, except
 D3's bench checks, which fail because the 10-bit input leaves a dead zone
-of 128 LSB of r0 in the closed loop, and D13 and D20 to D25, whose bench
-cases need the reference in the RTL. D3 stands in the sign-off pending list.
+of 128 LSB of r0 in the closed loop. D3 stands in the sign-off pending list.
