@@ -80,6 +80,32 @@ module srt_tap_gen #(
     return {level[1], level[0]};
   endfunction
 
+  // Prefix sum of two rows. A plain add is mapped as a ripple chain of one
+  // majority gate a bit, about 36 ps a bit at SS, which a row of 34 bits
+  // cannot afford.
+  function automatic row_t fast_add(input row_t a, input row_t b, input logic carry_in);
+    row_t generate_bits;
+    row_t propagate_bits;
+    row_t half_sum;
+    row_t carry;
+    half_sum       = a ^ b;
+    generate_bits  = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; (1 << level) < ROW; level++) begin
+      for (int i = 0; i < ROW; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
+        end
+      end
+    end
+    carry = {generate_bits[ROW-2:0], carry_in};
+    return half_sum ^ carry;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Valid and tag
   // --------------------------------------------------------------------------
@@ -117,10 +143,13 @@ module srt_tap_gen #(
       half_in[k] = in_x[21*k+5 +: 16];
   end
 
+  // -sn is formed as (16383 - t sf) >>> 14 inside the product, so the half
+  // turn takes one add for every field
   if (SHARED) begin : g_shared
     for (genvar k = 0; k < 3; k++) begin : g_mult
       logic signed [17:0] operand_a;
       logic signed [15:0] operand_b;
+      logic               negate;
       logic [WIDTH-1:0]   row_sum;
       logic [WIDTH-1:0]   row_carry;
       logic [WIDTH-1:0]   product_sum;
@@ -138,6 +167,8 @@ module srt_tap_gen #(
         product_carry <= row_carry;
       end
 
+      assign negate = valid_pipe[5] && (k != 2);
+
       srt_booth_mult #(
         .A_WIDTH (18),
         .B_WIDTH (16),
@@ -145,8 +176,8 @@ module srt_tap_gen #(
       ) u_mult (
         .a         (operand_a),
         .b         (operand_b),
-        .negate    (1'b0),
-        .addend    ('0),
+        .negate    (negate),
+        .addend    (negate ? WIDTH'(16383) : WIDTH'(0)),
         .sum_row   (row_sum),
         .carry_row (row_carry)
       );
@@ -200,8 +231,8 @@ module srt_tap_gen #(
       ) u_sine (
         .a         (sine_factor_6),
         .b         (half_pipe[5]),
-        .negate    (1'b0),
-        .addend    ('0),
+        .negate    (k != 2),
+        .addend    ((k != 2) ? WIDTH'(16383) : WIDTH'(0)),
         .sum_row   (sine_row_sum),
         .carry_row (sine_row_carry)
       );
@@ -224,7 +255,7 @@ module srt_tap_gen #(
       terms[2*k+1] = ROW'(square_carry[k]);
     end
     rows    = compress(terms, 6);
-    total   = WIDTH'(rows[ROW-1:0] + rows[2*ROW-1:ROW]);
+    total   = WIDTH'(fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0));
     angle_3 <= total[31:14];
   end
 
@@ -280,8 +311,8 @@ module srt_tap_gen #(
   always_ff @(posedge clk) begin
     logic [37:0] product;
     logic [29:0] scaled;
-    product      = angle_sum_4 + angle_carry_4;
-    scaled       = term_sum_4 + term_carry_4;
+    product      = 38'(fast_add(ROW'(angle_sum_4), ROW'(angle_carry_4), 1'b0));
+    scaled       = 30'(fast_add(ROW'(term_sum_4), ROW'(term_carry_4), 1'b0));
     angle_sq_5   <= product[35:14];
     sine_term_5  <= scaled[29:14];
     angle_half_5 <= angle_half_4;
@@ -307,7 +338,7 @@ module srt_tap_gen #(
     terms[3] = ~ROW'(sine_term_5) << 14;
     terms[4] = ROW'(16385) << 14;
     rows        = compress(terms, 5);
-    total       = rows[ROW-1:0] + rows[2*ROW-1:ROW];
+    total       = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
     sine_factor = 18'($signed(total) >>> 14);
   end
 
@@ -323,7 +354,7 @@ module srt_tap_gen #(
     terms[6] = ~ROW'(angle_half_5) << 14;
     terms[7] = ROW'(16385) << 14;
     rows     = compress(terms, 8);
-    total    = rows[ROW-1:0] + rows[2*ROW-1:ROW];
+    total    = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
     cosine_6 <= 20'($signed(total) >>> 14);
   end
 
@@ -341,22 +372,18 @@ module srt_tap_gen #(
   // Stage 8: half turn
   // --------------------------------------------------------------------------
 
-  // -sn is formed as (16383 - p) >>> 14 from the complemented rows, so no
-  // negation follows the carry chain. The fields are held for the products.
+  // The fields are held for the products
   logic signed [15:0] half [4];
 
   always_ff @(posedge clk) begin
-    logic [WIDTH-1:0] plus_2;
-    logic [WIDTH-1:0] minus_0;
-    logic [WIDTH-1:0] minus_1;
-    plus_2  = sine_sum[2] + sine_carry[2];
-    minus_0 = ~sine_sum[0] + ~sine_carry[0] + WIDTH'(16385);
-    minus_1 = ~sine_sum[1] + ~sine_carry[1] + WIDTH'(16385);
+    logic signed [WIDTH-1:0] sine [3];
+    for (int k = 0; k < 3; k++)
+      sine[k] = WIDTH'(fast_add(ROW'(sine_sum[k]), ROW'(sine_carry[k]), 1'b0));
     if (valid_pipe[6]) begin
       half[0] <= cosine_7;
-      half[1] <= sat16(64'($signed(minus_0) >>> 14));
-      half[2] <= sat16(64'($signed(plus_2) >>> 14));
-      half[3] <= sat16(64'($signed(minus_1) >>> 14));
+      half[1] <= sat16(64'(sine[0] >>> 14));
+      half[2] <= sat16(64'(sine[2] >>> 14));
+      half[3] <= sat16(64'(sine[1] >>> 14));
     end
   end
 
@@ -541,30 +568,62 @@ module srt_tap_gen #(
 
   assign turn_angle_sq = turn_acc[0][35:14];
 
-  // Constant products as shifted sums: 2731 u, 683 u2 and 137 u2
-  logic [29:0] turn_angle_2731;
-  logic [31:0] turn_square_683;
-  logic [29:0] turn_square_137;
+  // The series sums as in the bin stages, each reduced to two rows and
+  // one prefix add
+  row_t turn_angle_total;
+  row_t turn_sine_total;
+  row_t turn_cosine_total;
+  row_t turn_factor_total;
+  row_t newton;
 
-  assign turn_angle_2731 = (30'(turn_angle) << 11) + (30'(turn_angle) << 9) + (30'(turn_angle) << 7)
-                         + (30'(turn_angle) << 5) + (30'(turn_angle) << 3) + (30'(turn_angle) << 1)
-                         + 30'(turn_angle);
-  assign turn_square_683 = (32'(turn_angle_sq) << 9) + (32'(turn_angle_sq) << 7) + (32'(turn_angle_sq) << 5)
-                         + (32'(turn_angle_sq) << 3) + (32'(turn_angle_sq) << 1) + 32'(turn_angle_sq);
-  assign turn_square_137 = (30'(turn_angle_sq) << 7) + (30'(turn_angle_sq) << 3) + 30'(turn_angle_sq);
+  always_comb begin
+    row_t             terms [8];
+    logic [2*ROW-1:0] rows;
+    turn_angle_total = fast_add(ROW'(turn_acc[0]), ROW'(turn_acc[1]), 1'b0);
 
-  logic signed [T_SUM-1:0] newton;
+    terms = '{default: '0};
+    for (int i = 0; i < 6; i++)
+      terms[i] = ROW'(turn_angle) << (2 * i + 1);
+    terms[6]        = ROW'(turn_angle);
+    rows            = compress(terms, 7);
+    turn_sine_total = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
 
-  assign newton = (T_SUM'(3) <<< 28) - turn_acc[0] - turn_acc[1];
+    terms = '{default: '0};
+    for (int i = 0; i < 5; i++)
+      terms[i] = ROW'(turn_angle_sq) << (2 * i + 1);
+    terms[5]          = ROW'(turn_angle_sq);
+    terms[6]          = ~ROW'(turn_angle >> 1) << 14;
+    terms[7]          = ROW'(16385) << 14;
+    rows              = compress(terms, 8);
+    turn_cosine_total = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
+
+    terms = '{default: '0};
+    terms[0]          = ROW'(turn_angle_sq) << 7;
+    terms[1]          = ROW'(turn_angle_sq) << 3;
+    terms[2]          = ROW'(turn_angle_sq);
+    terms[3]          = ~ROW'(turn_sine_term) << 14;
+    terms[4]          = ROW'(16385) << 14;
+    rows              = compress(terms, 5);
+    turn_factor_total = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
+
+    // 3 2^28 - nq, with each accumulator complemented and its 1 in the
+    // constant
+    terms    = '{default: '0};
+    terms[0] = ~ROW'(turn_acc[0]);
+    terms[1] = ~ROW'(turn_acc[1]);
+    terms[2] = (ROW'(3) << 28) + ROW'(2);
+    rows     = compress(terms, 3);
+    newton   = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
+  end
 
   always_ff @(posedge clk) begin
     if (turn[3])
-      turn_angle <= 18'((turn_acc[0] + turn_acc[1]) >>> 14);
+      turn_angle <= turn_angle_total[31:14];
     if (turn[4])
-      turn_sine_term <= 18'(turn_angle_2731 >> 14);
+      turn_sine_term <= 18'(turn_sine_total[29:14]);
     if (turn[6]) begin
-      turn_cosine      <= 20'sd16384 - 20'(turn_angle >> 1) + 20'(turn_square_683 >> 14);
-      turn_sine_factor <= 19'sd16384 - 19'(turn_sine_term) + 19'(turn_square_137 >> 14);
+      turn_cosine      <= turn_cosine_total[33:14];
+      turn_sine_factor <= turn_factor_total[32:14];
     end
     if (turn_load) begin
       turn_half[1] <= turn_step[15:0];
@@ -587,7 +646,7 @@ module srt_tap_gen #(
       turn_m[3] <= 19'(turn_acc[1] >>> 14);
     end
     if (turn[24])
-      turn_newton <= 19'(newton >>> 15);
+      turn_newton <= newton[33:15];
     if (turn[27]) begin
       turn_m[0] <= 19'(sat16(64'(turn_acc[0] >>> 14)));
       turn_m[2] <= 19'(sat16(64'(turn_acc[1] >>> 14)));
