@@ -68,6 +68,49 @@ module srt_kalman_engine (
 
   localparam logic [1023:0] SEED = seed_table();
 
+  typedef logic [39:0] row_t;
+
+  // Prefix sum of two rows. A plain add is mapped as a ripple chain of one
+  // majority gate a bit, about 36 ps a bit at SS.
+  function automatic row_t fast_add(input row_t a, input row_t b, input logic carry_in);
+    row_t generate_bits;
+    row_t propagate_bits;
+    row_t half_sum;
+    row_t carry;
+    half_sum       = a ^ b;
+    generate_bits  = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; (1 << level) < 40; level++) begin
+      for (int i = 0; i < 40; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
+        end
+      end
+    end
+    carry = {generate_bits[38:0], carry_in};
+    return half_sum ^ carry;
+  endfunction
+
+  // Sum of up to four rows and two ones, through two carry-save levels and
+  // one prefix add. The ones take the free low bits of the carries.
+  function automatic row_t sum4(input row_t a, input row_t b, input row_t c, input row_t d,
+                                input logic [1:0] ones);
+    row_t sum_1;
+    row_t carry_1;
+    row_t sum_2;
+    row_t carry_2;
+    sum_1      = a ^ b ^ c;
+    carry_1    = ((a & b) | (a & c) | (b & c)) << 1;
+    carry_1[0] = ones[0];
+    sum_2      = sum_1 ^ carry_1 ^ d;
+    carry_2    = ((sum_1 & carry_1) | (sum_1 & d) | (carry_1 & d)) << 1;
+    return fast_add(sum_2, carry_2, ones[1]);
+  endfunction
+
   // Operands of the two E3 products of each adjugate entry
   localparam int FIRST_A  [6] = '{1, 0, 0, 4, 3, 3};
   localparam int FIRST_B  [6] = '{2, 2, 1, 5, 5, 4};
@@ -111,18 +154,25 @@ module srt_kalman_engine (
       logic signed [21:0] raised;
       p_value  = in_state_p[21*k +: 21];
       ra_value = in_noise[21*k +: 21];
+      // Both sums of S are formed beside p + q, which only selects one
       if (k < 3) begin
-        raised   = 22'(p_value) + $signed({2'b00, cfg_q});
-        pm_in[k] = (raised > 22'sd1048575) ? 21'sd1048575 : raised[20:0];
-        s_in[k]  = 23'(pm_in[k]) + 23'(ra_value) + $signed({3'b000, cfg_r});
+        logic [22:0] s_open;
+        logic [22:0] s_limited;
+        raised    = 22'(sum4(row_t'(p_value), row_t'(cfg_q), '0, '0, 2'b00));
+        s_open    = 23'(sum4(row_t'(p_value), row_t'(cfg_q), row_t'(ra_value), row_t'(cfg_r), 2'b00));
+        s_limited = 23'(sum4(row_t'(21'sd1048575), row_t'(ra_value), row_t'(cfg_r), '0, 2'b00));
+        pm_in[k]  = (raised > 22'sd1048575) ? 21'sd1048575 : raised[20:0];
+        s_in[k]   = (raised > 22'sd1048575) ? s_limited : s_open;
       end else begin
         pm_in[k] = p_value;
-        s_in[k]  = 23'(p_value) + 23'(ra_value);
+        s_in[k]  = 23'(sum4(row_t'(p_value), row_t'(ra_value), '0, '0, 2'b00));
       end
     end
     for (int k = 0; k < 3; k++)
-      innovation_in[k] = 23'($signed(in_state_x[21*k +: 21])) - 23'($signed(ref_step[21*k +: 21]))
-                       + 23'($signed(in_error[21*k +: 21])) - 23'($signed(in_pred[21*k +: 21]));
+      innovation_in[k] = 23'(sum4(row_t'($signed(in_state_x[21*k +: 21])),
+                                  ~row_t'($signed(ref_step[21*k +: 21])),
+                                  row_t'($signed(in_error[21*k +: 21])),
+                                  ~row_t'($signed(in_pred[21*k +: 21])), 2'b11));
   end
 
   logic signed [20:0] pm_r [6];
@@ -728,8 +778,11 @@ module srt_kalman_engine (
   logic signed [36:0] difference [3];
 
   always_comb begin
-    for (int m = 0; m < 3; m++)
-      difference[m] = 37'(step[23] ? pm_c[m] : pm_c[3+m]) - 37'(removed_r[m]);
+    for (int m = 0; m < 3; m++) begin
+      logic signed [20:0] predicted;
+      predicted     = step[23] ? pm_c[m] : pm_c[3+m];
+      difference[m] = 37'(fast_add(row_t'(predicted), ~row_t'(removed_r[m]), 1'b1));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -820,7 +873,8 @@ module srt_kalman_engine (
 
   always_comb begin
     for (int t = 0; t < 5; t++)
-      guard_term[t] = guard_sum[2*t] + guard_carry[2*t] + guard_sum[2*t+1] + guard_carry[2*t+1];
+      guard_term[t] = GUARD_TERM'(sum4(row_t'(guard_sum[2*t]), row_t'(guard_carry[2*t]),
+                                       row_t'(guard_sum[2*t+1]), row_t'(guard_carry[2*t+1]), 2'b00));
   end
 
   always_ff @(posedge clk) begin
@@ -854,8 +908,23 @@ module srt_kalman_engine (
     );
   end
 
-  assign guard_det  = guard_det_sum_r[0] + guard_det_carry_r[0] + guard_det_sum_r[1]
-                    + guard_det_carry_r[1] + guard_det_sum_r[2] + guard_det_carry_r[2];
+  // Six rows, one carry-save level ahead of the sum of four
+  always_comb begin
+    row_t rows [6];
+    row_t first_sum;
+    row_t first_carry;
+    row_t second_sum;
+    row_t second_carry;
+    for (int m = 0; m < 3; m++) begin
+      rows[2*m]   = row_t'(guard_det_sum_r[m]);
+      rows[2*m+1] = row_t'(guard_det_carry_r[m]);
+    end
+    first_sum    = rows[0] ^ rows[1] ^ rows[2];
+    first_carry  = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    second_sum   = rows[3] ^ rows[4] ^ rows[5];
+    second_carry = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    guard_det    = GUARD_DET'(sum4(first_sum, first_carry, second_sum, second_carry, 2'b00));
+  end
   assign guard_pass = !guard_fail_r && guard_det >= 0;
 
   // Limit on a failed test: |P_ij| <= min(U_ii, U_jj) / 2
