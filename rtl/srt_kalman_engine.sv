@@ -59,6 +59,22 @@ module srt_kalman_engine (
     return 16'(saturate(value, 16));
   endfunction
 
+  // sat16(value >>> shift), with the overflow found from the bits that the
+  // shift drops beside the shifter rather than by a compare behind it
+  function automatic logic signed [15:0] shift_sat16(input logic signed [39:0] value,
+                                                     input logic [5:0] shift);
+    logic signed [39:0] shifted;
+    logic               over;
+    shifted = value >>> shift;
+    over    = 1'b0;
+    for (int i = 15; i < 39; i++)
+      if (i - 15 >= 32'(shift) && value[i] != value[39])
+        over = 1'b1;
+    if (over)
+      return value[39] ? 16'sh8000 : 16'sh7fff;
+    return shifted[15:0];
+  endfunction
+
   function automatic logic [1023:0] seed_table();
     logic [1023:0] table_bits;
     for (int i = 0; i < 64; i++)
@@ -230,7 +246,7 @@ module srt_kalman_engine (
     for (int i = 0; i < 3; i++) begin
       lead_in[i] = '0;
       for (int bit_index = 1; bit_index < 23; bit_index++)
-        if (s_r[i] > 0 && s_r[i][bit_index])
+        if (!s_r[i][22] && s_r[i][bit_index])
           lead_in[i] = 5'(bit_index);
       if (lead_in[i] > top_in)
         top_in = lead_in[i];
@@ -253,13 +269,13 @@ module srt_kalman_engine (
   logic signed [15:0] pnh_c [6];
   logic signed [15:0] scaled [6];
 
+  logic [4:0] pm_shift_r [6];
+
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      logic [4:0] shift;
-      shift = amount[k];
-      if (step[5])
-        shift = (amount[k] > 5'(m_r)) ? amount[k] - 5'(m_r) : 5'd0;
-      scaled[k] = sat16((64'(step[2] ? s_r[k] : 23'(pm_r[k])) <<< 15) >>> shift);
+      logic signed [22:0] value;
+      value     = step[2] ? s_r[k] : 23'(pm_r[k]);
+      scaled[k] = shift_sat16(40'(value) <<< 15, 6'(step[5] ? pm_shift_r[k] : amount[k]));
     end
   end
 
@@ -268,7 +284,7 @@ module srt_kalman_engine (
     logic [14:0] bits;
     bits = 15'd1;
     for (int k = 0; k < 3; k++)
-      if (pnh_r[k] > 0)
+      if (!pnh_r[k][15])
         bits = bits | 15'(pnh_r[k]);
     m_in = 4'd14;
     for (int bit_index = 1; bit_index < 15; bit_index++)
@@ -281,8 +297,11 @@ module srt_kalman_engine (
       top_r <= top_in;
       b_r   <= b_in;
     end
-    if (step[4])
+    if (step[4]) begin
       m_r <= m_in;
+      for (int k = 0; k < 6; k++)
+        pm_shift_r[k] <= (amount[k] > 5'(m_in)) ? amount[k] - 5'(m_in) : 5'd0;
+    end
     if (step[2])
       sh_r <= scaled;
     if (step[3] || step[5])
@@ -467,7 +486,7 @@ module srt_kalman_engine (
     logic [A_SUM-1:0] bits;
     bits = '0;
     for (int k = 0; k < 3; k++)
-      if (a_acc[k] > 0)
+      if (!a_acc[k][A_SUM-1])
         bits = bits | a_acc[k];
     adjugate_shift = '0;
     for (int bit_index = 15; bit_index < A_SUM - 1; bit_index++)
@@ -478,7 +497,7 @@ module srt_kalman_engine (
   always_ff @(posedge clk) begin
     if (step[6])
       for (int k = 0; k < 6; k++)
-        c_r[k] <= sat16(64'(a_acc[k] >>> adjugate_shift));
+        c_r[k] <= shift_sat16(40'(a_acc[k]), 6'(adjugate_shift));
   end
 
   // The E4 products of units A0 to A2 are summed here from their carry-save
@@ -723,7 +742,7 @@ module srt_kalman_engine (
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      y_second[m]     = sat16(64'(e_acc[m] >>> y_shift_b));
+      y_second[m]     = shift_sat16(40'(e_acc[m]), y_shift_b);
       e_valid[m]      = 1'b0;
       e_accumulate[m] = 1'b0;
       e_offset[m]     = '0;
@@ -762,7 +781,7 @@ module srt_kalman_engine (
   always_ff @(posedge clk) begin
     if (step[18])
       for (int m = 0; m < 3; m++)
-        y_first_r[m] <= sat16(64'(e_acc[m] >>> y_shift_b));
+        y_first_r[m] <= shift_sat16(40'(e_acc[m]), y_shift_b);
   end
 
   // --------------------------------------------------------------------------
@@ -773,6 +792,7 @@ module srt_kalman_engine (
   // cycle 24 and P+ from cycle 28.
   logic [5:0][20:0]   p_r;
   logic [5:0][20:0]   p_limited;
+  logic [5:0][20:0]   p_limited_r;
   logic               guard_pass;
   logic signed [35:0] removed_r  [3];
   logic signed [36:0] difference [3];
@@ -797,7 +817,7 @@ module srt_kalman_engine (
         p_r[3+m] <= 21'(saturate(64'(difference[m]), 21));
     end
     if (step[27])
-      p_r <= guard_pass ? p_r : p_limited;
+      p_r <= guard_pass ? p_r : p_limited_r;
   end
 
   // --------------------------------------------------------------------------
@@ -927,7 +947,7 @@ module srt_kalman_engine (
   end
   assign guard_pass = !guard_fail_r && guard_det >= 0;
 
-  // Limit on a failed test: |P_ij| <= min(U_ii, U_jj) / 2
+  // Limit on a failed test: |P_ij| <= min(U_ii, U_jj) / 2, held from cycle 26
   always_comb begin
     p_limited = p_r;
     for (int k = 3; k < 6; k++) begin
@@ -946,8 +966,9 @@ module srt_kalman_engine (
 
   always_ff @(posedge clk) begin
     if (step[26]) begin
-      p_x   <= x_r;
-      p_tag <= x_tag;
+      p_limited_r <= p_limited;
+      p_x         <= x_r;
+      p_tag       <= x_tag;
     end
   end
 
