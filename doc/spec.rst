@@ -291,8 +291,8 @@ Every matrix operand of E3 to E13 has 16 bits, so E3, E4, E8, E9, E12 and
 E13 use 16 x 16 products and E10 and E14 use 16 x 17 products with rd.
 E15 adds ten 12 x 12 products for the 2x2 minors and cofactors of H and
 three 26 x 12 products for det H, so the engine has 102 products per bin.
-E15 takes cycles 24 to 27 of the engine, from the last E14 difference
-on, so the covariance result keeps its latency.
+E15 takes cycles 24 to 27 of the engine, after the last E14 difference
+in cycle 23, so the covariance result keeps its latency.
 
 Step EN scales S and Pm as ``D S D`` and ``D Pm D`` with
 D = diag(2^(a/2 + b_i)). The largest diagonal of Sn lies in [2^19, 2^20)

@@ -184,11 +184,6 @@ module srt_kalman_engine (
         s_in[k]  = 23'(sum4(row_t'(p_value), row_t'(ra_value), '0, '0, 2'b00));
       end
     end
-    for (int k = 0; k < 3; k++)
-      innovation_in[k] = 23'(sum4(row_t'($signed(in_state_x[21*k +: 21])),
-                                  ~row_t'($signed(ref_step[21*k +: 21])),
-                                  row_t'($signed(in_error[21*k +: 21])),
-                                  ~row_t'($signed(in_pred[21*k +: 21])), 2'b11));
   end
 
   logic signed [20:0] pm_r [6];
@@ -203,18 +198,39 @@ module srt_kalman_engine (
   logic        [7:0]  tag_r;
   logic        [7:0]  tag_b;
   logic        [7:0]  tag_c;
+  logic        [62:0] state_x_r;
+  logic        [62:0] ref_step_r;
+  logic        [62:0] error_r;
+
+  // The innovation is formed in cycle 1 from its operands held at entry,
+  // because the working step reaches the port through the held-step select
+  // of the partition.
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      innovation_in[k] = 23'(sum4(row_t'($signed(state_x_r[21*k +: 21])),
+                                  ~row_t'($signed(ref_step_r[21*k +: 21])),
+                                  row_t'($signed(error_r[21*k +: 21])),
+                                  ~row_t'($signed(xp_r[21*k +: 21])), 2'b11));
+  end
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      pm_r         <= pm_in;
-      s_r          <= s_in;
-      innovation_r <= innovation_in;
-      xp_r         <= in_pred;
-      tag_r        <= in_tag;
+      pm_r       <= pm_in;
+      s_r        <= s_in;
+      state_x_r  <= in_state_x;
+      ref_step_r <= ref_step;
+      error_r    <= in_error;
+      xp_r       <= in_pred;
+      tag_r      <= in_tag;
     end
+    if (step[1])
+      innovation_r <= innovation_in;
     if (step[2])
-      for (int k = 0; k < 3; k++)
-        nu_r[k] <= sat16(((64'(innovation_r[k]) <<< 5 >>> (4'd10 - b_r[k])) + 64'sd1) >>> 1);
+      for (int k = 0; k < 3; k++) begin
+        row_t aligned;
+        aligned  = row_t'(40'(innovation_r[k]) <<< 5 >>> (4'd10 - b_r[k]));
+        nu_r[k] <= shift_sat16(fast_add(aligned, '0, 1'b1), 6'd1);
+      end
     if (step[8]) begin
       pm_b  <= pm_r;
       xp_b  <= xp_r;
@@ -241,16 +257,23 @@ module srt_kalman_engine (
   logic [3:0]  m_in;
   logic [3:0]  m_r;
 
+  // top is found from the OR of the positive diagonals, beside the three
+  // leads rather than behind them
   always_comb begin
+    logic [22:0] bits;
+    bits   = '0;
     top_in = '0;
     for (int i = 0; i < 3; i++) begin
       lead_in[i] = '0;
       for (int bit_index = 1; bit_index < 23; bit_index++)
         if (!s_r[i][22] && s_r[i][bit_index])
           lead_in[i] = 5'(bit_index);
-      if (lead_in[i] > top_in)
-        top_in = lead_in[i];
+      if (!s_r[i][22])
+        bits = bits | s_r[i];
     end
+    for (int bit_index = 1; bit_index < 23; bit_index++)
+      if (bits[bit_index])
+        top_in = 5'(bit_index);
     for (int i = 0; i < 3; i++)
       b_in[i] = 4'((top_in - lead_in[i]) >> 1);
   end
@@ -524,7 +547,7 @@ module srt_kalman_engine (
     dpos = (det_r > 34'sd32768) ? 33'(det_r) : 33'd32768;
     n_in = 6'd15;
     for (int b = 16; b < 33; b++)
-      if (dpos[b])
+      if (!det_r[33] && det_r[b])
         n_in = 6'(b);
     md_in = 16'(dpos >> (n_in - 6'd15));
   end
@@ -788,20 +811,25 @@ module srt_kalman_engine (
   // E14 covariance result
   // --------------------------------------------------------------------------
 
-  // The shift and the difference take one cycle each. p_r holds U from
-  // cycle 24 and P+ from cycle 28.
+  // The diagonal takes the shift in cycle 22 and the difference in cycle 23.
+  // The off-diagonal takes both in cycle 23 and is held, so that H can be
+  // formed from it in cycle 24. p_r holds U from cycle 24 and P+ from
+  // cycle 28.
   logic [5:0][20:0]   p_r;
   logic [5:0][20:0]   p_limited;
   logic [5:0][20:0]   p_limited_r;
   logic               guard_pass;
-  logic signed [35:0] removed_r  [3];
-  logic signed [36:0] difference [3];
+  logic signed [35:0] removed_r      [3];
+  logic signed [36:0] difference     [3];
+  logic signed [36:0] off_difference [3];
+  logic signed [20:0] off_diagonal_r [3];
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      logic signed [20:0] predicted;
-      predicted     = step[23] ? pm_c[m] : pm_c[3+m];
-      difference[m] = 37'(fast_add(row_t'(predicted), ~row_t'(removed_r[m]), 1'b1));
+      logic signed [35:0] off_removed;
+      off_removed       = e_acc[m] >>> removal_c[3+m];
+      difference[m]     = 37'(fast_add(row_t'(pm_c[m]), ~row_t'(removed_r[m]), 1'b1));
+      off_difference[m] = 37'(fast_add(row_t'(pm_c[3+m]), ~row_t'(off_removed), 1'b1));
     end
   end
 
@@ -809,12 +837,12 @@ module srt_kalman_engine (
     for (int m = 0; m < 3; m++) begin
       if (step[22])
         removed_r[m] <= e_acc[m] >>> removal_c[m];
-      if (step[23])
-        removed_r[m] <= e_acc[m] >>> removal_c[3+m];
-      if (step[23])
-        p_r[m] <= (difference[m] < 0) ? 21'sd0 : 21'(saturate(64'(difference[m]), 21));
+      if (step[23]) begin
+        p_r[m]            <= (difference[m] < 0) ? 21'sd0 : 21'(saturate(64'(difference[m]), 21));
+        off_diagonal_r[m] <= 21'(saturate(64'(off_difference[m]), 21));
+      end
       if (step[24])
-        p_r[3+m] <= 21'(saturate(64'(difference[m]), 21));
+        p_r[3+m] <= off_diagonal_r[m];
     end
     if (step[27])
       p_r <= guard_pass ? p_r : p_limited_r;
@@ -825,8 +853,11 @@ module srt_kalman_engine (
   // --------------------------------------------------------------------------
 
   // Cycle 24 forms H beside the off-diagonal of U, cycle 25 the 2x2 minors
-  // and cofactors, cycle 26 the three determinant products in carry-save
-  // form, cycle 27 their sum, the sign and the choice.
+  // and cofactors in carry-save form, cycle 26 their signs and the three
+  // determinant products in carry-save form, cycle 27 their sum, the sign
+  // and the choice. The terms are kept as two rows modulo 2^GUARD_DET,
+  // which is exact for the determinant products, so no carry chain
+  // precedes them.
   localparam int GUARD      = 12;
   localparam int GUARD_TERM = 2 * GUARD + 2;
   localparam int GUARD_DET  = GUARD_TERM + GUARD + 2;
@@ -836,10 +867,13 @@ module srt_kalman_engine (
   logic signed [GUARD-1:0]       guard_h_r  [6];
   logic                          guard_fits;
   logic                          guard_fits_r;
-  logic [GUARD_TERM-1:0]         guard_sum   [10];
-  logic [GUARD_TERM-1:0]         guard_carry [10];
-  logic signed [GUARD_TERM-1:0]  guard_term  [5];
-  logic signed [GUARD_TERM-1:0]  guard_term_r [5];
+  logic [GUARD_DET-1:0]          guard_sum   [10];
+  logic [GUARD_DET-1:0]          guard_carry [10];
+  logic [GUARD_DET-1:0]          guard_term_sum     [5];
+  logic [GUARD_DET-1:0]          guard_term_carry   [5];
+  logic [GUARD_DET-1:0]          guard_term_sum_r   [5];
+  logic [GUARD_DET-1:0]          guard_term_carry_r [5];
+  logic [2:0]                    guard_term_negative;
   logic                          guard_fail_r;
   logic [GUARD_DET-1:0]          guard_det_sum     [3];
   logic [GUARD_DET-1:0]          guard_det_carry   [3];
@@ -864,8 +898,7 @@ module srt_kalman_engine (
       guard_h[i] = $signed(GUARD'($unsigned(p_r[i]) >> (2 * guard_k[i])) - margin);
     for (int m = 0; m < 3; m++) begin
       logic signed [20:0] shifted;
-      shifted = 21'(saturate(64'(difference[m]), 21))
-                >>> (4'(guard_k[SECOND_ROW[m]]) + 4'(guard_k[SECOND_COLUMN[m]]));
+      shifted = off_diagonal_r[m] >>> (4'(guard_k[SECOND_ROW[m]]) + 4'(guard_k[SECOND_COLUMN[m]]));
       if (shifted >= (21'sd1 <<< (GUARD - 1)) || shifted < -(21'sd1 <<< (GUARD - 1)))
         guard_fits = 1'b0;
       guard_h[3+m] = shifted[GUARD-1:0];
@@ -880,7 +913,7 @@ module srt_kalman_engine (
     srt_booth_mult #(
       .A_WIDTH (GUARD),
       .B_WIDTH (GUARD),
-      .WIDTH   (GUARD_TERM)
+      .WIDTH   (GUARD_DET)
     ) u_product (
       .a         (guard_h_r[PRODUCT_A[m]]),
       .b         (guard_h_r[PRODUCT_B[m]]),
@@ -892,9 +925,21 @@ module srt_kalman_engine (
   end
 
   always_comb begin
-    for (int t = 0; t < 5; t++)
-      guard_term[t] = GUARD_TERM'(sum4(row_t'(guard_sum[2*t]), row_t'(guard_carry[2*t]),
-                                       row_t'(guard_sum[2*t+1]), row_t'(guard_carry[2*t+1]), 2'b00));
+    for (int t = 0; t < 5; t++) begin
+      row_t sum_1;
+      row_t carry_1;
+      sum_1   = guard_sum[2*t] ^ guard_carry[2*t] ^ guard_sum[2*t+1];
+      carry_1 = ((guard_sum[2*t] & guard_carry[2*t]) | (guard_sum[2*t] & guard_sum[2*t+1])
+                 | (guard_carry[2*t] & guard_sum[2*t+1])) << 1;
+      guard_term_sum[t]   = sum_1 ^ carry_1 ^ guard_carry[2*t+1];
+      guard_term_carry[t] = ((sum_1 & carry_1) | (sum_1 & guard_carry[2*t+1])
+                             | (carry_1 & guard_carry[2*t+1])) << 1;
+    end
+    for (int t = 0; t < 3; t++) begin
+      row_t total;
+      total                  = fast_add(guard_term_sum_r[t], guard_term_carry_r[t], 1'b0);
+      guard_term_negative[t] = total[GUARD_TERM-1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -902,30 +947,45 @@ module srt_kalman_engine (
       guard_h_r    <= guard_h;
       guard_fits_r <= guard_fits;
     end
-    if (step[25])
-      guard_term_r <= guard_term;
+    if (step[25]) begin
+      guard_term_sum_r   <= guard_term_sum;
+      guard_term_carry_r <= guard_term_carry;
+    end
     if (step[26]) begin
       guard_fail_r      <= !guard_fits_r || guard_h_r[0] < 0 || guard_h_r[1] < 0 || guard_h_r[2] < 0
-                           || guard_term_r[0] < 0 || guard_term_r[1] < 0 || guard_term_r[2] < 0;
+                           || guard_term_negative != 3'b000;
       guard_det_sum_r   <= guard_det_sum;
       guard_det_carry_r <= guard_det_carry;
     end
   end
 
-  // det(H) = H00 m12 + H01 c01 + H02 c02
+  // det(H) = H00 m12 + H01 c01 + H02 c02, each term times H as its two rows
   for (genvar m = 0; m < 3; m++) begin : g_guard_det
-    srt_booth_mult #(
-      .A_WIDTH (GUARD_TERM),
-      .B_WIDTH (GUARD),
-      .WIDTH   (GUARD_DET)
-    ) u_product (
-      .a         (guard_term_r[m + 2]),
-      .b         (guard_h_r[m == 0 ? 0 : m + 2]),
-      .negate    (1'b0),
-      .addend    ('0),
-      .sum_row   (guard_det_sum[m]),
-      .carry_row (guard_det_carry[m])
-    );
+    logic [GUARD_DET-1:0] row_sum   [2];
+    logic [GUARD_DET-1:0] row_carry [2];
+    row_t                 sum_1;
+    row_t                 carry_1;
+
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      srt_booth_mult #(
+        .A_WIDTH (GUARD_DET),
+        .B_WIDTH (GUARD),
+        .WIDTH   (GUARD_DET)
+      ) u_product (
+        .a         ((r == 0) ? guard_term_sum_r[m + 2] : guard_term_carry_r[m + 2]),
+        .b         (guard_h_r[m == 0 ? 0 : m + 2]),
+        .negate    (1'b0),
+        .addend    ('0),
+        .sum_row   (row_sum[r]),
+        .carry_row (row_carry[r])
+      );
+    end
+
+    assign sum_1              = row_sum[0] ^ row_carry[0] ^ row_sum[1];
+    assign carry_1            = ((row_sum[0] & row_carry[0]) | (row_sum[0] & row_sum[1])
+                                 | (row_carry[0] & row_sum[1])) << 1;
+    assign guard_det_sum[m]   = sum_1 ^ carry_1 ^ row_carry[1];
+    assign guard_det_carry[m] = ((sum_1 & carry_1) | (sum_1 & row_carry[1]) | (carry_1 & row_carry[1])) << 1;
   end
 
   // Six rows, one carry-save level ahead of the sum of four
@@ -947,20 +1007,32 @@ module srt_kalman_engine (
   end
   assign guard_pass = !guard_fail_r && guard_det >= 0;
 
-  // Limit on a failed test: |P_ij| <= min(U_ii, U_jj) / 2, held from cycle 26
+  // Limit on a failed test: |P_ij| <= min(U_ii, U_jj) / 2. The bound is
+  // held from cycle 25 and the limited U from cycle 26.
+  logic signed [20:0] bound_r          [3];
+  logic signed [20:0] negative_bound_r [3];
+
+  always_ff @(posedge clk) begin
+    if (step[25])
+      for (int m = 0; m < 3; m++) begin
+        logic [20:0]        row;
+        logic [20:0]        column;
+        logic signed [20:0] bound;
+        row                 = p_r[SECOND_ROW[m]];
+        column              = p_r[SECOND_COLUMN[m]];
+        bound               = $signed(((row < column) ? row : column) >> 1);
+        bound_r[m]          <= bound;
+        negative_bound_r[m] <= -bound;
+      end
+  end
+
   always_comb begin
     p_limited = p_r;
     for (int k = 3; k < 6; k++) begin
-      logic [20:0]        row;
-      logic [20:0]        column;
-      logic signed [20:0] bound;
-      row    = p_r[SECOND_ROW[k-3]];
-      column = p_r[SECOND_COLUMN[k-3]];
-      bound  = $signed(((row < column) ? row : column) >> 1);
-      if ($signed(p_r[k]) > bound)
-        p_limited[k] = bound;
-      else if ($signed(p_r[k]) < -bound)
-        p_limited[k] = -bound;
+      if ($signed(p_r[k]) > bound_r[k-3])
+        p_limited[k] = bound_r[k-3];
+      else if ($signed(p_r[k]) < negative_bound_r[k-3])
+        p_limited[k] = negative_bound_r[k-3];
     end
   end
 
