@@ -290,7 +290,10 @@ step st and the working settings q, r. Matrices are symmetric where written with
 Every matrix operand of E3 to E13 has 16 bits, so E3, E4, E8, E9, E12 and
 E13 use 16 x 16 products and E10 and E14 use 16 x 17 products with rd.
 E15 adds ten 12 x 12 products for the 2x2 minors and cofactors of H and
-three 26 x 12 products for det H, so the engine has 102 products per bin.
+three products of a minor or cofactor with an entry of H for det H. The
+minors and cofactors are kept as two carry-save rows of 40 bits, so each
+of the three takes two 40 x 12 products, and the engine has 105 products
+per bin.
 E15 takes cycles 24 to 27 of the engine, after the last E14 difference
 in cycle 23, so the covariance result keeps its latency.
 
