@@ -59,6 +59,22 @@ module srt_kalman_engine (
     return 16'(saturate(value, 16));
   endfunction
 
+  // sat16(value >>> shift), with the overflow found from the bits that the
+  // shift drops beside the shifter rather than by a compare behind it
+  function automatic logic signed [15:0] shift_sat16(input logic signed [39:0] value,
+                                                     input logic [5:0] shift);
+    logic signed [39:0] shifted;
+    logic               over;
+    shifted = value >>> shift;
+    over    = 1'b0;
+    for (int i = 15; i < 39; i++)
+      if (i - 15 >= 32'(shift) && value[i] != value[39])
+        over = 1'b1;
+    if (over)
+      return value[39] ? 16'sh8000 : 16'sh7fff;
+    return shifted[15:0];
+  endfunction
+
   function automatic logic [1023:0] seed_table();
     logic [1023:0] table_bits;
     for (int i = 0; i < 64; i++)
@@ -67,6 +83,49 @@ module srt_kalman_engine (
   endfunction
 
   localparam logic [1023:0] SEED = seed_table();
+
+  typedef logic [39:0] row_t;
+
+  // Prefix sum of two rows. A plain add is mapped as a ripple chain of one
+  // majority gate a bit, about 36 ps a bit at SS.
+  function automatic row_t fast_add(input row_t a, input row_t b, input logic carry_in);
+    row_t generate_bits;
+    row_t propagate_bits;
+    row_t half_sum;
+    row_t carry;
+    half_sum       = a ^ b;
+    generate_bits  = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int level = 0; (1 << level) < 40; level++) begin
+      for (int i = 0; i < 40; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
+        end
+      end
+    end
+    carry = {generate_bits[38:0], carry_in};
+    return half_sum ^ carry;
+  endfunction
+
+  // Sum of up to four rows and two ones, through two carry-save levels and
+  // one prefix add. The ones take the free low bits of the carries.
+  function automatic row_t sum4(input row_t a, input row_t b, input row_t c, input row_t d,
+                                input logic [1:0] ones);
+    row_t sum_1;
+    row_t carry_1;
+    row_t sum_2;
+    row_t carry_2;
+    sum_1      = a ^ b ^ c;
+    carry_1    = ((a & b) | (a & c) | (b & c)) << 1;
+    carry_1[0] = ones[0];
+    sum_2      = sum_1 ^ carry_1 ^ d;
+    carry_2    = ((sum_1 & carry_1) | (sum_1 & d) | (carry_1 & d)) << 1;
+    return fast_add(sum_2, carry_2, ones[1]);
+  endfunction
 
   // Operands of the two E3 products of each adjugate entry
   localparam int FIRST_A  [6] = '{1, 0, 0, 4, 3, 3};
@@ -111,18 +170,20 @@ module srt_kalman_engine (
       logic signed [21:0] raised;
       p_value  = in_state_p[21*k +: 21];
       ra_value = in_noise[21*k +: 21];
+      // Both sums of S are formed beside p + q, which only selects one
       if (k < 3) begin
-        raised   = 22'(p_value) + $signed({2'b00, cfg_q});
-        pm_in[k] = (raised > 22'sd1048575) ? 21'sd1048575 : raised[20:0];
-        s_in[k]  = 23'(pm_in[k]) + 23'(ra_value) + $signed({3'b000, cfg_r});
+        logic [22:0] s_open;
+        logic [22:0] s_limited;
+        raised    = 22'(sum4(row_t'(p_value), row_t'(cfg_q), '0, '0, 2'b00));
+        s_open    = 23'(sum4(row_t'(p_value), row_t'(cfg_q), row_t'(ra_value), row_t'(cfg_r), 2'b00));
+        s_limited = 23'(sum4(row_t'(21'sd1048575), row_t'(ra_value), row_t'(cfg_r), '0, 2'b00));
+        pm_in[k]  = (raised > 22'sd1048575) ? 21'sd1048575 : raised[20:0];
+        s_in[k]   = (raised > 22'sd1048575) ? s_limited : s_open;
       end else begin
         pm_in[k] = p_value;
-        s_in[k]  = 23'(p_value) + 23'(ra_value);
+        s_in[k]  = 23'(sum4(row_t'(p_value), row_t'(ra_value), '0, '0, 2'b00));
       end
     end
-    for (int k = 0; k < 3; k++)
-      innovation_in[k] = 23'($signed(in_state_x[21*k +: 21])) - 23'($signed(ref_step[21*k +: 21]))
-                       + 23'($signed(in_error[21*k +: 21])) - 23'($signed(in_pred[21*k +: 21]));
   end
 
   logic signed [20:0] pm_r [6];
@@ -137,18 +198,39 @@ module srt_kalman_engine (
   logic        [7:0]  tag_r;
   logic        [7:0]  tag_b;
   logic        [7:0]  tag_c;
+  logic        [62:0] state_x_r;
+  logic        [62:0] ref_step_r;
+  logic        [62:0] error_r;
+
+  // The innovation is formed in cycle 1 from its operands held at entry,
+  // because the working step reaches the port through the held-step select
+  // of the partition.
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      innovation_in[k] = 23'(sum4(row_t'($signed(state_x_r[21*k +: 21])),
+                                  ~row_t'($signed(ref_step_r[21*k +: 21])),
+                                  row_t'($signed(error_r[21*k +: 21])),
+                                  ~row_t'($signed(xp_r[21*k +: 21])), 2'b11));
+  end
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      pm_r         <= pm_in;
-      s_r          <= s_in;
-      innovation_r <= innovation_in;
-      xp_r         <= in_pred;
-      tag_r        <= in_tag;
+      pm_r       <= pm_in;
+      s_r        <= s_in;
+      state_x_r  <= in_state_x;
+      ref_step_r <= ref_step;
+      error_r    <= in_error;
+      xp_r       <= in_pred;
+      tag_r      <= in_tag;
     end
+    if (step[1])
+      innovation_r <= innovation_in;
     if (step[2])
-      for (int k = 0; k < 3; k++)
-        nu_r[k] <= sat16(((64'(innovation_r[k]) <<< 5 >>> (4'd10 - b_r[k])) + 64'sd1) >>> 1);
+      for (int k = 0; k < 3; k++) begin
+        row_t aligned;
+        aligned  = row_t'(40'(innovation_r[k]) <<< 5 >>> (4'd10 - b_r[k]));
+        nu_r[k] <= shift_sat16(fast_add(aligned, '0, 1'b1), 6'd1);
+      end
     if (step[8]) begin
       pm_b  <= pm_r;
       xp_b  <= xp_r;
@@ -175,16 +257,23 @@ module srt_kalman_engine (
   logic [3:0]  m_in;
   logic [3:0]  m_r;
 
+  // top is found from the OR of the positive diagonals, beside the three
+  // leads rather than behind them
   always_comb begin
+    logic [22:0] bits;
+    bits   = '0;
     top_in = '0;
     for (int i = 0; i < 3; i++) begin
       lead_in[i] = '0;
       for (int bit_index = 1; bit_index < 23; bit_index++)
-        if (s_r[i] > 0 && s_r[i][bit_index])
+        if (!s_r[i][22] && s_r[i][bit_index])
           lead_in[i] = 5'(bit_index);
-      if (lead_in[i] > top_in)
-        top_in = lead_in[i];
+      if (!s_r[i][22])
+        bits = bits | s_r[i];
     end
+    for (int bit_index = 1; bit_index < 23; bit_index++)
+      if (bits[bit_index])
+        top_in = 5'(bit_index);
     for (int i = 0; i < 3; i++)
       b_in[i] = 4'((top_in - lead_in[i]) >> 1);
   end
@@ -203,13 +292,13 @@ module srt_kalman_engine (
   logic signed [15:0] pnh_c [6];
   logic signed [15:0] scaled [6];
 
+  logic [4:0] pm_shift_r [6];
+
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      logic [4:0] shift;
-      shift = amount[k];
-      if (step[5])
-        shift = (amount[k] > 5'(m_r)) ? amount[k] - 5'(m_r) : 5'd0;
-      scaled[k] = sat16((64'(step[2] ? s_r[k] : 23'(pm_r[k])) <<< 15) >>> shift);
+      logic signed [22:0] value;
+      value     = step[2] ? s_r[k] : 23'(pm_r[k]);
+      scaled[k] = shift_sat16(40'(value) <<< 15, 6'(step[5] ? pm_shift_r[k] : amount[k]));
     end
   end
 
@@ -218,7 +307,7 @@ module srt_kalman_engine (
     logic [14:0] bits;
     bits = 15'd1;
     for (int k = 0; k < 3; k++)
-      if (pnh_r[k] > 0)
+      if (!pnh_r[k][15])
         bits = bits | 15'(pnh_r[k]);
     m_in = 4'd14;
     for (int bit_index = 1; bit_index < 15; bit_index++)
@@ -231,8 +320,11 @@ module srt_kalman_engine (
       top_r <= top_in;
       b_r   <= b_in;
     end
-    if (step[4])
+    if (step[4]) begin
       m_r <= m_in;
+      for (int k = 0; k < 6; k++)
+        pm_shift_r[k] <= (amount[k] > 5'(m_in)) ? amount[k] - 5'(m_in) : 5'd0;
+    end
     if (step[2])
       sh_r <= scaled;
     if (step[3] || step[5])
@@ -417,7 +509,7 @@ module srt_kalman_engine (
     logic [A_SUM-1:0] bits;
     bits = '0;
     for (int k = 0; k < 3; k++)
-      if (a_acc[k] > 0)
+      if (!a_acc[k][A_SUM-1])
         bits = bits | a_acc[k];
     adjugate_shift = '0;
     for (int bit_index = 15; bit_index < A_SUM - 1; bit_index++)
@@ -428,7 +520,7 @@ module srt_kalman_engine (
   always_ff @(posedge clk) begin
     if (step[6])
       for (int k = 0; k < 6; k++)
-        c_r[k] <= sat16(64'(a_acc[k] >>> adjugate_shift));
+        c_r[k] <= shift_sat16(40'(a_acc[k]), 6'(adjugate_shift));
   end
 
   // The E4 products of units A0 to A2 are summed here from their carry-save
@@ -455,7 +547,7 @@ module srt_kalman_engine (
     dpos = (det_r > 34'sd32768) ? 33'(det_r) : 33'd32768;
     n_in = 6'd15;
     for (int b = 16; b < 33; b++)
-      if (dpos[b])
+      if (!det_r[33] && det_r[b])
         n_in = 6'(b);
     md_in = 16'(dpos >> (n_in - 6'd15));
   end
@@ -673,7 +765,7 @@ module srt_kalman_engine (
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      y_second[m]     = sat16(64'(e_acc[m] >>> y_shift_b));
+      y_second[m]     = shift_sat16(40'(e_acc[m]), y_shift_b);
       e_valid[m]      = 1'b0;
       e_accumulate[m] = 1'b0;
       e_offset[m]     = '0;
@@ -712,39 +804,48 @@ module srt_kalman_engine (
   always_ff @(posedge clk) begin
     if (step[18])
       for (int m = 0; m < 3; m++)
-        y_first_r[m] <= sat16(64'(e_acc[m] >>> y_shift_b));
+        y_first_r[m] <= shift_sat16(40'(e_acc[m]), y_shift_b);
   end
 
   // --------------------------------------------------------------------------
   // E14 covariance result
   // --------------------------------------------------------------------------
 
-  // The shift and the difference take one cycle each. p_r holds U from
-  // cycle 24 and P+ from cycle 28.
+  // The diagonal takes the shift in cycle 22 and the difference in cycle 23.
+  // The off-diagonal takes both in cycle 23 and is held, so that H can be
+  // formed from it in cycle 24. p_r holds U from cycle 24 and P+ from
+  // cycle 28.
   logic [5:0][20:0]   p_r;
   logic [5:0][20:0]   p_limited;
+  logic [5:0][20:0]   p_limited_r;
   logic               guard_pass;
-  logic signed [35:0] removed_r  [3];
-  logic signed [36:0] difference [3];
+  logic signed [35:0] removed_r      [3];
+  logic signed [36:0] difference     [3];
+  logic signed [36:0] off_difference [3];
+  logic signed [20:0] off_diagonal_r [3];
 
   always_comb begin
-    for (int m = 0; m < 3; m++)
-      difference[m] = 37'(step[23] ? pm_c[m] : pm_c[3+m]) - 37'(removed_r[m]);
+    for (int m = 0; m < 3; m++) begin
+      logic signed [35:0] off_removed;
+      off_removed       = e_acc[m] >>> removal_c[3+m];
+      difference[m]     = 37'(fast_add(row_t'(pm_c[m]), ~row_t'(removed_r[m]), 1'b1));
+      off_difference[m] = 37'(fast_add(row_t'(pm_c[3+m]), ~row_t'(off_removed), 1'b1));
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
       if (step[22])
         removed_r[m] <= e_acc[m] >>> removal_c[m];
-      if (step[23])
-        removed_r[m] <= e_acc[m] >>> removal_c[3+m];
-      if (step[23])
-        p_r[m] <= (difference[m] < 0) ? 21'sd0 : 21'(saturate(64'(difference[m]), 21));
+      if (step[23]) begin
+        p_r[m]            <= (difference[m] < 0) ? 21'sd0 : 21'(saturate(64'(difference[m]), 21));
+        off_diagonal_r[m] <= 21'(saturate(64'(off_difference[m]), 21));
+      end
       if (step[24])
-        p_r[3+m] <= 21'(saturate(64'(difference[m]), 21));
+        p_r[3+m] <= off_diagonal_r[m];
     end
     if (step[27])
-      p_r <= guard_pass ? p_r : p_limited;
+      p_r <= guard_pass ? p_r : p_limited_r;
   end
 
   // --------------------------------------------------------------------------
@@ -752,8 +853,11 @@ module srt_kalman_engine (
   // --------------------------------------------------------------------------
 
   // Cycle 24 forms H beside the off-diagonal of U, cycle 25 the 2x2 minors
-  // and cofactors, cycle 26 the three determinant products in carry-save
-  // form, cycle 27 their sum, the sign and the choice.
+  // and cofactors in carry-save form, cycle 26 their signs and the three
+  // determinant products in carry-save form, cycle 27 their sum, the sign
+  // and the choice. The terms are kept as two rows modulo 2^GUARD_DET,
+  // which is exact for the determinant products, so no carry chain
+  // precedes them.
   localparam int GUARD      = 12;
   localparam int GUARD_TERM = 2 * GUARD + 2;
   localparam int GUARD_DET  = GUARD_TERM + GUARD + 2;
@@ -763,10 +867,13 @@ module srt_kalman_engine (
   logic signed [GUARD-1:0]       guard_h_r  [6];
   logic                          guard_fits;
   logic                          guard_fits_r;
-  logic [GUARD_TERM-1:0]         guard_sum   [10];
-  logic [GUARD_TERM-1:0]         guard_carry [10];
-  logic signed [GUARD_TERM-1:0]  guard_term  [5];
-  logic signed [GUARD_TERM-1:0]  guard_term_r [5];
+  logic [GUARD_DET-1:0]          guard_sum   [10];
+  logic [GUARD_DET-1:0]          guard_carry [10];
+  logic [GUARD_DET-1:0]          guard_term_sum     [5];
+  logic [GUARD_DET-1:0]          guard_term_carry   [5];
+  logic [GUARD_DET-1:0]          guard_term_sum_r   [5];
+  logic [GUARD_DET-1:0]          guard_term_carry_r [5];
+  logic [2:0]                    guard_term_negative;
   logic                          guard_fail_r;
   logic [GUARD_DET-1:0]          guard_det_sum     [3];
   logic [GUARD_DET-1:0]          guard_det_carry   [3];
@@ -791,8 +898,7 @@ module srt_kalman_engine (
       guard_h[i] = $signed(GUARD'($unsigned(p_r[i]) >> (2 * guard_k[i])) - margin);
     for (int m = 0; m < 3; m++) begin
       logic signed [20:0] shifted;
-      shifted = 21'(saturate(64'(difference[m]), 21))
-                >>> (4'(guard_k[SECOND_ROW[m]]) + 4'(guard_k[SECOND_COLUMN[m]]));
+      shifted = off_diagonal_r[m] >>> (4'(guard_k[SECOND_ROW[m]]) + 4'(guard_k[SECOND_COLUMN[m]]));
       if (shifted >= (21'sd1 <<< (GUARD - 1)) || shifted < -(21'sd1 <<< (GUARD - 1)))
         guard_fits = 1'b0;
       guard_h[3+m] = shifted[GUARD-1:0];
@@ -807,7 +913,7 @@ module srt_kalman_engine (
     srt_booth_mult #(
       .A_WIDTH (GUARD),
       .B_WIDTH (GUARD),
-      .WIDTH   (GUARD_TERM)
+      .WIDTH   (GUARD_DET)
     ) u_product (
       .a         (guard_h_r[PRODUCT_A[m]]),
       .b         (guard_h_r[PRODUCT_B[m]]),
@@ -819,8 +925,21 @@ module srt_kalman_engine (
   end
 
   always_comb begin
-    for (int t = 0; t < 5; t++)
-      guard_term[t] = guard_sum[2*t] + guard_carry[2*t] + guard_sum[2*t+1] + guard_carry[2*t+1];
+    for (int t = 0; t < 5; t++) begin
+      row_t sum_1;
+      row_t carry_1;
+      sum_1   = guard_sum[2*t] ^ guard_carry[2*t] ^ guard_sum[2*t+1];
+      carry_1 = ((guard_sum[2*t] & guard_carry[2*t]) | (guard_sum[2*t] & guard_sum[2*t+1])
+                 | (guard_carry[2*t] & guard_sum[2*t+1])) << 1;
+      guard_term_sum[t]   = sum_1 ^ carry_1 ^ guard_carry[2*t+1];
+      guard_term_carry[t] = ((sum_1 & carry_1) | (sum_1 & guard_carry[2*t+1])
+                             | (carry_1 & guard_carry[2*t+1])) << 1;
+    end
+    for (int t = 0; t < 3; t++) begin
+      row_t total;
+      total                  = fast_add(guard_term_sum_r[t], guard_term_carry_r[t], 1'b0);
+      guard_term_negative[t] = total[GUARD_TERM-1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -828,57 +947,100 @@ module srt_kalman_engine (
       guard_h_r    <= guard_h;
       guard_fits_r <= guard_fits;
     end
-    if (step[25])
-      guard_term_r <= guard_term;
+    if (step[25]) begin
+      guard_term_sum_r   <= guard_term_sum;
+      guard_term_carry_r <= guard_term_carry;
+    end
     if (step[26]) begin
       guard_fail_r      <= !guard_fits_r || guard_h_r[0] < 0 || guard_h_r[1] < 0 || guard_h_r[2] < 0
-                           || guard_term_r[0] < 0 || guard_term_r[1] < 0 || guard_term_r[2] < 0;
+                           || guard_term_negative != 3'b000;
       guard_det_sum_r   <= guard_det_sum;
       guard_det_carry_r <= guard_det_carry;
     end
   end
 
-  // det(H) = H00 m12 + H01 c01 + H02 c02
+  // det(H) = H00 m12 + H01 c01 + H02 c02, each term times H as its two rows
   for (genvar m = 0; m < 3; m++) begin : g_guard_det
-    srt_booth_mult #(
-      .A_WIDTH (GUARD_TERM),
-      .B_WIDTH (GUARD),
-      .WIDTH   (GUARD_DET)
-    ) u_product (
-      .a         (guard_term_r[m + 2]),
-      .b         (guard_h_r[m == 0 ? 0 : m + 2]),
-      .negate    (1'b0),
-      .addend    ('0),
-      .sum_row   (guard_det_sum[m]),
-      .carry_row (guard_det_carry[m])
-    );
+    logic [GUARD_DET-1:0] row_sum   [2];
+    logic [GUARD_DET-1:0] row_carry [2];
+    row_t                 sum_1;
+    row_t                 carry_1;
+
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      srt_booth_mult #(
+        .A_WIDTH (GUARD_DET),
+        .B_WIDTH (GUARD),
+        .WIDTH   (GUARD_DET)
+      ) u_product (
+        .a         ((r == 0) ? guard_term_sum_r[m + 2] : guard_term_carry_r[m + 2]),
+        .b         (guard_h_r[m == 0 ? 0 : m + 2]),
+        .negate    (1'b0),
+        .addend    ('0),
+        .sum_row   (row_sum[r]),
+        .carry_row (row_carry[r])
+      );
+    end
+
+    assign sum_1              = row_sum[0] ^ row_carry[0] ^ row_sum[1];
+    assign carry_1            = ((row_sum[0] & row_carry[0]) | (row_sum[0] & row_sum[1])
+                                 | (row_carry[0] & row_sum[1])) << 1;
+    assign guard_det_sum[m]   = sum_1 ^ carry_1 ^ row_carry[1];
+    assign guard_det_carry[m] = ((sum_1 & carry_1) | (sum_1 & row_carry[1]) | (carry_1 & row_carry[1])) << 1;
   end
 
-  assign guard_det  = guard_det_sum_r[0] + guard_det_carry_r[0] + guard_det_sum_r[1]
-                    + guard_det_carry_r[1] + guard_det_sum_r[2] + guard_det_carry_r[2];
+  // Six rows, one carry-save level ahead of the sum of four
+  always_comb begin
+    row_t rows [6];
+    row_t first_sum;
+    row_t first_carry;
+    row_t second_sum;
+    row_t second_carry;
+    for (int m = 0; m < 3; m++) begin
+      rows[2*m]   = row_t'(guard_det_sum_r[m]);
+      rows[2*m+1] = row_t'(guard_det_carry_r[m]);
+    end
+    first_sum    = rows[0] ^ rows[1] ^ rows[2];
+    first_carry  = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    second_sum   = rows[3] ^ rows[4] ^ rows[5];
+    second_carry = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    guard_det    = GUARD_DET'(sum4(first_sum, first_carry, second_sum, second_carry, 2'b00));
+  end
   assign guard_pass = !guard_fail_r && guard_det >= 0;
 
-  // Limit on a failed test: |P_ij| <= min(U_ii, U_jj) / 2
+  // Limit on a failed test: |P_ij| <= min(U_ii, U_jj) / 2. The bound is
+  // held from cycle 25 and the limited U from cycle 26.
+  logic signed [20:0] bound_r          [3];
+  logic signed [20:0] negative_bound_r [3];
+
+  always_ff @(posedge clk) begin
+    if (step[25])
+      for (int m = 0; m < 3; m++) begin
+        logic [20:0]        row;
+        logic [20:0]        column;
+        logic signed [20:0] bound;
+        row                 = p_r[SECOND_ROW[m]];
+        column              = p_r[SECOND_COLUMN[m]];
+        bound               = $signed(((row < column) ? row : column) >> 1);
+        bound_r[m]          <= bound;
+        negative_bound_r[m] <= -bound;
+      end
+  end
+
   always_comb begin
     p_limited = p_r;
     for (int k = 3; k < 6; k++) begin
-      logic [20:0]        row;
-      logic [20:0]        column;
-      logic signed [20:0] bound;
-      row    = p_r[SECOND_ROW[k-3]];
-      column = p_r[SECOND_COLUMN[k-3]];
-      bound  = $signed(((row < column) ? row : column) >> 1);
-      if ($signed(p_r[k]) > bound)
-        p_limited[k] = bound;
-      else if ($signed(p_r[k]) < -bound)
-        p_limited[k] = -bound;
+      if ($signed(p_r[k]) > bound_r[k-3])
+        p_limited[k] = bound_r[k-3];
+      else if ($signed(p_r[k]) < negative_bound_r[k-3])
+        p_limited[k] = negative_bound_r[k-3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (step[26]) begin
-      p_x   <= x_r;
-      p_tag <= x_tag;
+      p_limited_r <= p_limited;
+      p_x         <= x_r;
+      p_tag       <= x_tag;
     end
   end
 
