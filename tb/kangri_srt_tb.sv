@@ -352,6 +352,13 @@ module kangri_srt_tb;
     return result;
   endfunction
 
+  // Shift right with rounding, or left for a shift below 1
+  function automatic longint round_shift(input longint value, input int shift);
+    if (shift > 0)
+      return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+    return value <<< (-shift);
+  endfunction
+
   // Kalman predict-update of one bin
   function automatic void kalman(input longint xs [3], input longint p [6], input longint e [3],
                                  input longint ra [6], input longint xp [3], input longint q,
@@ -360,6 +367,8 @@ module kangri_srt_tb;
     longint s [6];
     longint sh_s [6];
     longint sh_p [6];
+    longint pmh [6];
+    longint adj [6];
     longint c [6];
     longint nu [3];
     longint g [3];
@@ -367,9 +376,16 @@ module kangri_srt_tb;
     longint w [3][3];
     longint det, dpos, md, y0, ee, rd;
     longint y, acc;
+    int     lead [3];
+    int     b [3];
+    int     scale [6];
+    int     top;
     int     a;
+    int     m;
+    int     ca;
     int     n;
 
+    // E1, E2
     for (int i = 0; i < 6; i++)
       pm[i] = p[i];
     for (int i = 0; i < 3; i++)
@@ -379,59 +395,84 @@ module kangri_srt_tb;
     for (int i = 0; i < 3; i++)
       s[i] += r;
 
-    // Normalization to 16-bit operands
-    a = 19 - leading_one(max3(s[0], s[1], s[2]));
-    for (int i = 0; i < 6; i++) begin
-      sh_s[i] = sat(sh(s[i], -a) >>> 5, 16);
-      sh_p[i] = sat(sh(pm[i], -a) >>> 5, 16);
+    // EN common and axis scales
+    top = 0;
+    for (int i = 0; i < 3; i++) begin
+      lead[i] = leading_one((s[i] > 1) ? s[i] : 1);
+      if (lead[i] > top)
+        top = lead[i];
     end
+    a = 19 - top;
+    for (int i = 0; i < 3; i++)
+      b[i] = (top - lead[i]) >>> 1;
+    for (int i = 0; i < 3; i++)
+      for (int j = i; j < 3; j++)
+        scale[PAIR[i][j]] = a + b[i] + b[j];
+    for (int i = 0; i < 6; i++) begin
+      sh_s[i] = sat(sh(s[i], -scale[i]) >>> 5, 16);
+      sh_p[i] = sat(sh(pm[i], -scale[i]) >>> 5, 16);
+    end
+    m = 14 - leading_one(max3(sh_p[0], sh_p[1], sh_p[2]));
+    if (m < 0)
+      m = 0;
+    for (int i = 0; i < 6; i++)
+      pmh[i] = sat(sh(pm[i], 5 - scale[i] - m), 16);
 
-    c[0] = sat((sh_s[1] * sh_s[2] - sh_s[5] * sh_s[5]) >>> 15, 16);
-    c[1] = sat((sh_s[0] * sh_s[2] - sh_s[4] * sh_s[4]) >>> 15, 16);
-    c[2] = sat((sh_s[0] * sh_s[1] - sh_s[3] * sh_s[3]) >>> 15, 16);
-    c[3] = sat((sh_s[4] * sh_s[5] - sh_s[3] * sh_s[2]) >>> 15, 16);
-    c[4] = sat((sh_s[3] * sh_s[5] - sh_s[4] * sh_s[1]) >>> 15, 16);
-    c[5] = sat((sh_s[3] * sh_s[4] - sh_s[0] * sh_s[5]) >>> 15, 16);
-
+    // E3 adjugate, E4 determinant
+    adj[0] = sh_s[1] * sh_s[2] - sh_s[5] * sh_s[5];
+    adj[1] = sh_s[0] * sh_s[2] - sh_s[4] * sh_s[4];
+    adj[2] = sh_s[0] * sh_s[1] - sh_s[3] * sh_s[3];
+    adj[3] = sh_s[4] * sh_s[5] - sh_s[3] * sh_s[2];
+    adj[4] = sh_s[3] * sh_s[5] - sh_s[4] * sh_s[1];
+    adj[5] = sh_s[3] * sh_s[4] - sh_s[0] * sh_s[5];
+    ca = leading_one(max3(adj[0], adj[1], adj[2])) - 14;
+    if (ca < 0)
+      ca = 0;
+    for (int i = 0; i < 6; i++)
+      c[i] = sat(adj[i] >>> ca, 16);
     det  = sh_s[0] * c[0] + sh_s[3] * c[3] + sh_s[4] * c[4];
     dpos = (det > 32768) ? det : 32768;
+
+    // E5, E6 reciprocal
     n    = leading_one(dpos);
     md   = dpos >>> (n - 15);
     y0   = (longint'(1) <<< 31) / (512 * (md >>> 9) + 256);
     ee   = (longint'(1) <<< 32) - md * y0;
     rd   = (y0 * (ee >>> 15)) >>> 16;
 
+    // E7 to E11 rotation
     for (int k = 0; k < 3; k++)
-      nu[k] = sat((xs[k] + e[k] - xp[k]) >>> 6, 16);
+      nu[k] = sat(round_shift(xs[k] + e[k] - xp[k], 6 - b[k]), 16);
     for (int i = 0; i < 3; i++) begin
       acc = 0;
       for (int j = 0; j < 3; j++)
         acc += c[PAIR[i][j]] * nu[j];
-      g[i] = sat((acc + 4096) >>> 13, 16);
+      g[i] = sat(round_shift(acc, 13), 16);
     end
     for (int i = 0; i < 3; i++) begin
       acc = 0;
       for (int j = 0; j < 3; j++)
-        acc += sh_p[PAIR[i][j]] * g[j];
-      h[i] = sat((acc + (longint'(1) <<< (n - 14))) >>> (n - 13), 16);
+        acc += pmh[PAIR[i][j]] * g[j];
+      h[i] = sat(round_shift(acc, n - 13 + b[i] + m), 16);
     end
     for (int i = 0; i < 3; i++)
       xn[i] = sat(xp[i] + sat((h[i] * rd) >>> 10, 22), 21);
 
+    // E12 to E14 covariance
     for (int i = 0; i < 3; i++)
       for (int j = 0; j < 3; j++) begin
         acc = 0;
         for (int k = 0; k < 3; k++)
-          acc += c[PAIR[i][k]] * sh_p[PAIR[k][j]];
-        w[i][j] = sat((acc + 16384) >>> 15, 16);
+          acc += c[PAIR[i][k]] * pmh[PAIR[k][j]];
+        w[i][j] = sat(round_shift(acc, 15), 16);
       end
     for (int i = 0; i < 3; i++)
       for (int j = i; j < 3; j++) begin
         acc = 0;
         for (int k = 0; k < 3; k++)
-          acc += sh_p[PAIR[i][k]] * w[k][j];
-        y   = sat((acc + (longint'(1) <<< (n - 15))) >>> (n - 14), 16);
-        acc = pm[PAIR[i][j]] - ((y * rd) >>> (a + 10));
+          acc += pmh[PAIR[i][k]] * w[k][j];
+        y   = sat(round_shift(acc, n - 14 + m), 16);
+        acc = pm[PAIR[i][j]] - sh(y * rd, scale[PAIR[i][j]] + m + 10);
         if (i == j)
           pn[PAIR[i][j]] = (acc < 0) ? 0 : ((acc > 1048575) ? 1048575 : acc);
         else
@@ -451,10 +492,10 @@ module kangri_srt_tb;
     longint c;
     bit     pass;
 
-    // Row scales and the 10-bit copy H
+    // Row scales and the 12-bit copy H
     c = 0;
     for (int i = 0; i < 3; i++) begin
-      scale[i] = leading_one((u[i] > 1) ? u[i] : 1) - 7;
+      scale[i] = leading_one((u[i] > 1) ? u[i] : 1) - 9;
       scale[i] = (scale[i] > 0) ? (scale[i] >>> 1) : 0;
       if (scale[i] > 0)
         c = 2;
@@ -465,7 +506,7 @@ module kangri_srt_tb;
     for (int i = 0; i < 3; i++)
       for (int j = 0; j < 3; j++) begin
         hx[i][j] = (i == j) ? hd[i] : (u[PAIR[i][j]] >>> (scale[i] + scale[j]));
-        if (hx[i][j] < -512 || hx[i][j] >= 512)
+        if (hx[i][j] < -2048 || hx[i][j] >= 2048)
           pass = 1'b0;
       end
 
