@@ -66,10 +66,17 @@ module kangri_srt_tb;
   // Core edges, counted from the first edge after the reset port falls.
   // BVALID and RVALID are low from RESPONSE_CLEAR_EDGE of an AXI reset and
   // from POWER_UP_CLEAR_EDGE of both resets at power-up, and no transfer is
-  // taken after LAST_TAKE_EDGE of either reset.
+  // taken after LAST_TAKE_EDGE of either reset. An axi_clk edge comes at
+  // least AXI_CHANGE_SPACING core edges after a change of an AXI output or
+  // of axi_reset_n.
   localparam int RESPONSE_CLEAR_EDGE = 6;
-  localparam int POWER_UP_CLEAR_EDGE = 7;
+  localparam int POWER_UP_CLEAR_EDGE = 9;
   localparam int LAST_TAKE_EDGE      = 4;
+  localparam int AXI_CHANGE_SPACING  = 2;
+
+  // Overlap of both resets from which the reset p0 is certain to reach the
+  // state initialization
+  localparam int BOTH_OVERLAP_MIN = 4;
 
   // Longest wait of a write behind a stream of reads with RREADY high, in
   // axi_clk edges from the first edge with both write valids high to the
@@ -2886,6 +2893,9 @@ module kangri_srt_tb;
     reference_core_reset();
     $display("power-up BVALID %b RVALID %b AWREADY %b ARREADY %b", s_axi_bvalid, s_axi_rvalid,
              s_axi_awready, s_axi_arready);
+    // No request can be taken before the initialization ends, so both
+    // responses stay low from the clearing edge until then
+    stale = 0;
     fork
       begin
         wait_cycles(8);
@@ -2893,24 +2903,25 @@ module kangri_srt_tb;
         axi_rst_n        = 1'b1;
         release_cycle    = cycle;
         taps_quiet_until = cycle + 24;
+        taps_armed       = 1'b1;
+        s_axi_bready     = 1'b1;
+        access_after_reset(1'b1, ADDR_ID, ID_VALUE, "power-on reset");
       end
       begin
         wait_cycles(POWER_UP_CLEAR_EDGE - 1);
-        expect_no_response(8 - POWER_UP_CLEAR_EDGE + 1, 1'b0, "power-up, both resets from cycle 0");
+        expect_no_response(8 + INIT_MIN_CYCLES - POWER_UP_CLEAR_EDGE, 1'b0,
+                           "power-up, both resets from cycle 0");
       end
-    join
-    taps_armed   = 1'b1;
-    s_axi_bready = 1'b1;
-    stale        = 0;
-    fork
-      access_after_reset(1'b1, ADDR_ID, ID_VALUE, "power-on reset");
-      while (s_axi_bready) begin
-        @(negedge clk);
-        if (axi_phase === 1'b1 && s_axi_bready && s_axi_bvalid) begin
-          if (stale == 0)
-            fail($sformatf("power-up: BVALID high at the axi_clk edge %0d cycles after the release, with no write",
-                           cycle - release_cycle));
-          stale++;
+      begin
+        wait (s_axi_bready);
+        while (s_axi_bready) begin
+          @(negedge clk);
+          if (axi_phase === 1'b1 && s_axi_bready && s_axi_bvalid) begin
+            if (stale == 0)
+              fail($sformatf("power-up: BVALID high at the axi_clk edge %0d cycles after the release, with no write",
+                             cycle - release_cycle));
+            stale++;
+          end
         end
       end
     join

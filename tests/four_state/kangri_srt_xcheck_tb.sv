@@ -16,8 +16,11 @@ module kangri_srt_xcheck_tb;
   localparam int  REPORT_LIMIT          = 20;
 
   // Core edge of the power-up resets by which the AXI registers have taken
-  // their reset, so every AXI control output is low from it
-  localparam int  POWER_UP_CLEAR_EDGE   = 7;
+  // their reset, so every AXI control output is low from it. The slave
+  // takes no request during the state initialization, so its readies stay
+  // low for at least INIT_CYCLES after the release.
+  localparam int  POWER_UP_CLEAR_EDGE   = 9;
+  localparam int  INIT_CYCLES           = 128;
 
   // ==========================================================================
   // Design under test
@@ -157,7 +160,7 @@ module kangri_srt_xcheck_tb;
     if (cycle >= POWER_UP_CLEAR_EDGE) begin
       check_low("s_axi_bvalid", s_axi_bvalid);
       check_low("s_axi_rvalid", s_axi_rvalid);
-      if (cycle <= release_cycle) begin
+      if (cycle <= release_cycle + INIT_CYCLES) begin
         check_low("s_axi_awready", s_axi_awready);
         check_low("s_axi_wready", s_axi_wready);
         check_low("s_axi_arready", s_axi_arready);
