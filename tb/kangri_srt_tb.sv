@@ -53,8 +53,13 @@ module kangri_srt_tb;
 
   localparam logic [47:0] TAP_NONE  = 48'hFFFF_FFFF_FFFF;
 
-  // Rows written by the state initialization, one per cycle
-  localparam int INIT_MIN_CYCLES = 128;
+  // Rows written by the state initialization, one per cycle. Row n is
+  // written in cycle n + INIT_FIRST_ROW_CYCLE after rst_n rises at the top.
+  localparam int INIT_MIN_CYCLES      = 128;
+  localparam int INIT_FIRST_ROW_CYCLE = 6;
+
+  // Cycles from a bin's meas_valid to its tap_valid, by ENGINES - 1
+  localparam int TAP_LATENCY [4] = '{43, 39, 37, 37};
 
   // Delivery from the broadcast register to the partition model register
   localparam int MODEL_DELIVERY = 2;
@@ -1267,9 +1272,9 @@ module kangri_srt_tb;
             block_taps[c][expected.block % 64]++;
             if (tap_latency < 0)
               tap_latency = latency;
-            else if (latency != tap_latency)
-              fail_tap($sformatf("carrier %0d block %0d bin %0d: tap latency %0d, earlier taps took %0d",
-                             c, expected.block, expected.bin, latency, tap_latency));
+            if (latency != TAP_LATENCY[engines - 1])
+              fail_tap($sformatf("carrier %0d block %0d bin %0d: tap latency %0d, expected %0d",
+                             c, expected.block, expected.bin, latency, TAP_LATENCY[engines - 1]));
             if (tap_bin[8 * c +: 8] != expected.bin)
               fail_tap($sformatf("carrier %0d block %0d: tap_bin %0d, expected %0d",
                              c, expected.block, tap_bin[8 * c +: 8], expected.bin));
@@ -3296,6 +3301,7 @@ module kangri_srt_tb;
     endcase
 
     if (blocks_run) begin
+      figure("tap_latency", tap_latency);
       figure("taps_checked", taps_seen);
       figure("settled_again", settled_again);
       figure("held_step_blocks", held_blocks);
