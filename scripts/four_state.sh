@@ -7,17 +7,21 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/four_state
-if [ "${1:-}" = "--build" ]; then
-  build=$2
+rtl=rtl
+while [ "${1:-}" = "--build" ] || [ "${1:-}" = "--rtl" ]; do
+  case $1 in
+    --build) build=$2 ;;
+    --rtl)   rtl=$2 ;;
+  esac
   shift 2
-fi
+done
 mkdir -p "$build"
 
 bench=tests/four_state/kangri_srt_xcheck_tb.sv
 models=(tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv)
-sources=(rtl/srt_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/srt_pkg.sv ] || sources+=("$file")
+sources=("$rtl/srt_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/srt_pkg.sv" ] || sources+=("$file")
 done
 
 fail() {

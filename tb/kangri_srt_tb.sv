@@ -1500,8 +1500,13 @@ module kangri_srt_tb;
     // The second variant goes first because the first overwrites the
     // stored state of the bin that both read
     alternative = TAP_NONE;
-    if (dual_open[c])
+    if (p0_probe[c] && b == p0_probe_block) begin
+      if (bin == 0)
+        p0_probe_begin(c);
+      alternative = p0_probe_tap(c, int'(bin), word);
+    end else if (dual_open[c]) begin
       alternative = reference_bin(c, int'(bin), word, 1);
+    end
     expected = reference_bin(c, int'(bin), word, 0);
     if (check_file && file_tap != expected)
       fail($sformatf("bench: reference tap 0x%012h differs from case %s (0x%012h), block %0d carrier %0d bin %0d",
@@ -1509,7 +1514,7 @@ module kangri_srt_tb;
     entry.bin         = bin;
     entry.data        = expected;
     entry.alternative = alternative;
-    entry.dual        = dual_open[c];
+    entry.dual        = dual_open[c] || (p0_probe[c] && b == p0_probe_block);
     entry.judged      = 1'b1;
     entry.block       = 16'(b);
     entry.sent        = cycle;
@@ -1697,6 +1702,7 @@ module kangri_srt_tb;
 
     wait_until(block_last[b] + 1);
     judge_duals();
+    p0_probe_decide(b);
     joined = joined_reports(b);
     round  = (joined != 0) && (block_last[b] - last_broadcast > 1024 / engines);
     count_before = fit_count;
@@ -3258,6 +3264,321 @@ module kangri_srt_tb;
   endtask
 
   // ==========================================================================
+  // p0 and responses across staggered resets
+  // ==========================================================================
+
+  localparam logic [19:0] P0_PREVIOUS = 20'h12345;
+
+  // axi_clk edges against changes of the AXI outputs and of axi_reset_n,
+  // seen at the gate output
+  bit          edge_watch = 1'b0;
+  realtime     core_edge_time = -1.0;
+  realtime     gate_edge_time = -2.0;
+  longint      core_edge_count = 0;
+  longint      axi_change_edge = -100;
+  logic [41:0] axi_outputs_seen = '0;
+  logic [41:0] axi_outputs_before = '0;
+  int          gate_edges_seen = 0;
+  int          axi_spacing_faults = 0;
+
+  always @(posedge clk)
+    core_edge_time = $realtime;
+
+  always @(posedge dut.u_spine.u_clock_reset.axi_clk)
+    gate_edge_time = $realtime;
+
+  always @(negedge clk) begin
+    logic [41:0] now;
+    bit          gate_edge;
+    core_edge_count++;
+    now = {dut.u_spine.u_clock_reset.axi_reset_n, s_axi_awready, s_axi_wready, s_axi_bvalid,
+           s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+    gate_edge = (gate_edge_time == core_edge_time);
+    if (edge_watch && gate_edge) begin
+      gate_edges_seen++;
+      if (core_edge_count - axi_change_edge < AXI_CHANGE_SPACING) begin
+        axi_spacing_faults++;
+        fail($sformatf("axi_clk edge %0d core edge after {axi_reset_n, AXI outputs} went from %h to %h",
+                       core_edge_count - axi_change_edge, axi_outputs_before, axi_outputs_seen));
+      end
+    end
+    if (now !== axi_outputs_seen) begin
+      axi_change_edge    = core_edge_count;
+      axi_outputs_before = axi_outputs_seen;
+    end
+    axi_outputs_seen = now;
+  end
+
+  // A block whose partitions may have initialized from either of two p0.
+  // The second plan reads P = p0_other I in every row, and the taps tell
+  // which one a partition used.
+  bit          p0_probe [CARRIERS];
+  int          p0_probe_block = -1;
+  logic [19:0] p0_other;
+  int          p0_choice_count [2];
+  logic [7:0]  p0_previous_used;
+
+  task automatic p0_probe_begin(input int c);
+    plan_settings[1][c]   = plan_settings[0][c];
+    plan_model[1][c]      = plan_model[0][c];
+    plan_settle[1][c]     = plan_settle[0][c];
+    plan_held_from[1][c]  = plan_held_from[0][c];
+    plan_broadcasts[1][c] = plan_broadcasts[0][c];
+    for (int i = 0; i < 3; i++) begin
+      plan_step[1][c][i]    = plan_step[0][c][i];
+      plan_held[1][c][i]    = plan_held[0][c][i];
+      plan_pending[1][c][i] = plan_pending[0][c][i];
+    end
+    for (int i = 0; i < 4; i++)
+      plan_reference[1][c][i] = plan_reference[0][c][i];
+    for (int k = 0; k < BINS; k++)
+      alt_written[c][k] = 1'b0;
+    for (int i = 0; i < 9; i++)
+      alt_moments[c][i] = 0;
+    dual_match[c][0] = 1'b1;
+    dual_match[c][1] = 1'b1;
+    dual_block_of[c] = p0_probe_block;
+  endtask
+
+  function automatic logic [47:0] p0_probe_tap(input int c, input int k, input logic [79:0] word);
+    longint      kept [6];
+    logic [47:0] tap;
+    for (int i = 0; i < 6; i++) begin
+      kept[i]        = ref_p[c][k][i];
+      ref_p[c][k][i] = (i < 3) ? longint'(p0_other) : 0;
+    end
+    tap = reference_bin(c, k, word, 1);
+    for (int i = 0; i < 6; i++)
+      ref_p[c][k][i] = kept[i];
+    return tap;
+  endfunction
+
+  // Taps of the probe block so far name the p0; the rest of the block is
+  // judged against it with the other duals
+  task automatic p0_probe_decide(input int b);
+    bit variant;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!p0_probe[c] || b != p0_probe_block)
+        continue;
+      p0_probe[c] = 1'b0;
+      if (!dual_match[c][0] && !dual_match[c][1]) begin
+        fail($sformatf("block %0d carrier %0d: taps follow neither p0 0x%05h nor 0x%05h in every row",
+                       b, c, committed.p0, p0_other));
+        continue;
+      end
+      variant = !dual_match[c][0];
+      p0_choice_count[variant]++;
+      p0_previous_used[c] = variant;
+      dual_choice[c]  = variant;
+      dual_pending[c] = 1'b1;
+      if (variant)
+        reference_take_variant(c);
+    end
+  endtask
+
+  // KF_P0 committed, rst_n for 8 cycles, then axi_rst_n for 8 cycles from
+  // offset cycles after the release. Every row keeps the committed p0, and
+  // the settings are at their reset values afterwards.
+  task automatic init_axi_reset_trial(input int offset, input string what);
+    settings_t values;
+    values    = SETTINGS_RESET;
+    values.p0 = P0_PREVIOUS;
+    write_settings(values, 8'hFF, 1'b1);
+    expect_settings({what, ", KF_P0 committed"});
+    @(negedge clk);
+    apply_reset(1'b1, 1'b0, 8);
+    wait_until(release_cycle + offset);
+    axi_rst_n = 1'b0;
+    axi_abort = 1'b1;
+    axi_idle();
+    reference_axi_reset();
+    wait_cycles(8);
+    axi_rst_n = 1'b1;
+    axi_abort = 1'b0;
+    access_after_reset(1'b1, ADDR_ID, ID_VALUE, what);
+    expect_settings({what, ", settings"});
+    clear_schedule();
+    run_blocks(0, 1);
+    finish_case(what);
+  endtask
+
+  task automatic test_init_axi_reset();
+    int offsets [4];
+    load_case("workload");
+    offsets = '{40, INIT_FIRST_ROW_CYCLE - 1, 64 + INIT_FIRST_ROW_CYCLE - 1, 127 + INIT_FIRST_ROW_CYCLE - 1};
+    foreach (offsets[i])
+      init_axi_reset_trial(offsets[i], $sformatf("axi_rst_n from cycle %0d after rst_n rose", offsets[i] + 1));
+    figure("tap_faults", tap_errors);
+  endtask
+
+  // rst_n for 8 cycles with axi_rst_n falling lead cycles before it rises,
+  // held 8 cycles, from the given phase of the divider
+  task automatic both_overlap_trial(input int lead, input int phase);
+    settings_t values;
+    string     what;
+    what      = $sformatf("axi_rst_n %0d cycles before rst_n rises, phase %0d", lead, phase);
+    values    = SETTINGS_RESET;
+    values.p0 = P0_PREVIOUS;
+    write_settings(values, 8'hFF, 1'b1);
+    axi_align();
+    wait_cycles(phase);
+
+    assert_cycle = cycle;
+    rst_n = 1'b0;
+    core_resets++;
+    flush_taps();
+    taps_quiet_until = cycle + 8 + 24;
+    for (int c = 0; c < CARRIERS; c++)
+      dual_pending[c] = 1'b0;
+
+    // The reference initializes from the reset p0, and from the previous
+    // one as a second plan where the overlap allows it
+    p0_other = committed.p0;
+    reference_axi_reset();
+    reference_core_reset();
+    for (int c = 0; c < CARRIERS; c++)
+      p0_probe[c] = (lead < BOTH_OVERLAP_MIN);
+    p0_probe_block   = 1;
+    p0_previous_used = '0;
+
+    wait_cycles(8 - lead);
+    axi_rst_n = 1'b0;
+    axi_abort = 1'b1;
+    axi_idle();
+    wait_cycles(lead);
+    rst_n            = 1'b1;
+    release_cycle    = cycle;
+    taps_quiet_until = cycle + 24;
+    meas_valid       = '0;
+    wait_cycles(8 - lead);
+    axi_rst_n = 1'b1;
+    axi_abort = 1'b0;
+
+    access_after_reset(1'b1, ADDR_ID, ID_VALUE, what);
+    expect_settings({what, ", settings"});
+    clear_schedule();
+    run_blocks(0, 1);
+    finish_case(what);
+    $display("%s: previous p0 in partitions 0x%02h", what, p0_previous_used);
+    for (int c = 0; c < CARRIERS; c++)
+      p0_probe[c] = 1'b0;
+    p0_probe_block = -1;
+  endtask
+
+  task automatic test_both_overlap();
+    load_case("workload");
+    for (int phase = 0; phase < 2; phase++)
+      for (int lead = 0; lead <= 8; lead++)
+        both_overlap_trial(lead, phase);
+    figure("previous_p0_partitions", p0_choice_count[1]);
+    figure("reset_p0_partitions", p0_choice_count[0]);
+    figure("tap_faults", tap_errors);
+  endtask
+
+  // A request with its ready low, presented start cycles after axi_rst_n
+  // falls at the given divider phase (before it for a negative start) and
+  // held up to the closing edge, or a taken request whose response waits.
+  // The response must be low from RESPONSE_CLEAR_EDGE until the next request.
+  localparam int RESPONSE_WAITING = -100;
+
+  int closing_takes = 0;
+  int requests_taken = 0;
+
+  task automatic present_request(input bit write);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (write) begin
+      s_axi_awaddr  = ADDR_KF_Q;
+      s_axi_wdata   = {12'h0, 20'($urandom)};
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end else begin
+      s_axi_araddr  = ADDR_KF_Q;
+      s_axi_arvalid = 1'b1;
+    end
+  endtask
+
+  // Takes the held request at an axi_clk edge where its readies were high
+  task automatic watch_take(input bit write, input int index, inout bit held);
+    @(negedge clk);
+    if (held && axi_edge_passed && (write ? (edge_ready[1] && edge_ready[0]) : edge_ready[2])) begin
+      held = 1'b0;
+      requests_taken++;
+      if (index >= 3)
+        closing_takes++;
+      axi_idle();
+    end
+  endtask
+
+  task automatic response_reset_trial(input bit write, input int start, input int phase);
+    string  what;
+    longint fall;
+    bit     held;
+    what = $sformatf("%s %s, AXI reset at phase %0d", pick(write, "write", "read"),
+                     (start == RESPONSE_WAITING) ? "response waiting"
+                                                 : $sformatf("presented at cycle %0d", start), phase);
+    held = 1'b0;
+    if (start == RESPONSE_WAITING)
+      response_waiting(write, {12'h0, 20'($urandom)});
+    axi_align();
+    wait_cycles(phase + 4 + ((start != RESPONSE_WAITING && start < 0) ? start : 0));
+
+    // A request ahead of the fall
+    if (start != RESPONSE_WAITING && start < 0) begin
+      present_request(write);
+      held = 1'b1;
+      for (int index = start + 1; index <= 0; index++)
+        watch_take(write, index, held);
+    end
+
+    fall         = cycle;
+    assert_cycle = cycle;
+    axi_rst_n    = 1'b0;
+    reference_axi_reset();
+    fork
+      begin
+        // The master's own reset withdraws the request after the closing edge
+        for (int index = 1; index <= LAST_TAKE_EDGE; index++) begin
+          if (start == index - 1) begin
+            present_request(write);
+            held = 1'b1;
+          end
+          watch_take(write, index, held);
+        end
+        axi_abort = 1'b1;
+        axi_idle();
+        wait_cycles(8 - LAST_TAKE_EDGE);
+        axi_rst_n     = 1'b1;
+        axi_abort     = 1'b0;
+        release_cycle = cycle;
+      end
+      begin
+        wait_cycles(RESPONSE_CLEAR_EDGE - 1);
+        expect_no_response(8 - RESPONSE_CLEAR_EDGE + 1 + 64, 1'b0,
+                           $sformatf("%s, from cycle %0d", what, fall));
+      end
+    join
+    axi_idle();
+    expect_register(ADDR_KF_Q, {12'h0, RESET_Q}, what);
+  endtask
+
+  task automatic test_response_reset();
+    edge_watch = 1'b1;
+    for (int phase = 0; phase < 2; phase++)
+      for (int write = 1; write >= 0; write--)
+        for (int start = -3; start <= 3; start++)
+          response_reset_trial(write[0], (start == -3) ? RESPONSE_WAITING : start, phase);
+    edge_watch = 1'b0;
+    expect_settings("settings after the AXI resets");
+    figure("requests_taken", requests_taken);
+    figure("taken_at_closing_edge", closing_takes);
+    figure("response_faults", response_faults);
+    figure("axi_clk_edges_watched", gate_edges_seen);
+    figure("axi_clk_spacing_faults", axi_spacing_faults);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3288,6 +3609,9 @@ module kangri_srt_tb;
       "p0":         test_p0();
       "overlap_response": test_overlap_response();
       "overlap_p0":       test_overlap_p0();
+      "init_axi_reset":   test_init_axi_reset();
+      "both_overlap":     test_both_overlap();
+      "response_reset":   test_response_reset();
       "power_random":     begin test_workload(); figure("response_faults", response_faults); end
       "read_stream":      read_stream(1'b0);
       "read_poll":        read_stream(1'b1);

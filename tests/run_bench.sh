@@ -6,10 +6,22 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Another RTL folder and build folder can be given, for example to run the
+# bench on an earlier copy of the RTL
 build=build/bench
+rtl=rtl
+while [ "${1:-}" = "--build" ] || [ "${1:-}" = "--rtl" ]; do
+  case $1 in
+    --build) build=$2 ;;
+    --rtl)   rtl=$2 ;;
+  esac
+  shift 2
+done
+
 runs=(workload loop resets axi late masking gap pmd2 pmd2_mask3 burst errors p0
       overlap_response overlap_p0 power_random read_stream read_poll ready_core ready_axi
-      small_r rotation_step late_join late_join_mask3)
+      small_r rotation_step late_join late_join_mask3 init_axi_reset both_overlap
+      response_reset)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -22,13 +34,13 @@ declare -A options=(
 mkdir -p "$build"
 
 # Build
-sources=(rtl/srt_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/srt_pkg.sv ] || sources+=("$file")
+sources=("$rtl/srt_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/srt_pkg.sv" ] || sources+=("$file")
 done
 sources+=(tb/models/*.sv tb/kangri_srt_tb.sv)
 
-verilator --binary --timing -Wno-fatal -j 4 \
+verilator --binary --timing -Wno-fatal -j "${BENCH_JOBS:-4}" \
   --top-module kangri_srt_tb -Mdir "$build/obj" -o kangri_srt_tb \
   "${sources[@]}" > "$build/build.log" 2>&1
 status=$?
