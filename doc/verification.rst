@@ -16,12 +16,14 @@ The testbench ``kangri_srt_tb`` places ``kangri_srt`` once as ``dut`` and
 drives it only through its ports. It is written from the specification and
 the port and register description. Every check compares outputs of the
 design: taps, register values read over AXI, counters, sticky events and the
-ready and valid behaviour of the AXI slave.
+ready and valid behaviour of the AXI slave. Two internal nets are observed,
+and only by the edge watch: the divider's gate output ``axi_clk`` and
+``axi_reset_n``, whose timing the specification states but no port shows.
 
 The bench contains its own fixed-point reference of the data path, written
 from the steps of the specification (Stokes mapping, model evaluation, Kalman
-update with the covariance guard E15, tap generation, moments, fill-in and
-fit) and from its reference rotation (steps R1 to R5). It keeps the state of
+update with its axis scales and the covariance guard E15, tap generation,
+moments, fill-in and fit) and from its reference rotation (steps R1 to R5). It keeps the state of
 all 2,048 bins, the model of the spine, the shadow reference and remainder
 that every partition shares, and per partition the pending step, the count
 of broadcasts since bin 0, the settling state and the held step after a
@@ -38,7 +40,10 @@ cannot know whether a model or a commit came before bin 0, the block
 carries two plans. The plan of a late model has not seen the last broadcast,
 so its turn pends and counts towards the next block, which then settles.
 The ``LATE_MODEL`` event, or for a commit the taps, tell which plan the
-partition used.
+partition used. After both resets with an overlap shorter than the 4 cycles
+of the specification, the first updated block carries a second plan that
+starts every row from the previous ``p0``, and the taps tell which of the
+two a partition used.
 
 Every action of the bench happens at the falling edge of ``clk``. The AXI
 master follows ``axi_phase``: a handshake is judged at a falling edge with
@@ -56,14 +61,18 @@ Carrier stimulus    Blocks from the case files at the fastest accepted
                     spacing, with per-block gap, carrier delay, skew,
                     burst pairs and partial blocks
 Tap checker         Every tap against the expected word and bin, in bin
-                    order, at one fixed latency; a missing tap fails after
-                    400 cycles
+                    order, at the latency that the port description gives
+                    for the ``ENGINES`` read from ``CAPS`` (43 cycles at 1);
+                    a missing tap fails after 400 cycles
 AXI master          Reads, writes, a read and a write at one edge, and
                     requests held across a reset
 Ready watch         In ``ready_core`` and ``ready_axi``, the AXI readies
                     before and after every core edge that is not an
                     ``axi_clk`` edge, and any change of them away from an
                     ``axi_clk`` edge
+Edge watch          In ``response_reset``, every ``axi_clk`` edge at least
+                    two core edges after the last change of an AXI output
+                    or of ``axi_reset_n``
 Round checker       ``FIT_COUNT`` before and after every round, the model
                     (``MODEL0`` to ``MODEL8``) and ``FIT_LAST`` after every
                     block
@@ -174,8 +183,9 @@ overlap_p0       ``KF_P0`` = 0xF0000 committed, the resets of ``overlap_response
                  bin starts from the reset p0.
 power_random     Every flop from a random value (``+verilator+rand+reset+2``),
                  both resets from the first cycle for 8 cycles, BVALID and RVALID
-                 low from core edge 7, a read from the first cycle after them
-                 with BREADY high, then case ``workload``.
+                 low from core edge 9 until the initialization has ended, a read
+                 from the first cycle after the resets with BREADY high, then
+                 case ``workload``.
 read_stream      400 reads of ``ID`` back to back with a write of ``KF_Q`` from 20
                  cycles after the first; the write is taken within 5 ``axi_clk``
                  edges of its valids, plus 2 for every edge of read latency
@@ -199,6 +209,25 @@ late_join        Case ``late_join``, as ``workload``. Carrier 3 sends nothing in
                  blocks 0 to 5, so it has missed rounds and settles in block 6.
 late_join_mask3  Case ``late_join_mask3``, as ``late_join`` with carrier 3
                  masked.
+init_axi_reset   ``KF_P0`` = 0x12345 committed, ``rst_n`` for 8 cycles, then
+                 ``axi_rst_n`` for 8 cycles from cycle 41 after ``rst_n`` rises
+                 and from the cycles in which rows 0, 64 and 127 are written
+                 (cycles 6, 70 and 133). The settings read their reset values,
+                 and a settling block and an updated block of case ``workload``
+                 at the reset settings follow, every tap and the model against
+                 the reference with P = 0x12345 I in every row.
+both_overlap     ``KF_P0`` = 0x12345 committed, ``rst_n`` for 8 cycles with
+                 ``axi_rst_n`` falling 0 to 8 cycles before it rises and held 8
+                 cycles, on both phases of the divider, then a settling and an
+                 updated block. With an overlap of 4 or more every row must hold
+                 the reset ``p0``. With a shorter one every tap of a partition
+                 must follow one ``p0``, the previous or the reset value.
+response_reset   A read and a write with RREADY or BREADY low, taken before the
+                 reset with the response waiting, or presented from 2 cycles
+                 before to 3 cycles after the fall of ``axi_rst_n`` alone and
+                 held up to core edge 4, each on both phases of the divider.
+                 BVALID and RVALID low from core edge 6 for 67 cycles, then
+                 ``KF_Q`` at its reset value. The edge watch runs throughout.
 ================ ==================================================================
 
 The ``resets`` run and the runs above together apply each reset alone and
@@ -222,52 +251,61 @@ Results
 =======
 
 The results below are from one run of ``tests/run_bench.sh`` at commit
-``33b78a2`` on the merged design, at ``ENGINES`` = 1. The table gives each
+``00fae7a`` on the merged design, at ``ENGINES`` = 1. The table gives each
 run's time, result and figures. ``loop`` gives the exact model loop, the
 other runs an upper bound. Taps is the number of taps checked, Settled the
 number of settling blocks after the first of each partition, and Held the
-number of blocks with a held step, all summed over the partitions. The
-other figures give the sum of the steps r0 about s1, s2 and s3, the write
-wait in ``axi_clk`` edges with its bound, the transfers taken between a
-reset's fall and core edge 4 and after it, and the ready changes away from
-an ``axi_clk`` edge. The runs took 66 s in total, after a build of
-17 minutes.
+number of blocks with a held step, all summed over the partitions. Every
+streaming run saw a tap latency of 43 cycles. The other figures give the
+sum of the steps r0 about s1, s2 and s3, the write wait in ``axi_clk`` edges
+with its bound, the transfers taken between a reset's fall and core edge 4
+and after it, the ready changes away from an ``axi_clk`` edge, the
+partitions that took the previous or the reset ``p0`` where both are
+allowed, and the requests taken around an AXI reset with the ``axi_clk``
+edges watched. The runs took 92 s in total, after a build of 27 minutes
+with 2 threads.
 
 ================ ======== ====== ===== ====== ======= ==== ======================================
 Run              Time (s) Result Loop  Taps   Settled Held Other figures
 ================ ======== ====== ===== ====== ======= ==== ======================================
-workload         1.92     pass   42    10240  0       0
-loop             4.89     pass   40    28672  24      0
-resets           6.57     pass   43    27752  0       0    taken up to edge 4 7, after it 0
-axi              3.89     pass   42    12948  18      41
-late             5.06     pass   42    24576  0       0
-masking          2.94     pass   42    13056  0       0
-gap              2.87     pass   42    14336  8       0
-pmd2             2.56     miss   42    12288  0       0    sum of steps -22, 0, 0
-pmd2_mask3       2.60     miss   42    12288  0       0    sum of steps -45, 0, 0
-burst            2.16     pass   43    8200   0       8
-errors           2.14     pass   42    9629   0       3
-p0               2.95     pass   42    14336  0       0
+workload         2.18     pass   42    10240  0       0
+loop             5.65     pass   40    28672  24      0
+resets           6.90     pass   43    27752  0       0    taken up to edge 4 7, after it 0
+axi              4.24     pass   42    12948  18      41
+late             5.20     pass   42    24576  0       0
+masking          3.40     pass   42    13056  0       0
+gap              2.94     pass   42    14336  8       0
+pmd2             2.56     miss   42    12288  0       0    sum of steps -18, 0, 0
+pmd2_mask3       2.65     miss   42    12288  0       0    sum of steps -41, 0, 0
+burst            2.25     pass   43    8200   0       8
+errors           2.30     pass   42    9629   0       3
+p0               3.25     pass   42    14336  0       0
 overlap_response 0.22     pass                             response faults 0
-overlap_p0       1.01     pass         4096   0       0    tap faults 0, response faults 0
-power_random     2.11     pass   42    10240  0       0    response faults 0
-read_stream      0.35     pass                             write wait 4 (bound 5), read latency 1,
+overlap_p0       1.03     pass         4096   0       0    tap faults 0, response faults 0
+power_random     2.24     pass   42    10240  0       0    response faults 0
+read_stream      0.38     pass                             write wait 4 (bound 5), read latency 1,
                                                            reads beside the write 1
-read_poll        0.34     pass                             write wait 4 (bound 5), read latency 1,
+read_poll        0.35     pass                             write wait 4 (bound 5), read latency 1,
                                                            reads beside the write 1
-ready_core       0.92     pass                             taken up to edge 4 20, after it 0,
+ready_core       0.96     pass                             taken up to edge 4 20, after it 0,
                                                            lost 0, ready changes 0
-ready_axi        0.20     pass                             lost 0, ready changes 0
-small_r          2.48     pass   42    12288  0       0
-rotation_step    10.40    pass   42    55296  0       0
-late_join        3.87     pass   42    18944  0       0
-late_join_mask3  3.74     pass   42    18944  0       0
+ready_axi        0.21     pass                             lost 0, ready changes 0
+small_r          2.66     pass   42    12288  0       0
+rotation_step    11.07    pass   42    55296  0       0
+late_join        3.88     pass   42    18944  0       0
+late_join_mask3  3.99     pass   42    18944  0       0
+init_axi_reset   3.77     pass         16384  0       0    tap faults 0
+both_overlap     17.02    pass         73728  0       0    previous p0 40, reset p0 24 partitions,
+                                                           tap faults 0
+response_reset   0.50     pass                             taken 18, at the closing edge 8,
+                                                           response faults 0, axi_clk edges 1196,
+                                                           edges one cycle after a change 0
 ================ ======== ====== ===== ====== ======= ==== ======================================
 
 In every run that streams blocks, the taps and models of the design agree
 bit for bit with the bench reference, and for blocks from a case file both
 agree with the file. Both ``pmd2`` runs are listed misses, described below.
-The other 21 runs pass.
+The other 24 runs pass.
 
 The probes of ``loop`` were at gaps of 48, 27, 37, 42, 39 and 40 cycles. The
 model was late at 27, 37 and 39, and each of those three late blocks was
@@ -293,11 +331,43 @@ In both ready sweeps no ready changed away from an ``axi_clk`` edge. The
 overlapping resets and the power-up from a random state left no response
 high where the specification requires it low.
 
+In ``init_axi_reset`` every row of every partition kept P = 0x12345 I for
+each of the four points of the AXI reset, and the settings read their reset
+values. In ``both_overlap`` every partition took the reset ``p0`` from an
+overlap of 3 cycles on phase 0 and of 2 cycles on phase 1, and the previous
+``p0`` in every row for the shorter overlaps. In
+``response_reset`` 18 of the 28 requests were taken, 8 of them at the
+closing edge, every response was low from core edge 6, and none of the
+1196 ``axi_clk`` edges came one core cycle after a change.
+
+The three new runs and ``power_random`` were also built on a copy of the
+RTL before the reset mends, with the state bank and the divider as they
+were before commits ``b873b25`` and ``817f882``, and the current Kalman
+engine. The table below compares the two.
+
+================ ====================================== ==========================
+Run              RTL before the mends                   Current RTL
+================ ====================================== ==========================
+init_axi_reset   fail, 4192 tap faults from bin 84 of   pass, 0 tap faults
+                 the first point (row 42 on)
+both_overlap     fail, 83 errors. The first 40 name 22  pass, one ``p0`` in every
+                 partitions whose rows follow neither   partition
+                 ``p0``, at overlaps of 0 to 2 cycles
+                 on phase 0
+response_reset   fail, 22 ``axi_clk`` edges one core    pass, 0
+                 cycle after a change
+power_random     pass                                   pass
+================ ====================================== ==========================
+
+``power_random`` and the four-state check pass on both, because the new
+figures (responses low from edge 9) are later than the edges at which the
+earlier divider cleared them.
+
 Both ``pmd2`` runs fail only the check of the reference steps. r0 is the
 step by which every partition turns Q, so the constant rotation that the
 partitions hold is the sum of the steps broadcast since the reset, and
 that sum is what the check compares with the channel's zero constant term.
-The steps about s1 add up to -22 LSB in ``pmd2`` and -45 LSB in
+The steps about s1 add up to -18 LSB in ``pmd2`` and -41 LSB in
 ``pmd2_mask3``, and those about s2 and s3 to 0. The design and the case
 files give the same steps. Without noise, a residual rotation below
 2^-8 rad (128 LSB of r0) gives a zero error word from the 10-bit
@@ -314,10 +384,12 @@ Four-state check
 and simulates it in Icarus from four power-up states: every register
 unknown, a start with the core reset and the divider enable low and both AXI
 responses high, and two random starts. Both resets are held from power-up
-for 8 core cycles. ``BVALID`` and ``RVALID`` must be low from core edge 7
-on, the three readies from edge 7 to the release, and the control outputs
-must be known for 400 cycles after the release. At commit ``5693fa4`` all
-four starts passed, in 1 minute.
+for 8 core cycles. ``BVALID`` and ``RVALID`` must be low from core edge 9 on,
+the edge by which the AXI registers have taken their reset, and the three
+readies from edge 9 until 128 cycles after the release, because the slave
+takes no request during the state initialization. The control outputs must
+be known for 400 cycles after the release. All four starts passed, in 28 s
+of conversion and 38 s of simulation.
 
 Limits
 ======
@@ -328,7 +400,18 @@ The points below are not checked, or not exactly.
   one cycle after the write, so the sweep checks that ``ORDER`` is cleared
   for every event before some offset and kept for every event after it.
 * ``STATUS.INIT_BUSY`` cannot be read as 1, because the slave refuses every
-  access during the initialization. It is checked to read 0.
+  access during the initialization. It is checked to read 0. The cycles of
+  ``sts_init_busy`` at the partition port are not seen by the bench. Its
+  only timing check is that no access is taken within 128 cycles of the
+  release of ``rst_n``.
+* ``both_overlap`` accepts either ``p0`` for an overlap below 4 cycles,
+  because the specification allows both there. It requires one ``p0`` per
+  partition and does not require all partitions to agree.
+* The first access after a reset is presented at once, and the master
+  does not judge a handshake at the rising edge right after it. This is
+  harmless while the slave is still closed, as in every run that uses it.
+  ``response_reset`` reads ``KF_Q`` with an aligned read instead, because
+  the slave is open by then.
 * The drop counter after a stray bin outside a block is not checked,
   because the specification does not say whether it counts.
 * The ``late`` run assumes that a report 9 or more cycles after the first
