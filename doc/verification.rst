@@ -241,7 +241,10 @@ Running
 --timing``) into ``build/bench`` from ``rtl/srt_pkg.sv``, the other RTL
 files, ``tb/models`` and the bench, then runs each entry with
 ``+period_ns=1.25`` and prints its last line, its time and its figures.
-Names given on the command line select runs.
+Names given on the command line select runs. ``--rtl DIR`` and
+``--build DIR`` build the bench on another copy of the RTL into another
+folder, and ``BENCH_JOBS`` sets the build threads (4 by default).
+``scripts/four_state.sh`` takes the same two options.
 
 Verilator inlines every task at each call site, so the AXI transfer and the
 block runner each execute in one process that the tasks call through a
