@@ -16,9 +16,9 @@ The testbench ``kangri_srt_tb`` places ``kangri_srt`` once as ``dut`` and
 drives it only through its ports. It is written from the specification and
 the port and register description. Every check compares outputs of the
 design: taps, register values read over AXI, counters, sticky events and the
-ready and valid behaviour of the AXI slave. Two internal nets are observed,
-and only by the edge watch: the divider's gate output ``axi_clk`` and
-``axi_reset_n``, whose timing the specification states but no port shows.
+ready and valid behaviour of the AXI slave. The ``axi_clk`` edges are told
+from ``axi_phase``, which is high in the core cycle before each of them, so
+no net inside the design is read.
 
 The bench contains its own fixed-point reference of the data path, written
 from the steps of the specification (Stokes mapping, model evaluation, Kalman
@@ -70,9 +70,10 @@ Ready watch         In ``ready_core`` and ``ready_axi``, the AXI readies
                     before and after every core edge that is not an
                     ``axi_clk`` edge, and any change of them away from an
                     ``axi_clk`` edge
-Edge watch          In ``response_reset``, every ``axi_clk`` edge at least
-                    two core edges after the last change of an AXI output
-                    or of ``axi_reset_n``
+Edge watch          In ``response_reset``, every ``axi_clk`` edge (told
+                    from ``axi_phase``) at least two core edges after the
+                    last change of an AXI output; ``axi_reset_n`` is
+                    internal and not watched
 Round checker       ``FIT_COUNT`` before and after every round, the model
                     (``MODEL0`` to ``MODEL8``) and ``FIT_LAST`` after every
                     block

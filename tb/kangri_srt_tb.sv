@@ -72,8 +72,7 @@ module kangri_srt_tb;
   // BVALID and RVALID are low from RESPONSE_CLEAR_EDGE of an AXI reset and
   // from POWER_UP_CLEAR_EDGE of both resets at power-up, and no transfer is
   // taken after LAST_TAKE_EDGE of either reset. An axi_clk edge comes at
-  // least AXI_CHANGE_SPACING core edges after a change of an AXI output or
-  // of axi_reset_n.
+  // least AXI_CHANGE_SPACING core edges after a change of an AXI output.
   localparam int RESPONSE_CLEAR_EDGE = 6;
   localparam int POWER_UP_CLEAR_EDGE = 9;
   localparam int LAST_TAKE_EDGE      = 4;
@@ -3269,36 +3268,29 @@ module kangri_srt_tb;
 
   localparam logic [19:0] P0_PREVIOUS = 20'h12345;
 
-  // axi_clk edges against changes of the AXI outputs and of axi_reset_n,
-  // seen at the gate output
+  // axi_clk edges against changes of the AXI outputs. The gate passes a
+  // core edge exactly when axi_phase was high in the cycle before it, so
+  // axi_edge_passed marks the axi_clk edges from the ports alone.
   bit          edge_watch = 1'b0;
-  realtime     core_edge_time = -1.0;
-  realtime     gate_edge_time = -2.0;
   longint      core_edge_count = 0;
   longint      axi_change_edge = -100;
-  logic [41:0] axi_outputs_seen = '0;
-  logic [41:0] axi_outputs_before = '0;
+  logic [40:0] axi_outputs_seen = '0;
+  logic [40:0] axi_outputs_before = '0;
   int          gate_edges_seen = 0;
   int          axi_spacing_faults = 0;
 
-  always @(posedge clk)
-    core_edge_time = $realtime;
-
-  always @(posedge dut.u_spine.u_clock_reset.axi_clk)
-    gate_edge_time = $realtime;
-
   always @(negedge clk) begin
-    logic [41:0] now;
+    logic [40:0] now;
     bit          gate_edge;
     core_edge_count++;
-    now = {dut.u_spine.u_clock_reset.axi_reset_n, s_axi_awready, s_axi_wready, s_axi_bvalid,
-           s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
-    gate_edge = (gate_edge_time == core_edge_time);
+    now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+           s_axi_rdata, s_axi_rresp};
+    gate_edge = (axi_edge_passed === 1'b1);
     if (edge_watch && gate_edge) begin
       gate_edges_seen++;
       if (core_edge_count - axi_change_edge < AXI_CHANGE_SPACING) begin
         axi_spacing_faults++;
-        fail($sformatf("axi_clk edge %0d core edge after {axi_reset_n, AXI outputs} went from %h to %h",
+        fail($sformatf("axi_clk edge %0d core edge after the AXI outputs went from %h to %h",
                        core_edge_count - axi_change_edge, axi_outputs_before, axi_outputs_seen));
       end
     end
