@@ -53,8 +53,13 @@ module kangri_srt_tb;
 
   localparam logic [47:0] TAP_NONE  = 48'hFFFF_FFFF_FFFF;
 
-  // Rows written by the state initialization, one per cycle
-  localparam int INIT_MIN_CYCLES = 128;
+  // Rows written by the state initialization, one per cycle. Row n is
+  // written in cycle n + INIT_FIRST_ROW_CYCLE after rst_n rises at the top.
+  localparam int INIT_MIN_CYCLES      = 128;
+  localparam int INIT_FIRST_ROW_CYCLE = 6;
+
+  // Cycles from a bin's meas_valid to its tap_valid, by ENGINES - 1
+  localparam int TAP_LATENCY [4] = '{43, 39, 37, 37};
 
   // Delivery from the broadcast register to the partition model register
   localparam int MODEL_DELIVERY = 2;
@@ -66,10 +71,16 @@ module kangri_srt_tb;
   // Core edges, counted from the first edge after the reset port falls.
   // BVALID and RVALID are low from RESPONSE_CLEAR_EDGE of an AXI reset and
   // from POWER_UP_CLEAR_EDGE of both resets at power-up, and no transfer is
-  // taken after LAST_TAKE_EDGE of either reset.
+  // taken after LAST_TAKE_EDGE of either reset. An axi_clk edge comes at
+  // least AXI_CHANGE_SPACING core edges after a change of an AXI output.
   localparam int RESPONSE_CLEAR_EDGE = 6;
-  localparam int POWER_UP_CLEAR_EDGE = 7;
+  localparam int POWER_UP_CLEAR_EDGE = 9;
   localparam int LAST_TAKE_EDGE      = 4;
+  localparam int AXI_CHANGE_SPACING  = 2;
+
+  // Overlap of both resets from which the reset p0 is certain to reach the
+  // state initialization
+  localparam int BOTH_OVERLAP_MIN = 4;
 
   // Longest wait of a write behind a stream of reads with RREADY high, in
   // axi_clk edges from the first edge with both write valids high to the
@@ -352,6 +363,13 @@ module kangri_srt_tb;
     return result;
   endfunction
 
+  // Shift right with rounding, or left for a shift below 1
+  function automatic longint round_shift(input longint value, input int shift);
+    if (shift > 0)
+      return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+    return value <<< (-shift);
+  endfunction
+
   // Kalman predict-update of one bin
   function automatic void kalman(input longint xs [3], input longint p [6], input longint e [3],
                                  input longint ra [6], input longint xp [3], input longint q,
@@ -360,6 +378,8 @@ module kangri_srt_tb;
     longint s [6];
     longint sh_s [6];
     longint sh_p [6];
+    longint pmh [6];
+    longint adj [6];
     longint c [6];
     longint nu [3];
     longint g [3];
@@ -367,9 +387,16 @@ module kangri_srt_tb;
     longint w [3][3];
     longint det, dpos, md, y0, ee, rd;
     longint y, acc;
+    int     lead [3];
+    int     b [3];
+    int     scale [6];
+    int     top;
     int     a;
+    int     m;
+    int     ca;
     int     n;
 
+    // E1, E2
     for (int i = 0; i < 6; i++)
       pm[i] = p[i];
     for (int i = 0; i < 3; i++)
@@ -379,59 +406,84 @@ module kangri_srt_tb;
     for (int i = 0; i < 3; i++)
       s[i] += r;
 
-    // Normalization to 16-bit operands
-    a = 19 - leading_one(max3(s[0], s[1], s[2]));
-    for (int i = 0; i < 6; i++) begin
-      sh_s[i] = sat(sh(s[i], -a) >>> 5, 16);
-      sh_p[i] = sat(sh(pm[i], -a) >>> 5, 16);
+    // EN common and axis scales
+    top = 0;
+    for (int i = 0; i < 3; i++) begin
+      lead[i] = leading_one((s[i] > 1) ? s[i] : 1);
+      if (lead[i] > top)
+        top = lead[i];
     end
+    a = 19 - top;
+    for (int i = 0; i < 3; i++)
+      b[i] = (top - lead[i]) >>> 1;
+    for (int i = 0; i < 3; i++)
+      for (int j = i; j < 3; j++)
+        scale[PAIR[i][j]] = a + b[i] + b[j];
+    for (int i = 0; i < 6; i++) begin
+      sh_s[i] = sat(sh(s[i], -scale[i]) >>> 5, 16);
+      sh_p[i] = sat(sh(pm[i], -scale[i]) >>> 5, 16);
+    end
+    m = 14 - leading_one(max3(sh_p[0], sh_p[1], sh_p[2]));
+    if (m < 0)
+      m = 0;
+    for (int i = 0; i < 6; i++)
+      pmh[i] = sat(sh(pm[i], 5 - scale[i] - m), 16);
 
-    c[0] = sat((sh_s[1] * sh_s[2] - sh_s[5] * sh_s[5]) >>> 15, 16);
-    c[1] = sat((sh_s[0] * sh_s[2] - sh_s[4] * sh_s[4]) >>> 15, 16);
-    c[2] = sat((sh_s[0] * sh_s[1] - sh_s[3] * sh_s[3]) >>> 15, 16);
-    c[3] = sat((sh_s[4] * sh_s[5] - sh_s[3] * sh_s[2]) >>> 15, 16);
-    c[4] = sat((sh_s[3] * sh_s[5] - sh_s[4] * sh_s[1]) >>> 15, 16);
-    c[5] = sat((sh_s[3] * sh_s[4] - sh_s[0] * sh_s[5]) >>> 15, 16);
-
+    // E3 adjugate, E4 determinant
+    adj[0] = sh_s[1] * sh_s[2] - sh_s[5] * sh_s[5];
+    adj[1] = sh_s[0] * sh_s[2] - sh_s[4] * sh_s[4];
+    adj[2] = sh_s[0] * sh_s[1] - sh_s[3] * sh_s[3];
+    adj[3] = sh_s[4] * sh_s[5] - sh_s[3] * sh_s[2];
+    adj[4] = sh_s[3] * sh_s[5] - sh_s[4] * sh_s[1];
+    adj[5] = sh_s[3] * sh_s[4] - sh_s[0] * sh_s[5];
+    ca = leading_one(max3(adj[0], adj[1], adj[2])) - 14;
+    if (ca < 0)
+      ca = 0;
+    for (int i = 0; i < 6; i++)
+      c[i] = sat(adj[i] >>> ca, 16);
     det  = sh_s[0] * c[0] + sh_s[3] * c[3] + sh_s[4] * c[4];
     dpos = (det > 32768) ? det : 32768;
+
+    // E5, E6 reciprocal
     n    = leading_one(dpos);
     md   = dpos >>> (n - 15);
     y0   = (longint'(1) <<< 31) / (512 * (md >>> 9) + 256);
     ee   = (longint'(1) <<< 32) - md * y0;
     rd   = (y0 * (ee >>> 15)) >>> 16;
 
+    // E7 to E11 rotation
     for (int k = 0; k < 3; k++)
-      nu[k] = sat((xs[k] + e[k] - xp[k]) >>> 6, 16);
+      nu[k] = sat(round_shift(xs[k] + e[k] - xp[k], 6 - b[k]), 16);
     for (int i = 0; i < 3; i++) begin
       acc = 0;
       for (int j = 0; j < 3; j++)
         acc += c[PAIR[i][j]] * nu[j];
-      g[i] = sat((acc + 4096) >>> 13, 16);
+      g[i] = sat(round_shift(acc, 13), 16);
     end
     for (int i = 0; i < 3; i++) begin
       acc = 0;
       for (int j = 0; j < 3; j++)
-        acc += sh_p[PAIR[i][j]] * g[j];
-      h[i] = sat((acc + (longint'(1) <<< (n - 14))) >>> (n - 13), 16);
+        acc += pmh[PAIR[i][j]] * g[j];
+      h[i] = sat(round_shift(acc, n - 13 + b[i] + m), 16);
     end
     for (int i = 0; i < 3; i++)
       xn[i] = sat(xp[i] + sat((h[i] * rd) >>> 10, 22), 21);
 
+    // E12 to E14 covariance
     for (int i = 0; i < 3; i++)
       for (int j = 0; j < 3; j++) begin
         acc = 0;
         for (int k = 0; k < 3; k++)
-          acc += c[PAIR[i][k]] * sh_p[PAIR[k][j]];
-        w[i][j] = sat((acc + 16384) >>> 15, 16);
+          acc += c[PAIR[i][k]] * pmh[PAIR[k][j]];
+        w[i][j] = sat(round_shift(acc, 15), 16);
       end
     for (int i = 0; i < 3; i++)
       for (int j = i; j < 3; j++) begin
         acc = 0;
         for (int k = 0; k < 3; k++)
-          acc += sh_p[PAIR[i][k]] * w[k][j];
-        y   = sat((acc + (longint'(1) <<< (n - 15))) >>> (n - 14), 16);
-        acc = pm[PAIR[i][j]] - ((y * rd) >>> (a + 10));
+          acc += pmh[PAIR[i][k]] * w[k][j];
+        y   = sat(round_shift(acc, n - 14 + m), 16);
+        acc = pm[PAIR[i][j]] - sh(y * rd, scale[PAIR[i][j]] + m + 10);
         if (i == j)
           pn[PAIR[i][j]] = (acc < 0) ? 0 : ((acc > 1048575) ? 1048575 : acc);
         else
@@ -451,10 +503,10 @@ module kangri_srt_tb;
     longint c;
     bit     pass;
 
-    // Row scales and the 10-bit copy H
+    // Row scales and the 12-bit copy H
     c = 0;
     for (int i = 0; i < 3; i++) begin
-      scale[i] = leading_one((u[i] > 1) ? u[i] : 1) - 7;
+      scale[i] = leading_one((u[i] > 1) ? u[i] : 1) - 9;
       scale[i] = (scale[i] > 0) ? (scale[i] >>> 1) : 0;
       if (scale[i] > 0)
         c = 2;
@@ -465,7 +517,7 @@ module kangri_srt_tb;
     for (int i = 0; i < 3; i++)
       for (int j = 0; j < 3; j++) begin
         hx[i][j] = (i == j) ? hd[i] : (u[PAIR[i][j]] >>> (scale[i] + scale[j]));
-        if (hx[i][j] < -512 || hx[i][j] >= 512)
+        if (hx[i][j] < -2048 || hx[i][j] >= 2048)
           pass = 1'b0;
       end
 
@@ -1219,9 +1271,9 @@ module kangri_srt_tb;
             block_taps[c][expected.block % 64]++;
             if (tap_latency < 0)
               tap_latency = latency;
-            else if (latency != tap_latency)
-              fail_tap($sformatf("carrier %0d block %0d bin %0d: tap latency %0d, earlier taps took %0d",
-                             c, expected.block, expected.bin, latency, tap_latency));
+            if (latency != TAP_LATENCY[engines - 1])
+              fail_tap($sformatf("carrier %0d block %0d bin %0d: tap latency %0d, expected %0d",
+                             c, expected.block, expected.bin, latency, TAP_LATENCY[engines - 1]));
             if (tap_bin[8 * c +: 8] != expected.bin)
               fail_tap($sformatf("carrier %0d block %0d: tap_bin %0d, expected %0d",
                              c, expected.block, tap_bin[8 * c +: 8], expected.bin));
@@ -1447,8 +1499,13 @@ module kangri_srt_tb;
     // The second variant goes first because the first overwrites the
     // stored state of the bin that both read
     alternative = TAP_NONE;
-    if (dual_open[c])
+    if (p0_probe[c] && b == p0_probe_block) begin
+      if (bin == 0)
+        p0_probe_begin(c);
+      alternative = p0_probe_tap(c, int'(bin), word);
+    end else if (dual_open[c]) begin
       alternative = reference_bin(c, int'(bin), word, 1);
+    end
     expected = reference_bin(c, int'(bin), word, 0);
     if (check_file && file_tap != expected)
       fail($sformatf("bench: reference tap 0x%012h differs from case %s (0x%012h), block %0d carrier %0d bin %0d",
@@ -1456,7 +1513,7 @@ module kangri_srt_tb;
     entry.bin         = bin;
     entry.data        = expected;
     entry.alternative = alternative;
-    entry.dual        = dual_open[c];
+    entry.dual        = dual_open[c] || (p0_probe[c] && b == p0_probe_block);
     entry.judged      = 1'b1;
     entry.block       = 16'(b);
     entry.sent        = cycle;
@@ -1644,6 +1701,7 @@ module kangri_srt_tb;
 
     wait_until(block_last[b] + 1);
     judge_duals();
+    p0_probe_decide(b);
     joined = joined_reports(b);
     round  = (joined != 0) && (block_last[b] - last_broadcast > 1024 / engines);
     count_before = fit_count;
@@ -2845,6 +2903,9 @@ module kangri_srt_tb;
     reference_core_reset();
     $display("power-up BVALID %b RVALID %b AWREADY %b ARREADY %b", s_axi_bvalid, s_axi_rvalid,
              s_axi_awready, s_axi_arready);
+    // No request can be taken before the initialization ends, so both
+    // responses stay low from the clearing edge until then
+    stale = 0;
     fork
       begin
         wait_cycles(8);
@@ -2852,24 +2913,25 @@ module kangri_srt_tb;
         axi_rst_n        = 1'b1;
         release_cycle    = cycle;
         taps_quiet_until = cycle + 24;
+        taps_armed       = 1'b1;
+        s_axi_bready     = 1'b1;
+        access_after_reset(1'b1, ADDR_ID, ID_VALUE, "power-on reset");
       end
       begin
         wait_cycles(POWER_UP_CLEAR_EDGE - 1);
-        expect_no_response(8 - POWER_UP_CLEAR_EDGE + 1, 1'b0, "power-up, both resets from cycle 0");
+        expect_no_response(8 + INIT_MIN_CYCLES - POWER_UP_CLEAR_EDGE, 1'b0,
+                           "power-up, both resets from cycle 0");
       end
-    join
-    taps_armed   = 1'b1;
-    s_axi_bready = 1'b1;
-    stale        = 0;
-    fork
-      access_after_reset(1'b1, ADDR_ID, ID_VALUE, "power-on reset");
-      while (s_axi_bready) begin
-        @(negedge clk);
-        if (axi_phase === 1'b1 && s_axi_bready && s_axi_bvalid) begin
-          if (stale == 0)
-            fail($sformatf("power-up: BVALID high at the axi_clk edge %0d cycles after the release, with no write",
-                           cycle - release_cycle));
-          stale++;
+      begin
+        wait (s_axi_bready);
+        while (s_axi_bready) begin
+          @(negedge clk);
+          if (axi_phase === 1'b1 && s_axi_bready && s_axi_bvalid) begin
+            if (stale == 0)
+              fail($sformatf("power-up: BVALID high at the axi_clk edge %0d cycles after the release, with no write",
+                             cycle - release_cycle));
+            stale++;
+          end
         end
       end
     join
@@ -3201,6 +3263,314 @@ module kangri_srt_tb;
   endtask
 
   // ==========================================================================
+  // p0 and responses across staggered resets
+  // ==========================================================================
+
+  localparam logic [19:0] P0_PREVIOUS = 20'h12345;
+
+  // axi_clk edges against changes of the AXI outputs. The gate passes a
+  // core edge exactly when axi_phase was high in the cycle before it, so
+  // axi_edge_passed marks the axi_clk edges from the ports alone.
+  bit          edge_watch = 1'b0;
+  longint      core_edge_count = 0;
+  longint      axi_change_edge = -100;
+  logic [40:0] axi_outputs_seen = '0;
+  logic [40:0] axi_outputs_before = '0;
+  int          gate_edges_seen = 0;
+  int          axi_spacing_faults = 0;
+
+  always @(negedge clk) begin
+    logic [40:0] now;
+    bit          gate_edge;
+    core_edge_count++;
+    now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+           s_axi_rdata, s_axi_rresp};
+    gate_edge = (axi_edge_passed === 1'b1);
+    if (edge_watch && gate_edge) begin
+      gate_edges_seen++;
+      if (core_edge_count - axi_change_edge < AXI_CHANGE_SPACING) begin
+        axi_spacing_faults++;
+        fail($sformatf("axi_clk edge %0d core edge after the AXI outputs went from %h to %h",
+                       core_edge_count - axi_change_edge, axi_outputs_before, axi_outputs_seen));
+      end
+    end
+    if (now !== axi_outputs_seen) begin
+      axi_change_edge    = core_edge_count;
+      axi_outputs_before = axi_outputs_seen;
+    end
+    axi_outputs_seen = now;
+  end
+
+  // A block whose partitions may have initialized from either of two p0.
+  // The second plan reads P = p0_other I in every row, and the taps tell
+  // which one a partition used.
+  bit          p0_probe [CARRIERS];
+  int          p0_probe_block = -1;
+  logic [19:0] p0_other;
+  int          p0_choice_count [2];
+  logic [7:0]  p0_previous_used;
+
+  task automatic p0_probe_begin(input int c);
+    plan_settings[1][c]   = plan_settings[0][c];
+    plan_model[1][c]      = plan_model[0][c];
+    plan_settle[1][c]     = plan_settle[0][c];
+    plan_held_from[1][c]  = plan_held_from[0][c];
+    plan_broadcasts[1][c] = plan_broadcasts[0][c];
+    for (int i = 0; i < 3; i++) begin
+      plan_step[1][c][i]    = plan_step[0][c][i];
+      plan_held[1][c][i]    = plan_held[0][c][i];
+      plan_pending[1][c][i] = plan_pending[0][c][i];
+    end
+    for (int i = 0; i < 4; i++)
+      plan_reference[1][c][i] = plan_reference[0][c][i];
+    for (int k = 0; k < BINS; k++)
+      alt_written[c][k] = 1'b0;
+    for (int i = 0; i < 9; i++)
+      alt_moments[c][i] = 0;
+    dual_match[c][0] = 1'b1;
+    dual_match[c][1] = 1'b1;
+    dual_block_of[c] = p0_probe_block;
+  endtask
+
+  function automatic logic [47:0] p0_probe_tap(input int c, input int k, input logic [79:0] word);
+    longint      kept [6];
+    logic [47:0] tap;
+    for (int i = 0; i < 6; i++) begin
+      kept[i]        = ref_p[c][k][i];
+      ref_p[c][k][i] = (i < 3) ? longint'(p0_other) : 0;
+    end
+    tap = reference_bin(c, k, word, 1);
+    for (int i = 0; i < 6; i++)
+      ref_p[c][k][i] = kept[i];
+    return tap;
+  endfunction
+
+  // Taps of the probe block so far name the p0; the rest of the block is
+  // judged against it with the other duals
+  task automatic p0_probe_decide(input int b);
+    bit variant;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!p0_probe[c] || b != p0_probe_block)
+        continue;
+      p0_probe[c] = 1'b0;
+      if (!dual_match[c][0] && !dual_match[c][1]) begin
+        fail($sformatf("block %0d carrier %0d: taps follow neither p0 0x%05h nor 0x%05h in every row",
+                       b, c, committed.p0, p0_other));
+        continue;
+      end
+      variant = !dual_match[c][0];
+      p0_choice_count[variant]++;
+      p0_previous_used[c] = variant;
+      dual_choice[c]  = variant;
+      dual_pending[c] = 1'b1;
+      if (variant)
+        reference_take_variant(c);
+    end
+  endtask
+
+  // KF_P0 committed, rst_n for 8 cycles, then axi_rst_n for 8 cycles from
+  // offset cycles after the release. Every row keeps the committed p0, and
+  // the settings are at their reset values afterwards.
+  task automatic init_axi_reset_trial(input int offset, input string what);
+    settings_t values;
+    values    = SETTINGS_RESET;
+    values.p0 = P0_PREVIOUS;
+    write_settings(values, 8'hFF, 1'b1);
+    expect_settings({what, ", KF_P0 committed"});
+    @(negedge clk);
+    apply_reset(1'b1, 1'b0, 8);
+    wait_until(release_cycle + offset);
+    axi_rst_n = 1'b0;
+    axi_abort = 1'b1;
+    axi_idle();
+    reference_axi_reset();
+    wait_cycles(8);
+    axi_rst_n = 1'b1;
+    axi_abort = 1'b0;
+    access_after_reset(1'b1, ADDR_ID, ID_VALUE, what);
+    expect_settings({what, ", settings"});
+    clear_schedule();
+    run_blocks(0, 1);
+    finish_case(what);
+  endtask
+
+  task automatic test_init_axi_reset();
+    int offsets [4];
+    load_case("workload");
+    offsets = '{40, INIT_FIRST_ROW_CYCLE - 1, 64 + INIT_FIRST_ROW_CYCLE - 1, 127 + INIT_FIRST_ROW_CYCLE - 1};
+    foreach (offsets[i])
+      init_axi_reset_trial(offsets[i], $sformatf("axi_rst_n from cycle %0d after rst_n rose", offsets[i] + 1));
+    figure("tap_faults", tap_errors);
+  endtask
+
+  // rst_n for 8 cycles with axi_rst_n falling lead cycles before it rises,
+  // held 8 cycles, from the given phase of the divider
+  task automatic both_overlap_trial(input int lead, input int phase);
+    settings_t values;
+    string     what;
+    what      = $sformatf("axi_rst_n %0d cycles before rst_n rises, phase %0d", lead, phase);
+    values    = SETTINGS_RESET;
+    values.p0 = P0_PREVIOUS;
+    write_settings(values, 8'hFF, 1'b1);
+    axi_align();
+    wait_cycles(phase);
+
+    assert_cycle = cycle;
+    rst_n = 1'b0;
+    core_resets++;
+    flush_taps();
+    taps_quiet_until = cycle + 8 + 24;
+    for (int c = 0; c < CARRIERS; c++)
+      dual_pending[c] = 1'b0;
+
+    // The reference initializes from the reset p0, and from the previous
+    // one as a second plan where the overlap allows it
+    p0_other = committed.p0;
+    reference_axi_reset();
+    reference_core_reset();
+    for (int c = 0; c < CARRIERS; c++)
+      p0_probe[c] = (lead < BOTH_OVERLAP_MIN);
+    p0_probe_block   = 1;
+    p0_previous_used = '0;
+
+    wait_cycles(8 - lead);
+    axi_rst_n = 1'b0;
+    axi_abort = 1'b1;
+    axi_idle();
+    wait_cycles(lead);
+    rst_n            = 1'b1;
+    release_cycle    = cycle;
+    taps_quiet_until = cycle + 24;
+    meas_valid       = '0;
+    wait_cycles(8 - lead);
+    axi_rst_n = 1'b1;
+    axi_abort = 1'b0;
+
+    access_after_reset(1'b1, ADDR_ID, ID_VALUE, what);
+    expect_settings({what, ", settings"});
+    clear_schedule();
+    run_blocks(0, 1);
+    finish_case(what);
+    $display("%s: previous p0 in partitions 0x%02h", what, p0_previous_used);
+    for (int c = 0; c < CARRIERS; c++)
+      p0_probe[c] = 1'b0;
+    p0_probe_block = -1;
+  endtask
+
+  task automatic test_both_overlap();
+    load_case("workload");
+    for (int phase = 0; phase < 2; phase++)
+      for (int lead = 0; lead <= 8; lead++)
+        both_overlap_trial(lead, phase);
+    figure("previous_p0_partitions", p0_choice_count[1]);
+    figure("reset_p0_partitions", p0_choice_count[0]);
+    figure("tap_faults", tap_errors);
+  endtask
+
+  // A request with its ready low, presented start cycles after axi_rst_n
+  // falls at the given divider phase (before it for a negative start) and
+  // held up to the closing edge, or a taken request whose response waits.
+  // The response must be low from RESPONSE_CLEAR_EDGE until the next request.
+  localparam int RESPONSE_WAITING = -100;
+
+  int closing_takes = 0;
+  int requests_taken = 0;
+
+  task automatic present_request(input bit write);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (write) begin
+      s_axi_awaddr  = ADDR_KF_Q;
+      s_axi_wdata   = {12'h0, 20'($urandom)};
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end else begin
+      s_axi_araddr  = ADDR_KF_Q;
+      s_axi_arvalid = 1'b1;
+    end
+  endtask
+
+  // Takes the held request at an axi_clk edge where its readies were high
+  task automatic watch_take(input bit write, input int index, inout bit held);
+    @(negedge clk);
+    if (held && axi_edge_passed && (write ? (edge_ready[1] && edge_ready[0]) : edge_ready[2])) begin
+      held = 1'b0;
+      requests_taken++;
+      if (index >= 3)
+        closing_takes++;
+      axi_idle();
+    end
+  endtask
+
+  task automatic response_reset_trial(input bit write, input int start, input int phase);
+    string  what;
+    longint fall;
+    bit     held;
+    what = $sformatf("%s %s, AXI reset at phase %0d", pick(write, "write", "read"),
+                     (start == RESPONSE_WAITING) ? "response waiting"
+                                                 : $sformatf("presented at cycle %0d", start), phase);
+    held = 1'b0;
+    if (start == RESPONSE_WAITING)
+      response_waiting(write, {12'h0, 20'($urandom)});
+    axi_align();
+    wait_cycles(phase + 4 + ((start != RESPONSE_WAITING && start < 0) ? start : 0));
+
+    // A request ahead of the fall
+    if (start != RESPONSE_WAITING && start < 0) begin
+      present_request(write);
+      held = 1'b1;
+      for (int index = start + 1; index <= 0; index++)
+        watch_take(write, index, held);
+    end
+
+    fall         = cycle;
+    assert_cycle = cycle;
+    axi_rst_n    = 1'b0;
+    reference_axi_reset();
+    fork
+      begin
+        // The master's own reset withdraws the request after the closing edge
+        for (int index = 1; index <= LAST_TAKE_EDGE; index++) begin
+          if (start == index - 1) begin
+            present_request(write);
+            held = 1'b1;
+          end
+          watch_take(write, index, held);
+        end
+        axi_abort = 1'b1;
+        axi_idle();
+        wait_cycles(8 - LAST_TAKE_EDGE);
+        axi_rst_n     = 1'b1;
+        axi_abort     = 1'b0;
+        release_cycle = cycle;
+      end
+      begin
+        wait_cycles(RESPONSE_CLEAR_EDGE - 1);
+        expect_no_response(8 - RESPONSE_CLEAR_EDGE + 1 + 64, 1'b0,
+                           $sformatf("%s, from cycle %0d", what, fall));
+      end
+    join
+    axi_idle();
+    expect_register(ADDR_KF_Q, {12'h0, RESET_Q}, what);
+  endtask
+
+  task automatic test_response_reset();
+    edge_watch = 1'b1;
+    for (int phase = 0; phase < 2; phase++)
+      for (int write = 1; write >= 0; write--)
+        for (int start = -3; start <= 3; start++)
+          response_reset_trial(write[0], (start == -3) ? RESPONSE_WAITING : start, phase);
+    edge_watch = 1'b0;
+    expect_settings("settings after the AXI resets");
+    figure("requests_taken", requests_taken);
+    figure("taken_at_closing_edge", closing_takes);
+    figure("response_faults", response_faults);
+    figure("axi_clk_edges_watched", gate_edges_seen);
+    figure("axi_clk_spacing_faults", axi_spacing_faults);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3231,6 +3601,9 @@ module kangri_srt_tb;
       "p0":         test_p0();
       "overlap_response": test_overlap_response();
       "overlap_p0":       test_overlap_p0();
+      "init_axi_reset":   test_init_axi_reset();
+      "both_overlap":     test_both_overlap();
+      "response_reset":   test_response_reset();
       "power_random":     begin test_workload(); figure("response_faults", response_faults); end
       "read_stream":      read_stream(1'b0);
       "read_poll":        read_stream(1'b1);
@@ -3244,6 +3617,7 @@ module kangri_srt_tb;
     endcase
 
     if (blocks_run) begin
+      figure("tap_latency", tap_latency);
       figure("taps_checked", taps_seen);
       figure("settled_again", settled_again);
       figure("held_step_blocks", held_blocks);
