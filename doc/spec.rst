@@ -794,16 +794,16 @@ only where timing repair needs it, at most 28% of the cells at each level.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``7f285b1``, the last commit that changes
-``rtl/``. The changes before it were each called for by a report: the
+The RTL was frozen at commit ``7f285b1``. The changes before it were each called for by a report: the
 Stokes mapping's w stage (-263 ps placed, run 012), the fill-in product and
 the AXI readies (-599 and -199 ps placed, run 106), and the gating of the
 chain outputs (-920 ps on ``scan_out[15]`` after the top's tree, run 107).
 A later RTL change needs a reason from a report, a review or a failing
 test.
 
-The table below gives the RTL changes made after the freeze, each with the
-report that called for it.
+The table below gives the RTL changes made after the freeze for timing,
+each with the report that called for it. The table after it gives the
+changes that mend faults at the ports, each with the failing test.
 
 ========== ==================================== ================================
 Unit       Change                               Reason
@@ -834,6 +834,43 @@ Model fit  Each of the nine round sums has its  Setup -91.0 ps at SS into
                                                 ``round_open`` to 243 select
                                                 bits (run 118, after the tree)
 ========== ==================================== ================================
+
+The table below gives the mends of faults at the ports, each with the test
+that failed before it. All of them need a new layout at both levels.
+
+=============== ================================= ===================================
+Unit            Change                            Failing test before the change
+=============== ================================= ===================================
+Clock and       Both reset ports are sampled by   Bench runs ``test=overlap_response``
+reset, AXI      plain synchronizers; ``axi_clk``  (BVALID high at the first edge
+slave           runs through a core reset; the    after both resets),
+                slave closes through an           ``test=overlap_p0`` (old p0 in rows
+                ``axi_clk`` register              0 and 1), ``test=ready_core``
+                                                  (readies changing between
+                                                  ``axi_clk`` edges, transfers lost)
+AXI slave       A read taken beside a waiting     Bench runs ``test=read_stream``,
+                write makes that write owed       ``test=read_poll`` (write taken
+                                                  after 792 ``axi_clk`` cycles)
+Clock and       The divider passes every core     Bench run ``test=response_reset``,
+reset, state    edge only late in an AXI reset;   ``test=init_axi_reset``,
+bank            the state bank holds ``p0`` from  ``test=both_overlap`` (D26, D27)
+                the end of its reset
+Partition, tap  Reference rotation: steps R1 to   Model test
+generator,      R5, shadow and working Q,         ``test_rotation_step_at_large_angle``
+fill-in         settling on the reference, held   (0.106 to 0.124 rad after the step
+                step after a drop; no r0 in the   at 3.0 rad); D13, D20 to D25
+                prediction and the fill-in
+Kalman engine   Step E15 keeps every stored P     Model tests
+                positive semi-definite; EN scales ``test_small_measurement_noise``,
+                each axis of S, C and Pm get      ``test_covariance_stays_semidefinite``
+                their own scales                  (883 indefinite P after block 2,
+                                                  estimates up to 4.5 rad off)
+Tap generator,  Carry-save rows and one prefix    Placement of run 133: -328.2 ps at
+Kalman engine   adder in the half-turn series,    SS in the turn unit's series,
+                the turn unit and E15; innovation -40.3 ps in the innovation
+                and off-diagonal terms held one
+                cycle earlier
+=============== ================================= ===================================
 
 The table below gives the outlines that the frozen RTL gives with the
 partition's Booth products flattened into their units (run 018's
