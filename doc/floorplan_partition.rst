@@ -12,8 +12,8 @@ Carrier partition floorplan
 Design
 ======
 
-The carrier partition ``srt_carrier`` is a rectangle of 194.832 um by
-149.310 um, placed eight times at the top. Its six state SRAMs
+The carrier partition ``srt_carrier`` is a rectangle of 231.984 um by
+177.390 um, placed eight times at the top. Its six state SRAMs
 (``fakeregfile_128x64``) stand in one row along the north edge, each with a
 routing channel to its west. Standard cells fill the rest of the core.
 Carrier ports leave on the west edge below the macro row, and all spine-side
@@ -25,9 +25,9 @@ The table below summarizes the floorplan.
 ======================== ========================== ==========================
 Item                     Value                      Section
 ======================== ========================== ==========================
-Die                      194.832 x 149.310 um
-Core                     194.400 x 148.770 um       Outline
-Core utilization         52.9%                      Outline
+Die                      231.984 x 177.390 um
+Core                     231.552 x 176.850 um       Outline
+Core utilization         53.0%                      Outline
 Macro row                6 x fakeregfile_128x64, R0 Macro row and channels
 Channel width            11.736 to 11.800 um        Macro row and channels
 Pin layer                M4, one track each         Pins
@@ -41,20 +41,22 @@ Outline
 The core holds the synthesized cells, with every plain flop counted as the
 scan flop that replaces it, and the six macros at 53% utilization and a
 width to height ratio of 1.3. The figures below come from the synthesis of
-run 018 (``make carrier-outline``).
+run 134 (``make carrier-outline``).
 
 ======================================== ================
 Quantity                                 Value
 ======================================== ================
-Standard cells                           108,079
-Cell area, scan flops counted            13,623.7 um2
+Standard cells                           160,628
+Cell area, scan flops counted            20,013.2 um2
 Macro area (6 x 8.36 x 33.6 um)          1,685.4 um2
-Core area at 53%                         28,885.1 um2
-Exact core at 1.3:1                      193.780 x 149.061 um
-Core on the placement grid               194.400 x 148.770 um
+Core area at 53%                         40,940.7 um2
+Exact core at 1.3:1                      230.701 x 177.462 um
+Core on the placement grid               231.552 x 176.850 um
 ======================================== ================
 
-Earlier outlines were derived in the same way: 250.560 x 192.510 um from
+Earlier outlines were derived in the same way: 194.832 x 149.310 um from
+108,079 cells for runs 020 to 132, before the mends of the faults at the
+ports (specification, section RTL freeze), 250.560 x 192.510 um from
 192,657 cells for run 001, before the arithmetic units were narrowed, and
 203.040 x 155.790 um from 114,701 cells for runs 013 to 018, before the
 Booth products were flattened into their units and their constant operands
@@ -73,7 +75,7 @@ Macro row and channels
 
 The six macros are placed flush with the core's north edge in orientation
 R0, so that their pins face west. Macro i (in name order) has its origin at
-x = floor((0.216 + 11.8 + 20.16 i) / 0.144) x 0.144 um and y = 115.440 um,
+x = floor((0.216 + 11.8 + 20.16 i) / 0.144) x 0.144 um and y = 143.520 um,
 which gives the positions below. The 0.144 um grid keeps every macro on
 the same M3 and M5 track phase.
 
@@ -133,19 +135,19 @@ from bit 0 at the north end to their highest bit.
 ====== =================== ========================================================
 Edge   Span (um)           Ports, north to south
 ====== =================== ========================================================
-West   112.96 to 1.40      ``meas_valid``, ``meas_bin``, ``meas_data``, ``tap_valid``,
+West   140.94 to 1.50      ``meas_valid``, ``meas_bin``, ``meas_data``, ``tap_valid``,
                            ``tap_bin``, ``tap_data``
-East   148.14 to 75.32     ``mom_valid``, ``mom_complete``, ``mom_data``,
+East   176.22 to 89.39     ``mom_valid``, ``mom_complete``, ``mom_data``,
                            ``sts_event``, ``sts_init_busy``
-East   74.65               ``clk`` (mid-height of the edge)
-East   74.03 to 1.12       ``model_valid``, ``model_data``, ``cfg_q``, ``cfg_r``,
+East   88.72               ``clk`` (mid-height of the edge)
+East   88.04 to 1.16       ``model_valid``, ``model_data``, ``cfg_q``, ``cfg_r``,
                            ``cfg_rs``, ``cfg_p0``, ``cfg_kf_ctrl``, ``carrier_id``,
                            ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
                            ``scan_out``
 ====== =================== ========================================================
 
-The west pins stand about 0.77 um apart, the upper east pins 0.33 um and
-the lower east pins 0.27 um. The west edge stays below the macro row, whose
+The west pins stand about 0.96 um apart, the upper east pins 0.39 um and
+the lower east pins 0.32 um (run 134's floorplan). The west edge stays below the macro row, whose
 M4 blockage reaches the core's north edge.
 
 Power grid
