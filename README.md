@@ -22,102 +22,49 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The design is not signed off. Its RTL was frozen at commit `7f285b1`;
-five later changes each answer a setup miss in a report (specification,
-section RTL freeze): three in the spine's fit (commits `94f7a62`,
-`8308f9e`, `990bef0`), the `scan_en` gate on the partitions' chain inputs
-(`69b2c3d`) and one operand select register per round sum (`9dbe224`).
-The partition is routed on its new outline (194.83 x 149.31 um) from the
-synthesis that keeps every RTL flop (commits `1ef9a4e`, `d401703`), with
-its SRAM clock gates at the mouths of the macro channels (commit
-`5cf0e17`, run 022). Beside the clock pins, the gates' clock nets had been
-routed round the macros, which made the SRAM clocks late on the routes,
-called for extra hold buffers at the SRAM inputs and overflowed the global
-route (run 021). Run 022 routes without overflow or violation. Its
-routed ECO (run 023) judges the repairs on the routed database's own SPEF,
-reroutes every net of a new, moved, resized or reconnected cell, and
-leaves setup at +1.49 ps with no slew, capacitance or hold miss; the
-whole sign-off run of run 023 ends SIGNOFF OPEN: 22 checks pass, and
-what stays open is all listed (size, and the bench, coverage, mutant and
-gate-level checks that stop at the second-order runs).
+The design is not signed off, and no layout of its present RTL has been
+routed. Since the layouts below, the RTL mends five faults at the ports,
+each with a test that failed before the mend (specification, section RTL
+freeze; review table, D13 and D20 to D29):
 
-The top on run 023's views (run 121) routes to 0 violations. Its routed
-ECO (run 123) judges its repairs on the routed SPEF and first sets
-the spine's register tree delay there (`flow/kangri_srt/clock_eco.tcl`):
-on the extracted wires the partitions captured 92.5 ps (SS) and 81.6 ps
-(FF) after the spine's register mean, where the tree stage, working on
-the placement estimate, had balanced them, and four delay steps leave
--3.3 and +25.9 ps. Hold before repair goes from -50.6 to -23.9 ps and
-the repair needs 658 hold buffers instead of 1,867. A step that routes
-the nets the ECO left open (196 nets of its new cells, found by sign-off
-`parasitics`) now follows the ECO's detailed route. The whole sign-off
-run of run 123 leaves setup at -35.3 ps (13 endpoints in the spine's
-fill-in store), hold at -5.9 ps at FF (185 carrier inputs into the
-partition pins), 3 pins over the slew limit and 1 over the capacitance
-limit, where the ECO's repair, which judged the nets it changed on
-estimated wires, had read +0.03 ps, +8.19 ps and no slew miss; a second
-ECO pass on run 123's own SPEF has not finished.
+- An AXI reset that met a core reset left BVALID and RVALID high and
+  the old p0 in the first rows, because `axi_clk` stopped in a core
+  reset. `axi_clk` now runs through a core reset, both reset ports are
+  sampled by plain synchronizers, and the state bank holds p0 from the
+  end of its reset (commits `b9d1c74`, `b873b25`, `817f882`).
+- A stream of reads starved a waiting write. A read taken beside a
+  waiting write now makes that write owed (`7c56867`).
+- A core reset dropped the AXI readies between `axi_clk` edges through an
+  asynchronous clear that no timing check sees. The slave now closes
+  through an `axi_clk` register and no clear path is left (`b9d1c74`).
+- Large rotations were not tracked, because rotation vectors were added.
+  Each partition now keeps a reference rotation, and every bin a small
+  deviation from it (`07dca47` to `fcdae48`, reviewed as D20 to D25).
+- A small measurement noise (`KF_R` = 0x00100) made the tracker diverge,
+  because the covariance update lost positive semi-definiteness. Step
+  E15 keeps every stored P positive semi-definite, and the engine scales
+  each axis of S (`fc4c40a` to `b8af143`).
 
-Two faults in the timing of the partition boundary were found and
-mended (run 125, on run 123's unchanged layout). The partition views
-that OpenROAD writes give each output arc the port's latest path and
-each check nominal delay, while the top derates only delay arcs; each
-routed view now takes every port's own earliest clock-to-output and
-derated checks, measured in the session that writes it
-(`flow/common/view_ports.tcl`, `scripts/correct_view.py`). And flat
-timing kept, for each net across a partition's edge, only the wire of
-the SPEF read last; it now joins both levels' wires at the pin
-(`scripts/stitch_boundary_spef.py`). Judged again, run 123 reads hold
--20.2 ps at SS in sign-off and -17.2 ps flat on the partition outputs
-into `u_moment_sum`, where flat had read -72.6 ps and sign-off no miss,
-and -18.1 ps at FF in sign-off on `meas_data` inputs into the
-partitions. The routed ECO on the corrected views (run 126) reached
-0 violations in detailed route, and its session ended while it routed
-the nets of its new cells that it had left without wires; the ECO saved
-nothing before its end, and now saves its routed database before that
-stage and starts incremental global routing before its repair, so that
-the repair's new nets are routed with the rest. Run 127 balanced the
-partition clock pins among themselves on the SPEF (27.4 to 10.5 ps apart)
-and set the register tree's delay by the smallest skew; its repair left
-setup at -19.6 ps with 2,089 hold buffers, and its detailed route stood
-at 1,182 markers after 13 passes and was stopped. Repair trials showed
-that the count of register tree steps with the smallest sum of hold
-misses on the partition pins, not the smallest skew, repairs best
-(four steps: setup +0.7 ps, hold -4.6 ps, 1,405 hold buffers on the
-estimate), and the clock step now takes that count. Run 128 took it; its
-detailed route stopped on DRT-1231 after two passes (866 markers), and
-the ECO's retry stood at 726 markers after 12 passes and was stopped, as
-run 127's had. Run 129 repeated run 128 with a retry that also cleared the
-changed nets' wires, and read the same marker count at every pass: the
-router writes no wires before it ends, so the stall does not come from a
-stopped attempt. The ECO now keeps one free site beside each new cell
-(the pin where three ECOs stopped had a filler as its neighbour, which the
-ECO removes); no routed ECO has run with it yet.
+The bench passes every run but the two second-order runs that are listed
+misses (24 of 26 runs at commit `0b06cd8`), and the four-state check, which now gives no clock
+edge for an unknown enable, passes. The mends cost area: the
+partition synthesizes to 160,634 cells (20,867 um2, run 134),
+against 108,085 cells (14,685 um2) in run 018, mostly in the tap
+generator's reference products and turn unit and in the engine's E15, and
+its outline at 53% becomes 231.984 x 177.390 um. The first placement of the
+mended partition missed setup by 328.2 ps in the new series (run 133);
+with carry-save rows and one prefix adder there, it is placed at
++15.6 ps at SS (run 134). The top must be laid out again on the new
+partition.
 
-The partition now holds its `meas_*` inputs against data 40 ps before
-its register mean, and its routed ECO puts BUFx2 steps at the input
-registers for that, counted on the SPEF, since the resizer's estimate of a
-net that it splits lacks the net's extracted wire (`doc/budgets.rst`).
-Run 130 took run 023's partition through that ECO: 170 steps, 0 routing
-markers, setup +1.38 ps, hold +3.8 ps at FF against the new budget, and 2
-pins at 322.4 and 320.1 ps against the 320 ps slew limit. Its views'
-`meas_*` hold checks at FF fell by about 24 ps and their setup checks at
-SS moved 42 to 67 ps later. A second ECO pass (run 131) did not bring the
-two slew pins under the limit. On these views the top's repair, after
-removing the 1,737 hold buffers of its own flow on those paths, leaves
-setup +1.03 ps and hold -6.46 ps at FF on the estimate, against +0.70 and
--4.56 ps on run 023's views. The split moves the hold delay into the
-partition without closing these inputs at the top: flat timing of run
-123's top, which keeps those buffers, with run 130's partition (run 132)
-reads -68.3 ps of setup at SS on the partition inputs. Placement now
-spreads the spine cells over each half of the column (commit `5bfbcc5`,
-run 122: highest bin 80%, global route without overflow); it has no
-detailed route yet. Partition trunk stages of 45 um instead of 90 um
-(run 124) made the partition branch 71 ps longer without bringing the
-estimate closer to the routed wires, and were reverted.
-
-The table below gives the targets against the measured results, each with
-the run and commit that produced it.
+The routed layouts, all of the RTL before `b9d1c74`, are the partition of
+run 023 (SIGNOFF OPEN, size and the second-order runs) and its ECO for the
+carrier inputs' hold (run 130, SIGNOFF FAIL on 2 slew pins), and the top
+of run 123 (SIGNOFF OPEN: setup -35.3 ps, hold -20.2 ps at SS on the
+corrected views of run 125, slew and capacitance pins, size, power and
+IR). Their records in `runs/` give the route, the ECOs and the stalled
+top ECOs of runs 126 to 129. The table below gives each figure with the
+run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -125,6 +72,10 @@ the run and commit that produced it.
 | Partition cells, synthesized | 72,000 (1.5 x 48,000) | 100,260 buffers and ties aside (sign-off `size`), every RTL flop kept (run 018: 98,651) | 022, `5cf0e17` |
 | Spine cells, synthesized | 42,000 (1.5 x 28,000) | 54,177 with the fit changes (53,491 in run 108) | 117 pass 3, `990bef0` |
 | Partition WNS at placement, SS | -62 ps | +1.4 ps with every RTL flop kept | 022, `5cf0e17` |
+| Partition cells, synthesized, mended RTL | 72,000 | 160,634 cells, 20,867 um2 (every cell; run 018: 108,085, 14,685 um2) | 134, `0b06cd8` |
+| Partition outline, mended RTL | 53% at 1.3:1 | 231.984 x 177.390 um | 134, `0b06cd8` |
+| Partition WNS at placement, SS, mended RTL | -62 ps | +15.6 ps (run 133 before the carry-save rows: -328.2 ps, 102 endpoints) | 134, `0b06cd8` |
+| Spine cells, synthesized, mended RTL | 42,000 | 53,208 with the partitions as macros | 133, `2d40ccc` |
 | Partition WNS at global route, SS | 0 ps | -23.7 ps (TNS -405 ps) after repair on the routes, hold +25.0 ps; after the tree -0.7 ps, hold +20.1 ps | 022, `5cf0e17` |
 | Partition global route overflow | 0 | 0 (30.6% of tracks); run 021 without the gates at the channel mouths: 535 | 022, `5cf0e17` |
 | Partition detailed route | 0 violations | 0 violations (8 passes, 1 h 37 min, 8 threads, 32.9 GB) | 022, `5cf0e17` |
@@ -152,34 +103,30 @@ the run and commit that produced it.
 | Top detailed route | 0 violations | 0 violations on run 023's views (28 passes, 3 h 38 min, 22.9 GB, 18 passes on one patch of the column's edge); run 119: 17 passes, 1 h 56 min, 24.1 GB | 121, `e193821` |
 | Top routed ECO | no miss left | on run 121's routed database, judged on its SPEF: clock step, then setup -94.5 ps and hold -23.9 ps before repair, 29 slew misses; after repair, before routing: setup +0.03 ps, hold +8.19 ps, no slew miss; 658 hold buffers, 2,635 nets routed again (7 passes, 1 h 24 min, 26.3 GB), and the 196 nets it left open routed in a second stage (42 min); sign-off then reads the misses in the rows above | 123, `860d9e8` |
 | Top routed ECO on the corrected views | no miss left | not routed: runs 127 to 129 stalled in detailed route after DRT-1231 (726 markers after 10 passes of the retry in runs 128 and 129, which read the same counts); repair on run 130's views with the top's own `meas_*` hold buffers removed: setup +1.03 ps, hold -6.46 ps at FF on the estimate (run 128 on run 023's views: +0.70, -4.56 ps) | 129 `fae81f2`, 130 `3da2a3f` |
-| Top die | from the partitions and channels | 441.50 x 624.51 um (275,724 um2) with the new partition outline; run 113 at 457.92 x 650.43 um | top floorplan, `8253449` |
+| Top die | from the partitions and channels | 515.808 x 736.830 um by the top floorplan's rules for the mended partition, not yet placed; routed runs 119 to 123: 441.50 x 624.51 um (275,724 um2) | top floorplan, `eff0895` |
 | Flat setup, SS func | 0 ps | -35.3 ps (spine, as sign-off); run 119: -67.6 ps | 125 (run 123 with 023), `b482584` |
 | Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in both modes, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123 | 125 (run 123 with 023), `b482584` |
 | Partition clock offset from the top's registers | 20 ps | -19.6 to +7.9 ps SS, +9.9 to +34.2 ps FF (both modes); run 123 before the edge nets were joined: -4.6 to -32.0 ps SS, +0.6 to +25.0 ps FF | 125 (run 123 with 023), `b482584` |
 | Partition budgets in eight contexts | all met | 24 groups over at SS func, 26 at FF func, 38 at SS shift, 40 at FF shift (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`, `scan_*`); run 123 before the edge nets were joined: 24, 31, 38, 45 | 125 (run 123 with 023), `b482584` |
-| Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `990bef0` |
-| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `990bef0` |
-| Bench runs | 12 of 12 | 10 of 12 (second-order r0 inside the input's dead zone, listed) | bench, `990bef0` |
+| Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `0b06cd8` |
+| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `0b06cd8` |
+| Bench runs | every run | 24 of 26 (12 runs of the design's bench and 14 more; the two second-order runs stop inside the input's dead zone, step sums -18 and -41 LSB, listed) | bench, `0b06cd8` |
+| Four-state check | no control output unknown, responses low in reset | pass, 4 of 4 starts | `scripts/four_state.sh`, `0b06cd8` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | 115, `215162e` |
 | SLVT share per level | 28% | 0% at both levels (LVT only) | `check_slvt`, 022 and 119 |
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
-Open items stand in `signoff/pending`. The main ones are the partition's
-and the spine's size; the top's timing after its routed ECO, judged on
-the corrected views (run 125: setup -35.3 ps in the fill-in store, hold
--20.2 ps at SS on the partition outputs into `u_moment_sum` and -18.1 ps
-at FF on `meas_data` inputs, 3 slew pins; flat -17.2 and -5.5 ps), which
-the routed ECO on the corrected views with balanced partition clocks
-should address and which has not yet routed (runs 127 to 129 stalled in
-the retry after DRT-1231); the `meas_*` inputs at the top, which the
-partition's new hold budget (run 130) does not close, because the
-partition clock pins lie apart differently at SS and at FF
-(`doc/budgets.rst`); the partition's two slew pins after that ECO; the second-order bench check, which
-the 10-bit input's dead zone keeps from 1 LSB (and with it coverage,
-mutants and the gate-level runs); the top's power and IR check; and the
-large-angle composition of rotations (review finding D13), which the model
-tests keep as an expected failure. `make signoff` end to end has not been
-run.
+Open items stand in `signoff/pending`. The main ones are a new layout
+of both levels for the mended RTL; the partition's and the spine's size;
+the top's timing after its routed ECO on the earlier RTL (run 125) and the
+`meas_*` inputs at the top, which the partition's hold budget (run 130)
+does not close, because the partition clock pins lie apart differently at
+SS and at FF (`doc/budgets.rst`); the second-order bench check, which the
+10-bit input's dead zone keeps from 1 LSB (and with it coverage, mutants
+and the gate-level runs); and the top's power and IR check. The reference
+model is outside its bound against the float model only at settings at
+the edge of the state formats (`doc/model.rst`, Limits). `make signoff`
+end to end has not been run.
 
 ## Tools
 
@@ -235,7 +182,7 @@ input.
 | `scripts/flat_timing.sh` | Both levels flat in sta with each instance's parasitics and each net across a partition's edge joined (`scripts/stitch_boundary_spef.py`), SS and FF, both modes, and each partition copy's ports against its budgets | missing netlists; `--estimate` without a database; joined SPEF files with a line cut short, other units or no partition pin (`tests/test_stitch_boundary_spef.py`); a top SPEF from before run 123's ECO, whose 584 warnings on the joined nets the first form of the check (names not found) passed: the present form's count, applied to that session's log, fails it, and finds none in run 125's four sessions |
 | `scripts/correct_view.py` | A routed partition view's port arcs set to the figures measured in its session, with an error on an arc without a figure or a figure moving the wrong way | `tests/test_correct_view.py` |
 | `scripts/scan_shift.py` | A pattern through every chain in shift mode at 100 MHz | a netlist with one chain link reconnected |
-| `scripts/four_state.sh` | No control output unknown after reset (Icarus) | a run that skips the reset |
+| `scripts/four_state.sh` | No control output unknown after reset, and BVALID and RVALID low in the reset (Icarus, four starts, no clock edge for an enable that is not 1) | a run that skips the reset; the RTL of commit `84e0503`, before the AXI reset mend, where BVALID and RVALID are unknown or high from reset cycle 4 to 4 cycles after the release |
 
 `make signoff` runs them after both sign-off runs, and has not yet run end
 to end. The latest flat timing, on run 123's layout with run 023's
