@@ -86,31 +86,6 @@ module srt_kalman_engine (
 
   typedef logic [39:0] row_t;
 
-  // Prefix sum of two rows. A plain add is mapped as a ripple chain of one
-  // majority gate a bit, about 36 ps a bit at SS.
-  function automatic row_t fast_add(input row_t a, input row_t b, input logic carry_in);
-    row_t generate_bits;
-    row_t propagate_bits;
-    row_t half_sum;
-    row_t carry;
-    half_sum       = a ^ b;
-    generate_bits  = a & b;
-    propagate_bits = half_sum;
-    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int level = 0; (1 << level) < 40; level++) begin
-      for (int i = 0; i < 40; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          int j;
-          j = ((i >> level) << level) - 1;
-          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
-          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
-        end
-      end
-    end
-    carry = {generate_bits[38:0], carry_in};
-    return half_sum ^ carry;
-  endfunction
-
   // Sum of up to four rows and two ones, through two carry-save levels and
   // one prefix add. The ones take the free low bits of the carries.
   function automatic row_t sum4(input row_t a, input row_t b, input row_t c, input row_t d,
@@ -124,7 +99,7 @@ module srt_kalman_engine (
     carry_1[0] = ones[0];
     sum_2      = sum_1 ^ carry_1 ^ d;
     carry_2    = ((sum_1 & carry_1) | (sum_1 & d) | (carry_1 & d)) << 1;
-    return fast_add(sum_2, carry_2, ones[1]);
+    return srt_pkg::fast_add(sum_2, carry_2, ones[1]);
   endfunction
 
   // Operands of the two E3 products of each adjugate entry
@@ -229,7 +204,7 @@ module srt_kalman_engine (
       for (int k = 0; k < 3; k++) begin
         row_t aligned;
         aligned  = row_t'(40'(innovation_r[k]) <<< 5 >>> (4'd10 - b_r[k]));
-        nu_r[k] <= shift_sat16(fast_add(aligned, '0, 1'b1), 6'd1);
+        nu_r[k] <= shift_sat16(srt_pkg::fast_add(aligned, '0, 1'b1), 6'd1);
       end
     if (step[8]) begin
       pm_b  <= pm_r;
@@ -828,8 +803,8 @@ module srt_kalman_engine (
     for (int m = 0; m < 3; m++) begin
       logic signed [35:0] off_removed;
       off_removed       = e_acc[m] >>> removal_c[3+m];
-      difference[m]     = 37'(fast_add(row_t'(pm_c[m]), ~row_t'(removed_r[m]), 1'b1));
-      off_difference[m] = 37'(fast_add(row_t'(pm_c[3+m]), ~row_t'(off_removed), 1'b1));
+      difference[m]     = 37'(srt_pkg::fast_add(row_t'(pm_c[m]), ~row_t'(removed_r[m]), 1'b1));
+      off_difference[m] = 37'(srt_pkg::fast_add(row_t'(pm_c[3+m]), ~row_t'(off_removed), 1'b1));
     end
   end
 
@@ -937,7 +912,7 @@ module srt_kalman_engine (
     end
     for (int t = 0; t < 3; t++) begin
       row_t total;
-      total                  = fast_add(guard_term_sum_r[t], guard_term_carry_r[t], 1'b0);
+      total                  = srt_pkg::fast_add(guard_term_sum_r[t], guard_term_carry_r[t], 1'b0);
       guard_term_negative[t] = total[GUARD_TERM-1];
     end
   end

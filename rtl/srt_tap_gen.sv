@@ -80,32 +80,6 @@ module srt_tap_gen #(
     return {level[1], level[0]};
   endfunction
 
-  // Prefix sum of two rows. A plain add is mapped as a ripple chain of one
-  // majority gate a bit, about 36 ps a bit at SS, which a row of 34 bits
-  // cannot afford.
-  function automatic row_t fast_add(input row_t a, input row_t b, input logic carry_in);
-    row_t generate_bits;
-    row_t propagate_bits;
-    row_t half_sum;
-    row_t carry;
-    half_sum       = a ^ b;
-    generate_bits  = a & b;
-    propagate_bits = half_sum;
-    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int level = 0; (1 << level) < ROW; level++) begin
-      for (int i = 0; i < ROW; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          int j;
-          j = ((i >> level) << level) - 1;
-          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
-          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
-        end
-      end
-    end
-    carry = {generate_bits[ROW-2:0], carry_in};
-    return half_sum ^ carry;
-  endfunction
-
   // --------------------------------------------------------------------------
   // Valid and tag
   // --------------------------------------------------------------------------
@@ -255,7 +229,7 @@ module srt_tap_gen #(
       terms[2*k+1] = ROW'(square_carry[k]);
     end
     rows    = compress(terms, 6);
-    total   = WIDTH'(fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0));
+    total   = WIDTH'(srt_pkg::fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0));
     angle_3 <= total[31:14];
   end
 
@@ -311,8 +285,8 @@ module srt_tap_gen #(
   always_ff @(posedge clk) begin
     logic [37:0] product;
     logic [29:0] scaled;
-    product      = 38'(fast_add(ROW'(angle_sum_4), ROW'(angle_carry_4), 1'b0));
-    scaled       = 30'(fast_add(ROW'(term_sum_4), ROW'(term_carry_4), 1'b0));
+    product      = 38'(srt_pkg::fast_add(ROW'(angle_sum_4), ROW'(angle_carry_4), 1'b0));
+    scaled       = 30'(srt_pkg::fast_add(ROW'(term_sum_4), ROW'(term_carry_4), 1'b0));
     angle_sq_5   <= product[35:14];
     sine_term_5  <= scaled[29:14];
     angle_half_5 <= angle_half_4;
@@ -338,7 +312,7 @@ module srt_tap_gen #(
     terms[3] = ~ROW'(sine_term_5) << 14;
     terms[4] = ROW'(16385) << 14;
     rows        = compress(terms, 5);
-    total       = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
+    total       = srt_pkg::fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
     sine_factor = 18'($signed(total) >>> 14);
   end
 
@@ -354,7 +328,7 @@ module srt_tap_gen #(
     terms[6] = ~ROW'(angle_half_5) << 14;
     terms[7] = ROW'(16385) << 14;
     rows     = compress(terms, 8);
-    total    = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
+    total    = srt_pkg::fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
     cosine_6 <= 20'($signed(total) >>> 14);
   end
 
@@ -378,7 +352,7 @@ module srt_tap_gen #(
   always_ff @(posedge clk) begin
     logic signed [WIDTH-1:0] sine [3];
     for (int k = 0; k < 3; k++)
-      sine[k] = WIDTH'(fast_add(ROW'(sine_sum[k]), ROW'(sine_carry[k]), 1'b0));
+      sine[k] = WIDTH'(srt_pkg::fast_add(ROW'(sine_sum[k]), ROW'(sine_carry[k]), 1'b0));
     if (valid_pipe[6]) begin
       half[0] <= cosine_7;
       half[1] <= sat16(64'(sine[0] >>> 14));
@@ -579,14 +553,14 @@ module srt_tap_gen #(
   always_comb begin
     row_t             terms [8];
     logic [2*ROW-1:0] rows;
-    turn_angle_total = fast_add(ROW'(turn_acc[0]), ROW'(turn_acc[1]), 1'b0);
+    turn_angle_total = srt_pkg::fast_add(ROW'(turn_acc[0]), ROW'(turn_acc[1]), 1'b0);
 
     terms = '{default: '0};
     for (int i = 0; i < 6; i++)
       terms[i] = ROW'(turn_angle) << (2 * i + 1);
     terms[6]        = ROW'(turn_angle);
     rows            = compress(terms, 7);
-    turn_sine_total = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
+    turn_sine_total = srt_pkg::fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
 
     terms = '{default: '0};
     for (int i = 0; i < 5; i++)
@@ -595,7 +569,7 @@ module srt_tap_gen #(
     terms[6]          = ~ROW'(turn_angle >> 1) << 14;
     terms[7]          = ROW'(16385) << 14;
     rows              = compress(terms, 8);
-    turn_cosine_total = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
+    turn_cosine_total = srt_pkg::fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
 
     terms = '{default: '0};
     terms[0]          = ROW'(turn_angle_sq) << 7;
@@ -604,7 +578,7 @@ module srt_tap_gen #(
     terms[3]          = ~ROW'(turn_sine_term) << 14;
     terms[4]          = ROW'(16385) << 14;
     rows              = compress(terms, 5);
-    turn_factor_total = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
+    turn_factor_total = srt_pkg::fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
 
     // 3 2^28 - nq, with each accumulator complemented and its 1 in the
     // constant
@@ -613,7 +587,7 @@ module srt_tap_gen #(
     terms[1] = ~ROW'(turn_acc[1]);
     terms[2] = (ROW'(3) << 28) + ROW'(2);
     rows     = compress(terms, 3);
-    newton   = fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
+    newton   = srt_pkg::fast_add(rows[ROW-1:0], rows[2*ROW-1:ROW], 1'b0);
   end
 
   always_ff @(posedge clk) begin

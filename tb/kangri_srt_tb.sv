@@ -905,6 +905,22 @@ module kangri_srt_tb;
   endtask
 
   // State after bin 0 as variant v has it
+  // Copy of one carrier's block plan
+  task automatic plan_copy(input int c, input int from, input int to);
+    plan_settings[to][c]   = plan_settings[from][c];
+    plan_model[to][c]      = plan_model[from][c];
+    plan_settle[to][c]     = plan_settle[from][c];
+    plan_held_from[to][c]  = plan_held_from[from][c];
+    plan_broadcasts[to][c] = plan_broadcasts[from][c];
+    for (int i = 0; i < 3; i++) begin
+      plan_step[to][c][i]    = plan_step[from][c][i];
+      plan_held[to][c][i]    = plan_held[from][c][i];
+      plan_pending[to][c][i] = plan_pending[from][c][i];
+    end
+    for (int i = 0; i < 4; i++)
+      plan_reference[to][c][i] = plan_reference[from][c][i];
+  endtask
+
   task automatic plan_apply(input int c, input int v);
     for (int i = 0; i < 3; i++)
       pending[c][i] = plan_pending[v][c][i];
@@ -923,18 +939,7 @@ module kangri_srt_tb;
       end
     for (int i = 0; i < 9; i++)
       ref_moments[c][i] = alt_moments[c][i];
-    plan_settings[0][c]  = plan_settings[1][c];
-    plan_model[0][c]     = plan_model[1][c];
-    plan_settle[0][c]    = plan_settle[1][c];
-    plan_held_from[0][c] = plan_held_from[1][c];
-    plan_broadcasts[0][c] = plan_broadcasts[1][c];
-    for (int i = 0; i < 3; i++) begin
-      plan_step[0][c][i]    = plan_step[1][c][i];
-      plan_held[0][c][i]    = plan_held[1][c][i];
-      plan_pending[0][c][i] = plan_pending[1][c][i];
-    end
-    for (int i = 0; i < 4; i++)
-      plan_reference[0][c][i] = plan_reference[1][c][i];
+    plan_copy(c, 1, 0);
     plan_apply(c, 0);
   endtask
 
@@ -3311,18 +3316,7 @@ module kangri_srt_tb;
   logic [7:0]  p0_previous_used;
 
   task automatic p0_probe_begin(input int c);
-    plan_settings[1][c]   = plan_settings[0][c];
-    plan_model[1][c]      = plan_model[0][c];
-    plan_settle[1][c]     = plan_settle[0][c];
-    plan_held_from[1][c]  = plan_held_from[0][c];
-    plan_broadcasts[1][c] = plan_broadcasts[0][c];
-    for (int i = 0; i < 3; i++) begin
-      plan_step[1][c][i]    = plan_step[0][c][i];
-      plan_held[1][c][i]    = plan_held[0][c][i];
-      plan_pending[1][c][i] = plan_pending[0][c][i];
-    end
-    for (int i = 0; i < 4; i++)
-      plan_reference[1][c][i] = plan_reference[0][c][i];
+    plan_copy(c, 0, 1);
     for (int k = 0; k < BINS; k++)
       alt_written[c][k] = 1'b0;
     for (int i = 0; i < 9; i++)

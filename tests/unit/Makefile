@@ -25,7 +25,7 @@ kalman: | $(BUILD)
 	$(VECTORS) kalman 4000 $(BUILD)/kalman.hex
 	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_engine_tb \
 	  -Mdir $(BUILD)/obj_kalman $(BENCH)/srt_kalman_engine_tb.sv \
-	  $(RTL)/srt_kalman_engine.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
+	  $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_engine.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_kalman/Vsrt_kalman_engine_tb +vectors=$(BUILD)/kalman.hex
 
 kalman_small_r: kalman
@@ -48,13 +48,13 @@ model: | $(BUILD)
 
 tap: | $(BUILD)
 	$(VECTORS) tap 5000 $(BUILD)/tap_1.hex --engines 1
-	$(call VERILATE,srt_tap_gen,1) $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
+	$(call VERILATE,srt_tap_gen,1) $(RTL)/srt_pkg.sv $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_tap_gen_1/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap_1.hex
 	$(VECTORS) tap 5000 $(BUILD)/tap_2.hex --engines 2
-	$(call VERILATE,srt_tap_gen,2) $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
+	$(call VERILATE,srt_tap_gen,2) $(RTL)/srt_pkg.sv $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_tap_gen_2/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap_2.hex
 	$(VECTORS) tap 5000 $(BUILD)/tap_4.hex --engines 4
-	$(call VERILATE,srt_tap_gen,4) $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
+	$(call VERILATE,srt_tap_gen,4) $(RTL)/srt_pkg.sv $(RTL)/srt_tap_gen.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_tap_gen_4/Vsrt_tap_gen_tb +vectors=$(BUILD)/tap_4.hex
 
 moment: | $(BUILD)
