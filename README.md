@@ -164,8 +164,10 @@ It runs the sign-off command's lock, design and bench checks at both
 levels and coverage at the top, the model tests, the partition flow through
 global placement with its timing views, the early sign-off of the placed
 partition and of the top floorplan, and the floorplan check with its fault
-input. The partition's synthesis and timing-driven global placement take
-about an hour, well over the 20-minute aim.
+input. It takes well over the 20-minute aim: on this machine with other
+runs beside it, each level's bench took about 26 minutes in sign-off, most
+of it in Verilator's build of the testbench, and the top's coverage another
+28, before the partition's synthesis and global placement.
 
 ## Own checks
 
