@@ -40,3 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 901 "Scan swap: $swapped flops replaced by SDFH."
+
+# The swap destroys every flop that an exception names, and those exceptions
+# go with them, so the block's SDC is read again onto the new flops.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
