@@ -35,6 +35,18 @@ E14 off-diagonal registers are the closest, at about +17 ps in the same
 RTL's trial placement. The carry-save rows cost area: the engine grew
 from 4,858 to 6,260 um2, and the partition by about 13% over run 133.
 
-Unchecked: the clock tree, global route and everything after them for
-this RTL, and the top, which has to be floorplanned and laid out again on
-the new outline (die 515.808 x 736.830 um by the top floorplan's rules).
+The same run then built the clock tree and routed globally. After the tree
+the worst setup path ran to ``scan_out[0]`` at -350.6 ps (TNS -40.4 ns),
+which the repair after global route removed. Global route finished without
+overflow (29.15% of the resources, M2 at 49.4%, 1,015,357 um of wire),
+and the repair left -24.2 ps (TNS -807 ps), worst from
+``u_tap_gen/valid_pipe[10]`` into a product register of the tap
+generator's first MAC unit.
+
+The top was floorplanned on this partition's placement views in a
+separate check: its floorplan stage had written an SDC that it could not
+read again, because the scan swap rebuilds the flops that the AXI
+multicycles name, and no unswapped register on ``axi_clk`` was left in
+them (commit ``06bef2a`` reads the SDC again after the swap). Unchecked:
+detailed route and everything after it, and the top's layout on the new
+outline (die 515.808 x 736.830 um by the top floorplan's rules).

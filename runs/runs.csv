@@ -127,3 +127,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 133,2026-12-28,kangri_srt,1_synth,,,,,,,53208,2d40ccc,spine synthesized on the partition's placement views (eight partitions as macros)
 134,2026-12-28,srt_carrier,1_synth,,,,,,20867,160634,0b06cd8,mended RTL with carry-save rows in the tap generator and engine; outline at 53% 231.984 x 177.390 um (20013.2 um2 as scan flops)
 134,2026-12-28,srt_carrier,3_place,15.6,0,,,,,,0b06cd8,no setup endpoint failing at SS; worst from meas_data[74] into u_meas_in/bin_data[74]
+134,2026-12-28,srt_carrier,4_cts,-350.6,-40358,,,,,,0b06cd8,worst into scan_out[0] after the tree; removed by the repair after global route
+134,2026-12-28,srt_carrier,5_1_grt,-24.2,-807,,0,,,,0b06cd8,29.15% of resources (M2 49.4%); 1015357 um of wire; worst from u_tap_gen/valid_pipe[10] into the first product MAC

@@ -75,6 +75,7 @@ run and commit that produced it.
 | Partition cells, synthesized, mended RTL | 72,000 | 160,634 cells, 20,867 um2 (every cell; run 018: 108,085, 14,685 um2) | 134, `0b06cd8` |
 | Partition outline, mended RTL | 53% at 1.3:1 | 231.984 x 177.390 um | 134, `0b06cd8` |
 | Partition WNS at placement, SS, mended RTL | -62 ps | +15.6 ps (run 133 before the carry-save rows: -328.2 ps, 102 endpoints) | 134, `0b06cd8` |
+| Partition global route, mended RTL | 0 overflow, 0 ps | 0 overflow (29.15%); setup -24.2 ps (TNS -807 ps) after repair, in the tap generator | 134, `0b06cd8` |
 | Spine cells, synthesized, mended RTL | 42,000 | 53,208 with the partitions as macros | 133, `2d40ccc` |
 | Partition WNS at global route, SS | 0 ps | -23.7 ps (TNS -405 ps) after repair on the routes, hold +25.0 ps; after the tree -0.7 ps, hold +20.1 ps | 022, `5cf0e17` |
 | Partition global route overflow | 0 | 0 (30.6% of tracks); run 021 without the gates at the channel mouths: 535 | 022, `5cf0e17` |
