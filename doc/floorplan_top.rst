@@ -295,8 +295,8 @@ Scan
 ====
 
 The spine's flops become ``SDFH*`` scan flops after the floorplan
-(``flow/common/scan_swap.tcl``), except the synchronizer stages, which
-stay plain flops. Chains 0 to 15 run through the partitions from the top's
+(``flow/common/scan_swap.tcl``), the synchronizer stages too, since they
+have no clear. Chains 0 to 15 run through the partitions from the top's
 ``scan_in`` and ``scan_out`` ports. Chains 16 and 17 run through the spine's
 own flops and are stitched by location after global placement.
 

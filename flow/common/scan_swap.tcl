@@ -4,8 +4,7 @@
 
 # DFFHQN and SDFH share CLK, D and QN, but odb refuses swapMaster between
 # masters with different pin counts, so each flop is rebuilt under its own
-# name. Synchronizer stages (instances under u_*_sync) stay plain flops, so
-# that no chain ends on a first stage.
+# name.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -15,9 +14,6 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQN(x\d)_(ASAP7_75t_\w+)$} $master -> drive flavor]} {
-    continue
-  }
-  if {[regexp {(^|/)u_\w+_sync/} [$inst getName]]} {
     continue
   }
   set scan_master [$db findMaster SDFH${drive}_$flavor]
