@@ -57,6 +57,10 @@ CARRIER_VARIANT  ?= base
 CARRIER_WORK     := $(BUILD)/flow/srt_carrier
 CARRIER_RESULTS   = $(CARRIER_WORK)/results/asap7/srt_carrier/$(CARRIER_VARIANT)
 CARRIER_ABSTRACT  = $(CARRIER_WORK)/abstract/$(CARRIER_VARIANT)
+# Early views, from the placement or the tree stage, on which the top is
+# synthesized, placed, clocked and routed while the partition routes. The
+# top's final stage, its ECO and sign-off read the routed views.
+CARRIER_EARLY_ABSTRACT = $(CARRIER_WORK)/abstract/$(CARRIER_VARIANT)_early
 CARRIER_STAMPS    = $(STAMPS)/srt_carrier/$(CARRIER_VARIANT)
 
 # DFFHQx4 has no scan twin, and the R cells serve only as the SDC's port
@@ -154,16 +158,31 @@ $(CARRIER_STAMPS)/gpl.done: $(CARRIER_STAMPS)/place.hash $(CARRIER_STAMPS)/floor
 	$(CARRIER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
-# One OpenROAD session for each corner's view
-$(CARRIER_STAMPS)/gpl_abstract.done: $(CARRIER_STAMPS)/gpl.done $(CARRIER_VIEW_SOURCES)
+# Early views, one OpenROAD session for each corner: $(1) the stage
+define early_views
+	rm -rf $(CARRIER_EARLY_ABSTRACT)
 	for corner in ss ff tt; do \
 	  $(CARRIER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_gpl_$$corner \
+	    RUN_LOG_NAME_STEM=abstract_$(1)_$$corner \
 	    ABSTRACT_CORNER=$$corner \
-	    ABSTRACT_STAGE=3_3_place_gp \
+	    ABSTRACT_STAGE=$(1) \
 	    ABSTRACT_SDC=$(CURDIR)/constraints/srt_carrier_func.sdc \
-	    ABSTRACT_DIR=$(CURDIR)/$(CARRIER_ABSTRACT) || exit 1; \
+	    ABSTRACT_DIR=$(CURDIR)/$(CARRIER_EARLY_ABSTRACT) || exit 1; \
 	done
+endef
+
+# Views of the global placement, for CI's top floorplan. Before the tree the
+# clock is one unbuffered net, so their clock insertion (min 0.2 ns, max
+# 11 ns at SS) serves no clock tree at the top.
+$(CARRIER_STAMPS)/gpl_abstract.done: $(CARRIER_STAMPS)/gpl.done $(CARRIER_VIEW_SOURCES)
+	$(call early_views,3_3_place_gp)
+	rm -f $(CARRIER_STAMPS)/cts_abstract.done
+	touch $@
+
+# Views of the clock tree stage, on which the top is laid out
+$(CARRIER_STAMPS)/cts_abstract.done: $(CARRIER_STAMPS)/route.done $(CARRIER_VIEW_SOURCES)
+	$(call early_views,4_cts)
+	rm -f $(CARRIER_STAMPS)/gpl_abstract.done
 	touch $@
 
 $(CARRIER_STAMPS)/route.done: $(CARRIER_STAMPS)/route.hash $(CARRIER_STAMPS)/place.done
@@ -212,11 +231,13 @@ $(CARRIER_STAMPS)/abstract.done: $(CARRIER_STAMPS)/abstract.hash $(CARRIER_STAMP
 	touch $@
 
 # ---------------------------------------------------------------- targets
-.PHONY: carrier-synth carrier-floorplan carrier-gpl carrier-gpl-abstract carrier-place carrier-route carrier-final carrier-eco carrier-abstract carrier-outline carrier-clean
+.PHONY: carrier-synth carrier-floorplan carrier-gpl carrier-gpl-abstract carrier-cts-abstract carrier-place carrier-route carrier-final carrier-eco carrier-abstract carrier-outline carrier-clean
 
 carrier-gpl: $(CARRIER_STAMPS)/gpl.done
 
 carrier-gpl-abstract: $(CARRIER_STAMPS)/gpl_abstract.done
+
+carrier-cts-abstract: $(CARRIER_STAMPS)/cts_abstract.done
 
 carrier-synth: $(CARRIER_STAMPS)/synth.done
 
@@ -251,11 +272,14 @@ carrier-clean:
 # ============================================================================
 
 # Both levels to GDS, then the sign-off command at each level and the own
-# checks. The top is built in a second make, once the partition's views
-# exist, so that its stages hash them.
+# checks. The top is built in later makes, once the partition's views
+# exist, so that its stages hash them: it is routed on the tree stage's
+# views, and finished, repaired and signed off on the routed ones.
 .PHONY: signoff
 
 signoff:
+	$(MAKE) carrier-cts-abstract
+	$(MAKE) top-route
 	$(MAKE) carrier-abstract
 	$(MAKE) top-eco
 	CARRIER_VARIANT=$(CARRIER_VARIANT) TOP_VARIANT=$(TOP_VARIANT) bash scripts/run_signoff.sh

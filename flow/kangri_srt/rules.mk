@@ -13,14 +13,19 @@ CARRIER_CHECK_STAGE ?= 3_place
 # has no scan twin, and the R cells are read only for the port drivers.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Synthesis to detailed route read the partition's early views
+# (carrier-gpl-abstract or carrier-cts-abstract), the final stage and the
+# ECO its routed ones, whose LEF is the same outline, pins and blockages.
+TOP_ORFS_VIEWS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/kangri_srt/config.mk \
            WORK_HOME=$(CURDIR)/$(TOP_WORK) \
            FLOW_VARIANT=$(TOP_VARIANT) \
            NUM_CORES=4 \
-           CARRIER_ABSTRACT=$(CURDIR)/$(CARRIER_ABSTRACT) \
+           CARRIER_ABSTRACT=$(CURDIR)/$(1) \
            DONT_USE_CELLS="$(TOP_DONT_USE)" \
            $(TOP_ARGS)
+TOP_ORFS_EARLY = $(call TOP_ORFS_VIEWS,$(CARRIER_EARLY_ABSTRACT))
+TOP_ORFS       = $(call TOP_ORFS_VIEWS,$(CARRIER_ABSTRACT))
 
 # ============================================================================
 # Flow stages
@@ -39,16 +44,19 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash \
                        flow/kangri_srt/pdn.tcl \
                        flow/kangri_srt/bump_sites.tcl \
                        flow/common/scan_swap.tcl \
-                       $(CARRIER_ABSTRACT)/srt_carrier.lef
+                       $(CARRIER_EARLY_ABSTRACT)/srt_carrier.lef
 TOP_PLACE_INPUTS     = $(TOP_STAMPS)/floorplan.hash \
                        flow/kangri_srt/place.tcl \
                        flow/common/scan_stitch.tcl
 TOP_CTS_INPUTS       = $(TOP_STAMPS)/place.hash \
                        flow/kangri_srt/clock.tcl \
                        flow/kangri_srt/clock_lib.tcl \
-                       $(wildcard $(CARRIER_ABSTRACT)/srt_carrier_*.lib)
+                       $(wildcard $(CARRIER_EARLY_ABSTRACT)/srt_carrier_*.lib)
 TOP_ROUTE_INPUTS     = $(TOP_STAMPS)/cts.hash
-TOP_FINAL_INPUTS     = $(TOP_STAMPS)/route.hash
+TOP_FINAL_INPUTS     = $(TOP_STAMPS)/route.hash \
+                       $(CARRIER_ABSTRACT)/srt_carrier.lef \
+                       $(CARRIER_ABSTRACT)/6_final.gds \
+                       $(wildcard $(CARRIER_ABSTRACT)/srt_carrier_*.lib)
 TOP_ECO_INPUTS       = $(TOP_STAMPS)/final.hash \
                        flow/common/eco.tcl \
                        flow/common/open_nets.tcl \
@@ -78,26 +86,26 @@ $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash FORCE
 	$(call hash_stamp,$(TOP_ECO_INPUTS))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS_EARLY) clean_synth
+	$(TOP_ORFS_EARLY) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.done
 	cp constraints/kangri_srt.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_ORFS) do-1_synth do-floorplan
+	$(TOP_ORFS_EARLY) do-1_synth do-floorplan
 	touch $@
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done
-	$(TOP_ORFS) do-place
+	$(TOP_ORFS_EARLY) do-place
 	touch $@
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS_EARLY) do-cts
 	touch $@
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
-	$(TOP_ORFS) do-5_1_grt
-	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_EARLY) do-5_1_grt
+	$(TOP_ORFS_EARLY) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
@@ -173,6 +181,6 @@ ci:
 	$(MAKE) carrier-gpl-abstract
 	signoff run signoff/srt_carrier.toml --early $(CARRIER_RESULTS)/3_3_place_gp.odb --out build/signoff-ci/srt_carrier.early
 	$(MAKE) top-floorplan
-	signoff run signoff/kangri_srt.toml --early $(TOP_RESULTS)/2_floorplan.odb --out build/signoff-ci/kangri_srt.early
+	signoff run signoff/kangri_srt.toml -D carrier=$(CARRIER_VARIANT)_early --early $(TOP_RESULTS)/2_floorplan.odb --out build/signoff-ci/kangri_srt.early
 	$(MAKE) top-check TOP_STAGE=2_floorplan CARRIER_CHECK_STAGE=3_3_place_gp
 	$(MAKE) top-check-fault TOP_STAGE=2_floorplan
