@@ -199,7 +199,12 @@ arrival at SS and the partition's insertion delay from its timing view. It
 adds BUFx4 delay buffers, about 25 ps each at SS, at the root of the
 register tree and of the partition branch and ahead of each pin buffer,
 until every partition pin leads the spine's mean by that insertion delay.
-On the routed wires these delays no longer hold, so the routed ECO sets
+The top is synthesized, placed, clocked and routed on the views of the
+partition's clock tree stage (``make carrier-cts-abstract``), so that it
+can be laid out while the partition routes; its final stage, its routed
+ECO and sign-off read the routed partition's views, whose LEF has the same
+outline, pins and blockages. On the routed wires, and with the routed
+views' insertion delay, these delays no longer hold, so the routed ECO sets
 them again on the routed database's own extraction before it repairs
 anything (``flow/kangri_srt/clock_eco.tcl``). It first balances the
 partition pins among themselves: each pin earlier than the latest takes

@@ -103,8 +103,13 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 	$(TOP_ORFS_EARLY) do-cts
 	touch $@
 
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
+# Global route is a stage of its own, so that it can be judged before the
+# detailed route, which holds 25 to 28 GB and waits for the partition's.
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS_EARLY) do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS_EARLY) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -123,7 +128,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
 	$(call routed_eco,$(TOP_ORFS) ECO_CLOCK_TCL=$(CURDIR)/flow/kangri_srt/clock_eco.tcl ECO_INPUT_HOLD_TCL=$(CURDIR)/flow/kangri_srt/input_hold_eco.tcl ECO_PADDING=1,$(TOP_RESULTS),200,12)
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-clean
 
 top-synth: $(TOP_STAMPS)/synth.done
 
@@ -132,6 +137,8 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
 
 top-cts: $(TOP_STAMPS)/cts.done
+
+top-grt: $(TOP_STAMPS)/grt.done
 
 top-route: $(TOP_STAMPS)/route.done
 

@@ -150,7 +150,7 @@ The project needs the installed tools below.
 | `make carrier-route`, `carrier-final`, `carrier-eco` | Partition detailed routing, final report and GDS, routed ECO (from the saved routed database, judged on its SPEF, with the carrier inputs' hold steps) |
 | `make carrier-gpl-abstract`, `carrier-cts-abstract` | Early partition views (LEF, Liberty at SS, FF and TT, one session each) from global placement (for CI's top floorplan) or from the clock tree stage (on which the top is synthesized, placed, clocked and routed), in `abstract/base_early` |
 | `make carrier-abstract` | Routed partition views: LEF, Liberty at SS, FF and TT (one session each, each port's own figures), netlist, SPEF and SDC; the top's final stage, ECO and sign-off read them |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | Top flow stages to GDS, then the routed ECO (the top's own carrier input hold buffers removed, clock step, repair) |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | Top flow stages to GDS, then the routed ECO (the top's own carrier input hold buffers removed, clock step, repair) |
 | `make signoff` | Both levels to GDS, `signoff run` at each level and the own checks (`scripts/run_signoff.sh`, summary in `build/checks/summary.txt`) |
 | `make top-check` | Floorplan and scan targets of the placed design |
 | `bash tests/run_bench.sh` | All testbench runs in Verilator |
