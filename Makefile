@@ -24,7 +24,8 @@ define restore_routed
 	cp $(1)/6_routed.sdc $(1)/6_1_fill.sdc
 endef
 
-# The routed ECO of a level: $(1) the level's flow command, $(2) its
+# The routed ECO of a level, a repair session and a routing session:
+# $(1) the level's flow command, $(2) its
 # results folder, $(3) the setup repair's iterations, $(4) its threads (the
 # router's result depends on their count: the partition's runs took 8, the
 # top's from run 127 on 12)
@@ -36,6 +37,8 @@ define routed_eco
 	  ECO_SETUP_ITERATIONS=$(3) \
 	  ECO_HOLD_MARGIN=10 \
 	  ECO_SLEW_MARGIN=10
+	$(1) NUM_CORES=$(4) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_route
 	$(1) do-6_report
 	$(1) do-gds
 endef
@@ -105,6 +108,8 @@ CARRIER_VIEW_SOURCES     = flow/common/abstract.tcl \
                            constraints/srt_carrier_common.tcl
 CARRIER_ECO_INPUTS       = $(CARRIER_STAMPS)/final.hash \
                            flow/common/eco.tcl \
+                           flow/common/eco_route.tcl \
+                           flow/common/eco_wires.tcl \
                            flow/common/open_nets.tcl \
                            flow/srt_carrier/input_hold_eco.tcl
 CARRIER_ABSTRACT_INPUTS  = $(CARRIER_STAMPS)/eco.hash $(CARRIER_VIEW_SOURCES)

@@ -59,6 +59,8 @@ TOP_FINAL_INPUTS     = $(TOP_STAMPS)/route.hash \
                        $(wildcard $(CARRIER_ABSTRACT)/srt_carrier_*.lib)
 TOP_ECO_INPUTS       = $(TOP_STAMPS)/final.hash \
                        flow/common/eco.tcl \
+                       flow/common/eco_route.tcl \
+                       flow/common/eco_wires.tcl \
                        flow/common/open_nets.tcl \
                        flow/kangri_srt/clock_eco.tcl \
                        flow/kangri_srt/clock_lib.tcl \
