@@ -129,3 +129,12 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 134,2026-12-28,srt_carrier,3_place,15.6,0,,,,,,0b06cd8,no setup endpoint failing at SS; worst from meas_data[74] into u_meas_in/bin_data[74]
 134,2026-12-28,srt_carrier,4_cts,-350.6,-40358,,,,,,0b06cd8,worst into scan_out[0] after the tree; removed by the repair after global route
 134,2026-12-28,srt_carrier,5_1_grt,-24.2,-807,,0,,,,0b06cd8,29.15% of resources (M2 49.4%); 1015357 um of wire; worst from u_tap_gen/valid_pipe[10] into the first product MAC
+135,2026-12-28,srt_carrier,5_1_grt,-24.2,-807,,0,,,,96c9e1e,committed flow; placed and tree databases identical to run 134
+135,2026-12-28,srt_carrier,5_2_route,,,,,0,,,96c9e1e,8 passes 1 h 35 min 8 threads peak 45.3 GB
+135,2026-12-28,srt_carrier,6_final,2.46,0,,,,22713,,96c9e1e,flow final report at SS; no hold slew or capacitance violator
+135,2026-12-28,srt_carrier,6_eco,2.46,0,,,0,,,5558e6c,13 slew buffers; 795 nets routed again in 6 passes 32.5 min peak 44.7 GB
+136,2026-12-28,kangri_srt,1_synth,,,,,,175541,53213,96c9e1e,partitions as macros
+136,2026-12-28,kangri_srt,4_cts,-4.22,-8.7,,,,,,cb7b84d,on the partition tree views; 9312 hold buffers
+136,2026-12-28,kangri_srt,5_1_grt,5.7,0,,0,,,,cb7b84d,8.18% of resources; hold met at 10 ps margin with 2044 more buffers
+136,2026-12-28,kangri_srt,5_2_route,,,,,0,,,cb7b84d,5 passes 36.7 min 8 threads peak 20.5 GB
+136,2026-12-28,kangri_srt,6_eco_repair,-26.7,-3777,0.02,,,,,5558e6c,on routed partition views and own SPEF; -155.6 ps before; 3942 meas hold buffers removed; 1072 hold buffers; 8078 nets to route

@@ -12,9 +12,9 @@ bin's prediction for the next block. The design targets ASAP7 at 800 MHz
 (SS, 0.63 V, 100 C) as eight hardened partitions, six `fakeregfile_128x64`
 macros each, around a spine.
 
-![Routed partition after the routed ECO with the carrier input hold steps, run 130 (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
+![Routed partition after its routed ECO, run 135 at commit 5558e6c (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
-![Routed top level, run 123 after its routed ECO (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
+![Routed top level before its routed ECO, run 136 at commit 5558e6c (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their cover are in
@@ -22,10 +22,9 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The design is not signed off, and no layout of its present RTL has been
-routed. Since the layouts below, the RTL mends five faults at the ports,
-each with a test that failed before the mend (specification, section RTL
-freeze; review table, D13 and D20 to D29):
+The design is not signed off. Its present RTL mends five faults at the
+ports, each with a test that failed before the mend (specification,
+section RTL freeze; review table, D13 and D20 to D29):
 
 - An AXI reset that met a core reset left BVALID and RVALID high and
   the old p0 in the first rows, because `axi_clk` stopped in a core
@@ -46,25 +45,27 @@ freeze; review table, D13 and D20 to D29):
   each axis of S (`fc4c40a` to `b8af143`).
 
 The bench passes every run but the two second-order runs that are listed
-misses (24 of 26 runs at commit `0b06cd8`), and the four-state check, which now gives no clock
-edge for an unknown enable, passes. The mends cost area: the
-partition synthesizes to 160,634 cells (20,867 um2, run 134),
-against 108,085 cells (14,685 um2) in run 018, mostly in the tap
-generator's reference products and turn unit and in the engine's E15, and
-its outline at 53% becomes 231.984 x 177.390 um. The first placement of the
-mended partition missed setup by 328.2 ps in the new series (run 133);
-with carry-save rows and one prefix adder there, it is placed at
-+15.6 ps at SS (run 134). The top must be laid out again on the new
-partition.
+misses (24 of 26 runs at commit `0b06cd8`, the RTL of the layouts below),
+and the four-state check, which gives no clock edge for an unknown
+enable, passes. The mends cost area: the partition synthesizes to 160,634
+cells (20,867 um2), against 108,085 cells (14,685 um2) in run 018, mostly
+in the tap generator's reference products and turn unit and in the
+engine's E15, and its outline at 53% is 231.984 x 177.390 um.
 
-The routed layouts, all of the RTL before `b9d1c74`, are the partition of
-run 023 (SIGNOFF OPEN, size and the second-order runs) and its ECO for the
-carrier inputs' hold (run 130, SIGNOFF FAIL on 2 slew pins), and the top
-of run 123 (SIGNOFF OPEN: setup -35.3 ps, hold -20.2 ps at SS on the
-corrected views of run 125, slew and capacitance pins, size, power and
-IR). Their records in `runs/` give the route, the ECOs and the stalled
-top ECOs of runs 126 to 129. The table below gives each figure with the
-run and commit that produced it.
+The mended RTL (commit `96c9e1e`) is laid out at both levels. The
+partition (run 135) is routed, repaired on its routed extraction and
+its whole sign-off run had passed lock, design, structure, placement,
+grid, crossings and equivalence, with size open (146,340 cells, buffers
+and ties aside, against 72,000), and had not ended at this commit. The top (run 136) was placed, clocked and
+routed on the partition's clock tree views, to 0 routing violations, and
+finished on the routed partition views of run 135; its routed ECO, which
+starts from -155.6 ps of setup on those views, had not ended at this
+commit, and the top has no sign-off run on the mended RTL.
+
+The routed layouts of the earlier RTL (before `b9d1c74`), the partition of
+runs 023 and 130 and the top of run 123, keep their records in `runs/`;
+the rows of the table below that name them describe that RTL. The table
+gives each figure with the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -77,6 +78,13 @@ run and commit that produced it.
 | Partition WNS at placement, SS, mended RTL | -62 ps | +15.6 ps (run 133 before the carry-save rows: -328.2 ps, 102 endpoints) | 134, `0b06cd8` |
 | Partition global route, mended RTL | 0 overflow, 0 ps | 0 overflow (29.15%); setup -24.2 ps (TNS -807 ps) after repair, in the tap generator | 134, `0b06cd8` |
 | Spine cells, synthesized, mended RTL | 42,000 | 53,208 with the partitions as macros | 133, `2d40ccc` |
+| Partition global route, mended RTL, committed flow | 0 overflow, 0 ps | the same as run 134 (placed and tree databases identical): 0 overflow (29.15%), setup -24.2 ps (TNS -807 ps) after repair | 135, `96c9e1e` |
+| Partition detailed route, mended RTL | 0 violations | 0 violations (8 passes, 1 h 35 min, 8 threads, peak 45.3 GB of the machine's 47 GB) | 135, `96c9e1e` |
+| Partition final report, mended RTL | 0 ps | setup +2.46 ps at SS, no hold, slew or capacitance violator at the flow's limits | 135, `96c9e1e` |
+| Partition routed ECO, mended RTL | no miss left | on the routed SPEF: 15 slew misses at a 10% margin, 13 buffers, no setup or hold miss, no carrier input hold step needed; 795 nets routed again to 0 violations (6 passes, 32.5 min, peak 44.7 GB), 0 left open; setup +2.46 ps at SS after it | 135, `5558e6c` |
+| Top, mended RTL, on the partition's tree views | 0 ps, 0 overflow | 53,213 cells synthesized; die 515.808 x 736.830 um; after the tree setup -4.2 ps with 9,312 hold buffers; global route 0 overflow (8.18%), setup +5.7 ps, hold met at its 10 ps margin with 2,044 more buffers | 136, `cb7b84d` |
+| Top detailed route, mended RTL | 0 violations | 0 violations (5 passes, 36.7 min, 8 threads, peak 20.5 GB) | 136, `cb7b84d` |
+| Top on the routed partition views, before its ECO | 0 ps | on its SPEF: setup -155.6 ps (TNS -74.5 ns), hold -24.5 ps, 9 slew misses; after removing 3,942 of its own `meas_*` hold buffers and the clock step (2 pin steps, 1 register tree step): setup -81.1 ps, hold -17.1 ps; after repair, before routing: setup -26.7 ps (TNS -3.8 ns, worst at `u_carrier0/meas_data[46]`), hold +0.02 ps with 1,072 hold buffers, 8,078 nets to route again | 136, `5558e6c` |
 | Partition WNS at global route, SS | 0 ps | -23.7 ps (TNS -405 ps) after repair on the routes, hold +25.0 ps; after the tree -0.7 ps, hold +20.1 ps | 022, `5cf0e17` |
 | Partition global route overflow | 0 | 0 (30.6% of tracks); run 021 without the gates at the channel mouths: 535 | 022, `5cf0e17` |
 | Partition detailed route | 0 violations | 0 violations (8 passes, 1 h 37 min, 8 threads, 32.9 GB) | 022, `5cf0e17` |
