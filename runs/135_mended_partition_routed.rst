@@ -52,8 +52,46 @@ routed ECO now routes in an OpenROAD session of its own
 the whole partition (2,777 markers after it, against 53,689 in the first
 pass of the full route).
 
-Sign-off (``signoff run signoff/srt_carrier.toml --record``, on 6
-cores beside the top's routes) had, when this record was written, passed
-lock, design, structure, placement, grid, crossings and equivalence, and
-judged size open: 146,340 cells, buffers and ties aside, against 72,000.
-The rest of the run had not ended.
+Sign-off: the whole run (``signoff run signoff/srt_carrier.toml -j 6
+--record``, beside the top's detailed route and routed ECO).
+
+=============== ==========================================================
+Check           Result
+=============== ==========================================================
+slack           FAIL: setup -2.2 ps at SS in the functional mode from
+                ``meas_data[46]`` into ``u_meas_in/bin_data[46]``, 4 of
+                21,679 endpoints, -6.8 ps in all; every other mode and
+                corner met
+electrical      FAIL only on the pending row of run 130's two slew pins,
+                which no longer fail (the row is to be removed)
+size            OPEN (listed): 146,340 cells, buffers and ties aside,
+                against 72,000
+bench           OPEN (listed): 13 of 15 items; the two second-order runs
+                (step sums -18 and -41 LSB)
+coverage,       OPEN (listed): not judged, the second-order runs fail
+mutants
+pass            lock, design, structure, placement, grid, crossings,
+                equivalence (1,634 s), corners, LVS (metal traced to the
+                cell pins; the kit has no LVS deck), parasitics, clocks,
+                SDC, constrained, exceptions, macros, ``rtl`` (34 of
+                33,798 compare points by 20,000 random cycles)
+gatesim         OPEN (listed): 20 of 24 items; the second-order runs
+                fail on the synthesized and the final netlist from every
+                start, as on the RTL; every other run passes on both
+power, ir       PASS: 43.11 mW at SS on the workload; static drop 0.36%
+                (2.27 mV) on VDD from its 43 pin shapes on M5
+routing, drc    PASS; the deck ran on 87 of the die's 432 windows (27,301
+                markers in 13 rules that stock blocks break too, not
+                judged)
+not applicable  frozen, rebuilt, antenna, levels, goals, faults, record
+                (20 figures written to ``runs/signoff.csv``)
+=============== ==========================================================
+
+Verdict: SIGNOFF FAIL srt_carrier (20 passed; failed: slack,
+electrical; open: bench, coverage, mutants, gatesim, size). The run took
+2 h 30 min on 6 cores beside the top's routes, most of it in the
+benches' and gate-level runs' Verilator builds.
+
+The own checks read the final database: ``scripts/check_clock.py
+--level carrier`` passes (0 checks failed), and ``scripts/scan_shift.py``
+shifts both chains (5,405 flops each, inverting) with 65 bits matched.

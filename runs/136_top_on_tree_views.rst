@@ -69,5 +69,54 @@ Repair, before routing              setup -26.7 ps (TNS -3.8 ns, 396
 Nets routed again                   8,078
 =================================== =====================================
 
-The ECO's detailed route had not ended when this record was written, and
-no sign-off run of this top exists.
+The ECO's detailed route ran all its passes and ended with 392 markers
+(157 metal spacing, 61 cut spacing tables, 56 shorts, 43 end-of-line
+keep-outs, 8 end-of-line spacing, 67 to recheck), most against VDD and
+VSS, spread along the spine column (x 240 to 280 um, all heights) and 40
+on V3 at the die's west edge. The open-net stage found no net without
+wires, and the stage wrote the database, reports and GDS.
+
+Sign-off (``signoff run signoff/kangri_srt.toml -j 6 --only corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions,routing,
+placement,grid,macros,structure``, 13 min; so no verdict is given): 10
+checks pass, among them routing (6 of 6, which does not see the
+router's markers as opens or shorts) and clocks.
+
+=============== ==========================================================
+Check           Result
+=============== ==========================================================
+slack           OPEN on its listed row: setup -55.4 ps at SS in the
+                functional mode from ``u_axi_regs/carrier_mask[1]``
+                (``axi_clk``, launched at 1.00 ns behind the divider's
+                gate) through the mask's fanout into
+                ``u_moment_sum/pair_sum[1][23]``, 478 endpoints, -5.45 ns
+                in all; hold -4.4 ps at TT and -9.6 ps at FF from
+                ``u_moment_sum/pair_sum[0][131]`` into the scan input of
+                ``u_model_fit/round_sum[7][9]`` (1 endpoint in the
+                functional mode, 6 in shift at FF)
+macros          FAIL: 7 differences between the partition LEF that the
+                layout was made with (the tree stage's, blockages from
+                y = 0.247 um) and the routed one that sign-off reads
+                (from 0.211 um); the pins are equal
+electrical      FAIL only on the pending row of run 123's slew pins,
+                which no longer fail
+pass            placement, structure, grid, parasitics, corners, routing,
+                clocks, exceptions, constrained, SDC
+not run         DRC, LVS, lock, design, benches, coverage, mutants,
+                gatesim, size, equivalence, ``rtl``, crossings, power,
+                IR, and the project checks
+=============== ==========================================================
+
+The ``macros`` failure comes from laying the top out on early views:
+the tree stage's abstract bloats the blockages from the shapes placed at
+that stage, and routing adds shapes nearer the lower edge. Views that
+block the whole outline on M1 to M5 would give both stages one LEF.
+Flat timing (``scripts/flat_timing.sh --signoff --corners ss --modes
+func`` on the netlists and SS parasitics that both sign-off runs wrote,
+23.5 min): setup -55.4 ps and hold +3.0 ps, as the top's own run; at
+the partition edges setup -39.6 ps and hold +3.0 ps; partition clocks
+up to 22.9 ps from the top's register mean against 20 ps; 22 port groups
+over the partition's budgets (``meas_*``, ``mom_*`` and ``sts_*`` among
+them). The FF session, started beside it and the partition's sign-off
+run, was ended by the kernel for memory at 18.7 GB; the shift mode was
+not run.

@@ -138,3 +138,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 136,2026-12-28,kangri_srt,5_1_grt,5.7,0,,0,,,,cb7b84d,8.18% of resources; hold met at 10 ps margin with 2044 more buffers
 136,2026-12-28,kangri_srt,5_2_route,,,,,0,,,cb7b84d,5 passes 36.7 min 8 threads peak 20.5 GB
 136,2026-12-28,kangri_srt,6_eco_repair,-26.7,-3777,0.02,,,,,5558e6c,on routed partition views and own SPEF; -155.6 ps before; 3942 meas hold buffers removed; 1072 hold buffers; 8078 nets to route
+135,2026-12-28,srt_carrier,signoff,-2.2,-6.8,19.1,,,20869,160628,5558e6c,SIGNOFF FAIL: slack (4 meas_data inputs) and electrical (stale pending row); power 43.11 mW; IR 0.36%
+136,2026-12-28,kangri_srt,signoff_only,-55.4,-5450,-9.6,,392,,,5558e6c,--only run without DRC LVS benches; macros FAIL on tree-stage LEF; 392 router markers after the ECO; flat SS func -55.4 ps

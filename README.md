@@ -52,15 +52,33 @@ cells (20,867 um2), against 108,085 cells (14,685 um2) in run 018, mostly
 in the tap generator's reference products and turn unit and in the
 engine's E15, and its outline at 53% is 231.984 x 177.390 um.
 
-The mended RTL (commit `96c9e1e`) is laid out at both levels. The
-partition (run 135) is routed, repaired on its routed extraction and
-its whole sign-off run had passed lock, design, structure, placement,
-grid, crossings and equivalence, with size open (146,340 cells, buffers
-and ties aside, against 72,000), and had not ended at this commit. The top (run 136) was placed, clocked and
-routed on the partition's clock tree views, to 0 routing violations, and
-finished on the routed partition views of run 135; its routed ECO, which
-starts from -155.6 ps of setup on those views, had not ended at this
-commit, and the top has no sign-off run on the mended RTL.
+The mended RTL (commit `96c9e1e`) is laid out at both levels, and
+neither level signs off. The partition (run 135) is routed, repaired on
+its routed extraction and judged in a whole sign-off run (`signoff run
+--record`): setup misses by 2.2 ps at SS on four input paths
+(`meas_data[46]` into `u_meas_in/bin_data[46]`, where the flow read
++2.46 ps), and the pending row for run 130's slew pins, which no longer
+fail, fails `electrical` until it is removed; size (146,340 cells,
+buffers and ties aside, against 72,000), bench, coverage and mutants stay
+open on their listed rows; LVS, equivalence, `rtl`, clocks, SDC,
+crossings, corners, parasitics, power (43.11 mW), IR drop (0.36%),
+routing and DRC (87 of 432 windows) pass; gate-level runs pass but for
+the second-order runs, which stay open as on the RTL; the verdict is
+SIGNOFF FAIL on slack and electrical. The top (run 136) was placed, clocked and routed on
+the partition's clock tree views to 0 routing violations, finished on
+the routed partition views of run 135 and repaired by its routed ECO,
+whose detailed route ended with 392 markers along the spine column and
+the west edge. Its sign-off run (`--only`, without DRC, LVS, the
+benches, power and the project checks, so no verdict) reads setup
+-55.4 ps at SS (from the `axi_clk` register `carrier_mask[1]` into
+`u_moment_sum`, 478 endpoints) and hold -4.4 ps at TT and -9.6 ps at FF,
+passes routing, parasitics, clocks, SDC and placement, and fails
+`macros`: the top was laid out on the tree-stage LEF, whose blockages
+start 0.036 um higher than the routed LEF's. Flat timing of both layouts at SS in the
+functional mode (`scripts/flat_timing.sh`) reads the same -55.4 ps,
+-39.6 ps at the partition edges, partition clocks up to 22.9 ps from the
+top's register mean against 20 ps and 22 port groups over the
+partition's budgets; its FF session was ended by the kernel for memory.
 
 The routed layouts of the earlier RTL (before `b9d1c74`), the partition of
 runs 023 and 130 and the top of run 123, keep their records in `runs/`;
@@ -85,6 +103,10 @@ gives each figure with the run and commit that produced it.
 | Top, mended RTL, on the partition's tree views | 0 ps, 0 overflow | 53,213 cells synthesized; die 515.808 x 736.830 um; after the tree setup -4.2 ps with 9,312 hold buffers; global route 0 overflow (8.18%), setup +5.7 ps, hold met at its 10 ps margin with 2,044 more buffers | 136, `cb7b84d` |
 | Top detailed route, mended RTL | 0 violations | 0 violations (5 passes, 36.7 min, 8 threads, peak 20.5 GB) | 136, `cb7b84d` |
 | Top on the routed partition views, before its ECO | 0 ps | on its SPEF: setup -155.6 ps (TNS -74.5 ns), hold -24.5 ps, 9 slew misses; after removing 3,942 of its own `meas_*` hold buffers and the clock step (2 pin steps, 1 register tree step): setup -81.1 ps, hold -17.1 ps; after repair, before routing: setup -26.7 ps (TNS -3.8 ns, worst at `u_carrier0/meas_data[46]`), hold +0.02 ps with 1,072 hold buffers, 8,078 nets to route again | 136, `5558e6c` |
+| Top routed ECO, mended RTL | no miss left | the repair above, then 8,078 nets routed again: 392 markers left after the router's last pass (metal spacing, cut spacing and shorts, mostly against VDD and VSS), along the spine column and the west edge; the open-net stage found 0 nets without wires | 136, `5558e6c` |
+| Partition sign-off, mended RTL | SIGNOFF PASS | whole run with `--record`: setup -2.2 ps at SS on 4 input paths (`meas_data[46]`); `electrical` fails only on the stale pending row of run 130; open on listed rows: size 146,340 cells, bench (24 of 26 with the second-order runs), coverage, mutants; pass: lock, design, structure, placement, grid, crossings, equivalence, `rtl` (34 of 33,798 points by random cycles), LVS, corners, parasitics, clocks, SDC, constrained, exceptions, macros, power 43.11 mW, IR 0.36%, routing, DRC on 87 of 432 windows; gatesim 20 of 24 (the second-order runs, listed); SIGNOFF FAIL on slack and electrical | 135, `5558e6c` |
+| Top sign-off, mended RTL | SIGNOFF PASS | `--only` run (no verdict): setup -55.4 ps at SS func (478 endpoints, -5.45 ns), hold -4.4 ps TT, -9.6 ps FF; `macros` fails on the tree-stage LEF's blockage edge; `electrical` fails only on the stale pending row of run 123; pass: placement, structure, grid, parasitics, corners, routing, clocks, exceptions, constrained, SDC; not run: DRC, LVS, benches, equivalence, `rtl`, power, IR, project checks | 136, `5558e6c` |
+| Flat timing, mended RTL, SS func | 0 ps; clocks within 20 ps; budgets met | setup -55.4 ps, hold +3.0 ps; partition edges -39.6 ps setup, +3.0 ps hold; partition clocks up to 22.9 ps from the top's register mean; 22 port groups over budget; FF ended by the kernel for memory, shift not run | 135 with 136, `5558e6c` |
 | Partition WNS at global route, SS | 0 ps | -23.7 ps (TNS -405 ps) after repair on the routes, hold +25.0 ps; after the tree -0.7 ps, hold +20.1 ps | 022, `5cf0e17` |
 | Partition global route overflow | 0 | 0 (30.6% of tracks); run 021 without the gates at the channel mouths: 535 | 022, `5cf0e17` |
 | Partition detailed route | 0 violations | 0 violations (8 passes, 1 h 37 min, 8 threads, 32.9 GB) | 022, `5cf0e17` |
@@ -125,17 +147,17 @@ gives each figure with the run and commit that produced it.
 | SLVT share per level | 28% | 0% at both levels (LVT only) | `check_slvt`, 022 and 119 |
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
-Open items stand in `signoff/pending`. The main ones are a new layout
-of both levels for the mended RTL; the partition's and the spine's size;
-the top's timing after its routed ECO on the earlier RTL (run 125) and the
-`meas_*` inputs at the top, which the partition's hold budget (run 130)
-does not close, because the partition clock pins lie apart differently at
-SS and at FF (`doc/budgets.rst`); the second-order bench check, which the
-10-bit input's dead zone keeps from 1 LSB (and with it coverage, mutants
-and the gate-level runs); and the top's power and IR check. The reference
-model is outside its bound against the float model only at settings at
-the edge of the state formats (`doc/model.rst`, Limits). `make signoff`
-end to end has not been run.
+Open items stand in `signoff/pending`. The main ones are the partition's
+four input paths at SS (-2.2 ps) and the top's setup and hold after its
+routed ECO (run 136), whose detailed route also left 392 markers; the
+top's views (one LEF, with blockages over the whole outline, for the
+tree-stage and routed views); the partition's and the spine's size; the
+second-order bench check, which the 10-bit input's dead zone keeps from
+1 LSB (and with it coverage, mutants and the gate-level runs); flat
+timing at FF and in shift; and the top's power and IR check. The
+reference model is outside its bound against the float model only at
+settings at the edge of the state formats (`doc/model.rst`, Limits).
+`make signoff` end to end has not been run.
 
 ## Tools
 
