@@ -57,4 +57,53 @@ if {![info exists ::env(ABSTRACT_SPEF)]} {
     [get_property [lindex [all_clocks] 0] period] $first_load $parasitics
   puts [exec python3 $here/../../scripts/correct_view.py $view.model.lib $view.ports.tsv $view.lib]
 }
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+
+# The LEF blocks the whole outline on every layer that the tool lists and on
+# every routing layer up to MAX_ROUTING_LAYER, so the views of every stage
+# have one LEF. The tool's own blockages end at the outermost shapes of the
+# stage: a top laid out on the tree stage's LEF then differs from the routed
+# one that sign-off reads.
+proc abstract_um {value dbu} {
+  set text [format %.4f [expr {double($value) / $dbu}]]
+  return [string trimright [string trimright $text 0] .]
+}
+
+proc abstract_full_obs {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set rect [join [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+                    {abstract_um $v $dbu}] " "]
+
+  set fh [open $path]
+  set lines [split [string trimright [read $fh] "\n"] "\n"]
+  close $fh
+  set start [lsearch -exact $lines "  OBS"]
+  if {$start < 0} { error "abstract: no OBS in $path" }
+  set end [lsearch -exact -start $start $lines "  END"]
+  if {$end < 0} { error "abstract: OBS without END in $path" }
+
+  set listed {}
+  foreach line [lrange $lines $start $end] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} { lappend listed $name }
+  }
+  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set obs [list "  OBS"]
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    set routing [expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top}]
+    if {$routing || $name in $listed} {
+      lappend obs "    LAYER $name ;" "     RECT  $rect ;"
+    }
+  }
+  lappend obs "  END"
+  set lines [lreplace $lines $start $end {*}$obs]
+  set fh [open $path w]
+  puts $fh [join $lines "\n"]
+  close $fh
+}
+
+set lef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef
+abstract_full_obs $lef
