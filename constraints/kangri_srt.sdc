@@ -74,6 +74,38 @@ set_multicycle_path -setup 2 -from $axi_registers -to $axi_outputs
 set_multicycle_path -hold  1 -from $axi_registers -to $axi_outputs
 
 # ============================================================================
+# Carrier mask margin
+# ============================================================================
+
+# Each carrier_mask register, an AXI setting, selects between report and
+# fill-in for 216 bits of a row's pair sum, 200 to 270 um south of the AXI
+# slave. The flow's estimates read that path 94 ps better than sign-off on
+# the routed top (run 136: +38.9 ps on the placement estimate, -55.4 ps at
+# SS in sign-off), most of it in the select net's wire and in a buffer that
+# the routed ECO's slew repair put on a 68-pin net whose new wire it could
+# not time. The registers that the mask reaches therefore take 60 ps more
+# setup uncertainty in the flow, so every repair, the routed ECO's too,
+# buffers and sizes that path with room for it. Sign-off's modes keep 40 ps.
+set mask_outputs {}
+foreach cell [all_registers -cells] {
+  if {[string match *carrier_mask* [get_full_name $cell]]} {
+    lappend mask_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+  }
+}
+if {[llength $mask_outputs] == 0} {
+  error "kangri_srt.sdc: no carrier_mask register"
+}
+set mask_clock_pins {}
+foreach end [get_fanout -from $mask_outputs -flat -endpoints_only] {
+  foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      lappend mask_clock_pins $pin
+    }
+  }
+}
+set_clock_uncertainty -setup 100 [lsort -unique $mask_clock_pins]
+
+# ============================================================================
 # Test controls
 # ============================================================================
 
