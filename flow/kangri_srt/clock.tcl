@@ -206,32 +206,41 @@ set divider_delay [expr {[mean_arrival $axi_registers] - [rise_arrival $divider_
 # delay step early and the delays below make up the rest.
 set wanted [expr {$spine_mean - $divider_delay - $step}]
 
-lassign [$divider_clock getAvgXY] found divider_x divider_y
-set reach [ord::microns_to_dbu 150.0]
-set best {}
-set best_arrival -1.0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match BUF* [[$inst getMaster] getName]] || [string match partition_clock_* $name] || [string match *_clock_buffer* $name]} {
-    continue
+# The register tree node within 150 um of the gate that arrives last, but
+# no later than wanted; it returns the node's net and arrival
+proc divider_node {divider_clock wanted} {
+  set block [ord::get_db_block]
+  lassign [$divider_clock getAvgXY] found divider_x divider_y
+  set reach [ord::microns_to_dbu 150.0]
+  set own [$divider_clock getNet]
+  set best {}
+  set best_arrival -1.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match partition_clock_* $name] || [string match *_clock_buffer* $name]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || $output eq $own} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $divider_x) + abs($y - $divider_y) > $reach} {
+      continue
+    }
+    set arrival [rise_arrival [$inst findITerm Y] 0]
+    if {$arrival ne {} && $arrival <= $wanted && $arrival > $best_arrival} {
+      set best $output
+      set best_arrival $arrival
+    }
   }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-    continue
+  if {$best eq {}} {
+    utl::error FLW 744 "No register tree node within 150 um of the divider's gate arrives before [format %.1f $wanted] ps"
   }
-  lassign [$inst getLocation] x y
-  if {abs($x - $divider_x) + abs($y - $divider_y) > $reach} {
-    continue
-  }
-  set arrival [rise_arrival [$inst findITerm Y] 0]
-  if {$arrival ne {} && $arrival <= $wanted && $arrival > $best_arrival} {
-    set best $output
-    set best_arrival $arrival
-  }
+  return [list $best $best_arrival]
 }
-if {$best eq {}} {
-  utl::error FLW 744 "No register tree node within 150 um of the divider's gate arrives before [format %.1f $wanted] ps"
-}
+
+lassign [divider_node $divider_clock $wanted] best best_arrival
 $divider_clock disconnect
 $divider_clock connect $best
 utl::info FLW 745 [format "Divider gate on %s (%.1f ps) for a gate-to-register delay of %.1f ps." \
@@ -254,6 +263,28 @@ while {$removed} {
     odb::dbNet_destroy $output
     incr removed
   }
+}
+
+# ---------------------------------------------------------------- divider tap, again
+# Delays can only make the AXI registers later. The node chosen a step
+# early still left them 25.3 ps behind the spine mean on run 137's first
+# tree (944.8 against 919.5 ps at the end, no divider delay), and every
+# AXI-to-core path, the carrier mask's among them, paid for it. A gate
+# that comes out more than half a step late moves to a node earlier by its
+# lateness and one step, which the delays below then make up.
+for {set retry 0} {$retry < 3} {incr retry} {
+  estimate_parasitics -placement
+  set spine_mean [mean_arrival $core_registers]
+  set late [expr {[mean_arrival $axi_registers] - $spine_mean}]
+  if {$late <= $step / 2.0} {
+    break
+  }
+  set wanted [expr {[rise_arrival $divider_clock] - $late - $step}]
+  lassign [divider_node $divider_clock $wanted] best best_arrival
+  $divider_clock disconnect
+  $divider_clock connect $best
+  utl::info FLW 751 [format "AXI registers %.1f ps behind the spine mean: divider gate moved to %s (%.1f ps)." \
+    $late [$best getName] $best_arrival]
 }
 
 # ---------------------------------------------------------------- pin and divider delays
