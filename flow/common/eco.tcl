@@ -159,6 +159,64 @@ if {[info exists input_hold_kept]} {
   }
 }
 
+# ---------------------------------------------------------------- scan hops on split nets
+# A net whose loads the repair moved behind a new buffer keeps the
+# extracted wire of all its old loads, so the loads left on it look slower
+# than they are. On run 136's top the slew repair moved the functional
+# loads of u_moment_sum/pair_sum[0][131] behind a buffer: the ECO timed the
+# scan hop left on its output with the old 21 fF (hold +23.4 ps at FF)
+# and sign-off read its 2 fF (-9.6 ps). Each scan input left on such a net
+# takes ECO_SCAN_HOLD_STEPS delay cells, which cost a scan hop no setup
+# that matters (a core period in the functional mode, 10 ns in shift).
+set scan_hold_steps 0
+if {[info exists ::env(ECO_SCAN_HOLD_STEPS)]} {
+  set scan_hold_steps $::env(ECO_SCAN_HOLD_STEPS)
+}
+if {$scan_hold_steps > 0} {
+  set split [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [dict exists $before [[$driver getInst] getName]]} {
+        dict set split [$net getName] $net
+      }
+    }
+  }
+  set step_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set padded_pins 0
+  set scan_steps 0
+  dict for {name net} $split {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      for {set index 0} {$index < $scan_hold_steps} {incr index} {
+        set step_name scan_hold_[incr scan_steps]
+        set step [odb::dbInst_create $block $step_master $step_name]
+        set output [odb::dbNet_create $block ${step_name}_net]
+        $step setLocation $x $y
+        $step setPlacementStatus PLACED
+        set input [$iterm getNet]
+        $iterm disconnect
+        [$step findITerm A] connect $input
+        [$step findITerm Y] connect $output
+        $iterm connect $output
+      }
+      incr padded_pins
+      utl::info FLW 816 "ECO: scan input [[$iterm getInst] getName]/SI on split net $name takes $scan_hold_steps delay cells."
+    }
+  }
+  utl::info FLW 817 "ECO: [dict size $split] nets split by the repair, $padded_pins scan inputs on them, $scan_steps delay cells."
+}
+
 utl::info FLW 803 "ECO: after repair, before routing (estimated wires on changed nets):"
 report_worst_slack -max
 report_worst_slack -min
@@ -239,6 +297,20 @@ foreach inst [$block getInsts] {
 
 global_route -end_incremental
 
+# ECO_REROUTE = all removes the wires of every signal net, and the router
+# routes the whole design again on the global routes that this session
+# keeps for every net. With the standing wires left in place, run 136's
+# top stopped on DRT-1231 at a scan input in the spine column, rerouted the
+# 213 nets around it, and ended with 392 markers that its last 60 passes
+# did not move (spacing and shorts against the supply along the spine
+# column, cut spacing at the carrier ports on the west edge).
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
 destroy_wires $changed
 utl::info FLW 801 "ECO: [dict size $changed] nets rerouted."
 

@@ -85,7 +85,7 @@ $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.hash FORCE
 	$(call hash_stamp,$(TOP_FINAL_INPUTS))
 
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/final.hash FORCE
-	$(call hash_stamp,$(TOP_ECO_INPUTS))
+	$(call hash_stamp,$(TOP_ECO_INPUTS),$(TOP_ECO_ARGS))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 	$(TOP_ORFS_EARLY) clean_synth
@@ -126,8 +126,23 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 # sign-off read -67.6 ps, and +10 ps of hold on the carrier input ports
 # where sign-off read -13.3 ps at FF. The database is then reported and
 # streamed again under the same names.
+# The repair session runs on 4 threads and the router on 8. The router
+# routes every signal net again (ECO_REROUTE=all, flow/common/eco.tcl), and
+# scan inputs left on nets that the repair split take two delay cells
+# (ECO_SCAN_HOLD_STEPS).
+TOP_ECO_ARGS = ECO_CLOCK_TCL=$(CURDIR)/flow/kangri_srt/clock_eco.tcl \
+               ECO_INPUT_HOLD_TCL=$(CURDIR)/flow/kangri_srt/input_hold_eco.tcl \
+               ECO_PADDING=1 ECO_REROUTE=all ECO_SCAN_HOLD_STEPS=2
+
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
-	$(call routed_eco,$(TOP_ORFS) ECO_CLOCK_TCL=$(CURDIR)/flow/kangri_srt/clock_eco.tcl ECO_INPUT_HOLD_TCL=$(CURDIR)/flow/kangri_srt/input_hold_eco.tcl ECO_PADDING=1,$(TOP_RESULTS),200,12)
+	$(call restore_routed,$(TOP_RESULTS))
+	$(TOP_ORFS) NUM_CORES=4 $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_PARASITICS=spef ECO_SETUP_ITERATIONS=200 \
+	  ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
+	$(TOP_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_route
+	$(TOP_ORFS) do-6_report
+	$(TOP_ORFS) do-gds
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-clean
