@@ -159,15 +159,11 @@ if {[info exists input_hold_kept]} {
   }
 }
 
-# ---------------------------------------------------------------- scan hops on split nets
-# A net whose loads the repair moved behind a new buffer keeps the
-# extracted wire of all its old loads, so the loads left on it look slower
-# than they are. On run 136's top the slew repair moved the functional
-# loads of u_moment_sum/pair_sum[0][131] behind a buffer: the ECO timed the
-# scan hop left on its output with the old 21 fF (hold +23.4 ps at FF)
-# and sign-off read its 2 fF (-9.6 ps). Each scan input left on such a net
-# takes ECO_SCAN_HOLD_STEPS delay cells, which cost a scan hop no setup
-# that matters (a core period in the functional mode, 10 ns in shift).
+# ---------------------------------------------------------------- scan inputs on split nets
+# A net that the repair split keeps the extracted wire of all its old
+# loads, so the loads left on it look slower than they are. Each scan input
+# left on such a net takes ECO_SCAN_HOLD_STEPS delay cells, which cost a
+# scan hop no setup that matters.
 set scan_hold_steps 0
 if {[info exists ::env(ECO_SCAN_HOLD_STEPS)]} {
   set scan_hold_steps $::env(ECO_SCAN_HOLD_STEPS)
@@ -297,13 +293,9 @@ foreach inst [$block getInsts] {
 
 global_route -end_incremental
 
-# ECO_REROUTE = all removes the wires of every signal net, and the router
-# routes the whole design again on the global routes that this session
-# keeps for every net. With the standing wires left in place, run 136's
-# top stopped on DRT-1231 at a scan input in the spine column, rerouted the
-# 213 nets around it, and ended with 392 markers that its last 60 passes
-# did not move (spacing and shorts against the supply along the spine
-# column, cut spacing at the carrier ports on the west edge).
+# With ECO_REROUTE = all, every signal net is routed again on this
+# session's global routes, because standing wires can block pin access and
+# leave markers that the router never clears.
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -107,8 +107,11 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 
 # Global route is a stage of its own, so that it can be judged before the
 # detailed route, which holds 25 to 28 GB and waits for the partition's.
+# Its slew repair keeps 20% of the limit free, so that the routed ECO finds
+# few slew misses, because the ECO cannot time the nets that its buffers
+# split.
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
-	$(TOP_ORFS_EARLY) do-5_1_grt
+	$(TOP_ORFS_EARLY) SLEW_MARGIN=20 do-5_1_grt
 	touch $@
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
@@ -126,10 +129,8 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 # sign-off read -67.6 ps, and +10 ps of hold on the carrier input ports
 # where sign-off read -13.3 ps at FF. The database is then reported and
 # streamed again under the same names.
-# The repair session runs on 4 threads and the router on 8. The router
-# routes every signal net again (ECO_REROUTE=all, flow/common/eco.tcl), and
-# scan inputs left on nets that the repair split take two delay cells
-# (ECO_SCAN_HOLD_STEPS).
+# The ECO routes every signal net again and pads scan inputs on split nets
+# (flow/common/eco.tcl). Its repair runs on 4 threads and its router on 8.
 TOP_ECO_ARGS = ECO_CLOCK_TCL=$(CURDIR)/flow/kangri_srt/clock_eco.tcl \
                ECO_INPUT_HOLD_TCL=$(CURDIR)/flow/kangri_srt/input_hold_eco.tcl \
                ECO_PADDING=1 ECO_REROUTE=all ECO_SCAN_HOLD_STEPS=2
