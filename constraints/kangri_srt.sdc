@@ -77,15 +77,10 @@ set_multicycle_path -hold  1 -from $axi_registers -to $axi_outputs
 # Carrier mask margin
 # ============================================================================
 
-# Each carrier_mask register, an AXI setting, selects between report and
-# fill-in for 216 bits of a row's pair sum, 200 to 270 um south of the AXI
-# slave. The flow's estimates read that path 94 ps better than sign-off on
-# the routed top (run 136: +38.9 ps on the placement estimate, -55.4 ps at
-# SS in sign-off), most of it in the select net's wire and in a buffer that
-# the routed ECO's slew repair put on a 68-pin net whose new wire it could
-# not time. The registers that the mask reaches therefore take 60 ps more
-# setup uncertainty in the flow, so every repair, the routed ECO's too,
-# buffers and sizes that path with room for it. Sign-off's modes keep 40 ps.
+# The registers that carrier_mask reaches take 100 ps of setup uncertainty
+# in the flow, because the estimates miss much of the long select net and
+# the routed ECO cannot time the buffers that it adds there. Sign-off's
+# modes keep 40 ps.
 set mask_outputs {}
 foreach cell [all_registers -cells] {
   if {[string match *carrier_mask* [get_full_name $cell]]} {

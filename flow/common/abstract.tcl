@@ -58,11 +58,10 @@ if {![info exists ::env(ABSTRACT_SPEF)]} {
   puts [exec python3 $here/../../scripts/correct_view.py $view.model.lib $view.ports.tsv $view.lib]
 }
 
-# The LEF blocks the whole outline on every layer that the tool lists and on
-# every routing layer up to MAX_ROUTING_LAYER, so the views of every stage
-# have one LEF. The tool's own blockages end at the outermost shapes of the
-# stage: a top laid out on the tree stage's LEF then differs from the routed
-# one that sign-off reads.
+# Full-outline blockages
+# Every listed layer and every routing layer up to MAX_ROUTING_LAYER is
+# blocked over the whole outline, because the tool's own blockages end at
+# the stage's outermost shapes and the early and routed LEFs must match.
 proc abstract_um {value dbu} {
   set text [format %.4f [expr {double($value) / $dbu}]]
   return [string trimright [string trimright $text 0] .]

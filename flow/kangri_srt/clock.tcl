@@ -206,8 +206,7 @@ set divider_delay [expr {[mean_arrival $axi_registers] - [rise_arrival $divider_
 # delay step early and the delays below make up the rest.
 set wanted [expr {$spine_mean - $divider_delay - $step}]
 
-# The register tree node within 150 um of the gate that arrives last, but
-# no later than wanted; it returns the node's net and arrival
+# Latest register tree node within 150 um of the gate that arrives by wanted
 proc divider_node {divider_clock wanted} {
   set block [ord::get_db_block]
   lassign [$divider_clock getAvgXY] found divider_x divider_y
@@ -265,13 +264,10 @@ while {$removed} {
   }
 }
 
-# ---------------------------------------------------------------- divider tap, again
-# Delays can only make the AXI registers later. The node chosen a step
-# early still left them 25.3 ps behind the spine mean on run 137's first
-# tree (944.8 against 919.5 ps at the end, no divider delay), and every
-# AXI-to-core path, the carrier mask's among them, paid for it. A gate
-# that comes out more than half a step late moves to a node earlier by its
-# lateness and one step, which the delays below then make up.
+# ---------------------------------------------------------------- divider tap check
+# A gate whose AXI registers end more than half a step behind the spine
+# mean moves to a node earlier by that lateness and one step, because the
+# delays below can only make them later.
 for {set retry 0} {$retry < 3} {incr retry} {
   estimate_parasitics -placement
   set spine_mean [mean_arrival $core_registers]
