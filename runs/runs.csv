@@ -140,3 +140,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 136,2026-12-28,kangri_srt,6_eco_repair,-26.7,-3777,0.02,,,,,5558e6c,on routed partition views and own SPEF; -155.6 ps before; 3942 meas hold buffers removed; 1072 hold buffers; 8078 nets to route
 135,2026-12-28,srt_carrier,signoff,-2.2,-6.8,19.1,,,20869,160628,5558e6c,SIGNOFF FAIL: slack (4 meas_data inputs) and electrical (stale pending row); power 43.11 mW; IR 0.36%
 136,2026-12-28,kangri_srt,signoff_only,-55.4,-5450,-9.6,,392,,,5558e6c,--only run without DRC LVS benches; macros FAIL on tree-stage LEF; 392 router markers after the ECO; flat SS func -55.4 ps
+137,2026-12-29,kangri_srt,5_1_grt,11.6,0,10.0,0,,,,9b05cd1,full-outline partition views; mask endpoints with 60 ps flow margin; AXI mean 4.9 ps ahead of the spine mean; 1969 hold and 13 slew buffers
+137,2026-12-29,kangri_srt,6_eco_repair,-28.8,-3195,0.20,,,,,9b05cd1,on own SPEF; -160.6 ps before; 4195 meas hold buffers removed; 1480 hold buffers; 450 scan delays on 225 split-net scan inputs; 64920 nets routed again to 0 markers
+137,2026-12-29,kangri_srt,signoff_only,-40.4,-2949,-1.5,,0,,62302,9b05cd1,--only run without DRC LVS benches; mask paths +53.4 ps; round_select into round_sum -40.4 ps; electrical FAIL on 2 slew pins; macros LEFs equal

@@ -14,7 +14,7 @@ macros each, around a spine.
 
 ![Routed partition after its routed ECO, run 135 at commit 5558e6c (scripts/layout_image.py)](runs/images/srt_carrier_routed.png)
 
-![Routed top level after its routed ECO, run 136 at commit 5558e6c, 392 router markers left (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
+![Routed top level after its routed ECO, run 137 at commit 9b05cd1, 0 router markers (scripts/layout_image.py)](runs/images/kangri_srt_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their cover are in
