@@ -135,10 +135,8 @@ def stokes_map(meas, rs):
     u = [yx_re * yx_re + yx_im * yx_im - yy_re * yy_re - yy_im * yy_im,
          2 * cross_re,
          2 * cross_im]
-    uh = [sat(value >> 9, 12) for value in u]
-    w = [sat((rs * value) >> 19, 12) for value in uh]
-    ra = [sat(w[i] * w[j], 21) for i, j in PAIRS]
-    return e, ra
+    w = [sat(round_shift(rs * value, 28), 12) for value in u]
+    return e, w
 
 
 # ----------------------------------------------------------------------------
@@ -170,58 +168,30 @@ def step_cycle(pending, turn=None, bin_zero=False):
 # Kalman update
 # ----------------------------------------------------------------------------
 
-RECIPROCAL_ROM = [(1 << 31) // (512 * (index + 64) + 256) for index in range(64)]
+# The state holds the lower Cholesky factor L of P (P = L L^T), each entry
+# Q19 in 21 bits, in the order 00 11 22 10 20 21.
+LOWER = [(0, 0), (1, 1), (2, 2), (1, 0), (2, 0), (2, 1)]
 
-DET_FLOOR = 1 << 15
+FACTOR_FRAC = 28
+STATE_FRAC = 19
+GAIN_FRAC = 20
+GAIN_WIDTH = 24
+SOLVE_STEPS = 2
+SOLVE_FLOOR = 1 << (2 * FACTOR_FRAC - 32)
+FACTOR_FLOOR = 1 << (2 * FACTOR_FRAC - 32)
+
+RSQRT_ROM = [round((1 << 43) / math.sqrt((index + 64.5) * (1 << 22))) for index in range(192)]
 
 
 def full(six):
     return [[six[PAIR_INDEX[i][j]] for j in range(3)] for i in range(3)]
 
 
-def leading_one(value):
-    return value.bit_length() - 1
-
-
-def reciprocal(dpos):
-    n = leading_one(dpos)
-    md = sh(dpos, n - 15)
-    y0 = RECIPROCAL_ROM[(md >> 9) - 64]
-    ee = (1 << 32) - md * y0
-    rd = (y0 * (ee >> 15)) >> 16
-    return n, md, y0, ee, rd
-
-
-GUARD_WIDTH = 12
-
-
-def minors_nonnegative(m):
-    m00, m11, m22, m01, m02, m12 = m
-    if min(m00, m11, m22) < 0:
-        return False
-    if min(m00 * m11 - m01 * m01, m00 * m22 - m02 * m02, m11 * m22 - m12 * m12) < 0:
-        return False
-    return (m00 * (m11 * m22 - m12 * m12) + m01 * (m02 * m12 - m01 * m22)
-            + m02 * (m01 * m12 - m02 * m11)) >= 0
-
-
-def guard_test(u):
-    # The diagonal of U must lie in [0, 2^20 - 1]
-    k = [max(0, (leading_one(max(u[i], 1)) - GUARD_WIDTH + 3) >> 1) for i in range(3)]
-    margin = 2 if max(k) > 0 else 0
-    hg = [(u[i] >> (2 * k[i])) - margin for i in range(3)]
-    hg += [u[index] >> (k[i] + k[j]) for index, (i, j) in enumerate(PAIRS[3:], 3)]
-    limit = 1 << (GUARD_WIDTH - 1)
-    fits = all(-limit <= value < limit for value in hg[3:])
-    return k, hg, fits and minors_nonnegative(hg)
-
-
-def guard_limit(u):
-    out = list(u)
-    for index, (i, j) in enumerate(PAIRS[3:], 3):
-        bound = min(u[i], u[j]) >> 1
-        out[index] = max(-bound, min(bound, u[index]))
-    return out
+def lower(six):
+    m = [[0] * 3 for _ in range(3)]
+    for value, (i, j) in zip(six, LOWER):
+        m[i][j] = value
+    return m
 
 
 def round_shift(value, shift):
@@ -230,79 +200,108 @@ def round_shift(value, shift):
     return value << -shift
 
 
-def kalman(xs, p, e, ra, xp, q, r, trace=False, normalize=True):
-    # E1, E2 prediction and innovation covariance
-    pm = list(p)
+def rsqrt(d, steps=2):
+    # 1/sqrt(d) = y 2^-(43 + k/2), y in (2^28, 2^29]; 0 for d <= 0
+    if d <= 0:
+        return 0, 0
+    k = d.bit_length() - 30
+    k += k & 1
+    md = sh(d, k)
+    y = RSQRT_ROM[(md >> 22) - 64]
+    for _ in range(steps):
+        square = (y * y) >> 28
+        p = (md * square) >> 28
+        y = (y * (3 * (1 << 30) - p)) >> 31
+    return y, 43 + k // 2
+
+
+def divide_root(value, root):
+    # value / sqrt(d): the numerator is rounded to the 36 bits that the
+    # quotient can use before the product with y
+    y, shift = root
+    pre = max(0, shift - 33)
+    return round_shift(round_shift(value, pre) * y, shift - pre)
+
+
+def factor(m, floor, steps, solve):
+    # Lower factor of m, Q56 in Q28. Each pivot column is scaled by
+    # 1/sqrt(d + floor). The factor of S is that of S + floor I, so its
+    # pivots divide exactly by their roots in E4. The factor of P+ keeps
+    # sqrt(d) on the diagonal, so a pivot far below the floor gives a column
+    # near 0 rather than one of rounding noise.
+    f = [[0] * 3 for _ in range(3)]
+    roots = []
+    for j in range(3):
+        d = m[j][j] - sum(f[j][k] * f[j][k] for k in range(j))
+        root = rsqrt(d + floor, steps)
+        roots.append(root)
+        f[j][j] = divide_root(d + floor if solve else max(d, 0), root)
+        for i in range(j + 1, 3):
+            v = m[i][j] - sum(f[i][k] * f[j][k] for k in range(j))
+            f[i][j] = divide_root(v, root)
+    return f, roots
+
+
+def kalman(xs, l, e, w, xp, q, r, trace=False):
+    frac = FACTOR_FRAC
+    lm = lower(l)
+
+    # E1 prediction, Q56
+    pm = [[sh(sum(lm[i][k] * lm[j][k] for k in range(3)), 2 * STATE_FRAC - 2 * frac)
+           + ((q << (2 * frac - 20)) if i == j else 0) for j in range(3)] for i in range(3)]
+
+    # E2 innovation covariance, R = r I + w w^T
+    s = [[pm[i][j] + ((w[i] * w[j] + (r if i == j else 0)) << (2 * frac - 20))
+          for j in range(3)] for i in range(3)]
+
+    # E3 factor of S + floor I, whose pivots' roots also divide in E4
+    ls, roots = factor(s, SOLVE_FLOOR, SOLVE_STEPS, True)
+
+    # E4 gain K = Pm S^-1, from Y = Ls^-1 Pm and K^T = Ls^-T Y
+    y = [[0] * 3 for _ in range(3)]
+    for c in range(3):
+        for i in range(3):
+            v = pm[i][c] - sum(ls[i][k] * y[k][c] for k in range(i))
+            y[i][c] = divide_root(v, roots[i])
+    kt = [[0] * 3 for _ in range(3)]
+    for c in range(3):
+        for i in (2, 1, 0):
+            v = (y[i][c] << frac) - sum(ls[k][i] * kt[k][c] for k in range(i + 1, 3))
+            kt[i][c] = divide_root(v, roots[i])
+    gain = [[sat(round_shift(kt[j][i], frac - GAIN_FRAC), GAIN_WIDTH) for j in range(3)]
+            for i in range(3)]
+
+    # E5 rotation
+    nu = [xs[k] + e[k] - xp[k] for k in range(3)]
+    x_new = [sat(xp[i] + round_shift(sum(gain[i][j] * nu[j] for j in range(3)), GAIN_FRAC), 21)
+             for i in range(3)]
+
+    # E6 Joseph form P+ = G Pm G^T + K R K^T, G = I - K, Q56
+    g = [[((1 << GAIN_FRAC) if i == j else 0) - gain[i][j] for j in range(3)] for i in range(3)]
+    a = [[round_shift(sum(g[i][k] * lm[k][j] for k in range(3)), GAIN_FRAC + STATE_FRAC - frac)
+          for j in range(3)] for i in range(3)]
+    b = [sum(gain[i][k] * w[k] for k in range(3)) for i in range(3)]
+    drop = 2 * GAIN_FRAC + 20 - 2 * frac
+    p_new = [[0] * 3 for _ in range(3)]
     for i in range(3):
-        pm[i] = min(p[i] + q, (1 << 20) - 1)
-    s = [pm[index] + ra[index] for index in range(6)]
+        for j in range(i + 1):
+            value = sum(a[i][k] * a[j][k] for k in range(3))
+            value += round_shift(q * sum(g[i][k] * g[j][k] for k in range(3))
+                                 + r * sum(gain[i][k] * gain[j][k] for k in range(3))
+                                 + b[i] * b[j], drop)
+            p_new[i][j] = p_new[j][i] = value
+
+    # E7 factor of P+, stored in Q19
+    lp, _ = factor(p_new, FACTOR_FLOOR, 2, False)
+    l_new = [sat(round_shift(lp[i][j], frac - STATE_FRAC), 21) for i, j in LOWER]
     for i in range(3):
-        s[i] += r
-
-    # EN scale of each axis
-    shift = 0
-    b = [0, 0, 0]
-    if normalize:
-        l = [leading_one(max(s[i], 1)) for i in range(3)]
-        shift = 19 - max(l)
-        b = [(max(l) - value) >> 1 for value in l]
-    a = [shift + b[i] + b[j] for i, j in PAIRS]
-    sn = [sh(s[index], -a[index]) for index in range(6)]
-    pn = [sh(pm[index], -a[index]) for index in range(6)]
-    sh16 = [sat(value >> 5, 16) for value in sn]
-    pnh = [sat(value >> 5, 16) for value in pn]
-    m = max(0, 14 - leading_one(max(pnh[0], pnh[1], pnh[2], 1))) if normalize else 0
-    pmh = [sat(sh(pm[index], 5 - a[index] - m), 16) for index in range(6)]
-    s00, s11, s22, s01, s02, s12 = sh16
-
-    # E3, E4 adjugate and determinant
-    adjugate = [s11 * s22 - s12 * s12, s00 * s22 - s02 * s02, s00 * s11 - s01 * s01,
-                s02 * s12 - s01 * s22, s01 * s12 - s02 * s11, s01 * s02 - s00 * s12]
-    ca = 15
-    if normalize:
-        ca = max(0, leading_one(max(adjugate[0], adjugate[1], adjugate[2], 1)) - 14)
-    c = [sat(value >> ca, 16) for value in adjugate]
-    det = s00 * c[0] + s01 * c[3] + s02 * c[4]
-    dpos = max(det, DET_FLOOR)
-
-    # E5, E6 reciprocal
-    n, md, y0, ee, rd = reciprocal(dpos)
-
-    # E7 to E11 rotation
-    cm = full(c)
-    pmm = full(pmh)
-    nu = [sat(round_shift(xs[k] + e[k] - xp[k], 6 - b[k]), 16) for k in range(3)]
-    g = [sat(round_shift(sum(cm[i][j] * nu[j] for j in range(3)), 13), 16) for i in range(3)]
-
-    # h and Y are scaled by the exponent of det, so they keep 16 bits of
-    # K nu and Pm S^-1 Pm however small det becomes
-    h = [sat(round_shift(sum(pmm[i][j] * g[j] for j in range(3)), n - 13 + b[i] + m), 16)
-         for i in range(3)]
-    d = [sat((h[i] * rd) >> 10, 22) for i in range(3)]
-    x_new = [sat(xp[i] + d[i], 21) for i in range(3)]
-
-    # E12 to E14 covariance
-    w = [[sat(round_shift(sum(cm[i][k] * pmm[k][j] for k in range(3)), 15), 16)
-          for j in range(3)]
-         for i in range(3)]
-    y = [sat(round_shift(sum(pmm[i][k] * w[k][j] for k in range(3)), n - 14 + m), 16)
-         for i, j in PAIRS]
-    t = [pm[index] - sh(y[index] * rd, a[index] + m + 10) for index in range(6)]
-    u = [max(0, min((1 << 20) - 1, t[i])) for i in range(3)]
-    u += [sat(t[index], 21) for index in range(3, 6)]
-
-    # E15 positive semi-definite guard
-    k, hg, passed = guard_test(u)
-    p_new = u if passed else guard_limit(u)
+        l_new[i] = max(l_new[i], 0)
 
     if not trace:
-        return x_new, p_new
-    steps = {'Pm': pm, 'S': s, 'shift': shift, 'b': b, 'a': a, 'Sn': sn, 'Pn': pn, 'Sh': sh16,
-             'Pnh': pnh, 'm': m, 'Pmh': pmh, 'A': adjugate, 'ca': ca, 'C': c, 'det': det,
-             'dpos': dpos, 'n': n, 'md': md, 'y0': y0, 'ee': ee, 'rd': rd, 'nu': nu, 'g': g,
-             'h': h, 'D': d, 'W': w, 'Y': y, 'T': t, 'U': u, 'k': k, 'H': hg, 'pass': passed,
-             'x': x_new, 'P': p_new}
-    return x_new, p_new, steps
+        return x_new, l_new
+    steps = {'Pm': pm, 'S': s, 'Ls': ls, 'roots': roots, 'Y': y, 'K': gain, 'nu': nu,
+             'x': x_new, 'A': a, 'b': b, 'P': p_new, 'Lp': lp, 'L': l_new}
+    return x_new, l_new, steps
 
 
 # ----------------------------------------------------------------------------
@@ -510,8 +509,8 @@ class FixedTracker:
         return [0] * 9
 
     def initial_state(self):
-        p0 = self.settings['p0']
-        return [0, 0, 0], [p0, p0, p0, 0, 0, 0]
+        root = math.isqrt(self.settings['p0'] << (2 * STATE_FRAC - 20))
+        return [0, 0, 0], [root, root, root, 0, 0, 0]
 
     def identity(self):
         return list(REFERENCE_IDENTITY)
@@ -534,13 +533,13 @@ class FixedTracker:
     def update(self, carrier, bin_index, data):
         n = BINS * carrier.index + bin_index
         settings = carrier.settings
-        e, ra = stokes_map(data, settings['rs'])
+        e, w = stokes_map(data, settings['rs'])
         xp = model_eval(carrier.model, n)
-        xs, p = carrier.state[bin_index]
+        xs, l = carrier.state[bin_index]
         step = self.working_step(carrier, bin_index)
         xs = [xs[k] - step[k] for k in range(3)]
-        x, p = kalman(xs, p, e, ra, xp, settings['q'], settings['r'])
-        carrier.state[bin_index] = (x, p)
+        x, l = kalman(xs, l, e, w, xp, settings['q'], settings['r'])
+        carrier.state[bin_index] = (x, l)
         carrier.written[bin_index] = carrier.reference
         return tap_gen(x, carrier.reference), moment_terms(x, n)
 
