@@ -175,11 +175,11 @@ LOWER = [(0, 0), (1, 1), (2, 2), (1, 0), (2, 0), (2, 1)]
 FACTOR_FRAC = 28
 STATE_FRAC = 19
 GAIN_FRAC = 20
-GAIN_WIDTH = 24
-SOLVE_STEPS = 2
-SOLVE_FLOOR = 1 << (2 * FACTOR_FRAC - 32)
+GAIN_WIDTH = 22
+GAIN_BITS = 28
 FACTOR_FLOOR = 1 << (2 * FACTOR_FRAC - 32)
 
+RECIPROCAL_ROM = [round((1 << 63) / ((index + 128.5) * (1 << 24))) for index in range(128)]
 RSQRT_ROM = [round((1 << 43) / math.sqrt((index + 64.5) * (1 << 22))) for index in range(192)]
 
 
@@ -200,7 +200,7 @@ def round_shift(value, shift):
     return value << -shift
 
 
-def rsqrt(d, steps=2):
+def rsqrt(d):
     # 1/sqrt(d) = y 2^-(43 + k/2), y in (2^28, 2^29]; 0 for d <= 0
     if d <= 0:
         return 0, 0
@@ -208,7 +208,7 @@ def rsqrt(d, steps=2):
     k += k & 1
     md = sh(d, k)
     y = RSQRT_ROM[(md >> 22) - 64]
-    for _ in range(steps):
+    for _ in range(2):
         square = (y * y) >> 28
         p = (md * square) >> 28
         y = (y * (3 * (1 << 30) - p)) >> 31
@@ -216,30 +216,67 @@ def rsqrt(d, steps=2):
 
 
 def divide_root(value, root):
-    # value / sqrt(d): the numerator is rounded to the 36 bits that the
+    # value / sqrt(d): the numerator is rounded to the bits that the
     # quotient can use before the product with y
     y, shift = root
     pre = max(0, shift - 33)
     return round_shift(round_shift(value, pre) * y, shift - pre)
 
 
-def factor(m, floor, steps, solve):
-    # Lower factor of m, Q56 in Q28. Each pivot column is scaled by
-    # 1/sqrt(d + floor). The factor of S is that of S + floor I, so its
-    # pivots divide exactly by their roots in E4. The factor of P+ keeps
-    # sqrt(d) on the diagonal, so a pivot far below the floor gives a column
-    # near 0 rather than one of rounding noise.
+def factor(m):
+    # Lower factor of m, Q56 in Q28. Each column is scaled by
+    # 1/sqrt(d + floor), so a pivot far below the floor gives a column near 0
+    # rather than one of rounding noise.
     f = [[0] * 3 for _ in range(3)]
-    roots = []
     for j in range(3):
         d = m[j][j] - sum(f[j][k] * f[j][k] for k in range(j))
-        root = rsqrt(d + floor, steps)
-        roots.append(root)
-        f[j][j] = divide_root(d + floor if solve else max(d, 0), root)
+        root = rsqrt(d + FACTOR_FLOOR)
+        f[j][j] = divide_root(max(d, 0), root)
         for i in range(j + 1, 3):
             v = m[i][j] - sum(f[i][k] * f[j][k] for k in range(j))
             f[i][j] = divide_root(v, root)
-    return f, roots
+    return f
+
+
+def joseph(x_new, lm, gain, w, q, r, trace, steps):
+    frac = FACTOR_FRAC
+    # E8 Joseph form P+ = G Pm G^T + K R K^T, G = I - K, Q56
+    g = [[((1 << GAIN_FRAC) if i == j else 0) - gain[i][j] for j in range(3)] for i in range(3)]
+    a = [[sat(round_shift(sum(g[i][k] * lm[k][j] for k in range(3)), GAIN_FRAC + STATE_FRAC - frac), 31)
+          for j in range(3)] for i in range(3)]
+    b = [sum(gain[i][k] * w[k] for k in range(3)) for i in range(3)]
+    drop = 2 * GAIN_FRAC + 20 - 2 * frac
+    p_new = [[0] * 3 for _ in range(3)]
+    for i in range(3):
+        for j in range(i + 1):
+            value = sum(a[i][k] * a[j][k] for k in range(3))
+            value += round_shift(q * sum(g[i][k] * g[j][k] for k in range(3))
+                                 + r * sum(gain[i][k] * gain[j][k] for k in range(3))
+                                 + b[i] * b[j], drop)
+            p_new[i][j] = p_new[j][i] = value
+
+    # E9 factor of P+, stored in Q19
+    lp = factor(p_new)
+    l_new = [sat(round_shift(lp[i][j], frac - STATE_FRAC), 21) for i, j in LOWER]
+    for i in range(3):
+        l_new[i] = max(l_new[i], 0)
+
+    if not trace:
+        return x_new, l_new
+    steps.update({'x': x_new, 'A': a, 'b': b, 'P': p_new, 'Lp': lp, 'L': l_new})
+    return x_new, l_new, steps
+
+
+
+
+def reciprocal(det):
+    # 1/det = rd 2^-(31 + n), rd in (2^31, 2^32]
+    n = det.bit_length()
+    md = sh(det, n - 32)
+    rd = RECIPROCAL_ROM[(md >> 24) - 128]
+    for _ in range(2):
+        rd = (rd * ((1 << 33) - ((md * rd) >> 31))) >> 32
+    return rd, n
 
 
 def kalman(xs, l, e, w, xp, q, r, trace=False):
@@ -254,54 +291,37 @@ def kalman(xs, l, e, w, xp, q, r, trace=False):
     s = [[pm[i][j] + ((w[i] * w[j] + (r if i == j else 0)) << (2 * frac - 20))
           for j in range(3)] for i in range(3)]
 
-    # E3 factor of S + floor I, whose pivots' roots also divide in E4
-    ls, roots = factor(s, SOLVE_FLOOR, SOLVE_STEPS, True)
+    # E3 common scale, largest diagonal of Sn in [2^27, 2^28]
+    top = max(s[0][0], s[1][1], s[2][2]).bit_length()
+    scale = max(0, top - GAIN_BITS)
+    sn = [[round_shift(s[i][j], scale) for j in range(3)] for i in range(3)]
+    pn = [[round_shift(pm[i][j], scale) for j in range(3)] for i in range(3)]
 
-    # E4 gain K = Pm S^-1, from Y = Ls^-1 Pm and K^T = Ls^-T Y
-    y = [[0] * 3 for _ in range(3)]
-    for c in range(3):
-        for i in range(3):
-            v = pm[i][c] - sum(ls[i][k] * y[k][c] for k in range(i))
-            y[i][c] = divide_root(v, roots[i])
-    kt = [[0] * 3 for _ in range(3)]
-    for c in range(3):
-        for i in (2, 1, 0):
-            v = (y[i][c] << frac) - sum(ls[k][i] * kt[k][c] for k in range(i + 1, 3))
-            kt[i][c] = divide_root(v, roots[i])
-    gain = [[sat(round_shift(kt[j][i], frac - GAIN_FRAC), GAIN_WIDTH) for j in range(3)]
-            for i in range(3)]
+    # E4 adjugate and determinant, exact
+    adj = [[sn[(j + 1) % 3][(i + 1) % 3] * sn[(j + 2) % 3][(i + 2) % 3]
+            - sn[(j + 1) % 3][(i + 2) % 3] * sn[(j + 2) % 3][(i + 1) % 3] for j in range(3)]
+           for i in range(3)]
+    det = max(sum(sn[0][k] * adj[k][0] for k in range(3)), 1)
 
-    # E5 rotation
+    # E5 inverse C = adj / det with a common exponent, 34 bits
+    rd, n = reciprocal(det)
+    width = max(abs(value) for row in adj for value in row).bit_length()
+    c = [[round_shift(round_shift(adj[i][j], width - 33) * rd, 33) for j in range(3)]
+         for i in range(3)]
+
+    # E6 gain K = Pn C, Q20
+    drop = 31 + n - width - GAIN_FRAC
+    gain = [[sat(round_shift(sum(pn[i][k] * c[k][j] for k in range(3)), drop), GAIN_WIDTH)
+             for j in range(3)] for i in range(3)]
+
+    # E7 rotation
     nu = [xs[k] + e[k] - xp[k] for k in range(3)]
     x_new = [sat(xp[i] + round_shift(sum(gain[i][j] * nu[j] for j in range(3)), GAIN_FRAC), 21)
              for i in range(3)]
 
-    # E6 Joseph form P+ = G Pm G^T + K R K^T, G = I - K, Q56
-    g = [[((1 << GAIN_FRAC) if i == j else 0) - gain[i][j] for j in range(3)] for i in range(3)]
-    a = [[round_shift(sum(g[i][k] * lm[k][j] for k in range(3)), GAIN_FRAC + STATE_FRAC - frac)
-          for j in range(3)] for i in range(3)]
-    b = [sum(gain[i][k] * w[k] for k in range(3)) for i in range(3)]
-    drop = 2 * GAIN_FRAC + 20 - 2 * frac
-    p_new = [[0] * 3 for _ in range(3)]
-    for i in range(3):
-        for j in range(i + 1):
-            value = sum(a[i][k] * a[j][k] for k in range(3))
-            value += round_shift(q * sum(g[i][k] * g[j][k] for k in range(3))
-                                 + r * sum(gain[i][k] * gain[j][k] for k in range(3))
-                                 + b[i] * b[j], drop)
-            p_new[i][j] = p_new[j][i] = value
-
-    # E7 factor of P+, stored in Q19
-    lp, _ = factor(p_new, FACTOR_FLOOR, 2, False)
-    l_new = [sat(round_shift(lp[i][j], frac - STATE_FRAC), 21) for i, j in LOWER]
-    for i in range(3):
-        l_new[i] = max(l_new[i], 0)
-
-    if not trace:
-        return x_new, l_new
-    steps = {'Pm': pm, 'S': s, 'Ls': ls, 'roots': roots, 'Y': y, 'K': gain, 'nu': nu,
-             'x': x_new, 'A': a, 'b': b, 'P': p_new, 'Lp': lp, 'L': l_new}
-    return x_new, l_new, steps
+    steps = {'Pm': pm, 'S': s, 'scale': scale, 'Sn': sn, 'Pn': pn, 'adj': adj, 'det': det,
+             'rd': rd, 'n': n, 'C': c, 'K': gain, 'nu': nu}
+    return joseph(x_new, lm, gain, w, q, r, trace, steps)
 
 
 # ----------------------------------------------------------------------------
