@@ -314,13 +314,17 @@ def kalman(xs, l, e, w, xp, q, r, trace=False):
     gain = [[sat(round_shift(sum(pn[i][k] * c[k][j] for k in range(3)), drop), GAIN_WIDTH)
              for j in range(3)] for i in range(3)]
 
-    # E7 rotation
+    # E7 rotation x+ = xp + Pn adj nu / det, beside E5 and E6
     nu = [xs[k] + e[k] - xp[k] for k in range(3)]
-    x_new = [sat(xp[i] + round_shift(sum(gain[i][j] * nu[j] for j in range(3)), GAIN_FRAC), 21)
+    h = [round_shift(sum(adj[i][k] * nu[k] for k in range(3)), width - 12) for i in range(3)]
+    u = [sum(pn[i][k] * h[k] for k in range(3)) for i in range(3)]
+    total = 43 + n - width
+    pre = max(0, total - 33)
+    x_new = [sat(xp[i] + round_shift(round_shift(u[i], pre) * rd, total - pre), 21)
              for i in range(3)]
 
     steps = {'Pm': pm, 'S': s, 'scale': scale, 'Sn': sn, 'Pn': pn, 'adj': adj, 'det': det,
-             'rd': rd, 'n': n, 'C': c, 'K': gain, 'nu': nu}
+             'rd': rd, 'n': n, 'C': c, 'K': gain, 'nu': nu, 'h': h, 'u': u}
     return joseph(x_new, lm, gain, w, q, r, trace, steps)
 
 
