@@ -10,6 +10,12 @@ package srt_pkg;
   // Shortest distance from the last accepted bin to a new bin 0
   localparam int RESTART_CYCLES = 40;
 
+  // Kalman engine latencies from a bin's in_valid: the x result, the gain
+  // handed to the covariance unit, and the covariance unit itself
+  localparam int KALMAN_LATENCY_X   = 24;
+  localparam int KALMAN_LATENCY_K   = 32;
+  localparam int KALMAN_LATENCY_COV = 48;
+
   localparam int CARRIERS = 8;
   localparam int BINS     = 256;
 
