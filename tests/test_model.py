@@ -102,19 +102,12 @@ def test_zero_rotation_taps():
     assert srt_fixed.unpack_taps(srt_fixed.ZERO_TAPS) == [1024, 0, 0, 0]
 
 
-def test_reciprocal():
-    for md in range(1 << 15, 1 << 16):
-        dpos = md << 20
-        n, md_out, _, _, rd = srt_fixed.reciprocal(dpos)
-        assert (n, md_out) == (35, md)
-        assert 1 << 15 <= rd <= 1 << 16
-        assert abs(rd - (1 << 31) / md) < 8
-
-
 def test_kalman_trace_names():
-    _, _, steps = srt_fixed.kalman([0] * 3, [1 << 18] * 3 + [0] * 3, [1000, 0, 0], [0] * 6,
+    root = 1 << 18
+    _, _, steps = srt_fixed.kalman([0] * 3, [root] * 3 + [0] * 3, [1000, 0, 0], [0] * 3,
                                    [0] * 3, 105, 10486, trace=True)
-    for name in ('S', 'C', 'det', 'n', 'md', 'y0', 'rd', 'nu', 'g', 'h', 'D', 'W', 'Y'):
+    for name in ('Pm', 'S', 'Sn', 'Pn', 'adj', 'det', 'rd', 'C', 'K', 'nu', 'h', 'u', 'A', 'b',
+                 'P', 'Lp', 'L'):
         assert name in steps
 
 
@@ -122,92 +115,105 @@ def test_kalman_trace_names():
 # Kalman engine
 # ----------------------------------------------------------------------------
 
+def factor_of(p):
+    # Q19 lower factor of a Q20 covariance, by float Cholesky
+    m = [[p[srt_fixed.PAIR_INDEX[i][j]] / (1 << 20) for j in range(3)] for i in range(3)]
+    f = [[0.0] * 3 for _ in range(3)]
+    for j in range(3):
+        f[j][j] = math.sqrt(m[j][j] - sum(f[j][k] ** 2 for k in range(j)))
+        for i in range(j + 1, 3):
+            f[i][j] = (m[i][j] - sum(f[i][k] * f[j][k] for k in range(j))) / f[j][j]
+    return [round(f[i][j] * (1 << 19)) for i, j in srt_fixed.LOWER]
+
+
+def implied(l):
+    # Q20 covariance of a Q19 factor
+    m = srt_fixed.lower(l)
+    return [sum(m[i][k] * m[j][k] for k in range(3)) / (1 << 18) for i, j in srt_fixed.PAIRS]
+
+
 def settled_inputs():
-    p = [2000, 2200, 1800, 30, -20, 10]
-    ra = [13107, 0, 0, 0, 0, 0]
+    l = factor_of([2000, 2200, 1800, 30, -20, 10])
+    w = [114, 0, 0]
     xs = [100000, -50000, 20000]
     e = [300, -200, 150]
     xp = [99000, -50500, 21000]
-    return xs, p, e, ra, xp, 0x69, 0x28F6
+    return xs, l, e, w, xp, 0x69, 0x28F6
 
 
-def float_update(xs, p, e, ra, xp, q, r):
-    return srt_float.kalman([v / (1 << 18) for v in xs], [v / (1 << 20) for v in p],
-                            [v / (1 << 18) for v in e], [v / (1 << 20) for v in ra],
+def float_update(xs, l, e, w, xp, q, r):
+    ra = [w[i] * w[j] / (1 << 20) for i, j in srt_fixed.PAIRS]
+    return srt_float.kalman([v / (1 << 18) for v in xs], [v / (1 << 20) for v in implied(l)],
+                            [v / (1 << 18) for v in e], ra,
                             [v / (1 << 18) for v in xp], q / (1 << 20), r / (1 << 20))
 
 
 def test_kalman_matches_float_when_settled():
-    xs, p, e, ra, xp, q, r = settled_inputs()
-    x, p_new = srt_fixed.kalman(xs, p, e, ra, xp, q, r)
-    x_float, p_float = float_update(xs, p, e, ra, xp, q, r)
-    assert max(abs(a - b * (1 << 18)) for a, b in zip(x, x_float)) < 40
-    assert max(abs(a - b * (1 << 20)) for a, b in zip(p_new, p_float)) < 8
+    xs, l, e, w, xp, q, r = settled_inputs()
+    x, l_new = srt_fixed.kalman(xs, l, e, w, xp, q, r)
+    x_float, p_float = float_update(xs, l, e, w, xp, q, r)
+    assert max(abs(a - b * (1 << 18)) for a, b in zip(x, x_float)) < 2
+    assert max(abs(a - b * (1 << 20)) for a, b in zip(implied(l_new), p_float)) < 2
 
 
 def width(value):
     return (value if value >= 0 else ~value).bit_length() + 1
 
 
+ENGINE_WIDTHS = {'S': 62, 'Sn': 30, 'Pn': 30, 'adj': 58, 'det': 87, 'C': 34, 'K': 22,
+                 'nu': 23, 'h': 37, 'u': 68, 'A': 31, 'b': 36, 'P': 64, 'Lp': 33}
+
+
+def flat(value):
+    if isinstance(value, list):
+        return [item for part in value for item in flat(part)]
+    return [value]
+
+
 def test_engine_widths(monkeypatch):
-    # Every step stays inside the width the data path gives it
+    # Every step stays inside the width that the data path gives it
     kalman = srt_fixed.kalman
     widest = {}
 
     def traced(*args, **kwargs):
-        x, p, steps = kalman(*args, trace=True)
-        for name in ('S', 'Sn', 'Pn', 'Sh', 'Pnh', 'C', 'det', 'nu', 'g', 'h', 'D', 'Y', 'T'):
-            values = steps[name] if isinstance(steps[name], list) else [steps[name]]
-            widest[name] = max(widest.get(name, 0), max(width(v) for v in values))
-        widest['W'] = max(widest.get('W', 0), max(width(v) for row in steps['W'] for v in row))
-        return x, p
+        x, l, steps = kalman(*args, trace=True)
+        for name in ENGINE_WIDTHS:
+            widest[name] = max(widest.get(name, 0), max(width(v) for v in flat(steps[name])))
+        return x, l
 
     monkeypatch.setattr(srt_fixed, 'kalman', traced)
-    for name in ('workload', 'p0'):
+    for name in ('workload', 'p0', 'small_r'):
         gen_cases.run_case(name, FixedTracker(gen_cases.case_settings(name)))
-    limits = {'S': 23, 'Sn': 21, 'Pn': 21, 'Sh': 16, 'Pnh': 16, 'C': 16, 'det': 32, 'nu': 16,
-              'g': 16, 'h': 16, 'D': 22, 'W': 16, 'Y': 16, 'T': 22}
-    for name, limit in limits.items():
+    for name, limit in ENGINE_WIDTHS.items():
         assert widest[name] <= limit, (name, widest[name])
 
 
-def random_covariance(rng):
-    rows = [[rng.uniform(-1.0, 1.0) for _ in range(3)] for _ in range(3)]
-    p = [[sum(rows[i][k] * rows[j][k] for k in range(3)) for j in range(3)] for i in range(3)]
-    scale = rng.uniform(0.0, 0.99) / max(p[i][i] for i in range(3))
-    return [int(scale * p[i][j] * (1 << 20)) for i, j in srt_fixed.PAIRS]
+def random_factor(rng):
+    f = [rng.uniform(0.0, 1.4) for _ in range(3)] + [rng.uniform(-1.0, 1.0) for _ in range(3)]
+    scale = rng.choice([1e-6, 1e-3, 0.1, 1.0])
+    return [round(value * math.sqrt(scale) * (1 << 19)) for value in f]
 
 
 def test_engine_bounds():
-    # Random positive semi-definite P, settings in [0, 1) and outputs of at
-    # most unit power: only g and h may saturate, on large innovations
+    # Random factors, settings in [0, 1) and outputs of at most unit power:
+    # the scale of E3, the widths, the gain's range and a non-negative
+    # diagonal of P+ and of the stored factor
     rng = random.Random(7)
     for _ in range(3000):
-        p = random_covariance(rng)
-        p = [p[i] + 2 if i < 3 else p[i] for i in range(6)]
-        q, r, rs = [rng.randrange(1 << 20) for _ in range(3)]
+        l = random_factor(rng)
+        q, r, rs = [rng.randrange(1, 1 << 20) for _ in range(3)]
         meas = srt_fixed.pack_meas([rng.randrange(-256, 256) for _ in range(8)])
-        e, ra = srt_fixed.stokes_map(meas, rs)
+        e, w = srt_fixed.stokes_map(meas, rs)
         xs, xp = [[rng.randrange(-(1 << 20), 1 << 20) for _ in range(3)] for _ in range(2)]
-        _, _, steps = srt_fixed.kalman(xs, p, e, ra, xp, q, r, trace=True)
-        assert (1 << 19) <= max(steps['Sn'][:3]) < (1 << 20)
-        assert steps['Sh'] == [value >> 5 for value in steps['Sn']]
-        assert steps['Pnh'] == [value >> 5 for value in steps['Pn']]
-        assert all(-(1 << 15) < value < (1 << 15) for value in steps['C'])
-        assert steps['det'] < 1 << 31
-        assert all(abs(value) < (1 << 15) - 1 for row in steps['W'] for value in row)
-        assert all(abs(value) < (1 << 15) - 1 for value in steps['Y'])
-        assert all(value >= 0 for value in steps['P'][:3])
-
-
-def test_unnormalized_engine_stalls():
-    # Without the normalization the gain path underflows once P has settled
-    xs, p, e, ra, xp, q, r = settled_inputs()
-    x, p_new, steps = srt_fixed.kalman(xs, p, e, ra, xp, q, r, trace=True, normalize=False)
-    assert steps['h'] == [0, 0, 0]
-    assert x == xp and p_new == steps['Pm']
-    x, p_new = srt_fixed.kalman(xs, p, e, ra, xp, q, r)
-    assert x != xp and p_new != steps['Pm']
+        _, l_new, steps = srt_fixed.kalman(xs, l, e, w, xp, q, r, trace=True)
+        top = max(steps['Sn'][i][i] for i in range(3))
+        assert (1 << 27) <= top <= (1 << 28) or steps['scale'] == 0
+        assert steps['det'] >= 1
+        assert all(abs(value) < (1 << 21) - 1 for value in flat(steps['K']))
+        assert all(steps['P'][i][i] >= 0 for i in range(3))
+        assert all(value >= 0 for value in l_new[:3])
+        for name, limit in ENGINE_WIDTHS.items():
+            assert max(width(v) for v in flat(steps[name])) <= limit, name
 
 
 # ----------------------------------------------------------------------------
@@ -391,77 +397,93 @@ def test_input_dead_zone():
 
 
 # ----------------------------------------------------------------------------
-# Covariance kept positive semi-definite
+# Small measurement noise and the corners of the settings
 # ----------------------------------------------------------------------------
 
 LOW_NOISE = dict(gen_cases.WORKLOAD, noise=0.005)
 LOW_NOISE_SEED = 11
+TOP = (1 << 20) - 1
 
 
-def positive_semidefinite(p):
-    # Every principal minor, exact in integers
-    p00, p11, p22, p01, p02, p12 = p
-    minors = [p00, p11, p22,
-              p00 * p11 - p01 * p01, p00 * p22 - p02 * p02, p11 * p22 - p12 * p12,
-              p00 * (p11 * p22 - p12 * p12) - p01 * (p01 * p22 - p12 * p02)
-              + p02 * (p01 * p12 - p11 * p02)]
-    return all(value >= 0 for value in minors)
+class PortWords(Channel):
+    """The channel as the design sees it: every Jones value on the Q9 grid."""
+
+    def measure(self, *args):
+        y, e = super().measure(*args)
+        grid = [complex(srt_float.quantize(v.real) / 512, srt_float.quantize(v.imag) / 512)
+                for v in (*y, *e)]
+        return (grid[0], grid[1]), (grid[2], grid[3])
 
 
-class CovarianceWatch(FixedTracker):
-    """Fixed tracker that counts the bins holding an indefinite P after each block."""
+def float_difference(record, reference):
+    rotation = 0.0
+    tap = 0.0
+    for c in range(CARRIERS):
+        for k in range(BINS):
+            rotation = max(rotation, max(abs(a - b) for a, b in
+                                         zip(record['estimates'][c][k], reference['estimates'][c][k])))
+        for matrix, expected in zip(record['taps'][c], reference['taps'][c]):
+            if matrix is not None:
+                tap = max(tap, max(abs(matrix[i][j] - expected[i][j]) * 1024
+                                   for i in range(2) for j in range(2)))
+    return rotation, tap
 
-    def __init__(self, settings=None):
-        self.indefinite = []
-        self.first_indefinite = None
-        super().__init__(settings)
 
-    def run_block(self, slots):
-        result = super().run_block(slots)
-        count = 0
-        for c, carrier in enumerate(self.carriers):
-            for k, (_, p) in enumerate(carrier.state):
-                if not positive_semidefinite(p):
-                    count += 1
-                    if self.first_indefinite is None:
-                        self.first_indefinite = (len(self.indefinite), c, k, list(p))
-        self.indefinite.append(count)
-        return result
+def against_float(job):
+    # Largest difference from the float model over the run, or None where
+    # the float model itself divides by zero (q = r = 0)
+    settings, seed, blocks = job
+    full_settings = dict(srt_fixed.DEFAULT_SETTINGS)
+    full_settings.update(settings)
+    try:
+        exact = run_loop(FloatTracker(full_settings), Channel(seed=seed, **LOW_NOISE), blocks,
+                         fixed=False)
+    except ZeroDivisionError:
+        return settings, seed, None
+    fixed = run_loop(FixedTracker(full_settings), Channel(seed=seed, **LOW_NOISE), blocks)
+    differences = [block_differences(a, b) for a, b in zip(fixed, exact)]
+    return settings, seed, (max(v[0] for v in differences), max(v[1] for v in differences))
+
+
+def outside(results):
+    return [(settings, seed, value) for settings, seed, value in results
+            if value is not None and (value[0] >= ROTATION_BOUND or value[1] >= TAP_BOUND)]
 
 
 def test_small_measurement_noise():
-    settings = {'r': 0x00100}
-    blocks = 6
-    tracker = CovarianceWatch(settings)
-    fixed = run_loop(tracker, Channel(seed=LOW_NOISE_SEED, **LOW_NOISE), blocks)
-    exact = run_loop(FloatTracker(settings), Channel(seed=LOW_NOISE_SEED, **LOW_NOISE), blocks,
-                     fixed=False)
-    differences = [block_differences(record, reference) for record, reference in zip(fixed, exact)]
-    rotation = [round(value, 4) for value, _ in differences]
-    tap = [round(value, 1) for _, value in differences]
-    summary = ('indefinite P per block %s, first (block, carrier, bin, P) %s, difference from '
-               'the float model per block %s rad and %s tap LSB' % (
-                   tracker.indefinite, tracker.first_indefinite, rotation, tap))
-    assert tracker.indefinite == [0] * blocks, summary
-    assert max(rotation) < ROTATION_BOUND, summary
-    assert max(tap) < TAP_BOUND, summary
+    # r = 0x100 (small_r), q = r = 1 LSB and q = 0x100 with r = 1 LSB, six
+    # blocks of the workload channel at noise 0.005, over several sources
+    jobs = [(settings, seed, 6) for settings in ({'r': 0x00100}, {'q': 1, 'r': 1},
+                                                 {'q': 0x00100, 'r': 1})
+            for seed in (7, 15, 26, 31, 71)]
+    with Pool(4) as pool:
+        results = pool.map(against_float, jobs)
+    assert not outside(results), outside(results)
 
 
-def test_covariance_stays_semidefinite():
-    # Q, R and p0 at both ends of [0, 1) and at random values, two updates each
-    top = (1 << 20) - 1
+def test_setting_corners():
+    # q, r and p0 at both ends of [0, 1) and four random points, three
+    # blocks, against the float model wherever it has an answer
     rng = random.Random(17)
-    trials = [{'q': q, 'r': r, 'p0': p0} for q in (0, top) for r in (0, top) for p0 in (0, top)]
+    trials = [{'q': q, 'r': r, 'p0': p0} for q in (0, TOP) for r in (0, TOP) for p0 in (0, TOP)]
     trials += [{name: rng.randrange(1 << 20) for name in ('q', 'r', 'p0')} for _ in range(4)]
-    failures = []
-    for settings in trials:
-        tracker = CovarianceWatch(settings)
-        run_loop(tracker, Channel(seed=LOW_NOISE_SEED, **LOW_NOISE), 3)
-        if any(tracker.indefinite):
-            failures.append(({name: '0x%05X' % value for name, value in settings.items()},
-                             tracker.indefinite, tracker.first_indefinite))
-    assert not failures, '%d of %d settings leave an indefinite P: %s' % (
-        len(failures), len(trials), failures)
+    with Pool(4) as pool:
+        results = pool.map(against_float, [(settings, LOW_NOISE_SEED, 3) for settings in trials])
+    assert sum(1 for _, _, value in results if value is None) == 2
+    assert not outside(results), outside(results)
+
+
+def test_port_word_floor():
+    # At rs = 0xFFFFF with q = r = 1 LSB the float model fed the 10-bit port
+    # words already leaves the bound, so no design with these ports meets it
+    # for every source there
+    settings = dict(srt_fixed.DEFAULT_SETTINGS, q=1, r=1, rs=TOP)
+    seed = 9
+    exact = run_loop(FloatTracker(settings), Channel(seed=seed, **LOW_NOISE), 6, fixed=False)
+    words = run_loop(FloatTracker(settings), PortWords(seed=seed, **LOW_NOISE), 6, fixed=False)
+    rotation = max(float_difference(a, b)[0] for a, b in zip(words, exact))
+    tap = max(float_difference(a, b)[1] for a, b in zip(words, exact))
+    assert rotation >= ROTATION_BOUND or tap >= TAP_BOUND, (rotation, tap)
 
 
 # ----------------------------------------------------------------------------

@@ -253,8 +253,8 @@ def test_composition_at_large_reference():
     reference = srt_fixed.turn_reference(srt_fixed.REFERENCE_IDENTITY,
                                          [round(math.pi * (1 << 18)), 0, 0])
     error = [0, round(0.1 * (1 << 18)), 0]
-    p = [1 << 19] * 3 + [0] * 3
-    x, _ = srt_fixed.kalman([0, 0, 0], p, error, [0] * 6, [0, 0, 0], 0, 0)
+    root = math.isqrt((1 << 19) << 18)
+    x, _ = srt_fixed.kalman([0, 0, 0], [root] * 3 + [0] * 3, error, [0] * 3, [0, 0, 0], 0, 0)
 
     tracker = FixedTracker()
     old = tracker.tap_matrix(srt_fixed.tap_gen([0, 0, 0], reference))
