@@ -33,14 +33,14 @@ values as signed integers. Six-entry covariances are in the order 00, 11, 22,
 ============================================ ==========================================
 Function                                     Result
 ============================================ ==========================================
-``stokes_map(meas, rs)``                     e (3 values), ra (6 values)
+``stokes_map(meas, rs)``                     e (3 values), w (3 values)
 ``model_eval(model, n)``                     xp for bin n, ``model[j][k]`` is r_j axis k
                                              (r0 is not used)
 ``split_step(remainder, model)``             Turn u of a broadcast and the new
                                              remainder (R1)
 ``step_cycle(pending, turn, bin_zero)``      Pending step and, at bin 0, the working
                                              step after one cycle of R1 and R2
-``kalman(xs, p, e, ra, xp, q, r)``           x+ (3 values), P+ (6 values)
+``kalman(xs, l, e, w, xp, q, r)``            x+ (3 values), L+ (6 values)
 ``half_turn(x)``                             Butterfly fields of a deviation, Q14
 ``compose(first, second)``                   Butterfly product of two sets of fields
 ``turn_reference(reference, step)``          Reference after steps R3 to R5
@@ -54,22 +54,21 @@ Function                                     Result
 ``pack_taps``, ``unpack_taps``               48-bit tap word
 ``pack_model``, ``unpack_model``             162-bit model word
 ``pack_moments``, ``unpack_moments``         216-bit moment word
-``state_words(x, p)``, ``state_from_words``  The three SRAM words of one bin
-``guard_test(u)``                            Row scales k, H and the test result of
-                                             step E15 for U
-``guard_limit(u)``                           U with every off-diagonal limited to half
-                                             the smaller of its diagonal entries
-``minors_nonnegative(m)``                    True if every principal minor of a
-                                             six-entry matrix is non-negative
+``state_words(x, l)``, ``state_from_words``  The three SRAM words of one bin
+``reciprocal(det)``                          rd and n of step E5
+``rsqrt(d)``                                 y and s of step E9, 1/sqrt(d) = y 2^-s
+``divide_root(value, root)``                 Quotient of step E9
+``factor(m)``                                Lower factor of a Q56 matrix in Q28 (E9)
 ``round_shift(value, shift)``                ``(value + 2^(shift - 1)) >>> shift``, or
                                              ``value * 2^-shift`` for shift <= 0
 ============================================ ==========================================
 
-With ``trace=True``, ``kalman()`` also returns a dictionary of every named
-step (Pm, S, shift, b, a, Sn, Pn, Sh, Pnh, m, Pmh, A, ca, C, det, dpos, n,
-md, y0, ee, rd, nu, g, h, D, W, Y, T, U, k, H, pass, x, P) for
-stage-by-stage comparison. ``shift`` is the common scale a of step EN, ``a``
-the six entry scales a_ij, and ``pass`` the result of the test of step E15.
+Covariances held in the state are lower factors in the order 00, 11, 22,
+10, 20, 21. With ``trace=True``, ``kalman()`` also returns a dictionary of
+every named step (Pm, S, scale, Sn, Pn, adj, det, rd, n, C, K, nu, h, u, x,
+A, b, P, Lp, L) for stage-by-stage comparison. ``scale`` is the common
+scale a of step E3, ``A`` the matrix F of step E8 and ``Lp`` the factor M
+of step E9.
 
 Block-level model
 -----------------
@@ -80,7 +79,7 @@ carrier, returns the tap word of every slot and the report of every carrier,
 and then runs the fit round. The model follows the protocol of the
 specification as listed below.
 
-* Construction initializes every bin to x = 0 and P = p0 I, both
+* Construction initializes every bin to x = 0 and L = isqrt(p0 2^18) I, both
   references to the identity and the remainder and steps to zero.
 * A bin is accepted when it is bin 0 with no block open, or the previous
   bin plus one. Any other bin drops the open block, and bins are then ignored
@@ -91,7 +90,7 @@ specification as listed below.
   settling block, as does the settling state after a reset, after an
   incomplete settling block or after a drop while a step was held.
 * A settling block's bins return the taps of the working reference, write
-  x = 0 and keep P. A complete settling block reports nothing, and a dropped
+  x = 0 and keep L. A complete settling block reports nothing, and a dropped
   one reports once as incomplete.
 * Every other accepted bin is updated with the settings and model copied at
   its bin 0 and the working step (``kalman()`` is called with ``xs - st``),
@@ -112,33 +111,16 @@ in the block-level model. ``step_cycle()`` gives their outcome when they do.
 ``estimate(c, k)`` returns the full rotation vector of a bin, the deviation
 composed with the reference that was in use when the bin was last written.
 
-Normalization
--------------
-
-``kalman(..., normalize=False)`` leaves out the scales of steps EN and E3
-(a = b_i = m = 0, ca = 15). It shows why they are needed: at settled inputs
-h is zero, the update stalls and x+ equals xp. Over the test cases a is 0
-to 4, b_i 0 to 3, m 0 to 3, ca 12 to 15 and n 24 to 29.
-
 Covariance update
 -----------------
 
-``kalman()`` forms U = Pm - Pm adj(S) Pm / det(S) in steps E12 to E14 and
-then applies step E15, which keeps every stored P positive semi-definite.
-``GUARD_WIDTH`` (12) is the width of H. The test limits none of the updates
-of the cases.
-
-A closed-loop sweep over 24 settings confirms the guarantee (the
-``workload`` channel with noise 0.02, seed 5, four blocks, 147,456
-updates): q, r, rs and p0 each 0 or 0xFFFFF, and q and r each 1 or 0x100
-with rs at its reset value and p0 at 0x40000 or 0xFFFFF. No stored P is
-indefinite. 212 estimates reach the limit of x, all at q = r = 0 with rs and
-p0 at 0xFFFFF, where S is singular and the float model cannot run. Without
-E15, 22,633 of those updates left an indefinite P and 4,079 estimates
-reached the limit.
-
-Over 400 updates of block 4 of ``small_r`` the mean error of U against an
-exact update is 0.28% of the largest diagonal entry of the exact P+.
+``kalman()`` holds the factor of P, forms the gain from the adjugate of S
+(steps E3 to E7) and the new covariance in the Joseph form (E8), and
+factors it again for the state (E9). Every stored P is ``L L^T`` and so
+positive semi-definite. The floor of E9 keeps the columns under a pivot
+that rounding leaves near zero from filling with noise: without it a
+rank-one matrix with one LSB added to a diagonal came back wrong by more
+than 2^40 in Q56 (``test_factor_fails_without_floor``).
 
 Floating-point reference and channel
 ====================================
@@ -244,33 +226,31 @@ Error bound
 Fixed and float models run the same cases in closed loop, each with its own
 taps, on the same source and noise. The table below gives the largest
 difference of the rotation estimates of any bin after any block and of any
-tap component of any slot, as the model tests compute it with step E15 in
-place.
+tap component of any slot, as the model tests compute it, for the fixed
+model of commit 9c58d2b (the factored state of the Kalman update).
 
 ============== ============ ============
 Case           Rotation     Tap
                (rad)        (LSB)
 ============== ============ ============
-``workload``   0.0035       2.02
-``pmd2``       0.0038       2.37
-``pmd2_mask3`` 0.0038       2.37
-``drift``      0.0035       2.08
-``errors``     0.0037       2.07
-``p0``         0.0034       1.96
-``rotation_``  0.0030       2.46
+``workload``   0.0035       2.08
+``pmd2``       0.0037       2.37
+``pmd2_mask3`` 0.0037       2.37
+``drift``      0.0034       2.21
+``errors``     0.0033       2.02
+``p0``         0.0035       1.96
+``rotation_``  0.0028       2.46
 ``step``
-``late_join``  0.0024       1.37
-``late_join_`` 0.0024       1.37
+``late_join``  0.0026       1.41
+``late_join_`` 0.0026       1.41
 ``mask3``
-``small_r``    0.0061       3.20
+``small_r``    0.0056       3.27
 Bound          0.008        4
 ============== ============ ============
 
-The figures of this section and of the sections after it are from the
-fixed model of commit 9684f20. The worst error of ``small_r`` from the
-truth after blocks 0 to 5 is 0.620, 0.090, 0.095, 0.068, 0.043 and
-0.034 rad, against 0.620, 0.090, 0.095, 0.067, 0.043 and 0.033 rad for
-the float model.
+The figures of the rest of this section and of the large rotations below
+are from the fixed model of commit 9684f20, before the factored state, and
+have not been run again on the present model.
 
 The table below gives the difference after the first update (block 1) and
 after the last block for longer runs and for settings outside the cases.
@@ -292,8 +272,7 @@ As ``workload``, r = 0x00100,       6      0.0037    0.0039
 q = 0x00010
 =================================== ====== ========= ==========
 
-E15 limits no update in these runs. The last row peaks outside the bound
-(see Limits).
+The last row peaked outside the bound in that model.
 
 Over 80 blocks, as the rotation angle between the two models' estimates,
 the ``workload`` channel stays at 0.7 to 1.0 mrad from block 20 on. The
@@ -399,36 +378,25 @@ and a unit reference by at most 0.64 LSB for deviations up to 1.0 rad,
 1.08 LSB up to 1.8 rad and 1.79 LSB at 2 rad (3,000 random deviations and
 references each).
 
-With r far below Pm, as in ``small_r``, ra dominates S along one axis. With
-a single scale for S, E3 then kept only a few bits in the small entries of
-C, E8 left g with four bits, and the 10-bit test of E15 limited 983 of the
-10,240 updates of ``small_r``, cutting the off-diagonals of positive
-semi-definite P that were close to singular. The limit was the larger part
-of the 0.054 rad by which ``small_r`` left the bound, the 16-bit g the
-rest. The axis scales of EN, the scale of C and the 12-bit test of E15 bring
-``small_r`` within the bound.
+The bound is measured against a float model fed the Jones values before
+they are rounded to the 10-bit port words, so the rounding of the ports is
+part of every difference. The float model fed the port words themselves
+shows that part alone (the port floor). It is 0.0033 rad and 1.7 LSB in
+``workload`` and grows as r falls and rs rises, because the update then
+trusts each measurement more: with q = r = 1 LSB it reaches 0.0057 rad and
+3.95 LSB over sources 1 to 14, and with rs = 0xFFFFF as well 0.0088 rad and
+5.20 LSB (``test_port_word_floor``). No design with these ports meets the
+bound for every source at rs = 0xFFFFF and small r.
 
-The following settings remain outside the bound, because P or q then lies
-near the resolution of the stored formats. The table below gives the
-largest difference from the float model over the run.
-
-==================================================== ========= ======
-Settings                                             Rotation  Tap
-                                                     (rad)     (LSB)
-==================================================== ========= ======
-``workload`` channel, r = 0x00100, q = 0x00010,      0.0114    5.84
-6 blocks (peak in block 3)
-q = 0xFFFFF (clamped by E1), sweep points with r = 0 0.0177 to 9.2 to
-or 0xFFFFF, rs and p0 0 or 0xFFFFF (6 of 8)          0.1201    59.8
-q = r = 1                                            2.05 to   876 to
-                                                     2.21      909
-q = 1, r = 0x100                                     0.0145,   7.4,
-                                                     0.0201    10.0
-q = 0x100, r = 1                                     0.373,    188,
-                                                     0.499     238
-q = r = 0x100                                        0.0100,   4.6,
-                                                     0.0153    7.2
-==================================================== ========= ======
-
-The sweep points are those of the covariance section (four blocks), p0 at
-0x40000 and 0xFFFFF where two figures are given.
+The fixed model was run against the float model over every combination of
+q in {0, 1, 0x10, 0x69, 0x1000, 0xFFFFF}, r in {0, 1, 0x100, 0x28F6,
+0xFFFFF}, rs in {0, 0x393E5, 0xFFFFF} and p0 in {0, 0x40000, 0xFFFFF}, on
+the ``workload`` channel with noise 0.005 for six blocks, with sources 7 and
+11 (540 runs). The float model divides by zero in the 18 runs with q = r = 0.
+Of the other 522, 19 leave the bound, all at rs = 0xFFFFF, by at most
+0.0083 rad and 4.21 LSB. In each of them the port floor is 0.0053 to
+0.0078 rad and 3.16 to 4.58 LSB, and the fixed model lies at most
+0.0027 rad and 1.08 LSB beyond it. The three settings q = r = 1 LSB,
+q = 0x100 with r = 1 LSB and r = 0x100 stay within 0.0069 rad and 3.82 LSB
+over sources 1 to 43 and 71 (``test_small_measurement_noise`` runs five of
+them).

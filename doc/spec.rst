@@ -238,156 +238,118 @@ sets Qs and Q to (2^14, 0, 0, 0) and rem, pend and st to zero.
 Kalman update (``srt_kalman_engine``)
 -------------------------------------
 
-Inputs per bin: the stored deviation xs and covariance P (six values, P is
-symmetric), the error e and noise part ra, the prediction xp, the working
-step st and the working settings q, r. Matrices are symmetric where written with six entries.
+Inputs per bin: the stored deviation xs and the lower factor L of its
+covariance (``P = L L^T``, six values), the error e and noise vector w, the
+prediction xp, the working step st and the working settings q, r. The
+engine returns x+ to the taps and moments, and L+ to the state. Matrices
+are symmetric where written with six entries. ``rnd(v >> s)`` is
+``(v + 2^(s-1)) >>> s`` for s > 0 and ``v << -s`` otherwise.
 
 .. code-block:: text
 
-   E1  Pm_ii = min(P_ii + q, 2^20 - 1)           Pm_ij = P_ij          (Q20)
-   E2  S_ii  = Pm_ii + r + ra_ii                 S_ij  = Pm_ij + ra_ij  (23 bits)
-   EN  l_i = position of the leading 1 of max(S_ii, 1)     L = max(l_0, l_1, l_2)
-       a   = 19 - L                              (-2 to 19)
-       b_i = (L - l_i) >>> 1                     (0 to 10)
-       a_ij = a + b_i + b_j                      (a_ii = a + 2 b_i)
-       Sn_ij = sh(S_ij, -a_ij)                   Pn_ij = sh(Pm_ij, -a_ij)
-       Sh  = sat(Sn >>> 5, 16)                   Pnh = sat(Pn >>> 5, 16)
-       m   = max(0, 14 - position of the leading 1 of max(Pnh00, Pnh11, Pnh22, 1))
-       Pmh_ij = sat(sh(Pm_ij, 5 - a_ij - m), 16)
-   E3  A00 = Sh11 Sh22 - Sh12 Sh12               A11 = Sh00 Sh22 - Sh02 Sh02
-       A22 = Sh00 Sh11 - Sh01 Sh01               A01 = Sh02 Sh12 - Sh01 Sh22
-       A02 = Sh01 Sh12 - Sh02 Sh11               A12 = Sh01 Sh02 - Sh00 Sh12
-                                                 (adjugate of Sh, exact)
-       ca  = max(0, position of the leading 1 of max(A00, A11, A22, 1) - 14)
-       C   = sat(A >>> ca, 16)
-   E4  det = Sh00 C00 + Sh01 C01 + Sh02 C02      (33 bits)
-       dpos = max(det, 2^15)
-   E5  n  = position of the leading 1 of dpos    (15 to 32)
-       md = dpos >>> (n - 15)                    (16 bits, 2^15 to 2^16 - 1)
-   E6  y0 = ROM[(md >>> 9) - 64]                 ROM[i] = floor(2^31 / (512 (i + 64) + 256))
-       ee = 2^32 - md y0
-       rd = (y0 * (ee >>> 15)) >>> 16            (about 2^31 / md, 17 bits)
-   E7  z_k  = xs_k - st_k + e_k - xp_k
-       nu_k = sat((z_k + 2^(5 - b_k)) >>> (6 - b_k), 16)   if b_k <= 5   (innovation, Q(12 + b_k))
-       nu_k = sat(z_k * 2^(b_k - 6), 16)                  if b_k >= 6
-   E8  g_i  = sat((sum_j C_ij nu_j + 2^12) >>> 13, 16)
-   E9  h_i  = sat((sum_j Pmh_ij g_j + 2^(v_i - 1)) >>> v_i, 16)     v_i = n - 13 + b_i + m
-   E10 D_i  = sat((h_i rd) >>> 10, 22)                              (Q18)
-   E11 x+_i = sat(xp_i + D_i, 21)                                   (Q18)
-   E12 W_ij = sat((sum_k C_ik Pmh_kj + 2^14) >>> 15, 16)            (all nine ij)
-   E13 Y_ij = sat((sum_k Pmh_ik W_kj + 2^(n-15+m)) >>> (n - 14 + m), 16)
-                                                 (ij = 00 11 22 01 02 12)
-   E14 T_ij = Pm_ij - ((Y_ij rd) >>> (a_ij + m + 10))
-       U_ii = T_ii limited to [0, 2^20 - 1]      U_ij = sat(T_ij, 21)
-   E15 k_i  = max(0, (l_i - 9) >>> 1)            l_i = position of the leading 1 of max(U_ii, 1)
-       c    = 2 if any k_i > 0, else 0
-       H_ii = (U_ii >>> 2 k_i) - c               H_ij = U_ij >>> (k_i + k_j)      (12 bits)
-       pass = every H_ij in [-2^11, 2^11) and every principal minor of H >= 0
-              (H_ii, H_ii H_jj - H_ij^2 and det H, exact)
-       P+ = U if pass
-       P+_ii = U_ii, P+_ij = U_ij limited to [-b_ij, b_ij], b_ij = min(U_ii, U_jj) >>> 1, if not
+   E1  Pm = L L^T + q I                                  (Q56, exact)
+   E2  S  = Pm + r I + w w^T                             (Q56, exact)
+   E3  a  = max(0, l - 28)     l = bit length of max(S_00, S_11, S_22)
+       Sn = rnd(S >> a)        Pn = rnd(Pm >> a)
+   E4  A  = adj(Sn)            det = max(Sn_00 A_00 + Sn_01 A_10 + Sn_02 A_20, 1)
+   E5  n  = bit length of det  md = det >>> (n - 32)     (32 bits)
+       rd = ROM_R[(md >>> 24) - 128], then twice
+       rd = (rd (2^33 - ((md rd) >>> 31))) >>> 32        (1/det = rd 2^-(31 + n))
+       c  = bit length of max |A_ij|
+       C_ij = rnd(rnd(A_ij >> (c - 33)) rd >> 33)
+   E6  K_ij = sat(rnd((sum_k Pn_ik C_kj) >> (11 + n - c)), 22)          (Q20)
+   E7  nu = xs - st + e - xp                             (Q18, exact)
+       h_i = rnd((sum_k A_ik nu_k) >> (c - 12))
+       u_i = sum_k Pn_ik h_k
+       t = 43 + n - c,  p = max(0, t - 33)
+       x+_i = sat(xp_i + rnd(rnd(u_i >> p) rd >> (t - p)), 21)          (Q18)
+   E8  G = I - K               F_ij = sat(rnd((sum_k G_ik L_kj) >> 11), 31)   (Q28)
+       b = K w
+       P+ = F F^T + rnd((q G G^T + r K K^T + b b^T) >> 4)               (Q56)
+   E9  for j = 0, 1, 2:
+         d = P+_jj - sum_{k<j} M_jk^2
+         (y, s) = rsqrt(d + 2^24)
+         M_jj = div(max(d, 0), y, s)
+         M_ij = div(P+_ij - sum_{k<j} M_ik M_jk, y, s)  for i > j
+       L+_ij = sat(rnd(M_ij >> 9), 21), diagonal at least 0              (Q19)
 
-Every matrix operand of E3 to E13 has 16 bits, so E3, E4, E8, E9, E12 and
-E13 use 16 x 16 products and E10 and E14 use 16 x 17 products with rd.
-E15 adds ten 12 x 12 products for the 2x2 minors and cofactors of H and
-three products of a minor or cofactor with an entry of H for det H. The
-minors and cofactors are kept as two carry-save rows of 40 bits, so each
-of the three takes two 40 x 12 products, and the engine has 105 products
-per bin.
-E15 takes cycles 24 to 27 of the engine, after the last E14 difference
-in cycle 23, so the covariance result keeps its latency.
+The reciprocal square root and the quotient of E9 are:
 
-Step EN scales S and Pm as ``D S D`` and ``D Pm D`` with
-D = diag(2^(a/2 + b_i)). The largest diagonal of Sn lies in [2^19, 2^20)
-and every other diagonal in [2^18, 2^20). Without the common scale a, h and
-Y fall below one LSB once the covariance has settled at the default
-settings, and the update stalls. a is a right shift (a < 0) when a diagonal
-of S reaches 2^20, which the sum of Pm, r and ra can do. S stays below
-3 x 2^20, so a is at least -2. The axis scales b_i keep the small diagonals
-of S, which ra leaves when r is small, from losing their bits in Sh and C.
-In ``K nu = D^-1 Pn Sn^-1 D nu`` the common scale cancels, E7 applies
-2^b_k to nu and E9 removes 2^b_i from row i. E14 undoes a_ij and m.
+.. code-block:: text
 
-E3 keeps the adjugate to 16 bits with the scale ca, so that its largest
-diagonal lies in [2^14, 2^15) whatever the condition of Sh. m gives Pmh,
-the operand of E9, E12 and E13, a largest diagonal in [2^14, 2^15) however
-small Pm is against S. Both scales cancel: ca through det in E10 and E14,
-and m in the shifts of E9, E13 and E14.
+   rsqrt(d)     (0, 0) for d <= 0, else
+                k  = bit length of d - 30, raised to the next even number
+                md = d >>> k                             (30 bits, a left shift for k < 0)
+                y  = ROM_S[(md >>> 22) - 64], then twice
+                y  = (y (3 2^30 - ((md ((y y) >>> 28)) >>> 28))) >>> 31
+                result (y, 43 + k/2), so that 1/sqrt(d) = y 2^-(43 + k/2)
+   div(v, y, s) rnd(rnd(v >> p) y >> (s - p)),  p = max(0, s - 33)
+   ROM_R[i]     round(2^63 / ((i + 128.5) 2^24)),       i = 0 to 127
+   ROM_S[i]     round(2^43 / sqrt((i + 64.5) 2^22)),    i = 0 to 191
 
-E9 and E13 shift by the exponent n of det. h then holds ``K nu`` and Y holds
-``Pmh Sn^-1 Pmh`` with a step of 2^-12 to 2^-13 rad and 2^-14 to 2^-15
-respectively, however small det becomes. The shifts are at least 1 because
-dpos is at least 2^15. rd is about ``2^(16 + n) / dpos``, so E10 needs only
-a fixed shift. When v_i exceeds 33, h_i is 0 for any three 16 x 16
-products, and the engine stops the shift at 33.
+The state holds the factor of P rather than P. When r is small against a
+diagonal of P, the update leaves P with eigenvalues near r along the well
+observed axes and a large one along the Stokes vector of the output, in
+any direction. A covariance stored in Q20 cannot hold eigenvalues of a few
+LSB beside a large one: rounding each entry already moves them by their own
+size. The factor holds the same matrix with half the dynamic range, and
+``L L^T`` is positive semi-definite whatever its entries, so no guard is
+needed. E1 and E2 are exact.
 
-Step E15 keeps the stored P positive semi-definite for every input. The
-error of E12 to E14 can exceed the smallest eigenvalue of P+ when P+ is
-close to singular, and U is then indefinite. With D = diag(2^-k_i),
-``D U D = H + c I + F``, where F holds the bits that the shifts of E15
-drop, ``0 <= F_ij < 1``, and F = 0 when every k_i is 0. If the test passes,
-H is positive semi-definite because all its principal minors are
-non-negative, and ``F + c I`` is diagonally dominant with a positive
-diagonal, because each row of F has two off-diagonal entries below 1 and
-c = 2. Their sum ``D U D`` is positive semi-definite, and so is U. If the
-test fails, every row of P+ satisfies ``|P+_ij| + |P+_ik| <= P+_ii``, so P+
-is diagonally dominant with a non-negative diagonal and positive
-semi-definite by Gershgorin's theorem. The test is exact in the widths
-below. When every k_i is 0 it passes exactly when U is positive
-semi-definite. Otherwise it passes whenever ``U - 5 D^-2`` is positive
-semi-definite, where ``5 x 4^k_i`` is at most 5/512 of U_ii for k_i > 0,
-so the limit acts only on a U that is indefinite or close to singular.
-H has 12 bits. With 10 bits the margin is 5/128, and with r = 0x00100 the
-limit then cuts the off-diagonals of about 180 of 10,240 nearly singular
-but positive semi-definite U, which moves the estimates by up to 0.04 rad.
+E3 scales S and Pm together so that the largest diagonal of Sn lies in
+[2^27, 2^28]. The adjugate and the determinant of Sn are exact, and one
+reciprocal serves every division of the update. K is exactly
+``Pn adj(Sn) / det(Sn) = Pm S^-1`` up to the roundings of Sn, C and K.
+E7 forms x+ from ``Pn (adj(Sn) nu)`` and applies the reciprocal last, so
+the x result waits for one product after the reciprocal. x+ is
+``xp + Pm S^-1 (z - xp)``, the only chain of the model loop.
 
-The stored P is therefore positive semi-definite with a diagonal in
-[0, 1), and the table below gives the range of each value for every
-setting in [0, 1) and an output of at most unit power. Sn, Pn, Pmh and A
-then satisfy ``|X_ij| <= sqrt(X_ii X_jj)``, so the saturations in EN and E3
-never act, and they exist only for inputs outside these bounds. The
-diagonal of Y is below 2^15 because ``Pmh Sn^-1 Pmh <= Pmh`` in the scale
-of E13. No bound is proved for W and the off-diagonal of Y, so they
-saturate.
+E8 is the Joseph form ``P+ = G Pm G^T + K R K^T`` with
+``Pm = L L^T + q I`` and ``R = r I + w w^T``. It equals
+``Pm - Pm S^-1 Pm`` for the exact gain, takes an error of K only to second
+order, and is a sum of squares, so P+ is positive semi-definite however K
+was rounded. ``Pm - Pm S^-1 Pm`` itself would lose the small eigenvalues of
+P+ to the rounding of two large terms. E9 factors P+. Each column is
+divided by ``sqrt(d + 2^-32)`` (2^24 in Q56), so a pivot that rounding
+leaves near zero, as the rank-deficient P+ of r = 0 does, gives a column
+near zero instead of one of rounding noise divided by rounding noise. The
+factor then reproduces P+ to within 2^-17 of its scale. The covariance path
+has a whole block to finish.
+
+The table below gives the width of each value for every input of the given
+widths. Only K and F saturate, and only at q = r = 0, where S can be
+singular.
 
 ========== ======= ========================================================
 Value      Bits    Range
 ========== ======= ========================================================
-S          23      Diagonal below 3 x 2^20, off-diagonal within +-2^21
-Sn, Pn     21      Below 2^20 in magnitude. Each diagonal of Sn in
-                   [2^18, 2^20)
-Sh, Pnh    16      Below 2^15 in magnitude, no saturation
-Pmh        16      Largest diagonal in [2^14, 2^15) unless Pnh is 0 on the
-                   diagonal, no saturation
-A          32      Exact. Largest diagonal below 2^30
-C          16      Largest diagonal in [2^14, 2^15) unless A is 0 on the
-                   diagonal, no saturation
-det        32      Below 2^30 + 2^17 (33 bits for any input)
-nu         16      Saturates beyond +-8 rad on an axis with b_k = 0, and
-                   beyond 2^(3 - b_k) rad on an axis scaled by b_k
-g          16      Saturates when a component of ``adj(Sn) nu`` exceeds
-                   2 rad in the scale of C
-h          16      Can saturate when a component of ``K nu`` exceeds 4 rad
-W, Y       16      Below 2^15 in magnitude, no saturation observed
-T          22      Within +-2^21
-U          21      Diagonal in [0, 2^20 - 1], off-diagonal saturates
-H          12      Diagonal in [-2, 2^11 - 1]. An off-diagonal outside
-                   [-2^11, 2^11) fails the test
-H minors   26      2x2 minors and cofactors of H, within +-2^23
-det H      40      Within +-2^36
+Pm, S      62      Diagonal below 2^61 (Q56)
+Sn, Pn     30      Largest diagonal of Sn in [2^27, 2^28] unless a = 0
+A          58      Exact
+det        87      Exact, at least 1
+rd         33      Within 2^-29 of ``2^(31 + n) / det``
+C          34      Below 2^33 in magnitude
+K          22      Saturates beyond +-2
+nu         23      Exact
+h, u       37, 68  Exact products of the rounded h
+F          31      Saturates beyond +-4
+P+         65      Diagonal non-negative
+M          33      Q28
+L+         21      Diagonal non-negative
 ========== ======= ========================================================
 
 The stored xs is a deviation from the reference of the block that wrote
 it, and ``xs - st`` is the same rotation against the new reference, to
 first order in the small deviation and step. The measurement is
-``z = xs - st + e`` and the innovation ``z - xp``; S = Pm + R with
-``R = r I + ra``. Because xs, st and e are small, adding them agrees with
-composing them whatever the angle of Q. The bins after a drop were last
-written a block earlier and take the held step sh instead of st (block
-start). E8 to E11 give ``x+ = xp + Pm adj(S) (z - xp) / det(S)``,
-the only chain of the model loop. E12 to E14 give
-``U = Pm - Pm adj(S) Pm / det(S)``, which E15 keeps positive
-semi-definite. The covariance path has a whole block to finish.
+``z = xs - st + e`` and the innovation ``z - xp``. Because xs, st and e are
+small, adding them agrees with composing them whatever the angle of Q. The
+bins after a drop were last written a block earlier and take the held step
+sh instead of st (block start).
+
+The engine is split into a gain unit (E1 to E7), whose x result leaves
+``KALMAN_LATENCY_X`` cycles after the bin enters and whose K follows at
+``KALMAN_LATENCY_K``, and a covariance unit (E8, E9), whose L+ leaves
+``KALMAN_LATENCY_COV`` cycles after K.
 
 Tap generation (``srt_tap_gen``)
 --------------------------------
@@ -860,14 +822,15 @@ generator,      R5, shadow and working Q,         ``test_rotation_step_at_large_
 fill-in         settling on the reference, held   (0.106 to 0.124 rad after the step
                 step after a drop; no r0 in the   at 3.0 rad); D13, D20 to D25
                 prediction and the fill-in
-Kalman engine   Step E15 keeps every stored P     Model tests
-                positive semi-definite; EN scales ``test_small_measurement_noise``,
-                each axis of S, C and Pm get      ``test_covariance_stays_semidefinite``
-                their own scales                  (883 indefinite P after block 2,
-                                                  estimates up to 4.5 rad off)
+Kalman engine,  The state holds the factor of P;  Model tests
+Stokes          the gain comes from the           ``test_small_measurement_noise``
+mapping, state  adjugate of S at one 28-bit       (q = r = 1 LSB: 1.75 rad from the
+bank            scale, the covariance from the    float model, source 7; r = 0x100:
+                Joseph form, factored again; the  4.18 LSB), ``test_setting_corners``
+                Stokes map hands w, not ra        (0.0376 rad at a random corner)
 Tap generator,  Carry-save rows and one prefix    Placement of run 133: -328.2 ps at
 Kalman engine   adder in the half-turn series,    SS in the turn unit's series,
-                the turn unit and E15; innovation -40.3 ps in the innovation
+                the turn unit; innovation         -40.3 ps in the innovation
                 and off-diagonal terms held one
                 cycle earlier
 =============== ================================= ===================================

@@ -22,7 +22,7 @@ no net inside the design is read.
 
 The bench contains its own fixed-point reference of the data path, written
 from the steps of the specification (Stokes mapping, model evaluation, Kalman
-update with its axis scales and the covariance guard E15, tap generation,
+update with its factored covariance, tap generation,
 moments, fill-in and fit) and from its reference rotation (steps R1 to R5). It keeps the state of
 all 2,048 bins, the model of the spine, the shadow reference and remainder
 that every partition shares, and per partition the pending step, the count
