@@ -252,7 +252,7 @@ are symmetric where written with six entries. ``rnd(v >> s)`` is
    E3  a  = max(0, l - 28)     l = bit length of max(S_00, S_11, S_22)
        Sn = rnd(S >> a)        Pn = rnd(Pm >> a)
    E4  A  = adj(Sn)            det = max(Sn_00 A_00 + Sn_01 A_10 + Sn_02 A_20, 1)
-   E5  n  = bit length of det  md = det >>> (n - 32)     (32 bits)
+   E5  n  = bit length of det  md = det >>> (n - 32)     (32 bits, a left shift for n < 32)
        rd = ROM_R[(md >>> 24) - 128], then twice
        rd = (rd (2^33 - ((md rd) >>> 31))) >>> 32        (1/det = rd 2^-(31 + n))
        c  = bit length of max |A_ij|
@@ -278,7 +278,7 @@ The reciprocal square root and the quotient of E9 are:
 .. code-block:: text
 
    rsqrt(d)     (0, 0) for d <= 0, else
-                k  = bit length of d - 30, raised to the next even number
+                k  = bit length of d - 30, plus 1 if that is odd
                 md = d >>> k                             (30 bits, a left shift for k < 0)
                 y  = ROM_S[(md >>> 22) - 64], then twice
                 y  = (y (3 2^30 - ((md ((y y) >>> 28)) >>> 28))) >>> 31

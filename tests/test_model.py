@@ -161,7 +161,7 @@ def width(value):
 
 
 ENGINE_WIDTHS = {'S': 62, 'Sn': 30, 'Pn': 30, 'adj': 58, 'det': 87, 'C': 34, 'K': 22,
-                 'nu': 23, 'h': 37, 'u': 68, 'A': 31, 'b': 36, 'P': 64, 'Lp': 33}
+                 'nu': 23, 'h': 37, 'u': 68, 'A': 31, 'b': 36, 'P': 65, 'Lp': 33}
 
 
 def flat(value):
