@@ -51,29 +51,27 @@ module srt_kalman_gain (
     return 5;
   endfunction
 
-  // Prefix sum of two rows, as srt_pkg::fast_add at 96 bits. Unused high
-  // bits fall away in synthesis.
+  // Entry i of a table held as hexadecimal digits, entry 0 rightmost
+  function automatic int digit(input logic [47:0] table_digits, input int index);
+    return int'(table_digits[4*index +: 4]);
+  endfunction
+
+  // Prefix sum of two rows, a Kogge-Stone tree of 96 bits written on whole
+  // words, so that the elaborator unrolls seven steps rather than one per
+  // bit. Unused high bits fall away in synthesis.
   function automatic wide_t wide_add(input wide_t a, input wide_t b, input logic carry_in);
     wide_t generate_bits;
     wide_t propagate_bits;
     wide_t half_sum;
-    wide_t carry;
     half_sum       = a ^ b;
     generate_bits  = a & b;
     propagate_bits = half_sum;
     generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int level = 0; (1 << level) < 96; level++) begin
-      for (int i = 0; i < 96; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          int j;
-          j = ((i >> level) << level) - 1;
-          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
-          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
-        end
-      end
+    for (int distance = 1; distance < 96; distance = 2 * distance) begin
+      generate_bits  = generate_bits | (propagate_bits & (generate_bits << distance));
+      propagate_bits = propagate_bits & (propagate_bits << distance);
     end
-    carry = {generate_bits[94:0], carry_in};
-    return half_sum ^ carry;
+    return half_sum ^ {generate_bits[94:0], carry_in};
   endfunction
 
   // Sum of four rows and two ones through two carry-save levels
@@ -189,10 +187,14 @@ module srt_kalman_gain (
     logic [19:0]  r;
   } pass_t;
 
-  pass_t       pass_r;
-  pass_t       pass_b;
-  pass_t       pass_c;
-  pass_t       pass_d;
+  pass_t        pass_r;
+  pass_t        pass_b;
+  pass_t        pass_c;
+  pass_t        pass_d;
+  logic [125:0] state_l_r;
+  logic [35:0]  w_word_r;
+  logic [62:0]  pred_r;
+  logic [62:0]  pred_c;
   logic [62:0] state_x_r;
   logic [62:0] error_r;
   logic [62:0] ref_step_r;
@@ -212,35 +214,40 @@ module srt_kalman_gain (
       pass_d <= pass_c;
   end
 
+  assign state_l_r = pass_r.state_l;
+  assign w_word_r  = pass_r.w;
+  assign pred_r    = pass_r.pred;
+  assign pred_c    = pass_c.pred;
+
   // --------------------------------------------------------------------------
   // E1, E2 products and innovation
   // --------------------------------------------------------------------------
 
   // Products 0-9 of L L^T: 00 10 11 20 21 22 squared, then 10.00 20.00
   // 20.10 21.11. Products 10-15 of w w^T in the order 00 11 22 10 20 21.
-  localparam int SQUARE_A [10] = '{0, 3, 1, 4, 5, 2, 3, 4, 4, 5};
-  localparam int SQUARE_B [10] = '{0, 3, 1, 4, 5, 2, 0, 0, 3, 1};
-  localparam int NOISE_A  [6]  = '{0, 1, 2, 1, 2, 2};
-  localparam int NOISE_B  [6]  = '{0, 1, 2, 0, 0, 1};
+  localparam logic [39:0] SQUARE_A = 40'h5443254130;
+  localparam logic [39:0] SQUARE_B = 40'h1300254130;
+  localparam logic [23:0] NOISE_A = 24'h221210;
+  localparam logic [23:0] NOISE_B = 24'h100210;
 
   // First product and product count of each entry of L L^T
-  localparam int ENTRY_FIRST [6] = '{0, 1, 3, 6, 7, 8};
-  localparam int ENTRY_COUNT [6] = '{1, 2, 3, 1, 1, 2};
+  localparam logic [23:0] ENTRY_FIRST = 24'h876310;
+  localparam logic [23:0] ENTRY_COUNT = 24'h211321;
 
-  logic [47:0]        e_sum      [16];
-  logic [47:0]        e_carry    [16];
-  logic [47:0]        e_sum_r    [16];
-  logic [47:0]        e_carry_r  [16];
+  wire [15:0][47:0] e_sum;
+  wire [15:0][47:0] e_carry;
+  logic [15:0][47:0]        e_sum_r    ;
+  logic [15:0][47:0]        e_carry_r  ;
   logic signed [20:0] l_value    [6];
   logic signed [11:0] w_value    [3];
-  logic [22:0]        nu_in      [3];
-  logic [22:0]        nu_r       [3];
+  logic [2:0][22:0]        nu_in      ;
+  logic [2:0][22:0]        nu_r       ;
 
   always_comb begin
     for (int k = 0; k < 6; k++)
-      l_value[k] = pass_r.state_l[21*k +: 21];
+      l_value[k] = state_l_r[21*k +: 21];
     for (int k = 0; k < 3; k++)
-      w_value[k] = pass_r.w[12*k +: 12];
+      w_value[k] = w_word_r[12*k +: 12];
   end
 
   for (genvar m = 0; m < 10; m++) begin : g_square
@@ -249,8 +256,8 @@ module srt_kalman_gain (
       .B_WIDTH (21),
       .WIDTH   (48)
     ) u_product (
-      .a         (l_value[SQUARE_A[m]]),
-      .b         (l_value[SQUARE_B[m]]),
+      .a         (l_value[digit(SQUARE_A, m)]),
+      .b         (l_value[digit(SQUARE_B, m)]),
       .negate    (1'b0),
       .addend    ('0),
       .sum_row   (e_sum[m]),
@@ -264,8 +271,8 @@ module srt_kalman_gain (
       .B_WIDTH (12),
       .WIDTH   (48)
     ) u_product (
-      .a         (w_value[NOISE_A[m]]),
-      .b         (w_value[NOISE_B[m]]),
+      .a         (w_value[digit(NOISE_A, m)]),
+      .b         (w_value[digit(NOISE_B, m)]),
       .negate    (1'b0),
       .addend    ('0),
       .sum_row   (e_sum[10+m]),
@@ -278,7 +285,7 @@ module srt_kalman_gain (
     for (int k = 0; k < 3; k++) begin
       wide_t total;
       total = sum4(wide_t'($signed(state_x_r[21*k +: 21])), ~wide_t'($signed(ref_step_r[21*k +: 21])),
-                   wide_t'($signed(error_r[21*k +: 21])), ~wide_t'($signed(pass_r.pred[21*k +: 21])),
+                   wide_t'($signed(error_r[21*k +: 21])), ~wide_t'($signed(pred_r[21*k +: 21])),
                    2'b11);
       nu_in[k] = total[22:0];
     end
@@ -298,29 +305,29 @@ module srt_kalman_gain (
 
   // T = L L^T + (w w^T + (q + r) I) 2^18 and P = L L^T + q I 2^18, so that
   // S = T 2^18 and Pm = P 2^18
-  logic [9:0][47:0] t_rows    [6];
-  logic [9:0][47:0] p_rows    [6];
-  logic [47:0]      t_sum     [6];
-  logic [47:0]      t_carry   [6];
-  logic [47:0]      p_sum     [6];
-  logic [47:0]      p_carry   [6];
-  logic [47:0]      t_sum_r   [6];
-  logic [47:0]      t_carry_r [6];
-  logic [47:0]      p_sum_r   [6];
-  logic [47:0]      p_carry_r [6];
-  logic [47:0]      t_r       [6];
-  logic [47:0]      p_r       [6];
+  logic [9:0][47:0] t_rows [6];
+  logic [9:0][47:0] p_rows [6];
+  wire [5:0][47:0] t_sum;
+  wire [5:0][47:0] t_carry;
+  wire [5:0][47:0] p_sum;
+  wire [5:0][47:0] p_carry;
+  logic [5:0][47:0]      t_sum_r   ;
+  logic [5:0][47:0]      t_carry_r ;
+  logic [5:0][47:0]      p_sum_r   ;
+  logic [5:0][47:0]      p_carry_r ;
+  logic [5:0][47:0]      t_r       ;
+  logic [5:0][47:0]      p_r       ;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       t_rows[k] = '0;
       p_rows[k] = '0;
       for (int p = 0; p < 3; p++) begin
-        if (p < ENTRY_COUNT[k]) begin
-          t_rows[k][2*p]   = e_sum_r[ENTRY_FIRST[k]+p];
-          t_rows[k][2*p+1] = e_carry_r[ENTRY_FIRST[k]+p];
-          p_rows[k][2*p]   = e_sum_r[ENTRY_FIRST[k]+p];
-          p_rows[k][2*p+1] = e_carry_r[ENTRY_FIRST[k]+p];
+        if (p < digit(ENTRY_COUNT, k)) begin
+          t_rows[k][2*p]   = e_sum_r[digit(ENTRY_FIRST, k)+p];
+          t_rows[k][2*p+1] = e_carry_r[digit(ENTRY_FIRST, k)+p];
+          p_rows[k][2*p]   = e_sum_r[digit(ENTRY_FIRST, k)+p];
+          p_rows[k][2*p+1] = e_carry_r[digit(ENTRY_FIRST, k)+p];
         end
       end
       t_rows[k][6] = e_sum_r[10+k] << 18;
@@ -374,10 +381,10 @@ module srt_kalman_gain (
   // The diagonal of T is never negative, so the leading 1 of the largest is
   // that of their OR. scale = max(0, top - 28) with top = length + 18.
   logic [5:0]  scale_r;
-  logic [29:0] sn_r [6];
-  logic [29:0] pn_r [6];
-  logic [29:0] pn_b [6];
-  logic [29:0] pn_c [6];
+  logic [5:0][29:0] sn_r ;
+  logic [5:0][29:0] pn_r ;
+  logic [5:0][29:0] pn_b ;
+  logic [5:0][29:0] pn_c ;
 
   always_ff @(posedge clk) begin
     if (step[4]) begin
@@ -409,19 +416,19 @@ module srt_kalman_gain (
   localparam int G1_W = 90;
 
   // Operands of the adjugate products, entry by entry, the second negated
-  localparam int ADJ_A [12] = '{1, 5, 0, 4, 0, 3, 5, 2, 3, 4, 4, 0};
-  localparam int ADJ_B [12] = '{2, 5, 2, 4, 1, 3, 4, 3, 5, 1, 3, 5};
+  localparam logic [47:0] ADJ_A = 48'h044325304051;
+  localparam logic [47:0] ADJ_B = 48'h531534314252;
 
   logic [G1_A-1:0] g1_a       [24];
   logic [G1_B-1:0] g1_b       [24];
   logic            g1_negate  [24];
-  logic [G1_W-1:0] g1_sum     [24];
-  logic [G1_W-1:0] g1_carry   [24];
-  logic [G1_W-1:0] g1_sum_r   [24];
-  logic [G1_W-1:0] g1_carry_r [24];
+  wire [23:0][G1_W-1:0] g1_sum;
+  wire [23:0][G1_W-1:0] g1_carry;
+  logic [23:0][G1_W-1:0] g1_sum_r   ;
+  logic [23:0][G1_W-1:0] g1_carry_r ;
 
-  logic [58:0] adj_r [6];
-  logic [36:0] h_r   [3];
+  logic [5:0][58:0] adj_r ;
+  logic [2:0][36:0] h_r   ;
 
   always_comb begin
     for (int m = 0; m < 24; m++) begin
@@ -431,8 +438,8 @@ module srt_kalman_gain (
       g1_b[m]      = '0;
       g1_negate[m] = 1'b0;
       if (step[6]) begin
-        g1_a[m]      = G1_A'($signed(sn_r[ADJ_A[m/2]]));
-        g1_b[m]      = G1_B'(b_slice(wide_t'($signed(sn_r[ADJ_B[m/2]])), high));
+        g1_a[m]      = G1_A'($signed(sn_r[digit(ADJ_A, m/2)]));
+        g1_b[m]      = G1_B'(b_slice(wide_t'($signed(sn_r[digit(ADJ_B, m/2)])), high));
         g1_negate[m] = (m / 2) % 2 == 1;
       end
       if (step[9]) begin
@@ -477,19 +484,19 @@ module srt_kalman_gain (
   // E4 adjugate and scale width
   // --------------------------------------------------------------------------
 
-  logic [7:0][59:0] adj_rows    [6];
-  logic [59:0]      adj_sum     [6];
-  logic [59:0]      adj_carry   [6];
-  logic [59:0]      adj_sum_r   [6];
-  logic [59:0]      adj_carry_r [6];
+  logic [7:0][59:0] adj_rows [6];
+  wire [5:0][59:0] adj_sum;
+  wire [5:0][59:0] adj_carry;
+  logic [5:0][59:0]      adj_sum_r   ;
+  logic [5:0][59:0]      adj_carry_r ;
   logic [57:0]      magnitude_r;
   logic [5:0]       width_r;
 
   always_comb begin
     for (int a = 0; a < 6; a++)
       for (int u = 0; u < 4; u++) begin
-        adj_rows[a][2*u]   = g1_sum_r[4*a+u][59:0];
-        adj_rows[a][2*u+1] = g1_carry_r[4*a+u][59:0];
+        adj_rows[a][2*u]   = 60'(g1_sum_r[4*a+u]);
+        adj_rows[a][2*u+1] = 60'(g1_carry_r[4*a+u]);
       end
   end
 
@@ -542,14 +549,14 @@ module srt_kalman_gain (
   logic [12:0][G1_W-1:0] triple_rows [3];
   logic [G1_W-1:0]       det_sum;
   logic [G1_W-1:0]       det_carry;
-  logic [G1_W-1:0]       triple_sum     [3];
-  logic [G1_W-1:0]       triple_carry   [3];
+  wire [2:0][G1_W-1:0] triple_sum;
+  wire [2:0][G1_W-1:0] triple_carry;
   logic [G1_W-1:0]       det_sum_r;
   logic [G1_W-1:0]       det_carry_r;
-  logic [G1_W-1:0]       triple_sum_r   [3];
-  logic [G1_W-1:0]       triple_carry_r [3];
+  logic [2:0][G1_W-1:0]       triple_sum_r   ;
+  logic [2:0][G1_W-1:0]       triple_carry_r ;
   logic [G1_W-1:0]       det_raw_r;
-  logic [G1_W-1:0]       triple_r       [3];
+  logic [2:0][G1_W-1:0]       triple_r       ;
   logic signed [7:0]     update_shift_r;
   logic signed [7:0]     drop_r;
   logic signed [7:0]     drop_b;
@@ -618,8 +625,8 @@ module srt_kalman_gain (
   // det = max(raw, 1), so n = 1 when raw is zero or negative
   logic [87:0] det_r;
   logic [6:0]  length_r;
-  logic [34:0] adj_scaled_r [6];
-  logic [34:0] adj_scaled_b [6];
+  logic [5:0][34:0] adj_scaled_r ;
+  logic [5:0][34:0] adj_scaled_b ;
 
   always_ff @(posedge clk) begin
     if (step[10])
@@ -665,13 +672,13 @@ module srt_kalman_gain (
   logic [35:0]      e_r;
   logic [31:0]      md_in;
   logic [RN_A-1:0]  rn_a;
-  logic [RN_W-1:0]  rn_addend;
+  logic [1:0][RN_W-1:0] rn_addend;
   logic [RN_B-1:0]  rn_b     [2];
   logic             rn_negate;
-  logic [RN_W-1:0]  rn_sum   [2];
-  logic [RN_W-1:0]  rn_carry [2];
-  logic [RN_W-1:0]  rn_sum_r   [2];
-  logic [RN_W-1:0]  rn_carry_r [2];
+  wire [1:0][RN_W-1:0] rn_sum;
+  wire [1:0][RN_W-1:0] rn_carry;
+  logic [1:0][RN_W-1:0]  rn_sum_r   ;
+  logic [1:0][RN_W-1:0]  rn_carry_r ;
   wide_t            rn_total;
 
   always_comb begin
@@ -694,7 +701,7 @@ module srt_kalman_gain (
     if (step[14] || step[18]) begin
       rn_a      = step[14] ? rd0_r : rd_r;
       rn_negate = 1'b1;
-      rn_addend = (RN_W'(1) << 64) + (RN_W'(1) << 31) - RN_W'(1);
+      rn_addend[0] = (RN_W'(1) << 64) + (RN_W'(1) << 31) - RN_W'(1);
       for (int s = 0; s < 2; s++)
         rn_b[s] = RN_B'(b_slice(wide_t'(md_r), s[0]));
     end
@@ -705,24 +712,24 @@ module srt_kalman_gain (
     end
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_unit_rn
+  for (genvar m = 0; m < 2; m++) begin : g_unit_rn
     srt_booth_mult #(
       .A_WIDTH (RN_A),
       .B_WIDTH (RN_B),
       .WIDTH   (RN_W)
     ) u_product (
       .a         (rn_a),
-      .b         (rn_b[s]),
+      .b         (rn_b[m]),
       .negate    (rn_negate),
-      .addend    ((s == 0) ? rn_addend : '0),
-      .sum_row   (rn_sum[s]),
-      .carry_row (rn_carry[s])
+      .addend    (rn_addend[m]),
+      .sum_row   (rn_sum[m]),
+      .carry_row (rn_carry[m])
     );
 
     always_ff @(posedge clk) begin
       if (step[14] || step[16] || step[18] || step[20]) begin
-        rn_sum_r[s]   <= rn_sum[s] << (15 * s);
-        rn_carry_r[s] <= rn_carry[s] << (15 * s);
+        rn_sum_r[m]   <= rn_sum[m] << (15 * m);
+        rn_carry_r[m] <= rn_carry[m] << (15 * m);
       end
     end
   end
@@ -755,7 +762,7 @@ module srt_kalman_gain (
   // total - 33), which equals the two shifts of the model for every total.
   // u'' is saturated to 26 bits, since rd >= 2^31 makes any value beyond
   // that saturate x+ as well.
-  logic [25:0] update_r [3];
+  logic [2:0][25:0] update_r ;
 
   always_ff @(posedge clk) begin
     if (step[16])
@@ -777,11 +784,11 @@ module srt_kalman_gain (
   logic [G2_A-1:0] g2_a       [18];
   logic [G2_B-1:0] g2_b       [18];
   logic [G2_W-1:0] g2_addend  [18];
-  logic [G2_W-1:0] g2_sum     [18];
-  logic [G2_W-1:0] g2_carry   [18];
-  logic [G2_W-1:0] g2_sum_r   [18];
-  logic [G2_W-1:0] g2_carry_r [18];
-  logic [33:0]     c_r        [6];
+  wire [17:0][G2_W-1:0] g2_sum;
+  wire [17:0][G2_W-1:0] g2_carry;
+  logic [17:0][G2_W-1:0] g2_sum_r   ;
+  logic [17:0][G2_W-1:0] g2_carry_r ;
+  logic [5:0][33:0]     c_r        ;
 
   always_comb begin
     for (int m = 0; m < 18; m++) begin
@@ -794,7 +801,7 @@ module srt_kalman_gain (
         g2_a[m] = G2_A'($signed(update_r[m/2]));
         g2_b[m] = G2_B'(b_slice(wide_t'(rd_r), high));
         if (!high)
-          g2_addend[m] = (G2_W'($signed(pass_c.pred[21*(m/2) +: 21])) << 33) + (G2_W'(1) << 32);
+          g2_addend[m] = (G2_W'($signed(pred_c[21*(m/2) +: 21])) << 33) + (G2_W'(1) << 32);
       end
       if (step[23] && m < 12) begin
         g2_a[m] = G2_A'($signed(adj_scaled_b[m/2]));
@@ -869,13 +876,13 @@ module srt_kalman_gain (
 
   // Row i of K is summed in cycle 26 + i, added in 27 + i and shifted in
   // 28 + i
-  logic [12:0][G2_W-1:0] gain_rows    [3];
-  logic [G2_W-1:0]       gain_sum     [3];
-  logic [G2_W-1:0]       gain_carry   [3];
-  logic [G2_W-1:0]       gain_sum_r   [3];
-  logic [G2_W-1:0]       gain_carry_r [3];
-  logic [G2_W-1:0]       gain_total_r [3];
-  logic [21:0]           gain_r       [9];
+  logic [12:0][G2_W-1:0] gain_rows [3];
+  wire [2:0][G2_W-1:0] gain_sum;
+  wire [2:0][G2_W-1:0] gain_carry;
+  logic [2:0][G2_W-1:0]       gain_sum_r   ;
+  logic [2:0][G2_W-1:0]       gain_carry_r ;
+  logic [2:0][G2_W-1:0]       gain_total_r ;
+  logic [8:0][21:0]           gain_r       ;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin

@@ -63,3 +63,19 @@ moment: | $(BUILD)
 	$(BUILD)/obj_srt_moment_acc_1/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
 	$(call VERILATE,srt_moment_acc,2) $(RTL)/srt_moment_acc.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_moment_acc_2/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
+
+# ----------------------------------------------------------------------------
+# Kalman gain unit
+# ----------------------------------------------------------------------------
+
+GAIN_RTL := $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_gain.sv $(RTL)/srt_kalman_gain_csa.sv \
+            $(RTL)/srt_kalman_gain_rom.sv $(RTL)/srt_booth_mult.sv
+
+.PHONY: gain
+all: gain
+
+gain: | $(BUILD)
+	python3 $(BENCH)/gen_gain_vectors.py 4000 16200 $(BUILD)/gain.hex
+	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_gain_tb \
+	  -Mdir $(BUILD)/obj_gain $(BENCH)/srt_kalman_gain_tb.sv $(GAIN_RTL)
+	$(BUILD)/obj_gain/Vsrt_kalman_gain_tb +vectors=$(BUILD)/gain.hex

@@ -109,6 +109,17 @@ def random_setting(rng):
     return rng.randrange(1 << 20)
 
 
+def tiny_inputs(rng):
+    # S below 2^28 needs w = 0 and q = r = 0, which leaves the common scale
+    # at zero
+    top = rng.choice([2, 16, 40])
+    l = [rng.randrange(0, top) for _ in range(3)] + [rng.randrange(-top, top) for _ in range(3)]
+    if rng.random() < 0.5:
+        return l, [0, 0, 0], 0, 0
+    w = [rng.choice([0, 0, -1, 1]) for _ in range(3)]
+    return l, w, rng.choice([0, 1]), rng.choice([0, 1])
+
+
 def random_inputs(rng, count):
     lines = []
     for index in range(count):
@@ -118,9 +129,14 @@ def random_inputs(rng, count):
         xp = [signed_field(rng, 21) for _ in range(3)]
         if rng.random() < 0.3:
             st = [0, 0, 0]
-        w = [signed_field(rng, 12) for _ in range(3)]
-        lines.append(record(index & 0xFF, xs, st, random_factor(rng), e, w, xp,
-                           random_setting(rng), random_setting(rng)))
+        if rng.random() < 0.08:
+            l, w, q, r = tiny_inputs(rng)
+        else:
+            l = random_factor(rng)
+            w = [signed_field(rng, 12) for _ in range(3)]
+            q = random_setting(rng)
+            r = random_setting(rng)
+        lines.append(record(index & 0xFF, xs, st, l, e, w, xp, q, r))
     return lines
 
 
