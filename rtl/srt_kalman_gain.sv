@@ -195,9 +195,9 @@ module srt_kalman_gain (
   logic [35:0]  w_word_r;
   logic [62:0]  pred_r;
   logic [62:0]  pred_c;
-  logic [62:0] state_x_r;
-  logic [62:0] error_r;
-  logic [62:0] ref_step_r;
+  logic [62:0]  state_x_r;
+  logic [62:0]  error_r;
+  logic [62:0]  ref_step_r;
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
@@ -227,21 +227,21 @@ module srt_kalman_gain (
   // 20.10 21.11. Products 10-15 of w w^T in the order 00 11 22 10 20 21.
   localparam logic [39:0] SQUARE_A = 40'h5443254130;
   localparam logic [39:0] SQUARE_B = 40'h1300254130;
-  localparam logic [23:0] NOISE_A = 24'h221210;
-  localparam logic [23:0] NOISE_B = 24'h100210;
+  localparam logic [23:0] NOISE_A  = 24'h221210;
+  localparam logic [23:0] NOISE_B  = 24'h100210;
 
   // First product and product count of each entry of L L^T
   localparam logic [23:0] ENTRY_FIRST = 24'h876310;
   localparam logic [23:0] ENTRY_COUNT = 24'h211321;
 
-  wire [15:0][47:0] e_sum;
-  wire [15:0][47:0] e_carry;
-  logic [15:0][47:0]        e_sum_r    ;
-  logic [15:0][47:0]        e_carry_r  ;
-  logic signed [20:0] l_value    [6];
-  logic signed [11:0] w_value    [3];
-  logic [2:0][22:0]        nu_in      ;
-  logic [2:0][22:0]        nu_r       ;
+  wire [15:0][47:0]   e_sum;
+  wire [15:0][47:0]   e_carry;
+  logic [15:0][47:0]  e_sum_r;
+  logic [15:0][47:0]  e_carry_r;
+  logic signed [20:0] l_value [6];
+  logic signed [11:0] w_value [3];
+  logic [2:0][22:0]   nu_in;
+  logic [2:0][22:0]   nu_r;
 
   always_comb begin
     for (int k = 0; k < 6; k++)
@@ -307,16 +307,16 @@ module srt_kalman_gain (
   // S = T 2^18 and Pm = P 2^18
   logic [9:0][47:0] t_rows [6];
   logic [9:0][47:0] p_rows [6];
-  wire [5:0][47:0] t_sum;
-  wire [5:0][47:0] t_carry;
-  wire [5:0][47:0] p_sum;
-  wire [5:0][47:0] p_carry;
-  logic [5:0][47:0]      t_sum_r   ;
-  logic [5:0][47:0]      t_carry_r ;
-  logic [5:0][47:0]      p_sum_r   ;
-  logic [5:0][47:0]      p_carry_r ;
-  logic [5:0][47:0]      t_r       ;
-  logic [5:0][47:0]      p_r       ;
+  wire [5:0][47:0]  t_sum;
+  wire [5:0][47:0]  t_carry;
+  wire [5:0][47:0]  p_sum;
+  wire [5:0][47:0]  p_carry;
+  logic [5:0][47:0] t_sum_r;
+  logic [5:0][47:0] t_carry_r;
+  logic [5:0][47:0] p_sum_r;
+  logic [5:0][47:0] p_carry_r;
+  logic [5:0][47:0] t_r;
+  logic [5:0][47:0] p_r;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
@@ -380,11 +380,11 @@ module srt_kalman_gain (
 
   // The diagonal of T is never negative, so the leading 1 of the largest is
   // that of their OR. scale = max(0, top - 28) with top = length + 18.
-  logic [5:0]  scale_r;
-  logic [5:0][29:0] sn_r ;
-  logic [5:0][29:0] pn_r ;
-  logic [5:0][29:0] pn_b ;
-  logic [5:0][29:0] pn_c ;
+  logic [5:0]       scale_r;
+  logic [5:0][29:0] sn_r;
+  logic [5:0][29:0] pn_r;
+  logic [5:0][29:0] pn_b;
+  logic [5:0][29:0] pn_c;
 
   always_ff @(posedge clk) begin
     if (step[4]) begin
@@ -419,16 +419,16 @@ module srt_kalman_gain (
   localparam logic [47:0] ADJ_A = 48'h044325304051;
   localparam logic [47:0] ADJ_B = 48'h531534314252;
 
-  logic [G1_A-1:0] g1_a       [24];
-  logic [G1_B-1:0] g1_b       [24];
-  logic            g1_negate  [24];
-  wire [23:0][G1_W-1:0] g1_sum;
-  wire [23:0][G1_W-1:0] g1_carry;
-  logic [23:0][G1_W-1:0] g1_sum_r   ;
-  logic [23:0][G1_W-1:0] g1_carry_r ;
+  logic [G1_A-1:0]       g1_a      [24];
+  logic [G1_B-1:0]       g1_b      [24];
+  logic                  g1_negate [24];
+  wire [23:0][G1_W-1:0]  g1_sum;
+  wire [23:0][G1_W-1:0]  g1_carry;
+  logic [23:0][G1_W-1:0] g1_sum_r;
+  logic [23:0][G1_W-1:0] g1_carry_r;
 
-  logic [5:0][58:0] adj_r ;
-  logic [2:0][36:0] h_r   ;
+  logic [5:0][58:0] adj_r;
+  logic [2:0][36:0] h_r;
 
   always_comb begin
     for (int m = 0; m < 24; m++) begin
@@ -485,10 +485,10 @@ module srt_kalman_gain (
   // --------------------------------------------------------------------------
 
   logic [7:0][59:0] adj_rows [6];
-  wire [5:0][59:0] adj_sum;
-  wire [5:0][59:0] adj_carry;
-  logic [5:0][59:0]      adj_sum_r   ;
-  logic [5:0][59:0]      adj_carry_r ;
+  wire [5:0][59:0]  adj_sum;
+  wire [5:0][59:0]  adj_carry;
+  logic [5:0][59:0] adj_sum_r;
+  logic [5:0][59:0] adj_carry_r;
   logic [57:0]      magnitude_r;
   logic [5:0]       width_r;
 
@@ -523,16 +523,17 @@ module srt_kalman_gain (
       logic [57:0] magnitudes;
       magnitudes = '0;
       for (int a = 0; a < 6; a++) begin
-        wide_t value;
-        wide_t negated;
-        wide_t half_sum;
-        wide_t half_carry;
-        value      = wide_add(wide_t'(adj_sum_r[a]), wide_t'(adj_carry_r[a]), 1'b0);
-        half_sum   = wide_t'(~adj_sum_r[a] ^ ~adj_carry_r[a]);
-        half_carry = wide_t'((~adj_sum_r[a] & ~adj_carry_r[a]) << 1) | wide_t'(1);
-        negated    = wide_add(half_sum, half_carry, 1'b1);
-        adj_r[a]   <= value[58:0];
-        magnitudes = magnitudes | (value[59] ? negated[57:0] : value[57:0]);
+        logic [59:0] inverted_sum;
+        logic [59:0] inverted_carry;
+        wide_t       value;
+        wide_t       negated;
+        inverted_sum   = ~adj_sum_r[a];
+        inverted_carry = ~adj_carry_r[a];
+        value          = wide_add(wide_t'(adj_sum_r[a]), wide_t'(adj_carry_r[a]), 1'b0);
+        negated        = wide_add(wide_t'(inverted_sum ^ inverted_carry),
+                                  wide_t'({inverted_sum[58:0] & inverted_carry[58:0], 1'b1}), 1'b1);
+        adj_r[a]       <= value[58:0];
+        magnitudes     = magnitudes | (value[59] ? negated[57:0] : value[57:0]);
       end
       magnitude_r <= magnitudes;
     end
@@ -549,14 +550,14 @@ module srt_kalman_gain (
   logic [12:0][G1_W-1:0] triple_rows [3];
   logic [G1_W-1:0]       det_sum;
   logic [G1_W-1:0]       det_carry;
-  wire [2:0][G1_W-1:0] triple_sum;
-  wire [2:0][G1_W-1:0] triple_carry;
+  wire [2:0][G1_W-1:0]   triple_sum;
+  wire [2:0][G1_W-1:0]   triple_carry;
   logic [G1_W-1:0]       det_sum_r;
   logic [G1_W-1:0]       det_carry_r;
-  logic [2:0][G1_W-1:0]       triple_sum_r   ;
-  logic [2:0][G1_W-1:0]       triple_carry_r ;
+  logic [2:0][G1_W-1:0]  triple_sum_r;
+  logic [2:0][G1_W-1:0]  triple_carry_r;
   logic [G1_W-1:0]       det_raw_r;
-  logic [2:0][G1_W-1:0]       triple_r       ;
+  logic [2:0][G1_W-1:0]  triple_r;
   logic signed [7:0]     update_shift_r;
   logic signed [7:0]     drop_r;
   logic signed [7:0]     drop_b;
@@ -623,10 +624,11 @@ module srt_kalman_gain (
   // --------------------------------------------------------------------------
 
   // det = max(raw, 1), so n = 1 when raw is zero or negative
-  logic [87:0] det_r;
-  logic [6:0]  length_r;
-  logic [5:0][34:0] adj_scaled_r ;
-  logic [5:0][34:0] adj_scaled_b ;
+  logic [87:0]      det_r;
+  logic [6:0]       length_r;
+  logic [6:0]       lead_r;
+  logic [5:0][34:0] adj_scaled_r;
+  logic [5:0][34:0] adj_scaled_b;
 
   always_ff @(posedge clk) begin
     if (step[10])
@@ -640,9 +642,11 @@ module srt_kalman_gain (
       if (det_raw_r[G1_W-1] || length == 8'd0) begin
         det_r    <= 88'd1;
         length_r <= 7'd1;
+        lead_r   <= 7'd87;
       end else begin
         det_r    <= det_raw_r[87:0];
         length_r <= 7'(length);
+        lead_r   <= 7'(8'd88 - length);
       end
       for (int i = 0; i < 3; i++) begin
         wide_t shifted;
@@ -665,25 +669,25 @@ module srt_kalman_gain (
   localparam int RN_B = 21;
   localparam int RN_W = 68;
 
-  logic [31:0]      md_r;
-  logic [32:0]      seed;
-  logic [33:0]      rd0_r;
-  logic [33:0]      rd_r;
-  logic [35:0]      e_r;
-  logic [31:0]      md_in;
-  logic [RN_A-1:0]  rn_a;
+  logic [31:0]          md_r;
+  logic [32:0]          seed;
+  logic [33:0]          rd0_r;
+  logic [33:0]          rd_r;
+  logic [35:0]          e_r;
+  logic [31:0]          md_in;
+  logic [RN_A-1:0]      rn_a;
   logic [1:0][RN_W-1:0] rn_addend;
-  logic [RN_B-1:0]  rn_b     [2];
-  logic             rn_negate;
-  wire [1:0][RN_W-1:0] rn_sum;
-  wire [1:0][RN_W-1:0] rn_carry;
-  logic [1:0][RN_W-1:0]  rn_sum_r   ;
-  logic [1:0][RN_W-1:0]  rn_carry_r ;
-  wide_t            rn_total;
+  logic [RN_B-1:0]      rn_b [2];
+  logic                 rn_negate;
+  wire [1:0][RN_W-1:0]  rn_sum;
+  wire [1:0][RN_W-1:0]  rn_carry;
+  logic [1:0][RN_W-1:0] rn_sum_r;
+  logic [1:0][RN_W-1:0] rn_carry_r;
+  wide_t                rn_total;
 
   always_comb begin
     logic [87:0] normalized;
-    normalized = det_r << (7'd88 - length_r);
+    normalized = det_r << lead_r;
     md_in      = normalized[87:56];
   end
 
@@ -762,7 +766,7 @@ module srt_kalman_gain (
   // total - 33), which equals the two shifts of the model for every total.
   // u'' is saturated to 26 bits, since rd >= 2^31 makes any value beyond
   // that saturate x+ as well.
-  logic [2:0][25:0] update_r ;
+  logic [2:0][25:0] update_r;
 
   always_ff @(posedge clk) begin
     if (step[16])
@@ -781,14 +785,14 @@ module srt_kalman_gain (
   localparam int G2_B = 19;
   localparam int G2_W = 68;
 
-  logic [G2_A-1:0] g2_a       [18];
-  logic [G2_B-1:0] g2_b       [18];
-  logic [G2_W-1:0] g2_addend  [18];
-  wire [17:0][G2_W-1:0] g2_sum;
-  wire [17:0][G2_W-1:0] g2_carry;
-  logic [17:0][G2_W-1:0] g2_sum_r   ;
-  logic [17:0][G2_W-1:0] g2_carry_r ;
-  logic [5:0][33:0]     c_r        ;
+  logic [G2_A-1:0]       g2_a      [18];
+  logic [G2_B-1:0]       g2_b      [18];
+  logic [G2_W-1:0]       g2_addend [18];
+  wire [17:0][G2_W-1:0]  g2_sum;
+  wire [17:0][G2_W-1:0]  g2_carry;
+  logic [17:0][G2_W-1:0] g2_sum_r;
+  logic [17:0][G2_W-1:0] g2_carry_r;
+  logic [5:0][33:0]      c_r;
 
   always_comb begin
     for (int m = 0; m < 18; m++) begin
@@ -851,13 +855,15 @@ module srt_kalman_gain (
                            wide_t'(g2_sum_r[2*p+1]), wide_t'(g2_carry_r[2*p+1]), 2'b00);
   end
 
+  // |u'' rd + xp 2^33| < 2^58, so bits 58:0 hold the sum and the
+  // saturation looks at six bits only
   logic [62:0] x_r;
 
   always_ff @(posedge clk) begin
     if (step[X_DONE]) begin
       for (int i = 0; i < 3; i++) begin
         wide_t total;
-        total = wide_t'($signed(pair_total[i][G2_W-1:0]));
+        total = wide_t'($signed(pair_total[i][58:0]));
         x_r[21*i +: 21] <= 21'(shift_saturate(total, 8'sd33, 0, 21));
       end
       x_tag <= pass_c.tag;
@@ -877,12 +883,12 @@ module srt_kalman_gain (
   // Row i of K is summed in cycle 26 + i, added in 27 + i and shifted in
   // 28 + i
   logic [12:0][G2_W-1:0] gain_rows [3];
-  wire [2:0][G2_W-1:0] gain_sum;
-  wire [2:0][G2_W-1:0] gain_carry;
-  logic [2:0][G2_W-1:0]       gain_sum_r   ;
-  logic [2:0][G2_W-1:0]       gain_carry_r ;
-  logic [2:0][G2_W-1:0]       gain_total_r ;
-  logic [8:0][21:0]           gain_r       ;
+  wire [2:0][G2_W-1:0]   gain_sum;
+  wire [2:0][G2_W-1:0]   gain_carry;
+  logic [2:0][G2_W-1:0]  gain_sum_r;
+  logic [2:0][G2_W-1:0]  gain_carry_r;
+  logic [2:0][G2_W-1:0]  gain_total_r;
+  logic [8:0][21:0]      gain_r;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
