@@ -109,6 +109,15 @@ module srt_kalman_gain (
     return found[0] ? 8'(position[0]) + 8'd1 : 8'd0;
   endfunction
 
+  // Leading 1 of a value alone, from an OR of every bit above it
+  function automatic logic [63:0] leading_one(input logic [63:0] value);
+    logic [63:0] below;
+    below = value;
+    for (int distance = 1; distance < 64; distance = 2 * distance)
+      below = below | (below >> distance);
+    return below & ~(below >> 1);
+  endfunction
+
   // Booth operand slice: bits 14:0 unsigned, or bits 35:15 of the
   // sign-extended value
   function automatic logic [20:0] b_slice(input wide_t value, input logic high);
@@ -240,7 +249,10 @@ module srt_kalman_gain (
   logic [15:0][47:0]  e_carry_r;
   logic signed [20:0] l_value [6];
   logic signed [11:0] w_value [3];
-  logic [2:0][22:0]   nu_in;
+  logic [2:0][22:0]   nu_sum;
+  logic [2:0][22:0]   nu_carry;
+  logic [2:0][22:0]   nu_sum_r;
+  logic [2:0][22:0]   nu_carry_r;
   logic [2:0][22:0]   nu_r;
 
   always_comb begin
@@ -280,23 +292,40 @@ module srt_kalman_gain (
     );
   end
 
-  // nu = (xs - st) + e - xp, exact in 23 bits
+  // nu = (xs - st) + e - xp, exact in 23 bits, as xs + ~st + e + ~xp + 2
+  // in two rows in cycle 1 and added in cycle 2
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      wide_t total;
-      total = sum4(wide_t'($signed(state_x_r[21*k +: 21])), ~wide_t'($signed(ref_step_r[21*k +: 21])),
-                   wide_t'($signed(error_r[21*k +: 21])), ~wide_t'($signed(pred_r[21*k +: 21])),
-                   2'b11);
-      nu_in[k] = total[22:0];
+      logic [22:0] a;
+      logic [22:0] b;
+      logic [22:0] c;
+      logic [22:0] d;
+      logic [22:0] sum_1;
+      logic [22:0] carry_1;
+      logic [22:0] majority;
+      a           = 23'($signed(state_x_r[21*k +: 21]));
+      b           = ~23'($signed(ref_step_r[21*k +: 21]));
+      c           = 23'($signed(error_r[21*k +: 21]));
+      d           = ~23'($signed(pred_r[21*k +: 21]));
+      majority    = (a & b) | (a & c) | (b & c);
+      sum_1       = a ^ b ^ c;
+      carry_1     = {majority[21:0], 1'b1};
+      majority    = (sum_1 & carry_1) | (sum_1 & d) | (carry_1 & d);
+      nu_sum[k]   = sum_1 ^ carry_1 ^ d;
+      nu_carry[k] = {majority[21:0], 1'b0};
     end
   end
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      e_sum_r   <= e_sum;
-      e_carry_r <= e_carry;
-      nu_r      <= nu_in;
+      e_sum_r    <= e_sum;
+      e_carry_r  <= e_carry;
+      nu_sum_r   <= nu_sum;
+      nu_carry_r <= nu_carry;
     end
+    if (step[2])
+      for (int k = 0; k < 3; k++)
+        nu_r[k] <= 23'(wide_add(wide_t'(nu_sum_r[k]), wide_t'(nu_carry_r[k]), 1'b1));
   end
 
   // --------------------------------------------------------------------------
@@ -489,8 +518,11 @@ module srt_kalman_gain (
   wire [5:0][59:0]  adj_carry;
   logic [5:0][59:0] adj_sum_r;
   logic [5:0][59:0] adj_carry_r;
-  logic [57:0]      magnitude_r;
+  logic [5:0][57:0] magnitude_r;
+  logic [57:0]      magnitude_or;
   logic [5:0]       width_r;
+  logic [5:0]       width_shift_r;
+  logic [G1_W-1:0]  round_r;
 
   always_comb begin
     for (int a = 0; a < 6; a++)
@@ -513,15 +545,18 @@ module srt_kalman_gain (
 
   // width is the length of the largest |adj|, taken from the OR of the
   // magnitudes. The negation is a second prefix sum beside the first, not
-  // behind it.
+  // behind it. width_shift_r copies width_r for the h shifters alone, to
+  // halve the fanout of either.
+  //
+  // The rounding row of h, 2^(width - 13), is the leading 1 of that OR moved
+  // down 12 bits, so it is formed beside the length rather than decoded
+  // from it.
   always_ff @(posedge clk) begin
     if (step[7]) begin
       adj_sum_r   <= adj_sum;
       adj_carry_r <= adj_carry;
     end
     if (step[8]) begin
-      logic [57:0] magnitudes;
-      magnitudes = '0;
       for (int a = 0; a < 6; a++) begin
         logic [59:0] inverted_sum;
         logic [59:0] inverted_carry;
@@ -533,12 +568,19 @@ module srt_kalman_gain (
         negated        = wide_add(wide_t'(inverted_sum ^ inverted_carry),
                                   wide_t'({inverted_sum[58:0] & inverted_carry[58:0], 1'b1}), 1'b1);
         adj_r[a]       <= value[58:0];
-        magnitudes     = magnitudes | (value[59] ? negated[57:0] : value[57:0]);
+        magnitude_r[a] <= value[59] ? negated[57:0] : value[57:0];
       end
-      magnitude_r <= magnitudes;
     end
-    if (step[9])
-      width_r <= 6'(bit_length(128'(magnitude_r)));
+    if (step[9]) begin
+      width_r       <= 6'(bit_length(128'(magnitude_or)));
+      width_shift_r <= 6'(bit_length(128'(magnitude_or)));
+    end
+  end
+
+  always_comb begin
+    magnitude_or = '0;
+    for (int a = 0; a < 6; a++)
+      magnitude_or = magnitude_or | magnitude_r[a];
   end
 
   // --------------------------------------------------------------------------
@@ -558,18 +600,13 @@ module srt_kalman_gain (
   logic [2:0][G1_W-1:0]  triple_carry_r;
   logic [G1_W-1:0]       det_raw_r;
   logic [2:0][G1_W-1:0]  triple_r;
+  logic signed [7:0]     update_shift;
   logic signed [7:0]     update_shift_r;
   logic signed [7:0]     drop_r;
   logic signed [7:0]     drop_b;
   logic signed [7:0]     drop_c;
-  logic [G1_W-1:0]       round_row;
 
   always_comb begin
-    round_row = '0;
-    if (step[10] && width_r >= 6'd13)
-      round_row = G1_W'(1) << (width_r - 6'd13);
-    if (step[14] && update_shift_r >= 8'sd1)
-      round_row = G1_W'(1) << (((update_shift_r > 8'sd68) ? 8'sd68 : update_shift_r) - 8'sd1);
     for (int u = 0; u < 6; u++) begin
       det_rows[2*u]   = g1_sum_r[18+u];
       det_rows[2*u+1] = g1_carry_r[18+u];
@@ -579,7 +616,7 @@ module srt_kalman_gain (
         triple_rows[i][2*u]   = g1_sum_r[6*i+u];
         triple_rows[i][2*u+1] = g1_carry_r[6*i+u];
       end
-      triple_rows[i][12] = round_row;
+      triple_rows[i][12] = round_r;
     end
   end
 
@@ -604,6 +641,11 @@ module srt_kalman_gain (
   end
 
   always_ff @(posedge clk) begin
+    if (step[9])
+      round_r <= G1_W'(leading_one(64'(magnitude_or)) >> 12);
+    if (step[13])
+      round_r <= (update_shift >= 8'sd1)
+                 ? G1_W'(1) << (((update_shift > 8'sd68) ? 8'sd68 : update_shift) - 8'sd1) : '0;
     if (step[10]) begin
       det_sum_r   <= det_sum;
       det_carry_r <= det_carry;
@@ -651,7 +693,7 @@ module srt_kalman_gain (
       for (int i = 0; i < 3; i++) begin
         wide_t shifted;
         shifted = wide_t'($signed(triple_r[i])) << 12;
-        shifted = wide_t'($signed(shifted) >>> width_r);
+        shifted = wide_t'($signed(shifted) >>> width_shift_r);
         h_r[i] <= shifted[36:0];
       end
     end
@@ -738,6 +780,9 @@ module srt_kalman_gain (
     end
   end
 
+  // total - 33 of the model, whose rounding row for u is formed with it
+  assign update_shift = 8'sd10 + 8'(length_r) - 8'(width_r);
+
   assign rn_total = sum4(wide_t'(rn_sum_r[0]), wide_t'(rn_carry_r[0]),
                          wide_t'(rn_sum_r[1]), wide_t'(rn_carry_r[1]), 2'b00);
 
@@ -745,7 +790,7 @@ module srt_kalman_gain (
     if (step[13]) begin
       md_r           <= md_in;
       rd0_r          <= 34'(seed);
-      update_shift_r <= 8'sd10 + 8'(length_r) - 8'(width_r);
+      update_shift_r <= update_shift;
       drop_r         <= 8'sd11 + 8'(length_r) - 8'(width_r);
     end
     if (step[15] || step[19])
@@ -889,6 +934,7 @@ module srt_kalman_gain (
   logic [2:0][G2_W-1:0]  gain_carry_r;
   logic [2:0][G2_W-1:0]  gain_total_r;
   logic [8:0][21:0]      gain_r;
+  logic [G2_W-1:0]       gain_round_r;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -896,7 +942,7 @@ module srt_kalman_gain (
         gain_rows[j][2*u]   = g2_sum_r[6*j+u];
         gain_rows[j][2*u+1] = g2_carry_r[6*j+u];
       end
-      gain_rows[j][12] = (drop_c >= 8'sd1) ? (G2_W'(1) << (drop_c - 8'sd1)) : '0;
+      gain_rows[j][12] = gain_round_r;
     end
   end
 
@@ -912,6 +958,8 @@ module srt_kalman_gain (
   end
 
   always_ff @(posedge clk) begin
+    if (step[25])
+      gain_round_r <= (drop_b >= 8'sd1) ? (G2_W'(1) << (drop_b - 8'sd1)) : '0;
     if (step[26] || step[27] || step[28]) begin
       gain_sum_r   <= gain_sum;
       gain_carry_r <= gain_carry;
