@@ -409,6 +409,8 @@ module srt_kalman_gain (
 
   // The diagonal of T is never negative, so the leading 1 of the largest is
   // that of their OR. scale = max(0, top - 28) with top = length + 18.
+  // T and P are sums of positive semi-definite terms for every input, so no
+  // entry of Sn or Pn exceeds 2^28 and 30 bits hold them.
   logic [5:0]       scale_r;
   logic [5:0][29:0] sn_r;
   logic [5:0][29:0] pn_r;
@@ -707,6 +709,8 @@ module srt_kalman_gain (
   // one pair of slice units: md rd in cycles 14 and 18, rd e in 16 and 20.
   // The first product is negated with 2^64 + 2^31 - 1 added, so its sum
   // shifted by 31 is e = 2^33 - (md rd >> 31) with no second carry chain.
+  // Over the seed table rd stays in [2^31, 2^32) and e below 2^34; rd is
+  // kept in 34 bits and e in 36.
   localparam int RN_A = 34;
   localparam int RN_B = 21;
   localparam int RN_W = 68;
