@@ -523,7 +523,6 @@ module srt_kalman_gain (
   logic [5:0][57:0] magnitude_r;
   logic [57:0]      magnitude_or;
   logic [5:0]       width_r;
-  logic [5:0]       width_shift_r;
   logic [G1_W-1:0]  round_r;
 
   always_comb begin
@@ -547,8 +546,7 @@ module srt_kalman_gain (
 
   // width is the length of the largest |adj|, taken from the OR of the
   // magnitudes. The negation is a second prefix sum beside the first, not
-  // behind it. width_shift_r copies width_r for the h shifters alone, to
-  // halve the fanout of either.
+  // behind it.
   //
   // The rounding row of h, 2^(width - 13), is the leading 1 of that OR moved
   // down 12 bits, so it is formed beside the length rather than decoded
@@ -573,10 +571,8 @@ module srt_kalman_gain (
         magnitude_r[a] <= value[59] ? negated[57:0] : value[57:0];
       end
     end
-    if (step[9]) begin
-      width_r       <= 6'(bit_length(128'(magnitude_or)));
-      width_shift_r <= 6'(bit_length(128'(magnitude_or)));
-    end
+    if (step[9])
+      width_r <= 6'(bit_length(128'(magnitude_or)));
   end
 
   always_comb begin
@@ -695,7 +691,7 @@ module srt_kalman_gain (
       for (int i = 0; i < 3; i++) begin
         wide_t shifted;
         shifted = wide_t'($signed(triple_r[i])) << 12;
-        shifted = wide_t'($signed(shifted) >>> width_shift_r);
+        shifted = wide_t'($signed(shifted) >>> width_r);
         h_r[i] <= shifted[36:0];
       end
     end
