@@ -1,0 +1,598 @@
+// ============================================================================
+// srt_kalman_cov.sv : Joseph-form covariance and its stored factor
+// ============================================================================
+
+module srt_kalman_cov (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic [7:0]   in_tag,
+  input  logic [197:0] in_gain,
+  input  logic [125:0] in_state_l,
+  input  logic [35:0]  in_w,
+  input  logic [19:0]  in_q,
+  input  logic [19:0]  in_r,
+  input  logic [62:0]  in_x,
+  output logic         p_valid,
+  output logic [7:0]   p_tag,
+  output logic [62:0]  p_x,
+  output logic [125:0] p_new
+);
+
+  localparam int LATENCY = srt_pkg::KALMAN_LATENCY_COV;
+
+  // Pivot cycles and the cycle of the output registers
+  localparam int PIVOT_0 = 9;
+  localparam int PIVOT_1 = 25;
+  localparam int PIVOT_2 = 41;
+  localparam int DONE    = 55;
+
+  localparam logic [69:0] FLOOR_16 = 70'd1 << 28;
+
+  typedef logic [39:0] row_t;
+
+  // Row and column of each entry in the order 00 11 22 10 20 21
+  function automatic int row_of(input int k);
+    return (k < 3) ? k : (k == 3) ? 1 : 2;
+  endfunction
+
+  function automatic int column_of(input int k);
+    return (k < 3) ? k : (k == 5) ? 1 : 0;
+  endfunction
+
+  function automatic int entry(input int i, input int j);
+    for (int k = 0; k < 6; k++)
+      if (row_of(k) == i && column_of(k) == j)
+        return k;
+    return 0;
+  endfunction
+
+  function automatic logic signed [39:0] saturate(input logic signed [79:0] value,
+                                                  input int width);
+    logic signed [79:0] high;
+    logic signed [79:0] low;
+    high = (80'sd1 <<< (width - 1)) - 80'sd1;
+    low  = -(80'sd1 <<< (width - 1));
+    if (value > high)
+      return 40'(high);
+    if (value < low)
+      return 40'(low);
+    return 40'(value);
+  endfunction
+
+  // sat(round_shift(f, 9), 21) of a Q28 entry
+  function automatic logic [20:0] stored(input logic [39:0] value);
+    row_t rounded;
+    rounded = srt_pkg::fast_add(value, row_t'(256), 1'b0);
+    return 21'(saturate(80'($signed(rounded) >>> 9), 21));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Bin phase
+  // --------------------------------------------------------------------------
+
+  // step[c] marks cycle c after in_valid. Bins are at least 8 cycles apart,
+  // so each unit below serves one bin within 8 cycles, and every register
+  // read more than 8 cycles after it is written goes through a copy.
+  logic [LATENCY:1] step_q;
+  logic [LATENCY:0] step;
+
+  assign step = {step_q, in_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      step_q <= '0;
+    else
+      step_q <= step[LATENCY-1:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Inputs
+  // --------------------------------------------------------------------------
+
+  logic signed [21:0] gain_r   [3][3];
+  logic signed [20:0] lower_r  [3][3];
+  logic signed [11:0] w_r      [3];
+  logic        [19:0] q_r;
+  logic        [20:0] q_r_sum;
+  logic signed [23:0] cross_r  [6];
+  logic signed [23:0] cross_in [6];
+  row_t               noise_sum;
+
+  // cross = 2^20 [i = j] - K_ij - K_ji, so that q G G^T = q (K K^T + 2^20 cross)
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      row_t first;
+      row_t second;
+      row_t third;
+      row_t sum_1;
+      row_t carry_1;
+      first   = ~row_t'($signed(in_gain[22*(3*row_of(p)+column_of(p)) +: 22]));
+      second  = ~row_t'($signed(in_gain[22*(3*column_of(p)+row_of(p)) +: 22]));
+      third   = (row_of(p) == column_of(p)) ? row_t'((1 << 20) + 2) : row_t'(2);
+      sum_1   = first ^ second ^ third;
+      carry_1 = ((first & second) | (first & third) | (second & third)) << 1;
+      cross_in[p] = 24'(srt_pkg::fast_add(sum_1, carry_1, 1'b0));
+    end
+  end
+
+  assign noise_sum = srt_pkg::fast_add(row_t'(in_q), row_t'(in_r), 1'b0);
+
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      for (int i = 0; i < 3; i++) begin
+        w_r[i] <= $signed(in_w[12*i +: 12]);
+        for (int j = 0; j < 3; j++) begin
+          gain_r[i][j]  <= $signed(in_gain[22*(3*i+j) +: 22]);
+          lower_r[i][j] <= (i >= j) ? $signed(in_state_l[21*entry(i, j) +: 21]) : 21'sd0;
+        end
+      end
+      q_r     <= in_q;
+      q_r_sum <= noise_sum[20:0];
+      for (int p = 0; p < 6; p++)
+        cross_r[p] <= cross_in[p];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // E8 units
+  // --------------------------------------------------------------------------
+
+  // Unit X, cycles 1-3: A = sat31((2^20 L - K L + 2^10) >> 11), units 0-2
+  //   column 0 of row m, units 3-5 column 1 (cycles 1-2) and column 2
+  //   (cycle 3) of row m - 3
+  // Unit X, cycles 4-6: 16 sum_k A_ik A_jk of entry m
+  // Unit Y, cycles 1-3: K K^T of entry m
+  // Unit Y, cycles 4-6: q 2^20 cross + (q + r) K K^T + b_i b_j + 8, and
+  //   16 floor on the diagonal
+  // Unit B, cycles 1-3: b = K w
+  // Cycle 8: P = (X + Y) >> 4, so the diagonal holds P + floor.
+  localparam int X_WIDTH = 68;
+  localparam int Y_WIDTH = 70;
+
+  logic                       x_load       [6];
+  logic                       x_accumulate [6];
+  logic                       x_negate     [6];
+  logic [X_WIDTH-1:0]         x_offset     [6];
+  logic signed [34:0]         x_a          [6];
+  logic signed [30:0]         x_b          [6];
+  logic [X_WIDTH-1:0]         x_total      [6];
+
+  logic                       y_load       [6];
+  logic                       y_accumulate [6];
+  logic [Y_WIDTH-1:0]         y_offset     [6];
+  logic signed [45:0]         y_a          [6];
+  logic signed [34:0]         y_b          [6];
+  logic [Y_WIDTH-1:0]         y_total      [6];
+
+  logic                       b_load;
+  logic                       b_accumulate;
+  logic signed [21:0]         b_a          [3];
+  logic signed [11:0]         b_w;
+  logic [35:0]                b_total      [3];
+
+  logic signed [30:0]         a_r          [3][3];
+  logic signed [45:0]         kk_r         [6];
+  logic signed [34:0]         b_r          [3];
+  logic [X_WIDTH-1:0]         xx_r         [6];
+  logic [Y_WIDTH-1:0]         yy_r         [6];
+  logic [65:0]                p_r          [6];
+
+  for (genvar m = 0; m < 6; m++) begin : g_unit_x
+    srt_kalman_cov_mac #(
+      .A_WIDTH (35),
+      .B_WIDTH (31),
+      .WIDTH   (X_WIDTH)
+    ) u_mac (
+      .clk        (clk),
+      .load       (x_load[m]),
+      .accumulate (x_accumulate[m]),
+      .negate     (x_negate[m]),
+      .offset     (x_offset[m]),
+      .a          (x_a[m]),
+      .b          (x_b[m]),
+      .total      (x_total[m])
+    );
+
+    srt_kalman_cov_mac #(
+      .A_WIDTH (46),
+      .B_WIDTH (35),
+      .WIDTH   (Y_WIDTH)
+    ) u_mac_y (
+      .clk        (clk),
+      .load       (y_load[m]),
+      .accumulate (y_accumulate[m]),
+      .negate     (1'b0),
+      .offset     (y_offset[m]),
+      .a          (y_a[m]),
+      .b          (y_b[m]),
+      .total      (y_total[m])
+    );
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_unit_b
+    srt_kalman_cov_mac #(
+      .A_WIDTH (22),
+      .B_WIDTH (12),
+      .WIDTH   (36)
+    ) u_mac (
+      .clk        (clk),
+      .load       (b_load),
+      .accumulate (b_accumulate),
+      .negate     (1'b0),
+      .offset     ('0),
+      .a          (b_a[i]),
+      .b          (b_w),
+      .total      (b_total[i])
+    );
+  end
+
+  assign b_load       = step[1];
+  assign b_accumulate = step[2] || step[3];
+
+  always_comb begin
+    b_w = w_r[0];
+    for (int i = 0; i < 3; i++)
+      b_a[i] = gain_r[i][0];
+    for (int k = 1; k < 3; k++)
+      if (step[1+k]) begin
+        b_w = w_r[k];
+        for (int i = 0; i < 3; i++)
+          b_a[i] = gain_r[i][k];
+      end
+  end
+
+  // --------------------------------------------------------------------------
+  // Unit X schedule
+  // --------------------------------------------------------------------------
+
+  // Columns of A in the order 1, 0, 2 for 16 A A^T, as column 1 is ready first
+  function automatic int aa_column(input int k);
+    return (k == 0) ? 1 : (k == 1) ? 0 : 2;
+  endfunction
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      int row;
+      row             = (m < 3) ? m : m - 3;
+      x_load[m]       = 1'b0;
+      x_accumulate[m] = 1'b0;
+      x_negate[m]     = 1'b1;
+      x_offset[m]     = '0;
+      x_a[m]          = '0;
+      x_b[m]          = '0;
+      if (m < 3) begin
+        for (int k = 0; k < 3; k++)
+          if (step[1+k]) begin
+            x_load[m]       = (k == 0);
+            x_accumulate[m] = (k != 0);
+            x_offset[m]     = (X_WIDTH'(lower_r[row][0]) << 20) + X_WIDTH'(1 << 10);
+            x_a[m]          = 35'(gain_r[row][k]);
+            x_b[m]          = 31'(lower_r[k][0]);
+          end
+      end else begin
+        if (step[1] || step[2]) begin
+          x_load[m]       = step[1];
+          x_accumulate[m] = step[2];
+          x_offset[m]     = (X_WIDTH'(lower_r[row][1]) << 20) + X_WIDTH'(1 << 10);
+          x_a[m]          = 35'(gain_r[row][step[2] ? 2 : 1]);
+          x_b[m]          = 31'(lower_r[step[2] ? 2 : 1][1]);
+        end
+        if (step[3]) begin
+          x_load[m]   = 1'b1;
+          x_offset[m] = (X_WIDTH'(lower_r[row][2]) << 20) + X_WIDTH'(1 << 10);
+          x_a[m]      = 35'(gain_r[row][2]);
+          x_b[m]      = 31'(lower_r[2][2]);
+        end
+      end
+      for (int k = 0; k < 3; k++)
+        if (step[4+k]) begin
+          x_load[m]       = (k == 0);
+          x_accumulate[m] = (k != 0);
+          x_negate[m]     = 1'b0;
+          x_offset[m]     = '0;
+          x_a[m]          = 35'(a_r[column_of(m)][aa_column(k)]) <<< 4;
+          x_b[m]          = a_r[row_of(m)][aa_column(k)];
+        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 6; m++) begin
+      if (step[3] && m >= 3)
+        a_r[m-3][1] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
+      if (step[4]) begin
+        if (m < 3)
+          a_r[m][0] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
+        else
+          a_r[m-3][2] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
+      end
+      if (step[7])
+        xx_r[m] <= x_total[m];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Unit Y schedule
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      y_load[m]       = 1'b0;
+      y_accumulate[m] = 1'b0;
+      y_offset[m]     = '0;
+      y_a[m]          = '0;
+      y_b[m]          = '0;
+      for (int k = 0; k < 3; k++)
+        if (step[1+k]) begin
+          y_load[m]       = (k == 0);
+          y_accumulate[m] = (k != 0);
+          y_a[m]          = 46'(gain_r[column_of(m)][k]);
+          y_b[m]          = 35'(gain_r[row_of(m)][k]);
+        end
+      if (step[4]) begin
+        y_load[m]   = 1'b1;
+        y_offset[m] = Y_WIDTH'(8) + ((m < 3) ? FLOOR_16 : '0);
+        y_a[m]      = 46'(cross_r[m]) <<< 20;
+        y_b[m]      = 35'({1'b0, q_r});
+      end
+      if (step[5]) begin
+        y_accumulate[m] = 1'b1;
+        y_a[m]          = kk_r[m];
+        y_b[m]          = 35'({1'b0, q_r_sum});
+      end
+      if (step[6]) begin
+        y_accumulate[m] = 1'b1;
+        y_a[m]          = 46'(b_r[column_of(m)]);
+        y_b[m]          = b_r[row_of(m)];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 6; m++) begin
+      if (step[4])
+        kk_r[m] <= $signed(y_total[m][45:0]);
+      if (step[7])
+        yy_r[m] <= y_total[m];
+    end
+    if (step[4])
+      for (int i = 0; i < 3; i++)
+        b_r[i] <= $signed(b_total[i][34:0]);
+  end
+
+  // --------------------------------------------------------------------------
+  // P+ in Q56
+  // --------------------------------------------------------------------------
+
+  logic [Y_WIDTH-1:0] p_sum [6];
+
+  for (genvar m = 0; m < 6; m++) begin : g_sum
+    srt_kalman_cov_add #(
+      .WIDTH (Y_WIDTH)
+    ) u_add (
+      .a        (Y_WIDTH'($signed(xx_r[m]))),
+      .b        (yy_r[m]),
+      .carry_in (1'b0),
+      .sum      (p_sum[m])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[8])
+      for (int m = 0; m < 6; m++)
+        p_r[m] <= p_sum[m][69:4];
+  end
+
+  // --------------------------------------------------------------------------
+  // E9 column 0
+  // --------------------------------------------------------------------------
+
+  logic [2:0][39:0] quotient_0;
+  logic [2:0][39:0] quotient_1;
+  logic [2:0][39:0] quotient_2;
+
+  srt_kalman_cov_root #(
+    .DIVIDES (3)
+  ) u_root_0 (
+    .clk       (clk),
+    .step      (step[PIVOT_0 +: 16]),
+    .pivot     (72'($signed(p_r[0]))),
+    .numerator ({72'($signed(p_r[4])), 72'($signed(p_r[3]))}),
+    .quotient  (quotient_0)
+  );
+
+  // Cycles 23-25: d1 + floor = P11 + floor - L10^2, v21 = P21 - L20 L10
+  // and e22 = P22 + floor - L20^2, Q56
+  logic [65:0]        p_11_b;
+  logic [65:0]        p_21_b;
+  logic [65:0]        p_22_b;
+  logic [65:0]        p_22_c;
+  logic               s0_load;
+  logic [71:0]        s0_offset;
+  logic signed [34:0] s0_a;
+  logic signed [34:0] s0_b;
+  logic [71:0]        s0_total;
+  logic [71:0]        pivot_1_r;
+  logic [71:0]        v21_r;
+  logic [71:0]        e22_r;
+  logic [71:0]        e22_b;
+
+  always_ff @(posedge clk) begin
+    if (step[16]) begin
+      p_11_b <= p_r[1];
+      p_21_b <= p_r[5];
+      p_22_b <= p_r[2];
+    end
+    if (step[24])
+      p_22_c <= p_22_b;
+  end
+
+  always_comb begin
+    s0_load   = step[23] || step[24] || step[25];
+    s0_offset = '0;
+    s0_a      = 35'(quotient_0[0]);
+    s0_b      = 35'(quotient_0[0]);
+    if (step[23])
+      s0_offset = 72'($signed(p_11_b));
+    if (step[24]) begin
+      s0_offset = 72'($signed(p_21_b));
+      s0_b      = 35'(quotient_0[1]);
+    end
+    if (step[25]) begin
+      s0_offset = 72'($signed(p_22_c));
+      s0_a      = 35'(quotient_0[1]);
+      s0_b      = 35'(quotient_0[1]);
+    end
+  end
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (35),
+    .B_WIDTH (35),
+    .WIDTH   (72)
+  ) u_square_0 (
+    .clk        (clk),
+    .load       (s0_load),
+    .accumulate (1'b0),
+    .negate     (1'b1),
+    .offset     (s0_offset),
+    .a          (s0_a),
+    .b          (s0_b),
+    .total      (s0_total)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step[24])
+      pivot_1_r <= s0_total;
+    if (step[25])
+      v21_r <= s0_total;
+    if (step[26])
+      e22_r <= s0_total;
+    if (step[34])
+      e22_b <= e22_r;
+  end
+
+  // --------------------------------------------------------------------------
+  // E9 column 1
+  // --------------------------------------------------------------------------
+
+  srt_kalman_cov_root #(
+    .DIVIDES (2)
+  ) u_root_1 (
+    .clk       (clk),
+    .step      (step[PIVOT_1 +: 16]),
+    .pivot     (pivot_1_r),
+    .numerator ({72'd0, v21_r}),
+    .quotient  (quotient_1)
+  );
+
+  // Cycle 39: d2 + floor = e22 - L21^2
+  logic [71:0] s1_total;
+  logic [71:0] pivot_2_r;
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (35),
+    .B_WIDTH (35),
+    .WIDTH   (72)
+  ) u_square_1 (
+    .clk        (clk),
+    .load       (step[39]),
+    .accumulate (1'b0),
+    .negate     (1'b1),
+    .offset     (e22_b),
+    .a          (35'(quotient_1[0])),
+    .b          (35'(quotient_1[0])),
+    .total      (s1_total)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step[40])
+      pivot_2_r <= s1_total;
+  end
+
+  // --------------------------------------------------------------------------
+  // E9 column 2
+  // --------------------------------------------------------------------------
+
+  srt_kalman_cov_root #(
+    .DIVIDES (1)
+  ) u_root_2 (
+    .clk       (clk),
+    .step      (step[PIVOT_2 +: 16]),
+    .pivot     (pivot_2_r),
+    .numerator ('0),
+    .quotient  (quotient_2)
+  );
+
+  // --------------------------------------------------------------------------
+  // Stored factor
+  // --------------------------------------------------------------------------
+
+  // Diagonal entries come rounded to Q19 and are limited to [0, 2^20 - 1]
+  function automatic logic [20:0] stored_diagonal(input logic [39:0] value);
+    logic signed [39:0] limited;
+    limited = saturate(80'($signed(value)), 21);
+    return (limited < 0) ? 21'd0 : 21'(limited);
+  endfunction
+
+  logic [20:0] l00;
+  logic [20:0] l11;
+  logic [20:0] l10;
+  logic [20:0] l20;
+  logic [20:0] l21;
+  logic [7:0]  tag_d;
+  logic [62:0] x_d;
+
+  srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l10 (
+    .clk  (clk),
+    .load ({step[47], step[39], step[31], step[23]}),
+    .d    (stored(quotient_0[0])),
+    .q    (l10)
+  );
+
+  srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l20 (
+    .clk  (clk),
+    .load ({step[48], step[40], step[32], step[24]}),
+    .d    (stored(quotient_0[1])),
+    .q    (l20)
+  );
+
+  srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l00 (
+    .clk  (clk),
+    .load ({step[49], step[41], step[33], step[25]}),
+    .d    (stored_diagonal(quotient_0[2])),
+    .q    (l00)
+  );
+
+  srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l21 (
+    .clk  (clk),
+    .load ({step[47], step[39]}),
+    .d    (stored(quotient_1[0])),
+    .q    (l21)
+  );
+
+  srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l11 (
+    .clk  (clk),
+    .load ({step[48], step[40]}),
+    .d    (stored_diagonal(quotient_1[1])),
+    .q    (l11)
+  );
+
+  srt_kalman_cov_delay #(.WIDTH (71), .STAGES (7)) u_pass (
+    .clk  (clk),
+    .load ({step[48], step[40], step[32], step[24], step[16], step[8], step[0]}),
+    .d    ({in_tag, in_x}),
+    .q    ({tag_d, x_d})
+  );
+
+  always_ff @(posedge clk) begin
+    if (step[DONE]) begin
+      p_new <= {l21, l20, l10, stored_diagonal(quotient_2[0]), l11, l00};
+      p_x   <= x_d;
+      p_tag <= tag_d;
+    end
+  end
+
+  assign p_valid = step[LATENCY];
+
+endmodule

@@ -1,0 +1,135 @@
+// ============================================================================
+// srt_kalman_cov_mac.sv : carry-save multiply-accumulate of the covariance
+// ============================================================================
+
+module srt_kalman_cov_mac #(
+  parameter int A_WIDTH = 32,
+  parameter int B_WIDTH = 32,
+  parameter int WIDTH   = 64
+) (
+  input  logic                      clk,
+  input  logic                      load,
+  input  logic                      accumulate,
+  input  logic                      negate,
+  input  logic        [WIDTH-1:0]   offset,
+  input  logic signed [A_WIDTH-1:0] a,
+  input  logic signed [B_WIDTH-1:0] b,
+  output logic        [WIDTH-1:0]   total
+);
+
+  // A load starts a sum at offset and an accumulate adds a product to the
+  // held rows. total is the prefix sum of the rows, read in the cycle after
+  // the last product. A b wider than 18 bits is split at bit 17 into two
+  // Booth trees of at most nine digits, each keeping its own two rows, so
+  // no tree holds more than 12 rows.
+  localparam int SPLIT = 17;
+  localparam int TREES = (B_WIDTH > 18) ? 2 : 1;
+
+  logic [WIDTH-1:0] low_sum;
+  logic [WIDTH-1:0] low_carry;
+  logic [WIDTH-1:0] low_sum_r;
+  logic [WIDTH-1:0] low_carry_r;
+  logic [WIDTH-1:0] high_sum_r;
+  logic [WIDTH-1:0] high_carry_r;
+
+  // --------------------------------------------------------------------------
+  // Products
+  // --------------------------------------------------------------------------
+
+  if (TREES == 1) begin : g_single
+    srt_kalman_cov_booth #(
+      .A_WIDTH (A_WIDTH),
+      .B_WIDTH (B_WIDTH),
+      .WIDTH   (WIDTH),
+      .ADDENDS (2)
+    ) u_low (
+      .a         (a),
+      .b         (b),
+      .negate    (negate),
+      .addend    (load ? {WIDTH'(0), offset} : {low_carry_r, low_sum_r}),
+      .sum_row   (low_sum),
+      .carry_row (low_carry)
+    );
+
+    assign high_sum_r   = '0;
+    assign high_carry_r = '0;
+  end else begin : g_split
+    localparam int HIGH_WIDTH = WIDTH - SPLIT;
+
+    logic [HIGH_WIDTH-1:0] high_sum;
+    logic [HIGH_WIDTH-1:0] high_carry;
+    logic [HIGH_WIDTH-1:0] high_sum_q;
+    logic [HIGH_WIDTH-1:0] high_carry_q;
+
+    srt_kalman_cov_booth #(
+      .A_WIDTH (A_WIDTH),
+      .B_WIDTH (SPLIT + 1),
+      .WIDTH   (WIDTH),
+      .ADDENDS (2)
+    ) u_low (
+      .a         (a),
+      .b         ({1'b0, b[SPLIT-1:0]}),
+      .negate    (negate),
+      .addend    (load ? {WIDTH'(0), offset} : {low_carry_r, low_sum_r}),
+      .sum_row   (low_sum),
+      .carry_row (low_carry)
+    );
+
+    srt_kalman_cov_booth #(
+      .A_WIDTH (A_WIDTH),
+      .B_WIDTH (B_WIDTH - SPLIT),
+      .WIDTH   (HIGH_WIDTH),
+      .ADDENDS (2)
+    ) u_high (
+      .a         (a),
+      .b         (b[B_WIDTH-1:SPLIT]),
+      .negate    (negate),
+      .addend    (load ? {(2 * HIGH_WIDTH)'(0)} : {high_carry_q, high_sum_q}),
+      .sum_row   (high_sum),
+      .carry_row (high_carry)
+    );
+
+    always_ff @(posedge clk) begin
+      if (load || accumulate) begin
+        high_sum_q   <= high_sum;
+        high_carry_q <= high_carry;
+      end
+    end
+
+    assign high_sum_r   = {high_sum_q, SPLIT'(0)};
+    assign high_carry_r = {high_carry_q, SPLIT'(0)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (load || accumulate) begin
+      low_sum_r   <= low_sum;
+      low_carry_r <= low_carry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sum
+  // --------------------------------------------------------------------------
+
+  logic [WIDTH-1:0] first_sum;
+  logic [WIDTH-1:0] first_carry;
+  logic [WIDTH-1:0] second_sum;
+  logic [WIDTH-1:0] second_carry;
+
+  assign first_sum    = low_sum_r ^ low_carry_r ^ high_sum_r;
+  assign first_carry  = ((low_sum_r & low_carry_r) | (low_sum_r & high_sum_r)
+                         | (low_carry_r & high_sum_r)) << 1;
+  assign second_sum   = first_sum ^ first_carry ^ high_carry_r;
+  assign second_carry = ((first_sum & first_carry) | (first_sum & high_carry_r)
+                         | (first_carry & high_carry_r)) << 1;
+
+  srt_kalman_cov_add #(
+    .WIDTH (WIDTH)
+  ) u_sum (
+    .a        (second_sum),
+    .b        (second_carry),
+    .carry_in (1'b0),
+    .sum      (total)
+  );
+
+endmodule

@@ -1,0 +1,304 @@
+// ============================================================================
+// srt_kalman_cov_root.sv : one pivot of the factor, 1/sqrt and quotients
+// ============================================================================
+
+module srt_kalman_cov_root #(
+  parameter int DIVIDES = 3
+) (
+  input  logic              clk,
+  input  logic [15:0]       step,
+  input  logic [71:0]       pivot,
+  input  logic [1:0][71:0]  numerator,
+  output logic [2:0][39:0]  quotient
+);
+
+  // step[c] marks cycle c after the pivot d + floor is first valid. The
+  // quotients of the off-diagonal numerators, Q28 and limited to 35 bits,
+  // come first; the last one is the diagonal, rounded straight to Q19 and
+  // left unsaturated.
+  localparam int PIVOT      = 72;
+  localparam int NUMERATOR  = 45;
+  localparam int NEWTON     = 64;
+  localparam int DIVIDE     = 77;
+  localparam logic [71:0]       FLOOR        = 72'd1 << 24;
+  localparam logic [NEWTON-1:0] THREE_HALVES = NEWTON'((64'd3 << 58) + (64'd1 << 28) - 64'd1);
+
+  function automatic logic signed [79:0] limit(input logic signed [79:0] value,
+                                               input int width);
+    logic signed [79:0] high;
+    logic signed [79:0] low;
+    high = (80'sd1 <<< (width - 1)) - 80'sd1;
+    low  = -(80'sd1 <<< (width - 1));
+    if (value > high)
+      return high;
+    if (value < low)
+      return low;
+    return value;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Normalization
+  // --------------------------------------------------------------------------
+
+  // d = md 2^(2h - 30) with md in [2^28, 2^30), so k = 2h - 30, the shift of
+  // the root is 28 + h, pre = max(0, h - 5) and the quotient shift
+  // min(28 + h, 33).
+  logic [29:0] md_in;
+  logic [5:0]  half_in;
+  logic        positive_in;
+
+  always_comb begin
+    logic [6:0]   length;
+    logic [103:0] extended;
+    length = '0;
+    for (int b = 0; b < PIVOT - 1; b++)
+      if (pivot[b])
+        length = 7'(b + 1);
+    half_in     = 6'((length + 7'd1) >> 1);
+    positive_in = !pivot[PIVOT-1] && (length != 0);
+    extended    = {2'd0, pivot[PIVOT-2:0], 31'd0};
+    md_in       = '0;
+    for (int h = 1; h <= 36; h++)
+      if (half_in == 6'(h))
+        md_in = extended[2*h+1 +: 30];
+  end
+
+  logic [29:0] md_r;
+  logic [5:0]  half_r;
+  logic        positive_r;
+  logic [4:0]  pre;
+  logic [5:0]  quotient_shift;
+
+  assign pre            = (half_r > 6'd5) ? 5'(half_r - 6'd5) : 5'd0;
+  assign quotient_shift = (half_r >= 6'd5) ? 6'd33 : 6'd28 + half_r;
+
+  always_ff @(posedge clk) begin
+    if (step[0]) begin
+      md_r       <= md_in;
+      half_r     <= half_in;
+      positive_r <= positive_in;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Seed
+  // --------------------------------------------------------------------------
+
+  logic [28:0] seed;
+  logic [29:0] square;
+  logic [28:0] seed_r;
+  logic [29:0] square_r;
+
+  srt_rsqrt_rom u_rom (
+    .index  (md_r[29:22]),
+    .seed   (seed),
+    .square (square)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      seed_r   <= seed;
+      square_r <= square;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Numerators
+  // --------------------------------------------------------------------------
+
+  // round_shift(v, pre) is formed as (v + 2^(pre - 1)) >> pre, the sum in
+  // cycle 1 and the shift in cycle 2. The diagonal is d = pivot - floor,
+  // and 0 when d < 0. A numerator of 2^44 or more gives a quotient of at
+  // least 2^38, so the limit to 45 bits changes no result (see the quotient
+  // limit below).
+  logic [71:0]                numerator_sum   [DIVIDES];
+  logic [71:0]                numerator_sum_r [DIVIDES];
+  logic                       negative_r;
+  logic signed [NUMERATOR-1:0] rounded_r      [DIVIDES];
+  logic signed [NUMERATOR-1:0] rounded_b      [DIVIDES];
+  logic [71:0]                half_bit;
+
+  assign half_bit = (pre != 5'd0) ? (72'd1 << (pre - 5'd1)) : 72'd0;
+
+  for (genvar i = 0; i < DIVIDES; i++) begin : g_numerator
+    logic [71:0] value;
+    logic [71:0] third;
+    logic [71:0] first_sum;
+    logic [71:0] first_carry;
+
+    if (i == DIVIDES - 1) begin : g_diagonal
+      assign value = pivot;
+      assign third = ~FLOOR + 72'd1;
+    end else begin : g_off_diagonal
+      assign value = numerator[i];
+      assign third = '0;
+    end
+
+    assign first_sum   = value ^ half_bit ^ third;
+    assign first_carry = ((value & half_bit) | (value & third) | (half_bit & third)) << 1;
+
+    srt_kalman_cov_add #(
+      .WIDTH (72)
+    ) u_round (
+      .a        (first_sum),
+      .b        (first_carry),
+      .carry_in (1'b0),
+      .sum      (numerator_sum[i])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      for (int i = 0; i < DIVIDES; i++)
+        numerator_sum_r[i] <= numerator_sum[i];
+      negative_r      <= pivot[PIVOT-1] || (pivot[PIVOT-2:24] == '0);
+    end
+    if (step[2])
+      for (int i = 0; i < DIVIDES; i++)
+        if (i == DIVIDES - 1 && negative_r)
+          rounded_r[i] <= '0;
+        else
+          rounded_r[i] <= NUMERATOR'(limit(80'($signed(numerator_sum_r[i]) >>> pre), NUMERATOR));
+    if (step[10])
+      for (int i = 0; i < DIVIDES; i++)
+        rounded_b[i] <= rounded_r[i];
+  end
+
+  // --------------------------------------------------------------------------
+  // Newton steps
+  // --------------------------------------------------------------------------
+
+  // Cycles 2-9: t0 = 3 2^30 - (md sq0 >> 28), y1 = y0 t0 >> 31,
+  // sq1 = y1 y1 >> 28, t1 = 3 2^30 - (md sq1 >> 28). The subtraction rides
+  // on a negated product with the offset 3 2^58 + 2^28 - 1, whose low part
+  // turns the floor of md sq into the floor of the difference.
+  logic                       newton_load;
+  logic                       newton_negate;
+  logic signed [32:0]         newton_a;
+  logic signed [30:0]         newton_b;
+  logic [NEWTON-1:0]          newton_total;
+  logic signed [32:0]         t_r;
+  logic signed [30:0]         y1_r;
+  logic signed [31:0]         square_1_r;
+
+  always_comb begin
+    newton_load   = step[2] || step[4] || step[6] || step[8];
+    newton_negate = step[2] || step[8];
+    newton_a      = '0;
+    newton_b      = '0;
+    if (step[2]) begin
+      newton_a = 33'(square_r);
+      newton_b = 31'(md_r);
+    end
+    if (step[4]) begin
+      newton_a = t_r;
+      newton_b = 31'(seed_r);
+    end
+    if (step[6]) begin
+      newton_a = 33'(y1_r);
+      newton_b = y1_r;
+    end
+    if (step[8]) begin
+      newton_a = 33'(square_1_r);
+      newton_b = 31'(md_r);
+    end
+  end
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (33),
+    .B_WIDTH (31),
+    .WIDTH   (NEWTON)
+  ) u_newton (
+    .clk        (clk),
+    .load       (newton_load),
+    .accumulate (1'b0),
+    .negate     (newton_negate),
+    .offset     (newton_negate ? THREE_HALVES : '0),
+    .a          (newton_a),
+    .b          (newton_b),
+    .total      (newton_total)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step[3] || step[9])
+      t_r <= newton_total[60:28];
+    if (step[5])
+      y1_r <= newton_total[61:31];
+    if (step[7])
+      square_1_r <= newton_total[59:28];
+  end
+
+  // --------------------------------------------------------------------------
+  // Last step and quotients
+  // --------------------------------------------------------------------------
+
+  // Cycle 10 forms y2 = y1 t1 >> 31, and cycle 12 + i the quotient
+  // (n y2 + 2^(s-1)) >> s of numerator i. The diagonal adds 2^(s+8) and
+  // shifts by s + 9, which is the rounding to Q19 taken in the same step.
+  logic [5:0]         quotient_shift_b;
+  logic               positive_b;
+  logic signed [30:0] y2_r;
+  logic               divide_load;
+  logic [DIVIDE-1:0]  divide_offset;
+  logic signed [NUMERATOR-1:0] divide_a;
+  logic signed [30:0] divide_b;
+  logic [DIVIDE-1:0]  divide_total;
+
+  always_ff @(posedge clk) begin
+    if (step[8]) begin
+      quotient_shift_b <= quotient_shift;
+      positive_b       <= positive_r;
+    end
+    if (step[11])
+      y2_r <= positive_b ? divide_total[61:31] : '0;
+  end
+
+  always_comb begin
+    divide_load   = step[10];
+    divide_offset = '0;
+    divide_a      = NUMERATOR'(t_r);
+    divide_b      = y1_r;
+    for (int i = 0; i < DIVIDES; i++)
+      if (step[12+i]) begin
+        divide_load   = 1'b1;
+        divide_offset = DIVIDE'(1) << (quotient_shift_b - 6'd1);
+        if (i == DIVIDES - 1)
+          divide_offset = divide_offset | (DIVIDE'(1) << (quotient_shift_b + 6'd8));
+        divide_a = rounded_b[i];
+        divide_b = y2_r;
+      end
+  end
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (NUMERATOR),
+    .B_WIDTH (31),
+    .WIDTH   (DIVIDE)
+  ) u_divide (
+    .clk        (clk),
+    .load       (divide_load),
+    .accumulate (1'b0),
+    .negate     (1'b0),
+    .offset     (divide_offset),
+    .a          (divide_a),
+    .b          (divide_b),
+    .total      (divide_total)
+  );
+
+  // A quotient of 2^34 or more is limited to 35 bits. Such an entry
+  // saturates the stored factor either way, and its square is larger than
+  // any P+ diagonal, so the next pivot is negative either way.
+  logic [39:0] quotient_r [3];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DIVIDES; i++)
+      if (step[13+i]) begin
+        if (i == DIVIDES - 1)
+          quotient_r[i] <= 40'($signed(divide_total) >>> (quotient_shift_b + 6'd9));
+        else
+          quotient_r[i] <= 40'(limit(80'($signed(divide_total) >>> quotient_shift_b), 35));
+      end
+  end
+
+  assign quotient = {quotient_r[2], quotient_r[1], quotient_r[0]};
+
+endmodule
