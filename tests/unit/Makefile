@@ -14,9 +14,9 @@ VECTORS := python3 $(BENCH)/gen_unit_vectors.py
 VERILATE = verilator --binary -j 4 -Wno-fatal --top-module $(1)_tb -Mdir $(BUILD)/obj_$(1)_$(2) \
            -GENGINES=$(2) $(BENCH)/$(1)_tb.sv
 
-.PHONY: all kalman kalman_small_r stokes model tap moment
+.PHONY: all kalman kalman_small_r stokes model tap moment cov
 
-all: kalman kalman_small_r stokes model tap moment
+all: kalman kalman_small_r stokes model tap moment cov
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -63,3 +63,17 @@ moment: | $(BUILD)
 	$(BUILD)/obj_srt_moment_acc_1/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
 	$(call VERILATE,srt_moment_acc,2) $(RTL)/srt_moment_acc.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_moment_acc_2/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
+
+# Covariance unit, random inputs and inputs traced from closed-loop runs
+COV_VECTORS := python3 $(BENCH)/gen_cov_vectors.py
+COV_RTL     := $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_cov.sv $(RTL)/srt_kalman_cov_root.sv \
+               $(RTL)/srt_kalman_cov_mac.sv $(RTL)/srt_kalman_cov_booth.sv \
+               $(RTL)/srt_kalman_cov_add.sv $(RTL)/srt_kalman_cov_delay.sv $(RTL)/srt_rsqrt_rom.sv
+
+cov: | $(BUILD)
+	$(COV_VECTORS) random 4000 $(BUILD)/cov_random.hex
+	$(COV_VECTORS) loop 16800 $(BUILD)/cov_loop.hex
+	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_cov_tb \
+	  -Mdir $(BUILD)/obj_cov $(BENCH)/srt_kalman_cov_tb.sv $(COV_RTL)
+	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_random.hex
+	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_loop.hex

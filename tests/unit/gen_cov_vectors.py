@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cov_vectors.py : reference vectors for the covariance unit bench
+# ============================================================================
+
+import argparse
+import math
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+
+import gen_cases  # noqa: E402
+import srt_fixed as fx  # noqa: E402
+import srt_float  # noqa: E402
+
+Q20 = 1 << 20
+FULL = (1 << 20) - 1
+DEFAULT = fx.DEFAULT_SETTINGS
+
+# Record fields, low bits first; the top bit of a record is left clear
+FIELDS = [("gain", 198), ("lower", 126), ("w", 36), ("q", 20), ("r", 20), ("x", 63),
+          ("tag", 8), ("expected", 126)]
+RECORD_BITS = 600
+
+
+def record(gain, six, w, q, r, x, tag):
+    _, expected = fx.joseph(None, fx.lower(six), gain, w, q, r, False, None)
+    values = {"gain": fx.pack_fields([value for row in gain for value in row], 22),
+              "lower": fx.pack_fields(six, 21), "w": fx.pack_fields(w, 12), "q": q, "r": r,
+              "x": x, "tag": tag, "expected": fx.pack_fields(expected, 21)}
+    word = 0
+    offset = 0
+    for name, width in FIELDS:
+        word |= fx.to_unsigned(values[name], width) << offset
+        offset += width
+    return word
+
+
+def write_records(path, words):
+    digits = RECORD_BITS // 4
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(format(word, "0%dx" % digits) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Random inputs
+# ----------------------------------------------------------------------------
+
+def log_uniform(rng, low, high):
+    return int(math.exp(rng.uniform(math.log(low), math.log(high))))
+
+
+def random_gain_entry(rng):
+    kind = rng.random()
+    if kind < 0.6:
+        return fx.sat(int(rng.uniform(-1.5, 1.5) * Q20), 22)
+    if kind < 0.75:
+        return fx.sat(int(rng.gauss(0, 0.05) * Q20), 22)
+    if kind < 0.9:
+        return rng.randrange(-(1 << 21), 1 << 21)
+    return rng.choice([-(1 << 21), (1 << 21) - 1, -1, 0, 1, Q20, -Q20])
+
+
+def random_gain(rng):
+    kind = rng.random()
+    if kind < 0.05:
+        return [[Q20 if i == j else 0 for j in range(3)] for i in range(3)]
+    if kind < 0.1:
+        return [[0] * 3 for _ in range(3)]
+    if kind < 0.15:
+        value = rng.choice([-(1 << 21), (1 << 21) - 1])
+        return [[value] * 3 for _ in range(3)]
+    return [[random_gain_entry(rng) for _ in range(3)] for _ in range(3)]
+
+
+def random_diagonal(rng):
+    kind = rng.random()
+    if kind < 0.1:
+        return 0
+    if kind < 0.2:
+        return FULL
+    if kind < 0.3:
+        return rng.randrange(16)
+    return log_uniform(rng, 1, FULL)
+
+
+def random_off_diagonal(rng, scale):
+    kind = rng.random()
+    if kind < 0.1:
+        return 0
+    if kind < 0.2:
+        return rng.choice([-(1 << 20), FULL])
+    if kind < 0.5:
+        return rng.randrange(-(1 << 20), 1 << 20)
+    return fx.sat(int(rng.uniform(-1, 1) * scale), 21)
+
+
+def random_lower(rng):
+    diagonal = [random_diagonal(rng) for _ in range(3)]
+    scale = max(max(diagonal), 1)
+    six = diagonal + [random_off_diagonal(rng, scale) for _ in range(3)]
+    if rng.random() < 0.1:
+        # One column only, so P is of rank one before the noise
+        six = [diagonal[0], 0, 0, six[3], six[4], 0]
+    return six
+
+
+def random_noise(rng):
+    return rng.choice([0, 1, rng.randrange(2, 256), FULL, rng.randrange(1 << 20),
+                       DEFAULT["q"], DEFAULT["r"]])
+
+
+def random_w(rng):
+    kind = rng.random()
+    if kind < 0.1:
+        return [0, 0, 0]
+    if kind < 0.2:
+        return [rng.choice([-2048, 2047, -1, 0, 1]) for _ in range(3)]
+    return [rng.randrange(-2048, 2048) for _ in range(3)]
+
+
+def random_records(rng, count):
+    words = []
+    for index in range(count):
+        gain = random_gain(rng)
+        six = random_lower(rng)
+        w = random_w(rng)
+        q = random_noise(rng)
+        r = random_noise(rng)
+        kind = rng.random()
+        if kind < 0.1:
+            # Singular P+: no process noise, no measurement noise
+            q, r, w = 0, 0, [0, 0, 0]
+        elif kind < 0.2:
+            r = 0
+        elif kind < 0.25:
+            q, r = 0, 0
+        words.append(record(gain, six, w, q, r, rng.getrandbits(63), index % 256))
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Closed-loop inputs
+# ----------------------------------------------------------------------------
+
+def loop_settings():
+    settings = []
+    for q in (1, 0x100, DEFAULT["q"]):
+        for r in (0, 1, 0x100, DEFAULT["r"]):
+            for rs in (DEFAULT["rs"], 0xFFFFF):
+                settings.append({"q": q, "r": r, "rs": rs})
+    return settings
+
+
+def loop_records(count, blocks):
+    # The arguments of every joseph() call of a run, thinned evenly
+    settings = loop_settings()
+    share = -(-count // len(settings))
+    joseph = fx.joseph
+    words = []
+    for number, setting in enumerate(settings):
+        calls = []
+
+        def recorded(x_new, lm, gain, w, q, r, trace, steps):
+            six = [lm[i][j] for i, j in fx.LOWER]
+            calls.append(([list(row) for row in gain], six, list(w), q, r, x_new))
+            return joseph(x_new, lm, gain, w, q, r, trace, steps)
+
+        fx.joseph = recorded
+        try:
+            tracker = fx.FixedTracker(setting)
+            channel = srt_float.Channel(seed=11 + number, **gen_cases.WORKLOAD)
+            srt_float.run_loop(tracker, channel, blocks)
+        finally:
+            fx.joseph = joseph
+        stride = max(1, len(calls) // share)
+        for gain, six, w, q, r, x_new in calls[::stride][:share]:
+            x = fx.pack_fields(x_new, 21)
+            words.append(record(gain, six, w, q, r, x, len(words) % 256))
+    return words
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["random", "loop"])
+    parser.add_argument("count", type=int)
+    parser.add_argument("output")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--blocks", type=int, default=4)
+    args = parser.parse_args()
+    if args.kind == "random":
+        words = random_records(random.Random(args.seed), args.count)
+    else:
+        words = loop_records(args.count, args.blocks)
+    write_records(args.output, words)
+    print("%s: %d records" % (args.output, len(words)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,136 @@
+// ============================================================================
+// srt_kalman_cov_tb.sv : covariance unit against the reference model
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module srt_kalman_cov_tb;
+
+  localparam int MAX_VECTORS = 32768;
+  localparam int BITS        = 600;
+  localparam int LATENCY     = srt_pkg::KALMAN_LATENCY_COV;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic [7:0]   in_tag = '0;
+  logic [197:0] in_gain = '0;
+  logic [125:0] in_state_l = '0;
+  logic [35:0]  in_w = '0;
+  logic [19:0]  in_q = '0;
+  logic [19:0]  in_r = '0;
+  logic [62:0]  in_x = '0;
+  logic         p_valid;
+  logic [7:0]   p_tag;
+  logic [62:0]  p_x;
+  logic [125:0] p_new;
+
+  logic [BITS-1:0] vectors [MAX_VECTORS];
+  int              issue_cycle [MAX_VECTORS];
+  string           vector_path;
+  int              count;
+  int              cycle = 0;
+  int              seen = 0;
+  int              passed = 0;
+  int              failed = 0;
+
+  always #0.625 clk = !clk;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  srt_kalman_cov u_dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (in_valid),
+    .in_tag     (in_tag),
+    .in_gain    (in_gain),
+    .in_state_l (in_state_l),
+    .in_w       (in_w),
+    .in_q       (in_q),
+    .in_r       (in_r),
+    .in_x       (in_x),
+    .p_valid    (p_valid),
+    .p_tag      (p_tag),
+    .p_x        (p_x),
+    .p_new      (p_new)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checker
+  // --------------------------------------------------------------------------
+
+  always @(negedge clk) begin
+    if (rst_n && p_valid) begin
+      logic [BITS-1:0] v;
+      v = vectors[seen];
+      if (p_new === v[596:471] && p_x === v[462:400] && p_tag === v[470:463]
+          && cycle == issue_cycle[seen] + LATENCY) begin
+        passed++;
+      end else begin
+        failed++;
+        if (failed <= 10)
+          $display("FAIL vector %0d: got %h x %h tag %h at %0d, expected %h x %h tag %h at %0d",
+                   seen, p_new, p_x, p_tag, cycle, v[596:471], v[462:400], v[470:463],
+                   issue_cycle[seen] + LATENCY);
+      end
+      seen++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vector_path))
+      vector_path = "cov.hex";
+    // Records leave the top bit clear, so an all-ones word marks the end
+    for (int i = 0; i < MAX_VECTORS; i++)
+      vectors[i] = '1;
+    $readmemh(vector_path, vectors);
+    count = 0;
+    while (count < MAX_VECTORS && !vectors[count][BITS-1])
+      count++;
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+
+    // Mostly back to back at the 8-cycle limit, sometimes with a gap
+    for (int i = 0; i < count; i++) begin
+      logic [BITS-1:0] v;
+      v          = vectors[i];
+      in_valid   = 1'b1;
+      in_gain    = v[197:0];
+      in_state_l = v[323:198];
+      in_w       = v[359:324];
+      in_q       = v[379:360];
+      in_r       = v[399:380];
+      in_x       = v[462:400];
+      in_tag     = v[470:463];
+      issue_cycle[i] = cycle;
+      @(negedge clk);
+      in_valid   = 1'b0;
+      in_gain    = 'x;
+      in_state_l = 'x;
+      in_w       = 'x;
+      in_q       = 'x;
+      in_r       = 'x;
+      in_x       = 'x;
+      in_tag     = 'x;
+      repeat (($urandom % 4 == 0) ? 7 + $urandom % 6 : 7) @(negedge clk);
+    end
+
+    repeat (LATENCY + 4) @(negedge clk);
+    if (seen != count) begin
+      failed++;
+      $display("FAIL %0d vectors sent, %0d results seen", count, seen);
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1);
+    $finish;
+  end
+
+endmodule
