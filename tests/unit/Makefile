@@ -73,7 +73,9 @@ COV_RTL     := $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_cov.sv $(RTL)/srt_kalman_cov_
 cov: | $(BUILD)
 	$(COV_VECTORS) random 4000 $(BUILD)/cov_random.hex
 	$(COV_VECTORS) loop 16800 $(BUILD)/cov_loop.hex
+	$(COV_VECTORS) root 4000 $(BUILD)/cov_root.hex
 	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_cov_tb \
 	  -Mdir $(BUILD)/obj_cov $(BENCH)/srt_kalman_cov_tb.sv $(COV_RTL)
 	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_random.hex
 	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_loop.hex
+	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_root.hex +root

@@ -142,6 +142,72 @@ def random_records(rng, count):
     return words
 
 
+def extreme_records():
+    # Largest magnitudes of every input, with and without noise
+    words = []
+    for gain_value in (-(1 << 21), (1 << 21) - 1):
+        for lower_value in (-(1 << 20), FULL):
+            for w_value in (-2048, 2047):
+                for q, r in ((FULL, FULL), (0, 0), (0, FULL)):
+                    gain = [[gain_value] * 3 for _ in range(3)]
+                    six = [FULL] * 3 + [lower_value] * 3
+                    words.append(record(gain, six, [w_value] * 3, q, r, 0, len(words)))
+    return words
+
+
+# ----------------------------------------------------------------------------
+# One pivot
+# ----------------------------------------------------------------------------
+
+def root_record(pivot, numerators):
+    # The unit limits an off-diagonal quotient to 35 bits, and rounds the
+    # diagonal to Q19 without saturation.
+    root = fx.rsqrt(pivot)
+    quotients = [fx.sat(fx.divide_root(value, root), 35) for value in numerators]
+    quotients.append(fx.round_shift(fx.divide_root(max(pivot - fx.FACTOR_FLOOR, 0), root), 9))
+    word = fx.to_unsigned(pivot, 72)
+    for index, value in enumerate(numerators):
+        word |= fx.to_unsigned(value, 72) << (72 + 72 * index)
+    for index, value in enumerate(quotients):
+        word |= fx.to_unsigned(value, 40) << (216 + 40 * index)
+    return word
+
+
+def random_signed(rng, bits):
+    length = rng.randrange(bits)
+    value = rng.getrandbits(length) | (1 << length) if length else rng.randrange(2)
+    return value if rng.random() < 0.5 else -value
+
+
+def root_records(rng, count):
+    floor = fx.FACTOR_FLOOR
+    fixed = [1, 2, 3, (1 << 10) - 1, 1 << 10, floor - 1, floor, floor + 1, (1 << 64) + floor,
+             (1 << 65) - 1, 0, -1, -floor, -(1 << 70)]
+    words = []
+    for index in range(count):
+        kind = rng.random()
+        if index < len(fixed):
+            pivot = fixed[index]
+        elif kind < 0.5:
+            length = rng.randrange(1, 66)
+            pivot = rng.getrandbits(length - 1) | (1 << (length - 1))
+        elif kind < 0.7:
+            pivot = rng.randrange(1, 1 << 12)
+        elif kind < 0.8:
+            pivot = (1 << rng.randrange(66)) + rng.choice([-1, 0, 1])
+        else:
+            pivot = random_signed(rng, 71)
+        numerators = []
+        for _ in range(2):
+            choice = rng.random()
+            if choice < 0.1:
+                numerators.append(rng.choice([0, (1 << 67) - 1, -(1 << 67), 1, -1]))
+            else:
+                numerators.append(random_signed(rng, 68))
+        words.append(root_record(pivot, numerators))
+    return words
+
+
 # ----------------------------------------------------------------------------
 # Closed-loop inputs
 # ----------------------------------------------------------------------------
@@ -185,14 +251,16 @@ def loop_records(count, blocks):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["random", "loop"])
+    parser.add_argument("kind", choices=["random", "loop", "root"])
     parser.add_argument("count", type=int)
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--blocks", type=int, default=4)
     args = parser.parse_args()
     if args.kind == "random":
-        words = random_records(random.Random(args.seed), args.count)
+        words = extreme_records() + random_records(random.Random(args.seed), args.count)
+    elif args.kind == "root":
+        words = root_records(random.Random(args.seed), args.count)
     else:
         words = loop_records(args.count, args.blocks)
     write_records(args.output, words)

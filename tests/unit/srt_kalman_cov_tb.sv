@@ -25,9 +25,18 @@ module srt_kalman_cov_tb;
   logic [62:0]  p_x;
   logic [125:0] p_new;
 
+  // One pivot of the factor on its own, fed every pivot and numerator width
+  logic             root_valid = 1'b0;
+  logic [71:0]      root_pivot = '0;
+  logic [1:0][71:0] root_numerator = '0;
+  logic [2:0][39:0] root_quotient;
+  logic [16:1]      root_step_q;
+  logic [16:0]      root_step;
+
   logic [BITS-1:0] vectors [MAX_VECTORS];
   int              issue_cycle [MAX_VECTORS];
   string           vector_path;
+  bit              root_mode;
   int              count;
   int              cycle = 0;
   int              seen = 0;
@@ -56,9 +65,40 @@ module srt_kalman_cov_tb;
     .p_new      (p_new)
   );
 
+  assign root_step = {root_step_q, root_valid};
+
+  always @(posedge clk)
+    root_step_q <= rst_n ? root_step[15:0] : '0;
+
+  srt_kalman_cov_root #(
+    .DIVIDES (3)
+  ) u_root (
+    .clk       (clk),
+    .step      (root_step[15:0]),
+    .pivot     (root_pivot),
+    .numerator (root_numerator),
+    .quotient  (root_quotient)
+  );
+
   // --------------------------------------------------------------------------
-  // Checker
+  // Checkers
   // --------------------------------------------------------------------------
+
+  // Root records: pivot, two numerators, then the three quotients
+  always @(negedge clk) begin
+    if (rst_n && root_mode && root_step[16]) begin
+      logic [BITS-1:0] v;
+      v = vectors[seen];
+      if (root_quotient === v[335:216]) begin
+        passed++;
+      end else begin
+        failed++;
+        if (failed <= 10)
+          $display("FAIL root vector %0d: got %h, expected %h", seen, root_quotient, v[335:216]);
+      end
+      seen++;
+    end
+  end
 
   always @(negedge clk) begin
     if (rst_n && p_valid) begin
@@ -93,9 +133,36 @@ module srt_kalman_cov_tb;
     while (count < MAX_VECTORS && !vectors[count][BITS-1])
       count++;
 
+    root_mode = $test$plusargs("root");
+
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
+
+    // Root inputs are held until the next record, as the pivot and
+    // numerator registers of the unit hold them.
+    if (root_mode) begin
+      for (int i = 0; i < count; i++) begin
+        logic [BITS-1:0] v;
+        v                 = vectors[i];
+        root_valid        = 1'b1;
+        root_pivot        = v[71:0];
+        root_numerator[0] = v[143:72];
+        root_numerator[1] = v[215:144];
+        @(negedge clk);
+        root_valid = 1'b0;
+        repeat (7) @(negedge clk);
+      end
+      repeat (20) @(negedge clk);
+      if (seen != count) begin
+        failed++;
+        $display("FAIL %0d vectors sent, %0d results seen", count, seen);
+      end
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0)
+        $fatal(1);
+      $finish;
+    end
 
     // Mostly back to back at the 8-cycle limit, sometimes with a gap
     for (int i = 0; i < count; i++) begin
