@@ -74,8 +74,12 @@ module srt_kalman_cov (
   // step[c] marks cycle c after in_valid. Bins are at least 8 cycles apart,
   // so each unit below serves one bin within 8 cycles, and every register
   // read more than 8 cycles after it is written goes through a copy.
-  logic [LATENCY:1] step_q;
-  logic [LATENCY:0] step;
+  // The last pivot's unit reads three steps past the latency, as its
+  // schedule is shared with the other two.
+  localparam int STEPS = PIVOT_2 + 18;
+
+  logic [STEPS:1] step_q;
+  logic [STEPS:0] step;
 
   assign step = {step_q, in_valid};
 
@@ -83,7 +87,7 @@ module srt_kalman_cov (
     if (!rst_n)
       step_q <= '0;
     else
-      step_q <= step[LATENCY-1:0];
+      step_q <= step[STEPS-1:0];
   end
 
   // --------------------------------------------------------------------------
@@ -391,33 +395,17 @@ module srt_kalman_cov (
   logic [2:0][39:0] quotient_0;
   logic [2:0][39:0] quotient_1;
   logic [2:0][39:0] quotient_2;
+  logic [2:0][71:0] square_0;
+  logic [2:0][71:0] square_1;
+  logic [65:0]      p_11_b;
+  logic [65:0]      p_21_b;
+  logic [65:0]      p_22_b;
+  logic [65:0]      p_22_c;
+  logic [71:0]      e22_b;
 
-  srt_kalman_cov_root #(
-    .DIVIDES (3)
-  ) u_root_0 (
-    .clk       (clk),
-    .step      (step[PIVOT_0 +: 16]),
-    .pivot     (72'($signed(p_r[0]))),
-    .numerator ({72'($signed(p_r[4])), 72'($signed(p_r[3]))}),
-    .quotient  (quotient_0)
-  );
-
-  // Cycles 23-25: d1 + floor = P11 + floor - L10^2, v21 = P21 - L20 L10
-  // and e22 = P22 + floor - L20^2, Q56
-  logic [65:0]        p_11_b;
-  logic [65:0]        p_21_b;
-  logic [65:0]        p_22_b;
-  logic [65:0]        p_22_c;
-  logic               s0_load;
-  logic [71:0]        s0_offset;
-  logic signed [34:0] s0_a;
-  logic signed [34:0] s0_b;
-  logic [71:0]        s0_total;
-  logic [71:0]        pivot_1_r;
-  logic [71:0]        v21_r;
-  logic [71:0]        e22_r;
-  logic [71:0]        e22_b;
-
+  // Column 0 quotients L10, L20 in cycles 21-22, then in cycles 23-25
+  // d1 + floor = P11 + floor - L10^2, v21 = P21 - L20 L10 and
+  // e22 = P22 + floor - L20^2 (Q56), then L00 in cycle 26
   always_ff @(posedge clk) begin
     if (step[16]) begin
       p_11_b <= p_r[1];
@@ -426,102 +414,59 @@ module srt_kalman_cov (
     end
     if (step[24])
       p_22_c <= p_22_b;
-  end
-
-  always_comb begin
-    s0_load   = step[23] || step[24] || step[25];
-    s0_offset = '0;
-    s0_a      = 35'(quotient_0[0]);
-    s0_b      = 35'(quotient_0[0]);
-    if (step[23])
-      s0_offset = 72'($signed(p_11_b));
-    if (step[24]) begin
-      s0_offset = 72'($signed(p_21_b));
-      s0_b      = 35'(quotient_0[1]);
-    end
-    if (step[25]) begin
-      s0_offset = 72'($signed(p_22_c));
-      s0_a      = 35'(quotient_0[1]);
-      s0_b      = 35'(quotient_0[1]);
-    end
-  end
-
-  srt_kalman_cov_mac #(
-    .A_WIDTH (35),
-    .B_WIDTH (35),
-    .WIDTH   (72)
-  ) u_square_0 (
-    .clk        (clk),
-    .load       (s0_load),
-    .accumulate (1'b0),
-    .negate     (1'b1),
-    .offset     (s0_offset),
-    .a          (s0_a),
-    .b          (s0_b),
-    .total      (s0_total)
-  );
-
-  always_ff @(posedge clk) begin
-    if (step[24])
-      pivot_1_r <= s0_total;
-    if (step[25])
-      v21_r <= s0_total;
-    if (step[26])
-      e22_r <= s0_total;
     if (step[34])
-      e22_b <= e22_r;
+      e22_b <= square_0[2];
   end
+
+  srt_kalman_cov_root #(
+    .DIVIDES  (3),
+    .SQUARES  (3),
+    .DIAGONAL (17)
+  ) u_root_0 (
+    .clk           (clk),
+    .step          (step[PIVOT_0 +: 19]),
+    .pivot         (72'($signed(p_r[0]))),
+    .numerator     ({72'($signed(p_r[4])), 72'($signed(p_r[3]))}),
+    .square_offset ({72'($signed(p_22_c)), 72'($signed(p_21_b)), 72'($signed(p_11_b))}),
+    .quotient      (quotient_0),
+    .square        (square_0)
+  );
 
   // --------------------------------------------------------------------------
   // E9 column 1
   // --------------------------------------------------------------------------
 
+  // L21 in cycle 37, L11 in cycle 38, d2 + floor = e22 - L21^2 in cycle 39
   srt_kalman_cov_root #(
-    .DIVIDES (2)
+    .DIVIDES  (2),
+    .SQUARES  (1),
+    .DIAGONAL (13)
   ) u_root_1 (
-    .clk       (clk),
-    .step      (step[PIVOT_1 +: 16]),
-    .pivot     (pivot_1_r),
-    .numerator ({72'd0, v21_r}),
-    .quotient  (quotient_1)
+    .clk           (clk),
+    .step          (step[PIVOT_1 +: 19]),
+    .pivot         (square_0[0]),
+    .numerator     ({72'd0, square_0[1]}),
+    .square_offset ({144'd0, e22_b}),
+    .quotient      (quotient_1),
+    .square        (square_1)
   );
-
-  // Cycle 39: d2 + floor = e22 - L21^2
-  logic [71:0] s1_total;
-  logic [71:0] pivot_2_r;
-
-  srt_kalman_cov_mac #(
-    .A_WIDTH (35),
-    .B_WIDTH (35),
-    .WIDTH   (72)
-  ) u_square_1 (
-    .clk        (clk),
-    .load       (step[39]),
-    .accumulate (1'b0),
-    .negate     (1'b1),
-    .offset     (e22_b),
-    .a          (35'(quotient_1[0])),
-    .b          (35'(quotient_1[0])),
-    .total      (s1_total)
-  );
-
-  always_ff @(posedge clk) begin
-    if (step[40])
-      pivot_2_r <= s1_total;
-  end
 
   // --------------------------------------------------------------------------
   // E9 column 2
   // --------------------------------------------------------------------------
 
   srt_kalman_cov_root #(
-    .DIVIDES (1)
+    .DIVIDES  (1),
+    .SQUARES  (0),
+    .DIAGONAL (12)
   ) u_root_2 (
-    .clk       (clk),
-    .step      (step[PIVOT_2 +: 16]),
-    .pivot     (pivot_2_r),
-    .numerator ('0),
-    .quotient  (quotient_2)
+    .clk           (clk),
+    .step          (step[PIVOT_2 +: 19]),
+    .pivot         (square_1[0]),
+    .numerator     ('0),
+    .square_offset ('0),
+    .quotient      (quotient_2),
+    .square        ()
   );
 
   // --------------------------------------------------------------------------
@@ -559,7 +504,7 @@ module srt_kalman_cov (
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l00 (
     .clk  (clk),
-    .load ({step[49], step[41], step[33], step[25]}),
+    .load ({step[52], step[44], step[36], step[28]}),
     .d    (stored_diagonal(quotient_0[2])),
     .q    (l00)
   );

@@ -3,19 +3,25 @@
 // ============================================================================
 
 module srt_kalman_cov_root #(
-  parameter int DIVIDES = 3
+  parameter int DIVIDES  = 3,
+  parameter int SQUARES  = 0,
+  parameter int DIAGONAL = 12
 ) (
   input  logic              clk,
-  input  logic [15:0]       step,
+  input  logic [18:0]       step,
   input  logic [71:0]       pivot,
   input  logic [1:0][71:0]  numerator,
-  output logic [2:0][39:0]  quotient
+  input  logic [2:0][71:0]  square_offset,
+  output logic [2:0][39:0]  quotient,
+  output logic [2:0][71:0]  square
 );
 
   // step[c] marks cycle c after the pivot d + floor is first valid. The
   // quotients of the off-diagonal numerators, Q28 and limited to 35 bits,
-  // come first; the last one is the diagonal, rounded straight to Q19 and
-  // left unsaturated.
+  // come first, in cycles 12 and 13, and the last quotient is the diagonal,
+  // in cycle DIAGONAL, rounded straight to Q19 and left unsaturated. Square
+  // k, offset - q0 q0, - q0 q1 or - q1 q1 of the first two quotients,
+  // takes cycle 14 + k in the same unit.
   localparam int PIVOT      = 72;
   localparam int NUMERATOR  = 45;
   localparam int NEWTON     = 64;
@@ -85,20 +91,20 @@ module srt_kalman_cov_root #(
   // --------------------------------------------------------------------------
 
   logic [28:0] seed;
-  logic [29:0] square;
+  logic [29:0] seed_square;
   logic [28:0] seed_r;
-  logic [29:0] square_r;
+  logic [29:0] seed_square_r;
 
   srt_rsqrt_rom u_rom (
     .index  (md_r[29:22]),
     .seed   (seed),
-    .square (square)
+    .square (seed_square)
   );
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      seed_r   <= seed;
-      square_r <= square;
+      seed_r        <= seed;
+      seed_square_r <= seed_square;
     end
   end
 
@@ -187,7 +193,7 @@ module srt_kalman_cov_root #(
     newton_a      = '0;
     newton_b      = '0;
     if (step[2]) begin
-      newton_a = 33'(square_r);
+      newton_a = 33'(seed_square_r);
       newton_b = 31'(md_r);
     end
     if (step[4]) begin
@@ -232,17 +238,32 @@ module srt_kalman_cov_root #(
   // Last step and quotients
   // --------------------------------------------------------------------------
 
-  // Cycle 10 forms y2 = y1 t1 >> 31, and cycle 12 + i the quotient
-  // (n y2 + 2^(s-1)) >> s of numerator i. The diagonal adds 2^(s+8) and
-  // shifts by s + 9, which is the rounding to Q19 taken in the same step.
+  // Cycle 10 forms y2 = y1 t1 >> 31, and the quotient of numerator n is
+  // (n y2 + 2^(s-1)) >> s. The diagonal adds 2^(s+8) and shifts by s + 9,
+  // which is the rounding to Q19 taken in the same step.
+  function automatic int divide_step(input int i);
+    return (i == DIVIDES - 1) ? DIAGONAL : 12 + i;
+  endfunction
+
+  function automatic int square_first(input int k);
+    return (k == 2) ? 1 : 0;
+  endfunction
+
+  function automatic int square_second(input int k);
+    return (k == 0) ? 0 : 1;
+  endfunction
+
   logic [5:0]         quotient_shift_b;
   logic               positive_b;
   logic signed [30:0] y2_r;
   logic               divide_load;
+  logic               divide_negate;
   logic [DIVIDE-1:0]  divide_offset;
   logic signed [NUMERATOR-1:0] divide_a;
-  logic signed [30:0] divide_b;
+  logic signed [34:0] divide_b;
   logic [DIVIDE-1:0]  divide_total;
+  logic [39:0]        quotient_r [3];
+  logic [71:0]        square_r   [3];
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
@@ -255,29 +276,38 @@ module srt_kalman_cov_root #(
 
   always_comb begin
     divide_load   = step[10];
+    divide_negate = 1'b0;
     divide_offset = '0;
     divide_a      = NUMERATOR'(t_r);
-    divide_b      = y1_r;
+    divide_b      = 35'(y1_r);
     for (int i = 0; i < DIVIDES; i++)
-      if (step[12+i]) begin
+      if (step[divide_step(i)]) begin
         divide_load   = 1'b1;
         divide_offset = DIVIDE'(1) << (quotient_shift_b - 6'd1);
         if (i == DIVIDES - 1)
           divide_offset = divide_offset | (DIVIDE'(1) << (quotient_shift_b + 6'd8));
         divide_a = rounded_b[i];
-        divide_b = y2_r;
+        divide_b = 35'(y2_r);
+      end
+    for (int k = 0; k < SQUARES; k++)
+      if (step[14+k]) begin
+        divide_load   = 1'b1;
+        divide_negate = 1'b1;
+        divide_offset = DIVIDE'($signed(square_offset[k]));
+        divide_a      = NUMERATOR'($signed(quotient_r[square_first(k)][34:0]));
+        divide_b      = quotient_r[square_second(k)][34:0];
       end
   end
 
   srt_kalman_cov_mac #(
     .A_WIDTH (NUMERATOR),
-    .B_WIDTH (31),
+    .B_WIDTH (35),
     .WIDTH   (DIVIDE)
   ) u_divide (
     .clk        (clk),
     .load       (divide_load),
     .accumulate (1'b0),
-    .negate     (1'b0),
+    .negate     (divide_negate),
     .offset     (divide_offset),
     .a          (divide_a),
     .b          (divide_b),
@@ -287,18 +317,20 @@ module srt_kalman_cov_root #(
   // A quotient of 2^34 or more is limited to 35 bits. Such an entry
   // saturates the stored factor either way, and its square is larger than
   // any P+ diagonal, so the next pivot is negative either way.
-  logic [39:0] quotient_r [3];
-
   always_ff @(posedge clk) begin
     for (int i = 0; i < DIVIDES; i++)
-      if (step[13+i]) begin
+      if (step[divide_step(i)+1]) begin
         if (i == DIVIDES - 1)
           quotient_r[i] <= 40'($signed(divide_total) >>> (quotient_shift_b + 6'd9));
         else
           quotient_r[i] <= 40'(limit(80'($signed(divide_total) >>> quotient_shift_b), 35));
       end
+    for (int k = 0; k < SQUARES; k++)
+      if (step[15+k])
+        square_r[k] <= divide_total[71:0];
   end
 
   assign quotient = {quotient_r[2], quotient_r[1], quotient_r[0]};
+  assign square   = {square_r[2], square_r[1], square_r[0]};
 
 endmodule

@@ -30,8 +30,8 @@ module srt_kalman_cov_tb;
   logic [71:0]      root_pivot = '0;
   logic [1:0][71:0] root_numerator = '0;
   logic [2:0][39:0] root_quotient;
-  logic [16:1]      root_step_q;
-  logic [16:0]      root_step;
+  logic [18:1]      root_step_q;
+  logic [18:0]      root_step;
 
   logic [BITS-1:0] vectors [MAX_VECTORS];
   int              issue_cycle [MAX_VECTORS];
@@ -68,16 +68,20 @@ module srt_kalman_cov_tb;
   assign root_step = {root_step_q, root_valid};
 
   always @(posedge clk)
-    root_step_q <= rst_n ? root_step[15:0] : '0;
+    root_step_q <= rst_n ? root_step[17:0] : '0;
 
   srt_kalman_cov_root #(
-    .DIVIDES (3)
+    .DIVIDES  (3),
+    .SQUARES  (0),
+    .DIAGONAL (14)
   ) u_root (
-    .clk       (clk),
-    .step      (root_step[15:0]),
-    .pivot     (root_pivot),
-    .numerator (root_numerator),
-    .quotient  (root_quotient)
+    .clk           (clk),
+    .step          (root_step),
+    .pivot         (root_pivot),
+    .numerator     (root_numerator),
+    .square_offset ('0),
+    .quotient      (root_quotient),
+    .square        ()
   );
 
   // --------------------------------------------------------------------------
