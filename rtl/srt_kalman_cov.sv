@@ -27,6 +27,10 @@ module srt_kalman_cov (
   localparam int PIVOT_2 = 41;
   localparam int DONE    = 55;
 
+  if (LATENCY != DONE + 1) begin : g_latency
+    $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 1");
+  end
+
   localparam logic [69:0] FLOOR_16 = 70'd1 << 28;
 
   typedef logic [39:0] row_t;
@@ -74,8 +78,8 @@ module srt_kalman_cov (
   // step[c] marks cycle c after in_valid. Bins are at least 8 cycles apart,
   // so each unit below serves one bin within 8 cycles, and every register
   // read more than 8 cycles after it is written goes through a copy.
-  // The last pivot's unit reads three steps past the latency, as its
-  // schedule is shared with the other two.
+  // The vector runs past the latency only to fill the step port of the last
+  // pivot, which leaves those bits unused.
   localparam int STEPS = PIVOT_2 + 18;
 
   logic [STEPS:1] step_q;
@@ -98,7 +102,7 @@ module srt_kalman_cov (
   logic signed [20:0] lower_r  [3][3];
   logic signed [11:0] w_r      [3];
   logic        [19:0] q_r;
-  logic        [20:0] q_r_sum;
+  logic        [20:0] noise_r;
   logic signed [23:0] cross_r  [6];
   logic signed [23:0] cross_in [6];
   row_t               noise_sum;
@@ -132,7 +136,7 @@ module srt_kalman_cov (
         end
       end
       q_r     <= in_q;
-      q_r_sum <= noise_sum[20:0];
+      noise_r <= noise_sum[20:0];
       for (int p = 0; p < 6; p++)
         cross_r[p] <= cross_in[p];
     end
@@ -142,15 +146,13 @@ module srt_kalman_cov (
   // E8 units
   // --------------------------------------------------------------------------
 
-  // Unit X, cycles 1-3: A = sat31((2^20 L - K L + 2^10) >> 11), units 0-2
-  //   column 0 of row m, units 3-5 column 1 (cycles 1-2) and column 2
-  //   (cycle 3) of row m - 3
-  // Unit X, cycles 4-6: 16 sum_k A_ik A_jk of entry m
-  // Unit Y, cycles 1-3: K K^T of entry m
-  // Unit Y, cycles 4-6: q 2^20 cross + (q + r) K K^T + b_i b_j + 8, and
-  //   16 floor on the diagonal
-  // Unit B, cycles 1-3: b = K w
-  // Cycle 8: P = (X + Y) >> 4, so the diagonal holds P + floor.
+  // Unit X: A = sat31((2^20 L - K L + 2^10) >> 11) in cycles 1-3, units
+  //   0-2 column 0 of row m, units 3-5 columns 1 and 2 of row m - 3;
+  //   16 (A A^T)_m in cycles 4-6
+  // Unit Y: (K K^T)_m in cycles 1-3; 2^20 q cross + (q + r) K K^T + b_i b_j
+  //   + 8 in cycles 4-6, with 16 floor on the diagonal
+  // Unit B: b = K w in cycles 1-3
+  // Cycle 8: P = (X + Y) >> 4, which holds P + floor on the diagonal
   localparam int X_WIDTH = 68;
   localparam int Y_WIDTH = 70;
 
@@ -343,7 +345,7 @@ module srt_kalman_cov (
       if (step[5]) begin
         y_accumulate[m] = 1'b1;
         y_a[m]          = kk_r[m];
-        y_b[m]          = 35'({1'b0, q_r_sum});
+        y_b[m]          = 35'({1'b0, noise_r});
       end
       if (step[6]) begin
         y_accumulate[m] = 1'b1;
@@ -403,9 +405,9 @@ module srt_kalman_cov (
   logic [65:0]      p_22_c;
   logic [71:0]      e22_b;
 
-  // Column 0 quotients L10, L20 in cycles 21-22, then in cycles 23-25
-  // d1 + floor = P11 + floor - L10^2, v21 = P21 - L20 L10 and
-  // e22 = P22 + floor - L20^2 (Q56), then L00 in cycle 26
+  // Factor entries 10 and 20 in cycles 21-22, then d1 + floor = P11 + floor
+  // - f10^2, v21 = P21 - f20 f10 and e22 = P22 + floor - f20^2 in cycles
+  // 23-25 (Q56), then entry 00 in cycle 26
   always_ff @(posedge clk) begin
     if (step[16]) begin
       p_11_b <= p_r[1];
@@ -436,7 +438,8 @@ module srt_kalman_cov (
   // E9 column 1
   // --------------------------------------------------------------------------
 
-  // L21 in cycle 37, L11 in cycle 38, d2 + floor = e22 - L21^2 in cycle 39
+  // Entry 21 in cycle 37, entry 11 in cycle 38, d2 + floor = e22 - f21^2 in
+  // cycle 39
   srt_kalman_cov_root #(
     .DIVIDES  (2),
     .SQUARES  (1),
