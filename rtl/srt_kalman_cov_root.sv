@@ -46,11 +46,11 @@ module srt_kalman_cov_root #(
   // Normalization
   // --------------------------------------------------------------------------
 
-  // d = md 2^(2h - 30) with md in [2^28, 2^30), so k = 2h - 30, the shift of
-  // the root is 28 + h, pre = max(0, h - 5) and the quotient shift
-  // min(28 + h, 33).
+  // The pivot is md 2^(2h - 30), h its length halved and rounded up, with md
+  // in [2^28, 2^30). So k = 2h - 30, the shift of the root is 28 + h,
+  // pre = max(0, h - 5) and the quotient shift min(28 + h, 33).
   logic [29:0] md_in;
-  logic [5:0]  half_in;
+  logic [5:0]  half_length_in;
   logic        positive_in;
 
   always_comb begin
@@ -60,29 +60,29 @@ module srt_kalman_cov_root #(
     for (int b = 0; b < PIVOT - 1; b++)
       if (pivot[b])
         length = 7'(b + 1);
-    half_in     = 6'((length + 7'd1) >> 1);
-    positive_in = !pivot[PIVOT-1] && (length != 0);
-    extended    = {2'd0, pivot[PIVOT-2:0], 31'd0};
-    md_in       = '0;
+    half_length_in = 6'((length + 7'd1) >> 1);
+    positive_in    = !pivot[PIVOT-1] && (length != 0);
+    extended       = {2'd0, pivot[PIVOT-2:0], 31'd0};
+    md_in          = '0;
     for (int h = 1; h <= 36; h++)
-      if (half_in == 6'(h))
+      if (half_length_in == 6'(h))
         md_in = extended[2*h+1 +: 30];
   end
 
   logic [29:0] md_r;
-  logic [5:0]  half_r;
+  logic [5:0]  half_length_r;
   logic        positive_r;
   logic [4:0]  pre;
   logic [5:0]  quotient_shift;
 
-  assign pre            = (half_r > 6'd5) ? 5'(half_r - 6'd5) : 5'd0;
-  assign quotient_shift = (half_r >= 6'd5) ? 6'd33 : 6'd28 + half_r;
+  assign pre            = (half_length_r > 6'd5) ? 5'(half_length_r - 6'd5) : 5'd0;
+  assign quotient_shift = (half_length_r >= 6'd5) ? 6'd33 : 6'd28 + half_length_r;
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      md_r       <= md_in;
-      half_r     <= half_in;
-      positive_r <= positive_in;
+      md_r          <= md_in;
+      half_length_r <= half_length_in;
+      positive_r    <= positive_in;
     end
   end
 
@@ -117,14 +117,14 @@ module srt_kalman_cov_root #(
   // and 0 when d < 0. A numerator of 2^44 or more gives a quotient of at
   // least 2^38, so the limit to 45 bits changes no result (see the quotient
   // limit below).
-  logic [71:0]                numerator_sum   [DIVIDES];
-  logic [71:0]                numerator_sum_r [DIVIDES];
-  logic                       negative_r;
-  logic signed [NUMERATOR-1:0] rounded_r      [DIVIDES];
-  logic signed [NUMERATOR-1:0] rounded_b      [DIVIDES];
-  logic [71:0]                half_bit;
+  logic [71:0]                 numerator_sum   [DIVIDES];
+  logic [71:0]                 numerator_sum_r [DIVIDES];
+  logic                        negative_r;
+  logic signed [NUMERATOR-1:0] rounded_r       [DIVIDES];
+  logic signed [NUMERATOR-1:0] rounded_b       [DIVIDES];
+  logic [71:0]                 rounding_bit;
 
-  assign half_bit = (pre != 5'd0) ? (72'd1 << (pre - 5'd1)) : 72'd0;
+  assign rounding_bit = (pre != 5'd0) ? (72'd1 << (pre - 5'd1)) : 72'd0;
 
   for (genvar i = 0; i < DIVIDES; i++) begin : g_numerator
     logic [71:0] value;
@@ -140,8 +140,8 @@ module srt_kalman_cov_root #(
       assign third = '0;
     end
 
-    assign first_sum   = value ^ half_bit ^ third;
-    assign first_carry = ((value & half_bit) | (value & third) | (half_bit & third)) << 1;
+    assign first_sum   = value ^ rounding_bit ^ third;
+    assign first_carry = ((value & rounding_bit) | (value & third) | (rounding_bit & third)) << 1;
 
     srt_kalman_cov_add #(
       .WIDTH (72)
@@ -253,17 +253,17 @@ module srt_kalman_cov_root #(
     return (k == 0) ? 0 : 1;
   endfunction
 
-  logic [5:0]         quotient_shift_b;
-  logic               positive_b;
-  logic signed [30:0] y2_r;
-  logic               divide_load;
-  logic               divide_negate;
-  logic [DIVIDE-1:0]  divide_offset;
+  logic [5:0]                  quotient_shift_b;
+  logic                        positive_b;
+  logic signed [30:0]          y2_r;
+  logic                        divide_load;
+  logic                        divide_negate;
+  logic [DIVIDE-1:0]           divide_offset;
   logic signed [NUMERATOR-1:0] divide_a;
-  logic signed [34:0] divide_b;
-  logic [DIVIDE-1:0]  divide_total;
-  logic [39:0]        quotient_r [3];
-  logic [71:0]        square_r   [3];
+  logic signed [34:0]          divide_b;
+  logic [DIVIDE-1:0]           divide_total;
+  logic [39:0]                 quotient_r [3];
+  logic [71:0]                 square_r   [3];
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
