@@ -23,9 +23,9 @@ module srt_kalman_cov (
 
   // Pivot cycles and the cycle of the output registers
   localparam int PIVOT_0 = 9;
-  localparam int PIVOT_1 = 25;
-  localparam int PIVOT_2 = 41;
-  localparam int DONE    = 55;
+  localparam int PIVOT_1 = 24;
+  localparam int PIVOT_2 = 39;
+  localparam int DONE    = 52;
 
   if (LATENCY != DONE + 1) begin : g_latency
     $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 1");
@@ -80,7 +80,7 @@ module srt_kalman_cov (
   // read more than 8 cycles after it is written goes through a copy.
   // The vector runs past the latency only to fill the step port of the last
   // pivot, which leaves those bits unused.
-  localparam int STEPS = PIVOT_2 + 18;
+  localparam int STEPS = PIVOT_2 + 17;
 
   logic [STEPS:1] step_q;
   logic [STEPS:0] step;
@@ -402,34 +402,31 @@ module srt_kalman_cov (
   logic [65:0]      p_11_b;
   logic [65:0]      p_21_b;
   logic [65:0]      p_22_b;
-  logic [65:0]      p_22_c;
   logic [71:0]      e22_b;
 
-  // Factor entries 10 and 20 in cycles 21-22, then d1 + floor = P11 + floor
+  // Factor entries 10 and 20 in cycles 20-21, then d1 + floor = P11 + floor
   // - f10^2, v21 = P21 - f20 f10 and e22 = P22 + floor - f20^2 in cycles
-  // 23-25 (Q56), then entry 00 in cycle 26
+  // 22-24 (Q56), then entry 00 in cycle 25
   always_ff @(posedge clk) begin
     if (step[16]) begin
       p_11_b <= p_r[1];
       p_21_b <= p_r[5];
       p_22_b <= p_r[2];
     end
-    if (step[24])
-      p_22_c <= p_22_b;
-    if (step[34])
+    if (step[33])
       e22_b <= square_0[2];
   end
 
   srt_kalman_cov_root #(
     .DIVIDES  (3),
     .SQUARES  (3),
-    .DIAGONAL (17)
+    .DIAGONAL (16)
   ) u_root_0 (
     .clk           (clk),
-    .step          (step[PIVOT_0 +: 19]),
+    .step          (step[PIVOT_0 +: 18]),
     .pivot         (72'($signed(p_r[0]))),
     .numerator     ({72'($signed(p_r[4])), 72'($signed(p_r[3]))}),
-    .square_offset ({72'($signed(p_22_c)), 72'($signed(p_21_b)), 72'($signed(p_11_b))}),
+    .square_offset ({72'($signed(p_22_b)), 72'($signed(p_21_b)), 72'($signed(p_11_b))}),
     .quotient      (quotient_0),
     .square        (square_0)
   );
@@ -438,15 +435,15 @@ module srt_kalman_cov (
   // E9 column 1
   // --------------------------------------------------------------------------
 
-  // Entry 21 in cycle 37, entry 11 in cycle 38, d2 + floor = e22 - f21^2 in
-  // cycle 39
+  // Entry 21 in cycle 35, entry 11 in cycle 36, d2 + floor = e22 - f21^2 in
+  // cycle 37
   srt_kalman_cov_root #(
     .DIVIDES  (2),
     .SQUARES  (1),
-    .DIAGONAL (13)
+    .DIAGONAL (12)
   ) u_root_1 (
     .clk           (clk),
-    .step          (step[PIVOT_1 +: 19]),
+    .step          (step[PIVOT_1 +: 18]),
     .pivot         (square_0[0]),
     .numerator     ({72'd0, square_0[1]}),
     .square_offset ({144'd0, e22_b}),
@@ -461,10 +458,10 @@ module srt_kalman_cov (
   srt_kalman_cov_root #(
     .DIVIDES  (1),
     .SQUARES  (0),
-    .DIAGONAL (12)
+    .DIAGONAL (11)
   ) u_root_2 (
     .clk           (clk),
-    .step          (step[PIVOT_2 +: 19]),
+    .step          (step[PIVOT_2 +: 18]),
     .pivot         (square_1[0]),
     .numerator     ('0),
     .square_offset ('0),
@@ -493,35 +490,35 @@ module srt_kalman_cov (
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l10 (
     .clk  (clk),
-    .load ({step[47], step[39], step[31], step[23]}),
+    .load ({step[46], step[38], step[30], step[22]}),
     .d    (stored(quotient_0[0])),
     .q    (l10)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l20 (
     .clk  (clk),
-    .load ({step[48], step[40], step[32], step[24]}),
+    .load ({step[47], step[39], step[31], step[23]}),
     .d    (stored(quotient_0[1])),
     .q    (l20)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l00 (
     .clk  (clk),
-    .load ({step[52], step[44], step[36], step[28]}),
+    .load ({step[51], step[43], step[35], step[27]}),
     .d    (stored_diagonal(quotient_0[2])),
     .q    (l00)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l21 (
     .clk  (clk),
-    .load ({step[47], step[39]}),
+    .load ({step[45], step[37]}),
     .d    (stored(quotient_1[0])),
     .q    (l21)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l11 (
     .clk  (clk),
-    .load ({step[48], step[40]}),
+    .load ({step[46], step[38]}),
     .d    (stored_diagonal(quotient_1[1])),
     .q    (l11)
   );

@@ -5,10 +5,10 @@
 module srt_kalman_cov_root #(
   parameter int DIVIDES  = 3,
   parameter int SQUARES  = 0,
-  parameter int DIAGONAL = 12
+  parameter int DIAGONAL = 11
 ) (
   input  logic              clk,
-  input  logic [18:0]       step,
+  input  logic [17:0]       step,
   input  logic [71:0]       pivot,
   input  logic [1:0][71:0]  numerator,
   input  logic [2:0][71:0]  square_offset,
@@ -18,10 +18,10 @@ module srt_kalman_cov_root #(
 
   // step[c] marks cycle c after the pivot d + floor is first valid. The
   // quotients of the off-diagonal numerators, Q28 and limited to 35 bits,
-  // come first, in cycles 12 and 13, and the last quotient is the diagonal,
+  // come first, in cycles 11 and 12, and the last quotient is the diagonal,
   // in cycle DIAGONAL, rounded straight to Q19 and left unsaturated. Square
   // k, offset - q0 q0, - q0 q1 or - q1 q1 of the first two quotients,
-  // takes cycle 14 + k in the same unit.
+  // takes cycle 13 + k in the same unit.
   localparam int PIVOT      = 72;
   localparam int NUMERATOR  = 45;
   localparam int NEWTON     = 64;
@@ -49,29 +49,50 @@ module srt_kalman_cov_root #(
   // The pivot is md 2^(2h - 30), h its length halved and rounded up, with md
   // in [2^28, 2^30). So k = 2h - 30, the shift of the root is 28 + h,
   // pre = max(0, h - 5) and the quotient shift min(28 + h, 33).
-  logic [29:0] md_in;
-  logic [5:0]  half_length_in;
-  logic        positive_in;
+  // The leading nonzero bit pair selects md and the seed in the same cycle:
+  // a prefix OR over 36 pairs, a 36-way AND-OR select and the 8-input ROM,
+  // about the depth of an operand select and a Booth tree.
+  localparam int PAIRS = 36;
+
+  logic [PAIRS:1] pair_nonzero;
+  logic [PAIRS:1] leading;
+  logic [29:0]    md_in;
+  logic [5:0]     half_length_in;
+  logic           positive_in;
+  logic [28:0]    seed;
+  logic [29:0]    seed_square;
 
   always_comb begin
-    logic [6:0]   length;
     logic [103:0] extended;
-    length = '0;
-    for (int b = 0; b < PIVOT - 1; b++)
-      if (pivot[b])
-        length = 7'(b + 1);
-    half_length_in = 6'((length + 7'd1) >> 1);
-    positive_in    = !pivot[PIVOT-1] && (length != 0);
+    logic         higher;
+    for (int h = 1; h <= PAIRS; h++)
+      pair_nonzero[h] = (h == PAIRS) ? pivot[2*h-2] : (pivot[2*h-1] || pivot[2*h-2]);
+    higher = 1'b0;
+    for (int h = PAIRS; h >= 1; h--) begin
+      leading[h] = pair_nonzero[h] && !higher;
+      higher     = higher || pair_nonzero[h];
+    end
     extended       = {2'd0, pivot[PIVOT-2:0], 31'd0};
     md_in          = '0;
-    for (int h = 1; h <= 36; h++)
-      if (half_length_in == 6'(h))
-        md_in = extended[2*h+1 +: 30];
+    half_length_in = '0;
+    for (int h = 1; h <= PAIRS; h++) begin
+      md_in          = md_in | ({30{leading[h]}} & extended[2*h+1 +: 30]);
+      half_length_in = half_length_in | ({6{leading[h]}} & 6'(h));
+    end
+    positive_in = !pivot[PIVOT-1] && higher;
   end
+
+  srt_rsqrt_rom u_rom (
+    .index  (md_in[29:22]),
+    .seed   (seed),
+    .square (seed_square)
+  );
 
   logic [29:0] md_r;
   logic [5:0]  half_length_r;
   logic        positive_r;
+  logic [28:0] seed_r;
+  logic [29:0] seed_square_r;
   logic [4:0]  pre;
   logic [5:0]  quotient_shift;
 
@@ -83,26 +104,6 @@ module srt_kalman_cov_root #(
       md_r          <= md_in;
       half_length_r <= half_length_in;
       positive_r    <= positive_in;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Seed
-  // --------------------------------------------------------------------------
-
-  logic [28:0] seed;
-  logic [29:0] seed_square;
-  logic [28:0] seed_r;
-  logic [29:0] seed_square_r;
-
-  srt_rsqrt_rom u_rom (
-    .index  (md_r[29:22]),
-    .seed   (seed),
-    .square (seed_square)
-  );
-
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
       seed_r        <= seed;
       seed_square_r <= seed_square;
     end
@@ -174,7 +175,7 @@ module srt_kalman_cov_root #(
   // Newton steps
   // --------------------------------------------------------------------------
 
-  // Cycles 2-9: t0 = 3 2^30 - (md sq0 >> 28), y1 = y0 t0 >> 31,
+  // Cycles 1-8: t0 = 3 2^30 - (md sq0 >> 28), y1 = y0 t0 >> 31,
   // sq1 = y1 y1 >> 28, t1 = 3 2^30 - (md sq1 >> 28). The subtraction rides
   // on a negated product with the offset 3 2^58 + 2^28 - 1, whose low part
   // turns the floor of md sq into the floor of the difference.
@@ -188,23 +189,23 @@ module srt_kalman_cov_root #(
   logic signed [31:0]         square_1_r;
 
   always_comb begin
-    newton_load   = step[2] || step[4] || step[6] || step[8];
-    newton_negate = step[2] || step[8];
+    newton_load   = step[1] || step[3] || step[5] || step[7];
+    newton_negate = step[1] || step[7];
     newton_a      = '0;
     newton_b      = '0;
-    if (step[2]) begin
+    if (step[1]) begin
       newton_a = 33'(seed_square_r);
       newton_b = 31'(md_r);
     end
-    if (step[4]) begin
+    if (step[3]) begin
       newton_a = t_r;
       newton_b = 31'(seed_r);
     end
-    if (step[6]) begin
+    if (step[5]) begin
       newton_a = 33'(y1_r);
       newton_b = y1_r;
     end
-    if (step[8]) begin
+    if (step[7]) begin
       newton_a = 33'(square_1_r);
       newton_b = 31'(md_r);
     end
@@ -226,11 +227,11 @@ module srt_kalman_cov_root #(
   );
 
   always_ff @(posedge clk) begin
-    if (step[3] || step[9])
+    if (step[2] || step[8])
       t_r <= newton_total[60:28];
-    if (step[5])
+    if (step[4])
       y1_r <= newton_total[61:31];
-    if (step[7])
+    if (step[6])
       square_1_r <= newton_total[59:28];
   end
 
@@ -238,11 +239,12 @@ module srt_kalman_cov_root #(
   // Last step and quotients
   // --------------------------------------------------------------------------
 
-  // Cycle 10 forms y2 = y1 t1 >> 31, and the quotient of numerator n is
+  // Cycle 9 forms y2 = y1 t1 >> 31, and the quotient of numerator n is
   // (n y2 + 2^(s-1)) >> s. The diagonal adds 2^(s+8) and shifts by s + 9,
-  // which is the rounding to Q19 taken in the same step.
+  // which is the rounding to Q19 taken in the same step. The shift is
+  // copied in cycles 8 and 16, as the quotients reach cycle 17.
   function automatic int divide_step(input int i);
-    return (i == DIVIDES - 1) ? DIAGONAL : 12 + i;
+    return (i == DIVIDES - 1) ? DIAGONAL : 11 + i;
   endfunction
 
   function automatic int square_first(input int k);
@@ -254,6 +256,8 @@ module srt_kalman_cov_root #(
   endfunction
 
   logic [5:0]                  quotient_shift_b;
+  logic [5:0]                  quotient_shift_c;
+  logic [5:0]                  divide_shift;
   logic                        positive_b;
   logic signed [30:0]          y2_r;
   logic                        divide_load;
@@ -270,12 +274,16 @@ module srt_kalman_cov_root #(
       quotient_shift_b <= quotient_shift;
       positive_b       <= positive_r;
     end
-    if (step[11])
+    if (step[16])
+      quotient_shift_c <= quotient_shift_b;
+    if (step[10])
       y2_r <= positive_b ? divide_total[61:31] : '0;
   end
 
+  assign divide_shift = step[17] ? quotient_shift_c : quotient_shift_b;
+
   always_comb begin
-    divide_load   = step[10];
+    divide_load   = step[9];
     divide_negate = 1'b0;
     divide_offset = '0;
     divide_a      = NUMERATOR'(t_r);
@@ -283,14 +291,14 @@ module srt_kalman_cov_root #(
     for (int i = 0; i < DIVIDES; i++)
       if (step[divide_step(i)]) begin
         divide_load   = 1'b1;
-        divide_offset = DIVIDE'(1) << (quotient_shift_b - 6'd1);
+        divide_offset = DIVIDE'(1) << (divide_shift - 6'd1);
         if (i == DIVIDES - 1)
-          divide_offset = divide_offset | (DIVIDE'(1) << (quotient_shift_b + 6'd8));
+          divide_offset = divide_offset | (DIVIDE'(1) << (divide_shift + 6'd8));
         divide_a = rounded_b[i];
         divide_b = 35'(y2_r);
       end
     for (int k = 0; k < SQUARES; k++)
-      if (step[14+k]) begin
+      if (step[13+k]) begin
         divide_load   = 1'b1;
         divide_negate = 1'b1;
         divide_offset = DIVIDE'($signed(square_offset[k]));
@@ -321,12 +329,12 @@ module srt_kalman_cov_root #(
     for (int i = 0; i < DIVIDES; i++)
       if (step[divide_step(i)+1]) begin
         if (i == DIVIDES - 1)
-          quotient_r[i] <= 40'($signed(divide_total) >>> (quotient_shift_b + 6'd9));
+          quotient_r[i] <= 40'($signed(divide_total) >>> (divide_shift + 6'd9));
         else
-          quotient_r[i] <= 40'(limit(80'($signed(divide_total) >>> quotient_shift_b), 35));
+          quotient_r[i] <= 40'(limit(80'($signed(divide_total) >>> divide_shift), 35));
       end
     for (int k = 0; k < SQUARES; k++)
-      if (step[15+k])
+      if (step[14+k])
         square_r[k] <= divide_total[71:0];
   end
 

@@ -30,8 +30,8 @@ module srt_kalman_cov_tb;
   logic [71:0]      root_pivot = '0;
   logic [1:0][71:0] root_numerator = '0;
   logic [2:0][39:0] root_quotient;
-  logic [18:1]      root_step_q;
-  logic [18:0]      root_step;
+  logic [17:1]      root_step_q;
+  logic [17:0]      root_step;
 
   logic [BITS-1:0] vectors [MAX_VECTORS];
   int              issue_cycle [MAX_VECTORS];
@@ -68,12 +68,12 @@ module srt_kalman_cov_tb;
   assign root_step = {root_step_q, root_valid};
 
   always @(posedge clk)
-    root_step_q <= rst_n ? root_step[17:0] : '0;
+    root_step_q <= rst_n ? root_step[16:0] : '0;
 
   srt_kalman_cov_root #(
     .DIVIDES  (3),
     .SQUARES  (0),
-    .DIAGONAL (14)
+    .DIAGONAL (13)
   ) u_root (
     .clk           (clk),
     .step          (root_step),
@@ -90,7 +90,7 @@ module srt_kalman_cov_tb;
 
   // Root records: pivot, two numerators, then the three quotients
   always @(negedge clk) begin
-    if (rst_n && root_mode && root_step[16]) begin
+    if (rst_n && root_mode && root_step[15]) begin
       logic [BITS-1:0] v;
       v = vectors[seen];
       if (root_quotient === v[335:216]) begin
