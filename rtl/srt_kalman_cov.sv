@@ -22,10 +22,10 @@ module srt_kalman_cov (
   localparam int LATENCY = srt_pkg::KALMAN_LATENCY_COV;
 
   // Pivot cycles and the cycle of the output registers
-  localparam int PIVOT_0 = 9;
-  localparam int PIVOT_1 = 24;
-  localparam int PIVOT_2 = 39;
-  localparam int DONE    = 52;
+  localparam int PIVOT_0 = 8;
+  localparam int PIVOT_1 = 23;
+  localparam int PIVOT_2 = 38;
+  localparam int DONE    = 51;
 
   if (LATENCY != DONE + 1) begin : g_latency
     $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 1");
@@ -152,8 +152,10 @@ module srt_kalman_cov (
   // Unit Y: (K K^T)_m in cycles 1-3; 2^20 q cross + (q + r) K K^T + b_i b_j
   //   + 8 in cycles 4-6, with 16 floor on the diagonal
   // Unit B: b = K w in cycles 1-3
-  // Cycle 8: P = (X + Y) >> 4, which holds P + floor on the diagonal
-  localparam int X_WIDTH = 68;
+  // Cycle 7: P = (X + Y) >> 4, which holds P + floor on the diagonal. The
+  //   rows of both units meet in four carry-save levels ahead of the prefix
+  //   add, which is no deeper than a sum followed by a saturation.
+  localparam int X_WIDTH = 70;
   localparam int Y_WIDTH = 70;
 
   logic                       x_load       [6];
@@ -162,6 +164,8 @@ module srt_kalman_cov (
   logic [X_WIDTH-1:0]         x_offset     [6];
   logic signed [34:0]         x_a          [6];
   logic signed [30:0]         x_b          [6];
+  logic [X_WIDTH-1:0]         x_sum        [6];
+  logic [X_WIDTH-1:0]         x_carry      [6];
   logic [X_WIDTH-1:0]         x_total      [6];
 
   logic                       y_load       [6];
@@ -169,6 +173,8 @@ module srt_kalman_cov (
   logic [Y_WIDTH-1:0]         y_offset     [6];
   logic signed [45:0]         y_a          [6];
   logic signed [34:0]         y_b          [6];
+  logic [Y_WIDTH-1:0]         y_sum        [6];
+  logic [Y_WIDTH-1:0]         y_carry      [6];
   logic [Y_WIDTH-1:0]         y_total      [6];
 
   logic                       b_load;
@@ -180,8 +186,6 @@ module srt_kalman_cov (
   logic signed [30:0]         a_r          [3][3];
   logic signed [45:0]         kk_r         [6];
   logic signed [34:0]         b_r          [3];
-  logic [X_WIDTH-1:0]         xx_r         [6];
-  logic [Y_WIDTH-1:0]         yy_r         [6];
   logic [65:0]                p_r          [6];
 
   for (genvar m = 0; m < 6; m++) begin : g_unit_x
@@ -197,6 +201,8 @@ module srt_kalman_cov (
       .offset     (x_offset[m]),
       .a          (x_a[m]),
       .b          (x_b[m]),
+      .sum_row    (x_sum[m]),
+      .carry_row  (x_carry[m]),
       .total      (x_total[m])
     );
 
@@ -212,6 +218,8 @@ module srt_kalman_cov (
       .offset     (y_offset[m]),
       .a          (y_a[m]),
       .b          (y_b[m]),
+      .sum_row    (y_sum[m]),
+      .carry_row  (y_carry[m]),
       .total      (y_total[m])
     );
   end
@@ -229,6 +237,8 @@ module srt_kalman_cov (
       .offset     ('0),
       .a          (b_a[i]),
       .b          (b_w),
+      .sum_row    (),
+      .carry_row  (),
       .total      (b_total[i])
     );
   end
@@ -313,8 +323,6 @@ module srt_kalman_cov (
         else
           a_r[m-3][2] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
       end
-      if (step[7])
-        xx_r[m] <= x_total[m];
     end
   end
 
@@ -359,8 +367,6 @@ module srt_kalman_cov (
     for (int m = 0; m < 6; m++) begin
       if (step[4])
         kk_r[m] <= $signed(y_total[m][45:0]);
-      if (step[7])
-        yy_r[m] <= y_total[m];
     end
     if (step[4])
       for (int i = 0; i < 3; i++)
@@ -374,18 +380,30 @@ module srt_kalman_cov (
   logic [Y_WIDTH-1:0] p_sum [6];
 
   for (genvar m = 0; m < 6; m++) begin : g_sum
+    logic [Y_WIDTH-1:0] first_sum;
+    logic [Y_WIDTH-1:0] first_carry;
+    logic [Y_WIDTH-1:0] second_sum;
+    logic [Y_WIDTH-1:0] second_carry;
+
+    assign first_sum    = x_sum[m] ^ x_carry[m] ^ y_sum[m];
+    assign first_carry  = ((x_sum[m] & x_carry[m]) | (x_sum[m] & y_sum[m])
+                           | (x_carry[m] & y_sum[m])) << 1;
+    assign second_sum   = first_sum ^ first_carry ^ y_carry[m];
+    assign second_carry = ((first_sum & first_carry) | (first_sum & y_carry[m])
+                           | (first_carry & y_carry[m])) << 1;
+
     srt_kalman_cov_add #(
       .WIDTH (Y_WIDTH)
     ) u_add (
-      .a        (Y_WIDTH'($signed(xx_r[m]))),
-      .b        (yy_r[m]),
+      .a        (second_sum),
+      .b        (second_carry),
       .carry_in (1'b0),
       .sum      (p_sum[m])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (step[8])
+    if (step[7])
       for (int m = 0; m < 6; m++)
         p_r[m] <= p_sum[m][69:4];
   end
@@ -404,16 +422,16 @@ module srt_kalman_cov (
   logic [65:0]      p_22_b;
   logic [71:0]      e22_b;
 
-  // Factor entries 10 and 20 in cycles 20-21, then d1 + floor = P11 + floor
+  // Factor entries 10 and 20 in cycles 19-20, then d1 + floor = P11 + floor
   // - f10^2, v21 = P21 - f20 f10 and e22 = P22 + floor - f20^2 in cycles
-  // 22-24 (Q56), then entry 00 in cycle 25
+  // 21-23 (Q56), then entry 00 in cycle 24
   always_ff @(posedge clk) begin
-    if (step[16]) begin
+    if (step[15]) begin
       p_11_b <= p_r[1];
       p_21_b <= p_r[5];
       p_22_b <= p_r[2];
     end
-    if (step[33])
+    if (step[32])
       e22_b <= square_0[2];
   end
 
@@ -435,8 +453,8 @@ module srt_kalman_cov (
   // E9 column 1
   // --------------------------------------------------------------------------
 
-  // Entry 21 in cycle 35, entry 11 in cycle 36, d2 + floor = e22 - f21^2 in
-  // cycle 37
+  // Entry 21 in cycle 34, entry 11 in cycle 35, d2 + floor = e22 - f21^2 in
+  // cycle 36
   srt_kalman_cov_root #(
     .DIVIDES  (2),
     .SQUARES  (1),
@@ -490,35 +508,35 @@ module srt_kalman_cov (
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l10 (
     .clk  (clk),
-    .load ({step[46], step[38], step[30], step[22]}),
+    .load ({step[45], step[37], step[29], step[21]}),
     .d    (stored(quotient_0[0])),
     .q    (l10)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l20 (
     .clk  (clk),
-    .load ({step[47], step[39], step[31], step[23]}),
+    .load ({step[46], step[38], step[30], step[22]}),
     .d    (stored(quotient_0[1])),
     .q    (l20)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l00 (
     .clk  (clk),
-    .load ({step[51], step[43], step[35], step[27]}),
+    .load ({step[50], step[42], step[34], step[26]}),
     .d    (stored_diagonal(quotient_0[2])),
     .q    (l00)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l21 (
     .clk  (clk),
-    .load ({step[45], step[37]}),
+    .load ({step[44], step[36]}),
     .d    (stored(quotient_1[0])),
     .q    (l21)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l11 (
     .clk  (clk),
-    .load ({step[46], step[38]}),
+    .load ({step[45], step[37]}),
     .d    (stored_diagonal(quotient_1[1])),
     .q    (l11)
   );

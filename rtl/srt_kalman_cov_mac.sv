@@ -14,12 +14,15 @@ module srt_kalman_cov_mac #(
   input  logic        [WIDTH-1:0]   offset,
   input  logic signed [A_WIDTH-1:0] a,
   input  logic signed [B_WIDTH-1:0] b,
+  output logic        [WIDTH-1:0]   sum_row,
+  output logic        [WIDTH-1:0]   carry_row,
   output logic        [WIDTH-1:0]   total
 );
 
   // A load starts a sum at offset and an accumulate adds a product to the
   // held rows. total is the prefix sum of the rows, read in the cycle after
-  // the last product. A b wider than 18 bits is split at bit 17 into two
+  // the last product, and sum_row, carry_row the same value before the
+  // prefix add. A b wider than 18 bits is split at bit 17 into two
   // Booth trees of at most nine digits, each keeping its own two rows, so
   // no tree holds more than 12 rows.
   localparam int SPLIT = 17;
@@ -122,6 +125,9 @@ module srt_kalman_cov_mac #(
   assign second_sum   = first_sum ^ first_carry ^ high_carry_r;
   assign second_carry = ((first_sum & first_carry) | (first_sum & high_carry_r)
                          | (first_carry & high_carry_r)) << 1;
+
+  assign sum_row   = second_sum;
+  assign carry_row = second_carry;
 
   srt_kalman_cov_add #(
     .WIDTH (WIDTH)

@@ -223,6 +223,8 @@ module srt_kalman_cov_root #(
     .offset     (newton_negate ? THREE_HALVES : '0),
     .a          (newton_a),
     .b          (newton_b),
+    .sum_row    (),
+    .carry_row  (),
     .total      (newton_total)
   );
 
@@ -319,6 +321,8 @@ module srt_kalman_cov_root #(
     .offset     (divide_offset),
     .a          (divide_a),
     .b          (divide_b),
+    .sum_row    (),
+    .carry_row  (),
     .total      (divide_total)
   );
 
