@@ -25,7 +25,7 @@ module srt_kalman_cov (
   localparam int PIVOT_0 = 8;
   localparam int PIVOT_1 = 23;
   localparam int PIVOT_2 = 38;
-  localparam int DONE    = 51;
+  localparam int DONE    = 50;
 
   if (LATENCY != DONE + 1) begin : g_latency
     $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 1");
@@ -491,13 +491,6 @@ module srt_kalman_cov (
   // Stored factor
   // --------------------------------------------------------------------------
 
-  // Diagonal entries come rounded to Q19 and are limited to [0, 2^20 - 1]
-  function automatic logic [20:0] stored_diagonal(input logic [39:0] value);
-    logic signed [39:0] limited;
-    limited = saturate(80'($signed(value)), 21);
-    return (limited < 0) ? 21'd0 : 21'(limited);
-  endfunction
-
   logic [20:0] l00;
   logic [20:0] l11;
   logic [20:0] l10;
@@ -520,10 +513,10 @@ module srt_kalman_cov (
     .q    (l20)
   );
 
-  srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l00 (
+  srt_kalman_cov_delay #(.WIDTH (21), .STAGES (3)) u_l00 (
     .clk  (clk),
-    .load ({step[50], step[42], step[34], step[26]}),
-    .d    (stored_diagonal(quotient_0[2])),
+    .load ({step[42], step[34], step[26]}),
+    .d    (quotient_0[2][20:0]),
     .q    (l00)
   );
 
@@ -537,7 +530,7 @@ module srt_kalman_cov (
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l11 (
     .clk  (clk),
     .load ({step[45], step[37]}),
-    .d    (stored_diagonal(quotient_1[1])),
+    .d    (quotient_1[1][20:0]),
     .q    (l11)
   );
 
@@ -548,13 +541,18 @@ module srt_kalman_cov (
     .q    ({tag_d, x_d})
   );
 
+  // Entry 22 is the last pivot's own register, written in the same cycle
+  logic [104:0] factor_r;
+
   always_ff @(posedge clk) begin
     if (step[DONE]) begin
-      p_new <= {l21, l20, l10, stored_diagonal(quotient_2[0]), l11, l00};
-      p_x   <= x_d;
-      p_tag <= tag_d;
+      factor_r <= {l21, l20, l10, l11, l00};
+      p_x      <= x_d;
+      p_tag    <= tag_d;
     end
   end
+
+  assign p_new = {factor_r[104:42], quotient_2[0][20:0], factor_r[41:0]};
 
   assign p_valid = step[LATENCY];
 

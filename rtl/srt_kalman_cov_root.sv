@@ -19,7 +19,7 @@ module srt_kalman_cov_root #(
   // step[c] marks cycle c after the pivot d + floor is first valid. The
   // quotients of the off-diagonal numerators, Q28 and limited to 35 bits,
   // come first, in cycles 11 and 12, and the last quotient is the diagonal,
-  // in cycle DIAGONAL, rounded straight to Q19 and left unsaturated. Square
+  // in cycle DIAGONAL, rounded straight to the stored Q19 entry. Square
   // k, offset - q0 q0, - q0 q1 or - q1 q1 of the first two quotients,
   // takes cycle 13 + k in the same unit.
   localparam int PIVOT      = 72;
@@ -40,6 +40,12 @@ module srt_kalman_cov_root #(
     if (value < low)
       return low;
     return value;
+  endfunction
+
+  function automatic logic [20:0] stored_diagonal(input logic signed [79:0] value);
+    logic signed [79:0] limited;
+    limited = limit(value, 21);
+    return limited[79] ? 21'd0 : 21'(limited);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -242,9 +248,10 @@ module srt_kalman_cov_root #(
   // --------------------------------------------------------------------------
 
   // Cycle 9 forms y2 = y1 t1 >> 31, and the quotient of numerator n is
-  // (n y2 + 2^(s-1)) >> s. The diagonal adds 2^(s+8) and shifts by s + 9,
-  // which is the rounding to Q19 taken in the same step. The shift is
-  // copied in cycles 8 and 16, as the quotients reach cycle 17.
+  // (n y2 + 2^(s-1)) >> s. The diagonal adds 2^(s+8), shifts by s + 9 and
+  // is limited to [0, 2^20 - 1], which is the rounding to the stored Q19
+  // entry taken in the same step. The shift is copied in cycles 8 and 16, as
+  // the quotients reach cycle 17.
   function automatic int divide_step(input int i);
     return (i == DIVIDES - 1) ? DIAGONAL : 11 + i;
   endfunction
@@ -333,7 +340,7 @@ module srt_kalman_cov_root #(
     for (int i = 0; i < DIVIDES; i++)
       if (step[divide_step(i)+1]) begin
         if (i == DIVIDES - 1)
-          quotient_r[i] <= 40'($signed(divide_total) >>> (divide_shift + 6'd9));
+          quotient_r[i] <= 40'(stored_diagonal(80'($signed(divide_total) >>> (divide_shift + 6'd9))));
         else
           quotient_r[i] <= 40'(limit(80'($signed(divide_total) >>> divide_shift), 35));
       end

@@ -14,7 +14,7 @@ package srt_pkg;
   // handed to the covariance unit, and the covariance unit itself
   localparam int KALMAN_LATENCY_X   = 24;
   localparam int KALMAN_LATENCY_K   = 32;
-  localparam int KALMAN_LATENCY_COV = 52;
+  localparam int KALMAN_LATENCY_COV = 51;
 
   localparam int CARRIERS = 8;
   localparam int BINS     = 256;

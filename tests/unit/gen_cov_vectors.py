@@ -161,10 +161,11 @@ def extreme_records():
 
 def root_record(pivot, numerators):
     # The unit limits an off-diagonal quotient to 35 bits, and rounds the
-    # diagonal to Q19 without saturation.
+    # diagonal to its stored Q19 entry.
     root = fx.rsqrt(pivot)
     quotients = [fx.sat(fx.divide_root(value, root), 35) for value in numerators]
-    quotients.append(fx.round_shift(fx.divide_root(max(pivot - fx.FACTOR_FLOOR, 0), root), 9))
+    diagonal = fx.divide_root(max(pivot - fx.FACTOR_FLOOR, 0), root)
+    quotients.append(max(fx.sat(fx.round_shift(diagonal, 9), 21), 0))
     word = fx.to_unsigned(pivot, 72)
     for index, value in enumerate(numerators):
         word |= fx.to_unsigned(value, 72) << (72 + 72 * index)
