@@ -51,17 +51,15 @@ module srt_kalman_cov (
     return 0;
   endfunction
 
+  // sat(value, width), with the overflow found from the bits above the sign
+  // rather than by a compare, so no carry chain follows a sum
   function automatic logic signed [39:0] saturate(input logic signed [79:0] value,
                                                   input int width);
-    logic signed [79:0] high;
-    logic signed [79:0] low;
-    high = (80'sd1 <<< (width - 1)) - 80'sd1;
-    low  = -(80'sd1 <<< (width - 1));
-    if (value > high)
-      return 40'(high);
-    if (value < low)
-      return 40'(low);
-    return 40'(value);
+    logic signed [79:0] top;
+    top = value >>> (width - 1);
+    if (top == '0 || top == '1)
+      return 40'(value);
+    return value[79] ? -(40'sd1 <<< (width - 1)) : (40'sd1 <<< (width - 1)) - 40'sd1;
   endfunction
 
   // sat(round_shift(f, 9), 21) of a Q28 entry
@@ -247,15 +245,14 @@ module srt_kalman_cov (
   assign b_accumulate = step[2] || step[3];
 
   always_comb begin
-    b_w = w_r[0];
+    b_w = '0;
     for (int i = 0; i < 3; i++)
-      b_a[i] = gain_r[i][0];
-    for (int k = 1; k < 3; k++)
-      if (step[1+k]) begin
-        b_w = w_r[k];
-        for (int i = 0; i < 3; i++)
-          b_a[i] = gain_r[i][k];
-      end
+      b_a[i] = '0;
+    for (int k = 0; k < 3; k++) begin
+      b_w = b_w | ({12{step[1+k]}} & w_r[k]);
+      for (int i = 0; i < 3; i++)
+        b_a[i] = b_a[i] | ({22{step[1+k]}} & gain_r[i][k]);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -267,49 +264,34 @@ module srt_kalman_cov (
     return (k == 0) ? 1 : (k == 1) ? 0 : 2;
   endfunction
 
+  // Operands are selected by AND-OR on the one-hot steps, one level ahead
+  // of the Booth recoding. Units 0-2 take column 0 of A in cycles 1-3, units
+  // 3-5 column 1 in cycles 1-2 and column 2 in cycle 3.
   always_comb begin
     for (int m = 0; m < 6; m++) begin
       int row;
       row             = (m < 3) ? m : m - 3;
-      x_load[m]       = 1'b0;
-      x_accumulate[m] = 1'b0;
-      x_negate[m]     = 1'b1;
-      x_offset[m]     = '0;
+      x_negate[m]     = step[1] || step[2] || step[3];
+      x_load[m]       = step[1] || step[4] || (m >= 3 && step[3]);
+      x_accumulate[m] = step[2] || step[5] || step[6] || (m < 3 && step[3]);
+      x_offset[m]     = ({X_WIDTH{step[1]}}
+                         & ((X_WIDTH'(lower_r[row][(m < 3) ? 0 : 1]) << 20) | X_WIDTH'(1 << 10)))
+                        | ({X_WIDTH{step[3] && m >= 3}}
+                           & ((X_WIDTH'(lower_r[row][2]) << 20) | X_WIDTH'(1 << 10)));
       x_a[m]          = '0;
       x_b[m]          = '0;
-      if (m < 3) begin
-        for (int k = 0; k < 3; k++)
-          if (step[1+k]) begin
-            x_load[m]       = (k == 0);
-            x_accumulate[m] = (k != 0);
-            x_offset[m]     = (X_WIDTH'(lower_r[row][0]) << 20) + X_WIDTH'(1 << 10);
-            x_a[m]          = 35'(gain_r[row][k]);
-            x_b[m]          = 31'(lower_r[k][0]);
-          end
-      end else begin
-        if (step[1] || step[2]) begin
-          x_load[m]       = step[1];
-          x_accumulate[m] = step[2];
-          x_offset[m]     = (X_WIDTH'(lower_r[row][1]) << 20) + X_WIDTH'(1 << 10);
-          x_a[m]          = 35'(gain_r[row][step[2] ? 2 : 1]);
-          x_b[m]          = 31'(lower_r[step[2] ? 2 : 1][1]);
-        end
-        if (step[3]) begin
-          x_load[m]   = 1'b1;
-          x_offset[m] = (X_WIDTH'(lower_r[row][2]) << 20) + X_WIDTH'(1 << 10);
-          x_a[m]      = 35'(gain_r[row][2]);
-          x_b[m]      = 31'(lower_r[2][2]);
-        end
+      for (int k = 0; k < 3; k++) begin
+        int gain_column;
+        int lower_row;
+        int lower_column;
+        gain_column  = (m < 3) ? k : (k == 0) ? 1 : 2;
+        lower_row    = gain_column;
+        lower_column = (m < 3) ? 0 : (k == 2) ? 2 : 1;
+        x_a[m] = x_a[m] | ({35{step[1+k]}} & 35'(gain_r[row][gain_column]))
+                 | ({35{step[4+k]}} & (35'(a_r[column_of(m)][aa_column(k)]) <<< 4));
+        x_b[m] = x_b[m] | ({31{step[1+k]}} & 31'(lower_r[lower_row][lower_column]))
+                 | ({31{step[4+k]}} & a_r[row_of(m)][aa_column(k)]);
       end
-      for (int k = 0; k < 3; k++)
-        if (step[4+k]) begin
-          x_load[m]       = (k == 0);
-          x_accumulate[m] = (k != 0);
-          x_negate[m]     = 1'b0;
-          x_offset[m]     = '0;
-          x_a[m]          = 35'(a_r[column_of(m)][aa_column(k)]) <<< 4;
-          x_b[m]          = a_r[row_of(m)][aa_column(k)];
-        end
     end
   end
 
@@ -332,33 +314,16 @@ module srt_kalman_cov (
 
   always_comb begin
     for (int m = 0; m < 6; m++) begin
-      y_load[m]       = 1'b0;
-      y_accumulate[m] = 1'b0;
-      y_offset[m]     = '0;
-      y_a[m]          = '0;
-      y_b[m]          = '0;
-      for (int k = 0; k < 3; k++)
-        if (step[1+k]) begin
-          y_load[m]       = (k == 0);
-          y_accumulate[m] = (k != 0);
-          y_a[m]          = 46'(gain_r[column_of(m)][k]);
-          y_b[m]          = 35'(gain_r[row_of(m)][k]);
-        end
-      if (step[4]) begin
-        y_load[m]   = 1'b1;
-        y_offset[m] = Y_WIDTH'(8) + ((m < 3) ? FLOOR_16 : '0);
-        y_a[m]      = 46'(cross_r[m]) <<< 20;
-        y_b[m]      = 35'({1'b0, q_r});
-      end
-      if (step[5]) begin
-        y_accumulate[m] = 1'b1;
-        y_a[m]          = kk_r[m];
-        y_b[m]          = 35'({1'b0, noise_r});
-      end
-      if (step[6]) begin
-        y_accumulate[m] = 1'b1;
-        y_a[m]          = 46'(b_r[column_of(m)]);
-        y_b[m]          = b_r[row_of(m)];
+      y_load[m]       = step[1] || step[4];
+      y_accumulate[m] = step[2] || step[3] || step[5] || step[6];
+      y_offset[m]     = {Y_WIDTH{step[4]}} & (Y_WIDTH'(8) | ((m < 3) ? FLOOR_16 : '0));
+      y_a[m]          = ({46{step[4]}} & (46'(cross_r[m]) <<< 20)) | ({46{step[5]}} & kk_r[m])
+                        | ({46{step[6]}} & 46'(b_r[column_of(m)]));
+      y_b[m]          = ({35{step[4]}} & 35'({1'b0, q_r})) | ({35{step[5]}} & 35'({1'b0, noise_r}))
+                        | ({35{step[6]}} & b_r[row_of(m)]);
+      for (int k = 0; k < 3; k++) begin
+        y_a[m] = y_a[m] | ({46{step[1+k]}} & 46'(gain_r[column_of(m)][k]));
+        y_b[m] = y_b[m] | ({35{step[1+k]}} & 35'(gain_r[row_of(m)][k]));
       end
     end
   end

@@ -29,17 +29,15 @@ module srt_kalman_cov_root #(
   localparam logic [71:0]       FLOOR        = 72'd1 << 24;
   localparam logic [NEWTON-1:0] THREE_HALVES = NEWTON'((64'd3 << 58) + (64'd1 << 28) - 64'd1);
 
+  // sat(value, width), with the overflow found from the bits above the sign
+  // rather than by a compare, so no carry chain follows a sum
   function automatic logic signed [79:0] limit(input logic signed [79:0] value,
                                                input int width);
-    logic signed [79:0] high;
-    logic signed [79:0] low;
-    high = (80'sd1 <<< (width - 1)) - 80'sd1;
-    low  = -(80'sd1 <<< (width - 1));
-    if (value > high)
-      return high;
-    if (value < low)
-      return low;
-    return value;
+    logic signed [79:0] top;
+    top = value >>> (width - 1);
+    if (top == '0 || top == '1)
+      return value;
+    return value[79] ? -(80'sd1 <<< (width - 1)) : (80'sd1 <<< (width - 1)) - 80'sd1;
   endfunction
 
   function automatic logic [20:0] stored_diagonal(input logic signed [79:0] value);
@@ -119,8 +117,9 @@ module srt_kalman_cov_root #(
   // Numerators
   // --------------------------------------------------------------------------
 
-  // round_shift(v, pre) is formed as (v + 2^(pre - 1)) >> pre, the sum in
-  // cycle 1 and the shift in cycle 2. The diagonal is d = pivot - floor,
+  // round_shift(v, pre) is formed as (v + 2^(pre - 1)) >> pre, the rounding
+  // bit in cycle 1, the sum in cycle 2 and the shift in cycle 3. The
+  // diagonal is d = pivot - floor,
   // and 0 when d < 0. A numerator of 2^44 or more gives a quotient of at
   // least 2^38, so the limit to 45 bits changes no result (see the quotient
   // limit below).
@@ -129,9 +128,7 @@ module srt_kalman_cov_root #(
   logic                        negative_r;
   logic signed [NUMERATOR-1:0] rounded_r       [DIVIDES];
   logic signed [NUMERATOR-1:0] rounded_b       [DIVIDES];
-  logic [71:0]                 rounding_bit;
-
-  assign rounding_bit = (pre != 5'd0) ? (72'd1 << (pre - 5'd1)) : 72'd0;
+  logic [71:0]                 rounding_bit_r;
 
   for (genvar i = 0; i < DIVIDES; i++) begin : g_numerator
     logic [71:0] value;
@@ -147,8 +144,8 @@ module srt_kalman_cov_root #(
       assign third = '0;
     end
 
-    assign first_sum   = value ^ rounding_bit ^ third;
-    assign first_carry = ((value & rounding_bit) | (value & third) | (rounding_bit & third)) << 1;
+    assign first_sum   = value ^ rounding_bit_r ^ third;
+    assign first_carry = ((value & rounding_bit_r) | (value & third) | (rounding_bit_r & third)) << 1;
 
     srt_kalman_cov_add #(
       .WIDTH (72)
@@ -162,11 +159,13 @@ module srt_kalman_cov_root #(
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      for (int i = 0; i < DIVIDES; i++)
-        numerator_sum_r[i] <= numerator_sum[i];
-      negative_r      <= pivot[PIVOT-1] || (pivot[PIVOT-2:24] == '0);
+      rounding_bit_r <= (pre != 5'd0) ? (72'd1 << (pre - 5'd1)) : 72'd0;
+      negative_r     <= pivot[PIVOT-1] || (pivot[PIVOT-2:24] == '0);
     end
     if (step[2])
+      for (int i = 0; i < DIVIDES; i++)
+        numerator_sum_r[i] <= numerator_sum[i];
+    if (step[3])
       for (int i = 0; i < DIVIDES; i++)
         if (i == DIVIDES - 1 && negative_r)
           rounded_r[i] <= '0;
@@ -194,27 +193,15 @@ module srt_kalman_cov_root #(
   logic signed [30:0]         y1_r;
   logic signed [31:0]         square_1_r;
 
+  // Operands are selected by AND-OR on the one-hot steps, one level ahead
+  // of the Booth recoding.
   always_comb begin
     newton_load   = step[1] || step[3] || step[5] || step[7];
     newton_negate = step[1] || step[7];
-    newton_a      = '0;
-    newton_b      = '0;
-    if (step[1]) begin
-      newton_a = 33'(seed_square_r);
-      newton_b = 31'(md_r);
-    end
-    if (step[3]) begin
-      newton_a = t_r;
-      newton_b = 31'(seed_r);
-    end
-    if (step[5]) begin
-      newton_a = 33'(y1_r);
-      newton_b = y1_r;
-    end
-    if (step[7]) begin
-      newton_a = 33'(square_1_r);
-      newton_b = 31'(md_r);
-    end
+    newton_a      = ({33{step[1]}} & 33'(seed_square_r)) | ({33{step[3]}} & t_r)
+                    | ({33{step[5]}} & 33'(y1_r)) | ({33{step[7]}} & 33'(square_1_r));
+    newton_b      = ({31{step[1] || step[7]}} & 31'(md_r)) | ({31{step[3]}} & 31'(seed_r))
+                    | ({31{step[5]}} & y1_r);
   end
 
   srt_kalman_cov_mac #(
@@ -292,28 +279,30 @@ module srt_kalman_cov_root #(
   assign divide_shift = step[17] ? quotient_shift_c : quotient_shift_b;
 
   always_comb begin
-    divide_load   = step[9];
-    divide_negate = 1'b0;
-    divide_offset = '0;
-    divide_a      = NUMERATOR'(t_r);
-    divide_b      = 35'(y1_r);
-    for (int i = 0; i < DIVIDES; i++)
-      if (step[divide_step(i)]) begin
-        divide_load   = 1'b1;
-        divide_offset = DIVIDE'(1) << (divide_shift - 6'd1);
-        if (i == DIVIDES - 1)
-          divide_offset = divide_offset | (DIVIDE'(1) << (divide_shift + 6'd8));
-        divide_a = rounded_b[i];
-        divide_b = 35'(y2_r);
-      end
-    for (int k = 0; k < SQUARES; k++)
-      if (step[13+k]) begin
-        divide_load   = 1'b1;
-        divide_negate = 1'b1;
-        divide_offset = DIVIDE'($signed(square_offset[k]));
-        divide_a      = NUMERATOR'($signed(quotient_r[square_first(k)][34:0]));
-        divide_b      = quotient_r[square_second(k)][34:0];
-      end
+    logic [DIVIDE-1:0] rounding;
+    logic [DIVIDE-1:0] stored_rounding;
+    rounding        = DIVIDE'(1) << (divide_shift - 6'd1);
+    stored_rounding = rounding | (DIVIDE'(1) << (divide_shift + 6'd8));
+    divide_load     = step[9];
+    divide_negate   = 1'b0;
+    divide_offset   = '0;
+    divide_a        = {NUMERATOR{step[9]}} & NUMERATOR'(t_r);
+    divide_b        = {35{step[9]}} & 35'(y1_r);
+    for (int i = 0; i < DIVIDES; i++) begin
+      divide_load   = divide_load || step[divide_step(i)];
+      divide_offset = divide_offset
+                      | ({DIVIDE{step[divide_step(i)]}} & ((i == DIVIDES - 1) ? stored_rounding : rounding));
+      divide_a      = divide_a | ({NUMERATOR{step[divide_step(i)]}} & rounded_b[i]);
+      divide_b      = divide_b | ({35{step[divide_step(i)]}} & 35'(y2_r));
+    end
+    for (int k = 0; k < SQUARES; k++) begin
+      divide_load   = divide_load || step[13+k];
+      divide_negate = divide_negate || step[13+k];
+      divide_offset = divide_offset | ({DIVIDE{step[13+k]}} & DIVIDE'($signed(square_offset[k])));
+      divide_a      = divide_a
+                      | ({NUMERATOR{step[13+k]}} & NUMERATOR'($signed(quotient_r[square_first(k)][34:0])));
+      divide_b      = divide_b | ({35{step[13+k]}} & quotient_r[square_second(k)][34:0]);
+    end
   end
 
   srt_kalman_cov_mac #(
