@@ -92,6 +92,28 @@ module srt_kalman_cov (
       step_q <= step[STEPS-1:0];
   end
 
+  // Each E8 unit has its own copy of steps 1-6, so that a step flop drives
+  // the operand selects of one unit rather than those of all fifteen.
+  logic [6:1] x_step [6];
+  logic [6:1] y_step [6];
+  logic [6:1] b_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 6; m++) begin
+        x_step[m] <= '0;
+        y_step[m] <= '0;
+      end
+      b_step <= '0;
+    end else begin
+      for (int m = 0; m < 6; m++) begin
+        x_step[m] <= {x_step[m][5:1], in_valid};
+        y_step[m] <= {y_step[m][5:1], in_valid};
+      end
+      b_step <= {b_step[5:1], in_valid};
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Inputs
   // --------------------------------------------------------------------------
@@ -241,17 +263,17 @@ module srt_kalman_cov (
     );
   end
 
-  assign b_load       = step[1];
-  assign b_accumulate = step[2] || step[3];
+  assign b_load       = b_step[1];
+  assign b_accumulate = b_step[2] || b_step[3];
 
   always_comb begin
     b_w = '0;
     for (int i = 0; i < 3; i++)
       b_a[i] = '0;
     for (int k = 0; k < 3; k++) begin
-      b_w = b_w | ({12{step[1+k]}} & w_r[k]);
+      b_w = b_w | ({12{b_step[1+k]}} & w_r[k]);
       for (int i = 0; i < 3; i++)
-        b_a[i] = b_a[i] | ({22{step[1+k]}} & gain_r[i][k]);
+        b_a[i] = b_a[i] | ({22{b_step[1+k]}} & gain_r[i][k]);
     end
   end
 
@@ -271,12 +293,12 @@ module srt_kalman_cov (
     for (int m = 0; m < 6; m++) begin
       int row;
       row             = (m < 3) ? m : m - 3;
-      x_negate[m]     = step[1] || step[2] || step[3];
-      x_load[m]       = step[1] || step[4] || (m >= 3 && step[3]);
-      x_accumulate[m] = step[2] || step[5] || step[6] || (m < 3 && step[3]);
-      x_offset[m]     = ({X_WIDTH{step[1]}}
+      x_negate[m]     = x_step[m][1] || x_step[m][2] || x_step[m][3];
+      x_load[m]       = x_step[m][1] || x_step[m][4] || (m >= 3 && x_step[m][3]);
+      x_accumulate[m] = x_step[m][2] || x_step[m][5] || x_step[m][6] || (m < 3 && x_step[m][3]);
+      x_offset[m]     = ({X_WIDTH{x_step[m][1]}}
                          & ((X_WIDTH'(lower_r[row][(m < 3) ? 0 : 1]) << 20) | X_WIDTH'(1 << 10)))
-                        | ({X_WIDTH{step[3] && m >= 3}}
+                        | ({X_WIDTH{x_step[m][3] && m >= 3}}
                            & ((X_WIDTH'(lower_r[row][2]) << 20) | X_WIDTH'(1 << 10)));
       x_a[m]          = '0;
       x_b[m]          = '0;
@@ -287,10 +309,10 @@ module srt_kalman_cov (
         gain_column  = (m < 3) ? k : (k == 0) ? 1 : 2;
         lower_row    = gain_column;
         lower_column = (m < 3) ? 0 : (k == 2) ? 2 : 1;
-        x_a[m] = x_a[m] | ({35{step[1+k]}} & 35'(gain_r[row][gain_column]))
-                 | ({35{step[4+k]}} & (35'(a_r[column_of(m)][aa_column(k)]) <<< 4));
-        x_b[m] = x_b[m] | ({31{step[1+k]}} & 31'(lower_r[lower_row][lower_column]))
-                 | ({31{step[4+k]}} & a_r[row_of(m)][aa_column(k)]);
+        x_a[m] = x_a[m] | ({35{x_step[m][1+k]}} & 35'(gain_r[row][gain_column]))
+                 | ({35{x_step[m][4+k]}} & (35'(a_r[column_of(m)][aa_column(k)]) <<< 4));
+        x_b[m] = x_b[m] | ({31{x_step[m][1+k]}} & 31'(lower_r[lower_row][lower_column]))
+                 | ({31{x_step[m][4+k]}} & a_r[row_of(m)][aa_column(k)]);
       end
     end
   end
@@ -314,16 +336,16 @@ module srt_kalman_cov (
 
   always_comb begin
     for (int m = 0; m < 6; m++) begin
-      y_load[m]       = step[1] || step[4];
-      y_accumulate[m] = step[2] || step[3] || step[5] || step[6];
-      y_offset[m]     = {Y_WIDTH{step[4]}} & (Y_WIDTH'(8) | ((m < 3) ? FLOOR_16 : '0));
-      y_a[m]          = ({46{step[4]}} & (46'(cross_r[m]) <<< 20)) | ({46{step[5]}} & kk_r[m])
-                        | ({46{step[6]}} & 46'(b_r[column_of(m)]));
-      y_b[m]          = ({35{step[4]}} & 35'({1'b0, q_r})) | ({35{step[5]}} & 35'({1'b0, noise_r}))
-                        | ({35{step[6]}} & b_r[row_of(m)]);
+      y_load[m]       = y_step[m][1] || y_step[m][4];
+      y_accumulate[m] = y_step[m][2] || y_step[m][3] || y_step[m][5] || y_step[m][6];
+      y_offset[m]     = {Y_WIDTH{y_step[m][4]}} & (Y_WIDTH'(8) | ((m < 3) ? FLOOR_16 : '0));
+      y_a[m]          = ({46{y_step[m][4]}} & (46'(cross_r[m]) <<< 20)) | ({46{y_step[m][5]}} & kk_r[m])
+                        | ({46{y_step[m][6]}} & 46'(b_r[column_of(m)]));
+      y_b[m]          = ({35{y_step[m][4]}} & 35'({1'b0, q_r})) | ({35{y_step[m][5]}} & 35'({1'b0, noise_r}))
+                        | ({35{y_step[m][6]}} & b_r[row_of(m)]);
       for (int k = 0; k < 3; k++) begin
-        y_a[m] = y_a[m] | ({46{step[1+k]}} & 46'(gain_r[column_of(m)][k]));
-        y_b[m] = y_b[m] | ({35{step[1+k]}} & 35'(gain_r[row_of(m)][k]));
+        y_a[m] = y_a[m] | ({46{y_step[m][1+k]}} & 46'(gain_r[column_of(m)][k]));
+        y_b[m] = y_b[m] | ({35{y_step[m][1+k]}} & 35'(gain_r[row_of(m)][k]));
       end
     end
   end
