@@ -119,10 +119,9 @@ module srt_kalman_cov_root #(
 
   // round_shift(v, pre) is formed as (v + 2^(pre - 1)) >> pre, the rounding
   // bit in cycle 1, the sum in cycle 2 and the shift in cycle 3. The
-  // diagonal is d = pivot - floor,
-  // and 0 when d < 0. A numerator of 2^44 or more gives a quotient of at
-  // least 2^38, so the limit to 45 bits changes no result (see the quotient
-  // limit below).
+  // diagonal is d = pivot - floor, and 0 when d < 0. A numerator of 2^44 or
+  // more gives a quotient of at least 2^38, as y2 > 2^27, so the limit to 45
+  // bits changes no result (see the quotient limit below).
   logic [71:0]                 numerator_sum   [DIVIDES];
   logic [71:0]                 numerator_sum_r [DIVIDES];
   logic                        negative_r;
@@ -184,14 +183,14 @@ module srt_kalman_cov_root #(
   // sq1 = y1 y1 >> 28, t1 = 3 2^30 - (md sq1 >> 28). The subtraction rides
   // on a negated product with the offset 3 2^58 + 2^28 - 1, whose low part
   // turns the floor of md sq into the floor of the difference.
-  logic                       newton_load;
-  logic                       newton_negate;
-  logic signed [32:0]         newton_a;
-  logic signed [30:0]         newton_b;
-  logic [NEWTON-1:0]          newton_total;
-  logic signed [32:0]         t_r;
-  logic signed [30:0]         y1_r;
-  logic signed [31:0]         square_1_r;
+  logic               newton_load;
+  logic               newton_negate;
+  logic signed [32:0] newton_a;
+  logic signed [30:0] newton_b;
+  logic [NEWTON-1:0]  newton_total;
+  logic signed [32:0] t_r;
+  logic signed [30:0] y1_r;
+  logic signed [31:0] square_1_r;
 
   // Operands are selected by AND-OR on the one-hot steps, one level ahead
   // of the Booth recoding.
