@@ -1,5 +1,5 @@
 // ============================================================================
-// srt_stokes_map.sv : Jones vectors to Stokes error and noise
+// srt_stokes_map.sv : Jones vectors to Stokes error and w
 // ============================================================================
 
 module srt_stokes_map #(
@@ -14,21 +14,27 @@ module srt_stokes_map #(
   input  logic [19:0]  rs,
   output logic         out_valid,
   output logic [62:0]  out_error,
-  output logic [125:0] out_noise
+  output logic [35:0]  out_w
 );
 
   // The engines take the results from the dispatch delay line 4 cycles
   // after in_valid, so the latency must stay at 4. Bins come at least two
   // cycles apart for every ENGINES setting, so the Jones multipliers form
-  // the Stokes vector in cycle 0 and the error products in cycle 1.
+  // the Stokes vector in cycle 0 and the error products in cycle 1, and the
+  // product rs * u may take cycles 2 and 3.
   //
   // The products are built here from Booth rows instead of srt_booth_mult.
   // Synthesis keeps every module as its own hierarchy, and a carry chain
   // placed after that module is mapped without the multiplier's delay and
   // comes out as a slow ripple adder.
 
-  localparam int ROW   = 32;
-  localparam int WIDTH = 23;
+  // Rows are as wide as rs * u plus its rounding. Bit i of a carry-save
+  // level depends on bits i and i - 1 only, so the Jones products, which keep
+  // WIDTH bits, lose the upper bits in synthesis.
+  localparam int ROW    = 42;
+  localparam int WIDTH  = 23;
+  localparam int DIGITS = 7;
+  localparam int ROUND  = 28;
 
   typedef logic [ROW-1:0] row_t;
 
@@ -95,12 +101,12 @@ module srt_stokes_map #(
     return rows;
   endfunction
 
-  // Radix-8 digits, magnitude one-hot
-  function automatic octal_t [3:0] octal_digits(input logic [11:0] value);
-    logic [12:0]  extended;
-    octal_t [3:0] digits;
+  // Radix-8 digits of a 21-bit value, magnitude one-hot
+  function automatic octal_t [DIGITS-1:0] octal_digits(input logic [3*DIGITS-1:0] value);
+    logic [3*DIGITS:0]   extended;
+    octal_t [DIGITS-1:0] digits;
     extended = {value, 1'b0};
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < DIGITS; i++) begin
       logic [3:0] window;
       window          = extended[3*i +: 4];
       digits[i].minus = window[3] & ~(&window[2:0]);
@@ -237,11 +243,11 @@ module srt_stokes_map #(
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 1: uh as radix-8 digits
+  // Cycle 1: u as radix-8 digits
   // --------------------------------------------------------------------------
 
-  // u0 = P0 + P1, u1 = 2 P2 and u2 = 2 P3 in cycle 1, then g0 = P0 + P1,
-  // g1 = P2 + P3 and g2 = P4 + P5 in cycle 2
+  // Cycle 1 completes u0 = P0 + P1, u1 / 2 = P2 and u2 / 2 = P3, and cycle 2
+  // g0 = P0 + P1, g1 = P2 + P3 and g2 = P4 + P5
   function automatic logic signed [WIDTH-1:0] pair_sum(input logic [WIDTH-1:0] first [2],
                                                        input logic [WIDTH-1:0] second [2]);
     row_t       rows [12];
@@ -255,32 +261,41 @@ module srt_stokes_map #(
     return WIDTH'(reduced[0] + reduced[1]);
   endfunction
 
-  octal_t [3:0] unit_digits_1 [3];
+  octal_t [DIGITS-1:0] unit_digits_1 [3];
 
+  // u1 and u2 are even and reach 2^20, so their halves are recoded and the
+  // factor 2 goes into the row placement of cycle 2
   always_ff @(posedge clk) begin
     logic signed [WIDTH-1:0] stokes [3];
     stokes[0] = pair_sum(pair_r[0], pair_r[1]);
-    stokes[1] = (pair_r[2][0] + pair_r[2][1]) << 1;
-    stokes[2] = (pair_r[3][0] + pair_r[3][1]) << 1;
+    stokes[1] = pair_r[2][0] + pair_r[2][1];
+    stokes[2] = pair_r[3][0] + pair_r[3][1];
     for (int g = 0; g < 3; g++)
-      unit_digits_1[g] <= octal_digits(12'(saturate(64'(stokes[g] >>> 9), 12)));
+      unit_digits_1[g] <= octal_digits(stokes[g][3*DIGITS-1:0]);
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 2: w and g
+  // Cycle 2: rs * u in carry-save form, and g
   // --------------------------------------------------------------------------
 
-  logic signed [11:0] scaled_2 [3];
-  logic signed [21:0] gain_2   [3];
+  // The low ROUND bits of the two rows are kept only as their carry
+  localparam int HIGH = ROW - ROUND;
+
+  logic [HIGH-1:0]    product_sum_2   [3];
+  logic [HIGH-1:0]    product_carry_2 [3];
+  logic               product_low_2   [3];
+  logic signed [21:0] gain_2          [3];
 
   for (genvar k = 0; k < 3; k++) begin : g_scale
-    logic signed [ROW-1:0] product;
+    localparam int PLACE = (k == 0) ? 0 : 1;
+
+    row_t [1:0]        pair;
+    srt_pkg::sum_row_t low_total;
 
     always_comb begin
-      row_t       rows [12];
-      row_t [1:0] pair;
+      row_t rows [12];
       rows = '{default: '0};
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < DIGITS; i++) begin
         octal_t      digit;
         logic [22:0] size;
         digit = unit_digits_1[k][i];
@@ -288,15 +303,20 @@ module srt_stokes_map #(
               | ({23{digit.pick[1]}} & (23'(rs_r) << 1))
               | ({23{digit.pick[2]}} & 23'(rs_triple_r))
               | ({23{digit.pick[3]}} & (23'(rs_r) << 2));
-        rows[i]        = rows[i] | (ROW'($signed(size ^ {23{digit.minus}})) << (3 * i));
-        rows[i+1][3*i] = digit.minus;
+        rows[i]                = rows[i] | (ROW'($signed(size ^ {23{digit.minus}})) << (3 * i + PLACE));
+        rows[i+1][3*i + PLACE] = digit.minus;
       end
-      pair    = reduce(rows, 5);
-      product = pair[0] + pair[1];
+      rows[DIGITS][ROUND-1] = 1'b1;
+      pair      = reduce(rows, DIGITS + 1);
+      low_total = srt_pkg::fast_add(srt_pkg::sum_row_t'(pair[0][ROUND-1:0]),
+                                    srt_pkg::sum_row_t'(pair[1][ROUND-1:0]), 1'b0);
     end
 
-    always_ff @(posedge clk)
-      scaled_2[k] <= 12'(saturate(64'(product >>> 19), 12));
+    always_ff @(posedge clk) begin
+      product_sum_2[k]   <= pair[0][ROW-1:ROUND];
+      product_carry_2[k] <= pair[1][ROW-1:ROUND];
+      product_low_2[k]   <= low_total[ROUND];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -305,32 +325,18 @@ module srt_stokes_map #(
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 3: ra and e
+  // Cycle 3: w and e
   // --------------------------------------------------------------------------
 
-  localparam int FIRST  [6] = '{0, 1, 2, 0, 0, 1};
-  localparam int SECOND [6] = '{0, 1, 2, 1, 2, 2};
-
-  logic signed [20:0] noise_3 [6];
+  logic signed [11:0] w_3     [3];
   logic signed [20:0] error_3 [3];
 
-  for (genvar k = 0; k < 6; k++) begin : g_noise
-    logic signed [23:0] product;
-
-    always_comb begin
-      row_t       rows [12];
-      row_t [6:0] booth;
-      row_t [1:0] pair;
-      booth = booth_rows(scaled_2[FIRST[k]], booth_digits(scaled_2[SECOND[k]], 1'b0), 6);
-      rows  = '{default: '0};
-      for (int r = 0; r < 7; r++)
-        rows[r] = booth[r];
-      pair    = reduce(rows, 7);
-      product = 24'(pair[0] + pair[1]);
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      logic signed [HIGH-1:0] scaled;
+      scaled = product_sum_2[k] + product_carry_2[k] + HIGH'(product_low_2[k]);
+      w_3[k] <= 12'(saturate(64'(scaled), 12));
     end
-
-    always_ff @(posedge clk)
-      noise_3[k] <= 21'(saturate(64'(product), 21));
   end
 
   always_ff @(posedge clk) begin
@@ -340,6 +346,6 @@ module srt_stokes_map #(
 
   assign out_valid = valid_pipe[3];
   assign out_error = {error_3[2], error_3[1], error_3[0]};
-  assign out_noise = {noise_3[5], noise_3[4], noise_3[3], noise_3[2], noise_3[1], noise_3[0]};
+  assign out_w     = {w_3[2], w_3[1], w_3[0]};
 
 endmodule

@@ -34,9 +34,9 @@ kalman_small_r: kalman
 
 stokes: | $(BUILD)
 	$(VECTORS) stokes 4000 $(BUILD)/stokes.hex
-	$(call VERILATE,srt_stokes_map,1) $(RTL)/srt_stokes_map.sv $(RTL)/srt_booth_mult.sv
+	$(call VERILATE,srt_stokes_map,1) $(RTL)/srt_pkg.sv $(RTL)/srt_stokes_map.sv
 	$(BUILD)/obj_srt_stokes_map_1/Vsrt_stokes_map_tb +vectors=$(BUILD)/stokes.hex
-	$(call VERILATE,srt_stokes_map,2) $(RTL)/srt_stokes_map.sv $(RTL)/srt_booth_mult.sv
+	$(call VERILATE,srt_stokes_map,2) $(RTL)/srt_pkg.sv $(RTL)/srt_stokes_map.sv
 	$(BUILD)/obj_srt_stokes_map_2/Vsrt_stokes_map_tb +vectors=$(BUILD)/stokes.hex
 
 model: | $(BUILD)

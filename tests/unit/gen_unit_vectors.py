@@ -176,9 +176,9 @@ def stokes_records(rng, count):
     for index in range(count):
         rs = rng.randrange(Q20) if index % 4 == 0 else int(rng.uniform(0.0, 0.2) * Q20)
         meas = random_meas(rng)
-        e, ra = fx.stokes_map(meas, rs)
+        e, w = fx.stokes_map(meas, rs)
         records.append(pack([(meas, 80), (rs, 20), (fx.pack_fields(e, 21), 63),
-                             (fx.pack_fields(ra, 21), 126)]))
+                             (fx.pack_fields(w, 12), 36)]))
     return records
 
 

@@ -19,9 +19,9 @@ module srt_stokes_map_tb #(
   logic [19:0]  rs = '0;
   logic         out_valid;
   logic [62:0]  out_error;
-  logic [125:0] out_noise;
+  logic [35:0]  out_w;
 
-  logic [291:0] vectors [MAX_VECTORS];
+  logic [199:0] vectors [MAX_VECTORS];
   int           issue_cycle [MAX_VECTORS];
   string        vector_path;
   int           count;
@@ -45,21 +45,21 @@ module srt_stokes_map_tb #(
     .rs        (rs),
     .out_valid (out_valid),
     .out_error (out_error),
-    .out_noise (out_noise)
+    .out_w     (out_w)
   );
 
   always @(negedge clk) begin
     if (rst_n && out_valid) begin
-      logic [291:0] v;
+      logic [199:0] v;
       v = vectors[seen];
-      if (out_error === v[162:100] && out_noise === v[288:163]
+      if (out_error === v[162:100] && out_w === v[198:163]
           && cycle == issue_cycle[seen] + LATENCY) begin
         passed++;
       end else begin
         failed++;
         if (failed <= 10)
           $display("FAIL vector %0d: got %h %h at %0d, expected %h %h at %0d", seen,
-                   out_error, out_noise, cycle, v[162:100], v[288:163],
+                   out_error, out_w, cycle, v[162:100], v[198:163],
                    issue_cycle[seen] + LATENCY);
       end
       seen++;
@@ -73,7 +73,7 @@ module srt_stokes_map_tb #(
       vectors[i] = '1;
     $readmemh(vector_path, vectors);
     count = 0;
-    while (count < MAX_VECTORS && !vectors[count][291])
+    while (count < MAX_VECTORS && !vectors[count][199])
       count++;
     if (count == 0)
       $fatal(1, "FAIL no vectors read from %s", vector_path);
