@@ -107,7 +107,7 @@ module srt_carrier #(
   // --------------------------------------------------------------------------
 
   logic [62:0]  error;
-  logic [125:0] noise;
+  logic [35:0]  w;
   logic [62:0]  pred;
 
   // The engines take their start from the dispatch delay line
@@ -126,7 +126,7 @@ module srt_carrier #(
     .rs        (work_rs),
     .out_valid (error_valid),
     .out_error (error),
-    .out_noise (noise)
+    .out_w     (w)
   );
 
   srt_model_eval #(
@@ -312,28 +312,28 @@ module srt_carrier #(
   // --------------------------------------------------------------------------
 
   logic [62:0]  state_x;
-  logic [125:0] state_p;
+  logic [125:0] state_l;
   logic         write_valid;
   logic [7:0]   write_bin;
   logic [62:0]  write_x;
-  logic         write_keep_p;
-  logic [125:0] write_p;
+  logic         write_keep_l;
+  logic [125:0] write_l;
 
   srt_state_bank u_state_bank (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .test_mode   (test_mode),
-    .cfg_p0      (cfg_p0),
-    .read_valid  (accept_valid),
-    .read_bin    (accept_bin),
-    .state_x     (state_x),
-    .state_p     (state_p),
-    .write_valid (write_valid),
-    .write_bin   (write_bin),
-    .write_x     (write_x),
-    .write_keep_p (write_keep_p),
-    .write_p     (write_p),
-    .init_busy   (init_busy)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .test_mode    (test_mode),
+    .cfg_p0       (cfg_p0),
+    .read_valid   (accept_valid),
+    .read_bin     (accept_bin),
+    .state_x      (state_x),
+    .state_l      (state_l),
+    .write_valid  (write_valid),
+    .write_bin    (write_bin),
+    .write_x      (write_x),
+    .write_keep_l (write_keep_l),
+    .write_l      (write_l),
+    .init_busy    (init_busy)
   );
 
   // --------------------------------------------------------------------------
@@ -391,8 +391,8 @@ module srt_carrier #(
     .write_valid   (write_valid),
     .write_bin     (write_bin),
     .write_x       (write_x),
-    .write_keep_p  (write_keep_p),
-    .write_p       (write_p)
+    .write_keep_l  (write_keep_l),
+    .write_l       (write_l)
   );
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
@@ -402,9 +402,9 @@ module srt_carrier #(
       .in_valid   (engine_valid[e]),
       .in_tag     (engine_tag),
       .in_state_x (state_x),
-      .in_state_p (state_p),
+      .in_state_l (state_l),
       .in_error   (error),
-      .in_noise   (noise),
+      .in_w       (w),
       .in_pred    (pred),
       .ref_step   (held_select[3] ? held_step : engine_step),
       .cfg_q      (work_q),

@@ -39,8 +39,8 @@ module srt_dispatch #(
   output logic                   write_valid,
   output logic [7:0]             write_bin,
   output logic [62:0]            write_x,
-  output logic                   write_keep_p,
-  output logic [125:0]           write_p
+  output logic                   write_keep_l,
+  output logic [125:0]           write_l
 );
 
   // --------------------------------------------------------------------------
@@ -119,8 +119,8 @@ module srt_dispatch #(
   // --------------------------------------------------------------------------
 
   // Each side takes the kind of a block as its bin 0 leaves. Bins 0 are at
-  // least 40 cycles apart, longer than the write-back takes, so the kind is
-  // still that of the block whose bin 0 it is.
+  // least RESTART_CYCLES apart, longer than the write-back takes, so the
+  // kind is still that of the block whose bin 0 it is.
   logic settle_result;
   logic settle_update;
 
@@ -137,7 +137,7 @@ module srt_dispatch #(
   end
 
   // A settling bin returns the taps of the reference, writes x = 0 and
-  // keeps its P
+  // keeps its L
   logic result_settle;
   logic update_settle;
 
@@ -157,8 +157,8 @@ module srt_dispatch #(
   assign write_valid  = update_valid;
   assign write_bin    = update_tag;
   assign write_x      = update_settle ? '0 : update_x;
-  assign write_keep_p = update_settle;
-  assign write_p      = update_p;
+  assign write_keep_l = update_settle;
+  assign write_l      = update_p;
 
   // --------------------------------------------------------------------------
   // Abort of a dropped block
@@ -166,7 +166,9 @@ module srt_dispatch #(
 
   // Every accepted bin takes a sequence number. A drop marks the last bin
   // in flight, and the abort follows one cycle after that bin's result. With
-  // nothing in flight the abort follows the drop directly.
+  // nothing in flight the abort follows the drop directly. A bin is in flight
+  // for 4 + KALMAN_LATENCY_X cycles, 14 bins at a spacing of 2, so four bits
+  // are enough.
   logic [3:0]  sequence_in;
   logic [3:0]  sequence_out;
   logic [3:0]  sequence_next;
