@@ -35,6 +35,8 @@ module srt_meas_in #(
 );
 
   localparam int SPACING = 8 / ENGINES;
+  localparam int RESTART = srt_pkg::RESTART_CYCLES;
+  localparam int SINCE   = $clog2(RESTART + 1);
 
   // Engine of a bin, bin mod ENGINES
   function automatic logic [1:0] engine_of(input logic [7:0] bin);
@@ -87,23 +89,23 @@ module srt_meas_in #(
   // Bin checks
   // --------------------------------------------------------------------------
 
-  logic       block_open;
-  logic       skipping;
-  logic [7:0] expected_bin;
-  logic [3:0] since_accept;
-  logic [5:0] since_last;
-  logic       after_drop;
-  logic [3:0] since_engine [ENGINES];
+  logic             block_open;
+  logic             skipping;
+  logic [7:0]       expected_bin;
+  logic [3:0]       since_accept;
+  logic [SINCE-1:0] since_last;
+  logic             after_drop;
+  logic [3:0]       since_engine [ENGINES];
 
-  logic       candidate;
-  logic       bin_zero;
-  logic [1:0] engine;
-  logic       order_ok;
-  logic       spacing_ok;
-  logic       accept;
-  logic       order_error;
-  logic       spacing_error;
-  logic       drop_block;
+  logic             candidate;
+  logic             bin_zero;
+  logic [1:0]       engine;
+  logic             order_ok;
+  logic             spacing_ok;
+  logic             accept;
+  logic             order_error;
+  logic             spacing_error;
+  logic             drop_block;
 
   assign candidate = bin_valid & rst_n & ~init_busy;
   assign bin_zero  = (bin_index == 8'd0);
@@ -115,7 +117,7 @@ module srt_meas_in #(
   // written. A complete block leaves its low rows long written.
   always_comb begin
     spacing_ok = (since_accept >= 4'(SPACING));
-    if (bin_zero && !block_open && after_drop && since_last < 6'(srt_pkg::RESTART_CYCLES))
+    if (bin_zero && !block_open && after_drop && since_last < SINCE'(RESTART))
       spacing_ok = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
       if (engine == 2'(e) && since_engine[e] < 4'd8)
@@ -180,14 +182,14 @@ module srt_meas_in #(
     end
   end
 
-  // Cycles since the last accepted bin, saturating at 63
+  // Cycles since the last accepted bin, saturating at RESTART
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      since_last <= 6'd63;
+      since_last <= SINCE'(RESTART);
     end else if (accept) begin
-      since_last <= 6'd1;
-    end else if (since_last != 6'd63) begin
-      since_last <= since_last + 6'd1;
+      since_last <= SINCE'(1);
+    end else if (since_last != SINCE'(RESTART)) begin
+      since_last <= since_last + SINCE'(1);
     end
   end
 

@@ -7,14 +7,17 @@ package srt_pkg;
   // Engines per partition, set from trial synthesis
   localparam int ENGINES = 1;
 
-  // Shortest distance from the last accepted bin to a new bin 0
-  localparam int RESTART_CYCLES = 40;
-
   // Kalman engine latencies from a bin's in_valid: the x result, the gain
   // handed to the covariance unit, and the covariance unit itself
   localparam int KALMAN_LATENCY_X   = 24;
   localparam int KALMAN_LATENCY_K   = 32;
   localparam int KALMAN_LATENCY_COV = 48;
+
+  // Shortest distance from the last accepted bin of a dropped block to a new
+  // bin 0. That bin's row is written 6 + K + COV cycles after it is accepted
+  // and bin 0 reads its row 1 cycle after acceptance, so 12 leaves 7 cycles
+  // of margin.
+  localparam int RESTART_CYCLES = KALMAN_LATENCY_K + KALMAN_LATENCY_COV + 12;
 
   localparam int CARRIERS = 8;
   localparam int BINS     = 256;

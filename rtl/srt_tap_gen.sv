@@ -464,11 +464,12 @@ module srt_tap_gen #(
   // --------------------------------------------------------------------------
 
   // Steps R3 to R5 run on two units of their own. The load cycle takes the
-  // half angle of the turn, and the new shadow is written 30 cycles later,
-  // which is the last cycle before a bin 0 that entered the partition in
-  // the cycle after model_valid copies it. A later write would miss that
-  // bin 0 and an earlier one would reach a bin 0 in the cycle of
-  // model_valid, whose model is late.
+  // half angle of the turn, and the new shadow is written
+  // KALMAN_LATENCY_X + 11 cycles later, which is the last cycle before a bin
+  // 0 that entered the partition in the cycle after model_valid copies it.
+  // A later write would miss that bin 0 and an earlier one would reach a
+  // bin 0 in the cycle of model_valid, whose model is late. The turn waits
+  // WAIT cycles after the load to line up with the engine's x result.
   //   T0-T1   squares of the half angle     T3      u
   //   T4      u^2                           T6      c and sf
   //   T7-T8   sine products                 T9-T10  half turn of the step
@@ -477,7 +478,7 @@ module srt_tap_gen #(
   //   T25-T26 scaled m                      T27     fields 0 and 2 held
   //   T28     new shadow
   localparam int TURN = 29;
-  localparam int WAIT = 2;
+  localparam int WAIT = srt_pkg::KALMAN_LATENCY_X - 17;
 
   logic [WAIT-1:0] turn_wait;
   logic [TURN-1:1] turn_q;

@@ -7,6 +7,7 @@ import argparse
 import math
 import pathlib
 import random
+import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
@@ -15,6 +16,16 @@ import srt_fixed as fx  # noqa: E402
 
 Q18 = 1 << 18
 Q20 = 1 << 20
+
+
+def package_constant(name):
+    text = (pathlib.Path(__file__).resolve().parents[2] / "rtl" / "srt_pkg.sv").read_text()
+    return int(re.search(r"localparam int %s\s*=\s*(\d+);" % name, text).group(1))
+
+
+# A bin reaches the tap generator 5 + KALMAN_LATENCY_X cycles after its port
+# cycle, and a turn is loaded 1 cycle after model_valid
+TURN_LEAD = package_constant("KALMAN_LATENCY_X") + 5
 
 
 def pack(fields):
@@ -202,7 +213,8 @@ def model_records(rng, count):
 def tap_records(rng, count, engines=1):
     # One record per bin: x, bin, cycles since the previous bin, a turn of
     # the shadow (flag, load cycle from this bin, half angle) and the taps.
-    # A bin 0 that enters in cycle T takes the turns loaded up to T - 24.
+    # A bin 0 that enters in cycle T takes the turns loaded up to
+    # T - TURN_LEAD.
     spacing = 8 // engines
     records = []
     turns = []
@@ -217,15 +229,15 @@ def tap_records(rng, count, engines=1):
         issue += gap
         turn = None
         if rng.random() < 0.7:
-            offset = rng.choice([-24, -23, rng.randrange(-60, 11)])
+            offset = rng.choice([-TURN_LEAD, 1 - TURN_LEAD, rng.randrange(-60, 11)])
             # Loads keep their order and do not reach back past the block
             # before, whose Q is already fixed
-            if issue + offset >= max(last_load + 40, last_first - 23):
+            if issue + offset >= max(last_load + 40, last_first + 1 - TURN_LEAD):
                 step = [(value >> 5) for value in random_step(rng)]
                 turn = (offset, step)
                 last_load = issue + offset
                 turns.append((last_load, step))
-        while applied < len(turns) and turns[applied][0] <= issue - 24:
+        while applied < len(turns) and turns[applied][0] <= issue - TURN_LEAD:
             shadow = fx.turn_reference(shadow, [value << 5 for value in turns[applied][1]])
             applied += 1
         reference = shadow
