@@ -14,9 +14,9 @@ package srt_pkg;
   localparam int KALMAN_LATENCY_COV = 48;
 
   // Shortest distance from the last accepted bin of a dropped block to a new
-  // bin 0. That bin's row is written 6 + K + COV cycles after it is accepted
-  // and bin 0 reads its row 1 cycle after acceptance, so 12 leaves 7 cycles
-  // of margin.
+  // bin 0. That bin's row is written 5 + K + COV cycles after it is accepted
+  // and bin 0 reads its row 1 cycle after its own acceptance, so 12 leaves 7
+  // cycles of margin.
   localparam int RESTART_CYCLES = KALMAN_LATENCY_K + KALMAN_LATENCY_COV + 12;
 
   localparam int CARRIERS = 8;

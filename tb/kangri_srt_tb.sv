@@ -55,11 +55,11 @@ module kangri_srt_tb;
 
   // Rows written by the state initialization, one per cycle. Row n is
   // written in cycle n + INIT_FIRST_ROW_CYCLE after rst_n rises at the top.
-  localparam int INIT_MIN_CYCLES      = 128;
-  localparam int INIT_FIRST_ROW_CYCLE = 6;
+  localparam int INIT_MIN_CYCLES      = 147;
+  localparam int INIT_FIRST_ROW_CYCLE = 25;
 
   // Cycles from a bin's meas_valid to its tap_valid, by ENGINES - 1
-  localparam int TAP_LATENCY [4] = '{43, 39, 37, 37};
+  localparam int TAP_LATENCY [4] = '{48, 44, 42, 42};
 
   // Delivery from the broadcast register to the partition model register
   localparam int MODEL_DELIVERY = 2;
@@ -250,8 +250,6 @@ module kangri_srt_tb;
   // Fixed-point reference of the data path
   // ==========================================================================
 
-  localparam int PAIR [3][3] = '{'{0, 3, 4}, '{3, 1, 5}, '{4, 5, 2}};
-
   longint fill_const [CARRIERS][3][3];
 
   function automatic longint sat(input longint value, input int width);
@@ -264,12 +262,6 @@ module kangri_srt_tb;
     if (value < low)
       return low;
     return value;
-  endfunction
-
-  function automatic longint sh(input longint value, input int shift);
-    if (shift >= 0)
-      return value >>> shift;
-    return value <<< (-shift);
   endfunction
 
   function automatic longint field(input logic [215:0] word, input int index, input int width);
@@ -290,14 +282,12 @@ module kangri_srt_tb;
     return vq_of(n) * vq_of(n) - 1398101;
   endfunction
 
-  // Rotation error and noise part of one measurement word
+  // Rotation error and scaled Stokes vector of one measurement word
   function automatic void stokes_map(input logic [79:0] word, input longint rs,
-                                     output longint e [3], output longint ra [6]);
+                                     output longint e [3], output longint w [3]);
     longint yxr, yxi, yyr, yyi, exr, exi, eyr, eyi;
     longint p1i, p2i, p3r, p3i, p4r, p4i;
     longint u [3];
-    longint uh [3];
-    longint w [3];
     yxr = field(word, 0, 10);
     yxi = field(word, 1, 10);
     yyr = field(word, 2, 10);
@@ -320,16 +310,8 @@ module kangri_srt_tb;
     u[0] = yxr * yxr + yxi * yxi - yyr * yyr - yyi * yyi;
     u[1] = 2 * (yxr * yyr + yxi * yyi);
     u[2] = 2 * (yxr * yyi - yxi * yyr);
-    for (int i = 0; i < 3; i++) begin
-      uh[i] = sat(u[i] >>> 9, 12);
-      w[i]  = sat((rs * uh[i]) >>> 19, 12);
-    end
-    ra[0] = sat(w[0] * w[0], 21);
-    ra[1] = sat(w[1] * w[1], 21);
-    ra[2] = sat(w[2] * w[2], 21);
-    ra[3] = sat(w[0] * w[1], 21);
-    ra[4] = sat(w[0] * w[2], 21);
-    ra[5] = sat(w[1] * w[2], 21);
+    for (int i = 0; i < 3; i++)
+      w[i] = sat(round_shift(rs * u[i], 28), 12);
   endfunction
 
   function automatic longint model_coef(input logic [161:0] model, input int j, input int k);
@@ -344,25 +326,6 @@ module kangri_srt_tb;
       xp[k] = sat((model_coef(model, 1, k) * vq * 2048 + model_coef(model, 2, k) * vq * vq) >>> 19, 21);
   endfunction
 
-  function automatic int leading_one(input longint value);
-    for (int i = 62; i >= 0; i--)
-      if (value[i])
-        return i;
-    return 0;
-  endfunction
-
-  function automatic longint max3(input longint a, input longint b, input longint c);
-    longint result;
-    result = 1;
-    if (a > result)
-      result = a;
-    if (b > result)
-      result = b;
-    if (c > result)
-      result = c;
-    return result;
-  endfunction
-
   // Shift right with rounding, or left for a shift below 1
   function automatic longint round_shift(input longint value, input int shift);
     if (shift > 0)
@@ -370,180 +333,254 @@ module kangri_srt_tb;
     return value <<< (-shift);
   endfunction
 
-  // Kalman predict-update of one bin
-  function automatic void kalman(input longint xs [3], input longint p [6], input longint e [3],
-                                 input longint ra [6], input longint xp [3], input longint q,
-                                 input longint r, output longint xn [3], output longint pn [6]);
-    longint pm [6];
-    longint s [6];
-    longint sh_s [6];
-    longint sh_p [6];
-    longint pmh [6];
-    longint adj [6];
-    longint c [6];
-    longint nu [3];
-    longint g [3];
-    longint h [3];
-    longint w [3][3];
-    longint det, dpos, md, y0, ee, rd;
-    longint y, acc;
-    int     lead [3];
-    int     b [3];
-    int     scale [6];
-    int     top;
-    int     a;
-    int     m;
-    int     ca;
-    int     n;
+  // Kalman predict-update of one bin on the lower factor L of P (Q19, order
+  // 00 11 22 10 20 21). Intermediate values reach 2^90, so they are held
+  // in 192 bits.
+  typedef logic signed [191:0] wide_t;
+  typedef wide_t wide_matrix_t [3][3];
 
-    // E1, E2
-    for (int i = 0; i < 6; i++)
-      pm[i] = p[i];
-    for (int i = 0; i < 3; i++)
-      pm[i] = (p[i] + q > 1048575) ? 1048575 : p[i] + q;
-    for (int i = 0; i < 6; i++)
-      s[i] = pm[i] + ra[i];
-    for (int i = 0; i < 3; i++)
-      s[i] += r;
+  localparam int LOWER_ROW    [6] = '{0, 1, 2, 1, 2, 2};
+  localparam int LOWER_COLUMN [6] = '{0, 1, 2, 0, 0, 1};
 
-    // EN common and axis scales
-    top = 0;
-    for (int i = 0; i < 3; i++) begin
-      lead[i] = leading_one((s[i] > 1) ? s[i] : 1);
-      if (lead[i] > top)
-        top = lead[i];
-    end
-    a = 19 - top;
-    for (int i = 0; i < 3; i++)
-      b[i] = (top - lead[i]) >>> 1;
-    for (int i = 0; i < 3; i++)
-      for (int j = i; j < 3; j++)
-        scale[PAIR[i][j]] = a + b[i] + b[j];
-    for (int i = 0; i < 6; i++) begin
-      sh_s[i] = sat(sh(s[i], -scale[i]) >>> 5, 16);
-      sh_p[i] = sat(sh(pm[i], -scale[i]) >>> 5, 16);
-    end
-    m = 14 - leading_one(max3(sh_p[0], sh_p[1], sh_p[2]));
-    if (m < 0)
-      m = 0;
-    for (int i = 0; i < 6; i++)
-      pmh[i] = sat(sh(pm[i], 5 - scale[i] - m), 16);
+  longint reciprocal_rom [128];
+  longint rsqrt_rom [192];
 
-    // E3 adjugate, E4 determinant
-    adj[0] = sh_s[1] * sh_s[2] - sh_s[5] * sh_s[5];
-    adj[1] = sh_s[0] * sh_s[2] - sh_s[4] * sh_s[4];
-    adj[2] = sh_s[0] * sh_s[1] - sh_s[3] * sh_s[3];
-    adj[3] = sh_s[4] * sh_s[5] - sh_s[3] * sh_s[2];
-    adj[4] = sh_s[3] * sh_s[5] - sh_s[4] * sh_s[1];
-    adj[5] = sh_s[3] * sh_s[4] - sh_s[0] * sh_s[5];
-    ca = leading_one(max3(adj[0], adj[1], adj[2])) - 14;
-    if (ca < 0)
-      ca = 0;
-    for (int i = 0; i < 6; i++)
-      c[i] = sat(adj[i] >>> ca, 16);
-    det  = sh_s[0] * c[0] + sh_s[3] * c[3] + sh_s[4] * c[4];
-    dpos = (det > 32768) ? det : 32768;
+  task automatic compute_kalman_roms();
+    for (int i = 0; i < 128; i++)
+      reciprocal_rom[i] = longint'((2.0 ** 63) / ((i + 128.5) * (2.0 ** 24)));
+    for (int i = 0; i < 192; i++)
+      rsqrt_rom[i] = longint'((2.0 ** 43) / $sqrt((i + 64.5) * (2.0 ** 22)));
+  endtask
 
-    // E5, E6 reciprocal
-    n    = leading_one(dpos);
-    md   = dpos >>> (n - 15);
-    y0   = (longint'(1) <<< 31) / (512 * (md >>> 9) + 256);
-    ee   = (longint'(1) <<< 32) - md * y0;
-    rd   = (y0 * (ee >>> 15)) >>> 16;
-
-    // E7 to E11 rotation
-    for (int k = 0; k < 3; k++)
-      nu[k] = sat(round_shift(xs[k] + e[k] - xp[k], 6 - b[k]), 16);
-    for (int i = 0; i < 3; i++) begin
-      acc = 0;
-      for (int j = 0; j < 3; j++)
-        acc += c[PAIR[i][j]] * nu[j];
-      g[i] = sat(round_shift(acc, 13), 16);
-    end
-    for (int i = 0; i < 3; i++) begin
-      acc = 0;
-      for (int j = 0; j < 3; j++)
-        acc += pmh[PAIR[i][j]] * g[j];
-      h[i] = sat(round_shift(acc, n - 13 + b[i] + m), 16);
-    end
-    for (int i = 0; i < 3; i++)
-      xn[i] = sat(xp[i] + sat((h[i] * rd) >>> 10, 22), 21);
-
-    // E12 to E14 covariance
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++) begin
-        acc = 0;
-        for (int k = 0; k < 3; k++)
-          acc += c[PAIR[i][k]] * pmh[PAIR[k][j]];
-        w[i][j] = sat(round_shift(acc, 15), 16);
-      end
-    for (int i = 0; i < 3; i++)
-      for (int j = i; j < 3; j++) begin
-        acc = 0;
-        for (int k = 0; k < 3; k++)
-          acc += pmh[PAIR[i][k]] * w[k][j];
-        y   = sat(round_shift(acc, n - 14 + m), 16);
-        acc = pm[PAIR[i][j]] - sh(y * rd, scale[PAIR[i][j]] + m + 10);
-        if (i == j)
-          pn[PAIR[i][j]] = (acc < 0) ? 0 : ((acc > 1048575) ? 1048575 : acc);
-        else
-          pn[PAIR[i][j]] = sat(acc, 21);
-      end
-    psd_guard(pn);
+  function automatic longint isqrt(input longint value);
+    longint root;
+    root = 0;
+    for (int b = 31; b >= 0; b--)
+      if ((root + (longint'(1) <<< b)) * (root + (longint'(1) <<< b)) <= value)
+        root += longint'(1) <<< b;
+    return root;
   endfunction
 
-  // E15 positive semi-definite guard
-  function automatic void psd_guard(inout longint u [6]);
-    int     scale [3];
-    longint hd [3];
-    longint hx [3][3];
-    longint minor [3];
-    longint det;
-    longint bound;
-    longint c;
-    bit     pass;
+  function automatic wide_t wide_sat(input wide_t value, input int width);
+    wide_t high;
+    wide_t low;
+    high = (wide_t'(1) <<< (width - 1)) - 1;
+    low  = -(wide_t'(1) <<< (width - 1));
+    if (value > high)
+      return high;
+    if (value < low)
+      return low;
+    return value;
+  endfunction
 
-    // Row scales and the 12-bit copy H
-    c = 0;
-    for (int i = 0; i < 3; i++) begin
-      scale[i] = leading_one((u[i] > 1) ? u[i] : 1) - 9;
-      scale[i] = (scale[i] > 0) ? (scale[i] >>> 1) : 0;
-      if (scale[i] > 0)
-        c = 2;
+  function automatic wide_t wide_sh(input wide_t value, input int shift);
+    if (shift >= 0)
+      return value >>> shift;
+    return value <<< (-shift);
+  endfunction
+
+  function automatic wide_t wide_round(input wide_t value, input int shift);
+    if (shift > 0)
+      return (value + (wide_t'(1) <<< (shift - 1))) >>> shift;
+    return value <<< (-shift);
+  endfunction
+
+  // Bits of the magnitude
+  function automatic int bit_length(input wide_t value);
+    wide_t magnitude;
+    magnitude = (value < 0) ? -value : value;
+    for (int i = 190; i >= 0; i--)
+      if (magnitude[i])
+        return i + 1;
+    return 0;
+  endfunction
+
+  // 1/sqrt(d) = y 2^-shift
+  function automatic void rsqrt(input wide_t d, output wide_t y, output int shift);
+    int    k;
+    wide_t md;
+    wide_t square;
+    wide_t p;
+    y     = 0;
+    shift = 0;
+    if (d <= 0)
+      return;
+    k  = bit_length(d) - 30;
+    k  = k + (k & 1);
+    md = wide_sh(d, k);
+    y  = wide_t'(rsqrt_rom[int'(md >>> 22) - 64]);
+    for (int i = 0; i < 2; i++) begin
+      square = (y * y) >>> 28;
+      p      = (md * square) >>> 28;
+      y      = (y * ((wide_t'(3) <<< 30) - p)) >>> 31;
     end
+    shift = 43 + k / 2;
+  endfunction
+
+  function automatic wide_t divide_root(input wide_t value, input wide_t y, input int shift);
+    int pre;
+    pre = (shift > 33) ? shift - 33 : 0;
+    return wide_round(wide_round(value, pre) * y, shift - pre);
+  endfunction
+
+  // Lower factor, Q56 in Q28, each column scaled by 1/sqrt(d + 2^24)
+  function automatic void factor(input wide_matrix_t m, output wide_matrix_t f);
+    wide_t d;
+    wide_t v;
+    wide_t y;
+    int    shift;
     for (int i = 0; i < 3; i++)
-      hd[i] = (u[i] >>> (2 * scale[i])) - c;
-    pass = 1'b1;
+      for (int j = 0; j < 3; j++)
+        f[i][j] = 0;
+    for (int j = 0; j < 3; j++) begin
+      d = m[j][j];
+      for (int k = 0; k < j; k++)
+        d -= f[j][k] * f[j][k];
+      rsqrt(d + (wide_t'(1) <<< 24), y, shift);
+      f[j][j] = divide_root((d > 0) ? d : 0, y, shift);
+      for (int i = j + 1; i < 3; i++) begin
+        v = m[i][j];
+        for (int k = 0; k < j; k++)
+          v -= f[i][k] * f[j][k];
+        f[i][j] = divide_root(v, y, shift);
+      end
+    end
+  endfunction
+
+  function automatic void kalman(input longint xs [3], input longint l [6], input longint e [3],
+                                 input longint w [3], input longint xp [3], input longint q,
+                                 input longint r, output longint xn [3], output longint ln [6]);
+    wide_matrix_t lm, pm, s, sn, pn, adj, c, gain, g, a, p, lp;
+    wide_t        nu [3];
+    wide_t        h [3];
+    wide_t        u [3];
+    wide_t        b [3];
+    wide_t        top, det, md, rd, largest, acc, gg, kk, value;
+    int           scale, n, width, drop, total, pre;
+
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++)
+        lm[i][j] = 0;
+    for (int i = 0; i < 6; i++)
+      lm[LOWER_ROW[i]][LOWER_COLUMN[i]] = l[i];
+
+    // E1 prediction and E2 innovation covariance, Q56
     for (int i = 0; i < 3; i++)
       for (int j = 0; j < 3; j++) begin
-        hx[i][j] = (i == j) ? hd[i] : (u[PAIR[i][j]] >>> (scale[i] + scale[j]));
-        if (hx[i][j] < -2048 || hx[i][j] >= 2048)
-          pass = 1'b0;
+        acc = 0;
+        for (int k = 0; k < 3; k++)
+          acc += lm[i][k] * lm[j][k];
+        pm[i][j] = (acc <<< 18) + ((i == j) ? (wide_t'(q) <<< 36) : 0);
+        s[i][j]  = pm[i][j] + ((wide_t'(w[i] * w[j] + ((i == j) ? r : 0))) <<< 36);
       end
 
-    // Principal minors, exact
-    minor[0] = hx[1][1] * hx[2][2] - hx[1][2] * hx[1][2];
-    minor[1] = hx[0][0] * hx[2][2] - hx[0][2] * hx[0][2];
-    minor[2] = hx[0][0] * hx[1][1] - hx[0][1] * hx[0][1];
-    det = hx[0][0] * minor[0]
-          - hx[0][1] * (hx[0][1] * hx[2][2] - hx[0][2] * hx[1][2])
-          + hx[0][2] * (hx[0][1] * hx[1][2] - hx[0][2] * hx[1][1]);
+    // E3 common scale
+    top = s[0][0];
+    if (s[1][1] > top)
+      top = s[1][1];
+    if (s[2][2] > top)
+      top = s[2][2];
+    scale = bit_length(top) - 28;
+    if (scale < 0)
+      scale = 0;
     for (int i = 0; i < 3; i++)
-      if (hd[i] < 0 || minor[i] < 0)
-        pass = 1'b0;
-    if (det < 0)
-      pass = 1'b0;
+      for (int j = 0; j < 3; j++) begin
+        sn[i][j] = wide_round(s[i][j], scale);
+        pn[i][j] = wide_round(pm[i][j], scale);
+      end
 
-    // Failed: off-diagonal limited to half the smaller diagonal entry
-    if (!pass)
-      for (int i = 0; i < 3; i++)
-        for (int j = i + 1; j < 3; j++) begin
-          bound = ((u[i] < u[j]) ? u[i] : u[j]) >>> 1;
-          if (u[PAIR[i][j]] > bound)
-            u[PAIR[i][j]] = bound;
-          else if (u[PAIR[i][j]] < -bound)
-            u[PAIR[i][j]] = -bound;
+    // E4 adjugate and determinant
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++)
+        adj[i][j] = sn[(j + 1) % 3][(i + 1) % 3] * sn[(j + 2) % 3][(i + 2) % 3]
+                  - sn[(j + 1) % 3][(i + 2) % 3] * sn[(j + 2) % 3][(i + 1) % 3];
+    det = sn[0][0] * adj[0][0] + sn[0][1] * adj[1][0] + sn[0][2] * adj[2][0];
+    if (det < 1)
+      det = 1;
+
+    // E5 reciprocal and inverse
+    n  = bit_length(det);
+    md = wide_sh(det, n - 32);
+    rd = wide_t'(reciprocal_rom[int'(md >>> 24) - 128]);
+    for (int i = 0; i < 2; i++)
+      rd = (rd * ((wide_t'(1) <<< 33) - ((md * rd) >>> 31))) >>> 32;
+    largest = 0;
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++) begin
+        value = (adj[i][j] < 0) ? -adj[i][j] : adj[i][j];
+        if (value > largest)
+          largest = value;
+      end
+    width = bit_length(largest);
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++)
+        c[i][j] = wide_round(wide_round(adj[i][j], width - 33) * rd, 33);
+
+    // E6 gain, Q20
+    drop = 31 + n - width - 20;
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++) begin
+        acc = 0;
+        for (int k = 0; k < 3; k++)
+          acc += pn[i][k] * c[k][j];
+        gain[i][j] = wide_sat(wide_round(acc, drop), 22);
+      end
+
+    // E7 rotation
+    for (int k = 0; k < 3; k++)
+      nu[k] = wide_t'(xs[k] + e[k] - xp[k]);
+    for (int i = 0; i < 3; i++) begin
+      acc = 0;
+      for (int k = 0; k < 3; k++)
+        acc += adj[i][k] * nu[k];
+      h[i] = wide_round(acc, width - 12);
+    end
+    for (int i = 0; i < 3; i++) begin
+      u[i] = 0;
+      for (int k = 0; k < 3; k++)
+        u[i] += pn[i][k] * h[k];
+    end
+    total = 43 + n - width;
+    pre   = (total > 33) ? total - 33 : 0;
+    for (int i = 0; i < 3; i++)
+      xn[i] = longint'(wide_sat(wide_t'(xp[i]) + wide_round(wide_round(u[i], pre) * rd, total - pre), 21));
+
+    // E8 Joseph form, Q56
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++)
+        g[i][j] = ((i == j) ? (wide_t'(1) <<< 20) : 0) - gain[i][j];
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 3; j++) begin
+        acc = 0;
+        for (int k = 0; k < 3; k++)
+          acc += g[i][k] * lm[k][j];
+        a[i][j] = wide_sat(wide_round(acc, 11), 31);
+      end
+    for (int i = 0; i < 3; i++) begin
+      b[i] = 0;
+      for (int k = 0; k < 3; k++)
+        b[i] += gain[i][k] * wide_t'(w[k]);
+    end
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j <= i; j++) begin
+        acc = 0;
+        gg  = 0;
+        kk  = 0;
+        for (int k = 0; k < 3; k++) begin
+          acc += a[i][k] * a[j][k];
+          gg  += g[i][k] * g[j][k];
+          kk  += gain[i][k] * gain[j][k];
         end
+        p[i][j] = acc + wide_round(wide_t'(q) * gg + wide_t'(r) * kk + b[i] * b[j], 4);
+        p[j][i] = p[i][j];
+      end
+
+    // E9 factor of P+, Q19
+    factor(p, lp);
+    for (int i = 0; i < 6; i++) begin
+      value = wide_sat(wide_round(lp[LOWER_ROW[i]][LOWER_COLUMN[i]], 9), 21);
+      ln[i] = (i < 3 && value < 0) ? 0 : longint'(value);
+    end
   endfunction
 
   // Butterfly fields (a re, a im, b re, b im) of the half rotation of x, Q14
@@ -667,9 +704,9 @@ module kangri_srt_tb;
   // Stored state, and the second variant of a block whose model or settings
   // the bench cannot know in advance
   longint ref_x     [CARRIERS][BINS][3];
-  longint ref_p     [CARRIERS][BINS][6];
+  longint ref_l     [CARRIERS][BINS][6];
   longint alt_x     [CARRIERS][BINS][3];
-  longint alt_p     [CARRIERS][BINS][6];
+  longint alt_l     [CARRIERS][BINS][6];
   bit     alt_written [CARRIERS][BINS];
   longint ref_moments [CARRIERS][9];
   longint alt_moments [CARRIERS][9];
@@ -743,7 +780,7 @@ module kangri_srt_tb;
         for (int i = 0; i < 3; i++)
           ref_x[c][k][i] = 0;
         for (int i = 0; i < 6; i++)
-          ref_p[c][k][i] = (i < 3) ? longint'(committed.p0) : 0;
+          ref_l[c][k][i] = (i < 3) ? isqrt(longint'(committed.p0) <<< 18) : 0;
       end
       for (int i = 0; i < 9; i++)
         ref_moments[c][i] = 0;
@@ -814,12 +851,12 @@ module kangri_srt_tb;
   function automatic logic [47:0] reference_bin(input int c, input int k, input logic [79:0] word,
                                                 input int v);
     longint      e [3];
-    longint      ra [6];
+    longint      w [3];
     longint      xp [3];
     longint      xs [3];
-    longint      p [6];
+    longint      l [6];
     longint      xn [3];
-    longint      pn [6];
+    longint      ln [6];
     longint      reference [4];
     longint      xm;
     longint      terms [9];
@@ -829,23 +866,23 @@ module kangri_srt_tb;
     for (int i = 0; i < 4; i++)
       reference[i] = plan_reference[v][c][i];
     for (int i = 0; i < 6; i++)
-      p[i] = ref_p[c][k][i];
+      l[i] = ref_l[c][k][i];
 
-    // Settling: taps of Q, x = 0 written, P kept
+    // Settling: taps of Q, x = 0 written, L kept
     if (plan_settle[v][c]) begin
       for (int i = 0; i < 3; i++)
         xn[i] = 0;
       for (int i = 0; i < 6; i++)
-        pn[i] = p[i];
+        ln[i] = l[i];
       for (int i = 0; i < 9; i++)
         terms[i] = 0;
       tap = tap_gen(xn, reference);
     end else begin
       for (int i = 0; i < 3; i++)
         xs[i] = ref_x[c][k][i] - ((k >= plan_held_from[v][c]) ? plan_held[v][c][i] : plan_step[v][c][i]);
-      stokes_map(word, longint'(plan_settings[v][c].rs), e, ra);
+      stokes_map(word, longint'(plan_settings[v][c].rs), e, w);
       model_eval(plan_model[v][c], n, xp);
-      kalman(xs, p, e, ra, xp, longint'(plan_settings[v][c].q), longint'(plan_settings[v][c].r), xn, pn);
+      kalman(xs, l, e, w, xp, longint'(plan_settings[v][c].q), longint'(plan_settings[v][c].r), xn, ln);
       for (int i = 0; i < 3; i++) begin
         xm = (xn[i] + 128) >>> 8;
         terms[i]     = xm * 4;
@@ -859,7 +896,7 @@ module kangri_srt_tb;
       for (int i = 0; i < 3; i++)
         alt_x[c][k][i] = xn[i];
       for (int i = 0; i < 6; i++)
-        alt_p[c][k][i] = pn[i];
+        alt_l[c][k][i] = ln[i];
       alt_written[c][k] = 1'b1;
       for (int i = 0; i < 9; i++)
         alt_moments[c][i] += terms[i];
@@ -867,7 +904,7 @@ module kangri_srt_tb;
       for (int i = 0; i < 3; i++)
         ref_x[c][k][i] = xn[i];
       for (int i = 0; i < 6; i++)
-        ref_p[c][k][i] = pn[i];
+        ref_l[c][k][i] = ln[i];
       for (int i = 0; i < 9; i++)
         ref_moments[c][i] += terms[i];
     end
@@ -935,7 +972,7 @@ module kangri_srt_tb;
         for (int i = 0; i < 3; i++)
           ref_x[c][k][i] = alt_x[c][k][i];
         for (int i = 0; i < 6; i++)
-          ref_p[c][k][i] = alt_p[c][k][i];
+          ref_l[c][k][i] = alt_l[c][k][i];
       end
     for (int i = 0; i < 9; i++)
       ref_moments[c][i] = alt_moments[c][i];
@@ -3330,12 +3367,12 @@ module kangri_srt_tb;
     longint      kept [6];
     logic [47:0] tap;
     for (int i = 0; i < 6; i++) begin
-      kept[i]        = ref_p[c][k][i];
-      ref_p[c][k][i] = (i < 3) ? longint'(p0_other) : 0;
+      kept[i]        = ref_l[c][k][i];
+      ref_l[c][k][i] = (i < 3) ? isqrt(longint'(p0_other) <<< 18) : 0;
     end
     tap = reference_bin(c, k, word, 1);
     for (int i = 0; i < 6; i++)
-      ref_p[c][k][i] = kept[i];
+      ref_l[c][k][i] = kept[i];
     return tap;
   endfunction
 
@@ -3571,6 +3608,7 @@ module kangri_srt_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     compute_fill_constants();
+    compute_kalman_roms();
     for (int c = 0; c < CARRIERS; c++)
       dual_pending[c] = 1'b0;
     for (int b = 0; b < MAX_STREAM; b++)

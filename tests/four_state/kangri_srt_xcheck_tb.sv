@@ -20,7 +20,7 @@ module kangri_srt_xcheck_tb;
   // takes no request during the state initialization, so its readies stay
   // low for at least INIT_CYCLES after the release.
   localparam int  POWER_UP_CLEAR_EDGE   = 9;
-  localparam int  INIT_CYCLES           = 128;
+  localparam int  INIT_CYCLES           = 147;
 
   // ==========================================================================
   // Design under test

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import pathlib
 import random
 import subprocess
@@ -15,11 +16,11 @@ sys.path.insert(0, str(ROOT / "model"))
 import srt_fixed as fx  # noqa: E402
 
 BINS = fx.BINS
-INIT_CYCLES = 128
+INIT_CYCLES = 147
 
 ORDER = 1
 SPACING = 2
-RESTART = 40
+RESTART = 92
 DROP = 4
 LATE_MODEL = 8
 
@@ -106,7 +107,8 @@ class Partition:
         self.after_drop = False
         self.last_engine = [None] * self.engines
         self.settling = True
-        self.state = [([0, 0, 0], [p0, p0, p0, 0, 0, 0]) for _ in range(BINS)]
+        root = math.isqrt(p0 << 18)
+        self.state = [([0, 0, 0], [root, root, root, 0, 0, 0]) for _ in range(BINS)]
         self.model_register = [[0, 0, 0] for _ in range(3)]
         self.remainder = [0, 0, 0]
         self.shadow = list(fx.REFERENCE_IDENTITY)
@@ -131,8 +133,8 @@ class Partition:
         return engine is not None and index - engine < 8
 
     def step(self, index, cycle):
-        # The port reset is registered once, and initialization takes 128
-        # cycles after it is released
+        # The port reset is registered once, and initialization takes
+        # INIT_CYCLES cycles after it is released
         if cycle.reset:
             self.in_reset = True
             self.ignore_until = index + INIT_CYCLES
@@ -223,22 +225,22 @@ class Partition:
         self.last_engine[bin_index % self.engines] = index
 
         if self.settling:
-            _, p = self.state[bin_index]
-            self.state[bin_index] = ([0, 0, 0], p)
+            _, l = self.state[bin_index]
+            self.state[bin_index] = ([0, 0, 0], l)
             self.taps.append((bin_index, fx.tap_gen([0, 0, 0], self.reference), index))
         else:
             n = BINS * self.carrier + bin_index
             settings = self.block_settings
-            e, ra = fx.stokes_map(data, settings['rs'])
+            e, w = fx.stokes_map(data, settings['rs'])
             xp = fx.model_eval(self.block_model, n)
-            xs, p = self.state[bin_index]
+            xs, l = self.state[bin_index]
             step = self.block_step
             if bin_index >= self.held_from:
                 self.cover["held bins"] += 1
                 step = self.held
             xs = [xs[k] - step[k] for k in range(3)]
-            x, p = fx.kalman(xs, p, e, ra, xp, settings['q'], settings['r'])
-            self.state[bin_index] = (x, p)
+            x, l = fx.kalman(xs, l, e, w, xp, settings['q'], settings['r'])
+            self.state[bin_index] = (x, l)
             self.taps.append((bin_index, fx.tap_gen(x, self.reference), index))
             terms = fx.moment_terms(x, n)
             self.sums = [total + term for total, term in zip(self.sums, terms)]
@@ -429,7 +431,7 @@ def case_lines(name, file_name):
 
 def case_scenario(name, carrier):
     """One carrier of a case file at ENGINES = 1, with each model broadcast
-    40 cycles after bin 255 as the spine does, and the case's expected taps
+    45 cycles after bin 255 as the spine does, and the case's expected taps
     and moments of that carrier. The block-level model is run on the case's
     bins to find the rounds that opened and the reports of the carrier, and
     its taps must equal the case file's."""
@@ -473,7 +475,7 @@ def case_scenario(name, carrier):
             expected_reports.append(fx.pack_moments(report.moments))
         last = start + spacing * (BINS - 1)
         if opened:
-            schedule.model(last + 40, fx.unpack_model(int(models[b], 16)))
+            schedule.model(last + 45, fx.unpack_model(int(models[b], 16)))
         start = last + gap
     schedule.at(start + 200)
     return schedule, p0, expected_taps, expected_reports
