@@ -94,9 +94,9 @@ block, which return the taps of the reference.
 =========== ==============
 ``ENGINES`` Tap latency
 =========== ==============
-1           43 cycles
-2           39 cycles
-3, 4        37 cycles
+1           48 cycles
+2           44 cycles
+3, 4        42 cycles
 =========== ==============
 
 Partition ports
@@ -142,7 +142,9 @@ The table below gives the event bits of ``sts_event``.
 Bit   Name            Pulses when
 ===== =============== ======================================================
 0     ``ORDER``       A bin broke the bin order
-1     ``SPACING``     A bin came too soon
+1     ``SPACING``     A bin came too soon, including a bin 0 less than 92
+                      cycles after the last accepted bin of a dropped
+                      block
 2     ``DROP``        An open block was dropped
 3     ``LATE_MODEL``  A model arrived while a block was open
 4     ``INCOMPLETE``  An incomplete report was sent

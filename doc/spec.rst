@@ -138,27 +138,29 @@ Jones vector (ex, ey) of one bin. With ``conj(a) b`` computed as
    u0 = |yx|^2 - |yy|^2
    u1 = 2 Re(conj(yx) yy)
    u2 = 2 Im(conj(yx) yy)                         (Stokes vector of y, Q18)
-   uh_k = sat(u_k >>> 9, 12)                      (Q9)
-   w_k = sat((rs * uh_k) >>> 19, 12)              (Q10)
-   ra_ij = sat(w_i * w_j, 21)                     (Q20, ij = 00 11 22 01 02 12)
+   w_k = sat((rs * u_k + 2^27) >>> 28, 12)        (Q10)
 
 The error is the correction to the stored rotation for an output of unit
-power. ``ra`` is the part of the measurement noise that lies along the
-Stokes vector of the output, about which a rotation is poorly observed. The
-setting rs is the standard deviation of that noise, so ``ra = rs^2 u u^T``
-is formed from three products of 20 x 12 bits and six of 12 x 12 bits.
+power. The part of the measurement noise that lies along the Stokes vector
+of the output, about which a rotation is poorly observed, is ``w w^T``
+(Q20). The setting rs is the standard deviation of that noise, so w is rs
+times the Stokes vector, and the engine forms ``w w^T`` itself. The unit
+hands over the three values of w (``in_w``, w_k on bits ``[12*k +: 12]``).
 
-``uh`` saturates only at ``u_k = 2^20``, and ``w`` only when ``rs |uh_k|``
-reaches 2, which needs an output above unit power. For an output of at most
-unit power ``ra`` is positive semi-definite and no saturation acts.
+u lies within +-2^20 and enters the product whole, in three products of
+20 x 21 bits. w saturates only when ``rs |u_k|`` reaches 2, which needs an
+output above unit power.
 
 The unit has a fixed latency of four cycles, which the dispatch delay line
 assumes. Cycle 0 forms the Stokes products from the input word and cycle 1
 the error products from the registered word, on the same multipliers, each
-pair of products kept in carry-save form. Cycle 1 also completes u, forms
-uh and recodes it into radix-8 digits. Cycle 2 forms ``rs * uh`` from the
-multiples rs, 2 rs, 3 rs and 4 rs, ends with w and completes g. Cycle 3
-forms the six products of ra on multipliers of its own and saturates e.
+pair of products kept in carry-save form. Cycle 1 also completes u and
+recodes it into seven radix-8 digits, u1 and u2 as their halves, whose
+factor 2 is placed in the rows. Cycle 2 reduces the rows of ``rs * u``,
+built from the multiples rs, 2 rs, 3 rs and 4 rs, with the rounding
+constant to two rows, keeps their bits from 28 up and the carry out of the
+bits below, and completes g. Cycle 3 adds the two upper parts to w and
+saturates w and e.
 
 Model evaluation (``srt_model_eval``)
 -------------------------------------
@@ -219,11 +221,12 @@ same set that st and the model register hold, and bins of the previous
 block that are still in the pipeline keep the previous Q. Broadcasts are at
 least ``1024/ENGINES`` cycles apart, far more than a turn takes.
 
-In the partition P is 32 cycles at every ``ENGINES``: 5 from the bin port
-to the engine, 19 to the engine's x result and 8 through the half turn.
-R1 hands u to the turn unit of the tap generator, which runs R3 to R5 on
-two 19 x 19 product units of its own from the third cycle after
-``model_valid`` and writes all four fields of Qs in cycle 31 after it.
+In the partition P is 37 cycles at every ``ENGINES``: 5 from the bin port
+to the engine, 24 to the engine's x result (``KALMAN_LATENCY_X``) and 8
+through the half turn. R1 hands u to the turn unit of the tap generator,
+which waits ``KALMAN_LATENCY_X - 17`` cycles, runs R3 to R5 on two
+19 x 19 product units of its own from the eighth cycle after
+``model_valid`` and writes all four fields of Qs in cycle 36 after it.
 
 R4 and R5 take one Newton step towards unit norm. After one turn of a unit
 Q by a step of up to 3.5 rad, ``|Q|^2`` is within 3e-4 of 1, and the next
@@ -483,13 +486,18 @@ bin is dropped, with the rest of its block, and counted when it:
   while a block is open (``ORDER``);
 * comes less than ``floor(8/ENGINES)`` cycles after the previous accepted
   bin, or while the engine that would take it is within 8 cycles of its last
-  bin, or is a bin 0 that would open a block less than 40 cycles after the
+  bin, or is a bin 0 that would open a block less than 92 cycles after the
   last accepted bin of a dropped block (``SPACING``).
 
-The last rule protects the state. The write-back of a bin finishes 34
-cycles after it enters, and a new block reads the rows that a dropped block
-may still be writing. After a complete block those rows were written long
-before, so a bin 0 may then follow bin 255 at the normal spacing.
+The last rule protects the state. The write-back of a bin finishes 86
+cycles after it enters (5 cycles to the engine, 80 to the written
+covariance and 1 for the write register), and a new block reads the rows
+that a dropped block may still be writing. A bin 0 that enters 92 cycles
+after that bin reads its row in cycle 94, 8 cycles after the write. The
+distance is ``srt_pkg::RESTART_CYCLES``, the sum of the engine's gain and
+covariance latencies and 12. After a complete block those rows were
+written long before, so a bin 0 may then follow bin 255 at the normal
+spacing.
 
 A bin that breaks the rules while a block is open closes the block as
 dropped (``DROP``). Further bins are ignored, uncounted, until a bin 0.
@@ -532,19 +540,22 @@ State initialization and settling
 ---------------------------------
 
 After a core reset the partition writes the initial state into all 128 rows
-of both banks, one row per cycle: x = 0, P = ``p0`` I. The references
-are set to the identity and rem, pend and st to zero. Bins are
-ignored, uncounted, while it runs. ``p0`` is the value of ``cfg_p0`` at the
-partition port in cycle 1 after ``rst_n`` rises at that port, while the
-partition's own reset register is still low, and every row takes it. A core
+of both banks, one row per cycle: x = 0 and the factor L of ``p0`` I, whose
+diagonal is the integer square root of ``p0 * 2^18`` (Q19) and whose other
+entries are 0. A restoring square root forms that value, one bit a cycle,
+in the 19 cycles before the first row. The references are set to the
+identity and rem, pend and st to zero. Bins are ignored, uncounted, while
+it runs. ``p0`` is the value of ``cfg_p0`` at the partition port in cycle 1
+after ``rst_n`` rises at that port, while the partition's own reset
+register is still low, and every row takes it. A core
 reset does not touch ``cfg_p0``. An AXI reset that reaches the port later,
 including one during the initialization, changes the settings only from the
 partition's next bin 0.
 
-``sts_init_busy`` is high during the reset and while the rows are written.
+``sts_init_busy`` is high during the reset, the square root and the row writes.
 Counted at the partition port as under Resets, it is high from cycle 3
-after ``rst_n`` falls and low from cycle 130 after ``rst_n`` rises. The
-first bin that can be accepted is one at the port in cycle 129, the last
+after ``rst_n`` falls and low from cycle 149 after ``rst_n`` rises. The
+first bin that can be accepted is one at the port in cycle 148, the last
 cycle in which ``sts_init_busy`` is high.
 
 The partition enters the settling state at a core reset, at a bin 0 with a
@@ -552,10 +563,10 @@ count of two or more (block start) and at the drop of a block that held a
 step, and leaves it when a settling block completes. Every block opened in
 that state is a settling block. Every accepted bin of a settling
 block returns the taps of Q, ``tap_k = sat((2^14 Q_k + 2^17) >>> 18, 12)``,
-and writes x = 0 with its P kept, and the block reports nothing, so the fit
+and writes x = 0 with its L kept, and the block reports nothing, so the fit
 gives the carrier its fill-in moments. The taps come from the tap
 generator with a deviation of zero, at the normal latency. The write-back
-writes the x word of the row and leaves its P words as they are. Whether
+writes the x word of the row and leaves its L words as they are. Whether
 a block settles is fixed at its bin 0, and bins of the block before that
 are still in the pipeline keep their own kind. After a core reset Q is the
 identity, the taps are a = 1.0 and b = 0 and the written state is the
@@ -616,23 +627,23 @@ The loop runs from the cycle in which bin 255 of a block enters the last
 partition to the first cycle in which the new model is in the model register
 of all eight partitions. Its bound is 48 cycles, the equalizers' gap. The
 allocation is below. The bench measures the loop on every block. The
-reference adds no cycle to it. The step enters E7 as a fourth operand,
-selected between st and sh before the engine starts, E10 and E11 are
-unchanged, and steps R1 to R5 and the tap product follow the model
-register.
+reference adds no cycle to it. The step enters the innovation as a fourth
+operand, selected between st and sh before the engine starts, and steps R1
+to R5 and the tap product follow the model register. The covariance is
+written after the loop and does not enter it.
 
 ============================================================ ======
 Segment                                                      Cycles
 ============================================================ ======
 Input register and Stokes mapping, state read in parallel    5
-Kalman update of x for the last bin                          19
+Kalman update of x for the last bin                          24
 Last moment accumulation and moment output register          4
 Row slice input register and pair sum                        2
 Repeater from the outer rows and central sum                 3
 Fit round window                                             2
 Fit and broadcast register                                   3
 Row repeater and partition model register                    2
-Total                                                        40
+Total                                                        45
 ============================================================ ======
 
 Clocks, resets and modes
