@@ -353,6 +353,7 @@ module kangri_srt_tb;
   endtask
 
   function automatic longint isqrt(input longint value);
+    /*verilator no_inline_task*/
     longint root;
     root = 0;
     for (int b = 31; b >= 0; b--)
@@ -396,7 +397,8 @@ module kangri_srt_tb;
   endfunction
 
   // 1/sqrt(d) = y 2^-shift
-  function automatic void rsqrt(input wide_t d, output wide_t y, output int shift);
+  function automatic void rsqrt(input wide_t d, input longint rom [192], output wide_t y,
+                                output int shift);
     int    k;
     wide_t md;
     wide_t square;
@@ -408,7 +410,7 @@ module kangri_srt_tb;
     k  = bit_length(d) - 30;
     k  = k + (k & 1);
     md = wide_sh(d, k);
-    y  = wide_t'(rsqrt_rom[int'(md >>> 22) - 64]);
+    y  = wide_t'(rom[int'(md >>> 22) - 64]);
     for (int i = 0; i < 2; i++) begin
       square = (y * y) >>> 28;
       p      = (md * square) >>> 28;
@@ -424,7 +426,8 @@ module kangri_srt_tb;
   endfunction
 
   // Lower factor, Q56 in Q28, each column scaled by 1/sqrt(d + 2^24)
-  function automatic void factor(input wide_matrix_t m, output wide_matrix_t f);
+  function automatic void factor(input wide_matrix_t m, input longint rom [192],
+                                 output wide_matrix_t f);
     wide_t d;
     wide_t v;
     wide_t y;
@@ -436,7 +439,7 @@ module kangri_srt_tb;
       d = m[j][j];
       for (int k = 0; k < j; k++)
         d -= f[j][k] * f[j][k];
-      rsqrt(d + (wide_t'(1) <<< 24), y, shift);
+      rsqrt(d + (wide_t'(1) <<< 24), rom, y, shift);
       f[j][j] = divide_root((d > 0) ? d : 0, y, shift);
       for (int i = j + 1; i < 3; i++) begin
         v = m[i][j];
@@ -447,9 +450,20 @@ module kangri_srt_tb;
     end
   endfunction
 
+  // The update takes the ROMs as arguments, so it is built once rather than
+  // inlined at every call, which doubles the build time
   function automatic void kalman(input longint xs [3], input longint l [6], input longint e [3],
                                  input longint w [3], input longint xp [3], input longint q,
                                  input longint r, output longint xn [3], output longint ln [6]);
+    kalman_update(xs, l, e, w, xp, q, r, reciprocal_rom, rsqrt_rom, xn, ln);
+  endfunction
+
+  function automatic void kalman_update(input longint xs [3], input longint l [6],
+                                        input longint e [3], input longint w [3],
+                                        input longint xp [3], input longint q, input longint r,
+                                        input longint reciprocal [128], input longint rom [192],
+                                        output longint xn [3], output longint ln [6]);
+    /*verilator no_inline_task*/
     wide_matrix_t lm, pm, s, sn, pn, adj, c, gain, g, a, p, lp;
     wide_t        nu [3];
     wide_t        h [3];
@@ -501,7 +515,7 @@ module kangri_srt_tb;
     // E5 reciprocal and inverse
     n  = bit_length(det);
     md = wide_sh(det, n - 32);
-    rd = wide_t'(reciprocal_rom[int'(md >>> 24) - 128]);
+    rd = wide_t'(reciprocal[int'(md >>> 24) - 128]);
     for (int i = 0; i < 2; i++)
       rd = (rd * ((wide_t'(1) <<< 33) - ((md * rd) >>> 31))) >>> 32;
     largest = 0;
@@ -576,7 +590,7 @@ module kangri_srt_tb;
       end
 
     // E9 factor of P+, Q19
-    factor(p, lp);
+    factor(p, rom, lp);
     for (int i = 0; i < 6; i++) begin
       value = wide_sat(wide_round(lp[LOWER_ROW[i]][LOWER_COLUMN[i]], 9), 21);
       ln[i] = (i < 3 && value < 0) ? 0 : longint'(value);
@@ -775,12 +789,14 @@ module kangri_srt_tb;
   int spacing = 8;
 
   task automatic reference_core_reset();
+    longint root;
+    root = isqrt(longint'(committed.p0) <<< 18);
     for (int c = 0; c < CARRIERS; c++) begin
       for (int k = 0; k < BINS; k++) begin
         for (int i = 0; i < 3; i++)
           ref_x[c][k][i] = 0;
         for (int i = 0; i < 6; i++)
-          ref_l[c][k][i] = (i < 3) ? isqrt(longint'(committed.p0) <<< 18) : 0;
+          ref_l[c][k][i] = (i < 3) ? root : 0;
       end
       for (int i = 0; i < 9; i++)
         ref_moments[c][i] = 0;
@@ -3365,10 +3381,12 @@ module kangri_srt_tb;
 
   function automatic logic [47:0] p0_probe_tap(input int c, input int k, input logic [79:0] word);
     longint      kept [6];
+    longint      root;
     logic [47:0] tap;
+    root = isqrt(longint'(p0_other) <<< 18);
     for (int i = 0; i < 6; i++) begin
       kept[i]        = ref_l[c][k][i];
-      ref_l[c][k][i] = (i < 3) ? isqrt(longint'(p0_other) <<< 18) : 0;
+      ref_l[c][k][i] = (i < 3) ? root : 0;
     end
     tap = reference_bin(c, k, word, 1);
     for (int i = 0; i < 6; i++)
