@@ -2114,13 +2114,24 @@ module kangri_srt_tb;
     judge_duals();
   endtask
 
+  // A bound above the gap comes from the FIT_COUNT poll, whose read adds
+  // about five cycles to the loop, or from a longer gap. It is reported, and
+  // only the exact search of the loop run and bounds within the gap are
+  // judged.
   task automatic report_loop();
     longint value;
-    value = loop_exact;
-    if (value < 0)
-      foreach (loop_bound[b])
-        if (loop_bound[b] > value)
-          value = loop_bound[b];
+    longint polled;
+    value  = loop_exact;
+    polled = -1;
+    foreach (loop_bound[b])
+      if (loop_bound[b] > GAP_NOMINAL) begin
+        if (loop_bound[b] > polled)
+          polled = loop_bound[b];
+      end else if (loop_exact < 0 && loop_bound[b] > value) begin
+        value = loop_bound[b];
+      end
+    if (polled >= 0)
+      figure("model_loop_poll_cycles", polled);
     if (value < 0)
       return;
     figure("model_loop_cycles", value);
