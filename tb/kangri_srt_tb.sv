@@ -250,37 +250,9 @@ module kangri_srt_tb;
   // Fixed-point reference of the data path
   // ==========================================================================
 
-  localparam int PAIR [3][3] = '{'{0, 3, 4}, '{3, 1, 5}, '{4, 5, 2}};
+  `include "tb/kangri_srt_reference.svh"
 
   longint fill_const [CARRIERS][3][3];
-
-  function automatic longint sat(input longint value, input int width);
-    longint high;
-    longint low;
-    high = (longint'(1) <<< (width - 1)) - 1;
-    low  = -(longint'(1) <<< (width - 1));
-    if (value > high)
-      return high;
-    if (value < low)
-      return low;
-    return value;
-  endfunction
-
-  function automatic longint sh(input longint value, input int shift);
-    if (shift >= 0)
-      return value >>> shift;
-    return value <<< (-shift);
-  endfunction
-
-  function automatic longint field(input logic [215:0] word, input int index, input int width);
-    logic [215:0] shifted;
-    longint       value;
-    shifted = word >> (index * width);
-    value   = longint'(shifted[63:0]) & ((longint'(1) <<< width) - 1);
-    if (value >= (longint'(1) <<< (width - 1)))
-      value -= longint'(1) <<< width;
-    return value;
-  endfunction
 
   function automatic longint vq_of(input int n);
     return longint'(2 * n - 2047);
@@ -288,48 +260,6 @@ module kangri_srt_tb;
 
   function automatic longint p2q_of(input int n);
     return vq_of(n) * vq_of(n) - 1398101;
-  endfunction
-
-  // Rotation error and noise part of one measurement word
-  function automatic void stokes_map(input logic [79:0] word, input longint rs,
-                                     output longint e [3], output longint ra [6]);
-    longint yxr, yxi, yyr, yyi, exr, exi, eyr, eyi;
-    longint p1i, p2i, p3r, p3i, p4r, p4i;
-    longint u [3];
-    longint uh [3];
-    longint w [3];
-    yxr = field(word, 0, 10);
-    yxi = field(word, 1, 10);
-    yyr = field(word, 2, 10);
-    yyi = field(word, 3, 10);
-    exr = field(word, 4, 10);
-    exi = field(word, 5, 10);
-    eyr = field(word, 6, 10);
-    eyi = field(word, 7, 10);
-
-    p1i = yxr * exi - yxi * exr;
-    p2i = yyr * eyi - yyi * eyr;
-    p3r = yxr * eyr + yxi * eyi;
-    p3i = yxr * eyi - yxi * eyr;
-    p4r = yyr * exr + yyi * exi;
-    p4i = yyr * exi - yyi * exr;
-    e[0] = sat(2 * (p1i - p2i), 21);
-    e[1] = sat(2 * (p3i + p4i), 21);
-    e[2] = sat(2 * (p4r - p3r), 21);
-
-    u[0] = yxr * yxr + yxi * yxi - yyr * yyr - yyi * yyi;
-    u[1] = 2 * (yxr * yyr + yxi * yyi);
-    u[2] = 2 * (yxr * yyi - yxi * yyr);
-    for (int i = 0; i < 3; i++) begin
-      uh[i] = sat(u[i] >>> 9, 12);
-      w[i]  = sat((rs * uh[i]) >>> 19, 12);
-    end
-    ra[0] = sat(w[0] * w[0], 21);
-    ra[1] = sat(w[1] * w[1], 21);
-    ra[2] = sat(w[2] * w[2], 21);
-    ra[3] = sat(w[0] * w[1], 21);
-    ra[4] = sat(w[0] * w[2], 21);
-    ra[5] = sat(w[1] * w[2], 21);
   endfunction
 
   function automatic longint model_coef(input logic [161:0] model, input int j, input int k);
@@ -342,208 +272,6 @@ module kangri_srt_tb;
     vq = vq_of(n);
     for (int k = 0; k < 3; k++)
       xp[k] = sat((model_coef(model, 1, k) * vq * 2048 + model_coef(model, 2, k) * vq * vq) >>> 19, 21);
-  endfunction
-
-  function automatic int leading_one(input longint value);
-    for (int i = 62; i >= 0; i--)
-      if (value[i])
-        return i;
-    return 0;
-  endfunction
-
-  function automatic longint max3(input longint a, input longint b, input longint c);
-    longint result;
-    result = 1;
-    if (a > result)
-      result = a;
-    if (b > result)
-      result = b;
-    if (c > result)
-      result = c;
-    return result;
-  endfunction
-
-  // Shift right with rounding, or left for a shift below 1
-  function automatic longint round_shift(input longint value, input int shift);
-    if (shift > 0)
-      return (value + (longint'(1) <<< (shift - 1))) >>> shift;
-    return value <<< (-shift);
-  endfunction
-
-  // Kalman predict-update of one bin
-  function automatic void kalman(input longint xs [3], input longint p [6], input longint e [3],
-                                 input longint ra [6], input longint xp [3], input longint q,
-                                 input longint r, output longint xn [3], output longint pn [6]);
-    longint pm [6];
-    longint s [6];
-    longint sh_s [6];
-    longint sh_p [6];
-    longint pmh [6];
-    longint adj [6];
-    longint c [6];
-    longint nu [3];
-    longint g [3];
-    longint h [3];
-    longint w [3][3];
-    longint det, dpos, md, y0, ee, rd;
-    longint y, acc;
-    int     lead [3];
-    int     b [3];
-    int     scale [6];
-    int     top;
-    int     a;
-    int     m;
-    int     ca;
-    int     n;
-
-    // E1, E2
-    for (int i = 0; i < 6; i++)
-      pm[i] = p[i];
-    for (int i = 0; i < 3; i++)
-      pm[i] = (p[i] + q > 1048575) ? 1048575 : p[i] + q;
-    for (int i = 0; i < 6; i++)
-      s[i] = pm[i] + ra[i];
-    for (int i = 0; i < 3; i++)
-      s[i] += r;
-
-    // EN common and axis scales
-    top = 0;
-    for (int i = 0; i < 3; i++) begin
-      lead[i] = leading_one((s[i] > 1) ? s[i] : 1);
-      if (lead[i] > top)
-        top = lead[i];
-    end
-    a = 19 - top;
-    for (int i = 0; i < 3; i++)
-      b[i] = (top - lead[i]) >>> 1;
-    for (int i = 0; i < 3; i++)
-      for (int j = i; j < 3; j++)
-        scale[PAIR[i][j]] = a + b[i] + b[j];
-    for (int i = 0; i < 6; i++) begin
-      sh_s[i] = sat(sh(s[i], -scale[i]) >>> 5, 16);
-      sh_p[i] = sat(sh(pm[i], -scale[i]) >>> 5, 16);
-    end
-    m = 14 - leading_one(max3(sh_p[0], sh_p[1], sh_p[2]));
-    if (m < 0)
-      m = 0;
-    for (int i = 0; i < 6; i++)
-      pmh[i] = sat(sh(pm[i], 5 - scale[i] - m), 16);
-
-    // E3 adjugate, E4 determinant
-    adj[0] = sh_s[1] * sh_s[2] - sh_s[5] * sh_s[5];
-    adj[1] = sh_s[0] * sh_s[2] - sh_s[4] * sh_s[4];
-    adj[2] = sh_s[0] * sh_s[1] - sh_s[3] * sh_s[3];
-    adj[3] = sh_s[4] * sh_s[5] - sh_s[3] * sh_s[2];
-    adj[4] = sh_s[3] * sh_s[5] - sh_s[4] * sh_s[1];
-    adj[5] = sh_s[3] * sh_s[4] - sh_s[0] * sh_s[5];
-    ca = leading_one(max3(adj[0], adj[1], adj[2])) - 14;
-    if (ca < 0)
-      ca = 0;
-    for (int i = 0; i < 6; i++)
-      c[i] = sat(adj[i] >>> ca, 16);
-    det  = sh_s[0] * c[0] + sh_s[3] * c[3] + sh_s[4] * c[4];
-    dpos = (det > 32768) ? det : 32768;
-
-    // E5, E6 reciprocal
-    n    = leading_one(dpos);
-    md   = dpos >>> (n - 15);
-    y0   = (longint'(1) <<< 31) / (512 * (md >>> 9) + 256);
-    ee   = (longint'(1) <<< 32) - md * y0;
-    rd   = (y0 * (ee >>> 15)) >>> 16;
-
-    // E7 to E11 rotation
-    for (int k = 0; k < 3; k++)
-      nu[k] = sat(round_shift(xs[k] + e[k] - xp[k], 6 - b[k]), 16);
-    for (int i = 0; i < 3; i++) begin
-      acc = 0;
-      for (int j = 0; j < 3; j++)
-        acc += c[PAIR[i][j]] * nu[j];
-      g[i] = sat(round_shift(acc, 13), 16);
-    end
-    for (int i = 0; i < 3; i++) begin
-      acc = 0;
-      for (int j = 0; j < 3; j++)
-        acc += pmh[PAIR[i][j]] * g[j];
-      h[i] = sat(round_shift(acc, n - 13 + b[i] + m), 16);
-    end
-    for (int i = 0; i < 3; i++)
-      xn[i] = sat(xp[i] + sat((h[i] * rd) >>> 10, 22), 21);
-
-    // E12 to E14 covariance
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++) begin
-        acc = 0;
-        for (int k = 0; k < 3; k++)
-          acc += c[PAIR[i][k]] * pmh[PAIR[k][j]];
-        w[i][j] = sat(round_shift(acc, 15), 16);
-      end
-    for (int i = 0; i < 3; i++)
-      for (int j = i; j < 3; j++) begin
-        acc = 0;
-        for (int k = 0; k < 3; k++)
-          acc += pmh[PAIR[i][k]] * w[k][j];
-        y   = sat(round_shift(acc, n - 14 + m), 16);
-        acc = pm[PAIR[i][j]] - sh(y * rd, scale[PAIR[i][j]] + m + 10);
-        if (i == j)
-          pn[PAIR[i][j]] = (acc < 0) ? 0 : ((acc > 1048575) ? 1048575 : acc);
-        else
-          pn[PAIR[i][j]] = sat(acc, 21);
-      end
-    psd_guard(pn);
-  endfunction
-
-  // E15 positive semi-definite guard
-  function automatic void psd_guard(inout longint u [6]);
-    int     scale [3];
-    longint hd [3];
-    longint hx [3][3];
-    longint minor [3];
-    longint det;
-    longint bound;
-    longint c;
-    bit     pass;
-
-    // Row scales and the 12-bit copy H
-    c = 0;
-    for (int i = 0; i < 3; i++) begin
-      scale[i] = leading_one((u[i] > 1) ? u[i] : 1) - 9;
-      scale[i] = (scale[i] > 0) ? (scale[i] >>> 1) : 0;
-      if (scale[i] > 0)
-        c = 2;
-    end
-    for (int i = 0; i < 3; i++)
-      hd[i] = (u[i] >>> (2 * scale[i])) - c;
-    pass = 1'b1;
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++) begin
-        hx[i][j] = (i == j) ? hd[i] : (u[PAIR[i][j]] >>> (scale[i] + scale[j]));
-        if (hx[i][j] < -2048 || hx[i][j] >= 2048)
-          pass = 1'b0;
-      end
-
-    // Principal minors, exact
-    minor[0] = hx[1][1] * hx[2][2] - hx[1][2] * hx[1][2];
-    minor[1] = hx[0][0] * hx[2][2] - hx[0][2] * hx[0][2];
-    minor[2] = hx[0][0] * hx[1][1] - hx[0][1] * hx[0][1];
-    det = hx[0][0] * minor[0]
-          - hx[0][1] * (hx[0][1] * hx[2][2] - hx[0][2] * hx[1][2])
-          + hx[0][2] * (hx[0][1] * hx[1][2] - hx[0][2] * hx[1][1]);
-    for (int i = 0; i < 3; i++)
-      if (hd[i] < 0 || minor[i] < 0)
-        pass = 1'b0;
-    if (det < 0)
-      pass = 1'b0;
-
-    // Failed: off-diagonal limited to half the smaller diagonal entry
-    if (!pass)
-      for (int i = 0; i < 3; i++)
-        for (int j = i + 1; j < 3; j++) begin
-          bound = ((u[i] < u[j]) ? u[i] : u[j]) >>> 1;
-          if (u[PAIR[i][j]] > bound)
-            u[PAIR[i][j]] = bound;
-          else if (u[PAIR[i][j]] < -bound)
-            u[PAIR[i][j]] = -bound;
-        end
   endfunction
 
   // Butterfly fields (a re, a im, b re, b im) of the half rotation of x, Q14
@@ -667,9 +395,9 @@ module kangri_srt_tb;
   // Stored state, and the second variant of a block whose model or settings
   // the bench cannot know in advance
   longint ref_x     [CARRIERS][BINS][3];
-  longint ref_p     [CARRIERS][BINS][6];
+  longint ref_l     [CARRIERS][BINS][6];
   longint alt_x     [CARRIERS][BINS][3];
-  longint alt_p     [CARRIERS][BINS][6];
+  longint alt_l     [CARRIERS][BINS][6];
   bit     alt_written [CARRIERS][BINS];
   longint ref_moments [CARRIERS][9];
   longint alt_moments [CARRIERS][9];
@@ -738,12 +466,14 @@ module kangri_srt_tb;
   int spacing = 8;
 
   task automatic reference_core_reset();
+    longint root;
+    root = initial_root(longint'(committed.p0));
     for (int c = 0; c < CARRIERS; c++) begin
       for (int k = 0; k < BINS; k++) begin
         for (int i = 0; i < 3; i++)
           ref_x[c][k][i] = 0;
         for (int i = 0; i < 6; i++)
-          ref_p[c][k][i] = (i < 3) ? longint'(committed.p0) : 0;
+          ref_l[c][k][i] = (i < 3) ? root : 0;
       end
       for (int i = 0; i < 9; i++)
         ref_moments[c][i] = 0;
@@ -814,12 +544,12 @@ module kangri_srt_tb;
   function automatic logic [47:0] reference_bin(input int c, input int k, input logic [79:0] word,
                                                 input int v);
     longint      e [3];
-    longint      ra [6];
+    longint      w [3];
     longint      xp [3];
     longint      xs [3];
-    longint      p [6];
+    longint      l [6];
     longint      xn [3];
-    longint      pn [6];
+    longint      ln [6];
     longint      reference [4];
     longint      xm;
     longint      terms [9];
@@ -829,23 +559,23 @@ module kangri_srt_tb;
     for (int i = 0; i < 4; i++)
       reference[i] = plan_reference[v][c][i];
     for (int i = 0; i < 6; i++)
-      p[i] = ref_p[c][k][i];
+      l[i] = ref_l[c][k][i];
 
-    // Settling: taps of Q, x = 0 written, P kept
+    // Settling: taps of Q, x = 0 written, L kept
     if (plan_settle[v][c]) begin
       for (int i = 0; i < 3; i++)
         xn[i] = 0;
       for (int i = 0; i < 6; i++)
-        pn[i] = p[i];
+        ln[i] = l[i];
       for (int i = 0; i < 9; i++)
         terms[i] = 0;
       tap = tap_gen(xn, reference);
     end else begin
       for (int i = 0; i < 3; i++)
         xs[i] = ref_x[c][k][i] - ((k >= plan_held_from[v][c]) ? plan_held[v][c][i] : plan_step[v][c][i]);
-      stokes_map(word, longint'(plan_settings[v][c].rs), e, ra);
+      stokes_map(word, longint'(plan_settings[v][c].rs), e, w);
       model_eval(plan_model[v][c], n, xp);
-      kalman(xs, p, e, ra, xp, longint'(plan_settings[v][c].q), longint'(plan_settings[v][c].r), xn, pn);
+      kalman(xs, l, e, w, xp, longint'(plan_settings[v][c].q), longint'(plan_settings[v][c].r), xn, ln);
       for (int i = 0; i < 3; i++) begin
         xm = (xn[i] + 128) >>> 8;
         terms[i]     = xm * 4;
@@ -859,7 +589,7 @@ module kangri_srt_tb;
       for (int i = 0; i < 3; i++)
         alt_x[c][k][i] = xn[i];
       for (int i = 0; i < 6; i++)
-        alt_p[c][k][i] = pn[i];
+        alt_l[c][k][i] = ln[i];
       alt_written[c][k] = 1'b1;
       for (int i = 0; i < 9; i++)
         alt_moments[c][i] += terms[i];
@@ -867,7 +597,7 @@ module kangri_srt_tb;
       for (int i = 0; i < 3; i++)
         ref_x[c][k][i] = xn[i];
       for (int i = 0; i < 6; i++)
-        ref_p[c][k][i] = pn[i];
+        ref_l[c][k][i] = ln[i];
       for (int i = 0; i < 9; i++)
         ref_moments[c][i] += terms[i];
     end
@@ -935,7 +665,7 @@ module kangri_srt_tb;
         for (int i = 0; i < 3; i++)
           ref_x[c][k][i] = alt_x[c][k][i];
         for (int i = 0; i < 6; i++)
-          ref_p[c][k][i] = alt_p[c][k][i];
+          ref_l[c][k][i] = alt_l[c][k][i];
       end
     for (int i = 0; i < 9; i++)
       ref_moments[c][i] = alt_moments[c][i];
@@ -3307,8 +3037,8 @@ module kangri_srt_tb;
   end
 
   // A block whose partitions may have initialized from either of two p0.
-  // The second plan reads P = p0_other I in every row, and the taps tell
-  // which one a partition used.
+  // The second plan reads the initial factor of p0_other in every row, and
+  // the taps tell which one a partition used.
   bit          p0_probe [CARRIERS];
   int          p0_probe_block = -1;
   logic [19:0] p0_other;
@@ -3328,14 +3058,16 @@ module kangri_srt_tb;
 
   function automatic logic [47:0] p0_probe_tap(input int c, input int k, input logic [79:0] word);
     longint      kept [6];
+    longint      root;
     logic [47:0] tap;
+    root = initial_root(longint'(p0_other));
     for (int i = 0; i < 6; i++) begin
-      kept[i]        = ref_p[c][k][i];
-      ref_p[c][k][i] = (i < 3) ? longint'(p0_other) : 0;
+      kept[i]        = ref_l[c][k][i];
+      ref_l[c][k][i] = (i < 3) ? root : 0;
     end
     tap = reference_bin(c, k, word, 1);
     for (int i = 0; i < 6; i++)
-      ref_p[c][k][i] = kept[i];
+      ref_l[c][k][i] = kept[i];
     return tap;
   endfunction
 
