@@ -63,3 +63,15 @@ moment: | $(BUILD)
 	$(BUILD)/obj_srt_moment_acc_1/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
 	$(call VERILATE,srt_moment_acc,2) $(RTL)/srt_moment_acc.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_moment_acc_2/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
+
+# ----------------------------------------------------------------------------
+# Testbench reference against the fixed-point model
+# ----------------------------------------------------------------------------
+
+.PHONY: reference
+
+reference: | $(BUILD)
+	python3 $(BENCH)/gen_reference_vectors.py $(BUILD)/reference.hex
+	verilator --binary -j 4 -Wno-fatal --top-module srt_reference_check_tb -I$(ROOT) \
+	  -Mdir $(BUILD)/obj_reference $(BENCH)/srt_reference_check_tb.sv
+	$(BUILD)/obj_reference/Vsrt_reference_check_tb +vectors=$(BUILD)/reference.hex
