@@ -250,29 +250,9 @@ module kangri_srt_tb;
   // Fixed-point reference of the data path
   // ==========================================================================
 
+  `include "tb/kangri_srt_reference.svh"
+
   longint fill_const [CARRIERS][3][3];
-
-  function automatic longint sat(input longint value, input int width);
-    longint high;
-    longint low;
-    high = (longint'(1) <<< (width - 1)) - 1;
-    low  = -(longint'(1) <<< (width - 1));
-    if (value > high)
-      return high;
-    if (value < low)
-      return low;
-    return value;
-  endfunction
-
-  function automatic longint field(input logic [215:0] word, input int index, input int width);
-    logic [215:0] shifted;
-    longint       value;
-    shifted = word >> (index * width);
-    value   = longint'(shifted[63:0]) & ((longint'(1) <<< width) - 1);
-    if (value >= (longint'(1) <<< (width - 1)))
-      value -= longint'(1) <<< width;
-    return value;
-  endfunction
 
   function automatic longint vq_of(input int n);
     return longint'(2 * n - 2047);
@@ -280,38 +260,6 @@ module kangri_srt_tb;
 
   function automatic longint p2q_of(input int n);
     return vq_of(n) * vq_of(n) - 1398101;
-  endfunction
-
-  // Rotation error and scaled Stokes vector of one measurement word
-  function automatic void stokes_map(input logic [79:0] word, input longint rs,
-                                     output longint e [3], output longint w [3]);
-    longint yxr, yxi, yyr, yyi, exr, exi, eyr, eyi;
-    longint p1i, p2i, p3r, p3i, p4r, p4i;
-    longint u [3];
-    yxr = field(word, 0, 10);
-    yxi = field(word, 1, 10);
-    yyr = field(word, 2, 10);
-    yyi = field(word, 3, 10);
-    exr = field(word, 4, 10);
-    exi = field(word, 5, 10);
-    eyr = field(word, 6, 10);
-    eyi = field(word, 7, 10);
-
-    p1i = yxr * exi - yxi * exr;
-    p2i = yyr * eyi - yyi * eyr;
-    p3r = yxr * eyr + yxi * eyi;
-    p3i = yxr * eyi - yxi * eyr;
-    p4r = yyr * exr + yyi * exi;
-    p4i = yyr * exi - yyi * exr;
-    e[0] = sat(2 * (p1i - p2i), 21);
-    e[1] = sat(2 * (p3i + p4i), 21);
-    e[2] = sat(2 * (p4r - p3r), 21);
-
-    u[0] = yxr * yxr + yxi * yxi - yyr * yyr - yyi * yyi;
-    u[1] = 2 * (yxr * yyr + yxi * yyi);
-    u[2] = 2 * (yxr * yyi - yxi * yyr);
-    for (int i = 0; i < 3; i++)
-      w[i] = sat(round_shift(rs * u[i], 28), 12);
   endfunction
 
   function automatic longint model_coef(input logic [161:0] model, input int j, input int k);
@@ -324,277 +272,6 @@ module kangri_srt_tb;
     vq = vq_of(n);
     for (int k = 0; k < 3; k++)
       xp[k] = sat((model_coef(model, 1, k) * vq * 2048 + model_coef(model, 2, k) * vq * vq) >>> 19, 21);
-  endfunction
-
-  // Shift right with rounding, or left for a shift below 1
-  function automatic longint round_shift(input longint value, input int shift);
-    if (shift > 0)
-      return (value + (longint'(1) <<< (shift - 1))) >>> shift;
-    return value <<< (-shift);
-  endfunction
-
-  // Kalman predict-update of one bin on the lower factor L of P (Q19, order
-  // 00 11 22 10 20 21). Intermediate values reach 2^90, so they are held
-  // in 192 bits.
-  typedef logic signed [191:0] wide_t;
-  typedef wide_t wide_matrix_t [3][3];
-
-  localparam int LOWER_ROW    [6] = '{0, 1, 2, 1, 2, 2};
-  localparam int LOWER_COLUMN [6] = '{0, 1, 2, 0, 0, 1};
-
-  longint reciprocal_rom [128];
-  longint rsqrt_rom [192];
-
-  task automatic compute_kalman_roms();
-    for (int i = 0; i < 128; i++)
-      reciprocal_rom[i] = longint'((2.0 ** 63) / ((i + 128.5) * (2.0 ** 24)));
-    for (int i = 0; i < 192; i++)
-      rsqrt_rom[i] = longint'((2.0 ** 43) / $sqrt((i + 64.5) * (2.0 ** 22)));
-  endtask
-
-  function automatic longint isqrt(input longint value);
-    /*verilator no_inline_task*/
-    longint root;
-    root = 0;
-    for (int b = 31; b >= 0; b--)
-      if ((root + (longint'(1) <<< b)) * (root + (longint'(1) <<< b)) <= value)
-        root += longint'(1) <<< b;
-    return root;
-  endfunction
-
-  function automatic wide_t wide_sat(input wide_t value, input int width);
-    wide_t high;
-    wide_t low;
-    high = (wide_t'(1) <<< (width - 1)) - 1;
-    low  = -(wide_t'(1) <<< (width - 1));
-    if (value > high)
-      return high;
-    if (value < low)
-      return low;
-    return value;
-  endfunction
-
-  function automatic wide_t wide_sh(input wide_t value, input int shift);
-    if (shift >= 0)
-      return value >>> shift;
-    return value <<< (-shift);
-  endfunction
-
-  function automatic wide_t wide_round(input wide_t value, input int shift);
-    if (shift > 0)
-      return (value + (wide_t'(1) <<< (shift - 1))) >>> shift;
-    return value <<< (-shift);
-  endfunction
-
-  // Bits of the magnitude
-  function automatic int bit_length(input wide_t value);
-    wide_t magnitude;
-    magnitude = (value < 0) ? -value : value;
-    for (int i = 190; i >= 0; i--)
-      if (magnitude[i])
-        return i + 1;
-    return 0;
-  endfunction
-
-  // 1/sqrt(d) = y 2^-shift
-  function automatic void rsqrt(input wide_t d, input longint rom [192], output wide_t y,
-                                output int shift);
-    int    k;
-    wide_t md;
-    wide_t square;
-    wide_t p;
-    y     = 0;
-    shift = 0;
-    if (d <= 0)
-      return;
-    k  = bit_length(d) - 30;
-    k  = k + (k & 1);
-    md = wide_sh(d, k);
-    y  = wide_t'(rom[int'(md >>> 22) - 64]);
-    for (int i = 0; i < 2; i++) begin
-      square = (y * y) >>> 28;
-      p      = (md * square) >>> 28;
-      y      = (y * ((wide_t'(3) <<< 30) - p)) >>> 31;
-    end
-    shift = 43 + k / 2;
-  endfunction
-
-  function automatic wide_t divide_root(input wide_t value, input wide_t y, input int shift);
-    int pre;
-    pre = (shift > 33) ? shift - 33 : 0;
-    return wide_round(wide_round(value, pre) * y, shift - pre);
-  endfunction
-
-  // Lower factor, Q56 in Q28, each column scaled by 1/sqrt(d + 2^24)
-  function automatic void factor(input wide_matrix_t m, input longint rom [192],
-                                 output wide_matrix_t f);
-    wide_t d;
-    wide_t v;
-    wide_t y;
-    int    shift;
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++)
-        f[i][j] = 0;
-    for (int j = 0; j < 3; j++) begin
-      d = m[j][j];
-      for (int k = 0; k < j; k++)
-        d -= f[j][k] * f[j][k];
-      rsqrt(d + (wide_t'(1) <<< 24), rom, y, shift);
-      f[j][j] = divide_root((d > 0) ? d : 0, y, shift);
-      for (int i = j + 1; i < 3; i++) begin
-        v = m[i][j];
-        for (int k = 0; k < j; k++)
-          v -= f[i][k] * f[j][k];
-        f[i][j] = divide_root(v, y, shift);
-      end
-    end
-  endfunction
-
-  // The update takes the ROMs as arguments, so it is built once rather than
-  // inlined at every call, which doubles the build time
-  function automatic void kalman(input longint xs [3], input longint l [6], input longint e [3],
-                                 input longint w [3], input longint xp [3], input longint q,
-                                 input longint r, output longint xn [3], output longint ln [6]);
-    kalman_update(xs, l, e, w, xp, q, r, reciprocal_rom, rsqrt_rom, xn, ln);
-  endfunction
-
-  function automatic void kalman_update(input longint xs [3], input longint l [6],
-                                        input longint e [3], input longint w [3],
-                                        input longint xp [3], input longint q, input longint r,
-                                        input longint reciprocal [128], input longint rom [192],
-                                        output longint xn [3], output longint ln [6]);
-    /*verilator no_inline_task*/
-    wide_matrix_t lm, pm, s, sn, pn, adj, c, gain, g, a, p, lp;
-    wide_t        nu [3];
-    wide_t        h [3];
-    wide_t        u [3];
-    wide_t        b [3];
-    wide_t        top, det, md, rd, largest, acc, gg, kk, value;
-    int           scale, n, width, drop, total, pre;
-
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++)
-        lm[i][j] = 0;
-    for (int i = 0; i < 6; i++)
-      lm[LOWER_ROW[i]][LOWER_COLUMN[i]] = l[i];
-
-    // E1 prediction and E2 innovation covariance, Q56
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++) begin
-        acc = 0;
-        for (int k = 0; k < 3; k++)
-          acc += lm[i][k] * lm[j][k];
-        pm[i][j] = (acc <<< 18) + ((i == j) ? (wide_t'(q) <<< 36) : 0);
-        s[i][j]  = pm[i][j] + ((wide_t'(w[i] * w[j] + ((i == j) ? r : 0))) <<< 36);
-      end
-
-    // E3 common scale
-    top = s[0][0];
-    if (s[1][1] > top)
-      top = s[1][1];
-    if (s[2][2] > top)
-      top = s[2][2];
-    scale = bit_length(top) - 28;
-    if (scale < 0)
-      scale = 0;
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++) begin
-        sn[i][j] = wide_round(s[i][j], scale);
-        pn[i][j] = wide_round(pm[i][j], scale);
-      end
-
-    // E4 adjugate and determinant
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++)
-        adj[i][j] = sn[(j + 1) % 3][(i + 1) % 3] * sn[(j + 2) % 3][(i + 2) % 3]
-                  - sn[(j + 1) % 3][(i + 2) % 3] * sn[(j + 2) % 3][(i + 1) % 3];
-    det = sn[0][0] * adj[0][0] + sn[0][1] * adj[1][0] + sn[0][2] * adj[2][0];
-    if (det < 1)
-      det = 1;
-
-    // E5 reciprocal and inverse
-    n  = bit_length(det);
-    md = wide_sh(det, n - 32);
-    rd = wide_t'(reciprocal[int'(md >>> 24) - 128]);
-    for (int i = 0; i < 2; i++)
-      rd = (rd * ((wide_t'(1) <<< 33) - ((md * rd) >>> 31))) >>> 32;
-    largest = 0;
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++) begin
-        value = (adj[i][j] < 0) ? -adj[i][j] : adj[i][j];
-        if (value > largest)
-          largest = value;
-      end
-    width = bit_length(largest);
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++)
-        c[i][j] = wide_round(wide_round(adj[i][j], width - 33) * rd, 33);
-
-    // E6 gain, Q20
-    drop = 31 + n - width - 20;
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++) begin
-        acc = 0;
-        for (int k = 0; k < 3; k++)
-          acc += pn[i][k] * c[k][j];
-        gain[i][j] = wide_sat(wide_round(acc, drop), 22);
-      end
-
-    // E7 rotation
-    for (int k = 0; k < 3; k++)
-      nu[k] = wide_t'(xs[k] + e[k] - xp[k]);
-    for (int i = 0; i < 3; i++) begin
-      acc = 0;
-      for (int k = 0; k < 3; k++)
-        acc += adj[i][k] * nu[k];
-      h[i] = wide_round(acc, width - 12);
-    end
-    for (int i = 0; i < 3; i++) begin
-      u[i] = 0;
-      for (int k = 0; k < 3; k++)
-        u[i] += pn[i][k] * h[k];
-    end
-    total = 43 + n - width;
-    pre   = (total > 33) ? total - 33 : 0;
-    for (int i = 0; i < 3; i++)
-      xn[i] = longint'(wide_sat(wide_t'(xp[i]) + wide_round(wide_round(u[i], pre) * rd, total - pre), 21));
-
-    // E8 Joseph form, Q56
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++)
-        g[i][j] = ((i == j) ? (wide_t'(1) <<< 20) : 0) - gain[i][j];
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j < 3; j++) begin
-        acc = 0;
-        for (int k = 0; k < 3; k++)
-          acc += g[i][k] * lm[k][j];
-        a[i][j] = wide_sat(wide_round(acc, 11), 31);
-      end
-    for (int i = 0; i < 3; i++) begin
-      b[i] = 0;
-      for (int k = 0; k < 3; k++)
-        b[i] += gain[i][k] * wide_t'(w[k]);
-    end
-    for (int i = 0; i < 3; i++)
-      for (int j = 0; j <= i; j++) begin
-        acc = 0;
-        gg  = 0;
-        kk  = 0;
-        for (int k = 0; k < 3; k++) begin
-          acc += a[i][k] * a[j][k];
-          gg  += g[i][k] * g[j][k];
-          kk  += gain[i][k] * gain[j][k];
-        end
-        p[i][j] = acc + wide_round(wide_t'(q) * gg + wide_t'(r) * kk + b[i] * b[j], 4);
-        p[j][i] = p[i][j];
-      end
-
-    // E9 factor of P+, Q19
-    factor(p, rom, lp);
-    for (int i = 0; i < 6; i++) begin
-      value = wide_sat(wide_round(lp[LOWER_ROW[i]][LOWER_COLUMN[i]], 9), 21);
-      ln[i] = (i < 3 && value < 0) ? 0 : longint'(value);
-    end
   endfunction
 
   // Butterfly fields (a re, a im, b re, b im) of the half rotation of x, Q14
@@ -790,7 +467,7 @@ module kangri_srt_tb;
 
   task automatic reference_core_reset();
     longint root;
-    root = isqrt(longint'(committed.p0) <<< 18);
+    root = initial_root(longint'(committed.p0));
     for (int c = 0; c < CARRIERS; c++) begin
       for (int k = 0; k < BINS; k++) begin
         for (int i = 0; i < 3; i++)
@@ -3371,8 +3048,8 @@ module kangri_srt_tb;
   end
 
   // A block whose partitions may have initialized from either of two p0.
-  // The second plan reads P = p0_other I in every row, and the taps tell
-  // which one a partition used.
+  // The second plan reads the initial factor of p0_other in every row, and
+  // the taps tell which one a partition used.
   bit          p0_probe [CARRIERS];
   int          p0_probe_block = -1;
   logic [19:0] p0_other;
@@ -3394,7 +3071,7 @@ module kangri_srt_tb;
     longint      kept [6];
     longint      root;
     logic [47:0] tap;
-    root = isqrt(longint'(p0_other) <<< 18);
+    root = initial_root(longint'(p0_other));
     for (int i = 0; i < 6; i++) begin
       kept[i]        = ref_l[c][k][i];
       ref_l[c][k][i] = (i < 3) ? root : 0;
@@ -3637,7 +3314,6 @@ module kangri_srt_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     compute_fill_constants();
-    compute_kalman_roms();
     for (int c = 0; c < CARRIERS; c++)
       dual_pending[c] = 1'b0;
     for (int b = 0; b < MAX_STREAM; b++)

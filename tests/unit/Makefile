@@ -95,3 +95,14 @@ cov: | $(BUILD)
 	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_random.hex
 	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_loop.hex
 	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_root.hex +root
+
+# Testbench reference against the fixed-point model
+# ----------------------------------------------------------------------------
+
+.PHONY: reference
+
+reference: | $(BUILD)
+	python3 $(BENCH)/gen_reference_vectors.py $(BUILD)/reference.hex
+	verilator --binary -j 4 -Wno-fatal --top-module srt_reference_check_tb -I$(ROOT) \
+	  -Mdir $(BUILD)/obj_reference $(BENCH)/srt_reference_check_tb.sv
+	$(BUILD)/obj_reference/Vsrt_reference_check_tb +vectors=$(BUILD)/reference.hex
