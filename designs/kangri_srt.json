@@ -10,7 +10,16 @@
     "rtl/srt_clock_reset.sv",
     "rtl/srt_dispatch.sv",
     "rtl/srt_fill_in.sv",
+    "rtl/srt_kalman_cov.sv",
+    "rtl/srt_kalman_cov_add.sv",
+    "rtl/srt_kalman_cov_booth.sv",
+    "rtl/srt_kalman_cov_delay.sv",
+    "rtl/srt_kalman_cov_mac.sv",
+    "rtl/srt_kalman_cov_root.sv",
     "rtl/srt_kalman_engine.sv",
+    "rtl/srt_kalman_gain.sv",
+    "rtl/srt_kalman_gain_csa.sv",
+    "rtl/srt_kalman_gain_rom.sv",
     "rtl/srt_mac.sv",
     "rtl/srt_meas_in.sv",
     "rtl/srt_model_bcast.sv",
@@ -18,6 +27,7 @@
     "rtl/srt_model_fit.sv",
     "rtl/srt_moment_acc.sv",
     "rtl/srt_moment_sum.sv",
+    "rtl/srt_rsqrt_rom.sv",
     "rtl/srt_spine.sv",
     "rtl/srt_sram_128x64.sv",
     "rtl/srt_state_bank.sv",
@@ -51,7 +61,9 @@
     "files": [
       "tb/kangri_srt_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "."
+    ],
     "data": [
       "tests/cases"
     ],

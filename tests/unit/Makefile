@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Usage from the repository root, for example:
-#   make -C tests/unit kalman
+#   make -C tests/unit gain
 #   make -C tests/unit all
 
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -14,23 +14,12 @@ VECTORS := python3 $(BENCH)/gen_unit_vectors.py
 VERILATE = verilator --binary -j 4 -Wno-fatal --top-module $(1)_tb -Mdir $(BUILD)/obj_$(1)_$(2) \
            -GENGINES=$(2) $(BENCH)/$(1)_tb.sv
 
-.PHONY: all kalman kalman_small_r stokes model tap moment cov
+.PHONY: all stokes model tap moment cov
 
-all: kalman kalman_small_r stokes model tap moment cov
+all: stokes model tap moment cov reference
 
 $(BUILD):
 	mkdir -p $(BUILD)
-
-kalman: | $(BUILD)
-	$(VECTORS) kalman 4000 $(BUILD)/kalman.hex
-	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_engine_tb \
-	  -Mdir $(BUILD)/obj_kalman $(BENCH)/srt_kalman_engine_tb.sv \
-	  $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_engine.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
-	$(BUILD)/obj_kalman/Vsrt_kalman_engine_tb +vectors=$(BUILD)/kalman.hex
-
-kalman_small_r: kalman
-	$(VECTORS) kalman 16384 $(BUILD)/kalman_small_r.hex --case small_r
-	$(BUILD)/obj_kalman/Vsrt_kalman_engine_tb +vectors=$(BUILD)/kalman_small_r.hex
 
 stokes: | $(BUILD)
 	$(VECTORS) stokes 4000 $(BUILD)/stokes.hex

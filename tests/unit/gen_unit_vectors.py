@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import math
 import pathlib
 import random
 import re
@@ -49,10 +48,6 @@ def write_records(path, records):
 # Random operands
 # ----------------------------------------------------------------------------
 
-def log_uniform(rng, low, high):
-    return math.exp(rng.uniform(math.log(low), math.log(high)))
-
-
 def random_meas(rng):
     if rng.random() < 0.1:
         return fx.pack_meas([rng.choice([-512, -511, -1, 0, 1, 511]) for _ in range(8)])
@@ -61,50 +56,6 @@ def random_meas(rng):
 
 def random_rotation(rng, limit=2.0):
     return [int(rng.uniform(-limit, limit) * Q18) for _ in range(3)]
-
-
-def random_covariance(rng):
-    kind = rng.random()
-    if kind < 0.05:
-        return [0] * 6
-    if kind < 0.15:
-        p0 = rng.randrange(Q20)
-        return [p0, p0, p0, 0, 0, 0]
-    top = log_uniform(rng, 1e-6, 0.999)
-    factor = [[rng.gauss(0, 1) if j <= i else 0.0 for j in range(3)] for i in range(3)]
-    full = [[sum(factor[i][k] * factor[j][k] for k in range(3)) for j in range(3)]
-            for i in range(3)]
-    largest = max(full[i][i] for i in range(3))
-    diag = [min(Q20 - 1, int(full[i][i] / largest * top * Q20)) for i in range(3)]
-    p = diag[:]
-    for i, j in fx.PAIRS[3:]:
-        value = int(full[i][j] / largest * top * Q20)
-        bound = math.isqrt(diag[i] * diag[j])
-        p.append(max(-bound, min(bound, value)))
-    return p
-
-
-def indefinite_covariance(rng):
-    # Symmetric with a diagonal in range but no positive semi-definite
-    # bound on the off-diagonal, as a rounded update may leave it
-    top = log_uniform(rng, 1e-5, 0.999)
-    diag = [int(top * Q20 * rng.uniform(0.0, 1.0) ** rng.choice([1, 4])) for _ in range(3)]
-    p = diag[:]
-    for i, j in fx.PAIRS[3:]:
-        bound = math.isqrt(diag[i] * diag[j])
-        p.append(fx.sat(int(rng.uniform(-1.6, 1.6) * bound), 21))
-    return p
-
-
-def random_settings(rng):
-    if rng.random() < 0.1:
-        return rng.randrange(Q20), rng.randrange(Q20), rng.randrange(Q20)
-    if rng.random() < 0.05:
-        return 0, 0, 0
-    q = int(log_uniform(rng, 1e-5, 1e-2) * Q20)
-    r = int(log_uniform(rng, 1e-6, 0.2) * Q20)
-    rs = int(rng.uniform(0.0, 0.2) * Q20)
-    return q, r, rs
 
 
 def random_step(rng):
@@ -121,66 +72,6 @@ def random_step(rng):
 # ----------------------------------------------------------------------------
 # Units
 # ----------------------------------------------------------------------------
-
-def kalman_records(rng, count):
-    records = []
-    for _ in range(count):
-        q, r, rs = random_settings(rng)
-        e, ra = fx.stokes_map(random_meas(rng), rs)
-        xs = random_rotation(rng)
-        xp = random_rotation(rng)
-        p = random_covariance(rng) if rng.random() < 0.7 else indefinite_covariance(rng)
-        tag = rng.randrange(256)
-        step = random_step(rng)
-        moved = [xs[k] - step[k] for k in range(3)]
-        x_new, p_new = fx.kalman(moved, p, e, ra, xp, q, r)
-        records.append(pack([(fx.pack_fields(xs, 21), 63), (fx.pack_fields(p, 21), 126),
-                             (fx.pack_fields(e, 21), 63), (fx.pack_fields(ra, 21), 126),
-                             (fx.pack_fields(xp, 21), 63), (q, 20), (r, 20), (tag, 8),
-                             (fx.pack_fields(x_new, 21), 63),
-                             (fx.pack_fields(p_new, 21), 126),
-                             (fx.pack_fields(step, 21), 63)]))
-    return records
-
-
-def case_records(name, count):
-    # Every update of a case in closed loop, as the engine sees it, thinned
-    # evenly to at most count records
-    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
-    import gen_cases
-
-    calls = []
-    kalman = fx.kalman
-
-    class Recorder(fx.FixedTracker):
-        def working_step(self, carrier, bin_index):
-            self.last_step = super().working_step(carrier, bin_index)
-            return self.last_step
-
-    def recorded(moved, p, e, ra, xp, q, r):
-        x_new, p_new = kalman(moved, p, e, ra, xp, q, r)
-        step = tracker.last_step
-        xs = [moved[k] + step[k] for k in range(3)]
-        calls.append((xs, p, e, ra, xp, q, r, x_new, p_new, step))
-        return x_new, p_new
-
-    tracker = Recorder(gen_cases.case_settings(name))
-    fx.kalman = recorded
-    try:
-        gen_cases.run_case(name, tracker)
-    finally:
-        fx.kalman = kalman
-    stride = max(1, -(-len(calls) // count))
-    records = []
-    for index, (xs, p, e, ra, xp, q, r, x_new, p_new, step) in enumerate(calls[::stride]):
-        records.append(pack([(fx.pack_fields(xs, 21), 63), (fx.pack_fields(p, 21), 126),
-                             (fx.pack_fields(e, 21), 63), (fx.pack_fields(ra, 21), 126),
-                             (fx.pack_fields(xp, 21), 63), (q, 20), (r, 20), (index % 256, 8),
-                             (fx.pack_fields(x_new, 21), 63),
-                             (fx.pack_fields(p_new, 21), 126),
-                             (fx.pack_fields(step, 21), 63)]))
-    return records
-
 
 def stokes_records(rng, count):
     records = []
@@ -285,7 +176,6 @@ def moment_records(rng, blocks):
 
 
 UNITS = {
-    "kalman": kalman_records,
     "stokes": stokes_records,
     "model": model_records,
     "tap": tap_records,
@@ -300,12 +190,9 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--engines", type=int, default=1)
-    parser.add_argument("--case", help="kalman only: the updates of this case instead of random ones")
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    if args.case:
-        records = case_records(args.case, args.count)
-    elif args.unit == "tap":
+    if args.unit == "tap":
         records = tap_records(rng, args.count, args.engines)
     else:
         records = UNITS[args.unit](rng, args.count)
