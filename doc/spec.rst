@@ -84,8 +84,9 @@ Value               Bits   Q     Range and meaning
 Jones component     10     Q9    Real or imaginary part, [-1, 1)
 Rotation x          21     Q18   Deviation from the reference, rotation
                                  vector, rad, [-4, 4)
-Covariance P        21     Q20   rad^2, positive semi-definite,
-                                 diagonal in [0, 1)
+Covariance factor   21     Q19   Lower factor L of the covariance
+L                                (``P = L L^T``, rad^2), rad,
+                                 [-2, 2), diagonal non-negative
 Setting q, r, rs,   20     Q20   Unsigned, [0, 1)
 p0
 Tap component       12     Q10   Real or imaginary part, [-2, 2)

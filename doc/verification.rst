@@ -62,7 +62,7 @@ Carrier stimulus    Blocks from the case files at the fastest accepted
                     burst pairs and partial blocks
 Tap checker         Every tap against the expected word and bin, in bin
                     order, at the latency that the port description gives
-                    for the ``ENGINES`` read from ``CAPS`` (43 cycles at 1);
+                    for the ``ENGINES`` read from ``CAPS`` (48 cycles at 1);
                     a missing tap fails after 400 cycles
 AXI master          Reads, writes, a read and a write at one edge, and
                     requests held across a reset

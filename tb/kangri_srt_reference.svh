@@ -49,6 +49,7 @@
   endfunction
 
   function automatic wide_t isqrt(input wide_t value);
+    /* verilator no_inline_task */
     wide_t root;
     wide_t trial;
     root = 0;
@@ -77,6 +78,7 @@
   // Rotation error and noise vector of one measurement word
   function automatic void stokes_map(input logic [79:0] word, input longint rs,
                                      output longint e [3], output longint w [3]);
+    /* verilator no_inline_task */
     longint yxr, yxi, yyr, yyi, exr, exi, eyr, eyi;
     longint p1i, p2i, p3r, p3i, p4r, p4i;
     longint u [3];
@@ -112,6 +114,7 @@
 
   // ROM_R[i] = round(2^40 / (2 i + 257)), in integers
   function automatic wide_t reciprocal_rom(input int index);
+    /* verilator no_inline_task */
     wide_t divisor;
     divisor = wide_t'(2 * index + 257);
     return ((wide_t'(1) <<< 41) + divisor) / (2 * divisor);
@@ -120,11 +123,13 @@
   // ROM_S[i] = round(sqrt(2^65 / (2 i + 129))), in integers. No entry is a
   // tie, so rounding the root of the floor of 4 x the square is exact.
   function automatic wide_t rsqrt_rom(input int index);
+    /* verilator no_inline_task */
     return (isqrt((wide_t'(1) <<< 67) / wide_t'(2 * index + 129)) + 1) >>> 1;
   endfunction
 
   // 1/det = rd 2^-(31 + n)
   function automatic void reciprocal(input wide_t det, output wide_t rd, output int n);
+    /* verilator no_inline_task */
     wide_t md;
     n  = bit_length(det);
     md = sh(det, n - 32);
@@ -135,6 +140,7 @@
 
   // 1/sqrt(d) = y 2^-shift, (0, 0) for d <= 0
   function automatic void rsqrt(input wide_t d, output wide_t y, output int shift);
+    /* verilator no_inline_task */
     wide_t md;
     int    k;
     y     = 0;
@@ -153,6 +159,7 @@
 
   // div(v, y, s)
   function automatic wide_t divide(input wide_t value, input wide_t y, input int shift);
+    /* verilator no_inline_task */
     int pre;
     pre = (shift > 33) ? shift - 33 : 0;
     return round_shift(round_shift(value, pre) * y, shift - pre);
@@ -169,6 +176,7 @@
 
   // E9 lower factor M of P+, Q56 in Q28
   function automatic void factor(input wide_t p [3][3], output wide_t m [3][3]);
+    /* verilator no_inline_task */
     wide_t d;
     wide_t v;
     wide_t y;
@@ -195,6 +203,7 @@
   function automatic void covariance(input wide_t lm [3][3], input wide_t gain [3][3],
                                      input longint w [3], input longint q, input longint r,
                                      output longint ln [6]);
+    /* verilator no_inline_task */
     wide_t g [3][3];
     wide_t f [3][3];
     wide_t b [3];
@@ -244,6 +253,7 @@
   function automatic void kalman(input longint xs [3], input longint l [6], input longint e [3],
                                  input longint w [3], input longint xp [3], input longint q,
                                  input longint r, output longint xn [3], output longint ln [6]);
+    /* verilator no_inline_task */
     wide_t lm [3][3];
     wide_t pm [3][3];
     wide_t s [3][3];
