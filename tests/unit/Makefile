@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Usage from the repository root, for example:
-#   make -C tests/unit kalman
+#   make -C tests/unit gain
 #   make -C tests/unit all
 
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -14,29 +14,18 @@ VECTORS := python3 $(BENCH)/gen_unit_vectors.py
 VERILATE = verilator --binary -j 4 -Wno-fatal --top-module $(1)_tb -Mdir $(BUILD)/obj_$(1)_$(2) \
            -GENGINES=$(2) $(BENCH)/$(1)_tb.sv
 
-.PHONY: all kalman kalman_small_r stokes model tap moment
+.PHONY: all stokes model tap moment cov
 
-all: kalman kalman_small_r stokes model tap moment
+all: stokes model tap moment cov reference
 
 $(BUILD):
 	mkdir -p $(BUILD)
 
-kalman: | $(BUILD)
-	$(VECTORS) kalman 4000 $(BUILD)/kalman.hex
-	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_engine_tb \
-	  -Mdir $(BUILD)/obj_kalman $(BENCH)/srt_kalman_engine_tb.sv \
-	  $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_engine.sv $(RTL)/srt_mac.sv $(RTL)/srt_booth_mult.sv
-	$(BUILD)/obj_kalman/Vsrt_kalman_engine_tb +vectors=$(BUILD)/kalman.hex
-
-kalman_small_r: kalman
-	$(VECTORS) kalman 16384 $(BUILD)/kalman_small_r.hex --case small_r
-	$(BUILD)/obj_kalman/Vsrt_kalman_engine_tb +vectors=$(BUILD)/kalman_small_r.hex
-
 stokes: | $(BUILD)
 	$(VECTORS) stokes 4000 $(BUILD)/stokes.hex
-	$(call VERILATE,srt_stokes_map,1) $(RTL)/srt_stokes_map.sv $(RTL)/srt_booth_mult.sv
+	$(call VERILATE,srt_stokes_map,1) $(RTL)/srt_pkg.sv $(RTL)/srt_stokes_map.sv
 	$(BUILD)/obj_srt_stokes_map_1/Vsrt_stokes_map_tb +vectors=$(BUILD)/stokes.hex
-	$(call VERILATE,srt_stokes_map,2) $(RTL)/srt_stokes_map.sv $(RTL)/srt_booth_mult.sv
+	$(call VERILATE,srt_stokes_map,2) $(RTL)/srt_pkg.sv $(RTL)/srt_stokes_map.sv
 	$(BUILD)/obj_srt_stokes_map_2/Vsrt_stokes_map_tb +vectors=$(BUILD)/stokes.hex
 
 model: | $(BUILD)
@@ -63,3 +52,46 @@ moment: | $(BUILD)
 	$(BUILD)/obj_srt_moment_acc_1/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
 	$(call VERILATE,srt_moment_acc,2) $(RTL)/srt_moment_acc.sv $(RTL)/srt_booth_mult.sv
 	$(BUILD)/obj_srt_moment_acc_2/Vsrt_moment_acc_tb +vectors=$(BUILD)/moment.hex
+
+# ----------------------------------------------------------------------------
+# Kalman gain unit
+# ----------------------------------------------------------------------------
+
+GAIN_RTL := $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_gain.sv $(RTL)/srt_kalman_gain_csa.sv \
+            $(RTL)/srt_kalman_gain_rom.sv $(RTL)/srt_booth_mult.sv
+
+.PHONY: gain
+all: gain
+
+gain: | $(BUILD)
+	python3 $(BENCH)/gen_gain_vectors.py 4000 16200 $(BUILD)/gain.hex
+	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_gain_tb \
+	  -Mdir $(BUILD)/obj_gain $(BENCH)/srt_kalman_gain_tb.sv $(GAIN_RTL)
+	$(BUILD)/obj_gain/Vsrt_kalman_gain_tb +vectors=$(BUILD)/gain.hex
+
+# Covariance unit, random inputs and inputs traced from closed-loop runs
+COV_VECTORS := python3 $(BENCH)/gen_cov_vectors.py
+COV_RTL     := $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_cov.sv $(RTL)/srt_kalman_cov_root.sv \
+               $(RTL)/srt_kalman_cov_mac.sv $(RTL)/srt_kalman_cov_booth.sv \
+               $(RTL)/srt_kalman_cov_add.sv $(RTL)/srt_kalman_cov_delay.sv $(RTL)/srt_rsqrt_rom.sv
+
+cov: | $(BUILD)
+	$(COV_VECTORS) random 4000 $(BUILD)/cov_random.hex
+	$(COV_VECTORS) loop 16800 $(BUILD)/cov_loop.hex
+	$(COV_VECTORS) root 4000 $(BUILD)/cov_root.hex
+	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_cov_tb \
+	  -Mdir $(BUILD)/obj_cov $(BENCH)/srt_kalman_cov_tb.sv $(COV_RTL)
+	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_random.hex
+	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_loop.hex
+	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_root.hex +root
+
+# Testbench reference against the fixed-point model
+# ----------------------------------------------------------------------------
+
+.PHONY: reference
+
+reference: | $(BUILD)
+	python3 $(BENCH)/gen_reference_vectors.py $(BUILD)/reference.hex
+	verilator --binary -j 4 -Wno-fatal --top-module srt_reference_check_tb -I$(ROOT) \
+	  -Mdir $(BUILD)/obj_reference $(BENCH)/srt_reference_check_tb.sv
+	$(BUILD)/obj_reference/Vsrt_reference_check_tb +vectors=$(BUILD)/reference.hex
