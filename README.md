@@ -39,51 +39,72 @@ section RTL freeze; review table, D13 and D20 to D29):
 - Large rotations were not tracked, because rotation vectors were added.
   Each partition now keeps a reference rotation, and every bin a small
   deviation from it (`07dca47` to `fcdae48`, reviewed as D20 to D25).
-- A small measurement noise (`KF_R` = 0x00100) made the tracker diverge,
-  because the covariance update lost positive semi-definiteness. Step
-  E15 keeps every stored P positive semi-definite, and the engine scales
-  each axis of S (`fc4c40a` to `b8af143`).
+- Small measurement noise settings took the tracker off its error bound
+  (`KF_R` = 0x00100 with some sources) or made it diverge (`KF_Q` =
+  `KF_R` = 1 LSB, 1.28 rad from the float model), because a covariance
+  stored in Q20 cannot hold the small eigenvalues that such settings leave
+  beside a large one, and the covariance update and its guard lost them.
+  The state now holds the Cholesky factor of P, the gain comes from the
+  exact adjugate of S at one 28-bit scale, and the covariance from the
+  Joseph form, factored again; the Stokes map hands w instead of a
+  saturated ra (`86175f6` to `da301b7`).
 
-The bench passes every run but the two second-order runs that are listed
-misses (24 of 26 runs at commit `0b06cd8`, the RTL of the layouts below),
-and the four-state check, which gives no clock edge for an unknown
-enable, passes. The mends cost area: the partition synthesizes to 160,634
-cells (20,867 um2), against 108,085 cells (14,685 um2) in run 018, mostly
-in the tap generator's reference products and turn unit and in the
-engine's E15, and its outline at 53% is 231.984 x 177.390 um.
+The present RTL (commit `da301b7`) passes 24 of the 26 bench runs (the
+binary that `tests/run_bench.sh` builds, in 23 minutes on 8 threads, every
+run started from it); the two second-order runs fail on their step sums
+(-17 and -41 LSB against 1 LSB) and stay listed misses. Every tap of every
+run matches the bench's own reference and the case files bit for bit.
+The model loop is 45 cycles by the `loop` run's gap search and at most 48
+in the other runs, and the tap latency is 48 cycles at `ENGINES` = 1. The
+four-state check passes 4 of 4 starts, the model tests pass (68), and the
+unit benches of the gain unit (20,200 vectors), the covariance unit
+(20,824 and 4,000 pivot records), the Stokes map, the tap generator, the
+moments, the model evaluation and the bench's reference (30,401 vectors
+against the model) pass. The factored update costs area: the gain unit
+alone synthesizes to 32,285 um2 with 14,600 flops, more than the whole
+partition of run 134.
 
-The mended RTL (commit `96c9e1e`) is laid out at both levels, and
-neither level signs off. The partition (run 135) is routed, repaired on
-its routed extraction and judged in a whole sign-off run (`signoff run
---record`): setup misses by 2.2 ps at SS on four input paths
-(`meas_data[46]` into `u_meas_in/bin_data[46]`, where the flow read
-+2.46 ps), and the pending row for run 130's slew pins, which no longer
-fail, fails `electrical` until it is removed; size (146,340 cells,
-buffers and ties aside, against 72,000), bench, coverage and mutants stay
-open on their listed rows; LVS, equivalence, `rtl`, clocks, SDC,
-crossings, corners, parasitics, power (43.11 mW), IR drop (0.36%),
-routing and DRC (87 of 432 windows) pass; gate-level runs pass but for
-the second-order runs, which stay open as on the RTL; the verdict is
-SIGNOFF FAIL on slack and electrical. The top (run 136) was placed, clocked and routed on
-the partition's clock tree views to 0 routing violations, finished on
-the routed partition views of run 135 and repaired by its routed ECO,
-whose detailed route ended with 392 markers along the spine column and
-the west edge. Its sign-off run (`--only`, without DRC, LVS, the
-benches, power and the project checks, so no verdict) reads setup
--55.4 ps at SS (from the `axi_clk` register `carrier_mask[1]` into
-`u_moment_sum`, 478 endpoints) and hold -4.4 ps at TT and -9.6 ps at FF,
-passes routing, parasitics, clocks, SDC and placement, and fails
-`macros`: the top was laid out on the tree-stage LEF, whose blockages
-start 0.036 um higher than the routed LEF's. Flat timing of both layouts at SS in the
-functional mode (`scripts/flat_timing.sh`) reads the same -55.4 ps,
--39.6 ps at the partition edges, partition clocks up to 22.9 ps from the
-top's register mean against 20 ps and 22 port groups over the
-partition's budgets; its FF session was ended by the kernel for memory.
+The reference model's test of the mend runs `KF_R` = 0x00100, `KF_Q` =
+`KF_R` = 1 LSB and `KF_Q` = 0x00100 with `KF_R` = 1 LSB on five sources
+(`test_small_measurement_noise`, which fails on the model before the
+mend: 1.75 rad), and the corners of q, r and p0 (`test_setting_corners`).
+Over sources 1 to 43 and 71 these three settings stay within 0.0069 rad
+and 3.82 LSB of the float model.
+
+The layouts are of commit `96c9e1e`, the RTL of the first four mends
+with the earlier Kalman update (the guard of step E15); the present RTL
+has not been laid out, and neither level signs off. The partition
+(run 135) is routed, repaired on its routed extraction and judged in a
+whole sign-off run (`signoff run --record`): setup misses by 2.2 ps at SS
+on four input paths (`meas_data[46]` into `u_meas_in/bin_data[46]`,
+where the flow read +2.46 ps); size (146,340 cells, buffers and ties
+aside, against 72,000), bench, coverage and mutants stay open on their
+listed rows; LVS, equivalence, `rtl`, clocks, SDC, crossings, corners,
+parasitics, power (43.11 mW), IR drop (0.36%), routing and DRC (87 of
+432 windows) pass; gate-level runs pass but for the second-order runs;
+the verdict is SIGNOFF FAIL on slack and on a stale pending row of
+`electrical`, since removed. The top was laid out again (run 137) on
+partition views whose blockages cover the whole outline, so that its
+tree-stage and routed LEFs are one file, and its routed ECO routed every
+net again to 0 markers (run 136: 392). Its sign-off run (`--only`,
+without DRC, LVS, the benches, power and the project checks, so no
+verdict) reads setup -40.4 ps at SS (from `u_model_fit/round_select[8]`
+into the fit's round sum, 16 endpoints, and 289 `meas_*` inputs into the
+partition pins to -26.8 ps), the carrier mask paths met by 53.4 ps (run
+136: -55.4 ps), hold -1.5 ps at FF (12 endpoints) and met at TT and SS,
+passes `macros`, routing, parasitics, clocks, SDC and placement, and
+fails `electrical` on two slew pins behind a buffer of its ECO. Flat
+timing was last run on runs 135 and 136 at SS in the functional mode:
+-55.4 ps, -39.6 ps at the partition edges, partition clocks up to 22.9 ps
+from the top's register mean against 20 ps and 22 port groups over the
+partition's budgets.
 
 The routed layouts of the earlier RTL (before `b9d1c74`), the partition of
 runs 023 and 130 and the top of run 123, keep their records in `runs/`;
-the rows of the table below that name them describe that RTL. The table
-gives each figure with the run and commit that produced it.
+the rows of the table below that name them describe that RTL, and the
+rows marked "mended RTL" describe commit `96c9e1e`, before the factored
+Kalman update. The table gives each figure with the run and commit that
+produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -106,6 +127,8 @@ gives each figure with the run and commit that produced it.
 | Top routed ECO, mended RTL | no miss left | the repair above, then 8,078 nets routed again: 392 markers left after the router's last pass (metal spacing, cut spacing and shorts, mostly against VDD and VSS), along the spine column and the west edge; the open-net stage found 0 nets without wires | 136, `5558e6c` |
 | Partition sign-off, mended RTL | SIGNOFF PASS | whole run with `--record`: setup -2.2 ps at SS on 4 input paths (`meas_data[46]`); `electrical` fails only on the stale pending row of run 130; open on listed rows: size 146,340 cells, bench (24 of 26 with the second-order runs), coverage, mutants; pass: lock, design, structure, placement, grid, crossings, equivalence, `rtl` (34 of 33,798 points by random cycles), LVS, corners, parasitics, clocks, SDC, constrained, exceptions, macros, power 43.11 mW, IR 0.36%, routing, DRC on 87 of 432 windows; gatesim 20 of 24 (the second-order runs, listed); SIGNOFF FAIL on slack and electrical | 135, `5558e6c` |
 | Top sign-off, mended RTL | SIGNOFF PASS | `--only` run (no verdict): setup -55.4 ps at SS func (478 endpoints, -5.45 ns), hold -4.4 ps TT, -9.6 ps FF; `macros` fails on the tree-stage LEF's blockage edge; `electrical` fails only on the stale pending row of run 123; pass: placement, structure, grid, parasitics, corners, routing, clocks, exceptions, constrained, SDC; not run: DRC, LVS, benches, equivalence, `rtl`, power, IR, project checks | 136, `5558e6c` |
+| Top laid out again on one partition LEF, mended RTL | 0 violations, 0 ps | 62,302 cells routed; global route 0 overflow (8.23%), setup +11.6 ps on the flow SDC; detailed route 0 violations (8 passes, 37 min, 20.4 GB); routed ECO: -28.8 ps before routing, every signal net routed again to 0 markers (7 passes, 49 min in all, 20.8 GB) | 137, `9b05cd1` |
+| Top sign-off on one partition LEF, mended RTL | SIGNOFF PASS | `--only` run (no verdict): setup -40.4 / +112.2 / +184.6 ps at SS / TT / FF (at SS `round_select[8]` into the round sum, 16 endpoints, and 289 `meas_*` inputs to -26.8 ps); carrier mask paths +53.4 ps; hold +14.1 / +6.6 / -1.5 ps; `macros` passes; `electrical` fails on 2 slew pins (420, 412 ps); not run: DRC, LVS, benches, equivalence, `rtl`, power, IR, size | 137, `9b05cd1` |
 | Flat timing, mended RTL, SS func | 0 ps; clocks within 20 ps; budgets met | setup -55.4 ps, hold +3.0 ps; partition edges -39.6 ps setup, +3.0 ps hold; partition clocks up to 22.9 ps from the top's register mean; 22 port groups over budget; FF ended by the kernel for memory, shift not run | 135 with 136, `5558e6c` |
 | Partition WNS at global route, SS | 0 ps | -23.7 ps (TNS -405 ps) after repair on the routes, hold +25.0 ps; after the tree -0.7 ps, hold +20.1 ps | 022, `5cf0e17` |
 | Partition global route overflow | 0 | 0 (30.6% of tracks); run 021 without the gates at the channel mouths: 535 | 022, `5cf0e17` |
@@ -139,25 +162,27 @@ gives each figure with the run and commit that produced it.
 | Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in both modes, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123 | 125 (run 123 with 023), `b482584` |
 | Partition clock offset from the top's registers | 20 ps | -19.6 to +7.9 ps SS, +9.9 to +34.2 ps FF (both modes); run 123 before the edge nets were joined: -4.6 to -32.0 ps SS, +0.6 to +25.0 ps FF | 125 (run 123 with 023), `b482584` |
 | Partition budgets in eight contexts | all met | 24 groups over at SS func, 26 at FF func, 38 at SS shift, 40 at FF shift (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`, `scan_*`); run 123 before the edge nets were joined: 24, 31, 38, 45 | 125 (run 123 with 023), `b482584` |
-| Model loop | 48 cycles | 40 cycles by the gap search (bench `loop`), at most 43 over all runs | bench, `0b06cd8` |
-| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `0b06cd8` |
-| Bench runs | every run | 24 of 26 (12 runs of the design's bench and 14 more; the two second-order runs stop inside the input's dead zone, step sums -18 and -41 LSB, listed) | bench, `0b06cd8` |
-| Four-state check | no control output unknown, responses low in reset | pass, 4 of 4 starts | `scripts/four_state.sh`, `0b06cd8` |
+| Model loop | 48 cycles | 45 cycles by the gap search (bench `loop`), at most 48 over all runs (the poll of `FIT_COUNT` reads 50, 5 of them its own read); the RTL of the layouts: 40, at most 43 | bench, `da301b7` (`0b06cd8`) |
+| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `da301b7` |
+| Bench runs | every run | 24 of 26 (12 runs of the design's bench and 14 more; the two second-order runs stop inside the input's dead zone, step sums -17 and -41 LSB, listed); tap latency 48 cycles | bench, `da301b7` |
+| Four-state check | no control output unknown, responses low in reset | pass, 4 of 4 starts | `scripts/four_state.sh`, `da301b7` |
+| Reference model against the float model | 0.008 rad, 4 LSB | every case within 0.0056 rad and 3.27 LSB (`small_r`); 19 of 522 runs over a grid of q, r, rs and p0 outside, all at rs = 0xFFFFF, where the 10-bit port words alone give 0.0053 to 0.0078 rad | model tests, `9c58d2b` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | 115, `215162e` |
 | SLVT share per level | 28% | 0% at both levels (LVT only) | `check_slvt`, 022 and 119 |
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
-Open items stand in `signoff/pending`. The main ones are the partition's
-four input paths at SS (-2.2 ps) and the top's setup and hold after its
-routed ECO (run 136), whose detailed route also left 392 markers; the
-top's views (one LEF, with blockages over the whole outline, for the
-tree-stage and routed views); the partition's and the spine's size; the
-second-order bench check, which the 10-bit input's dead zone keeps from
-1 LSB (and with it coverage, mutants and the gate-level runs); flat
-timing at FF and in shift; and the top's power and IR check. The
-reference model is outside its bound against the float model only at
-settings at the edge of the state formats (`doc/model.rst`, Limits).
-`make signoff` end to end has not been run.
+Open items stand in `signoff/pending`. The main ones are the layout of
+the present RTL at both levels; the partition's four input paths at SS
+(-2.2 ps) and the top's setup, hold and slew after its routed ECO
+(run 137); the partition's and the spine's size, which the factored
+update raises further; the second-order bench check, which the 10-bit
+input's dead zone keeps from 1 LSB (and with it coverage, mutants and the
+gate-level runs); flat timing at FF and in shift; and the top's power
+and IR check. The reference model keeps within its bound against the
+float model over every setting tried except at rs = 0xFFFFF with small r,
+where the rounding of the 10-bit port words alone reaches 0.0088 rad and
+5.20 LSB for some sources, and the model 0.0083 rad and 4.21 LSB
+(`doc/model.rst`, Limits). `make signoff` end to end has not been run.
 
 ## Tools
 
