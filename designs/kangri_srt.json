@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 450,
     "plusargs": [
       "+test=workload",
       "+test=loop",

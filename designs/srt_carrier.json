@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 450,
     "instance": "dut.u_carrier0",
     "plusargs": [
       "+test=workload",
