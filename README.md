@@ -60,9 +60,11 @@ four-state check passes 4 of 4 starts, the model tests pass (68), and the
 unit benches of the gain unit (20,200 vectors), the covariance unit
 (20,824 and 4,000 pivot records), the Stokes map, the tap generator, the
 moments, the model evaluation and the bench's reference (30,401 vectors
-against the model) pass. The factored update costs area: the gain unit
-alone synthesizes to 32,285 um2 with 14,600 flops, more than the whole
-partition of run 134.
+against the model) pass. The factored update costs area: the partition
+synthesizes to 612,039 cells (76,994 um2, 32,793 flops), against 160,634
+cells (20,867 um2) in run 134, the gain unit alone to 249,634 cells
+(30,328 um2), so its units must share multipliers far more before the
+partition can be laid out at its size target.
 
 The reference model's test of the mend runs `KF_R` = 0x00100, `KF_Q` =
 `KF_R` = 1 LSB and `KF_Q` = 0x00100 with `KF_R` = 1 LSB on five sources
@@ -113,6 +115,7 @@ produced it.
 | Spine cells, synthesized | 42,000 (1.5 x 28,000) | 54,177 with the fit changes (53,491 in run 108) | 117 pass 3, `990bef0` |
 | Partition WNS at placement, SS | -62 ps | +1.4 ps with every RTL flop kept | 022, `5cf0e17` |
 | Partition cells, synthesized, mended RTL | 72,000 | 160,634 cells, 20,867 um2 (every cell; run 018: 108,085, 14,685 um2) | 134, `0b06cd8` |
+| Partition cells, synthesized, factored Kalman update | 72,000 | 612,039 cells, 76,994 um2, 32,793 flops (gain unit 249,634 cells, 30,328 um2); not placed | synthesis (`make carrier-synth`, 34 min), `da301b7` |
 | Partition outline, mended RTL | 53% at 1.3:1 | 231.984 x 177.390 um | 134, `0b06cd8` |
 | Partition WNS at placement, SS, mended RTL | -62 ps | +15.6 ps (run 133 before the carry-save rows: -328.2 ps, 102 endpoints) | 134, `0b06cd8` |
 | Partition global route, mended RTL | 0 overflow, 0 ps | 0 overflow (29.15%); setup -24.2 ps (TNS -807 ps) after repair, in the tap generator | 134, `0b06cd8` |
