@@ -33,9 +33,9 @@ adjugate, the determinant with h and the product u, because the x path
 must finish in 24 cycles and bins may come more than 8 cycles apart, so a
 group is shared only within one bin's window. The covariance unit carries
 39 trees of up to 35 x 46 bits. At the outline rule of 53% the partition
-would need about 145,000 um2, 3.7 times run 134's outline, and its
-detailed route, which took 45.3 GB at 146,340 cells in run 135, would not
-fit the machine at this size. The units must share their multipliers
+would need about 145,000 um2, 3.7 times run 134's outline. Its detailed
+route took 45.3 GB at 146,340 cells in run 135, so at this size it can be
+expected to exceed the machine's 47 GB; that was not tried. The units must share their multipliers
 across more cycles, and the widths of E4 and E8 be revisited, before the
 partition is laid out.
 
