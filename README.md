@@ -64,7 +64,11 @@ against the model) pass. The factored update costs area: the partition
 synthesizes to 612,039 cells (76,994 um2, 32,793 flops), against 160,634
 cells (20,867 um2) in run 134, the gain unit alone to 249,634 cells
 (30,328 um2), so its units must share multipliers far more before the
-partition can be laid out at its size target.
+partition can be laid out at its size target. The partition's outline
+is still run 135's (231.984 x 177.390 um, a core of about 41,000 um2), which
+the present RTL overfills, so the placement steps of `make ci`
+(`carrier-gpl` and the steps after it) are expected to fail on it; `make
+ci` was not run on the present RTL.
 
 The reference model's test of the mend runs `KF_R` = 0x00100, `KF_Q` =
 `KF_R` = 1 LSB and `KF_Q` = 0x00100 with `KF_R` = 1 LSB on five sources
