@@ -49,6 +49,7 @@ those.
      - Serious
      - The loop path is x+ = xp + Pm adj(S) (z - xp) / det(S); the gain and
        covariance update run beside it; the state read starts at bin entry.
+       With the factored update the x path takes 24 cycles and the loop 45.
      - Trial synthesis of ``srt_kalman_engine`` (runs/), the bench figure
        ``model_loop_cycles`` on every block, held to 48 by the locked goal
    * - D3
@@ -147,7 +148,7 @@ those.
        subtracts from the stored deviations in E7 (D20 to D25). The
        prediction and the fill-in leave out r0, and the taps are the half
        turn of the deviation composed with Q. The engine's arithmetic, the
-       ports and the 40-cycle model loop are unchanged.
+       ports and the model loop are unchanged.
      - Model tests ``tests/test_rotation.py`` (step below 0.01 rad within 15
        blocks at 0.5, 2.0, 2.5 and 3.0 rad in both models; the D13 case at a
        reference of pi); bench run ``test=rotation_step``
@@ -195,12 +196,12 @@ those.
    * - D19
      - A block that opens right after a dropped one reads rows that the
        dropped block's write-back has not finished, because a write lands
-       34 cycles after its bin enters.
+       89 cycles after its bin enters.
      - Serious
-     - After a dropped block, a bin 0 less than 40 cycles after the last
+     - After a dropped block, a bin 0 less than 95 cycles after the last
        accepted bin is dropped and counted as a spacing error. After a
        complete block the rows were written long before.
-     - Partition test ``tests/unit/carrier_check.py`` (restart at 1 and 40
+     - Partition test ``tests/unit/carrier_check.py`` (restart at 1 and 95
        cycles after a drop)
    * - D20
      - A carrier that starts late or returns from idle settles with the taps
