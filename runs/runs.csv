@@ -144,4 +144,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 137,2026-12-29,kangri_srt,6_eco_repair,-28.8,-3195,0.20,,,,,9b05cd1,on own SPEF; -160.6 ps before; 4195 meas hold buffers removed; 1480 hold buffers; 450 scan delays on 225 split-net scan inputs; 64920 nets routed again to 0 markers
 137,2026-12-29,kangri_srt,signoff_only,-40.4,-2949,-1.5,,0,,62302,9b05cd1,--only run without DRC LVS benches; mask paths +53.4 ps; round_select into round_sum -40.4 ps; electrical FAIL on 2 slew pins; macros LEFs equal
 138,2026-12-29,srt_carrier,1_synth,,,,,,76994,612039,da301b7,factored Kalman update; gain unit 249634 cells 30328 um2; 32793 flops; 34 min; not placed
-139,2026-12-29,srt_carrier,5_2_route,,,,,,,,5558e6c,trial: first pass of run 135's route with MALLOC_ARENA_MAX=2; same memory (24.4 GB at 20% of the pass) 4-6x slower; stopped
+139,2026-12-29,srt_carrier,5_2_route,,,,,,,,ee8addb,trial: first pass on run 135's route with MALLOC_ARENA_MAX=2; same memory (24.4 GB at 20% of the pass) 4-6x slower; stopped
