@@ -22,10 +22,10 @@ module srt_kalman_cov (
   localparam int LATENCY = srt_pkg::KALMAN_LATENCY_COV;
 
   // Pivot cycles and the cycle of the output registers
-  localparam int PIVOT_0 = 8;
-  localparam int PIVOT_1 = 23;
-  localparam int PIVOT_2 = 38;
-  localparam int DONE    = 50;
+  localparam int PIVOT_0 = 15;
+  localparam int PIVOT_1 = 30;
+  localparam int PIVOT_2 = 45;
+  localparam int DONE    = 57;
 
   if (LATENCY != DONE + 1) begin : g_latency
     $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 1");
@@ -51,6 +51,15 @@ module srt_kalman_cov (
     return 0;
   endfunction
 
+  // Entries of the first and second pass of P+ lane l: 00 10 20, then 11 22 21
+  function automatic int first_entry(input int l);
+    return (l == 0) ? 0 : (l == 1) ? 3 : 4;
+  endfunction
+
+  function automatic int second_entry(input int l);
+    return (l == 0) ? 1 : (l == 1) ? 2 : 5;
+  endfunction
+
   // sat(value, width), with the overflow found from the bits above the sign
   // rather than by a compare, so no carry chain follows a sum
   function automatic logic signed [39:0] saturate(input logic signed [79:0] value,
@@ -74,7 +83,7 @@ module srt_kalman_cov (
   // --------------------------------------------------------------------------
 
   // step[c] marks cycle c after in_valid. Bins are at least 8 cycles apart,
-  // so each unit below serves one bin within 8 cycles, and every register
+  // so each lane below serves one bin within 8 cycles, and every register
   // read more than 8 cycles after it is written goes through a copy.
   // The vector runs past the latency only to fill the step port of the last
   // pivot, which leaves those bits unused.
@@ -92,28 +101,6 @@ module srt_kalman_cov (
       step_q <= step[STEPS-1:0];
   end
 
-  // Each E8 unit has its own copy of steps 1-6, so that a step flop drives
-  // the operand selects of one unit rather than those of all fifteen.
-  logic [6:1] x_step [6];
-  logic [6:1] y_step [6];
-  logic [6:1] b_step;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int m = 0; m < 6; m++) begin
-        x_step[m] <= '0;
-        y_step[m] <= '0;
-      end
-      b_step <= '0;
-    end else begin
-      for (int m = 0; m < 6; m++) begin
-        x_step[m] <= {x_step[m][5:1], in_valid};
-        y_step[m] <= {y_step[m][5:1], in_valid};
-      end
-      b_step <= {b_step[5:1], in_valid};
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Inputs
   // --------------------------------------------------------------------------
@@ -126,6 +113,9 @@ module srt_kalman_cov (
   logic signed [23:0] cross_r  [6];
   logic signed [23:0] cross_in [6];
   row_t               noise_sum;
+  logic        [19:0] q_c;
+  logic        [20:0] noise_c;
+  logic signed [23:0] cross_c  [3];
 
   // cross = 2^20 [i = j] - K_ij - K_ji, so that q G G^T = q (K K^T + 2^20 cross)
   always_comb begin
@@ -160,239 +150,237 @@ module srt_kalman_cov (
       for (int p = 0; p < 6; p++)
         cross_r[p] <= cross_in[p];
     end
-  end
-
-  // --------------------------------------------------------------------------
-  // E8 units
-  // --------------------------------------------------------------------------
-
-  // Unit X: A = sat31((2^20 L - K L + 2^10) >> 11) in cycles 1-3, units
-  //   0-2 column 0 of row m, units 3-5 columns 1 and 2 of row m - 3;
-  //   16 (A A^T)_m in cycles 4-6
-  // Unit Y: (K K^T)_m in cycles 1-3; 2^20 q cross + (q + r) K K^T + b_i b_j
-  //   + 8 in cycles 4-6, with 16 floor on the diagonal
-  // Unit B: b = K w in cycles 1-3
-  // Cycle 7: P = (X + Y) >> 4, which holds P + floor on the diagonal. The
-  //   rows of both units meet in four carry-save levels ahead of the prefix
-  //   add, which is no deeper than a sum followed by a saturation.
-  localparam int X_WIDTH = 70;
-  localparam int Y_WIDTH = 70;
-
-  logic                       x_load       [6];
-  logic                       x_accumulate [6];
-  logic                       x_negate     [6];
-  logic [X_WIDTH-1:0]         x_offset     [6];
-  logic signed [34:0]         x_a          [6];
-  logic signed [30:0]         x_b          [6];
-  logic [X_WIDTH-1:0]         x_sum        [6];
-  logic [X_WIDTH-1:0]         x_carry      [6];
-  logic [X_WIDTH-1:0]         x_total      [6];
-
-  logic                       y_load       [6];
-  logic                       y_accumulate [6];
-  logic [Y_WIDTH-1:0]         y_offset     [6];
-  logic signed [45:0]         y_a          [6];
-  logic signed [34:0]         y_b          [6];
-  logic [Y_WIDTH-1:0]         y_sum        [6];
-  logic [Y_WIDTH-1:0]         y_carry      [6];
-  logic [Y_WIDTH-1:0]         y_total      [6];
-
-  logic                       b_load;
-  logic                       b_accumulate;
-  logic signed [21:0]         b_a          [3];
-  logic signed [11:0]         b_w;
-  logic [35:0]                b_total      [3];
-
-  logic signed [30:0]         a_r          [3][3];
-  logic signed [45:0]         kk_r         [6];
-  logic signed [34:0]         b_r          [3];
-  logic [65:0]                p_r          [6];
-
-  for (genvar m = 0; m < 6; m++) begin : g_unit_x
-    srt_kalman_cov_mac #(
-      .A_WIDTH (35),
-      .B_WIDTH (31),
-      .WIDTH   (X_WIDTH)
-    ) u_mac (
-      .clk        (clk),
-      .load       (x_load[m]),
-      .accumulate (x_accumulate[m]),
-      .negate     (x_negate[m]),
-      .offset     (x_offset[m]),
-      .a          (x_a[m]),
-      .b          (x_b[m]),
-      .sum_row    (x_sum[m]),
-      .carry_row  (x_carry[m]),
-      .total      (x_total[m])
-    );
-
-    srt_kalman_cov_mac #(
-      .A_WIDTH (46),
-      .B_WIDTH (35),
-      .WIDTH   (Y_WIDTH)
-    ) u_mac_y (
-      .clk        (clk),
-      .load       (y_load[m]),
-      .accumulate (y_accumulate[m]),
-      .negate     (1'b0),
-      .offset     (y_offset[m]),
-      .a          (y_a[m]),
-      .b          (y_b[m]),
-      .sum_row    (y_sum[m]),
-      .carry_row  (y_carry[m]),
-      .total      (y_total[m])
-    );
-  end
-
-  for (genvar i = 0; i < 3; i++) begin : g_unit_b
-    srt_kalman_cov_mac #(
-      .A_WIDTH (22),
-      .B_WIDTH (12),
-      .WIDTH   (36)
-    ) u_mac (
-      .clk        (clk),
-      .load       (b_load),
-      .accumulate (b_accumulate),
-      .negate     (1'b0),
-      .offset     ('0),
-      .a          (b_a[i]),
-      .b          (b_w),
-      .sum_row    (),
-      .carry_row  (),
-      .total      (b_total[i])
-    );
-  end
-
-  assign b_load       = b_step[1];
-  assign b_accumulate = b_step[2] || b_step[3];
-
-  always_comb begin
-    b_w = '0;
-    for (int i = 0; i < 3; i++)
-      b_a[i] = '0;
-    for (int k = 0; k < 3; k++) begin
-      b_w = b_w | ({12{b_step[1+k]}} & w_r[k]);
-      for (int i = 0; i < 3; i++)
-        b_a[i] = b_a[i] | ({22{b_step[1+k]}} & gain_r[i][k]);
+    if (step[8]) begin
+      q_c     <= q_r;
+      noise_c <= noise_r;
+      for (int l = 0; l < 3; l++)
+        cross_c[l] <= cross_r[second_entry(l)];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Unit X schedule
+  // E8 products of the inputs
   // --------------------------------------------------------------------------
 
-  // Columns of A in the order 1, 0, 2 for 16 A A^T, as column 1 is ready first
-  function automatic int aa_column(input int k);
-    return (k == 0) ? 1 : (k == 1) ? 0 : 2;
+  // Six lanes take the 45 products of the inputs in cycles 1-8.
+  //   Lanes 0-2: (K K^T) of the first and second entry of P+ lane m in
+  //   cycles 1-3 and 4-6, A_m1 in cycles 7-8
+  //   Lanes 3-5: A_i0 in cycles 1-3, b_i = (K w)_i in cycles 4-6, A_i2 in
+  //   cycle 8
+  // A = sat31((2^20 L - K L + 2^10) >> 11) enters as the offset 2^20 L_ij
+  // + 2^10 and negated products.
+  localparam int INPUT_WIDTH = 46;
+
+  logic                       input_load       [6];
+  logic                       input_accumulate [6];
+  logic                       input_negate     [6];
+  logic [INPUT_WIDTH-1:0]     input_offset     [6];
+  logic signed [21:0]         input_a          [6];
+  logic signed [21:0]         input_b          [6];
+  logic [INPUT_WIDTH-1:0]     input_total      [6];
+
+  logic signed [30:0]         a_r              [3][3];
+  logic signed [30:0]         a_copy           [3];
+  logic signed [34:0]         b_r              [3];
+  logic signed [45:0]         kk_first_r       [3];
+  logic signed [45:0]         kk_second_r      [3];
+
+  function automatic logic [INPUT_WIDTH-1:0] a_offset(input logic signed [20:0] lower);
+    return (INPUT_WIDTH'(lower) << 20) | INPUT_WIDTH'(1 << 10);
   endfunction
 
-  // Operands are selected by AND-OR on the one-hot steps, one level ahead
-  // of the Booth recoding. Units 0-2 take column 0 of A in cycles 1-3, units
-  // 3-5 column 1 in cycles 1-2 and column 2 in cycle 3.
-  always_comb begin
-    for (int m = 0; m < 6; m++) begin
-      int row;
-      row             = (m < 3) ? m : m - 3;
-      x_negate[m]     = x_step[m][1] || x_step[m][2] || x_step[m][3];
-      x_load[m]       = x_step[m][1] || x_step[m][4] || (m >= 3 && x_step[m][3]);
-      x_accumulate[m] = x_step[m][2] || x_step[m][5] || x_step[m][6] || (m < 3 && x_step[m][3]);
-      x_offset[m]     = ({X_WIDTH{x_step[m][1]}}
-                         & ((X_WIDTH'(lower_r[row][(m < 3) ? 0 : 1]) << 20) | X_WIDTH'(1 << 10)))
-                        | ({X_WIDTH{x_step[m][3] && m >= 3}}
-                           & ((X_WIDTH'(lower_r[row][2]) << 20) | X_WIDTH'(1 << 10)));
-      x_a[m]          = '0;
-      x_b[m]          = '0;
-      for (int k = 0; k < 3; k++) begin
-        int gain_column;
-        int lower_row;
-        int lower_column;
-        gain_column  = (m < 3) ? k : (k == 0) ? 1 : 2;
-        lower_row    = gain_column;
-        lower_column = (m < 3) ? 0 : (k == 2) ? 2 : 1;
-        x_a[m] = x_a[m] | ({35{x_step[m][1+k]}} & 35'(gain_r[row][gain_column]))
-                 | ({35{x_step[m][4+k]}} & (35'(a_r[column_of(m)][aa_column(k)]) <<< 4));
-        x_b[m] = x_b[m] | ({31{x_step[m][1+k]}} & 31'(lower_r[lower_row][lower_column]))
-                 | ({31{x_step[m][4+k]}} & a_r[row_of(m)][aa_column(k)]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 6; m++) begin
-      if (step[3] && m >= 3)
-        a_r[m-3][1] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
-      if (step[4]) begin
-        if (m < 3)
-          a_r[m][0] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
-        else
-          a_r[m-3][2] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Unit Y schedule
-  // --------------------------------------------------------------------------
-
-  always_comb begin
-    for (int m = 0; m < 6; m++) begin
-      y_load[m]       = y_step[m][1] || y_step[m][4];
-      y_accumulate[m] = y_step[m][2] || y_step[m][3] || y_step[m][5] || y_step[m][6];
-      y_offset[m]     = {Y_WIDTH{y_step[m][4]}} & (Y_WIDTH'(8) | ((m < 3) ? FLOOR_16 : '0));
-      y_a[m]          = ({46{y_step[m][4]}} & (46'(cross_r[m]) <<< 20)) | ({46{y_step[m][5]}} & kk_r[m])
-                        | ({46{y_step[m][6]}} & 46'(b_r[column_of(m)]));
-      y_b[m]          = ({35{y_step[m][4]}} & 35'({1'b0, q_r})) | ({35{y_step[m][5]}} & 35'({1'b0, noise_r}))
-                        | ({35{y_step[m][6]}} & b_r[row_of(m)]);
-      for (int k = 0; k < 3; k++) begin
-        y_a[m] = y_a[m] | ({46{y_step[m][1+k]}} & 46'(gain_r[column_of(m)][k]));
-        y_b[m] = y_b[m] | ({35{y_step[m][1+k]}} & 35'(gain_r[row_of(m)][k]));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 6; m++) begin
-      if (step[4])
-        kk_r[m] <= $signed(y_total[m][45:0]);
-    end
-    if (step[4])
-      for (int i = 0; i < 3; i++)
-        b_r[i] <= $signed(b_total[i][34:0]);
-  end
-
-  // --------------------------------------------------------------------------
-  // P+ in Q56
-  // --------------------------------------------------------------------------
-
-  logic [Y_WIDTH-1:0] p_sum [6];
-
-  for (genvar m = 0; m < 6; m++) begin : g_sum
-    logic [Y_WIDTH-1:0] first_sum;
-    logic [Y_WIDTH-1:0] first_carry;
-    logic [Y_WIDTH-1:0] second_sum;
-    logic [Y_WIDTH-1:0] second_carry;
-
-    assign first_sum    = x_sum[m] ^ x_carry[m] ^ y_sum[m];
-    assign first_carry  = ((x_sum[m] & x_carry[m]) | (x_sum[m] & y_sum[m])
-                           | (x_carry[m] & y_sum[m])) << 1;
-    assign second_sum   = first_sum ^ first_carry ^ y_carry[m];
-    assign second_carry = ((first_sum & first_carry) | (first_sum & y_carry[m])
-                           | (first_carry & y_carry[m])) << 1;
-
-    srt_kalman_cov_add #(
-      .WIDTH (Y_WIDTH)
-    ) u_add (
-      .a        (second_sum),
-      .b        (second_carry),
-      .carry_in (1'b0),
-      .sum      (p_sum[m])
+  for (genvar u = 0; u < 6; u++) begin : g_input
+    srt_kalman_cov_mac #(
+      .A_WIDTH (22),
+      .B_WIDTH (22),
+      .WIDTH   (INPUT_WIDTH)
+    ) u_mac (
+      .clk           (clk),
+      .load          (input_load[u]),
+      .accumulate    (input_accumulate[u]),
+      .negate        (input_negate[u]),
+      .offset        (input_offset[u]),
+      .second_offset ('0),
+      .a             (input_a[u]),
+      .b             (input_b[u]),
+      .sum_row       (),
+      .carry_row     (),
+      .total         (input_total[u])
     );
   end
 
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      int first;
+      int second;
+      first                 = first_entry(m);
+      second                = second_entry(m);
+      input_load[m]         = step[1] || step[4] || step[7];
+      input_accumulate[m]   = step[2] || step[3] || step[5] || step[6] || step[8];
+      input_negate[m]       = step[7] || step[8];
+      input_offset[m]       = {INPUT_WIDTH{step[7]}} & a_offset(lower_r[m][1]);
+      input_a[m]            = ({22{step[7]}} & gain_r[m][1]) | ({22{step[8]}} & gain_r[m][2]);
+      input_b[m]            = ({22{step[7]}} & 22'(lower_r[1][1])) | ({22{step[8]}} & 22'(lower_r[2][1]));
+      for (int k = 0; k < 3; k++) begin
+        input_a[m] = input_a[m] | ({22{step[1+k]}} & gain_r[row_of(first)][k])
+                     | ({22{step[4+k]}} & gain_r[row_of(second)][k]);
+        input_b[m] = input_b[m] | ({22{step[1+k]}} & gain_r[column_of(first)][k])
+                     | ({22{step[4+k]}} & gain_r[column_of(second)][k]);
+      end
+    end
+
+    for (int i = 0; i < 3; i++) begin
+      input_load[3+i]       = step[1] || step[4] || step[8];
+      input_accumulate[3+i] = step[2] || step[3] || step[5] || step[6];
+      input_negate[3+i]     = step[1] || step[2] || step[3] || step[8];
+      input_offset[3+i]     = ({INPUT_WIDTH{step[1]}} & a_offset(lower_r[i][0]))
+                              | ({INPUT_WIDTH{step[8]}} & a_offset(lower_r[i][2]));
+      input_a[3+i]          = {22{step[8]}} & gain_r[i][2];
+      input_b[3+i]          = {22{step[8]}} & 22'(lower_r[2][2]);
+      for (int k = 0; k < 3; k++) begin
+        input_a[3+i] = input_a[3+i] | ({22{step[1+k] || step[4+k]}} & gain_r[i][k]);
+        input_b[3+i] = input_b[3+i] | ({22{step[1+k]}} & 22'(lower_r[k][0]))
+                       | ({22{step[4+k]}} & 22'(w_r[k]));
+      end
+    end
+  end
+
+  // A_i0 is read again in cycle 17, past its life, so rows 1 and 2 take a
+  // copy in cycle 12.
   always_ff @(posedge clk) begin
-    if (step[7])
-      for (int m = 0; m < 6; m++)
-        p_r[m] <= p_sum[m][69:4];
+    for (int m = 0; m < 3; m++) begin
+      if (step[4])
+        kk_first_r[m] <= $signed(input_total[m]);
+      if (step[7])
+        kk_second_r[m] <= $signed(input_total[m]);
+      if (step[9])
+        a_r[m][1] <= 31'(saturate(80'($signed(input_total[m]) >>> 11), 31));
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (step[4])
+        a_r[i][0] <= 31'(saturate(80'($signed(input_total[3+i]) >>> 11), 31));
+      if (step[7])
+        b_r[i] <= $signed(input_total[3+i][34:0]);
+      if (step[9])
+        a_r[i][2] <= 31'(saturate(80'($signed(input_total[3+i]) >>> 11), 31));
+      if (step[12])
+        a_copy[i] <= a_r[i][0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // P+ lanes
+  // --------------------------------------------------------------------------
+
+  // Each noise lane forms 2^20 q cross + (q + r) K K^T + 8 of one entry, with
+  // 16 floor on the diagonal, in cycles 8-9 and 12-13. Its two rows are the
+  // offset of the outer lane, which adds 16 A A^T + b b^T in cycles 10-13
+  // and 14-17. P+ + floor = total >> 4, read in cycles 14 and 18.
+  localparam int P_WIDTH = 70;
+
+  logic                       noise_load       [3];
+  logic                       noise_accumulate [3];
+  logic [P_WIDTH-1:0]         noise_offset     [3];
+  logic signed [45:0]         noise_a          [3];
+  logic signed [21:0]         noise_b          [3];
+  logic [P_WIDTH-1:0]         noise_sum_row    [3];
+  logic [P_WIDTH-1:0]         noise_carry_row  [3];
+
+  logic                       outer_load       [3];
+  logic                       outer_accumulate [3];
+  logic signed [34:0]         outer_a          [3];
+  logic signed [34:0]         outer_b          [3];
+  logic [P_WIDTH-1:0]         outer_total      [3];
+
+  logic [65:0]                p_r              [6];
+
+  for (genvar l = 0; l < 3; l++) begin : g_lane
+    srt_kalman_cov_mac #(
+      .A_WIDTH (46),
+      .B_WIDTH (22),
+      .WIDTH   (P_WIDTH)
+    ) u_noise (
+      .clk           (clk),
+      .load          (noise_load[l]),
+      .accumulate    (noise_accumulate[l]),
+      .negate        (1'b0),
+      .offset        (noise_offset[l]),
+      .second_offset ('0),
+      .a             (noise_a[l]),
+      .b             (noise_b[l]),
+      .sum_row       (noise_sum_row[l]),
+      .carry_row     (noise_carry_row[l]),
+      .total         ()
+    );
+
+    srt_kalman_cov_mac #(
+      .A_WIDTH (35),
+      .B_WIDTH (35),
+      .WIDTH   (P_WIDTH)
+    ) u_outer (
+      .clk           (clk),
+      .load          (outer_load[l]),
+      .accumulate    (outer_accumulate[l]),
+      .negate        (1'b0),
+      .offset        (noise_sum_row[l]),
+      .second_offset (noise_carry_row[l]),
+      .a             (outer_a[l]),
+      .b             (outer_b[l]),
+      .sum_row       (),
+      .carry_row     (),
+      .total         (outer_total[l])
+    );
+  end
+
+  function automatic logic [P_WIDTH-1:0] noise_constant(input int p);
+    return P_WIDTH'(8) | ((p < 3) ? FLOOR_16 : '0);
+  endfunction
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      int first;
+      int second;
+      first                 = first_entry(l);
+      second                = second_entry(l);
+      noise_load[l]         = step[8] || step[12];
+      noise_accumulate[l]   = step[9] || step[13];
+      noise_offset[l]       = ({P_WIDTH{step[8]}} & noise_constant(first))
+                              | ({P_WIDTH{step[12]}} & noise_constant(second));
+      noise_a[l]            = ({46{step[8]}} & (46'(cross_r[first]) <<< 20))
+                              | ({46{step[9]}} & kk_first_r[l])
+                              | ({46{step[12]}} & (46'(cross_c[l]) <<< 20))
+                              | ({46{step[13]}} & kk_second_r[l]);
+      noise_b[l]            = ({22{step[8]}} & 22'(q_r)) | ({22{step[12]}} & 22'(q_c))
+                              | ({22{step[9] || step[13]}} & 22'(noise_c));
+
+      outer_load[l]         = step[10] || step[14];
+      outer_accumulate[l]   = step[11] || step[12] || step[13] || step[15] || step[16] || step[17];
+      outer_a[l]            = ({35{step[10]}} & (35'(a_r[row_of(first)][0]) <<< 4))
+                              | ({35{step[11]}} & b_r[row_of(first)])
+                              | ({35{step[12]}} & (35'(a_r[row_of(first)][1]) <<< 4))
+                              | ({35{step[13]}} & (35'(a_r[row_of(first)][2]) <<< 4))
+                              | ({35{step[14]}} & b_r[row_of(second)])
+                              | ({35{step[15]}} & (35'(a_r[row_of(second)][1]) <<< 4))
+                              | ({35{step[16]}} & (35'(a_r[row_of(second)][2]) <<< 4))
+                              | ({35{step[17]}} & (35'(a_copy[row_of(second)]) <<< 4));
+      outer_b[l]            = ({35{step[10]}} & 35'(a_r[column_of(first)][0]))
+                              | ({35{step[11]}} & b_r[column_of(first)])
+                              | ({35{step[12]}} & 35'(a_r[column_of(first)][1]))
+                              | ({35{step[13]}} & 35'(a_r[column_of(first)][2]))
+                              | ({35{step[14]}} & b_r[column_of(second)])
+                              | ({35{step[15]}} & 35'(a_r[column_of(second)][1]))
+                              | ({35{step[16]}} & 35'(a_r[column_of(second)][2]))
+                              | ({35{step[17]}} & 35'(a_copy[column_of(second)]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++) begin
+      if (step[14])
+        p_r[first_entry(l)] <= outer_total[l][69:4];
+      if (step[18])
+        p_r[second_entry(l)] <= outer_total[l][69:4];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -409,16 +397,17 @@ module srt_kalman_cov (
   logic [65:0]      p_22_b;
   logic [71:0]      e22_b;
 
-  // Factor entries 10 and 20 in cycles 19-20, then d1 + floor = P11 + floor
+  // Factor entries 10 and 20 in cycles 26-27, then d1 + floor = P11 + floor
   // - f10^2, v21 = P21 - f20 f10 and e22 = P22 + floor - f20^2 in cycles
-  // 21-23 (Q56), then entry 00 in cycle 24
+  // 28-30 (Q56), then entry 00 in cycle 31. Entries 11, 21 and 22 of P+ are
+  // copied in cycle 26, as they are read past their life.
   always_ff @(posedge clk) begin
-    if (step[15]) begin
+    if (step[26]) begin
       p_11_b <= p_r[1];
       p_21_b <= p_r[5];
       p_22_b <= p_r[2];
     end
-    if (step[32])
+    if (step[39])
       e22_b <= square_0[2];
   end
 
@@ -440,8 +429,8 @@ module srt_kalman_cov (
   // E9 column 1
   // --------------------------------------------------------------------------
 
-  // Entry 21 in cycle 34, entry 11 in cycle 35, d2 + floor = e22 - f21^2 in
-  // cycle 36
+  // Entry 21 in cycle 41, entry 11 in cycle 42, d2 + floor = e22 - f21^2 in
+  // cycle 43
   srt_kalman_cov_root #(
     .DIVIDES  (2),
     .SQUARES  (1),
@@ -488,42 +477,42 @@ module srt_kalman_cov (
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l10 (
     .clk  (clk),
-    .load ({step[45], step[37], step[29], step[21]}),
+    .load ({step[52], step[44], step[36], step[28]}),
     .d    (stored(quotient_0[0])),
     .q    (l10)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l20 (
     .clk  (clk),
-    .load ({step[46], step[38], step[30], step[22]}),
+    .load ({step[53], step[45], step[37], step[29]}),
     .d    (stored(quotient_0[1])),
     .q    (l20)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (3)) u_l00 (
     .clk  (clk),
-    .load ({step[42], step[34], step[26]}),
+    .load ({step[49], step[41], step[33]}),
     .d    (quotient_0[2][20:0]),
     .q    (l00)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l21 (
     .clk  (clk),
-    .load ({step[44], step[36]}),
+    .load ({step[51], step[43]}),
     .d    (stored(quotient_1[0])),
     .q    (l21)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l11 (
     .clk  (clk),
-    .load ({step[45], step[37]}),
+    .load ({step[52], step[44]}),
     .d    (quotient_1[1][20:0]),
     .q    (l11)
   );
 
-  srt_kalman_cov_delay #(.WIDTH (71), .STAGES (7)) u_pass (
+  srt_kalman_cov_delay #(.WIDTH (71), .STAGES (8)) u_pass (
     .clk  (clk),
-    .load ({step[48], step[40], step[32], step[24], step[16], step[8], step[0]}),
+    .load ({step[56], step[48], step[40], step[32], step[24], step[16], step[8], step[0]}),
     .d    ({in_tag, in_x}),
     .q    ({tag_d, x_d})
   );

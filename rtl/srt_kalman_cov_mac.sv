@@ -12,6 +12,7 @@ module srt_kalman_cov_mac #(
   input  logic                      accumulate,
   input  logic                      negate,
   input  logic        [WIDTH-1:0]   offset,
+  input  logic        [WIDTH-1:0]   second_offset,
   input  logic signed [A_WIDTH-1:0] a,
   input  logic signed [B_WIDTH-1:0] b,
   output logic        [WIDTH-1:0]   sum_row,
@@ -19,8 +20,8 @@ module srt_kalman_cov_mac #(
   output logic        [WIDTH-1:0]   total
 );
 
-  // A load starts a sum at offset and an accumulate adds a product to the
-  // held rows. total is the prefix sum of the rows, read in the cycle after
+  // A load starts a sum at offset plus second_offset and an accumulate adds
+  // a product to the held rows. total is the prefix sum of the rows, read in the cycle after
   // the last product, and sum_row, carry_row the same value before the
   // prefix add. A b wider than 18 bits is split at bit 17 into two
   // Booth trees of at most nine digits, each keeping its own two rows, so
@@ -49,7 +50,7 @@ module srt_kalman_cov_mac #(
       .a         (a),
       .b         (b),
       .negate    (negate),
-      .addend    (load ? {WIDTH'(0), offset} : {low_carry_r, low_sum_r}),
+      .addend    (load ? {second_offset, offset} : {low_carry_r, low_sum_r}),
       .sum_row   (low_sum),
       .carry_row (low_carry)
     );
@@ -73,7 +74,7 @@ module srt_kalman_cov_mac #(
       .a         (a),
       .b         ({1'b0, b[SPLIT-1:0]}),
       .negate    (negate),
-      .addend    (load ? {WIDTH'(0), offset} : {low_carry_r, low_sum_r}),
+      .addend    (load ? {second_offset, offset} : {low_carry_r, low_sum_r}),
       .sum_row   (low_sum),
       .carry_row (low_carry)
     );

@@ -208,16 +208,17 @@ module srt_kalman_cov_root #(
     .B_WIDTH (31),
     .WIDTH   (NEWTON)
   ) u_newton (
-    .clk        (clk),
-    .load       (newton_load),
-    .accumulate (1'b0),
-    .negate     (newton_negate),
-    .offset     (newton_negate ? THREE_HALVES : '0),
-    .a          (newton_a),
-    .b          (newton_b),
-    .sum_row    (),
-    .carry_row  (),
-    .total      (newton_total)
+    .clk           (clk),
+    .load          (newton_load),
+    .accumulate    (1'b0),
+    .negate        (newton_negate),
+    .offset        (newton_negate ? THREE_HALVES : '0),
+    .second_offset ('0),
+    .a             (newton_a),
+    .b             (newton_b),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (newton_total)
   );
 
   always_ff @(posedge clk) begin
@@ -309,16 +310,17 @@ module srt_kalman_cov_root #(
     .B_WIDTH (35),
     .WIDTH   (DIVIDE)
   ) u_divide (
-    .clk        (clk),
-    .load       (divide_load),
-    .accumulate (1'b0),
-    .negate     (divide_negate),
-    .offset     (divide_offset),
-    .a          (divide_a),
-    .b          (divide_b),
-    .sum_row    (),
-    .carry_row  (),
-    .total      (divide_total)
+    .clk           (clk),
+    .load          (divide_load),
+    .accumulate    (1'b0),
+    .negate        (divide_negate),
+    .offset        (divide_offset),
+    .second_offset ('0),
+    .a             (divide_a),
+    .b             (divide_b),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (divide_total)
   );
 
   // A quotient of 2^34 or more is limited to 35 bits. Such an entry
