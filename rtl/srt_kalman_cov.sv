@@ -21,14 +21,14 @@ module srt_kalman_cov (
 
   localparam int LATENCY = srt_pkg::KALMAN_LATENCY_COV;
 
-  // Pivot cycles and the cycle of the output registers
-  localparam int PIVOT_0 = 15;
-  localparam int PIVOT_1 = 30;
-  localparam int PIVOT_2 = 45;
-  localparam int DONE    = 57;
+  // Pivot cycles and the cycle of the factor registers, counted on the phase
+  localparam int PIVOT_0 = 16;
+  localparam int PIVOT_1 = 31;
+  localparam int PIVOT_2 = 46;
+  localparam int DONE    = 58;
 
-  if (LATENCY != DONE + 1) begin : g_latency
-    $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 1");
+  if (LATENCY != DONE + 8) begin : g_latency
+    $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 8");
   end
 
   localparam logic [69:0] FLOOR_16 = 70'd1 << 28;
@@ -83,11 +83,9 @@ module srt_kalman_cov (
   // --------------------------------------------------------------------------
 
   // step[c] marks cycle c after in_valid. Bins are at least 8 cycles apart,
-  // so each lane below serves one bin within 8 cycles, and every register
+  // so each lane of E8 serves one bin within 8 cycles, and every register
   // read more than 8 cycles after it is written goes through a copy.
-  // The vector runs past the latency only to fill the step port of the last
-  // pivot, which leaves those bits unused.
-  localparam int STEPS = PIVOT_2 + 17;
+  localparam int STEPS = LATENCY;
 
   logic [STEPS:1] step_q;
   logic [STEPS:0] step;
@@ -99,6 +97,30 @@ module srt_kalman_cov (
       step_q <= '0;
     else
       step_q <= step[STEPS-1:0];
+  end
+
+  // E9 runs on a free-running 8-cycle phase. A bin starts its phase in the
+  // first cycle of phase 0 at or after in_valid, 0 to 7 cycles late, so bins
+  // start a multiple of 8 cycles apart and a MAC can serve several pivots at
+  // cycles of different residue. phase_step[c] marks cycle c after that
+  // start. The vector runs past DONE only to fill the step port of the last
+  // pivot, which leaves those bits unused.
+  localparam int PHASE_STEPS = PIVOT_2 + 17;
+
+  logic [2:0]             phase;
+  logic [PHASE_STEPS:1]   phase_step_q;
+  logic [PHASE_STEPS:0]   phase_step;
+
+  assign phase_step = {phase_step_q, phase == 3'd0 && step[7:0] != '0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase        <= '0;
+      phase_step_q <= '0;
+    end else begin
+      phase        <= phase + 3'd1;
+      phase_step_q <= phase_step[PHASE_STEPS-1:0];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -384,65 +406,207 @@ module srt_kalman_cov (
   end
 
   // --------------------------------------------------------------------------
-  // E9 column 0
+  // P+ on the phase
   // --------------------------------------------------------------------------
+
+  // Entries 00, 10 and 20 are copied in phase cycle 15, entries 11, 21 and
+  // 22 in cycles 19 and 27, each within the life of its source.
+  logic [65:0] p_00_a;
+  logic [65:0] p_10_a;
+  logic [65:0] p_20_a;
+  logic [65:0] p_11_a;
+  logic [65:0] p_21_a;
+  logic [65:0] p_22_a;
+  logic [65:0] p_11_b;
+  logic [65:0] p_21_b;
+  logic [65:0] p_22_b;
+  logic [71:0] e22_b;
 
   logic [2:0][39:0] quotient_0;
   logic [2:0][39:0] quotient_1;
   logic [2:0][39:0] quotient_2;
   logic [2:0][71:0] square_0;
   logic [2:0][71:0] square_1;
-  logic [65:0]      p_11_b;
-  logic [65:0]      p_21_b;
-  logic [65:0]      p_22_b;
-  logic [71:0]      e22_b;
 
-  // Factor entries 10 and 20 in cycles 26-27, then d1 + floor = P11 + floor
-  // - f10^2, v21 = P21 - f20 f10 and e22 = P22 + floor - f20^2 in cycles
-  // 28-30 (Q56), then entry 00 in cycle 31. Entries 11, 21 and 22 of P+ are
-  // copied in cycle 26, as they are read past their life.
   always_ff @(posedge clk) begin
-    if (step[26]) begin
-      p_11_b <= p_r[1];
-      p_21_b <= p_r[5];
-      p_22_b <= p_r[2];
+    if (phase_step[15]) begin
+      p_00_a <= p_r[0];
+      p_10_a <= p_r[3];
+      p_20_a <= p_r[4];
     end
-    if (step[39])
+    if (phase_step[19]) begin
+      p_11_a <= p_r[1];
+      p_21_a <= p_r[5];
+      p_22_a <= p_r[2];
+    end
+    if (phase_step[27]) begin
+      p_11_b <= p_11_a;
+      p_21_b <= p_21_a;
+      p_22_b <= p_22_a;
+    end
+    if (phase_step[40])
       e22_b <= square_0[2];
   end
 
+  // --------------------------------------------------------------------------
+  // E9 MACs
+  // --------------------------------------------------------------------------
+
+  // Newton products of pivot 0 fall on odd residues and those of pivot 1 on
+  // even ones, so the two share a MAC and pivot 2 has its own. The divide
+  // products of pivot 0 fill seven residues of one MAC, and those of pivots
+  // 1 and 2 (0, 2, 3, 4 and 7, 1) share another.
+  localparam int NEWTON = 64;
+  localparam int DIVIDE = 77;
+
+  logic              newton_load   [3];
+  logic              newton_negate [3];
+  logic [NEWTON-1:0] newton_offset [3];
+  logic [32:0]       newton_a      [3];
+  logic [30:0]       newton_b      [3];
+  logic [NEWTON-1:0] newton_total  [2];
+  logic              divide_load   [3];
+  logic              divide_negate [3];
+  logic [DIVIDE-1:0] divide_offset [3];
+  logic [44:0]       divide_a      [3];
+  logic [34:0]       divide_b      [3];
+  logic [DIVIDE-1:0] divide_total  [2];
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (33),
+    .B_WIDTH (31),
+    .WIDTH   (NEWTON)
+  ) u_newton_0 (
+    .clk           (clk),
+    .load          (newton_load[0] || newton_load[1]),
+    .accumulate    (1'b0),
+    .negate        (newton_negate[0] || newton_negate[1]),
+    .offset        (newton_offset[0] | newton_offset[1]),
+    .second_offset ('0),
+    .a             (newton_a[0] | newton_a[1]),
+    .b             (newton_b[0] | newton_b[1]),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (newton_total[0])
+  );
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (33),
+    .B_WIDTH (31),
+    .WIDTH   (NEWTON)
+  ) u_newton_1 (
+    .clk           (clk),
+    .load          (newton_load[2]),
+    .accumulate    (1'b0),
+    .negate        (newton_negate[2]),
+    .offset        (newton_offset[2]),
+    .second_offset ('0),
+    .a             (newton_a[2]),
+    .b             (newton_b[2]),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (newton_total[1])
+  );
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (45),
+    .B_WIDTH (35),
+    .WIDTH   (DIVIDE)
+  ) u_divide_0 (
+    .clk           (clk),
+    .load          (divide_load[0]),
+    .accumulate    (1'b0),
+    .negate        (divide_negate[0]),
+    .offset        (divide_offset[0]),
+    .second_offset ('0),
+    .a             (divide_a[0]),
+    .b             (divide_b[0]),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (divide_total[0])
+  );
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (45),
+    .B_WIDTH (35),
+    .WIDTH   (DIVIDE)
+  ) u_divide_1 (
+    .clk           (clk),
+    .load          (divide_load[1] || divide_load[2]),
+    .accumulate    (1'b0),
+    .negate        (divide_negate[1] || divide_negate[2]),
+    .offset        (divide_offset[1] | divide_offset[2]),
+    .second_offset ('0),
+    .a             (divide_a[1] | divide_a[2]),
+    .b             (divide_b[1] | divide_b[2]),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (divide_total[1])
+  );
+
+  // --------------------------------------------------------------------------
+  // E9 column 0
+  // --------------------------------------------------------------------------
+
+  // Factor entries 10 and 20 in cycles 27-28, then d1 + floor = P11 + floor
+  // - f10^2, v21 = P21 - f20 f10 and e22 = P22 + floor - f20^2 in cycles
+  // 29-31 (Q56), then entry 00 in cycle 32
   srt_kalman_cov_root #(
     .DIVIDES  (3),
     .SQUARES  (3),
     .DIAGONAL (16)
   ) u_root_0 (
     .clk           (clk),
-    .step          (step[PIVOT_0 +: 18]),
-    .pivot         (72'($signed(p_r[0]))),
-    .numerator     ({72'($signed(p_r[4])), 72'($signed(p_r[3]))}),
+    .step          (phase_step[PIVOT_0 +: 18]),
+    .pivot         (72'($signed(p_00_a))),
+    .numerator     ({72'($signed(p_20_a)), 72'($signed(p_10_a))}),
     .square_offset ({72'($signed(p_22_b)), 72'($signed(p_21_b)), 72'($signed(p_11_b))}),
     .quotient      (quotient_0),
-    .square        (square_0)
+    .square        (square_0),
+    .newton_load   (newton_load[0]),
+    .newton_negate (newton_negate[0]),
+    .newton_offset (newton_offset[0]),
+    .newton_a      (newton_a[0]),
+    .newton_b      (newton_b[0]),
+    .newton_total  (newton_total[0]),
+    .divide_load   (divide_load[0]),
+    .divide_negate (divide_negate[0]),
+    .divide_offset (divide_offset[0]),
+    .divide_a      (divide_a[0]),
+    .divide_b      (divide_b[0]),
+    .divide_total  (divide_total[0])
   );
 
   // --------------------------------------------------------------------------
   // E9 column 1
   // --------------------------------------------------------------------------
 
-  // Entry 21 in cycle 41, entry 11 in cycle 42, d2 + floor = e22 - f21^2 in
-  // cycle 43
+  // Entry 21 in cycle 42, entry 11 in cycle 43, d2 + floor = e22 - f21^2 in
+  // cycle 44
   srt_kalman_cov_root #(
     .DIVIDES  (2),
     .SQUARES  (1),
     .DIAGONAL (12)
   ) u_root_1 (
     .clk           (clk),
-    .step          (step[PIVOT_1 +: 18]),
+    .step          (phase_step[PIVOT_1 +: 18]),
     .pivot         (square_0[0]),
     .numerator     ({72'd0, square_0[1]}),
     .square_offset ({144'd0, e22_b}),
     .quotient      (quotient_1),
-    .square        (square_1)
+    .square        (square_1),
+    .newton_load   (newton_load[1]),
+    .newton_negate (newton_negate[1]),
+    .newton_offset (newton_offset[1]),
+    .newton_a      (newton_a[1]),
+    .newton_b      (newton_b[1]),
+    .newton_total  (newton_total[0]),
+    .divide_load   (divide_load[1]),
+    .divide_negate (divide_negate[1]),
+    .divide_offset (divide_offset[1]),
+    .divide_a      (divide_a[1]),
+    .divide_b      (divide_b[1]),
+    .divide_total  (divide_total[1])
   );
 
   // --------------------------------------------------------------------------
@@ -455,12 +619,24 @@ module srt_kalman_cov (
     .DIAGONAL (11)
   ) u_root_2 (
     .clk           (clk),
-    .step          (step[PIVOT_2 +: 18]),
+    .step          (phase_step[PIVOT_2 +: 18]),
     .pivot         (square_1[0]),
     .numerator     ('0),
     .square_offset ('0),
     .quotient      (quotient_2),
-    .square        ()
+    .square        (),
+    .newton_load   (newton_load[2]),
+    .newton_negate (newton_negate[2]),
+    .newton_offset (newton_offset[2]),
+    .newton_a      (newton_a[2]),
+    .newton_b      (newton_b[2]),
+    .newton_total  (newton_total[1]),
+    .divide_load   (divide_load[2]),
+    .divide_negate (divide_negate[2]),
+    .divide_offset (divide_offset[2]),
+    .divide_a      (divide_a[2]),
+    .divide_b      (divide_b[2]),
+    .divide_total  (divide_total[1])
   );
 
   // --------------------------------------------------------------------------
@@ -472,60 +648,58 @@ module srt_kalman_cov (
   logic [20:0] l10;
   logic [20:0] l20;
   logic [20:0] l21;
-  logic [7:0]  tag_d;
-  logic [62:0] x_d;
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l10 (
     .clk  (clk),
-    .load ({step[52], step[44], step[36], step[28]}),
+    .load ({phase_step[53], phase_step[45], phase_step[37], phase_step[29]}),
     .d    (stored(quotient_0[0])),
     .q    (l10)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l20 (
     .clk  (clk),
-    .load ({step[53], step[45], step[37], step[29]}),
+    .load ({phase_step[54], phase_step[46], phase_step[38], phase_step[30]}),
     .d    (stored(quotient_0[1])),
     .q    (l20)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (3)) u_l00 (
     .clk  (clk),
-    .load ({step[49], step[41], step[33]}),
+    .load ({phase_step[50], phase_step[42], phase_step[34]}),
     .d    (quotient_0[2][20:0]),
     .q    (l00)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l21 (
     .clk  (clk),
-    .load ({step[51], step[43]}),
+    .load ({phase_step[52], phase_step[44]}),
     .d    (stored(quotient_1[0])),
     .q    (l21)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l11 (
     .clk  (clk),
-    .load ({step[52], step[44]}),
+    .load ({phase_step[53], phase_step[45]}),
     .d    (quotient_1[1][20:0]),
     .q    (l11)
   );
 
-  srt_kalman_cov_delay #(.WIDTH (71), .STAGES (8)) u_pass (
+  // Tag and state pass on the window steps of in_valid
+  srt_kalman_cov_delay #(.WIDTH (71), .STAGES (9)) u_pass (
     .clk  (clk),
-    .load ({step[56], step[48], step[40], step[32], step[24], step[16], step[8], step[0]}),
+    .load ({step[64], step[56], step[48], step[40], step[32], step[24], step[16], step[8], step[0]}),
     .d    ({in_tag, in_x}),
-    .q    ({tag_d, x_d})
+    .q    ({p_tag, p_x})
   );
 
-  // Entry 22 is the last pivot's own register, written in the same cycle
+  // Entry 22 is the last pivot's own register, written in the same cycle.
+  // Both hold until the next bin's phase cycle DONE, which is at or after
+  // the output cycle.
   logic [104:0] factor_r;
 
   always_ff @(posedge clk) begin
-    if (step[DONE]) begin
+    if (phase_step[DONE])
       factor_r <= {l21, l20, l10, l11, l00};
-      p_x      <= x_d;
-      p_tag    <= tag_d;
-    end
   end
 
   assign p_new = {factor_r[104:42], quotient_2[0][20:0], factor_r[41:0]};

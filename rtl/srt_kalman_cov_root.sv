@@ -13,7 +13,19 @@ module srt_kalman_cov_root #(
   input  logic [1:0][71:0]  numerator,
   input  logic [2:0][71:0]  square_offset,
   output logic [2:0][39:0]  quotient,
-  output logic [2:0][71:0]  square
+  output logic [2:0][71:0]  square,
+  output logic              newton_load,
+  output logic              newton_negate,
+  output logic [63:0]       newton_offset,
+  output logic [32:0]       newton_a,
+  output logic [30:0]       newton_b,
+  input  logic [63:0]       newton_total,
+  output logic              divide_load,
+  output logic              divide_negate,
+  output logic [76:0]       divide_offset,
+  output logic [44:0]       divide_a,
+  output logic [34:0]       divide_b,
+  input  logic [76:0]       divide_total
 );
 
   // step[c] marks cycle c after the pivot d + floor is first valid. The
@@ -183,17 +195,13 @@ module srt_kalman_cov_root #(
   // sq1 = y1 y1 >> 28, t1 = 3 2^30 - (md sq1 >> 28). The subtraction rides
   // on a negated product with the offset 3 2^58 + 2^28 - 1, whose low part
   // turns the floor of md sq into the floor of the difference.
-  logic               newton_load;
-  logic               newton_negate;
-  logic signed [32:0] newton_a;
-  logic signed [30:0] newton_b;
-  logic [NEWTON-1:0]  newton_total;
   logic signed [32:0] t_r;
   logic signed [30:0] y1_r;
   logic signed [31:0] square_1_r;
 
   // Operands are selected by AND-OR on the one-hot steps, one level ahead
-  // of the Booth recoding.
+  // of the Booth recoding. Every MAC request is zero outside its steps, so
+  // pivots of different bins can share a MAC by ORing their requests.
   always_comb begin
     newton_load   = step[1] || step[3] || step[5] || step[7];
     newton_negate = step[1] || step[7];
@@ -201,25 +209,8 @@ module srt_kalman_cov_root #(
                     | ({33{step[5]}} & 33'(y1_r)) | ({33{step[7]}} & 33'(square_1_r));
     newton_b      = ({31{step[1] || step[7]}} & 31'(md_r)) | ({31{step[3]}} & 31'(seed_r))
                     | ({31{step[5]}} & y1_r);
+    newton_offset = {NEWTON{newton_negate}} & THREE_HALVES;
   end
-
-  srt_kalman_cov_mac #(
-    .A_WIDTH (33),
-    .B_WIDTH (31),
-    .WIDTH   (NEWTON)
-  ) u_newton (
-    .clk           (clk),
-    .load          (newton_load),
-    .accumulate    (1'b0),
-    .negate        (newton_negate),
-    .offset        (newton_negate ? THREE_HALVES : '0),
-    .second_offset ('0),
-    .a             (newton_a),
-    .b             (newton_b),
-    .sum_row       (),
-    .carry_row     (),
-    .total         (newton_total)
-  );
 
   always_ff @(posedge clk) begin
     if (step[2] || step[8])
@@ -256,12 +247,6 @@ module srt_kalman_cov_root #(
   logic [5:0]                  divide_shift;
   logic                        positive_b;
   logic signed [30:0]          y2_r;
-  logic                        divide_load;
-  logic                        divide_negate;
-  logic [DIVIDE-1:0]           divide_offset;
-  logic signed [NUMERATOR-1:0] divide_a;
-  logic signed [34:0]          divide_b;
-  logic [DIVIDE-1:0]           divide_total;
   logic [39:0]                 quotient_r [3];
   logic [71:0]                 square_r   [3];
 
@@ -304,24 +289,6 @@ module srt_kalman_cov_root #(
       divide_b      = divide_b | ({35{step[13+k]}} & quotient_r[square_second(k)][34:0]);
     end
   end
-
-  srt_kalman_cov_mac #(
-    .A_WIDTH (NUMERATOR),
-    .B_WIDTH (35),
-    .WIDTH   (DIVIDE)
-  ) u_divide (
-    .clk           (clk),
-    .load          (divide_load),
-    .accumulate    (1'b0),
-    .negate        (divide_negate),
-    .offset        (divide_offset),
-    .second_offset ('0),
-    .a             (divide_a),
-    .b             (divide_b),
-    .sum_row       (),
-    .carry_row     (),
-    .total         (divide_total)
-  );
 
   // A quotient of 2^34 or more is limited to 35 bits. Such an entry
   // saturates the stored factor either way, and its square is larger than

@@ -42,6 +42,8 @@ module srt_kalman_cov_tb;
   int              seen = 0;
   int              passed = 0;
   int              failed = 0;
+  int              gap;
+  int              residue_count [8] = '{default: 0};
 
   always #0.625 clk = !clk;
 
@@ -70,6 +72,19 @@ module srt_kalman_cov_tb;
   always @(posedge clk)
     root_step_q <= rst_n ? root_step[16:0] : '0;
 
+  logic        newton_load;
+  logic        newton_negate;
+  logic [63:0] newton_offset;
+  logic [32:0] newton_a;
+  logic [30:0] newton_b;
+  logic [63:0] newton_total;
+  logic        divide_load;
+  logic        divide_negate;
+  logic [76:0] divide_offset;
+  logic [44:0] divide_a;
+  logic [34:0] divide_b;
+  logic [76:0] divide_total;
+
   srt_kalman_cov_root #(
     .DIVIDES  (3),
     .SQUARES  (0),
@@ -81,7 +96,55 @@ module srt_kalman_cov_tb;
     .numerator     (root_numerator),
     .square_offset ('0),
     .quotient      (root_quotient),
-    .square        ()
+    .square        (),
+    .newton_load   (newton_load),
+    .newton_negate (newton_negate),
+    .newton_offset (newton_offset),
+    .newton_a      (newton_a),
+    .newton_b      (newton_b),
+    .newton_total  (newton_total),
+    .divide_load   (divide_load),
+    .divide_negate (divide_negate),
+    .divide_offset (divide_offset),
+    .divide_a      (divide_a),
+    .divide_b      (divide_b),
+    .divide_total  (divide_total)
+  );
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (33),
+    .B_WIDTH (31),
+    .WIDTH   (64)
+  ) u_newton (
+    .clk           (clk),
+    .load          (newton_load),
+    .accumulate    (1'b0),
+    .negate        (newton_negate),
+    .offset        (newton_offset),
+    .second_offset ('0),
+    .a             (newton_a),
+    .b             (newton_b),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (newton_total)
+  );
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (45),
+    .B_WIDTH (35),
+    .WIDTH   (77)
+  ) u_divide (
+    .clk           (clk),
+    .load          (divide_load),
+    .accumulate    (1'b0),
+    .negate        (divide_negate),
+    .offset        (divide_offset),
+    .second_offset ('0),
+    .a             (divide_a),
+    .b             (divide_b),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (divide_total)
   );
 
   // --------------------------------------------------------------------------
@@ -168,7 +231,9 @@ module srt_kalman_cov_tb;
       $finish;
     end
 
-    // Mostly back to back at the 8-cycle limit, sometimes with a gap
+    // Mostly back to back at the 8-cycle limit, sometimes 9 to 15 apart and
+    // now and then after a gap that drains the unit. The unit waits for its
+    // 8-cycle phase, so every arrival residue must occur.
     for (int i = 0; i < count; i++) begin
       logic [BITS-1:0] v;
       v          = vectors[i];
@@ -190,7 +255,9 @@ module srt_kalman_cov_tb;
       in_r       = 'x;
       in_x       = 'x;
       in_tag     = 'x;
-      repeat (($urandom % 4 == 0) ? 7 + $urandom % 6 : 7) @(negedge clk);
+      residue_count[cycle % 8]++;
+      gap = $urandom % 16;
+      repeat ((gap < 11) ? 7 : (gap < 15) ? 8 + $urandom % 7 : 8 + $urandom % 80) @(negedge clk);
     end
 
     repeat (LATENCY + 4) @(negedge clk);
@@ -198,6 +265,11 @@ module srt_kalman_cov_tb;
       failed++;
       $display("FAIL %0d vectors sent, %0d results seen", count, seen);
     end
+    for (int r = 0; r < 8; r++)
+      if (residue_count[r] == 0) begin
+        failed++;
+        $display("FAIL no bin arrived at cycle residue %0d", r);
+      end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1);
