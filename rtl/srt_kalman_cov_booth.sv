@@ -17,8 +17,8 @@ module srt_kalman_cov_booth #(
 );
 
   // Same recoding and tree as srt_booth_mult, with ADDENDS rows beside the
-  // digits. Nine digits, the sign row and two addends make 12 rows, which
-  // reduce in five levels, as the 10 rows of a 16 x 16 product do.
+  // digits. Up to eleven digits, the sign row and two addends make at most
+  // 14 rows, which reduce in six levels.
 
   localparam int DIGITS = (B_WIDTH + 1) / 2;
   localparam int ROWS   = DIGITS + 1 + ADDENDS;
