@@ -544,6 +544,25 @@ module srt_kalman_cov (
     .total         (divide_total[1])
   );
 
+  // Step 0 of the three pivots falls on residues 0, 7 and 6, so one
+  // normalizer serves them all.
+  logic [29:0] md;
+  logic [5:0]  half_length;
+  logic        positive;
+  logic [28:0] seed;
+  logic [29:0] seed_square;
+
+  srt_kalman_cov_norm u_norm (
+    .pivot       (({72{phase_step[PIVOT_0]}} & 72'($signed(p_00_a)))
+                  | ({72{phase_step[PIVOT_1]}} & square_0[0])
+                  | ({72{phase_step[PIVOT_2]}} & square_1[0])),
+    .md          (md),
+    .half_length (half_length),
+    .positive    (positive),
+    .seed        (seed),
+    .seed_square (seed_square)
+  );
+
   // --------------------------------------------------------------------------
   // E9 column 0
   // --------------------------------------------------------------------------
@@ -556,25 +575,30 @@ module srt_kalman_cov (
     .SQUARES  (3),
     .DIAGONAL (16)
   ) u_root_0 (
-    .clk           (clk),
-    .step          (phase_step[PIVOT_0 +: 18]),
-    .pivot         (72'($signed(p_00_a))),
-    .numerator     ({72'($signed(p_20_a)), 72'($signed(p_10_a))}),
-    .square_offset ({72'($signed(p_22_b)), 72'($signed(p_21_b)), 72'($signed(p_11_b))}),
-    .quotient      (quotient_0),
-    .square        (square_0),
-    .newton_load   (newton_load[0]),
-    .newton_negate (newton_negate[0]),
-    .newton_offset (newton_offset[0]),
-    .newton_a      (newton_a[0]),
-    .newton_b      (newton_b[0]),
-    .newton_total  (newton_total[0]),
-    .divide_load   (divide_load[0]),
-    .divide_negate (divide_negate[0]),
-    .divide_offset (divide_offset[0]),
-    .divide_a      (divide_a[0]),
-    .divide_b      (divide_b[0]),
-    .divide_total  (divide_total[0])
+    .clk            (clk),
+    .step           (phase_step[PIVOT_0 +: 18]),
+    .pivot          (72'($signed(p_00_a))),
+    .numerator      ({72'($signed(p_20_a)), 72'($signed(p_10_a))}),
+    .square_offset  ({72'($signed(p_22_b)), 72'($signed(p_21_b)), 72'($signed(p_11_b))}),
+    .quotient       (quotient_0),
+    .square         (square_0),
+    .md_in          (md),
+    .half_length_in (half_length),
+    .positive_in    (positive),
+    .seed           (seed),
+    .seed_square    (seed_square),
+    .newton_load    (newton_load[0]),
+    .newton_negate  (newton_negate[0]),
+    .newton_offset  (newton_offset[0]),
+    .newton_a       (newton_a[0]),
+    .newton_b       (newton_b[0]),
+    .newton_total   (newton_total[0]),
+    .divide_load    (divide_load[0]),
+    .divide_negate  (divide_negate[0]),
+    .divide_offset  (divide_offset[0]),
+    .divide_a       (divide_a[0]),
+    .divide_b       (divide_b[0]),
+    .divide_total   (divide_total[0])
   );
 
   // --------------------------------------------------------------------------
@@ -588,25 +612,30 @@ module srt_kalman_cov (
     .SQUARES  (1),
     .DIAGONAL (12)
   ) u_root_1 (
-    .clk           (clk),
-    .step          (phase_step[PIVOT_1 +: 18]),
-    .pivot         (square_0[0]),
-    .numerator     ({72'd0, square_0[1]}),
-    .square_offset ({144'd0, e22_b}),
-    .quotient      (quotient_1),
-    .square        (square_1),
-    .newton_load   (newton_load[1]),
-    .newton_negate (newton_negate[1]),
-    .newton_offset (newton_offset[1]),
-    .newton_a      (newton_a[1]),
-    .newton_b      (newton_b[1]),
-    .newton_total  (newton_total[0]),
-    .divide_load   (divide_load[1]),
-    .divide_negate (divide_negate[1]),
-    .divide_offset (divide_offset[1]),
-    .divide_a      (divide_a[1]),
-    .divide_b      (divide_b[1]),
-    .divide_total  (divide_total[1])
+    .clk            (clk),
+    .step           (phase_step[PIVOT_1 +: 18]),
+    .pivot          (square_0[0]),
+    .numerator      ({72'd0, square_0[1]}),
+    .square_offset  ({144'd0, e22_b}),
+    .quotient       (quotient_1),
+    .square         (square_1),
+    .md_in          (md),
+    .half_length_in (half_length),
+    .positive_in    (positive),
+    .seed           (seed),
+    .seed_square    (seed_square),
+    .newton_load    (newton_load[1]),
+    .newton_negate  (newton_negate[1]),
+    .newton_offset  (newton_offset[1]),
+    .newton_a       (newton_a[1]),
+    .newton_b       (newton_b[1]),
+    .newton_total   (newton_total[0]),
+    .divide_load    (divide_load[1]),
+    .divide_negate  (divide_negate[1]),
+    .divide_offset  (divide_offset[1]),
+    .divide_a       (divide_a[1]),
+    .divide_b       (divide_b[1]),
+    .divide_total   (divide_total[1])
   );
 
   // --------------------------------------------------------------------------
@@ -618,25 +647,30 @@ module srt_kalman_cov (
     .SQUARES  (0),
     .DIAGONAL (11)
   ) u_root_2 (
-    .clk           (clk),
-    .step          (phase_step[PIVOT_2 +: 18]),
-    .pivot         (square_1[0]),
-    .numerator     ('0),
-    .square_offset ('0),
-    .quotient      (quotient_2),
-    .square        (),
-    .newton_load   (newton_load[2]),
-    .newton_negate (newton_negate[2]),
-    .newton_offset (newton_offset[2]),
-    .newton_a      (newton_a[2]),
-    .newton_b      (newton_b[2]),
-    .newton_total  (newton_total[1]),
-    .divide_load   (divide_load[2]),
-    .divide_negate (divide_negate[2]),
-    .divide_offset (divide_offset[2]),
-    .divide_a      (divide_a[2]),
-    .divide_b      (divide_b[2]),
-    .divide_total  (divide_total[1])
+    .clk            (clk),
+    .step           (phase_step[PIVOT_2 +: 18]),
+    .pivot          (square_1[0]),
+    .numerator      ('0),
+    .square_offset  ('0),
+    .quotient       (quotient_2),
+    .square         (),
+    .md_in          (md),
+    .half_length_in (half_length),
+    .positive_in    (positive),
+    .seed           (seed),
+    .seed_square    (seed_square),
+    .newton_load    (newton_load[2]),
+    .newton_negate  (newton_negate[2]),
+    .newton_offset  (newton_offset[2]),
+    .newton_a       (newton_a[2]),
+    .newton_b       (newton_b[2]),
+    .newton_total   (newton_total[1]),
+    .divide_load    (divide_load[2]),
+    .divide_negate  (divide_negate[2]),
+    .divide_offset  (divide_offset[2]),
+    .divide_a       (divide_a[2]),
+    .divide_b       (divide_b[2]),
+    .divide_total   (divide_total[1])
   );
 
   // --------------------------------------------------------------------------

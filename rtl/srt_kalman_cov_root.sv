@@ -14,6 +14,11 @@ module srt_kalman_cov_root #(
   input  logic [2:0][71:0]  square_offset,
   output logic [2:0][39:0]  quotient,
   output logic [2:0][71:0]  square,
+  input  logic [29:0]       md_in,
+  input  logic [5:0]        half_length_in,
+  input  logic              positive_in,
+  input  logic [28:0]       seed,
+  input  logic [29:0]       seed_square,
   output logic              newton_load,
   output logic              newton_negate,
   output logic [63:0]       newton_offset,
@@ -62,48 +67,9 @@ module srt_kalman_cov_root #(
   // Normalization
   // --------------------------------------------------------------------------
 
-  // The pivot is md 2^(2h - 30), h its length halved and rounded up, with md
-  // in [2^28, 2^30). So k = 2h - 30, the shift of the root is 28 + h,
-  // pre = max(0, h - 5) and the quotient shift min(28 + h, 33).
-  // The leading nonzero bit pair selects md and the seed in the same cycle:
-  // a prefix OR over 36 pairs, a 36-way AND-OR select and the 8-input ROM,
-  // about the depth of an operand select and a Booth tree.
-  localparam int PAIRS = 36;
-
-  logic [PAIRS:1] pair_nonzero;
-  logic [PAIRS:1] leading;
-  logic [29:0]    md_in;
-  logic [5:0]     half_length_in;
-  logic           positive_in;
-  logic [28:0]    seed;
-  logic [29:0]    seed_square;
-
-  always_comb begin
-    logic [103:0] extended;
-    logic         higher;
-    for (int h = 1; h <= PAIRS; h++)
-      pair_nonzero[h] = (h == PAIRS) ? pivot[2*h-2] : (pivot[2*h-1] || pivot[2*h-2]);
-    higher = 1'b0;
-    for (int h = PAIRS; h >= 1; h--) begin
-      leading[h] = pair_nonzero[h] && !higher;
-      higher     = higher || pair_nonzero[h];
-    end
-    extended       = {2'd0, pivot[PIVOT-2:0], 31'd0};
-    md_in          = '0;
-    half_length_in = '0;
-    for (int h = 1; h <= PAIRS; h++) begin
-      md_in          = md_in | ({30{leading[h]}} & extended[2*h+1 +: 30]);
-      half_length_in = half_length_in | ({6{leading[h]}} & 6'(h));
-    end
-    positive_in = !pivot[PIVOT-1] && higher;
-  end
-
-  srt_rsqrt_rom u_rom (
-    .index  (md_in[29:22]),
-    .seed   (seed),
-    .square (seed_square)
-  );
-
+  // md, h and the seeds come from srt_kalman_cov_norm in step 0. With h the
+  // pivot length halved and rounded up, k = 2h - 30, the shift of the root
+  // is 28 + h, pre = max(0, h - 5) and the quotient shift min(28 + h, 33).
   logic [29:0] md_r;
   logic [5:0]  half_length_r;
   logic        positive_r;

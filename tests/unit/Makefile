@@ -73,7 +73,8 @@ gain: | $(BUILD)
 COV_VECTORS := python3 $(BENCH)/gen_cov_vectors.py
 COV_RTL     := $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_cov.sv $(RTL)/srt_kalman_cov_root.sv \
                $(RTL)/srt_kalman_cov_mac.sv $(RTL)/srt_kalman_cov_booth.sv \
-               $(RTL)/srt_kalman_cov_add.sv $(RTL)/srt_kalman_cov_delay.sv $(RTL)/srt_rsqrt_rom.sv
+               $(RTL)/srt_kalman_cov_add.sv $(RTL)/srt_kalman_cov_delay.sv \
+               $(RTL)/srt_kalman_cov_norm.sv $(RTL)/srt_rsqrt_rom.sv
 
 cov: | $(BUILD)
 	$(COV_VECTORS) random 4000 $(BUILD)/cov_random.hex

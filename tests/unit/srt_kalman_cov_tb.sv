@@ -72,6 +72,11 @@ module srt_kalman_cov_tb;
   always @(posedge clk)
     root_step_q <= rst_n ? root_step[16:0] : '0;
 
+  logic [29:0] md;
+  logic [5:0]  half_length;
+  logic        positive;
+  logic [28:0] seed;
+  logic [29:0] seed_square;
   logic        newton_load;
   logic        newton_negate;
   logic [63:0] newton_offset;
@@ -90,25 +95,39 @@ module srt_kalman_cov_tb;
     .SQUARES  (0),
     .DIAGONAL (13)
   ) u_root (
-    .clk           (clk),
-    .step          (root_step),
-    .pivot         (root_pivot),
-    .numerator     (root_numerator),
-    .square_offset ('0),
-    .quotient      (root_quotient),
-    .square        (),
-    .newton_load   (newton_load),
-    .newton_negate (newton_negate),
-    .newton_offset (newton_offset),
-    .newton_a      (newton_a),
-    .newton_b      (newton_b),
-    .newton_total  (newton_total),
-    .divide_load   (divide_load),
-    .divide_negate (divide_negate),
-    .divide_offset (divide_offset),
-    .divide_a      (divide_a),
-    .divide_b      (divide_b),
-    .divide_total  (divide_total)
+    .clk            (clk),
+    .step           (root_step),
+    .pivot          (root_pivot),
+    .numerator      (root_numerator),
+    .square_offset  ('0),
+    .quotient       (root_quotient),
+    .square         (),
+    .md_in          (md),
+    .half_length_in (half_length),
+    .positive_in    (positive),
+    .seed           (seed),
+    .seed_square    (seed_square),
+    .newton_load    (newton_load),
+    .newton_negate  (newton_negate),
+    .newton_offset  (newton_offset),
+    .newton_a       (newton_a),
+    .newton_b       (newton_b),
+    .newton_total   (newton_total),
+    .divide_load    (divide_load),
+    .divide_negate  (divide_negate),
+    .divide_offset  (divide_offset),
+    .divide_a       (divide_a),
+    .divide_b       (divide_b),
+    .divide_total   (divide_total)
+  );
+
+  srt_kalman_cov_norm u_norm (
+    .pivot       (root_pivot),
+    .md          (md),
+    .half_length (half_length),
+    .positive    (positive),
+    .seed        (seed),
+    .seed_square (seed_square)
   );
 
   srt_kalman_cov_mac #(
