@@ -39,6 +39,10 @@ module srt_kalman_cov_root #(
   // in cycle DIAGONAL, rounded straight to the stored Q19 entry. Square
   // k, offset - q0 q0, - q0 q1 or - q1 q1 of the first two quotients,
   // takes cycle 13 + k in the same unit.
+  if (DIAGONAL > 16) begin : g_diagonal_step
+    $error("srt_kalman_cov_root: the rounded numerators last until cycle 16");
+  end
+
   localparam int PIVOT      = 72;
   localparam int NUMERATOR  = 45;
   localparam int NEWTON     = 64;
@@ -96,7 +100,8 @@ module srt_kalman_cov_root #(
   // --------------------------------------------------------------------------
 
   // round_shift(v, pre) is formed as (v + 2^(pre - 1)) >> pre, the rounding
-  // bit in cycle 1, the sum in cycle 2 and the shift in cycle 3. The
+  // bit in cycle 1, the sum in cycle 2 and the shift in cycle 8, the last
+  // cycle in which h still holds, so the result lasts until cycle 16. The
   // diagonal is d = pivot - floor, and 0 when d < 0. A numerator of 2^44 or
   // more gives a quotient of at least 2^38, as y2 > 2^27, so the limit to 45
   // bits changes no result (see the quotient limit below).
@@ -104,7 +109,6 @@ module srt_kalman_cov_root #(
   logic [71:0]                 numerator_sum_r [DIVIDES];
   logic                        negative_r;
   logic signed [NUMERATOR-1:0] rounded_r       [DIVIDES];
-  logic signed [NUMERATOR-1:0] rounded_b       [DIVIDES];
   logic [71:0]                 rounding_bit_r;
 
   for (genvar i = 0; i < DIVIDES; i++) begin : g_numerator
@@ -142,15 +146,12 @@ module srt_kalman_cov_root #(
     if (step[2])
       for (int i = 0; i < DIVIDES; i++)
         numerator_sum_r[i] <= numerator_sum[i];
-    if (step[3])
+    if (step[8])
       for (int i = 0; i < DIVIDES; i++)
         if (i == DIVIDES - 1 && negative_r)
           rounded_r[i] <= '0;
         else
           rounded_r[i] <= NUMERATOR'(limit(80'($signed(numerator_sum_r[i]) >>> pre), NUMERATOR));
-    if (step[10])
-      for (int i = 0; i < DIVIDES; i++)
-        rounded_b[i] <= rounded_r[i];
   end
 
   // --------------------------------------------------------------------------
@@ -243,7 +244,7 @@ module srt_kalman_cov_root #(
       divide_load   = divide_load || step[divide_step(i)];
       divide_offset = divide_offset
                       | ({DIVIDE{step[divide_step(i)]}} & ((i == DIVIDES - 1) ? stored_rounding : rounding));
-      divide_a      = divide_a | ({NUMERATOR{step[divide_step(i)]}} & rounded_b[i]);
+      divide_a      = divide_a | ({NUMERATOR{step[divide_step(i)]}} & rounded_r[i]);
       divide_b      = divide_b | ({35{step[divide_step(i)]}} & 35'(y2_r));
     end
     for (int k = 0; k < SQUARES; k++) begin
