@@ -17,8 +17,8 @@ module srt_kalman_cov_booth #(
 );
 
   // Same recoding and tree as srt_booth_mult, with ADDENDS rows beside the
-  // digits. Up to eleven digits, the sign row and two addends make at most
-  // 14 rows, which reduce in six levels.
+  // digits. Up to sixteen digits, the sign row and two addends make at most
+  // 19 rows, which reduce in six levels.
 
   localparam int DIGITS = (B_WIDTH + 1) / 2;
   localparam int ROWS   = DIGITS + 1 + ADDENDS;

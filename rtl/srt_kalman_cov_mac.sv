@@ -23,11 +23,12 @@ module srt_kalman_cov_mac #(
   // A load starts a sum at offset plus second_offset and an accumulate adds
   // a product to the held rows. total is the prefix sum of the rows, read
   // in the cycle after the last product, and sum_row, carry_row the same
-  // value before the prefix add. A b of up to 22 bits takes one tree of 14
-  // rows. A wider b is split at bit 17 into two Booth trees of at most nine
-  // digits, each keeping its own two rows.
+  // value before the prefix add. A b of up to 32 bits takes one tree of at
+  // most 19 rows, which still reduce in six levels. A wider b is split at
+  // bit 17 into two Booth trees of at most nine digits, each keeping its own
+  // two rows.
   localparam int SPLIT = 17;
-  localparam int TREES = (B_WIDTH > 22) ? 2 : 1;
+  localparam int TREES = (B_WIDTH > 32) ? 2 : 1;
 
   logic [WIDTH-1:0] low_sum;
   logic [WIDTH-1:0] low_carry;
