@@ -267,7 +267,7 @@ module srt_kalman_cov (
     end
   end
 
-  // A_i0 is read again in cycle 17, past its life, so rows 1 and 2 take a
+  // A_i0 is read again in cycle 16, past its life, so rows 1 and 2 take a
   // copy in cycle 12.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
@@ -294,16 +294,18 @@ module srt_kalman_cov (
   // P+ lanes
   // --------------------------------------------------------------------------
 
-  // Each noise lane forms 2^20 q cross + (q + r) K K^T + 8 of one entry, with
-  // 16 floor on the diagonal, in cycles 8-9 and 12-13. Its two rows are the
-  // offset of the outer lane, which adds 16 A A^T + b b^T in cycles 10-13
-  // and 14-17. P+ + floor = total >> 4, read in cycles 14 and 18.
+  // Each noise lane forms (q + r) K K^T + 2^20 q cross + b b^T + 8 of one
+  // entry, with 16 floor on the diagonal, in cycles 6-9 and 10-13. b_j
+  // enters in two passes, bits 34-17 against 2^17 b_i and bits 16-0, so
+  // that b stays within 22 bits. The two rows of the noise lane are the
+  // offset of the outer lane, which adds 16 A A^T in cycles 10-12 and 14-16.
+  // P+ + floor = total >> 4, read in cycles 13 and 17.
   localparam int P_WIDTH = 70;
 
   logic                       noise_load       [3];
   logic                       noise_accumulate [3];
   logic [P_WIDTH-1:0]         noise_offset     [3];
-  logic signed [45:0]         noise_a          [3];
+  logic signed [51:0]         noise_a          [3];
   logic signed [21:0]         noise_b          [3];
   logic [P_WIDTH-1:0]         noise_sum_row    [3];
   logic [P_WIDTH-1:0]         noise_carry_row  [3];
@@ -311,14 +313,14 @@ module srt_kalman_cov (
   logic                       outer_load       [3];
   logic                       outer_accumulate [3];
   logic signed [34:0]         outer_a          [3];
-  logic signed [34:0]         outer_b          [3];
+  logic signed [30:0]         outer_b          [3];
   logic [P_WIDTH-1:0]         outer_total      [3];
 
   logic [65:0]                p_r              [6];
 
   for (genvar l = 0; l < 3; l++) begin : g_lane
     srt_kalman_cov_mac #(
-      .A_WIDTH (46),
+      .A_WIDTH (52),
       .B_WIDTH (22),
       .WIDTH   (P_WIDTH)
     ) u_noise (
@@ -337,7 +339,7 @@ module srt_kalman_cov (
 
     srt_kalman_cov_mac #(
       .A_WIDTH (35),
-      .B_WIDTH (35),
+      .B_WIDTH (31),
       .WIDTH   (P_WIDTH)
     ) u_outer (
       .clk           (clk),
@@ -364,43 +366,47 @@ module srt_kalman_cov (
       int second;
       first                 = first_entry(l);
       second                = second_entry(l);
-      noise_load[l]         = step[8] || step[12];
-      noise_accumulate[l]   = step[9] || step[13];
-      noise_offset[l]       = ({P_WIDTH{step[8]}} & noise_constant(first))
-                              | ({P_WIDTH{step[12]}} & noise_constant(second));
-      noise_a[l]            = ({46{step[8]}} & (46'(cross_r[first]) <<< 20))
-                              | ({46{step[9]}} & kk_first_r[l])
-                              | ({46{step[12]}} & (46'(cross_c[l]) <<< 20))
-                              | ({46{step[13]}} & kk_second_r[l]);
-      noise_b[l]            = ({22{step[8]}} & 22'(q_r)) | ({22{step[12]}} & 22'(q_c))
-                              | ({22{step[9] || step[13]}} & 22'(noise_c));
+      noise_load[l]         = step[6] || step[10];
+      noise_accumulate[l]   = step[7] || step[8] || step[9] || step[11] || step[12] || step[13];
+      noise_offset[l]       = ({P_WIDTH{step[6]}} & noise_constant(first))
+                              | ({P_WIDTH{step[10]}} & noise_constant(second));
+      noise_a[l]            = ({52{step[6]}} & 52'(kk_first_r[l]))
+                              | ({52{step[7]}} & (52'(cross_r[first]) <<< 20))
+                              | ({52{step[8]}} & (52'(b_r[row_of(first)]) <<< 17))
+                              | ({52{step[9]}} & 52'(b_r[row_of(first)]))
+                              | ({52{step[10]}} & 52'(kk_second_r[l]))
+                              | ({52{step[11]}} & (52'(cross_c[l]) <<< 20))
+                              | ({52{step[12]}} & (52'(b_r[row_of(second)]) <<< 17))
+                              | ({52{step[13]}} & 52'(b_r[row_of(second)]));
+      noise_b[l]            = ({22{step[6]}} & 22'(noise_r)) | ({22{step[7]}} & 22'(q_r))
+                              | ({22{step[8]}} & 22'(b_r[column_of(first)] >>> 17))
+                              | ({22{step[9]}} & 22'(b_r[column_of(first)][16:0]))
+                              | ({22{step[10]}} & 22'(noise_c)) | ({22{step[11]}} & 22'(q_c))
+                              | ({22{step[12]}} & 22'(b_r[column_of(second)] >>> 17))
+                              | ({22{step[13]}} & 22'(b_r[column_of(second)][16:0]));
 
       outer_load[l]         = step[10] || step[14];
-      outer_accumulate[l]   = step[11] || step[12] || step[13] || step[15] || step[16] || step[17];
+      outer_accumulate[l]   = step[11] || step[12] || step[15] || step[16];
       outer_a[l]            = ({35{step[10]}} & (35'(a_r[row_of(first)][0]) <<< 4))
-                              | ({35{step[11]}} & b_r[row_of(first)])
-                              | ({35{step[12]}} & (35'(a_r[row_of(first)][1]) <<< 4))
-                              | ({35{step[13]}} & (35'(a_r[row_of(first)][2]) <<< 4))
-                              | ({35{step[14]}} & b_r[row_of(second)])
-                              | ({35{step[15]}} & (35'(a_r[row_of(second)][1]) <<< 4))
-                              | ({35{step[16]}} & (35'(a_r[row_of(second)][2]) <<< 4))
-                              | ({35{step[17]}} & (35'(a_copy[row_of(second)]) <<< 4));
-      outer_b[l]            = ({35{step[10]}} & 35'(a_r[column_of(first)][0]))
-                              | ({35{step[11]}} & b_r[column_of(first)])
-                              | ({35{step[12]}} & 35'(a_r[column_of(first)][1]))
-                              | ({35{step[13]}} & 35'(a_r[column_of(first)][2]))
-                              | ({35{step[14]}} & b_r[column_of(second)])
-                              | ({35{step[15]}} & 35'(a_r[column_of(second)][1]))
-                              | ({35{step[16]}} & 35'(a_r[column_of(second)][2]))
-                              | ({35{step[17]}} & 35'(a_copy[column_of(second)]));
+                              | ({35{step[11]}} & (35'(a_r[row_of(first)][1]) <<< 4))
+                              | ({35{step[12]}} & (35'(a_r[row_of(first)][2]) <<< 4))
+                              | ({35{step[14]}} & (35'(a_r[row_of(second)][1]) <<< 4))
+                              | ({35{step[15]}} & (35'(a_r[row_of(second)][2]) <<< 4))
+                              | ({35{step[16]}} & (35'(a_copy[row_of(second)]) <<< 4));
+      outer_b[l]            = ({31{step[10]}} & a_r[column_of(first)][0])
+                              | ({31{step[11]}} & a_r[column_of(first)][1])
+                              | ({31{step[12]}} & a_r[column_of(first)][2])
+                              | ({31{step[14]}} & a_r[column_of(second)][1])
+                              | ({31{step[15]}} & a_r[column_of(second)][2])
+                              | ({31{step[16]}} & a_copy[column_of(second)]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
-      if (step[14])
+      if (step[13])
         p_r[first_entry(l)] <= outer_total[l][69:4];
-      if (step[18])
+      if (step[17])
         p_r[second_entry(l)] <= outer_total[l][69:4];
     end
   end
@@ -409,8 +415,8 @@ module srt_kalman_cov (
   // P+ on the phase
   // --------------------------------------------------------------------------
 
-  // Entries 00, 10 and 20 are copied in phase cycle 15, entries 11, 21 and
-  // 22 in cycles 19 and 27, each within the life of its source.
+  // Entries 00, 10 and 20 are copied in phase cycle 14, entries 11, 21 and
+  // 22 in cycles 18 and 26, each within the life of its source.
   logic [65:0] p_00_a;
   logic [65:0] p_10_a;
   logic [65:0] p_20_a;
@@ -429,17 +435,17 @@ module srt_kalman_cov (
   logic [2:0][71:0] square_1;
 
   always_ff @(posedge clk) begin
-    if (phase_step[15]) begin
+    if (phase_step[14]) begin
       p_00_a <= p_r[0];
       p_10_a <= p_r[3];
       p_20_a <= p_r[4];
     end
-    if (phase_step[19]) begin
+    if (phase_step[18]) begin
       p_11_a <= p_r[1];
       p_21_a <= p_r[5];
       p_22_a <= p_r[2];
     end
-    if (phase_step[27]) begin
+    if (phase_step[26]) begin
       p_11_b <= p_11_a;
       p_21_b <= p_21_a;
       p_22_b <= p_22_a;
