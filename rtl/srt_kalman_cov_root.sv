@@ -230,6 +230,13 @@ module srt_kalman_cov_root #(
 
   assign divide_shift = step[17] ? quotient_shift_c : quotient_shift_b;
 
+  // One shifter serves every quotient, with 9 more for the diagonal
+  logic [5:0]         result_shift;
+  logic signed [79:0] shifted;
+
+  assign result_shift = divide_shift + (step[DIAGONAL+1] ? 6'd9 : 6'd0);
+  assign shifted      = 80'($signed(divide_total)) >>> result_shift;
+
   always_comb begin
     logic [DIVIDE-1:0] rounding;
     logic [DIVIDE-1:0] stored_rounding;
@@ -264,9 +271,9 @@ module srt_kalman_cov_root #(
     for (int i = 0; i < DIVIDES; i++)
       if (step[divide_step(i)+1]) begin
         if (i == DIVIDES - 1)
-          quotient_r[i] <= 40'(stored_diagonal(80'($signed(divide_total) >>> (divide_shift + 6'd9))));
+          quotient_r[i] <= 40'(stored_diagonal(shifted));
         else
-          quotient_r[i] <= 40'(limit(80'($signed(divide_total) >>> divide_shift), 35));
+          quotient_r[i] <= 40'(limit(shifted, 35));
       end
     for (int k = 0; k < SQUARES; k++)
       if (step[14+k])
