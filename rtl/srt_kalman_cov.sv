@@ -194,7 +194,6 @@ module srt_kalman_cov (
   localparam int INPUT_WIDTH = 46;
 
   logic                       input_load       [6];
-  logic                       input_accumulate [6];
   logic                       input_negate     [6];
   logic [INPUT_WIDTH-1:0]     input_offset     [6];
   logic signed [21:0]         input_a          [6];
@@ -219,7 +218,6 @@ module srt_kalman_cov (
     ) u_mac (
       .clk           (clk),
       .load          (input_load[u]),
-      .accumulate    (input_accumulate[u]),
       .negate        (input_negate[u]),
       .offset        (input_offset[u]),
       .second_offset ('0),
@@ -238,7 +236,6 @@ module srt_kalman_cov (
       first                 = first_entry(m);
       second                = second_entry(m);
       input_load[m]         = step[1] || step[4] || step[7];
-      input_accumulate[m]   = step[2] || step[3] || step[5] || step[6] || step[8];
       input_negate[m]       = step[7] || step[8];
       input_offset[m]       = {INPUT_WIDTH{step[7]}} & a_offset(lower_r[m][1]);
       input_a[m]            = ({22{step[7]}} & gain_r[m][1]) | ({22{step[8]}} & gain_r[m][2]);
@@ -253,7 +250,6 @@ module srt_kalman_cov (
 
     for (int i = 0; i < 3; i++) begin
       input_load[3+i]       = step[1] || step[4] || step[8];
-      input_accumulate[3+i] = step[2] || step[3] || step[5] || step[6];
       input_negate[3+i]     = step[1] || step[2] || step[3] || step[8];
       input_offset[3+i]     = ({INPUT_WIDTH{step[1]}} & a_offset(lower_r[i][0]))
                               | ({INPUT_WIDTH{step[8]}} & a_offset(lower_r[i][2]));
@@ -303,7 +299,6 @@ module srt_kalman_cov (
   localparam int P_WIDTH = 70;
 
   logic                       noise_load       [3];
-  logic                       noise_accumulate [3];
   logic [P_WIDTH-1:0]         noise_offset     [3];
   logic signed [51:0]         noise_a          [3];
   logic signed [21:0]         noise_b          [3];
@@ -311,7 +306,6 @@ module srt_kalman_cov (
   logic [P_WIDTH-1:0]         noise_carry_row  [3];
 
   logic                       outer_load       [3];
-  logic                       outer_accumulate [3];
   logic signed [34:0]         outer_a          [3];
   logic signed [30:0]         outer_b          [3];
   logic [P_WIDTH-1:0]         outer_total      [3];
@@ -326,7 +320,6 @@ module srt_kalman_cov (
     ) u_noise (
       .clk           (clk),
       .load          (noise_load[l]),
-      .accumulate    (noise_accumulate[l]),
       .negate        (1'b0),
       .offset        (noise_offset[l]),
       .second_offset ('0),
@@ -344,7 +337,6 @@ module srt_kalman_cov (
     ) u_outer (
       .clk           (clk),
       .load          (outer_load[l]),
-      .accumulate    (outer_accumulate[l]),
       .negate        (1'b0),
       .offset        (noise_sum_row[l]),
       .second_offset (noise_carry_row[l]),
@@ -367,7 +359,6 @@ module srt_kalman_cov (
       first                 = first_entry(l);
       second                = second_entry(l);
       noise_load[l]         = step[6] || step[10];
-      noise_accumulate[l]   = step[7] || step[8] || step[9] || step[11] || step[12] || step[13];
       noise_offset[l]       = ({P_WIDTH{step[6]}} & noise_constant(first))
                               | ({P_WIDTH{step[10]}} & noise_constant(second));
       noise_a[l]            = ({52{step[6]}} & 52'(kk_first_r[l]))
@@ -386,7 +377,6 @@ module srt_kalman_cov (
                               | ({22{step[13]}} & 22'(b_r[column_of(second)][16:0]));
 
       outer_load[l]         = step[10] || step[14];
-      outer_accumulate[l]   = step[11] || step[12] || step[15] || step[16];
       outer_a[l]            = ({35{step[10]}} & (35'(a_r[row_of(first)][0]) <<< 4))
                               | ({35{step[11]}} & (35'(a_r[row_of(first)][1]) <<< 4))
                               | ({35{step[12]}} & (35'(a_r[row_of(first)][2]) <<< 4))
@@ -485,7 +475,6 @@ module srt_kalman_cov (
   ) u_newton_0 (
     .clk           (clk),
     .load          (newton_load[0] || newton_load[1]),
-    .accumulate    (1'b0),
     .negate        (newton_negate[0] || newton_negate[1]),
     .offset        (newton_offset[0] | newton_offset[1]),
     .second_offset ('0),
@@ -503,7 +492,6 @@ module srt_kalman_cov (
   ) u_newton_1 (
     .clk           (clk),
     .load          (newton_load[2]),
-    .accumulate    (1'b0),
     .negate        (newton_negate[2]),
     .offset        (newton_offset[2]),
     .second_offset ('0),
@@ -521,7 +509,6 @@ module srt_kalman_cov (
   ) u_divide_0 (
     .clk           (clk),
     .load          (divide_load[0]),
-    .accumulate    (1'b0),
     .negate        (divide_negate[0]),
     .offset        (divide_offset[0]),
     .second_offset ('0),
@@ -539,7 +526,6 @@ module srt_kalman_cov (
   ) u_divide_1 (
     .clk           (clk),
     .load          (divide_load[1] || divide_load[2]),
-    .accumulate    (1'b0),
     .negate        (divide_negate[1] || divide_negate[2]),
     .offset        (divide_offset[1] | divide_offset[2]),
     .second_offset ('0),

@@ -9,7 +9,6 @@ module srt_kalman_cov_mac #(
 ) (
   input  logic                      clk,
   input  logic                      load,
-  input  logic                      accumulate,
   input  logic                      negate,
   input  logic        [WIDTH-1:0]   offset,
   input  logic        [WIDTH-1:0]   second_offset,
@@ -20,10 +19,12 @@ module srt_kalman_cov_mac #(
   output logic        [WIDTH-1:0]   total
 );
 
-  // A load starts a sum at offset plus second_offset and an accumulate adds
-  // a product to the held rows. total is the prefix sum of the rows, read
-  // in the cycle after the last product, and sum_row, carry_row the same
-  // value before the prefix add. A b of up to 32 bits takes one tree of at
+  // A load starts a sum at offset plus second_offset, and any other cycle
+  // adds the product a b to the held rows. The rows take the tree in every
+  // cycle without an enable: outside its products a MAC sees a = b = 0 and
+  // negate = 0, whose product is exactly 0, so the rows keep their sum.
+  // total is the prefix sum of the rows, read in the cycle after the last
+  // product, and sum_row, carry_row the same value before the prefix add. A b of up to 32 bits takes one tree of at
   // most 19 rows, which still reduce in six levels. A wider b is split at
   // bit 17 into two Booth trees of at most nine digits, each keeping its own
   // two rows.
@@ -95,10 +96,8 @@ module srt_kalman_cov_mac #(
     );
 
     always_ff @(posedge clk) begin
-      if (load || accumulate) begin
-        high_sum_q   <= high_sum;
-        high_carry_q <= high_carry;
-      end
+      high_sum_q   <= high_sum;
+      high_carry_q <= high_carry;
     end
 
     assign high_sum_r   = {high_sum_q, SPLIT'(0)};
@@ -106,10 +105,8 @@ module srt_kalman_cov_mac #(
   end
 
   always_ff @(posedge clk) begin
-    if (load || accumulate) begin
-      low_sum_r   <= low_sum;
-      low_carry_r <= low_carry;
-    end
+    low_sum_r   <= low_sum;
+    low_carry_r <= low_carry;
   end
 
   // --------------------------------------------------------------------------

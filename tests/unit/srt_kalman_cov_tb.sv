@@ -137,7 +137,6 @@ module srt_kalman_cov_tb;
   ) u_newton (
     .clk           (clk),
     .load          (newton_load),
-    .accumulate    (1'b0),
     .negate        (newton_negate),
     .offset        (newton_offset),
     .second_offset ('0),
@@ -155,7 +154,6 @@ module srt_kalman_cov_tb;
   ) u_divide (
     .clk           (clk),
     .load          (divide_load),
-    .accumulate    (1'b0),
     .negate        (divide_negate),
     .offset        (divide_offset),
     .second_offset ('0),
