@@ -21,14 +21,14 @@ module srt_kalman_cov (
 
   localparam int LATENCY = srt_pkg::KALMAN_LATENCY_COV;
 
-  // Pivot cycles and the cycle of the output registers
-  localparam int PIVOT_0 = 8;
-  localparam int PIVOT_1 = 23;
-  localparam int PIVOT_2 = 38;
-  localparam int DONE    = 50;
+  // Pivot cycles and the cycle of the factor registers, counted on the phase
+  localparam int PIVOT_0 = 16;
+  localparam int PIVOT_1 = 31;
+  localparam int PIVOT_2 = 46;
+  localparam int DONE    = 58;
 
-  if (LATENCY != DONE + 1) begin : g_latency
-    $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 1");
+  if (LATENCY != DONE + 8) begin : g_latency
+    $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 8");
   end
 
   localparam logic [69:0] FLOOR_16 = 70'd1 << 28;
@@ -49,6 +49,15 @@ module srt_kalman_cov (
       if (row_of(k) == i && column_of(k) == j)
         return k;
     return 0;
+  endfunction
+
+  // Entries of the first and second pass of P+ lane l: 00 10 20, then 11 22 21
+  function automatic int first_entry(input int l);
+    return (l == 0) ? 0 : (l == 1) ? 3 : 4;
+  endfunction
+
+  function automatic int second_entry(input int l);
+    return (l == 0) ? 1 : (l == 1) ? 2 : 5;
   endfunction
 
   // sat(value, width), with the overflow found from the bits above the sign
@@ -74,11 +83,9 @@ module srt_kalman_cov (
   // --------------------------------------------------------------------------
 
   // step[c] marks cycle c after in_valid. Bins are at least 8 cycles apart,
-  // so each unit below serves one bin within 8 cycles, and every register
+  // so each lane of E8 serves one bin within 8 cycles, and every register
   // read more than 8 cycles after it is written goes through a copy.
-  // The vector runs past the latency only to fill the step port of the last
-  // pivot, which leaves those bits unused.
-  localparam int STEPS = PIVOT_2 + 17;
+  localparam int STEPS = LATENCY;
 
   logic [STEPS:1] step_q;
   logic [STEPS:0] step;
@@ -92,25 +99,27 @@ module srt_kalman_cov (
       step_q <= step[STEPS-1:0];
   end
 
-  // Each E8 unit has its own copy of steps 1-6, so that a step flop drives
-  // the operand selects of one unit rather than those of all fifteen.
-  logic [6:1] x_step [6];
-  logic [6:1] y_step [6];
-  logic [6:1] b_step;
+  // E9 runs on a free-running 8-cycle phase. A bin starts its phase in the
+  // first cycle of phase 0 at or after in_valid, 0 to 7 cycles late, so bins
+  // start a multiple of 8 cycles apart and a MAC can serve several pivots at
+  // cycles of different residue. phase_step[c] marks cycle c after that
+  // start. The vector runs past DONE only to fill the step port of the last
+  // pivot, which leaves those bits unused.
+  localparam int PHASE_STEPS = PIVOT_2 + 17;
+
+  logic [2:0]             phase;
+  logic [PHASE_STEPS:1]   phase_step_q;
+  logic [PHASE_STEPS:0]   phase_step;
+
+  assign phase_step = {phase_step_q, phase == 3'd0 && step[7:0] != '0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int m = 0; m < 6; m++) begin
-        x_step[m] <= '0;
-        y_step[m] <= '0;
-      end
-      b_step <= '0;
+      phase        <= '0;
+      phase_step_q <= '0;
     end else begin
-      for (int m = 0; m < 6; m++) begin
-        x_step[m] <= {x_step[m][5:1], in_valid};
-        y_step[m] <= {y_step[m][5:1], in_valid};
-      end
-      b_step <= {b_step[5:1], in_valid};
+      phase        <= phase + 3'd1;
+      phase_step_q <= phase_step[PHASE_STEPS-1:0];
     end
   end
 
@@ -126,6 +135,9 @@ module srt_kalman_cov (
   logic signed [23:0] cross_r  [6];
   logic signed [23:0] cross_in [6];
   row_t               noise_sum;
+  logic        [19:0] q_c;
+  logic        [20:0] noise_c;
+  logic signed [23:0] cross_c  [3];
 
   // cross = 2^20 [i = j] - K_ij - K_ji, so that q G G^T = q (K K^T + 2^20 cross)
   always_comb begin
@@ -160,300 +172,462 @@ module srt_kalman_cov (
       for (int p = 0; p < 6; p++)
         cross_r[p] <= cross_in[p];
     end
+    if (step[8]) begin
+      q_c     <= q_r;
+      noise_c <= noise_r;
+      for (int l = 0; l < 3; l++)
+        cross_c[l] <= cross_r[second_entry(l)];
+    end
   end
 
   // --------------------------------------------------------------------------
-  // E8 units
+  // E8 products of the inputs
   // --------------------------------------------------------------------------
 
-  // Unit X: A = sat31((2^20 L - K L + 2^10) >> 11) in cycles 1-3, units
-  //   0-2 column 0 of row m, units 3-5 columns 1 and 2 of row m - 3;
-  //   16 (A A^T)_m in cycles 4-6
-  // Unit Y: (K K^T)_m in cycles 1-3; 2^20 q cross + (q + r) K K^T + b_i b_j
-  //   + 8 in cycles 4-6, with 16 floor on the diagonal
-  // Unit B: b = K w in cycles 1-3
-  // Cycle 7: P = (X + Y) >> 4, which holds P + floor on the diagonal. The
-  //   rows of both units meet in four carry-save levels ahead of the prefix
-  //   add, which is no deeper than a sum followed by a saturation.
-  localparam int X_WIDTH = 70;
-  localparam int Y_WIDTH = 70;
+  // Six lanes take the 45 products of the inputs in cycles 1-8.
+  //   Lanes 0-2: (K K^T) of the first and second entry of P+ lane m in
+  //   cycles 1-3 and 4-6, A_m1 in cycles 7-8
+  //   Lanes 3-5: A_i0 in cycles 1-3, b_i = (K w)_i in cycles 4-6, A_i2 in
+  //   cycle 8
+  // A = sat31((2^20 L - K L + 2^10) >> 11) enters as the offset 2^20 L_ij
+  // + 2^10 and negated products.
+  localparam int INPUT_WIDTH = 46;
 
-  logic                       x_load       [6];
-  logic                       x_accumulate [6];
-  logic                       x_negate     [6];
-  logic [X_WIDTH-1:0]         x_offset     [6];
-  logic signed [34:0]         x_a          [6];
-  logic signed [30:0]         x_b          [6];
-  logic [X_WIDTH-1:0]         x_sum        [6];
-  logic [X_WIDTH-1:0]         x_carry      [6];
-  logic [X_WIDTH-1:0]         x_total      [6];
+  logic                       input_load       [6];
+  logic                       input_negate     [6];
+  logic [INPUT_WIDTH-1:0]     input_offset     [6];
+  logic signed [21:0]         input_a          [6];
+  logic signed [21:0]         input_b          [6];
+  logic [INPUT_WIDTH-1:0]     input_total      [6];
 
-  logic                       y_load       [6];
-  logic                       y_accumulate [6];
-  logic [Y_WIDTH-1:0]         y_offset     [6];
-  logic signed [45:0]         y_a          [6];
-  logic signed [34:0]         y_b          [6];
-  logic [Y_WIDTH-1:0]         y_sum        [6];
-  logic [Y_WIDTH-1:0]         y_carry      [6];
-  logic [Y_WIDTH-1:0]         y_total      [6];
+  logic signed [30:0]         a_r              [3][3];
+  logic signed [30:0]         a_copy           [3];
+  logic signed [34:0]         b_r              [3];
+  logic signed [45:0]         kk_first_r       [3];
+  logic signed [45:0]         kk_second_r      [3];
 
-  logic                       b_load;
-  logic                       b_accumulate;
-  logic signed [21:0]         b_a          [3];
-  logic signed [11:0]         b_w;
-  logic [35:0]                b_total      [3];
+  function automatic logic [INPUT_WIDTH-1:0] a_offset(input logic signed [20:0] lower);
+    return (INPUT_WIDTH'(lower) << 20) | INPUT_WIDTH'(1 << 10);
+  endfunction
 
-  logic signed [30:0]         a_r          [3][3];
-  logic signed [45:0]         kk_r         [6];
-  logic signed [34:0]         b_r          [3];
-  logic [65:0]                p_r          [6];
+  for (genvar u = 0; u < 6; u++) begin : g_input
+    srt_kalman_cov_mac #(
+      .A_WIDTH (22),
+      .B_WIDTH (22),
+      .WIDTH   (INPUT_WIDTH)
+    ) u_mac (
+      .clk           (clk),
+      .load          (input_load[u]),
+      .negate        (input_negate[u]),
+      .offset        (input_offset[u]),
+      .second_offset ('0),
+      .a             (input_a[u]),
+      .b             (input_b[u]),
+      .sum_row       (),
+      .carry_row     (),
+      .total         (input_total[u])
+    );
+  end
 
-  for (genvar m = 0; m < 6; m++) begin : g_unit_x
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      int first;
+      int second;
+      first                 = first_entry(m);
+      second                = second_entry(m);
+      input_load[m]         = step[1] || step[4] || step[7];
+      input_negate[m]       = step[7] || step[8];
+      input_offset[m]       = {INPUT_WIDTH{step[7]}} & a_offset(lower_r[m][1]);
+      input_a[m]            = ({22{step[7]}} & gain_r[m][1]) | ({22{step[8]}} & gain_r[m][2]);
+      input_b[m]            = ({22{step[7]}} & 22'(lower_r[1][1])) | ({22{step[8]}} & 22'(lower_r[2][1]));
+      for (int k = 0; k < 3; k++) begin
+        input_a[m] = input_a[m] | ({22{step[1+k]}} & gain_r[row_of(first)][k])
+                     | ({22{step[4+k]}} & gain_r[row_of(second)][k]);
+        input_b[m] = input_b[m] | ({22{step[1+k]}} & gain_r[column_of(first)][k])
+                     | ({22{step[4+k]}} & gain_r[column_of(second)][k]);
+      end
+    end
+
+    for (int i = 0; i < 3; i++) begin
+      input_load[3+i]       = step[1] || step[4] || step[8];
+      input_negate[3+i]     = step[1] || step[2] || step[3] || step[8];
+      input_offset[3+i]     = ({INPUT_WIDTH{step[1]}} & a_offset(lower_r[i][0]))
+                              | ({INPUT_WIDTH{step[8]}} & a_offset(lower_r[i][2]));
+      input_a[3+i]          = {22{step[8]}} & gain_r[i][2];
+      input_b[3+i]          = {22{step[8]}} & 22'(lower_r[2][2]);
+      for (int k = 0; k < 3; k++) begin
+        input_a[3+i] = input_a[3+i] | ({22{step[1+k] || step[4+k]}} & gain_r[i][k]);
+        input_b[3+i] = input_b[3+i] | ({22{step[1+k]}} & 22'(lower_r[k][0]))
+                       | ({22{step[4+k]}} & 22'(w_r[k]));
+      end
+    end
+  end
+
+  // A_i0 is read again in cycle 16, past its life, so rows 1 and 2 take a
+  // copy in cycle 12.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      if (step[4])
+        kk_first_r[m] <= $signed(input_total[m]);
+      if (step[7])
+        kk_second_r[m] <= $signed(input_total[m]);
+      if (step[9])
+        a_r[m][1] <= 31'(saturate(80'($signed(input_total[m]) >>> 11), 31));
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (step[4])
+        a_r[i][0] <= 31'(saturate(80'($signed(input_total[3+i]) >>> 11), 31));
+      if (step[7])
+        b_r[i] <= $signed(input_total[3+i][34:0]);
+      if (step[9])
+        a_r[i][2] <= 31'(saturate(80'($signed(input_total[3+i]) >>> 11), 31));
+      if (step[12])
+        a_copy[i] <= a_r[i][0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // P+ lanes
+  // --------------------------------------------------------------------------
+
+  // Each noise lane forms (q + r) K K^T + 2^20 q cross + b b^T + 8 of one
+  // entry, with 16 floor on the diagonal, in cycles 6-9 and 10-13. b_j
+  // enters in two passes, bits 34-17 against 2^17 b_i and bits 16-0, so
+  // that b stays within 22 bits. The two rows of the noise lane are the
+  // offset of the outer lane, which adds 16 A A^T in cycles 10-12 and 14-16.
+  // P+ + floor = total >> 4, read in cycles 13 and 17.
+  localparam int P_WIDTH = 70;
+
+  logic                       noise_load       [3];
+  logic [P_WIDTH-1:0]         noise_offset     [3];
+  logic signed [51:0]         noise_a          [3];
+  logic signed [21:0]         noise_b          [3];
+  logic [P_WIDTH-1:0]         noise_sum_row    [3];
+  logic [P_WIDTH-1:0]         noise_carry_row  [3];
+
+  logic                       outer_load       [3];
+  logic signed [34:0]         outer_a          [3];
+  logic signed [30:0]         outer_b          [3];
+  logic [P_WIDTH-1:0]         outer_total      [3];
+
+  logic [65:0]                p_r              [6];
+
+  for (genvar l = 0; l < 3; l++) begin : g_lane
+    srt_kalman_cov_mac #(
+      .A_WIDTH (52),
+      .B_WIDTH (22),
+      .WIDTH   (P_WIDTH)
+    ) u_noise (
+      .clk           (clk),
+      .load          (noise_load[l]),
+      .negate        (1'b0),
+      .offset        (noise_offset[l]),
+      .second_offset ('0),
+      .a             (noise_a[l]),
+      .b             (noise_b[l]),
+      .sum_row       (noise_sum_row[l]),
+      .carry_row     (noise_carry_row[l]),
+      .total         ()
+    );
+
     srt_kalman_cov_mac #(
       .A_WIDTH (35),
       .B_WIDTH (31),
-      .WIDTH   (X_WIDTH)
-    ) u_mac (
-      .clk        (clk),
-      .load       (x_load[m]),
-      .accumulate (x_accumulate[m]),
-      .negate     (x_negate[m]),
-      .offset     (x_offset[m]),
-      .a          (x_a[m]),
-      .b          (x_b[m]),
-      .sum_row    (x_sum[m]),
-      .carry_row  (x_carry[m]),
-      .total      (x_total[m])
-    );
-
-    srt_kalman_cov_mac #(
-      .A_WIDTH (46),
-      .B_WIDTH (35),
-      .WIDTH   (Y_WIDTH)
-    ) u_mac_y (
-      .clk        (clk),
-      .load       (y_load[m]),
-      .accumulate (y_accumulate[m]),
-      .negate     (1'b0),
-      .offset     (y_offset[m]),
-      .a          (y_a[m]),
-      .b          (y_b[m]),
-      .sum_row    (y_sum[m]),
-      .carry_row  (y_carry[m]),
-      .total      (y_total[m])
+      .WIDTH   (P_WIDTH)
+    ) u_outer (
+      .clk           (clk),
+      .load          (outer_load[l]),
+      .negate        (1'b0),
+      .offset        (noise_sum_row[l]),
+      .second_offset (noise_carry_row[l]),
+      .a             (outer_a[l]),
+      .b             (outer_b[l]),
+      .sum_row       (),
+      .carry_row     (),
+      .total         (outer_total[l])
     );
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_unit_b
-    srt_kalman_cov_mac #(
-      .A_WIDTH (22),
-      .B_WIDTH (12),
-      .WIDTH   (36)
-    ) u_mac (
-      .clk        (clk),
-      .load       (b_load),
-      .accumulate (b_accumulate),
-      .negate     (1'b0),
-      .offset     ('0),
-      .a          (b_a[i]),
-      .b          (b_w),
-      .sum_row    (),
-      .carry_row  (),
-      .total      (b_total[i])
-    );
-  end
-
-  assign b_load       = b_step[1];
-  assign b_accumulate = b_step[2] || b_step[3];
-
-  always_comb begin
-    b_w = '0;
-    for (int i = 0; i < 3; i++)
-      b_a[i] = '0;
-    for (int k = 0; k < 3; k++) begin
-      b_w = b_w | ({12{b_step[1+k]}} & w_r[k]);
-      for (int i = 0; i < 3; i++)
-        b_a[i] = b_a[i] | ({22{b_step[1+k]}} & gain_r[i][k]);
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Unit X schedule
-  // --------------------------------------------------------------------------
-
-  // Columns of A in the order 1, 0, 2 for 16 A A^T, as column 1 is ready first
-  function automatic int aa_column(input int k);
-    return (k == 0) ? 1 : (k == 1) ? 0 : 2;
+  function automatic logic [P_WIDTH-1:0] noise_constant(input int p);
+    return P_WIDTH'(8) | ((p < 3) ? FLOOR_16 : '0);
   endfunction
 
-  // Operands are selected by AND-OR on the one-hot steps, one level ahead
-  // of the Booth recoding. Units 0-2 take column 0 of A in cycles 1-3, units
-  // 3-5 column 1 in cycles 1-2 and column 2 in cycle 3.
   always_comb begin
-    for (int m = 0; m < 6; m++) begin
-      int row;
-      row             = (m < 3) ? m : m - 3;
-      x_negate[m]     = x_step[m][1] || x_step[m][2] || x_step[m][3];
-      x_load[m]       = x_step[m][1] || x_step[m][4] || (m >= 3 && x_step[m][3]);
-      x_accumulate[m] = x_step[m][2] || x_step[m][5] || x_step[m][6] || (m < 3 && x_step[m][3]);
-      x_offset[m]     = ({X_WIDTH{x_step[m][1]}}
-                         & ((X_WIDTH'(lower_r[row][(m < 3) ? 0 : 1]) << 20) | X_WIDTH'(1 << 10)))
-                        | ({X_WIDTH{x_step[m][3] && m >= 3}}
-                           & ((X_WIDTH'(lower_r[row][2]) << 20) | X_WIDTH'(1 << 10)));
-      x_a[m]          = '0;
-      x_b[m]          = '0;
-      for (int k = 0; k < 3; k++) begin
-        int gain_column;
-        int lower_row;
-        int lower_column;
-        gain_column  = (m < 3) ? k : (k == 0) ? 1 : 2;
-        lower_row    = gain_column;
-        lower_column = (m < 3) ? 0 : (k == 2) ? 2 : 1;
-        x_a[m] = x_a[m] | ({35{x_step[m][1+k]}} & 35'(gain_r[row][gain_column]))
-                 | ({35{x_step[m][4+k]}} & (35'(a_r[column_of(m)][aa_column(k)]) <<< 4));
-        x_b[m] = x_b[m] | ({31{x_step[m][1+k]}} & 31'(lower_r[lower_row][lower_column]))
-                 | ({31{x_step[m][4+k]}} & a_r[row_of(m)][aa_column(k)]);
-      end
+    for (int l = 0; l < 3; l++) begin
+      int first;
+      int second;
+      first                 = first_entry(l);
+      second                = second_entry(l);
+      noise_load[l]         = step[6] || step[10];
+      noise_offset[l]       = ({P_WIDTH{step[6]}} & noise_constant(first))
+                              | ({P_WIDTH{step[10]}} & noise_constant(second));
+      noise_a[l]            = ({52{step[6]}} & 52'(kk_first_r[l]))
+                              | ({52{step[7]}} & (52'(cross_r[first]) <<< 20))
+                              | ({52{step[8]}} & (52'(b_r[row_of(first)]) <<< 17))
+                              | ({52{step[9]}} & 52'(b_r[row_of(first)]))
+                              | ({52{step[10]}} & 52'(kk_second_r[l]))
+                              | ({52{step[11]}} & (52'(cross_c[l]) <<< 20))
+                              | ({52{step[12]}} & (52'(b_r[row_of(second)]) <<< 17))
+                              | ({52{step[13]}} & 52'(b_r[row_of(second)]));
+      noise_b[l]            = ({22{step[6]}} & 22'(noise_r)) | ({22{step[7]}} & 22'(q_r))
+                              | ({22{step[8]}} & 22'(b_r[column_of(first)] >>> 17))
+                              | ({22{step[9]}} & 22'(b_r[column_of(first)][16:0]))
+                              | ({22{step[10]}} & 22'(noise_c)) | ({22{step[11]}} & 22'(q_c))
+                              | ({22{step[12]}} & 22'(b_r[column_of(second)] >>> 17))
+                              | ({22{step[13]}} & 22'(b_r[column_of(second)][16:0]));
+
+      outer_load[l]         = step[10] || step[14];
+      outer_a[l]            = ({35{step[10]}} & (35'(a_r[row_of(first)][0]) <<< 4))
+                              | ({35{step[11]}} & (35'(a_r[row_of(first)][1]) <<< 4))
+                              | ({35{step[12]}} & (35'(a_r[row_of(first)][2]) <<< 4))
+                              | ({35{step[14]}} & (35'(a_r[row_of(second)][1]) <<< 4))
+                              | ({35{step[15]}} & (35'(a_r[row_of(second)][2]) <<< 4))
+                              | ({35{step[16]}} & (35'(a_copy[row_of(second)]) <<< 4));
+      outer_b[l]            = ({31{step[10]}} & a_r[column_of(first)][0])
+                              | ({31{step[11]}} & a_r[column_of(first)][1])
+                              | ({31{step[12]}} & a_r[column_of(first)][2])
+                              | ({31{step[14]}} & a_r[column_of(second)][1])
+                              | ({31{step[15]}} & a_r[column_of(second)][2])
+                              | ({31{step[16]}} & a_copy[column_of(second)]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 6; m++) begin
-      if (step[3] && m >= 3)
-        a_r[m-3][1] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
-      if (step[4]) begin
-        if (m < 3)
-          a_r[m][0] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
-        else
-          a_r[m-3][2] <= 31'(saturate(80'($signed(x_total[m]) >>> 11), 31));
-      end
+    for (int l = 0; l < 3; l++) begin
+      if (step[13])
+        p_r[first_entry(l)] <= outer_total[l][69:4];
+      if (step[17])
+        p_r[second_entry(l)] <= outer_total[l][69:4];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Unit Y schedule
+  // P+ on the phase
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    for (int m = 0; m < 6; m++) begin
-      y_load[m]       = y_step[m][1] || y_step[m][4];
-      y_accumulate[m] = y_step[m][2] || y_step[m][3] || y_step[m][5] || y_step[m][6];
-      y_offset[m]     = {Y_WIDTH{y_step[m][4]}} & (Y_WIDTH'(8) | ((m < 3) ? FLOOR_16 : '0));
-      y_a[m]          = ({46{y_step[m][4]}} & (46'(cross_r[m]) <<< 20)) | ({46{y_step[m][5]}} & kk_r[m])
-                        | ({46{y_step[m][6]}} & 46'(b_r[column_of(m)]));
-      y_b[m]          = ({35{y_step[m][4]}} & 35'({1'b0, q_r})) | ({35{y_step[m][5]}} & 35'({1'b0, noise_r}))
-                        | ({35{y_step[m][6]}} & b_r[row_of(m)]);
-      for (int k = 0; k < 3; k++) begin
-        y_a[m] = y_a[m] | ({46{y_step[m][1+k]}} & 46'(gain_r[column_of(m)][k]));
-        y_b[m] = y_b[m] | ({35{y_step[m][1+k]}} & 35'(gain_r[row_of(m)][k]));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 6; m++) begin
-      if (step[4])
-        kk_r[m] <= $signed(y_total[m][45:0]);
-    end
-    if (step[4])
-      for (int i = 0; i < 3; i++)
-        b_r[i] <= $signed(b_total[i][34:0]);
-  end
-
-  // --------------------------------------------------------------------------
-  // P+ in Q56
-  // --------------------------------------------------------------------------
-
-  logic [Y_WIDTH-1:0] p_sum [6];
-
-  for (genvar m = 0; m < 6; m++) begin : g_sum
-    logic [Y_WIDTH-1:0] first_sum;
-    logic [Y_WIDTH-1:0] first_carry;
-    logic [Y_WIDTH-1:0] second_sum;
-    logic [Y_WIDTH-1:0] second_carry;
-
-    assign first_sum    = x_sum[m] ^ x_carry[m] ^ y_sum[m];
-    assign first_carry  = ((x_sum[m] & x_carry[m]) | (x_sum[m] & y_sum[m])
-                           | (x_carry[m] & y_sum[m])) << 1;
-    assign second_sum   = first_sum ^ first_carry ^ y_carry[m];
-    assign second_carry = ((first_sum & first_carry) | (first_sum & y_carry[m])
-                           | (first_carry & y_carry[m])) << 1;
-
-    srt_kalman_cov_add #(
-      .WIDTH (Y_WIDTH)
-    ) u_add (
-      .a        (second_sum),
-      .b        (second_carry),
-      .carry_in (1'b0),
-      .sum      (p_sum[m])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[7])
-      for (int m = 0; m < 6; m++)
-        p_r[m] <= p_sum[m][69:4];
-  end
-
-  // --------------------------------------------------------------------------
-  // E9 column 0
-  // --------------------------------------------------------------------------
+  // Entries 00, 10 and 20 are copied in phase cycle 14, entries 11, 21 and
+  // 22 in cycles 18 and 26, each within the life of its source.
+  logic [65:0] p_00_a;
+  logic [65:0] p_10_a;
+  logic [65:0] p_20_a;
+  logic [65:0] p_11_a;
+  logic [65:0] p_21_a;
+  logic [65:0] p_22_a;
+  logic [65:0] p_11_b;
+  logic [65:0] p_21_b;
+  logic [65:0] p_22_b;
+  logic [71:0] e22_b;
 
   logic [2:0][39:0] quotient_0;
   logic [2:0][39:0] quotient_1;
   logic [2:0][39:0] quotient_2;
   logic [2:0][71:0] square_0;
   logic [2:0][71:0] square_1;
-  logic [65:0]      p_11_b;
-  logic [65:0]      p_21_b;
-  logic [65:0]      p_22_b;
-  logic [71:0]      e22_b;
 
-  // Factor entries 10 and 20 in cycles 19-20, then d1 + floor = P11 + floor
-  // - f10^2, v21 = P21 - f20 f10 and e22 = P22 + floor - f20^2 in cycles
-  // 21-23 (Q56), then entry 00 in cycle 24
   always_ff @(posedge clk) begin
-    if (step[15]) begin
-      p_11_b <= p_r[1];
-      p_21_b <= p_r[5];
-      p_22_b <= p_r[2];
+    if (phase_step[14]) begin
+      p_00_a <= p_r[0];
+      p_10_a <= p_r[3];
+      p_20_a <= p_r[4];
     end
-    if (step[32])
+    if (phase_step[18]) begin
+      p_11_a <= p_r[1];
+      p_21_a <= p_r[5];
+      p_22_a <= p_r[2];
+    end
+    if (phase_step[26]) begin
+      p_11_b <= p_11_a;
+      p_21_b <= p_21_a;
+      p_22_b <= p_22_a;
+    end
+    if (phase_step[40])
       e22_b <= square_0[2];
   end
 
+  // --------------------------------------------------------------------------
+  // E9 MACs
+  // --------------------------------------------------------------------------
+
+  // Newton products of pivot 0 fall on odd residues and those of pivot 1 on
+  // even ones, so the two share a MAC and pivot 2 has its own. The divide
+  // products of pivot 0 fill seven residues of one MAC, and those of pivots
+  // 1 and 2 (0, 2, 3, 4 and 7, 1) share another.
+  localparam int NEWTON = 64;
+  localparam int DIVIDE = 77;
+
+  logic              newton_load   [3];
+  logic              newton_negate [3];
+  logic [NEWTON-1:0] newton_offset [3];
+  logic [32:0]       newton_a      [3];
+  logic [30:0]       newton_b      [3];
+  logic [NEWTON-1:0] newton_total  [2];
+  logic              divide_load   [3];
+  logic              divide_negate [3];
+  logic [DIVIDE-1:0] divide_offset [3];
+  logic [44:0]       divide_a      [3];
+  logic [34:0]       divide_b      [3];
+  logic [DIVIDE-1:0] divide_total  [2];
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (33),
+    .B_WIDTH (31),
+    .WIDTH   (NEWTON)
+  ) u_newton_0 (
+    .clk           (clk),
+    .load          (newton_load[0] || newton_load[1]),
+    .negate        (newton_negate[0] || newton_negate[1]),
+    .offset        (newton_offset[0] | newton_offset[1]),
+    .second_offset ('0),
+    .a             (newton_a[0] | newton_a[1]),
+    .b             (newton_b[0] | newton_b[1]),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (newton_total[0])
+  );
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (33),
+    .B_WIDTH (31),
+    .WIDTH   (NEWTON)
+  ) u_newton_1 (
+    .clk           (clk),
+    .load          (newton_load[2]),
+    .negate        (newton_negate[2]),
+    .offset        (newton_offset[2]),
+    .second_offset ('0),
+    .a             (newton_a[2]),
+    .b             (newton_b[2]),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (newton_total[1])
+  );
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (45),
+    .B_WIDTH (35),
+    .WIDTH   (DIVIDE)
+  ) u_divide_0 (
+    .clk           (clk),
+    .load          (divide_load[0]),
+    .negate        (divide_negate[0]),
+    .offset        (divide_offset[0]),
+    .second_offset ('0),
+    .a             (divide_a[0]),
+    .b             (divide_b[0]),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (divide_total[0])
+  );
+
+  srt_kalman_cov_mac #(
+    .A_WIDTH (45),
+    .B_WIDTH (35),
+    .WIDTH   (DIVIDE)
+  ) u_divide_1 (
+    .clk           (clk),
+    .load          (divide_load[1] || divide_load[2]),
+    .negate        (divide_negate[1] || divide_negate[2]),
+    .offset        (divide_offset[1] | divide_offset[2]),
+    .second_offset ('0),
+    .a             (divide_a[1] | divide_a[2]),
+    .b             (divide_b[1] | divide_b[2]),
+    .sum_row       (),
+    .carry_row     (),
+    .total         (divide_total[1])
+  );
+
+  // Step 0 of the three pivots falls on residues 0, 7 and 6, so one
+  // normalizer serves them all.
+  logic [29:0] md;
+  logic [5:0]  half_length;
+  logic        positive;
+  logic [28:0] seed;
+  logic [29:0] seed_square;
+
+  srt_kalman_cov_norm u_norm (
+    .pivot       (({72{phase_step[PIVOT_0]}} & 72'($signed(p_00_a)))
+                  | ({72{phase_step[PIVOT_1]}} & square_0[0])
+                  | ({72{phase_step[PIVOT_2]}} & square_1[0])),
+    .md          (md),
+    .half_length (half_length),
+    .positive    (positive),
+    .seed        (seed),
+    .seed_square (seed_square)
+  );
+
+  // --------------------------------------------------------------------------
+  // E9 column 0
+  // --------------------------------------------------------------------------
+
+  // Factor entries 10 and 20 in cycles 27-28, then d1 + floor = P11 + floor
+  // - f10^2, v21 = P21 - f20 f10 and e22 = P22 + floor - f20^2 in cycles
+  // 29-31 (Q56), then entry 00 in cycle 32
   srt_kalman_cov_root #(
     .DIVIDES  (3),
     .SQUARES  (3),
     .DIAGONAL (16)
   ) u_root_0 (
-    .clk           (clk),
-    .step          (step[PIVOT_0 +: 18]),
-    .pivot         (72'($signed(p_r[0]))),
-    .numerator     ({72'($signed(p_r[4])), 72'($signed(p_r[3]))}),
-    .square_offset ({72'($signed(p_22_b)), 72'($signed(p_21_b)), 72'($signed(p_11_b))}),
-    .quotient      (quotient_0),
-    .square        (square_0)
+    .clk            (clk),
+    .step           (phase_step[PIVOT_0 +: 18]),
+    .pivot          (72'($signed(p_00_a))),
+    .numerator      ({72'($signed(p_20_a)), 72'($signed(p_10_a))}),
+    .square_offset  ({72'($signed(p_22_b)), 72'($signed(p_21_b)), 72'($signed(p_11_b))}),
+    .quotient       (quotient_0),
+    .square         (square_0),
+    .md_in          (md),
+    .half_length_in (half_length),
+    .positive_in    (positive),
+    .seed           (seed),
+    .seed_square    (seed_square),
+    .newton_load    (newton_load[0]),
+    .newton_negate  (newton_negate[0]),
+    .newton_offset  (newton_offset[0]),
+    .newton_a       (newton_a[0]),
+    .newton_b       (newton_b[0]),
+    .newton_total   (newton_total[0]),
+    .divide_load    (divide_load[0]),
+    .divide_negate  (divide_negate[0]),
+    .divide_offset  (divide_offset[0]),
+    .divide_a       (divide_a[0]),
+    .divide_b       (divide_b[0]),
+    .divide_total   (divide_total[0])
   );
 
   // --------------------------------------------------------------------------
   // E9 column 1
   // --------------------------------------------------------------------------
 
-  // Entry 21 in cycle 34, entry 11 in cycle 35, d2 + floor = e22 - f21^2 in
-  // cycle 36
+  // Entry 21 in cycle 42, entry 11 in cycle 43, d2 + floor = e22 - f21^2 in
+  // cycle 44
   srt_kalman_cov_root #(
     .DIVIDES  (2),
     .SQUARES  (1),
     .DIAGONAL (12)
   ) u_root_1 (
-    .clk           (clk),
-    .step          (step[PIVOT_1 +: 18]),
-    .pivot         (square_0[0]),
-    .numerator     ({72'd0, square_0[1]}),
-    .square_offset ({144'd0, e22_b}),
-    .quotient      (quotient_1),
-    .square        (square_1)
+    .clk            (clk),
+    .step           (phase_step[PIVOT_1 +: 18]),
+    .pivot          (square_0[0]),
+    .numerator      ({72'd0, square_0[1]}),
+    .square_offset  ({144'd0, e22_b}),
+    .quotient       (quotient_1),
+    .square         (square_1),
+    .md_in          (md),
+    .half_length_in (half_length),
+    .positive_in    (positive),
+    .seed           (seed),
+    .seed_square    (seed_square),
+    .newton_load    (newton_load[1]),
+    .newton_negate  (newton_negate[1]),
+    .newton_offset  (newton_offset[1]),
+    .newton_a       (newton_a[1]),
+    .newton_b       (newton_b[1]),
+    .newton_total   (newton_total[0]),
+    .divide_load    (divide_load[1]),
+    .divide_negate  (divide_negate[1]),
+    .divide_offset  (divide_offset[1]),
+    .divide_a       (divide_a[1]),
+    .divide_b       (divide_b[1]),
+    .divide_total   (divide_total[1])
   );
 
   // --------------------------------------------------------------------------
@@ -465,13 +639,30 @@ module srt_kalman_cov (
     .SQUARES  (0),
     .DIAGONAL (11)
   ) u_root_2 (
-    .clk           (clk),
-    .step          (step[PIVOT_2 +: 18]),
-    .pivot         (square_1[0]),
-    .numerator     ('0),
-    .square_offset ('0),
-    .quotient      (quotient_2),
-    .square        ()
+    .clk            (clk),
+    .step           (phase_step[PIVOT_2 +: 18]),
+    .pivot          (square_1[0]),
+    .numerator      ('0),
+    .square_offset  ('0),
+    .quotient       (quotient_2),
+    .square         (),
+    .md_in          (md),
+    .half_length_in (half_length),
+    .positive_in    (positive),
+    .seed           (seed),
+    .seed_square    (seed_square),
+    .newton_load    (newton_load[2]),
+    .newton_negate  (newton_negate[2]),
+    .newton_offset  (newton_offset[2]),
+    .newton_a       (newton_a[2]),
+    .newton_b       (newton_b[2]),
+    .newton_total   (newton_total[1]),
+    .divide_load    (divide_load[2]),
+    .divide_negate  (divide_negate[2]),
+    .divide_offset  (divide_offset[2]),
+    .divide_a       (divide_a[2]),
+    .divide_b       (divide_b[2]),
+    .divide_total   (divide_total[1])
   );
 
   // --------------------------------------------------------------------------
@@ -483,60 +674,58 @@ module srt_kalman_cov (
   logic [20:0] l10;
   logic [20:0] l20;
   logic [20:0] l21;
-  logic [7:0]  tag_d;
-  logic [62:0] x_d;
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l10 (
     .clk  (clk),
-    .load ({step[45], step[37], step[29], step[21]}),
+    .load ({phase_step[53], phase_step[45], phase_step[37], phase_step[29]}),
     .d    (stored(quotient_0[0])),
     .q    (l10)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l20 (
     .clk  (clk),
-    .load ({step[46], step[38], step[30], step[22]}),
+    .load ({phase_step[54], phase_step[46], phase_step[38], phase_step[30]}),
     .d    (stored(quotient_0[1])),
     .q    (l20)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (3)) u_l00 (
     .clk  (clk),
-    .load ({step[42], step[34], step[26]}),
+    .load ({phase_step[50], phase_step[42], phase_step[34]}),
     .d    (quotient_0[2][20:0]),
     .q    (l00)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l21 (
     .clk  (clk),
-    .load ({step[44], step[36]}),
+    .load ({phase_step[52], phase_step[44]}),
     .d    (stored(quotient_1[0])),
     .q    (l21)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l11 (
     .clk  (clk),
-    .load ({step[45], step[37]}),
+    .load ({phase_step[53], phase_step[45]}),
     .d    (quotient_1[1][20:0]),
     .q    (l11)
   );
 
-  srt_kalman_cov_delay #(.WIDTH (71), .STAGES (7)) u_pass (
+  // Tag and state pass on the window steps of in_valid
+  srt_kalman_cov_delay #(.WIDTH (71), .STAGES (9)) u_pass (
     .clk  (clk),
-    .load ({step[48], step[40], step[32], step[24], step[16], step[8], step[0]}),
+    .load ({step[64], step[56], step[48], step[40], step[32], step[24], step[16], step[8], step[0]}),
     .d    ({in_tag, in_x}),
-    .q    ({tag_d, x_d})
+    .q    ({p_tag, p_x})
   );
 
-  // Entry 22 is the last pivot's own register, written in the same cycle
+  // Entry 22 is the last pivot's own register, written in the same cycle.
+  // Both hold until the next bin's phase cycle DONE, which is at or after
+  // the output cycle.
   logic [104:0] factor_r;
 
   always_ff @(posedge clk) begin
-    if (step[DONE]) begin
+    if (phase_step[DONE])
       factor_r <= {l21, l20, l10, l11, l00};
-      p_x      <= x_d;
-      p_tag    <= tag_d;
-    end
   end
 
   assign p_new = {factor_r[104:42], quotient_2[0][20:0], factor_r[41:0]};

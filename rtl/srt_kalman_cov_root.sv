@@ -13,7 +13,24 @@ module srt_kalman_cov_root #(
   input  logic [1:0][71:0]  numerator,
   input  logic [2:0][71:0]  square_offset,
   output logic [2:0][39:0]  quotient,
-  output logic [2:0][71:0]  square
+  output logic [2:0][71:0]  square,
+  input  logic [29:0]       md_in,
+  input  logic [5:0]        half_length_in,
+  input  logic              positive_in,
+  input  logic [28:0]       seed,
+  input  logic [29:0]       seed_square,
+  output logic              newton_load,
+  output logic              newton_negate,
+  output logic [63:0]       newton_offset,
+  output logic [32:0]       newton_a,
+  output logic [30:0]       newton_b,
+  input  logic [63:0]       newton_total,
+  output logic              divide_load,
+  output logic              divide_negate,
+  output logic [76:0]       divide_offset,
+  output logic [44:0]       divide_a,
+  output logic [34:0]       divide_b,
+  input  logic [76:0]       divide_total
 );
 
   // step[c] marks cycle c after the pivot d + floor is first valid. The
@@ -22,6 +39,10 @@ module srt_kalman_cov_root #(
   // in cycle DIAGONAL, rounded straight to the stored Q19 entry. Square
   // k, offset - q0 q0, - q0 q1 or - q1 q1 of the first two quotients,
   // takes cycle 13 + k in the same unit.
+  if (DIAGONAL > 16) begin : g_diagonal_step
+    $error("srt_kalman_cov_root: the rounded numerators last until cycle 16");
+  end
+
   localparam int PIVOT      = 72;
   localparam int NUMERATOR  = 45;
   localparam int NEWTON     = 64;
@@ -50,48 +71,9 @@ module srt_kalman_cov_root #(
   // Normalization
   // --------------------------------------------------------------------------
 
-  // The pivot is md 2^(2h - 30), h its length halved and rounded up, with md
-  // in [2^28, 2^30). So k = 2h - 30, the shift of the root is 28 + h,
-  // pre = max(0, h - 5) and the quotient shift min(28 + h, 33).
-  // The leading nonzero bit pair selects md and the seed in the same cycle:
-  // a prefix OR over 36 pairs, a 36-way AND-OR select and the 8-input ROM,
-  // about the depth of an operand select and a Booth tree.
-  localparam int PAIRS = 36;
-
-  logic [PAIRS:1] pair_nonzero;
-  logic [PAIRS:1] leading;
-  logic [29:0]    md_in;
-  logic [5:0]     half_length_in;
-  logic           positive_in;
-  logic [28:0]    seed;
-  logic [29:0]    seed_square;
-
-  always_comb begin
-    logic [103:0] extended;
-    logic         higher;
-    for (int h = 1; h <= PAIRS; h++)
-      pair_nonzero[h] = (h == PAIRS) ? pivot[2*h-2] : (pivot[2*h-1] || pivot[2*h-2]);
-    higher = 1'b0;
-    for (int h = PAIRS; h >= 1; h--) begin
-      leading[h] = pair_nonzero[h] && !higher;
-      higher     = higher || pair_nonzero[h];
-    end
-    extended       = {2'd0, pivot[PIVOT-2:0], 31'd0};
-    md_in          = '0;
-    half_length_in = '0;
-    for (int h = 1; h <= PAIRS; h++) begin
-      md_in          = md_in | ({30{leading[h]}} & extended[2*h+1 +: 30]);
-      half_length_in = half_length_in | ({6{leading[h]}} & 6'(h));
-    end
-    positive_in = !pivot[PIVOT-1] && higher;
-  end
-
-  srt_rsqrt_rom u_rom (
-    .index  (md_in[29:22]),
-    .seed   (seed),
-    .square (seed_square)
-  );
-
+  // md, h and the seeds come from srt_kalman_cov_norm in step 0. With h the
+  // pivot length halved and rounded up, k = 2h - 30, the shift of the root
+  // is 28 + h, pre = max(0, h - 5) and the quotient shift min(28 + h, 33).
   logic [29:0] md_r;
   logic [5:0]  half_length_r;
   logic        positive_r;
@@ -118,7 +100,8 @@ module srt_kalman_cov_root #(
   // --------------------------------------------------------------------------
 
   // round_shift(v, pre) is formed as (v + 2^(pre - 1)) >> pre, the rounding
-  // bit in cycle 1, the sum in cycle 2 and the shift in cycle 3. The
+  // bit in cycle 1, the sum in cycle 2 and the shift in cycle 8, the last
+  // cycle in which h still holds, so the result lasts until cycle 16. The
   // diagonal is d = pivot - floor, and 0 when d < 0. A numerator of 2^44 or
   // more gives a quotient of at least 2^38, as y2 > 2^27, so the limit to 45
   // bits changes no result (see the quotient limit below).
@@ -126,7 +109,6 @@ module srt_kalman_cov_root #(
   logic [71:0]                 numerator_sum_r [DIVIDES];
   logic                        negative_r;
   logic signed [NUMERATOR-1:0] rounded_r       [DIVIDES];
-  logic signed [NUMERATOR-1:0] rounded_b       [DIVIDES];
   logic [71:0]                 rounding_bit_r;
 
   for (genvar i = 0; i < DIVIDES; i++) begin : g_numerator
@@ -164,15 +146,12 @@ module srt_kalman_cov_root #(
     if (step[2])
       for (int i = 0; i < DIVIDES; i++)
         numerator_sum_r[i] <= numerator_sum[i];
-    if (step[3])
+    if (step[8])
       for (int i = 0; i < DIVIDES; i++)
         if (i == DIVIDES - 1 && negative_r)
           rounded_r[i] <= '0;
         else
           rounded_r[i] <= NUMERATOR'(limit(80'($signed(numerator_sum_r[i]) >>> pre), NUMERATOR));
-    if (step[10])
-      for (int i = 0; i < DIVIDES; i++)
-        rounded_b[i] <= rounded_r[i];
   end
 
   // --------------------------------------------------------------------------
@@ -183,17 +162,13 @@ module srt_kalman_cov_root #(
   // sq1 = y1 y1 >> 28, t1 = 3 2^30 - (md sq1 >> 28). The subtraction rides
   // on a negated product with the offset 3 2^58 + 2^28 - 1, whose low part
   // turns the floor of md sq into the floor of the difference.
-  logic               newton_load;
-  logic               newton_negate;
-  logic signed [32:0] newton_a;
-  logic signed [30:0] newton_b;
-  logic [NEWTON-1:0]  newton_total;
   logic signed [32:0] t_r;
   logic signed [30:0] y1_r;
   logic signed [31:0] square_1_r;
 
   // Operands are selected by AND-OR on the one-hot steps, one level ahead
-  // of the Booth recoding.
+  // of the Booth recoding. Every MAC request is zero outside its steps, so
+  // pivots of different bins can share a MAC by ORing their requests.
   always_comb begin
     newton_load   = step[1] || step[3] || step[5] || step[7];
     newton_negate = step[1] || step[7];
@@ -201,24 +176,8 @@ module srt_kalman_cov_root #(
                     | ({33{step[5]}} & 33'(y1_r)) | ({33{step[7]}} & 33'(square_1_r));
     newton_b      = ({31{step[1] || step[7]}} & 31'(md_r)) | ({31{step[3]}} & 31'(seed_r))
                     | ({31{step[5]}} & y1_r);
+    newton_offset = {NEWTON{newton_negate}} & THREE_HALVES;
   end
-
-  srt_kalman_cov_mac #(
-    .A_WIDTH (33),
-    .B_WIDTH (31),
-    .WIDTH   (NEWTON)
-  ) u_newton (
-    .clk        (clk),
-    .load       (newton_load),
-    .accumulate (1'b0),
-    .negate     (newton_negate),
-    .offset     (newton_negate ? THREE_HALVES : '0),
-    .a          (newton_a),
-    .b          (newton_b),
-    .sum_row    (),
-    .carry_row  (),
-    .total      (newton_total)
-  );
 
   always_ff @(posedge clk) begin
     if (step[2] || step[8])
@@ -255,12 +214,6 @@ module srt_kalman_cov_root #(
   logic [5:0]                  divide_shift;
   logic                        positive_b;
   logic signed [30:0]          y2_r;
-  logic                        divide_load;
-  logic                        divide_negate;
-  logic [DIVIDE-1:0]           divide_offset;
-  logic signed [NUMERATOR-1:0] divide_a;
-  logic signed [34:0]          divide_b;
-  logic [DIVIDE-1:0]           divide_total;
   logic [39:0]                 quotient_r [3];
   logic [71:0]                 square_r   [3];
 
@@ -277,6 +230,13 @@ module srt_kalman_cov_root #(
 
   assign divide_shift = step[17] ? quotient_shift_c : quotient_shift_b;
 
+  // One shifter serves every quotient, with 9 more for the diagonal
+  logic [5:0]         result_shift;
+  logic signed [79:0] shifted;
+
+  assign result_shift = divide_shift + (step[DIAGONAL+1] ? 6'd9 : 6'd0);
+  assign shifted      = 80'($signed(divide_total)) >>> result_shift;
+
   always_comb begin
     logic [DIVIDE-1:0] rounding;
     logic [DIVIDE-1:0] stored_rounding;
@@ -291,7 +251,7 @@ module srt_kalman_cov_root #(
       divide_load   = divide_load || step[divide_step(i)];
       divide_offset = divide_offset
                       | ({DIVIDE{step[divide_step(i)]}} & ((i == DIVIDES - 1) ? stored_rounding : rounding));
-      divide_a      = divide_a | ({NUMERATOR{step[divide_step(i)]}} & rounded_b[i]);
+      divide_a      = divide_a | ({NUMERATOR{step[divide_step(i)]}} & rounded_r[i]);
       divide_b      = divide_b | ({35{step[divide_step(i)]}} & 35'(y2_r));
     end
     for (int k = 0; k < SQUARES; k++) begin
@@ -304,23 +264,6 @@ module srt_kalman_cov_root #(
     end
   end
 
-  srt_kalman_cov_mac #(
-    .A_WIDTH (NUMERATOR),
-    .B_WIDTH (35),
-    .WIDTH   (DIVIDE)
-  ) u_divide (
-    .clk        (clk),
-    .load       (divide_load),
-    .accumulate (1'b0),
-    .negate     (divide_negate),
-    .offset     (divide_offset),
-    .a          (divide_a),
-    .b          (divide_b),
-    .sum_row    (),
-    .carry_row  (),
-    .total      (divide_total)
-  );
-
   // A quotient of 2^34 or more is limited to 35 bits. Such an entry
   // saturates the stored factor either way, and its square is larger than
   // any P+ diagonal, so the next pivot is negative either way.
@@ -328,9 +271,9 @@ module srt_kalman_cov_root #(
     for (int i = 0; i < DIVIDES; i++)
       if (step[divide_step(i)+1]) begin
         if (i == DIVIDES - 1)
-          quotient_r[i] <= 40'(stored_diagonal(80'($signed(divide_total) >>> (divide_shift + 6'd9))));
+          quotient_r[i] <= 40'(stored_diagonal(shifted));
         else
-          quotient_r[i] <= 40'(limit(80'($signed(divide_total) >>> divide_shift), 35));
+          quotient_r[i] <= 40'(limit(shifted, 35));
       end
     for (int k = 0; k < SQUARES; k++)
       if (step[14+k])
