@@ -11,6 +11,7 @@
     "rtl/srt_kalman_cov_booth.sv",
     "rtl/srt_kalman_cov_delay.sv",
     "rtl/srt_kalman_cov_mac.sv",
+    "rtl/srt_kalman_cov_norm.sv",
     "rtl/srt_kalman_cov_root.sv",
     "rtl/srt_kalman_engine.sv",
     "rtl/srt_kalman_gain.sv",

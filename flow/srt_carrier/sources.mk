@@ -14,6 +14,7 @@ CARRIER_SOURCES := rtl/srt_pkg.sv \
                    rtl/srt_kalman_cov_booth.sv \
                    rtl/srt_kalman_cov_delay.sv \
                    rtl/srt_kalman_cov_mac.sv \
+                   rtl/srt_kalman_cov_norm.sv \
                    rtl/srt_kalman_cov_root.sv \
                    rtl/srt_kalman_engine.sv \
                    rtl/srt_kalman_gain.sv \

@@ -7,6 +7,7 @@ import argparse
 import math
 import pathlib
 import random
+import re
 import subprocess
 import sys
 
@@ -20,9 +21,17 @@ INIT_CYCLES = 147
 
 ORDER = 1
 SPACING = 2
-RESTART = 95
 DROP = 4
 LATE_MODEL = 8
+
+
+def package_constant(name):
+    text = (pathlib.Path(__file__).resolve().parents[2] / "rtl" / "srt_pkg.sv").read_text()
+    return int(re.search(r"localparam int %s\s*=\s*(\d+);" % name, text).group(1))
+
+
+# Shortest distance from a dropped block's last bin to a new bin 0
+RESTART = package_constant("KALMAN_LATENCY_K") + package_constant("KALMAN_LATENCY_COV") + 12
 
 SOURCES = [
     "rtl/srt_pkg.sv",
