@@ -28,8 +28,8 @@ module srt_kalman_gain (
   output logic [62:0]  k_x
 );
 
-  // The schedule below places x in cycle 23 and the last gain row in cycle
-  // 30, for KALMAN_LATENCY_X = 24 and KALMAN_LATENCY_K = 32.
+  // The schedule below places x in cycle 23 and the last gain entries in
+  // cycle 30, for KALMAN_LATENCY_X = 24 and KALMAN_LATENCY_K = 32.
   localparam int LAST   = srt_pkg::KALMAN_LATENCY_K;
   localparam int X_DONE = srt_pkg::KALMAN_LATENCY_X - 1;
   localparam int K_DONE = srt_pkg::KALMAN_LATENCY_K - 1;
@@ -202,19 +202,10 @@ module srt_kalman_gain (
   pass_t        pass_d;
   logic [125:0] state_l_r;
   logic [35:0]  w_word_r;
-  logic [62:0]  pred_r;
-  logic [62:0]  pred_c;
-  logic [62:0]  state_x_r;
-  logic [62:0]  error_r;
-  logic [62:0]  ref_step_r;
 
   always_ff @(posedge clk) begin
-    if (step[0]) begin
-      pass_r     <= {in_pred, in_tag, in_state_l, in_w, cfg_q, cfg_r};
-      state_x_r  <= in_state_x;
-      error_r    <= in_error;
-      ref_step_r <= ref_step;
-    end
+    if (step[0])
+      pass_r <= {in_pred, in_tag, in_state_l, in_w, cfg_q, cfg_r};
     if (step[8])
       pass_b <= pass_r;
     if (step[16])
@@ -225,8 +216,6 @@ module srt_kalman_gain (
 
   assign state_l_r = pass_r.state_l;
   assign w_word_r  = pass_r.w;
-  assign pred_r    = pass_r.pred;
-  assign pred_c    = pass_c.pred;
 
   // --------------------------------------------------------------------------
   // E1, E2 products and innovation
@@ -251,9 +240,7 @@ module srt_kalman_gain (
   logic signed [11:0] w_value [3];
   logic [2:0][22:0]   nu_sum;
   logic [2:0][22:0]   nu_carry;
-  logic [2:0][22:0]   nu_sum_r;
-  logic [2:0][22:0]   nu_carry_r;
-  logic [2:0][22:0]   nu_r;
+  logic [2:0][22:0]   nu_b;
 
   always_comb begin
     for (int k = 0; k < 6; k++)
@@ -292,8 +279,10 @@ module srt_kalman_gain (
     );
   end
 
-  // nu = (xs - st) + e - xp, exact in 23 bits, as xs + ~st + e + ~xp + 2
-  // in two rows in cycle 1 and added in cycle 2
+  // nu = (xs - st) + e - xp, exact in 23 bits, as xs + ~st + e + ~xp + 2,
+  // formed from the ports in cycle 0 and copied in cycle 8 for h
+  logic [2:0][22:0] nu_r;
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [22:0] a;
@@ -303,10 +292,10 @@ module srt_kalman_gain (
       logic [22:0] sum_1;
       logic [22:0] carry_1;
       logic [22:0] majority;
-      a           = 23'($signed(state_x_r[21*k +: 21]));
-      b           = ~23'($signed(ref_step_r[21*k +: 21]));
-      c           = 23'($signed(error_r[21*k +: 21]));
-      d           = ~23'($signed(pred_r[21*k +: 21]));
+      a           = 23'($signed(in_state_x[21*k +: 21]));
+      b           = ~23'($signed(ref_step[21*k +: 21]));
+      c           = 23'($signed(in_error[21*k +: 21]));
+      d           = ~23'($signed(in_pred[21*k +: 21]));
       majority    = (a & b) | (a & c) | (b & c);
       sum_1       = a ^ b ^ c;
       carry_1     = {majority[21:0], 1'b1};
@@ -317,15 +306,15 @@ module srt_kalman_gain (
   end
 
   always_ff @(posedge clk) begin
-    if (step[1]) begin
-      e_sum_r    <= e_sum;
-      e_carry_r  <= e_carry;
-      nu_sum_r   <= nu_sum;
-      nu_carry_r <= nu_carry;
-    end
-    if (step[2])
+    if (step[0])
       for (int k = 0; k < 3; k++)
-        nu_r[k] <= 23'(wide_add(wide_t'(nu_sum_r[k]), wide_t'(nu_carry_r[k]), 1'b1));
+        nu_r[k] <= 23'(wide_add(wide_t'(nu_sum[k]), wide_t'(nu_carry[k]), 1'b1));
+    if (step[8])
+      nu_b <= nu_r;
+    if (step[1]) begin
+      e_sum_r   <= e_sum;
+      e_carry_r <= e_carry;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -434,233 +423,205 @@ module srt_kalman_gain (
       pn_c <= pn_b;
   end
 
+
   // --------------------------------------------------------------------------
-  // Group G1: E4 adjugate, determinant, h and u products
+  // Group 1: E4 adjugate, determinant and h
   // --------------------------------------------------------------------------
 
-  // Cycle 6: the 12 adjugate products, two slices each
-  // Cycle 9: the determinant (units 18-23) and h (units 0-17)
-  // Cycle 13: u (units 0-17)
-  // Odd units take the high slice of b, so their rows are placed 15 bits up.
-  localparam int G1_A = 59;
-  localparam int G1_B = 18;
+  // Cycles 6, 7: adjugate entry t on unit t, the second product negated
+  // Cycles 9, 10: determinant term k on unit k, high slice of adj then low
+  // Cycles 9-12: h_i on unit 3 + i (three high slices, then low slice 0)
+  //              and on unit i in cycles 11, 12 (low slices 1 and 2)
+  // A unit adds its own rows when it holds, moved up 30 bits when it lifts,
+  // so the high slices are summed before the low slice is added.
+  localparam int G1_A = 31;
+  localparam int G1_B = 30;
   localparam int G1_W = 90;
 
   // Operands of the adjugate products, entry by entry, the second negated
   localparam logic [47:0] ADJ_A = 48'h044325304051;
   localparam logic [47:0] ADJ_B = 48'h531534314252;
 
-  logic [G1_A-1:0]       g1_a      [24];
-  logic [G1_B-1:0]       g1_b      [24];
-  logic                  g1_negate [24];
-  wire [23:0][G1_W-1:0]  g1_sum;
-  wire [23:0][G1_W-1:0]  g1_carry;
-  logic [23:0][G1_W-1:0] g1_sum_r;
-  logic [23:0][G1_W-1:0] g1_carry_r;
+  function automatic logic [G1_A-1:0] adj_slice(input logic [58:0] value, input logic high);
+    return high ? G1_A'($signed(value[58:30])) : {1'b0, value[29:0]};
+  endfunction
 
-  logic [5:0][58:0] adj_r;
-  logic [2:0][36:0] h_r;
+  logic [G1_A-1:0]       g1_a      [6];
+  logic [G1_B-1:0]       g1_b      [6];
+  logic                 g1_negate [6];
+  logic                 g1_hold   [6];
+  logic                 g1_lift   [6];
+  logic                 g1_load   [6];
+  logic [G1_W-1:0]       g1_addend [6];
+  logic [G1_W-1:0]       g1_feed   [6];
+  wire [5:0][G1_W-1:0]   g1_sum;
+  wire [5:0][G1_W-1:0]   g1_carry;
+  logic [5:0][G1_W-1:0]  g1_sum_r;
+  logic [5:0][G1_W-1:0]  g1_carry_r;
+  logic [5:0][58:0]     adj_r;
 
   always_comb begin
-    for (int m = 0; m < 24; m++) begin
-      logic high;
-      high         = (m % 2) == 1;
-      g1_a[m]      = '0;
-      g1_b[m]      = '0;
-      g1_negate[m] = 1'b0;
-      if (step[6]) begin
-        g1_a[m]      = G1_A'($signed(sn_r[digit(ADJ_A, m/2)]));
-        g1_b[m]      = G1_B'(b_slice(wide_t'($signed(sn_r[digit(ADJ_B, m/2)])), high));
-        g1_negate[m] = (m / 2) % 2 == 1;
+    for (int t = 0; t < 6; t++) begin
+      g1_a[t]      = '0;
+      g1_b[t]      = '0;
+      g1_negate[t] = 1'b0;
+      g1_hold[t]   = 1'b0;
+      g1_lift[t]   = 1'b0;
+      g1_load[t]   = 1'b0;
+      if (step[6] || step[7]) begin
+        g1_a[t]      = G1_A'($signed(sn_r[digit(ADJ_A, 2*t + int'(step[7]))]));
+        g1_b[t]      = G1_B'($signed(sn_r[digit(ADJ_B, 2*t + int'(step[7]))]));
+        g1_negate[t] = step[7];
+        g1_hold[t]   = step[7];
+        g1_load[t]   = 1'b1;
       end
-      if (step[9]) begin
-        if (m < 18) begin
-          g1_a[m] = adj_r[pair(m / 6, (m % 6) / 2)];
-          g1_b[m] = G1_B'(b_slice(wide_t'($signed(nu_r[(m % 6) / 2])), high));
-        end else begin
-          g1_a[m] = adj_r[pair((m - 18) / 2, 0)];
-          g1_b[m] = G1_B'(b_slice(wide_t'($signed(sn_r[pair(0, (m - 18) / 2)])), high));
-        end
+      if (t < 3 && (step[9] || step[10])) begin
+        g1_a[t]    = adj_slice(adj_r[pair(t, 0)], step[9]);
+        g1_b[t]    = G1_B'($signed(sn_r[pair(0, t)]));
+        g1_hold[t] = step[10];
+        g1_lift[t] = step[10];
+        g1_load[t] = 1'b1;
       end
-      if (step[13] && m < 18) begin
-        g1_a[m] = G1_A'($signed(h_r[(m % 6) / 2]));
-        g1_b[m] = G1_B'(b_slice(wide_t'($signed(pn_r[pair(m / 6, (m % 6) / 2)])), high));
+      if (t < 3 && (step[11] || step[12])) begin
+        g1_a[t]    = adj_slice(adj_r[pair(t, step[11] ? 1 : 2)], 1'b0);
+        g1_b[t]    = G1_B'($signed(nu_b[step[11] ? 1 : 2]));
+        g1_hold[t] = step[12];
+        g1_load[t] = 1'b1;
       end
+      if (t >= 3 && (step[9] || step[10] || step[11] || step[12])) begin
+        int k;
+        k = step[10] ? 1 : (step[11] ? 2 : 0);
+        g1_a[t]    = adj_slice(adj_r[pair(t - 3, k)], !step[12]);
+        g1_b[t]    = G1_B'($signed(nu_b[k]));
+        g1_hold[t] = !step[9];
+        g1_lift[t] = step[12];
+        g1_load[t] = 1'b1;
+      end
+      g1_addend[t] = g1_hold[t] ? (g1_lift[t] ? g1_sum_r[t] << 30 : g1_sum_r[t]) : '0;
+      g1_feed[t]   = g1_hold[t] ? (g1_lift[t] ? g1_carry_r[t] << 30 : g1_carry_r[t]) : '0;
     end
   end
 
-  for (genvar m = 0; m < 24; m++) begin : g_unit_g1
-    srt_booth_mult #(
+  for (genvar t = 0; t < 6; t++) begin : g_unit_g1
+    srt_kalman_gain_tree #(
       .A_WIDTH (G1_A),
       .B_WIDTH (G1_B),
       .WIDTH   (G1_W)
     ) u_product (
-      .a         (g1_a[m]),
-      .b         (g1_b[m]),
-      .negate    (g1_negate[m]),
-      .addend    ('0),
-      .sum_row   (g1_sum[m]),
-      .carry_row (g1_carry[m])
+      .a            (g1_a[t]),
+      .b            (g1_b[t]),
+      .negate       (g1_negate[t]),
+      .addend_sum   (g1_addend[t]),
+      .addend_carry (g1_feed[t]),
+      .sum_row      (g1_sum[t]),
+      .carry_row    (g1_carry[t])
     );
 
     always_ff @(posedge clk) begin
-      if (step[6] || step[9] || step[13]) begin
-        g1_sum_r[m]   <= g1_sum[m] << (15 * (m % 2));
-        g1_carry_r[m] <= g1_carry[m] << (15 * (m % 2));
+      if (g1_load[t]) begin
+        g1_sum_r[t]   <= g1_sum[t];
+        g1_carry_r[t] <= g1_carry[t];
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // E4 adjugate and scale width
+  // Group 1 sums
   // --------------------------------------------------------------------------
 
-  logic [7:0][59:0] adj_rows [6];
-  wire [5:0][59:0]  adj_sum;
-  wire [5:0][59:0]  adj_carry;
-  logic [5:0][59:0] adj_sum_r;
-  logic [5:0][59:0] adj_carry_r;
-  logic [5:0][57:0] magnitude_r;
-  logic [57:0]      magnitude_or;
-  logic [5:0]       width_r;
-  logic [G1_W-1:0]  round_r;
+  // Adders 0-2 take the adjugate in cycle 8, the determinant (adder 0) in
+  // cycle 11 and h_i with its rounding row in cycle 13. Adders 3-5 take the
+  // adjugate only.
+  //
+  // width is the length of the largest |adj|. A negative entry enters the
+  // OR as its complement, which has the leading 1 of the magnitude unless the
+  // magnitude is a power of 2, where the complement is all ones below it and
+  // one more bit is set.
+  logic [5:0][G1_W-1:0]  merge_rows [3];
+  wire [2:0][G1_W-1:0]   merge_sum;
+  wire [2:0][G1_W-1:0]   merge_carry;
+  wide_t                merge_total [6];
+  logic [57:0]          magnitude_or;
+  logic [57:0]          magnitude_or_r;
+  logic [5:0]           width_r;
+  logic [G1_W-1:0]       round_r;
+  logic [G1_W-1:0]       det_raw_r;
+  logic [2:0][G1_W-1:0]  triple_r;
+  logic [2:0][36:0]     h_r;
 
   always_comb begin
-    for (int a = 0; a < 6; a++)
-      for (int u = 0; u < 4; u++) begin
-        adj_rows[a][2*u]   = 60'(g1_sum_r[4*a+u]);
-        adj_rows[a][2*u+1] = 60'(g1_carry_r[4*a+u]);
+    for (int t = 0; t < 3; t++) begin
+      merge_rows[t]    = '0;
+      merge_rows[t][0] = g1_sum_r[t];
+      merge_rows[t][1] = g1_carry_r[t];
+      if (step[11] && t == 0)
+        for (int u = 1; u < 3; u++) begin
+          merge_rows[t][2*u]   = g1_sum_r[u];
+          merge_rows[t][2*u+1] = g1_carry_r[u];
+        end
+      if (step[13]) begin
+        merge_rows[t][2] = g1_sum_r[3+t];
+        merge_rows[t][3] = g1_carry_r[3+t];
+        merge_rows[t][4] = round_r;
       end
+    end
   end
 
-  for (genvar a = 0; a < 6; a++) begin : g_adjugate
+  for (genvar t = 0; t < 3; t++) begin : g_merge
     srt_kalman_gain_csa #(
-      .WIDTH (60),
-      .ROWS  (8)
+      .WIDTH (G1_W),
+      .ROWS  (6)
     ) u_rows (
-      .rows      (adj_rows[a]),
-      .sum_row   (adj_sum[a]),
-      .carry_row (adj_carry[a])
+      .rows      (merge_rows[t]),
+      .sum_row   (merge_sum[t]),
+      .carry_row (merge_carry[t])
     );
   end
 
-  // width is the length of the largest |adj|, taken from the OR of the
-  // magnitudes. The negation is a second prefix sum beside the first, not
-  // behind it.
-  //
-  // The rounding row of h, 2^(width - 13), is the leading 1 of that OR moved
+  always_comb begin
+    for (int t = 0; t < 3; t++)
+      merge_total[t] = wide_add(wide_t'(merge_sum[t]), wide_t'(merge_carry[t]), 1'b0);
+    for (int t = 3; t < 6; t++)
+      merge_total[t] = wide_add(wide_t'(g1_sum_r[t][59:0]), wide_t'(g1_carry_r[t][59:0]), 1'b0);
+    magnitude_or = '0;
+    for (int t = 0; t < 6; t++) begin
+      logic [57:0] complement;
+      logic        power;
+      complement   = merge_total[t][57:0] ^ {58{merge_total[t][59]}};
+      power        = merge_total[t][59] && ((complement >> 1) & ~complement) == '0;
+      magnitude_or = magnitude_or | complement | (power ? {complement[56:0], 1'b1} : '0);
+    end
+  end
+
+  // The rounding row of h, 2^(width - 13), is the leading 1 of the OR moved
   // down 12 bits, so it is formed beside the length rather than decoded
   // from it.
   always_ff @(posedge clk) begin
-    if (step[7]) begin
-      adj_sum_r   <= adj_sum;
-      adj_carry_r <= adj_carry;
-    end
     if (step[8]) begin
-      for (int a = 0; a < 6; a++) begin
-        logic [59:0] inverted_sum;
-        logic [59:0] inverted_carry;
-        wide_t       value;
-        wide_t       negated;
-        inverted_sum   = ~adj_sum_r[a];
-        inverted_carry = ~adj_carry_r[a];
-        value          = wide_add(wide_t'(adj_sum_r[a]), wide_t'(adj_carry_r[a]), 1'b0);
-        negated        = wide_add(wide_t'(inverted_sum ^ inverted_carry),
-                                  wide_t'({inverted_sum[58:0] & inverted_carry[58:0], 1'b1}), 1'b1);
-        adj_r[a]       <= value[58:0];
-        magnitude_r[a] <= value[59] ? negated[57:0] : value[57:0];
-      end
+      for (int t = 0; t < 6; t++)
+        adj_r[t] <= merge_total[t][58:0];
+      magnitude_or_r <= magnitude_or;
     end
-    if (step[9])
-      width_r <= 6'(bit_length(128'(magnitude_or)));
-  end
-
-  always_comb begin
-    magnitude_or = '0;
-    for (int a = 0; a < 6; a++)
-      magnitude_or = magnitude_or | magnitude_r[a];
-  end
-
-  // --------------------------------------------------------------------------
-  // Determinant, h and u sums
-  // --------------------------------------------------------------------------
-
-  // The rounding of h and u enters as one more row
-  logic [11:0][G1_W-1:0] det_rows;
-  logic [12:0][G1_W-1:0] triple_rows [3];
-  logic [G1_W-1:0]       det_sum;
-  logic [G1_W-1:0]       det_carry;
-  wire [2:0][G1_W-1:0]   triple_sum;
-  wire [2:0][G1_W-1:0]   triple_carry;
-  logic [G1_W-1:0]       det_sum_r;
-  logic [G1_W-1:0]       det_carry_r;
-  logic [2:0][G1_W-1:0]  triple_sum_r;
-  logic [2:0][G1_W-1:0]  triple_carry_r;
-  logic [G1_W-1:0]       det_raw_r;
-  logic [2:0][G1_W-1:0]  triple_r;
-  logic signed [7:0]     update_shift;
-  logic signed [7:0]     update_shift_r;
-  logic signed [7:0]     drop_r;
-  logic signed [7:0]     drop_b;
-  logic signed [7:0]     drop_c;
-
-  always_comb begin
-    for (int u = 0; u < 6; u++) begin
-      det_rows[2*u]   = g1_sum_r[18+u];
-      det_rows[2*u+1] = g1_carry_r[18+u];
-    end
-    for (int i = 0; i < 3; i++) begin
-      for (int u = 0; u < 6; u++) begin
-        triple_rows[i][2*u]   = g1_sum_r[6*i+u];
-        triple_rows[i][2*u+1] = g1_carry_r[6*i+u];
-      end
-      triple_rows[i][12] = round_r;
-    end
-  end
-
-  srt_kalman_gain_csa #(
-    .WIDTH (G1_W),
-    .ROWS  (12)
-  ) u_det_rows (
-    .rows      (det_rows),
-    .sum_row   (det_sum),
-    .carry_row (det_carry)
-  );
-
-  for (genvar i = 0; i < 3; i++) begin : g_triple
-    srt_kalman_gain_csa #(
-      .WIDTH (G1_W),
-      .ROWS  (13)
-    ) u_rows (
-      .rows      (triple_rows[i]),
-      .sum_row   (triple_sum[i]),
-      .carry_row (triple_carry[i])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[9])
-      round_r <= G1_W'(leading_one(64'(magnitude_or)) >> 12);
-    if (step[13])
-      round_r <= (update_shift >= 8'sd1)
-                 ? G1_W'(1) << (((update_shift > 8'sd68) ? 8'sd68 : update_shift) - 8'sd1) : '0;
-    if (step[10]) begin
-      det_sum_r   <= det_sum;
-      det_carry_r <= det_carry;
-    end
-    if (step[10] || step[14]) begin
-      triple_sum_r   <= triple_sum;
-      triple_carry_r <= triple_carry;
+    if (step[9]) begin
+      width_r <= 6'(bit_length(128'(magnitude_or_r)));
+      round_r <= G1_W'(leading_one(64'(magnitude_or_r)) >> 12);
     end
     if (step[11])
-      det_raw_r <= G1_W'(wide_add(wide_t'(det_sum_r), wide_t'(det_carry_r), 1'b0));
-    if (step[11] || step[15])
+      det_raw_r <= G1_W'(merge_total[0]);
+    if (step[13])
       for (int i = 0; i < 3; i++)
-        triple_r[i] <= G1_W'(wide_add(wide_t'(triple_sum_r[i]), wide_t'(triple_carry_r[i]), 1'b0));
+        triple_r[i] <= G1_W'(merge_total[i]);
+    if (step[14])
+      for (int i = 0; i < 3; i++) begin
+        wide_t shifted;
+        shifted = wide_t'($signed(triple_r[i])) << 12;
+        shifted = wide_t'($signed(shifted) >>> width_r);
+        h_r[i] <= shifted[36:0];
+      end
   end
 
   // --------------------------------------------------------------------------
-  // E5 determinant length, h and the scaled adjugate
+  // E5 determinant length and the scaled adjugate
   // --------------------------------------------------------------------------
 
   // det = max(raw, 1), so n = 1 when raw is zero or negative
@@ -688,28 +649,23 @@ module srt_kalman_gain (
         length_r <= 7'(length);
         lead_r   <= 7'(8'd88 - length);
       end
-      for (int i = 0; i < 3; i++) begin
-        wide_t shifted;
-        shifted = wide_t'($signed(triple_r[i])) << 12;
-        shifted = wide_t'($signed(shifted) >>> width_r);
-        h_r[i] <= shifted[36:0];
-      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // E5 reciprocal
+  // Group 2: reciprocal and u
   // --------------------------------------------------------------------------
 
-  // md holds the leading 32 bits of det. Two Newton steps follow the seed on
-  // one pair of slice units: md rd in cycles 14 and 18, rd e in 16 and 20.
-  // The first product is negated with 2^64 + 2^31 - 1 added, so its sum
-  // shifted by 31 is e = 2^33 - (md rd >> 31) with no second carry chain.
-  // Over the seed table rd stays in [2^31, 2^32) and e below 2^34; rd is
-  // kept in 34 bits and e in 36.
-  localparam int RN_A = 34;
-  localparam int RN_B = 21;
-  localparam int RN_W = 68;
+  // Unit 0: md rd in cycles 14 and 18, rd e in 16 and 20, u_0 in 15, 17, 19
+  // Unit 1: u_1 in cycles 15-17, u_2 in 18-20
+  // md holds the leading 32 bits of det. The first Newton product is negated
+  // with 2^64 + 2^31 - 1 added, so its sum shifted by 31 is
+  // e = 2^33 - (md rd >> 31) with no second carry chain. Over the seed table
+  // rd stays in [2^31, 2^32) and e below 2^34; rd is kept in 34 bits and e
+  // in 36. The rounding row of u enters with its first product.
+  localparam int G2_A = 37;
+  localparam int G2_B = 34;
+  localparam int G2_W = 70;
 
   logic [31:0]          md_r;
   logic [32:0]          seed;
@@ -717,15 +673,12 @@ module srt_kalman_gain (
   logic [33:0]          rd_r;
   logic [35:0]          e_r;
   logic [31:0]          md_in;
-  logic [RN_A-1:0]      rn_a;
-  logic [1:0][RN_W-1:0] rn_addend;
-  logic [RN_B-1:0]      rn_b [2];
-  logic                 rn_negate;
-  wire [1:0][RN_W-1:0]  rn_sum;
-  wire [1:0][RN_W-1:0]  rn_carry;
-  logic [1:0][RN_W-1:0] rn_sum_r;
-  logic [1:0][RN_W-1:0] rn_carry_r;
-  wide_t                rn_total;
+  logic signed [7:0]    update_shift;
+  logic signed [7:0]    update_shift_r;
+  logic signed [7:0]    drop_r;
+  logic signed [7:0]    drop_b;
+  logic signed [7:0]    drop_c;
+  logic [G2_W-1:0]       u_round_r;
 
   always_comb begin
     logic [87:0] normalized;
@@ -738,53 +691,93 @@ module srt_kalman_gain (
     .seed  (seed)
   );
 
-  always_comb begin
-    rn_a      = '0;
-    rn_negate = 1'b0;
-    rn_addend = '0;
-    for (int s = 0; s < 2; s++)
-      rn_b[s] = '0;
-    if (step[14] || step[18]) begin
-      rn_a      = step[14] ? rd0_r : rd_r;
-      rn_negate = 1'b1;
-      rn_addend[0] = (RN_W'(1) << 64) + (RN_W'(1) << 31) - RN_W'(1);
-      for (int s = 0; s < 2; s++)
-        rn_b[s] = RN_B'(b_slice(wide_t'(md_r), s[0]));
-    end
-    if (step[16] || step[20]) begin
-      rn_a = step[16] ? rd0_r : rd_r;
-      for (int s = 0; s < 2; s++)
-        rn_b[s] = RN_B'(b_slice(wide_t'($signed(e_r)), s[0]));
-    end
-  end
-
-  for (genvar m = 0; m < 2; m++) begin : g_unit_rn
-    srt_booth_mult #(
-      .A_WIDTH (RN_A),
-      .B_WIDTH (RN_B),
-      .WIDTH   (RN_W)
-    ) u_product (
-      .a         (rn_a),
-      .b         (rn_b[m]),
-      .negate    (rn_negate),
-      .addend    (rn_addend[m]),
-      .sum_row   (rn_sum[m]),
-      .carry_row (rn_carry[m])
-    );
-
-    always_ff @(posedge clk) begin
-      if (step[14] || step[16] || step[18] || step[20]) begin
-        rn_sum_r[m]   <= rn_sum[m] << (15 * m);
-        rn_carry_r[m] <= rn_carry[m] << (15 * m);
-      end
-    end
-  end
-
   // total - 33 of the model, whose rounding row for u is formed with it
   assign update_shift = 8'sd10 + 8'(length_r) - 8'(width_r);
 
-  assign rn_total = sum4(wide_t'(rn_sum_r[0]), wide_t'(rn_carry_r[0]),
-                         wide_t'(rn_sum_r[1]), wide_t'(rn_carry_r[1]), 2'b00);
+  logic [G2_A-1:0]       g2_a      [2];
+  logic [G2_B-1:0]       g2_b      [2];
+  logic                 g2_negate [2];
+  logic                 g2_hold   [2];
+  logic [G2_W-1:0]       g2_addend [2];
+  logic [G2_W-1:0]       g2_feed   [2];
+  wire [1:0][G2_W-1:0]   g2_sum;
+  wire [1:0][G2_W-1:0]   g2_carry;
+  logic [G2_W-1:0]       newton_sum_r;
+  logic [G2_W-1:0]       newton_carry_r;
+  logic [1:0][G2_W-1:0]  u_sum_r;
+  logic [1:0][G2_W-1:0]  u_carry_r;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      g2_a[m]      = '0;
+      g2_b[m]      = '0;
+      g2_negate[m] = 1'b0;
+      g2_hold[m]   = 1'b0;
+      g2_addend[m] = '0;
+    end
+    if (step[14] || step[18]) begin
+      g2_a[0]      = G2_A'(step[14] ? rd0_r : rd_r);
+      g2_b[0]      = G2_B'(md_r);
+      g2_negate[0] = 1'b1;
+      g2_addend[0] = (G2_W'(1) << 64) + (G2_W'(1) << 31) - G2_W'(1);
+    end
+    if (step[16] || step[20]) begin
+      g2_a[0] = G2_A'($signed(e_r));
+      g2_b[0] = G2_B'(step[16] ? rd0_r : rd_r);
+    end
+    if (step[15] || step[17] || step[19]) begin
+      int k;
+      k = step[15] ? 0 : (step[17] ? 1 : 2);
+      g2_a[0]      = G2_A'($signed(h_r[k]));
+      g2_b[0]      = G2_B'($signed(pn_b[pair(0, k)]));
+      g2_hold[0]   = !step[15];
+      g2_addend[0] = step[15] ? u_round_r : u_sum_r[0];
+    end
+    for (int s = 15; s <= 20; s++)
+      if (step[s]) begin
+        int i;
+        int k;
+        i = (s <= 17) ? 1 : 2;
+        k = (s - 15) % 3;
+        g2_a[1]      = G2_A'($signed(h_r[k]));
+        g2_b[1]      = G2_B'($signed(pn_b[pair(i, k)]));
+        g2_hold[1]   = k != 0;
+        g2_addend[1] = (k == 0) ? u_round_r : u_sum_r[1];
+      end
+    for (int m = 0; m < 2; m++)
+      g2_feed[m] = g2_hold[m] ? u_carry_r[m] : '0;
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_unit_g2
+    srt_kalman_gain_tree #(
+      .A_WIDTH (G2_A),
+      .B_WIDTH (m == 0 ? G2_B : 30),
+      .WIDTH   (G2_W)
+    ) u_product (
+      .a            (g2_a[m]),
+      .b            (g2_b[m][(m == 0 ? G2_B : 30)-1:0]),
+      .negate       (g2_negate[m]),
+      .addend_sum   (g2_addend[m]),
+      .addend_carry (g2_feed[m]),
+      .sum_row      (g2_sum[m]),
+      .carry_row    (g2_carry[m])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Group 2 sums
+  // --------------------------------------------------------------------------
+
+  // u'' = round_shift(u, total - 33) is saturated to 26 bits, since
+  // rd >= 2^31 makes any value beyond that saturate x+ as well. The add and
+  // the shift of u share one cycle: u_1 in cycle 18, u_0 in 20, u_2 in 21.
+  logic [2:0][25:0] update_r;
+  wide_t            newton_total;
+  wide_t            u_total;
+
+  assign newton_total = wide_add(wide_t'(newton_sum_r), wide_t'(newton_carry_r), 1'b0);
+  assign u_total      = step[20] ? wide_add(wide_t'(u_sum_r[0]), wide_t'(u_carry_r[0]), 1'b0)
+                                 : wide_add(wide_t'(u_sum_r[1]), wide_t'(u_carry_r[1]), 1'b0);
 
   always_ff @(posedge clk) begin
     if (step[13]) begin
@@ -792,11 +785,28 @@ module srt_kalman_gain (
       rd0_r          <= 34'(seed);
       update_shift_r <= update_shift;
       drop_r         <= 8'sd11 + 8'(length_r) - 8'(width_r);
+      u_round_r      <= (update_shift >= 8'sd1)
+                        ? G2_W'(1) << (((update_shift > 8'sd68) ? 8'sd68 : update_shift) - 8'sd1) : '0;
+    end
+    if (step[14] || step[16] || step[18] || step[20]) begin
+      newton_sum_r   <= g2_sum[0];
+      newton_carry_r <= g2_carry[0];
+    end
+    if (step[15] || step[17] || step[19]) begin
+      u_sum_r[0]   <= g2_sum[0];
+      u_carry_r[0] <= g2_carry[0];
+    end
+    if (step[15] || step[16] || step[17] || step[18] || step[19] || step[20]) begin
+      u_sum_r[1]   <= g2_sum[1];
+      u_carry_r[1] <= g2_carry[1];
     end
     if (step[15] || step[19])
-      e_r <= rn_total[66:31];
+      e_r <= newton_total[66:31];
     if (step[17] || step[21])
-      rd_r <= rn_total[65:32];
+      rd_r <= newton_total[65:32];
+    if (step[18] || step[20] || step[21])
+      update_r[step[18] ? 1 : (step[20] ? 0 : 2)]
+        <= 26'(shift_saturate(wide_t'($signed(u_total[G2_W-1:0])), update_shift_r, 26, 26));
     if (step[21])
       drop_b <= drop_r;
     if (step[25])
@@ -804,174 +814,147 @@ module srt_kalman_gain (
   end
 
   // --------------------------------------------------------------------------
-  // E7 update
+  // Group 3: x+, C and K products
   // --------------------------------------------------------------------------
 
-  // x+ = sat(xp + round_shift(u'' rd, 33)) with u'' = round_shift(u,
-  // total - 33), which equals the two shifts of the model for every total.
-  // u'' is saturated to 26 bits, since rd >= 2^31 makes any value beyond
-  // that saturate x+ as well.
-  logic [2:0][25:0] update_r;
+  // Cycle 22: u'' rd with xp 2^33 + 2^32 added (units 0-2), C entries 0 and
+  //           3 (units 3, 4)
+  // Cycle 23: C entries 4, 1, 5, 2 (units 0-3)
+  // Cycles 24-26 and 27-29: one gain entry a unit, term k in the k-th cycle,
+  //           the rounding row with the first term
+  // The first three terms use only C entries of cycle 22 or k >= 1, so every
+  // term finds its C entry in c_r.
+  localparam int G3_A = 35;
+  localparam int G3_B = 34;
+  localparam int G3_W = 68;
 
-  always_ff @(posedge clk) begin
-    if (step[16])
-      for (int i = 0; i < 3; i++)
-        update_r[i] <= 26'(shift_saturate(wide_t'($signed(triple_r[i])), update_shift_r, 26, 26));
-  end
+  // C entry made by units 0-3 in cycle 23
+  localparam logic [15:0] LATE_C = 16'h2514;
+  // Gain entry 3i + j of each unit, first and second batch (f: none)
+  localparam logic [19:0] FIRST_GAIN  = 20'h41630;
+  localparam logic [19:0] SECOND_GAIN = 20'hf8527;
 
-  // --------------------------------------------------------------------------
-  // Group G2: x+, C and K products
-  // --------------------------------------------------------------------------
-
-  // Cycle 22: u'' rd with xp 2^33 + 2^32 added (units 0-5)
-  // Cycle 23: adj' rd with 2^32 added (units 0-11)
-  // Cycles 25-27: gain row i = cycle - 25, entry j on units 6j to 6j+5
-  localparam int G2_A = 35;
-  localparam int G2_B = 19;
-  localparam int G2_W = 68;
-
-  logic [G2_A-1:0]       g2_a      [18];
-  logic [G2_B-1:0]       g2_b      [18];
-  logic [G2_W-1:0]       g2_addend [18];
-  wire [17:0][G2_W-1:0]  g2_sum;
-  wire [17:0][G2_W-1:0]  g2_carry;
-  logic [17:0][G2_W-1:0] g2_sum_r;
-  logic [17:0][G2_W-1:0] g2_carry_r;
-  logic [5:0][33:0]      c_r;
+  logic [G3_A-1:0]       g3_a      [5];
+  logic [G3_B-1:0]       g3_b      [5];
+  logic                 g3_hold   [5];
+  logic                 g3_load   [5];
+  logic [G3_W-1:0]       g3_addend [5];
+  logic [G3_W-1:0]       g3_feed   [5];
+  wire [4:0][G3_W-1:0]   g3_sum;
+  wire [4:0][G3_W-1:0]   g3_carry;
+  logic [4:0][G3_W-1:0]  g3_sum_r;
+  logic [4:0][G3_W-1:0]  g3_carry_r;
+  logic [5:0][33:0]     c_r;
+  logic [G3_W-1:0]       gain_round_r;
 
   always_comb begin
-    for (int m = 0; m < 18; m++) begin
-      logic high;
-      high         = (m % 2) == 1;
-      g2_a[m]      = '0;
-      g2_b[m]      = '0;
-      g2_addend[m] = '0;
-      if (step[22] && m < 6) begin
-        g2_a[m] = G2_A'($signed(update_r[m/2]));
-        g2_b[m] = G2_B'(b_slice(wide_t'(rd_r), high));
-        if (!high)
-          g2_addend[m] = (G2_W'($signed(pred_c[21*(m/2) +: 21])) << 33) + (G2_W'(1) << 32);
+    for (int t = 0; t < 5; t++) begin
+      g3_a[t]      = '0;
+      g3_b[t]      = '0;
+      g3_hold[t]   = 1'b0;
+      g3_load[t]   = 1'b0;
+      g3_addend[t] = '0;
+      if (step[22] && t < 3) begin
+        g3_a[t]      = G3_A'(rd_r);
+        g3_b[t]      = G3_B'($signed(update_r[t]));
+        g3_addend[t] = (G3_W'($signed(pass_c.pred[21*t +: 21])) << 33) + (G3_W'(1) << 32);
+        g3_load[t]   = 1'b1;
       end
-      if (step[23] && m < 12) begin
-        g2_a[m] = G2_A'($signed(adj_scaled_b[m/2]));
-        g2_b[m] = G2_B'(b_slice(wide_t'(rd_r), high));
-        if (!high)
-          g2_addend[m] = G2_W'(1) << 32;
+      if ((step[22] && t >= 3) || (step[23] && t < 4)) begin
+        g3_a[t]      = G3_A'($signed(adj_scaled_b[step[22] ? 3 * (t - 3) : digit(48'(LATE_C), t)]));
+        g3_b[t]      = G3_B'(rd_r);
+        g3_addend[t] = G3_W'(1) << 32;
+        g3_load[t]   = 1'b1;
       end
-      for (int i = 0; i < 3; i++)
-        if (step[25+i]) begin
-          g2_a[m] = G2_A'($signed(pn_c[pair(i, (m % 6) / 2)]));
-          g2_b[m] = G2_B'(b_slice(wide_t'($signed(c_r[pair((m % 6) / 2, m / 6)])), high));
+      for (int s = 24; s <= 29; s++)
+        if (step[s]) begin
+          int entry;
+          int i;
+          int j;
+          int k;
+          entry = (s < 27) ? digit(48'(FIRST_GAIN), t) : digit(48'(SECOND_GAIN), t);
+          i     = entry / 3;
+          j     = entry % 3;
+          k     = (s - 24) % 3;
+          if (entry < 9) begin
+            g3_a[t]      = G3_A'($signed(c_r[pair(k, j)]));
+            g3_b[t]      = G3_B'($signed(pn_c[pair(i, k)]));
+            g3_hold[t]   = k != 0;
+            g3_load[t]   = 1'b1;
+            g3_addend[t] = (k == 0) ? gain_round_r : g3_sum_r[t];
+          end
         end
+      g3_feed[t] = g3_hold[t] ? g3_carry_r[t] : '0;
     end
   end
 
-  for (genvar m = 0; m < 18; m++) begin : g_unit_g2
-    srt_booth_mult #(
-      .A_WIDTH (G2_A),
-      .B_WIDTH (G2_B),
-      .WIDTH   (G2_W)
+  for (genvar t = 0; t < 5; t++) begin : g_unit_g3
+    srt_kalman_gain_tree #(
+      .A_WIDTH (G3_A),
+      .B_WIDTH (G3_B),
+      .WIDTH   (G3_W)
     ) u_product (
-      .a         (g2_a[m]),
-      .b         (g2_b[m]),
-      .negate    (1'b0),
-      .addend    (g2_addend[m]),
-      .sum_row   (g2_sum[m]),
-      .carry_row (g2_carry[m])
+      .a            (g3_a[t]),
+      .b            (g3_b[t]),
+      .negate       (1'b0),
+      .addend_sum   (g3_addend[t]),
+      .addend_carry (g3_feed[t]),
+      .sum_row      (g3_sum[t]),
+      .carry_row    (g3_carry[t])
     );
 
     always_ff @(posedge clk) begin
-      if (step[22] || step[23] || step[25] || step[26] || step[27]) begin
-        g2_sum_r[m]   <= g2_sum[m] << (15 * (m % 2));
-        g2_carry_r[m] <= g2_carry[m] << (15 * (m % 2));
+      if (g3_load[t]) begin
+        g3_sum_r[t]   <= g3_sum[t];
+        g3_carry_r[t] <= g3_carry[t];
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // x+ and C
+  // x+, C and gain sums
   // --------------------------------------------------------------------------
-
-  wide_t pair_total [6];
-
-  always_comb begin
-    for (int p = 0; p < 6; p++)
-      pair_total[p] = sum4(wide_t'(g2_sum_r[2*p]), wide_t'(g2_carry_r[2*p]),
-                           wide_t'(g2_sum_r[2*p+1]), wide_t'(g2_carry_r[2*p+1]), 2'b00);
-  end
 
   // |u'' rd + xp 2^33| < 2^58, so bits 58:0 hold the sum and the
-  // saturation looks at six bits only
-  logic [62:0] x_r;
+  // saturation looks at six bits only. A gain entry is added and shifted in
+  // cycle 27 or 30.
+  wide_t            g3_total [5];
+  logic [62:0]      x_r;
+  logic [62:0]      x_k;
+  logic [8:0][21:0] gain_r;
+
+  always_comb begin
+    for (int t = 0; t < 5; t++)
+      g3_total[t] = wide_add(wide_t'(g3_sum_r[t]), wide_t'(g3_carry_r[t]), 1'b0);
+  end
 
   always_ff @(posedge clk) begin
+    if (step[22])
+      gain_round_r <= (drop_b >= 8'sd1) ? (G3_W'(1) << (drop_b - 8'sd1)) : '0;
     if (step[X_DONE]) begin
-      for (int i = 0; i < 3; i++) begin
-        wide_t total;
-        total = wide_t'($signed(pair_total[i][58:0]));
-        x_r[21*i +: 21] <= 21'(shift_saturate(total, 8'sd33, 0, 21));
-      end
-      x_tag <= pass_c.tag;
+      for (int i = 0; i < 3; i++)
+        x_r[21*i +: 21] <= 21'(shift_saturate(wide_t'($signed(g3_total[i][58:0])), 8'sd33, 0, 21));
+      x_tag  <= pass_c.tag;
+      c_r[0] <= g3_total[3][66:33];
+      c_r[3] <= g3_total[4][66:33];
     end
-    if (step[24])
-      for (int p = 0; p < 6; p++)
-        c_r[p] <= pair_total[p][66:33];
+    if (step[24]) begin
+      for (int t = 0; t < 4; t++)
+        c_r[digit(48'(LATE_C), t)] <= g3_total[t][66:33];
+      x_k <= x_r;
+    end
+    for (int t = 0; t < 5; t++) begin
+      if (step[27])
+        gain_r[digit(48'(FIRST_GAIN), t)]
+          <= 22'(shift_saturate(wide_t'($signed(g3_total[t][G3_W-1:0])), drop_c, 22, 22));
+      if (step[30] && t < 4)
+        gain_r[digit(48'(SECOND_GAIN), t)]
+          <= 22'(shift_saturate(wide_t'($signed(g3_total[t][G3_W-1:0])), drop_c, 22, 22));
+    end
   end
 
   assign x_new   = x_r;
   assign x_valid = step[X_DONE+1];
-
-  // --------------------------------------------------------------------------
-  // E6 gain
-  // --------------------------------------------------------------------------
-
-  // Row i of K is summed in cycle 26 + i, added in 27 + i and shifted in
-  // 28 + i
-  logic [12:0][G2_W-1:0] gain_rows [3];
-  wire [2:0][G2_W-1:0]   gain_sum;
-  wire [2:0][G2_W-1:0]   gain_carry;
-  logic [2:0][G2_W-1:0]  gain_sum_r;
-  logic [2:0][G2_W-1:0]  gain_carry_r;
-  logic [2:0][G2_W-1:0]  gain_total_r;
-  logic [8:0][21:0]      gain_r;
-  logic [G2_W-1:0]       gain_round_r;
-
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      for (int u = 0; u < 6; u++) begin
-        gain_rows[j][2*u]   = g2_sum_r[6*j+u];
-        gain_rows[j][2*u+1] = g2_carry_r[6*j+u];
-      end
-      gain_rows[j][12] = gain_round_r;
-    end
-  end
-
-  for (genvar j = 0; j < 3; j++) begin : g_gain
-    srt_kalman_gain_csa #(
-      .WIDTH (G2_W),
-      .ROWS  (13)
-    ) u_rows (
-      .rows      (gain_rows[j]),
-      .sum_row   (gain_sum[j]),
-      .carry_row (gain_carry[j])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[25])
-      gain_round_r <= (drop_b >= 8'sd1) ? (G2_W'(1) << (drop_b - 8'sd1)) : '0;
-    if (step[26] || step[27] || step[28]) begin
-      gain_sum_r   <= gain_sum;
-      gain_carry_r <= gain_carry;
-    end
-    if (step[27] || step[28] || step[29])
-      for (int j = 0; j < 3; j++)
-        gain_total_r[j] <= G2_W'(wide_add(wide_t'(gain_sum_r[j]), wide_t'(gain_carry_r[j]), 1'b0));
-    for (int i = 0; i < 3; i++)
-      if (step[28+i])
-        for (int j = 0; j < 3; j++)
-          gain_r[3*i+j] <= 22'(shift_saturate(wide_t'($signed(gain_total_r[j])), drop_c, 22, 22));
-  end
 
   // --------------------------------------------------------------------------
   // Gain result
@@ -982,17 +965,12 @@ module srt_kalman_gain (
       k_gain[22*f +: 22] = gain_r[f];
   end
 
-  always_ff @(posedge clk) begin
-    if (step[K_DONE]) begin
-      k_tag     <= pass_d.tag;
-      k_state_l <= pass_d.state_l;
-      k_w       <= pass_d.w;
-      k_q       <= pass_d.q;
-      k_r       <= pass_d.r;
-      k_x       <= x_r;
-    end
-  end
-
-  assign k_valid = step[K_DONE+1];
+  assign k_tag     = pass_d.tag;
+  assign k_state_l = pass_d.state_l;
+  assign k_w       = pass_d.w;
+  assign k_q       = pass_d.q;
+  assign k_r       = pass_d.r;
+  assign k_x       = x_k;
+  assign k_valid   = step[K_DONE+1];
 
 endmodule
