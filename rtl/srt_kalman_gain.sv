@@ -221,23 +221,36 @@ module srt_kalman_gain (
   // E1, E2 products and innovation
   // --------------------------------------------------------------------------
 
-  // Products 0-9 of L L^T: 00 10 11 20 21 22 squared, then 10.00 20.00
-  // 20.10 21.11. Products 10-15 of w w^T in the order 00 11 22 10 20 21.
-  localparam logic [39:0] SQUARE_A = 40'h5443254130;
-  localparam logic [39:0] SQUARE_B = 40'h1300254130;
-  localparam logic [23:0] NOISE_A  = 24'h221210;
-  localparam logic [23:0] NOISE_B  = 24'h100210;
+  // Products of L L^T on five units in cycles 1 and 2, factors given in
+  // the state order 00 11 22 10 20 21. Units 0-2 add their cycle 1 rows in
+  // cycle 2, units 3 and 4 hand theirs to kept_sum_r and start afresh.
+  //   unit 0: 11.11, then 10.10    entry 11
+  //   unit 1: 20.20, then 21.21    entry 22, with unit 3
+  //   unit 2: 20.10, then 21.11    entry 21
+  //   unit 3: 00.00, then 22.22    entry 00 kept, entry 22
+  //   unit 4: 10.00, then 20.00    entry 10 kept, entry 20
+  localparam logic [19:0] SQUARE_A_1 = 20'h30441;
+  localparam logic [19:0] SQUARE_B_1 = 20'h00341;
+  localparam logic [19:0] SQUARE_A_2 = 20'h42553;
+  localparam logic [19:0] SQUARE_B_2 = 20'h02153;
 
-  // First product and product count of each entry of L L^T
-  localparam logic [23:0] ENTRY_FIRST = 24'h876310;
-  localparam logic [23:0] ENTRY_COUNT = 24'h211321;
+  // Products of w w^T in the order 00 11 22 10 20 21
+  localparam logic [23:0] NOISE_A = 24'h221210;
+  localparam logic [23:0] NOISE_B = 24'h100210;
 
-  wire [15:0][47:0]   e_sum;
-  wire [15:0][47:0]   e_carry;
-  logic [15:0][47:0]  e_sum_r;
-  logic [15:0][47:0]  e_carry_r;
   logic signed [20:0] l_value [6];
   logic signed [11:0] w_value [3];
+  logic [20:0]        e_a      [5];
+  logic [20:0]        e_b      [5];
+  logic [47:0]        e_addend [5];
+  logic [47:0]        e_feed   [5];
+  wire [4:0][47:0]    e_sum;
+  wire [4:0][47:0]    e_carry;
+  logic [4:0][47:0]   e_sum_r;
+  logic [4:0][47:0]   e_carry_r;
+  logic [1:0][47:0]   kept_sum_r;
+  logic [1:0][47:0]   kept_carry_r;
+  logic [5:0][25:0]   noise_r;
   logic [2:0][22:0]   nu_sum;
   logic [2:0][22:0]   nu_carry;
   logic [2:0][22:0]   nu_b;
@@ -247,35 +260,27 @@ module srt_kalman_gain (
       l_value[k] = state_l_r[21*k +: 21];
     for (int k = 0; k < 3; k++)
       w_value[k] = w_word_r[12*k +: 12];
+    for (int t = 0; t < 5; t++) begin
+      e_a[t]      = l_value[step[2] ? digit(48'(SQUARE_A_2), t) : digit(48'(SQUARE_A_1), t)];
+      e_b[t]      = l_value[step[2] ? digit(48'(SQUARE_B_2), t) : digit(48'(SQUARE_B_1), t)];
+      e_addend[t] = (step[2] && t < 3) ? e_sum_r[t] : '0;
+      e_feed[t]   = (step[2] && t < 3) ? e_carry_r[t] : '0;
+    end
   end
 
-  for (genvar m = 0; m < 10; m++) begin : g_square
-    srt_booth_mult #(
+  for (genvar t = 0; t < 5; t++) begin : g_square
+    srt_kalman_gain_tree #(
       .A_WIDTH (21),
       .B_WIDTH (21),
       .WIDTH   (48)
     ) u_product (
-      .a         (l_value[digit(SQUARE_A, m)]),
-      .b         (l_value[digit(SQUARE_B, m)]),
-      .negate    (1'b0),
-      .addend    ('0),
-      .sum_row   (e_sum[m]),
-      .carry_row (e_carry[m])
-    );
-  end
-
-  for (genvar m = 0; m < 6; m++) begin : g_noise
-    srt_booth_mult #(
-      .A_WIDTH (12),
-      .B_WIDTH (12),
-      .WIDTH   (48)
-    ) u_product (
-      .a         (w_value[digit(NOISE_A, m)]),
-      .b         (w_value[digit(NOISE_B, m)]),
-      .negate    (1'b0),
-      .addend    ('0),
-      .sum_row   (e_sum[10+m]),
-      .carry_row (e_carry[10+m])
+      .a            (e_a[t]),
+      .b            (e_b[t]),
+      .negate       (1'b0),
+      .addend_sum   (e_addend[t]),
+      .addend_carry (e_feed[t]),
+      .sum_row      (e_sum[t]),
+      .carry_row    (e_carry[t])
     );
   end
 
@@ -311,10 +316,19 @@ module srt_kalman_gain (
         nu_r[k] <= 23'(wide_add(wide_t'(nu_sum[k]), wide_t'(nu_carry[k]), 1'b1));
     if (step[8])
       nu_b <= nu_r;
-    if (step[1]) begin
+    if (step[1] || step[2]) begin
       e_sum_r   <= e_sum;
       e_carry_r <= e_carry;
     end
+    if (step[1]) begin
+      kept_sum_r   <= e_sum[4:3];
+      kept_carry_r <= e_carry[4:3];
+    end
+    if (step[2])
+      for (int k = 0; k < 6; k++)
+        noise_r[k] <= 26'($signed(w_value[digit(48'(NOISE_A), k)]))
+                      * 26'($signed(w_value[digit(48'(NOISE_B), k)]))
+                      + ((k < 3) ? 26'(pass_r.q) + 26'(pass_r.r) : 26'd0);
   end
 
   // --------------------------------------------------------------------------
@@ -322,74 +336,51 @@ module srt_kalman_gain (
   // --------------------------------------------------------------------------
 
   // T = L L^T + (w w^T + (q + r) I) 2^18 and P = L L^T + q I 2^18, so that
-  // S = T 2^18 and Pm = P 2^18
-  logic [9:0][47:0] t_rows [6];
-  logic [9:0][47:0] p_rows [6];
-  wire [5:0][47:0]  t_sum;
-  wire [5:0][47:0]  t_carry;
-  wire [5:0][47:0]  p_sum;
-  wire [5:0][47:0]  p_carry;
-  logic [5:0][47:0] t_sum_r;
-  logic [5:0][47:0] t_carry_r;
-  logic [5:0][47:0] p_sum_r;
-  logic [5:0][47:0] p_carry_r;
+  // S = T 2^18 and Pm = P 2^18. Each entry has one adder, T in cycle 3 and
+  // P in cycle 4.
+  logic [4:0][47:0] entry_rows [6];
+  wire [5:0][47:0]  entry_sum;
+  wire [5:0][47:0]  entry_carry;
+  logic [5:0][47:0] entry_total;
   logic [5:0][47:0] t_r;
   logic [5:0][47:0] p_r;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      t_rows[k] = '0;
-      p_rows[k] = '0;
-      for (int p = 0; p < 3; p++) begin
-        if (p < digit(ENTRY_COUNT, k)) begin
-          t_rows[k][2*p]   = e_sum_r[digit(ENTRY_FIRST, k)+p];
-          t_rows[k][2*p+1] = e_carry_r[digit(ENTRY_FIRST, k)+p];
-          p_rows[k][2*p]   = e_sum_r[digit(ENTRY_FIRST, k)+p];
-          p_rows[k][2*p+1] = e_carry_r[digit(ENTRY_FIRST, k)+p];
-        end
-      end
-      t_rows[k][6] = e_sum_r[10+k] << 18;
-      t_rows[k][7] = e_carry_r[10+k] << 18;
-      if (k < 3) begin
-        t_rows[k][8] = 48'(pass_r.q) << 18;
-        t_rows[k][9] = 48'(pass_r.r) << 18;
-        p_rows[k][8] = 48'(pass_r.q) << 18;
-      end
+      entry_rows[k] = '0;
+      case (k)
+        0:       entry_rows[k][1:0] = {kept_carry_r[0], kept_sum_r[0]};
+        1:       entry_rows[k][1:0] = {e_carry_r[0], e_sum_r[0]};
+        2:       entry_rows[k][3:0] = {e_carry_r[3], e_sum_r[3], e_carry_r[1], e_sum_r[1]};
+        3:       entry_rows[k][1:0] = {kept_carry_r[1], kept_sum_r[1]};
+        4:       entry_rows[k][1:0] = {e_carry_r[4], e_sum_r[4]};
+        default: entry_rows[k][1:0] = {e_carry_r[2], e_sum_r[2]};
+      endcase
+      if (step[3])
+        entry_rows[k][4] = 48'($signed(noise_r[k])) << 18;
+      else if (k < 3)
+        entry_rows[k][4] = 48'(pass_r.q) << 18;
     end
   end
 
   for (genvar k = 0; k < 6; k++) begin : g_entry
     srt_kalman_gain_csa #(
       .WIDTH (48),
-      .ROWS  (10)
-    ) u_t_rows (
-      .rows      (t_rows[k]),
-      .sum_row   (t_sum[k]),
-      .carry_row (t_carry[k])
+      .ROWS  (5)
+    ) u_rows (
+      .rows      (entry_rows[k]),
+      .sum_row   (entry_sum[k]),
+      .carry_row (entry_carry[k])
     );
 
-    srt_kalman_gain_csa #(
-      .WIDTH (48),
-      .ROWS  (10)
-    ) u_p_rows (
-      .rows      (p_rows[k]),
-      .sum_row   (p_sum[k]),
-      .carry_row (p_carry[k])
-    );
+    assign entry_total[k] = 48'(wide_add(wide_t'(entry_sum[k]), wide_t'(entry_carry[k]), 1'b0));
   end
 
   always_ff @(posedge clk) begin
-    if (step[2]) begin
-      t_sum_r   <= t_sum;
-      t_carry_r <= t_carry;
-      p_sum_r   <= p_sum;
-      p_carry_r <= p_carry;
-    end
     if (step[3])
-      for (int k = 0; k < 6; k++) begin
-        t_r[k] <= 48'(wide_add(wide_t'(t_sum_r[k]), wide_t'(t_carry_r[k]), 1'b0));
-        p_r[k] <= 48'(wide_add(wide_t'(p_sum_r[k]), wide_t'(p_carry_r[k]), 1'b0));
-      end
+      t_r <= entry_total;
+    if (step[4])
+      p_r <= entry_total;
   end
 
   // --------------------------------------------------------------------------
@@ -406,6 +397,14 @@ module srt_kalman_gain (
   logic [5:0][29:0] pn_b;
   logic [5:0][29:0] pn_c;
 
+  // One shifter an entry forms Sn in cycle 5 and Pn in cycle 6
+  logic [5:0][29:0] scaled_entry;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++)
+      scaled_entry[k] = normalize(step[6] ? p_r[k] : t_r[k], scale_r);
+  end
+
   always_ff @(posedge clk) begin
     if (step[4]) begin
       logic [7:0] length;
@@ -413,13 +412,12 @@ module srt_kalman_gain (
       scale_r <= (length > 8'd10) ? 6'(length - 8'd10) : 6'd0;
     end
     if (step[5])
-      for (int k = 0; k < 6; k++) begin
-        sn_r[k] <= normalize(t_r[k], scale_r);
-        pn_r[k] <= normalize(p_r[k], scale_r);
-      end
-    if (step[13])
+      sn_r <= scaled_entry;
+    if (step[6])
+      pn_r <= scaled_entry;
+    if (step[14])
       pn_b <= pn_r;
-    if (step[21])
+    if (step[22])
       pn_c <= pn_b;
   end
 
@@ -548,6 +546,7 @@ module srt_kalman_gain (
   logic [G1_W-1:0]       det_raw_r;
   logic [2:0][G1_W-1:0]  triple_r;
   logic [2:0][36:0]     h_r;
+  wide_t                h_shifted;
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
@@ -611,13 +610,15 @@ module srt_kalman_gain (
     if (step[13])
       for (int i = 0; i < 3; i++)
         triple_r[i] <= G1_W'(merge_total[i]);
-    if (step[14])
-      for (int i = 0; i < 3; i++) begin
-        wide_t shifted;
-        shifted = wide_t'($signed(triple_r[i])) << 12;
-        shifted = wide_t'($signed(shifted) >>> width_r);
-        h_r[i] <= shifted[36:0];
-      end
+    if (step[14] || step[15] || step[16])
+      h_r[step[14] ? 0 : (step[15] ? 1 : 2)] <= h_shifted[36:0];
+  end
+
+  // One shifter forms h_k in cycle 14 + k, each ready a cycle before its
+  // first product
+  always_comb begin
+    h_shifted = wide_t'($signed(triple_r[step[14] ? 0 : (step[15] ? 1 : 2)])) << 12;
+    h_shifted = wide_t'($signed(h_shifted) >>> width_r);
   end
 
   // --------------------------------------------------------------------------
@@ -629,14 +630,17 @@ module srt_kalman_gain (
   logic [6:0]       length_r;
   logic [6:0]       lead_r;
   logic [5:0][34:0] adj_scaled_r;
-  logic [5:0][34:0] adj_scaled_b;
+
+  // Two shifters scale the entries in cycles 14-16, each ready for its
+  // product in cycle 22 or 23: 0 and 3, then 4 and 1, then 5 and 2
+  localparam logic [23:0] SCALE_ORDER = 24'h251430;
 
   always_ff @(posedge clk) begin
-    if (step[10])
-      for (int a = 0; a < 6; a++)
-        adj_scaled_r[a] <= scale_adjugate(adj_r[a], width_r);
-    if (step[18])
-      adj_scaled_b <= adj_scaled_r;
+    for (int s = 0; s < 3; s++)
+      if (step[14+s])
+        for (int m = 0; m < 2; m++)
+          adj_scaled_r[digit(48'(SCALE_ORDER), 2*s + m)]
+            <= scale_adjugate(adj_r[digit(48'(SCALE_ORDER), 2*s + m)], width_r);
     if (step[12]) begin
       logic [7:0] length;
       length = bit_length(128'(det_raw_r));
@@ -861,7 +865,7 @@ module srt_kalman_gain (
         g3_load[t]   = 1'b1;
       end
       if ((step[22] && t >= 3) || (step[23] && t < 4)) begin
-        g3_a[t]      = G3_A'($signed(adj_scaled_b[step[22] ? 3 * (t - 3) : digit(48'(LATE_C), t)]));
+        g3_a[t]      = G3_A'($signed(adj_scaled_r[step[22] ? 3 * (t - 3) : digit(48'(LATE_C), t)]));
         g3_b[t]      = G3_B'(rd_r);
         g3_addend[t] = G3_W'(1) << 32;
         g3_load[t]   = 1'b1;

@@ -59,7 +59,7 @@ moment: | $(BUILD)
 
 GAIN_RTL := $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_gain.sv $(RTL)/srt_kalman_gain_csa.sv \
             $(RTL)/srt_kalman_gain_tree.sv \
-            $(RTL)/srt_kalman_gain_rom.sv $(RTL)/srt_booth_mult.sv
+            $(RTL)/srt_kalman_gain_rom.sv
 
 .PHONY: gain
 all: gain
