@@ -126,41 +126,49 @@ module srt_kalman_gain (
 
   // round_shift(T 2^18, scale) into 30 bits, as (T 2^19 >> scale + 1) >> 1
   function automatic logic [29:0] normalize(input logic [47:0] value, input logic [5:0] scale);
-    wide_t shifted;
+    wide_t       shifted;
+    logic [30:0] rounded;
     shifted = wide_t'($signed(value)) << 19;
     shifted = wide_t'($signed(shifted) >>> scale);
-    shifted = wide_add(shifted, '0, 1'b1);
-    return shifted[30:1];
+    rounded = shifted[30:0] + 31'd1;
+    return rounded[30:1];
   endfunction
 
   // round_shift(adj, width - 33) into 35 bits, both shift directions
   function automatic logic [34:0] scale_adjugate(input logic [58:0] value, input logic [5:0] width);
-    wide_t shifted;
+    wide_t       shifted;
+    logic [35:0] rounded;
     shifted = wide_t'($signed(value)) << 34;
     shifted = wide_t'($signed(shifted) >>> width);
-    shifted = wide_add(shifted, '0, 1'b1);
-    return shifted[35:1];
+    rounded = shifted[35:0] + 36'd1;
+    return rounded[35:1];
   endfunction
 
   // (value >> shift) saturated to BITS, the shift taken in
   // [-SPAN, 95 - SPAN]. A left shift beyond SPAN saturates any nonzero value
-  // exactly as SPAN does, so the amount stops there.
+  // exactly as SPAN does, so the amount stops there. The result overflows
+  // when a bit unlike the sign lies at or above position shift + BITS - 1 of
+  // value, which the length of value ^ sign tells without the upper bits of
+  // the shifter.
   function automatic wide_t shift_saturate(input wide_t value, input logic signed [7:0] shift,
                                            input int span, input int bits);
     wide_t             shifted;
     logic signed [8:0] amount;
+    logic signed [9:0] top;
+    logic [7:0]        length;
+    logic              sign;
     logic              over;
     amount = 9'(shift) + 9'(span);
     if (amount < 0)
       amount = '0;
     shifted = value << span;
     shifted = wide_t'($signed(shifted) >>> amount);
-    over    = 1'b0;
-    for (int i = 0; i < 95; i++)
-      if (i >= bits - 1 && shifted[i] != shifted[95])
-        over = 1'b1;
+    sign    = value[95];
+    length  = bit_length(128'(value ^ {96{sign}}));
+    top     = 10'(amount) - 10'(span) + 10'(bits);
+    over    = (length != 8'd0 && $signed({2'b00, length}) >= top) || (sign && top <= 10'sd0);
     if (over)
-      return shifted[95] ? ~(wide_t'(-1) >> (97 - bits)) : (wide_t'(-1) >> (97 - bits));
+      return sign ? ~(wide_t'(-1) >> (97 - bits)) : (wide_t'(-1) >> (97 - bits));
     return shifted;
   endfunction
 
@@ -542,7 +550,7 @@ module srt_kalman_gain (
   logic [57:0]          magnitude_or;
   logic [57:0]          magnitude_or_r;
   logic [5:0]           width_r;
-  logic [G1_W-1:0]       round_r;
+  logic [45:0]           round_r;
   logic [G1_W-1:0]       det_raw_r;
   logic [2:0][G1_W-1:0]  triple_r;
   logic [2:0][36:0]     h_r;
@@ -561,7 +569,7 @@ module srt_kalman_gain (
       if (step[13]) begin
         merge_rows[t][2] = g1_sum_r[3+t];
         merge_rows[t][3] = g1_carry_r[3+t];
-        merge_rows[t][4] = round_r;
+        merge_rows[t][4] = G1_W'(round_r);
       end
     end
   end
@@ -603,7 +611,7 @@ module srt_kalman_gain (
     end
     if (step[9]) begin
       width_r <= 6'(bit_length(128'(magnitude_or_r)));
-      round_r <= G1_W'(leading_one(64'(magnitude_or_r)) >> 12);
+      round_r <= 46'(leading_one(64'(magnitude_or_r)) >> 12);
     end
     if (step[11])
       det_raw_r <= G1_W'(merge_total[0]);
@@ -682,7 +690,7 @@ module srt_kalman_gain (
   logic signed [7:0]    drop_r;
   logic signed [7:0]    drop_b;
   logic signed [7:0]    drop_c;
-  logic [G2_W-1:0]       u_round_r;
+  logic [G2_W-1:0]       u_round;
 
   always_comb begin
     logic [87:0] normalized;
@@ -711,6 +719,10 @@ module srt_kalman_gain (
   logic [1:0][G2_W-1:0]  u_sum_r;
   logic [1:0][G2_W-1:0]  u_carry_r;
 
+  // Rounding row of u, decoded from the registered shift where it is used
+  assign u_round = (update_shift_r >= 8'sd1)
+                   ? G2_W'(1) << (((update_shift_r > 8'sd68) ? 8'sd68 : update_shift_r) - 8'sd1) : '0;
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       g2_a[m]      = '0;
@@ -735,7 +747,7 @@ module srt_kalman_gain (
       g2_a[0]      = G2_A'($signed(h_r[k]));
       g2_b[0]      = G2_B'($signed(pn_b[pair(0, k)]));
       g2_hold[0]   = !step[15];
-      g2_addend[0] = step[15] ? u_round_r : u_sum_r[0];
+      g2_addend[0] = step[15] ? u_round : u_sum_r[0];
     end
     for (int s = 15; s <= 20; s++)
       if (step[s]) begin
@@ -746,7 +758,7 @@ module srt_kalman_gain (
         g2_a[1]      = G2_A'($signed(h_r[k]));
         g2_b[1]      = G2_B'($signed(pn_b[pair(i, k)]));
         g2_hold[1]   = k != 0;
-        g2_addend[1] = (k == 0) ? u_round_r : u_sum_r[1];
+        g2_addend[1] = (k == 0) ? u_round : u_sum_r[1];
       end
     for (int m = 0; m < 2; m++)
       g2_feed[m] = g2_hold[m] ? u_carry_r[m] : '0;
@@ -789,8 +801,6 @@ module srt_kalman_gain (
       rd0_r          <= 34'(seed);
       update_shift_r <= update_shift;
       drop_r         <= 8'sd11 + 8'(length_r) - 8'(width_r);
-      u_round_r      <= (update_shift >= 8'sd1)
-                        ? G2_W'(1) << (((update_shift > 8'sd68) ? 8'sd68 : update_shift) - 8'sd1) : '0;
     end
     if (step[14] || step[16] || step[18] || step[20]) begin
       newton_sum_r   <= g2_sum[0];
@@ -849,7 +859,9 @@ module srt_kalman_gain (
   logic [4:0][G3_W-1:0]  g3_sum_r;
   logic [4:0][G3_W-1:0]  g3_carry_r;
   logic [5:0][33:0]     c_r;
-  logic [G3_W-1:0]       gain_round_r;
+  logic [G3_W-1:0]       gain_round;
+
+  assign gain_round = (drop_b >= 8'sd1) ? (G3_W'(1) << (drop_b - 8'sd1)) : '0;
 
   always_comb begin
     for (int t = 0; t < 5; t++) begin
@@ -885,7 +897,7 @@ module srt_kalman_gain (
             g3_b[t]      = G3_B'($signed(pn_c[pair(i, k)]));
             g3_hold[t]   = k != 0;
             g3_load[t]   = 1'b1;
-            g3_addend[t] = (k == 0) ? gain_round_r : g3_sum_r[t];
+            g3_addend[t] = (k == 0) ? gain_round : g3_sum_r[t];
           end
         end
       g3_feed[t] = g3_hold[t] ? g3_carry_r[t] : '0;
@@ -923,21 +935,24 @@ module srt_kalman_gain (
   // saturation looks at six bits only. A gain entry is added and shifted in
   // cycle 27 or 30.
   wide_t            g3_total [5];
+  wide_t            gain_value [5];
+  wide_t            x_value [3];
   logic [62:0]      x_r;
   logic [62:0]      x_k;
   logic [8:0][21:0] gain_r;
 
-  always_comb begin
-    for (int t = 0; t < 5; t++)
-      g3_total[t] = wide_add(wide_t'(g3_sum_r[t]), wide_t'(g3_carry_r[t]), 1'b0);
+  for (genvar t = 0; t < 5; t++) begin : g_total
+    assign g3_total[t]   = wide_add(wide_t'(g3_sum_r[t]), wide_t'(g3_carry_r[t]), 1'b0);
+    assign gain_value[t] = shift_saturate(wide_t'($signed(g3_total[t][G3_W-1:0])), drop_c, 22, 22);
+    if (t < 3) begin : g_x
+      assign x_value[t] = shift_saturate(wide_t'($signed(g3_total[t][58:0])), 8'sd33, 0, 21);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (step[22])
-      gain_round_r <= (drop_b >= 8'sd1) ? (G3_W'(1) << (drop_b - 8'sd1)) : '0;
     if (step[X_DONE]) begin
       for (int i = 0; i < 3; i++)
-        x_r[21*i +: 21] <= 21'(shift_saturate(wide_t'($signed(g3_total[i][58:0])), 8'sd33, 0, 21));
+        x_r[21*i +: 21] <= 21'(x_value[i]);
       x_tag  <= pass_c.tag;
       c_r[0] <= g3_total[3][66:33];
       c_r[3] <= g3_total[4][66:33];
@@ -949,11 +964,9 @@ module srt_kalman_gain (
     end
     for (int t = 0; t < 5; t++) begin
       if (step[27])
-        gain_r[digit(48'(FIRST_GAIN), t)]
-          <= 22'(shift_saturate(wide_t'($signed(g3_total[t][G3_W-1:0])), drop_c, 22, 22));
+        gain_r[digit(48'(FIRST_GAIN), t)] <= 22'(gain_value[t]);
       if (step[30] && t < 4)
-        gain_r[digit(48'(SECOND_GAIN), t)]
-          <= 22'(shift_saturate(wide_t'($signed(g3_total[t][G3_W-1:0])), drop_c, 22, 22));
+        gain_r[digit(48'(SECOND_GAIN), t)] <= 22'(gain_value[t]);
     end
   end
 
