@@ -56,9 +56,24 @@ module srt_kalman_gain (
     return int'(table_digits[4*index +: 4]);
   endfunction
 
-  // Prefix sum of two rows, a Kogge-Stone tree of 96 bits written on whole
-  // words, so that the elaborator unrolls seven steps rather than one per
-  // bit. Unused high bits fall away in synthesis.
+  // Sklansky prefix levels on 96 bits: the top bit of the lower half of
+  // each block of 2^(level + 1) bits, and the upper half that it feeds
+  function automatic logic [6:0][95:0] prefix_masks(input logic upper);
+    logic [6:0][95:0] masks;
+    masks = '0;
+    for (int level = 0; level < 7; level++)
+      for (int i = 0; i < 96; i++)
+        if (upper ? ((i >> level) & 1) == 1 : (i % (2 << level)) == (1 << level) - 1)
+          masks[level][i] = 1'b1;
+    return masks;
+  endfunction
+
+  localparam logic [6:0][95:0] PREFIX_SOURCE = prefix_masks(1'b0);
+  localparam logic [6:0][95:0] PREFIX_TARGET = prefix_masks(1'b1);
+
+  // Prefix sum of two rows, a Sklansky tree written on whole words: each
+  // level spreads its source bits over the upper halves by doubling shifts.
+  // Unused high bits fall away in synthesis.
   function automatic wide_t wide_add(input wide_t a, input wide_t b, input logic carry_in);
     wide_t generate_bits;
     wide_t propagate_bits;
@@ -67,26 +82,19 @@ module srt_kalman_gain (
     generate_bits  = a & b;
     propagate_bits = half_sum;
     generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int distance = 1; distance < 96; distance = 2 * distance) begin
-      generate_bits  = generate_bits | (propagate_bits & (generate_bits << distance));
-      propagate_bits = propagate_bits & (propagate_bits << distance);
+    for (int level = 0; level < 7; level++) begin
+      wide_t spread_generate;
+      wide_t spread_propagate;
+      spread_generate  = (generate_bits & PREFIX_SOURCE[level]) << 1;
+      spread_propagate = (propagate_bits & PREFIX_SOURCE[level]) << 1;
+      for (int distance = 1; distance < (1 << level); distance = 2 * distance) begin
+        spread_generate  = spread_generate | (spread_generate << distance);
+        spread_propagate = spread_propagate | (spread_propagate << distance);
+      end
+      generate_bits  = generate_bits | (propagate_bits & spread_generate);
+      propagate_bits = propagate_bits & (spread_propagate | ~PREFIX_TARGET[level]);
     end
     return half_sum ^ {generate_bits[94:0], carry_in};
-  endfunction
-
-  // Sum of four rows and two ones through two carry-save levels
-  function automatic wide_t sum4(input wide_t a, input wide_t b, input wide_t c, input wide_t d,
-                                 input logic [1:0] ones);
-    wide_t sum_1;
-    wide_t carry_1;
-    wide_t sum_2;
-    wide_t carry_2;
-    sum_1      = a ^ b ^ c;
-    carry_1    = ((a & b) | (a & c) | (b & c)) << 1;
-    carry_1[0] = ones[0];
-    sum_2      = sum_1 ^ carry_1 ^ d;
-    carry_2    = ((sum_1 & carry_1) | (sum_1 & d) | (carry_1 & d)) << 1;
-    return wide_add(sum_2, carry_2, ones[1]);
   endfunction
 
   // Position of the leading 1 plus one, 0 for a zero value, as a tree of
@@ -116,12 +124,6 @@ module srt_kalman_gain (
     for (int distance = 1; distance < 64; distance = 2 * distance)
       below = below | (below >> distance);
     return below & ~(below >> 1);
-  endfunction
-
-  // Booth operand slice: bits 14:0 unsigned, or bits 35:15 of the
-  // sign-extended value
-  function automatic logic [20:0] b_slice(input wide_t value, input logic high);
-    return high ? value[35:15] : {6'b0, value[14:0]};
   endfunction
 
   // round_shift(T 2^18, scale) into 30 bits, as (T 2^19 >> scale + 1) >> 1
@@ -250,14 +252,14 @@ module srt_kalman_gain (
   logic signed [11:0] w_value [3];
   logic [20:0]        e_a      [5];
   logic [20:0]        e_b      [5];
-  logic [47:0]        e_addend [5];
-  logic [47:0]        e_feed   [5];
-  wire [4:0][47:0]    e_sum;
-  wire [4:0][47:0]    e_carry;
-  logic [4:0][47:0]   e_sum_r;
-  logic [4:0][47:0]   e_carry_r;
-  logic [1:0][47:0]   kept_sum_r;
-  logic [1:0][47:0]   kept_carry_r;
+  logic [43:0]        e_addend [5];
+  logic [43:0]        e_feed   [5];
+  wire [4:0][43:0]    e_sum;
+  wire [4:0][43:0]    e_carry;
+  logic [4:0][43:0]   e_sum_r;
+  logic [4:0][43:0]   e_carry_r;
+  logic [1:0][43:0]   kept_sum_r;
+  logic [1:0][43:0]   kept_carry_r;
   logic [5:0][25:0]   noise_r;
   logic [2:0][22:0]   nu_sum;
   logic [2:0][22:0]   nu_carry;
@@ -280,7 +282,7 @@ module srt_kalman_gain (
     srt_kalman_gain_tree #(
       .A_WIDTH (21),
       .B_WIDTH (21),
-      .WIDTH   (48)
+      .WIDTH   (44)
     ) u_product (
       .a            (e_a[t]),
       .b            (e_b[t]),
@@ -346,12 +348,12 @@ module srt_kalman_gain (
   // T = L L^T + (w w^T + (q + r) I) 2^18 and P = L L^T + q I 2^18, so that
   // S = T 2^18 and Pm = P 2^18. Each entry has one adder, T in cycle 3 and
   // P in cycle 4.
-  logic [4:0][47:0] entry_rows [6];
-  wire [5:0][47:0]  entry_sum;
-  wire [5:0][47:0]  entry_carry;
-  logic [5:0][47:0] entry_total;
-  logic [5:0][47:0] t_r;
-  logic [5:0][47:0] p_r;
+  logic [4:0][43:0] entry_rows [6];
+  wire [5:0][43:0]  entry_sum;
+  wire [5:0][43:0]  entry_carry;
+  logic [5:0][43:0] entry_total;
+  logic [5:0][43:0] t_r;
+  logic [5:0][43:0] p_r;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
@@ -365,15 +367,15 @@ module srt_kalman_gain (
         default: entry_rows[k][1:0] = {e_carry_r[2], e_sum_r[2]};
       endcase
       if (step[3])
-        entry_rows[k][4] = 48'($signed(noise_r[k])) << 18;
+        entry_rows[k][4] = 44'($signed(noise_r[k])) << 18;
       else if (k < 3)
-        entry_rows[k][4] = 48'(pass_r.q) << 18;
+        entry_rows[k][4] = 44'(pass_r.q) << 18;
     end
   end
 
   for (genvar k = 0; k < 6; k++) begin : g_entry
     srt_kalman_gain_csa #(
-      .WIDTH (48),
+      .WIDTH (44),
       .ROWS  (5)
     ) u_rows (
       .rows      (entry_rows[k]),
@@ -381,7 +383,7 @@ module srt_kalman_gain (
       .carry_row (entry_carry[k])
     );
 
-    assign entry_total[k] = 48'(wide_add(wide_t'(entry_sum[k]), wide_t'(entry_carry[k]), 1'b0));
+    assign entry_total[k] = 44'(wide_add(wide_t'(entry_sum[k]), wide_t'(entry_carry[k]), 1'b0));
   end
 
   always_ff @(posedge clk) begin
@@ -410,7 +412,7 @@ module srt_kalman_gain (
 
   always_comb begin
     for (int k = 0; k < 6; k++)
-      scaled_entry[k] = normalize(step[6] ? p_r[k] : t_r[k], scale_r);
+      scaled_entry[k] = normalize(48'($signed(step[6] ? p_r[k] : t_r[k])), scale_r);
   end
 
   always_ff @(posedge clk) begin
@@ -437,7 +439,8 @@ module srt_kalman_gain (
   // Cycles 6, 7: adjugate entry t on unit t, the second product negated
   // Cycles 9, 10: determinant term k on unit k, high slice of adj then low
   // Cycles 9-12: h_i on unit 3 + i (three high slices, then low slice 0)
-  //              and on unit i in cycles 11, 12 (low slices 1 and 2)
+  //              and on unit i in cycles 11, 12 (low slices 1 and 2, the
+  //              rounding row of h with the first)
   // A unit adds its own rows when it holds, moved up 30 bits when it lifts,
   // so the high slices are summed before the low slice is added.
   localparam int G1_A = 31;
@@ -465,6 +468,7 @@ module srt_kalman_gain (
   logic [5:0][G1_W-1:0]  g1_sum_r;
   logic [5:0][G1_W-1:0]  g1_carry_r;
   logic [5:0][58:0]     adj_r;
+  logic [45:0]          round_r;
 
   always_comb begin
     for (int t = 0; t < 6; t++) begin
@@ -503,7 +507,8 @@ module srt_kalman_gain (
         g1_lift[t] = step[12];
         g1_load[t] = 1'b1;
       end
-      g1_addend[t] = g1_hold[t] ? (g1_lift[t] ? g1_sum_r[t] << 30 : g1_sum_r[t]) : '0;
+      g1_addend[t] = g1_hold[t] ? (g1_lift[t] ? g1_sum_r[t] << 30 : g1_sum_r[t])
+                                : ((t < 3 && step[11]) ? G1_W'(round_r) : '0);
       g1_feed[t]   = g1_hold[t] ? (g1_lift[t] ? g1_carry_r[t] << 30 : g1_carry_r[t]) : '0;
     end
   end
@@ -536,8 +541,7 @@ module srt_kalman_gain (
   // --------------------------------------------------------------------------
 
   // Adders 0-2 take the adjugate in cycle 8, the determinant (adder 0) in
-  // cycle 11 and h_i with its rounding row in cycle 13. Adders 3-5 take the
-  // adjugate only.
+  // cycle 11 and h_i in cycle 13. Adders 3-5 take the adjugate only.
   //
   // width is the length of the largest |adj|. A negative entry enters the
   // OR as its complement, which has the leading 1 of the magnitude unless the
@@ -550,7 +554,6 @@ module srt_kalman_gain (
   logic [57:0]          magnitude_or;
   logic [57:0]          magnitude_or_r;
   logic [5:0]           width_r;
-  logic [45:0]           round_r;
   logic [G1_W-1:0]       det_raw_r;
   logic [2:0][G1_W-1:0]  triple_r;
   logic [2:0][36:0]     h_r;
@@ -569,7 +572,6 @@ module srt_kalman_gain (
       if (step[13]) begin
         merge_rows[t][2] = g1_sum_r[3+t];
         merge_rows[t][3] = g1_carry_r[3+t];
-        merge_rows[t][4] = G1_W'(round_r);
       end
     end
   end
@@ -836,8 +838,9 @@ module srt_kalman_gain (
   // Cycle 23: C entries 4, 1, 5, 2 (units 0-3)
   // Cycles 24-26 and 27-29: one gain entry a unit, term k in the k-th cycle,
   //           the rounding row with the first term
-  // The first three terms use only C entries of cycle 22 or k >= 1, so every
-  // term finds its C entry in c_r.
+  // The first batch holds entries of columns 0 and 1 only, whose first terms
+  // take C entries 0 and 3 of cycle 22. Every later term comes at least a
+  // cycle after the entries of cycle 23 are held in c_r.
   localparam int G3_A = 35;
   localparam int G3_B = 34;
   localparam int G3_W = 68;
