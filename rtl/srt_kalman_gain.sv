@@ -56,24 +56,9 @@ module srt_kalman_gain (
     return int'(table_digits[4*index +: 4]);
   endfunction
 
-  // Sklansky prefix levels on 96 bits: the top bit of the lower half of
-  // each block of 2^(level + 1) bits, and the upper half that it feeds
-  function automatic logic [6:0][95:0] prefix_masks(input logic upper);
-    logic [6:0][95:0] masks;
-    masks = '0;
-    for (int level = 0; level < 7; level++)
-      for (int i = 0; i < 96; i++)
-        if (upper ? ((i >> level) & 1) == 1 : (i % (2 << level)) == (1 << level) - 1)
-          masks[level][i] = 1'b1;
-    return masks;
-  endfunction
-
-  localparam logic [6:0][95:0] PREFIX_SOURCE = prefix_masks(1'b0);
-  localparam logic [6:0][95:0] PREFIX_TARGET = prefix_masks(1'b1);
-
-  // Prefix sum of two rows, a Sklansky tree written on whole words: each
-  // level spreads its source bits over the upper halves by doubling shifts.
-  // Unused high bits fall away in synthesis.
+  // Prefix sum of two rows, a Kogge-Stone tree of 96 bits written on whole
+  // words, so that the elaborator unrolls seven steps rather than one per
+  // bit. Unused high bits fall away in synthesis.
   function automatic wide_t wide_add(input wide_t a, input wide_t b, input logic carry_in);
     wide_t generate_bits;
     wide_t propagate_bits;
@@ -82,17 +67,9 @@ module srt_kalman_gain (
     generate_bits  = a & b;
     propagate_bits = half_sum;
     generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int level = 0; level < 7; level++) begin
-      wide_t spread_generate;
-      wide_t spread_propagate;
-      spread_generate  = (generate_bits & PREFIX_SOURCE[level]) << 1;
-      spread_propagate = (propagate_bits & PREFIX_SOURCE[level]) << 1;
-      for (int distance = 1; distance < (1 << level); distance = 2 * distance) begin
-        spread_generate  = spread_generate | (spread_generate << distance);
-        spread_propagate = spread_propagate | (spread_propagate << distance);
-      end
-      generate_bits  = generate_bits | (propagate_bits & spread_generate);
-      propagate_bits = propagate_bits & (spread_propagate | ~PREFIX_TARGET[level]);
+    for (int distance = 1; distance < 96; distance = 2 * distance) begin
+      generate_bits  = generate_bits | (propagate_bits & (generate_bits << distance));
+      propagate_bits = propagate_bits & (propagate_bits << distance);
     end
     return half_sum ^ {generate_bits[94:0], carry_in};
   endfunction
