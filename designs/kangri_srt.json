@@ -20,6 +20,7 @@
     "rtl/srt_kalman_gain.sv",
     "rtl/srt_kalman_gain_csa.sv",
     "rtl/srt_kalman_gain_rom.sv",
+    "rtl/srt_kalman_gain_tree.sv",
     "rtl/srt_mac.sv",
     "rtl/srt_meas_in.sv",
     "rtl/srt_model_bcast.sv",

@@ -19,6 +19,7 @@ CARRIER_SOURCES := rtl/srt_pkg.sv \
                    rtl/srt_kalman_gain.sv \
                    rtl/srt_kalman_gain_csa.sv \
                    rtl/srt_kalman_gain_rom.sv \
+                   rtl/srt_kalman_gain_tree.sv \
                    rtl/srt_mac.sv \
                    rtl/srt_meas_in.sv \
                    rtl/srt_model_eval.sv \
