@@ -58,6 +58,9 @@ module kangri_srt_tb;
   localparam int INIT_MIN_CYCLES      = 147;
   localparam int INIT_FIRST_ROW_CYCLE = 25;
 
+  // Shortest distance from a dropped block's last accepted bin to a bin 0
+  localparam int RESTART_CYCLES = 110;
+
   // Cycles from a bin's meas_valid to its tap_valid, by ENGINES - 1
   localparam int TAP_LATENCY [4] = '{48, 44, 42, 42};
 
@@ -2435,9 +2438,17 @@ module kangri_srt_tb;
     int          result [32];
     int          first_set;
     int          last_clear;
+    longint      last_accept;
+    last_accept = cycle - RESTART_CYCLES;
     for (int offset = -8; offset < 12; offset++) begin
       axi_align();
       start = cycle + 20;
+
+      // The block opened below is dropped, so the next bin 0 keeps the
+      // restart distance from its last accepted bin
+      while (start + offset - 8 < last_accept + RESTART_CYCLES)
+        start += 2;
+      last_accept = start + offset - 8;
       fork
         begin
           wait_until(start);

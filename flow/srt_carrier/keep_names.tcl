@@ -22,8 +22,15 @@ setattr -set fsm_encoding "\"none\"" w:*
 # most units tie off, so synthesis kept their logic, and one inverter on a
 # tie cell drove each constant select line to 60 to 74 pins at over 1 ns
 # of slew (run 014, electrical check). The products hold no registers.
+# The Kalman units' trees, adders and normalizer, also free of registers,
+# are flattened into their parents for the same reason.
 setattr -mod -set keep_hierarchy 1 *
 setattr -mod -unset keep_hierarchy srt_booth_mult*
+setattr -mod -unset keep_hierarchy srt_kalman_cov_booth*
+setattr -mod -unset keep_hierarchy srt_kalman_cov_add*
+setattr -mod -unset keep_hierarchy srt_kalman_cov_norm*
+setattr -mod -unset keep_hierarchy srt_kalman_gain_csa*
+setattr -mod -unset keep_hierarchy srt_kalman_gain_tree*
 flatten
 setattr -mod -unset keep_hierarchy *
 
