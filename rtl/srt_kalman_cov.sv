@@ -23,9 +23,9 @@ module srt_kalman_cov (
 
   // Pivot cycles and the cycle of the factor registers, counted on the phase
   localparam int PIVOT_0 = 16;
-  localparam int PIVOT_1 = 31;
-  localparam int PIVOT_2 = 46;
-  localparam int DONE    = 58;
+  localparam int PIVOT_1 = 33;
+  localparam int PIVOT_2 = 50;
+  localparam int DONE    = 63;
 
   if (LATENCY != DONE + 8) begin : g_latency
     $error("srt_kalman_cov: the schedule needs KALMAN_LATENCY_COV = DONE + 8");
@@ -199,6 +199,7 @@ module srt_kalman_cov (
   logic signed [21:0]         input_a          [6];
   logic signed [21:0]         input_b          [6];
   logic [INPUT_WIDTH-1:0]     input_total      [6];
+  logic [INPUT_WIDTH-1:0]     input_total_q    [6];
 
   logic signed [30:0]         a_r              [3][3];
   logic signed [30:0]         a_copy           [3];
@@ -225,7 +226,8 @@ module srt_kalman_cov (
       .b             (input_b[u]),
       .sum_row       (),
       .carry_row     (),
-      .total         (input_total[u])
+      .total         (input_total[u]),
+      .total_q       (input_total_q[u])
     );
   end
 
@@ -263,24 +265,25 @@ module srt_kalman_cov (
     end
   end
 
-  // A_i0 is read again in cycle 16, past its life, so rows 1 and 2 take a
-  // copy in cycle 12.
+  // A is limited from the registered sum, a cycle after the other results,
+  // as the sum and the limit do not fit one cycle. A_i0 is read again in
+  // cycle 16, past its life, so rows 1 and 2 take a copy in cycle 12.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
       if (step[4])
         kk_first_r[m] <= $signed(input_total[m]);
       if (step[7])
         kk_second_r[m] <= $signed(input_total[m]);
-      if (step[9])
-        a_r[m][1] <= 31'(saturate(80'($signed(input_total[m]) >>> 11), 31));
+      if (step[10])
+        a_r[m][1] <= 31'(saturate(80'($signed(input_total_q[m]) >>> 11), 31));
     end
     for (int i = 0; i < 3; i++) begin
-      if (step[4])
-        a_r[i][0] <= 31'(saturate(80'($signed(input_total[3+i]) >>> 11), 31));
+      if (step[5])
+        a_r[i][0] <= 31'(saturate(80'($signed(input_total_q[3+i]) >>> 11), 31));
       if (step[7])
         b_r[i] <= $signed(input_total[3+i][34:0]);
-      if (step[9])
-        a_r[i][2] <= 31'(saturate(80'($signed(input_total[3+i]) >>> 11), 31));
+      if (step[10])
+        a_r[i][2] <= 31'(saturate(80'($signed(input_total_q[3+i]) >>> 11), 31));
       if (step[12])
         a_copy[i] <= a_r[i][0];
     end
@@ -327,7 +330,8 @@ module srt_kalman_cov (
       .b             (noise_b[l]),
       .sum_row       (noise_sum_row[l]),
       .carry_row     (noise_carry_row[l]),
-      .total         ()
+      .total         (),
+      .total_q       ()
     );
 
     srt_kalman_cov_mac #(
@@ -344,7 +348,8 @@ module srt_kalman_cov (
       .b             (outer_b[l]),
       .sum_row       (),
       .carry_row     (),
-      .total         (outer_total[l])
+      .total         (outer_total[l]),
+      .total_q       ()
     );
   end
 
@@ -451,7 +456,7 @@ module srt_kalman_cov (
   // Newton products of pivot 0 fall on odd residues and those of pivot 1 on
   // even ones, so the two share a MAC and pivot 2 has its own. The divide
   // products of pivot 0 fill seven residues of one MAC, and those of pivots
-  // 1 and 2 (0, 2, 3, 4 and 7, 1) share another.
+  // 1 and 2 (2, 4, 6, 7 and 3, 5) share another.
   localparam int NEWTON = 64;
   localparam int DIVIDE = 77;
 
@@ -467,6 +472,7 @@ module srt_kalman_cov (
   logic [44:0]       divide_a      [3];
   logic [34:0]       divide_b      [3];
   logic [DIVIDE-1:0] divide_total  [2];
+  logic [DIVIDE-1:0] divide_total_q [2];
 
   srt_kalman_cov_mac #(
     .A_WIDTH (33),
@@ -482,7 +488,8 @@ module srt_kalman_cov (
     .b             (newton_b[0] | newton_b[1]),
     .sum_row       (),
     .carry_row     (),
-    .total         (newton_total[0])
+    .total         (newton_total[0]),
+    .total_q       ()
   );
 
   srt_kalman_cov_mac #(
@@ -499,7 +506,8 @@ module srt_kalman_cov (
     .b             (newton_b[2]),
     .sum_row       (),
     .carry_row     (),
-    .total         (newton_total[1])
+    .total         (newton_total[1]),
+    .total_q       ()
   );
 
   srt_kalman_cov_mac #(
@@ -516,7 +524,8 @@ module srt_kalman_cov (
     .b             (divide_b[0]),
     .sum_row       (),
     .carry_row     (),
-    .total         (divide_total[0])
+    .total         (divide_total[0]),
+    .total_q       (divide_total_q[0])
   );
 
   srt_kalman_cov_mac #(
@@ -533,11 +542,12 @@ module srt_kalman_cov (
     .b             (divide_b[1] | divide_b[2]),
     .sum_row       (),
     .carry_row     (),
-    .total         (divide_total[1])
+    .total         (divide_total[1]),
+    .total_q       (divide_total_q[1])
   );
 
-  // Step 0 of the three pivots falls on residues 0, 7 and 6, so one
-  // normalizer serves them all.
+  // The normalizer takes the three pivots in cycles 15, 32 and 49, a cycle
+  // before step 0 of each, on residues 7, 0 and 1, so one serves them all.
   logic [29:0] md;
   logic [5:0]  half_length;
   logic        positive;
@@ -545,9 +555,10 @@ module srt_kalman_cov (
   logic [29:0] seed_square;
 
   srt_kalman_cov_norm u_norm (
-    .pivot       (({72{phase_step[PIVOT_0]}} & 72'($signed(p_00_a)))
-                  | ({72{phase_step[PIVOT_1]}} & square_0[0])
-                  | ({72{phase_step[PIVOT_2]}} & square_1[0])),
+    .clk         (clk),
+    .pivot       (({72{phase_step[PIVOT_0-1]}} & 72'($signed(p_00_a)))
+                  | ({72{phase_step[PIVOT_1-1]}} & square_0[0])
+                  | ({72{phase_step[PIVOT_2-1]}} & square_1[0])),
     .md          (md),
     .half_length (half_length),
     .positive    (positive),
@@ -559,13 +570,13 @@ module srt_kalman_cov (
   // E9 column 0
   // --------------------------------------------------------------------------
 
-  // Factor entries 10 and 20 in cycles 27-28, then d1 + floor = P11 + floor
-  // - f10^2, v21 = P21 - f20 f10 and e22 = P22 + floor - f20^2 in cycles
-  // 29-31 (Q56), then entry 00 in cycle 32
+  // Factor entries 10 and 20 in cycles 27-28, entry 00 in cycle 29, then
+  // d1 + floor = P11 + floor - f10^2, v21 = P21 - f20 f10 and e22 = P22 +
+  // floor - f20^2 in cycles 30-32 (Q56), each the cycle of its product
   srt_kalman_cov_root #(
     .DIVIDES  (3),
     .SQUARES  (3),
-    .DIAGONAL (16)
+    .DIAGONAL (13)
   ) u_root_0 (
     .clk            (clk),
     .step           (phase_step[PIVOT_0 +: 18]),
@@ -590,19 +601,20 @@ module srt_kalman_cov (
     .divide_offset  (divide_offset[0]),
     .divide_a       (divide_a[0]),
     .divide_b       (divide_b[0]),
-    .divide_total   (divide_total[0])
+    .divide_total   (divide_total[0]),
+    .divide_total_q (divide_total_q[0])
   );
 
   // --------------------------------------------------------------------------
   // E9 column 1
   // --------------------------------------------------------------------------
 
-  // Entry 21 in cycle 42, entry 11 in cycle 43, d2 + floor = e22 - f21^2 in
-  // cycle 44
+  // Entry 21 in cycle 44, entry 11 in cycle 46, d2 + floor = e22 - f21^2 in
+  // cycle 47
   srt_kalman_cov_root #(
     .DIVIDES  (2),
     .SQUARES  (1),
-    .DIAGONAL (12)
+    .DIAGONAL (13)
   ) u_root_1 (
     .clk            (clk),
     .step           (phase_step[PIVOT_1 +: 18]),
@@ -627,7 +639,8 @@ module srt_kalman_cov (
     .divide_offset  (divide_offset[1]),
     .divide_a       (divide_a[1]),
     .divide_b       (divide_b[1]),
-    .divide_total   (divide_total[1])
+    .divide_total   (divide_total[1]),
+    .divide_total_q (divide_total_q[1])
   );
 
   // --------------------------------------------------------------------------
@@ -662,7 +675,8 @@ module srt_kalman_cov (
     .divide_offset  (divide_offset[2]),
     .divide_a       (divide_a[2]),
     .divide_b       (divide_b[2]),
-    .divide_total   (divide_total[1])
+    .divide_total   (divide_total[1]),
+    .divide_total_q (divide_total_q[1])
   );
 
   // --------------------------------------------------------------------------
@@ -677,35 +691,35 @@ module srt_kalman_cov (
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l10 (
     .clk  (clk),
-    .load ({phase_step[53], phase_step[45], phase_step[37], phase_step[29]}),
+    .load ({phase_step[55], phase_step[47], phase_step[39], phase_step[31]}),
     .d    (stored(quotient_0[0])),
     .q    (l10)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (4)) u_l20 (
     .clk  (clk),
-    .load ({phase_step[54], phase_step[46], phase_step[38], phase_step[30]}),
+    .load ({phase_step[55], phase_step[47], phase_step[39], phase_step[31]}),
     .d    (stored(quotient_0[1])),
     .q    (l20)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (3)) u_l00 (
     .clk  (clk),
-    .load ({phase_step[50], phase_step[42], phase_step[34]}),
+    .load ({phase_step[55], phase_step[47], phase_step[39]}),
     .d    (quotient_0[2][20:0]),
     .q    (l00)
   );
 
   srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l21 (
     .clk  (clk),
-    .load ({phase_step[52], phase_step[44]}),
+    .load ({phase_step[55], phase_step[47]}),
     .d    (stored(quotient_1[0])),
     .q    (l21)
   );
 
-  srt_kalman_cov_delay #(.WIDTH (21), .STAGES (2)) u_l11 (
+  srt_kalman_cov_delay #(.WIDTH (21), .STAGES (1)) u_l11 (
     .clk  (clk),
-    .load ({phase_step[53], phase_step[45]}),
+    .load (phase_step[55]),
     .d    (quotient_1[1][20:0]),
     .q    (l11)
   );

@@ -16,7 +16,8 @@ module srt_kalman_cov_mac #(
   input  logic signed [B_WIDTH-1:0] b,
   output logic        [WIDTH-1:0]   sum_row,
   output logic        [WIDTH-1:0]   carry_row,
-  output logic        [WIDTH-1:0]   total
+  output logic        [WIDTH-1:0]   total,
+  output logic        [WIDTH-1:0]   total_q
 );
 
   // A load starts a sum at offset plus second_offset, and any other cycle
@@ -24,7 +25,9 @@ module srt_kalman_cov_mac #(
   // cycle without an enable: outside its products a MAC sees a = b = 0 and
   // negate = 0, whose product is exactly 0, so the rows keep their sum.
   // total is the prefix sum of the rows, read in the cycle after the last
-  // product, and sum_row, carry_row the same value before the prefix add. A b of up to 32 bits takes one tree of at
+  // product, and sum_row, carry_row the same value before the prefix add.
+  // total_q is total one cycle later, for a reader with more logic behind
+  // the sum than the cycle holds. A b of up to 32 bits takes one tree of at
   // most 19 rows, which still reduce in six levels. A wider b is split at
   // bit 17 into two Booth trees of at most nine digits, each keeping its own
   // two rows.
@@ -136,5 +139,8 @@ module srt_kalman_cov_mac #(
     .carry_in (1'b0),
     .sum      (total)
   );
+
+  always_ff @(posedge clk)
+    total_q <= total;
 
 endmodule

@@ -30,20 +30,24 @@ module srt_kalman_cov_root #(
   output logic [76:0]       divide_offset,
   output logic [44:0]       divide_a,
   output logic [34:0]       divide_b,
-  input  logic [76:0]       divide_total
+  input  logic [76:0]       divide_total,
+  input  logic [76:0]       divide_total_q
 );
 
-  // step[c] marks cycle c after the pivot d + floor is first valid. The
-  // quotients of the off-diagonal numerators, Q28 and limited to 35 bits,
-  // come first, in cycles 11 and 12, and the last quotient is the diagonal,
-  // in cycle DIAGONAL, rounded straight to the stored Q19 entry. Square
-  // k, offset - q0 q0, - q0 q1 or - q1 q1 of the first two quotients,
-  // takes cycle 13 + k in the same unit.
-  if (DIAGONAL > 16) begin : g_diagonal_step
-    $error("srt_kalman_cov_root: the rounded numerators last until cycle 16");
+  // step[c] marks cycle c after the normalizer has taken the pivot d +
+  // floor, which holds from cycle -1 to 3 with the numerators. The products
+  // of the off-diagonal quotients, Q28 and limited to 35 bits, come first,
+  // in cycles 11 and 12, and the last quotient is the diagonal, in cycle
+  // DIAGONAL, rounded straight to the stored Q19 entry. Each quotient is
+  // registered two cycles after its product. Square k, offset - q0 q0,
+  // - q0 q1 or - q1 q1 of the first two quotients, takes cycle 14 + k in
+  // the same unit.
+  if (DIAGONAL > 14) begin : g_diagonal_step
+    $error("srt_kalman_cov_root: the quotient shift lasts until cycle 16");
   end
 
   localparam int PIVOT      = 72;
+  localparam int HALF       = 36;
   localparam int NUMERATOR  = 45;
   localparam int NEWTON     = 64;
   localparam int DIVIDE     = 77;
@@ -73,17 +77,18 @@ module srt_kalman_cov_root #(
 
   // md, h and the seeds come from srt_kalman_cov_norm in step 0. With h the
   // pivot length halved and rounded up, k = 2h - 30, the shift of the root
-  // is 28 + h, pre = max(0, h - 5) and the quotient shift min(28 + h, 33).
+  // is 28 + h, pre = max(0, h - 5) and the quotient shift s = 28 + excess,
+  // excess = min(h, 5).
   logic [29:0] md_r;
   logic [5:0]  half_length_r;
   logic        positive_r;
   logic [28:0] seed_r;
   logic [29:0] seed_square_r;
   logic [4:0]  pre;
-  logic [5:0]  quotient_shift;
+  logic [2:0]  excess;
 
-  assign pre            = (half_length_r > 6'd5) ? 5'(half_length_r - 6'd5) : 5'd0;
-  assign quotient_shift = (half_length_r >= 6'd5) ? 6'd33 : 6'd28 + half_length_r;
+  assign pre    = (half_length_r > 6'd5) ? 5'(half_length_r - 6'd5) : 5'd0;
+  assign excess = (half_length_r >= 6'd5) ? 3'd5 : half_length_r[2:0];
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
@@ -100,12 +105,15 @@ module srt_kalman_cov_root #(
   // --------------------------------------------------------------------------
 
   // round_shift(v, pre) is formed as (v + 2^(pre - 1)) >> pre, the rounding
-  // bit in cycle 1, the sum in cycle 2 and the shift in cycle 8, the last
-  // cycle in which h still holds, so the result lasts until cycle 16. The
-  // diagonal is d = pivot - floor, and 0 when d < 0. A numerator of 2^44 or
-  // more gives a quotient of at least 2^38, as y2 > 2^27, so the limit to 45
-  // bits changes no result (see the quotient limit below).
-  logic [71:0]                 numerator_sum   [DIVIDES];
+  // bit in cycle 1, the sum in cycles 2 (low half) and 3 (high half) and the
+  // shift in cycle 8, the last cycle in which h still holds, so the result
+  // lasts until cycle 16. The diagonal is d = pivot - floor, and 0 when
+  // d < 0. A numerator of 2^44 or more gives a quotient of at least 2^38, as
+  // y2 > 2^27, so the limit to 45 bits changes no result (see the quotient
+  // limit below).
+  logic [HALF:0]               low_sum         [DIVIDES];
+  logic [PIVOT-HALF-1:0]       high_sum        [DIVIDES];
+  logic [DIVIDES-1:0]          low_carry_r;
   logic [71:0]                 numerator_sum_r [DIVIDES];
   logic                        negative_r;
   logic signed [NUMERATOR-1:0] rounded_r       [DIVIDES];
@@ -129,12 +137,21 @@ module srt_kalman_cov_root #(
     assign first_carry = ((value & rounding_bit_r) | (value & third) | (rounding_bit_r & third)) << 1;
 
     srt_kalman_cov_add #(
-      .WIDTH (72)
-    ) u_round (
-      .a        (first_sum),
-      .b        (first_carry),
+      .WIDTH (HALF + 1)
+    ) u_low (
+      .a        ({1'b0, first_sum[HALF-1:0]}),
+      .b        ({1'b0, first_carry[HALF-1:0]}),
       .carry_in (1'b0),
-      .sum      (numerator_sum[i])
+      .sum      (low_sum[i])
+    );
+
+    srt_kalman_cov_add #(
+      .WIDTH (PIVOT - HALF)
+    ) u_high (
+      .a        (first_sum[PIVOT-1:HALF]),
+      .b        (first_carry[PIVOT-1:HALF]),
+      .carry_in (low_carry_r[i]),
+      .sum      (high_sum[i])
     );
   end
 
@@ -144,8 +161,13 @@ module srt_kalman_cov_root #(
       negative_r     <= pivot[PIVOT-1] || (pivot[PIVOT-2:24] == '0);
     end
     if (step[2])
+      for (int i = 0; i < DIVIDES; i++) begin
+        numerator_sum_r[i][HALF-1:0] <= low_sum[i][HALF-1:0];
+        low_carry_r[i]               <= low_sum[i][HALF];
+      end
+    if (step[3])
       for (int i = 0; i < DIVIDES; i++)
-        numerator_sum_r[i] <= numerator_sum[i];
+        numerator_sum_r[i][PIVOT-1:HALF] <= high_sum[i];
     if (step[8])
       for (int i = 0; i < DIVIDES; i++)
         if (i == DIVIDES - 1 && negative_r)
@@ -195,8 +217,8 @@ module srt_kalman_cov_root #(
   // Cycle 9 forms y2 = y1 t1 >> 31, and the quotient of numerator n is
   // (n y2 + 2^(s-1)) >> s. The diagonal adds 2^(s+8), shifts by s + 9 and
   // is limited to [0, 2^20 - 1], which is the rounding to the stored Q19
-  // entry taken in the same step. The shift is copied in cycles 8 and 16, as
-  // the quotients reach cycle 17.
+  // entry taken in the same step. The sum of the rows is registered before
+  // the shift and limit, as the three do not fit one cycle.
   function automatic int divide_step(input int i);
     return (i == DIVIDES - 1) ? DIAGONAL : 11 + i;
   endfunction
@@ -209,8 +231,7 @@ module srt_kalman_cov_root #(
     return (k == 0) ? 0 : 1;
   endfunction
 
-  logic [5:0]                  quotient_shift_b;
-  logic [5:0]                  quotient_shift_c;
+  logic [2:0]                  excess_b;
   logic [5:0]                  divide_shift;
   logic                        positive_b;
   logic signed [30:0]          y2_r;
@@ -219,23 +240,22 @@ module srt_kalman_cov_root #(
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
-      quotient_shift_b <= quotient_shift;
-      positive_b       <= positive_r;
+      excess_b   <= excess;
+      positive_b <= positive_r;
     end
-    if (step[16])
-      quotient_shift_c <= quotient_shift_b;
     if (step[10])
       y2_r <= positive_b ? divide_total[61:31] : '0;
   end
 
-  assign divide_shift = step[17] ? quotient_shift_c : quotient_shift_b;
+  assign divide_shift = 6'd28 + 6'(excess_b);
 
-  // One shifter serves every quotient, with 9 more for the diagonal
-  logic [5:0]         result_shift;
+  // One shifter serves every quotient, with 9 more for the diagonal. Bits
+  // below 28 are never kept.
+  logic [3:0]         result_shift;
   logic signed [79:0] shifted;
 
-  assign result_shift = divide_shift + (step[DIAGONAL+1] ? 6'd9 : 6'd0);
-  assign shifted      = 80'($signed(divide_total)) >>> result_shift;
+  assign result_shift = 4'(excess_b) + (step[DIAGONAL+2] ? 4'd9 : 4'd0);
+  assign shifted      = 80'($signed(divide_total_q[DIVIDE-1:28])) >>> result_shift;
 
   always_comb begin
     logic [DIVIDE-1:0] rounding;
@@ -255,12 +275,12 @@ module srt_kalman_cov_root #(
       divide_b      = divide_b | ({35{step[divide_step(i)]}} & 35'(y2_r));
     end
     for (int k = 0; k < SQUARES; k++) begin
-      divide_load   = divide_load || step[13+k];
-      divide_negate = divide_negate || step[13+k];
-      divide_offset = divide_offset | ({DIVIDE{step[13+k]}} & DIVIDE'($signed(square_offset[k])));
+      divide_load   = divide_load || step[14+k];
+      divide_negate = divide_negate || step[14+k];
+      divide_offset = divide_offset | ({DIVIDE{step[14+k]}} & DIVIDE'($signed(square_offset[k])));
       divide_a      = divide_a
-                      | ({NUMERATOR{step[13+k]}} & NUMERATOR'($signed(quotient_r[square_first(k)][34:0])));
-      divide_b      = divide_b | ({35{step[13+k]}} & quotient_r[square_second(k)][34:0]);
+                      | ({NUMERATOR{step[14+k]}} & NUMERATOR'($signed(quotient_r[square_first(k)][34:0])));
+      divide_b      = divide_b | ({35{step[14+k]}} & quotient_r[square_second(k)][34:0]);
     end
   end
 
@@ -269,14 +289,14 @@ module srt_kalman_cov_root #(
   // any P+ diagonal, so the next pivot is negative either way.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DIVIDES; i++)
-      if (step[divide_step(i)+1]) begin
+      if (step[divide_step(i)+2]) begin
         if (i == DIVIDES - 1)
           quotient_r[i] <= 40'(stored_diagonal(shifted));
         else
           quotient_r[i] <= 40'(limit(shifted, 35));
       end
     for (int k = 0; k < SQUARES; k++)
-      if (step[14+k])
+      if (step[15+k])
         square_r[k] <= divide_total[71:0];
   end
 

@@ -11,7 +11,7 @@ package srt_pkg;
   // handed to the covariance unit, and the covariance unit itself
   localparam int KALMAN_LATENCY_X   = 24;
   localparam int KALMAN_LATENCY_K   = 32;
-  localparam int KALMAN_LATENCY_COV = 66;
+  localparam int KALMAN_LATENCY_COV = 71;
 
   // Shortest distance from the last accepted bin of a dropped block to a new
   // bin 0. That bin's row is written 5 + K + COV cycles after it is accepted

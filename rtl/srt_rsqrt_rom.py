@@ -29,18 +29,30 @@ def main():
         ");",
         "",
         "  // seed is RSQRT_ROM[index - 64] and square is seed * seed >> 28, so the",
-        "  // first Newton step begins at its second product.",
-        "  always_comb begin",
-        "    case (index)",
+        "  // first Newton step begins at its second product. The entries are",
+        "  // ORed under a decoded index rather than read by a case, because Yosys",
+        "  // turns a case of constants into a ROM and pulls the index register of",
+        "  // the normalizer behind it, into the cycle of the normalization.",
+        "  localparam int FIRST   = %d;" % FIRST,
+        "  localparam int ENTRIES = %d;" % len(fx.RSQRT_ROM),
+        "",
+        "  localparam logic [58:0] TABLE [ENTRIES] = '{",
     ]
-    for offset, seed in enumerate(fx.RSQRT_ROM):
+    entries = []
+    for seed in fx.RSQRT_ROM:
         square = (seed * seed) >> 28
         assert seed < (1 << 29) and square < (1 << 30)
-        lines.append("      8'd%-3d : begin seed = 29'h%07x; square = 30'h%08x; end"
-                     % (FIRST + offset, seed, square))
+        entries.append("    {29'h%07x, 30'h%08x}" % (seed, square))
+    lines.append(",\n".join(entries))
     lines += [
-        "      default: begin seed = '0; square = '0; end",
-        "    endcase",
+        "  };",
+        "",
+        "  always_comb begin",
+        "    logic [58:0] entry;",
+        "    entry = '0;",
+        "    for (int i = 0; i < ENTRIES; i++)",
+        "      entry = entry | ({59{index == 8'(FIRST + i)}} & TABLE[i]);",
+        "    {seed, square} = entry;",
         "  end",
         "",
         "endmodule",

@@ -11,203 +11,214 @@ module srt_rsqrt_rom (
 );
 
   // seed is RSQRT_ROM[index - 64] and square is seed * seed >> 28, so the
-  // first Newton step begins at its second product.
+  // first Newton step begins at its second product. The entries are
+  // ORed under a decoded index rather than read by a case, because Yosys
+  // turns a case of constants into a ROM and pulls the index register of
+  // the normalizer behind it, into the cycle of the normalization.
+  localparam int FIRST   = 64;
+  localparam int ENTRIES = 192;
+
+  localparam logic [58:0] TABLE [ENTRIES] = '{
+    {29'h1fe02fb1, 30'h3f80fe05},
+    {29'h1fa1a7bb, 30'h3e88cb3b},
+    {29'h1f648a3a, 30'h3d980f65},
+    {29'h1f28c9b4, 30'h3cae7593},
+    {29'h1eee595f, 30'h3bcbadc8},
+    {29'h1eb52d19, 30'h3aef6caa},
+    {29'h1e7d3959, 30'h3a196b1e},
+    {29'h1e467328, 30'h39496608},
+    {29'h1e10d018, 30'h387f1e04},
+    {29'h1ddc4637, 30'h37ba5713},
+    {29'h1da8cc0e, 30'h36fad87a},
+    {29'h1d765897, 30'h36406c7f},
+    {29'h1d44e334, 30'h358ae034},
+    {29'h1d1463ad, 30'h34da034e},
+    {29'h1ce4d225, 30'h342da7f1},
+    {29'h1cb6271c, 30'h3385a29c},
+    {29'h1c885b64, 30'h32e1c9f1},
+    {29'h1c5b681c, 30'h3241f694},
+    {29'h1c2f46b1, 30'h31a6031c},
+    {29'h1c03f0d5, 30'h310dcbe1},
+    {29'h1bd9607e, 30'h30792ef4},
+    {29'h1baf8fe2, 30'h2fe80bfb},
+    {29'h1b867971, 30'h2f5a4413},
+    {29'h1b5e17d5, 30'h2ecfb9c7},
+    {29'h1b3665f1, 30'h2e485100},
+    {29'h1b0f5ed6, 30'h2dc3eed6},
+    {29'h1ae8fdcb, 30'h2d4279a3},
+    {29'h1ac33e42, 30'h2cc3d8d4},
+    {29'h1a9e1bdb, 30'h2c47f4ee},
+    {29'h1a799260, 30'h2bceb773},
+    {29'h1a559dc1, 30'h2b580ad5},
+    {29'h1a323a18, 30'h2ae3da79},
+    {29'h1a0f639f, 30'h2a721291},
+    {29'h19ed16b6, 30'h2a02a029},
+    {29'h19cb4fdd, 30'h2995710e},
+    {29'h19aa0bb3, 30'h292a73c8},
+    {29'h198946f6, 30'h28c19791},
+    {29'h1968fe80, 30'h285acc4c},
+    {29'h19492f47, 30'h27f6027d},
+    {29'h1929d65d, 30'h27932b48},
+    {29'h190af0eb, 30'h27323859},
+    {29'h18ec7c31, 30'h26d31be6},
+    {29'h18ce758b, 30'h2675c8b7},
+    {29'h18b0da66, 30'h261a3202},
+    {29'h1893a847, 30'h25c04b80},
+    {29'h1876dcc7, 30'h25680959},
+    {29'h185a7592, 30'h25116024},
+    {29'h183e7068, 30'h24bc44e2},
+    {29'h1822cb18, 30'h2468acf1},
+    {29'h18078386, 30'h24168e19},
+    {29'h17ec97a4, 30'h23c5de76},
+    {29'h17d20575, 30'h2376947f},
+    {29'h17b7cb0c, 30'h2328a701},
+    {29'h179de689, 30'h22dc0d13},
+    {29'h1784561b, 30'h2290be1c},
+    {29'h176b17ff, 30'h2246b1ce},
+    {29'h17522a7f, 30'h21fde021},
+    {29'h17398bf2, 30'h21b64151},
+    {29'h17213ab9, 30'h216fcdd6},
+    {29'h17093545, 30'h212a7e72},
+    {29'h16f17a0d, 30'h20e64c14},
+    {29'h16da0798, 30'h20a32ff0},
+    {29'h16c2dc73, 30'h2061236a},
+    {29'h16abf739, 30'h20202020},
+    {29'h1695568c, 30'h1fe01fde},
+    {29'h167ef91a, 30'h1fa11ca9},
+    {29'h1668dd97, 30'h1f6310ab},
+    {29'h165302c3, 30'h1f25f644},
+    {29'h163d6763, 30'h1ee9c7f7},
+    {29'h16280a48, 30'h1eae8079},
+    {29'h1612ea49, 30'h1e741aa5},
+    {29'h15fe0644, 30'h1e3a9179},
+    {29'h15e95d20, 30'h1e01e01e},
+    {29'h15d4edca, 30'h1dca01dd},
+    {29'h15c0b736, 30'h1d92f223},
+    {29'h15acb860, 30'h1d5cac80},
+    {29'h1598f049, 30'h1d272ca3},
+    {29'h15855dfa, 30'h1cf26e5c},
+    {29'h15720080, 30'h1cbe6d97},
+    {29'h155ed6ef, 30'h1c8b265c},
+    {29'h154be060, 30'h1c5894cf},
+    {29'h15391bf4, 30'h1c26b537},
+    {29'h152688cf, 30'h1bf583ed},
+    {29'h1514261b, 30'h1bc4fd66},
+    {29'h1501f305, 30'h1b951e29},
+    {29'h14efeec4, 30'h1b65e2e5},
+    {29'h14de188d, 30'h1b374849},
+    {29'h14cc6fa0, 30'h1b094b31},
+    {29'h14baf33e, 30'h1adbe880},
+    {29'h14a9a2ab, 30'h1aaf1d2e},
+    {29'h14987d34, 30'h1a82e650},
+    {29'h14878226, 30'h1a574107},
+    {29'h1476b0d3, 30'h1a2c2a87},
+    {29'h14660892, 30'h1a01a01a},
+    {29'h145588bc, 30'h19d79f17},
+    {29'h144530af, 30'h19ae24e9},
+    {29'h1434ffcc, 30'h19852f0c},
+    {29'h1424f578, 30'h195cbb0b},
+    {29'h1415111b, 30'h1934c680},
+    {29'h1405521f, 30'h190d4f12},
+    {29'h13f5b7f3, 30'h18e6527a},
+    {29'h13e64209, 30'h18bfce80},
+    {29'h13d6efd4, 30'h1899c0f4},
+    {29'h13c7c0cd, 30'h187427bb},
+    {29'h13b8b46e, 30'h184f00c3},
+    {29'h13a9ca33, 30'h182a4a02},
+    {29'h139b019b, 30'h1806017f},
+    {29'h138c5a2b, 30'h17e22552},
+    {29'h137dd365, 30'h17beb391},
+    {29'h136f6cd2, 30'h179baa6b},
+    {29'h136125fb, 30'h17790810},
+    {29'h1352fe6d, 30'h1756cac2},
+    {29'h1344f5b5, 30'h1734f0c5},
+    {29'h13370b65, 30'h1713786e},
+    {29'h13293f0f, 30'h16f26017},
+    {29'h131b9048, 30'h16d1a627},
+    {29'h130dfea7, 30'h16b1490a},
+    {29'h130089c6, 30'h1691473a},
+    {29'h12f3313f, 30'h16719f36},
+    {29'h12e5f4af, 30'h16524f84},
+    {29'h12d8d3b6, 30'h163356b8},
+    {29'h12cbcdf3, 30'h1614b367},
+    {29'h12bee30a, 30'h15f66433},
+    {29'h12b2129f, 30'h15d867c4},
+    {29'h12a55c57, 30'h15babcc6},
+    {29'h1298bfda, 30'h159d61f0},
+    {29'h128c3cd2, 30'h15805601},
+    {29'h127fd2e9, 30'h156397bb},
+    {29'h127381cb, 30'h154725e6},
+    {29'h12674927, 30'h152aff56},
+    {29'h125b28ac, 30'h150f22e2},
+    {29'h124f200a, 30'h14f38f63},
+    {29'h12432ef4, 30'h14d843be},
+    {29'h1237551e, 30'h14bd3ede},
+    {29'h122b923c, 30'h14a27fae},
+    {29'h121fe604, 30'h14880521},
+    {29'h1214502f, 30'h146dce33},
+    {29'h1208d075, 30'h1453d9e2},
+    {29'h11fd6690, 30'h143a2730},
+    {29'h11f2123c, 30'h1420b527},
+    {29'h11e6d334, 30'h140782d1},
+    {29'h11dba936, 30'h13ee8f41},
+    {29'h11d09402, 30'h13d5d991},
+    {29'h11c59356, 30'h13bd60d8},
+    {29'h11baa6f5, 30'h13a52439},
+    {29'h11afce9f, 30'h138d22d4},
+    {29'h11a50a17, 30'h13755bd1},
+    {29'h119a5923, 30'h135dce60},
+    {29'h118fbb86, 30'h134679ad},
+    {29'h11853106, 30'h132f5cec},
+    {29'h117ab96c, 30'h13187759},
+    {29'h1170547d, 30'h1301c82a},
+    {29'h11660204, 30'h12eb4ea2},
+    {29'h115bc1c9, 30'h12d50a00},
+    {29'h11519398, 30'h12bef98e},
+    {29'h1147773b, 30'h12a91c93},
+    {29'h113d6c7f, 30'h1293725c},
+    {29'h11337330, 30'h127dfa37},
+    {29'h11298b1e, 30'h1268b37d},
+    {29'h111fb415, 30'h12539d7e},
+    {29'h1115ede6, 30'h123eb797},
+    {29'h110c3861, 30'h122a0123},
+    {29'h11029356, 30'h12157980},
+    {29'h10f8fe97, 30'h12012012},
+    {29'h10ef79f7, 30'h11ecf43d},
+    {29'h10e60548, 30'h11d8f567},
+    {29'h10dca05e, 30'h11c522fc},
+    {29'h10d34b0e, 30'h11b17c68},
+    {29'h10ca052c, 30'h119e011a},
+    {29'h10c0ce8e, 30'h118ab083},
+    {29'h10b7a70b, 30'h11778a19},
+    {29'h10ae8e79, 30'h11648d51},
+    {29'h10a584b0, 30'h1151b9a4},
+    {29'h109c8987, 30'h113f0e8c},
+    {29'h10939cd9, 30'h112c8b8a},
+    {29'h108abe7d, 30'h111a3018},
+    {29'h1081ee4f, 30'h1107fbbe},
+    {29'h10792c27, 30'h10f5edfa},
+    {29'h107077e2, 30'h10e40655},
+    {29'h1067d15a, 30'h10d24456},
+    {29'h105f386c, 30'h10c0a786},
+    {29'h1056acf4, 30'h10af2f72},
+    {29'h104e2ecf, 30'h109ddba6},
+    {29'h1045bddb, 30'h108cabb4},
+    {29'h103d59f5, 30'h107b9f29},
+    {29'h103502fc, 30'h106ab59b},
+    {29'h102cb8d0, 30'h1059eea0},
+    {29'h10247b4f, 30'h104949cc},
+    {29'h101c4a59, 30'h1038c6b7},
+    {29'h101425cf, 30'h102864fc},
+    {29'h100c0d91, 30'h10182436},
+    {29'h10040181, 30'h10080402}
+  };
+
   always_comb begin
-    case (index)
-      8'd64  : begin seed = 29'h1fe02fb1; square = 30'h3f80fe05; end
-      8'd65  : begin seed = 29'h1fa1a7bb; square = 30'h3e88cb3b; end
-      8'd66  : begin seed = 29'h1f648a3a; square = 30'h3d980f65; end
-      8'd67  : begin seed = 29'h1f28c9b4; square = 30'h3cae7593; end
-      8'd68  : begin seed = 29'h1eee595f; square = 30'h3bcbadc8; end
-      8'd69  : begin seed = 29'h1eb52d19; square = 30'h3aef6caa; end
-      8'd70  : begin seed = 29'h1e7d3959; square = 30'h3a196b1e; end
-      8'd71  : begin seed = 29'h1e467328; square = 30'h39496608; end
-      8'd72  : begin seed = 29'h1e10d018; square = 30'h387f1e04; end
-      8'd73  : begin seed = 29'h1ddc4637; square = 30'h37ba5713; end
-      8'd74  : begin seed = 29'h1da8cc0e; square = 30'h36fad87a; end
-      8'd75  : begin seed = 29'h1d765897; square = 30'h36406c7f; end
-      8'd76  : begin seed = 29'h1d44e334; square = 30'h358ae034; end
-      8'd77  : begin seed = 29'h1d1463ad; square = 30'h34da034e; end
-      8'd78  : begin seed = 29'h1ce4d225; square = 30'h342da7f1; end
-      8'd79  : begin seed = 29'h1cb6271c; square = 30'h3385a29c; end
-      8'd80  : begin seed = 29'h1c885b64; square = 30'h32e1c9f1; end
-      8'd81  : begin seed = 29'h1c5b681c; square = 30'h3241f694; end
-      8'd82  : begin seed = 29'h1c2f46b1; square = 30'h31a6031c; end
-      8'd83  : begin seed = 29'h1c03f0d5; square = 30'h310dcbe1; end
-      8'd84  : begin seed = 29'h1bd9607e; square = 30'h30792ef4; end
-      8'd85  : begin seed = 29'h1baf8fe2; square = 30'h2fe80bfb; end
-      8'd86  : begin seed = 29'h1b867971; square = 30'h2f5a4413; end
-      8'd87  : begin seed = 29'h1b5e17d5; square = 30'h2ecfb9c7; end
-      8'd88  : begin seed = 29'h1b3665f1; square = 30'h2e485100; end
-      8'd89  : begin seed = 29'h1b0f5ed6; square = 30'h2dc3eed6; end
-      8'd90  : begin seed = 29'h1ae8fdcb; square = 30'h2d4279a3; end
-      8'd91  : begin seed = 29'h1ac33e42; square = 30'h2cc3d8d4; end
-      8'd92  : begin seed = 29'h1a9e1bdb; square = 30'h2c47f4ee; end
-      8'd93  : begin seed = 29'h1a799260; square = 30'h2bceb773; end
-      8'd94  : begin seed = 29'h1a559dc1; square = 30'h2b580ad5; end
-      8'd95  : begin seed = 29'h1a323a18; square = 30'h2ae3da79; end
-      8'd96  : begin seed = 29'h1a0f639f; square = 30'h2a721291; end
-      8'd97  : begin seed = 29'h19ed16b6; square = 30'h2a02a029; end
-      8'd98  : begin seed = 29'h19cb4fdd; square = 30'h2995710e; end
-      8'd99  : begin seed = 29'h19aa0bb3; square = 30'h292a73c8; end
-      8'd100 : begin seed = 29'h198946f6; square = 30'h28c19791; end
-      8'd101 : begin seed = 29'h1968fe80; square = 30'h285acc4c; end
-      8'd102 : begin seed = 29'h19492f47; square = 30'h27f6027d; end
-      8'd103 : begin seed = 29'h1929d65d; square = 30'h27932b48; end
-      8'd104 : begin seed = 29'h190af0eb; square = 30'h27323859; end
-      8'd105 : begin seed = 29'h18ec7c31; square = 30'h26d31be6; end
-      8'd106 : begin seed = 29'h18ce758b; square = 30'h2675c8b7; end
-      8'd107 : begin seed = 29'h18b0da66; square = 30'h261a3202; end
-      8'd108 : begin seed = 29'h1893a847; square = 30'h25c04b80; end
-      8'd109 : begin seed = 29'h1876dcc7; square = 30'h25680959; end
-      8'd110 : begin seed = 29'h185a7592; square = 30'h25116024; end
-      8'd111 : begin seed = 29'h183e7068; square = 30'h24bc44e2; end
-      8'd112 : begin seed = 29'h1822cb18; square = 30'h2468acf1; end
-      8'd113 : begin seed = 29'h18078386; square = 30'h24168e19; end
-      8'd114 : begin seed = 29'h17ec97a4; square = 30'h23c5de76; end
-      8'd115 : begin seed = 29'h17d20575; square = 30'h2376947f; end
-      8'd116 : begin seed = 29'h17b7cb0c; square = 30'h2328a701; end
-      8'd117 : begin seed = 29'h179de689; square = 30'h22dc0d13; end
-      8'd118 : begin seed = 29'h1784561b; square = 30'h2290be1c; end
-      8'd119 : begin seed = 29'h176b17ff; square = 30'h2246b1ce; end
-      8'd120 : begin seed = 29'h17522a7f; square = 30'h21fde021; end
-      8'd121 : begin seed = 29'h17398bf2; square = 30'h21b64151; end
-      8'd122 : begin seed = 29'h17213ab9; square = 30'h216fcdd6; end
-      8'd123 : begin seed = 29'h17093545; square = 30'h212a7e72; end
-      8'd124 : begin seed = 29'h16f17a0d; square = 30'h20e64c14; end
-      8'd125 : begin seed = 29'h16da0798; square = 30'h20a32ff0; end
-      8'd126 : begin seed = 29'h16c2dc73; square = 30'h2061236a; end
-      8'd127 : begin seed = 29'h16abf739; square = 30'h20202020; end
-      8'd128 : begin seed = 29'h1695568c; square = 30'h1fe01fde; end
-      8'd129 : begin seed = 29'h167ef91a; square = 30'h1fa11ca9; end
-      8'd130 : begin seed = 29'h1668dd97; square = 30'h1f6310ab; end
-      8'd131 : begin seed = 29'h165302c3; square = 30'h1f25f644; end
-      8'd132 : begin seed = 29'h163d6763; square = 30'h1ee9c7f7; end
-      8'd133 : begin seed = 29'h16280a48; square = 30'h1eae8079; end
-      8'd134 : begin seed = 29'h1612ea49; square = 30'h1e741aa5; end
-      8'd135 : begin seed = 29'h15fe0644; square = 30'h1e3a9179; end
-      8'd136 : begin seed = 29'h15e95d20; square = 30'h1e01e01e; end
-      8'd137 : begin seed = 29'h15d4edca; square = 30'h1dca01dd; end
-      8'd138 : begin seed = 29'h15c0b736; square = 30'h1d92f223; end
-      8'd139 : begin seed = 29'h15acb860; square = 30'h1d5cac80; end
-      8'd140 : begin seed = 29'h1598f049; square = 30'h1d272ca3; end
-      8'd141 : begin seed = 29'h15855dfa; square = 30'h1cf26e5c; end
-      8'd142 : begin seed = 29'h15720080; square = 30'h1cbe6d97; end
-      8'd143 : begin seed = 29'h155ed6ef; square = 30'h1c8b265c; end
-      8'd144 : begin seed = 29'h154be060; square = 30'h1c5894cf; end
-      8'd145 : begin seed = 29'h15391bf4; square = 30'h1c26b537; end
-      8'd146 : begin seed = 29'h152688cf; square = 30'h1bf583ed; end
-      8'd147 : begin seed = 29'h1514261b; square = 30'h1bc4fd66; end
-      8'd148 : begin seed = 29'h1501f305; square = 30'h1b951e29; end
-      8'd149 : begin seed = 29'h14efeec4; square = 30'h1b65e2e5; end
-      8'd150 : begin seed = 29'h14de188d; square = 30'h1b374849; end
-      8'd151 : begin seed = 29'h14cc6fa0; square = 30'h1b094b31; end
-      8'd152 : begin seed = 29'h14baf33e; square = 30'h1adbe880; end
-      8'd153 : begin seed = 29'h14a9a2ab; square = 30'h1aaf1d2e; end
-      8'd154 : begin seed = 29'h14987d34; square = 30'h1a82e650; end
-      8'd155 : begin seed = 29'h14878226; square = 30'h1a574107; end
-      8'd156 : begin seed = 29'h1476b0d3; square = 30'h1a2c2a87; end
-      8'd157 : begin seed = 29'h14660892; square = 30'h1a01a01a; end
-      8'd158 : begin seed = 29'h145588bc; square = 30'h19d79f17; end
-      8'd159 : begin seed = 29'h144530af; square = 30'h19ae24e9; end
-      8'd160 : begin seed = 29'h1434ffcc; square = 30'h19852f0c; end
-      8'd161 : begin seed = 29'h1424f578; square = 30'h195cbb0b; end
-      8'd162 : begin seed = 29'h1415111b; square = 30'h1934c680; end
-      8'd163 : begin seed = 29'h1405521f; square = 30'h190d4f12; end
-      8'd164 : begin seed = 29'h13f5b7f3; square = 30'h18e6527a; end
-      8'd165 : begin seed = 29'h13e64209; square = 30'h18bfce80; end
-      8'd166 : begin seed = 29'h13d6efd4; square = 30'h1899c0f4; end
-      8'd167 : begin seed = 29'h13c7c0cd; square = 30'h187427bb; end
-      8'd168 : begin seed = 29'h13b8b46e; square = 30'h184f00c3; end
-      8'd169 : begin seed = 29'h13a9ca33; square = 30'h182a4a02; end
-      8'd170 : begin seed = 29'h139b019b; square = 30'h1806017f; end
-      8'd171 : begin seed = 29'h138c5a2b; square = 30'h17e22552; end
-      8'd172 : begin seed = 29'h137dd365; square = 30'h17beb391; end
-      8'd173 : begin seed = 29'h136f6cd2; square = 30'h179baa6b; end
-      8'd174 : begin seed = 29'h136125fb; square = 30'h17790810; end
-      8'd175 : begin seed = 29'h1352fe6d; square = 30'h1756cac2; end
-      8'd176 : begin seed = 29'h1344f5b5; square = 30'h1734f0c5; end
-      8'd177 : begin seed = 29'h13370b65; square = 30'h1713786e; end
-      8'd178 : begin seed = 29'h13293f0f; square = 30'h16f26017; end
-      8'd179 : begin seed = 29'h131b9048; square = 30'h16d1a627; end
-      8'd180 : begin seed = 29'h130dfea7; square = 30'h16b1490a; end
-      8'd181 : begin seed = 29'h130089c6; square = 30'h1691473a; end
-      8'd182 : begin seed = 29'h12f3313f; square = 30'h16719f36; end
-      8'd183 : begin seed = 29'h12e5f4af; square = 30'h16524f84; end
-      8'd184 : begin seed = 29'h12d8d3b6; square = 30'h163356b8; end
-      8'd185 : begin seed = 29'h12cbcdf3; square = 30'h1614b367; end
-      8'd186 : begin seed = 29'h12bee30a; square = 30'h15f66433; end
-      8'd187 : begin seed = 29'h12b2129f; square = 30'h15d867c4; end
-      8'd188 : begin seed = 29'h12a55c57; square = 30'h15babcc6; end
-      8'd189 : begin seed = 29'h1298bfda; square = 30'h159d61f0; end
-      8'd190 : begin seed = 29'h128c3cd2; square = 30'h15805601; end
-      8'd191 : begin seed = 29'h127fd2e9; square = 30'h156397bb; end
-      8'd192 : begin seed = 29'h127381cb; square = 30'h154725e6; end
-      8'd193 : begin seed = 29'h12674927; square = 30'h152aff56; end
-      8'd194 : begin seed = 29'h125b28ac; square = 30'h150f22e2; end
-      8'd195 : begin seed = 29'h124f200a; square = 30'h14f38f63; end
-      8'd196 : begin seed = 29'h12432ef4; square = 30'h14d843be; end
-      8'd197 : begin seed = 29'h1237551e; square = 30'h14bd3ede; end
-      8'd198 : begin seed = 29'h122b923c; square = 30'h14a27fae; end
-      8'd199 : begin seed = 29'h121fe604; square = 30'h14880521; end
-      8'd200 : begin seed = 29'h1214502f; square = 30'h146dce33; end
-      8'd201 : begin seed = 29'h1208d075; square = 30'h1453d9e2; end
-      8'd202 : begin seed = 29'h11fd6690; square = 30'h143a2730; end
-      8'd203 : begin seed = 29'h11f2123c; square = 30'h1420b527; end
-      8'd204 : begin seed = 29'h11e6d334; square = 30'h140782d1; end
-      8'd205 : begin seed = 29'h11dba936; square = 30'h13ee8f41; end
-      8'd206 : begin seed = 29'h11d09402; square = 30'h13d5d991; end
-      8'd207 : begin seed = 29'h11c59356; square = 30'h13bd60d8; end
-      8'd208 : begin seed = 29'h11baa6f5; square = 30'h13a52439; end
-      8'd209 : begin seed = 29'h11afce9f; square = 30'h138d22d4; end
-      8'd210 : begin seed = 29'h11a50a17; square = 30'h13755bd1; end
-      8'd211 : begin seed = 29'h119a5923; square = 30'h135dce60; end
-      8'd212 : begin seed = 29'h118fbb86; square = 30'h134679ad; end
-      8'd213 : begin seed = 29'h11853106; square = 30'h132f5cec; end
-      8'd214 : begin seed = 29'h117ab96c; square = 30'h13187759; end
-      8'd215 : begin seed = 29'h1170547d; square = 30'h1301c82a; end
-      8'd216 : begin seed = 29'h11660204; square = 30'h12eb4ea2; end
-      8'd217 : begin seed = 29'h115bc1c9; square = 30'h12d50a00; end
-      8'd218 : begin seed = 29'h11519398; square = 30'h12bef98e; end
-      8'd219 : begin seed = 29'h1147773b; square = 30'h12a91c93; end
-      8'd220 : begin seed = 29'h113d6c7f; square = 30'h1293725c; end
-      8'd221 : begin seed = 29'h11337330; square = 30'h127dfa37; end
-      8'd222 : begin seed = 29'h11298b1e; square = 30'h1268b37d; end
-      8'd223 : begin seed = 29'h111fb415; square = 30'h12539d7e; end
-      8'd224 : begin seed = 29'h1115ede6; square = 30'h123eb797; end
-      8'd225 : begin seed = 29'h110c3861; square = 30'h122a0123; end
-      8'd226 : begin seed = 29'h11029356; square = 30'h12157980; end
-      8'd227 : begin seed = 29'h10f8fe97; square = 30'h12012012; end
-      8'd228 : begin seed = 29'h10ef79f7; square = 30'h11ecf43d; end
-      8'd229 : begin seed = 29'h10e60548; square = 30'h11d8f567; end
-      8'd230 : begin seed = 29'h10dca05e; square = 30'h11c522fc; end
-      8'd231 : begin seed = 29'h10d34b0e; square = 30'h11b17c68; end
-      8'd232 : begin seed = 29'h10ca052c; square = 30'h119e011a; end
-      8'd233 : begin seed = 29'h10c0ce8e; square = 30'h118ab083; end
-      8'd234 : begin seed = 29'h10b7a70b; square = 30'h11778a19; end
-      8'd235 : begin seed = 29'h10ae8e79; square = 30'h11648d51; end
-      8'd236 : begin seed = 29'h10a584b0; square = 30'h1151b9a4; end
-      8'd237 : begin seed = 29'h109c8987; square = 30'h113f0e8c; end
-      8'd238 : begin seed = 29'h10939cd9; square = 30'h112c8b8a; end
-      8'd239 : begin seed = 29'h108abe7d; square = 30'h111a3018; end
-      8'd240 : begin seed = 29'h1081ee4f; square = 30'h1107fbbe; end
-      8'd241 : begin seed = 29'h10792c27; square = 30'h10f5edfa; end
-      8'd242 : begin seed = 29'h107077e2; square = 30'h10e40655; end
-      8'd243 : begin seed = 29'h1067d15a; square = 30'h10d24456; end
-      8'd244 : begin seed = 29'h105f386c; square = 30'h10c0a786; end
-      8'd245 : begin seed = 29'h1056acf4; square = 30'h10af2f72; end
-      8'd246 : begin seed = 29'h104e2ecf; square = 30'h109ddba6; end
-      8'd247 : begin seed = 29'h1045bddb; square = 30'h108cabb4; end
-      8'd248 : begin seed = 29'h103d59f5; square = 30'h107b9f29; end
-      8'd249 : begin seed = 29'h103502fc; square = 30'h106ab59b; end
-      8'd250 : begin seed = 29'h102cb8d0; square = 30'h1059eea0; end
-      8'd251 : begin seed = 29'h10247b4f; square = 30'h104949cc; end
-      8'd252 : begin seed = 29'h101c4a59; square = 30'h1038c6b7; end
-      8'd253 : begin seed = 29'h101425cf; square = 30'h102864fc; end
-      8'd254 : begin seed = 29'h100c0d91; square = 30'h10182436; end
-      8'd255 : begin seed = 29'h10040181; square = 30'h10080402; end
-      default: begin seed = '0; square = '0; end
-    endcase
+    logic [58:0] entry;
+    entry = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      entry = entry | ({59{index == 8'(FIRST + i)}} & TABLE[i]);
+    {seed, square} = entry;
   end
 
 endmodule

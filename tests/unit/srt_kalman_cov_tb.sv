@@ -89,6 +89,7 @@ module srt_kalman_cov_tb;
   logic [44:0] divide_a;
   logic [34:0] divide_b;
   logic [76:0] divide_total;
+  logic [76:0] divide_total_q;
 
   srt_kalman_cov_root #(
     .DIVIDES  (3),
@@ -118,10 +119,12 @@ module srt_kalman_cov_tb;
     .divide_offset  (divide_offset),
     .divide_a       (divide_a),
     .divide_b       (divide_b),
-    .divide_total   (divide_total)
+    .divide_total   (divide_total),
+    .divide_total_q (divide_total_q)
   );
 
   srt_kalman_cov_norm u_norm (
+    .clk         (clk),
     .pivot       (root_pivot),
     .md          (md),
     .half_length (half_length),
@@ -144,7 +147,8 @@ module srt_kalman_cov_tb;
     .b             (newton_b),
     .sum_row       (),
     .carry_row     (),
-    .total         (newton_total)
+    .total         (newton_total),
+    .total_q       ()
   );
 
   srt_kalman_cov_mac #(
@@ -161,7 +165,8 @@ module srt_kalman_cov_tb;
     .b             (divide_b),
     .sum_row       (),
     .carry_row     (),
-    .total         (divide_total)
+    .total         (divide_total),
+    .total_q       (divide_total_q)
   );
 
   // --------------------------------------------------------------------------
@@ -170,7 +175,7 @@ module srt_kalman_cov_tb;
 
   // Root records: pivot, two numerators, then the three quotients
   always @(negedge clk) begin
-    if (rst_n && root_mode && root_step[15]) begin
+    if (rst_n && root_mode && root_step[16]) begin
       logic [BITS-1:0] v;
       v = vectors[seen];
       if (root_quotient === v[335:216]) begin
@@ -224,18 +229,20 @@ module srt_kalman_cov_tb;
     repeat (2) @(negedge clk);
 
     // Root inputs are held until the next record, as the pivot and
-    // numerator registers of the unit hold them.
+    // numerator registers of the unit hold them. The normalizer takes the
+    // pivot a cycle before step 0.
     if (root_mode) begin
       for (int i = 0; i < count; i++) begin
         logic [BITS-1:0] v;
         v                 = vectors[i];
-        root_valid        = 1'b1;
         root_pivot        = v[71:0];
         root_numerator[0] = v[143:72];
         root_numerator[1] = v[215:144];
         @(negedge clk);
+        root_valid = 1'b1;
+        @(negedge clk);
         root_valid = 1'b0;
-        repeat (7) @(negedge clk);
+        repeat (6) @(negedge clk);
       end
       repeat (20) @(negedge clk);
       if (seen != count) begin
