@@ -458,7 +458,7 @@ module srt_kalman_cov (
   // products of pivot 0 fill seven residues of one MAC, and those of pivots
   // 1 and 2 (2, 4, 6, 7 and 3, 5) share another.
   localparam int NEWTON = 64;
-  localparam int DIVIDE = 77;
+  localparam int DIVIDE = 72;
 
   logic              newton_load   [3];
   logic              newton_negate [3];
@@ -469,7 +469,7 @@ module srt_kalman_cov (
   logic              divide_load   [3];
   logic              divide_negate [3];
   logic [DIVIDE-1:0] divide_offset [3];
-  logic [44:0]       divide_a      [3];
+  logic [40:0]       divide_a      [3];
   logic [34:0]       divide_b      [3];
   logic [DIVIDE-1:0] divide_total  [2];
   logic [DIVIDE-1:0] divide_total_q [2];
@@ -511,7 +511,7 @@ module srt_kalman_cov (
   );
 
   srt_kalman_cov_mac #(
-    .A_WIDTH (45),
+    .A_WIDTH (41),
     .B_WIDTH (35),
     .WIDTH   (DIVIDE)
   ) u_divide_0 (
@@ -529,7 +529,7 @@ module srt_kalman_cov (
   );
 
   srt_kalman_cov_mac #(
-    .A_WIDTH (45),
+    .A_WIDTH (41),
     .B_WIDTH (35),
     .WIDTH   (DIVIDE)
   ) u_divide_1 (

@@ -27,11 +27,11 @@ module srt_kalman_cov_root #(
   input  logic [63:0]       newton_total,
   output logic              divide_load,
   output logic              divide_negate,
-  output logic [76:0]       divide_offset,
-  output logic [44:0]       divide_a,
+  output logic [71:0]       divide_offset,
+  output logic [40:0]       divide_a,
   output logic [34:0]       divide_b,
-  input  logic [76:0]       divide_total,
-  input  logic [76:0]       divide_total_q
+  input  logic [71:0]       divide_total,
+  input  logic [71:0]       divide_total_q
 );
 
   // step[c] marks cycle c after the normalizer has taken the pivot d +
@@ -48,9 +48,9 @@ module srt_kalman_cov_root #(
 
   localparam int PIVOT      = 72;
   localparam int HALF       = 36;
-  localparam int NUMERATOR  = 45;
+  localparam int NUMERATOR  = 41;
   localparam int NEWTON     = 64;
-  localparam int DIVIDE     = 77;
+  localparam int DIVIDE     = 72;
   localparam logic [71:0]       FLOOR        = 72'd1 << 24;
   localparam logic [NEWTON-1:0] THREE_HALVES = NEWTON'((64'd3 << 58) + (64'd1 << 28) - 64'd1);
 
@@ -108,9 +108,12 @@ module srt_kalman_cov_root #(
   // bit in cycle 1, the sum in cycles 2 (low half) and 3 (high half) and the
   // shift in cycle 8, the last cycle in which h still holds, so the result
   // lasts until cycle 16. The diagonal is d = pivot - floor, and 0 when
-  // d < 0. A numerator of 2^44 or more gives a quotient of at least 2^38, as
-  // y2 > 2^27, so the limit to 45 bits changes no result (see the quotient
-  // limit below).
+  // d < 0. The numerators are limited to 41 bits. With y2 > 2^27 and s <= 33,
+  // a numerator of 2^40 - 1 or more gives a quotient of at least 2^34 and
+  // one of -2^40 or less a quotient below -2^34, so the quotient limit below
+  // gives the same entry either way, and a diagonal saturates its Q19 entry.
+  // The products then stay within 2^70, and the sums of the divide MAC,
+  // squares included, within 72 bits.
   logic [HALF:0]               low_sum         [DIVIDES];
   logic [PIVOT-HALF-1:0]       high_sum        [DIVIDES];
   logic [DIVIDES-1:0]          low_carry_r;

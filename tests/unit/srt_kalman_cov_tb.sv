@@ -85,11 +85,11 @@ module srt_kalman_cov_tb;
   logic [63:0] newton_total;
   logic        divide_load;
   logic        divide_negate;
-  logic [76:0] divide_offset;
-  logic [44:0] divide_a;
+  logic [71:0] divide_offset;
+  logic [40:0] divide_a;
   logic [34:0] divide_b;
-  logic [76:0] divide_total;
-  logic [76:0] divide_total_q;
+  logic [71:0] divide_total;
+  logic [71:0] divide_total_q;
 
   srt_kalman_cov_root #(
     .DIVIDES  (3),
@@ -152,9 +152,9 @@ module srt_kalman_cov_tb;
   );
 
   srt_kalman_cov_mac #(
-    .A_WIDTH (45),
+    .A_WIDTH (41),
     .B_WIDTH (35),
-    .WIDTH   (77)
+    .WIDTH   (72)
   ) u_divide (
     .clk           (clk),
     .load          (divide_load),
