@@ -132,51 +132,60 @@ module srt_kalman_cov (
   logic signed [11:0] w_r      [3];
   logic        [19:0] q_r;
   logic        [20:0] noise_r;
-  logic signed [23:0] cross_r  [6];
-  logic signed [23:0] cross_in [6];
+  logic signed [23:0] cross_r  [3];
   row_t               noise_sum;
   logic        [19:0] q_c;
   logic        [20:0] noise_c;
   logic signed [23:0] cross_c  [3];
 
   // cross = 2^20 [i = j] - K_ij - K_ji, so that q G G^T = q (K K^T + 2^20 cross)
-  always_comb begin
-    for (int p = 0; p < 6; p++) begin
-      row_t first;
-      row_t second;
-      row_t third;
-      row_t sum_1;
-      row_t carry_1;
-      first   = ~row_t'($signed(in_gain[22*(3*row_of(p)+column_of(p)) +: 22]));
-      second  = ~row_t'($signed(in_gain[22*(3*column_of(p)+row_of(p)) +: 22]));
-      third   = (row_of(p) == column_of(p)) ? row_t'((1 << 20) + 2) : row_t'(2);
-      sum_1   = first ^ second ^ third;
-      carry_1 = ((first & second) | (first & third) | (second & third)) << 1;
-      cross_in[p] = 24'(srt_pkg::fast_add(sum_1, carry_1, 1'b0));
-    end
-  end
+  function automatic logic signed [23:0] cross_term(input logic signed [21:0] k_ij,
+                                                    input logic signed [21:0] k_ji,
+                                                    input logic              diagonal);
+    row_t first;
+    row_t second;
+    row_t third;
+    row_t sum_1;
+    row_t carry_1;
+    first   = ~row_t'(k_ij);
+    second  = ~row_t'(k_ji);
+    third   = diagonal ? row_t'((1 << 20) + 2) : row_t'(2);
+    sum_1   = first ^ second ^ third;
+    carry_1 = ((first & second) | (first & third) | (second & third)) << 1;
+    return 24'(srt_pkg::fast_add(sum_1, carry_1, 1'b0));
+  endfunction
+
+  function automatic logic signed [21:0] gain_in(input int i, input int j);
+    return $signed(in_gain[22*(3*i+j) +: 22]);
+  endfunction
 
   assign noise_sum = srt_pkg::fast_add(row_t'(in_q), row_t'(in_r), 1'b0);
 
+  // cross of the first entries is formed from the inputs, that of the
+  // second entries from gain_r in cycle 8, its last cycle, instead of a copy
   always_ff @(posedge clk) begin
     if (step[0]) begin
       for (int i = 0; i < 3; i++) begin
         w_r[i] <= $signed(in_w[12*i +: 12]);
         for (int j = 0; j < 3; j++) begin
-          gain_r[i][j]  <= $signed(in_gain[22*(3*i+j) +: 22]);
+          gain_r[i][j]  <= gain_in(i, j);
           lower_r[i][j] <= (i >= j) ? $signed(in_state_l[21*entry(i, j) +: 21]) : 21'sd0;
         end
       end
       q_r     <= in_q;
       noise_r <= noise_sum[20:0];
-      for (int p = 0; p < 6; p++)
-        cross_r[p] <= cross_in[p];
+      for (int l = 0; l < 3; l++)
+        cross_r[l] <= cross_term(gain_in(row_of(first_entry(l)), column_of(first_entry(l))),
+                                 gain_in(column_of(first_entry(l)), row_of(first_entry(l))),
+                                 row_of(first_entry(l)) == column_of(first_entry(l)));
     end
     if (step[8]) begin
       q_c     <= q_r;
       noise_c <= noise_r;
       for (int l = 0; l < 3; l++)
-        cross_c[l] <= cross_r[second_entry(l)];
+        cross_c[l] <= cross_term(gain_r[row_of(second_entry(l))][column_of(second_entry(l))],
+                                 gain_r[column_of(second_entry(l))][row_of(second_entry(l))],
+                                 row_of(second_entry(l)) == column_of(second_entry(l)));
     end
   end
 
@@ -185,9 +194,9 @@ module srt_kalman_cov (
   // --------------------------------------------------------------------------
 
   // Six lanes take the 45 products of the inputs in cycles 1-8.
-  //   Lanes 0-2: (K K^T) of the first and second entry of P+ lane m in
-  //   cycles 1-3 and 4-6, A_m1 in cycles 7-8
-  //   Lanes 3-5: A_i0 in cycles 1-3, b_i = (K w)_i in cycles 4-6, A_i2 in
+  //   Lanes 0-2: (K K^T) of the first entry of P+ lane m in cycles 1-3,
+  //   A_m1 in cycles 4-5, (K K^T) of the second entry in cycles 6-8
+  //   Lanes 3-5: b_i = (K w)_i in cycles 1-3, A_i0 in cycles 4-6, A_i2 in
   //   cycle 8
   // A = sat31((2^20 L - K L + 2^10) >> 11) enters as the offset 2^20 L_ij
   // + 2^10 and negated products.
@@ -202,10 +211,7 @@ module srt_kalman_cov (
   logic [INPUT_WIDTH-1:0]     input_total_q    [6];
 
   logic signed [30:0]         a_r              [3][3];
-  logic signed [30:0]         a_copy           [3];
   logic signed [34:0]         b_r              [3];
-  logic signed [45:0]         kk_first_r       [3];
-  logic signed [45:0]         kk_second_r      [3];
 
   function automatic logic [INPUT_WIDTH-1:0] a_offset(input logic signed [20:0] lower);
     return (INPUT_WIDTH'(lower) << 20) | INPUT_WIDTH'(1 << 10);
@@ -237,55 +243,48 @@ module srt_kalman_cov (
       int second;
       first                 = first_entry(m);
       second                = second_entry(m);
-      input_load[m]         = step[1] || step[4] || step[7];
-      input_negate[m]       = step[7] || step[8];
-      input_offset[m]       = {INPUT_WIDTH{step[7]}} & a_offset(lower_r[m][1]);
-      input_a[m]            = ({22{step[7]}} & gain_r[m][1]) | ({22{step[8]}} & gain_r[m][2]);
-      input_b[m]            = ({22{step[7]}} & 22'(lower_r[1][1])) | ({22{step[8]}} & 22'(lower_r[2][1]));
+      input_load[m]         = step[1] || step[4] || step[6];
+      input_negate[m]       = step[4] || step[5];
+      input_offset[m]       = {INPUT_WIDTH{step[4]}} & a_offset(lower_r[m][1]);
+      input_a[m]            = ({22{step[4]}} & gain_r[m][1]) | ({22{step[5]}} & gain_r[m][2]);
+      input_b[m]            = ({22{step[4]}} & 22'(lower_r[1][1])) | ({22{step[5]}} & 22'(lower_r[2][1]));
       for (int k = 0; k < 3; k++) begin
         input_a[m] = input_a[m] | ({22{step[1+k]}} & gain_r[row_of(first)][k])
-                     | ({22{step[4+k]}} & gain_r[row_of(second)][k]);
+                     | ({22{step[6+k]}} & gain_r[row_of(second)][k]);
         input_b[m] = input_b[m] | ({22{step[1+k]}} & gain_r[column_of(first)][k])
-                     | ({22{step[4+k]}} & gain_r[column_of(second)][k]);
+                     | ({22{step[6+k]}} & gain_r[column_of(second)][k]);
       end
     end
 
     for (int i = 0; i < 3; i++) begin
       input_load[3+i]       = step[1] || step[4] || step[8];
-      input_negate[3+i]     = step[1] || step[2] || step[3] || step[8];
-      input_offset[3+i]     = ({INPUT_WIDTH{step[1]}} & a_offset(lower_r[i][0]))
+      input_negate[3+i]     = step[4] || step[5] || step[6] || step[8];
+      input_offset[3+i]     = ({INPUT_WIDTH{step[4]}} & a_offset(lower_r[i][0]))
                               | ({INPUT_WIDTH{step[8]}} & a_offset(lower_r[i][2]));
       input_a[3+i]          = {22{step[8]}} & gain_r[i][2];
       input_b[3+i]          = {22{step[8]}} & 22'(lower_r[2][2]);
       for (int k = 0; k < 3; k++) begin
         input_a[3+i] = input_a[3+i] | ({22{step[1+k] || step[4+k]}} & gain_r[i][k]);
-        input_b[3+i] = input_b[3+i] | ({22{step[1+k]}} & 22'(lower_r[k][0]))
-                       | ({22{step[4+k]}} & 22'(w_r[k]));
+        input_b[3+i] = input_b[3+i] | ({22{step[1+k]}} & 22'(w_r[k]))
+                       | ({22{step[4+k]}} & 22'(lower_r[k][0]));
       end
     end
   end
 
   // A is limited from the registered sum, a cycle after the other results,
-  // as the sum and the limit do not fit one cycle. A_i0 is read again in
-  // cycle 16, past its life, so rows 1 and 2 take a copy in cycle 12.
+  // as the sum and the limit do not fit one cycle. The noise lanes read
+  // K K^T straight from the registered sums, in cycles 5 and 10.
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 3; m++) begin
-      if (step[4])
-        kk_first_r[m] <= $signed(input_total[m]);
+    for (int m = 0; m < 3; m++)
       if (step[7])
-        kk_second_r[m] <= $signed(input_total[m]);
-      if (step[10])
         a_r[m][1] <= 31'(saturate(80'($signed(input_total_q[m]) >>> 11), 31));
-    end
     for (int i = 0; i < 3; i++) begin
-      if (step[5])
-        a_r[i][0] <= 31'(saturate(80'($signed(input_total_q[3+i]) >>> 11), 31));
-      if (step[7])
+      if (step[4])
         b_r[i] <= $signed(input_total[3+i][34:0]);
+      if (step[8])
+        a_r[i][0] <= 31'(saturate(80'($signed(input_total_q[3+i]) >>> 11), 31));
       if (step[10])
         a_r[i][2] <= 31'(saturate(80'($signed(input_total_q[3+i]) >>> 11), 31));
-      if (step[12])
-        a_copy[i] <= a_r[i][0];
     end
   end
 
@@ -294,11 +293,12 @@ module srt_kalman_cov (
   // --------------------------------------------------------------------------
 
   // Each noise lane forms (q + r) K K^T + 2^20 q cross + b b^T + 8 of one
-  // entry, with 16 floor on the diagonal, in cycles 6-9 and 10-13. b_j
-  // enters in two passes, bits 34-17 against 2^17 b_i and bits 16-0, so
-  // that b stays within 22 bits. The two rows of the noise lane are the
-  // offset of the outer lane, which adds 16 A A^T in cycles 10-12 and 14-16.
-  // P+ + floor = total >> 4, read in cycles 13 and 17.
+  // entry, with 16 floor on the diagonal, in cycles 5-8 and 9-12, a product
+  // on every residue. b_j enters in two passes, bits 34-17 against 2^17 b_i
+  // and bits 16-0, so that b stays within 22 bits. The two rows of the
+  // noise lane are the offset of the outer lane, which adds 16 A A^T in
+  // cycles 9-11 and 13-15. P+ + floor = total >> 4, read in cycles 12
+  // and 16.
   localparam int P_WIDTH = 70;
 
   logic                       noise_load       [3];
@@ -363,45 +363,46 @@ module srt_kalman_cov (
       int second;
       first                 = first_entry(l);
       second                = second_entry(l);
-      noise_load[l]         = step[6] || step[10];
-      noise_offset[l]       = ({P_WIDTH{step[6]}} & noise_constant(first))
-                              | ({P_WIDTH{step[10]}} & noise_constant(second));
-      noise_a[l]            = ({52{step[6]}} & 52'(kk_first_r[l]))
-                              | ({52{step[7]}} & (52'(cross_r[first]) <<< 20))
-                              | ({52{step[8]}} & (52'(b_r[row_of(first)]) <<< 17))
-                              | ({52{step[9]}} & 52'(b_r[row_of(first)]))
-                              | ({52{step[10]}} & 52'(kk_second_r[l]))
-                              | ({52{step[11]}} & (52'(cross_c[l]) <<< 20))
-                              | ({52{step[12]}} & (52'(b_r[row_of(second)]) <<< 17))
-                              | ({52{step[13]}} & 52'(b_r[row_of(second)]));
-      noise_b[l]            = ({22{step[6]}} & 22'(noise_r)) | ({22{step[7]}} & 22'(q_r))
-                              | ({22{step[8]}} & 22'(b_r[column_of(first)] >>> 17))
-                              | ({22{step[9]}} & 22'(b_r[column_of(first)][16:0]))
-                              | ({22{step[10]}} & 22'(noise_c)) | ({22{step[11]}} & 22'(q_c))
-                              | ({22{step[12]}} & 22'(b_r[column_of(second)] >>> 17))
-                              | ({22{step[13]}} & 22'(b_r[column_of(second)][16:0]));
+      noise_load[l]         = step[5] || step[9];
+      noise_offset[l]       = ({P_WIDTH{step[5]}} & noise_constant(first))
+                              | ({P_WIDTH{step[9]}} & noise_constant(second));
+      noise_a[l]            = ({52{step[5]}} & 52'($signed(input_total_q[l])))
+                              | ({52{step[6]}} & (52'(cross_r[l]) <<< 20))
+                              | ({52{step[7]}} & (52'(b_r[row_of(first)]) <<< 17))
+                              | ({52{step[8]}} & 52'(b_r[row_of(first)]))
+                              | ({52{step[9]}} & (52'(b_r[row_of(second)]) <<< 17))
+                              | ({52{step[10]}} & 52'($signed(input_total_q[l])))
+                              | ({52{step[11]}} & 52'(b_r[row_of(second)]))
+                              | ({52{step[12]}} & (52'(cross_c[l]) <<< 20));
+      noise_b[l]            = ({22{step[5]}} & 22'(noise_r)) | ({22{step[6]}} & 22'(q_r))
+                              | ({22{step[7]}} & 22'(b_r[column_of(first)] >>> 17))
+                              | ({22{step[8]}} & 22'(b_r[column_of(first)][16:0]))
+                              | ({22{step[9]}} & 22'(b_r[column_of(second)] >>> 17))
+                              | ({22{step[10]}} & 22'(noise_c))
+                              | ({22{step[11]}} & 22'(b_r[column_of(second)][16:0]))
+                              | ({22{step[12]}} & 22'(q_c));
 
-      outer_load[l]         = step[10] || step[14];
-      outer_a[l]            = ({35{step[10]}} & (35'(a_r[row_of(first)][0]) <<< 4))
-                              | ({35{step[11]}} & (35'(a_r[row_of(first)][1]) <<< 4))
-                              | ({35{step[12]}} & (35'(a_r[row_of(first)][2]) <<< 4))
-                              | ({35{step[14]}} & (35'(a_r[row_of(second)][1]) <<< 4))
-                              | ({35{step[15]}} & (35'(a_r[row_of(second)][2]) <<< 4))
-                              | ({35{step[16]}} & (35'(a_copy[row_of(second)]) <<< 4));
-      outer_b[l]            = ({31{step[10]}} & a_r[column_of(first)][0])
-                              | ({31{step[11]}} & a_r[column_of(first)][1])
-                              | ({31{step[12]}} & a_r[column_of(first)][2])
-                              | ({31{step[14]}} & a_r[column_of(second)][1])
-                              | ({31{step[15]}} & a_r[column_of(second)][2])
-                              | ({31{step[16]}} & a_copy[column_of(second)]);
+      outer_load[l]         = step[9] || step[13];
+      outer_a[l]            = ({35{step[9]}} & (35'(a_r[row_of(first)][0]) <<< 4))
+                              | ({35{step[10]}} & (35'(a_r[row_of(first)][1]) <<< 4))
+                              | ({35{step[11]}} & (35'(a_r[row_of(first)][2]) <<< 4))
+                              | ({35{step[13]}} & (35'(a_r[row_of(second)][1]) <<< 4))
+                              | ({35{step[14]}} & (35'(a_r[row_of(second)][2]) <<< 4))
+                              | ({35{step[15]}} & (35'(a_r[row_of(second)][0]) <<< 4));
+      outer_b[l]            = ({31{step[9]}} & a_r[column_of(first)][0])
+                              | ({31{step[10]}} & a_r[column_of(first)][1])
+                              | ({31{step[11]}} & a_r[column_of(first)][2])
+                              | ({31{step[13]}} & a_r[column_of(second)][1])
+                              | ({31{step[14]}} & a_r[column_of(second)][2])
+                              | ({31{step[15]}} & a_r[column_of(second)][0]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
-      if (step[13])
+      if (step[12])
         p_r[first_entry(l)] <= outer_total[l][69:4];
-      if (step[17])
+      if (step[16])
         p_r[second_entry(l)] <= outer_total[l][69:4];
     end
   end
@@ -410,8 +411,8 @@ module srt_kalman_cov (
   // P+ on the phase
   // --------------------------------------------------------------------------
 
-  // Entries 00, 10 and 20 are copied in phase cycle 14, entries 11, 21 and
-  // 22 in cycles 18 and 26, each within the life of its source.
+  // Entries 00, 10 and 20 are copied in phase cycle 13, entries 11, 21 and
+  // 22 in cycles 17 and 25, each within the life of its source.
   logic [65:0] p_00_a;
   logic [65:0] p_10_a;
   logic [65:0] p_20_a;
@@ -430,17 +431,17 @@ module srt_kalman_cov (
   logic [2:0][71:0] square_1;
 
   always_ff @(posedge clk) begin
-    if (phase_step[14]) begin
+    if (phase_step[13]) begin
       p_00_a <= p_r[0];
       p_10_a <= p_r[3];
       p_20_a <= p_r[4];
     end
-    if (phase_step[18]) begin
+    if (phase_step[17]) begin
       p_11_a <= p_r[1];
       p_21_a <= p_r[5];
       p_22_a <= p_r[2];
     end
-    if (phase_step[26]) begin
+    if (phase_step[25]) begin
       p_11_b <= p_11_a;
       p_21_b <= p_21_a;
       p_22_b <= p_22_a;
