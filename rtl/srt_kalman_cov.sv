@@ -106,21 +106,37 @@ module srt_kalman_cov (
   // start. The vector runs past DONE only to fill the step port of the last
   // pivot, which leaves those bits unused.
   localparam int PHASE_STEPS = PIVOT_2 + 17;
+  localparam int FRAMES      = PHASE_STEPS / 8 + 1;
 
+  // As starts fall on phase 0 only, phase_step is decoded from the phase and
+  // one flag per 8-cycle frame instead of a shift register per cycle.
+  // started[j] marks a start j frames before the present one. It shifts at
+  // the end of phase 0, so in phase 0 it still counts from the frame before.
   logic [2:0]             phase;
-  logic [PHASE_STEPS:1]   phase_step_q;
+  logic                   start;
+  logic [FRAMES-1:0]      started;
   logic [PHASE_STEPS:0]   phase_step;
 
-  assign phase_step = {phase_step_q, phase == 3'd0 && step[7:0] != '0};
+  assign start = phase == 3'd0 && step[7:0] != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase        <= '0;
-      phase_step_q <= '0;
+      phase   <= '0;
+      started <= '0;
     end else begin
-      phase        <= phase + 3'd1;
-      phase_step_q <= phase_step[PHASE_STEPS-1:0];
+      phase <= phase + 3'd1;
+      if (phase == 3'd0)
+        started <= {started[FRAMES-2:0], start};
     end
+  end
+
+  always_comb begin
+    phase_step[0] = start;
+    for (int c = 1; c <= PHASE_STEPS; c++)
+      if (c % 8 == 0)
+        phase_step[c] = phase == 3'd0 && started[c/8-1];
+      else
+        phase_step[c] = phase == 3'(c % 8) && started[c/8];
   end
 
   // --------------------------------------------------------------------------
