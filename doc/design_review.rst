@@ -196,12 +196,12 @@ those.
    * - D19
      - A block that opens right after a dropped one reads rows that the
        dropped block's write-back has not finished, because a write lands
-       104 cycles after its bin enters.
+       109 cycles after its bin enters.
      - Serious
-     - After a dropped block, a bin 0 less than 110 cycles after the last
+     - After a dropped block, a bin 0 less than 115 cycles after the last
        accepted bin is dropped and counted as a spacing error. After a
        complete block the rows were written long before.
-     - Partition test ``tests/unit/carrier_check.py`` (restart at 1 and 110
+     - Partition test ``tests/unit/carrier_check.py`` (restart at 1 and 115
        cycles after a drop)
    * - D20
      - A carrier that starts late or returns from idle settles with the taps

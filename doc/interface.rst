@@ -142,7 +142,7 @@ The table below gives the event bits of ``sts_event``.
 Bit   Name            Pulses when
 ===== =============== ======================================================
 0     ``ORDER``       A bin broke the bin order
-1     ``SPACING``     A bin came too soon, including a bin 0 less than 110
+1     ``SPACING``     A bin came too soon, including a bin 0 less than 115
                       cycles after the last accepted bin of a dropped
                       block
 2     ``DROP``        An open block was dropped

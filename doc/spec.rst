@@ -449,14 +449,14 @@ bin is dropped, with the rest of its block, and counted when it:
   while a block is open (``ORDER``);
 * comes less than ``floor(8/ENGINES)`` cycles after the previous accepted
   bin, or while the engine that would take it is within 8 cycles of its last
-  bin, or is a bin 0 that would open a block less than 110 cycles after the
+  bin, or is a bin 0 that would open a block less than 115 cycles after the
   last accepted bin of a dropped block (``SPACING``).
 
-The last rule protects the state. The write-back of a bin finishes 104
-cycles after it enters (5 cycles to the engine, 98 to the written
+The last rule protects the state. The write-back of a bin finishes 109
+cycles after it enters (5 cycles to the engine, 103 to the written
 covariance and 1 for the write register), and a new block reads the rows
-that a dropped block may still be writing. A bin 0 that enters 110 cycles
-after that bin reads its row in cycle 112, 8 cycles after the write. The
+that a dropped block may still be writing. A bin 0 that enters 115 cycles
+after that bin reads its row in cycle 117, 8 cycles after the write. The
 distance is ``srt_pkg::RESTART_CYCLES``, the sum of the engine's gain and
 covariance latencies and 12. After a complete block those rows were
 written long before, so a bin 0 may then follow bin 255 at the normal

@@ -59,7 +59,7 @@ module kangri_srt_tb;
   localparam int INIT_FIRST_ROW_CYCLE = 25;
 
   // Shortest distance from a dropped block's last accepted bin to a bin 0
-  localparam int RESTART_CYCLES = 110;
+  localparam int RESTART_CYCLES = 115;
 
   // Cycles from a bin's meas_valid to its tap_valid, by ENGINES - 1
   localparam int TAP_LATENCY [4] = '{48, 44, 42, 42};
