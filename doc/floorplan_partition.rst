@@ -12,8 +12,8 @@ Carrier partition floorplan
 Design
 ======
 
-The carrier partition ``srt_carrier`` is a rectangle of 231.984 um by
-177.390 um, placed eight times at the top. Its six state SRAMs
+The carrier partition ``srt_carrier`` is a rectangle of 333.504 um by
+255.150 um, placed eight times at the top. Its six state SRAMs
 (``fakeregfile_128x64``) stand in one row along the north edge, each with a
 routing channel to its west. Standard cells fill the rest of the core.
 Carrier ports leave on the west edge below the macro row, and all spine-side
@@ -25,8 +25,8 @@ The table below summarizes the floorplan.
 ======================== ========================== ==========================
 Item                     Value                      Section
 ======================== ========================== ==========================
-Die                      231.984 x 177.390 um
-Core                     231.552 x 176.850 um       Outline
+Die                      333.504 x 255.150 um
+Core                     333.072 x 254.610 um       Outline
 Core utilization         53.0%                      Outline
 Macro row                6 x fakeregfile_128x64, R0 Macro row and channels
 Channel width            11.736 to 11.800 um        Macro row and channels
@@ -41,20 +41,22 @@ Outline
 The core holds the synthesized cells, with every plain flop counted as the
 scan flop that replaces it, and the six macros at 53% utilization and a
 width to height ratio of 1.3. The figures below come from the synthesis of
-run 134 (``make carrier-outline``).
+run 140 (``make carrier-outline``).
 
 ======================================== ================
 Quantity                                 Value
 ======================================== ================
-Standard cells                           160,628
-Cell area, scan flops counted            20,013.2 um2
+Standard cells                           342,532
+Cell area, scan flops counted            43,256.1 um2
 Macro area (6 x 8.36 x 33.6 um)          1,685.4 um2
-Core area at 53%                         40,940.7 um2
-Exact core at 1.3:1                      230.701 x 177.462 um
-Core on the placement grid               231.552 x 176.850 um
+Core area at 53%                         84,795.2 um2
+Exact core at 1.3:1                      332.015 x 255.396 um
+Core on the placement grid               333.072 x 254.610 um
 ======================================== ================
 
-Earlier outlines were derived in the same way: 194.832 x 149.310 um from
+Earlier outlines were derived in the same way: 231.984 x 177.390 um from
+160,628 cells for runs 134 to 138, before the Kalman update kept the
+factor of P, 194.832 x 149.310 um from
 108,079 cells for runs 020 to 132, before the mends of the faults at the
 ports (specification, section RTL freeze), 250.560 x 192.510 um from
 192,657 cells for run 001, before the arithmetic units were narrowed, and
@@ -75,7 +77,7 @@ Macro row and channels
 
 The six macros are placed flush with the core's north edge in orientation
 R0, so that their pins face west. Macro i (in name order) has its origin at
-x = floor((0.216 + 11.8 + 20.16 i) / 0.144) x 0.144 um and y = 143.520 um,
+x = floor((0.216 + 11.8 + 20.16 i) / 0.144) x 0.144 um and y = 221.280 um,
 which gives the positions below. The 0.144 um grid keeps every macro on
 the same M3 and M5 track phase.
 
