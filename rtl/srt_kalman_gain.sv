@@ -29,7 +29,7 @@ module srt_kalman_gain (
 );
 
   // The schedule below places x in cycle 23 and the last gain entries in
-  // cycle 30, for KALMAN_LATENCY_X = 24 and KALMAN_LATENCY_K = 32.
+  // cycle 31, for KALMAN_LATENCY_X = 24 and KALMAN_LATENCY_K = 32.
   localparam int LAST   = srt_pkg::KALMAN_LATENCY_K;
   localparam int X_DONE = srt_pkg::KALMAN_LATENCY_X - 1;
   localparam int K_DONE = srt_pkg::KALMAN_LATENCY_K - 1;
@@ -123,29 +123,32 @@ module srt_kalman_gain (
     return rounded[35:1];
   endfunction
 
-  // (value >> shift) saturated to BITS, the shift taken in
-  // [-SPAN, 95 - SPAN]. A left shift beyond SPAN saturates any nonzero value
-  // exactly as SPAN does, so the amount stops there. The result overflows
-  // when a bit unlike the sign lies at or above position shift + BITS - 1 of
-  // value, which the length of value ^ sign tells without the upper bits of
-  // the shifter.
-  function automatic wide_t shift_saturate(input wide_t value, input logic signed [7:0] shift,
+  // Right shift of a saturating shift, max(shift + SPAN, 0), for a shift
+  // taken in [-SPAN, 95 - SPAN]. A left shift beyond SPAN saturates any
+  // nonzero value exactly as SPAN does, so the amount stops there.
+  function automatic logic [7:0] shift_amount(input logic signed [7:0] shift, input int span);
+    logic signed [8:0] amount;
+    amount = 9'(shift) + 9'(span);
+    return (amount < 0) ? 8'd0 : 8'(amount);
+  endfunction
+
+  // (value >> shift) saturated to BITS, given the amount above. The result
+  // overflows when a bit unlike the sign lies at or above position
+  // shift + BITS - 1 of value, which a mask decoded from the amount finds
+  // without the upper bits of the shifter.
+  function automatic wide_t shift_saturate(input wide_t value, input logic [7:0] amount,
                                            input int span, input int bits);
     wide_t             shifted;
-    logic signed [8:0] amount;
+    wide_t             mask;
     logic signed [9:0] top;
-    logic [7:0]        length;
     logic              sign;
     logic              over;
-    amount = 9'(shift) + 9'(span);
-    if (amount < 0)
-      amount = '0;
     shifted = value << span;
     shifted = wide_t'($signed(shifted) >>> amount);
     sign    = value[95];
-    length  = bit_length(128'(value ^ {96{sign}}));
     top     = 10'(amount) - 10'(span) + 10'(bits);
-    over    = (length != 8'd0 && $signed({2'b00, length}) >= top) || (sign && top <= 10'sd0);
+    mask    = (top <= 10'sd1) ? '1 : ~((wide_t'(1) << (top - 10'sd1)) - wide_t'(1));
+    over    = ((value ^ {96{sign}}) & mask) != '0 || (sign && top <= 10'sd0);
     if (over)
       return sign ? ~(wide_t'(-1) >> (97 - bits)) : (wide_t'(-1) >> (97 - bits));
     return shifted;
@@ -569,12 +572,17 @@ module srt_kalman_gain (
       merge_total[t] = wide_add(wide_t'(merge_sum[t]), wide_t'(merge_carry[t]), 1'b0);
     for (int t = 3; t < 6; t++)
       merge_total[t] = wide_add(wide_t'(g1_sum_r[t][59:0]), wide_t'(g1_carry_r[t][59:0]), 1'b0);
+  end
+
+  // The OR is formed from adj_r in cycle 9, the length and the rounding row
+  // from it in cycle 10, a cycle before round_r is first used.
+  always_comb begin
     magnitude_or = '0;
     for (int t = 0; t < 6; t++) begin
       logic [57:0] complement;
       logic        power;
-      complement   = merge_total[t][57:0] ^ {58{merge_total[t][59]}};
-      power        = merge_total[t][59] && ((complement >> 1) & ~complement) == '0;
+      complement   = adj_r[t][57:0] ^ {58{adj_r[t][58]}};
+      power        = adj_r[t][58] && ((complement >> 1) & ~complement) == '0;
       magnitude_or = magnitude_or | complement | (power ? {complement[56:0], 1'b1} : '0);
     end
   end
@@ -583,12 +591,12 @@ module srt_kalman_gain (
   // down 12 bits, so it is formed beside the length rather than decoded
   // from it.
   always_ff @(posedge clk) begin
-    if (step[8]) begin
+    if (step[8])
       for (int t = 0; t < 6; t++)
         adj_r[t] <= merge_total[t][58:0];
+    if (step[9])
       magnitude_or_r <= magnitude_or;
-    end
-    if (step[9]) begin
+    if (step[10]) begin
       width_r <= 6'(bit_length(128'(magnitude_or_r)));
       round_r <= 46'(leading_one(64'(magnitude_or_r)) >> 12);
     end
@@ -666,9 +674,10 @@ module srt_kalman_gain (
   logic [31:0]          md_in;
   logic signed [7:0]    update_shift;
   logic signed [7:0]    update_shift_r;
+  logic [7:0]           update_amount_r;
   logic signed [7:0]    drop_r;
   logic signed [7:0]    drop_b;
-  logic signed [7:0]    drop_c;
+  logic [7:0]           gain_amount_r;
   logic [G2_W-1:0]       u_round;
 
   always_comb begin
@@ -776,10 +785,11 @@ module srt_kalman_gain (
 
   always_ff @(posedge clk) begin
     if (step[13]) begin
-      md_r           <= md_in;
-      rd0_r          <= 34'(seed);
-      update_shift_r <= update_shift;
-      drop_r         <= 8'sd11 + 8'(length_r) - 8'(width_r);
+      md_r            <= md_in;
+      rd0_r           <= 34'(seed);
+      update_shift_r  <= update_shift;
+      update_amount_r <= shift_amount(update_shift, 26);
+      drop_r          <= 8'sd11 + 8'(length_r) - 8'(width_r);
     end
     if (step[14] || step[16] || step[18] || step[20]) begin
       newton_sum_r   <= g2_sum[0];
@@ -799,11 +809,11 @@ module srt_kalman_gain (
       rd_r <= newton_total[65:32];
     if (step[18] || step[20] || step[21])
       update_r[step[18] ? 1 : (step[20] ? 0 : 2)]
-        <= 26'(shift_saturate(wide_t'($signed(u_total[G2_W-1:0])), update_shift_r, 26, 26));
+        <= 26'(shift_saturate(wide_t'($signed(u_total[G2_W-1:0])), update_amount_r, 26, 26));
     if (step[21])
       drop_b <= drop_r;
     if (step[25])
-      drop_c <= drop_b;
+      gain_amount_r <= shift_amount(drop_b, 22);
   end
 
   // --------------------------------------------------------------------------
@@ -912,20 +922,21 @@ module srt_kalman_gain (
   // --------------------------------------------------------------------------
 
   // |u'' rd + xp 2^33| < 2^58, so bits 58:0 hold the sum and the
-  // saturation looks at six bits only. A gain entry is added and shifted in
-  // cycle 27 or 30.
-  wide_t            g3_total [5];
-  wide_t            gain_value [5];
-  wide_t            x_value [3];
-  logic [62:0]      x_r;
-  logic [62:0]      x_k;
-  logic [8:0][21:0] gain_r;
+  // saturation looks at six bits only. A gain entry is added in cycle 27 or
+  // 30 and shifted in the cycle after.
+  wide_t                g3_total [5];
+  wide_t                gain_value [5];
+  wide_t                x_value [3];
+  logic [62:0]          x_r;
+  logic [62:0]          x_k;
+  logic [4:0][G3_W-1:0] gain_total_r;
+  logic [8:0][21:0]     gain_r;
 
   for (genvar t = 0; t < 5; t++) begin : g_total
     assign g3_total[t]   = wide_add(wide_t'(g3_sum_r[t]), wide_t'(g3_carry_r[t]), 1'b0);
-    assign gain_value[t] = shift_saturate(wide_t'($signed(g3_total[t][G3_W-1:0])), drop_c, 22, 22);
+    assign gain_value[t] = shift_saturate(wide_t'($signed(gain_total_r[t])), gain_amount_r, 22, 22);
     if (t < 3) begin : g_x
-      assign x_value[t] = shift_saturate(wide_t'($signed(g3_total[t][58:0])), 8'sd33, 0, 21);
+      assign x_value[t] = shift_saturate(wide_t'($signed(g3_total[t][58:0])), 8'd33, 0, 21);
     end
   end
 
@@ -942,10 +953,13 @@ module srt_kalman_gain (
         c_r[digit(48'(LATE_C), t)] <= g3_total[t][66:33];
       x_k <= x_r;
     end
+    if (step[27] || step[30])
+      for (int t = 0; t < 5; t++)
+        gain_total_r[t] <= g3_total[t][G3_W-1:0];
     for (int t = 0; t < 5; t++) begin
-      if (step[27])
+      if (step[28])
         gain_r[digit(48'(FIRST_GAIN), t)] <= 22'(gain_value[t]);
-      if (step[30] && t < 4)
+      if (step[31] && t < 4)
         gain_r[digit(48'(SECOND_GAIN), t)] <= 22'(gain_value[t]);
     end
   end
