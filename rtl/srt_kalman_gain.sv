@@ -451,6 +451,8 @@ module srt_kalman_gain (
   logic [45:0]          round_r;
 
   always_comb begin
+    int k;
+    k = 0;
     for (int t = 0; t < 6; t++) begin
       g1_a[t]      = '0;
       g1_b[t]      = '0;
@@ -479,7 +481,6 @@ module srt_kalman_gain (
         g1_load[t] = 1'b1;
       end
       if (t >= 3 && (step[9] || step[10] || step[11] || step[12])) begin
-        int k;
         k = step[10] ? 1 : (step[11] ? 2 : 0);
         g1_a[t]    = adj_slice(adj_r[pair(t - 3, k)], !step[12]);
         g1_b[t]    = G1_B'($signed(nu_b[k]));
@@ -712,12 +713,17 @@ module srt_kalman_gain (
                    ? G2_W'(1) << (((update_shift_r > 8'sd68) ? 8'sd68 : update_shift_r) - 8'sd1) : '0;
 
   always_comb begin
+    int i;
+    int k;
+    i = 0;
+    k = 0;
     for (int m = 0; m < 2; m++) begin
       g2_a[m]      = '0;
       g2_b[m]      = '0;
       g2_negate[m] = 1'b0;
       g2_hold[m]   = 1'b0;
       g2_addend[m] = '0;
+      g2_feed[m]   = '0;
     end
     if (step[14] || step[18]) begin
       g2_a[0]      = G2_A'(step[14] ? rd0_r : rd_r);
@@ -730,7 +736,6 @@ module srt_kalman_gain (
       g2_b[0] = G2_B'(step[16] ? rd0_r : rd_r);
     end
     if (step[15] || step[17] || step[19]) begin
-      int k;
       k = step[15] ? 0 : (step[17] ? 1 : 2);
       g2_a[0]      = G2_A'($signed(h_r[k]));
       g2_b[0]      = G2_B'($signed(pn_b[pair(0, k)]));
@@ -739,8 +744,6 @@ module srt_kalman_gain (
     end
     for (int s = 15; s <= 20; s++)
       if (step[s]) begin
-        int i;
-        int k;
         i = (s <= 17) ? 1 : 2;
         k = (s - 15) % 3;
         g2_a[1]      = G2_A'($signed(h_r[k]));
@@ -854,12 +857,21 @@ module srt_kalman_gain (
   assign gain_round = (drop_b >= 8'sd1) ? (G3_W'(1) << (drop_b - 8'sd1)) : '0;
 
   always_comb begin
+    int entry;
+    int i;
+    int j;
+    int k;
+    entry = 0;
+    i     = 0;
+    j     = 0;
+    k     = 0;
     for (int t = 0; t < 5; t++) begin
       g3_a[t]      = '0;
       g3_b[t]      = '0;
       g3_hold[t]   = 1'b0;
       g3_load[t]   = 1'b0;
       g3_addend[t] = '0;
+      g3_feed[t]   = '0;
       if (step[22] && t < 3) begin
         g3_a[t]      = G3_A'(rd_r);
         g3_b[t]      = G3_B'($signed(update_r[t]));
@@ -874,10 +886,6 @@ module srt_kalman_gain (
       end
       for (int s = 24; s <= 29; s++)
         if (step[s]) begin
-          int entry;
-          int i;
-          int j;
-          int k;
           entry = (s < 27) ? digit(48'(FIRST_GAIN), t) : digit(48'(SECOND_GAIN), t);
           i     = entry / 3;
           j     = entry % 3;
