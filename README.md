@@ -49,26 +49,33 @@ section RTL freeze; review table, D13 and D20 to D29):
   Joseph form, factored again; the Stokes map hands w instead of a
   saturated ra (`86175f6` to `da301b7`).
 
-The present RTL (commit `da301b7`) passes 24 of the 26 bench runs (the
-binary that `tests/run_bench.sh` builds, in 23 minutes on 8 threads, every
-run started from it); the two second-order runs fail on their step sums
-(-17 and -41 LSB against 1 LSB) and stay listed misses. Every tap of every
-run matches the bench's own reference and the case files bit for bit.
-The model loop is 45 cycles by the `loop` run's gap search and at most 48
-in the other runs, and the tap latency is 48 cycles at `ENGINES` = 1. The
-four-state check passes 4 of 4 starts, the model tests pass (68), and the
-unit benches of the gain unit (20,200 vectors), the covariance unit
-(20,824 and 4,000 pivot records), the Stokes map, the tap generator, the
-moments, the model evaluation and the bench's reference (30,401 vectors
-against the model) pass. The factored update costs area: the partition
-synthesizes to 612,039 cells (76,994 um2, 32,793 flops), against 160,634
-cells (20,867 um2) in run 134, the gain unit alone to 249,634 cells
-(30,328 um2), so its units must share multipliers far more before the
-partition can be laid out at its size target. The partition's outline
-is still run 135's (231.984 x 177.390 um, a core of about 41,000 um2), which
-the present RTL overfills, so the placement steps of `make ci`
-(`carrier-gpl` and the steps after it) are expected to fail on it; `make
-ci` was not run on the present RTL.
+The present RTL (commit `39b6277`) passes 24 of the 26 bench runs (the
+binary that `tests/run_bench.sh` builds, every run started from it); the
+two second-order runs fail on their step sums (-17 and -41 LSB against
+1 LSB) and stay listed misses. Every tap of every run matches the bench's
+own reference and the case files bit for bit. The model loop is 45 cycles
+by the `loop` run's gap search and at most 48 in the other runs, and the
+tap latency is 48 cycles at `ENGINES` = 1. The four-state check passes 4
+of 4 starts, and the partition check (`tests/unit/carrier_check.py`) and
+the unit benches of the gain unit (20,200 vectors) and the covariance unit
+(20,824 and 4,000 pivot records) pass. The unit benches of the Stokes map,
+the tap generator, the moments, the model evaluation and the bench's
+reference passed on `da301b7` and were not run again, since their RTL has
+not changed.
+
+The factored update's two units share their multipliers over each bin's
+8 cycles: the gain unit keeps its x result at 24 cycles and its K at 32,
+and the covariance unit moves each bin onto an 8-cycle phase and takes 71
+cycles, so a bin's write-back lands 109 cycles after it enters and a
+block after a dropped one restarts 115 cycles after its last bin. The
+partition synthesizes to 341,101 cells (43,163 um2, run 140), against
+612,039 cells (76,994 um2) before the sharing (run 138) and 160,634 cells
+(20,867 um2) before the factored update (run 134), and its outline at
+53% is now 333.504 x 255.150 um. That is still 4.7 times the size target,
+and a detailed route at this size cannot be expected to fit the machine's
+47 GB (run 135 took 45.3 GB at 146,340 cells, and run 139 found the growth
+to be the router's own data), so the present RTL has not been routed.
+Its first placement (run 140) is recorded below.
 
 The reference model's test of the mend runs `KF_R` = 0x00100, `KF_Q` =
 `KF_R` = 1 LSB and `KF_Q` = 0x00100 with `KF_R` = 1 LSB on five sources
