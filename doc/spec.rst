@@ -848,19 +848,21 @@ Kalman engine   adder in the half-turn series,    SS in the turn unit's series,
 =============== ================================= ===================================
 
 The table below gives the outlines that the RTL with the mends above gives
-(run 134's synthesis). Runs 020 to 132 were laid out in the outline of
-194.83 x 149.31 um with a top die of 441.50 x 624.51 um, runs 013 to 018
-in 203.04 x 155.79 um, and the top of run 113 in a die of 457.92 x
-650.43 um.
+(run 140's synthesis). The top die follows from the partition's outline by
+the top floorplan's rules and has not been placed. Runs 133 to 138 used
+the outline of 231.98 x 177.39 um with a top die of 515.81 x 736.83 um,
+runs 020 to 132 194.83 x 149.31 um with a top die of 441.50 x
+624.51 um, runs 013 to 018 203.04 x 155.79 um, and the top of run 113 a
+die of 457.92 x 650.43 um.
 
 ======================= ========================= ================================
 Level                   Outline                   Basis
 ======================= ========================= ================================
-``srt_carrier``         231.98 x 177.39 um        53% of the core taken by the
-                        (41,152 um2)              synthesized cells and macros,
+``srt_carrier``         333.50 x 255.15 um        53% of the core taken by the
+                        (85,094 um2)              synthesized cells and macros,
                                                   aspect 1.3
-``kangri_srt``          515.81 x 736.83 um        Eight partitions in four rows,
-                        (die_area_um2 380,063)    the 30.24 um spine column and the
+``kangri_srt``          718.85 x 1047.87 um       Eight partitions in four rows,
+                        (die_area_um2 753,259)    the 30.24 um spine column and the
                                                   channels of the top floorplan
 ======================= ========================= ================================
 

@@ -68,8 +68,16 @@ run_start() {
   iverilog -g2012 -o "$folder/xcheck.vvp" -s kangri_srt_xcheck_tb \
     "$folder/netlist.v" "${models[@]}" "$bench" > "$folder/compile.log" 2>&1 ||
     { echo "Icarus could not compile, see $folder/compile.log"; return 1; }
-  vvp -n "$folder/xcheck.vvp" +start="$name" "$@" > "$folder/simulate.log" 2>&1 ||
-    { echo "vvp exited with an error, see $folder/simulate.log"; return 1; }
+  # A start takes about two minutes. A logic loop that oscillates in zero
+  # time holds the simulation at one instant, so a start is stopped and
+  # failed after 15 minutes.
+  timeout 900 vvp -n "$folder/xcheck.vvp" +start="$name" "$@" > "$folder/simulate.log" 2>&1
+  status=$?
+  if [ $status -eq 124 ]; then
+    echo "vvp stopped after 900 s, see $folder/simulate.log"
+    return 1
+  fi
+  [ $status -eq 0 ] || { echo "vvp exited with an error, see $folder/simulate.log"; return 1; }
   grep -v -E '^(VCD|\$finish|.*: \$finish called)' "$folder/simulate.log"
 }
 

@@ -126,7 +126,9 @@ produced it.
 | Spine cells, synthesized | 42,000 (1.5 x 28,000) | 54,177 with the fit changes (53,491 in run 108) | 117 pass 3, `990bef0` |
 | Partition WNS at placement, SS | -62 ps | +1.4 ps with every RTL flop kept | 022, `5cf0e17` |
 | Partition cells, synthesized, mended RTL | 72,000 | 160,634 cells, 20,867 um2 (every cell; run 018: 108,085, 14,685 um2) | 134, `0b06cd8` |
-| Partition cells, synthesized, factored Kalman update | 72,000 | 612,039 cells, 76,994 um2, 32,793 flops (gain unit 249,634 cells, 30,328 um2); not placed | synthesis (`make carrier-synth`, 34 min), `da301b7` |
+| Partition cells, synthesized, factored Kalman update | 72,000 | 341,101 cells, 43,163 um2 with the units sharing their multipliers (Kalman engine 33,500 um2); run 138 before the sharing: 612,039 cells, 76,994 um2 | 140, `83b0ca7` |
+| Partition outline, factored Kalman update | 53% at 1.3:1 | 333.504 x 255.150 um | 140, `83b0ca7` |
+| Partition WNS at placement, SS, factored Kalman update | -62 ps | -275.4 ps (TNS -124.2 ns), 1,390 of 1,394 failing endpoints in the gain unit; global placement's weighted congestion 1.156, over its target; not routed | 140, `83b0ca7` |
 | Partition outline, mended RTL | 53% at 1.3:1 | 231.984 x 177.390 um | 134, `0b06cd8` |
 | Partition WNS at placement, SS, mended RTL | -62 ps | +15.6 ps (run 133 before the carry-save rows: -328.2 ps, 102 endpoints) | 134, `0b06cd8` |
 | Partition global route, mended RTL | 0 overflow, 0 ps | 0 overflow (29.15%); setup -24.2 ps (TNS -807 ps) after repair, in the tap generator | 134, `0b06cd8` |
@@ -176,20 +178,21 @@ produced it.
 | Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in both modes, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123 | 125 (run 123 with 023), `b482584` |
 | Partition clock offset from the top's registers | 20 ps | -19.6 to +7.9 ps SS, +9.9 to +34.2 ps FF (both modes); run 123 before the edge nets were joined: -4.6 to -32.0 ps SS, +0.6 to +25.0 ps FF | 125 (run 123 with 023), `b482584` |
 | Partition budgets in eight contexts | all met | 24 groups over at SS func, 26 at FF func, 38 at SS shift, 40 at FF shift (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`, `scan_*`); run 123 before the edge nets were joined: 24, 31, 38, 45 | 125 (run 123 with 023), `b482584` |
-| Model loop | 48 cycles | 45 cycles by the gap search (bench `loop`), at most 48 over all runs (the poll of `FIT_COUNT` reads 50, 5 of them its own read); the RTL of the layouts: 40, at most 43 | bench, `da301b7` (`0b06cd8`) |
-| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `da301b7` |
-| Bench runs | every run | 24 of 26 (12 runs of the design's bench and 14 more; the two second-order runs stop inside the input's dead zone, step sums -17 and -41 LSB, listed); tap latency 48 cycles | bench, `da301b7` |
-| Four-state check | no control output unknown, responses low in reset | pass, 4 of 4 starts | `scripts/four_state.sh`, `da301b7` |
+| Model loop | 48 cycles | 45 cycles by the gap search (bench `loop`), at most 48 over all runs (the poll of `FIT_COUNT` reads 50, 5 of them its own read); the RTL of the layouts: 40, at most 43 | bench, `39b6277` (`0b06cd8`) |
+| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `39b6277` |
+| Bench runs | every run | 24 of 26 (12 runs of the design's bench and 14 more; the two second-order runs stop inside the input's dead zone, step sums -17 and -41 LSB, listed); tap latency 48 cycles | bench, `39b6277` |
+| Four-state check | no control output unknown, responses low in reset | pass, 4 of 4 starts | `scripts/four_state.sh`, `39b6277` |
 | Reference model against the float model | 0.008 rad, 4 LSB | every case within 0.0056 rad and 3.27 LSB (`small_r`); 19 of 522 runs over a grid of q, r, rs and p0 outside, all at rs = 0xFFFFF, where the 10-bit port words alone give 0.0053 to 0.0078 rad | model tests, `9c58d2b` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | 115, `215162e` |
 | SLVT share per level | 28% | 0% at both levels (LVT only) | `check_slvt`, 022 and 119 |
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the layout of
-the present RTL at both levels; the partition's four input paths at SS
-(-2.2 ps) and the top's setup, hold and slew after its routed ECO
-(run 137); the partition's and the spine's size, which the factored
-update raises further; the second-order bench check, which the 10-bit
+the present RTL at both levels, which needs the partition's size brought
+down to what the machine can route and the gain unit's stages shortened
+(run 140); the partition's four input paths at SS (-2.2 ps) and the top's
+setup, hold and slew after its routed ECO (run 137), both on the earlier
+RTL; the partition's and the spine's size; the second-order bench check, which the 10-bit
 input's dead zone keeps from 1 LSB (and with it coverage, mutants and the
 gate-level runs); flat timing at FF and in shift; and the top's power
 and IR check. The reference model keeps within its bound against the
