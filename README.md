@@ -173,7 +173,7 @@ produced it.
 | Top detailed route | 0 violations | 0 violations on run 023's views (28 passes, 3 h 38 min, 22.9 GB, 18 passes on one patch of the column's edge); run 119: 17 passes, 1 h 56 min, 24.1 GB | 121, `e193821` |
 | Top routed ECO | no miss left | on run 121's routed database, judged on its SPEF: clock step, then setup -94.5 ps and hold -23.9 ps before repair, 29 slew misses; after repair, before routing: setup +0.03 ps, hold +8.19 ps, no slew miss; 658 hold buffers, 2,635 nets routed again (7 passes, 1 h 24 min, 26.3 GB), and the 196 nets it left open routed in a second stage (42 min); sign-off then reads the misses in the rows above | 123, `860d9e8` |
 | Top routed ECO on the corrected views | no miss left | not routed: runs 127 to 129 stalled in detailed route after DRT-1231 (726 markers after 10 passes of the retry in runs 128 and 129, which read the same counts); repair on run 130's views with the top's own `meas_*` hold buffers removed: setup +1.03 ps, hold -6.46 ps at FF on the estimate (run 128 on run 023's views: +0.70, -4.56 ps) | 129 `fae81f2`, 130 `3da2a3f` |
-| Top die | from the partitions and channels | 515.808 x 736.830 um by the top floorplan's rules for the mended partition, not yet placed; routed runs 119 to 123: 441.50 x 624.51 um (275,724 um2) | top floorplan, `eff0895` |
+| Top die | from the partitions and channels | 718.848 x 1047.870 um by the top floorplan's rules for the outline of run 140, not yet placed; runs 136 and 137: 515.808 x 736.830 um; routed runs 119 to 123: 441.50 x 624.51 um (275,724 um2) | top floorplan rules, `45b1aae` |
 | Flat setup, SS func | 0 ps | -35.3 ps (spine, as sign-off); run 119: -67.6 ps | 125 (run 123 with 023), `b482584` |
 | Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in both modes, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123 | 125 (run 123 with 023), `b482584` |
 | Partition clock offset from the top's registers | 20 ps | -19.6 to +7.9 ps SS, +9.9 to +34.2 ps FF (both modes); run 123 before the edge nets were joined: -4.6 to -32.0 ps SS, +0.6 to +25.0 ps FF | 125 (run 123 with 023), `b482584` |
