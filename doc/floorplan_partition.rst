@@ -137,20 +137,20 @@ from bit 0 at the north end to their highest bit.
 ====== =================== ========================================================
 Edge   Span (um)           Ports, north to south
 ====== =================== ========================================================
-West   140.94 to 1.50      ``meas_valid``, ``meas_bin``, ``meas_data``, ``tap_valid``,
+West   218.46 to 1.74      ``meas_valid``, ``meas_bin``, ``meas_data``, ``tap_valid``,
                            ``tap_bin``, ``tap_data``
-East   176.22 to 89.39     ``mom_valid``, ``mom_complete``, ``mom_data``,
+East   253.88 to 128.36    ``mom_valid``, ``mom_complete``, ``mom_data``,
                            ``sts_event``, ``sts_init_busy``
-East   88.72               ``clk`` (mid-height of the edge)
-East   88.04 to 1.16       ``model_valid``, ``model_data``, ``cfg_q``, ``cfg_r``,
+East   127.60              ``clk`` (mid-height of the edge)
+East   126.88 to 1.21      ``model_valid``, ``model_data``, ``cfg_q``, ``cfg_r``,
                            ``cfg_rs``, ``cfg_p0``, ``cfg_kf_ctrl``, ``carrier_id``,
                            ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
                            ``scan_out``
 ====== =================== ========================================================
 
-The west pins stand about 0.96 um apart, the upper east pins 0.39 um and
-the lower east pins 0.32 um (run 134's floorplan). The west edge stays below the macro row, whose
-M4 blockage reaches the core's north edge.
+The west pins stand about 1.49 um apart, the upper east pins 0.56 um and
+the lower east pins 0.47 um (run 140's floorplan). The west edge stays
+below the macro row, whose M4 blockage reaches the core's north edge.
 
 Power grid
 ==========
