@@ -258,7 +258,7 @@ input.
 | `scripts/flat_timing.sh` | Both levels flat in sta with each instance's parasitics and each net across a partition's edge joined (`scripts/stitch_boundary_spef.py`), SS and FF, both modes, and each partition copy's ports against its budgets | missing netlists; `--estimate` without a database; joined SPEF files with a line cut short, other units or no partition pin (`tests/test_stitch_boundary_spef.py`); a top SPEF from before run 123's ECO, whose 584 warnings on the joined nets the first form of the check (names not found) passed: the present form's count, applied to that session's log, fails it, and finds none in run 125's four sessions |
 | `scripts/correct_view.py` | A routed partition view's port arcs set to the figures measured in its session, with an error on an arc without a figure or a figure moving the wrong way | `tests/test_correct_view.py` |
 | `scripts/scan_shift.py` | A pattern through every chain in shift mode at 100 MHz | a netlist with one chain link reconnected |
-| `scripts/four_state.sh` | No control output unknown after reset, and BVALID and RVALID low in the reset (Icarus, four starts, no clock edge for an enable that is not 1) | a run that skips the reset; the RTL of commit `84e0503`, before the AXI reset mend, where BVALID and RVALID are unknown or high from reset cycle 4 to 4 cycles after the release |
+| `scripts/four_state.sh` | No control output unknown after reset, and BVALID and RVALID low in the reset (Icarus, four starts, no clock edge for an enable that is not 1) | a run that skips the reset; the RTL of commit `84e0503`, before the AXI reset mend, where BVALID and RVALID are unknown or high from reset cycle 4 to 4 cycles after the release; the RTL of commit `843950a`, whose gain unit had 256 logic loops, where three starts stop at time zero and fail by the 900 s limit |
 
 `make signoff` runs them after both sign-off runs, and has not yet run end
 to end. The latest flat timing, on run 123's layout with run 023's
