@@ -147,3 +147,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 139,2026-12-29,srt_carrier,5_2_route,,,,,,,,ee8addb,trial: first pass on run 135's route with MALLOC_ARENA_MAX=2; same memory (24.4 GB at 20% of the pass) 4-6x slower; stopped
 140,2026-12-29,srt_carrier,1_synth,,,,,,43163,341101,83b0ca7,shared Kalman units; Kalman engine 33500 um2; same RTL with the units kept as modules: 418994 cells 54326 um2; outline at 53% 333.504 x 255.150 um
 140,2026-12-29,srt_carrier,3_place,-275.4,-124220,,,,44937,,83b0ca7,global placement weighted congestion 1.156 (target not reached); 1390 of 1394 failing endpoints in the gain unit; worst step_q[13] into magnitude_or_r[40]; not routed
+141,2026-12-29,srt_carrier,1_synth,,,,,,43029,339503,39b6277,present RTL with the gain unit's timing commit and no latches; from a clean clone (make carrier-synth); not placed

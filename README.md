@@ -126,7 +126,7 @@ produced it.
 | Spine cells, synthesized | 42,000 (1.5 x 28,000) | 54,177 with the fit changes (53,491 in run 108) | 117 pass 3, `990bef0` |
 | Partition WNS at placement, SS | -62 ps | +1.4 ps with every RTL flop kept | 022, `5cf0e17` |
 | Partition cells, synthesized, mended RTL | 72,000 | 160,634 cells, 20,867 um2 (every cell; run 018: 108,085, 14,685 um2) | 134, `0b06cd8` |
-| Partition cells, synthesized, factored Kalman update | 72,000 | 341,101 cells, 43,163 um2 with the units sharing their multipliers (Kalman engine 33,500 um2); run 138 before the sharing: 612,039 cells, 76,994 um2 | 140, `83b0ca7` |
+| Partition cells, synthesized, factored Kalman update | 72,000 | 339,503 cells, 43,029 um2 for the present RTL (run 141, not placed); run 140: 341,101 cells, 43,163 um2 with the units sharing their multipliers (Kalman engine 33,500 um2); run 138 before the sharing: 612,039 cells, 76,994 um2 | 141, `39b6277`; 140, `83b0ca7` |
 | Partition outline, factored Kalman update | 53% at 1.3:1 | 333.504 x 255.150 um | 140, `83b0ca7` |
 | Partition WNS at placement, SS, factored Kalman update | -62 ps | -275.4 ps (TNS -124.2 ns), 1,390 of 1,394 failing endpoints in the gain unit; global placement's weighted congestion 1.156, over its target; not routed | 140, `83b0ca7` |
 | Partition outline, mended RTL | 53% at 1.3:1 | 231.984 x 177.390 um | 134, `0b06cd8` |
