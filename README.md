@@ -68,7 +68,7 @@ The factored update's two units share their multipliers over each bin's
 and the covariance unit moves each bin onto an 8-cycle phase and takes 71
 cycles, so a bin's write-back lands 109 cycles after it enters and a
 block after a dropped one restarts 115 cycles after its last bin. The
-partition synthesizes to 341,101 cells (43,163 um2, run 140), against
+partition synthesizes to 339,503 cells (43,029 um2, run 141), against
 612,039 cells (76,994 um2) before the sharing (run 138) and 160,634 cells
 (20,867 um2) before the factored update (run 134), and its outline at
 53% is now 333.504 x 255.150 um. That is still 4.7 times the size target,
