@@ -75,7 +75,13 @@ partition synthesizes to 339,503 cells (43,029 um2, run 141), against
 and a detailed route at this size cannot be expected to fit the machine's
 47 GB (run 135 took 45.3 GB at 146,340 cells, and run 139 found the growth
 to be the router's own data), so the present RTL has not been routed.
-Its first placement (run 140) is recorded below.
+Its first placement (run 140) is recorded below. `make ci` was run from a
+clean clone of `39b6277`: both levels' benches (the second-order runs on
+their listed rows), the model tests (68 pass), the partition's synthesis,
+floorplan, global placement (weighted congestion 1.175, over the placer's
+target), its early views and its `--early` sign-off (placement passes)
+completed; the top's floorplan and the steps after it were still running
+when this was written and are not judged here.
 
 The reference model's test of the mend runs `KF_R` = 0x00100, `KF_Q` =
 `KF_R` = 1 LSB and `KF_Q` = 0x00100 with `KF_R` = 1 LSB on five sources
