@@ -88,39 +88,43 @@ module srt_model_fit (
       joined <= joined | report_eligible;
   end
 
-  // Each round sum has its own copy of round_open as operand select. One
-  // register drove all 243 select bits through 380 ps of buffers at SS
-  // (run 118, after the tree), and synthesis keeps the copies apart.
+  // Each round sum has its own copy of round_open as select. The fill-in and
+  // the running sum each have their own adder and the select stands only in
+  // front of the register, because a select at the operand leaves the
+  // adder too little of the cycle at SS.
   //
-  // The three operands are reduced to two in carry-save form, and the final
-  // sum selects its upper 13 bits by the carry out of the lower 14. Written
-  // as a three-operand sum, synthesis chained two adders and the path from
-  // round_open took 1,335 ps at SS; in carry-save form with one adder it
-  // still took 1,283 ps, 919 of them after the operand select (run 117,
-  // after the tree).
+  // Each sum reduces its three operands to two in carry-save form and
+  // selects its upper 13 bits by the carry out of the lower 14.
   for (genvar m = 0; m < 9; m++) begin : g_round
-    logic [26:0] base;
-    logic [26:0] outer;
-    logic [26:0] inner;
-    logic [26:0] save_sum;
-    logic [26:0] save_carry;
-    logic [14:0] low;
-    (* keep *) logic [12:0] high_plain;
-    (* keep *) logic [12:0] high_carry;
+    logic [1:0][26:0] base;
+    logic [1:0][26:0] total;
 
-    assign base       = round_select[m] ? fill_total[m*27 +: 27] : round_sum[m];
-    assign outer      = half_outer[m*27 +: 27];
-    assign inner      = half_inner[m*27 +: 27];
-    assign save_sum   = base ^ outer ^ inner;
-    assign save_carry = ((base & outer) | (base & inner) | (outer & inner)) << 1;
+    assign base[0] = fill_total[m*27 +: 27];
+    assign base[1] = round_sum[m];
 
-    assign low        = {1'b0, save_sum[13:0]} + {1'b0, save_carry[13:0]};
-    assign high_plain = save_sum[26:14] + save_carry[26:14];
-    assign high_carry = save_sum[26:14] + save_carry[26:14] + 13'd1;
+    for (genvar s = 0; s < 2; s++) begin : g_source
+      logic [26:0] outer;
+      logic [26:0] inner;
+      logic [26:0] save_sum;
+      logic [26:0] save_carry;
+      logic [14:0] low;
+      (* keep *) logic [12:0] high_plain;
+      (* keep *) logic [12:0] high_carry;
+
+      assign outer      = half_outer[m*27 +: 27];
+      assign inner      = half_inner[m*27 +: 27];
+      assign save_sum   = base[s] ^ outer ^ inner;
+      assign save_carry = ((base[s] & outer) | (base[s] & inner) | (outer & inner)) << 1;
+
+      assign low        = {1'b0, save_sum[13:0]} + {1'b0, save_carry[13:0]};
+      assign high_plain = save_sum[26:14] + save_carry[26:14];
+      assign high_carry = save_sum[26:14] + save_carry[26:14] + 13'd1;
+      assign total[s]   = {low[14] ? high_carry : high_plain, low[13:0]};
+    end
 
     always_ff @(posedge clk) begin
       if (round_join)
-        round_sum[m] <= {low[14] ? high_carry : high_plain, low[13:0]};
+        round_sum[m] <= round_select[m] ? total[0] : total[1];
     end
   end
 
