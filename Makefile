@@ -69,6 +69,9 @@ CARRIER_STAMPS    = $(STAMPS)/srt_carrier/$(CARRIER_VARIANT)
 # DFFHQx4 has no scan twin, and the R cells serve only as the SDC's port
 # driver. The platform assigns DONT_USE_CELLS itself, so it is set here.
 CARRIER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R
+# Synthesis maps to LVT alone. The SLVT cells serve timing repair after
+# placement, within the 28% share.
+CARRIER_SYNTH_DONT_USE := $(CARRIER_DONT_USE) *_ASAP7_75t_SL
 
 CARRIER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/srt_carrier/config.mk \
@@ -118,7 +121,7 @@ CARRIER_ABSTRACT_INPUTS  = $(CARRIER_STAMPS)/eco.hash $(CARRIER_VIEW_SOURCES)
 FORCE:
 
 $(CARRIER_STAMPS)/synth.hash: FORCE | $(BUILD)
-	$(call hash_stamp,$(CARRIER_SYNTH_INPUTS),$(CARRIER_DONT_USE))
+	$(call hash_stamp,$(CARRIER_SYNTH_INPUTS),$(CARRIER_SYNTH_DONT_USE))
 
 $(CARRIER_STAMPS)/floorplan.hash: $(CARRIER_STAMPS)/synth.hash FORCE
 	$(call hash_stamp,$(CARRIER_FLOORPLAN_INPUTS),$(CARRIER_ARGS))
@@ -144,7 +147,7 @@ $(CARRIER_STAMPS)/abstract.hash: $(CARRIER_STAMPS)/eco.hash FORCE
 # ---------------------------------------------------------------- stages
 $(CARRIER_STAMPS)/synth.done: $(CARRIER_STAMPS)/synth.hash
 	$(CARRIER_ORFS) clean_synth
-	$(CARRIER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(CARRIER_ORFS) DONT_USE_CELLS="$(CARRIER_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 # Synthesis uses a fixed clock period, so a new SDC only needs the synthesis

@@ -243,6 +243,8 @@ module srt_kalman_gain (
   logic [5:0][25:0]   noise_r;
   logic [2:0][22:0]   nu_sum;
   logic [2:0][22:0]   nu_carry;
+  logic [2:0][22:0]   nu_sum_r;
+  logic [2:0][22:0]   nu_carry_r;
   logic [2:0][22:0]   nu_b;
 
   always_comb begin
@@ -274,8 +276,10 @@ module srt_kalman_gain (
     );
   end
 
-  // nu = (xs - st) + e - xp, exact in 23 bits, as xs + ~st + e + ~xp + 2,
-  // formed from the ports in cycle 0 and copied in cycle 8 for h
+  // nu = (xs - st) + e - xp, exact in 23 bits, as xs + ~st + e + ~xp + 2.
+  // The carry-save rows are taken from the ports in cycle 0 and added in
+  // cycle 1, because the step operand arrives through its select. nu is
+  // copied in cycle 8 for h.
   logic [2:0][22:0] nu_r;
 
   always_comb begin
@@ -301,9 +305,13 @@ module srt_kalman_gain (
   end
 
   always_ff @(posedge clk) begin
-    if (step[0])
+    if (step[0]) begin
+      nu_sum_r   <= nu_sum;
+      nu_carry_r <= nu_carry;
+    end
+    if (step[1])
       for (int k = 0; k < 3; k++)
-        nu_r[k] <= 23'(wide_add(wide_t'(nu_sum[k]), wide_t'(nu_carry[k]), 1'b1));
+        nu_r[k] <= 23'(wide_add(wide_t'(nu_sum_r[k]), wide_t'(nu_carry_r[k]), 1'b1));
     if (step[8])
       nu_b <= nu_r;
     if (step[1] || step[2]) begin

@@ -88,7 +88,7 @@ write_verilog $out/$level.v"
   # The estimate needs the units of a Liberty file, and one corner's RC
   # serves both because the kit has a single extraction corner.
   if [ "$estimate" = 1 ]; then
-    commands="foreach file [glob \$::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*] { read_liberty \$file }
+    commands="foreach file [glob \$::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*LVT_SS_nldm_2*.lib*] { read_liberty \$file }
 $commands
 source $setup
 estimate_parasitics -placement -spef_file $out/$level.spef"

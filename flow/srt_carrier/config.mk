@@ -29,7 +29,7 @@ export GDS_ALLOW_EMPTY  = fake.*
 export LAYER_PARASITICS_FILE = $(CARRIER_FLOW)/setup.tcl
 
 # ---------------------------------------------------------------- synthesis
-export ASAP7_USE_VT            = LVT
+export ASAP7_USE_VT            = LVT SLVT
 export CORNER                  = WC
 export ABC_CLOCK_PERIOD_IN_PS  = 1250
 export SYNTH_HIERARCHICAL      = 1
