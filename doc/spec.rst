@@ -807,6 +807,15 @@ Model fit  Each of the nine round sums has its  Setup -91.0 ps at SS into
            register as operand select.          it in the buffers from
                                                 ``round_open`` to 243 select
                                                 bits (run 118, after the tree)
+Model fit  The fill-in and the running sum      Setup -40.4 ps at SS from
+           each have an adder, and the copy of  ``round_select[8]`` into
+           ``round_open`` selects between the   ``round_sum[7][15]`` (run 137,
+           two sums before the register.        after the routed repair)
+Kalman     The innovation's carry-save rows are Setup -246.2 ps at SS into
+engine     registered in cycle 0 and added in   ``nu_r`` from ``held_select``
+           cycle 1.                             through the step select and a
+                                                four-operand sum (run 142,
+                                                placed)
 ========== ==================================== ================================
 
 The table below gives the mends of faults at the ports, each with the test

@@ -26,8 +26,32 @@ if {![info exists ::env(SRAM_HOLD_MARGIN)]} {
 set macro_clocks [get_pins -hierarchical {*/u_macro/wclk */u_macro/rclk}]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(SRAM_HOLD_MARGIN)}] $macro_clocks
 utl::info FLW 908 "SRAM input hold repaired against $::env(SRAM_HOLD_MARGIN) ps more."
-repair_timing_helper -hold
+
+# The carrier inputs get their hold steps first, by the routed ECO's own
+# script, and the resizer keeps off those paths. Left to the resizer, the
+# hold repair of run 142 stalled at -76.0 ps on u_meas_in/bin_data[64]
+# for 14,000 iterations and 15,600 buffers, each buffer on the port net
+# taking away as much estimated wire delay as it added. A step gives less
+# on the placement estimate than the script's 16 ps, so the script runs
+# until no input is short.
+set ::env(ECO_HOLD_MARGIN) $::env(HOLD_SLACK_MARGIN)
+for {set pass 1} {$pass <= 4} {incr pass} {
+  source $::env(CARRIER_FLOW)/input_hold_eco.tcl
+  estimate_parasitics -placement
+  if {![llength $short]} {
+    break
+  }
+}
+
+# The count bounds the repair should another endpoint stall the same way
+repair_timing_helper -hold -max_iterations 4000
 unset_clock_uncertainty -hold $macro_clocks
+
+# global_connect skips a cell marked do-not-touch, so the steps are
+# released again
+foreach object $input_hold_kept {
+  $object setDoNotTouch 0
+}
 
 detailed_placement
 check_placement -verbose

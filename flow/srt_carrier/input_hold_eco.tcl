@@ -1,8 +1,9 @@
 # ============================================================================
 # input_hold_eco.tcl : hold delay steps on the carrier inputs
 # ============================================================================
-# Sourced by the routed ECO (flow/common/eco.tcl) once it has read the
-# SPEF, before any repair. The carrier inputs are held against data 40 ps
+# Sourced by the clock tree stage (clock.tcl) before its hold repair, on
+# the placement estimate, and by the routed ECO (flow/common/eco.tcl) once
+# it has read the SPEF, before any repair. The carrier inputs are held against data 40 ps
 # before the partition's mean edge. Their port buffers drive long wires to
 # the input registers, and a net that an edit splits keeps no extracted
 # wire until it is routed again. On these nets each hold buffer of the
@@ -41,8 +42,16 @@ proc input_registers {net} {
   return $found
 }
 
+# A repeated pass releases the paths that the last one kept, since a
+# register's pin cannot be moved off a do-not-touch net
+if {[info exists input_hold_kept]} {
+  foreach object $input_hold_kept {
+    $object setDoNotTouch 0
+  }
+}
+
 sta::worst_slack_cmd max
-set input_path {}
+set ::input_path {}
 set registers {}
 foreach port [get_ports {meas_valid meas_bin[*] meas_data[*]}] {
   lappend registers {*}[input_registers [get_nets [get_full_name $port]]]
@@ -59,8 +68,18 @@ if {![llength $registers]} {
 }
 
 # ---------------------------------------------------------------- steps
+# Names count on from the steps already in the block, which an earlier
+# pass or the clock tree stage may have added
+if {![info exists input_hold_count]} {
+  set input_hold_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^input_hold_([0-9]+)$} [$inst getName] -> index] && $index > $input_hold_count} {
+      set input_hold_count $index
+    }
+  }
+}
 set added 0
-set input_hold_kept $input_path
+set input_hold_kept $::input_path
 foreach entry $short {
   lassign $entry pin slack setup
   set count [expr {int(ceil(($hold_margin - $slack) / $step_delay))}]
@@ -68,7 +87,8 @@ foreach entry $short {
   lassign [$iterm getAvgXY] found x y
   for {set index 0} {$index < $count} {incr index} {
     set input [$iterm getNet]
-    set name input_hold_[incr added]
+    set name input_hold_[incr input_hold_count]
+    incr added
     set step [odb::dbInst_create $block $step_master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $step setLocation $x $y
@@ -79,7 +99,7 @@ foreach entry $short {
     $iterm connect $output
     lappend input_hold_kept $step $output
   }
-  utl::info FLW 791 [format "Input hold ECO: %s takes %d steps (hold %.1f ps, setup %.1f ps on the SPEF)." \
+  utl::info FLW 791 [format "Input hold ECO: %s takes %d steps (hold %.1f ps, setup %.1f ps)." \
     [get_full_name $pin] $count $slack $setup]
 }
 
