@@ -101,7 +101,9 @@ CARRIER_PLACE_INPUTS     = $(CARRIER_STAMPS)/floorplan.hash \
                            flow/srt_carrier/place.tcl \
                            flow/common/scan_stitch.tcl
 CARRIER_ROUTE_INPUTS     = $(CARRIER_STAMPS)/place.hash \
-                           flow/srt_carrier/clock.tcl
+                           flow/srt_carrier/clock.tcl \
+                           flow/srt_carrier/input_hold_eco.tcl \
+                           flow/srt_carrier/global_route.tcl
 CARRIER_DROUTE_INPUTS    = $(CARRIER_STAMPS)/route.hash
 CARRIER_FINAL_INPUTS     = $(CARRIER_STAMPS)/droute.hash
 CARRIER_VIEW_SOURCES     = flow/common/abstract.tcl \
@@ -195,7 +197,7 @@ $(CARRIER_STAMPS)/cts_abstract.done: $(CARRIER_STAMPS)/route.done $(CARRIER_VIEW
 
 $(CARRIER_STAMPS)/route.done: $(CARRIER_STAMPS)/route.hash $(CARRIER_STAMPS)/place.done
 	$(CARRIER_ORFS) do-cts
-	$(CARRIER_ORFS) do-5_1_grt
+	$(CARRIER_ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/srt_carrier/global_route.tcl do-5_1_grt
 	touch $@
 
 # Detailed routing is the longest stage and scales with threads, so it

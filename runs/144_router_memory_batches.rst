@@ -70,12 +70,33 @@ Consequence for the present partition
 =====================================
 
 The outline of run 140 (333.504 x 255.150 um, 53%) has 2.07 times the
-area of run 135's die and about 1,340 tiles a batch. At run 135's
-40 MB a worker, a batch of that size would hold about 54 GB before the
-partition's own data, beyond the machine's 47 GB, unless the router caps
-its batches. Whether it does was not measured; the first pass of the
-present partition's global route (run 142) will show it. No flow
-setting was changed.
+area of run 135's die and about 1,340 tiles a batch. The same one-pass
+route was then started on the present partition: run 142's tree
+(before its repair, ``4_1_cts.odb``), globally routed without repair
+(0 overflow, 32.30% of resources, 2,300,773 um), on 6 threads, beside
+run 143's clock stage (about 7 GB). A watch stopped the router when the
+machine had less than 7 GB free.
+
+=============================== =========== ===============
+Point                           Run 135     Present RTL
+=============================== =========== ===============
+Cells                           146,340     339,284
+Pin access, elapsed             4 min 46 s  13 min 28 s
+                                (8 threads) (6 threads)
+After track assignment          4.1 GB      7.5 GB
+10% of the tiles                13.5 GB     27.1 GB
+Stopped                                     33 GB resident at
+                                            about 13%, no batch
+                                            ended yet
+=============================== =========== ===============
+
+At about 2 GB for each 1% of the tiles, the first batch alone would need
+about 45 GB if the router caps a batch at 1,024 workers, and about 57 GB
+if it does not, on top of everything else on the machine. The present
+partition therefore cannot be routed by the stock router on this 47 GB
+machine. A machine with 64 GB or more should serve. Swap space would
+hold the workers that wait for their batch to end, which are not touched
+again until it ends; that was not tried.
 
 Not done
 ========
