@@ -44,11 +44,14 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # The buffer count bounds the repair should another endpoint stall the
-# same way (2.5% of the cells, about 8,500 buffers): run 143's repair
+# same way (1.5% of the cells, about 5,100 buffers): run 143's repair
 # stalled at -16.1 ps on an SRAM data pin past 9,500 iterations, and
-# neither an iteration nor a pass count ends the hold repair. What is
-# left is repaired on the global routes.
-repair_timing_helper -hold -max_buffer_percent 2.5
+# neither an iteration nor a pass count ends the hold repair. The resizer
+# stops at the bound with an error (RSZ-0060), which is caught, and what
+# is left is repaired on the global routes.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 1.5} message]} {
+  utl::warn FLW 909 "Hold repair stopped: $message"
+}
 unset_clock_uncertainty -hold $macro_clocks
 
 # global_connect skips a cell marked do-not-touch, so the steps are

@@ -49,16 +49,16 @@ section RTL freeze; review table, D13 and D20 to D29):
   Joseph form, factored again; the Stokes map hands w instead of a
   saturated ra (`86175f6` to `da301b7`).
 
-The present RTL (commit `39b6277`) passes 24 of the 26 bench runs (the
+The present RTL (commit `6ca7841`) passes 24 of the 26 bench runs (the
 binary that `tests/run_bench.sh` builds, every run started from it); the
 two second-order runs fail on their step sums (-17 and -41 LSB against
 1 LSB) and stay listed misses. Every tap of every run matches the bench's
 own reference and the case files bit for bit. The model loop is 45 cycles
 by the `loop` run's gap search and at most 48 in the other runs, and the
-tap latency is 48 cycles at `ENGINES` = 1. The four-state check passes 4
-of 4 starts, and the partition check (`tests/unit/carrier_check.py`) and
-the unit benches of the gain unit (20,200 vectors) and the covariance unit
-(20,824 and 4,000 pivot records) pass. The unit benches of the Stokes map,
+tap latency is 48 cycles at `ENGINES` = 1. The gain unit's bench (20,200
+vectors) and the partition check (`tests/unit/carrier_check.py`) pass on
+`6ca7841`. The four-state check (4 of 4 starts) and the covariance
+unit's bench (20,824 and 4,000 pivot records) passed on `39b6277`. The unit benches of the Stokes map,
 the tap generator, the moments, the model evaluation and the bench's
 reference passed on `da301b7` and were not run again, since their RTL has
 not changed.
@@ -68,20 +68,32 @@ The factored update's two units share their multipliers over each bin's
 and the covariance unit moves each bin onto an 8-cycle phase and takes 71
 cycles, so a bin's write-back lands 109 cycles after it enters and a
 block after a dropped one restarts 115 cycles after its last bin. The
-partition synthesizes to 339,503 cells (43,029 um2, run 141), against
-612,039 cells (76,994 um2) before the sharing (run 138) and 160,634 cells
-(20,867 um2) before the factored update (run 134), and its outline at
-53% is now 333.504 x 255.150 um. That is still 4.7 times the size target,
-and a detailed route at this size cannot be expected to fit the machine's
-47 GB (run 135 took 45.3 GB at 146,340 cells, and run 139 found the growth
-to be the router's own data), so the present RTL has not been routed.
-Its first placement (run 140) is recorded below. `make ci` was run from a
-clean clone of `39b6277`: both levels' benches (the second-order runs on
-their listed rows), the model tests (68 pass), the partition's synthesis,
-floorplan, global placement (weighted congestion 1.175, over the placer's
-target), its early views and its `--early` sign-off (placement passes)
-completed; the top's floorplan and the steps after it were still running
-when this was written and are not judged here.
+present RTL (commit `6ca7841`, the innovation's sum split over two cycles)
+synthesizes to 340,247 cells (43,150 um2, run 143), against 612,039
+cells before the sharing (run 138) and 160,634 cells before the factored
+update (run 134), and its outline at 53% is 333.504 x 255.150 um. That is
+4.7 times the size target. Synthesis maps to LVT, and from placement on
+the repair may swap cells to SLVT (specification, threshold voltage).
+
+Run 143 took the present RTL through placement (WNS -53.3 ps at SS, TNS
+-0.69 ns, against -246.2 ps and -31.7 ns in run 142 before the
+innovation's split) and the clock tree, whose setup repair left -23.3 ps
+on the functional timing of `scan_out[0]` (29 endpoints, -89 ps) with
+2,043 cells swapped to SLVT. The carrier inputs now get their hold steps
+in the clock stage, and the hold repairs of the clock and global route
+stages are bounded, because the resizer stalls on some pins for
+thousands of iterations (runs 142 and 143). The partition cannot be
+routed on this machine: the detailed router keeps every worker of a batch,
+a quarter of the die's tiles, until the batch ends, and on the present
+partition its first pass had reached 33 GB at 13% of the tiles with no
+batch ended (run 144); run 135 at 146,340 cells peaked at 45.3 GB. A
+machine with 64 GB or more, or swap space, is needed for the route.
+`make ci` was last run from a clean clone of `39b6277`: both levels'
+benches (the second-order runs on their listed rows), the model tests (68
+pass), the partition's synthesis, floorplan, global placement (weighted
+congestion 1.175, over the placer's target), its early views and its
+`--early` sign-off (placement passes) completed; the top's floorplan and
+the steps after it were not judged.
 
 The reference model's test of the mend runs `KF_R` = 0x00100, `KF_Q` =
 `KF_R` = 1 LSB and `KF_Q` = 0x00100 with `KF_R` = 1 LSB on five sources
