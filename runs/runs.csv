@@ -148,3 +148,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 140,2026-12-29,srt_carrier,1_synth,,,,,,43163,341101,83b0ca7,shared Kalman units; Kalman engine 33500 um2; same RTL with the units kept as modules: 418994 cells 54326 um2; outline at 53% 333.504 x 255.150 um
 140,2026-12-29,srt_carrier,3_place,-275.4,-124220,,,,44937,,83b0ca7,global placement weighted congestion 1.156 (target not reached); 1390 of 1394 failing endpoints in the gain unit; worst step_q[13] into magnitude_or_r[40]; not routed
 141,2026-12-29,srt_carrier,1_synth,,,,,,43029,339503,39b6277,present RTL with the gain unit's timing commit and no latches; from a clean clone (make carrier-synth); not placed
+142,2026-12-30,srt_carrier,3_place,-246.2,-31710,,,,44466,339503,5b1e36b,present RTL 39b6277; weighted congestion 1.175; 841 of 854 failing endpoints in the gain unit; worst held_select[3] into u_gain/nu_r[44]
+142,2026-12-30,srt_carrier,4_cts,-261.4,,-76.0,,,,,5b1e36b,setup repair stopped on nu_r; hold repair stalled on u_meas_in/bin_data[64] for 14000 iterations and 15567 buffers; stopped
+144,2026-12-30,srt_carrier,5_2_route,,,,,,,,1dca8d7,trial: one pass on run 142's tree (grt without repair: 0 overflow 32.30%); 7.5 GB after track assignment; 27.1 GB at 10% of tiles; stopped at 33 GB (13%); run 135's copy: heaptrack shows workers held until their batch ends
+143,2026-12-30,srt_carrier,1_synth,,,,,,43150,340247,6ca7841,innovation sum over two cycles; SLVT allowed in repair only
+143,2026-12-30,srt_carrier,3_place,-53.3,-690,,,,44058,,6ca7841,weighted congestion 1.179; worst scan_out[1] (scan_en free in the flow SDC)
+143,2026-12-30,srt_carrier,4_cts,-23.3,-89,,,,,,24d4316,setup repair 522 to 29 endpoints; 2043 cells to SLVT; hold repair stalled on SRAM write data pins and was bounded; second attempt lost with the machine
