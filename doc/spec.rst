@@ -46,7 +46,10 @@ Parameter   Value   Meaning
 =========== ======= ===================================================
 
 Each engine finishes one bin every 8 cycles, so bins arrive every
-``8/ENGINES`` cycles and one block of 256 bins takes ``2048/ENGINES`` cycles.
+``8/ENGINES`` cycles and one block of 256 bins takes ``2048/ENGINES`` cycles
+at one, two and four engines. At three engines bins are paced 3, 3 and 2
+cycles and a block takes 688 cycles, since bins 255 and 0 both go to
+engine 0.
 
 Integration requirements
 ------------------------
@@ -447,20 +450,25 @@ bin is dropped, with the rest of its block, and counted when it:
 
 * is not bin 0 while no block is open, or is not the previous bin plus one
   while a block is open (``ORDER``);
-* comes less than ``floor(8/ENGINES)`` cycles after the previous accepted
-  bin, or while the engine that would take it is within 8 cycles of its last
-  bin, or is a bin 0 that would open a block less than 115 cycles after the
-  last accepted bin of a dropped block (``SPACING``).
+* comes less than s = ``floor(8/ENGINES)`` cycles after the previous
+  accepted bin, or while the engine that would take it is within 8 cycles of
+  its last bin, or is a bin 0 that comes less than ``115 - s j`` cycles
+  after the last accepted bin j (``SPACING``).
 
 The last rule protects the state. The write-back of a bin finishes 109
 cycles after it enters (5 cycles to the engine, 103 to the written
-covariance and 1 for the write register), and a new block reads the rows
-that a dropped block may still be writing. A bin 0 that enters 115 cycles
-after that bin reads its row in cycle 117, 8 cycles after the write. The
-distance is ``srt_pkg::RESTART_CYCLES``, the sum of the engine's gain and
-covariance latencies and 12. After a complete block those rows were
-written long before, so a bin 0 may then follow bin 255 at the normal
-spacing.
+covariance and 1 for the write register). A new block reads row k when its
+bin k enters, at least ``s k`` cycles after its bin 0, and bin k of the
+block before entered at least ``s (j - k)`` cycles before that block's last
+accepted bin j. A bin 0 that keeps the distance ``115 - s j`` thus reads
+every row at least 115 cycles after the bin that wrote it entered, in
+cycle 117, 8 cycles after the write. 115 is ``srt_pkg::RESTART_CYCLES``,
+the sum of the engine's gain and covariance latencies and 12. The rule
+holds back a bin 0 beyond the normal spacing only after a block that ends
+within its first 14 bins at one engine. A block dropped later, or a
+complete one, leaves each row written before the next block
+reaches it, so a bin 0 may follow at the normal spacing and in the gap
+that the equalizers leave.
 
 A bin that breaks the rules while a block is open closes the block as
 dropped (``DROP``). Further bins are ignored, uncounted, until a bin 0.

@@ -94,7 +94,7 @@ module srt_meas_in #(
   logic [7:0]       expected_bin;
   logic [3:0]       since_accept;
   logic [SINCE-1:0] since_last;
-  logic             after_drop;
+  logic [SINCE-1:0] restart_wait;
   logic [3:0]       since_engine [ENGINES];
 
   logic             candidate;
@@ -112,12 +112,14 @@ module srt_meas_in #(
   assign engine    = engine_of(bin_index);
   assign order_ok  = block_open ? (bin_index == expected_bin) : bin_zero;
 
-  // After a dropped block, a new block must wait until the write-back of the
-  // last accepted bin has finished, or it would read a row still being
-  // written. A complete block leaves its low rows long written.
+  // A new block reads row k when its bin k enters, at least SPACING k cycles
+  // after its bin 0. Row k of the last block was entered at least
+  // SPACING (j - k) cycles before its last accepted bin j, so a bin 0 that
+  // keeps RESTART - SPACING j cycles from bin j reads every row after its
+  // write-back. Only a block that ends in its first bins can need a wait.
   always_comb begin
     spacing_ok = (since_accept >= 4'(SPACING));
-    if (bin_zero && !block_open && after_drop && since_last < SINCE'(RESTART))
+    if (bin_zero && !block_open && since_last < restart_wait)
       spacing_ok = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
       if (engine == 2'(e) && since_engine[e] < 4'd8)
@@ -172,13 +174,15 @@ module srt_meas_in #(
     end
   end
 
+  // Restart distance from the last accepted bin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      after_drop <= 1'b0;
+      restart_wait <= '0;
     end else if (accept) begin
-      after_drop <= 1'b0;
-    end else if (drop_block) begin
-      after_drop <= 1'b1;
+      if (11'(bin_index) * 11'(SPACING) < 11'(RESTART))
+        restart_wait <= SINCE'(11'(RESTART) - 11'(bin_index) * 11'(SPACING));
+      else
+        restart_wait <= '0;
     end
   end
 
