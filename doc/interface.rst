@@ -253,6 +253,7 @@ initialization                              reset's fall at its port until both 
 Bins during state initialization            Ignored and not counted
 Complete report of an unmasked carrier      Ignored, ``LATE_REPORT`` counted
 from the end of the round window to
-``1024/ENGINES`` cycles after the broadcast
+``floor(1024/ENGINES)`` cycles after the
+broadcast (341 at three engines)
 Report of a masked carrier in that time     Ignored, not counted
 =========================================== ================================================

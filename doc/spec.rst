@@ -212,7 +212,9 @@ bin 0 is then already in pend, and the block takes
 ``st = sat(pend + u, 21)`` and ``pend = 0``, as if R2 took the sum of both
 in one cycle. The turn of a ``model_valid`` in the cycle of bin 0 acts in
 the cycle of R2 and becomes the new pend (``pend = u``), because that model
-is late.
+is late. The engines take the new st with bin 0, as it reaches them, so the
+bins of the previous block that are still on their way to an engine keep
+the previous st.
 
 Every partition makes the same turns of Qs, in the same order and from the
 same reset value, whether or not it runs a block, so Qs and with it Q are
@@ -223,7 +225,7 @@ the end of cycle b0 + P - 1 for a bin 0 that entered in cycle b0. Q then
 holds exactly the turns of the broadcasts before the cycle of bin 0, the
 same set that st and the model register hold, and bins of the previous
 block that are still in the pipeline keep the previous Q. Broadcasts are at
-least ``1024/ENGINES`` cycles apart, far more than a turn takes.
+least ``floor(1024/ENGINES)`` cycles apart, far more than a turn takes.
 
 In the partition P is 37 cycles at every ``ENGINES``: 5 from the bin port
 to the engine, 24 to the engine's x result (``KALMAN_LATENCY_X``) and 8
@@ -463,7 +465,10 @@ block before entered at least ``s (j - k)`` cycles before that block's last
 accepted bin j. A bin 0 that keeps the distance ``115 - s j`` thus reads
 every row at least 115 cycles after the bin that wrote it entered, in
 cycle 117, 8 cycles after the write. 115 is ``srt_pkg::RESTART_CYCLES``,
-the sum of the engine's gain and covariance latencies and 12. The rule
+the sum of the engine's gain and covariance latencies and 12. At three
+engines the bins are paced 3, 3 and 2 cycles, so s j understates their
+distance and the rule holds a bin 0 back up to 2 j/3 cycles longer than the
+rows need. The rule
 holds back a bin 0 beyond the normal spacing only after a block that ends
 within its first 14 bins at one engine. A block dropped later, or a
 complete one, leaves each row written before the next block
@@ -580,8 +585,8 @@ in that cycle and the two cycles after it. Every other carrier is given its
 fill-in moments: masked carriers, carriers that did not report, and carriers
 whose report was incomplete. The fit result is broadcast to all eight
 partitions in one cycle. Complete reports of unmasked carriers that reach
-the spine from the end of the round window to ``1024/ENGINES`` cycles after
-the broadcast are ignored and counted as late (``LATE_REPORT``); that
+the spine from the end of the round window to ``floor(1024/ENGINES)`` cycles
+(341 at three engines) after the broadcast are ignored and counted as late (``LATE_REPORT``); that
 includes a report between the window and the broadcast. A masked carrier's
 report in that time is ignored and not counted. An
 incomplete report never opens a round and is never late. With every carrier
