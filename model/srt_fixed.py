@@ -176,6 +176,7 @@ FACTOR_FRAC = 28
 STATE_FRAC = 19
 GAIN_FRAC = 20
 GAIN_WIDTH = 22
+GAIN_EXPONENT_TOP = 12
 GAIN_BITS = 28
 FACTOR_FLOOR = 1 << (2 * FACTOR_FRAC - 32)
 
@@ -239,12 +240,14 @@ def factor(m):
 
 
 def joseph(x_new, lm, gain, w, q, r, trace, steps):
+    # gain holds the values Km 2^ke of E6
     frac = FACTOR_FRAC
+
     # E8 Joseph form P+ = G Pm G^T + K R K^T, G = I - K, Q56
     g = [[((1 << GAIN_FRAC) if i == j else 0) - gain[i][j] for j in range(3)] for i in range(3)]
     a = [[sat(round_shift(sum(g[i][k] * lm[k][j] for k in range(3)), GAIN_FRAC + STATE_FRAC - frac), 31)
           for j in range(3)] for i in range(3)]
-    b = [sum(gain[i][k] * w[k] for k in range(3)) for i in range(3)]
+    b = [sat(sum(gain[i][k] * w[k] for k in range(3)), 33) for i in range(3)]
     drop = 2 * GAIN_FRAC + 20 - 2 * frac
     p_new = [[0] * 3 for _ in range(3)]
     for i in range(3):
@@ -309,10 +312,16 @@ def kalman(xs, l, e, w, xp, q, r, trace=False):
     c = [[round_shift(round_shift(adj[i][j], width - 33) * rd, 33) for j in range(3)]
          for i in range(3)]
 
-    # E6 gain K = Pn C, Q20
+    # E6 gain K = Km 2^ke, Km Q20 in 22 bits
+    # With q and r of a few LSB, K = Pm S^-1 reaches several hundred, so the
+    # nine values share an exponent of 0 to 12 rather than saturate at +-2.
     drop = 31 + n - width - GAIN_FRAC
-    gain = [[sat(round_shift(sum(pn[i][k] * c[k][j] for k in range(3)), drop), GAIN_WIDTH)
-             for j in range(3)] for i in range(3)]
+    sums = [[sum(pn[i][k] * c[k][j] for k in range(3)) for j in range(3)] for i in range(3)]
+    top = max(abs(value) for row in sums for value in row).bit_length()
+    exponent = min(max(0, top - drop - (GAIN_WIDTH - 1)), GAIN_EXPONENT_TOP)
+    mantissa = [[sat(round_shift(sums[i][j], drop + exponent), GAIN_WIDTH) for j in range(3)]
+                for i in range(3)]
+    gain = [[value << exponent for value in row] for row in mantissa]
 
     # E7 rotation x+ = xp + Pn adj nu / det, beside E5 and E6
     nu = [xs[k] + e[k] - xp[k] for k in range(3)]
@@ -324,7 +333,7 @@ def kalman(xs, l, e, w, xp, q, r, trace=False):
              for i in range(3)]
 
     steps = {'Pm': pm, 'S': s, 'scale': scale, 'Sn': sn, 'Pn': pn, 'adj': adj, 'det': det,
-             'rd': rd, 'n': n, 'C': c, 'K': gain, 'nu': nu, 'h': h, 'u': u}
+             'rd': rd, 'n': n, 'C': c, 'K': mantissa, 'ke': exponent, 'nu': nu, 'h': h, 'u': u}
     return joseph(x_new, lm, gain, w, q, r, trace, steps)
 
 

@@ -4,6 +4,7 @@
 
 import filecmp
 import math
+from fractions import Fraction
 import os
 import random
 import subprocess
@@ -106,7 +107,7 @@ def test_kalman_trace_names():
     root = 1 << 18
     _, _, steps = srt_fixed.kalman([0] * 3, [root] * 3 + [0] * 3, [1000, 0, 0], [0] * 3,
                                    [0] * 3, 105, 10486, trace=True)
-    for name in ('Pm', 'S', 'Sn', 'Pn', 'adj', 'det', 'rd', 'C', 'K', 'nu', 'h', 'u', 'A', 'b',
+    for name in ('Pm', 'S', 'Sn', 'Pn', 'adj', 'det', 'rd', 'C', 'K', 'ke', 'nu', 'h', 'u', 'A', 'b',
                  'P', 'Lp', 'L'):
         assert name in steps
 
@@ -161,7 +162,7 @@ def width(value):
 
 
 ENGINE_WIDTHS = {'S': 62, 'Sn': 30, 'Pn': 30, 'adj': 58, 'det': 87, 'C': 34, 'K': 22,
-                 'nu': 23, 'h': 37, 'u': 68, 'A': 31, 'b': 36, 'P': 65, 'Lp': 33}
+                 'nu': 23, 'h': 37, 'u': 68, 'A': 31, 'b': 33, 'P': 65, 'Lp': 33}
 
 
 def flat(value):
@@ -188,6 +189,46 @@ def test_engine_widths(monkeypatch):
         assert widest[name] <= limit, (name, widest[name])
 
 
+def gain_error(steps):
+    # Largest difference of Km 2^ke from Pn C of step E6, in LSB of the
+    # mantissa, which exceeds one only where K saturates
+    exponent = steps.get('ke', 0)
+    width = max(abs(value) for row in steps['adj'] for value in row).bit_length()
+    drop = 31 + steps['n'] - width - srt_fixed.GAIN_FRAC
+    worst = 0
+    for i in range(3):
+        for j in range(3):
+            exact = Fraction(sum(steps['Pn'][i][k] * steps['C'][k][j] for k in range(3)))
+            exact = exact / (1 << drop) if drop >= 0 else exact * (1 << -drop)
+            worst = max(worst, abs((steps['K'][i][j] << exponent) - exact) / (1 << exponent))
+    return worst
+
+
+def test_gain_beyond_two():
+    # Block 2, carrier 0, bin 188 of source 177 at q = r = 1 LSB and
+    # rs = 0xFFFFF. The exact gain has K12 = -2.067, which a gain limited
+    # to +-2 clipped.
+    l = [46761, 2337, 563, 208231, -97615, -1043]
+    w = [-112, -1027, 10]
+    _, _, steps = srt_fixed.kalman([0] * 3, l, [0] * 3, w, [0] * 3, 1, 1, trace=True)
+    assert gain_error(steps) <= 1
+    gain = (steps['K'][1][2] << steps.get('ke', 0)) / (1 << 20)
+    assert abs(gain + 2.0667) < 0.001, gain
+
+
+def test_gain_exponent_worst_found():
+    # The largest gain of a search over adversarial inputs (w a few
+    # mrad from the large eigenvector of Pm, q = 0, r = 1 LSB), 848
+    l = [19169, 0, 475689, -683719, -1048576, 967550]
+    _, _, steps = srt_fixed.kalman([0] * 3, l, [0] * 3, [-22, 742, 2047], [0] * 3, 0, 1,
+                                   trace=True)
+    assert steps.get('ke', 0) == 9
+    assert gain_error(steps) <= 1
+    assert max(abs(value) for value in flat(steps['A'])) < 1 << 29
+    for name, limit in ENGINE_WIDTHS.items():
+        assert max(width(v) for v in flat(steps[name])) <= limit, name
+
+
 def random_factor(rng):
     f = [rng.uniform(0.0, 1.4) for _ in range(3)] + [rng.uniform(-1.0, 1.0) for _ in range(3)]
     scale = rng.choice([1e-6, 1e-3, 0.1, 1.0])
@@ -209,7 +250,8 @@ def test_engine_bounds():
         top = max(steps['Sn'][i][i] for i in range(3))
         assert (1 << 27) <= top <= (1 << 28) or steps['scale'] == 0
         assert steps['det'] >= 1
-        assert all(abs(value) < (1 << 21) - 1 for value in flat(steps['K']))
+        assert 0 <= steps['ke'] <= srt_fixed.GAIN_EXPONENT_TOP
+        assert gain_error(steps) <= 1
         assert all(steps['P'][i][i] >= 0 for i in range(3))
         assert all(value >= 0 for value in l_new[:3])
         for name, limit in ENGINE_WIDTHS.items():
@@ -456,6 +498,18 @@ def test_small_measurement_noise():
     jobs = [(settings, seed, 6) for settings in ({'r': 0x00100}, {'q': 1, 'r': 1},
                                                  {'q': 0x00100, 'r': 1})
             for seed in (7, 15, 26, 31, 71)]
+    with Pool(4) as pool:
+        results = pool.map(against_float, jobs)
+    assert not outside(results), outside(results)
+
+
+def test_small_measurement_noise_sources():
+    # Sources whose port floor lies within the bound at q = 0x100 with
+    # r = 1 LSB and at q = r = 1 LSB. Exact arithmetic in every step of the
+    # update leaves these runs unchanged, and the 12-bit w and tap words
+    # decide how far they lie beyond the port floor.
+    jobs = [({'q': 0x00100, 'r': 1}, 45, 6)] + [({'q': 1, 'r': 1}, seed, 6)
+                                               for seed in (167, 396, 306)]
     with Pool(4) as pool:
         results = pool.map(against_float, jobs)
     assert not outside(results), outside(results)
