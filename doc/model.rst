@@ -65,10 +65,11 @@ Function                                     Result
 
 Covariances held in the state are lower factors in the order 00, 11, 22,
 10, 20, 21. With ``trace=True``, ``kalman()`` also returns a dictionary of
-every named step (Pm, S, scale, Sn, Pn, adj, det, rd, n, C, K, nu, h, u, x,
-A, b, P, Lp, L) for stage-by-stage comparison. ``scale`` is the common
-scale a of step E3, ``A`` the matrix F of step E8 and ``Lp`` the factor M
-of step E9.
+every named step (Pm, S, scale, Sn, Pn, adj, det, rd, n, C, K, ke, nu, h, u,
+x, A, b, P, Lp, L) for stage-by-stage comparison. ``scale`` is the common
+scale a of step E3, ``K`` the mantissa Km of step E6 and ``ke`` its
+exponent, ``A`` the matrix F of step E8 and ``Lp`` the factor M of step E9.
+``joseph()`` takes the gain as the values ``Km 2^ke``.
 
 Block-level model
 -----------------
@@ -116,7 +117,12 @@ Covariance update
 
 ``kalman()`` holds the factor of P, forms the gain from the adjugate of S
 (steps E3 to E7) and the new covariance in the Joseph form (E8), and
-factors it again for the state (E9). Every stored P is ``L L^T`` and so
+factors it again for the state (E9). The nine gain values share one
+exponent, because with q and r of a few LSB the gain reaches several
+hundred. A gain limited to +-2 clipped it in bin 188 of carrier 0 in block 2
+of source 177 (q = r = 1 LSB, rs = 0xFFFFF, exact K12 = -2.067), and that
+bin's taps were 42.7 LSB from the float model a block later
+(``test_gain_beyond_two``). Every stored P is ``L L^T`` and so
 positive semi-definite. The floor of E9 keeps the columns under a pivot
 that rounding leaves near zero from filling with noise: without it a
 rank-one matrix with one LSB added to a diagonal came back wrong by more
@@ -227,7 +233,8 @@ Fixed and float models run the same cases in closed loop, each with its own
 taps, on the same source and noise. The table below gives the largest
 difference of the rotation estimates of any bin after any block and of any
 tap component of any slot, as the model tests compute it, for the fixed
-model of commit 9c58d2b (the factored state of the Kalman update).
+model of commit 57c24fa (the gain exponent). The figures are the same as
+those of commit 9c58d2b, because no gain of these cases reaches 2.
 
 ============== ============ ============
 Case           Rotation     Tap
@@ -392,11 +399,65 @@ The fixed model was run against the float model over every combination of
 q in {0, 1, 0x10, 0x69, 0x1000, 0xFFFFF}, r in {0, 1, 0x100, 0x28F6,
 0xFFFFF}, rs in {0, 0x393E5, 0xFFFFF} and p0 in {0, 0x40000, 0xFFFFF}, on
 the ``workload`` channel with noise 0.005 for six blocks, with sources 7 and
-11 (540 runs). The float model divides by zero in the 18 runs with q = r = 0.
-Of the other 522, 19 leave the bound, all at rs = 0xFFFFF, by at most
-0.0083 rad and 4.21 LSB. In each of them the port floor is 0.0053 to
-0.0078 rad and 3.16 to 4.58 LSB, and the fixed model lies at most
-0.0027 rad and 1.08 LSB beyond it. The three settings q = r = 1 LSB,
-q = 0x100 with r = 1 LSB and r = 0x100 stay within 0.0069 rad and 3.82 LSB
-over sources 1 to 43 and 71 (``test_small_measurement_noise`` runs five of
-them).
+11 (540 runs), on the model before the gain exponent. That grid has not
+been run again. The float model divides by zero in the 18 runs with
+q = r = 0. Of the other 522, 19 left the bound, all at rs = 0xFFFFF, by at
+most 0.0083 rad and 4.21 LSB, with a port floor of 0.0053 to 0.0078 rad
+and 3.16 to 4.58 LSB.
+
+Source N below is the ``workload`` channel with noise 0.005 and seed N, run
+for six blocks. The table below gives the sweep of the fixed model of
+commit 57c24fa, with the port floor of every source that leaves the bound.
+
+=================== ======= ======== ====== ======= ========== ============
+Settings            Sources Rotation Tap    Outside Outside,   Beyond the
+                            (rad)    (LSB)          floor      floor
+                                                    within     (rad, LSB)
+=================== ======= ======== ====== ======= ========== ============
+q = 0x100, r = 1    1-400   0.0075   4.22   1       1          0.0026, 0.92
+q = r = 1           1-400   0.0080   4.15   3       3          0.0027, 1.00
+r = 0x100           1-400   0.0068   3.82   0       0
+q = r = 1,          1-200   0.0107   5.09   64      38         0.0051, 1.60
+rs = 0xFFFFF
+=================== ======= ======== ====== ======= ========== ============
+
+The first three rows use the reset rs (0x393E5). The sources outside the
+bound at that rs are 45 (q = 0x100, 0.0075 rad, 4.22 LSB, port floor
+0.0049 rad and 3.30 LSB) and 167, 396 and 306 (q = r = 1, 4.15, 4.11 and
+4.09 LSB, port floor 3.12 to 3.42 LSB). ``test_small_measurement_noise_sources``
+runs these four and fails. At rs = 0xFFFFF the port floor of the 64
+sources outside the bound is 0.0055 to 0.0088 rad and 3.37 to 5.33 LSB, and
+26 of them have a port floor outside the bound as well. The design meets
+0.0080 rad and 4.22 LSB over sources 1 to 400 at the reset rs, and
+0.0107 rad and 5.09 LSB over sources 1 to 200 at rs = 0xFFFFF.
+
+The excess over the port floor does not come from the update. The table
+below gives the four sources at the reset rs with every rounding of E1 to
+E9 replaced by exact arithmetic (the scale of E3, C, K, h and the
+reciprocal of E7, F, the rounding of E8, the factor of E9 and L stored with
+30 more fraction bits), with w formed at Q20 instead of Q10, and with the
+taps returned to the channel as the exact Jones matrix of x and Q.
+
+================ ========== ========== ========== ========== ==========
+Source           Model      Update     w at Q20   Exact      Port floor
+                            exact                 taps
+================ ========== ========== ========== ========== ==========
+45 (q = 0x100)   4.22       4.22       3.61       2.76       3.30
+167              4.15       4.15       4.15       2.84       3.16
+396              4.11       4.11       3.12       2.68       3.12
+306              4.09       4.09       3.27       2.96       3.42
+================ ========== ========== ========== ========== ==========
+
+The figures are tap LSB. Exact arithmetic in the update changes no bit of
+x in these runs. The excess comes from the 12-bit tap words and the Q10
+w, and arises in block 2, the second update, where r of one LSB lets each
+update take the measurement nearly whole. The taps of the fixed model differ
+from the exact taps by their rounding, the outputs of the two loops then
+round to different Q9 port words, and each difference of one port LSB
+moves the estimate as fully as the port floor itself. The outcome differs
+from source to source rather than shrinking. Over sources 1 to 400 at the
+two settings with r = 1 LSB, w at Q14 leaves 167 and 395 outside the
+bound (4.15 and 4.18 LSB), and w at Q14 with taps rounded only once to Q10
+from the exact Jones matrix leaves 133 outside (q = 0x100, 0.0082 rad and
+4.13 LSB). Neither change removes the misses, so the design keeps the Q10
+w and the present tap generator.

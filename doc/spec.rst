@@ -261,14 +261,17 @@ are symmetric where written with six entries. ``rnd(v >> s)`` is
        rd = (rd (2^33 - ((md rd) >>> 31))) >>> 32        (1/det = rd 2^-(31 + n))
        c  = bit length of max |A_ij|
        C_ij = rnd(rnd(A_ij >> (c - 33)) rd >> 33)
-   E6  K_ij = sat(rnd((sum_k Pn_ik C_kj) >> (11 + n - c)), 22)          (Q20)
+   E6  T_ij = sum_k Pn_ik C_kj
+       ke = min(max(0, (bit length of max |T_ij|) - (32 + n - c)), 12)
+       Km_ij = sat(rnd(T_ij >> (11 + n - c + ke)), 22)                  (Q20)
+       K  = Km 2^ke
    E7  nu = xs - st + e - xp                             (Q18, exact)
        h_i = rnd((sum_k A_ik nu_k) >> (c - 12))
        u_i = sum_k Pn_ik h_k
        t = 43 + n - c,  p = max(0, t - 33)
        x+_i = sat(xp_i + rnd(rnd(u_i >> p) rd >> (t - p)), 21)          (Q18)
    E8  G = I - K               F_ij = sat(rnd((sum_k G_ik L_kj) >> 11), 31)   (Q28)
-       b = K w
+       b = sat(K w, 33)                                                  (Q30)
        P+ = F F^T + rnd((q G G^T + r K K^T + b b^T) >> 4)               (Q56)
    E9  for j = 0, 1, 2:
          d = P+_jj - sum_{k<j} M_jk^2
@@ -304,6 +307,8 @@ E3 scales S and Pm together so that the largest diagonal of Sn lies in
 [2^27, 2^28]. The adjugate and the determinant of Sn are exact, and one
 reciprocal serves every division of the update. K is exactly
 ``Pn adj(Sn) / det(Sn) = Pm S^-1`` up to the roundings of Sn, C and K.
+The nine values of K share the exponent ke, which the covariance unit
+applies by shifts, so K keeps its 22-bit products in E8.
 E7 forms x+ from ``Pn (adj(Sn) nu)`` and applies the reciprocal last, so
 the x result waits for one product after the reciprocal. x+ is
 ``xp + Pm S^-1 (z - xp)``, the only chain of the model loop.
@@ -313,16 +318,40 @@ E8 is the Joseph form ``P+ = G Pm G^T + K R K^T`` with
 ``Pm - Pm S^-1 Pm`` for the exact gain, takes an error of K only to second
 order, and is a sum of squares, so P+ is positive semi-definite however K
 was rounded. ``Pm - Pm S^-1 Pm`` itself would lose the small eigenvalues of
-P+ to the rounding of two large terms. E9 factors P+. Each column is
+P+ to the rounding of two large terms. The terms of E8 are exact integers
+and are formed from the mantissa as follows:
+
+.. code-block:: text
+
+   sum_k G_ik L_kj   = 2^20 L_ij - (sum_k Km_ik L_kj) 2^ke
+   K w               = (Km w) 2^ke
+   q G G^T + r K K^T = (q + r) (Km Km^T) 2^(2 ke) - q (Km + Km^T) 2^(20 + ke) + q 2^40 I
+
+E9 factors P+. Each column is
 divided by ``sqrt(d + 2^-32)`` (2^24 in Q56), so a pivot that rounding
 leaves near zero, as the rank-deficient P+ of r = 0 does, gives a column
 near zero instead of one of rounding noise divided by rounding noise. The
 factor then reproduces P+ to within 2^-17 of its scale. The covariance path
 has a whole block to finish.
 
+The Joseph form also bounds K. For the exact gain every term of E8 is
+positive semi-definite and their sum is ``Pm - Pm S^-1 Pm``, at most Pm.
+Because ``R >= r I`` and ``Pm >= q I``, ``r K K^T`` and ``q G G^T`` are at
+most Pm, so every entry of K is below ``sqrt(Pm_ii / r)`` and below
+``1 + sqrt(Pm_ii / q)``. Pm_ii is below 13 for any L of 21 bits, so
+|K| < 3693 whenever q + r is at least one LSB. Because a is at most 33,
+q + r is at least 8 LSB of Sn, and the roundings of E3 move Sn - Pn and Pn
+by less than 3 in norm, which raises the bound by at most ``sqrt(8/5)`` to
+4700, below 2^13. ke therefore stays at or below 12. The largest gain found
+by a search over adversarial inputs (w within a few mrad of the large
+eigenvector of Pm, q = 0 and r = 1 LSB) is 848 (ke = 9). In the same way
+``F F^T <= G Pm G^T <= Pm`` and ``b b^T <= K R K^T <= Pm``, so every entry
+of F and of b is below ``sqrt(13) = 3.61``.
+
 The table below gives the width of each value for every input of the given
-widths. Only K and F saturate, and only at q = r = 0, where S can be
-singular.
+widths. Km, F and b saturate only at q = r = 0, where S can be singular. At
+other settings the limit of Km acts only where its rounding reaches 2^21,
+a change of one LSB.
 
 ========== ======= ========================================================
 Value      Bits    Range
@@ -333,10 +362,12 @@ A          58      Exact
 det        87      Exact, at least 1
 rd         33      Within 2^-29 of ``2^(31 + n) / det``
 C          34      Below 2^33 in magnitude
-K          22      Saturates beyond +-2
+Km         22      Q20 mantissa of K, ``|K| < 2^13``
+ke         4       0 to 12
 nu         23      Exact
 h, u       37, 68  Exact products of the rounded h
-F          31      Saturates beyond +-4
+F          31      Below 3.61 in magnitude (Q28) unless q = r = 0
+b          33      Below 3.61 in magnitude (Q30) unless q = r = 0
 P+         65      Diagonal non-negative
 M          33      Q28
 L+         21      Diagonal non-negative
