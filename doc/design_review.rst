@@ -17,7 +17,9 @@ it and recomputing its budgets. A second pass added cases D13 to D16. D17
 and D18 came up while the data path was specified, and D19 while the
 partition was tested. The reference rotation that answers D13 was reviewed
 in the same way (D20 to D25), as were the clock, reset and AXI slave
-changes that answer the faults at the AXI port (D26 to D29). Each finding below has its failing case, severity,
+changes that answer the faults at the AXI port (D26 to D29), and the
+factored Kalman update with its restart rule (D30 to D35). Each finding
+below has its failing case, severity,
 the fix now in the specification and the test or run that covers it. A
 cover marked open does not exist yet or has not passed; section 2 lists
 those.
@@ -198,9 +200,9 @@ those.
        dropped block's write-back has not finished, because a write lands
        109 cycles after its bin enters.
      - Serious
-     - After a dropped block, a bin 0 less than 115 cycles after the last
-       accepted bin is dropped and counted as a spacing error. After a
-       complete block the rows were written long before.
+     - A bin 0 less than ``115 - s j`` cycles after the last accepted bin j
+       (s = ``floor(8/ENGINES)``) is dropped and counted as a spacing error
+       (D30). After a complete block the rows were written long before.
      - Partition test ``tests/unit/carrier_check.py`` (restart at 1 and 115
        cycles after a drop)
    * - D20
@@ -318,10 +320,81 @@ those.
      - One counting base is stated in the resets section and used
        throughout.
      - Document only
+   * - D30
+     - Carrier 2 repeats bin 247 in the slot of bin 248, so its block is
+       dropped. The next block's bin 0 comes on time, 112 cycles after bin
+       247, and was refused by the rule of D19 (115 cycles after the last
+       accepted bin of a dropped block), so a second block was lost. Drops
+       at bins 248 to 255 did the same.
+     - Serious
+     - Bin k of the next block enters at least s k cycles after its bin 0
+       and bin k of the dropped block at least s (j - k) cycles before its
+       bin j, so a distance of ``115 - s j`` from bin j keeps every row 115
+       cycles from its write. Only a block that ends within its first 14
+       bins at one engine holds a bin 0 back.
+     - Bench run ``test=late_drop`` (drops at bins 2, 200, 247, 248, 251 and
+       255); partition test ``tests/unit/carrier_check.py``
+   * - D31
+     - At three engines the bins are paced 3, 3 and 2 cycles, so after a
+       drop at bin 40 a bin 0 eight cycles later is safe, but the rule asks
+       for 35 cycles.
+     - Minor
+     - The rule stays as it is, since ``s j`` is a lower bound of the
+       distance at every engine count, and the specification states that it
+       is conservative at three engines. The design is built at one engine.
+     - Document only
+   * - D32
+     - ``KF_Q`` = ``KF_R`` = 1 LSB, ``KF_RS`` = 0xFFFFF, L = (46761, 2337,
+       563, 208231, -97615, -1043) and w = (-112, -1027, 10): the exact gain
+       has K12 = -2.067, which the 22-bit K clipped to -2. P+ came out 11
+       times too large and the bin's estimate 0.087 rad from the float model
+       a block later. A search over legal inputs reached gains of 619 to 848.
+     - Serious
+     - K is a 22-bit mantissa with an exponent of 0 to 12 shared by its nine
+       values, which E8 applies by shifts. The Joseph form bounds every
+       entry of K below 2^13 for q + r of one LSB or more, and F and b below
+       3.61.
+     - Model tests ``test_gain_beyond_two``, ``test_gain_exponent_worst_found``;
+       gain and covariance unit benches (large-gain vectors)
+   * - D33
+     - At ``KF_Q`` = ``KF_R`` = 1 LSB the fixed model leaves the error bound
+       for sources whose port floor is within it: 4.09 to 4.15 tap LSB at
+       sources 167, 396 and 306, and 4.22 LSB at source 45 with
+       ``KF_Q`` = 0x00100. A bin whose output Stokes vector stays fixed
+       from block to block, at rs = 0xFFFFF and an offset of 0.1 to
+       0.25 rad from the prediction, was 0.0086 to 0.0336 rad from a float
+       filter after three or four blocks in an implementation of steps E1
+       to E9 written from the specification alone.
+     - Serious
+     - Open. On the sources, every rounding of the update made exact leaves
+       the figures unchanged, and the 12-bit tap words and the Q10 w add up
+       to 1 LSB to the port floor, so no change of the update mends them.
+       The fixed Stokes vector case points at the Q19 factor in the state
+       (exact with a Q27 factor), which would need 48 more bits a row,
+       beyond the six macros.
+     - Model test ``test_small_measurement_noise_sources`` (a listed miss);
+       no model test of the fixed Stokes vector yet
+   * - D34
+     - The step table said that R2 sets st in the cycle after bin 0, and
+       the block start that st changes when bin 0 reaches the engines. At
+       four engines a bin 59 accepted two cycles before a new bin 0 would
+       take the new block's step if st changed at R2.
+     - Minor
+     - The engines take the new st with bin 0, and the bins still on their
+       way keep the previous one, as the partition does. The specification
+       says so once.
+     - Document only; no bench run at four engines
+   * - D35
+     - The late-report window was given as ``1024/ENGINES`` cycles, which is
+       341.33 at three engines.
+     - Minor
+     - The window is ``floor(1024/ENGINES)`` cycles, 341 at three engines.
+     - Document only
 
 Open cover
 ==========
 
 The covers marked open above need the routed design or a later run, except
 D3's bench checks, which fail because the 10-bit input leaves a dead zone
-of 128 LSB of r0 in the closed loop. D3 stands in the sign-off pending list.
+of 128 LSB of r0 in the closed loop. D3 stands in the sign-off pending list. D33 is open: its model test fails and stands in the pending list as
+``model_bound``.
