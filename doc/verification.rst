@@ -229,6 +229,20 @@ response_reset   A read and a write with RREADY or BREADY low, taken before the
                  held up to core edge 4, each on both phases of the divider.
                  BVALID and RVALID low from core edge 6 for 67 cycles, then
                  ``KF_Q`` at its reset value. The edge watch runs throughout.
+late_drop        Case ``workload``: the settling block and one block from the
+                 file, then five pairs of blocks at the 48-cycle gap. In the
+                 first block of a pair the slot of bin 248, 251, 255, 200 or 247
+                 of carrier 2 carries the bin before it again, so that block is
+                 dropped, and bin 0 of the second block comes 112, 88, 56, 496
+                 or 120 cycles after the last accepted bin. Carrier 2 must take
+                 the second block with all 256 taps and its report in the
+                 round, count one drop and raise no ``SPACING``. Then an early
+                 drop in blocks of three bins, in which carrier 2 repeats bin 1.
+                 A lone bin 0 follows its bin 1 after 106 cycles and must be
+                 refused as ``SPACING``, and a full block follows after 107
+                 cycles. The other carriers are dropped by the lone bin 0 and
+                 meet the full block 99 cycles after their bin 2, their own
+                 restart distance. Every carrier must take that block in full.
 ================ ==================================================================
 
 The ``resets`` run and the runs above together apply each reset alone and
@@ -381,6 +395,38 @@ Limits, and the 1 LSB check cannot be met with the specified input width.
 The check is kept and listed as a miss. Because the sign-off coverage and
 mutant checks need every run to pass, neither is judged.
 
+Restart rule
+------------
+
+A bin 0 now waits ``115 - s j`` cycles after the last accepted bin j, where
+it waited 115 cycles after the last accepted bin of any dropped block.
+``late_drop`` and the partition check were run with the bench of this change
+on the RTL before the new rule (commit ``4ad307a``) and on the RTL with it
+(``3f9592f``). The partition check took the earlier ``srt_meas_in`` ahead of
+the current one (``--replace``). The table below compares the two.
+
+================== ================================= =========================
+Check              Earlier rule                      New rule
+================== ================================= =========================
+``late_drop``      fail, 23,345 errors, 25,800 of    pass, 28,616 taps
+                   28,616 taps
+Partition check,   fail, 8,687 errors, first a       pass, 6,070 taps,
+``ENGINES`` = 1    ``SPACING`` for the bin 0 at the  24 reports, 15 events
+                   restart distance after bin 5
+Partition check,   not run                           pass at each
+``ENGINES`` = 2-4
+================== ================================= =========================
+
+The 2,816 taps missing on the earlier rule are the size of 11 blocks, which
+matches carrier 2's block after the drops at bins 248, 251 and 255 and the
+block of every carrier after the early drop. The bench stops printing after
+40 errors, so the blocks were not named one by one. The drops at bins 200 and
+247 leave 496 and 120 cycles, so both rules take the next block there.
+
+All 27 runs, ``late_drop`` included, were then run once on the RTL of
+``3f9592f``. 25 pass and both ``pmd2`` runs miss on their step sums alone
+(-17 and -41 LSB), as described above. The runs took 1,125 s in total.
+
 Four-state check
 ================
 
@@ -416,11 +462,13 @@ The points below are not checked, or not exactly.
   harmless while the slave is still closed, as in every run that uses it.
   ``response_reset`` reads ``KF_Q`` with an aligned read instead, because
   the slave is open by then.
-* The drop counter after a stray bin outside a block is not checked,
-  because the specification does not say whether it counts.
+* The drop counter after a stray bin outside a block, or after a bin 0
+  refused outside a block, is not checked, because the specification does
+  not say whether it counts.
 * The ``late`` run assumes that a report 9 or more cycles after the first
   one arrives after the broadcast, as the allocation of 2 window cycles and
   3 fit cycles gives.
-* The bench's bin rules leave out the ``SPACING`` rule for a bin 0 less
-  than 40 cycles after the last accepted bin of a dropped block, and no run
-  sends such a bin.
+* The restart rule for a bin 0 is checked by the bench at ``ENGINES`` = 1
+  only, where s = 8, at the distances of ``late_drop`` and of the ``ORDER``
+  sweep in ``axi``. The partition check covers it at one to four engines,
+  after bins 5 and 200.

@@ -58,7 +58,8 @@ module kangri_srt_tb;
   localparam int INIT_MIN_CYCLES      = 147;
   localparam int INIT_FIRST_ROW_CYCLE = 25;
 
-  // Shortest distance from a dropped block's last accepted bin to a bin 0
+  // A bin 0 outside a block waits RESTART_CYCLES - floor(8/ENGINES) j
+  // cycles after the last accepted bin j
   localparam int RESTART_CYCLES = 115;
 
   // Cycles from a bin's meas_valid to its tap_valid, by ENGINES - 1
@@ -1061,6 +1062,7 @@ module kangri_srt_tb;
   int         block_skew [MAX_STREAM][CARRIERS];
   int         partial_bins [MAX_STREAM];
   bit         partial_close [MAX_STREAM];
+  int         repeat_slot [MAX_STREAM][CARRIERS];
   int         dual_kind [MAX_STREAM];
   bit         burst_block [MAX_STREAM];
   bit         from_file [MAX_STREAM];
@@ -1107,8 +1109,10 @@ module kangri_srt_tb;
       from_file[b]     = 1'b0;
       partial_bins[b]  = 0;
       partial_close[b] = 1'b0;
-      for (int c = 0; c < CARRIERS; c++)
-        block_skew[b][c] = 0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        block_skew[b][c]  = 0;
+        repeat_slot[b][c] = -1;
+      end
     end
     for (int c = 0; c < CARRIERS; c++)
       carrier_delay[c] = 0;
@@ -1120,6 +1124,11 @@ module kangri_srt_tb;
       from_file[b] = (b < case_blocks);
   endtask
 
+  // Restart distance from the last accepted bin
+  function automatic longint restart_wait(input int last);
+    return longint'(RESTART_CYCLES - (8 / engines) * last);
+  endfunction
+
   // Bin rules: 0 ignored, 1 accepted, 2 block complete, 3 dropped
   function automatic int bin_rules(input int c, input int k, input longint now);
     bit spacing_bad;
@@ -1127,6 +1136,9 @@ module kangri_srt_tb;
     int engine;
     engine      = k % engines;
     spacing_bad = (now - last_accept[c] < (8 / engines)) || (now - engine_last[c][engine] < 8);
+    if (k == 0 && bin_state[c] != STATE_OPEN && last_bin[c] >= 0
+        && now - last_accept[c] < restart_wait(last_bin[c]))
+      spacing_bad = 1'b1;
     if (bin_state[c] == STATE_OPEN) begin
       order_bad = (k != last_bin[c] + 1);
       if (order_bad || spacing_bad) begin
@@ -1292,6 +1304,10 @@ module kangri_srt_tb;
       return;
     end
     slot = case_slot(b, c, k);
+    if (k == repeat_slot[b][c]) begin
+      send_bin(b, c, 8'(k - 1), case_meas[slot], 1'b0, TAP_NONE);
+      return;
+    end
     if (!case_valid[slot][0])
       return;
     send_bin(b, c, case_bin[slot], case_meas[slot], from_file[b], case_taps[slot]);
@@ -2101,6 +2117,64 @@ module kangri_srt_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // late_drop: a block dropped late, then the next block on time
+  // --------------------------------------------------------------------------
+
+  // Carrier 2 takes the block after the drop in full: every tap, its
+  // report in the round and one drop, with no SPACING event
+  task automatic late_drop_pair(input int b, input int slot);
+    string what;
+    what = $sformatf("carrier 2 dropped at bin %0d", slot);
+    clear_schedule();
+    repeat_slot[b][2] = slot;
+    block_taps[2][b + 1] = 0;
+    run_blocks(b, b + 1);
+    finish_case(what);
+    if (block_taps[2][b + 1] != BINS)
+      fail($sformatf("%s: %0d taps in the next block, expected %0d", what, block_taps[2][b + 1], BINS));
+    if (!block_complete[2][b + 1])
+      fail($sformatf("bench: %s, next block not complete in the reference", what));
+    for (int c = 0; c < CARRIERS; c++)
+      clear_sticky(c, 6'h3F);
+  endtask
+
+  task automatic test_late_drop();
+    int  drop_slots [5] = '{248, 251, 255, 200, 247};
+    int  wait_early;
+    random_fill = 1'b0;
+    start_case("workload", 8'hFF);
+    clear_schedule();
+    file_blocks(0, 1);
+    run_blocks(0, 1);
+    finish_case("blocks before the drops");
+
+    foreach (drop_slots[i])
+      late_drop_pair(2 + 2 * i, drop_slots[i]);
+
+    // Early drop. Carrier 2 repeats bin 1, and its bin 0 comes one cycle
+    // before and then exactly at the restart distance. The other carriers
+    // are dropped by that first bin 0 after their bin 2 and take the second
+    // one at their own restart distance.
+    wait_early = int'(restart_wait(1));
+    clear_schedule();
+    partial_bins[12]   = 3;
+    repeat_slot[12][2] = 2;
+    partial_bins[13]   = 1;
+    gap_before[13]     = wait_early - 1 - spacing;
+    gap_before[14]     = 1;
+    for (int c = 0; c < CARRIERS; c++)
+      block_taps[c][14] = 0;
+    run_blocks(12, 15);
+    finish_case("carrier 2 dropped at bin 2");
+    for (int c = 0; c < CARRIERS; c++)
+      if (block_taps[c][14] != BINS || !block_complete[c][14])
+        fail($sformatf("carrier %0d: %0d taps in the block after the early drop, expected %0d",
+                       c, block_taps[c][14], BINS));
+    figure("restart_wait_early", wait_early);
+    report_loop();
+  endtask
+
+  // --------------------------------------------------------------------------
   // resets
   // --------------------------------------------------------------------------
 
@@ -2438,17 +2512,17 @@ module kangri_srt_tb;
     int          result [32];
     int          first_set;
     int          last_clear;
-    longint      last_accept;
-    last_accept = cycle - RESTART_CYCLES;
+    longint      last_zero;
+    last_zero = cycle - RESTART_CYCLES;
     for (int offset = -8; offset < 12; offset++) begin
       axi_align();
       start = cycle + 20;
 
-      // The block opened below is dropped, so the next bin 0 keeps the
-      // restart distance from its last accepted bin
-      while (start + offset - 8 < last_accept + RESTART_CYCLES)
+      // The block opened below ends after its bin 0, so the next bin 0
+      // waits the whole restart distance
+      while (start + offset - 8 < last_zero + restart_wait(0))
         start += 2;
-      last_accept = start + offset - 8;
+      last_zero = start + offset - 8;
       fork
         begin
           wait_until(start);
@@ -3352,6 +3426,7 @@ module kangri_srt_tb;
       "init_axi_reset":   test_init_axi_reset();
       "both_overlap":     test_both_overlap();
       "response_reset":   test_response_reset();
+      "late_drop":        test_late_drop();
       "power_random":     begin test_workload(); figure("response_faults", response_faults); end
       "read_stream":      read_stream(1'b0);
       "read_poll":        read_stream(1'b1);

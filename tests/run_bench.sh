@@ -21,7 +21,7 @@ done
 runs=(workload loop resets axi late masking gap pmd2 pmd2_mask3 burst errors p0
       overlap_response overlap_p0 power_random read_stream read_poll ready_core ready_axi
       small_r rotation_step late_join late_join_mask3 init_axi_reset both_overlap
-      response_reset)
+      response_reset late_drop)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

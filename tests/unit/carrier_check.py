@@ -30,7 +30,8 @@ def package_constant(name):
     return int(re.search(r"localparam int %s\s*=\s*(\d+);" % name, text).group(1))
 
 
-# Shortest distance from a dropped block's last bin to a new bin 0
+# A bin 0 outside a block waits RESTART - s j cycles after the last
+# accepted bin j, with s = floor(8/ENGINES)
 RESTART = package_constant("KALMAN_LATENCY_K") + package_constant("KALMAN_LATENCY_COV") + 12
 
 SOURCES = [
@@ -113,7 +114,7 @@ class Partition:
         self.skipping = False
         self.expected = 0
         self.last_accept = None
-        self.after_drop = False
+        self.last_bin = None
         self.last_engine = [None] * self.engines
         self.settling = True
         root = math.isqrt(p0 << 18)
@@ -135,11 +136,14 @@ class Partition:
     def too_soon(self, index, bin_index):
         if self.last_accept is not None and index - self.last_accept < self.spacing:
             return True
-        if (bin_index == 0 and not self.open and self.after_drop
-                and index - self.last_accept < RESTART):
+        if (bin_index == 0 and not self.open and self.last_accept is not None
+                and index - self.last_accept < self.restart_wait()):
             return True
         engine = self.last_engine[bin_index % self.engines]
         return engine is not None and index - engine < 8
+
+    def restart_wait(self):
+        return RESTART - self.spacing * self.last_bin
 
     def step(self, index, cycle):
         # The port reset is registered once, and initialization takes
@@ -186,7 +190,6 @@ class Partition:
         events = (0 if order_ok else ORDER) | (0 if spacing_ok else SPACING)
         if self.open:
             events |= DROP
-            self.after_drop = True
             self.reports.append((False, None, index))
             self.drop_block(self.expected)
         self.open = False
@@ -230,7 +233,7 @@ class Partition:
         self.skipping = False
         self.expected = bin_index + 1
         self.last_accept = index
-        self.after_drop = False
+        self.last_bin = bin_index
         self.last_engine[bin_index % self.engines] = index
 
         if self.settling:
@@ -312,6 +315,7 @@ def scenario(engines, seed):
     settings = {name: fx.DEFAULT_SETTINGS[name] for name in ('q', 'r', 'rs', 'p0')}
     schedule = Schedule(settings)
     spacing = 8 // engines
+    step = 3 if engines == 3 else spacing
     gap = 48
 
     # Settling block with a late model
@@ -352,15 +356,23 @@ def scenario(engines, seed):
     schedule.bin(end + 40, 200, random_meas(rng))
     end += 120
 
-    # A late model, a bin 0 inside the open block, a bin 0 one cycle later
-    # that comes too soon after the dropped block, and a new block at the
-    # shortest restart distance, which takes the late model
+    # Early drop: a late model, a bin 0 inside the open block after bin 5,
+    # a bin 0 one cycle short of the restart distance, and a new block
+    # exactly at it, which takes the late model
     start = end
-    end = send_block(schedule, rng, start, engines, last=41 if engines == 3 else 43)
-    schedule.model(start + 30, random_model(rng))
+    end = send_block(schedule, rng, start, engines, last=5)
+    schedule.model(start + 2, random_model(rng))
+    last_bin = end - step
     schedule.bin(end, 0, random_meas(rng))
-    schedule.bin(end + 1, 0, random_meas(rng))
-    end = send_block(schedule, rng, end - 8 // engines + RESTART, engines)
+    wait = RESTART - spacing * 5
+    schedule.bin(last_bin + wait - 1, 0, random_meas(rng))
+    end = send_block(schedule, rng, last_bin + wait, engines)
+
+    # Late drop: bin 200 repeated, then a new block at the normal spacing
+    end = send_block(schedule, rng, end + gap, engines, last=200)
+    last_bin = end - step
+    schedule.bin(end, 200, random_meas(rng))
+    end = send_block(schedule, rng, max(end + step, last_bin + 8), engines)
     end += gap
 
     # Two complete blocks to close
