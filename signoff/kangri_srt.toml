@@ -138,6 +138,7 @@ plusargs = [
   "+test=rotation_step",
   "+test=late_join",
   "+test=late_join_mask3",
+  "+test=late_drop",
   "+test=power_random +verilator+rand+reset+2 +verilator+seed+20"
 ]
 
