@@ -119,8 +119,8 @@ reason = "scan chains are stitched after placement"
 # More runs of the same testbench
 # ----------------------------------------------------------------------------
 
-# The design's bench takes twelve runs; the runs of the port-defect and
-# reference-rotation cases follow here.
+# The design's bench takes twelve runs; the runs of the port-defect,
+# reference-rotation and restart cases follow here.
 [[extra_bench]]
 top      = "kangri_srt_tb"
 files    = ["tb/kangri_srt_tb.sv"]
