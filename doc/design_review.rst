@@ -363,8 +363,7 @@ those.
        ``KF_Q`` = 0x00100. A bin whose output Stokes vector stays fixed
        from block to block, at rs = 0xFFFFF and an offset of 0.1 to
        0.25 rad from the prediction, was 0.0086 to 0.0336 rad from a float
-       filter after three or four blocks in an implementation of steps E1
-       to E9 written from the specification alone.
+       filter after three or four blocks (0.0012 rad at 16 LSB).
      - Serious
      - Open. On the sources, every rounding of the update made exact leaves
        the figures unchanged, and the 12-bit tap words and the Q10 w add up
@@ -372,8 +371,9 @@ those.
        The fixed Stokes vector case points at the Q19 factor in the state
        (exact with a Q27 factor), which would need 48 more bits a row,
        beyond the six macros.
-     - Model test ``test_small_measurement_noise_sources`` (a listed miss);
-       no model test of the fixed Stokes vector yet
+     - Model tests ``test_small_measurement_noise_sources`` and
+       ``test_fixed_stokes_vector`` (listed misses; the reference model gives
+       the same 0.0086 to 0.0336 rad), ``test_fixed_stokes_vector_at_sixteen``
    * - D34
      - The step table said that R2 sets st in the cycle after bin 0, and
        the block start that st changes when bin 0 reaches the engines. At

@@ -11,6 +11,7 @@ import subprocess
 import sys
 from multiprocessing import Pool
 
+import numpy as np
 import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -517,6 +518,52 @@ def test_small_measurement_noise_sources():
     with Pool(4) as pool:
         results = pool.map(against_float, jobs)
     assert not outside(results), outside(results)
+
+
+def fixed_stokes_error(q, r, rs, seed, offset, blocks=8):
+    # One bin whose output Stokes vector stays fixed, measured against a
+    # prediction offset from the truth, each update against the float
+    # filter fed the same measurement words
+    rng = np.random.default_rng(seed)
+    root = math.isqrt(0x40000 << 18)
+    l = [root, root, root, 0, 0, 0]
+    p = np.eye(3) * (root / 2**19) ** 2
+    axis = rng.normal(size=3)
+    axis /= np.linalg.norm(axis)
+    stokes = rng.normal(size=3)
+    stokes /= np.linalg.norm(stokes)
+    w = [srt_fixed.sat(srt_fixed.round_shift(rs * round(v * 2**18), 28), 12) for v in stokes]
+    noise = r / 2**20 * np.eye(3) + np.outer(np.array(w) / 1024, np.array(w) / 1024)
+    xp = [round(-offset * value * 2**18) for value in axis]
+    worst = 0.0
+    for _ in range(blocks):
+        e = [round(v * 2**18) for v in rng.multivariate_normal(np.zeros(3), noise)]
+        x_new, l = srt_fixed.kalman([0, 0, 0], l, e, w, xp, q, r)
+        pm = p + q / 2**20 * np.eye(3)
+        gain = pm @ np.linalg.inv(pm + noise)
+        x_float = (np.array(xp) + gain @ (np.array(e) - np.array(xp))) / 2**18
+        g = np.eye(3) - gain
+        p = g @ pm @ g.T + gain @ noise @ gain.T
+        worst = max(worst, np.abs(np.array(x_new) / 2**18 - x_float).max())
+    return worst
+
+
+# A listed miss (sign-off pending item model_bound, review finding D33): the
+# Q19 factor in the state rounds the column of the large eigenvalue by more
+# than the small eigenvalues that q = r = 1 LSB leaves
+@pytest.mark.xfail(strict=True, reason='0.0086 to 0.0336 rad against 0.008 at q = r = 1 LSB '
+                   'and rs = 0xFFFFF')
+def test_fixed_stokes_vector():
+    errors = [fixed_stokes_error(1, 1, TOP, seed, offset)
+              for seed in (1, 2, 3) for offset in (0.1, 0.25)]
+    assert max(errors) < ROTATION_BOUND, errors
+
+
+def test_fixed_stokes_vector_at_sixteen():
+    # The same bin at q = r = 16 LSB stays within 0.0012 rad
+    errors = [fixed_stokes_error(16, 16, TOP, seed, offset)
+              for seed in (1, 2, 3) for offset in (0.1, 0.25)]
+    assert max(errors) < ROTATION_BOUND, errors
 
 
 def test_setting_corners():
