@@ -461,3 +461,17 @@ bound (4.15 and 4.18 LSB), and w at Q14 with taps rounded only once to Q10
 from the exact Jones matrix leaves 133 outside (q = 0x100, 0.0082 rad and
 4.13 LSB). Neither change removes the misses, so the design keeps the Q10
 w and the present tap generator.
+
+The sources above change their output Stokes vector from block to block.
+A bin whose output Stokes vector stays fixed is different: with
+q = r = 1 LSB and rs = 0xFFFFF, a prediction 0.1 to 0.25 rad from the
+truth and the filter's own noise, the update alone lies 0.0086 to
+0.0336 rad from the float filter fed the same measurement words within
+four blocks (``test_fixed_stokes_vector``, three seeds, fails). The factor
+in the state rounds the column of the large eigenvalue, about 0.45 in
+Q19, by about 2^-20, which puts cross terms of the size of the small
+eigenvalues (about 1.5e-6) into the well observed axes. The same bin
+stays within 0.0053 rad at 4 LSB and 0.0012 rad at 16 LSB
+(``test_fixed_stokes_vector_at_sixteen``). A factor with 8 more fraction
+bits removes the error (below 0.0003 rad) but needs 48 more bits a row,
+beyond the three macros of a bank.
