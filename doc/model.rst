@@ -472,6 +472,7 @@ in the state rounds the column of the large eigenvalue, about 0.45 in
 Q19, by about 2^-20, which puts cross terms of the size of the small
 eigenvalues (about 1.5e-6) into the well observed axes. The same bin
 stays within 0.0053 rad at 4 LSB and 0.0012 rad at 16 LSB
-(``test_fixed_stokes_vector_at_sixteen``). A factor with 8 more fraction
-bits removes the error (below 0.0003 rad) but needs 48 more bits a row,
-beyond the three macros of a bank.
+(``test_fixed_stokes_vector_at_sixteen``). In a copy of steps E1 to E9 that
+gives the same figures as the model, a factor with 8 more fraction bits
+left 0.00006 to 0.00026 rad. That factor needs 48 more bits a row, beyond
+the three macros of a bank.
