@@ -454,17 +454,17 @@ bin is dropped, with the rest of its block, and counted when it:
   while a block is open (``ORDER``);
 * comes less than s = ``floor(8/ENGINES)`` cycles after the previous
   accepted bin, or while the engine that would take it is within 8 cycles of
-  its last bin, or is a bin 0 that comes less than ``115 - s j`` cycles
+  its last bin, or is a bin 0 that comes less than ``117 - s j`` cycles
   after the last accepted bin j (``SPACING``).
 
-The last rule protects the state. The write-back of a bin finishes 109
-cycles after it enters (5 cycles to the engine, 103 to the written
+The last rule protects the state. The write-back of a bin finishes 111
+cycles after it enters (5 cycles to the engine, 105 to the written
 covariance and 1 for the write register). A new block reads row k when its
 bin k enters, at least ``s k`` cycles after its bin 0, and bin k of the
 block before entered at least ``s (j - k)`` cycles before that block's last
-accepted bin j. A bin 0 that keeps the distance ``115 - s j`` thus reads
-every row at least 115 cycles after the bin that wrote it entered, in
-cycle 117, 8 cycles after the write. 115 is ``srt_pkg::RESTART_CYCLES``,
+accepted bin j. A bin 0 that keeps the distance ``117 - s j`` thus reads
+every row at least 117 cycles after the bin that wrote it entered, in
+cycle 119, 8 cycles after the write. 117 is ``srt_pkg::RESTART_CYCLES``,
 the sum of the engine's gain and covariance latencies and 12. At three
 engines the bins are paced 3, 3 and 2 cycles, so s j understates their
 distance and the rule holds a bin 0 back up to 2 j/3 cycles longer than the

@@ -8,6 +8,7 @@ module srt_kalman_cov (
   input  logic         in_valid,
   input  logic [7:0]   in_tag,
   input  logic [197:0] in_gain,
+  input  logic [3:0]   in_exponent,
   input  logic [125:0] in_state_l,
   input  logic [35:0]  in_w,
   input  logic [19:0]  in_q,
@@ -143,21 +144,27 @@ module srt_kalman_cov (
   // Inputs
   // --------------------------------------------------------------------------
 
-  logic signed [21:0] gain_r   [3][3];
-  logic signed [20:0] lower_r  [3][3];
-  logic signed [11:0] w_r      [3];
+  logic signed [21:0] gain_r     [3][3];
+  logic signed [20:0] lower_r    [3][3];
+  logic [45:0]        offset_r   [3][3];
+  logic [3:0]         exponent_r;
+  logic signed [11:0] w_r        [3];
   logic        [19:0] q_r;
   logic        [20:0] noise_r;
-  logic signed [23:0] cross_r  [3];
+  logic signed [35:0] cross_r    [3];
   row_t               noise_sum;
+  logic [3:0]         exponent_c;
   logic        [19:0] q_c;
   logic        [20:0] noise_c;
-  logic signed [23:0] cross_c  [3];
+  logic signed [35:0] cross_c    [3];
 
-  // cross = 2^20 [i = j] - K_ij - K_ji, so that q G G^T = q (K K^T + 2^20 cross)
-  function automatic logic signed [23:0] cross_term(input logic signed [21:0] k_ij,
+  // K = Km 2^ke. cross = 2^20 [i = j] - (Km_ij + Km_ji) 2^ke, formed as
+  // (2^(20 - ke) [i = j] - Km_ij - Km_ji) 2^ke, so that
+  // q G G^T + r K K^T = (q + r) Km Km^T 2^(2 ke) + 2^20 q cross.
+  function automatic logic signed [35:0] cross_term(input logic signed [21:0] k_ij,
                                                     input logic signed [21:0] k_ji,
-                                                    input logic              diagonal);
+                                                    input logic              diagonal,
+                                                    input logic [3:0]        exponent);
     row_t first;
     row_t second;
     row_t third;
@@ -165,10 +172,10 @@ module srt_kalman_cov (
     row_t carry_1;
     first   = ~row_t'(k_ij);
     second  = ~row_t'(k_ji);
-    third   = diagonal ? row_t'((1 << 20) + 2) : row_t'(2);
+    third   = diagonal ? (row_t'(1) << (5'd20 - 5'(exponent))) + row_t'(2) : row_t'(2);
     sum_1   = first ^ second ^ third;
     carry_1 = ((first & second) | (first & third) | (second & third)) << 1;
-    return 24'(srt_pkg::fast_add(sum_1, carry_1, 1'b0));
+    return 36'($signed(24'(srt_pkg::fast_add(sum_1, carry_1, 1'b0)))) <<< exponent;
   endfunction
 
   function automatic logic signed [21:0] gain_in(input int i, input int j);
@@ -177,6 +184,17 @@ module srt_kalman_cov (
 
   assign noise_sum = srt_pkg::fast_add(row_t'(in_q), row_t'(in_r), 1'b0);
 
+  // Offset of A = sat((2^20 L - (Km L) 2^ke + 2^10) >> 11, 31) taken
+  // before the exponent: 2^(20 - ke) L + 2^(10 - ke), whose MAC sum is
+  // moved up ke bits when A is limited. For ke of 11 and 12 the rounding
+  // row falls below the shift and is left out, as the sum is then a
+  // multiple of 2^11.
+  function automatic logic [45:0] a_offset(input logic signed [20:0] lower, input logic [3:0] exponent);
+    logic [45:0] rounding;
+    rounding = (exponent <= 4'd10) ? 46'd1 << (4'd10 - exponent) : '0;
+    return (46'(lower) << (5'd20 - 5'(exponent))) | rounding;
+  endfunction
+
   // cross of the first entries is formed from the inputs, that of the
   // second entries from gain_r in cycle 8, its last cycle, instead of a copy
   always_ff @(posedge clk) begin
@@ -184,24 +202,30 @@ module srt_kalman_cov (
       for (int i = 0; i < 3; i++) begin
         w_r[i] <= $signed(in_w[12*i +: 12]);
         for (int j = 0; j < 3; j++) begin
-          gain_r[i][j]  <= gain_in(i, j);
-          lower_r[i][j] <= (i >= j) ? $signed(in_state_l[21*entry(i, j) +: 21]) : 21'sd0;
+          gain_r[i][j]   <= gain_in(i, j);
+          lower_r[i][j]  <= (i >= j) ? $signed(in_state_l[21*entry(i, j) +: 21]) : 21'sd0;
+          offset_r[i][j] <= a_offset((i >= j) ? $signed(in_state_l[21*entry(i, j) +: 21]) : 21'sd0,
+                                     in_exponent);
         end
       end
-      q_r     <= in_q;
-      noise_r <= noise_sum[20:0];
+      exponent_r <= in_exponent;
+      q_r        <= in_q;
+      noise_r    <= noise_sum[20:0];
       for (int l = 0; l < 3; l++)
         cross_r[l] <= cross_term(gain_in(row_of(first_entry(l)), column_of(first_entry(l))),
                                  gain_in(column_of(first_entry(l)), row_of(first_entry(l))),
-                                 row_of(first_entry(l)) == column_of(first_entry(l)));
+                                 row_of(first_entry(l)) == column_of(first_entry(l)),
+                                 in_exponent);
     end
     if (step[8]) begin
-      q_c     <= q_r;
-      noise_c <= noise_r;
+      exponent_c <= exponent_r;
+      q_c        <= q_r;
+      noise_c    <= noise_r;
       for (int l = 0; l < 3; l++)
         cross_c[l] <= cross_term(gain_r[row_of(second_entry(l))][column_of(second_entry(l))],
                                  gain_r[column_of(second_entry(l))][row_of(second_entry(l))],
-                                 row_of(second_entry(l)) == column_of(second_entry(l)));
+                                 row_of(second_entry(l)) == column_of(second_entry(l)),
+                                 exponent_r);
     end
   end
 
@@ -209,28 +233,30 @@ module srt_kalman_cov (
   // E8 products of the inputs
   // --------------------------------------------------------------------------
 
-  // Six lanes take the 45 products of the inputs in cycles 1-8.
-  //   Lanes 0-2: (K K^T) of the first entry of P+ lane m in cycles 1-3,
-  //   A_m1 in cycles 4-5, (K K^T) of the second entry in cycles 6-8
-  //   Lanes 3-5: b_i = (K w)_i in cycles 1-3, A_i0 in cycles 4-6, A_i2 in
+  // Six lanes take the 45 products of the inputs in cycles 1-8, every one
+  // on the mantissa Km.
+  //   Lanes 0-2: (Km Km^T) of the first entry of P+ lane m in cycles 1-3,
+  //   A_m1 in cycles 4-5, (Km Km^T) of the second entry in cycles 6-8
+  //   Lanes 3-5: (Km w)_i in cycles 1-3, A_i0 in cycles 4-6, A_i2 in
   //   cycle 8
-  // A = sat31((2^20 L - K L + 2^10) >> 11) enters as the offset 2^20 L_ij
-  // + 2^10 and negated products.
+  // A enters as offset_r and negated products, and its sum is moved up ke
+  // bits before the shift by 11.
   localparam int INPUT_WIDTH = 46;
+  localparam int P_WIDTH     = 70;
 
   logic                       input_load       [6];
   logic                       input_negate     [6];
   logic [INPUT_WIDTH-1:0]     input_offset     [6];
   logic signed [21:0]         input_a          [6];
   logic signed [21:0]         input_b          [6];
-  logic [INPUT_WIDTH-1:0]     input_total      [6];
   logic [INPUT_WIDTH-1:0]     input_total_q    [6];
 
   logic signed [30:0]         a_r              [3][3];
-  logic signed [34:0]         b_r              [3];
+  logic signed [32:0]         b_r              [3];
 
-  function automatic logic [INPUT_WIDTH-1:0] a_offset(input logic signed [20:0] lower);
-    return (INPUT_WIDTH'(lower) << 20) | INPUT_WIDTH'(1 << 10);
+  function automatic logic signed [30:0] limit_a(input logic [INPUT_WIDTH-1:0] total,
+                                                 input logic [3:0]             exponent);
+    return 31'(saturate((80'($signed(total)) <<< exponent) >>> 11, 31));
   endfunction
 
   for (genvar u = 0; u < 6; u++) begin : g_input
@@ -248,7 +274,7 @@ module srt_kalman_cov (
       .b             (input_b[u]),
       .sum_row       (),
       .carry_row     (),
-      .total         (input_total[u]),
+      .total         (),
       .total_q       (input_total_q[u])
     );
   end
@@ -261,7 +287,7 @@ module srt_kalman_cov (
       second                = second_entry(m);
       input_load[m]         = step[1] || step[4] || step[6];
       input_negate[m]       = step[4] || step[5];
-      input_offset[m]       = {INPUT_WIDTH{step[4]}} & a_offset(lower_r[m][1]);
+      input_offset[m]       = {INPUT_WIDTH{step[4]}} & offset_r[m][1];
       input_a[m]            = ({22{step[4]}} & gain_r[m][1]) | ({22{step[5]}} & gain_r[m][2]);
       input_b[m]            = ({22{step[4]}} & 22'(lower_r[1][1])) | ({22{step[5]}} & 22'(lower_r[2][1]));
       for (int k = 0; k < 3; k++) begin
@@ -275,8 +301,8 @@ module srt_kalman_cov (
     for (int i = 0; i < 3; i++) begin
       input_load[3+i]       = step[1] || step[4] || step[8];
       input_negate[3+i]     = step[4] || step[5] || step[6] || step[8];
-      input_offset[3+i]     = ({INPUT_WIDTH{step[4]}} & a_offset(lower_r[i][0]))
-                              | ({INPUT_WIDTH{step[8]}} & a_offset(lower_r[i][2]));
+      input_offset[3+i]     = ({INPUT_WIDTH{step[4]}} & offset_r[i][0])
+                              | ({INPUT_WIDTH{step[8]}} & offset_r[i][2]);
       input_a[3+i]          = {22{step[8]}} & gain_r[i][2];
       input_b[3+i]          = {22{step[8]}} & 22'(lower_r[2][2]);
       for (int k = 0; k < 3; k++) begin
@@ -287,20 +313,36 @@ module srt_kalman_cov (
     end
   end
 
-  // A is limited from the registered sum, a cycle after the other results,
-  // as the sum and the limit do not fit one cycle. The noise lanes read
-  // K K^T straight from the registered sums, in cycles 5 and 10.
+  // A, b = sat((Km w) 2^ke, 33) and Km Km^T 2^(2 ke) are shifted and
+  // limited from the registered sums, a cycle after the sums, as the sum
+  // and the shift do not fit one cycle. |Km Km^T| < 2^44, so 70 bits hold
+  // it at any exponent.
+  // One shifter a lane serves both reads, its exponent copied in cycle 8.
+  logic [3:0]         late_exponent;
+  logic [P_WIDTH-1:0] square_r [3];
+  logic signed [30:0] limited  [3];
+
+  assign late_exponent = step[10] ? exponent_c : exponent_r;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++)
+      limited[i] = limit_a(input_total_q[3+i], late_exponent);
+  end
+
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 3; m++)
+    for (int m = 0; m < 3; m++) begin
+      if (step[5] || step[10])
+        square_r[m] <= P_WIDTH'($signed(input_total_q[m])) << {late_exponent, 1'b0};
       if (step[7])
-        a_r[m][1] <= 31'(saturate(80'($signed(input_total_q[m]) >>> 11), 31));
+        a_r[m][1] <= limit_a(input_total_q[m], exponent_r);
+    end
     for (int i = 0; i < 3; i++) begin
-      if (step[4])
-        b_r[i] <= $signed(input_total[3+i][34:0]);
+      if (step[5])
+        b_r[i] <= 33'(saturate(80'($signed(input_total_q[3+i][34:0])) <<< exponent_r, 33));
       if (step[8])
-        a_r[i][0] <= 31'(saturate(80'($signed(input_total_q[3+i]) >>> 11), 31));
+        a_r[i][0] <= limited[i];
       if (step[10])
-        a_r[i][2] <= 31'(saturate(80'($signed(input_total_q[3+i]) >>> 11), 31));
+        a_r[i][2] <= limited[i];
     end
   end
 
@@ -308,18 +350,19 @@ module srt_kalman_cov (
   // P+ lanes
   // --------------------------------------------------------------------------
 
-  // Each noise lane forms (q + r) K K^T + 2^20 q cross + b b^T + 8 of one
-  // entry, with 16 floor on the diagonal, in cycles 5-8 and 9-12, a product
-  // on every residue. b_j enters in two passes, bits 34-17 against 2^17 b_i
-  // and bits 16-0, so that b stays within 22 bits. The two rows of the
-  // noise lane are the offset of the outer lane, which adds 16 A A^T in
-  // cycles 9-11 and 13-15. P+ + floor = total >> 4, read in cycles 12
-  // and 16.
-  localparam int P_WIDTH = 70;
-
+  // Each noise lane forms (q + r) Km Km^T 2^(2 ke) + 2^20 q cross + b b^T
+  // + 8 of one entry, with 16 floor on the diagonal, in cycles 5-8 and 9-12,
+  // a product on every residue. The first entry takes q cross,
+  // (q + r) square_r and its two b passes in that order, the second its
+  // high b pass, q cross, (q + r) square_r and its low b pass. b_j enters
+  // as bits 32-17 against 2^17 b_i and bits 16-0, so that b stays within
+  // 22 bits. The a operand spans the whole sum, as square_r does. The two
+  // rows of the noise lane are the offset of the outer lane, which adds
+  // 16 A A^T in cycles 9-11 and 13-15. P+ + floor = total >> 4, read in
+  // cycles 12 and 16.
   logic                       noise_load       [3];
   logic [P_WIDTH-1:0]         noise_offset     [3];
-  logic signed [51:0]         noise_a          [3];
+  logic signed [P_WIDTH-1:0]  noise_a          [3];
   logic signed [21:0]         noise_b          [3];
   logic [P_WIDTH-1:0]         noise_sum_row    [3];
   logic [P_WIDTH-1:0]         noise_carry_row  [3];
@@ -333,7 +376,7 @@ module srt_kalman_cov (
 
   for (genvar l = 0; l < 3; l++) begin : g_lane
     srt_kalman_cov_mac #(
-      .A_WIDTH (52),
+      .A_WIDTH (P_WIDTH),
       .B_WIDTH (22),
       .WIDTH   (P_WIDTH)
     ) u_noise (
@@ -382,21 +425,21 @@ module srt_kalman_cov (
       noise_load[l]         = step[5] || step[9];
       noise_offset[l]       = ({P_WIDTH{step[5]}} & noise_constant(first))
                               | ({P_WIDTH{step[9]}} & noise_constant(second));
-      noise_a[l]            = ({52{step[5]}} & 52'($signed(input_total_q[l])))
-                              | ({52{step[6]}} & (52'(cross_r[l]) <<< 20))
-                              | ({52{step[7]}} & (52'(b_r[row_of(first)]) <<< 17))
-                              | ({52{step[8]}} & 52'(b_r[row_of(first)]))
-                              | ({52{step[9]}} & (52'(b_r[row_of(second)]) <<< 17))
-                              | ({52{step[10]}} & 52'($signed(input_total_q[l])))
-                              | ({52{step[11]}} & 52'(b_r[row_of(second)]))
-                              | ({52{step[12]}} & (52'(cross_c[l]) <<< 20));
-      noise_b[l]            = ({22{step[5]}} & 22'(noise_r)) | ({22{step[6]}} & 22'(q_r))
+      noise_a[l]            = ({P_WIDTH{step[5]}} & (P_WIDTH'(cross_r[l]) <<< 20))
+                              | ({P_WIDTH{step[6]}} & square_r[l])
+                              | ({P_WIDTH{step[7]}} & (P_WIDTH'(b_r[row_of(first)]) <<< 17))
+                              | ({P_WIDTH{step[8]}} & P_WIDTH'(b_r[row_of(first)]))
+                              | ({P_WIDTH{step[9]}} & (P_WIDTH'(b_r[row_of(second)]) <<< 17))
+                              | ({P_WIDTH{step[10]}} & (P_WIDTH'(cross_c[l]) <<< 20))
+                              | ({P_WIDTH{step[11]}} & square_r[l])
+                              | ({P_WIDTH{step[12]}} & P_WIDTH'(b_r[row_of(second)]));
+      noise_b[l]            = ({22{step[5]}} & 22'(q_r)) | ({22{step[6]}} & 22'(noise_r))
                               | ({22{step[7]}} & 22'(b_r[column_of(first)] >>> 17))
                               | ({22{step[8]}} & 22'(b_r[column_of(first)][16:0]))
                               | ({22{step[9]}} & 22'(b_r[column_of(second)] >>> 17))
-                              | ({22{step[10]}} & 22'(noise_c))
-                              | ({22{step[11]}} & 22'(b_r[column_of(second)][16:0]))
-                              | ({22{step[12]}} & 22'(q_c));
+                              | ({22{step[10]}} & 22'(q_c))
+                              | ({22{step[11]}} & 22'(noise_c))
+                              | ({22{step[12]}} & 22'(b_r[column_of(second)][16:0]));
 
       outer_load[l]         = step[9] || step[13];
       outer_a[l]            = ({35{step[9]}} & (35'(a_r[row_of(first)][0]) <<< 4))

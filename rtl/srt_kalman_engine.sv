@@ -27,6 +27,7 @@ module srt_kalman_engine (
   logic         gain_valid;
   logic [7:0]   gain_tag;
   logic [197:0] gain;
+  logic [3:0]   gain_exponent;
   logic [125:0] gain_state_l;
   logic [35:0]  gain_w;
   logic [19:0]  gain_q;
@@ -52,6 +53,7 @@ module srt_kalman_engine (
     .k_valid    (gain_valid),
     .k_tag      (gain_tag),
     .k_gain     (gain),
+    .k_exponent (gain_exponent),
     .k_state_l  (gain_state_l),
     .k_w        (gain_w),
     .k_q        (gain_q),
@@ -60,20 +62,21 @@ module srt_kalman_engine (
   );
 
   srt_kalman_cov u_cov (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (gain_valid),
-    .in_tag     (gain_tag),
-    .in_gain    (gain),
-    .in_state_l (gain_state_l),
-    .in_w       (gain_w),
-    .in_q       (gain_q),
-    .in_r       (gain_r),
-    .in_x       (gain_x),
-    .p_valid    (p_valid),
-    .p_tag      (p_tag),
-    .p_x        (p_x),
-    .p_new      (p_new)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (gain_valid),
+    .in_tag      (gain_tag),
+    .in_gain     (gain),
+    .in_exponent (gain_exponent),
+    .in_state_l  (gain_state_l),
+    .in_w        (gain_w),
+    .in_q        (gain_q),
+    .in_r        (gain_r),
+    .in_x        (gain_x),
+    .p_valid     (p_valid),
+    .p_tag       (p_tag),
+    .p_x         (p_x),
+    .p_new       (p_new)
   );
 
 endmodule

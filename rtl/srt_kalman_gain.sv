@@ -21,6 +21,7 @@ module srt_kalman_gain (
   output logic         k_valid,
   output logic [7:0]   k_tag,
   output logic [197:0] k_gain,
+  output logic [3:0]   k_exponent,
   output logic [125:0] k_state_l,
   output logic [35:0]  k_w,
   output logic [19:0]  k_q,
@@ -28,8 +29,9 @@ module srt_kalman_gain (
   output logic [62:0]  k_x
 );
 
-  // The schedule below places x in cycle 23 and the last gain entries in
-  // cycle 31, for KALMAN_LATENCY_X = 24 and KALMAN_LATENCY_K = 32.
+  // The schedule below places x in cycle 23, the gain exponent in cycle 32
+  // and the gain mantissas in cycle 33, for KALMAN_LATENCY_X = 24 and
+  // KALMAN_LATENCY_K = 34.
   localparam int LAST   = srt_pkg::KALMAN_LATENCY_K;
   localparam int X_DONE = srt_pkg::KALMAN_LATENCY_X - 1;
   localparam int K_DONE = srt_pkg::KALMAN_LATENCY_K - 1;
@@ -154,6 +156,48 @@ module srt_kalman_gain (
     return shifted;
   endfunction
 
+  // Bits of |value| with its leading 1 in place, the complement for a
+  // negative value with one more bit where |value| is a power of 2
+  function automatic logic [63:0] magnitude_bits(input logic [63:0] value);
+    logic [63:0] complement;
+    logic        power;
+    complement = value ^ {64{value[63]}};
+    power      = value[63] && ((complement >> 1) & ~complement) == '0;
+    return complement | (power ? {complement[62:0], 1'b1} : '0);
+  endfunction
+
+  // floor(T / 2^(drop - 13)) saturated to 48 bits, given the amount
+  // max(drop + 34, 0). The result fits where no bit unlike the sign lies at
+  // or above the amount. A left shift beyond 47 saturates a nonzero T as 47
+  // does, and the gain then saturates at every exponent.
+  function automatic logic [47:0] prescale(input logic [63:0] value, input logic [7:0] amount);
+    logic [127:0] shifted;
+    logic         sign;
+    sign    = value[63];
+    shifted = {{17{sign}}, value, 47'd0};
+    shifted = 128'($signed(shifted) >>> amount);
+    if (((value ^ {64{sign}}) >> amount) != '0)
+      return sign ? {1'b1, 47'd0} : {1'b0, {47{1'b1}}};
+    return shifted[47:0];
+  endfunction
+
+  // sat(rnd(Z >> (exponent + 13)), 22) of a prescaled sum, as Z >> (exponent
+  // + 12) saturated to 23 bits, plus 1 and halved. Only 2^22 - 1 rounds
+  // beyond 22 bits.
+  function automatic logic [21:0] mantissa(input logic [47:0] value, input logic [3:0] exponent);
+    logic [22:0] limited;
+    logic [23:0] rounded;
+    logic        sign;
+    sign    = value[47];
+    limited = 23'($signed(value) >>> (6'(exponent) + 6'd12));
+    if (((value ^ {48{sign}}) >> (6'(exponent) + 6'd34)) != '0)
+      limited = sign ? {1'b1, 22'd0} : {1'b0, {22{1'b1}}};
+    rounded = {limited[22], limited} + 24'd1;
+    if (rounded[23:22] == 2'b01)
+      return {1'b0, {21{1'b1}}};
+    return rounded[22:1];
+  endfunction
+
   // --------------------------------------------------------------------------
   // Bin phase
   // --------------------------------------------------------------------------
@@ -190,6 +234,7 @@ module srt_kalman_gain (
   pass_t        pass_b;
   pass_t        pass_c;
   pass_t        pass_d;
+  pass_t        pass_e;
   logic [125:0] state_l_r;
   logic [35:0]  w_word_r;
 
@@ -202,6 +247,8 @@ module srt_kalman_gain (
       pass_c <= pass_b;
     if (step[24])
       pass_d <= pass_c;
+    if (step[32])
+      pass_e <= pass_d;
   end
 
   assign state_l_r = pass_r.state_l;
@@ -686,7 +733,8 @@ module srt_kalman_gain (
   logic [7:0]           update_amount_r;
   logic signed [7:0]    drop_r;
   logic signed [7:0]    drop_b;
-  logic [7:0]           gain_amount_r;
+  logic [7:0]           prescale_amount_r;
+  logic signed [7:0]    threshold_r;
   logic [G2_W-1:0]       u_round;
 
   always_comb begin
@@ -823,8 +871,10 @@ module srt_kalman_gain (
         <= 26'(shift_saturate(wide_t'($signed(u_total[G2_W-1:0])), update_amount_r, 26, 26));
     if (step[21])
       drop_b <= drop_r;
-    if (step[25])
-      gain_amount_r <= shift_amount(drop_b, 22);
+    if (step[25]) begin
+      prescale_amount_r <= shift_amount(drop_b, 34);
+      threshold_r       <= drop_b + 8'sd21;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -834,8 +884,7 @@ module srt_kalman_gain (
   // Cycle 22: u'' rd with xp 2^33 + 2^32 added (units 0-2), C entries 0 and
   //           3 (units 3, 4)
   // Cycle 23: C entries 4, 1, 5, 2 (units 0-3)
-  // Cycles 24-26 and 27-29: one gain entry a unit, term k in the k-th cycle,
-  //           the rounding row with the first term
+  // Cycles 24-26 and 27-29: one gain entry a unit, term k in the k-th cycle
   // The first batch holds entries of columns 0 and 1 only, whose first terms
   // take C entries 0 and 3 of cycle 22. Every later term comes at least a
   // cycle after the entries of cycle 23 are held in c_r.
@@ -860,9 +909,6 @@ module srt_kalman_gain (
   logic [4:0][G3_W-1:0]  g3_sum_r;
   logic [4:0][G3_W-1:0]  g3_carry_r;
   logic [5:0][33:0]     c_r;
-  logic [G3_W-1:0]       gain_round;
-
-  assign gain_round = (drop_b >= 8'sd1) ? (G3_W'(1) << (drop_b - 8'sd1)) : '0;
 
   always_comb begin
     int entry;
@@ -903,7 +949,7 @@ module srt_kalman_gain (
             g3_b[t]      = G3_B'($signed(pn_c[pair(i, k)]));
             g3_hold[t]   = k != 0;
             g3_load[t]   = 1'b1;
-            g3_addend[t] = (k == 0) ? gain_round : g3_sum_r[t];
+            g3_addend[t] = (k == 0) ? '0 : g3_sum_r[t];
           end
         end
       g3_feed[t] = g3_hold[t] ? g3_carry_r[t] : '0;
@@ -938,19 +984,17 @@ module srt_kalman_gain (
   // --------------------------------------------------------------------------
 
   // |u'' rd + xp 2^33| < 2^58, so bits 58:0 hold the sum and the
-  // saturation looks at six bits only. A gain entry is added in cycle 27 or
-  // 30 and shifted in the cycle after.
-  wide_t                g3_total [5];
-  wide_t                gain_value [5];
-  wide_t                x_value [3];
-  logic [62:0]          x_r;
-  logic [62:0]          x_k;
-  logic [4:0][G3_W-1:0] gain_total_r;
-  logic [8:0][21:0]     gain_r;
+  // saturation looks at six bits only. The gain sums T = sum_k Pn_ik C_kj
+  // are below 3 2^61 in magnitude, and 64 bits hold them.
+  wide_t            g3_total [5];
+  wide_t            x_value [3];
+  logic [62:0]      x_r;
+  logic [62:0]      x_k;
+  logic [62:0]      x_e;
+  logic [4:0][63:0] gain_total_r;
 
   for (genvar t = 0; t < 5; t++) begin : g_total
-    assign g3_total[t]   = wide_add(wide_t'(g3_sum_r[t]), wide_t'(g3_carry_r[t]), 1'b0);
-    assign gain_value[t] = shift_saturate(wide_t'($signed(gain_total_r[t])), gain_amount_r, 22, 22);
+    assign g3_total[t] = wide_add(wide_t'(g3_sum_r[t]), wide_t'(g3_carry_r[t]), 1'b0);
     if (t < 3) begin : g_x
       assign x_value[t] = shift_saturate(wide_t'($signed(g3_total[t][58:0])), 8'd33, 0, 21);
     end
@@ -969,19 +1013,63 @@ module srt_kalman_gain (
         c_r[digit(48'(LATE_C), t)] <= g3_total[t][66:33];
       x_k <= x_r;
     end
+    if (step[32])
+      x_e <= x_k;
     if (step[27] || step[30])
       for (int t = 0; t < 5; t++)
-        gain_total_r[t] <= g3_total[t][G3_W-1:0];
-    for (int t = 0; t < 5; t++) begin
-      if (step[28])
-        gain_r[digit(48'(FIRST_GAIN), t)] <= 22'(gain_value[t]);
-      if (step[31] && t < 4)
-        gain_r[digit(48'(SECOND_GAIN), t)] <= 22'(gain_value[t]);
-    end
+        gain_total_r[t] <= g3_total[t][63:0];
   end
 
   assign x_new   = x_r;
   assign x_valid = step[X_DONE+1];
+
+  // --------------------------------------------------------------------------
+  // E6 gain exponent and mantissas
+  // --------------------------------------------------------------------------
+
+  // A batch of sums is prescaled, and the OR of their magnitudes collected,
+  // in the cycle after its add (28 and 31). The exponent follows in cycle
+  // 32 and the rounded mantissas in cycle 33.
+  //   ke = min(max(0, length - (drop + 21)), 12)
+  //   Km = sat(rnd(T >> (drop + ke)), 22)
+  // The prescaled Z = floor(T / 2^(drop - 13)) keeps 13 bits below the
+  // mantissa, so the last stage shifts by ke + 12 only.
+  logic [63:0]      gain_or;
+  logic [63:0]      gain_or_r;
+  logic [8:0][47:0] prescaled_r;
+  logic [3:0]       exponent_r;
+  logic [8:0][21:0] gain_r;
+
+  always_comb begin
+    gain_or = step[31] ? gain_or_r : '0;
+    for (int t = 0; t < 5; t++)
+      if (step[28] || t < 4)
+        gain_or = gain_or | magnitude_bits(gain_total_r[t]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[28] || step[31])
+      gain_or_r <= gain_or;
+    for (int t = 0; t < 5; t++) begin
+      if (step[28])
+        prescaled_r[digit(48'(FIRST_GAIN), t)] <= prescale(gain_total_r[t], prescale_amount_r);
+      if (step[31] && t < 4)
+        prescaled_r[digit(48'(SECOND_GAIN), t)] <= prescale(gain_total_r[t], prescale_amount_r);
+    end
+    if (step[32]) begin
+      logic signed [8:0] excess;
+      excess = 9'(bit_length(128'(gain_or_r))) - 9'(threshold_r);
+      if (excess < 9'sd0)
+        exponent_r <= 4'd0;
+      else if (excess > 9'sd12)
+        exponent_r <= 4'd12;
+      else
+        exponent_r <= 4'(excess);
+    end
+    if (step[33])
+      for (int f = 0; f < 9; f++)
+        gain_r[f] <= mantissa(prescaled_r[f], exponent_r);
+  end
 
   // --------------------------------------------------------------------------
   // Gain result
@@ -992,12 +1080,13 @@ module srt_kalman_gain (
       k_gain[22*f +: 22] = gain_r[f];
   end
 
-  assign k_tag     = pass_d.tag;
-  assign k_state_l = pass_d.state_l;
-  assign k_w       = pass_d.w;
-  assign k_q       = pass_d.q;
-  assign k_r       = pass_d.r;
-  assign k_x       = x_k;
-  assign k_valid   = step[K_DONE+1];
+  assign k_exponent = exponent_r;
+  assign k_tag      = pass_e.tag;
+  assign k_state_l  = pass_e.state_l;
+  assign k_w        = pass_e.w;
+  assign k_q        = pass_e.q;
+  assign k_r        = pass_e.r;
+  assign k_x        = x_e;
+  assign k_valid    = step[K_DONE+1];
 
 endmodule

@@ -10,7 +10,7 @@ package srt_pkg;
   // Kalman engine latencies from a bin's in_valid: the x result, the gain
   // handed to the covariance unit, and the covariance unit itself
   localparam int KALMAN_LATENCY_X   = 24;
-  localparam int KALMAN_LATENCY_K   = 32;
+  localparam int KALMAN_LATENCY_K   = 34;
   localparam int KALMAN_LATENCY_COV = 71;
 
   // Shortest distance from the last accepted bin of a dropped block to a new
