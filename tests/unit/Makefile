@@ -70,7 +70,8 @@ gain: | $(BUILD)
 	  -Mdir $(BUILD)/obj_gain $(BENCH)/srt_kalman_gain_tb.sv $(GAIN_RTL)
 	$(BUILD)/obj_gain/Vsrt_kalman_gain_tb +vectors=$(BUILD)/gain.hex
 
-# Covariance unit, random inputs and inputs traced from closed-loop runs
+# Covariance unit, random inputs, inputs traced from closed-loop runs and the
+# gains of the gain unit's large-gain inputs
 COV_VECTORS := python3 $(BENCH)/gen_cov_vectors.py
 COV_RTL     := $(RTL)/srt_pkg.sv $(RTL)/srt_kalman_cov.sv $(RTL)/srt_kalman_cov_root.sv \
                $(RTL)/srt_kalman_cov_mac.sv $(RTL)/srt_kalman_cov_booth.sv \
@@ -81,11 +82,13 @@ cov: | $(BUILD)
 	$(COV_VECTORS) random 4000 $(BUILD)/cov_random.hex
 	$(COV_VECTORS) loop 16800 $(BUILD)/cov_loop.hex
 	$(COV_VECTORS) root 4000 $(BUILD)/cov_root.hex
+	$(COV_VECTORS) large 20 $(BUILD)/cov_large.hex
 	verilator --binary -j 4 -Wno-fatal --top-module srt_kalman_cov_tb \
 	  -Mdir $(BUILD)/obj_cov $(BENCH)/srt_kalman_cov_tb.sv $(COV_RTL)
 	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_random.hex
 	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_loop.hex
 	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_root.hex +root
+	$(BUILD)/obj_cov/Vsrt_kalman_cov_tb +vectors=$(BUILD)/cov_large.hex
 
 # Testbench reference against the fixed-point model
 # ----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 import gen_cases  # noqa: E402
+import gen_gain_vectors  # noqa: E402
 import srt_fixed as fx  # noqa: E402
 import srt_float  # noqa: E402
 
@@ -19,17 +20,20 @@ Q20 = 1 << 20
 FULL = (1 << 20) - 1
 DEFAULT = fx.DEFAULT_SETTINGS
 
-# Record fields, low bits first; the top bit of a record is left clear
+# Record fields, low bits first; the top bit of a record is left clear.
+# gain holds the mantissas Km, and the unit applies K = Km 2^exponent.
 FIELDS = [("gain", 198), ("lower", 126), ("w", 36), ("q", 20), ("r", 20), ("x", 63),
-          ("tag", 8), ("expected", 126)]
-RECORD_BITS = 600
+          ("tag", 8), ("expected", 126), ("exponent", 4)]
+RECORD_BITS = 604
 
 
-def record(gain, six, w, q, r, x, tag):
-    _, expected = fx.joseph(None, fx.lower(six), gain, w, q, r, False, None)
+def record(gain, six, w, q, r, x, tag, exponent=0):
+    scaled = [[value << exponent for value in row] for row in gain]
+    _, expected = fx.joseph(None, fx.lower(six), scaled, w, q, r, False, None)
     values = {"gain": fx.pack_fields([value for row in gain for value in row], 22),
               "lower": fx.pack_fields(six, 21), "w": fx.pack_fields(w, 12), "q": q, "r": r,
-              "x": x, "tag": tag, "expected": fx.pack_fields(expected, 21)}
+              "x": x, "tag": tag, "expected": fx.pack_fields(expected, 21),
+              "exponent": exponent}
     word = 0
     offset = 0
     for name, width in FIELDS:
@@ -142,6 +146,20 @@ def random_records(rng, count):
     return words
 
 
+def exponent_records(rng, count):
+    # Any mantissa at exponents 1 to 12. q and r stay at 0 or 1 LSB, where
+    # the sums keep within the unit's widths for any gain; larger settings
+    # with a large gain do not come from the gain unit.
+    words = []
+    for index in range(count):
+        exponent = 1 + index % fx.GAIN_EXPONENT_TOP
+        gain = random_gain(rng)
+        q, r = rng.choice([(0, 0), (0, 1), (1, 0), (1, 1)])
+        words.append(record(gain, random_lower(rng), random_w(rng), q, r, rng.getrandbits(63),
+                            index % 256, exponent))
+    return words
+
+
 def extreme_records():
     # Largest magnitudes of every input, with and without noise
     words = []
@@ -152,6 +170,28 @@ def extreme_records():
                     gain = [[gain_value] * 3 for _ in range(3)]
                     six = [FULL] * 3 + [lower_value] * 3
                     words.append(record(gain, six, [w_value] * 3, q, r, 0, len(words)))
+    # The same at the largest exponent without noise settings
+    for gain_value in (-(1 << 21), (1 << 21) - 1):
+        for lower_value in (-(1 << 20), FULL):
+            for w_value in (-2048, 2047):
+                gain = [[gain_value] * 3 for _ in range(3)]
+                six = [FULL] * 3 + [lower_value] * 3
+                words.append(record(gain, six, [w_value] * 3, 0, 0, 0, len(words),
+                                    fx.GAIN_EXPONENT_TOP))
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Large gains
+# ----------------------------------------------------------------------------
+
+def large_records(rng, per_exponent):
+    # Km and ke of the gain unit's large-gain inputs, with their L, w, q, r
+    words = []
+    for l, w, q, r in gen_gain_vectors.large_gain_inputs(rng, per_exponent):
+        _, _, steps = fx.kalman([0] * 3, l, [0] * 3, w, [0] * 3, q, r, trace=True)
+        words.append(record(steps["K"], l, w, q, r, rng.getrandbits(63), len(words) % 256,
+                            steps["ke"]))
     return words
 
 
@@ -233,7 +273,8 @@ def loop_records(count, blocks):
 
         def recorded(x_new, lm, gain, w, q, r, trace, steps):
             six = [lm[i][j] for i, j in fx.LOWER]
-            calls.append(([list(row) for row in gain], six, list(w), q, r, x_new))
+            calls.append(([list(row) for row in steps["K"]], steps["ke"], six, list(w), q, r,
+                          x_new))
             return joseph(x_new, lm, gain, w, q, r, trace, steps)
 
         fx.joseph = recorded
@@ -244,22 +285,26 @@ def loop_records(count, blocks):
         finally:
             fx.joseph = joseph
         stride = max(1, len(calls) // share)
-        for gain, six, w, q, r, x_new in calls[::stride][:share]:
+        for gain, exponent, six, w, q, r, x_new in calls[::stride][:share]:
             x = fx.pack_fields(x_new, 21)
-            words.append(record(gain, six, w, q, r, x, len(words) % 256))
+            words.append(record(gain, six, w, q, r, x, len(words) % 256, exponent))
     return words
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["random", "loop", "root"])
-    parser.add_argument("count", type=int)
+    parser.add_argument("kind", choices=["random", "loop", "root", "large"])
+    parser.add_argument("count", type=int, help="records, or for large records per exponent")
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--blocks", type=int, default=4)
     args = parser.parse_args()
     if args.kind == "random":
-        words = extreme_records() + random_records(random.Random(args.seed), args.count)
+        rng = random.Random(args.seed)
+        words = extreme_records() + random_records(rng, args.count)
+        words += exponent_records(rng, args.count // 4)
+    elif args.kind == "large":
+        words = large_records(random.Random(args.seed), args.count)
     elif args.kind == "root":
         words = root_records(random.Random(args.seed), args.count)
     else:

@@ -7,7 +7,7 @@
 module srt_kalman_cov_tb;
 
   localparam int MAX_VECTORS = 32768;
-  localparam int BITS        = 600;
+  localparam int BITS        = 604;
   localparam int LATENCY     = srt_pkg::KALMAN_LATENCY_COV;
 
   logic         clk = 1'b0;
@@ -15,6 +15,7 @@ module srt_kalman_cov_tb;
   logic         in_valid = 1'b0;
   logic [7:0]   in_tag = '0;
   logic [197:0] in_gain = '0;
+  logic [3:0]   in_exponent = '0;
   logic [125:0] in_state_l = '0;
   logic [35:0]  in_w = '0;
   logic [19:0]  in_q = '0;
@@ -51,20 +52,21 @@ module srt_kalman_cov_tb;
     cycle <= cycle + 1;
 
   srt_kalman_cov u_dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (in_valid),
-    .in_tag     (in_tag),
-    .in_gain    (in_gain),
-    .in_state_l (in_state_l),
-    .in_w       (in_w),
-    .in_q       (in_q),
-    .in_r       (in_r),
-    .in_x       (in_x),
-    .p_valid    (p_valid),
-    .p_tag      (p_tag),
-    .p_x        (p_x),
-    .p_new      (p_new)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
+    .in_tag      (in_tag),
+    .in_gain     (in_gain),
+    .in_exponent (in_exponent),
+    .in_state_l  (in_state_l),
+    .in_w        (in_w),
+    .in_q        (in_q),
+    .in_r        (in_r),
+    .in_x        (in_x),
+    .p_valid     (p_valid),
+    .p_tag       (p_tag),
+    .p_x         (p_x),
+    .p_new       (p_new)
   );
 
   assign root_step = {root_step_q, root_valid};
@@ -260,25 +262,27 @@ module srt_kalman_cov_tb;
     // 8-cycle phase, so every arrival residue must occur.
     for (int i = 0; i < count; i++) begin
       logic [BITS-1:0] v;
-      v          = vectors[i];
-      in_valid   = 1'b1;
-      in_gain    = v[197:0];
-      in_state_l = v[323:198];
-      in_w       = v[359:324];
-      in_q       = v[379:360];
-      in_r       = v[399:380];
-      in_x       = v[462:400];
-      in_tag     = v[470:463];
+      v           = vectors[i];
+      in_valid    = 1'b1;
+      in_gain     = v[197:0];
+      in_exponent = v[600:597];
+      in_state_l  = v[323:198];
+      in_w        = v[359:324];
+      in_q        = v[379:360];
+      in_r        = v[399:380];
+      in_x        = v[462:400];
+      in_tag      = v[470:463];
       issue_cycle[i] = cycle;
       @(negedge clk);
-      in_valid   = 1'b0;
-      in_gain    = 'x;
-      in_state_l = 'x;
-      in_w       = 'x;
-      in_q       = 'x;
-      in_r       = 'x;
-      in_x       = 'x;
-      in_tag     = 'x;
+      in_valid    = 1'b0;
+      in_gain     = 'x;
+      in_exponent = 'x;
+      in_state_l  = 'x;
+      in_w        = 'x;
+      in_q        = 'x;
+      in_r        = 'x;
+      in_x        = 'x;
+      in_tag      = 'x;
       residue_count[cycle % 8]++;
       gap = $urandom % 16;
       repeat ((gap < 11) ? 7 : (gap < 15) ? 8 + $urandom % 7 : 8 + $urandom % 80) @(negedge clk);

@@ -28,6 +28,7 @@ module srt_kalman_gain_tb;
   logic         k_valid;
   logic [7:0]   k_tag;
   logic [197:0] k_gain;
+  logic [3:0]   k_exponent;
   logic [125:0] k_state_l;
   logic [35:0]  k_w;
   logic [19:0]  k_q;
@@ -35,7 +36,7 @@ module srt_kalman_gain_tb;
   logic [62:0]  k_x;
 
   // Record fields, see gen_gain_vectors.py
-  logic [723:0] vectors [MAX_VECTORS];
+  logic [727:0] vectors [MAX_VECTORS];
   int           issue_cycle [MAX_VECTORS];
   string        vector_path;
   int           count;
@@ -69,6 +70,7 @@ module srt_kalman_gain_tb;
     .k_valid    (k_valid),
     .k_tag      (k_tag),
     .k_gain     (k_gain),
+    .k_exponent (k_exponent),
     .k_state_l  (k_state_l),
     .k_w        (k_w),
     .k_q        (k_q),
@@ -82,7 +84,7 @@ module srt_kalman_gain_tb;
 
   always @(negedge clk) begin
     if (rst_n && x_valid) begin
-      logic [723:0] v;
+      logic [727:0] v;
       v = vectors[x_seen];
       if (x_seen < count && x_new === v[524:462] && x_tag === v[7:0]
           && cycle == issue_cycle[x_seen] + LATENCY_X) begin
@@ -97,17 +99,18 @@ module srt_kalman_gain_tb;
       x_seen++;
     end
     if (rst_n && k_valid) begin
-      logic [723:0] v;
+      logic [727:0] v;
       v = vectors[k_seen];
-      if (k_seen < count && k_gain === v[722:525] && k_x === v[524:462] && k_tag === v[7:0]
+      if (k_seen < count && k_gain === v[722:525] && k_exponent === v[726:723]
+          && k_x === v[524:462] && k_tag === v[7:0]
           && k_state_l === v[196:71] && k_w === v[295:260] && k_q === v[441:422]
           && k_r === v[461:442] && cycle == issue_cycle[k_seen] + LATENCY_K) begin
         passed++;
       end else begin
         failed++;
         if (failed <= 10)
-          $display("FAIL k vector %0d: got %h x %h at %0d, expected %h x %h at %0d",
-                   k_seen, k_gain, k_x, cycle, v[722:525], v[524:462],
+          $display("FAIL k vector %0d: got %h ke %0d x %h at %0d, expected %h ke %0d x %h at %0d",
+                   k_seen, k_gain, k_exponent, k_x, cycle, v[722:525], v[726:723], v[524:462],
                    issue_cycle[k_seen] + LATENCY_K);
       end
       k_seen++;
@@ -136,7 +139,7 @@ module srt_kalman_gain_tb;
       vectors[i] = '1;
     $readmemh(vector_path, vectors);
     count = 0;
-    while (count < MAX_VECTORS && !vectors[count][723])
+    while (count < MAX_VECTORS && !vectors[count][727])
       count++;
 
     repeat (4) @(negedge clk);
@@ -147,7 +150,7 @@ module srt_kalman_gain_tb;
     // other words on the inputs between bins. The settings change only
     // with a bin, as the registers that feed them do.
     for (int i = 0; i < count; i++) begin
-      logic [723:0] v;
+      logic [727:0] v;
       v          = vectors[i];
       in_valid   = 1'b1;
       in_tag     = v[7:0];
