@@ -198,13 +198,13 @@ those.
    * - D19
      - A block that opens right after a dropped one reads rows that the
        dropped block's write-back has not finished, because a write lands
-       109 cycles after its bin enters.
+       111 cycles after its bin enters.
      - Serious
-     - A bin 0 less than ``115 - s j`` cycles after the last accepted bin j
+     - A bin 0 less than ``117 - s j`` cycles after the last accepted bin j
        (s = ``floor(8/ENGINES)``) is dropped and counted as a spacing error
        (D30). After a complete block the rows were written long before.
-     - Partition test ``tests/unit/carrier_check.py`` (restart at 1 and 115
-       cycles after a drop)
+     - Partition test ``tests/unit/carrier_check.py`` (a bin 0 one cycle
+       short of the restart distance after bin 5, and at it)
    * - D20
      - A carrier that starts late or returns from idle settles with the taps
        of the identity while Q has turned, and its first update broadcasts a
@@ -329,8 +329,8 @@ those.
      - Serious
      - Bin k of the next block enters at least s k cycles after its bin 0
        and bin k of the dropped block at least s (j - k) cycles before its
-       bin j, so a distance of ``115 - s j`` from bin j keeps every row 115
-       cycles from its write. Only a block that ends within its first 14
+       bin j, so a distance of ``117 - s j`` from bin j keeps every row 117
+       cycles from the entry of the bin that wrote it. Only a block that ends within its first 14
        bins at one engine holds a bin 0 back.
      - Bench run ``test=late_drop`` (drops at bins 2, 200, 247, 248, 251 and
        255); partition test ``tests/unit/carrier_check.py``

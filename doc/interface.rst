@@ -143,7 +143,7 @@ Bit   Name            Pulses when
 ===== =============== ======================================================
 0     ``ORDER``       A bin broke the bin order
 1     ``SPACING``     A bin came too soon, including a bin 0 less than
-                      ``115 - floor(8/ENGINES) j`` cycles after the last
+                      ``117 - floor(8/ENGINES) j`` cycles after the last
                       accepted bin j
 2     ``DROP``        An open block was dropped
 3     ``LATE_MODEL``  A model arrived while a block was open

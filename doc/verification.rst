@@ -238,10 +238,10 @@ late_drop        Case ``workload``: the settling block and one block from the
                  the second block with all 256 taps and its report in the
                  round, count one drop and raise no ``SPACING``. Then an early
                  drop in blocks of three bins, in which carrier 2 repeats bin 1.
-                 A lone bin 0 follows its bin 1 after 106 cycles and must be
-                 refused as ``SPACING``, and a full block follows after 107
+                 A lone bin 0 follows its bin 1 after 108 cycles and must be
+                 refused as ``SPACING``, and a full block follows after 109
                  cycles. The other carriers are dropped by the lone bin 0 and
-                 meet the full block 99 cycles after their bin 2, their own
+                 meet the full block 101 cycles after their bin 2, their own
                  restart distance. Every carrier must take that block in full.
 ================ ==================================================================
 
@@ -398,8 +398,10 @@ mutant checks need every run to pass, neither is judged.
 Restart rule
 ------------
 
-A bin 0 now waits ``115 - s j`` cycles after the last accepted bin j, where
-it waited 115 cycles after the last accepted bin of any dropped block.
+A bin 0 now waits ``117 - s j`` cycles after the last accepted bin j, where
+it waited 115 cycles after the last accepted bin of any dropped block. The
+comparison below was run with 115, before the gain's exponent added two
+cycles to the gain latency.
 ``late_drop`` and the partition check were run with the bench of this change
 on the RTL before the new rule (commit ``4ad307a``) and on the RTL with it
 (``3f9592f``). The partition check took the earlier ``srt_meas_in`` ahead of

@@ -60,7 +60,7 @@ module kangri_srt_tb;
 
   // A bin 0 outside a block waits RESTART_CYCLES - floor(8/ENGINES) j
   // cycles after the last accepted bin j
-  localparam int RESTART_CYCLES = 115;
+  localparam int RESTART_CYCLES = 117;
 
   // Cycles from a bin's meas_valid to its tap_valid, by ENGINES - 1
   localparam int TAP_LATENCY [4] = '{48, 44, 42, 42};
