@@ -102,6 +102,7 @@ CARRIER_PLACE_INPUTS     = $(CARRIER_STAMPS)/floorplan.hash \
                            flow/common/scan_stitch.tcl
 CARRIER_ROUTE_INPUTS     = $(CARRIER_STAMPS)/place.hash \
                            flow/srt_carrier/clock.tcl \
+                           flow/srt_carrier/sram_clock.tcl \
                            flow/srt_carrier/input_hold_eco.tcl \
                            flow/srt_carrier/global_route.tcl
 CARRIER_DROUTE_INPUTS    = $(CARRIER_STAMPS)/route.hash

@@ -7,7 +7,7 @@
 set ::clock_tree_built 1
 source $::env(CARRIER_SDC)
 
-estimate_parasitics -placement
+source $::env(CARRIER_FLOW)/sram_clock.tcl
 
 # Setup repair is bounded. The remaining misses are RTL stages that are
 # several hundred ps too deep, and an open-ended repair takes hours at this
