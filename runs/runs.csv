@@ -154,3 +154,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 143,2026-12-30,srt_carrier,1_synth,,,,,,43150,340247,6ca7841,innovation sum over two cycles; SLVT allowed in repair only
 143,2026-12-30,srt_carrier,3_place,-53.3,-690,,,,44058,,6ca7841,weighted congestion 1.179; worst scan_out[1] (scan_en free in the flow SDC)
 143,2026-12-30,srt_carrier,4_cts,-23.3,-89,,,,,,24d4316,setup repair 522 to 29 endpoints; 2043 cells to SLVT; hold repair stalled on SRAM write data pins and was bounded; second attempt lost with the machine
+145,2026-12-31,srt_carrier,1_synth,,,,,,43427,343465,3f9592f,restart rule from the last accepted bin; abc 1301 s
+145,2026-12-31,srt_carrier,4_cts,-47.1,-3090,-25.3,,,44632,,3f9592f,setup repair -93.3 to -47.1 ps at scan_out[0]; 2590 cells to SLVT; SRAM input hold stalled at -25.3 ps after 5245 buffers (bound)
+145,2026-12-31,srt_carrier,5_1_grt,,,,63,,,,3f9592f,GRT-0116: overflow M2 2 M3 37 M4 8 M5 16 all at the channel mouth of g_bank[1].g_word[1]; usage 33.90%; SRAM hold buffers; logs lost with the machine
+146,2026-12-31,kangri_srt,3_place,-4.4,,,,,689440,,3f9592f,on run 145's gpl views; round_sum +116.4 ps (ideal clocks); worst spine pair_sum[0][49]; boundary paths not judged on gpl views
