@@ -77,7 +77,7 @@ CARRIER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/srt_carrier/config.mk \
                WORK_HOME=$(CURDIR)/$(CARRIER_WORK) \
                FLOW_VARIANT=$(CARRIER_VARIANT) \
-               NUM_CORES=4 \
+               NUM_CORES=8 \
                DONT_USE_CELLS="$(CARRIER_DONT_USE)" \
                $(CARRIER_ARGS)
 
@@ -202,9 +202,10 @@ $(CARRIER_STAMPS)/route.done: $(CARRIER_STAMPS)/route.hash $(CARRIER_STAMPS)/pla
 	touch $@
 
 # Detailed routing is the longest stage and scales with threads, so it
-# runs on eight.
+# runs on twelve. Its peak memory is set by the die area, not the thread
+# count (run 144).
 $(CARRIER_STAMPS)/droute.done: $(CARRIER_STAMPS)/droute.hash $(CARRIER_STAMPS)/route.done
-	$(CARRIER_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CARRIER_ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(CARRIER_STAMPS)/final.done: $(CARRIER_STAMPS)/final.hash $(CARRIER_STAMPS)/droute.done
