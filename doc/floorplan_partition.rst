@@ -12,8 +12,8 @@ Carrier partition floorplan
 Design
 ======
 
-The carrier partition ``srt_carrier`` is a rectangle of 333.504 um by
-255.150 um, placed eight times at the top. Its six state SRAMs
+The carrier partition ``srt_carrier`` is a rectangle of 341.712 um by
+261.630 um, placed eight times at the top. Its six state SRAMs
 (``fakeregfile_128x64``) stand in one row along the north edge, each with a
 routing channel to its west. Standard cells fill the rest of the core.
 Carrier ports leave on the west edge below the macro row, and all spine-side
@@ -25,8 +25,8 @@ The table below summarizes the floorplan.
 ======================== ========================== ==========================
 Item                     Value                      Section
 ======================== ========================== ==========================
-Die                      333.504 x 255.150 um
-Core                     333.072 x 254.610 um       Outline
+Die                      341.712 x 261.630 um
+Core                     341.280 x 261.090 um       Outline
 Core utilization         53.0%                      Outline
 Macro row                6 x fakeregfile_128x64, R0 Macro row and channels
 Channel width            11.736 to 11.800 um        Macro row and channels
@@ -41,20 +41,22 @@ Outline
 The core holds the synthesized cells, with every plain flop counted as the
 scan flop that replaces it, and the six macros at 53% utilization and a
 width to height ratio of 1.3. The figures below come from the synthesis of
-run 140 (``make carrier-outline``).
+run 147 (``make carrier-outline``).
 
 ======================================== ================
 Quantity                                 Value
 ======================================== ================
-Standard cells                           342,532
-Cell area, scan flops counted            43,256.1 um2
+Standard cells                           361,060
+Cell area, scan flops counted            45,495.6 um2
 Macro area (6 x 8.36 x 33.6 um)          1,685.4 um2
-Core area at 53%                         84,795.2 um2
-Exact core at 1.3:1                      332.015 x 255.396 um
-Core on the placement grid               333.072 x 254.610 um
+Core area at 53%                         89,020.8 um2
+Exact core at 1.3:1                      340.187 x 261.682 um
+Core on the placement grid               341.280 x 261.090 um
 ======================================== ================
 
-Earlier outlines were derived in the same way: 231.984 x 177.390 um from
+Earlier outlines were derived in the same way: 333.504 x 255.150 um from
+342,532 cells for runs 140 to 146, before the gain took its common
+exponent, 231.984 x 177.390 um from
 160,628 cells for runs 134 to 138, before the Kalman update kept the
 factor of P, 194.832 x 149.310 um from
 108,079 cells for runs 020 to 132, before the mends of the faults at the
@@ -77,7 +79,7 @@ Macro row and channels
 
 The six macros are placed flush with the core's north edge in orientation
 R0, so that their pins face west. Macro i (in name order) has its origin at
-x = floor((0.216 + 11.8 + 20.16 i) / 0.144) x 0.144 um and y = 221.280 um,
+x = floor((0.216 + 11.8 + 20.16 i) / 0.144) x 0.144 um and y = 227.760 um,
 which gives the positions below. The 0.144 um grid keeps every macro on
 the same M3 and M5 track phase.
 
@@ -119,6 +121,12 @@ one channel to the next along the macro row, where no horizontal layer is
 free, and the global route took them round the macros. The SRAM clocks
 then arrived 40 to 75 ps later on the routes than in the placement
 estimate at FF, which the hold repair of the tree stage could not see.
+Once the tree is built, each gate is fed from the tree level whose
+arrival is 80 ps (SS) ahead of its own input, so that the SRAM clocks
+lead the registers that launch the SRAM inputs. Balanced with those
+registers, the gates left every write data pin several hold buffers short
+of the SRAM's 50 ps of hold, and the buffers filled the channel mouths
+(run 145: 63 global route overflows at one mouth).
 The tie cells of the macro inputs (the write masks) are placed beside
 their pins in the channel.
 
@@ -137,19 +145,19 @@ from bit 0 at the north end to their highest bit.
 ====== =================== ========================================================
 Edge   Span (um)           Ports, north to south
 ====== =================== ========================================================
-West   218.46 to 1.74      ``meas_valid``, ``meas_bin``, ``meas_data``, ``tap_valid``,
+West   224.89 to 1.79      ``meas_valid``, ``meas_bin``, ``meas_data``, ``tap_valid``,
                            ``tap_bin``, ``tap_data``
-East   253.88 to 128.36    ``mom_valid``, ``mom_complete``, ``mom_data``,
+East   260.36 to 131.58    ``mom_valid``, ``mom_complete``, ``mom_data``,
                            ``sts_event``, ``sts_init_busy``
-East   127.60              ``clk`` (mid-height of the edge)
-East   126.88 to 1.21      ``model_valid``, ``model_data``, ``cfg_q``, ``cfg_r``,
+East   130.81              ``clk`` (mid-height of the edge)
+East   130.09 to 1.26      ``model_valid``, ``model_data``, ``cfg_q``, ``cfg_r``,
                            ``cfg_rs``, ``cfg_p0``, ``cfg_kf_ctrl``, ``carrier_id``,
                            ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
                            ``scan_out``
 ====== =================== ========================================================
 
-The west pins stand about 1.49 um apart, the upper east pins 0.56 um and
-the lower east pins 0.47 um (run 140's floorplan). The west edge stays
+The west pins stand about 1.54 um apart, the upper east pins 0.57 um and
+the lower east pins 0.48 um (run 147's floorplan). The west edge stays
 below the macro row, whose M4 blockage reaches the core's north edge.
 
 Power grid
