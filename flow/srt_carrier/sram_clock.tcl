@@ -1,18 +1,22 @@
 # ============================================================================
-# sram_clock.tcl : SRAM clock gates fed from an earlier tree level
+# sram_clock.tcl : SRAM clocks ahead of the registers
 # ============================================================================
 
-# The tree builder balances each SRAM clock gate's input with the register
-# clock pins, so the SRAM clock came one gate and one channel wire after
-# the registers that launch the SRAM inputs. With the SRAM's own 50 ps of
-# hold, every write data pin then needed several hold buffers, and in run
-# 145 5,245 of them filled the channel mouths, where the global route
-# overflowed. Each gate is therefore moved up the tree, one clock buffer
-# at a time, until its input arrives SRAM_CLOCK_ADVANCE ps (slow corner)
-# before it did. The SRAM write paths give up the same time, and the read
-# data reach their registers that much earlier.
+# The tree builder gives the twelve SRAM clock gates a tree of their own and
+# delays it by a chain of buffers until the SRAM clock pins meet the
+# register mean (run 147: 486 ps against 496 ps at SS, 271 against 264 ps
+# at FF). The SRAM inputs then need all of the SRAM's 50 ps of hold from
+# their data paths, and in run 145 5,245 hold buffers on the write data
+# filled the channel mouths, where the global route overflowed. Buffers of
+# that chain are therefore taken out, those with the shortest joined wire
+# first, until SRAM_CLOCK_ADVANCE ps (SS) of its delay is gone. On run
+# 147's tree four buffers (110 ps at SS, 46 ps at FF) left the write data
+# 11.7 ps of hold before the flow's margins, so a fifth goes too. The SRAM
+# write paths and clock gate enables give up the same time (the enables
+# kept 589 ps of setup), and the read data reach their registers that
+# much earlier.
 if {![info exists ::env(SRAM_CLOCK_ADVANCE)]} {
-  set ::env(SRAM_CLOCK_ADVANCE) 80
+  set ::env(SRAM_CLOCK_ADVANCE) 130
 }
 
 proc pin_arrivals {pin} {
@@ -20,60 +24,80 @@ proc pin_arrivals {pin} {
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
+proc pin_location {pin} {
+  return [[sta::sta_to_db_pin $pin] getAvgXY]
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 
-set moves {}
-foreach macro_pin [get_pins -hierarchical {*/u_macro/wclk */u_macro/rclk}] {
-  set gated_net [get_nets -of_objects $macro_pin]
-  set gate_out  [get_pins -of_objects $gated_net -filter "direction==output"]
-  if {[llength $gate_out] != 1} {
-    utl::warn FLW 914 "No clock gate drives [get_full_name $macro_pin]."
-    continue
-  }
-  set gate      [get_cells -of_objects $gate_out]
-  set gate_clk  [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
-  set own       [get_property $gate_clk arrival_max_rise]
-  set before    [pin_arrivals $macro_pin]
-
-  # Walk up through clock buffers only
-  set target ""
-  set net [get_nets -of_objects $gate_clk]
-  while {1} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-      break
-    }
-    set buffer [get_cells -of_objects $driver]
-    if {![string match BUF* [get_property $buffer ref_name]]} {
-      break
-    }
-    set buffer_in [get_pins -of_objects $buffer -filter "direction==input"]
-    set net [get_nets -of_objects $buffer_in]
-    if {$own - [get_property $buffer_in arrival_max_rise] >= $::env(SRAM_CLOCK_ADVANCE)} {
-      set target $net
-      break
-    }
-  }
-
-  if {$target eq ""} {
-    utl::warn FLW 911 "No tree level $::env(SRAM_CLOCK_ADVANCE) ps ahead of [get_full_name $gate_clk]."
-    continue
-  }
-  lappend moves [list $macro_pin $gate_clk $target $before]
+set macro_pins [get_pins -hierarchical {*/u_macro/wclk */u_macro/rclk}]
+set before {}
+foreach macro_pin $macro_pins {
+  lappend before [pin_arrivals $macro_pin]
 }
 
-# Reconnection
-foreach move $moves {
-  lassign $move macro_pin gate_clk target before
-  set iterm [sta::sta_to_db_pin $gate_clk]
-  $iterm disconnect
-  $iterm connect [sta::sta_to_db_net $target]
+# Chain buffers above the first SRAM gate: one load, fed by a net with one
+# load, so that taking one out changes no other branch
+set macro_pin [lindex $macro_pins 0]
+set gate_out  [get_pins -of_objects [get_nets -of_objects $macro_pin] -filter "direction==output"]
+set gate      [get_cells -of_objects $gate_out]
+set pin       [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
+set chain {}
+while {1} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    break
+  }
+  set buffer [get_cells -of_objects $driver]
+  if {![string match BUF* [get_property $buffer ref_name]]} {
+    break
+  }
+  set buffer_in  [get_pins -of_objects $buffer -filter "direction==input"]
+  set loads_out  [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
+  set loads_in   [get_pins -of_objects [get_nets -of_objects $buffer_in] -filter "direction==input"]
+  if {[llength $loads_out] == 1 && [llength $loads_in] == 1} {
+    set feed [get_pins -quiet -of_objects [get_nets -of_objects $buffer_in] -filter "direction==output"]
+    if {[llength $feed] == 1} {
+      lassign [pin_location $feed] found x0 y0
+      lassign [pin_location [lindex $loads_out 0]] found x1 y1
+      set joined [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set delay [expr {[get_property [lindex $loads_out 0] arrival_max_rise] - [get_property $buffer_in arrival_max_rise]}]
+      lappend chain [list $joined $delay $buffer]
+    }
+  }
+  set pin $buffer_in
+}
+
+# Removal
+set removed 0
+set taken 0.0
+foreach entry [lsort -integer -index 0 $chain] {
+  if {$taken >= $::env(SRAM_CLOCK_ADVANCE)} {
+    break
+  }
+  lassign $entry joined delay buffer
+  set inst    [sta::sta_to_db_inst $buffer]
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  utl::info FLW 912 "SRAM clock chain: [$inst getName] taken out, [format %.1f $delay] ps, joined wire [format %.1f [ord::dbu_to_microns $joined]] um."
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  set taken [expr {$taken + $delay}]
+  incr removed
+}
+if {$taken < $::env(SRAM_CLOCK_ADVANCE)} {
+  utl::warn FLW 911 "SRAM clock chain: [format %.1f $taken] ps taken out, short of $::env(SRAM_CLOCK_ADVANCE) ps."
 }
 estimate_parasitics -placement
 
-foreach move $moves {
-  lassign $move macro_pin gate_clk target before
-  utl::info FLW 912 "[get_full_name $macro_pin] on [get_full_name $target]: slow / fast arrival $before before, [pin_arrivals $macro_pin] after."
+foreach macro_pin $macro_pins arrivals $before {
+  utl::info FLW 913 "[get_full_name $macro_pin]: slow / fast arrival $arrivals before, [pin_arrivals $macro_pin] after."
 }
-utl::info FLW 913 "SRAM clock gates moved up the tree: [llength $moves]."
+utl::info FLW 914 "SRAM clock chain buffers taken out: $removed."

@@ -197,11 +197,11 @@ produced it.
 | Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in both modes, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123 | 125 (run 123 with 023), `b482584` |
 | Partition clock offset from the top's registers | 20 ps | -19.6 to +7.9 ps SS, +9.9 to +34.2 ps FF (both modes); run 123 before the edge nets were joined: -4.6 to -32.0 ps SS, +0.6 to +25.0 ps FF | 125 (run 123 with 023), `b482584` |
 | Partition budgets in eight contexts | all met | 24 groups over at SS func, 26 at FF func, 38 at SS shift, 40 at FF shift (`meas_*`, `mom_*`, `sts_*`, `model_*`, `cfg_*`, `scan_*`); run 123 before the edge nets were joined: 24, 31, 38, 45 | 125 (run 123 with 023), `b482584` |
-| Model loop | 48 cycles | 45 cycles by the gap search (bench `loop`), at most 48 over all runs (the poll of `FIT_COUNT` reads 50, 5 of them its own read); the RTL of the layouts: 40, at most 43 | bench, `6ca7841` (`0b06cd8`) |
-| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `6ca7841` |
-| Bench runs | every run | 24 of 26 (12 runs of the design's bench and 14 more; the two second-order runs stop inside the input's dead zone, step sums -17 and -41 LSB, listed); tap latency 48 cycles | bench, `6ca7841` |
-| Four-state check | no control output unknown, responses low in reset | pass, 4 of 4 starts | `scripts/four_state.sh`, `6ca7841` |
-| Reference model against the float model | 0.008 rad, 4 LSB | every case within 0.0056 rad and 3.27 LSB (`small_r`); 19 of 522 runs over a grid of q, r, rs and p0 outside, all at rs = 0xFFFFF, where the 10-bit port words alone give 0.0053 to 0.0078 rad | model tests, `9c58d2b` |
+| Model loop | 48 cycles | 45 cycles by the gap search (bench `loop`), at most 48 over all runs (the poll of `FIT_COUNT` reads 50, 5 of them its own read); the RTL of the layouts: 40, at most 43 | bench, `ecff0fb` (`0b06cd8`) |
+| Block cycles x engines | 2,048 | 2,048 | bench `workload`, `ecff0fb` |
+| Bench runs | every run | 25 of 27 (12 runs of the design's bench and 15 more; the two second-order runs stop inside the input's dead zone, step sums -17 and -41 LSB, listed); tap latency 48 cycles | bench, `ecff0fb` |
+| Four-state check | no control output unknown, responses low in reset | pass, 4 of 4 starts | `scripts/four_state.sh`, `ecff0fb` |
+| Reference model against the float model | 0.008 rad, 4 LSB | at the reset rs over sources 1 to 400: 0.0080 rad and 4.22 LSB, with sources 45, 167, 396 and 306 at 4.09 to 4.22 LSB (port floor within the bound; listed miss); q = r = 1 LSB at rs = 0xFFFFF over sources 1 to 200: 0.0107 rad and 5.09 LSB, 64 outside, 26 of them with the port floor outside too; a fixed output Stokes vector at q = r = 1 LSB and rs = 0xFFFFF: 0.0086 to 0.0336 rad (listed miss) | model sweep (`doc/model.rst`, Limits), `57c24fa` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | 115, `215162e` |
 | SLVT share per level | 28% | 0% at both levels (LVT only) | `check_slvt`, 022 and 119 |
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
