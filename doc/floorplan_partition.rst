@@ -121,12 +121,15 @@ one channel to the next along the macro row, where no horizontal layer is
 free, and the global route took them round the macros. The SRAM clocks
 then arrived 40 to 75 ps later on the routes than in the placement
 estimate at FF, which the hold repair of the tree stage could not see.
-Once the tree is built, each gate is fed from the tree level whose
-arrival is 80 ps (SS) ahead of its own input, so that the SRAM clocks
-lead the registers that launch the SRAM inputs. Balanced with those
-registers, the gates left every write data pin several hold buffers short
-of the SRAM's 50 ps of hold, and the buffers filled the channel mouths
-(run 145: 63 global route overflows at one mouth).
+The tree builder gives the twelve gates a tree of their own, delayed by
+a chain of buffers until the SRAM clock pins meet the register mean. Once
+the tree is built, buffers of that chain are taken out until 130 ps (SS)
+of its delay is gone (``flow/srt_carrier/sram_clock.tcl``), so that the
+SRAM clocks lead the registers that launch the SRAM inputs by about
+110 ps at SS and 50 ps at FF (run 147). Balanced with those registers,
+the gates left every write data pin several hold buffers short of the
+SRAM's 50 ps of hold, and the buffers filled the channel mouths (run 145:
+63 global route overflows at one mouth; run 147: none).
 The tie cells of the macro inputs (the write masks) are placed beside
 their pins in the channel.
 
