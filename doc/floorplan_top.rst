@@ -22,15 +22,15 @@ spine logic (``srt_spine``) is flat and is placed in the spine column and
 the channels. Signals route on M2 to M7, and the supply grid uses M6 to M9
 above the partitions, which route up to M5.
 
-The table below summarizes the floorplan for the abstract of 333.504 x
-255.150 um. Every size follows the abstract, which the flow reads by query
+The table below summarizes the floorplan for the abstract of 341.712 x
+261.630 um (run 148). Every size follows the abstract, which the flow reads by query
 (``flow/kangri_srt/floorplan_size.tcl``).
 
 ======================== ============================ ======================
 Item                     Value                        Section
 ======================== ============================ ======================
-Die                      718.848 x 1047.870 um        Outline
-Partition origins        x 10.800 (R0), 374.544 (MY)  Outline
+Die                      735.264 x 1073.790 um        Outline
+Partition origins        x 10.800 (R0), 382.752 (MY)  Outline
 Spine column             30.240 um                    Spine column
 Edge channels            10.800 um west and east      Channels
 North, south channels    10.800 um, 4.320 um          Channels
@@ -53,12 +53,12 @@ its grid.
 Quantity             Rule                                         Value (um)
 ==================== ============================================ =========================
 West column x        edge channel                                 10.800
-Spine column x       west x + W                                   344.304
-East column x        spine x + spine width                        374.544
-Die width            east x + W + edge channel                    718.848
+Spine column x       west x + W                                   352.512
+East column x        spine x + spine width                        382.752
+Die width            east x + W + edge channel                    735.264
 Row 0 y              south channel                                4.320
-Rows 1 to 3 y        row below + H + 2.16                         263.520, 522.720, 781.920
-Die height           row 3 y + H + north channel                  1047.870
+Rows 1 to 3 y        row below + H + 2.16                         270.000, 535.680, 801.360
+Die height           row 3 y + H + north channel                  1073.790
 ==================== ============================================ =========================
 
 Rounding to the 2.16 um grid widens each channel between rows to 4.05 um.

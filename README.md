@@ -145,9 +145,12 @@ produced it.
 | Spine cells, synthesized | 42,000 (1.5 x 28,000) | 54,177 with the fit changes (53,491 in run 108) | 117 pass 3, `990bef0` |
 | Partition WNS at placement, SS | -62 ps | +1.4 ps with every RTL flop kept | 022, `5cf0e17` |
 | Partition cells, synthesized, mended RTL | 72,000 | 160,634 cells, 20,867 um2 (every cell; run 018: 108,085, 14,685 um2) | 134, `0b06cd8` |
-| Partition cells, synthesized, factored Kalman update | 72,000 | 339,503 cells, 43,029 um2 for the present RTL (run 141, not placed); run 140: 341,101 cells, 43,163 um2 with the units sharing their multipliers (Kalman engine 33,500 um2); run 138 before the sharing: 612,039 cells, 76,994 um2 | 141, `39b6277`; 140, `83b0ca7` |
-| Partition outline, factored Kalman update | 53% at 1.3:1 | 333.504 x 255.150 um | 140, `83b0ca7` |
-| Partition WNS at placement, SS, factored Kalman update | -62 ps | -275.4 ps (TNS -124.2 ns), 1,390 of 1,394 failing endpoints in the gain unit; global placement's weighted congestion 1.156, over its target; not routed | 140, `83b0ca7` |
+| Partition cells, synthesized, present RTL | 72,000 | 361,066 cells, 45,458 um2 (Kalman engine 35,800 um2); run 145 before the gain's exponent: 343,465 cells, 43,427 um2; run 138 before the units shared their multipliers: 612,039 cells | 147, `ecff0fb`; 145, `3f9592f` |
+| Partition outline, present RTL | 53% at 1.3:1 | 341.712 x 261.630 um (52.95%) | 147, `e684186` |
+| Partition after the tree, present RTL | 0 ps | setup -56.4 ps (722 endpoints, TNS -11.7 ns), every failing endpoint in the gain unit; hold -21.5 ps with the flow's 25 ps margin, on one scan input where the repair stalled at its bound (5,556 buffers); SRAM clocks 108 ps (SS) and 54 ps (FF) ahead of the register mean | 147, `dd0a394` |
+| Partition global route, present RTL | 0 overflow | 0 overflow (33.79%, M2 56.24%), 2,525,007 um; run 145 with the SRAM clocks balanced to the registers: 63 at one SRAM channel mouth | 147, `dd0a394`; 145, `3f9592f` |
+| Top at placement, present RTL | 0 ps | round sum +80.9 ps (ideal clocks, run 147's placed partition views; run 146: +116.4 ps); spine paths to the partitions not judged on placed views | 148, `dd0a394`; 146, `3f9592f` |
+| Top after the tree on the partition's tree views, present RTL | 0 ps | setup -141.9 ps (122 endpoints, TNS -7.9 ns) from `carrier_mask[4]` into `u_moment_sum/pair_sum[0][49]`, a wire of 430 ps along the 1,074 um die; hold met at its 10 ps margin with 7,156 buffers; die 735.264 x 1073.790 um | 148, `dd0a394` |
 | Partition outline, mended RTL | 53% at 1.3:1 | 231.984 x 177.390 um | 134, `0b06cd8` |
 | Partition WNS at placement, SS, mended RTL | -62 ps | +15.6 ps (run 133 before the carry-save rows: -328.2 ps, 102 endpoints) | 134, `0b06cd8` |
 | Partition global route, mended RTL | 0 overflow, 0 ps | 0 overflow (29.15%); setup -24.2 ps (TNS -807 ps) after repair, in the tap generator | 134, `0b06cd8` |
@@ -192,7 +195,7 @@ produced it.
 | Top detailed route | 0 violations | 0 violations on run 023's views (28 passes, 3 h 38 min, 22.9 GB, 18 passes on one patch of the column's edge); run 119: 17 passes, 1 h 56 min, 24.1 GB | 121, `e193821` |
 | Top routed ECO | no miss left | on run 121's routed database, judged on its SPEF: clock step, then setup -94.5 ps and hold -23.9 ps before repair, 29 slew misses; after repair, before routing: setup +0.03 ps, hold +8.19 ps, no slew miss; 658 hold buffers, 2,635 nets routed again (7 passes, 1 h 24 min, 26.3 GB), and the 196 nets it left open routed in a second stage (42 min); sign-off then reads the misses in the rows above | 123, `860d9e8` |
 | Top routed ECO on the corrected views | no miss left | not routed: runs 127 to 129 stalled in detailed route after DRT-1231 (726 markers after 10 passes of the retry in runs 128 and 129, which read the same counts); repair on run 130's views with the top's own `meas_*` hold buffers removed: setup +1.03 ps, hold -6.46 ps at FF on the estimate (run 128 on run 023's views: +0.70, -4.56 ps) | 129 `fae81f2`, 130 `3da2a3f` |
-| Top die | from the partitions and channels | 718.848 x 1047.870 um by the top floorplan's rules for the outline of run 140, not yet placed; runs 136 and 137: 515.808 x 736.830 um; routed runs 119 to 123: 441.50 x 624.51 um (275,724 um2) | top floorplan rules, `45b1aae` |
+| Top die | from the partitions and channels | 735.264 x 1073.790 um for the present partition outline (run 148, `dd0a394`); runs 136 and 137: 515.808 x 736.830 um; routed runs 119 to 123: 441.50 x 624.51 um (275,724 um2) | top floorplan rules, `45b1aae` |
 | Flat setup, SS func | 0 ps | -35.3 ps (spine, as sign-off); run 119: -67.6 ps | 125 (run 123 with 023), `b482584` |
 | Flat hold, SS / FF | 0 ps | -17.2 / -5.5 ps in both modes, on the partition outputs into `u_moment_sum`; before the nets across the partitions' edges were joined, flat timing had read -72.6 / -41.1 ps on run 123 | 125 (run 123 with 023), `b482584` |
 | Partition clock offset from the top's registers | 20 ps | -19.6 to +7.9 ps SS, +9.9 to +34.2 ps FF (both modes); run 123 before the edge nets were joined: -4.6 to -32.0 ps SS, +0.6 to +25.0 ps FF | 125 (run 123 with 023), `b482584` |
