@@ -7,11 +7,20 @@
 # tree stage's did on an SRAM data pin (run 143), and neither an iteration
 # nor a pass count ends it. The call therefore also bounds the buffers it
 # may add, at 1.5% of the cells, and the resizer's error at the bound
-# (RSZ-0060) is caught so that the stage goes on.
+# (RSZ-0060) is caught so that the stage goes on. Its setup repair runs
+# alone and is bounded at 300 iterations: in run 147 it took about 10 s
+# an iteration on 2,363 failing endpoints of the gain unit and had
+# reached -35.9 ps after 750, which only the gain unit's RTL can close.
 rename repair_timing_helper stock_repair_timing_helper
 
 proc repair_timing_helper {args} {
-  if {[catch {stock_repair_timing_helper {*}$args -max_buffer_percent 1.5} message]} {
+  if {"-setup" ni $args && "-hold" ni $args} {
+    repair_timing_helper -setup {*}$args
+    repair_timing_helper -hold {*}$args
+    return
+  }
+  set bound [expr {"-setup" in $args ? "-max_iterations 300" : "-max_buffer_percent 1.5"}]
+  if {[catch {stock_repair_timing_helper {*}$args {*}$bound} message]} {
     utl::warn FLW 910 "Repair on the global routes stopped: $message"
   }
 }
