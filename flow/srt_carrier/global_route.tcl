@@ -8,9 +8,10 @@
 # nor a pass count ends it. The call therefore also bounds the buffers it
 # may add, at 1.5% of the cells, and the resizer's error at the bound
 # (RSZ-0060) is caught so that the stage goes on. Its setup repair runs
-# alone and is bounded at 300 iterations: in run 147 it took about 10 s
-# an iteration on 2,363 failing endpoints of the gain unit and had
-# reached -35.9 ps after 750, which only the gain unit's RTL can close.
+# alone and is bounded at 300 iterations: in run 147 it had run 750
+# iterations in about 15 minutes on 2,363 failing endpoints of the gain
+# unit, -66.9 ps to -35.9 ps, with no end in sight, and those endpoints
+# need the gain unit's RTL stages shortened.
 rename repair_timing_helper stock_repair_timing_helper
 
 proc repair_timing_helper {args} {
