@@ -164,3 +164,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 147,2026-12-31,srt_carrier,5_1_grt,,,,0,,,,dd0a394,0 overflow 33.79% (M2 56.24%) 2525007 um; pin access 672 s on 8 threads
 148,2026-12-31,kangri_srt,3_place,80.9,,,,,723928,56396,dd0a394,on run 147's placed views; round_sum +80.9 ps ideal clocks; die 735.264 x 1073.790 um; congestion 0.9917
 148,2026-12-31,kangri_srt,4_cts,-141.9,-7937,7.0,,,,,dd0a394,on run 147's tree views; carrier_mask[4] into pair_sum[0][49] along the taller die; 7156 hold buffers
+148,2026-12-31,kangri_srt,5_1_grt,-40.3,-14462,10.0,0,,,,dd0a394,on run 147's tree views; 5.96%; worst u_carrier6/meas_data[25] (637 endpoints); 5023 hold buffers; not routed

@@ -22,9 +22,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The design is not signed off. Its present RTL mends five faults at the
-ports, each with a test that failed before the mend (specification,
-section RTL freeze; review table, D13 and D20 to D29):
+The design is not signed off, and the present RTL has no finished
+layout. The RTL mends seven faults, each with a test that failed before
+the mend (specification, section RTL freeze; review table, D13 and D20 to
+D32):
 
 - An AXI reset that met a core reset left BVALID and RVALID high and
   the old p0 in the first rows, because `axi_clk` stopped in a core
@@ -40,96 +41,96 @@ section RTL freeze; review table, D13 and D20 to D29):
   Each partition now keeps a reference rotation, and every bin a small
   deviation from it (`07dca47` to `fcdae48`, reviewed as D20 to D25).
 - Small measurement noise settings took the tracker off its error bound
-  (`KF_R` = 0x00100 with some sources) or made it diverge (`KF_Q` =
-  `KF_R` = 1 LSB, 1.28 rad from the float model), because a covariance
-  stored in Q20 cannot hold the small eigenvalues that such settings leave
-  beside a large one, and the covariance update and its guard lost them.
-  The state now holds the Cholesky factor of P, the gain comes from the
-  exact adjugate of S at one 28-bit scale, and the covariance from the
-  Joseph form, factored again; the Stokes map hands w instead of a
-  saturated ra (`86175f6` to `da301b7`).
+  or made it diverge, because a covariance stored in Q20 cannot hold the
+  small eigenvalues that such settings leave beside a large one. The
+  state now holds the Cholesky factor of P, the gain comes from the
+  exact adjugate of S, and the covariance from the Joseph form, factored
+  again (`86175f6` to `da301b7`).
+- A block dropped late in its own block made the partition refuse the
+  next block, which came on time, because a bin 0 was refused for a fixed
+  115 cycles after the last accepted bin of a dropped block. A bin 0 is
+  now refused only while fewer than `117 - s j` cycles have passed since
+  the last accepted bin j (s the bin spacing), so only a drop within the
+  first bins of a block delays the next one (`3f9592f`, `ecff0fb`; D30,
+  D31; bench run `late_drop`).
+- The gain K saturated at q = r = 1 LSB with rs at the top of its range,
+  where an entry of K reaches -2.07 against the +-2 of its 22 bits. K now
+  leaves the gain unit as a 22-bit mantissa with a common exponent of 0
+  to 12, applied by shifts in the covariance update (`f2d4e53`; D32; model
+  tests and the gain unit's bench with 242 large-gain vectors).
 
-The present RTL (commit `6ca7841`) passes 24 of the 26 bench runs (the
-binary that `tests/run_bench.sh` builds, every run started from it); the
-two second-order runs fail on their step sums (-17 and -41 LSB against
-1 LSB) and stay listed misses. Every tap of every run matches the bench's
-own reference and the case files bit for bit. The model loop is 45 cycles
-by the `loop` run's gap search and at most 48 in the other runs, and the
-tap latency is 48 cycles at `ENGINES` = 1. The gain unit's bench (20,200
-vectors) and the partition check (`tests/unit/carrier_check.py`) pass on
-`6ca7841`, as does the four-state check (4 of 4 starts). The covariance
-unit's bench (20,824 and 4,000 pivot records) passed on `39b6277`, and
-that unit has not changed since. The unit benches of the Stokes map,
-the tap generator, the moments, the model evaluation and the bench's
-reference passed on `da301b7` and were not run again, since their RTL has
-not changed.
+Two faults of the reference model's precision stay open as listed misses
+(pending item `model_bound`, review finding D33), with their causes in
+`doc/model.rst`, Limits. At the reset rs, sources 45 (q = 0x100, r = 1
+LSB) and 167, 396 and 306 (q = r = 1 LSB) leave the bound by 0.09 to
+0.22 tap LSB (4.09 to 4.22 LSB against 4) with a port floor within it,
+from the 12-bit tap words and the Q10 w. A bin whose output Stokes vector
+stays fixed lies 0.0086 to 0.0336 rad from the float filter at q = r =
+1 LSB and rs = 0xFFFFF, because the Q19 factor in the state rounds the
+column of the large eigenvalue by more than the small eigenvalues.
 
-The factored update's two units share their multipliers over each bin's
-8 cycles: the gain unit keeps its x result at 24 cycles and its K at 32,
-and the covariance unit moves each bin onto an 8-cycle phase and takes 71
-cycles, so a bin's write-back lands 109 cycles after it enters and a
-block after a dropped one restarts 115 cycles after its last bin. The
-present RTL (commit `6ca7841`, the innovation's sum split over two cycles)
-synthesizes to 340,247 cells (43,150 um2, run 143), against 612,039
-cells before the sharing (run 138) and 160,634 cells before the factored
-update (run 134), and its outline at 53% is 333.504 x 255.150 um. That is
-4.7 times the size target. Synthesis maps to LVT, and from placement on
-the repair may swap cells to SLVT (specification, threshold voltage).
+The present RTL (commit `ecff0fb`) passes 25 of the 27 bench runs
+(`tests/run_bench.sh`); the two second-order runs fail on their step sums
+(-17 and -41 LSB against 1 LSB) and stay listed misses. Every tap of every
+run matches the bench's own reference and the case files bit for bit.
+The model loop is 45 cycles by the `loop` run's gap search and at most 48
+in the other runs, and the tap latency is 48 cycles at `ENGINES` = 1. On
+the same commit the model tests pass (71, and the 2 listed misses fail as
+expected), the four-state check passes (4 of 4 starts), the partition
+check (`tests/unit/carrier_check.py`) passes at `ENGINES` = 1, 2, 3 and 4,
+and the gain and covariance unit benches pass (20,442 gain vectors, among
+them 242 large-gain ones, and 26,074 covariance records). The unit
+benches of the Stokes map, the tap generator, the moments, the model
+evaluation and the bench's reference passed on `da301b7` and were not
+run again, since their RTL has not changed.
 
-Run 143 took the present RTL through placement (WNS -53.3 ps at SS, TNS
--0.69 ns, against -246.2 ps and -31.7 ns in run 142 before the
-innovation's split) and the clock tree, whose setup repair left -23.3 ps
-on the functional timing of `scan_out[0]` (29 endpoints, -89 ps) with
-2,043 cells swapped to SLVT. The carrier inputs now get their hold steps
-in the clock stage, and the hold repairs of the clock and global route
-stages are bounded, because the resizer stalls on some pins for
-thousands of iterations (runs 142 and 143). The partition cannot be
-routed on this machine: the detailed router keeps every worker of a batch,
-a quarter of the die's tiles, until the batch ends, and on the present
-partition its first pass had reached 33 GB at 13% of the tiles with no
-batch ended (run 144); run 135 at 146,340 cells peaked at 45.3 GB. A
-machine with 64 GB or more, or swap space, is needed for the route.
+The gain unit keeps its x result at 24 cycles and its K at 34, and the
+covariance unit takes 71 cycles, so a bin's write-back lands 111 cycles
+after it enters. The present RTL synthesizes to 361,066 cells (45,458 um2,
+run 147), of which the Kalman engine is 35,800 um2, against 343,465 cells
+before the gain's exponent (run 145) and 160,634 before the factored
+update (run 134). Its outline at 53% is 341.712 x 261.630 um, and the
+cell count is 5 times the size target. Synthesis maps to LVT, and from
+placement on the repair may swap cells to SLVT (specification, threshold
+voltage).
+
+Run 147 takes the present RTL through the tree and global route on 8
+threads. The tree builder had balanced the SRAM clocks with the
+registers, so the SRAM inputs met the SRAM's 50 ps of hold from their
+data paths alone, and in run 145 their hold buffers filled the channel
+mouths, where 63 global route overflows stood. Five buffers are now taken
+out of the SRAM gates' delay chain after the tree
+(`flow/srt_carrier/sram_clock.tcl`), which puts the SRAM clocks 108 ps
+(SS) and 54 ps (FF) ahead of the register mean, and the global route has
+no overflow (33.79% of resources). After the tree, setup misses by
+56.4 ps (722 endpoints, every one in the gain unit, whose stages the
+common exponent deepened), and the hold repair stalls at -21.5 ps on one
+scan input within its margin. The detailed route of the present
+partition needs more memory than the machine's 47 GB (run 144); DRT147.
+The top of run 148, on run 147's tree views, misses setup by 141.9 ps
+after its tree, from `carrier_mask` into the row pair sums along the
+taller die (1,074 um), and holds at its margin.
+
+The last finished layouts are of commit `96c9e1e`, the RTL of the first
+four mends with the earlier Kalman update, and neither level signs off.
+The partition (run 135) is routed, repaired on its routed extraction
+(`5558e6c`) and judged in a whole sign-off run: setup misses by 2.2 ps at
+SS on four input paths (`meas_data[46]`); size, bench, coverage and
+mutants stay open on their listed rows; LVS, equivalence, `rtl`, clocks,
+SDC, crossings, corners, parasitics, power (43.11 mW), IR drop (0.36%),
+routing and DRC (87 of 432 windows) pass; the verdict is SIGNOFF FAIL.
+The top (run 137, `9b05cd1`) was judged only with `--only`: setup
+-40.4 ps at SS (`u_model_fit/round_select[8]` into the fit's round sum,
+and 289 `meas_*` inputs into the partition pins to -26.8 ps), hold
+-1.5 ps at FF, and `electrical` fails on two slew pins. Flat timing was
+last run on runs 135 and 136 at SS in the functional mode: -55.4 ps, with
+22 port groups over the partition's budgets.
+
 `make ci` was last run from a clean clone of `39b6277`: both levels'
-benches (the second-order runs on their listed rows), the model tests (68
-pass), the partition's synthesis, floorplan, global placement (weighted
-congestion 1.175, over the placer's target), its early views and its
-`--early` sign-off (placement passes) completed; the top's floorplan and
-the steps after it were not judged.
-
-The reference model's test of the mend runs `KF_R` = 0x00100, `KF_Q` =
-`KF_R` = 1 LSB and `KF_Q` = 0x00100 with `KF_R` = 1 LSB on five sources
-(`test_small_measurement_noise`, which fails on the model before the
-mend: 1.75 rad), and the corners of q, r and p0 (`test_setting_corners`).
-Over sources 1 to 43 and 71 these three settings stay within 0.0069 rad
-and 3.82 LSB of the float model.
-
-The layouts are of commit `96c9e1e`, the RTL of the first four mends
-with the earlier Kalman update (the guard of step E15); the present RTL
-has not been laid out, and neither level signs off. The partition
-(run 135) is routed, repaired on its routed extraction and judged in a
-whole sign-off run (`signoff run --record`): setup misses by 2.2 ps at SS
-on four input paths (`meas_data[46]` into `u_meas_in/bin_data[46]`,
-where the flow read +2.46 ps); size (146,340 cells, buffers and ties
-aside, against 72,000), bench, coverage and mutants stay open on their
-listed rows; LVS, equivalence, `rtl`, clocks, SDC, crossings, corners,
-parasitics, power (43.11 mW), IR drop (0.36%), routing and DRC (87 of
-432 windows) pass; gate-level runs pass but for the second-order runs;
-the verdict is SIGNOFF FAIL on slack and on a stale pending row of
-`electrical`, since removed. The top was laid out again (run 137) on
-partition views whose blockages cover the whole outline, so that its
-tree-stage and routed LEFs are one file, and its routed ECO routed every
-net again to 0 markers (run 136: 392). Its sign-off run (`--only`,
-without DRC, LVS, the benches, power and the project checks, so no
-verdict) reads setup -40.4 ps at SS (from `u_model_fit/round_select[8]`
-into the fit's round sum, 16 endpoints, and 289 `meas_*` inputs into the
-partition pins to -26.8 ps), the carrier mask paths met by 53.4 ps (run
-136: -55.4 ps), hold -1.5 ps at FF (12 endpoints) and met at TT and SS,
-passes `macros`, routing, parasitics, clocks, SDC and placement, and
-fails `electrical` on two slew pins behind a buffer of its ECO. Flat
-timing was last run on runs 135 and 136 at SS in the functional mode:
--55.4 ps, -39.6 ps at the partition edges, partition clocks up to 22.9 ps
-from the top's register mean against 20 ps and 22 port groups over the
-partition's budgets.
+benches (the second-order runs on their listed rows), the model tests, the
+partition's synthesis, floorplan, global placement, its early views and
+its `--early` sign-off (placement passes) completed; the top's floorplan
+and the steps after it were not judged.
 
 The routed layouts of the earlier RTL (before `b9d1c74`), the partition of
 runs 023 and 130 and the top of run 123, keep their records in `runs/`;
@@ -151,6 +152,7 @@ produced it.
 | Partition global route, present RTL | 0 overflow | 0 overflow (33.79%, M2 56.24%), 2,525,007 um; run 145 with the SRAM clocks balanced to the registers: 63 at one SRAM channel mouth | 147, `dd0a394`; 145, `3f9592f` |
 | Top at placement, present RTL | 0 ps | round sum +80.9 ps (ideal clocks, run 147's placed partition views; run 146: +116.4 ps); spine paths to the partitions not judged on placed views | 148, `dd0a394`; 146, `3f9592f` |
 | Top after the tree on the partition's tree views, present RTL | 0 ps | setup -141.9 ps (122 endpoints, TNS -7.9 ns) from `carrier_mask[4]` into `u_moment_sum/pair_sum[0][49]`, a wire of 430 ps along the 1,074 um die; hold met at its 10 ps margin with 7,156 buffers; die 735.264 x 1073.790 um | 148, `dd0a394` |
+| Top global route on the partition's tree views, present RTL | 0 overflow, 0 ps | 0 overflow (5.96%), 1,077,583 um; setup -40.3 ps after repair (637 endpoints, worst `u_carrier6/meas_data[25]`, the carrier inputs into the partition pins; -50.2 ps before); hold met at its 10 ps margin with 5,023 more buffers; not routed | 148, `dd0a394` |
 | Partition outline, mended RTL | 53% at 1.3:1 | 231.984 x 177.390 um | 134, `0b06cd8` |
 | Partition WNS at placement, SS, mended RTL | -62 ps | +15.6 ps (run 133 before the carry-save rows: -328.2 ps, 102 endpoints) | 134, `0b06cd8` |
 | Partition global route, mended RTL | 0 overflow, 0 ps | 0 overflow (29.15%); setup -24.2 ps (TNS -807 ps) after repair, in the tap generator | 134, `0b06cd8` |
