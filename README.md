@@ -212,18 +212,16 @@ produced it.
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the layout of
-the present RTL at both levels, which needs the partition's size brought
-down to what the machine can route and the gain unit's stages shortened
-(run 140); the partition's four input paths at SS (-2.2 ps) and the top's
+the present RTL at both levels, which needs the gain unit's stages
+shortened (run 147: -45.8 ps on the global routes, every failing endpoint
+in the gain unit) and a detailed route that fits the machine's memory
+(run 144); the partition's four input paths at SS (-2.2 ps) and the top's
 setup, hold and slew after its routed ECO (run 137), both on the earlier
-RTL; the partition's and the spine's size; the second-order bench check, which the 10-bit
-input's dead zone keeps from 1 LSB (and with it coverage, mutants and the
-gate-level runs); flat timing at FF and in shift; and the top's power
-and IR check. The reference model keeps within its bound against the
-float model over every setting tried except at rs = 0xFFFFF with small r,
-where the rounding of the 10-bit port words alone reaches 0.0088 rad and
-5.20 LSB for some sources, and the model 0.0083 rad and 4.21 LSB
-(`doc/model.rst`, Limits). `make signoff` end to end has not been run.
+RTL; the partition's and the spine's size; the second-order bench check,
+which the 10-bit input's dead zone keeps from 1 LSB (and with it
+coverage, mutants and the gate-level runs); the reference model's bound
+at small q and r (`model_bound`); flat timing at FF and in shift; and the
+top's power and IR check. `make signoff` end to end has not been run.
 
 ## Tools
 
@@ -309,7 +307,8 @@ within 10.7 ps of the register mean (run 113 on the old outline: 64.5 ps)
 and the partition clock pins within 14.6 ps of each other, and in run
 022's partition the mean insertion delay is 309.2 ps at SS with 44.0 ps of
 skew and its port registers within 16.0 ps of the mean (run 023 after its
-ECO: 309.5 ps, 44.4 ps and 15.9 ps). The floorplan
-check passes on run 022's placed partition (53.8% utilization) and run
-119's top, and the SLVT share is 0% at both levels (run 023's partition:
-0.00% of 120,346 cells).
+ECO: 309.5 ps, 44.4 ps and 15.9 ps). The floorplan check passes on run
+147's placed partition (52.2% utilization, 2 chains of 11,190 flops) and
+run 148's placed top, and the SLVT share was 0% at both levels in runs
+023 and 119 (run 023's partition: 0.00% of 120,346 cells); run 147's
+tree stage swapped cells to SLVT, and its share was not counted.
