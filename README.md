@@ -309,6 +309,5 @@ and the partition clock pins within 14.6 ps of each other, and in run
 skew and its port registers within 16.0 ps of the mean (run 023 after its
 ECO: 309.5 ps, 44.4 ps and 15.9 ps). The floorplan check passes on run
 147's placed partition (52.2% utilization, 2 chains of 11,190 flops) and
-run 148's placed top, and the SLVT share was 0% at both levels in runs
-023 and 119 (run 023's partition: 0.00% of 120,346 cells); run 147's
-tree stage swapped cells to SLVT, and its share was not counted.
+run 148's placed top. The SLVT share is 0.52% of the cells (1,911 of
+366,441) after run 147's tree and 0% in run 148's top at global route.
