@@ -208,7 +208,7 @@ produced it.
 | Four-state check | no control output unknown, responses low in reset | pass, 4 of 4 starts | `scripts/four_state.sh`, `ecff0fb` |
 | Reference model against the float model | 0.008 rad, 4 LSB | at the reset rs over sources 1 to 400: 0.0080 rad and 4.22 LSB, with sources 45, 167, 396 and 306 at 4.09 to 4.22 LSB (port floor within the bound; listed miss); q = r = 1 LSB at rs = 0xFFFFF over sources 1 to 200: 0.0107 rad and 5.09 LSB, 64 outside, 26 of them with the port floor outside too; a fixed output Stokes vector at q = r = 1 LSB and rs = 0xFFFFF: 0.0086 to 0.0336 rad (listed miss) | model sweep (`doc/model.rst`, Limits), `57c24fa` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not judged: the failing runs stop both checks | 115, `215162e` |
-| SLVT share per level | 28% | 0% at both levels (LVT only) | `check_slvt`, 022 and 119 |
+| SLVT share per level | 28% | partition 0.52% after the tree (1,911 of 366,441 cells), top 0% at global route | `check_slvt`, 147 and 148 |
 | Top power and IR drop | 2.5% top | not measured: sign-off stops on the SRAM's power setting at the top | 115, `215162e` |
 
 Open items stand in `signoff/pending`. The main ones are the layout of
