@@ -117,3 +117,39 @@ Pin access took 672 s on 8 threads (2,091 s on 4 in run 145).
 
 No overflow is left (run 145: 63 at one SRAM channel mouth), so the
 channel mouths are clear once the SRAM clocks lead.
+
+Repair on the global routes
+===========================
+
+The stage's first setup repair had no iteration bound: after 750
+iterations in about 15 minutes it stood at -35.9 ps on 2,363 failing
+endpoints of the gain unit. It was stopped, and the stage was run again
+from the tree database with the setup repair alone bounded at 300
+iterations and the hold repair bounded by buffers, as before (commits
+``2ba46fc`` and ``7f5bbcb``, ``flow/srt_carrier/global_route.tcl``).
+
+=============================== ==========================================
+Step                            Result
+=============================== ==========================================
+Slew repair                     24 nets, 44 buffers
+Setup repair, 300 iterations    -130.8 ps (2,363 endpoints, worst
+(917 s)                         ``u_gain/pn_r[58]``) to -45.8 ps (1,421
+                                endpoints, worst ``u_gain/update_r[22]``,
+                                TNS -25.4 ns)
+Hold repair                     18,210 endpoints short of the 25 ps
+                                margin; -22.7 ps at the start on the same
+                                scan input as the tree stage; from
+                                iteration 770 on it stood at +10.1 ps on
+                                ``u_gain/e_r[6]`` SI, one buffer an
+                                iteration
+=============================== ==========================================
+
+Not done
+========
+
+The hold repair of the global route stage was stopped while it stood on
+that scan input, so the stage wrote no database, and the detailed route,
+the final report and sign-off of the present RTL were not run. The
+setup misses are the gain unit's, after the exponent's normalization,
+and the hold repair spends its buffer bound on one scan input at a time
+in both stages; both need work before the next layout.

@@ -161,7 +161,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 147,2026-12-31,srt_carrier,1_synth,,,,,,45458,361066,ecff0fb,gain exponent RTL; Kalman engine 35800 um2; outline 341.712 x 261.630 um
 147,2026-12-31,srt_carrier,3_place,,,,,,46797,,e684186,8 threads; gpl 1587 s; weighted congestion 1.1662
 147,2026-12-31,srt_carrier,4_cts,-56.4,-11671,-21.5,,,,,dd0a394,5 buffers taken out of the SRAM gates' delay chain (SRAM clocks 108 ps SS 54 ps FF ahead); setup failures all in the gain unit; hold stalled on one scan input at the bound (5556 buffers)
-147,2026-12-31,srt_carrier,5_1_grt,,,,0,,,,dd0a394,0 overflow 33.79% (M2 56.24%) 2525007 um; pin access 672 s on 8 threads
+147,2026-12-31,srt_carrier,5_1_grt,-45.8,-25361,,0,,,,7f5bbcb,0 overflow 33.79% (M2 56.24%) 2525007 um; setup repair bounded at 300 iterations; hold repair stalled on a scan input of u_gain and was stopped; no database written
 148,2026-12-31,kangri_srt,3_place,80.9,,,,,723928,56396,dd0a394,on run 147's placed views; round_sum +80.9 ps ideal clocks; die 735.264 x 1073.790 um; congestion 0.9917
 148,2026-12-31,kangri_srt,4_cts,-141.9,-7937,7.0,,,,,dd0a394,on run 147's tree views; carrier_mask[4] into pair_sum[0][49] along the taller die; 7156 hold buffers
 148,2026-12-31,kangri_srt,5_1_grt,-40.3,-14462,10.0,0,,,,dd0a394,on run 147's tree views; 5.96%; worst u_carrier6/meas_data[25] (637 endpoints); 5023 hold buffers; not routed
