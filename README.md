@@ -106,7 +106,11 @@ no overflow (33.79% of resources). After the tree, setup misses by
 56.4 ps (722 endpoints, every one in the gain unit, whose stages the
 common exponent deepened), and the hold repair stalls at -21.5 ps on one
 scan input within its margin. The detailed route of the present
-partition needs more memory than the machine's 47 GB (run 144); DRT147.
+partition has not been run: it needs more memory than the machine's
+47 GB (run 144), and run 147's global route stage was stopped in its
+hold repair, which stood on one scan input, so it wrote no database.
+Its setup repair, bounded at 300 iterations, ended at -45.8 ps (1,421
+endpoints, all in the gain unit).
 The top of run 148, on run 147's tree views, misses setup by 141.9 ps
 after its tree, from `carrier_mask` into the row pair sums along the
 taller die (1,074 um), and holds at its margin.
@@ -149,7 +153,7 @@ produced it.
 | Partition cells, synthesized, present RTL | 72,000 | 361,066 cells, 45,458 um2 (Kalman engine 35,800 um2); run 145 before the gain's exponent: 343,465 cells, 43,427 um2; run 138 before the units shared their multipliers: 612,039 cells | 147, `ecff0fb`; 145, `3f9592f` |
 | Partition outline, present RTL | 53% at 1.3:1 | 341.712 x 261.630 um (52.95%) | 147, `e684186` |
 | Partition after the tree, present RTL | 0 ps | setup -56.4 ps (722 endpoints, TNS -11.7 ns), every failing endpoint in the gain unit; hold -21.5 ps with the flow's 25 ps margin, on one scan input where the repair stalled at its bound (5,556 buffers); SRAM clocks 108 ps (SS) and 54 ps (FF) ahead of the register mean | 147, `dd0a394` |
-| Partition global route, present RTL | 0 overflow | 0 overflow (33.79%, M2 56.24%), 2,525,007 um; run 145 with the SRAM clocks balanced to the registers: 63 at one SRAM channel mouth | 147, `dd0a394`; 145, `3f9592f` |
+| Partition global route, present RTL | 0 overflow, 0 ps | 0 overflow (33.79%, M2 56.24%), 2,525,007 um; setup -45.8 ps after 300 repair iterations (1,421 endpoints in the gain unit); the hold repair stalled on one scan input and the stage was stopped; run 145 with the SRAM clocks balanced to the registers: 63 at one SRAM channel mouth | 147, `7f5bbcb`; 145, `3f9592f` |
 | Top at placement, present RTL | 0 ps | round sum +80.9 ps (ideal clocks, run 147's placed partition views; run 146: +116.4 ps); spine paths to the partitions not judged on placed views | 148, `dd0a394`; 146, `3f9592f` |
 | Top after the tree on the partition's tree views, present RTL | 0 ps | setup -141.9 ps (122 endpoints, TNS -7.9 ns) from `carrier_mask[4]` into `u_moment_sum/pair_sum[0][49]`, a wire of 430 ps along the 1,074 um die; hold met at its 10 ps margin with 7,156 buffers; die 735.264 x 1073.790 um | 148, `dd0a394` |
 | Top global route on the partition's tree views, present RTL | 0 overflow, 0 ps | 0 overflow (5.96%), 1,077,583 um; setup -40.3 ps after repair (637 endpoints, worst `u_carrier6/meas_data[25]`, the carrier inputs into the partition pins; -50.2 ps before); hold met at its 10 ps margin with 5,023 more buffers; not routed | 148, `dd0a394` |
