@@ -141,7 +141,8 @@ Hold repair                     18,210 endpoints short of the 25 ps
                                 scan input as the tree stage; from
                                 iteration 770 on it stood at +10.1 ps on
                                 ``u_gain/e_r[6]`` SI, one buffer an
-                                iteration
+                                iteration; stopped at iteration 2,060
+                                with 2,862 buffers
 =============================== ==========================================
 
 Not done
