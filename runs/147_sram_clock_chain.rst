@@ -97,8 +97,8 @@ SRAM inputs). No SRAM pin is among the worst hold endpoints any more.
 The repair stalled instead on one scan input for over 4,000 iterations
 and stopped at its bound (``RSZ-0060``, ``FLW-0909``). The failing setup
 endpoints all lie in the gain unit (``det_raw_r``, ``triple_r``,
-``x_r``, ``noise_r``, ``g3_sum_r``): its stages are deeper than a cycle
-at SS after the exponent's normalization, which is RTL work.
+``x_r``, ``noise_r``, ``g3_sum_r``), whose stages need shortening in the
+RTL; which of them the exponent's normalization deepened was not traced.
 
 Global route
 ============
@@ -151,6 +151,5 @@ Not done
 The hold repair of the global route stage was stopped while it stood on
 that scan input, so the stage wrote no database, and the detailed route,
 the final report and sign-off of the present RTL were not run. The
-setup misses are the gain unit's, after the exponent's normalization,
-and the hold repair spends its buffer bound on one scan input at a time
+setup misses are the gain unit's, and the hold repair spends its buffer bound on one scan input at a time
 in both stages; both need work before the next layout.

@@ -103,9 +103,9 @@ out of the SRAM gates' delay chain after the tree
 (`flow/srt_carrier/sram_clock.tcl`), which puts the SRAM clocks 108 ps
 (SS) and 54 ps (FF) ahead of the register mean, and the global route has
 no overflow (33.79% of resources). After the tree, setup misses by
-56.4 ps (722 endpoints, every one in the gain unit, whose stages the
-common exponent deepened), and the hold repair stalls at -21.5 ps on one
-scan input within its margin. The detailed route of the present
+56.4 ps (722 endpoints, every one in the gain unit; run 145 before the
+exponent: 47.1 ps, 282 endpoints), and the hold repair stalls 21.5 ps
+short of its 25 ps margin on one scan input. The detailed route of the present
 partition has not been run: it needs more memory than the machine's
 47 GB (run 144), and run 147's global route stage was stopped in its
 hold repair, which stood on one scan input, so it wrote no database.
@@ -113,7 +113,8 @@ Its setup repair, bounded at 300 iterations, ended at -45.8 ps (1,421
 endpoints, all in the gain unit).
 The top of run 148, on run 147's tree views, misses setup by 141.9 ps
 after its tree, from `carrier_mask` into the row pair sums along the
-taller die (1,074 um), and holds at its margin.
+taller die (1,074 um), and by 40.3 ps on its global routes, on the
+carrier inputs into the partition pins, with hold met and no overflow.
 
 The last finished layouts are of commit `96c9e1e`, the RTL of the first
 four mends with the earlier Kalman update, and neither level signs off.
