@@ -356,8 +356,7 @@ of F and of b is below ``sqrt(13) = 3.61``.
 The table below gives the width of each value for every input of the given
 widths. Km, F and b saturate only at q = r = 0, where S can be singular. At
 other settings the limit of Km acts only where its rounding reaches 2^21,
-a change of one LSB. The 70-bit sums of E8 in the covariance unit rest on
-the same bound of K, so they are exact at every setting but q = r = 0.
+a change of one LSB.
 
 ========== ======= ========================================================
 Value      Bits    Range
