@@ -145,6 +145,9 @@ Hold repair                     18,210 endpoints short of the 25 ps
                                 with 2,862 buffers
 =============================== ==========================================
 
+The picture of the tree stage is ``images/srt_carrier_placed_147.png``
+(``scripts/placement_image.tcl`` on ``4_cts.odb``).
+
 Not done
 ========
 

@@ -66,6 +66,10 @@ On the global routes the mask paths no longer lead; the worst endpoints
 are the carrier inputs into the partition pins (-50.2 ps before the
 repair), as in run 137.
 
+The picture of the global route stage is
+``images/kangri_srt_placed_148.png`` (``scripts/placement_image.tcl`` on
+``5_1_grt.odb``).
+
 Not done
 ========
 
